@@ -1,0 +1,449 @@
+.. ============================================================================
+.. interface.rst    Ports, formats and behaviour seen from outside
+.. ============================================================================
+
+=====================================
+Malabo-ROI interface specification
+=====================================
+
+Malabo-ROI takes hits of two timing layers on two 256-bit streams, pairs them
+inside the 16 coarse φ bins of one sector, and sends one region of interest
+(ROI) per pair on a third 256-bit stream. Everything runs on one clock, ``clk``,
+at 1.12224 GHz (891 ps period, 28 cycles per 40.08 MHz crossing). This document
+states what is seen at the ports of the top level ``malabo_roi`` and of the
+hardened tile ``roi_tile``, completely enough to write a testbench from.
+
+1 Conventions
+=============
+
+An edge is a rising edge of ``clk``. A signal is sampled at an edge and a
+register output changes just after it. A transfer on a valid/ready stream
+happens at an edge where both valid and ready are high. Bit 0 is the least
+significant bit. A value called signed is two's complement.
+
+``rst_n`` is active low and synchronous. An edge that samples ``rst_n`` low is
+a reset edge. Every register of the design is reset at a reset edge.
+
+2 Top-level ports
+=================
+
+The ports of ``malabo_roi`` are listed below. Every input is sampled by a
+register before any decision is taken on it, except the stream data and valid
+signals, which feed the acceptance logic directly, and ``roi_ready``. Every
+output is a register output.
+
+.. table:: Top-level ports
+
+   ==================  =====  =====  ==========================================
+   Port                Dir    Bits   Function
+   ==================  =====  =====  ==========================================
+   ``clk``             in     1      Core clock, 891 ps
+   ``rst_n``           in     1      Synchronous reset, active low
+   ``ohit_data``       in     256    Outer-layer beat
+   ``ohit_valid``      in     1      Outer beat valid
+   ``ohit_ready``      out    1      Outer beat ready (register)
+   ``ihit_data``       in     256    Inner-layer or configuration beat
+   ``ihit_valid``      in     1      Inner beat valid
+   ``ihit_ready``      out    1      Inner beat ready (register)
+   ``xing_strobe``     in     1      One-cycle pulse per crossing
+   ``orbit_rst``       in     1      One-cycle pulse, orbit reset
+   ``roi_data``        out    256    ROI word (register)
+   ``roi_valid``       out    1      ROI valid (register)
+   ``roi_ready``       in     1      ROI ready from the router
+   ``stat_err``        out    4      Sticky error flags (register)
+   ``scan_en``         in     1      Scan shift enable
+   ``test_mode``       in     1      Test mode, clock gates open
+   ``scan_in``         in     32     Scan chain inputs
+   ``scan_out``        out    32     Scan chain outputs
+   ==================  =====  =====  ==========================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_in`` is
+ignored. ``scan_out`` carries the chains only once scan is inserted; in the
+RTL it is driven low.
+
+3 Data formats
+==============
+
+3.1 Hit
+-------
+
+A hit on the link is 40 bits. The design stores and forwards a hit as 36 bits,
+without its crossing tag.
+
+.. table:: Hit on the link (40 bits)
+
+   =======  ============  ====================================================
+   Bits     Field         Meaning
+   =======  ============  ====================================================
+   15:0     ``phi``       Azimuth, unsigned, modulo 2\ :sup:`16`
+   27:16    ``z``         Longitudinal position, signed
+   33:28    ``time``      Fine time, unsigned, 0 to 63
+   37:34    ``tag``       Crossing tag of the front end (not read, see 3.2)
+   39:38    ``flags``     Front-end quality flags, carried into the ROI
+   =======  ============  ====================================================
+
+The stored hit is ``{flags, time, z, phi}``: bits 15:0 φ, 27:16 z, 33:28 time
+and 35:34 flags.
+
+3.2 Beat
+--------
+
+A beat is one 256-bit word of a hit stream. Bits 255:240 are the header.
+
+.. table:: Beat header
+
+   =========  ==========  ===================================================
+   Bits       Field       Meaning
+   =========  ==========  ===================================================
+   255:252    ``kind``    4'hA hit beat, 4'hC configuration beat
+   251:248    ``tag``     Crossing tag (BCID[3:0] of its crossing)
+   247:244    ``bin``     Coarse φ bin of every hit in the beat (hit beats)
+   243:240    ``count``   Hits (0 to 6) or configuration writes (0 to 10)
+   =========  ==========  ===================================================
+
+A hit beat carries hit *k* (k = 0 to count-1) in bits 40k+39:40k. Hit fields
+at and above ``count`` are ignored. The beat's header tag decides the
+crossing; the per-hit tag field is not compared, because every hit of a beat
+belongs to the beat's crossing.
+
+A configuration beat is accepted only on the inner stream. It carries write
+*k* (k = 0 to count-1) in bits 24k+23:24k, with the address in bits 23:16 of
+the write and the data in bits 15:0. Its ``bin`` field is ignored.
+
+A beat is malformed, and is dropped as described in section 6, when its kind
+is neither 4'hA nor 4'hC, when a hit beat has a count above 6, when a
+configuration beat has a count above 10, or when a configuration beat arrives
+on the outer stream.
+
+3.3 Configuration registers
+---------------------------
+
+Configuration is written only by configuration beats. The address map is
+given below. A write to an address that is not listed is ignored. Data bits
+above a register's width are ignored.
+
+.. table:: Configuration address map
+
+   ===========  ============================  =====  ==============  ========
+   Address      Register                      Bits   Type            Reset
+   ===========  ============================  =====  ==============  ========
+   8'h00+2L     φ coefficient of layer L      14     signed          0
+   8'h01+2L     z coefficient of layer L      14     signed          0
+   8'h08+2L     φ half-width of layer L       12     unsigned        0
+   8'h09+2L     z half-width of layer L       11     unsigned        0
+   8'h10        Time tolerance                6      unsigned        0
+   8'h11        Angle tolerance               12     unsigned        0
+   8'h20+b      Mask of bin b                 4      bit field       4'hF
+   ===========  ============================  =====  ==============  ========
+
+L is the pixel layer, 0 to 3, and b the bin, 0 to 15. Coefficients have 12
+fraction bits, so 14'h1000 is 1.0. The mask bits of bin b are the following:
+bit 0 enables bin b's outer hits, bit 1 enables bin b's inner hits, bit 2
+pairs bin b's outer hits with inner hits of bin b-1, and bit 3 pairs them with
+inner hits of bin b+1. Bin 0 has no lower and bin 15 no upper neighbour, so
+those bits have no effect there.
+
+3.4 ROI word
+------------
+
+The ROI word is 256 bits. Layer L occupies bits 56L+55:56L.
+
+.. table:: ROI word
+
+   ===============  ===================  =====================================
+   Bits             Field                Meaning
+   ===============  ===================  =====================================
+   56L+15:56L       ``phi_low[L]``       Window low edge, modulo 2\ :sup:`16`
+   56L+31:56L+16    ``phi_high[L]``      Window high edge, modulo 2\ :sup:`16`
+   56L+43:56L+32    ``z_low[L]``         Window low edge, signed, saturated
+   56L+55:56L+44    ``z_high[L]``        Window high edge, signed, saturated
+   235:224          ``bcid``             BCID of the crossing
+   239:236          ``bin``              Bin of the outer hit (the tile)
+   241:240          ``offset``           Inner bin minus outer bin, signed
+   244:242          ``slot``             Outer slot, 0 to 5
+   249:245          ``index``            Inner hit's index in its crossing
+   251:250          ``outer_flags``      Flags of the outer hit
+   253:252          ``inner_flags``      Flags of the inner hit
+   255:254          (spare)              Always 0
+   ===============  ===================  =====================================
+
+``offset`` is 2'b00 for the same bin, 2'b01 when the inner hit is in bin+1
+and 2'b11 when it is in bin-1.
+
+4 Pairing and windows
+=====================
+
+4.1 Pairing
+-----------
+
+An outer hit *o* in slot *s* of bin *b* and an inner hit *i* of bin *c* in the
+same crossing form a pair when all of the following hold, with the
+configuration in force for that crossing (section 7):
+
+* bin *b*'s mask bit 0 is set and bin *c*'s mask bit 1 is set;
+* *c* = *b*, or *c* = *b*-1 with bin *b*'s mask bit 2 set and *b* > 0, or
+  *c* = *b*+1 with bin *b*'s mask bit 3 set and *b* < 15;
+* \|time(o) - time(i)\| ≤ time tolerance;
+* \|Δφ\| ≤ angle tolerance, where Δφ = (φ(o) - φ(i)) modulo 2\ :sup:`16`
+  read as a signed 16-bit number.
+
+Because the angle tolerance has 12 bits, Δφ of a pair fits 13 bits signed.
+
+4.2 Windows
+-----------
+
+For each pair and each layer L the design forms one window in φ and one in z.
+Let Δz = z(o) - z(i), a 13-bit signed number, and let *k*\ :sub:`φL` and
+*k*\ :sub:`zL` be the layer's coefficients. With R(p) = floor((p + 2048) /
+4096), the rounding half up of a product with 12 fraction bits:
+
+* φ centre = (φ(i) + R(*k*\ :sub:`φL` · Δφ)) modulo 2\ :sup:`16`
+* φ low = (φ centre - φ half-width) modulo 2\ :sup:`16`
+* φ high = (φ centre + φ half-width) modulo 2\ :sup:`16`
+* z centre = S(z(i) + R(*k*\ :sub:`zL` · Δz))
+* z low = S(z centre - z half-width)
+* z high = S(z centre + z half-width)
+
+S(x) saturates x to the signed 12-bit range -2048 to 2047. Each product is
+13 × 14 bits signed, 27 bits exact.
+
+5 Crossings
+===========
+
+5.1 BCID and alignment
+----------------------
+
+The block keeps a 12-bit BCID, which counts strobes. An edge that samples
+``xing_strobe`` high is a strobe edge. At every strobe edge the open crossing
+closes and the next one opens. The new crossing's BCID is the previous BCID
+plus one, modulo 4096, or 0 when an orbit reset is pending. ``orbit_rst``
+sampled high at an edge makes an orbit reset pending; one sampled at a strobe
+edge takes effect at that strobe. A reset edge clears the BCID to 0 and
+clears any pending orbit reset.
+
+After a reset edge the block is not aligned with the link. It stays so until
+the first strobe edge that applies an orbit reset. Until then no crossing is
+open, and every beat that is accepted is dropped and flagged.
+
+5.2 Acceptance of beats
+-----------------------
+
+``ohit_ready`` and ``ihit_ready`` are registers. Both are low at and after a
+reset edge and rise at the first edge that samples ``rst_n`` high, so a
+stream can transfer from the second edge after reset ends. A beat accepted at
+edge E is judged by the crossing that is open at E (the crossing that a strobe
+at E closes still counts as open at E):
+
+.. table:: Outcome of an accepted beat
+
+   ============================================  ==============================
+   Beat                                          Outcome
+   ============================================  ==============================
+   Malformed (section 3.2)                       Dropped, ``stat_err[0]``
+   Block not aligned                             Dropped, ``stat_err[0]``
+   Tag equals the open crossing's BCID[3:0]      Taken into the open crossing
+   Tag equals the next crossing's BCID[3:0]      Held, see below
+   Any other tag                                 Dropped, ``stat_err[0]``
+   ============================================  ==============================
+
+The next crossing's tag is the open BCID plus one, or 0 while an orbit reset
+is pending. A held beat stays in a holding register of its stream, and that
+stream's ready is low from the edge after E until the strobe that opens the
+beat's crossing. The held beat then joins that crossing, and ready rises at
+the strobe edge, so the next transfer can happen at the edge after it. When
+the beat arrives at a strobe edge whose new crossing it belongs to, it is
+taken at once, and ready stays high.
+
+A beat of a crossing that is being dropped whole (section 5.4) is accepted and
+discarded without a further flag.
+
+5.3 Storing hits
+----------------
+
+Each bin has six outer slots per crossing. Outer beats of one bin in one
+crossing fill that bin's slots in the order in which the beats are accepted,
+and within a beat in hit order. Outer hits beyond the sixth of a bin are
+dropped and set ``stat_err[2]``.
+
+A crossing holds up to 24 inner hits. Inner hits take indices 0 to 23 in the
+order of acceptance, and within a beat in hit order. Inner hits beyond the
+24th are dropped and set ``stat_err[2]``. The index is carried into the ROI.
+
+5.4 Ring and crossing drops
+---------------------------
+
+The memories hold eight crossings in a ring. A crossing opened by a strobe
+takes the next ring slot in order. A slot is busy from the strobe that opens
+its crossing until the sequencer has read its last row. When the slot that the
+next crossing would take is still busy at its strobe, that crossing is dropped
+whole: it is never broadcast, produces no ROI and sets ``stat_err[1]``. The
+ring pointer does not advance for a dropped crossing, so the next crossing
+tries the same slot. A dropped crossing still consumes a BCID.
+
+A crossing that is dropped or not is always dropped or kept whole: either
+every ROI that its hits form appears, or none does.
+
+5.5 Idle schedule
+-----------------
+
+With the engine idle, no stall and no configuration waiting, the first enabled
+inner hit of a crossing is in the broadcast register 23 edges after the strobe
+edge that closes the crossing, and the ROI of its first pair (if the pair is
+found in slot order first in its tile, and no other ROI competes) is on
+``roi_data`` with ``roi_valid`` high just after the 11th edge after that. The
+ROI latency, counted in edges from the broadcast register to the ROI output
+register, is therefore 11 without contention, and the specification's limit
+is 13. A testbench measures it at the ports as the number of edges from the
+strobe edge to the edge that makes ``roi_valid`` high, minus 23.
+
+6 Errors
+========
+
+The four bits of ``stat_err`` are sticky. Each is set within eight edges of
+the event that causes it and is cleared only by a reset edge.
+
+.. table:: Error flags
+
+   ===========  ===========================================================
+   Bit          Set when
+   ===========  ===========================================================
+   0            A beat is dropped: malformed, not aligned, or wrong tag
+   1            A crossing is dropped because its ring slot is busy
+   2            Hits are dropped: a seventh outer hit of a bin, or a 25th
+                inner hit of a crossing
+   3            A configuration beat is dropped because four are waiting
+   ===========  ===========================================================
+
+7 Configuration timing
+======================
+
+Configuration beats wait in a four-entry queue. Each entry is tagged with the
+crossing that it joined. A beat takes effect from the next crossing on, so
+every ROI of its own crossing and of earlier crossings is computed with the
+earlier values. Before the first inner hit of a crossing is broadcast, every
+queued beat of an earlier crossing is applied, in order of arrival and each
+beat's writes in order. A fifth beat that arrives while four wait is dropped
+and sets ``stat_err[3]``. The queue empties as beats are applied; applying a
+beat costs about 15 cycles because the tiles' pipelines must be empty first.
+Sustained traffic allows one configuration beat per eight crossings.
+
+8 ROI stream
+============
+
+An ROI transfers at an edge where ``roi_valid`` and ``roi_ready`` are both
+high. ``roi_valid`` and ``roi_data`` hold while ``roi_ready`` is low.
+
+Each tile sends the ROIs of one inner hit in slot order, and the ROIs of its
+inner hits in broadcast order. ROIs of different tiles are merged by a
+round-robin grant, so the order between tiles is free and a checker must
+compare per crossing as a set. A crossing's ROIs may interleave with those of
+the previous and next crossing.
+
+With ``roi_ready`` high, the ROI stream sustains one ROI per cycle. The
+sustained rate of the block is one crossing per 28 cycles with up to 96 outer
+hits, 24 inner hits and 28 ROIs.
+
+9 Stall
+=======
+
+The stall register in the top is the OR of the 16 tiles' ``full`` registers.
+While it is set, the engine (sequencer, memory read registers, load bus and
+broadcast register) and the front part of every tile (input register, outer
+slots and swap, compare and match-queue write) hold their state on every
+edge. All of them freeze on the same edge, and no broadcast word is lost or
+taken twice. The intake keeps accepting beats during a stall, and the merge
+keeps sending ROIs. The back part of a tile (match-queue read, multiplies,
+windows and ROI FIFO write) advances whenever its ROI FIFO has room for all
+that is in flight.
+
+A stall arises when ``roi_ready`` stays low long enough for a tile's ROI FIFO
+and match queue to fill, or when one tile receives more matches than it can
+turn into ROIs at one per cycle.
+
+.. table:: Depths and thresholds
+
+   =====================  =======  =========================================
+   Item                   Value    Derivation
+   =====================  =======  =========================================
+   Match queue            4        Threshold 2 plus the two entries that can
+                                   arrive before the first frozen edge
+   ``full`` threshold     2        ``full`` is set at the edge after the
+                                   queue holds 2 entries
+   ROI FIFO per tile      8        Four back stages in flight plus the
+                                   grant-to-pop round trip, so one tile alone
+                                   can keep the ROI port busy
+   Output queue (top)     4        Grant, column and output stages in flight
+                                   plus one, so ``roi_ready`` needs no
+                                   combinational path
+   =====================  =======  =========================================
+
+10 Resets
+=========
+
+The design has one clock domain and one reset.
+
+.. table:: Effect of each reset
+
+   ==================  =====================================================
+   Event               Effect
+   ==================  =====================================================
+   ``rst_n`` low       Every register resets. Both ready outputs and
+                       ``roi_valid`` are low, ``stat_err`` is 0, the BCID is
+                       0, the block is not aligned, the configuration takes
+                       its reset values, the ring, queues and FIFOs are
+                       empty. ROIs and crossings in flight are lost.
+   First edge after    Ready outputs rise; a beat offered in the cycle after
+   ``rst_n`` rises     that edge is accepted and, since the block is not yet
+                       aligned, dropped with ``stat_err[0]``.
+   ``orbit_rst``       Only makes an orbit reset pending. The crossing that
+                       the next strobe opens has BCID 0 and tag 0, and the
+                       block is aligned from then on. Crossings already
+                       open or queued keep their BCIDs and complete.
+   ==================  =====================================================
+
+``roi_ready`` may be high or low during reset; no ROI is offered. A stall
+cannot outlast a reset.
+
+11 Tile ports
+=============
+
+The hardened tile ``roi_tile`` owns one bin. Its ports are listed below. The
+top drives ``bin_id`` with a constant, the tile's index.
+
+.. table:: Tile ports
+
+   ==================  =====  =====  ==========================================
+   Port                Dir    Bits   Function
+   ==================  =====  =====  ==========================================
+   ``clk``             in     1      Core clock
+   ``rst_n``           in     1      Synchronous reset, active low
+   ``bin_id``          in     4      The tile's bin, tied at the top
+   ``bc_valid``        in     1      Broadcast word valid
+   ``bc_kind``         in     2      0 inner hit, 1 swap, 2 configuration write
+   ``bc_data``         in     36     Hit, BCID (11:0) or write (23:0)
+   ``bc_bin``          in     4      Inner hit's bin
+   ``bc_index``        in     5      Inner hit's index in its crossing
+   ``stall``           in     1      Freeze the front part
+   ``ld_valid``        in     1      Load-bus row valid
+   ``ld_bin``          in     4      Bin of the row
+   ``ld_count``        in     3      Valid slots of the row, 0 to 6
+   ``ld_hits``         in     216    Six stored hits, slot s in 36s+35:36s
+   ``roi_data``        out    256    ROI FIFO head
+   ``roi_valid``       out    1      FIFO holds an ROI not being popped
+   ``roi_pop``         in     1      The top takes the head at the next edge
+   ``full``            out    1      Match queue at its threshold (register)
+   ``idle``            out    1      Front and back pipelines empty (register)
+   ``scan_en``         in     1      Scan shift enable
+   ``test_mode``       in     1      Test mode
+   ``scan_in``         in     2      Scan chain inputs
+   ``scan_out``        out    2      Scan chain outputs
+   ==================  =====  =====  ==========================================
+
+A swap word makes the loaded (shadow) slots active and carries the crossing's
+BCID. A configuration write carries an address and data as in section 3.3; the
+tile keeps the coefficients, half-widths, tolerances and its own bin's mask.
+A load-bus row is taken by the tile whose ``bin_id`` equals ``ld_bin``.
+
+``roi_valid`` is ``1`` when the FIFO holds an ROI beyond the one that
+``roi_pop`` takes at the next edge, so it depends on ``roi_pop`` in the same
+cycle. This lets the grant take one tile on consecutive cycles.
