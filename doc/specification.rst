@@ -1,0 +1,741 @@
+.. ============================================================================
+.. specification.rst    Structure, clocking, floorplan and targets
+.. ============================================================================
+
+==============================
+Malabo-ROI specification
+==============================
+
+Malabo-ROI is the timing-layer coincidence region-of-interest (ROI) generator
+of the pixel track-trigger ASIC. One block serves one φ sector, and the
+trigger boards carry 36 of them. The block pairs time-stamped hits of an outer
+and an inner timing layer inside the 16 coarse φ bins of its sector. Each pair
+is extrapolated in a straight line to four pixel layers, and one ROI (a φ
+window and a z window on each pixel layer) is sent for it to the readout of the
+pixel front ends.
+
+The block is hardened on ASAP7 and runs on one clock, ``clk``, at 1.12224 GHz
+(891 ps), which is 28 times the 40.08 MHz crossing rate. A crossing brings up
+to 96 outer hits, 24 inner hits and 28 ROIs, and one crossing is completed
+every 28 cycles. Ports, data formats, the pairing and window arithmetic, the
+crossing rules, the error flags and the resets are given in the Malabo-ROI
+interface specification. The masks and the one-LSB window granularity follow
+the coincidence matrix ASIC user requirements, section 3.1.3 (CMA_TB_10 to
+CMA_TB_12).
+
+
+1 Design
+========
+
+1.1 Levels
+----------
+
+The design has two levels. The top level contains the logic that is shared by
+all bins, and sixteen copies of one hardened tile each own one bin. The
+contents of each level are listed below.
+
+.. table:: Levels
+
+   ==============  ============================  ===============================
+   Level           Module and instances          Contents
+   ==============  ============================  ===============================
+   Top             ``malabo_roi``                Intake of both streams with
+                                                 their holding registers, inner
+                                                 packer, crossing control,
+                                                 configuration queue, outer and
+                                                 inner memories, sequencer,
+                                                 broadcast and stall registers,
+                                                 load-bus column registers, ROI
+                                                 merge, error flags
+   Tile            ``roi_tile``, instances       Shadow and active outer slots,
+                   ``u_tile_0`` to               compare, match queue, eight
+                   ``u_tile_15``                 multipliers, window stage, ROI
+                                                 FIFO
+   ==============  ============================  ===============================
+
+Tile ``u_tile_i`` owns bin i, and its ``bin_id`` input is tied to i at the top.
+Each tile has six outer slots. The slot count moves the size of the design
+more than any other choice, so it is set after the first synthesis to the
+value between four and eight that comes nearest the tile estimate of section
+8. Up to seven slots fit in the four outer macros, and eight need a fifth.
+
+1.2 Operation
+-------------
+
+The intake accepts beats of both hit streams by the tag rules of the interface
+specification, section 5. Outer hits of a bin are written into the outer
+memory row of their ring slot and bin. A later beat of the same bin in the same
+crossing fills the free slot positions of that row through the write mask.
+Inner hits are compacted into rows of six by the inner packer and written into
+the inner memory. The strobe closes the open crossing. The sequencer takes a
+closed crossing only once the intake has written all its rows and the packer
+has flushed its last partial row.
+
+The sequencer works each crossing in two overlapping phases. In the load phase
+it reads the crossing's 16 outer rows, one a cycle, onto the load bus, and
+every tile takes the row of its own bin into its shadow slots. In the broadcast
+phase it sends a swap word, which makes the shadow slots active and carries
+the crossing's BCID, and then the crossing's enabled inner hits, one a cycle,
+through the broadcast register to all 16 tiles. The load phase of a crossing
+runs during the broadcast phase of the one before it.
+
+A tile compares every broadcast inner hit of its own bin and of an enabled
+neighbour bin with its active slots, on fine time and on angle. An inner hit
+with at least one match enters the match queue together with the outer values
+that its matches need. The back part of the tile takes one match a cycle, in
+slot order, forms the eight windows with eight 13 x 14 multiplies and writes
+the ROI into the tile's ROI FIFO. The merge grants one tile a cycle by round
+robin and sends its ROI through a column stage and a final stage to the ROI
+output register at the east edge.
+
+
+2 Clocking, clock gates, scan and reset
+=======================================
+
+2.1 Clock tree
+--------------
+
+The design has one clock, ``clk``, and no clock-domain crossing. The clock pin
+is at the southwest corner of the die. The top's tree runs north through the
+west block to the spine and then east along it, and one branch leaves the spine
+for each tile. Every branch ends at the tile's clock pin, which is at the same
+place on every tile, so all 16 tile trees start from matching points.
+
+A tile register is clocked at the tile pin arrival plus the tile's own
+insertion delay. The top's registers that exchange data with tiles (the
+broadcast and stall registers, the load-bus column registers, the grant
+register and the column stages of the merge) are therefore balanced to arrive
+later than the tile pins by the tile's insertion delay, so that both levels
+see one edge. Skew is at most 100 ps over the registers of both levels, and
+insertion delay from the clock pin to any register is at most 595 ps. Both
+are checked flat over both levels by the project's flat timing check (section
+10.2).
+
+Clock buffers are LVT cells. An RVT tree is estimated at about 600 ps of
+insertion over the die, above the limit, and an LVT tree at about 445 ps.
+
+2.2 Paths between the levels
+----------------------------
+
+Two nets must reach the registers of every tile on the next edge and are never
+retimed, replicated or pipelined:
+
+* the broadcast word, from the broadcast register to each tile's input
+  register;
+* the stall, from the stall register (the registered OR of the 16 ``full``
+  flags) to the enable of each tile's front clock gate.
+
+Both registers are placed at the centre of the tile array in the spine, which
+makes the farthest tile pin about 210 um of wire away. Estimated at SS before
+layout, the broadcast path takes about 285 ps and leaves more than 350 ps of
+slack, and the stall path leaves about 250 ps of slack at the clock-gate
+enable. The tile's own port budgets are derived from these paths and set in
+the tile's constraints.
+
+2.3 Clock gates
+---------------
+
+Every clock gate is an ICG cell of the kit behind the ``clock_gate`` wrapper,
+with its test enable driven by ``test_mode``. In scan shift ``test_mode`` is 1
+and every gate is open. The stall gates the top's engine and each tile's front
+part (section 4). Further gates of the same cell, with the same test enable,
+may be added where a group of registers holds its value for many cycles.
+
+2.4 Scan
+--------
+
+Every flip-flop is a scan flip-flop. The kit's scan flop has no asynchronous
+reset, so every reset of the design is synchronous. Scan is inserted after
+synthesis, and in the RTL ``scan_out`` is driven low. In the ``shift`` mode
+(``scan_en`` and ``test_mode`` both 1) the clock runs at 100 MHz and every port
+has 2.0 ns. The chains are listed below.
+
+.. table:: Scan chains
+
+   ======  =======  =====================================================
+   Level   Chains   Route of chain k
+   ======  =======  =====================================================
+   Tile    2        ``scan_in[k]`` through about 1,700 tile flops to
+                    ``scan_out[k]``, stitched by location
+   Top     32       ``scan_in[k]`` through the top flops near tile k/2,
+                    then through that tile's chain k mod 2, to
+                    ``scan_out[k]``
+   ======  =======  =====================================================
+
+About one cell in six of the tile estimate is a flop, so a tile holds about
+3,500 flops, and two chains of about 1,700 each. The top's own flops, about
+2,300 by the same ratio, add about 75 to each top chain. A full chain load of
+about 1,800 shifts takes about 18 us at 100 MHz.
+
+2.5 Reset
+---------
+
+``rst_n`` is the only reset, active low and synchronous, and the design has
+one clock domain, so the reset always acts on the whole design. ``rst_n``,
+``xing_strobe`` and ``orbit_rst`` are registered before use. The effect of
+``rst_n`` and of an orbit reset at the ports is given in the interface
+specification, section 10. No port accepts a transfer while the logic behind
+it is in reset.
+
+
+3 Pipeline
+==========
+
+3.1 Crossing schedule
+---------------------
+
+The sequencer needs at most 26 cycles for a crossing when no configuration
+change waits. The broadcast phase of a crossing takes one cycle for the swap
+word and at most 24 cycles for the inner hits. The 16 load cycles of the next
+crossing run during those 25 cycles. One further cycle is allowed for the
+sequencer to change crossing, which gives 26 cycles against the 28 of the
+crossing period, with 2 cycles spare.
+
+A configuration change applies its writes only after every tile reports an
+empty pipeline (the AND of the ``idle`` flags), and costs about 15 cycles. The
+2 spare cycles of eight crossings give 16 cycles, so sustained traffic allows
+one configuration beat per eight crossings. Masked inner bins and empty lanes
+are skipped without a lost cycle.
+
+3.2 Latency
+-----------
+
+The latency budget counts edges from the edge that loads the broadcast
+register. An ROI that meets no contention is in the ROI output register after
+edge 11, against the specification's limit of 13 edges, so 2 cycles are spare.
+The stages are listed below.
+
+.. table:: Latency budget
+
+   ======  ===========================================  ======================
+   Edge    Stage                                        Place
+   ======  ===========================================  ======================
+   0       Broadcast register                           Top, centre of spine
+   1       Tile input register                          Tile
+   2       Compare against the active slots (Δφ         Tile
+           modulo 2\ :sup:`16`, Δt, bins, masks)
+   3       Match queue, selection of one match, Δφ      Tile
+           and Δz operands
+   4, 5    Eight 13 x 14 multiplies in two stages       Tile
+   6       Round half up, add to the inner hit          Tile
+   7       Window edges, φ wrap, z saturation, FIFO     Tile
+           write
+   8       ROI FIFO head at the tile port               Tile
+   9       Round-robin grant over 16 requests           Top
+   10      Column stage                                 Top, under each column
+   11      Final stage and ROI output register          Top, east end of spine
+   ======  ===========================================  ======================
+
+A match-queue entry holds one inner hit, its match vector and the outer values
+that the matches need. At most one entry is written a cycle, and the swap never
+changes a match in flight.
+
+3.3 Field widths
+----------------
+
+The widths of the window arithmetic follow from the field ranges of the
+interface specification, sections 3 and 4. They are derived below.
+
+.. table:: Field widths
+
+   ============================  ==================  ==========================
+   Quantity                      Width               Range
+   ============================  ==================  ==========================
+   Δφ of a pair                  13 bits, signed     \|Δφ\| ≤ angle tolerance
+                                                     ≤ 4,095
+   Δz                            13 bits, signed     -4,095 to 4,095
+   Coefficient                   14 bits, signed     -2.0 to just below 2.0,
+                                                     12 fraction bits
+   Product                       27 bits, signed     Exact for any 13 x 14 bit
+                                                     operands
+   Rounded product R(p)          14 bits, signed     \|R\| ≤ 8,190 for the
+                                                     ranges above
+   z(i) + R before saturation    15 bits, signed     -10,238 to 10,237
+   ROI fields in use             250 of 256 bits     4 x 56 + 12 + 4 + 2 + 3
+                                                     + 5
+   ============================  ==================  ==========================
+
+The 250 bits of the ROI are the four layers' windows (224 bits), the BCID, the
+bin, the bin offset, the outer slot and the inner index. The interface
+specification places the flags of both hits in four of the six remaining bits,
+so 254 bits are in use and 2 are spare. A 3-bit slot field holds up to eight
+slots, and a 5-bit index holds the 24 inner hits of a crossing.
+
+
+4 Stall
+=======
+
+4.1 What freezes
+----------------
+
+The stall register is the registered OR of the 16 ``full`` flags. While it is
+set, the top's engine and the front part of every tile hold their state
+through their clock gates, so all of them freeze on the same edge and no
+broadcast word is lost or taken twice. The back part of a tile drains its match
+queue whenever its ROI FIFO has room for all that is in flight. The behaviour
+of each unit during a stall is listed below.
+
+.. table:: Units during a stall
+
+   ==============  =====  ================  ===================================
+   Part            Level  During a stall    Contents
+   ==============  =====  ================  ===================================
+   Intake          Top    Runs              Holding registers, inner packer,
+                                            memory writes, crossing control,
+                                            error flags
+   Configuration   Top    Takes beats,      Configuration queue
+                          applies none
+   Engine          Top    Frozen            Sequencer, memory read registers,
+                                            load-bus column registers,
+                                            broadcast register
+   Merge           Top    Runs              Grant, column stages, output
+                                            queue
+   Front part      Tile   Frozen            Input register, shadow and active
+                                            slots, swap, configuration
+                                            registers, compare, match-queue
+                                            write
+   Back part       Tile   Advances when     Match-queue read, multiplies,
+                          the FIFO has      windows, ROI FIFO write
+                          room
+   FIFO read       Tile   Runs              ROI FIFO head and pop
+   ==============  =====  ================  ===================================
+
+A stall arises when ``roi_ready`` stays low long enough to fill a tile's ROI
+FIFO and match queue, or when one tile gets more matches than it turns into
+ROIs at one a cycle. The intake keeps filling the ring of the memories while
+the engine is frozen. The ring holds eight crossings (224 cycles of traffic),
+so a long stall makes every ring slot busy, and the crossings that open then
+are dropped whole by the rule of the interface specification, section 5.4.
+
+4.2 Depths and thresholds
+-------------------------
+
+The depths of the match queue and the FIFOs follow from the freeze timing.
+When a tile's queue holds 2 entries after edge e, ``full`` is set at edge e+1,
+the stall register at edge e+2, and the front part is frozen from edge e+3.
+Entries can still be written at edges e+1 and e+2, one a cycle. The resulting
+depths are listed below and agree with the interface specification, section 9.
+
+.. table:: Depths and thresholds
+
+   =====================  =====  ===============================================
+   Item                   Value  Derivation
+   =====================  =====  ===============================================
+   ``full`` threshold     2      Set at the edge after the queue holds 2
+   Match queue            4      Threshold of 2 plus the 2 entries written
+                                 before the first frozen edge
+   ROI FIFO per tile      8      Room for the ROIs in the 4 back stages plus
+                                 the grant-to-pop round trip, so one tile alone
+                                 keeps the ROI port busy
+   Output queue (top)     4      Grant, column and final stages in flight plus
+                                 one, so ``roi_ready`` has no combinational
+                                 path to a grant
+   =====================  =====  ===============================================
+
+A full crossing of 28 ROIs uses all 28 output cycles, so an output cycle that
+is lost while an ROI waits is never recovered. When a stall of the ROI port
+ends, the 16 FIFOs hold up to 128 ROIs, which keep the port busy while the
+front parts restart and the first new ROI takes its 11 edges.
+
+
+5 Memories
+==========
+
+The top holds ten two-port macros of the kit, each behind a wrapper. Both
+memories form a ring of eight crossings, and ring slots are taken in order,
+independent of the tag. The macros are listed below. Their sizes are those of
+the kit's abstracts.
+
+.. table:: Memories
+
+   ======  ======================  =====  ========================  =================
+   Memory  Macro                   Count  Organisation              Address
+   ======  ======================  =====  ========================  =================
+   Outer   ``fakeregfile_128x64``  4      Side by side, 256 bits a  {ring slot,
+           (8.36 x 33.6 um)               row, six 36-bit stored    bin}
+                                          hits in bits 215:0
+   Inner   ``fakeregfile_32x46``   6      One lane of six each,     {ring slot,
+           (6.08 x 16.8 um)               46-bit word of a stored   row}
+                                          hit, its bin and a valid
+                                          bit
+   ======  ======================  =====  ========================  =================
+
+The depths follow from the ring. The outer memory holds 8 crossings x 16 bins
+= 128 rows, one row per bin and crossing. The inner memory holds 8 crossings x
+4 rows = 32 rows, and 4 rows of six lanes hold the 24 inner hits of a
+crossing. A stored hit has no crossing tag, so six slots use 216 of the 256
+bits of an outer row. Seven slots (252 bits) still fit, and eight (288 bits)
+need a fifth outer macro.
+
+A macro keeps stale data, so the valid slot count of every outer row and the
+written rows of every inner crossing are kept in registers. The intake writes
+on the free-running clock, and the sequencer reads a crossing only after the
+intake has finished writing it, so a row is never read and written in one
+cycle. A ring slot is busy from the strobe that opens its crossing until the
+sequencer has read its last row. Each wrapper's read register holds its data
+while the engine is stalled.
+
+The macros have a typical-only Liberty view. Their timing therefore carries a
+10% derate, and every figure that rests on it is an estimate.
+
+
+6 Floorplan
+===========
+
+6.1 Regions
+-----------
+
+The die is a rectangle near 1.4:1. Data enters at the west and leaves at the
+east. The tiles route only up to M6, so the top's wires cross tiles on M7,
+which runs north to south, and the top's east-west wiring runs in the spine
+and its channels. The die has three kinds of region:
+
+* The west block spans the full height of the die. It holds the ten macros in
+  two stacks with their pins facing east, and the intake, the inner packer and
+  the sequencer east of the macros. The four outer macros stack to 134.4 um
+  and the six inner macros to 100.8 um.
+* The spine is a band of top logic across the die between tile rows 2 and 3,
+  flanked by channels. The broadcast and stall registers are placed at its
+  centre, the load-bus column register and the column stage of the merge
+  under each tile column, and the final merge stage and ROI output register at
+  its east end, next to the ROI ports.
+* The tiles form four columns and four rows east of the west block. Rows 3 and
+  4 lie north of the spine in R0, and rows 1 and 2 lie south of it in MX, so
+  the pins of every tile face the spine. Plain channels between tiles are at
+  most 10 um wide.
+
+The tile outline is sized from the tile's area after scan insertion and
+placement repair at 58% utilization. The west block and the spine are sized
+from the top's cells and macros at 52%. Both are measured at the first
+placement, and the outline is fixed at RTL freeze (section 11).
+
+6.2 Spine wiring
+----------------
+
+The grant is one-hot. Each column stage registers the word of its granted tile,
+or zero, and ORs it into the word that comes from the west, so one ROI word
+crosses any cut of the spine. The wires at a cut between two tile columns are
+counted below.
+
+.. table:: Wires at a cut of the spine
+
+   ================  ==========  ============================================
+   Group             Wires       Signals
+   ================  ==========  ============================================
+   ROI word          257         ROI data and valid
+   Load bus          224         216 hit bits, valid, bin and count
+   Broadcast word    48          Valid, kind, data, bin and index
+   Tile control      up to 48    Request, pop, ``full`` and ``idle`` of the
+                                 tiles beyond the cut
+   Global controls   a few       Stall, reset and scan controls
+   Total             about 600
+   ================  ==========  ============================================
+
+These wires run on M2, M4 and M6 of the spine and its channels. M4 (48 nm
+pitch) and M6 (64 nm pitch) alone give about 36 tracks per micrometre of band
+height, so 600 wires fill a band of about 17 um completely and a band of
+about 28 um to about 60%, before the power straps.
+
+6.3 Tile pins
+-------------
+
+A tile has 545 signal pins, all on its spine-facing edge on M5. They are
+placed in the order of the data flow (``bc_*``, ``stall``, ``ld_*``,
+``roi_*``, ``full`` and ``idle``), followed by the clock, reset, bin and scan
+pins, and ``clk`` is at the same place on every tile. At every second M5
+track (96 nm) they take about 52 um of the edge, which sets the least tile
+width. Rows 1 and 4 reach
+the spine over rows 2 and 3 on M7. The 545 wires of one tile take about 35 um
+of the crossed tile's width at the 64 nm M7 pitch, beside the M7 straps of the
+power grid.
+
+6.4 Top pins
+------------
+
+The top's pins are placed by interface, next to the logic that serves them.
+Their edges are listed below.
+
+.. table:: Top pins by edge
+
+   ================  ========================================================
+   Edge              Pins
+   ================  ========================================================
+   West              ``ohit_*``, ``ihit_*``
+   South             ``xing_strobe``, ``orbit_rst``, ``rst_n``, ``scan_en``,
+                     ``test_mode``, ``scan_in``, ``scan_out``, next to the
+                     west block
+   East              ``roi_*``, ``stat_err``
+   Southwest corner  ``clk``
+   ================  ========================================================
+
+The hit ports cross the macros on M5 to M7 to reach the intake.
+
+6.5 Layers
+----------
+
+The metal layers of each level are listed below.
+
+.. table:: Layers
+
+   ======  ====================  ============================================
+   Level   Signal layers         Power layers
+   ======  ====================  ============================================
+   Tile    M1 to M6              Rails and straps up to M6
+   Top     M1 to M7              M8 and M9 mesh, M7 straps down to the tiles,
+                                 M5 straps down to the macros
+   ======  ====================  ============================================
+
+In the top, the spine's east-west wires run on M2, M4 and M6, and the wires to
+rows 1 and 4 cross the tiles on M7. The macro pins are on M4 and the tile pins
+on M5.
+
+
+7 Power
+=======
+
+7.1 Grid
+--------
+
+The top has an M8 and M9 mesh over the whole die, fed at flip-chip bumps
+50 um apart on each rail. The feed points are the straps under each 16 um bump
+pad. The mesh connects through M7 to the M6 straps of each tile and through M5
+straps to the M4 power pins of the macros. The tile's own grid ends at M6.
+
+7.2 Static IR drop
+------------------
+
+The static drop limit is 3% per rail. The drops of the two levels add, so the
+limit is shared between them as listed below.
+
+.. table:: IR-drop shares
+
+   ======  =====  ==========================================================
+   Level   Share  Path
+   ======  =====  ==========================================================
+   Top     2.5%   Bump pad, M9 and M8 mesh, M7 straps down to each tile
+   Tile    0.5%   Tile M6 straps down to the cell rails
+   ======  =====  ==========================================================
+
+The mesh carries the current of the whole block from the bumps, while a
+tile's grid carries only its own current, fed from M7 along every M6 strap
+over the whole tile. Most of the drop is therefore in the mesh. The block is
+estimated at about 150 mW, about 1.5 W/mm2. With one feed point at each bump
+the mesh alone is estimated at about 2.7%, above the top's share, so the feed
+points are taken as the straps under the whole 16 um pad.
+
+7.3 Macro power
+---------------
+
+The static drop is computed with the power of the macros below, added to that
+of the cells from the workload.
+
+.. table:: Macro power
+
+   ========================  =====  ==============  ============
+   Macro                     Count  Power each      Total
+   ========================  =====  ==============  ============
+   ``fakeregfile_128x64``    4      1.5 mW          6.0 mW
+   ``fakeregfile_32x46``     6      0.6 mW          3.6 mW
+   ========================  =====  ==============  ============
+
+
+8 Size
+======
+
+Each level has an estimated cell count and a locked figure of twice the
+estimate. The sign-off size check allows 1.5 times the locked figure. The
+figures are listed below.
+
+.. table:: Cell counts
+
+   =======================  =========  =============  ==================
+   Level                    Estimate   Locked         Size check allows
+   =======================  =========  =============  ==================
+   Tile, six outer slots    21,000     42,000         63,000
+   Top, own logic           14,000     28,000         42,000
+   =======================  =========  =============  ==================
+
+The whole design is estimated at 16 x 21,000 + 14,000 = 350,000 placed cells
+and ten macros. The measured counts are entered in section 11.
+
+
+9 Targets
+=========
+
+9.1 Timing
+----------
+
+Timing is signed off at SS with extracted parasitics, and hold also at FF. The
+timing targets are listed below.
+
+.. table:: Timing targets
+
+   ============================  ==============================================
+   Item                          Target
+   ============================  ==============================================
+   Setup corner                  SS, 0.63 V, 100 C
+   Hold corners                  SS and FF
+   On-chip variation             5% derate, early and late, on cells and nets,
+                                 10% on the typical-only macros
+   Period, ``func``              891 ps
+   Period, ``shift``             10 ns
+   Uncertainty                   27 ps setup, 8 ps hold
+   Clock skew                    100 ps over both levels
+   Clock insertion delay         595 ps at most
+   ============================  ==============================================
+
+9.2 Port budgets
+----------------
+
+Every input is driven by BUFx4_ASAP7_75t_R, every output drives 5 fF, and
+budgets count from the mean clock arrival at the registers. The budgets in
+``func`` and the time left inside the block are listed below. In ``shift``
+every port has 2.0 ns.
+
+.. table:: Port budgets in func
+
+   ==================  =====  ======  ======  ======  =========================
+   Interface           Edge   Input   Output  Left    Ports
+   ==================  =====  ======  ======  ======  =========================
+   Hit streams         West   400 ps          464 ps  ``ohit_data``,
+                                                      ``ohit_valid``,
+                                                      ``ihit_data``,
+                                                      ``ihit_valid``
+   Stream ready        West           400 ps  464 ps  ``ohit_ready``,
+                                                      ``ihit_ready``
+   Crossing, reset     South  355 ps          509 ps  ``xing_strobe``,
+                                                      ``orbit_rst``, ``rst_n``
+   ROI stream          East           445 ps  419 ps  ``roi_data``,
+                                                      ``roi_valid``,
+                                                      ``stat_err``
+   ROI ready           East   445 ps          419 ps  ``roi_ready``
+   Scan, test mode     South  355 ps  355 ps  509 ps  ``scan_*``, ``test_mode``
+   ==================  =====  ======  ======  ======  =========================
+
+The time left inside the block (column Left) is the period less the budget and
+the setup uncertainty, before the derate. The ready outputs must be registers.
+If ready were decided from the tag of the beat in the same cycle, the path
+from ``*_data`` to ``*_ready`` would have 891 - 400 - 400 - 27 = 64 ps, while
+the shortest gate path for the decision needs about 158 ps. An early beat is
+therefore taken into a holding register, and ready falls one cycle later, as
+the interface specification gives in section 5.2.
+
+9.3 Other targets
+-----------------
+
+The physical and performance targets are listed below.
+
+.. table:: Other targets
+
+   ==================================  ========================================
+   Item                                Target
+   ==================================  ========================================
+   Outline                             Rectangle near 1.4:1, fixed at RTL
+                                       freeze
+   Utilization                         58% in the tile, 52% in the top region
+                                       (west block and spine)
+   Plain channels between tiles        10 um wide at most
+   Routing layers                      Tile M1 to M6, top M1 to M7, power on
+                                       M8 and M9
+   Static IR drop                      3% per rail, 2.5% top and 0.5% tile
+   SLVT cells                          25% of the cells of each level at most
+   Throughput                          28 cycles per crossing at most,
+                                       measured at the ROI port
+   Latency                             13 edges at most, broadcast register to
+                                       ROI output register, without contention
+   ==================================  ========================================
+
+
+10 Verification
+===============
+
+10.1 Reference model and testbench
+----------------------------------
+
+A bit-exact reference model in Python writes the stimulus and the expected ROIs
+of every run into ``tests/cases/``. The top testbench is self-checking. It
+compares the ROIs of each crossing with the model as a set, with no loss and no
+duplicate, and checks ``stat_err`` against the expected flags. The tile is
+tested where it stands, in the top testbench. Assertions in the RTL check that
+the engine and the front parts of all 16 tiles hold on every edge after the
+stall was set, and that no FIFO or queue overflows. The runs are listed below.
+
+.. table:: Testbench runs
+
+   ===================  ========================================================
+   Run                  Content
+   ===================  ========================================================
+   ``+test=workload``   Sustained load at the full crossing rate, 96 outer
+                        hits, 24 inner hits and 28 ROIs a crossing. Prints
+                        ``FIGURE cycles_per_crossing`` at the ROI port and
+                        ``FIGURE roi_latency``, and gives the activity for power
+   ``+test=stalls``     The same load with random ``roi_ready`` stalls, one
+                        tile with many matches, stalls across swap words and
+                        load cycles
+   ``+test=config``     Configuration changes between crossings, beats while
+                        crossings are queued, a fifth waiting beat
+   ``+test=errors``     Every error case of the interface specification, split
+                        beats per bin, more hits than slots
+   ``+test=ring``       ``roi_ready`` low until the ring fills, whole-crossing
+                        drops
+   ``+test=early``      The link a crossing ahead, beats in the last cycle
+                        before a strobe and at the strobe edge
+   ``+test=resets``     ``rst_n`` and ``orbit_rst`` in mid-traffic, an access
+                        in the first cycle after each reset ends
+   ``+test=edges``      Bins 0 and 15, every mask bit, φ wrap, z saturation,
+                        rounding at exactly half, largest tolerances and
+                        half-widths
+   ``+test=random``     Random traffic, several seeds
+   ===================  ========================================================
+
+10.2 Sign-off and the project's checks
+--------------------------------------
+
+Each level is signed off by the sign-off command with its own configuration,
+the tile first and then the top. The design is signed off when one clean build
+passes sign-off at both levels and the project's checks below pass. These
+checks cover what sign-off does not measure.
+
+.. table:: Project checks
+
+   ==========================  ==================================================
+   Check                       Content
+   ==========================  ==================================================
+   Scan shift simulation       A pattern through each of the 2 tile chains and
+                               the 32 top chains in ``shift``
+   Four-state simulation       No control output is unknown after reset
+   Flat timing                 The broadcast and stall paths into all 16
+                               tiles, and skew and insertion over both levels,
+                               on the final netlists and parasitics of both
+                               levels linked together
+   Floorplan and utilization   Utilization, keep-outs, pin sides, macro
+                               orientation, scan chains, routing layers
+   Remaining targets           SLVT share, channel widths, outline ratio
+   ==========================  ==================================================
+
+A check that cannot run counts as failed. What was run, and each figure with
+the run that made it, is recorded with the runs.
+
+
+11 Figures to be entered
+========================
+
+The outline is fixed at RTL freeze, and every measured figure comes from a
+run. Until a value below names its run, it is not measured.
+
+.. table:: Figures to be entered
+
+   =============================================  ===============================
+   Figure                                         Value
+   =============================================  ===============================
+   Die width and height                           to be fixed at RTL freeze
+   Tile width and height                          to be fixed at RTL freeze
+   Spine and channel heights                      to be fixed at RTL freeze
+   Tile area after scan and placement repair      from run NNN
+   Top region area (west block and spine)         from run NNN
+   Cells of the tile and of the top's own logic   from run NNN
+   Outer slots per tile                           from run NNN (six until then)
+   Clock insertion delay and skew, flat           from run NNN
+   ``cycles_per_crossing`` and ``roi_latency``    from run NNN
+   Static IR drop, top and tile                   from run NNN
+   =============================================  ===============================
