@@ -1,0 +1,9 @@
+# ============================================================================
+# malabo_roi_func.sdc    Top functional mode at 891 ps
+# ============================================================================
+
+# Scan shift and the clock-gate override are off in the functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] malabo_roi.sdc]

@@ -1,0 +1,84 @@
+# ============================================================================
+# roi_tile.sdc    Tile clock and port budgets at 891 ps
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 891 [get_ports clk]
+set_clock_uncertainty -setup 27 [get_clocks clk]
+set_clock_uncertainty -hold   8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# The budgets share each path with the top; signoff/roi_tile.toml derives them.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Broadcast word and stall (spine centre)
+# ----------------------------------------------------------------------------
+
+set broadcast_inputs [get_ports {bc_valid bc_kind[*] bc_data[*] bc_bin[*] bc_index[*] bin_id[*]}]
+
+set_input_delay {*}$outside -max 560 $broadcast_inputs
+set_input_delay {*}$outside -min   0 $broadcast_inputs
+set_input_delay {*}$outside -max 510 [get_ports stall]
+set_input_delay {*}$outside -min   0 [get_ports stall]
+
+# ----------------------------------------------------------------------------
+# Load bus (column register in the spine)
+# ----------------------------------------------------------------------------
+
+set load_inputs [get_ports {ld_valid ld_bin[*] ld_count[*] ld_hits[*]}]
+
+set_input_delay {*}$outside -max 460 $load_inputs
+set_input_delay {*}$outside -min   0 $load_inputs
+
+# ----------------------------------------------------------------------------
+# ROI output and merge grant
+# ----------------------------------------------------------------------------
+
+set_output_delay {*}$outside -max 535 [get_ports {roi_data[*]}]
+set_output_delay {*}$outside -min   0 [get_ports {roi_data[*]}]
+
+# roi_pop reaches roi_valid through gates, so these two budgets leave the
+# tile 99 ps for that path.
+set_input_delay  {*}$outside -max 310 [get_ports roi_pop]
+set_input_delay  {*}$outside -min   0 [get_ports roi_pop]
+set_output_delay {*}$outside -max 455 [get_ports roi_valid]
+set_output_delay {*}$outside -min   0 [get_ports roi_valid]
+
+# ----------------------------------------------------------------------------
+# Status flags
+# ----------------------------------------------------------------------------
+
+set_output_delay {*}$outside -max 595 [get_ports full]
+set_output_delay {*}$outside -min   0 [get_ports full]
+set_output_delay {*}$outside -max 685 [get_ports idle]
+set_output_delay {*}$outside -min   0 [get_ports idle]
+
+# ----------------------------------------------------------------------------
+# Reset, scan and test
+# ----------------------------------------------------------------------------
+
+set control_inputs [get_ports {rst_n scan_en test_mode}]
+
+set_input_delay  {*}$outside -max 610 $control_inputs
+set_input_delay  {*}$outside -min   0 $control_inputs
+set_input_delay  {*}$outside -max 495 [get_ports {scan_in[*]}]
+set_input_delay  {*}$outside -min   0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 515 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]

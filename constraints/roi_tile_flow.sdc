@@ -1,0 +1,10 @@
+# ============================================================================
+# roi_tile_flow.sdc    Tile layout constraints, scan inputs left free
+# ============================================================================
+
+source [file join [file dirname [info script]] roi_tile.sdc]
+
+# scan_en and test_mode are constant in the functional mode and switch only in
+# scan shift at 10 ns. They stay free here so that hold repair sees the shift
+# paths, and their setup to 891 ps is not asked for.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
