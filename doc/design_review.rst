@@ -1,0 +1,105 @@
+.. ============================================================================
+.. design_review.rst    Findings of the plan review and their fixes
+.. ============================================================================
+
+==================================
+Malabo-ROI design review record
+==================================
+
+The plan was reviewed by reading, before design work began, by reviewers who
+had no part in it and were given only the Malabo-ROI requirements and the
+plan, and who reported only faults that they could show with a concrete
+failing case.
+
+1 Findings
+==========
+
+Every finding led to a fix in the plan, which the Malabo-ROI specification
+and the Malabo-ROI interface specification now contain. The findings are
+listed below. The last column names the testbench run or the check that must
+pass for each fix, and its results are recorded with the runs.
+
+.. table:: Review findings
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Checked by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-1   Many matches in one tile fill its   high      The stall freezes only the      ``+test=stalls``
+          match queue. The stall freezes the            top's engine and the front
+          multiplies and the FIFO write, the            part of each tile. The back
+          queue's only exit, so ``full``                part advances whenever its
+          never clears and the engine stops             FIFO has room.
+          for good.
+   DR-2   ``roi_ready`` low for about 200     high      A ring slot stays busy until    ``+test=ring``
+          cycles. The intake reopens the                its last row is read, and
+          ring slot of a crossing that is               slots are taken in order. A
+          half broadcast, overwrites its                crossing whose slot is busy is
+          inner rows, and the new hits are              dropped whole and flagged.
+          broadcast under the old slots and
+          BCID.
+   DR-3   A beat of the next crossing is      high      Ready is a register output. An  Sign-off timing of the port
+          refused combinationally. From                 early beat waits in a holding   budgets in ``func``, and
+          ``*_data`` to ``*_ready`` this                register, and ready falls one   ``+test=early``
+          leaves 891 - 400 - 400 - 27 = 64              cycle later.
+          ps against about 158 ps of logic.
+   DR-4   An outer beat for bin 0 accepted    medium    The sequencer takes a crossing  ``+test=early``
+          in the strobe's cycle is written              only after the intake's writes
+          after an idle sequencer has read              and the packer's last flush.
+          that row, so the tile gets a stale
+          or empty row.
+   DR-5   A second beat for a bin is          medium    Beats of one bin fill its       ``+test=errors``
+          dropped, so slots beyond six can              slots in order through the
+          never fill, and with four slots a             write mask. Hits beyond the
+          third of the outer hits vanish                slot count are dropped and
+          without a flag.                               flagged.
+   DR-6   With one staging set, a             medium    A four-entry queue tagged by    ``+test=config``
+          configuration beat overwrites the             crossing. Each beat applies
+          previous one before its crossing              from the next crossing, after
+          is processed, and that crossing's             the tiles drain. A fifth
+          windows are 2 LSB too wide.                   waiting beat is dropped and
+                                                        flagged.
+   DR-7   A stall holds the swap word in the  medium    Slot loads and the swap belong  ``+test=stalls``
+          tile input register while the                 to the frozen front part.
+          slots keep running, so the swap
+          repeats on each frozen edge and
+          the active slots take the wrong
+          crossing's hits.
+   DR-8   ``rst_n`` alone in mid-traffic      medium    Both resets clear the BCID.     ``+test=resets``
+          restarts the block's crossing                 After ``rst_n`` beats are
+          count while the link's tags go on,            dropped and flagged until an
+          and every later beat is dropped               orbit reset aligns the block
+          for good.                                     and the link.
+   DR-9   Three column ROI words, the load    high      One-hot grant. Each column      Global route overflow of
+          bus and the broadcast word make               stage ORs its word into the     the top, and the project's
+          about 1,120 wires at the cut                  word from the west, so one ROI  utilization script
+          between columns 3 and 4, against              word and about 600 wires cross
+          about 950 tracks on M4 and M6 of a            any cut.
+          28 um band.
+   DR-10  A tile sized from synthesis alone   medium    Outlines are sized from the     The project's utilization
+          leaves out scan and repair, so a              area after scan insertion and   script, at placement and
+          tile sized at 58% places near 65%             placement repair, measured at   after routing
+          and routes at 70% or more.                    the first placement.
+   DR-11  A full crossing of 28 ROIs uses     medium    Throughput is measured at the   ``+test=workload``
+          every output cycle, so an output              ROI port, and the FIFO depth    (``cycles_per_crossing``)
+          cycle lost while an ROI waits, for            keeps the port busy while an
+          example when a stall ends, is                 ROI waits.
+          never recovered.
+   DR-12  At about 1.5 W/mm2, one feed point  medium    The feed points are the straps  Sign-off ``ir`` at both
+          at each bump 50 um apart gives                under each 16 um bump pad, and  levels
+          about 2.7% of drop in the top                 the 3% is split into 2.5% for
+          alone, over its share.                        the top and 0.5% for the tile.
+   DR-13  The size table calls the locked     low       The size table gives both       Sign-off ``size`` at both
+          cell figure the ceiling, while the            figures.                        levels
+          size check allows 1.5 times that
+          figure.
+   =====  ==================================  ========  ==============================  ===========================
+
+
+2 Budgets found sound
+=====================
+
+The reviewers also recomputed the memory depths, the field widths, the
+crossing schedule, the latency budget, the broadcast and stall paths, the tile
+pins against the M5 tracks, the M7 capacity over tile rows 2 and 3, and the
+clock insertion delay with LVT buffers, and showed no fault in them. The
+derived figures are given in the Malabo-ROI specification.
