@@ -30,7 +30,7 @@ CMA_TB_12).
 1.1 Levels
 ----------
 
-The design has two levels. The top level contains the logic that is shared by
+The design has two levels. The top level contains the logic that is common to
 all bins, and sixteen copies of one hardened tile each own one bin. The
 contents of each level are listed below.
 
@@ -120,10 +120,10 @@ insertion over the die, above the limit, and an LVT tree at about 445 ps.
 Two nets must reach the registers of every tile on the next edge and are never
 retimed, replicated or pipelined:
 
-* the broadcast word, from the broadcast register to each tile's input
-  register;
-* the stall, from the stall register (the registered OR of the 16 ``full``
-  flags) to the enable of each tile's front clock gate.
+* The broadcast word, from the broadcast register to the input register of
+  each tile.
+* The stall, from the stall register (the registered OR of the 16 ``full``
+  flags) to the enable of the front clock gate of each tile.
 
 Both registers are placed at the centre of the tile array in the spine, which
 makes the farthest tile pin about 210 um of wire away. Estimated at SS before
@@ -505,7 +505,7 @@ straps to the M4 power pins of the macros. The tile's own grid ends at M6.
 ------------------
 
 The static drop limit is 3% per rail. The drops of the two levels add, so the
-limit is shared between them as listed below.
+limit is divided between them as listed below.
 
 .. table:: IR-drop shares
 
