@@ -145,8 +145,10 @@ may be added where a group of registers holds its value for many cycles.
 --------
 
 Every flip-flop is a scan flip-flop. The kit's scan flop has no asynchronous
-reset, so every reset of the design is synchronous. Scan is inserted after
-synthesis, and in the RTL ``scan_out`` is driven low. In the ``shift`` mode
+reset, so every reset of the design is synchronous. Scan is inserted in the
+layout flow. The flops are swapped to scan flops after the floorplan, and the
+chains are stitched by location after a first global placement. In the RTL
+``scan_out`` is driven low. In the ``shift`` mode
 (``scan_en`` and ``test_mode`` both 1) the clock runs at 100 MHz and every port
 has 2.0 ns. The chains are listed below.
 
