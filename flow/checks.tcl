@@ -1,0 +1,141 @@
+# ============================================================================
+# checks.tcl    Checks that stop the layout flow
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# The timer only warns where a constraint names nothing, so every such
+# warning of read_sdc is raised to an error here.
+proc read_constraints {files} {
+    foreach file $files {
+        tee -variable log -quiet [list read_sdc $file]
+        puts -nonewline $log
+        set misses {}
+        foreach line [split $log "\n"] {
+            if {[regexp {not found|does nothing|matches nothing|is empty|no objects} $line]} {
+                lappend misses $line
+            }
+        }
+        if {[llength $misses] > 0} {
+            error "constraints in $file match nothing:\n[join $misses \n]"
+        }
+    }
+}
+
+proc check_constraints {} {
+    tee -variable log -quiet {
+        check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+    }
+    puts -nonewline $log
+    if {[regexp {Warning} $log]} {
+        error "timing setup is incomplete: unconstrained endpoints, unclocked registers, loops or unreached generated clocks"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc block_instances {} {
+    set blocks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend blocks $inst
+        }
+    }
+    return $blocks
+}
+
+# Every macro must be fixed, inside the core, on the manufacturing grid and
+# clear of every other macro.
+proc check_macros {} {
+    set block  [ord::get_db_block]
+    set tech   [ord::get_db_tech]
+    set grid   [$tech getManufacturingGrid]
+    set core   [$block getCoreArea]
+    set faults {}
+
+    set blocks [block_instances]
+    foreach inst $blocks {
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+                || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name lies outside the core"
+        }
+        set origin [$inst getLocation]
+        if {[lindex $origin 0] % $grid != 0 || [lindex $origin 1] % $grid != 0} {
+            lappend faults "$name is off the manufacturing grid at $origin"
+        }
+    }
+
+    set count [llength $blocks]
+    for {set i 0} {$i < $count} {incr i} {
+        set box_a [[lindex $blocks $i] getBBox]
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+            set box_b [[lindex $blocks $j] getBBox]
+            if {[$box_a xMin] < [$box_b xMax] && [$box_b xMin] < [$box_a xMax]
+                    && [$box_a yMin] < [$box_b yMax] && [$box_b yMin] < [$box_a yMax]} {
+                lappend faults "[[lindex $blocks $i] getName] overlaps [[lindex $blocks $j] getName]"
+            }
+        }
+    }
+
+    if {[llength $faults] > 0} {
+        error "illegal macros:\n[join $faults \n]"
+    }
+    puts "Macros: $count legal"
+}
+
+# ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+
+proc check_supplies {} {
+    set faults {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set type [[$iterm getMTerm] getSigType]
+            if {$type ni {POWER GROUND}} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || $net eq ""} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is unconnected"
+            } elseif {[$net getSigType] ne $type} {
+                lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on [$net getName]"
+            }
+        }
+    }
+    if {[llength $faults] > 0} {
+        set shown [lrange $faults 0 19]
+        error "[llength $faults] supply pins are not on their supply:\n[join $shown \n]"
+    }
+
+    foreach net {VDD VSS} {
+        if {[catch {check_power_grid -net $net} message]} {
+            error "supply net $net is not connected: $message"
+        }
+    }
+    puts "Supplies: every pin on its net, grid connected"
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+proc check_legal_placement {report} {
+    if {[catch {check_placement -verbose -report_file_name $report} message]} {
+        error "placement is not legal: $message"
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![$inst isPlaced]} {
+            error "[$inst getName] is not placed"
+        }
+    }
+}

@@ -1,0 +1,98 @@
+# ============================================================================
+# layout.mk    Layout stages of the tile and the top
+# ============================================================================
+
+# Included by the Makefile after tools/tools.mk, which gives $(PNR).
+
+LAYOUT_TILE_DIR     := build/roi_tile/layout
+LAYOUT_TOP_DIR      := build/malabo_roi/layout
+LAYOUT_TILE_NETLIST ?= build/roi_tile/synth/roi_tile.v
+LAYOUT_TOP_NETLIST  ?= build/malabo_roi/synth/malabo_roi.v
+LAYOUT_PICTURE_DIR  := doc/images
+
+LAYOUT_COMMON := flow/libraries.tcl flow/checks.tcl
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the digest of a stage's inputs and settings, and is rewritten
+# only when that changes, so a stage is redone when its inputs change and not
+# when they are merely touched.
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2); tclsh flow/settings_digest.tcl $(3); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# Runs one stage script with its log beside the results: script, folder,
+# log name, environment
+define run_stage
+	@echo "layout: $(2)/$(3)"
+	@env $(4) $(PNR) -exit $(1) > $(2)/$(3).log 2>&1 \
+		|| { tail -n 30 $(2)/$(3).log; exit 1; }
+endef
+
+.PHONY: layout-stamps
+layout-stamps:
+
+# ----------------------------------------------------------------------------
+# Tile
+# ----------------------------------------------------------------------------
+
+TILE_SETTINGS := flow/roi_tile.tcl
+TILE_ENV       = LAYOUT_SETTINGS=$(TILE_SETTINGS) LAYOUT_OUT=$(LAYOUT_TILE_DIR) \
+                 LAYOUT_NETLIST=$(LAYOUT_TILE_NETLIST) \
+                 LAYOUT_SDC="constraints/roi_tile_flow.sdc"
+
+$(LAYOUT_TILE_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TILE_NETLIST)
+	$(call stamp,$@,$(LAYOUT_TILE_NETLIST) constraints/roi_tile.sdc \
+		constraints/roi_tile_flow.sdc $(LAYOUT_COMMON) flow/floorplan.tcl \
+		flow/tile_floorplan.tcl flow/scan_swap.tcl flow/tile_grid.tcl, \
+		$(TILE_SETTINGS) design floorplan pins taps grid scan)
+
+$(LAYOUT_TILE_DIR)/global_place.stamp: layout-stamps
+	$(call stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
+		$(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl, \
+		$(TILE_SETTINGS) design scan place)
+
+$(LAYOUT_TILE_DIR)/place.stamp: layout-stamps
+	$(call stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
+		$(LAYOUT_COMMON) flow/place.tcl, $(TILE_SETTINGS) design place)
+
+$(LAYOUT_TILE_DIR)/1_floorplan.odb: $(LAYOUT_TILE_DIR)/floorplan.stamp
+	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_TILE_DIR),1_floorplan,$(TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/2_stitch.odb: $(LAYOUT_TILE_DIR)/1_floorplan.odb \
+		$(LAYOUT_TILE_DIR)/global_place.stamp
+	$(call run_stage,flow/global_place.tcl,$(LAYOUT_TILE_DIR),2_stitch,$(TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/3_place.odb: $(LAYOUT_TILE_DIR)/2_stitch.odb \
+		$(LAYOUT_TILE_DIR)/place.stamp
+	$(call run_stage,flow/place.tcl,$(LAYOUT_TILE_DIR),3_place,$(TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/3_place.def $(LAYOUT_TILE_DIR)/3_place.v: $(LAYOUT_TILE_DIR)/3_place.odb
+
+# Timing of the placed tile in each mode
+$(LAYOUT_TILE_DIR)/reports/timing_%.txt: $(LAYOUT_TILE_DIR)/3_place.odb \
+		constraints/roi_tile.sdc constraints/roi_tile_%.sdc flow/timing.tcl
+	$(call run_stage,flow/timing.tcl,$(LAYOUT_TILE_DIR),timing_$*,$(TILE_ENV) \
+		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/roi_tile_$*.sdc)
+
+# Views for the top: the LEF, and timing from constraints without drivers
+$(LAYOUT_TILE_DIR)/view_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib &: \
+		$(LAYOUT_TILE_DIR)/3_place.odb flow/abstract.tcl \
+		$(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
+	$(call run_stage,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract,$(TILE_ENV) \
+		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc)
+
+.PHONY: layout-tile layout-tile-placed
+layout-tile-placed: $(LAYOUT_TILE_DIR)/3_place.def
+layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
+		$(LAYOUT_TILE_DIR)/reports/timing_func.txt \
+		$(LAYOUT_TILE_DIR)/reports/timing_shift.txt \
+		$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib

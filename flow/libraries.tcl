@@ -1,0 +1,67 @@
+# ============================================================================
+# libraries.tcl    Kit views, slow corner and wire models
+# ============================================================================
+
+set platform     $::env(FLOW_HOME)/platforms/asap7
+set library_dir  $platform/lib/NLDM
+set lef_dir      $platform/lef
+
+# ----------------------------------------------------------------------------
+# Technology and cell views
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+    global design lef_dir
+
+    read_lef $lef_dir/asap7_tech_1x_201209.lef
+    foreach flavour $design(flavours) {
+        read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach macro $design(macros) {
+        read_lef $lef_dir/$macro.lef
+    }
+    foreach block_lef $design(block_lefs) {
+        read_lef $block_lef
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Slow corner Liberty, cells kept out of repair, wire models
+# ----------------------------------------------------------------------------
+
+proc read_timing_views {} {
+    global design library_dir platform
+
+    # Sequential cells first, so that their library sets the units
+    foreach flavour $design(register_flavours) {
+        read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+    }
+    foreach flavour $design(flavours) {
+        read_liberty $library_dir/asap7sc7p5t_AO_${flavour}VT_SS_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_OA_${flavour}VT_SS_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz
+    }
+    foreach macro $design(macros) {
+        read_liberty $library_dir/$macro.lib
+    }
+    foreach block_lib $design(block_libs) {
+        read_liberty $block_lib
+    }
+
+    # DFFHQx4 has no scan twin, and neither latches nor negative-edge or
+    # set/reset flops belong in a design of rising-edge scan flops.
+    set_dont_use {
+        *x1p*_ASAP7_75t_*
+        *xp*_ASAP7_75t_*
+        DFFHQx4_ASAP7_75t_*
+        DFFL*_ASAP7_75t_*
+        DFFASRHQN*_ASAP7_75t_*
+        SDFL*_ASAP7_75t_*
+        ICG*_ASAP7_75t_*
+        DHL*_ASAP7_75t_*
+        DLL*_ASAP7_75t_*
+    }
+
+    source $platform/setRC.tcl
+}

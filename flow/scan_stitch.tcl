@@ -1,0 +1,184 @@
+# ============================================================================
+# scan_stitch.tcl    Scan chains stitched by placed location
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc scan_flops {} {
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} {
+            lappend flops [list $inst {*}[centre $inst]]
+        }
+    }
+    return $flops
+}
+
+# Splits a list of {inst x y} into parts of equal count along x
+proc split_by_x {flops parts} {
+    set sorted [lsort -integer -index 1 $flops]
+    set count  [llength $sorted]
+    set groups {}
+    for {set part 0} {$part < $parts} {incr part} {
+        set first [expr {$part * $count / $parts}]
+        set last  [expr {($part + 1) * $count / $parts - 1}]
+        lappend groups [lrange $sorted $first $last]
+    }
+    return $groups
+}
+
+# Orders a group in vertical strips, up one strip and down the next, so that
+# a chain with an even number of strips ends on the edge where it began.
+proc snake_order {flops strips} {
+    set order {}
+    set strip 0
+    foreach group [split_by_x $flops $strips] {
+        if {$strip % 2 == 0} {
+            set group [lsort -integer -increasing -index 2 $group]
+        } else {
+            set group [lsort -integer -decreasing -index 2 $group]
+        }
+        foreach flop $group {
+            lappend order [lindex $flop 0]
+        }
+        incr strip
+    }
+    return $order
+}
+
+# Links the flops from head_net, SI to QN, and returns the net of the last QN
+proc stitch {flops head_net} {
+    set previous $head_net
+    foreach inst $flops {
+        [$inst findITerm SI] connect $previous
+        set previous [[$inst findITerm QN] getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+            [$inst findITerm QN] connect $previous
+        }
+    }
+    return $previous
+}
+
+# Removes the tie or buffer that drives an output port in the netlist, and
+# any cell that drove only that one
+proc free_port_net {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
+            $iterm disconnect
+        }
+    }
+    while {[llength $drivers] > 0} {
+        set inst [lindex $drivers 0]
+        set drivers [lrange $drivers 1 end]
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {$loads + [llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+            }
+        }
+        if {$loads > 0} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                foreach source [[$iterm getNet] getITerms] {
+                    if {[$source isOutputSignal]} {
+                        lappend drivers [$source getInst]
+                    }
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+    }
+    return $net
+}
+
+# A buffer at the end of each chain keeps the port off the functional net
+proc drive_port {source_net port buffer_master} {
+    set block [ord::get_db_block]
+    set port_net [free_port_net $port]
+    set name [string map {[ _ ] _} $port]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_driver]
+    [$buffer findITerm A] connect $source_net
+    [$buffer findITerm Y] connect $port_net
+    return $buffer
+}
+
+# ----------------------------------------------------------------------------
+# Tile chains
+# ----------------------------------------------------------------------------
+
+# Two chains, one in each half of the tile, from scan_in[c] to scan_out[c]
+set flops [scan_flops]
+set buffer_master [$db findMaster $scan(buffer)]
+
+if {$design(top) eq "roi_tile"} {
+    set chain 0
+    foreach group [split_by_x $flops $scan(chains)] {
+        set order [snake_order $group $scan(strips)]
+        set head  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set tail  [stitch $order $head]
+        drive_port $tail "scan_out\[$chain\]" $buffer_master
+        puts "Scan chain $chain: [llength $order] flops"
+        incr chain
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Top chains
+# ----------------------------------------------------------------------------
+
+# Chain k takes the top flops nearest tile k/2, in two halves, ahead of that
+# tile's chain k mod 2: scan_in[k], top flops, tile scan_in, tile chain,
+# tile scan_out, scan_out[k].
+if {$design(top) ne "roi_tile"} {
+    set tiles {}
+    for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
+        set inst [$block findInst [format $scan(tile_instance) $tile]]
+        if {$inst eq "NULL"} {
+            error "no tile instance [format $scan(tile_instance) $tile]"
+        }
+        lappend tiles [list $inst {*}[centre $inst]]
+        set near($tile) {}
+    }
+
+    foreach flop $flops {
+        lassign $flop inst x y
+        set best 0
+        set best_distance inf
+        for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
+            lassign [lindex $tiles $tile] tile_inst tile_x tile_y
+            set distance [expr {abs($x - $tile_x) + abs($y - $tile_y)}]
+            if {$distance < $best_distance} {
+                set best_distance $distance
+                set best $tile
+            }
+        }
+        lappend near($best) $flop
+    }
+
+    for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
+        set tile_inst [lindex $tiles $tile 0]
+        set halves [split_by_x $near($tile) 2]
+        for {set half 0} {$half < 2} {incr half} {
+            set chain [expr {2 * $tile + $half}]
+            set tile_input [$tile_inst findITerm "scan_in\[$half\]"]
+            $tile_input disconnect
+            set order [snake_order [lindex $halves $half] $scan(strips)]
+            set head  [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            set tail  [stitch $order $head]
+            $tile_input connect $tail
+            puts "Scan chain $chain: [llength $order] top flops ahead of [$tile_inst getName] chain $half"
+        }
+    }
+}
