@@ -11,6 +11,10 @@ LAYOUT_TOP_NETLIST  ?= build/malabo_roi/synth/malabo_roi.v
 LAYOUT_PICTURE_DIR  := doc/images
 
 LAYOUT_COMMON := flow/libraries.tcl flow/checks.tcl
+LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_CELL_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
+                   $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -96,3 +100,12 @@ layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
 		$(LAYOUT_TILE_DIR)/reports/timing_func.txt \
 		$(LAYOUT_TILE_DIR)/reports/timing_shift.txt \
 		$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib
+
+# Floorplan and scan targets of the placed tile
+.PHONY: layout-check-tile
+layout-check-tile: $(LAYOUT_TILE_DIR)/3_place.def scripts/check_floorplan.tcl
+	CHECK_SETTINGS=$(TILE_SETTINGS) CHECK_DEF=$(LAYOUT_TILE_DIR)/3_place.def \
+		CHECK_LEFS="$(LAYOUT_CELL_LEFS)" $(PNR) -exit scripts/check_floorplan.tcl \
+		> $(LAYOUT_TILE_DIR)/check_floorplan.log 2>&1 \
+		|| { grep -v '^read ' $(LAYOUT_TILE_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TILE_DIR)/check_floorplan.log

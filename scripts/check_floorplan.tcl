@@ -1,0 +1,446 @@
+# ============================================================================
+# check_floorplan.tcl    Placed design against the floorplan and scan targets
+# ============================================================================
+
+# The layout's settings, the placed DEF and its LEF files, technology first
+source $::env(CHECK_SETTINGS)
+set def_file  $::env(CHECK_DEF)
+set lef_files $::env(CHECK_LEFS)
+
+# ----------------------------------------------------------------------------
+# Targets of the specification (Floorplan, Layers, Scan)
+# ----------------------------------------------------------------------------
+
+set target(roi_tile,utilization)     58.0
+set target(malabo_roi,utilization)   52.0
+set target(utilization_band)          2.0
+set target(roi_tile,top_layer)       M6
+set target(malabo_roi,top_layer)     M7
+set target(roi_tile,supply_layer)    M6
+set target(malabo_roi,supply_layer)  M9
+set target(roi_tile,chains)          2
+set target(malabo_roi,chains)        32
+set target(tile_pin_layer)           M5
+set target(channel_max)              10.0
+set target(aspect_low)               1.3
+set target(aspect_high)              1.5
+
+set level  $design(top)
+set faults {}
+set passes 0
+
+proc fault {text} {
+    global faults
+    lappend faults $text
+    puts "FAIL  $text"
+}
+
+proc pass {text} {
+    global passes
+    incr passes
+    puts "pass  $text"
+}
+
+proc judge {ok text} {
+    if {$ok} {
+        pass $text
+    } else {
+        fault $text
+    }
+}
+
+foreach lef $lef_files {
+    read_lef $lef
+}
+read_def $def_file
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+
+proc layer_number {name} {
+    return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set top_signal [lindex [split $design(signal_layers) -] 1]
+set top_clock  [lindex [split $design(clock_layers) -] 1]
+judge [expr {[layer_number $top_signal] <= [layer_number $target($level,top_layer)]}] \
+    "signal layers end at $top_signal, limit $target($level,top_layer)"
+judge [expr {[layer_number $top_clock] <= [layer_number $target($level,top_layer)]}] \
+    "clock layers end at $top_clock, limit $target($level,top_layer)"
+
+set highest_supply 0
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        continue
+    }
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+                set highest_supply [expr {max($highest_supply, [$layer getRoutingLevel])}]
+            }
+        }
+    }
+}
+judge [expr {$highest_supply == [layer_number $target($level,supply_layer)]}] \
+    "power grid reaches M$highest_supply, planned $target($level,supply_layer)"
+
+set highest_pin 0
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set highest_pin [expr {max($highest_pin, [[$box getTechLayer] getRoutingLevel])}]
+        }
+    }
+}
+judge [expr {$highest_pin <= [layer_number $target($level,top_layer)]}] \
+    "port pins reach M$highest_pin, limit $target($level,top_layer)"
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+# Tile: cells and taps over the core. Top: the top's cells and the register
+# files over the rows of the west block and the spine.
+set core      [$block getCoreArea]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        if {[string match fakeregfile* [$master getName]]} {
+            set macro_area [expr {$macro_area + $area}]
+        }
+    } elseif {![$master isFiller]} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+if {$level eq "roi_tile"} {
+    set region_area [expr {[um [$core dx]] * [um [$core dy]]}]
+} else {
+    set region_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set region_area [expr {$region_area + [um [$box dx]] * [um [$box dy]]}]
+    }
+    set region_area [expr {$region_area + $macro_area}]
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $region_area}]
+judge [expr {abs($utilization - $target($level,utilization)) <= $target(utilization_band)}] \
+    [format "utilization %.1f%%, target %.0f%% within %.0f points" \
+        $utilization $target($level,utilization) $target(utilization_band)]
+judge [expr {abs(100.0 * $floorplan(utilization) - $target($level,utilization)) < 0.01}] \
+    [format "settings size the outline at %.0f%%" [expr {100.0 * $floorplan(utilization)}]]
+
+# ----------------------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------------------
+
+set outside 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        incr outside
+    }
+}
+judge [expr {$outside == 0}] "$outside cells outside the core"
+
+if {$level ne "roi_tile"} {
+    set blocked 0
+    set halo [expr {round($floorplan(macro_halo) * $dbu)}]
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} {
+            continue
+        }
+        set keep [$macro getBBox]
+        set x0 [expr {[$keep xMin] - $halo}]
+        set y0 [expr {[$keep yMin] - $halo}]
+        set x1 [expr {[$keep xMax] + $halo}]
+        set y1 [expr {[$keep yMax] + $halo}]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                incr blocked
+            }
+        }
+    }
+    judge [expr {$blocked == 0}] "$blocked cells within $floorplan(macro_halo) um of a macro or tile"
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+proc pin_edge {bterm} {
+    set die [[ord::get_db_block] getDieArea]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {[$box yMin] == [$die yMin]} {
+        return south
+    } elseif {[$box yMax] == [$die yMax]} {
+        return north
+    } elseif {[$box xMin] == [$die xMin]} {
+        return west
+    } elseif {[$box xMax] == [$die xMax]} {
+        return east
+    }
+    return inside
+}
+
+proc pin_layer {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [[$box getTechLayer] getName]
+}
+
+proc pin_x {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+
+proc pin_y {bterm} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    return [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc ports_matching {pattern} {
+    set found {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[string match $pattern [$bterm getName]]} {
+            lappend found $bterm
+        }
+    }
+    set names {}
+    foreach bterm $found {
+        lappend names [list [$bterm getName] $bterm]
+    }
+    set sorted {}
+    foreach entry [lsort -dictionary -index 0 $names] {
+        lappend sorted [lindex $entry 1]
+    }
+    return $sorted
+}
+
+if {$level eq "roi_tile"} {
+    set wrong {}
+    set ordered {}
+    foreach pattern $pins(order) {
+        foreach bterm [ports_matching $pattern] {
+            if {[lsearch -exact $ordered $bterm] < 0} {
+                lappend ordered $bterm
+            }
+        }
+    }
+    foreach bterm $ordered {
+        if {[pin_edge $bterm] ne $pins(edge) || [pin_layer $bterm] ne $target(tile_pin_layer)} {
+            lappend wrong [$bterm getName]
+        }
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    judge [expr {[llength $wrong] == 0 && [llength $ordered] == $signal_ports}] \
+        "[llength $ordered] of $signal_ports pins on the $pins(edge) edge on $target(tile_pin_layer) ([llength $wrong] elsewhere)"
+
+    set out_of_order 0
+    set last -1
+    foreach bterm $ordered {
+        if {[pin_x $bterm] <= $last} {
+            incr out_of_order
+        }
+        set last [pin_x $bterm]
+    }
+    judge [expr {$out_of_order == 0}] "pins in the order of the data flow ($out_of_order out of order)"
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+proc is_repeater {master} {
+    return [regexp {^(BUF|INV|HB)} [$master getName]]
+}
+
+# Where a net leads along a chain, through buffers and inverters: scan inputs
+# of flops, tile scan inputs and output ports
+proc chain_targets {net} {
+    set targets {}
+    set pending [list $net]
+    set seen {}
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[lsearch -exact $seen $net] >= 0} {
+            continue
+        }
+        lappend seen $net
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            set pin    [[$iterm getMTerm] getName]
+            if {[string match SDFH* [$master getName]] && $pin eq "SI"} {
+                lappend targets [list flop $inst]
+            } elseif {[$master isBlock] && [string match scan_in* $pin]} {
+                lappend targets [list tile $inst $pin]
+            } elseif {[is_repeater $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT"} {
+                lappend targets [list port [$bterm getName]]
+            }
+        }
+    }
+    return $targets
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+set plain_flops 0
+foreach inst [$block getInsts] {
+    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+        incr plain_flops
+    }
+}
+judge [expr {$plain_flops == 0}] "$plain_flops flops without scan, $scan_flops scan flops"
+
+set chained 0
+set chain_faults 0
+set lengths {}
+for {set chain 0} {$chain < $target($level,chains)} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL"} {
+        fault "no port scan_in\[$chain\]"
+        incr chain_faults
+        continue
+    }
+    set net    [$bterm getNet]
+    set length 0
+    set tiles  {}
+    set end    ""
+    while {$end eq ""} {
+        set targets [chain_targets $net]
+        set next {}
+        foreach entry $targets {
+            if {[lindex $entry 0] ne "port" || [string match scan_out* [lindex $entry 1]]} {
+                lappend next $entry
+            }
+        }
+        if {[llength $next] != 1} {
+            set end "a break or fork ([llength $next] successors)"
+            break
+        }
+        set entry [lindex $next 0]
+        switch [lindex $entry 0] {
+            flop {
+                set inst [lindex $entry 1]
+                if {[info exists on_chain($inst)]} {
+                    set end "a loop at [$inst getName]"
+                    break
+                }
+                set on_chain($inst) $chain
+                incr length
+                set net [[$inst findITerm QN] getNet]
+            }
+            tile {
+                lassign $entry kind inst pin
+                lappend tiles "[$inst getName]/$pin"
+                set out_pin [string map {scan_in scan_out} $pin]
+                set net [[$inst findITerm $out_pin] getNet]
+            }
+            port {
+                set end [lindex $entry 1]
+            }
+        }
+    }
+    incr chained $length
+    lappend lengths $length
+    set expected "scan_out\[$chain\]"
+    set ok [expr {$end eq [subst $expected]}]
+    if {$level ne "roi_tile"} {
+        set tile_pin [format "$scan(tile_instance)/scan_in\[%d\]" [expr {$chain / 2}] [expr {$chain % 2}]]
+        set ok [expr {$ok && [llength $tiles] == 1 && [lindex $tiles 0] eq $tile_pin}]
+    }
+    if {!$ok} {
+        incr chain_faults
+        fault "chain $chain ends at $end after $length flops, through tiles {$tiles}"
+    }
+}
+judge [expr {$chain_faults == 0}] \
+    "$target($level,chains) chains from scan_in to scan_out, flops per chain [lsort -integer $lengths]"
+judge [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on a chain"
+
+# Every scan enable traced back to the port, with an even count of inversions
+set enable_faults 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    set inversions 0
+    set steps 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $steps < 64} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || ![is_repeater [$driver getMaster]]} {
+            set net NULL
+            break
+        }
+        if {[string match INV* [[$driver getMaster] getName]]} {
+            incr inversions
+        }
+        set net [[$driver findITerm A] getNet]
+        incr steps
+    }
+    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne $scan(enable) || $inversions % 2} {
+        incr enable_faults
+    }
+}
+judge [expr {$enable_faults == 0}] "scan enable reaches every scan flop ($enable_faults do not)"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+puts "$passes passed, [llength $faults] failed"
+if {[llength $faults] > 0} {
+    exit 1
+}
