@@ -1,0 +1,33 @@
+// ============================================================================
+// fakeregfile_32x46.sv    Behavioural model of the 32x46 register file
+// ============================================================================
+
+module fakeregfile_32x46 (
+    input  logic        rclk,
+    input  logic        wclk,
+    input  logic        ren_in,
+    input  logic        wen_in,
+    input  logic [4:0]  raddr_in,
+    input  logic [4:0]  waddr_in,
+    input  logic [45:0] wdata_in,
+    input  logic [45:0] wmask_in,
+    output logic [45:0] rdata_out
+);
+
+    logic [45:0] rows [32];
+
+    // masked write
+    always_ff @(posedge wclk) begin
+        if (wen_in) begin
+            rows[waddr_in] <= (rows[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+        end
+    end
+
+    // registered read
+    always_ff @(posedge rclk) begin
+        if (ren_in) begin
+            rdata_out <= rows[raddr_in];
+        end
+    end
+
+endmodule

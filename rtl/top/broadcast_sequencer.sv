@@ -1,0 +1,252 @@
+// ============================================================================
+// broadcast_sequencer.sv    Swap, configuration and inner hit words in order
+// ============================================================================
+
+module broadcast_sequencer
+  import roi_pkg::*;
+(
+    input  logic                         clk,
+    input  logic                         rst_n,
+
+    // crossings loaded, swapped and released
+    input  logic [3:0]                   load_pointer,
+    output logic [3:0]                   swap_pointer,
+    output logic                         swap_recent,
+    output logic [3:0]                   release_pointer,
+
+    // crossing records
+    input  logic [RING*BCID_BITS-1:0]    slot_bcid,
+    output logic [2:0]                   record_slot,
+    input  logic [4:0]                   record_total,
+    input  logic [INNER_MAX*4-1:0]       record_bins,
+
+    // configuration queue head
+    input  logic                         config_valid,
+    input  logic [3:0]                   config_ordinal,
+    input  logic [3:0]                   config_count,
+    input  logic [239:0]                 config_writes,
+    output logic                         config_pop,
+
+    // tiles drained
+    input  logic [BINS-1:0]              tile_idle,
+    input  logic                         broadcast_busy,
+
+    // inner memory read port
+    output logic                         read_enable,
+    output logic [4:0]                   read_address,
+
+    // word leaving the memory
+    output logic                         word_valid,
+    output logic [1:0]                   word_kind,
+    output logic [23:0]                  word_payload,
+    output logic [2:0]                   word_lane,
+    output logic [INDEX_BITS-1:0]        word_index
+);
+
+    typedef enum logic [1:0] {
+        IDLE,
+        DRAIN,
+        CONFIGURE,
+        HITS
+    } state_t;
+
+    state_t                  state;
+    logic [INNER_MAX-1:0]    pending;
+    logic [2:0]              slot;
+    logic [3:0]              write_index;
+    logic [BINS-1:0]         inner_enable;
+    logic [2:0]              quiet;
+    logic                    all_idle;
+
+    // item registers, in front of the memory
+    logic                    item_valid;
+    logic [1:0]              item_kind;
+    logic [23:0]             item_payload;
+    logic [1:0]              item_row;
+    logic [2:0]              item_lane;
+    logic [INDEX_BITS-1:0]   item_index;
+
+    // ------------------------------------------------------------------------
+    // Decisions
+    // ------------------------------------------------------------------------
+
+    logic                  loaded;
+    logic                  config_due;
+    logic                  config_before;
+    logic                  config_last;
+    logic [23:0]           config_write;
+    logic [INNER_MAX-1:0]  enabled;
+    logic [INNER_MAX-1:0]  first;
+    logic [INNER_MAX-1:0]  pending_left;
+    logic [4:0]            first_index;
+
+    assign loaded      = swap_pointer != load_pointer;
+    assign record_slot = swap_pointer[2:0];
+
+    // a beat is due once its own crossing has been broadcast
+    assign config_before   = 4'(config_ordinal - swap_pointer) > 4'd7;
+    assign config_due      = config_valid & config_before;
+    assign config_last     = (config_count == 4'd0) | (write_index == config_count - 4'd1);
+    assign config_write    = config_writes[24*write_index +: 24];
+
+    // inner hits of the crossing that the tiles will pair
+    always_comb begin
+        for (int index = 0; index < INNER_MAX; index++) begin
+            enabled[index] = (5'(index) < record_total) & inner_enable[record_bins[4*index +: 4]];
+        end
+    end
+
+    assign first        = pending & (~pending + 1'b1);
+    assign pending_left = pending & ~first;
+
+    always_comb begin
+        first_index = '0;
+        for (int index = 0; index < INNER_MAX; index++) begin
+            if (first[index]) begin
+                first_index = 5'(index);
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // State machine
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            state           <= IDLE;
+            pending         <= '0;
+            slot            <= '0;
+            write_index     <= '0;
+            inner_enable    <= '1;
+            swap_pointer    <= '0;
+            swap_recent     <= 1'b0;
+            release_pointer <= '0;
+            item_valid      <= 1'b0;
+            item_kind       <= BC_HIT;
+        end else begin
+            swap_recent <= 1'b0;
+            item_valid  <= 1'b0;
+            case (state)
+                IDLE: begin
+                    if (loaded && config_due) begin
+                        state <= DRAIN;
+                    end else if (loaded) begin
+                        item_valid   <= 1'b1;
+                        item_kind    <= BC_SWAP;
+                        pending      <= enabled;
+                        slot         <= swap_pointer[2:0];
+                        swap_pointer <= swap_pointer + 1'b1;
+                        swap_recent  <= 1'b1;
+                        if (enabled == '0) begin
+                            release_pointer <= release_pointer + 1'b1;
+                        end else begin
+                            state <= HITS;
+                        end
+                    end
+                end
+                DRAIN: begin
+                    if (quiet[2] && all_idle) begin
+                        state       <= CONFIGURE;
+                        write_index <= '0;
+                    end
+                end
+                CONFIGURE: begin
+                    if (!config_due) begin
+                        state <= IDLE;
+                    end else begin
+                        if (config_count != 4'd0) begin
+                            item_valid <= 1'b1;
+                            item_kind  <= BC_CONFIG;
+                            if (config_write[23:20] == ADDR_MASK[7:4]) begin
+                                inner_enable[config_write[19:16]] <= config_write[1];
+                            end
+                        end
+                        if (config_last) begin
+                            write_index <= '0;
+                        end else begin
+                            write_index <= write_index + 1'b1;
+                        end
+                    end
+                end
+                HITS: begin
+                    item_valid <= 1'b1;
+                    item_kind  <= BC_HIT;
+                    pending    <= pending_left;
+                    if (pending_left == '0) begin
+                        release_pointer <= release_pointer + 1'b1;
+                        state           <= IDLE;
+                    end
+                end
+                default: begin
+                    state <= IDLE;
+                end
+            endcase
+        end
+    end
+
+    assign config_pop = (state == CONFIGURE) & config_due & config_last;
+
+    // item payload and position
+    always_ff @(posedge clk) begin
+        if (state == IDLE) begin
+            item_payload <= {12'b0, slot_bcid[BCID_BITS*swap_pointer[2:0] +: BCID_BITS]};
+        end else begin
+            item_payload <= config_write;
+        end
+        item_row   <= 2'(first_index / 5'd6);
+        item_lane  <= 3'(first_index % 5'd6);
+        item_index <= first_index;
+    end
+
+    // ------------------------------------------------------------------------
+    // Memory read and word stage
+    // ------------------------------------------------------------------------
+
+    assign read_enable  = item_valid & (item_kind == BC_HIT);
+    assign read_address = {slot, item_row};
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            word_valid <= 1'b0;
+        end else begin
+            word_valid <= item_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        word_kind    <= item_kind;
+        word_payload <= item_payload;
+        word_lane    <= item_lane;
+        word_index   <= item_index;
+    end
+
+    // ------------------------------------------------------------------------
+    // Tiles drained
+    // ------------------------------------------------------------------------
+
+    // The tiles' idle flags trail the broadcast word by up to three edges, so
+    // they are trusted only after four quiet cycles.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            quiet    <= '0;
+            all_idle <= 1'b0;
+        end else begin
+            all_idle <= &tile_idle;
+            if (item_valid || word_valid || broadcast_busy) begin
+                quiet <= '0;
+            end else if (!quiet[2]) begin
+                quiet <= quiet + 1'b1;
+            end
+        end
+    end
+
+    // every pending hit belongs to a swapped crossing
+    property hits_follow_swap;
+        @(posedge clk) disable iff (!rst_n)
+            (state == HITS) |-> (pending != '0);
+    endproperty
+
+    assert property (hits_follow_swap);
+
+endmodule

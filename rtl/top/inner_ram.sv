@@ -1,0 +1,44 @@
+// ============================================================================
+// inner_ram.sv    Inner hit memory, six 32x46 lane macros
+// ============================================================================
+
+module inner_ram
+  import roi_pkg::*;
+(
+    input  logic                        write_clk,
+    input  logic                        read_clk,
+    input  logic                        rst_n,
+
+    input  logic [INNER_LANES-1:0]      write_enable,
+    input  logic [INNER_LANES*5-1:0]    write_address,
+    input  logic [INNER_LANES*46-1:0]   write_data,
+
+    input  logic                        read_enable,
+    input  logic [4:0]                  read_address,
+    output logic [INNER_LANES*46-1:0]   read_data
+);
+
+    // Each lane has its own write address, so the hits of one beat go into
+    // two rows at once when they straddle a row boundary.
+    for (genvar lane = 0; lane < INNER_LANES; lane++) begin : g_lane
+        fakeregfile_32x46 macro (
+            .rclk      (read_clk),
+            .wclk      (write_clk),
+            .ren_in    (read_enable),
+            .wen_in    (write_enable[lane]),
+            .raddr_in  (read_address),
+            .waddr_in  (write_address[5*lane +: 5]),
+            .wdata_in  (write_data[46*lane +: 46]),
+            .wmask_in  ({46{1'b1}}),
+            .rdata_out (read_data[46*lane +: 46])
+        );
+
+        property write_read_apart;
+            @(posedge write_clk) disable iff (!rst_n)
+                !(write_enable[lane] && read_enable && write_address[5*lane +: 5] == read_address);
+        endproperty
+
+        assert property (write_read_apart);
+    end
+
+endmodule

@@ -1,0 +1,56 @@
+// ============================================================================
+// load_bus.sv    Load-bus row register under each tile column
+// ============================================================================
+
+module load_bus
+  import roi_pkg::*;
+(
+    input  logic                         clk,
+    input  logic                         rst_n,
+
+    input  logic                         row_valid,
+    input  logic [3:0]                   row_bin,
+    input  logic [2:0]                   row_count,
+    input  logic [255:0]                 row_data,
+
+    output logic [3:0]                   ld_valid,
+    output logic [4*4-1:0]               ld_bin,
+    output logic [4*3-1:0]               ld_count,
+    output logic [4*SLOTS*HIT_BITS-1:0]  ld_hits
+);
+
+    localparam int ROW_BITS = SLOTS * HIT_BITS;
+
+    // Slots past the count carry a macro's stale data, and are sent as 0.
+    logic [ROW_BITS-1:0] hits;
+
+    always_comb begin
+        for (int position = 0; position < SLOTS; position++) begin
+            if (row_count > 3'(position)) begin
+                hits[HIT_BITS*position +: HIT_BITS] = row_data[HIT_BITS*position +: HIT_BITS];
+            end else begin
+                hits[HIT_BITS*position +: HIT_BITS] = '0;
+            end
+        end
+    end
+
+    // one copy per column keeps the wires into the tiles short
+    for (genvar column = 0; column < 4; column++) begin : g_column
+        always_ff @(posedge clk) begin
+            if (!rst_n) begin
+                ld_valid[column] <= 1'b0;
+            end else begin
+                ld_valid[column] <= row_valid;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            if (row_valid) begin
+                ld_bin[4*column +: 4]                <= row_bin;
+                ld_count[3*column +: 3]              <= row_count;
+                ld_hits[ROW_BITS*column +: ROW_BITS] <= hits;
+            end
+        end
+    end
+
+endmodule

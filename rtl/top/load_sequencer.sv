@@ -1,0 +1,92 @@
+// ============================================================================
+// load_sequencer.sv    Outer rows of the next crossing onto the load bus
+// ============================================================================
+
+module load_sequencer
+  import roi_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst_n,
+
+    // crossings written, swapped and just swapped
+    input  logic [3:0]  written_pointer,
+    input  logic [3:0]  swap_pointer,
+    input  logic        swap_recent,
+    output logic [3:0]  load_pointer,
+
+    // outer memory read port
+    output logic        read_enable,
+    output logic [6:0]  read_address,
+
+    // valid slots of the row being read
+    output logic [2:0]  count_slot,
+    output logic [3:0]  count_bin,
+    input  logic [2:0]  count,
+
+    // row leaving the memory
+    output logic        row_valid,
+    output logic [3:0]  row_bin,
+    output logic [2:0]  row_count
+);
+
+    logic       active;
+    logic [3:0] row;
+    logic       start;
+
+    // The tiles' shadow slots are free once the previous crossing's swap has
+    // reached them, so a load starts no earlier than the second edge after
+    // that swap left the sequencer.
+    assign start = ~active
+                 & (load_pointer != written_pointer)
+                 & (load_pointer == swap_pointer)
+                 & ~swap_recent;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active       <= 1'b0;
+            row          <= '0;
+            load_pointer <= '0;
+            read_enable  <= 1'b0;
+        end else begin
+            read_enable <= start | active;
+            if (start) begin
+                active <= 1'b1;
+                row    <= 4'd1;
+            end else if (active) begin
+                row <= row + 1'b1;
+                if (row == 4'(BINS - 1)) begin
+                    active       <= 1'b0;
+                    load_pointer <= load_pointer + 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            read_address <= {load_pointer[2:0], 4'd0};
+        end else if (active) begin
+            read_address <= {load_pointer[2:0], row};
+        end
+    end
+
+    // read stage, in step with the macro's read register
+    assign count_slot = read_address[6:4];
+    assign count_bin  = read_address[3:0];
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            row_valid <= 1'b0;
+        end else begin
+            row_valid <= read_enable;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (read_enable) begin
+            row_bin   <= read_address[3:0];
+            row_count <= count;
+        end
+    end
+
+endmodule
