@@ -1,0 +1,1306 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py    Stimulus and expected ROIs of every testbench run
+# ============================================================================
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from roi_model import (BINS, SLOTS, OUTER, INNER, KEEP, DROP, EITHER, CUT, LOST,
+                       Ambiguous, Config, Hit, Stimulus, config_beat, hit_beat,
+                       paired, crossing_rois, run_model, expected_rois)
+
+COMMAND = "python3 model/make_cases.py"
+PERIOD = 28
+
+# stimulus record operations
+OP_RESET = 0x01
+OP_STROBE = 0x02
+OP_ORBIT = 0x03
+OP_BEAT = {OUTER: 0x04, INNER: 0x05}
+OP_READY_LOW = {OUTER: 0x06, INNER: 0x07}
+OP_ROI_READY = 0x08
+OP_FLAG = 0x09
+OP_LATENCY = 0x0A
+OP_MEASURE = 0x0B
+OP_END = 0x0F
+
+# expectation record kinds
+RECORD_CROSSING = 0x1
+RECORD_ROI = 0x2
+RECORD_COUNT = 0xF
+
+
+# ----------------------------------------------------------------------------
+# Link side of a run
+# ----------------------------------------------------------------------------
+
+class Link:
+    """The link's view: its own crossing count, which a block reset does not clear."""
+
+    def __init__(self, name, seed):
+        self.stimulus = Stimulus(name)
+        self.rng = random.Random(seed)
+        self.bcid = 0
+        self.orbit_pending = False
+        self.open_edge = None
+        self.configs = []
+        self.watchdog = 4000
+
+    @property
+    def tag(self):
+        return self.bcid & 0xF
+
+    @property
+    def next_tag(self):
+        return 0 if self.orbit_pending else (self.bcid + 1) & 0xF
+
+    def reset(self, edge, count):
+        self.stimulus.reset(edge, count)
+
+    def orbit(self, edge):
+        self.stimulus.orbit(edge)
+        self.orbit_pending = True
+
+    def strobe(self, edge):
+        self.stimulus.strobe(edge)
+        if self.orbit_pending:
+            self.bcid = 0
+            self.orbit_pending = False
+        else:
+            self.bcid = (self.bcid + 1) & 0xFFF
+        self.open_edge = edge
+
+    def start(self, edge=1):
+        """Reset, align and open crossing 0; returns its strobe edge."""
+        self.reset(edge, 4)
+        self.orbit(edge + 7)
+        self.strobe(edge + 9)
+        return edge + 9
+
+    def ready(self, edge, level):
+        self.stimulus.ready(edge, level)
+
+    def outer(self, edge, word, note=""):
+        return self.stimulus.beat(OUTER, edge, word, note)
+
+    def inner(self, edge, word, note=""):
+        return self.stimulus.beat(INNER, edge, word, note)
+
+    def configure(self, edge, writes, tag=None):
+        """Configuration beats of up to ten writes each."""
+        if tag is None:
+            tag = self.tag
+        for first in range(0, len(writes), 10):
+            self.inner(edge, config_beat(tag, writes[first:first + 10]))
+
+    def words(self, outer, inner, tag=None, outer_splits=None, shuffle=True,
+              filler=False):
+        """Outer and inner beats of one crossing."""
+        if tag is None:
+            tag = self.tag
+        outer_words = []
+        inner_words = []
+        bins = [b for b in range(BINS) if outer[b]]
+        if shuffle:
+            self.rng.shuffle(bins)
+        for b in bins:
+            hits = outer[b]
+            splits = (outer_splits or {}).get(b)
+            if splits is None:
+                splits = [6] * ((len(hits) + 5) // 6)
+            first = 0
+            for size in splits:
+                junk = self.rng.getrandbits(40) if filler else 0
+                outer_words.append(hit_beat(tag, b, hits[first:first + size], filler=junk))
+                first += size
+        position = 0
+        while position < len(inner):
+            b = inner[position][0]
+            group = []
+            while position < len(inner) and inner[position][0] == b and len(group) < 6:
+                group.append(inner[position][1])
+                position += 1
+            junk = self.rng.getrandbits(40) if filler else 0
+            inner_words.append(hit_beat(tag, b, group, filler=junk))
+        return outer_words, inner_words
+
+    def send(self, edge, outer, inner, tag=None, outer_splits=None, shuffle=True,
+             filler=False):
+        """Beats of one crossing, offered from edge on."""
+        outer_words, inner_words = self.words(outer, inner, tag, outer_splits, shuffle, filler)
+        for word in outer_words:
+            self.outer(edge, word)
+        for word in inner_words:
+            self.inner(edge, word)
+
+    def mark_latency(self, seq):
+        self.stimulus.marks.append((OP_LATENCY, seq, 0))
+
+    def mark_measure(self, first, last):
+        self.stimulus.marks.append((OP_MEASURE, first, last))
+
+
+# ----------------------------------------------------------------------------
+# Crossing contents
+# ----------------------------------------------------------------------------
+
+def random_outer(rng, b):
+    return Hit(b * 4096 + rng.randrange(4096), rng.randrange(-1800, 1800),
+               rng.randrange(64), rng.randrange(4))
+
+
+def near(rng, outer, config, phi_spread=None, time_spread=None):
+    angle = config.angle_tol if phi_spread is None else phi_spread
+    window = config.time_tol if time_spread is None else time_spread
+    time = outer.time + rng.randint(-window, window)
+    time = max(0, min(63, time))
+    return Hit(outer.phi + rng.randint(-angle, angle), rng.randrange(-1800, 1800),
+               time, rng.randrange(4))
+
+
+def pair_count(config, outer, inner):
+    return len(crossing_rois(config, 0, outer, inner))
+
+
+def partners(config, b):
+    """Outer bins that an inner hit of bin b can meet."""
+    result = []
+    for outer_bin in (b - 1, b, b + 1):
+        if not 0 <= outer_bin < BINS:
+            continue
+        mask = config.mask[outer_bin]
+        if not mask & 1 or not config.mask[b] & 2:
+            continue
+        offset = b - outer_bin
+        if offset == -1 and not mask & 4:
+            continue
+        if offset == 1 and not mask & 8:
+            continue
+        result.append(outer_bin)
+    return result
+
+
+def build_load(rng, config, inner_count, pairs, outer_per_bin=6, hot=None,
+               inner_bins=None, outer_total=None, matched_first=False, bins=None):
+    """Outer slots and inner hits that form exactly the given number of pairs.
+
+    hot = (bin, outer hits, inner hits) puts a cluster in one tile in which
+    every inner hit matches every clustered outer hit.
+    """
+    for attempt in range(400):
+        outer = [[] for _ in range(BINS)]
+        inner = []
+        wanted = pairs
+        if hot is not None:
+            hot_bin, hot_outer, hot_inner = hot
+            centre = Hit(hot_bin * 4096 + rng.randrange(400, 3600), rng.randrange(-500, 500),
+                         rng.randrange(8, 56))
+            spread = max(1, min(config.angle_tol // 3, 60))
+            tspread = config.time_tol // 2
+            for _ in range(hot_outer):
+                outer[hot_bin].append(near(rng, centre, config, spread, tspread))
+            for _ in range(hot_inner):
+                inner.append((hot_bin, near(rng, centre, config, spread, tspread)))
+            wanted -= hot_outer * hot_inner
+        plain = inner_count - len(inner)
+        counts = [0] * plain
+        for _ in range(wanted):
+            counts[rng.randrange(plain)] += 1
+        if max(counts, default=0) > 3:
+            continue
+        failed = False
+        for count in counts:
+            for _ in range(50):
+                b = rng.choice(inner_bins) if inner_bins else rng.randrange(BINS)
+                if bins is not None and b not in bins:
+                    continue
+                reach = partners(config, b)
+                if bins is not None:
+                    reach = [outer_bin for outer_bin in reach if outer_bin in bins]
+                if count and not reach:
+                    continue
+                if count:
+                    outer_bin = rng.choice(reach)
+                    if len(outer[outer_bin]) + count > outer_per_bin:
+                        continue
+                    anchor = random_outer(rng, outer_bin)
+                    hit = near(rng, anchor, config, config.angle_tol // 3, config.time_tol // 2)
+                    for _ in range(count):
+                        outer[outer_bin].append(near(rng, hit, config, config.angle_tol // 3,
+                                                     config.time_tol // 2))
+                else:
+                    hit = random_outer(rng, b)
+                inner.append((b, hit))
+                break
+            else:
+                failed = True
+                break
+        if failed:
+            continue
+        rng.shuffle(inner)
+
+        # fillers that pair with nothing
+        target = outer_total if outer_total is not None else outer_per_bin * BINS
+        present = sum(len(slots) for slots in outer)
+        order = [b for b in range(BINS) if bins is None or b in bins]
+        while present < target:
+            rng.shuffle(order)
+            progress = False
+            for b in order:
+                if present >= target or len(outer[b]) >= outer_per_bin:
+                    continue
+                for _ in range(200):
+                    candidate = random_outer(rng, b)
+                    if not any(paired(config, b, candidate, inner_bin, hit)
+                               for inner_bin, hit in inner):
+                        outer[b].append(candidate)
+                        present += 1
+                        progress = True
+                        break
+            if not progress:
+                break
+        if present < target:
+            continue
+        for slots in outer:
+            rng.shuffle(slots)
+        if pair_count(config, outer, inner) != pairs:
+            continue
+        if matched_first:
+            inner.sort(key=lambda item: (pair_count(config, outer, [item]) == 0, item[0]))
+        return outer, inner
+    raise RuntimeError("no load with %d pairs" % pairs)
+
+
+def empty_outer():
+    return [[] for _ in range(BINS)]
+
+
+def config_writes(config):
+    writes = []
+    for layer in range(4):
+        writes.append((0x00 + 2 * layer, config.coef_phi[layer] & 0x3FFF))
+        writes.append((0x01 + 2 * layer, config.coef_z[layer] & 0x3FFF))
+        writes.append((0x08 + 2 * layer, config.half_phi[layer]))
+        writes.append((0x09 + 2 * layer, config.half_z[layer]))
+    writes.append((0x10, config.time_tol))
+    writes.append((0x11, config.angle_tol))
+    for b in range(BINS):
+        if config.mask[b] != 0xF:
+            writes.append((0x20 + b, config.mask[b]))
+    return writes
+
+
+def config_diff(old, new):
+    """Writes that turn one configuration into another."""
+    writes = []
+    for address, data in config_writes(new) + [(0x20 + b, new.mask[b]) for b in range(BINS)]:
+        probe = old.copy()
+        probe.write(address, data)
+        if vars(probe) != vars(old):
+            writes.append((address, data))
+            old = probe
+    return writes
+
+
+def random_config(rng, time_tol=3, angle_tol=300):
+    config = Config()
+    for layer in range(4):
+        config.coef_phi[layer] = rng.randrange(-8192, 8192)
+        config.coef_z[layer] = rng.randrange(-8192, 8192)
+        config.half_phi[layer] = rng.randrange(20, 800)
+        config.half_z[layer] = rng.randrange(10, 400)
+    config.time_tol = time_tol
+    config.angle_tol = angle_tol
+    return config
+
+
+# ----------------------------------------------------------------------------
+# Case files
+# ----------------------------------------------------------------------------
+
+def stimulus_records(link, result):
+    stimulus = link.stimulus
+    records = []
+    edges = sorted(stimulus.reset_edges)
+    first = None
+    for position, edge in enumerate(edges):
+        if first is None:
+            first = edge
+        if position + 1 == len(edges) or edges[position + 1] != edge + 1:
+            records.append((first, OP_RESET, edge - first + 1, 0))
+            first = None
+    for edge in sorted(stimulus.strobe_edges):
+        records.append((edge, OP_STROBE, 0, 0))
+    for edge in sorted(stimulus.orbit_edges):
+        records.append((edge, OP_ORBIT, 0, 0))
+    for stream in (OUTER, INNER):
+        for beat in stimulus.beats[stream]:
+            if beat.accept is None:
+                raise Ambiguous("%s: beat offered at %d is never accepted" %
+                                (stimulus.name, beat.offer))
+            records.append((beat.offer, OP_BEAT[stream], beat.accept, beat.word))
+        low = None
+        ready = result.ready[stream]
+        for edge in range(result.first_reset + 1, stimulus.end + 1):
+            level = ready.get(edge)
+            if level == 0 and low is None:
+                low = edge
+            if level != 0 and low is not None:
+                records.append((low, OP_READY_LOW[stream], edge - 1, 0))
+                low = None
+        if low is not None:
+            records.append((low, OP_READY_LOW[stream], stimulus.end, 0))
+    for edge in sorted(stimulus.roi_ready):
+        records.append((edge, OP_ROI_READY, stimulus.roi_ready[edge], 0))
+    for bit, edge, required in result.flags:
+        records.append((edge, OP_FLAG, bit | (4 if required else 0), 0))
+    for op, first, last in stimulus.marks:
+        records.append((1, op, first, last << 240))
+    records.sort(key=lambda record: record[0])
+    records.append((stimulus.end, OP_END, link.watchdog, 0))
+    return records
+
+
+def write_cases(directory, name, link, result):
+    stimulus = link.stimulus
+    # Unused hit fields of a beat sit at the top of a record, so their zeros
+    # drop out of the hex text.
+    lines = ["// generated by %s, do not edit" % COMMAND]
+    for edge, op, argument, data in stimulus_records(link, result):
+        word = ((edge & 0xFFFFFFFF)
+                | (op & 0xFF) << 32
+                | (argument & 0xFFFFFF) << 40
+                | (data >> 240) << 64
+                | (data & ((1 << 240) - 1)) << 80)
+        lines.append("%x" % word)
+    with open(os.path.join(directory, name + ".stim.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    entries = []
+    seen = set()
+    for crossing in result.crossings:
+        rois = expected_rois(crossing)
+        entries.append(RECORD_CROSSING
+                       | crossing.seq << 4
+                       | crossing.outcome << 20
+                       | crossing.bcid << 24
+                       | (crossing.open_edge & 0xFFFFFF) << 36
+                       | ((crossing.close_edge or 0) & 0xFFFFFF) << 60
+                       | len(rois) << 84)
+        for word in rois:
+            if word in seen:
+                raise Ambiguous("%s: ROI word repeats" % stimulus.name)
+            seen.add(word)
+            entries.append(RECORD_ROI | crossing.seq << 4 | word << 20)
+    lines = ["// generated by %s, do not edit" % COMMAND]
+    lines.append("%x" % (RECORD_COUNT | len(entries) << 4))
+    lines.extend("%x" % entry for entry in entries)
+    with open(os.path.join(directory, name + ".expect.hex"), "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def finish(link, expect_drops=False, tail=None):
+    """Run the model and set the last edge of the stimulus."""
+    stimulus = link.stimulus
+    last = max(list(stimulus.strobe_edges) + list(stimulus.reset_edges)
+               + [beat.offer for stream in (OUTER, INNER) for beat in stimulus.beats[stream]]
+               + list(stimulus.roi_ready))
+    stimulus.end = last + 600
+    result = run_model(stimulus, expect_drops)
+    busy = [item.port_done for item in result.estimate.values() if item.port_done]
+    stimulus.end = max([last + 100] + [edge + 100 for edge in busy])
+    if tail is not None:
+        stimulus.end = max(stimulus.end, tail)
+    result = run_model(stimulus, expect_drops)
+    link.watchdog = stimulus.end + 3000
+    return result
+
+
+def summary(name, result):
+    outcomes = {}
+    rois = 0
+    for crossing in result.crossings:
+        outcomes[crossing.outcome] = outcomes.get(crossing.outcome, 0) + 1
+        rois += len(expected_rois(crossing))
+    labels = {KEEP: "keep", DROP: "drop", EITHER: "either", CUT: "cut", LOST: "lost"}
+    text = " ".join("%s=%d" % (labels[key], value) for key, value in sorted(outcomes.items()))
+    flags = sorted(set(bit for bit, edge, required in result.flags))
+    return "%-10s edges=%-5d crossings=%-3d rois=%-5d %s flags=%s" % (
+        name, result.stimulus.end, len(result.crossings), rois, text, flags)
+
+
+# ----------------------------------------------------------------------------
+# Sustained workload
+# ----------------------------------------------------------------------------
+
+def run_workload():
+    link = Link("workload", 101)
+    rng = link.rng
+    config = random_config(rng)
+    edge = link.start()
+
+    # crossing 0: configuration and one exact coincidence at reset values
+    link.configure(edge + 1, config_writes(config))
+    outer = empty_outer()
+    hit = random_outer(rng, 2)
+    outer[2] = [hit]
+    link.send(edge + 1, outer, [(2, Hit(hit.phi, hit.z - 40, hit.time, 1))])
+
+    # crossing 1 applies the configuration
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 6, 6, outer_total=20)
+    link.send(edge + 1, outer, inner)
+
+    # crossings 2 and 3 empty, 4 one pair on an idle engine, 5 empty
+    for _ in range(3):
+        edge += PERIOD
+        link.strobe(edge)
+    outer = empty_outer()
+    hit = random_outer(rng, 7)
+    outer[7] = [hit]
+    link.send(edge + 1, outer, [(7, near(rng, hit, config))])
+    link.mark_latency(4)
+    edge += PERIOD
+    link.strobe(edge)
+
+    # crossings 6 to 31 at the full rate, measured after four
+    for _ in range(26):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 24, 28, matched_first=True)
+        link.send(edge + 1, outer, inner)
+    link.mark_measure(10, 30)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Random ROI stalls and crowded tiles
+# ----------------------------------------------------------------------------
+
+def stall_bursts(link, first, last, total, longest):
+    """roi_ready low in random bursts between two edges."""
+    rng = link.rng
+    edge = first
+    spent = 0
+    while spent < total and edge < last:
+        edge += rng.randrange(1, 8)
+        length = min(rng.randrange(1, longest + 1), total - spent, last - edge)
+        if length <= 0:
+            break
+        link.ready(edge, 0)
+        link.ready(edge + length, 1)
+        spent += length
+        edge += length
+
+
+def run_stalls():
+    link = Link("stalls", 202)
+    rng = link.rng
+    config = random_config(rng)
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 8, 8, outer_total=30)
+    link.send(edge + 1, outer, inner)
+
+    for k in range(20):
+        edge += PERIOD
+        link.strobe(edge)
+        phase = k % 4
+        if phase == 0:
+            outer, inner = build_load(rng, config, 24, 28)
+            stall_bursts(link, edge, edge + PERIOD, 8, 5)
+        elif phase == 1:
+            hot_bin = rng.choice([0, 5, 10, 15])
+            outer, inner = build_load(rng, config, 12, 22, hot=(hot_bin, 5, 4), outer_total=60)
+            stall_bursts(link, edge, edge + PERIOD, 4, 2)
+        elif phase == 2:
+            outer, inner = build_load(rng, config, 8, 6, outer_total=40)
+        else:
+            hot_bin = rng.randrange(16)
+            outer, inner = build_load(rng, config, 20, 24, hot=(hot_bin, 6, 3))
+            if k in (7, 15):
+                link.ready(edge + 3, 0)
+                link.ready(edge + 43, 1)
+            else:
+                stall_bursts(link, edge, edge + PERIOD, 8, 3)
+        link.send(edge + 1, outer, inner)
+
+    # one-cycle stalls at every offset from a strobe
+    for k in range(4):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 12, 10, outer_total=40)
+        link.send(edge + 1, outer, inner)
+        for offset in range(k, PERIOD, 4):
+            link.ready(edge + offset, 0)
+            link.ready(edge + offset + 1, 1)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Ring overflow
+# ----------------------------------------------------------------------------
+
+def run_ring():
+    link = Link("ring", 505)
+    rng = link.rng
+    config = random_config(rng)
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    for _ in range(3):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 8, 8, outer_total=32)
+        link.send(edge + 1, outer, inner)
+
+    # roi_ready low across 24 crossings; the first fills one tile at once
+    edge += PERIOD
+    link.strobe(edge)
+    link.ready(edge + 2, 0)
+    outer, inner = build_load(rng, config, 20, 64, hot=(5, 6, 10), outer_total=40)
+    link.send(edge + 1, outer, inner)
+    for _ in range(19):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 6, 6, outer_total=12)
+        link.send(edge + 1, outer, inner)
+    link.ready(edge + 20, 1)
+
+    # long pause, then normal traffic again
+    edge += 1200
+    for _ in range(6):
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 10, 10, outer_total=40)
+        link.send(edge + 1, outer, inner)
+        edge += PERIOD
+    link.strobe(edge)
+    edge += PERIOD
+    link.strobe(edge)
+    return link, finish(link, expect_drops=True)
+
+
+# ----------------------------------------------------------------------------
+# Configuration changes
+# ----------------------------------------------------------------------------
+
+def changed(config, **fields):
+    result = config.copy()
+    for name, value in fields.items():
+        setattr(result, name, value)
+    return result
+
+
+def run_config():
+    link = Link("config", 303)
+    rng = link.rng
+    config = random_config(rng, time_tol=4, angle_tol=400)
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 10, 10, outer_total=16)
+    link.send(edge + 1, outer, inner)
+
+    # one beat between crossings; each crossing must use the values before it
+    updates = [
+        [(0x08, 3), (0x09, 2), (0x0A, 4000), (0x0B, 1500)],
+        [(0x00, 0x1000), (0x01, 0x3000), (0x02, 0x0400), (0x03, 0x2001)],
+        [(0x0C, 0xF07F), (0x0D, 0xF8FF), (0x04, 0x7FFF), (0x05, 0x8000)],
+        [(0x10, 6), (0x11, 700)],
+        [(0x06, 0x0801), (0x07, 0x37FF), (0x0E, 0), (0x0F, 0)],
+    ]
+    for update in updates:
+        edge += PERIOD
+        link.strobe(edge)
+        link.configure(edge + 1, update)
+        outer, inner = build_load(rng, config, 10, 8, outer_total=16)
+        link.send(edge + 2, outer, inner)
+        for address, data in update:
+            config.write(address, data)
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 10, 8, outer_total=16)
+        link.send(edge + 1, outer, inner)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+
+    # crossings queued behind a stall; a beat in each of three crossings
+    period = 40
+    edge += period
+    link.strobe(edge)
+    link.ready(edge + 2, 0)
+    outer, inner = build_load(rng, config, 12, 40, hot=(9, 6, 6), outer_total=16)
+    link.send(edge + 1, outer, inner)
+    stalled = [
+        [(0x0A, 77), (0x12, 0x1234), (0x0B, 0x07FF), (0x30, 0)],
+        [(0x08, 0x0FFF), (0x08, 12), (0x09, 0xFFFF), (0x2F, 0xE)],
+        [(0x00, 0x3FFF), (0x01, 0x0001), (0x10, 0x47), (0x11, 0xF123)],
+    ]
+    for update in stalled:
+        edge += period
+        link.strobe(edge)
+        link.configure(edge + 3, update)
+        outer, inner = build_load(rng, config, 10, 10, hot=(3, 3, 2), outer_total=16)
+        link.send(edge + 1, outer, inner)
+        for address, data in update:
+            config.write(address, data)
+    link.ready(edge + 30, 1)
+    for _ in range(4):
+        edge += period
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 10, 8, outer_total=16)
+        link.send(edge + 1, outer, inner)
+    for _ in range(3):
+        edge += period
+        link.strobe(edge)
+
+    # a beat tagged for the next crossing waits in the holding register
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 8, 6, outer_total=16)
+    link.send(edge + 1, outer, inner)
+    held = [(0x09, 40), (0x0F, 90), (0x11, 800)]
+    link.configure(edge + 20, held, tag=link.next_tag)
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 8, 6, outer_total=16)
+    link.send(edge + 1, outer, inner)
+    for address, data in held:
+        config.write(address, data)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 8, 6, outer_total=16)
+        link.send(edge + 1, outer, inner)
+    for _ in range(3):
+        edge += PERIOD
+        link.strobe(edge)
+
+    # five beats in one crossing: the fifth finds four waiting
+    edge += PERIOD
+    link.strobe(edge)
+    burst = [
+        [(0x08, 5)],
+        [(0x0A, 6), (0x0A, 7)],
+        [(0x0C, 8)],
+        [(0x0E, 9), (0x2C, 0xF)],
+        [(0x08, 999), (0x0A, 999), (0x0C, 999), (0x0E, 999)],
+    ]
+    for position, update in enumerate(burst):
+        link.inner(edge + 1 + position, config_beat(link.tag, update))
+    for update in burst[:4]:
+        for address, data in update:
+            config.write(address, data)
+    outer, inner = build_load(rng, config, 8, 6, outer_total=16)
+    link.send(edge + 8, outer, inner)
+    for _ in range(3):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 8, 8, outer_total=16)
+        link.send(edge + 1, outer, inner)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Error cases, each after its own reset
+# ----------------------------------------------------------------------------
+
+def pairing_hits(rng, config, b, count):
+    """Outer hits of bin b and one inner hit of bin b that pairs with all."""
+    centre = Hit(b * 4096 + rng.randrange(500, 3500), rng.randrange(-900, 900), rng.randrange(8, 56))
+    outer = [near(rng, centre, config, config.angle_tol // 4, 1) for _ in range(count)]
+    inner = near(rng, centre, config, config.angle_tol // 4, 1)
+    return outer, inner
+
+
+def run_errors():
+    link = Link("errors", 404)
+    rng = link.rng
+    config = random_config(rng, time_tol=3, angle_tol=400)
+    writes = config_writes(config)
+    edge = 1
+
+    def segment(case, before_alignment=False):
+        nonlocal edge
+        link.reset(edge, 3)
+        if before_alignment:
+            link.outer(edge + 1, hit_beat(link.tag, 4, [random_outer(rng, 4)]))
+            link.inner(edge + 1, hit_beat(link.tag, 4, [random_outer(rng, 4)]))
+            link.inner(edge + 5, config_beat(link.tag, [(0x10, 63)]))
+        link.orbit(edge + 6)
+        link.strobe(edge + 8)
+        link.configure(edge + 9, writes)
+        link.strobe(edge + 36)
+        used = case(edge + 37) or []
+        free = [b for b in range(BINS) if all(abs(b - other) > 1 for other in used)]
+        outer, inner = build_load(rng, config, 6, 4, outer_total=12, bins=free)
+        link.send(edge + 37, outer, inner)
+        link.strobe(edge + 64)
+        outer, inner = build_load(rng, config, 8, 6, outer_total=24)
+        link.send(edge + 65, outer, inner)
+        link.strobe(edge + 92)
+        edge += 92 + 160
+
+    def nothing(at):
+        pass
+
+    def malformed_kinds(at):
+        hits, hit = pairing_hits(rng, config, 6, 2)
+        link.outer(at + 20, hit_beat(link.tag, 6, hits, kind=0x5))
+        link.inner(at + 20, hit_beat(link.tag, 6, [hit], kind=0x0))
+        hits, hit = pairing_hits(rng, config, 11, 2)
+        link.outer(at + 22, hit_beat(link.tag, 11, hits))
+        link.inner(at + 22, hit_beat(link.tag, 11, [hit], kind=0xB))
+        return [6, 11]
+
+    def counts_above(at):
+        hits, hit = pairing_hits(rng, config, 7, 6)
+        link.outer(at + 20, hit_beat(link.tag, 7, hits, count=15))
+        link.inner(at + 20, hit_beat(link.tag, 7, [hit, hit, hit, hit, hit, hit], count=7))
+        hits, hit = pairing_hits(rng, config, 12, 3)
+        link.outer(at + 22, hit_beat(link.tag, 12, hits))
+        link.inner(at + 22, hit_beat(link.tag, 12, [hit]))
+        return [7, 12]
+
+    def config_count(at):
+        link.inner(at + 20, config_beat(link.tag, [(0x08, 1), (0x0A, 2), (0x0C, 3), (0x0E, 4),
+                                                   (0x09, 5), (0x0B, 6), (0x0D, 7), (0x0F, 8),
+                                                   (0x10, 0), (0x11, 0)], count=11))
+
+    def config_outer(at):
+        link.outer(at + 20, config_beat(link.tag, [(0x08, 1), (0x09, 2), (0x10, 0)]))
+
+    def wrong_tags(at):
+        hits, hit = pairing_hits(rng, config, 2, 3)
+        link.outer(at + 20, hit_beat(link.tag + 2, 2, hits))
+        link.inner(at + 20, hit_beat(link.tag - 1, 2, [hit]))
+        hits, hit = pairing_hits(rng, config, 13, 2)
+        link.outer(at + 22, hit_beat(link.tag + 8, 13, hits))
+        link.inner(at + 22, hit_beat(link.tag, 13, [hit]))
+        return [2, 13]
+
+    def seventh_outer(at):
+        hits, hit = pairing_hits(rng, config, 3, 7)
+        link.outer(at + 20, hit_beat(link.tag, 3, hits[0:2]))
+        link.outer(at + 20, hit_beat(link.tag, 3, hits[2:5]))
+        link.outer(at + 20, hit_beat(link.tag, 3, hits[5:7]))
+        link.inner(at + 20, hit_beat(link.tag, 3, [hit]))
+        hits, hit = pairing_hits(rng, config, 9, 6)
+        link.outer(at + 20, hit_beat(link.tag, 9, hits[0:3]))
+        link.outer(at + 20, hit_beat(link.tag, 9, hits[3:6]))
+        link.inner(at + 20, hit_beat(link.tag, 9, [hit]))
+        hits, hit = pairing_hits(rng, config, 14, 8)
+        link.outer(at + 20, hit_beat(link.tag, 14, hits[0:4]))
+        link.outer(at + 20, hit_beat(link.tag, 14, hits[4:8]))
+        link.inner(at + 20, hit_beat(link.tag, 14, [hit]))
+        return [3, 9, 14]
+
+    def split_six(at):
+        hits, hit = pairing_hits(rng, config, 0, 8)
+        link.outer(at + 20, hit_beat(link.tag, 0, hits[0:2]))
+        link.outer(at + 20, hit_beat(link.tag, 0, hits[2:8]))
+        link.inner(at + 20, hit_beat(link.tag, 0, [hit]))
+        return [0]
+
+    def inner_overflow(at):
+        hits, hit = pairing_hits(rng, config, 5, 1)
+        link.outer(at + 20, hit_beat(link.tag, 5, hits))
+        for _ in range(4):
+            link.inner(at + 20, hit_beat(link.tag, 8, [random_outer(rng, 8) for _ in range(6)]))
+        link.inner(at + 20, hit_beat(link.tag, 5, [hit, hit, hit]))
+        return [5, 8]
+
+    def ignored_fields(at):
+        hits, hit = pairing_hits(rng, config, 10, 3)
+        junk = random_outer(rng, 10).link_word()
+        link.outer(at + 20, hit_beat(link.tag, 10, [], filler=junk))
+        link.outer(at + 20, hit_beat(link.tag, 10, hits, filler=junk))
+        link.inner(at + 20, hit_beat(link.tag, 10, [hit], filler=hits[0].link_word()))
+        link.inner(at + 20, config_beat(link.tag, [], filler=0x08FFFF))
+        return [10]
+
+    segment(nothing, before_alignment=True)
+    for case in (malformed_kinds, counts_above, config_count, config_outer, wrong_tags,
+                 seventh_outer, split_six, inner_overflow, ignored_fields):
+        segment(case)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Link a crossing ahead, and beats next to the strobe
+# ----------------------------------------------------------------------------
+
+def run_early():
+    link = Link("early", 606)
+    rng = link.rng
+    config = random_config(rng, time_tol=3, angle_tol=400)
+    period = 40
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    loads = [build_load(rng, config, 8, 8, outer_total=12, bins=list(range(1, 15)))
+             for _ in range(32)]
+
+    def edge_beats(b, tag):
+        hits, hit = pairing_hits(rng, config, b, 2)
+        return hit_beat(tag, b, hits), hit_beat(tag, b, [hit])
+
+    # beats in the last cycle before a strobe and at the strobe edge
+    for k in range(6):
+        edge += period
+        link.strobe(edge)
+        outer, inner = loads.pop()
+        link.send(edge + 1, outer, inner)
+        strobe = edge + period
+        bin_number = (0, 15)[k % 2]
+        outer_word, inner_word = edge_beats(bin_number, link.tag)
+        if k % 3 == 0:
+            link.outer(strobe - 1, outer_word)
+            link.inner(strobe - 1, inner_word)
+        elif k % 3 == 1:
+            link.outer(strobe, outer_word)
+            link.inner(strobe, inner_word)
+        else:
+            link.outer(strobe - 1, outer_word)
+            next_outer, next_inner = edge_beats(7, link.next_tag)
+            link.outer(strobe, next_outer)
+            link.inner(strobe - 1, next_inner)
+
+    # the next crossing's beats at the strobe edge, taken at once
+    edge += period
+    link.strobe(edge)
+    outer, inner = loads.pop()
+    link.send(edge + 1, outer, inner)
+    outer, inner = loads.pop()
+    outer_words, inner_words = link.words(outer, inner, tag=link.next_tag)
+    for word in outer_words:
+        link.outer(edge + period, word)
+    for word in inner_words:
+        link.inner(edge + period, word)
+
+    # the link a crossing ahead on one stream, on the other, then on both
+    ahead = [(False, False), (True, False), (False, True), (True, True), (False, False),
+             (True, True), (True, True), (False, True), (True, False), (False, False)]
+    phase = [loads.pop() for _ in ahead]
+    for j, (outer, inner) in enumerate(phase):
+        edge += period
+        link.strobe(edge)
+        outer_words, inner_words = link.words(outer, inner)
+        if not ahead[j][0]:
+            for word in outer_words:
+                link.outer(edge + 1, word)
+        if not ahead[j][1]:
+            for word in inner_words:
+                link.inner(edge + 1, word)
+        if j + 1 < len(phase):
+            next_outer, next_inner = link.words(*phase[j + 1], tag=link.next_tag)
+            if ahead[j + 1][0]:
+                for word in next_outer:
+                    link.outer(edge + 20 + j, word)
+            if ahead[j + 1][1]:
+                for word in next_inner:
+                    link.inner(edge + 22 + j, word)
+    for _ in range(2):
+        edge += period
+        link.strobe(edge)
+
+    # a beat held for BCID 0 while an orbit reset is pending
+    edge += period
+    link.strobe(edge)
+    outer, inner = loads.pop()
+    link.send(edge + 1, outer, inner)
+    link.orbit(edge + 20)
+    outer, inner = loads.pop()
+    outer_words, inner_words = link.words(outer, inner, tag=0)
+    for word in outer_words:
+        link.outer(edge + 21, word)
+    for word in inner_words:
+        link.inner(edge + 30, word)
+    for _ in range(3):
+        edge += period
+        link.strobe(edge)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Resets in mid-traffic
+# ----------------------------------------------------------------------------
+
+def run_resets():
+    link = Link("resets", 707)
+    rng = link.rng
+    config = random_config(rng, time_tol=3, angle_tol=400)
+    defaults = Config()
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+
+    def traffic(count, pairs=10, settings=config, stalls=0):
+        nonlocal edge
+        for _ in range(count):
+            edge += PERIOD
+            link.strobe(edge)
+            outer, inner = build_load(rng, settings, 10, pairs, outer_total=12)
+            link.send(edge + 1, outer, inner)
+            if stalls:
+                stall_bursts(link, edge, edge + PERIOD, stalls, 4)
+
+    def unaligned(count):
+        """The link goes on with its own tags while the block waits for alignment."""
+        nonlocal edge
+        for _ in range(count):
+            edge += PERIOD
+            link.strobe(edge)
+            outer, inner = build_load(rng, config, 4, 2, outer_total=6)
+            link.send(edge + 3, outer, inner)
+
+    def realign():
+        nonlocal edge
+        edge += PERIOD
+        link.orbit(edge - 5)
+        link.strobe(edge)
+
+    # rst_n while ROIs are in flight and beats are being offered
+    traffic(1, pairs=2)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    traffic(5, stalls=6)
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 12, 10, outer_total=40)
+    link.send(edge + 1, outer, inner)
+    reset = edge + 26
+    link.reset(reset, 3)
+    link.outer(reset + 1, hit_beat(link.tag, 3, [random_outer(rng, 3)]))
+    link.inner(reset + 1, hit_beat(link.tag, 3, [random_outer(rng, 3)]))
+    link.ready(reset + 1, 0)
+    link.ready(reset + 3, 1)
+    unaligned(3)
+
+    # aligned again with reset values, then configured
+    realign()
+    outer, inner = build_load(rng, defaults, 10, 6, outer_total=30)
+    link.send(edge + 1, outer, inner)
+    link.inner(edge + 1, config_beat(link.tag, config_writes(config)[:10]))
+    link.inner(edge + 2, config_beat(link.tag, config_writes(config)[10:]))
+    traffic(4, stalls=4)
+
+    # orbit reset alone while crossings are in flight
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 12, 14, outer_total=40)
+    link.send(edge + 1, outer, inner)
+    link.orbit(edge + 20)
+    outer, inner = build_load(rng, config, 6, 6, outer_total=20)
+    outer_words, inner_words = link.words(outer, inner, tag=0)
+    link.outer(edge + 21, outer_words[0])
+    link.inner(edge + 21, inner_words[0])
+    edge += PERIOD
+    link.strobe(edge)
+    for word in outer_words[1:]:
+        link.outer(edge + 1, word)
+    for word in inner_words[1:]:
+        link.inner(edge + 1, word)
+    traffic(3)
+
+    # orbit reset sampled at a strobe edge
+    edge += PERIOD
+    link.orbit(edge)
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 10, 8, outer_total=30)
+    link.send(edge + 1, outer, inner)
+    traffic(2)
+
+    # rst_n for one edge while a stall holds the engine
+    edge += PERIOD
+    link.strobe(edge)
+    link.ready(edge + 2, 0)
+    outer, inner = build_load(rng, config, 12, 40, hot=(6, 6, 6), outer_total=40)
+    link.send(edge + 1, outer, inner)
+    traffic(3)
+    reset = edge + 20
+    link.reset(reset, 1)
+    link.outer(reset + 1, hit_beat(link.tag, 9, [random_outer(rng, 9)]))
+    link.ready(reset + 2, 1)
+    unaligned(2)
+    realign()
+    link.configure(edge + 1, config_writes(config))
+    outer, inner = build_load(rng, defaults, 8, 4, outer_total=20)
+    link.send(edge + 3, outer, inner)
+    traffic(3)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Bins at the sector's edges, masks and arithmetic limits
+# ----------------------------------------------------------------------------
+
+def run_edges():
+    link = Link("edges", 808)
+    rng = link.rng
+    period = 36
+    edge = link.start()
+
+    current = Config()
+
+    def configure(config):
+        nonlocal edge, current
+        link.configure(edge + 1, config_diff(current, config))
+        current = config.copy()
+        edge += period
+        link.strobe(edge)
+
+    def crossing(outer, inner):
+        nonlocal edge
+        link.send(edge + 1, outer, inner)
+        edge += period
+        link.strobe(edge)
+
+    # every mask value, with neighbours on both sides of every bin
+    base = random_config(rng, time_tol=2, angle_tol=200)
+    masks = [list(range(16)), [15 - b for b in range(16)],
+             [0xF] + [rng.randrange(16) for _ in range(14)] + [0xF],
+             [0xE, 0xD, 0xB, 0x7] * 4]
+    for mask in masks:
+        config = base.copy()
+        config.mask = list(mask)
+        configure(config)
+        for first in range(4):
+            outer = empty_outer()
+            inner = []
+            for group, b in enumerate(range(first, 16, 4)):
+                time = 6 + 16 * group
+                hit = Hit(b * 4096 + 2048 + rng.randrange(-500, 500), rng.randrange(-900, 900), time,
+                          rng.randrange(4))
+                outer[b].append(hit)
+                for c in (b - 1, b, b + 1):
+                    if 0 <= c < BINS:
+                        inner.append((c, near(rng, hit, config, 150, 1)))
+            # the sector's two ends are close in phi but never neighbours
+            outer[0].append(Hit(7, 100, 60))
+            inner.append((15, Hit(65530, 90, 60)))
+            outer[15].append(Hit(65533, -50, 62))
+            inner.append((0, Hit(4, -40, 62)))
+            rng.shuffle(inner)
+            crossing(outer, inner)
+
+    # window arithmetic: wrap, saturation, rounding at exactly one half
+    config = Config()
+    config.coef_phi = [0x0800, -0x0800, 0x1FFF, -0x2000]
+    config.coef_z = [0x0800, 0x1800, 0x1FFF, -0x2000]
+    config.half_phi = [0, 4095, 1, 2048]
+    config.half_z = [0, 2047, 1, 1024]
+    config.time_tol = 63
+    config.angle_tol = 4095
+    configure(config)
+    cases = [
+        (0, Hit(5, 0, 0), 0, Hit(65530, 1, 63)),
+        (1, Hit(4096 + 4095, 2047, 10), 1, Hit(4096, -2048, 12)),
+        (3, Hit(12288, -2048, 20), 3, Hit(12288 + 4095, 2047, 20)),
+        (5, Hit(20480 + 4096, 100, 5), 5, Hit(20480, 101, 5)),
+        (7, Hit(28672, 7, 40), 7, Hit(28672 + 4096, 8, 40)),
+        (9, Hit(36864 + 1, 1, 1), 9, Hit(36864, 0, 2)),
+        (11, Hit(45056, 0, 3), 11, Hit(45056 + 1, 1, 3)),
+        (13, Hit(53248 + 3, -3, 30), 13, Hit(53248, 0, 30)),
+        (15, Hit(65535, 2047, 63), 15, Hit(61440, 2047, 0)),
+    ]
+    for chunk in (cases[0:3], cases[3:6], cases[6:9]):
+        outer = empty_outer()
+        inner = []
+        for outer_bin, outer_hit, inner_bin, inner_hit in chunk:
+            outer[outer_bin].append(outer_hit)
+            inner.append((inner_bin, inner_hit))
+        crossing(outer, inner)
+    for _ in range(3):
+        outer = empty_outer()
+        inner = []
+        for b in rng.sample(range(0, 16, 3), 3):
+            for _ in range(2):
+                d_phi = rng.choice([-4095, -4093, -2047, -3, -1, 1, 3, 2047, 4093, 4095])
+                d_z = rng.choice([-4095, -4001, -1, 1, 3, 4001, 4095])
+                inner_hit = Hit(b * 4096 + rng.randrange(4096),
+                                max(-2048, min(2047, rng.randrange(-2048, 2048))), rng.randrange(64))
+                outer_z = max(-2048, min(2047, inner_hit.z + d_z))
+                outer[b].append(Hit(inner_hit.phi + d_phi, outer_z, rng.randrange(64)))
+                inner.append((b, inner_hit))
+        crossing(outer, inner)
+
+    # tolerance limits, and fine times at both ends of their range
+    config = random_config(rng, time_tol=5, angle_tol=100)
+    configure(config)
+    for _ in range(2):
+        outer = empty_outer()
+        inner = []
+        for b in rng.sample(range(16), 4):
+            centre = Hit(b * 4096 + 2048, rng.randrange(-1000, 1000), rng.randrange(10, 54))
+            outer[b].append(centre)
+            for d_time, d_phi in ((5, 0), (-5, 17), (6, 0), (-6, -3), (0, 100), (1, -100),
+                                  (0, 101), (-2, -101)):
+                inner.append((b, Hit(centre.phi + d_phi, rng.randrange(-1000, 1000),
+                                     centre.time + d_time)))
+        rng.shuffle(inner)
+        crossing(outer, inner[:24])
+    config = changed(config, time_tol=63, angle_tol=0)
+    configure(config)
+    outer = empty_outer()
+    outer[4] = [Hit(16384, 0, 0), Hit(16390, 0, 63)]
+    inner = [(4, Hit(16384, 5, 63)), (4, Hit(16390, -5, 0)), (4, Hit(16391, 0, 0))]
+    crossing(outer, inner)
+    config = changed(config, time_tol=0, angle_tol=4095)
+    configure(config)
+    crossing(outer, inner)
+    for _ in range(2):
+        edge += period
+        link.strobe(edge)
+    return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Random traffic
+# ----------------------------------------------------------------------------
+
+def random_mask_config(rng):
+    config = random_config(rng, time_tol=rng.randrange(1, 9), angle_tol=rng.randrange(60, 1500))
+    for b in range(BINS):
+        if rng.random() < 0.3:
+            config.mask[b] = rng.randrange(16)
+    return config
+
+
+def random_load(rng, config):
+    for _ in range(20):
+        inner_count = rng.randrange(0, 25)
+        pairs = rng.randrange(0, min(inner_count * 2, 24) + 1) if inner_count else 0
+        outer_total = rng.randrange(pairs, max(pairs, 48) + 1)
+        try:
+            return build_load(rng, config, inner_count, pairs, outer_total=outer_total)
+        except RuntimeError:
+            continue
+    return empty_outer(), []
+
+
+def run_random(seed):
+    link = Link("random_%d" % seed, 900 + seed)
+    rng = link.rng
+    config = random_mask_config(rng)
+    current = Config()
+    edge = link.start()
+    link.configure(edge + 1, config_diff(current, config))
+    current = config.copy()
+    last_config = 0
+    pending_early = None
+
+    def crossing_words(tag=None):
+        outer, inner = random_load(rng, config)
+        splits = {}
+        for b in range(BINS):
+            if outer[b] and rng.random() < 0.3:
+                cut = rng.randrange(0, len(outer[b]) + 1)
+                splits[b] = [cut, len(outer[b]) - cut]
+        return link.words(outer, inner, tag=tag, outer_splits=splits, filler=rng.random() < 0.5)
+
+    for k in range(20):
+        period = rng.choice([28, 28, 30, 34, 40, 48])
+        strobe = edge + period
+        if pending_early is not None:
+            outer_words, inner_words = pending_early
+            offset = 1 + len(outer_words)
+            outer_words = []
+        else:
+            outer_words, inner_words = crossing_words()
+            offset = 1
+        for word in outer_words:
+            link.outer(edge + 1, word)
+        for word in inner_words:
+            link.inner(edge + 1, word)
+        pending_early = None
+        busy = offset + max(len(outer_words), len(inner_words)) + 2
+
+        # occasional faults, configuration changes and early beats
+        roll = rng.random()
+        if roll < 0.12 and busy < period - 4:
+            kind = rng.choice([0x3, 0x9, 0xF])
+            link.outer(edge + busy, hit_beat(link.tag, rng.randrange(16), [random_outer(rng, 0)], kind=kind))
+            busy += 1
+        elif roll < 0.20 and busy < period - 4:
+            link.inner(edge + busy, hit_beat(link.tag + rng.choice([2, 5, 15]), rng.randrange(16),
+                                             [random_outer(rng, 0)]))
+            busy += 1
+        elif roll < 0.30 and k - last_config >= 5 and busy < period - 4:
+            update = random_mask_config(rng)
+            writes = config_diff(config, update)
+            rng.shuffle(writes)
+            writes = writes[:rng.randrange(1, 11)]
+            link.inner(edge + busy, config_beat(link.tag, writes))
+            for address, data in writes:
+                config.write(address, data)
+            last_config = k
+            busy += 1
+        if rng.random() < 0.25 and busy < period - 6:
+            extra = [random_outer(rng, 0) for _ in range(rng.randrange(1, 7))]
+            b = rng.randrange(16)
+            link.outer(edge + busy + 1, hit_beat(link.tag, b, extra))
+        elif rng.random() < 0.15 and busy < period - 8 and k < 19:
+            pending_early = crossing_words(tag=link.next_tag)
+            for word in pending_early[0]:
+                link.outer(edge + busy + 2, word)
+        if rng.random() < 0.2:
+            stall_bursts(link, edge, strobe, rng.randrange(2, 12), 6)
+        if rng.random() < 0.1:
+            link.ready(edge + 2, 0)
+            link.ready(edge + 2 + rng.randrange(20, 50), 1)
+        edge = strobe
+        link.strobe(edge)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link)
+
+
+RUNS = {
+    "workload": run_workload,
+    "stalls": run_stalls,
+    "ring": run_ring,
+    "config": run_config,
+    "errors": run_errors,
+    "early": run_early,
+    "resets": run_resets,
+    "edges": run_edges,
+    "random_1": lambda: run_random(1),
+    "random_2": lambda: run_random(2),
+    "random_3": lambda: run_random(3),
+}
+
+
+def main():
+    directory = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                             "tests", "cases")
+    os.makedirs(directory, exist_ok=True)
+    names = sys.argv[1:] or list(RUNS)
+    for name in names:
+        link, result = RUNS[name]()
+        write_cases(directory, link.stimulus.name, link, result)
+        print(summary(link.stimulus.name, result))
+
+
+if __name__ == "__main__":
+    main()

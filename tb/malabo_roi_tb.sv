@@ -1,0 +1,702 @@
+// ============================================================================
+// malabo_roi_tb.sv    Self-checking testbench of the Malabo-ROI top
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module malabo_roi_tb;
+
+    // ------------------------------------------------------------------------
+    // Case sizes and record codes
+    // ------------------------------------------------------------------------
+
+    localparam int STIM_MAX     = 16384;
+    localparam int EXPECT_MAX   = 8192;
+    localparam int CROSSING_MAX = 512;
+    localparam int BEAT_MAX     = 4096;
+    localparam int EVENT_MAX    = 2048;
+    localparam int ERROR_LIMIT  = 20;
+    localparam int QUIET_EDGES  = 200;
+
+    localparam logic [7:0] OP_RESET     = 8'h01;
+    localparam logic [7:0] OP_STROBE    = 8'h02;
+    localparam logic [7:0] OP_ORBIT     = 8'h03;
+    localparam logic [7:0] OP_OUTER     = 8'h04;
+    localparam logic [7:0] OP_INNER     = 8'h05;
+    localparam logic [7:0] OP_LOW_OUTER = 8'h06;
+    localparam logic [7:0] OP_LOW_INNER = 8'h07;
+    localparam logic [7:0] OP_ROI_READY = 8'h08;
+    localparam logic [7:0] OP_FLAG      = 8'h09;
+    localparam logic [7:0] OP_LATENCY   = 8'h0A;
+    localparam logic [7:0] OP_MEASURE   = 8'h0B;
+    localparam logic [7:0] OP_END       = 8'h0F;
+
+    localparam logic [3:0] RECORD_CROSSING = 4'h1;
+    localparam logic [3:0] RECORD_ROI      = 4'h2;
+    localparam logic [3:0] RECORD_COUNT    = 4'hF;
+
+    localparam int KEEP   = 0;
+    localparam int DROP   = 1;
+    localparam int EITHER = 2;
+    localparam int CUT    = 3;
+    localparam int LOST   = 4;
+
+    localparam int BROADCAST_DELAY = 23;
+    localparam int LATENCY_LIMIT   = 13;
+    localparam int RATE_LIMIT      = 28;
+    localparam int FLAG_EDGES      = 8;
+
+    // ------------------------------------------------------------------------
+    // Design under test
+    // ------------------------------------------------------------------------
+
+    logic         clk = 1'b0;
+    logic         rst_n;
+    logic [255:0] ohit_data;
+    logic         ohit_valid;
+    logic         ohit_ready;
+    logic [255:0] ihit_data;
+    logic         ihit_valid;
+    logic         ihit_ready;
+    logic         xing_strobe;
+    logic         orbit_rst;
+    logic [255:0] roi_data;
+    logic         roi_valid;
+    logic         roi_ready;
+    logic [3:0]   stat_err;
+    logic         scan_en;
+    logic         test_mode;
+    logic [31:0]  scan_in;
+    logic [31:0]  scan_out;
+
+    malabo_roi dut (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .ohit_data   (ohit_data),
+        .ohit_valid  (ohit_valid),
+        .ohit_ready  (ohit_ready),
+        .ihit_data   (ihit_data),
+        .ihit_valid  (ihit_valid),
+        .ihit_ready  (ihit_ready),
+        .xing_strobe (xing_strobe),
+        .orbit_rst   (orbit_rst),
+        .roi_data    (roi_data),
+        .roi_valid   (roi_valid),
+        .roi_ready   (roi_ready),
+        .stat_err    (stat_err),
+        .scan_en     (scan_en),
+        .test_mode   (test_mode),
+        .scan_in     (scan_in),
+        .scan_out    (scan_out)
+    );
+
+    // ------------------------------------------------------------------------
+    // Clock
+    // ------------------------------------------------------------------------
+
+    real period_ns = 0.891;
+    real high_ns;
+    real low_ns;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", period_ns));
+        high_ns = $floor(period_ns * 500.0) / 1000.0;
+        low_ns  = period_ns - high_ns;
+        forever begin
+            #(low_ns) clk = 1'b1;
+            #(high_ns) clk = 1'b0;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Case memories
+    // ------------------------------------------------------------------------
+
+    logic [319:0] stim_mem   [STIM_MAX];
+    logic [275:0] expect_mem [EXPECT_MAX];
+
+    // events by kind
+    int           reset_first [EVENT_MAX];
+    int           reset_last  [EVENT_MAX];
+    int           reset_count;
+    int           strobe_edge [EVENT_MAX];
+    int           strobe_count;
+    int           orbit_edge  [EVENT_MAX];
+    int           orbit_count;
+    int           ready_edge  [EVENT_MAX];
+    logic         ready_level [EVENT_MAX];
+    int           ready_count;
+    int           flag_edge   [EVENT_MAX];
+    int           flag_bit    [EVENT_MAX];
+    logic         flag_must   [EVENT_MAX];
+    int           flag_count;
+
+    // beats and ready-low windows per stream (0 outer, 1 inner)
+    logic [255:0] beat_word   [2][BEAT_MAX];
+    int           beat_offer  [2][BEAT_MAX];
+    int           beat_accept [2][BEAT_MAX];
+    int           beat_count  [2];
+    int           low_first   [2][EVENT_MAX];
+    int           low_last    [2][EVENT_MAX];
+    int           low_count   [2];
+
+    // crossings
+    int           crossing_bcid     [CROSSING_MAX];
+    int           crossing_outcome  [CROSSING_MAX];
+    int           crossing_close    [CROSSING_MAX];
+    int           crossing_expected [CROSSING_MAX];
+    int           crossing_received [CROSSING_MAX];
+    int           crossing_last     [CROSSING_MAX];
+    int           crossing_count;
+
+    // expected ROIs
+    logic [255:0] roi_word    [EXPECT_MAX];
+    int           roi_crossing [EXPECT_MAX];
+    int           roi_next    [EXPECT_MAX];
+    logic         roi_taken   [EXPECT_MAX];
+    int           roi_count;
+    int           roi_first   [int];
+
+    int           end_edge;
+    int           watchdog_edge;
+    int           latency_crossing = -1;
+    int           measure_first = -1;
+    int           measure_last = -1;
+    string        test_name;
+    string        case_name;
+
+    // ------------------------------------------------------------------------
+    // Reporting
+    // ------------------------------------------------------------------------
+
+    int errors = 0;
+    int edge_number = 0;
+
+    // Mismatches are listed first and $error comes once at the end, because
+    // a simulator may stop at the first $error before the verdict is printed.
+    task automatic fail(input string message);
+        errors++;
+        $display("ERROR edge %0d: %s", edge_number, message);
+        if (errors >= ERROR_LIMIT) begin
+            $display("BENCH FAIL %s: stopped after %0d errors", case_name, errors);
+            $error("%0d mismatches against the model", errors);
+            $finish;
+        end
+    endtask
+
+    function automatic string roi_text(input logic [255:0] word);
+        return $sformatf("bcid %0d bin %0d offset %0d slot %0d index %0d flags %0d/%0d layers %h",
+                         word[235:224], word[239:236], word[241:240], word[244:242],
+                         word[249:245], word[251:250], word[253:252], word[223:0]);
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Loading a case
+    // ------------------------------------------------------------------------
+
+    task automatic load_case();
+        int position;
+        int stream;
+        logic [319:0] record;
+        logic [7:0] op;
+        logic [255:0] data;
+        int edge_value;
+        int argument;
+        int entries;
+        logic [275:0] entry;
+        int key;
+        int last_in_chain;
+
+        reset_count  = 0;
+        strobe_count = 0;
+        orbit_count  = 0;
+        ready_count  = 0;
+        flag_count   = 0;
+        beat_count   = '{0, 0};
+        low_count    = '{0, 0};
+        end_edge     = 0;
+
+        $readmemh({"tests/cases/", case_name, ".stim.hex"}, stim_mem);
+        $readmemh({"tests/cases/", case_name, ".expect.hex"}, expect_mem);
+
+        // stimulus
+        for (position = 0; position < STIM_MAX; position++) begin
+            record = stim_mem[position];
+            if ($isunknown(record)) begin
+                fail("stimulus file ends without an end record");
+                break;
+            end
+            edge_value = int'(record[31:0]);
+            op         = record[39:32];
+            argument   = int'(record[63:40]);
+            data       = {record[79:64], record[319:80]};
+            case (op)
+                OP_RESET: begin
+                    reset_first[reset_count] = edge_value;
+                    reset_last[reset_count]  = edge_value + argument - 1;
+                    reset_count++;
+                end
+                OP_STROBE: begin
+                    strobe_edge[strobe_count] = edge_value;
+                    strobe_count++;
+                end
+                OP_ORBIT: begin
+                    orbit_edge[orbit_count] = edge_value;
+                    orbit_count++;
+                end
+                OP_OUTER, OP_INNER: begin
+                    stream = (op == OP_OUTER) ? 0 : 1;
+                    beat_word[stream][beat_count[stream]]   = data;
+                    beat_offer[stream][beat_count[stream]]  = edge_value;
+                    beat_accept[stream][beat_count[stream]] = argument;
+                    beat_count[stream]++;
+                end
+                OP_LOW_OUTER, OP_LOW_INNER: begin
+                    stream = (op == OP_LOW_OUTER) ? 0 : 1;
+                    low_first[stream][low_count[stream]] = edge_value;
+                    low_last[stream][low_count[stream]]  = argument;
+                    low_count[stream]++;
+                end
+                OP_ROI_READY: begin
+                    ready_edge[ready_count]  = edge_value;
+                    ready_level[ready_count] = record[40];
+                    ready_count++;
+                end
+                OP_FLAG: begin
+                    flag_edge[flag_count] = edge_value;
+                    flag_bit[flag_count]  = int'(record[41:40]);
+                    flag_must[flag_count] = record[42];
+                    flag_count++;
+                end
+                OP_LATENCY: latency_crossing = argument;
+                OP_MEASURE: begin
+                    measure_first = argument;
+                    measure_last  = int'(record[79:64]);
+                end
+                OP_END: begin
+                    end_edge      = edge_value;
+                    watchdog_edge = argument;
+                end
+                default: fail($sformatf("unknown stimulus record %h", record));
+            endcase
+            if (op == OP_END)
+                break;
+        end
+
+        // expected crossings and ROIs
+        entry = expect_mem[0];
+        if ($isunknown(entry) || entry[3:0] != RECORD_COUNT) begin
+            fail("expectation file has no count record");
+            entries = 0;
+        end else begin
+            entries = int'(entry[35:4]);
+        end
+        crossing_count = 0;
+        roi_count = 0;
+        for (position = 1; position <= entries; position++) begin
+            entry = expect_mem[position];
+            if (entry[3:0] == RECORD_CROSSING) begin
+                crossing_outcome[crossing_count]  = int'(entry[23:20]);
+                crossing_bcid[crossing_count]     = int'(entry[35:24]);
+                crossing_close[crossing_count]    = int'(entry[83:60]);
+                crossing_expected[crossing_count] = int'(entry[99:84]);
+                crossing_received[crossing_count] = 0;
+                crossing_last[crossing_count]     = 0;
+                if (int'(entry[19:4]) != crossing_count)
+                    fail("crossing records out of order");
+                crossing_count++;
+            end else if (entry[3:0] == RECORD_ROI) begin
+                roi_word[roi_count]     = entry[275:20];
+                roi_crossing[roi_count] = int'(entry[19:4]);
+                roi_next[roi_count]     = -1;
+                roi_taken[roi_count]    = 1'b0;
+                key = roi_key(entry[275:20]);
+                if (roi_first.exists(key)) begin
+                    last_in_chain = roi_first[key];
+                    while (roi_next[last_in_chain] >= 0)
+                        last_in_chain = roi_next[last_in_chain];
+                    roi_next[last_in_chain] = roi_count;
+                end else begin
+                    roi_first[key] = roi_count;
+                end
+                roi_count++;
+            end else begin
+                fail("unknown expectation record");
+            end
+        end
+        $display("case %s: %0d edges, %0d crossings, %0d ROIs, %0d outer and %0d inner beats",
+                 case_name, end_edge, crossing_count, roi_count, beat_count[0], beat_count[1]);
+    endtask
+
+    function automatic int roi_key(input logic [255:0] word);
+        return int'({word[235:224], word[239:236], word[244:242], word[249:245]});
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Edge by edge: drive inputs, then judge what the edge will do
+    // ------------------------------------------------------------------------
+    // Inputs change and outputs are judged at the falling edge, so every value
+    // read here is the one that the next rising edge samples.
+
+    int   reset_position  = 0;
+    int   strobe_position = 0;
+    int   orbit_position  = 0;
+    int   ready_position  = 0;
+    int   flag_position   = 0;
+    int   low_position [2] = '{0, 0};
+    int   beat_head    [2] = '{0, 0};
+    int   first_reset = -1;
+    int   last_reset = -1;
+    logic reset_now;
+    logic reset_before = 1'b0;
+    logic flag_allowed [4];
+    int   flag_due     [4];
+    logic [3:0] flags_before = 4'b0;
+    logic roi_held = 1'b0;
+    logic [255:0] roi_held_word;
+    int   last_key   [16];
+    int   last_transfer = 0;
+    int   latency = -1;
+    int   tile_order [16];
+
+    function automatic logic [255:0] beat_data(input int stream, input int edge_value);
+        int head;
+        head = beat_head[stream];
+        if (head < beat_count[stream])
+            return beat_word[stream][head];
+        if (head > 0)
+            return beat_word[stream][head - 1];
+        return '0;
+    endfunction
+
+    task automatic drive(input int edge_value);
+        int stream;
+        logic valid;
+
+        // reset
+        while (reset_position < reset_count && reset_last[reset_position] < edge_value)
+            reset_position++;
+        reset_now = (reset_position < reset_count && reset_first[reset_position] <= edge_value);
+        rst_n = !reset_now;
+
+        // strobe and orbit reset
+        while (strobe_position < strobe_count && strobe_edge[strobe_position] < edge_value)
+            strobe_position++;
+        xing_strobe = (strobe_position < strobe_count && strobe_edge[strobe_position] == edge_value);
+        while (orbit_position < orbit_count && orbit_edge[orbit_position] < edge_value)
+            orbit_position++;
+        orbit_rst = (orbit_position < orbit_count && orbit_edge[orbit_position] == edge_value);
+
+        // ROI ready
+        while (ready_position < ready_count && ready_edge[ready_position] <= edge_value) begin
+            roi_ready = ready_level[ready_position];
+            ready_position++;
+        end
+
+        // hit streams; data is never idle, so a beat taken without valid shows
+        for (stream = 0; stream < 2; stream++) begin
+            valid = (beat_head[stream] < beat_count[stream]
+                     && beat_offer[stream][beat_head[stream]] <= edge_value);
+            if (stream == 0) begin
+                ohit_valid = valid;
+                ohit_data  = beat_data(0, edge_value);
+            end else begin
+                ihit_valid = valid;
+                ihit_data  = beat_data(1, edge_value);
+            end
+        end
+    endtask
+
+    task automatic judge_streams(input int edge_value);
+        int stream;
+        logic ready;
+        logic valid;
+        logic expected;
+        for (stream = 0; stream < 2; stream++) begin
+            ready = (stream == 0) ? ohit_ready : ihit_ready;
+            valid = (stream == 0) ? ohit_valid : ihit_valid;
+            while (low_position[stream] < low_count[stream]
+                   && low_last[stream][low_position[stream]] < edge_value)
+                low_position[stream]++;
+            expected = !(low_position[stream] < low_count[stream]
+                         && low_first[stream][low_position[stream]] <= edge_value);
+            if ($isunknown(ready))
+                fail($sformatf("%s ready unknown", stream == 0 ? "ohit" : "ihit"));
+            else if (ready !== expected)
+                fail($sformatf("%s_ready %b, expected %b", stream == 0 ? "ohit" : "ihit",
+                               ready, expected));
+            if (valid && ready === 1'b1 && !reset_now) begin
+                if (beat_accept[stream][beat_head[stream]] != edge_value)
+                    fail($sformatf("%s beat %0d accepted at edge %0d, expected %0d",
+                                   stream == 0 ? "outer" : "inner", beat_head[stream],
+                                   edge_value, beat_accept[stream][beat_head[stream]]));
+                beat_head[stream]++;
+            end
+        end
+    endtask
+
+    task automatic take_roi(input int edge_value, input logic [255:0] word);
+        int key;
+        int candidate;
+        int chosen;
+        int unmatched;
+        int crossing;
+        int tile;
+        int order;
+
+        key = roi_key(word);
+        chosen = -1;
+        unmatched = -1;
+        if (roi_first.exists(key)) begin
+            candidate = roi_first[key];
+            while (candidate >= 0) begin
+                if (!roi_taken[candidate]) begin
+                    if (unmatched < 0)
+                        unmatched = candidate;
+                    if (roi_word[candidate] == word) begin
+                        chosen = candidate;
+                        break;
+                    end
+                end
+                candidate = roi_next[candidate];
+            end
+        end
+        if (chosen < 0) begin
+            if (unmatched >= 0)
+                fail($sformatf("ROI differs from the model\n  seen     %s\n  expected %s",
+                               roi_text(word), roi_text(roi_word[unmatched])));
+            else if (roi_first.exists(key))
+                fail($sformatf("ROI taken twice: %s", roi_text(word)));
+            else
+                fail($sformatf("ROI that the model does not form: %s", roi_text(word)));
+            return;
+        end
+
+        roi_taken[chosen] = 1'b1;
+        crossing = roi_crossing[chosen];
+        crossing_received[crossing]++;
+        crossing_last[crossing] = edge_value;
+        if (crossing_close[crossing] == 0 || crossing_close[crossing] >= edge_value)
+            fail($sformatf("ROI of crossing %0d before the crossing closed", crossing));
+
+        // per tile: crossing, then inner hit, then slot
+        tile = int'(word[239:236]);
+        order = (crossing << 8) | (int'(word[249:245]) << 3) | int'(word[244:242]);
+        if (order <= tile_order[tile])
+            fail($sformatf("tile %0d out of order: %s", tile, roi_text(word)));
+        tile_order[tile] = order;
+    endtask
+
+    task automatic judge_rois(input int edge_value);
+        if ($isunknown(roi_valid)) begin
+            fail("roi_valid unknown");
+            return;
+        end
+        if (reset_before && roi_valid)
+            fail("roi_valid high after a reset edge");
+        if (roi_held && !reset_before) begin
+            if (!roi_valid)
+                fail("roi_valid fell while roi_ready was low");
+            else if (roi_data !== roi_held_word)
+                fail("roi_data changed while roi_ready was low");
+        end
+        roi_held = 1'b0;
+        if (roi_valid) begin
+            if ($isunknown(roi_data))
+                fail("roi_data unknown while roi_valid");
+            else if (roi_ready) begin
+                last_transfer = edge_value;
+                take_roi(edge_value, roi_data);
+            end else begin
+                roi_held = 1'b1;
+                roi_held_word = roi_data;
+            end
+        end
+
+        // latency of the single pair on an idle engine
+        if (latency_crossing >= 0 && latency < 0 && crossing_close[latency_crossing] > 0
+                && edge_value > crossing_close[latency_crossing] && roi_valid)
+            latency = (edge_value - 1) - crossing_close[latency_crossing] - BROADCAST_DELAY;
+    endtask
+
+    task automatic judge_flags(input int edge_value);
+        int bit_index;
+        if (reset_before) begin
+            for (bit_index = 0; bit_index < 4; bit_index++) begin
+                flag_allowed[bit_index] = 1'b0;
+                flag_due[bit_index] = 0;
+            end
+        end
+        while (flag_position < flag_count && flag_edge[flag_position] < edge_value) begin
+            if (flag_edge[flag_position] > last_reset) begin
+                flag_allowed[flag_bit[flag_position]] = 1'b1;
+                if (flag_must[flag_position] && flag_due[flag_bit[flag_position]] == 0)
+                    flag_due[flag_bit[flag_position]] = flag_edge[flag_position] + FLAG_EDGES + 1;
+            end
+            flag_position++;
+        end
+        if ($isunknown(stat_err)) begin
+            fail("stat_err unknown");
+            return;
+        end
+        for (bit_index = 0; bit_index < 4; bit_index++) begin
+            if (stat_err[bit_index] && !flag_allowed[bit_index])
+                fail($sformatf("stat_err[%0d] set without a cause", bit_index));
+            if (!stat_err[bit_index] && flag_due[bit_index] != 0 && edge_value >= flag_due[bit_index])
+                fail($sformatf("stat_err[%0d] not set within %0d edges", bit_index, FLAG_EDGES));
+            if (!stat_err[bit_index] && flags_before[bit_index] && !reset_before)
+                fail($sformatf("stat_err[%0d] fell without a reset", bit_index));
+        end
+        flags_before = stat_err;
+    endtask
+
+    task automatic step(input int edge_value);
+        edge_number = edge_value;
+        drive(edge_value);
+        if (first_reset >= 0 && edge_value > first_reset) begin
+            judge_streams(edge_value);
+            judge_rois(edge_value);
+            judge_flags(edge_value);
+            if (scan_out !== 32'b0)
+                fail("scan_out not low in functional mode");
+        end
+        reset_before = reset_now;
+        if (reset_now) begin
+            if (first_reset < 0)
+                first_reset = edge_value;
+            last_reset = edge_value;
+            roi_held = 1'b0;
+            for (int tile = 0; tile < 16; tile++)
+                tile_order[tile] = -1;
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // End of a run
+    // ------------------------------------------------------------------------
+
+    function automatic logic settled();
+        for (int crossing = 0; crossing < crossing_count; crossing++)
+            if (crossing_outcome[crossing] == KEEP
+                    && crossing_received[crossing] != crossing_expected[crossing])
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    task automatic final_checks();
+        int missing;
+        int stream;
+        int span;
+        missing = 0;
+        for (int crossing = 0; crossing < crossing_count; crossing++) begin
+            case (crossing_outcome[crossing])
+                KEEP:
+                    if (crossing_received[crossing] != crossing_expected[crossing]) begin
+                        missing++;
+                        if (missing <= 5)
+                            fail($sformatf("crossing %0d (BCID %0d): %0d of %0d ROIs",
+                                           crossing, crossing_bcid[crossing],
+                                           crossing_received[crossing],
+                                           crossing_expected[crossing]));
+                    end
+                EITHER:
+                    if (crossing_received[crossing] != 0
+                            && crossing_received[crossing] != crossing_expected[crossing])
+                        fail($sformatf("crossing %0d (BCID %0d) split: %0d of %0d ROIs",
+                                       crossing, crossing_bcid[crossing],
+                                       crossing_received[crossing],
+                                       crossing_expected[crossing]));
+                default: ;
+            endcase
+        end
+        for (stream = 0; stream < 2; stream++)
+            if (beat_head[stream] != beat_count[stream])
+                fail($sformatf("%0d %s beats never accepted", beat_count[stream] - beat_head[stream],
+                               stream == 0 ? "outer" : "inner"));
+
+        // figures
+        if (latency_crossing >= 0) begin
+            if (latency < 0)
+                fail("no ROI for the latency crossing");
+            else begin
+                $display("FIGURE roi_latency %0d", latency);
+                if (latency > LATENCY_LIMIT)
+                    fail($sformatf("ROI latency %0d above the limit of %0d", latency, LATENCY_LIMIT));
+            end
+        end
+        if (measure_first >= 0) begin
+            span = crossing_last[measure_last] - crossing_last[measure_first];
+            if (crossing_last[measure_first] == 0 || crossing_last[measure_last] == 0)
+                fail("measured crossings gave no ROIs");
+            else if (span % (measure_last - measure_first) == 0)
+                $display("FIGURE cycles_per_crossing %0d", span / (measure_last - measure_first));
+            else
+                $display("FIGURE cycles_per_crossing %.2f",
+                         real'(span) / real'(measure_last - measure_first));
+            if (span > RATE_LIMIT * (measure_last - measure_first))
+                fail($sformatf("%0d cycles for %0d crossings, above %0d a crossing", span,
+                               measure_last - measure_first, RATE_LIMIT));
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+
+    initial begin
+        int seed;
+        int edge_value;
+
+        rst_n       = 1'b0;
+        ohit_valid  = 1'b0;
+        ohit_data   = '0;
+        ihit_valid  = 1'b0;
+        ihit_data   = '0;
+        xing_strobe = 1'b0;
+        orbit_rst   = 1'b0;
+        roi_ready   = 1'b1;
+        scan_en     = 1'b0;
+        test_mode   = 1'b0;
+        scan_in     = '0;
+        for (int bit_index = 0; bit_index < 4; bit_index++) begin
+            flag_allowed[bit_index] = 1'b0;
+            flag_due[bit_index] = 0;
+        end
+        for (int tile = 0; tile < 16; tile++)
+            tile_order[tile] = -1;
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            $display("BENCH FAIL: no +test= given");
+            $error("no +test= given");
+            $finish;
+        end
+        case_name = test_name;
+        if ($value$plusargs("seed=%d", seed) && test_name == "random")
+            case_name = $sformatf("%s_%0d", test_name, seed);
+        load_case();
+
+        edge_value = 1;
+        step(edge_value);
+        forever begin
+            @(negedge clk);
+            edge_value++;
+            step(edge_value);
+            if (edge_value >= end_edge && settled() && edge_value - last_transfer > QUIET_EDGES)
+                break;
+            if (edge_value >= watchdog_edge) begin
+                fail($sformatf("watchdog: ROIs still missing at edge %0d", edge_value));
+                break;
+            end
+        end
+
+        final_checks();
+        if (errors == 0)
+            $display("BENCH PASS %s: %0d edges, %0d ROIs", case_name, edge_value, roi_count);
+        else begin
+            $display("BENCH FAIL %s: %0d errors", case_name, errors);
+            $error("%0d mismatches against the model", errors);
+        end
+        $finish;
+    end
+
+endmodule
