@@ -6,6 +6,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $::env(LAYOUT_SETTINGS)
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/geometry.tcl
 set_thread_count $design(threads)
 read_physical_views
 read_timing_views

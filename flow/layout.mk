@@ -11,6 +11,8 @@ LAYOUT_TOP_NETLIST  ?= build/malabo_roi/synth/malabo_roi.v
 LAYOUT_PICTURE_DIR  := doc/images
 
 LAYOUT_COMMON := flow/libraries.tcl flow/checks.tcl
+LAYOUT_VIEW_ENV = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
+                  LAYOUT_BLOCK_LIB=$(LAYOUT_TILE_DIR)/roi_tile_ss.lib
 LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_CELL_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
                    $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
@@ -25,7 +27,7 @@ LAYOUT_CELL_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
 # when they are merely touched.
 define stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); tclsh flow/settings_digest.tcl $(3); } > $(1).new
+	@{ sha256sum $(2); $(LAYOUT_VIEW_ENV) tclsh flow/settings_digest.tcl $(3); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -52,7 +54,7 @@ TILE_ENV       = LAYOUT_SETTINGS=$(TILE_SETTINGS) LAYOUT_OUT=$(LAYOUT_TILE_DIR) 
 $(LAYOUT_TILE_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TILE_NETLIST)
 	$(call stamp,$@,$(LAYOUT_TILE_NETLIST) constraints/roi_tile.sdc \
 		constraints/roi_tile_flow.sdc $(LAYOUT_COMMON) flow/floorplan.tcl \
-		flow/tile_floorplan.tcl flow/scan_swap.tcl flow/tile_grid.tcl, \
+		flow/geometry.tcl flow/tile_floorplan.tcl flow/scan_swap.tcl flow/tile_grid.tcl, \
 		$(TILE_SETTINGS) design floorplan pins taps grid scan)
 
 $(LAYOUT_TILE_DIR)/global_place.stamp: layout-stamps
@@ -109,3 +111,59 @@ layout-check-tile: $(LAYOUT_TILE_DIR)/3_place.def scripts/check_floorplan.tcl
 		> $(LAYOUT_TILE_DIR)/check_floorplan.log 2>&1 \
 		|| { grep -v '^read ' $(LAYOUT_TILE_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TILE_DIR)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+TOP_SETTINGS := flow/malabo_roi.tcl
+TOP_BLOCK_VIEWS := $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib
+TOP_ENV       = LAYOUT_SETTINGS=$(TOP_SETTINGS) LAYOUT_OUT=$(LAYOUT_TOP_DIR) \
+                LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) \
+                LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV)
+
+$(LAYOUT_TOP_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TOP_NETLIST) $(TOP_BLOCK_VIEWS)
+	$(call stamp,$@,$(LAYOUT_TOP_NETLIST) $(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc \
+		constraints/malabo_roi_flow.sdc $(LAYOUT_COMMON) flow/floorplan.tcl \
+		flow/geometry.tcl flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_grid.tcl, \
+		$(TOP_SETTINGS) design floorplan pins taps grid scan)
+
+$(LAYOUT_TOP_DIR)/global_place.stamp: layout-stamps
+	$(call stamp,$@,$(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
+		$(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl, \
+		$(TOP_SETTINGS) design scan place)
+
+$(LAYOUT_TOP_DIR)/place.stamp: layout-stamps
+	$(call stamp,$@,$(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
+		$(LAYOUT_COMMON) flow/place.tcl, $(TOP_SETTINGS) design place)
+
+$(LAYOUT_TOP_DIR)/1_floorplan.odb: $(LAYOUT_TOP_DIR)/floorplan.stamp
+	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_TOP_DIR),1_floorplan,$(TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/2_stitch.odb: $(LAYOUT_TOP_DIR)/1_floorplan.odb \
+		$(LAYOUT_TOP_DIR)/global_place.stamp
+	$(call run_stage,flow/global_place.tcl,$(LAYOUT_TOP_DIR),2_stitch,$(TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/3_place.odb: $(LAYOUT_TOP_DIR)/2_stitch.odb \
+		$(LAYOUT_TOP_DIR)/place.stamp
+	$(call run_stage,flow/place.tcl,$(LAYOUT_TOP_DIR),3_place,$(TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/3_place.def $(LAYOUT_TOP_DIR)/3_place.v: $(LAYOUT_TOP_DIR)/3_place.odb
+
+$(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb \
+		constraints/malabo_roi.sdc constraints/malabo_roi_%.sdc flow/timing.tcl
+	$(call run_stage,flow/timing.tcl,$(LAYOUT_TOP_DIR),timing_$*,$(TOP_ENV) \
+		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/malabo_roi_$*.sdc)
+
+.PHONY: layout-top layout-check-top
+layout-top: $(LAYOUT_TOP_DIR)/3_place.def \
+		$(LAYOUT_TOP_DIR)/reports/timing_func.txt \
+		$(LAYOUT_TOP_DIR)/reports/timing_shift.txt
+
+layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
+	$(TOP_ENV) CHECK_SETTINGS=$(TOP_SETTINGS) CHECK_DEF=$(LAYOUT_TOP_DIR)/3_place.def \
+		CHECK_LEFS="$(LAYOUT_CELL_LEFS) $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
+		$(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef $(LAYOUT_TILE_DIR)/roi_tile.lef" \
+		$(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_TOP_DIR)/check_floorplan.log 2>&1 \
+		|| { grep -v '^read ' $(LAYOUT_TOP_DIR)/check_floorplan.log; exit 1; }
+	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TOP_DIR)/check_floorplan.log

@@ -41,7 +41,6 @@ set floorplan(y_step)       0.540
 set pins(edge)              south
 set pins(layer)             M5
 set pins(end_space)         1.0
-set pins(width)             0.024
 set pins(depth)             0.240
 set pins(order) {
     bc_valid bc_kind* bc_bin* bc_index* bc_data*

@@ -152,19 +152,28 @@ if {$design(top) ne "roi_tile"} {
         set near($tile) {}
     }
 
+    # Each flop goes to the nearest tile that still has room. The room of a
+    # tile is a share of all top flops, so that the west block's flops fill
+    # the chains of the first column first and then spill east.
+    set room [expr {int(ceil($scan(balance) * [llength $flops] / double($scan(tiles))))}]
+    set pairs {}
+    set index 0
     foreach flop $flops {
         lassign $flop inst x y
-        set best 0
-        set best_distance inf
         for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
             lassign [lindex $tiles $tile] tile_inst tile_x tile_y
-            set distance [expr {abs($x - $tile_x) + abs($y - $tile_y)}]
-            if {$distance < $best_distance} {
-                set best_distance $distance
-                set best $tile
-            }
+            lappend pairs [list [expr {abs($x - $tile_x) + abs($y - $tile_y)}] $index $tile]
         }
-        lappend near($best) $flop
+        incr index
+    }
+    set taken {}
+    foreach pair [lsort -integer -index 0 $pairs] {
+        lassign $pair distance index tile
+        if {[dict exists $taken $index] || [llength $near($tile)] >= $room} {
+            continue
+        }
+        dict set taken $index $tile
+        lappend near($tile) [lindex $flops $index]
     }
 
     for {set tile 0} {$tile < $scan(tiles)} {incr tile} {

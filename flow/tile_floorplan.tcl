@@ -2,10 +2,6 @@
 # tile_floorplan.tcl    Tile outline, rows, pins and taps
 # ============================================================================
 
-proc snap_up {value step} {
-    return [expr {ceil($value / $step - 1e-9) * $step}]
-}
-
 # ----------------------------------------------------------------------------
 # Outline
 # ----------------------------------------------------------------------------
@@ -47,53 +43,15 @@ source $platform/openRoad/make_tracks.tcl
 # Pins
 # ----------------------------------------------------------------------------
 
-# Pins are spread evenly along the spine-facing edge, each on an M5 track.
-proc port_names {pattern} {
-    set names {}
-    foreach port [get_ports -quiet $pattern] {
-        lappend names [get_full_name $port]
-    }
-    return [lsort -dictionary $names]
-}
-
-set ordered_ports {}
-foreach pattern $pins(order) {
-    foreach port [port_names $pattern] {
-        if {[lsearch -exact $ordered_ports $port] < 0} {
-            lappend ordered_ports $port
-        }
-    }
-}
+# Every port has its place in the order, spread along the spine-facing edge
+set tile_ports [ordered_ports $pins(order)]
 foreach port [port_names *] {
-    if {[lsearch -exact $ordered_ports $port] < 0} {
+    if {[lsearch -exact $tile_ports $port] < 0} {
         error "port $port has no place in the pin order"
     }
 }
-
-set layer       [[ord::get_db_tech] findLayer $pins(layer)]
-set tracks      [[ord::get_db_block] findTrackGrid $layer]
-set track_start [expr {[lindex [$tracks getGridPatternX 0] 0] / 1000.0}]
-set track_pitch [expr {[lindex [$tracks getGridPatternX 0] 2] / 1000.0}]
-set pin_count   [llength $ordered_ports]
-set span        [expr {$die_width - 2 * $pins(end_space)}]
-set pin_step    [expr {$span / ($pin_count - 1)}]
-if {$pin_step < 2 * $track_pitch} {
-    error "$pin_count pins do not fit the edge at two tracks a pin"
-}
-
-# Pins are spread evenly along the edge, each on the nearest M5 track, and
-# reach far enough in for the top's router to land on them.
-set index 0
-foreach port $ordered_ports {
-    set x [expr {$pins(end_space) + $index * $pin_step}]
-    set track [expr {round(($x - $track_start) / $track_pitch)}]
-    set x [expr {$track_start + $track * $track_pitch}]
-    place_pin -pin_name $port -layer $pins(layer) \
-        -location [list $x [expr {$pins(depth) / 2.0}]] \
-        -pin_size [list $pins(width) $pins(depth)]
-    incr index
-}
-puts [format "Pins: %d on %s, %.3f um apart on average" $pin_count $pins(layer) $pin_step]
+spread_pins $tile_ports $pins(edge) $pins(layer) \
+    $pins(end_space) [expr {$die_width - $pins(end_space)}] $pins(depth)
 
 # ----------------------------------------------------------------------------
 # Taps

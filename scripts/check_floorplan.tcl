@@ -63,6 +63,11 @@ proc um {value} {
     return [expr {double($value) / $dbu}]
 }
 
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 proc layer_number {name} {
     return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
@@ -97,6 +102,9 @@ judge [expr {$highest_supply == [layer_number $target($level,supply_layer)]}] \
 
 set highest_pin 0
 foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
             set highest_pin [expr {max($highest_pin, [[$box getTechLayer] getRoutingLevel])}]
@@ -104,7 +112,7 @@ foreach bterm [$block getBTerms] {
     }
 }
 judge [expr {$highest_pin <= [layer_number $target($level,top_layer)]}] \
-    "port pins reach M$highest_pin, limit $target($level,top_layer)"
+    "signal pins reach M$highest_pin, limit $target($level,top_layer)"
 
 # ----------------------------------------------------------------------------
 # Utilization
@@ -273,6 +281,163 @@ if {$level eq "roi_tile"} {
         set last [pin_x $bterm]
     }
     judge [expr {$out_of_order == 0}] "pins in the order of the data flow ($out_of_order out of order)"
+}
+
+if {$level ne "roi_tile"} {
+    set edges [list west $pins(outer_hits) west $pins(inner_hits) south $pins(south) east $pins(east)]
+    set wrong {}
+    set placed 0
+    foreach {edge patterns} $edges {
+        foreach pattern $patterns {
+            foreach bterm [ports_matching $pattern] {
+                incr placed
+                if {[pin_edge $bterm] ne $edge} {
+                    lappend wrong [$bterm getName]
+                }
+            }
+        }
+    }
+    set signal_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_ports
+        }
+    }
+    judge [expr {[llength $wrong] == 0 && $placed == $signal_ports}] \
+        "$placed of $signal_ports pins on their planned edges ([llength $wrong] elsewhere: [lrange $wrong 0 4])"
+
+    set die  [$block getDieArea]
+    set clock [$block findBTerm clk]
+    set corner_distance [um [expr {[pin_x $clock] - [$die xMin] + [pin_y $clock] - [$die yMin]}]]
+    judge [expr {$corner_distance < 5.0}] [format "clk %.1f um from the southwest corner" $corner_distance]
+
+    set aspect [expr {double([$die dx]) / [$die dy]}]
+    judge [expr {$aspect >= $target(aspect_low) && $aspect <= $target(aspect_high)}] \
+        [format "die %.1f x %.1f um, aspect %.2f" [um [$die dx]] [um [$die dy]] $aspect]
+}
+
+# ----------------------------------------------------------------------------
+# Macro orientation
+# ----------------------------------------------------------------------------
+
+# Register files face east. Each tile faces the spine: its pins lie on the
+# edge nearer the spine, which runs between the second and third rows.
+proc pin_side {inst} {
+    set box [$inst getBBox]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set geometry [$iterm getBBox]
+        set sum_x [expr {$sum_x + ([$geometry xMin] + [$geometry xMax]) / 2.0}]
+        set sum_y [expr {$sum_y + ([$geometry yMin] + [$geometry yMax]) / 2.0}]
+        incr count
+    }
+    set dx [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set dy [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {abs($dx) > abs($dy)} {
+        return [expr {$dx > 0 ? "east" : "west"}]
+    }
+    return [expr {$dy > 0 ? "north" : "south"}]
+}
+
+if {$level ne "roi_tile"} {
+    set memory_faults {}
+    set tiles {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in [list $floorplan(outer_master) $floorplan(inner_master)]} {
+            if {[pin_side $inst] ne "east"} {
+                lappend memory_faults [$inst getName]
+            }
+        } elseif {$master eq $floorplan(tile_master)} {
+            lappend tiles $inst
+        }
+    }
+    judge [expr {[llength $memory_faults] == 0}] \
+        "register files with pins facing east ([llength $memory_faults] not: $memory_faults)"
+
+    # Rows of tiles from the south, by the lower edge of each tile
+    set levels {}
+    foreach inst $tiles {
+        lappend levels [[$inst getBBox] yMin]
+    }
+    set levels [lsort -integer -unique $levels]
+    set tile_faults {}
+    if {[llength $levels] != 4 || [llength $tiles] != 16} {
+        lappend tile_faults "[llength $tiles] tiles in [llength $levels] rows"
+    }
+    foreach inst $tiles {
+        set row [expr {[lsearch -exact $levels [[$inst getBBox] yMin]] + 1}]
+        set facing [expr {$row <= 2 ? "north" : "south"}]
+        set orient [expr {$row <= 2 ? "MX" : "R0"}]
+        if {[pin_side $inst] ne $facing || [$inst getOrient] ne $orient} {
+            lappend tile_faults "[$inst getName] in row $row is [$inst getOrient] with pins [pin_side $inst]"
+        }
+    }
+    judge [expr {[llength $tile_faults] == 0}] \
+        "tiles in R0 north of the spine and MX south of it, pins facing the spine ([join $tile_faults {, }])"
+
+    # Channels between neighbouring tiles, and the spine band between rows
+    set widest 0.0
+    foreach a $tiles {
+        set box_a [$a getBBox]
+        foreach b $tiles {
+            set box_b [$b getBBox]
+            if {[$box_b xMin] > [$box_a xMax] && [$box_b yMin] == [$box_a yMin]} {
+                set gap [um [expr {[$box_b xMin] - [$box_a xMax]}]]
+                set nearest($a,x) [expr {[info exists nearest($a,x)] ? min($nearest($a,x), $gap) : $gap}]
+            }
+            if {[$box_b yMin] > [$box_a yMax] && [$box_b xMin] == [$box_a xMin]} {
+                set gap [um [expr {[$box_b yMin] - [$box_a yMax]}]]
+                set nearest($a,y) [expr {[info exists nearest($a,y)] ? min($nearest($a,y), $gap) : $gap}]
+            }
+        }
+    }
+    set band_low  [lindex $levels 1]
+    set band_high [lindex $levels 2]
+    foreach inst $tiles {
+        set box [$inst getBBox]
+        if {[info exists nearest($inst,x)]} {
+            set widest [expr {max($widest, $nearest($inst,x))}]
+        }
+        # the gap from row 2 to row 3 is the spine band, not a channel
+        if {[info exists nearest($inst,y)] && [$box yMin] != $band_low} {
+            set widest [expr {max($widest, $nearest($inst,y))}]
+        }
+    }
+    judge [expr {$widest <= $target(channel_max)}] \
+        [format "channels between tiles at most %.2f um, limit %.0f um" $widest $target(channel_max)]
+
+    # No top cell in the tile array outside the spine band
+    set array_box [[lindex $tiles 0] getBBox]
+    set array_x0 [$array_box xMin]
+    set array_x1 [$array_box xMax]
+    set array_y0 [$array_box yMin]
+    set array_y1 [$array_box yMax]
+    foreach inst $tiles {
+        set box [$inst getBBox]
+        set array_x0 [expr {min($array_x0, [$box xMin])}]
+        set array_x1 [expr {max($array_x1, [$box xMax])}]
+        set array_y0 [expr {min($array_y0, [$box yMin])}]
+        set array_y1 [expr {max($array_y1, [$box yMax])}]
+    }
+    set row_two_top [expr {$band_low + [[[lindex $tiles 0] getBBox] dy]}]
+    set strays 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        lassign [centre_of $inst] x y
+        if {$x > $array_x0 && $x < $array_x1 && $y > $array_y0 && $y < $array_y1
+                && !($y > $row_two_top && $y < $band_high)} {
+            incr strays
+        }
+    }
+    judge [expr {$strays == 0}] "$strays top cells in the tile array outside the spine"
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,115 @@
+# ============================================================================
+# malabo_roi.tcl    Top layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+set design(top)               malabo_roi
+set design(flavours)          {R L}
+set design(register_flavours) {R}
+set design(macros)            {fakeregfile_128x64 fakeregfile_32x46}
+set design(block_lefs)        [list $::env(LAYOUT_BLOCK_LEF)]
+set design(block_libs)        [list $::env(LAYOUT_BLOCK_LIB)]
+set design(threads)           8
+set design(signal_layers)     M2-M7
+set design(clock_layers)      M4-M7
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The tile array sets the die: four columns and four rows of the tile's own
+# outline, the spine band between rows 2 and 3, and the west block.
+set floorplan(utilization)    0.52
+set floorplan(margin)         1.08
+set floorplan(west_width)     24.0
+set floorplan(tile_channel)   5.0
+set floorplan(spine_rows)     36
+set floorplan(spine_channel)  8.1
+set floorplan(east_channel)   5.0
+set floorplan(macro_halo)     1.08
+set floorplan(x_step)         0.432
+set floorplan(y_step)         0.540
+
+# Tile u_tile_i owns bin i and sits in column i/4, row i%4 + 1 from the south.
+set floorplan(tile_master)    roi_tile
+set floorplan(tile_index)     {u_tile_?([0-9]+)}
+
+# Register files: outer stack north of the spine, inner stack south of it,
+# both against the west edge, pins turned to face east.
+set floorplan(outer_master)   fakeregfile_128x64
+set floorplan(inner_master)   fakeregfile_32x46
+set floorplan(macro_orient)   MY
+set floorplan(macro_gap)      1.08
+set floorplan(macro_step)     0.432
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+set pins(west_layer)          M6
+set pins(south_layer)         M5
+set pins(east_layer)          M4
+set pins(depth)               0.240
+set pins(outer_hits)          {ohit_valid ohit_ready ohit_data*}
+set pins(inner_hits)          {ihit_valid ihit_ready ihit_data*}
+set pins(south) {
+    clk
+    rst_n xing_strobe orbit_rst
+    scan_en test_mode scan_in* scan_out*
+}
+set pins(east)                {roi_valid roi_ready roi_data* stat_err*}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+
+set taps(master)              TAPCELL_ASAP7_75t_R
+set taps(distance)            25
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Rails and M5/M6 straps under the top's logic, M7 straps over the whole die
+# down to the tiles' M6 pins, and the M8/M9 mesh under the bumps.
+set grid(m5_width)            0.120
+set grid(m5_pitch)            5.400
+set grid(m5_offset)           0.300
+set grid(m6_width)            0.288
+set grid(m6_pitch)            5.400
+set grid(m6_offset)           0.513
+set grid(m7_width)            0.544
+set grid(m7_pitch)            10.800
+set grid(m7_offset)           2.000
+set grid(m8_width)            1.600
+set grid(m8_pitch)            10.000
+set grid(m8_offset)           2.000
+set grid(m9_width)            1.600
+set grid(m9_pitch)            10.000
+set grid(m9_offset)           2.000
+
+# Cut pitches that keep the stacked vias within the kit's spacing rules
+set grid(m6_m7_cut_pitch)     {0.34 0.08}
+set grid(m8_m9_cut_pitch)     0.114
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+set scan(chains)              32
+set scan(tiles)               16
+set scan(tile_instance)       u_tile_%d
+set scan(enable)              scan_en
+set scan(strips)              2
+set scan(balance)             1.5
+set scan(buffer)              BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place(density)            0.60
+set place(seed)               1
