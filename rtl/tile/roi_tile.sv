@@ -1,0 +1,311 @@
+// ============================================================================
+// roi_tile.sv    Pairing and ROI tile of one coarse bin
+// ============================================================================
+
+module roi_tile
+  import roi_pkg::*;
+(
+    input  logic            clk,
+    input  logic            rst_n,
+    input  logic [3:0]      bin_id,
+
+    input  logic            bc_valid,
+    input  logic [1:0]      bc_kind,
+    input  logic [35:0]     bc_data,
+    input  logic [3:0]      bc_bin,
+    input  logic [4:0]      bc_index,
+    input  logic            stall,
+
+    input  logic            ld_valid,
+    input  logic [3:0]      ld_bin,
+    input  logic [2:0]      ld_count,
+    input  logic [215:0]    ld_hits,
+
+    output logic [255:0]    roi_data,
+    output logic            roi_valid,
+    input  logic            roi_pop,
+    output logic            full,
+    output logic            idle,
+
+    // scan is inserted after synthesis
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  logic            scan_en,
+    input  logic            test_mode,
+    input  logic [1:0]      scan_in,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output logic [1:0]      scan_out
+);
+
+    localparam int DELTA_BITS   = Z_BITS + 1;
+    localparam int LAYER_BITS   = 2 * PHI_BITS + 2 * Z_BITS;
+    localparam int PAYLOAD_BITS = LAYERS * LAYER_BITS + BCID_BITS + 2 + 3 + INDEX_BITS + 2 * FLAG_BITS;
+
+    assign scan_out = '0;
+
+    // ------------------------------------------------------------------------
+    // Front part
+    // ------------------------------------------------------------------------
+
+    logic front_clk;
+
+    clock_gate front_gate (
+        .clk         (clk),
+        .enable      (~stall | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (front_clk)
+    );
+
+    // input register
+    logic                   input_valid;
+    logic [1:0]             input_kind;
+    logic [HIT_BITS-1:0]    input_data;
+    logic [3:0]             input_bin;
+    logic [INDEX_BITS-1:0]  input_index;
+
+    always_ff @(posedge front_clk) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+        end else begin
+            input_valid <= bc_valid;
+        end
+    end
+
+    always_ff @(posedge front_clk) begin
+        input_kind  <= bc_kind;
+        input_data  <= bc_data;
+        input_bin   <= bc_bin;
+        input_index <= bc_index;
+    end
+
+    logic input_hit;
+    logic input_swap;
+    logic input_config;
+
+    assign input_hit    = input_valid & (input_kind == BC_HIT);
+    assign input_swap   = input_valid & (input_kind == BC_SWAP);
+    assign input_config = input_valid & (input_kind == BC_CONFIG);
+
+    // configuration
+    logic [LAYERS-1:0][COEF_BITS-1:0]     coefficient_phi;
+    logic [LAYERS-1:0][COEF_BITS-1:0]     coefficient_z;
+    logic [LAYERS-1:0][PHI_HW_BITS-1:0]   halfwidth_phi;
+    logic [LAYERS-1:0][Z_HW_BITS-1:0]     halfwidth_z;
+    logic [TIME_BITS-1:0]                 time_tolerance;
+    logic [ANGLE_TOL_BITS-1:0]            angle_tolerance;
+    logic                                 outer_enable;
+    logic                                 pair_lower;
+    logic                                 pair_upper;
+
+    roi_tile_config config_registers (
+        .clk             (clk),
+        .rst_n           (rst_n),
+        .stall           (stall),
+        .test_mode       (test_mode),
+        .bin_id          (bin_id),
+        .write           (input_config),
+        .address         (input_data[23:16]),
+        .data            (input_data[COEF_BITS-1:0]),
+        .coefficient_phi (coefficient_phi),
+        .coefficient_z   (coefficient_z),
+        .halfwidth_phi   (halfwidth_phi),
+        .halfwidth_z     (halfwidth_z),
+        .time_tolerance  (time_tolerance),
+        .angle_tolerance (angle_tolerance),
+        .outer_enable    (outer_enable),
+        .pair_lower      (pair_lower),
+        .pair_upper      (pair_upper)
+    );
+
+    // outer slots
+    logic [SLOTS-1:0]           active_valid;
+    logic [SLOTS*HIT_BITS-1:0]  active_hits;
+    logic [BCID_BITS-1:0]       active_bcid;
+
+    roi_tile_slots slots (
+        .clk          (clk),
+        .rst_n        (rst_n),
+        .stall        (stall),
+        .test_mode    (test_mode),
+        .bin_id       (bin_id),
+        .load_valid   (ld_valid),
+        .load_bin     (ld_bin),
+        .load_count   (ld_count),
+        .load_hits    (ld_hits),
+        .swap         (input_swap),
+        .swap_bcid    (input_data[BCID_BITS-1:0]),
+        .active_valid (active_valid),
+        .active_hits  (active_hits),
+        .active_bcid  (active_bcid)
+    );
+
+    // compare
+    logic [SLOTS-1:0]             match;
+    logic [1:0]                   offset;
+    logic [SLOTS*DELTA_BITS-1:0]  delta_phi;
+    logic [SLOTS*DELTA_BITS-1:0]  delta_z;
+    logic [SLOTS*FLAG_BITS-1:0]   outer_flags;
+
+    roi_tile_compare #(
+        .DELTA_BITS (DELTA_BITS)
+    ) compare (
+        .bin_id          (bin_id),
+        .outer_enable    (outer_enable),
+        .pair_lower      (pair_lower),
+        .pair_upper      (pair_upper),
+        .time_tolerance  (time_tolerance),
+        .angle_tolerance (angle_tolerance),
+        .hit_valid       (input_hit),
+        .inner_phi       (input_data[PHI_BITS-1:0]),
+        .inner_z         (input_data[PHI_BITS +: Z_BITS]),
+        .inner_time      (input_data[PHI_BITS+Z_BITS +: TIME_BITS]),
+        .inner_bin       (input_bin),
+        .slot_valid      (active_valid),
+        .slot_hits       (active_hits),
+        .match           (match),
+        .offset          (offset),
+        .delta_phi       (delta_phi),
+        .delta_z         (delta_z),
+        .outer_flags     (outer_flags)
+    );
+
+    // ------------------------------------------------------------------------
+    // Match queue
+    // ------------------------------------------------------------------------
+
+    logic                     back_clk;
+    logic                     pending;
+
+    logic                     operand_valid;
+    logic [DELTA_BITS-1:0]    operand_delta_phi;
+    logic [DELTA_BITS-1:0]    operand_delta_z;
+    logic [PHI_BITS-1:0]      operand_inner_phi;
+    logic [Z_BITS-1:0]        operand_inner_z;
+    logic [FLAG_BITS-1:0]     operand_inner_flags;
+    logic [FLAG_BITS-1:0]     operand_outer_flags;
+    logic [2:0]               operand_slot;
+    logic [1:0]               operand_offset;
+    logic [INDEX_BITS-1:0]    operand_index;
+    logic [BCID_BITS-1:0]     operand_bcid;
+
+    roi_tile_queue #(
+        .DELTA_BITS (DELTA_BITS)
+    ) queue (
+        .clk                 (clk),
+        .front_clk           (front_clk),
+        .back_clk            (back_clk),
+        .rst_n               (rst_n),
+        .stall               (stall),
+        .test_mode           (test_mode),
+        .hit_valid           (input_hit),
+        .match               (match),
+        .inner_phi           (input_data[PHI_BITS-1:0]),
+        .inner_z             (input_data[PHI_BITS +: Z_BITS]),
+        .inner_flags         (input_data[HIT_BITS-1 -: FLAG_BITS]),
+        .offset              (offset),
+        .index               (input_index),
+        .bcid                (active_bcid),
+        .delta_phi           (delta_phi),
+        .delta_z             (delta_z),
+        .outer_flags         (outer_flags),
+        .operand_valid       (operand_valid),
+        .operand_delta_phi   (operand_delta_phi),
+        .operand_delta_z     (operand_delta_z),
+        .operand_inner_phi   (operand_inner_phi),
+        .operand_inner_z     (operand_inner_z),
+        .operand_inner_flags (operand_inner_flags),
+        .operand_outer_flags (operand_outer_flags),
+        .operand_slot        (operand_slot),
+        .operand_offset      (operand_offset),
+        .operand_index       (operand_index),
+        .operand_bcid        (operand_bcid),
+        .pending             (pending),
+        .full                (full)
+    );
+
+    // ------------------------------------------------------------------------
+    // Back part
+    // ------------------------------------------------------------------------
+
+    logic                      window_valid;
+    logic [PAYLOAD_BITS-1:0]   window_payload;
+    logic                      back_busy;
+    logic                      room;
+    logic                      advance;
+    logic                      back_work;
+
+    // The back part moves whenever the window register can empty into the
+    // FIFO, and its clock also stops while nothing is in flight.
+    assign advance   = ~window_valid | room | roi_pop;
+    assign back_work = pending | operand_valid | back_busy;
+
+    clock_gate back_gate (
+        .clk         (clk),
+        .enable      ((advance & back_work) | ~rst_n),
+        .test_enable (test_mode),
+        .gated_clk   (back_clk)
+    );
+
+    roi_tile_back #(
+        .DELTA_BITS (DELTA_BITS)
+    ) back (
+        .clk                 (back_clk),
+        .rst_n               (rst_n),
+        .operand_valid       (operand_valid),
+        .operand_delta_phi   (operand_delta_phi),
+        .operand_delta_z     (operand_delta_z),
+        .operand_inner_phi   (operand_inner_phi),
+        .operand_inner_z     (operand_inner_z),
+        .operand_inner_flags (operand_inner_flags),
+        .operand_outer_flags (operand_outer_flags),
+        .operand_slot        (operand_slot),
+        .operand_offset      (operand_offset),
+        .operand_index       (operand_index),
+        .operand_bcid        (operand_bcid),
+        .coefficient_phi     (coefficient_phi),
+        .coefficient_z       (coefficient_z),
+        .halfwidth_phi       (halfwidth_phi),
+        .halfwidth_z         (halfwidth_z),
+        .window_valid        (window_valid),
+        .window_payload      (window_payload),
+        .busy                (back_busy)
+    );
+
+    // ROI FIFO
+    roi_tile_fifo #(
+        .PAYLOAD_BITS (PAYLOAD_BITS)
+    ) fifo (
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .test_mode     (test_mode),
+        .bin_id        (bin_id),
+        .write         (window_valid & advance),
+        .write_payload (window_payload),
+        .pop           (roi_pop),
+        .roi_data      (roi_data),
+        .roi_valid     (roi_valid),
+        .room          (room)
+    );
+
+    // ------------------------------------------------------------------------
+    // Status
+    // ------------------------------------------------------------------------
+
+    // Idle is cleared by an inner hit on the broadcast port or anywhere in
+    // the tile, so it is never high while a hit could still use the
+    // configuration. Swap and configuration words do not count.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            idle <= 1'b1;
+        end else begin
+            idle <= ~((bc_valid & (bc_kind == BC_HIT)) | input_hit | pending | operand_valid | back_busy);
+        end
+    end
+
+    // input register frozen while stalled
+    property held_in_stall;
+        @(posedge clk) (stall && rst_n) |=> $stable({input_valid, input_kind, input_data, input_bin, input_index});
+    endproperty
+
+    assert property (held_in_stall);
+
+endmodule
