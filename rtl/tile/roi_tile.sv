@@ -46,6 +46,8 @@ module roi_tile
     // Front part
     // ------------------------------------------------------------------------
 
+    // Every gate of the tile opens in reset, so that a reset edge taken while
+    // the stall is still high clears the frozen registers too.
     logic front_clk;
 
     clock_gate front_gate (

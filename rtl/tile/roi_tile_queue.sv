@@ -98,8 +98,7 @@ module roi_tile_queue
     assign count        = free_pointer - read_pointer;
     assign pending      = count != '0;
 
-    // entries
-    // Every compared hit is written into the free entry.
+    // entries, the free one taking every compared hit
     for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
         logic    entry_clk;
         entry_t  entry_data;
