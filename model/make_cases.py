@@ -275,6 +275,20 @@ def build_load(rng, config, inner_count, pairs, outer_per_bin=6, hot=None,
     raise RuntimeError("no load with %d pairs" % pairs)
 
 
+def variant(rng, outer, inner):
+    """The same pairs with new phi, z, times and flags."""
+    shift_phi = rng.randrange(65536)
+    times = [hit.time for slots in outer for hit in slots] + [hit.time for b, hit in inner]
+    shift_time = rng.randrange(-min(times), 64 - max(times))
+
+    def moved(hit):
+        return Hit(hit.phi + shift_phi, rng.randrange(-2048, 2048), hit.time + shift_time,
+                   rng.randrange(4))
+
+    return ([[moved(hit) for hit in slots] for slots in outer],
+            [(b, moved(hit)) for b, hit in inner])
+
+
 def empty_outer():
     return [[] for _ in range(BINS)]
 
@@ -468,12 +482,14 @@ def run_workload():
     edge += PERIOD
     link.strobe(edge)
 
-    # crossings 6 to 31 at the full rate, measured after four
+    # Crossings 6 to 31 at the full rate share one random pattern of bins and
+    # matches and differ in every value that leaves pairing unchanged, so the
+    # ROI port meets the same demand every crossing and the rate is exact.
+    outer, inner = build_load(rng, config, 24, 28)
     for _ in range(26):
         edge += PERIOD
         link.strobe(edge)
-        outer, inner = build_load(rng, config, 24, 28, matched_first=True)
-        link.send(edge + 1, outer, inner)
+        link.send(edge + 1, *variant(rng, outer, inner))
     link.mark_measure(10, 30)
     for _ in range(2):
         edge += PERIOD

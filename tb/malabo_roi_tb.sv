@@ -357,6 +357,8 @@ module malabo_roi_tb;
     int   last_key   [16];
     int   last_transfer = 0;
     int   latency = -1;
+    int   measure_start = 0;
+    int   measure_other = 0;
     int   tile_order [16];
 
     function automatic logic [255:0] beat_data(input int stream, input int edge_value);
@@ -476,6 +478,17 @@ module malabo_roi_tb;
         crossing = roi_crossing[chosen];
         crossing_received[crossing]++;
         crossing_last[crossing] = edge_value;
+
+        // throughput window: from the first ROI of the first measured crossing
+        // to the last ROI of the last, less the ROIs of other crossings in it
+        if (measure_first >= 0) begin
+            if (crossing == measure_first && measure_start == 0)
+                measure_start = edge_value;
+            if (measure_start != 0
+                    && crossing_received[measure_last] < crossing_expected[measure_last]
+                    && (crossing < measure_first || crossing > measure_last))
+                measure_other++;
+        end
         if (crossing_close[crossing] == 0 || crossing_close[crossing] >= edge_value)
             fail($sformatf("ROI of crossing %0d before the crossing closed", crossing));
 
@@ -587,6 +600,7 @@ module malabo_roi_tb;
         int missing;
         int stream;
         int span;
+        int measured;
         missing = 0;
         for (int crossing = 0; crossing < crossing_count; crossing++) begin
             case (crossing_outcome[crossing])
@@ -625,17 +639,17 @@ module malabo_roi_tb;
             end
         end
         if (measure_first >= 0) begin
-            span = crossing_last[measure_last] - crossing_last[measure_first];
-            if (crossing_last[measure_first] == 0 || crossing_last[measure_last] == 0)
-                fail("measured crossings gave no ROIs");
-            else if (span % (measure_last - measure_first) == 0)
-                $display("FIGURE cycles_per_crossing %0d", span / (measure_last - measure_first));
+            measured = measure_last - measure_first + 1;
+            span = crossing_last[measure_last] - measure_start + 1 - measure_other;
+            if (measure_start == 0 || crossing_received[measure_last] != crossing_expected[measure_last])
+                fail("measured crossings incomplete");
+            else if (span % measured == 0)
+                $display("FIGURE cycles_per_crossing %0d", span / measured);
             else
-                $display("FIGURE cycles_per_crossing %.2f",
-                         real'(span) / real'(measure_last - measure_first));
-            if (span > RATE_LIMIT * (measure_last - measure_first))
+                $display("FIGURE cycles_per_crossing %.2f", real'(span) / real'(measured));
+            if (span > RATE_LIMIT * measured)
                 fail($sformatf("%0d cycles for %0d crossings, above %0d a crossing", span,
-                               measure_last - measure_first, RATE_LIMIT));
+                               measured, RATE_LIMIT));
         end
     endtask
 
