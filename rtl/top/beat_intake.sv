@@ -36,6 +36,7 @@ module beat_intake
     // judged beat
     output logic          hits_valid,
     output logic          config_valid,
+    output logic          target_new,
     output logic [2:0]    target_slot,
     output logic [3:0]    target_ordinal,
     output logic [255:0]  held_data,
@@ -46,6 +47,7 @@ module beat_intake
     logic         held;
     logic         present;
     logic         accept;
+    logic         capture;
 
     // ------------------------------------------------------------------------
     // Header checks
@@ -81,11 +83,15 @@ module beat_intake
                       & (port_tag == coming_next_tag);
     assign hold_next  = (port_holds | held) & ~strobe_pin;
 
+    // capture is a copy of ready that loads the beat register, so that the
+    // port's ready register drives nothing but the port and the accept gate
     always_ff @(posedge clk) begin
         if (!rst_pin_n) begin
             beat_ready <= 1'b0;
+            capture    <= 1'b0;
         end else begin
             beat_ready <= ~rst_n | ~hold_next;
+            capture    <= ~rst_n | ~hold_next;
         end
     end
 
@@ -99,8 +105,10 @@ module beat_intake
         end
     end
 
+    // The beat register loads whenever ready is high, so that the late
+    // valid input steers only the few control registers.
     always_ff @(posedge clk) begin
-        if (accept) begin
+        if (capture) begin
             held_data <= beat_data;
         end
     end
@@ -129,6 +137,7 @@ module beat_intake
     assign take    = judged & formed & aligned & (to_open | to_new);
     assign kept    = to_open ? open_kept : new_kept;
 
+    assign target_new     = ~to_open;
     assign target_slot    = to_open ? open_slot : new_slot;
     assign target_ordinal = to_open ? open_ordinal : new_ordinal;
 

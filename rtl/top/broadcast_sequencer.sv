@@ -51,6 +51,8 @@ module broadcast_sequencer
     } state_t;
 
     state_t                  state;
+    logic                    swap_settling;
+    logic                    release_due;
     logic [INNER_MAX-1:0]    pending;
     logic [2:0]              slot;
     logic [3:0]              write_index;
@@ -76,6 +78,7 @@ module broadcast_sequencer
     logic                  config_last;
     logic [23:0]           config_write;
     logic [INNER_MAX-1:0]  enabled;
+    logic [INNER_MAX-1:0]  enabled_next;
     logic [INNER_MAX-1:0]  first;
     logic [INNER_MAX-1:0]  pending_left;
     logic [4:0]            first_index;
@@ -89,11 +92,25 @@ module broadcast_sequencer
     assign config_last     = (config_count == 4'd0) | (write_index == config_count - 4'd1);
     assign config_write    = config_writes[24*write_index +: 24];
 
-    // inner hits of the crossing that the tiles will pair
+    // Inner hits of the next crossing that the tiles will pair. The record
+    // and the vector are registered in turn, so a swap waits two cycles
+    // after the previous one and one cycle after a mask bit changes.
+    logic [4:0]            next_total;
+    logic [INNER_MAX*4-1:0] next_bins;
+
+    always_ff @(posedge clk) begin
+        next_total <= record_total;
+        next_bins  <= record_bins;
+    end
+
     always_comb begin
         for (int index = 0; index < INNER_MAX; index++) begin
-            enabled[index] = (5'(index) < record_total) & inner_enable[record_bins[4*index +: 4]];
+            enabled_next[index] = (5'(index) < next_total) & inner_enable[next_bins[4*index +: 4]];
         end
+    end
+
+    always_ff @(posedge clk) begin
+        enabled <= enabled_next;
     end
 
     assign first        = pending & (~pending + 1'b1);
@@ -121,17 +138,24 @@ module broadcast_sequencer
             inner_enable    <= '1;
             swap_pointer    <= '0;
             swap_recent     <= 1'b0;
+            swap_settling   <= 1'b0;
+            release_due     <= 1'b0;
             release_pointer <= '0;
             item_valid      <= 1'b0;
             item_kind       <= BC_HIT;
         end else begin
-            swap_recent <= 1'b0;
-            item_valid  <= 1'b0;
+            swap_recent   <= 1'b0;
+            swap_settling <= swap_recent;
+            item_valid    <= 1'b0;
+            release_due   <= 1'b0;
+            if (release_due) begin
+                release_pointer <= release_pointer + 1'b1;
+            end
             case (state)
                 IDLE: begin
                     if (loaded && config_due) begin
                         state <= DRAIN;
-                    end else if (loaded) begin
+                    end else if (loaded && !swap_recent && !swap_settling) begin
                         item_valid   <= 1'b1;
                         item_kind    <= BC_SWAP;
                         pending      <= enabled;
@@ -139,7 +163,7 @@ module broadcast_sequencer
                         swap_pointer <= swap_pointer + 1'b1;
                         swap_recent  <= 1'b1;
                         if (enabled == '0) begin
-                            release_pointer <= release_pointer + 1'b1;
+                            release_due <= 1'b1;
                         end else begin
                             state <= HITS;
                         end
@@ -174,8 +198,8 @@ module broadcast_sequencer
                     item_kind  <= BC_HIT;
                     pending    <= pending_left;
                     if (pending_left == '0) begin
-                        release_pointer <= release_pointer + 1'b1;
-                        state           <= IDLE;
+                        release_due <= 1'b1;
+                        state       <= IDLE;
                     end
                 end
                 default: begin

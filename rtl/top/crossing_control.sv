@@ -58,7 +58,6 @@ module crossing_control
     assign ring_full     = ring_used[3];
 
     assign open_tag    = bcid[3:0];
-    assign next_tag    = bcid_after[3:0];
     assign new_kept    = aligned_after & ~ring_full;
     assign new_slot    = take_pointer[2:0];
     assign new_ordinal = take_pointer;
@@ -74,15 +73,19 @@ module crossing_control
     assign coming_next_tag = (coming_pending | orbit_pin) ? 4'd0 : coming_bcid[3:0] + 4'd1;
 
     // BCID and alignment
+    // The next crossing's tag is registered as the ready registers see it, so
+    // it already holds an orbit reset sampled at the same edge.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            bcid    <= '0;
-            pending <= 1'b0;
-            aligned <= 1'b0;
+            bcid     <= '0;
+            pending  <= 1'b0;
+            aligned  <= 1'b0;
+            next_tag <= 4'd1;
         end else begin
-            bcid    <= coming_bcid;
-            pending <= coming_pending;
-            aligned <= coming_aligned;
+            bcid     <= coming_bcid;
+            pending  <= coming_pending;
+            aligned  <= coming_aligned;
+            next_tag <= coming_next_tag;
         end
     end
 

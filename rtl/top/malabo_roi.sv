@@ -129,6 +129,7 @@ module malabo_roi
     // ========================================================================
 
     logic         outer_valid;
+    logic         outer_new;
     logic [2:0]   outer_slot;
     logic [255:0] outer_beat;
     logic         outer_error;
@@ -141,6 +142,7 @@ module malabo_roi
     /* verilator lint_on UNUSEDSIGNAL */
 
     logic         inner_valid;
+    logic         inner_new;
     logic         inner_config;
     logic [2:0]   inner_slot;
     logic [3:0]   inner_ordinal;
@@ -175,6 +177,7 @@ module malabo_roi
         .config_room     (1'b0),
         .hits_valid      (outer_valid),
         .config_valid    (outer_config),
+        .target_new      (outer_new),
         .target_slot     (outer_slot),
         .target_ordinal  (outer_ordinal),
         .held_data       (outer_beat),
@@ -208,6 +211,7 @@ module malabo_roi
         .config_room     (config_room),
         .hits_valid      (inner_valid),
         .config_valid    (inner_config),
+        .target_new      (inner_new),
         .target_slot     (inner_slot),
         .target_ordinal  (inner_ordinal),
         .held_data       (inner_beat),
@@ -235,6 +239,7 @@ module malabo_roi
         .clk              (clk),
         .rst_n            (reset_n),
         .beat_valid       (outer_valid),
+        .beat_new         (outer_new),
         .beat_slot        (outer_slot),
         .beat_data        (outer_beat),
         .slot_clear       (slot_clear),
@@ -277,6 +282,7 @@ module malabo_roi
         .clk              (clk),
         .rst_n            (reset_n),
         .beat_valid       (inner_valid),
+        .beat_new         (inner_new),
         .beat_slot        (inner_slot),
         .beat_data        (inner_beat),
         .slot_clear       (slot_clear),

@@ -10,6 +10,7 @@ module outer_writer
 
     // judged beat
     input  logic                         beat_valid,
+    input  logic                         beat_new,
     input  logic [2:0]                   beat_slot,
     input  logic [255:0]                 beat_data,
 
@@ -34,15 +35,55 @@ module outer_writer
     localparam int ROW_BITS = SLOTS * HIT_BITS;
 
     // ------------------------------------------------------------------------
-    // Stage register
+    // Fill of each bin row
     // ------------------------------------------------------------------------
 
     logic                 stage_valid;
+    logic                 stage_open;
     logic [2:0]           stage_slot;
     logic [3:0]           stage_bin;
-    logic [2:0]           stage_count;
+    logic [SLOTS:0]       stage_start;
+    logic [SLOTS-1:0]     stage_positions;
+    logic [2:0]           stage_fill_next;
+    logic                 stage_overflow;
     logic [ROW_BITS-1:0]  stage_hits;
 
+    logic [2:0]           counts [RING][BINS];
+    logic [2:0]           open_counts [BINS];
+    logic [3:0]           beat_bin;
+    logic [2:0]           beat_count;
+    logic                 forward;
+    logic [2:0]           fill;
+    logic [3:0]           filled;
+    logic [SLOTS-1:0]     positions;
+
+    // The fill is looked up as the beat is judged, in a copy of the open
+    // crossing's counts that keeps the lookup off the ring pointer. A beat of
+    // the same bin in the stage ahead has not yet updated its count, so its
+    // result is taken.
+    assign beat_bin   = beat_data[247:244];
+    assign beat_count = beat_data[242:240];
+    assign forward    = stage_valid & stage_open & (stage_bin == beat_bin);
+
+    always_comb begin
+        if (beat_new) begin
+            fill = '0;
+        end else if (forward) begin
+            fill = stage_fill_next;
+        end else begin
+            fill = open_counts[beat_bin];
+        end
+    end
+
+    assign filled = {1'b0, fill} + {1'b0, beat_count};
+
+    always_comb begin
+        for (int position = 0; position < SLOTS; position++) begin
+            positions[position] = (4'(position) >= {1'b0, fill}) & (4'(position) < filled);
+        end
+    end
+
+    // stage register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             stage_valid <= 1'b0;
@@ -54,28 +95,22 @@ module outer_writer
     // The crossing tag of each hit (bits 37:34) is not stored.
     always_ff @(posedge clk) begin
         if (beat_valid) begin
-            stage_slot  <= beat_slot;
-            stage_bin   <= beat_data[247:244];
-            stage_count <= beat_data[242:240];
+            stage_slot      <= beat_slot;
+            stage_open      <= beat_new | ~slot_clear;
+            stage_bin       <= beat_bin;
+            stage_positions <= positions;
+            stage_fill_next <= (filled > 4'd6) ? 3'd6 : filled[2:0];
+            stage_overflow  <= filled > 4'd6;
+            for (int start = 0; start <= SLOTS; start++) begin
+                stage_start[start] <= fill == 3'(start);
+            end
             for (int hit = 0; hit < SLOTS; hit++) begin
                 stage_hits[HIT_BITS*hit +: HIT_BITS] <= {beat_data[40*hit+38 +: 2], beat_data[40*hit +: 34]};
             end
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Fill of each bin row
-    // ------------------------------------------------------------------------
-
-    logic [2:0] counts [RING][BINS];
-    logic [2:0] fill;
-    logic [3:0] filled;
-    logic [2:0] fill_next;
-
-    assign fill      = counts[stage_slot][stage_bin];
-    assign filled    = {1'b0, fill} + {1'b0, stage_count};
-    assign fill_next = (filled > 4'd6) ? 3'd6 : filled[2:0];
-
+    // counts of every ring slot
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             for (int slot = 0; slot < RING; slot++) begin
@@ -85,7 +120,7 @@ module outer_writer
             end
         end else begin
             if (stage_valid) begin
-                counts[stage_slot][stage_bin] <= fill_next;
+                counts[stage_slot][stage_bin] <= stage_fill_next;
             end
             if (slot_clear) begin
                 for (int bin = 0; bin < BINS; bin++) begin
@@ -95,7 +130,20 @@ module outer_writer
         end
     end
 
-    assign read_count = counts[read_slot][read_bin];
+    // A new crossing starts empty, and only beats of the open crossing
+    // change its copy.
+    always_ff @(posedge clk) begin
+        if (!rst_n || slot_clear) begin
+            for (int bin = 0; bin < BINS; bin++) begin
+                open_counts[bin] <= '0;
+            end
+        end else if (stage_valid && stage_open) begin
+            open_counts[stage_bin] <= stage_fill_next;
+        end
+    end
+
+    assign read_count   = counts[read_slot][read_bin];
+    assign hit_overflow = stage_valid & stage_overflow;
 
     // ------------------------------------------------------------------------
     // Shift into the free slot positions
@@ -106,16 +154,13 @@ module outer_writer
 
     always_comb begin
         for (int position = 0; position < SLOTS; position++) begin
-            shifted[HIT_BITS*position +: HIT_BITS]      = '0;
-            shifted_mask[HIT_BITS*position +: HIT_BITS] = '0;
+            shifted[HIT_BITS*position +: HIT_BITS] = '0;
             for (int start = 0; start <= position; start++) begin
-                if (fill == 3'(start)) begin
+                if (stage_start[start]) begin
                     shifted[HIT_BITS*position +: HIT_BITS] = stage_hits[HIT_BITS*(position-start) +: HIT_BITS];
-                    if (stage_count > 3'(position - start)) begin
-                        shifted_mask[HIT_BITS*position +: HIT_BITS] = '1;
-                    end
                 end
             end
+            shifted_mask[HIT_BITS*position +: HIT_BITS] = {HIT_BITS{stage_positions[position]}};
         end
     end
 
@@ -123,7 +168,7 @@ module outer_writer
         if (!rst_n) begin
             write_enable <= 1'b0;
         end else begin
-            write_enable <= stage_valid & (|shifted_mask);
+            write_enable <= stage_valid & (|stage_positions);
         end
     end
 
@@ -133,7 +178,5 @@ module outer_writer
         write_data    <= {{(256-ROW_BITS){1'b0}}, shifted};
         write_mask    <= {{(256-ROW_BITS){1'b0}}, shifted_mask};
     end
-
-    assign hit_overflow = stage_valid & (filled > 4'd6);
 
 endmodule

@@ -25,7 +25,9 @@ module output_queue
     logic [1:0]   write_pointer;
     logic [1:0]   read_pointer;
     logic [1:0]   spare_used;
+    logic         spare_any;
     logic         column_valid;
+    logic         head_valid;
 
     logic         take;
     logic         push;
@@ -34,9 +36,10 @@ module output_queue
     // Words behind the output register wait in the spare entries. Grants
     // stop while the queue could not hold every word already granted, so
     // roi_ready only steers the output register and the read side.
-    assign take = roi_valid & roi_ready;
-    assign push = in_valid & roi_valid;
-    assign pop  = take & ((spare_used != 2'd0) | in_valid);
+    assign spare_any = spare_used != 2'd0;
+    assign take      = head_valid & roi_ready;
+    assign push      = in_valid & head_valid;
+    assign pop       = take & (spare_any | in_valid);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -46,23 +49,34 @@ module output_queue
         end
     end
 
-    assign room = ({1'b0, spare_used} + {2'b0, roi_valid} + {2'b0, grant_valid} + {2'b0, column_valid}) < 3'(OUT_QUEUE_DEPTH);
+    assign room = ({1'b0, spare_used} + {2'b0, head_valid} + {2'b0, grant_valid} + {2'b0, column_valid}) < 3'(OUT_QUEUE_DEPTH);
 
     // output register
+    // Both words are formed from registers, and roi_ready only picks one of
+    // them, because the port leaves little of the cycle. The port's valid
+    // register drives nothing else, and head_valid is its copy for the queue.
+    logic [255:0] taken_data;
+    logic [255:0] held_data;
+    logic         taken_valid;
+    logic         held_valid;
+
+    assign taken_data  = spare_any ? spare[read_pointer] : in_data;
+    assign held_data   = head_valid ? roi_data : in_data;
+    assign taken_valid = in_valid | spare_any;
+    assign held_valid  = in_valid | head_valid;
+
     always_ff @(posedge clk) begin
         if (!rst_pin_n || !rst_n) begin
-            roi_valid <= 1'b0;
-        end else if (!roi_valid || take) begin
-            roi_valid <= in_valid | (spare_used != 2'd0);
+            roi_valid  <= 1'b0;
+            head_valid <= 1'b0;
+        end else begin
+            roi_valid  <= roi_ready ? taken_valid : held_valid;
+            head_valid <= roi_ready ? taken_valid : held_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (!roi_valid) begin
-            roi_data <= in_data;
-        end else if (take) begin
-            roi_data <= (spare_used != 2'd0) ? spare[read_pointer] : in_data;
-        end
+        roi_data <= roi_ready ? taken_data : held_data;
     end
 
     // spare entries
