@@ -27,10 +27,11 @@ module roi_tile
     output logic            full,
     output logic            idle,
 
-    // scan is inserted after synthesis
+    input  logic            test_mode,
+
+    // scan chains, inserted after synthesis
     /* verilator lint_off UNUSEDSIGNAL */
     input  logic            scan_en,
-    input  logic            test_mode,
     input  logic [1:0]      scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
     output logic [1:0]      scan_out
