@@ -30,7 +30,14 @@ module broadcast_register
     /* verilator lint_on UNUSEDSIGNAL */
     logic        is_hit;
 
-    assign lane_word = row_data[46*word_lane +: 46];
+    always_comb begin
+        lane_word = '0;
+        for (int lane = 0; lane < INNER_LANES; lane++) begin
+            if (word_lane == 3'(lane)) begin
+                lane_word = row_data[46*lane +: 46];
+            end
+        end
+    end
     assign is_hit    = word_kind == BC_HIT;
 
     // One register drives every tile. It must not be copied, retimed or

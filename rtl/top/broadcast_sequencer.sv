@@ -52,6 +52,7 @@ module broadcast_sequencer
 
     state_t                  state;
     logic                    swap_settling;
+    logic [1:0]              mask_settling;
     logic                    release_due;
     logic [INNER_MAX-1:0]    pending;
     logic [2:0]              slot;
@@ -90,7 +91,16 @@ module broadcast_sequencer
     assign config_before   = 4'(config_ordinal - swap_pointer) > 4'd7;
     assign config_due      = config_valid & config_before;
     assign config_last     = (config_count == 4'd0) | (write_index == config_count - 4'd1);
-    assign config_write    = config_writes[24*write_index +: 24];
+
+
+    always_comb begin
+        config_write = '0;
+        for (int write = 0; write < 10; write++) begin
+            if (write_index == 4'(write)) begin
+                config_write = config_writes[24*write +: 24];
+            end
+        end
+    end
 
     // Inner hits of the next crossing that the tiles will pair. The record
     // and the vector are registered in turn, so a swap waits two cycles
@@ -135,10 +145,10 @@ module broadcast_sequencer
             pending         <= '0;
             slot            <= '0;
             write_index     <= '0;
-            inner_enable    <= '1;
             swap_pointer    <= '0;
             swap_recent     <= 1'b0;
             swap_settling   <= 1'b0;
+            mask_settling   <= '0;
             release_due     <= 1'b0;
             release_pointer <= '0;
             item_valid      <= 1'b0;
@@ -146,6 +156,7 @@ module broadcast_sequencer
         end else begin
             swap_recent   <= 1'b0;
             swap_settling <= swap_recent;
+            mask_settling <= {mask_settling[0], 1'b0};
             item_valid    <= 1'b0;
             release_due   <= 1'b0;
             if (release_due) begin
@@ -155,7 +166,7 @@ module broadcast_sequencer
                 IDLE: begin
                     if (loaded && config_due) begin
                         state <= DRAIN;
-                    end else if (loaded && !swap_recent && !swap_settling) begin
+                    end else if (loaded && !swap_recent && !swap_settling && mask_settling == '0) begin
                         item_valid   <= 1'b1;
                         item_kind    <= BC_SWAP;
                         pending      <= enabled;
@@ -180,11 +191,9 @@ module broadcast_sequencer
                         state <= IDLE;
                     end else begin
                         if (config_count != 4'd0) begin
-                            item_valid <= 1'b1;
-                            item_kind  <= BC_CONFIG;
-                            if (config_write[23:20] == ADDR_MASK[7:4]) begin
-                                inner_enable[config_write[19:16]] <= config_write[1];
-                            end
+                            item_valid       <= 1'b1;
+                            item_kind        <= BC_CONFIG;
+                            mask_settling[0] <= 1'b1;
                         end
                         if (config_last) begin
                             write_index <= '0;
@@ -202,14 +211,22 @@ module broadcast_sequencer
                         state       <= IDLE;
                     end
                 end
-                default: begin
-                    state <= IDLE;
-                end
             endcase
         end
     end
 
     assign config_pop = (state == CONFIGURE) & config_due & config_last;
+
+    // The top's copy of the inner-enable bits follows each write as it
+    // leaves the item register, and a swap waits until the hit vector has
+    // seen the change.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            inner_enable <= '1;
+        end else if (item_valid && item_kind == BC_CONFIG && item_payload[23:20] == ADDR_MASK[7:4]) begin
+            inner_enable[item_payload[19:16]] <= item_payload[1];
+        end
+    end
 
     // item payload and position
     always_ff @(posedge clk) begin

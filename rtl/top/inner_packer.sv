@@ -172,10 +172,23 @@ module inner_packer
         end
     end
 
+    logic [ROW_BITS-1:0] lane_hits;
+
+    always_comb begin
+        lane_hits = '0;
+        for (int lane = 0; lane < INNER_LANES; lane++) begin
+            for (int hit = 0; hit < INNER_LANES; hit++) begin
+                if (stage_pick[3*lane +: 3] == 3'(hit)) begin
+                    lane_hits[HIT_BITS*lane +: HIT_BITS] = stage_hits[HIT_BITS*hit +: HIT_BITS];
+                end
+            end
+        end
+    end
+
     always_ff @(posedge clk) begin
         for (int lane = 0; lane < INNER_LANES; lane++) begin
             write_address[5*lane +: 5] <= {stage_slot, stage_row[2*lane +: 2]};
-            write_data[46*lane +: 46]  <= {5'b0, 1'b1, stage_bin, stage_hits[HIT_BITS*stage_pick[3*lane +: 3] +: HIT_BITS]};
+            write_data[46*lane +: 46]  <= {5'b0, 1'b1, stage_bin, lane_hits[HIT_BITS*lane +: HIT_BITS]};
         end
     end
 

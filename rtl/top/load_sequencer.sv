@@ -18,10 +18,9 @@ module load_sequencer
     output logic        read_enable,
     output logic [6:0]  read_address,
 
-    // valid slots of the row being read
-    output logic [2:0]  count_slot,
-    output logic [3:0]  count_bin,
-    input  logic [2:0]  count,
+    // valid slots of the crossing being loaded
+    output logic [2:0]        count_slot,
+    input  logic [BINS*3-1:0] counts,
 
     // row leaving the memory
     output logic        row_valid,
@@ -70,9 +69,17 @@ module load_sequencer
         end
     end
 
+    // The counts of the next crossing are final well before its load starts,
+    // so they are registered once for all sixteen rows.
+    logic [BINS*3-1:0] slot_counts;
+
+    assign count_slot = load_pointer[2:0];
+
+    always_ff @(posedge clk) begin
+        slot_counts <= counts;
+    end
+
     // read stage, in step with the macro's read register
-    assign count_slot = read_address[6:4];
-    assign count_bin  = read_address[3:0];
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -85,7 +92,7 @@ module load_sequencer
     always_ff @(posedge clk) begin
         if (read_enable) begin
             row_bin   <= read_address[3:0];
-            row_count <= count;
+            row_count <= slot_counts[3*read_address[3:0] +: 3];
         end
     end
 

@@ -230,9 +230,8 @@ module malabo_roi
     logic         outer_read_enable;
     logic [6:0]   outer_read_address;
     logic [255:0] outer_read_data;
-    logic [2:0]   count_slot;
-    logic [3:0]   count_bin;
-    logic [2:0]   count;
+    logic [2:0]        count_slot;
+    logic [BINS*3-1:0] counts;
     logic         outer_overflow;
 
     outer_writer outer_write (
@@ -249,8 +248,7 @@ module malabo_roi
         .write_data       (outer_write_data),
         .write_mask       (outer_write_mask),
         .read_slot        (count_slot),
-        .read_bin         (count_bin),
-        .read_count       (count),
+        .read_counts      (counts),
         .hit_overflow     (outer_overflow)
     );
 
@@ -354,8 +352,7 @@ module malabo_roi
         .read_enable     (outer_read_enable),
         .read_address    (outer_read_address),
         .count_slot      (count_slot),
-        .count_bin       (count_bin),
-        .count           (count),
+        .counts          (counts),
         .row_valid       (row_valid),
         .row_bin         (row_bin),
         .row_count       (row_count)

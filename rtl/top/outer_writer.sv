@@ -24,10 +24,9 @@ module outer_writer
     output logic [255:0]                 write_data,
     output logic [255:0]                 write_mask,
 
-    // valid slots for the load bus
+    // valid slots of every bin row of one crossing
     input  logic [2:0]                   read_slot,
-    input  logic [3:0]                   read_bin,
-    output logic [2:0]                   read_count,
+    output logic [BINS*3-1:0]            read_counts,
 
     output logic                         hit_overflow
 );
@@ -142,7 +141,12 @@ module outer_writer
         end
     end
 
-    assign read_count   = counts[read_slot][read_bin];
+    always_comb begin
+        for (int bin = 0; bin < BINS; bin++) begin
+            read_counts[3*bin +: 3] = counts[read_slot][bin];
+        end
+    end
+
     assign hit_overflow = stage_valid & stage_overflow;
 
     // ------------------------------------------------------------------------

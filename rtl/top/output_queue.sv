@@ -60,7 +60,18 @@ module output_queue
     logic         taken_valid;
     logic         held_valid;
 
-    assign taken_data  = spare_any ? spare[read_pointer] : in_data;
+    logic [255:0] spare_head;
+
+    always_comb begin
+        spare_head = '0;
+        for (int entry = 0; entry < SPARE; entry++) begin
+            if (read_pointer == 2'(entry)) begin
+                spare_head = spare[entry];
+            end
+        end
+    end
+
+    assign taken_data  = spare_any ? spare_head : in_data;
     assign held_data   = head_valid ? roi_data : in_data;
     assign taken_valid = in_valid | spare_any;
     assign held_valid  = in_valid | head_valid;
