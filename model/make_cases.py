@@ -1184,6 +1184,14 @@ def run_edges():
     config = changed(config, time_tol=0, angle_tol=4095)
     configure(config)
     crossing(outer, inner)
+
+    # empty crossings carry the BCID through its ninth bit
+    for _ in range(300):
+        edge += 22
+        link.strobe(edge)
+    outer = empty_outer()
+    outer[8] = [Hit(33000, 0, 30), Hit(33010, 1, 30)]
+    crossing(outer, [(8, Hit(33005, 2, 30)), (9, Hit(33001, 3, 30))])
     for _ in range(2):
         edge += period
         link.strobe(edge)

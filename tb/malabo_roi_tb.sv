@@ -222,8 +222,8 @@ module malabo_roi_tb;
         // stimulus
         for (position = 0; position < STIM_MAX; position++) begin
             record = stim_mem[position];
-            if ($isunknown(record)) begin
-                fail("stimulus file ends without an end record");
+            if ($isunknown(record) || record[39:32] == 8'h00) begin
+                fail($sformatf("tests/cases/%s.stim.hex missing or without an end record", case_name));
                 break;
             end
             edge_value = int'(record[31:0]);
@@ -286,7 +286,7 @@ module malabo_roi_tb;
         // expected crossings and ROIs
         entry = expect_mem[0];
         if ($isunknown(entry) || entry[3:0] != RECORD_COUNT) begin
-            fail("expectation file has no count record");
+            fail($sformatf("tests/cases/%s.expect.hex missing or without a count record", case_name));
             entries = 0;
         end else begin
             entries = int'(entry[35:4]);
