@@ -914,11 +914,11 @@ module malabo_roi
     // Assertions
     // ========================================================================
 
-    // the engine's outputs into the tiles freeze with the tiles' front parts
+    // The engine's outputs into the tiles freeze with the tiles' front parts.
+    // A reset edge runs the engine clock under a stall, so it is left out.
     property engine_frozen;
-        @(posedge clk) disable iff (!reset_n)
-            stall |=> $stable({bc_valid, bc_kind, bc_data, bc_bin, bc_index,
-                               ld_valid, ld_bin, ld_count, ld_hits});
+        @(posedge clk) (stall && reset_n) |=> $stable({bc_valid, bc_kind, bc_data, bc_bin, bc_index,
+                                                     ld_valid, ld_bin, ld_count, ld_hits});
     endproperty
 
     assert property (engine_frozen);
