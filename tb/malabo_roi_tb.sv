@@ -178,7 +178,8 @@ module malabo_roi_tb;
         errors++;
         $display("ERROR edge %0d: %s", edge_number, message);
         if (errors >= ERROR_LIMIT) begin
-            $display("BENCH FAIL %s: stopped after %0d errors", case_name, errors);
+            $display("%s: stopped after %0d errors", case_name, errors);
+            $display("BENCH FAIL");
             $error("%0d mismatches against the model", errors);
             $finish;
         end
@@ -680,7 +681,8 @@ module malabo_roi_tb;
             tile_order[tile] = -1;
 
         if (!$value$plusargs("test=%s", test_name)) begin
-            $display("BENCH FAIL: no +test= given");
+            $display("no +test= given");
+            $display("BENCH FAIL");
             $error("no +test= given");
             $finish;
         end
@@ -704,10 +706,11 @@ module malabo_roi_tb;
         end
 
         final_checks();
-        if (errors == 0)
-            $display("BENCH PASS %s: %0d edges, %0d ROIs", case_name, edge_value, roi_count);
-        else begin
-            $display("BENCH FAIL %s: %0d errors", case_name, errors);
+        $display("%s: %0d edges, %0d ROIs, %0d errors", case_name, edge_value, roi_count, errors);
+        if (errors == 0) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL");
             $error("%0d mismatches against the model", errors);
         end
         $finish;
