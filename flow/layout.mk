@@ -8,7 +8,6 @@ LAYOUT_TILE_DIR     := build/roi_tile/layout
 LAYOUT_TOP_DIR      := build/malabo_roi/layout
 LAYOUT_TILE_NETLIST ?= build/roi_tile/synth/roi_tile.v
 LAYOUT_TOP_NETLIST  ?= build/malabo_roi/synth/malabo_roi.v
-LAYOUT_PICTURE_DIR  := doc/images
 
 LAYOUT_COMMON := flow/libraries.tcl flow/checks.tcl
 LAYOUT_VIEW_ENV = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
@@ -167,3 +166,23 @@ layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
 		$(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_TOP_DIR)/check_floorplan.log 2>&1 \
 		|| { grep -v '^read ' $(LAYOUT_TOP_DIR)/check_floorplan.log; exit 1; }
 	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TOP_DIR)/check_floorplan.log
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+# The viewer draws off screen from the placed DEF of each level
+LAYOUT_VIEWER ?= openroad -no_splash
+LAYOUT_PICTURE_LEFS = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                      $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                      $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
+                      $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
+                      $(abspath $(LAYOUT_TILE_DIR))/roi_tile.lef
+
+build/%/layout/placement.png: build/%/layout/3_place.def flow/image.tcl $(LAYOUT_TILE_DIR)/roi_tile.lef
+	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" \
+		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=900 \
+		$(LAYOUT_VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
+
+.PHONY: layout-pictures
+layout-pictures: build/roi_tile/layout/placement.png build/malabo_roi/layout/placement.png

@@ -24,16 +24,17 @@ set design(clock_layers)      M4-M7
 # outline, the spine band between rows 2 and 3, and the west block.
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
-set floorplan(west_width)     24.0
+set floorplan(west_width)     27.2
 set floorplan(tile_channel)   5.0
-set floorplan(spine_rows)     36
+set floorplan(spine_rows)     72
 set floorplan(spine_channel)  8.1
 set floorplan(east_channel)   5.0
 set floorplan(macro_halo)     1.08
 set floorplan(x_step)         0.432
 set floorplan(y_step)         0.540
 
-# Tile u_tile_i owns bin i and sits in column i/4, row i%4 + 1 from the south.
+# Tile u_tile_i owns bin i and sits in column i%4 and row i/4 + 1 from the
+# south, as the merge's column stages group them.
 set floorplan(tile_master)    roi_tile
 set floorplan(tile_index)     {u_tile_?([0-9]+)}
 
@@ -112,4 +113,6 @@ set scan(buffer)              BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set place(density)            0.60
+set place(repair_timing)     1
+set place(setup_margin)      0
 set place(seed)               1

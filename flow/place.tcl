@@ -30,6 +30,9 @@ global_placement -timing_driven -density $place(density) -random_seed $place(see
 # only buffered when the repair is told to take such ports too.
 estimate_parasitics -placement
 repair_design -case_ports
+if {$place(repair_timing)} {
+    repair_timing -setup -setup_margin $place(setup_margin)
+}
 
 # ----------------------------------------------------------------------------
 # Legalization

@@ -20,10 +20,11 @@ set design(clock_layers)    M4-M6
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline in um. Empty values size the tile from the netlist at the target
-# utilization, for the first placement only.
-set floorplan(width)        {}
-set floorplan(height)       {}
+# Outline in um, fixed from the first placement: 2,718 um2 of cells and taps
+# after scan insertion and repair, at 58%, with a width that brings the die
+# to 1.41:1. Empty values size the tile from the netlist instead.
+set floorplan(width)        85.536
+set floorplan(height)       58.320
 set floorplan(utilization)  0.58
 set floorplan(aspect)       1.45
 set floorplan(margin)       1.08
@@ -87,4 +88,6 @@ set scan(buffer)            BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set place(density)          0.65
+set place(repair_timing)     0
+set place(setup_margin)      0
 set place(seed)             1

@@ -138,9 +138,38 @@ if {$design(top) eq "roi_tile"} {
 # Top chains
 # ----------------------------------------------------------------------------
 
-# Chain k takes the top flops nearest tile k/2, in two halves, ahead of that
-# tile's chain k mod 2: scan_in[k], top flops, tile scan_in, tile chain,
-# tile scan_out, scan_out[k].
+# Chain k runs scan_in[k], a head flop beside the scan pins, an entry flop
+# beside the tile's scan input, chain k mod 2 of tile k/2, an exit flop
+# beside the tile's scan output, the other top flops near that tile, a tail
+# flop beside the scan pins, and scan_out[k]. The scan ports have 355 ps in
+# the functional mode and the farthest tile lies almost 600 um from them, so
+# the head and tail flops keep every port path short, and the entry and exit
+# flops keep the tile's own scan budgets.
+proc point_of {object} {
+    set box [$object getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc take_nearest {point} {
+    global flops free
+    lassign $point px py
+    set best -1
+    set best_distance inf
+    foreach index [array names free] {
+        lassign [lindex $flops $index] inst x y
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best $index
+        }
+    }
+    if {$best < 0} {
+        error "too few top flops for the scan chains"
+    }
+    unset free($best)
+    return [lindex $flops $best 0]
+}
+
 if {$design(top) ne "roi_tile"} {
     set tiles {}
     for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
@@ -151,14 +180,30 @@ if {$design(top) ne "roi_tile"} {
         lappend tiles [list $inst {*}[centre $inst]]
         set near($tile) {}
     }
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set free($index) 1
+    }
 
-    # Each flop goes to the nearest tile that still has room. The room of a
-    # tile is a share of all top flops, so that the west block's flops fill
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        set tile_inst [lindex $tiles [expr {$chain / 2}] 0]
+        set half [expr {$chain % 2}]
+        set head($chain)  [take_nearest [point_of [$block findBTerm "scan_in\[$chain\]"]]]
+        set tail($chain)  [take_nearest [point_of [$block findBTerm "scan_out\[$chain\]"]]]
+        set entry($chain) [take_nearest [point_of [$tile_inst findITerm "scan_in\[$half\]"]]]
+        set exit($chain)  [take_nearest [point_of [$tile_inst findITerm "scan_out\[$half\]"]]]
+    }
+
+    # Each other flop goes to the nearest tile that still has room. The room
+    # of a tile is a share of those flops, so that the west block's flops fill
     # the chains of the first column first and then spill east.
-    set room [expr {int(ceil($scan(balance) * [llength $flops] / double($scan(tiles))))}]
+    set rest {}
+    foreach index [lsort -integer [array names free]] {
+        lappend rest [lindex $flops $index]
+    }
+    set room [expr {int(ceil($scan(balance) * [llength $rest] / double($scan(tiles))))}]
     set pairs {}
     set index 0
-    foreach flop $flops {
+    foreach flop $rest {
         lassign $flop inst x y
         for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
             lassign [lindex $tiles $tile] tile_inst tile_x tile_y
@@ -173,7 +218,7 @@ if {$design(top) ne "roi_tile"} {
             continue
         }
         dict set taken $index $tile
-        lappend near($tile) [lindex $flops $index]
+        lappend near($tile) [lindex $rest $index]
     }
 
     for {set tile 0} {$tile < $scan(tiles)} {incr tile} {
@@ -181,13 +226,20 @@ if {$design(top) ne "roi_tile"} {
         set halves [split_by_x $near($tile) 2]
         for {set half 0} {$half < 2} {incr half} {
             set chain [expr {2 * $tile + $half}]
+
             set tile_input [$tile_inst findITerm "scan_in\[$half\]"]
             $tile_input disconnect
-            set order [snake_order [lindex $halves $half] $scan(strips)]
-            set head  [[$block findBTerm "scan_in\[$chain\]"] getNet]
-            set tail  [stitch $order $head]
-            $tile_input connect $tail
-            puts "Scan chain $chain: [llength $order] top flops ahead of [$tile_inst getName] chain $half"
+            set head_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+            $tile_input connect [stitch [list $head($chain) $entry($chain)] $head_net]
+
+            set tile_output [$tile_inst findITerm "scan_out\[$half\]"]
+            $tile_output disconnect
+            set tile_net [odb::dbNet_create $block "scan_[$tile_inst getName]_out_$half"]
+            $tile_output connect $tile_net
+            set order [concat [list $exit($chain)] \
+                [snake_order [lindex $halves $half] $scan(strips)] [list $tail($chain)]]
+            drive_port [stitch $order $tile_net] "scan_out\[$chain\]" $buffer_master
+            puts "Scan chain $chain: 2 top flops, [$tile_inst getName] chain $half, [llength $order] top flops"
         }
     }
 }
