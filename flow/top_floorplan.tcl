@@ -112,8 +112,8 @@ foreach inst $tiles {
     if {![regexp $floorplan(tile_index) [$inst getName] -> bin]} {
         error "tile [$inst getName] has no bin in its name"
     }
-    set column [expr {$bin / 4}]
-    set row    [expr {$bin % 4 + 1}]
+    set column [expr {$bin % 4}]
+    set row    [expr {$bin / 4 + 1}]
     set orient [expr {$row <= 2 ? "MX" : "R0"}]
     set x [expr {$array_x + $column * $column_step}]
     place_macro -macro_name [$inst getName] -location [list $x $row_y($row)] \
