@@ -14,7 +14,7 @@ proc read_constraints {files} {
         puts -nonewline $log
         set misses {}
         foreach line [split $log "\n"] {
-            if {[regexp {not found|does nothing|matches nothing|is empty|no objects} $line]} {
+            if {[regexp {not found|does nothing|matches nothing|is empty|no objects|no such} $line]} {
                 lappend misses $line
             }
         }
@@ -48,8 +48,33 @@ proc block_instances {} {
     return $blocks
 }
 
-# Every macro must be fixed, inside the core, on the manufacturing grid and
-# clear of every other macro.
+# True when a coordinate lies on one of the layer's tracks across its
+# preferred direction
+proc on_track {layer coordinate} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return 0
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        set count [$grid getNumGridPatternsY]
+        set getter getGridPatternY
+    } else {
+        set count [$grid getNumGridPatternsX]
+        set getter getGridPatternX
+    }
+    for {set index 0} {$index < $count} {incr index} {
+        lassign [$grid $getter $index] origin lines step
+        set offset [expr {$coordinate - $origin}]
+        if {$offset >= 0 && $offset % $step == 0 && $offset / $step < $lines} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Every macro must be fixed, inside the core, on the manufacturing grid with
+# each signal pin on a track of its layer, and clear of every other macro.
 proc check_macros {} {
     set block  [ord::get_db_block]
     set tech   [ord::get_db_tech]
@@ -71,6 +96,25 @@ proc check_macros {} {
         set origin [$inst getLocation]
         if {[lindex $origin 0] % $grid != 0 || [lindex $origin 1] % $grid != 0} {
             lappend faults "$name is off the manufacturing grid at $origin"
+        }
+        set off_track 0
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set pin_box [$iterm getBBox]
+            set layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+            if {[$layer getDirection] eq "HORIZONTAL"} {
+                set centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+            } else {
+                set centre [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+            }
+            if {![on_track $layer $centre]} {
+                incr off_track
+            }
+        }
+        if {$off_track > 0} {
+            lappend faults "$name has $off_track pins off the tracks"
         }
     }
 

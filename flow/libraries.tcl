@@ -63,5 +63,9 @@ proc read_timing_views {} {
         DLL*_ASAP7_75t_*
     }
 
+    # The kit gives M8 and M9 no resistance, which the grid's analysis needs;
+    # these are the values of its extraction rules.
     source $platform/setRC.tcl
+    set_layer_rc -layer M8 -resistance 8.4e-3
+    set_layer_rc -layer M9 -resistance 8.9e-3
 }
