@@ -9,9 +9,11 @@ Run 004: flow checks on bad inputs
 1 Run
 =====
 
-Each check that stops the layout flow, and the floorplan check, was run once
-on an input made bad on purpose, beside the placed databases of runs 002 and
-003. The bad inputs were made in a scratch folder and are not kept.
+Each check that stops the layout flow was run once on an input made bad on
+purpose, from the databases and constraints of runs 002 and 003. The
+floorplan check was run on the DEF of an earlier placement of the tile
+(4,614 flops) with two faults put in. The bad inputs were made in a scratch
+folder and are not kept.
 
 2 Results
 =========
