@@ -83,8 +83,8 @@ module beat_intake
                       & (port_tag == coming_next_tag);
     assign hold_next  = (port_holds | held) & ~strobe_pin;
 
-    // capture is a copy of ready that loads the beat register, so that the
-    // port's ready register drives nothing but the port and the accept gate
+    // A copy of ready loads the beat register, so that the ready register
+    // itself drives only the port and the accept gate.
     always_ff @(posedge clk) begin
         if (!rst_pin_n) begin
             beat_ready <= 1'b0;

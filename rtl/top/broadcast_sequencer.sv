@@ -92,7 +92,7 @@ module broadcast_sequencer
     assign config_due      = config_valid & config_before;
     assign config_last     = (config_count == 4'd0) | (write_index == config_count - 4'd1);
 
-
+    // write of the head beat
     always_comb begin
         config_write = '0;
         for (int write = 0; write < 10; write++) begin
@@ -103,9 +103,9 @@ module broadcast_sequencer
     end
 
     // Inner hits of the next crossing that the tiles will pair. The record
-    // and the vector are registered in turn, so a swap waits two cycles
-    // after the previous one and one cycle after a mask bit changes.
-    logic [4:0]            next_total;
+    // and the vector are registered in turn, so a swap waits two cycles after
+    // the previous swap and after the last configuration write.
+    logic [4:0]             next_total;
     logic [INNER_MAX*4-1:0] next_bins;
 
     always_ff @(posedge clk) begin
@@ -282,7 +282,7 @@ module broadcast_sequencer
         end
     end
 
-    // every pending hit belongs to a swapped crossing
+    // the hit state always has a hit left to send
     property hits_follow_swap;
         @(posedge clk) disable iff (!rst_n)
             (state == HITS) |-> (pending != '0);

@@ -14,7 +14,7 @@ module crossing_control
     // ring slots released by the sequencer
     input  logic [3:0]             release_pointer,
 
-    // state at the edge a beat register was loaded
+    // crossing state for the beat judged in this cycle
     output logic                   aligned,
     output logic [3:0]             open_tag,
     output logic [3:0]             next_tag,
@@ -112,14 +112,14 @@ module crossing_control
         end
     end
 
-    // Counts and rows of a slot are cleared as its crossing opens, one edge
-    // before the first write of that crossing can reach them.
+    // The counts of a slot are cleared as its crossing opens, one edge
+    // before the first beat of that crossing can update them.
     assign slot_clear       = strobe & new_kept;
     assign slot_clear_index = take_pointer[2:0];
     assign ring_drop        = strobe & aligned_after & ring_full;
 
-    // The last beat of a closing crossing is written into its macro two
-    // edges after the crossing control sees the strobe.
+    // The last beat of a closing crossing reaches its macro at the third edge
+    // after the strobe edge, and the written pointer moves at that edge.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             close_first     <= 1'b0;

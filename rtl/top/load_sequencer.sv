@@ -80,7 +80,6 @@ module load_sequencer
     end
 
     // read stage, in step with the macro's read register
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             row_valid <= 1'b0;
