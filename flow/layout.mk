@@ -63,7 +63,7 @@ $(LAYOUT_TILE_DIR)/global_place.stamp: layout-stamps
 
 $(LAYOUT_TILE_DIR)/place.stamp: layout-stamps
 	$(call stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
-		$(LAYOUT_COMMON) flow/place.tcl, $(TILE_SETTINGS) design place)
+		$(LAYOUT_COMMON) flow/place.tcl, $(TILE_SETTINGS) design taps place)
 
 $(LAYOUT_TILE_DIR)/1_floorplan.odb: $(LAYOUT_TILE_DIR)/floorplan.stamp
 	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_TILE_DIR),1_floorplan,$(TILE_ENV))
@@ -134,7 +134,7 @@ $(LAYOUT_TOP_DIR)/global_place.stamp: layout-stamps
 
 $(LAYOUT_TOP_DIR)/place.stamp: layout-stamps
 	$(call stamp,$@,$(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
-		$(LAYOUT_COMMON) flow/place.tcl, $(TOP_SETTINGS) design place)
+		$(LAYOUT_COMMON) flow/place.tcl, $(TOP_SETTINGS) design taps place)
 
 $(LAYOUT_TOP_DIR)/1_floorplan.odb: $(LAYOUT_TOP_DIR)/floorplan.stamp
 	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_TOP_DIR),1_floorplan,$(TOP_ENV))

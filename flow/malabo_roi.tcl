@@ -56,7 +56,7 @@ set pins(east_layer)          M4
 set pins(depth)               0.240
 set pins(outer_hits)          {ohit_valid ohit_ready ohit_data*}
 set pins(inner_hits)          {ihit_valid ihit_ready ihit_data*}
-set pins(south) {
+set pins(south)               {
     clk
     rst_n xing_strobe orbit_rst
     scan_en test_mode scan_in* scan_out*
@@ -113,6 +113,6 @@ set scan(buffer)              BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set place(density)            0.60
-set place(repair_timing)     1
-set place(setup_margin)      0
+set place(repair_timing)      1
+set place(setup_margin)       0
 set place(seed)               1

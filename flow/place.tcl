@@ -66,4 +66,6 @@ check_routability -allow_congestion -report_file $report_dir/3_congestion.rpt
 
 write_db      $out_dir/3_place.odb
 write_def     $out_dir/3_place.def
-write_verilog $out_dir/3_place.v
+
+# Taps have no logic and stay out of the netlist for the equivalence check
+write_verilog -remove_cells $taps(master) $out_dir/3_place.v

@@ -6,15 +6,15 @@
 # Design
 # ----------------------------------------------------------------------------
 
-set design(top)             roi_tile
-set design(flavours)        {R L}
+set design(top)               roi_tile
+set design(flavours)          {R L}
 set design(register_flavours) {R}
-set design(macros)          {}
-set design(block_lefs)      {}
-set design(block_libs)      {}
-set design(threads)         8
-set design(signal_layers)   M2-M6
-set design(clock_layers)    M4-M6
+set design(macros)            {}
+set design(block_lefs)        {}
+set design(block_libs)        {}
+set design(threads)           8
+set design(signal_layers)     M2-M6
+set design(clock_layers)      M4-M6
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -23,15 +23,15 @@ set design(clock_layers)    M4-M6
 # Outline in um, fixed from the first placement: 2,718 um2 of cells and taps
 # after scan insertion and repair, at 58%, with a width that brings the die
 # to 1.41:1. Empty values size the tile from the netlist instead.
-set floorplan(width)        85.536
-set floorplan(height)       58.320
-set floorplan(utilization)  0.58
-set floorplan(aspect)       1.45
-set floorplan(margin)       1.08
+set floorplan(width)          85.536
+set floorplan(height)         58.320
+set floorplan(utilization)    0.58
+set floorplan(aspect)         1.45
+set floorplan(margin)         1.08
 
 # Grid that keeps the outline on the site, M3 and M5 pitches
-set floorplan(x_step)       0.432
-set floorplan(y_step)       0.540
+set floorplan(x_step)         0.432
+set floorplan(y_step)         0.540
 
 # ----------------------------------------------------------------------------
 # Pins
@@ -39,10 +39,10 @@ set floorplan(y_step)       0.540
 
 # One edge, facing the spine, west to east in the order of the data flow.
 # Every tile has its clock pin at the same offset.
-set pins(edge)              south
-set pins(layer)             M5
-set pins(end_space)         1.0
-set pins(depth)             0.240
+set pins(edge)                south
+set pins(layer)               M5
+set pins(end_space)           1.0
+set pins(depth)               0.240
 set pins(order) {
     bc_valid bc_kind* bc_bin* bc_index* bc_data*
     stall
@@ -57,8 +57,8 @@ set pins(order) {
 # Taps
 # ----------------------------------------------------------------------------
 
-set taps(master)            TAPCELL_ASAP7_75t_R
-set taps(distance)          25
+set taps(master)              TAPCELL_ASAP7_75t_R
+set taps(distance)            25
 
 # ----------------------------------------------------------------------------
 # Power grid
@@ -66,28 +66,28 @@ set taps(distance)          25
 
 # Straps end on M6, whose shapes become the block pins that the top's M7
 # straps land on.
-set grid(pin_layer)         M6
-set grid(m5_width)          0.120
-set grid(m5_pitch)          5.400
-set grid(m5_offset)         0.300
-set grid(m6_width)          0.288
-set grid(m6_pitch)          5.400
-set grid(m6_offset)         0.513
+set grid(pin_layer)           M6
+set grid(m5_width)            0.120
+set grid(m5_pitch)            5.400
+set grid(m5_offset)           0.300
+set grid(m6_width)            0.288
+set grid(m6_pitch)            5.400
+set grid(m6_offset)           0.513
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
-set scan(chains)            2
-set scan(enable)            scan_en
-set scan(strips)            4
-set scan(buffer)            BUFx2_ASAP7_75t_R
+set scan(chains)              2
+set scan(enable)              scan_en
+set scan(strips)              4
+set scan(buffer)              BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-set place(density)          0.65
-set place(repair_timing)     0
-set place(setup_margin)      0
-set place(seed)             1
+set place(density)            0.65
+set place(repair_timing)      0
+set place(setup_margin)       0
+set place(seed)               1
