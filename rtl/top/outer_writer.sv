@@ -154,7 +154,6 @@ module outer_writer
     // ------------------------------------------------------------------------
 
     logic [ROW_BITS-1:0] shifted;
-    logic [ROW_BITS-1:0] shifted_mask;
 
     always_comb begin
         for (int position = 0; position < SLOTS; position++) begin
@@ -164,7 +163,6 @@ module outer_writer
                     shifted[HIT_BITS*position +: HIT_BITS] = stage_hits[HIT_BITS*(position-start) +: HIT_BITS];
                 end
             end
-            shifted_mask[HIT_BITS*position +: HIT_BITS] = {HIT_BITS{stage_positions[position]}};
         end
     end
 
@@ -176,11 +174,21 @@ module outer_writer
         end
     end
 
-    // bits 255:216 stay unwritten
+    // One mask bit is registered per slot position and fans out to its 36
+    // pins. Bits 255:216 stay unwritten.
+    logic [SLOTS-1:0] write_positions;
+
     always_ff @(posedge clk) begin
-        write_address <= {stage_slot, stage_bin};
-        write_data    <= {{(256-ROW_BITS){1'b0}}, shifted};
-        write_mask    <= {{(256-ROW_BITS){1'b0}}, shifted_mask};
+        write_address   <= {stage_slot, stage_bin};
+        write_data      <= {{(256-ROW_BITS){1'b0}}, shifted};
+        write_positions <= stage_positions;
+    end
+
+    always_comb begin
+        write_mask = '0;
+        for (int position = 0; position < SLOTS; position++) begin
+            write_mask[HIT_BITS*position +: HIT_BITS] = {HIT_BITS{write_positions[position]}};
+        end
     end
 
 endmodule
