@@ -140,7 +140,9 @@ proc check_macros {} {
 # Supplies
 # ----------------------------------------------------------------------------
 
-proc check_supplies {} {
+# The grid's connectivity is judged only where the cells stand in the rows:
+# before placement, and after legalization.
+proc check_supplies {{with_grid 1}} {
     set faults {}
     foreach inst [[ord::get_db_block] getInsts] {
         foreach iterm [$inst getITerms] {
@@ -161,6 +163,10 @@ proc check_supplies {} {
         error "[llength $faults] supply pins are not on their supply:\n[join $shown \n]"
     }
 
+    if {!$with_grid} {
+        puts "Supplies: every pin on its net"
+        return
+    }
     foreach net {VDD VSS} {
         if {[catch {check_power_grid -net $net} message]} {
             error "supply net $net is not connected: $message"

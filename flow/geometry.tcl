@@ -10,6 +10,12 @@ proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-9) * $step}]
 }
 
+# Offset of a strap pattern of two nets that centres it on a length
+proc centred_offset {length pitch} {
+    set spare [expr {$length - floor($length / $pitch) * $pitch}]
+    return [expr {$spare / 2.0 + $pitch / 4.0}]
+}
+
 proc port_names {pattern} {
     set names {}
     foreach port [get_ports -quiet $pattern] {

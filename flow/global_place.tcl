@@ -27,6 +27,8 @@ global_placement -density $place(density) -random_seed $place(seed)
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scan_stitch.tcl
+global_connect
+check_supplies 0
 check_constraints
 
 write_db $out_dir/2_stitch.odb

@@ -78,19 +78,15 @@ set taps(distance)            25
 # down to the tiles' M6 pins, and the M8/M9 mesh under the bumps.
 set grid(m5_width)            0.120
 set grid(m5_pitch)            5.400
-set grid(m5_offset)           0.300
+set grid(macro_m5_pitch)      1.620
 set grid(m6_width)            0.288
 set grid(m6_pitch)            5.400
-set grid(m6_offset)           0.513
 set grid(m7_width)            0.544
 set grid(m7_pitch)            10.800
-set grid(m7_offset)           2.000
 set grid(m8_width)            1.600
 set grid(m8_pitch)            10.000
-set grid(m8_offset)           2.000
 set grid(m9_width)            1.600
 set grid(m9_pitch)            10.000
-set grid(m9_offset)           2.000
 
 # Cut pitches that keep the stacked vias within the kit's spacing rules
 set grid(m6_m7_cut_pitch)     {0.34 0.08}

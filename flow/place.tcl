@@ -40,7 +40,9 @@ if {$place(repair_timing)} {
 
 detailed_placement
 improve_placement
+global_connect
 check_legal_placement $report_dir/3_placement_faults.rpt
+check_supplies
 check_constraints
 
 # ----------------------------------------------------------------------------

@@ -68,11 +68,9 @@ set taps(distance)            25
 # straps land on.
 set grid(pin_layer)           M6
 set grid(m5_width)            0.120
-set grid(m5_pitch)            5.400
-set grid(m5_offset)           0.300
+set grid(m5_pitch)            2.700
 set grid(m6_width)            0.288
 set grid(m6_pitch)            5.400
-set grid(m6_offset)           0.513
 
 # ----------------------------------------------------------------------------
 # Scan
