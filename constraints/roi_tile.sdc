@@ -55,10 +55,10 @@ set_output_delay {*}$outside -max 535 [get_ports {roi_data[*]}]
 set_output_delay {*}$outside -min   0 [get_ports {roi_data[*]}]
 
 # roi_pop reaches roi_valid through gates, so these two budgets leave the
-# tile 99 ps for that path.
-set_input_delay  {*}$outside -max 310 [get_ports roi_pop]
+# tile 144 ps for that path.
+set_input_delay  {*}$outside -max 290 [get_ports roi_pop]
 set_input_delay  {*}$outside -min   0 [get_ports roi_pop]
-set_output_delay {*}$outside -max 455 [get_ports roi_valid]
+set_output_delay {*}$outside -max 430 [get_ports roi_valid]
 set_output_delay {*}$outside -min   0 [get_ports roi_valid]
 
 # ----------------------------------------------------------------------------
@@ -76,7 +76,7 @@ set_output_delay {*}$outside -min   0 [get_ports idle]
 
 set control_inputs [get_ports {rst_n scan_en test_mode}]
 
-set_input_delay  {*}$outside -max 610 $control_inputs
+set_input_delay  {*}$outside -max 580 $control_inputs
 set_input_delay  {*}$outside -min   0 $control_inputs
 set_input_delay  {*}$outside -max 495 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min   0 [get_ports {scan_in[*]}]

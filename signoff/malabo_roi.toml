@@ -1,0 +1,75 @@
+# ============================================================================
+# malabo_roi.toml    Sign-off of the top level
+# ============================================================================
+
+include = "signoff/malabo_roi.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/malabo_roi/synth/malabo_roi.v"
+def   = "build/malabo_roi/layout/6_final.def"
+gds   = "build/malabo_roi/layout/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/malabo_roi_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/malabo_roi_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+# The kit's register files have a typical view only and no layout.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeregfile_32x46"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_32x46.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_32x46.lib" }
+model = ["rtl/macros/fakeregfile_32x46.sv"]
+
+[[macro]]
+name = "roi_tile"
+lef  = "build/roi_tile/layout/roi_tile.lef"
+gds  = "build/roi_tile/layout/6_final.gds"
+lib  = { slow = "build/roi_tile/layout/roi_tile_ss.lib", typical = "build/roi_tile/layout/roi_tile_tt.lib", fast = "build/roi_tile/layout/roi_tile_ff.lib" }
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; functional mode holds scan_en and test_mode low"
+
+# The beat header's tag decides the crossing, so the per-hit tag field of an
+# outer beat is never read (interface specification, section 3.2).
+[[allow]]
+what   = "unread_input"
+names  = [
+    "ohit_data[34]", "ohit_data[35]", "ohit_data[36]", "ohit_data[37]",
+    "ohit_data[74]", "ohit_data[75]", "ohit_data[76]", "ohit_data[77]",
+    "ohit_data[114]", "ohit_data[115]", "ohit_data[116]", "ohit_data[117]",
+    "ohit_data[154]", "ohit_data[155]", "ohit_data[156]", "ohit_data[157]",
+    "ohit_data[194]", "ohit_data[195]", "ohit_data[196]", "ohit_data[197]",
+    "ohit_data[234]", "ohit_data[235]", "ohit_data[236]", "ohit_data[237]",
+]
+reason = "per-hit crossing tags of outer beats are not compared; the beat header's tag decides the crossing (interface specification, section 3.2)"
+
+[[allow]]
+what   = "constant_output"
+names  = ["roi_data[254]", "roi_data[255]"]
+reason = "the two spare bits of the ROI word are always 0 (interface specification, section 3.4)"

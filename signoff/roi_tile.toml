@@ -1,0 +1,142 @@
+# ============================================================================
+# roi_tile.toml    Sign-off of the hardened tile
+# ============================================================================
+
+include = "signoff/roi_tile.limits.toml"
+design  = "designs/roi_tile.json"
+
+[files]
+synth = "build/roi_tile/synth/roi_tile.v"
+def   = "build/roi_tile/layout/6_final.def"
+gds   = "build/roi_tile/layout/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/roi_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/roi_tile_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+#
+# Budgets count in ps from the mean clock arrival at the tile's registers. A
+# path between a top register and a tile register has 864 ps (891 less 27 of
+# uncertainty). The top's part is its register and wire delay at SS on the
+# plan's floorplan (broadcast and stall registers at the spine centre,
+# load-bus and merge column registers under each tile column, reset and idle
+# logic at the west block), plus 100 ps because a top register may be clocked
+# that much away from the tile's mean. The slack left after the tile's own
+# part is shared evenly, and the budget is the top's part plus its half.
+#
+#   ports                  top part              tile part            slack  budget
+#   bc_*, bin_id      in   285 (210 um)          review               350    560
+#   stall             in   285 (210 um)          review, gate enable  250    510
+#   ld_*              in   160 (90 um)           200 (bin match, fan  404    460
+#                                                 out to 216 slots)
+#   roi_data          out  195 (90 um, AND-OR,   90                   479    535
+#                           setup)
+#   full              out  310 (210 um, OR of    80                   374    595
+#                           16, setup)
+#   idle              out  485 (330 um, AND of   80                   199    685
+#                           16, setup)
+#   rst_n, scan_en,   in   400 (330 um from      205 (tree to 3,400   159    580
+#   test_mode               the reset register)   registers)
+#   scan_in           in   170 (100 um)          40                   454    495
+#   scan_out          out  150 (100 um, setup)   80                   534    515
+#
+# The plan's review gave the broadcast and stall slacks directly. The merge
+# grant launches roi_pop and captures roi_valid in one top register, so that
+# loop has no skew term: 285 ps out (210 um), 425 ps back (210 um, 16-way
+# round-robin, setup) and the tile's gate with its port buffers (about 130 ps)
+# leave 24 ps, which goes to the top. roi_pop is due at 290 and roi_valid at
+# 430, so the tile has 144 ps from one to the other. All of these rest on the
+# plan's floorplan and are to be checked by flat timing of the placed top.
+
+[[timing.port]]
+name     = ["bc_*", "bin_id"]
+modes    = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = ["stall"]
+modes    = ["func"]
+input_ns = [0.0, 0.510]
+
+[[timing.port]]
+name     = ["ld_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.460]
+
+[[timing.port]]
+name      = ["roi_data"]
+modes     = ["func"]
+output_ns = [0.0, 0.535]
+
+[[timing.port]]
+name     = ["roi_pop"]
+modes    = ["func"]
+input_ns = [0.0, 0.290]
+
+[[timing.port]]
+name      = ["roi_valid"]
+modes     = ["func"]
+output_ns = [0.0, 0.430]
+
+[[timing.port]]
+name      = ["full"]
+modes     = ["func"]
+output_ns = [0.0, 0.595]
+
+[[timing.port]]
+name      = ["idle"]
+modes     = ["func"]
+output_ns = [0.0, 0.685]
+
+[[timing.port]]
+name     = ["rst_n", "scan_en", "test_mode"]
+modes    = ["func"]
+input_ns = [0.0, 0.580]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func"]
+input_ns = [0.0, 0.495]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func"]
+output_ns = [0.0, 0.515]
+
+# every port in scan shift, as at the top
+[[timing.port]]
+name      = ["*"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are added in layout; functional mode holds scan_en and test_mode low"
+
+[[allow]]
+what   = "constant_output"
+names  = ["roi_data[254]", "roi_data[255]"]
+reason = "the two spare bits of the ROI word are always 0 (interface specification, section 3.4)"
