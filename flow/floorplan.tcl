@@ -39,6 +39,9 @@ set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 # ----------------------------------------------------------------------------
 
 source $flow_dir/scan_swap.tcl
+if {$design(top) ne "roi_tile"} {
+    source $flow_dir/top_regions.tcl
+}
 
 # ----------------------------------------------------------------------------
 # Power grid

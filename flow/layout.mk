@@ -124,7 +124,8 @@ TOP_ENV       = LAYOUT_SETTINGS=$(TOP_SETTINGS) LAYOUT_OUT=$(LAYOUT_TOP_DIR) \
 $(LAYOUT_TOP_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TOP_NETLIST) $(TOP_BLOCK_VIEWS)
 	$(call stamp,$@,$(LAYOUT_TOP_NETLIST) $(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc \
 		constraints/malabo_roi_flow.sdc $(LAYOUT_COMMON) flow/floorplan.tcl \
-		flow/geometry.tcl flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_grid.tcl, \
+		flow/geometry.tcl flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_regions.tcl \
+		flow/top_grid.tcl, \
 		$(TOP_SETTINGS) design floorplan pins taps grid scan)
 
 $(LAYOUT_TOP_DIR)/global_place.stamp: layout-stamps
@@ -181,7 +182,7 @@ LAYOUT_PICTURE_LEFS = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
 
 build/%/layout/placement.png: build/%/layout/3_place.def flow/image.tcl $(LAYOUT_TILE_DIR)/roi_tile.lef
 	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" \
-		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=900 \
+		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1600 \
 		$(LAYOUT_VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
 
 .PHONY: layout-pictures

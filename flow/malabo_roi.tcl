@@ -38,6 +38,16 @@ set floorplan(y_step)         0.540
 set floorplan(tile_master)    roi_tile
 set floorplan(tile_index)     {u_tile_?([0-9]+)}
 
+# Spine groups: the broadcast and stall registers at the centre of the
+# array, and the load-bus copy of each column under the column whose tiles it
+# feeds. The merge's column stages and the output queue are left to the
+# placer: held at the east end, the queue crowded the spine past routing or,
+# with only its output register there, lost 61 ps on roi_ready.
+set floorplan(centre_cells)   {^(broadcast|stall_source)\.}
+set floorplan(column_cells)   {^load_rows\.}
+set floorplan(column_levels)  3
+set floorplan(region_density) 0.30
+
 # Register files: outer stack north of the spine, inner stack south of it,
 # both against the west edge, pins turned to face east.
 set floorplan(outer_master)   fakeregfile_128x64

@@ -24,6 +24,7 @@ set target(tile_pin_layer)           M5
 set target(channel_max)              10.0
 set target(aspect_low)               1.3
 set target(aspect_high)              1.5
+set target(centre_reach)             15.0
 
 set level  $design(top)
 set faults {}
@@ -438,6 +439,26 @@ if {$level ne "roi_tile"} {
         }
     }
     judge [expr {$strays == 0}] "$strays top cells in the tile array outside the spine"
+
+    # Broadcast and stall registers at the centre of the array, in the spine
+    set array_centre [expr {($array_x0 + $array_x1) / 2}]
+    set farthest 0
+    set centre_count 0
+    foreach inst [$block getInsts] {
+        if {![regexp $floorplan(centre_cells) [$inst getName]]} {
+            continue
+        }
+        incr centre_count
+        lassign [centre_of $inst] x y
+        set distance [expr {abs($x - $array_centre)}]
+        if {$y < $row_two_top || $y > $band_high} {
+            set distance [expr {$distance + 1000 * $dbu}]
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    judge [expr {$centre_count > 0 && [um $farthest] <= $target(centre_reach)}] \
+        [format "%d broadcast and stall flops within %.1f um of the array's centre, limit %.0f um" \
+            $centre_count [um $farthest] $target(centre_reach)]
 }
 
 # ----------------------------------------------------------------------------
