@@ -1,0 +1,175 @@
+# ============================================================================
+# Makefile    Synthesis, layout, checks and sign-off of Malabo-ROI
+# ============================================================================
+
+SHELL         := bash
+.SHELLFLAGS   := -eo pipefail -c
+.DEFAULT_GOAL := ci
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/layout.mk
+
+SIGNOFF ?= signoff
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+
+# design.json and the tile's description hold the file lists
+json_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))')
+
+TOP_SOURCES  := $(call json_files,design.json)
+TILE_SOURCES := $(call json_files,designs/roi_tile.json)
+
+TILE_SYNTH  := build/roi_tile/synth
+TOP_SYNTH   := build/malabo_roi/synth
+EQ_DIR      := build/eq
+SIGNOFF_DIR := build/signoff
+
+# ----------------------------------------------------------------------------
+# Stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the sha256 of a stage's inputs and the versions of its tools,
+# and is rewritten only when these change, so a stage is redone when its
+# inputs change and not when they are merely touched: files, version command
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); $(2); } > $@.new 2>&1
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: stamps
+stamps:
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SCRIPTS := tools/synth.tcl tools/libraries.tcl tools/tools.mk
+
+$(TILE_SYNTH)/inputs.stamp: stamps
+	$(call content_stamp,$(TILE_SOURCES) constraints/roi_tile.sdc \
+		constraints/roi_tile_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+
+$(TILE_SYNTH)/roi_tile.v: $(TILE_SYNTH)/inputs.stamp
+	@echo "synthesis: roi_tile"
+	@rm -rf $(TILE_SYNTH)/stages $(TILE_SYNTH)/hints
+	@$(SYNTHESIZE) roi_tile $(TILE_SYNTH) constraints/roi_tile_func.sdc $(TILE_SOURCES) \
+		> $(TILE_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TILE_SYNTH)/synth.log; exit 1; }
+	@cat $(TILE_SYNTH)/figures.txt
+
+$(TOP_SYNTH)/inputs.stamp: stamps
+	$(call content_stamp,$(TOP_SOURCES) constraints/malabo_roi.sdc \
+		constraints/malabo_roi_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+
+$(TOP_SYNTH)/malabo_roi.v: $(TOP_SYNTH)/inputs.stamp
+	@echo "synthesis: malabo_roi"
+	@rm -rf $(TOP_SYNTH)/stages $(TOP_SYNTH)/hints
+	@$(SYNTHESIZE) malabo_roi $(TOP_SYNTH) constraints/malabo_roi_func.sdc $(TOP_SOURCES) \
+		> $(TOP_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
+	@cat $(TOP_SYNTH)/figures.txt
+
+.PHONY: synth-tile synth-top
+synth-tile: $(TILE_SYNTH)/roi_tile.v
+synth-top: $(TOP_SYNTH)/malabo_roi.v
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+
+.PHONY: place-tile place-top check-floorplan
+place-tile: layout-tile
+place-top: layout-top
+check-floorplan: layout-check-tile
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+
+# proof of one netlist against the RTL: name, netlist, extra options. The
+# checker refuses a path through a link, so the job runs in the real folder.
+define equivalence
+	@echo "equivalence: $(1)"
+	@job=$$(realpath -m $(EQ_DIR)/$(1)) && \
+	$(EQUIV_JOB) -dir $$job -top roi_tile -netlist $(2) -hints $(TILE_SYNTH)/stages $(3) \
+		$(TILE_SOURCES) > $(EQ_DIR)/$(1).prepare.log 2>&1 \
+		|| { cat $(EQ_DIR)/$(1).prepare.log; exit 1; }
+	@cd $$(realpath $(EQ_DIR)/$(1)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 \
+		|| { tail -n 5 run.log; exit 1; }
+	@grep -h 'Verdict' $(EQ_DIR)/$(1)/run.log | sed 's/.*Verdict/Verdict/' | cut -c1-160
+endef
+
+EQ_SCRIPTS := tools/equivalence.tcl tools/libraries.tcl tools/tools.mk
+
+$(EQ_DIR)/roi_tile_synth.inputs: stamps $(TILE_SYNTH)/roi_tile.v
+	$(call content_stamp,$(TILE_SYNTH)/roi_tile.v $(TILE_SOURCES) $(EQ_SCRIPTS),$(EQUIV_VERSION))
+
+$(EQ_DIR)/roi_tile_synth.pass: $(EQ_DIR)/roi_tile_synth.inputs
+	$(call equivalence,roi_tile_synth,$(TILE_SYNTH)/roi_tile.v,)
+	@cp $< $@
+
+$(EQ_DIR)/roi_tile_place.inputs: stamps $(LAYOUT_TILE_DIR)/3_place.v
+	$(call content_stamp,$(LAYOUT_TILE_DIR)/3_place.v $(TILE_SOURCES) $(EQ_SCRIPTS),$(EQUIV_VERSION))
+
+$(EQ_DIR)/roi_tile_place.pass: $(EQ_DIR)/roi_tile_place.inputs
+	$(call equivalence,roi_tile_place,$(LAYOUT_TILE_DIR)/3_place.v,-scan scan_out)
+	@cp $< $@
+
+.PHONY: eq eq-synth
+eq: $(EQ_DIR)/roi_tile_place.pass
+eq-synth: $(EQ_DIR)/roi_tile_synth.pass
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+BENCH_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench bench-tile bench-top
+bench: bench-tile bench-top
+bench-tile:
+	$(SIGNOFF) run signoff/roi_tile.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/roi_tile.bench
+bench-top:
+	$(SIGNOFF) run signoff/malabo_roi.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi.bench
+
+# constraints and taps before routing: the tile on its placed DEF, the top on
+# its placed DEF where it has one, else on its synthesized netlist
+TOP_EARLY_INPUT = $(if $(wildcard $(LAYOUT_TOP_DIR)/3_place.def),$(LAYOUT_TOP_DIR)/3_place.def,$(TOP_SYNTH)/malabo_roi.v)
+
+.PHONY: early early-tile early-top
+early: early-tile early-top
+early-tile: $(LAYOUT_TILE_DIR)/3_place.def
+	$(SIGNOFF) run signoff/roi_tile.toml --early $<
+early-top: $(TOP_SYNTH)/malabo_roi.v
+	$(SIGNOFF) run signoff/malabo_roi.toml --early $(TOP_EARLY_INPUT)
+
+# every check on each level, the tile first, since the top's levels check
+# reads the tile's run
+.PHONY: signoff
+signoff: synth-tile synth-top place-tile place-top
+	$(SIGNOFF) run signoff/roi_tile.toml
+	$(SIGNOFF) run signoff/malabo_roi.toml
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step runs even when an earlier one failed, and its time is printed.
+CI_STEPS := bench synth-tile synth-top place-tile check-floorplan eq early
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		start=$$(date +%s); \
+		if $(MAKE) --no-print-directory $$step; then \
+			passed=$$((passed + 1)); verdict=pass; \
+		else \
+			failed=$$((failed + 1)); verdict=FAIL; \
+		fi; \
+		echo "ci: $$step $$verdict in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
