@@ -26,6 +26,7 @@ OP_ROI_READY = 0x08
 OP_FLAG = 0x09
 OP_LATENCY = 0x0A
 OP_MEASURE = 0x0B
+OP_TRAIN = 0x0C
 OP_END = 0x0F
 
 # expectation record kinds
@@ -48,6 +49,7 @@ class Link:
         self.orbit_pending = False
         self.open_edge = None
         self.configs = []
+        self.trains = []
         self.watchdog = 4000
 
     @property
@@ -73,6 +75,12 @@ class Link:
         else:
             self.bcid = (self.bcid + 1) & 0xFFF
         self.open_edge = edge
+
+    def strobe_train(self, first, count, period):
+        """Evenly spaced strobes, written as one record."""
+        for step in range(count):
+            self.strobe(first + step * period)
+        self.trains.append((first, count, period))
 
     def start(self, edge=1):
         """Reset, align and open crossing 0; returns its strobe edge."""
@@ -347,7 +355,11 @@ def stimulus_records(link, result):
         if position + 1 == len(edges) or edges[position + 1] != edge + 1:
             records.append((first, OP_RESET, edge - first + 1, 0))
             first = None
-    for edge in sorted(stimulus.strobe_edges):
+    in_train = set()
+    for first, count, period in link.trains:
+        records.append((first, OP_TRAIN, count, period << 240))
+        in_train.update(first + step * period for step in range(count))
+    for edge in sorted(stimulus.strobe_edges - in_train):
         records.append((edge, OP_STROBE, 0, 0))
     for edge in sorted(stimulus.orbit_edges):
         records.append((edge, OP_ORBIT, 0, 0))
@@ -398,6 +410,8 @@ def write_cases(directory, name, link, result):
     seen = set()
     for crossing in result.crossings:
         rois = expected_rois(crossing)
+        if crossing.outcome == KEEP and not crossing.rois:
+            continue
         entries.append(RECORD_CROSSING
                        | crossing.seq << 4
                        | crossing.outcome << 20
@@ -1119,6 +1133,26 @@ def run_edges():
             rng.shuffle(inner)
             crossing(outer, inner)
 
+        # rows of inner hits alternate between enabled and masked bins
+        shown = [b for b in range(BINS) if config.mask[b] & 3 == 3]
+        hidden = [b for b in range(BINS) if not config.mask[b] & 2]
+        if shown and hidden:
+            outer = empty_outer()
+            inner = []
+            for row in range(4):
+                for lane in range(6):
+                    time = 4 + 10 * lane
+                    if row % 2 == 0:
+                        b = shown[(row + lane) % len(shown)]
+                        hit = Hit(b * 4096 + 1000 + 300 * row, rng.randrange(-900, 900), time)
+                        if len(outer[b]) < SLOTS:
+                            outer[b].append(hit)
+                        inner.append((b, near(rng, hit, config, 60, 0)))
+                    else:
+                        b = hidden[(row + lane) % len(hidden)]
+                        inner.append((b, Hit(b * 4096 + 2000, 0, time)))
+            crossing(outer, inner)
+
     # window arithmetic: wrap, saturation, rounding at exactly one half
     config = Config()
     config.coef_phi = [0x0800, -0x0800, 0x1FFF, -0x2000]
@@ -1185,13 +1219,17 @@ def run_edges():
     configure(config)
     crossing(outer, inner)
 
-    # empty crossings carry the BCID through its ninth bit
-    for _ in range(300):
-        edge += 22
-        link.strobe(edge)
-    outer = empty_outer()
-    outer[8] = [Hit(33000, 0, 30), Hit(33010, 1, 30)]
-    crossing(outer, [(8, Hit(33005, 2, 30)), (9, Hit(33001, 3, 30))])
+    # empty crossings carry the BCID through all its bits and its wrap to 0,
+    # with pairs in every tile at the top of the range and after the wrap
+    config = random_config(rng, time_tol=4, angle_tol=500)
+    configure(config)
+    count = 4094 - link.bcid
+    link.strobe_train(edge + 22, count, 22)
+    edge += 22 * count
+    for _ in range(4):
+        outer, inner = build_load(rng, config, 24, 32, outer_total=48,
+                                  inner_bins=list(range(16)))
+        crossing(outer, inner)
     for _ in range(2):
         edge += period
         link.strobe(edge)

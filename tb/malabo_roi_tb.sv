@@ -12,7 +12,7 @@ module malabo_roi_tb;
 
     localparam int STIM_MAX     = 16384;
     localparam int EXPECT_MAX   = 8192;
-    localparam int CROSSING_MAX = 512;
+    localparam int CROSSING_MAX = 8192;
     localparam int BEAT_MAX     = 4096;
     localparam int EVENT_MAX    = 2048;
     localparam int ERROR_LIMIT  = 20;
@@ -29,6 +29,7 @@ module malabo_roi_tb;
     localparam logic [7:0] OP_FLAG      = 8'h09;
     localparam logic [7:0] OP_LATENCY   = 8'h0A;
     localparam logic [7:0] OP_MEASURE   = 8'h0B;
+    localparam logic [7:0] OP_TRAIN     = 8'h0C;
     localparam logic [7:0] OP_END       = 8'h0F;
 
     localparam logic [3:0] RECORD_CROSSING = 4'h1;
@@ -121,6 +122,10 @@ module malabo_roi_tb;
     int           reset_count;
     int           strobe_edge [EVENT_MAX];
     int           strobe_count;
+    int           train_first  [EVENT_MAX];
+    int           train_count  [EVENT_MAX];
+    int           train_period [EVENT_MAX];
+    int           trains;
     int           orbit_edge  [EVENT_MAX];
     int           orbit_count;
     int           ready_edge  [EVENT_MAX];
@@ -207,9 +212,11 @@ module malabo_roi_tb;
         logic [275:0] entry;
         int key;
         int last_in_chain;
+        int crossing;
 
         reset_count  = 0;
         strobe_count = 0;
+        trains       = 0;
         orbit_count  = 0;
         ready_count  = 0;
         flag_count   = 0;
@@ -240,6 +247,12 @@ module malabo_roi_tb;
                 OP_STROBE: begin
                     strobe_edge[strobe_count] = edge_value;
                     strobe_count++;
+                end
+                OP_TRAIN: begin
+                    train_first[trains]  = edge_value;
+                    train_count[trains]  = argument;
+                    train_period[trains] = int'(record[79:64]);
+                    trains++;
                 end
                 OP_ORBIT: begin
                     orbit_edge[orbit_count] = edge_value;
@@ -292,20 +305,30 @@ module malabo_roi_tb;
         end else begin
             entries = int'(entry[35:4]);
         end
+        // crossings without a record are kept and form no ROI
+        for (position = 0; position < CROSSING_MAX; position++) begin
+            crossing_outcome[position]  = KEEP;
+            crossing_bcid[position]     = 0;
+            crossing_close[position]    = 0;
+            crossing_expected[position] = 0;
+            crossing_received[position] = 0;
+            crossing_last[position]     = 0;
+        end
         crossing_count = 0;
         roi_count = 0;
         for (position = 1; position <= entries; position++) begin
             entry = expect_mem[position];
             if (entry[3:0] == RECORD_CROSSING) begin
-                crossing_outcome[crossing_count]  = int'(entry[23:20]);
-                crossing_bcid[crossing_count]     = int'(entry[35:24]);
-                crossing_close[crossing_count]    = int'(entry[83:60]);
-                crossing_expected[crossing_count] = int'(entry[99:84]);
-                crossing_received[crossing_count] = 0;
-                crossing_last[crossing_count]     = 0;
-                if (int'(entry[19:4]) != crossing_count)
+                crossing = int'(entry[19:4]);
+                if (crossing < crossing_count || crossing >= CROSSING_MAX) begin
                     fail("crossing records out of order");
-                crossing_count++;
+                    break;
+                end
+                crossing_outcome[crossing]  = int'(entry[23:20]);
+                crossing_bcid[crossing]     = int'(entry[35:24]);
+                crossing_close[crossing]    = int'(entry[83:60]);
+                crossing_expected[crossing] = int'(entry[99:84]);
+                crossing_count = crossing + 1;
             end else if (entry[3:0] == RECORD_ROI) begin
                 roi_word[roi_count]     = entry[275:20];
                 roi_crossing[roi_count] = int'(entry[19:4]);
@@ -325,6 +348,13 @@ module malabo_roi_tb;
                 fail("unknown expectation record");
             end
         end
+        if (reset_count >= EVENT_MAX || strobe_count >= EVENT_MAX || orbit_count >= EVENT_MAX
+                || trains >= EVENT_MAX
+                || ready_count >= EVENT_MAX || flag_count >= EVENT_MAX
+                || low_count[0] >= EVENT_MAX || low_count[1] >= EVENT_MAX
+                || beat_count[0] >= BEAT_MAX || beat_count[1] >= BEAT_MAX
+                || crossing_count >= CROSSING_MAX || roi_count >= EXPECT_MAX)
+            fail("case larger than the testbench's tables");
         $display("case %s: %0d edges, %0d crossings, %0d ROIs, %0d outer and %0d inner beats",
                  case_name, end_edge, crossing_count, roi_count, beat_count[0], beat_count[1]);
     endtask
@@ -355,14 +385,13 @@ module malabo_roi_tb;
     logic [3:0] flags_before = 4'b0;
     logic roi_held = 1'b0;
     logic [255:0] roi_held_word;
-    int   last_key   [16];
     int   last_transfer = 0;
     int   latency = -1;
     int   measure_start = 0;
     int   measure_other = 0;
     int   tile_order [16];
 
-    function automatic logic [255:0] beat_data(input int stream, input int edge_value);
+    function automatic logic [255:0] beat_data(input int stream);
         int head;
         head = beat_head[stream];
         if (head < beat_count[stream])
@@ -386,6 +415,11 @@ module malabo_roi_tb;
         while (strobe_position < strobe_count && strobe_edge[strobe_position] < edge_value)
             strobe_position++;
         xing_strobe = (strobe_position < strobe_count && strobe_edge[strobe_position] == edge_value);
+        for (int train = 0; train < trains; train++)
+            if (edge_value >= train_first[train]
+                    && (edge_value - train_first[train]) % train_period[train] == 0
+                    && (edge_value - train_first[train]) / train_period[train] < train_count[train])
+                xing_strobe = 1'b1;
         while (orbit_position < orbit_count && orbit_edge[orbit_position] < edge_value)
             orbit_position++;
         orbit_rst = (orbit_position < orbit_count && orbit_edge[orbit_position] == edge_value);
@@ -402,10 +436,10 @@ module malabo_roi_tb;
                      && beat_offer[stream][beat_head[stream]] <= edge_value);
             if (stream == 0) begin
                 ohit_valid = valid;
-                ohit_data  = beat_data(0, edge_value);
+                ohit_data  = beat_data(0);
             end else begin
                 ihit_valid = valid;
-                ihit_data  = beat_data(1, edge_value);
+                ihit_data  = beat_data(1);
             end
         end
     endtask
