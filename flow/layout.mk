@@ -150,7 +150,7 @@ $(LAYOUT_TOP_DIR)/3_place.odb: $(LAYOUT_TOP_DIR)/2_stitch.odb \
 
 $(LAYOUT_TOP_DIR)/3_place.def $(LAYOUT_TOP_DIR)/3_place.v: $(LAYOUT_TOP_DIR)/3_place.odb
 
-$(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb \
+$(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb $(TOP_BLOCK_VIEWS) \
 		constraints/malabo_roi.sdc constraints/malabo_roi_%.sdc flow/timing.tcl
 	$(call run_stage,flow/timing.tcl,$(LAYOUT_TOP_DIR),timing_$*,$(TOP_ENV) \
 		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/malabo_roi_$*.sdc)

@@ -38,12 +38,12 @@ set floorplan(y_step)         0.540
 set floorplan(tile_master)    roi_tile
 set floorplan(tile_index)     {u_tile_?([0-9]+)}
 
-# Spine groups: the broadcast and stall registers at the centre of the
-# array, and the load-bus copy of each column under the column whose tiles it
-# feeds. The merge's column stages and the output queue are left to the
+# Spine groups: the broadcast, stall and grant registers, which meet every
+# tile, at the centre of the array, and the load-bus copy of each column
+# under the column whose tiles it feeds. The merge's column stages and the output queue are left to the
 # placer: held at the east end, the queue crowded the spine past routing or,
 # with only its output register there, lost 61 ps on roi_ready.
-set floorplan(centre_cells)   {^(broadcast|stall_source)\.}
+set floorplan(centre_cells)   {^(broadcast|stall_source|arbiter)\.}
 set floorplan(column_cells)   {^load_rows\.}
 set floorplan(column_levels)  3
 set floorplan(region_density) 0.30

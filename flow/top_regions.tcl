@@ -2,8 +2,9 @@
 # top_regions.tcl    Spine registers held to their places in the spine
 # ============================================================================
 
-# The broadcast and stall registers sit at the centre of the tile array, and
-# the load-bus copy of each column under that column. Each group gets a
+# The broadcast and stall registers sit at the centre of the tile array, with
+# the merge's grant register, whose loop runs through every tile, and the
+# load-bus copy of each column under that column. Each group gets a
 # region of the spine's rows that the placer keeps its flops in. The placer
 # keeps other cells out of a region, so each one is only as long as its flops
 # need at the region density.

@@ -3,4 +3,4 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 003,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,5.0,,5703.5,34924,51.6,003_top_first_placement.rst
 005,roi_tile,placement,synthesis at cbe529b,0.0,0.0,,0.0,,2718.8,13569,58.1,005_grid_estimate.rst
 005,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,5.0,,5697.9,34760,51.6,005_grid_estimate.rst
-006,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,3.0,,5817.3,35639,52.4,006_spine_regions.rst
+006,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,2.0,,5620.8,34266,51.1,006_spine_regions.rst

@@ -440,7 +440,7 @@ if {$level ne "roi_tile"} {
     }
     judge [expr {$strays == 0}] "$strays top cells in the tile array outside the spine"
 
-    # Broadcast and stall registers at the centre of the array, in the spine
+    # Registers that meet every tile at the centre of the array, in the spine
     set array_centre [expr {($array_x0 + $array_x1) / 2}]
     set farthest 0
     set centre_count 0
@@ -457,7 +457,7 @@ if {$level ne "roi_tile"} {
         set farthest [expr {max($farthest, $distance)}]
     }
     judge [expr {$centre_count > 0 && [um $farthest] <= $target(centre_reach)}] \
-        [format "%d broadcast and stall flops within %.1f um of the array's centre, limit %.0f um" \
+        [format "%d broadcast, stall and grant flops within %.1f um of the array's centre, limit %.0f um" \
             $centre_count [um $farthest] $target(centre_reach)]
 }
 
