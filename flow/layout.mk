@@ -4,18 +4,18 @@
 
 # Included by the Makefile after tools/tools.mk, which gives $(PNR).
 
-LAYOUT_TILE_DIR     := build/roi_tile/layout
-LAYOUT_TOP_DIR      := build/malabo_roi/layout
-LAYOUT_TILE_NETLIST ?= build/roi_tile/synth/roi_tile.v
-LAYOUT_TOP_NETLIST  ?= build/malabo_roi/synth/malabo_roi.v
+LAYOUT_TILE_DIR      := build/roi_tile/layout
+LAYOUT_TOP_DIR       := build/malabo_roi/layout
+LAYOUT_TILE_NETLIST  ?= build/roi_tile/synth/roi_tile.v
+LAYOUT_TOP_NETLIST   ?= build/malabo_roi/synth/malabo_roi.v
 
-LAYOUT_COMMON := flow/libraries.tcl flow/checks.tcl
-LAYOUT_VIEW_ENV = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
-                  LAYOUT_BLOCK_LIB=$(LAYOUT_TILE_DIR)/roi_tile_ss.lib
-LAYOUT_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef
-LAYOUT_CELL_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
-                   $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-                   $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+LAYOUT_COMMON        := flow/libraries.tcl flow/checks.tcl
+LAYOUT_VIEW_ENV       = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
+                        LAYOUT_BLOCK_LIB=$(LAYOUT_TILE_DIR)/roi_tile_ss.lib
+LAYOUT_KIT_LEF        = $(FLOW_HOME)/platforms/asap7/lef
+LAYOUT_CELL_LEFS      = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
+                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
 
 # ----------------------------------------------------------------------------
 # Stamps
@@ -24,7 +24,7 @@ LAYOUT_CELL_LEFS = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
 # A stamp holds the digest of a stage's inputs and settings, and is rewritten
 # only when that changes, so a stage is redone when its inputs change and not
 # when they are merely touched.
-define stamp
+define layout_stamp
 	@mkdir -p $(dir $(1))
 	@{ sha256sum $(2); $(LAYOUT_VIEW_ENV) tclsh flow/settings_digest.tcl $(3); } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
@@ -32,7 +32,7 @@ endef
 
 # Runs one stage script with its log beside the results: script, folder,
 # log name, environment
-define run_stage
+define layout_run
 	@echo "layout: $(2)/$(3)"
 	@env $(4) $(PNR) -exit $(1) > $(2)/$(3).log 2>&1 \
 		|| { tail -n 30 $(2)/$(3).log; exit 1; }
@@ -45,43 +45,43 @@ layout-stamps:
 # Tile
 # ----------------------------------------------------------------------------
 
-TILE_SETTINGS := flow/roi_tile.tcl
-TILE_ENV       = LAYOUT_SETTINGS=$(TILE_SETTINGS) LAYOUT_OUT=$(LAYOUT_TILE_DIR) \
-                 LAYOUT_NETLIST=$(LAYOUT_TILE_NETLIST) \
-                 LAYOUT_SDC="constraints/roi_tile_flow.sdc"
+LAYOUT_TILE_SETTINGS := flow/roi_tile.tcl
+LAYOUT_TILE_ENV       = LAYOUT_SETTINGS=$(LAYOUT_TILE_SETTINGS) LAYOUT_OUT=$(LAYOUT_TILE_DIR) \
+                        LAYOUT_NETLIST=$(LAYOUT_TILE_NETLIST) \
+                        LAYOUT_SDC="constraints/roi_tile_flow.sdc"
 
 $(LAYOUT_TILE_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TILE_NETLIST)
-	$(call stamp,$@,$(LAYOUT_TILE_NETLIST) constraints/roi_tile.sdc \
+	$(call layout_stamp,$@,$(LAYOUT_TILE_NETLIST) constraints/roi_tile.sdc \
 		constraints/roi_tile_flow.sdc $(LAYOUT_COMMON) flow/floorplan.tcl \
 		flow/geometry.tcl flow/tile_floorplan.tcl flow/scan_swap.tcl flow/tile_grid.tcl, \
-		$(TILE_SETTINGS) design floorplan pins taps grid scan)
+		$(LAYOUT_TILE_SETTINGS) design floorplan pins taps grid scan)
 
 $(LAYOUT_TILE_DIR)/global_place.stamp: layout-stamps
-	$(call stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
+	$(call layout_stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
 		$(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl, \
-		$(TILE_SETTINGS) design scan place)
+		$(LAYOUT_TILE_SETTINGS) design scan place)
 
 $(LAYOUT_TILE_DIR)/place.stamp: layout-stamps
-	$(call stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
-		$(LAYOUT_COMMON) flow/place.tcl, $(TILE_SETTINGS) design taps place)
+	$(call layout_stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
+		$(LAYOUT_COMMON) flow/place.tcl, $(LAYOUT_TILE_SETTINGS) design taps place)
 
 $(LAYOUT_TILE_DIR)/1_floorplan.odb: $(LAYOUT_TILE_DIR)/floorplan.stamp
-	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_TILE_DIR),1_floorplan,$(TILE_ENV))
+	$(call layout_run,flow/floorplan.tcl,$(LAYOUT_TILE_DIR),1_floorplan,$(LAYOUT_TILE_ENV))
 
 $(LAYOUT_TILE_DIR)/2_stitch.odb: $(LAYOUT_TILE_DIR)/1_floorplan.odb \
 		$(LAYOUT_TILE_DIR)/global_place.stamp
-	$(call run_stage,flow/global_place.tcl,$(LAYOUT_TILE_DIR),2_stitch,$(TILE_ENV))
+	$(call layout_run,flow/global_place.tcl,$(LAYOUT_TILE_DIR),2_stitch,$(LAYOUT_TILE_ENV))
 
 $(LAYOUT_TILE_DIR)/3_place.odb: $(LAYOUT_TILE_DIR)/2_stitch.odb \
 		$(LAYOUT_TILE_DIR)/place.stamp
-	$(call run_stage,flow/place.tcl,$(LAYOUT_TILE_DIR),3_place,$(TILE_ENV))
+	$(call layout_run,flow/place.tcl,$(LAYOUT_TILE_DIR),3_place,$(LAYOUT_TILE_ENV))
 
 $(LAYOUT_TILE_DIR)/3_place.def $(LAYOUT_TILE_DIR)/3_place.v: $(LAYOUT_TILE_DIR)/3_place.odb
 
 # Timing of the placed tile in each mode
 $(LAYOUT_TILE_DIR)/reports/timing_%.txt: $(LAYOUT_TILE_DIR)/3_place.odb \
 		constraints/roi_tile.sdc constraints/roi_tile_%.sdc flow/timing.tcl
-	$(call run_stage,flow/timing.tcl,$(LAYOUT_TILE_DIR),timing_$*,$(TILE_ENV) \
+	$(call layout_run,flow/timing.tcl,$(LAYOUT_TILE_DIR),timing_$*,$(LAYOUT_TILE_ENV) \
 		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/roi_tile_$*.sdc)
 
 # Views for the top: the LEF, and timing from constraints without drivers
@@ -92,7 +92,7 @@ $(LAYOUT_TILE_DIR)/view_sdc/%.sdc: constraints/%.sdc
 $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib &: \
 		$(LAYOUT_TILE_DIR)/3_place.odb flow/abstract.tcl \
 		$(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
-	$(call run_stage,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract,$(TILE_ENV) \
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract,$(LAYOUT_TILE_ENV) \
 		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc)
 
 .PHONY: layout-tile layout-tile-placed
@@ -105,7 +105,7 @@ layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
 # Floorplan and scan targets of the placed tile
 .PHONY: layout-check-tile
 layout-check-tile: $(LAYOUT_TILE_DIR)/3_place.def scripts/check_floorplan.tcl
-	CHECK_SETTINGS=$(TILE_SETTINGS) CHECK_DEF=$(LAYOUT_TILE_DIR)/3_place.def \
+	@CHECK_SETTINGS=$(LAYOUT_TILE_SETTINGS) CHECK_DEF=$(LAYOUT_TILE_DIR)/3_place.def \
 		CHECK_LEFS="$(LAYOUT_CELL_LEFS)" $(PNR) -exit scripts/check_floorplan.tcl \
 		> $(LAYOUT_TILE_DIR)/check_floorplan.log 2>&1 \
 		|| { grep -v '^read ' $(LAYOUT_TILE_DIR)/check_floorplan.log; exit 1; }
@@ -115,44 +115,44 @@ layout-check-tile: $(LAYOUT_TILE_DIR)/3_place.def scripts/check_floorplan.tcl
 # Top
 # ----------------------------------------------------------------------------
 
-TOP_SETTINGS := flow/malabo_roi.tcl
-TOP_BLOCK_VIEWS := $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib
-TOP_ENV       = LAYOUT_SETTINGS=$(TOP_SETTINGS) LAYOUT_OUT=$(LAYOUT_TOP_DIR) \
-                LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) \
-                LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV)
+LAYOUT_TOP_SETTINGS  := flow/malabo_roi.tcl
+LAYOUT_TOP_VIEWS     := $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib
+LAYOUT_TOP_ENV        = LAYOUT_SETTINGS=$(LAYOUT_TOP_SETTINGS) LAYOUT_OUT=$(LAYOUT_TOP_DIR) \
+                        LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) \
+                        LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV)
 
-$(LAYOUT_TOP_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TOP_NETLIST) $(TOP_BLOCK_VIEWS)
-	$(call stamp,$@,$(LAYOUT_TOP_NETLIST) $(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc \
+$(LAYOUT_TOP_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_VIEWS)
+	$(call layout_stamp,$@,$(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc \
 		constraints/malabo_roi_flow.sdc $(LAYOUT_COMMON) flow/floorplan.tcl \
 		flow/geometry.tcl flow/top_floorplan.tcl flow/scan_swap.tcl flow/top_regions.tcl \
 		flow/top_grid.tcl, \
-		$(TOP_SETTINGS) design floorplan pins taps grid scan)
+		$(LAYOUT_TOP_SETTINGS) design floorplan pins taps grid scan)
 
 $(LAYOUT_TOP_DIR)/global_place.stamp: layout-stamps
-	$(call stamp,$@,$(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
+	$(call layout_stamp,$@,$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
 		$(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl, \
-		$(TOP_SETTINGS) design scan place)
+		$(LAYOUT_TOP_SETTINGS) design scan place)
 
 $(LAYOUT_TOP_DIR)/place.stamp: layout-stamps
-	$(call stamp,$@,$(TOP_BLOCK_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
-		$(LAYOUT_COMMON) flow/place.tcl, $(TOP_SETTINGS) design taps place)
+	$(call layout_stamp,$@,$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
+		$(LAYOUT_COMMON) flow/place.tcl, $(LAYOUT_TOP_SETTINGS) design taps place)
 
 $(LAYOUT_TOP_DIR)/1_floorplan.odb: $(LAYOUT_TOP_DIR)/floorplan.stamp
-	$(call run_stage,flow/floorplan.tcl,$(LAYOUT_TOP_DIR),1_floorplan,$(TOP_ENV))
+	$(call layout_run,flow/floorplan.tcl,$(LAYOUT_TOP_DIR),1_floorplan,$(LAYOUT_TOP_ENV))
 
 $(LAYOUT_TOP_DIR)/2_stitch.odb: $(LAYOUT_TOP_DIR)/1_floorplan.odb \
 		$(LAYOUT_TOP_DIR)/global_place.stamp
-	$(call run_stage,flow/global_place.tcl,$(LAYOUT_TOP_DIR),2_stitch,$(TOP_ENV))
+	$(call layout_run,flow/global_place.tcl,$(LAYOUT_TOP_DIR),2_stitch,$(LAYOUT_TOP_ENV))
 
 $(LAYOUT_TOP_DIR)/3_place.odb: $(LAYOUT_TOP_DIR)/2_stitch.odb \
 		$(LAYOUT_TOP_DIR)/place.stamp
-	$(call run_stage,flow/place.tcl,$(LAYOUT_TOP_DIR),3_place,$(TOP_ENV))
+	$(call layout_run,flow/place.tcl,$(LAYOUT_TOP_DIR),3_place,$(LAYOUT_TOP_ENV))
 
 $(LAYOUT_TOP_DIR)/3_place.def $(LAYOUT_TOP_DIR)/3_place.v: $(LAYOUT_TOP_DIR)/3_place.odb
 
-$(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb $(TOP_BLOCK_VIEWS) \
+$(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb $(LAYOUT_TOP_VIEWS) \
 		constraints/malabo_roi.sdc constraints/malabo_roi_%.sdc flow/timing.tcl
-	$(call run_stage,flow/timing.tcl,$(LAYOUT_TOP_DIR),timing_$*,$(TOP_ENV) \
+	$(call layout_run,flow/timing.tcl,$(LAYOUT_TOP_DIR),timing_$*,$(LAYOUT_TOP_ENV) \
 		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/malabo_roi_$*.sdc)
 
 .PHONY: layout-top layout-check-top
@@ -161,7 +161,7 @@ layout-top: $(LAYOUT_TOP_DIR)/3_place.def \
 		$(LAYOUT_TOP_DIR)/reports/timing_shift.txt
 
 layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
-	$(TOP_ENV) CHECK_SETTINGS=$(TOP_SETTINGS) CHECK_DEF=$(LAYOUT_TOP_DIR)/3_place.def \
+	@$(LAYOUT_TOP_ENV) CHECK_SETTINGS=$(LAYOUT_TOP_SETTINGS) CHECK_DEF=$(LAYOUT_TOP_DIR)/3_place.def \
 		CHECK_LEFS="$(LAYOUT_CELL_LEFS) $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
 		$(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef $(LAYOUT_TILE_DIR)/roi_tile.lef" \
 		$(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_TOP_DIR)/check_floorplan.log 2>&1 \
@@ -173,15 +173,15 @@ layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
 # ----------------------------------------------------------------------------
 
 # The viewer draws off screen from the placed DEF of each level
-LAYOUT_VIEWER ?= openroad -no_splash
-LAYOUT_PICTURE_LEFS = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-                      $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
-                      $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
-                      $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
-                      $(abspath $(LAYOUT_TILE_DIR))/roi_tile.lef
+LAYOUT_VIEWER        ?= openroad -no_splash
+LAYOUT_PICTURE_LEFS   = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
+                        $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
+                        $(abspath $(LAYOUT_TILE_DIR))/roi_tile.lef
 
 build/%/layout/placement.png: build/%/layout/3_place.def flow/image.tcl $(LAYOUT_TILE_DIR)/roi_tile.lef
-	QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" \
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" \
 		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1600 \
 		$(LAYOUT_VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
 
