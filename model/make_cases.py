@@ -48,7 +48,6 @@ class Link:
         self.bcid = 0
         self.orbit_pending = False
         self.open_edge = None
-        self.configs = []
         self.trains = []
         self.watchdog = 4000
 
@@ -92,11 +91,11 @@ class Link:
     def ready(self, edge, level):
         self.stimulus.ready(edge, level)
 
-    def outer(self, edge, word, note=""):
-        return self.stimulus.beat(OUTER, edge, word, note)
+    def outer(self, edge, word):
+        return self.stimulus.beat(OUTER, edge, word)
 
-    def inner(self, edge, word, note=""):
-        return self.stimulus.beat(INNER, edge, word, note)
+    def inner(self, edge, word):
+        return self.stimulus.beat(INNER, edge, word)
 
     def configure(self, edge, writes, tag=None):
         """Configuration beats of up to ten writes each."""

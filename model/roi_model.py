@@ -268,10 +268,9 @@ def crossing_rois(config, bcid, outer_slots, inner_hits):
 # ----------------------------------------------------------------------------
 
 class Beat:
-    __slots__ = ("stream", "offer", "word", "accept", "outcome", "crossing",
-                 "join", "note")
+    __slots__ = ("stream", "offer", "word", "accept", "outcome", "crossing", "join")
 
-    def __init__(self, stream, offer, word, note=""):
+    def __init__(self, stream, offer, word):
         self.stream = stream
         self.offer = offer
         self.word = word
@@ -279,7 +278,6 @@ class Beat:
         self.outcome = None
         self.crossing = None
         self.join = None
-        self.note = note
 
 
 class Stimulus:
@@ -308,9 +306,9 @@ class Stimulus:
     def ready(self, edge, level):
         self.roi_ready[edge] = level
 
-    def beat(self, stream, offer, word, note=""):
+    def beat(self, stream, offer, word):
         """Beats of a stream are offered in order of their offer edges."""
-        beat = Beat(stream, offer, word, note)
+        beat = Beat(stream, offer, word)
         queue = self.beats[stream]
         position = len(queue)
         while position > 0 and queue[position - 1].offer > offer:
