@@ -1,4 +1,6 @@
 run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,utilization_pct,record
+001,roi_tile,synthesis,RTL at b0a13e9,-0.1,,,,,2303.6,12944,,001_first_synthesis.rst
+001,malabo_roi,synthesis,RTL at b0a13e9,1.0,,,,,5054.4,18984,,001_first_synthesis.rst
 002,roi_tile,placement,synthesis at cbe529b,0.0,0.0,,0.0,,2718.8,13569,58.1,002_tile_first_placement.rst
 003,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,5.0,,5703.5,34924,51.6,003_top_first_placement.rst
 005,roi_tile,placement,synthesis at cbe529b,0.0,0.0,,0.0,,2718.8,13569,58.1,005_grid_estimate.rst
