@@ -91,7 +91,29 @@ report_estimate -path_count 3
 report_cell_usage -flat
 report_checks -path_count 5
 
-write_netlist $out_dir/$top.v
+# Inferred clock gates tie their test enable low. Each is tied to test_mode
+# instead, as the RTL's gates are, or scan shift would not clock their
+# registers, and a tie cell that then drives nothing is dropped.
+write_netlist $out_dir/$top.mapped.v
+set file [open $out_dir/$top.mapped.v r]
+set text [read $file]
+close $file
+
+set gate {(ICGx1_ASAP7_75t_R\s+clockgate\S*\s*\([^;]*\.SE\()([^)]*)(\))}
+set tied [lsort -unique [lmap {whole head net tail} [regexp -all -inline $gate $text] {set net}]]
+regsub -all $gate $text {\1test_mode\3} text
+foreach net $tied {
+    if {[regexp -all "\\($net\\)" $text] == 1} {
+        regsub "\\s*TIELOx1_ASAP7_75t_R\\s+\\S+\\s*\\(\\s*\\.L\\($net\\)\\s*\\);" $text {} text
+        regsub "\\s*wire $net;" $text {} text
+    }
+}
+puts "inferred clock gates tied to test_mode: [regexp -all {clockgate\S*\s*\(} $text]"
+
+set file [open $out_dir/$top.v w]
+puts -nonewline $file $text
+close $file
+file delete $out_dir/$top.mapped.v
 
 # ----------------------------------------------------------------------------
 # Figures
