@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl    Tile LEF and slow-corner timing view
+# abstract.tcl    Tile LEF and timing view of one corner
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -18,7 +18,9 @@ read_timing_views
 
 # Every layer that the tile uses is closed over its whole outline, so the
 # top's router stays on M7 and above over the tile and lands on the pins.
-write_abstract_lef -bloat_occupied_layers $out_dir/$design(top).lef
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out_dir/$design(top).lef
+}
 
 # ----------------------------------------------------------------------------
 # Timing view
@@ -28,5 +30,6 @@ write_abstract_lef -bloat_occupied_layers $out_dir/$design(top).lef
 # would otherwise be counted into every arc once more at the top.
 read_constraints $::env(LAYOUT_MODE_SDC)
 estimate_parasitics -placement
-write_timing_model -library_name $design(top)_ss -cell_name $design(top) \
-    $out_dir/$design(top)_ss.lib
+set suffix [string tolower $corner]
+write_timing_model -library_name $design(top)_$suffix -cell_name $design(top) \
+    $out_dir/$design(top)_$suffix.lib

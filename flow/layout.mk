@@ -89,10 +89,17 @@ $(LAYOUT_TILE_DIR)/view_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib &: \
-		$(LAYOUT_TILE_DIR)/3_place.odb flow/abstract.tcl \
-		$(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
-	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract,$(LAYOUT_TILE_ENV) \
+LAYOUT_VIEW_INPUTS = $(LAYOUT_TILE_DIR)/3_place.odb flow/abstract.tcl $(LAYOUT_COMMON) \
+                     $(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
+
+$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib &: $(LAYOUT_VIEW_INPUTS)
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract_ss,$(LAYOUT_TILE_ENV) \
+		LAYOUT_CORNER=SS LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc)
+
+$(LAYOUT_TILE_DIR)/roi_tile_tt.lib $(LAYOUT_TILE_DIR)/roi_tile_ff.lib: \
+		$(LAYOUT_TILE_DIR)/roi_tile_%.lib: $(LAYOUT_VIEW_INPUTS)
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract_$*,$(LAYOUT_TILE_ENV) \
+		LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z) \
 		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc)
 
 .PHONY: layout-tile layout-tile-placed
@@ -100,7 +107,8 @@ layout-tile-placed: $(LAYOUT_TILE_DIR)/3_place.def
 layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
 		$(LAYOUT_TILE_DIR)/reports/timing_func.txt \
 		$(LAYOUT_TILE_DIR)/reports/timing_shift.txt \
-		$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib
+		$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib \
+		$(LAYOUT_TILE_DIR)/roi_tile_tt.lib $(LAYOUT_TILE_DIR)/roi_tile_ff.lib
 
 # Floorplan and scan targets of the placed tile
 .PHONY: layout-check-tile

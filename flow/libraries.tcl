@@ -1,5 +1,5 @@
 # ============================================================================
-# libraries.tcl    Kit views, slow corner and wire models
+# libraries.tcl    Kit views, corner Liberty and wire models
 # ============================================================================
 
 set platform     $::env(FLOW_HOME)/platforms/asap7
@@ -26,21 +26,28 @@ proc read_physical_views {} {
 }
 
 # ----------------------------------------------------------------------------
-# Slow corner Liberty, cells kept out of repair, wire models
+# Liberty of one corner, cells kept out of repair, wire models
 # ----------------------------------------------------------------------------
 
+# The flow times at the slow corner; the tile's views are also written at the
+# typical and fast corners, each in a session of its own.
+set corner SS
+if {[info exists ::env(LAYOUT_CORNER)]} {
+    set corner $::env(LAYOUT_CORNER)
+}
+
 proc read_timing_views {} {
-    global design library_dir platform
+    global design library_dir platform corner
 
     # Sequential cells first, so that their library sets the units
     foreach flavour $design(register_flavours) {
-        read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_SS_nldm_220123.lib
+        read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
     }
     foreach flavour $design(flavours) {
-        read_liberty $library_dir/asap7sc7p5t_AO_${flavour}VT_SS_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_SS_nldm_220122.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_OA_${flavour}VT_SS_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_SIMPLE_${flavour}VT_SS_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_AO_${flavour}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_OA_${flavour}VT_${corner}_nldm_211120.lib.gz
+        read_liberty $library_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${corner}_nldm_211120.lib.gz
     }
     foreach macro $design(macros) {
         read_liberty $library_dir/$macro.lib

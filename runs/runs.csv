@@ -6,3 +6,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 005,roi_tile,placement,synthesis at cbe529b,0.0,0.0,,0.0,,2718.8,13569,58.1,005_grid_estimate.rst
 005,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,5.0,,5697.9,34760,51.6,005_grid_estimate.rst
 006,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,2.0,,5620.8,34266,51.1,006_spine_regions.rst
+007,roi_tile,placement,synthesis of the build at b0a13e9,0.0,0.0,,0.0,,2721.8,13580,58.1,007_build_netlists.rst
+007,malabo_roi,placement,synthesis of the build at b0a13e9,0.0,0.0,,3.0,,5490.4,32280,50.2,007_build_netlists.rst
