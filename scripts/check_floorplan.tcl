@@ -440,6 +440,31 @@ if {$level ne "roi_tile"} {
     }
     judge [expr {$strays == 0}] "$strays top cells in the tile array outside the spine"
 
+    # Over a tile the top's supply stays on M7 and above
+    set tile_top [layer_number $target(roi_tile,supply_layer)]
+    set covering 0
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getRoutingLevel] > $tile_top} {
+                    continue
+                }
+                foreach inst $tiles {
+                    set tile_box [$inst getBBox]
+                    if {[$box xMin] < [$tile_box xMax] && [$box xMax] > [$tile_box xMin]
+                            && [$box yMin] < [$tile_box yMax] && [$box yMax] > [$tile_box yMin]} {
+                        incr covering
+                        break
+                    }
+                }
+            }
+        }
+    }
+    judge [expr {$covering == 0}] "$covering supply shapes of the top on M1 to M6 over a tile"
+
     # Registers that meet every tile at the centre of the array, in the spine
     set array_centre [expr {($array_x0 + $array_x1) / 2}]
     set farthest 0
