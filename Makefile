@@ -142,7 +142,9 @@ TOP_EARLY_INPUT = $(if $(wildcard $(LAYOUT_TOP_DIR)/3_place.def),$(LAYOUT_TOP_DI
 early: early-tile early-top
 early-tile: $(LAYOUT_TILE_DIR)/3_place.def
 	$(SIGNOFF) run signoff/roi_tile.toml --early $<
-early-top: $(TOP_SYNTH)/malabo_roi.v
+early-top: $(TOP_SYNTH)/malabo_roi.v $(LAYOUT_TILE_DIR)/roi_tile.lef \
+		$(LAYOUT_TILE_DIR)/roi_tile_ss.lib $(LAYOUT_TILE_DIR)/roi_tile_tt.lib \
+		$(LAYOUT_TILE_DIR)/roi_tile_ff.lib
 	$(SIGNOFF) run signoff/malabo_roi.toml --early $(TOP_EARLY_INPUT)
 
 # every check on each level, the tile first, since the top's levels check
