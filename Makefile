@@ -147,6 +147,12 @@ early-top: $(TOP_SYNTH)/malabo_roi.v $(LAYOUT_TILE_DIR)/roi_tile.lef \
 		$(LAYOUT_TILE_DIR)/roi_tile_ff.lib
 	$(SIGNOFF) run signoff/malabo_roi.toml --early $(TOP_EARLY_INPUT)
 
+# The top's feed points follow its M9 straps, so they are written anew from
+# the placed DEF whenever the grid changes, and the result is committed.
+.PHONY: bump-sources
+bump-sources: $(LAYOUT_TOP_DIR)/3_place.def
+	tclsh signoff/bump_sources.tcl $< signoff/malabo_roi.toml
+
 # every check on each level, the tile first, since the top's levels check
 # reads the tile's run
 .PHONY: signoff

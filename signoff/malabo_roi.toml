@@ -73,3 +73,103 @@ reason = "per-hit crossing tags of outer beats are not compared; the beat header
 what   = "constant_output"
 names  = ["roi_data[254]", "roi_data[255]"]
 reason = "the two spare bits of the ROI word are always 0 (interface specification, section 3.4)"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+[power]
+# bump feed points: written by signoff/bump_sources.tcl from the placed DEF
+sources.VDD = [
+    ["M9", 11.476, 12.5],
+    ["M9", 11.476, 62.5],
+    ["M9", 11.476, 112.5],
+    ["M9", 11.476, 162.5],
+    ["M9", 11.476, 212.5],
+    ["M9", 11.476, 262.5],
+    ["M9", 61.876, 12.5],
+    ["M9", 61.876, 62.5],
+    ["M9", 61.876, 112.5],
+    ["M9", 61.876, 162.5],
+    ["M9", 61.876, 212.5],
+    ["M9", 61.876, 262.5],
+    ["M9", 112.276, 12.5],
+    ["M9", 112.276, 62.5],
+    ["M9", 112.276, 112.5],
+    ["M9", 112.276, 162.5],
+    ["M9", 112.276, 212.5],
+    ["M9", 112.276, 262.5],
+    ["M9", 162.676, 12.5],
+    ["M9", 162.676, 62.5],
+    ["M9", 162.676, 112.5],
+    ["M9", 162.676, 162.5],
+    ["M9", 162.676, 212.5],
+    ["M9", 162.676, 262.5],
+    ["M9", 213.076, 12.5],
+    ["M9", 213.076, 62.5],
+    ["M9", 213.076, 112.5],
+    ["M9", 213.076, 162.5],
+    ["M9", 213.076, 212.5],
+    ["M9", 213.076, 262.5],
+    ["M9", 263.476, 12.5],
+    ["M9", 263.476, 62.5],
+    ["M9", 263.476, 112.5],
+    ["M9", 263.476, 162.5],
+    ["M9", 263.476, 212.5],
+    ["M9", 263.476, 262.5],
+    ["M9", 313.876, 12.5],
+    ["M9", 313.876, 62.5],
+    ["M9", 313.876, 112.5],
+    ["M9", 313.876, 162.5],
+    ["M9", 313.876, 212.5],
+    ["M9", 313.876, 262.5],
+    ["M9", 364.276, 12.5],
+    ["M9", 364.276, 62.5],
+    ["M9", 364.276, 112.5],
+    ["M9", 364.276, 162.5],
+    ["M9", 364.276, 212.5],
+    ["M9", 364.276, 262.5],
+]
+sources.VSS = [
+    ["M9", 36.676, 37.5],
+    ["M9", 36.676, 87.5],
+    ["M9", 36.676, 137.5],
+    ["M9", 36.676, 187.5],
+    ["M9", 36.676, 237.5],
+    ["M9", 87.076, 37.5],
+    ["M9", 87.076, 87.5],
+    ["M9", 87.076, 137.5],
+    ["M9", 87.076, 187.5],
+    ["M9", 87.076, 237.5],
+    ["M9", 137.476, 37.5],
+    ["M9", 137.476, 87.5],
+    ["M9", 137.476, 137.5],
+    ["M9", 137.476, 187.5],
+    ["M9", 137.476, 237.5],
+    ["M9", 187.876, 37.5],
+    ["M9", 187.876, 87.5],
+    ["M9", 187.876, 137.5],
+    ["M9", 187.876, 187.5],
+    ["M9", 187.876, 237.5],
+    ["M9", 238.276, 37.5],
+    ["M9", 238.276, 87.5],
+    ["M9", 238.276, 137.5],
+    ["M9", 238.276, 187.5],
+    ["M9", 238.276, 237.5],
+    ["M9", 288.676, 37.5],
+    ["M9", 288.676, 87.5],
+    ["M9", 288.676, 137.5],
+    ["M9", 288.676, 187.5],
+    ["M9", 288.676, 237.5],
+    ["M9", 339.076, 37.5],
+    ["M9", 339.076, 87.5],
+    ["M9", 339.076, 137.5],
+    ["M9", 339.076, 187.5],
+    ["M9", 339.076, 237.5],
+    ["M9", 389.476, 37.5],
+    ["M9", 389.476, 87.5],
+    ["M9", 389.476, 137.5],
+    ["M9", 389.476, 187.5],
+    ["M9", 389.476, 237.5],
+]
+# end of bump feed points
