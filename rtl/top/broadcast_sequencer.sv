@@ -228,10 +228,22 @@ module broadcast_sequencer
         end
     end
 
+    // BCID of the slot to swap in
+    logic [BCID_BITS-1:0] swap_bcid;
+
+    always_comb begin
+        swap_bcid = '0;
+        for (int slot = 0; slot < RING; slot++) begin
+            if (swap_pointer[2:0] == 3'(slot)) begin
+                swap_bcid = slot_bcid[BCID_BITS*slot +: BCID_BITS];
+            end
+        end
+    end
+
     // item payload and position
     always_ff @(posedge clk) begin
         if (state == IDLE) begin
-            item_payload <= {12'b0, slot_bcid[BCID_BITS*swap_pointer[2:0] +: BCID_BITS]};
+            item_payload <= {12'b0, swap_bcid};
         end else begin
             item_payload <= config_write;
         end

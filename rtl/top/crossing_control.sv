@@ -106,9 +106,13 @@ module crossing_control
         end
     end
 
+    // One enable per ring slot, because an indexed part-select with a
+    // variable base is read differently by the simulators.
     always_ff @(posedge clk) begin
-        if (strobe && new_kept) begin
-            slot_bcid[BCID_BITS*take_pointer[2:0] +: BCID_BITS] <= bcid_after;
+        for (int slot = 0; slot < RING; slot++) begin
+            if (strobe && new_kept && take_pointer[2:0] == 3'(slot)) begin
+                slot_bcid[BCID_BITS*slot +: BCID_BITS] <= bcid_after;
+            end
         end
     end
 
