@@ -160,7 +160,7 @@ The ROI word is 256 bits. Layer L occupies bits 56L+55:56L.
    235:224          ``bcid``             BCID of the crossing
    239:236          ``bin``              Bin of the outer hit (the tile)
    241:240          ``offset``           Inner bin minus outer bin, signed
-   244:242          ``slot``             Outer slot, 0 to 5
+   244:242          ``slot``             Outer slot, 0 to 7
    249:245          ``index``            Inner hit's index in its crossing
    251:250          ``outer_flags``      Flags of the outer hit
    253:252          ``inner_flags``      Flags of the inner hit
@@ -260,9 +260,9 @@ discarded without a further flag.
 5.3 Storing hits
 ----------------
 
-Each bin has six outer slots per crossing. Outer beats of one bin in one
+Each bin has eight outer slots per crossing. Outer beats of one bin in one
 crossing fill that bin's slots in the order in which the beats are accepted,
-and within a beat in hit order. Outer hits beyond the sixth of a bin are
+and within a beat in hit order. Outer hits beyond the eighth of a bin are
 dropped and set ``stat_err[2]``.
 
 A crossing holds up to 24 inner hits. Inner hits take indices 0 to 23 in the
@@ -309,7 +309,7 @@ the event that causes it and is cleared only by a reset edge.
    ===========  ===========================================================
    0            A beat is dropped: malformed, not aligned, or wrong tag
    1            A crossing is dropped because its ring slot is busy
-   2            Hits are dropped: a seventh outer hit of a bin, or a 25th
+   2            Hits are dropped: a ninth outer hit of a bin, or a 25th
                 inner hit of a crossing
    3            A configuration beat is dropped because four are waiting
    ===========  ===========================================================
@@ -426,8 +426,8 @@ top drives ``bin_id`` with a constant, the tile's index.
    ``stall``           in     1      Freeze the front part
    ``ld_valid``        in     1      Load-bus row valid
    ``ld_bin``          in     4      Bin of the row
-   ``ld_count``        in     3      Valid slots of the row, 0 to 6
-   ``ld_hits``         in     216    Six stored hits, slot s in 36s+35:36s
+   ``ld_count``        in     4      Valid slots of the row, 0 to 8
+   ``ld_hits``         in     288    Eight stored hits, slot s in 36s+35:36s
    ``roi_data``        out    256    ROI FIFO head
    ``roi_valid``       out    1      FIFO holds an ROI not being popped
    ``roi_pop``         in     1      The top takes the head at the next edge

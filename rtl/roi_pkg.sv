@@ -6,7 +6,9 @@ package roi_pkg;
 
   // sizes
   localparam int BINS          = 16;
-  localparam int SLOTS         = 6;
+  localparam int SLOTS         = 8;
+  localparam int SLOT_COUNT_BITS = $clog2(SLOTS + 1);
+  localparam int BEAT_HITS     = 6;
   localparam int RING          = 8;
   localparam int INNER_LANES   = 6;
   localparam int INNER_ROWS    = 4;
@@ -21,6 +23,9 @@ package roi_pkg;
   localparam int FLAG_BITS     = 2;
   localparam int BCID_BITS     = 12;
   localparam int INDEX_BITS    = 5;
+
+  // outer memory, 64-bit register files side by side
+  localparam int OUTER_MACROS  = (SLOTS * HIT_BITS + 63) / 64;
 
   // configuration widths
   localparam int COEF_BITS     = 14;

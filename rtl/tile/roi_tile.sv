@@ -18,8 +18,8 @@ module roi_tile
 
     input  logic            ld_valid,
     input  logic [3:0]      ld_bin,
-    input  logic [2:0]      ld_count,
-    input  logic [215:0]    ld_hits,
+    input  logic [3:0]      ld_count,
+    input  logic [287:0]    ld_hits,
 
     output logic [255:0]    roi_data,
     output logic            roi_valid,

@@ -13,7 +13,7 @@ module roi_tile_slots
 
     input  logic                          load_valid,
     input  logic [3:0]                    load_bin,
-    input  logic [2:0]                    load_count,
+    input  logic [SLOT_COUNT_BITS-1:0]    load_count,
     input  logic [SLOTS*HIT_BITS-1:0]     load_hits,
 
     input  logic                          swap,
@@ -54,7 +54,7 @@ module roi_tile_slots
             shadow_valid <= '0;
         end else begin
             for (int slot = 0; slot < SLOTS; slot++) begin
-                shadow_valid[slot] <= load_count > 3'(slot);
+                shadow_valid[slot] <= load_count > SLOT_COUNT_BITS'(slot);
             end
         end
     end

@@ -5,18 +5,18 @@
 module load_bus
   import roi_pkg::*;
 (
-    input  logic                         clk,
-    input  logic                         rst_n,
+    input  logic                             clk,
+    input  logic                             rst_n,
 
-    input  logic                         row_valid,
-    input  logic [3:0]                   row_bin,
-    input  logic [2:0]                   row_count,
-    input  logic [255:0]                 row_data,
+    input  logic                             row_valid,
+    input  logic [3:0]                       row_bin,
+    input  logic [SLOT_COUNT_BITS-1:0]       row_count,
+    input  logic [64*OUTER_MACROS-1:0]       row_data,
 
-    output logic [3:0]                   ld_valid,
-    output logic [4*4-1:0]               ld_bin,
-    output logic [4*3-1:0]               ld_count,
-    output logic [4*SLOTS*HIT_BITS-1:0]  ld_hits
+    output logic [3:0]                       ld_valid,
+    output logic [3:0][3:0]                  ld_bin,
+    output logic [3:0][SLOT_COUNT_BITS-1:0]  ld_count,
+    output logic [3:0][SLOTS*HIT_BITS-1:0]   ld_hits
 );
 
     localparam int ROW_BITS = SLOTS * HIT_BITS;
@@ -26,7 +26,7 @@ module load_bus
 
     always_comb begin
         for (int position = 0; position < SLOTS; position++) begin
-            if (row_count > 3'(position)) begin
+            if (row_count > SLOT_COUNT_BITS'(position)) begin
                 hits[HIT_BITS*position +: HIT_BITS] = row_data[HIT_BITS*position +: HIT_BITS];
             end else begin
                 hits[HIT_BITS*position +: HIT_BITS] = '0;
@@ -46,9 +46,9 @@ module load_bus
 
         always_ff @(posedge clk) begin
             if (row_valid) begin
-                ld_bin[4*column +: 4]                <= row_bin;
-                ld_count[3*column +: 3]              <= row_count;
-                ld_hits[ROW_BITS*column +: ROW_BITS] <= hits;
+                ld_bin[column]   <= row_bin;
+                ld_count[column] <= row_count;
+                ld_hits[column]  <= hits;
             end
         end
     end

@@ -5,27 +5,27 @@
 module load_sequencer
   import roi_pkg::*;
 (
-    input  logic        clk,
-    input  logic        rst_n,
+    input  logic                               clk,
+    input  logic                               rst_n,
 
     // crossings written, swapped and just swapped
-    input  logic [3:0]  written_pointer,
-    input  logic [3:0]  swap_pointer,
-    input  logic        swap_recent,
-    output logic [3:0]  load_pointer,
+    input  logic [3:0]                         written_pointer,
+    input  logic [3:0]                         swap_pointer,
+    input  logic                               swap_recent,
+    output logic [3:0]                         load_pointer,
 
     // outer memory read port
-    output logic        read_enable,
-    output logic [6:0]  read_address,
+    output logic                               read_enable,
+    output logic [6:0]                         read_address,
 
     // valid slots of the crossing being loaded
-    output logic [2:0]        count_slot,
-    input  logic [BINS*3-1:0] counts,
+    output logic [2:0]                         count_slot,
+    input  logic [BINS*SLOT_COUNT_BITS-1:0]    counts,
 
     // row leaving the memory
-    output logic        row_valid,
-    output logic [3:0]  row_bin,
-    output logic [2:0]  row_count
+    output logic                               row_valid,
+    output logic [3:0]                         row_bin,
+    output logic [SLOT_COUNT_BITS-1:0]         row_count
 );
 
     logic       active;
@@ -71,7 +71,7 @@ module load_sequencer
 
     // The counts of the next crossing are final well before its load starts,
     // so they are registered once for all sixteen rows.
-    logic [BINS*3-1:0] slot_counts;
+    logic [BINS*SLOT_COUNT_BITS-1:0] slot_counts;
 
     assign count_slot = load_pointer[2:0];
 
@@ -91,7 +91,7 @@ module load_sequencer
     always_ff @(posedge clk) begin
         if (read_enable) begin
             row_bin   <= read_address[3:0];
-            row_count <= slot_counts[3*read_address[3:0] +: 3];
+            row_count <= slot_counts[SLOT_COUNT_BITS*read_address[3:0] +: SLOT_COUNT_BITS];
         end
     end
 

@@ -223,16 +223,16 @@ module malabo_roi
     // Memories and their writers
     // ========================================================================
 
-    logic         outer_write_enable;
-    logic [6:0]   outer_write_address;
-    logic [255:0] outer_write_data;
-    logic [255:0] outer_write_mask;
-    logic         outer_read_enable;
-    logic [6:0]   outer_read_address;
-    logic [255:0] outer_read_data;
-    logic [2:0]        count_slot;
-    logic [BINS*3-1:0] counts;
-    logic         outer_overflow;
+    logic                              outer_write_enable;
+    logic [6:0]                        outer_write_address;
+    logic [64*OUTER_MACROS-1:0]        outer_write_data;
+    logic [64*OUTER_MACROS-1:0]        outer_write_mask;
+    logic                              outer_read_enable;
+    logic [6:0]                        outer_read_address;
+    logic [64*OUTER_MACROS-1:0]        outer_read_data;
+    logic [2:0]                        count_slot;
+    logic [BINS*SLOT_COUNT_BITS-1:0]   counts;
+    logic                              outer_overflow;
 
     outer_writer outer_write (
         .clk              (clk),
@@ -335,12 +335,12 @@ module malabo_roi
     // Sequencer
     // ========================================================================
 
-    logic [3:0] load_pointer;
-    logic [3:0] swap_pointer;
-    logic       swap_recent;
-    logic       row_valid;
-    logic [3:0] row_bin;
-    logic [2:0] row_count;
+    logic [3:0]                   load_pointer;
+    logic [3:0]                   swap_pointer;
+    logic                         swap_recent;
+    logic                         row_valid;
+    logic [3:0]                   row_bin;
+    logic [SLOT_COUNT_BITS-1:0]   row_count;
 
     load_sequencer load_phase (
         .clk             (engine_clk),
@@ -413,10 +413,10 @@ module malabo_roi
         .bc_index     (bc_index)
     );
 
-    logic [COLUMNS-1:0]          ld_valid;
-    logic [COLUMNS*4-1:0]        ld_bin;
-    logic [COLUMNS*3-1:0]        ld_count;
-    logic [COLUMNS*ROW_BITS-1:0] ld_hits;
+    logic [COLUMNS-1:0]                        ld_valid;
+    logic [COLUMNS-1:0][3:0]                   ld_bin;
+    logic [COLUMNS-1:0][SLOT_COUNT_BITS-1:0]   ld_count;
+    logic [COLUMNS-1:0][ROW_BITS-1:0]          ld_hits;
 
     load_bus load_rows (
         .clk       (engine_clk),
@@ -451,9 +451,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[0]),
-        .ld_bin    (ld_bin[3:0]),
-        .ld_count  (ld_count[2:0]),
-        .ld_hits   (ld_hits[215:0]),
+        .ld_bin    (ld_bin[0]),
+        .ld_count  (ld_count[0]),
+        .ld_hits   (ld_hits[0]),
         .roi_data  (tile_data[255:0]),
         .roi_valid (tile_valid[0]),
         .roi_pop   (tile_pop[0]),
@@ -476,9 +476,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[1]),
-        .ld_bin    (ld_bin[7:4]),
-        .ld_count  (ld_count[5:3]),
-        .ld_hits   (ld_hits[431:216]),
+        .ld_bin    (ld_bin[1]),
+        .ld_count  (ld_count[1]),
+        .ld_hits   (ld_hits[1]),
         .roi_data  (tile_data[511:256]),
         .roi_valid (tile_valid[1]),
         .roi_pop   (tile_pop[1]),
@@ -501,9 +501,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[2]),
-        .ld_bin    (ld_bin[11:8]),
-        .ld_count  (ld_count[8:6]),
-        .ld_hits   (ld_hits[647:432]),
+        .ld_bin    (ld_bin[2]),
+        .ld_count  (ld_count[2]),
+        .ld_hits   (ld_hits[2]),
         .roi_data  (tile_data[767:512]),
         .roi_valid (tile_valid[2]),
         .roi_pop   (tile_pop[2]),
@@ -526,9 +526,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[3]),
-        .ld_bin    (ld_bin[15:12]),
-        .ld_count  (ld_count[11:9]),
-        .ld_hits   (ld_hits[863:648]),
+        .ld_bin    (ld_bin[3]),
+        .ld_count  (ld_count[3]),
+        .ld_hits   (ld_hits[3]),
         .roi_data  (tile_data[1023:768]),
         .roi_valid (tile_valid[3]),
         .roi_pop   (tile_pop[3]),
@@ -551,9 +551,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[0]),
-        .ld_bin    (ld_bin[3:0]),
-        .ld_count  (ld_count[2:0]),
-        .ld_hits   (ld_hits[215:0]),
+        .ld_bin    (ld_bin[0]),
+        .ld_count  (ld_count[0]),
+        .ld_hits   (ld_hits[0]),
         .roi_data  (tile_data[1279:1024]),
         .roi_valid (tile_valid[4]),
         .roi_pop   (tile_pop[4]),
@@ -576,9 +576,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[1]),
-        .ld_bin    (ld_bin[7:4]),
-        .ld_count  (ld_count[5:3]),
-        .ld_hits   (ld_hits[431:216]),
+        .ld_bin    (ld_bin[1]),
+        .ld_count  (ld_count[1]),
+        .ld_hits   (ld_hits[1]),
         .roi_data  (tile_data[1535:1280]),
         .roi_valid (tile_valid[5]),
         .roi_pop   (tile_pop[5]),
@@ -601,9 +601,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[2]),
-        .ld_bin    (ld_bin[11:8]),
-        .ld_count  (ld_count[8:6]),
-        .ld_hits   (ld_hits[647:432]),
+        .ld_bin    (ld_bin[2]),
+        .ld_count  (ld_count[2]),
+        .ld_hits   (ld_hits[2]),
         .roi_data  (tile_data[1791:1536]),
         .roi_valid (tile_valid[6]),
         .roi_pop   (tile_pop[6]),
@@ -626,9 +626,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[3]),
-        .ld_bin    (ld_bin[15:12]),
-        .ld_count  (ld_count[11:9]),
-        .ld_hits   (ld_hits[863:648]),
+        .ld_bin    (ld_bin[3]),
+        .ld_count  (ld_count[3]),
+        .ld_hits   (ld_hits[3]),
         .roi_data  (tile_data[2047:1792]),
         .roi_valid (tile_valid[7]),
         .roi_pop   (tile_pop[7]),
@@ -651,9 +651,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[0]),
-        .ld_bin    (ld_bin[3:0]),
-        .ld_count  (ld_count[2:0]),
-        .ld_hits   (ld_hits[215:0]),
+        .ld_bin    (ld_bin[0]),
+        .ld_count  (ld_count[0]),
+        .ld_hits   (ld_hits[0]),
         .roi_data  (tile_data[2303:2048]),
         .roi_valid (tile_valid[8]),
         .roi_pop   (tile_pop[8]),
@@ -676,9 +676,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[1]),
-        .ld_bin    (ld_bin[7:4]),
-        .ld_count  (ld_count[5:3]),
-        .ld_hits   (ld_hits[431:216]),
+        .ld_bin    (ld_bin[1]),
+        .ld_count  (ld_count[1]),
+        .ld_hits   (ld_hits[1]),
         .roi_data  (tile_data[2559:2304]),
         .roi_valid (tile_valid[9]),
         .roi_pop   (tile_pop[9]),
@@ -701,9 +701,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[2]),
-        .ld_bin    (ld_bin[11:8]),
-        .ld_count  (ld_count[8:6]),
-        .ld_hits   (ld_hits[647:432]),
+        .ld_bin    (ld_bin[2]),
+        .ld_count  (ld_count[2]),
+        .ld_hits   (ld_hits[2]),
         .roi_data  (tile_data[2815:2560]),
         .roi_valid (tile_valid[10]),
         .roi_pop   (tile_pop[10]),
@@ -726,9 +726,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[3]),
-        .ld_bin    (ld_bin[15:12]),
-        .ld_count  (ld_count[11:9]),
-        .ld_hits   (ld_hits[863:648]),
+        .ld_bin    (ld_bin[3]),
+        .ld_count  (ld_count[3]),
+        .ld_hits   (ld_hits[3]),
         .roi_data  (tile_data[3071:2816]),
         .roi_valid (tile_valid[11]),
         .roi_pop   (tile_pop[11]),
@@ -751,9 +751,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[0]),
-        .ld_bin    (ld_bin[3:0]),
-        .ld_count  (ld_count[2:0]),
-        .ld_hits   (ld_hits[215:0]),
+        .ld_bin    (ld_bin[0]),
+        .ld_count  (ld_count[0]),
+        .ld_hits   (ld_hits[0]),
         .roi_data  (tile_data[3327:3072]),
         .roi_valid (tile_valid[12]),
         .roi_pop   (tile_pop[12]),
@@ -776,9 +776,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[1]),
-        .ld_bin    (ld_bin[7:4]),
-        .ld_count  (ld_count[5:3]),
-        .ld_hits   (ld_hits[431:216]),
+        .ld_bin    (ld_bin[1]),
+        .ld_count  (ld_count[1]),
+        .ld_hits   (ld_hits[1]),
         .roi_data  (tile_data[3583:3328]),
         .roi_valid (tile_valid[13]),
         .roi_pop   (tile_pop[13]),
@@ -801,9 +801,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[2]),
-        .ld_bin    (ld_bin[11:8]),
-        .ld_count  (ld_count[8:6]),
-        .ld_hits   (ld_hits[647:432]),
+        .ld_bin    (ld_bin[2]),
+        .ld_count  (ld_count[2]),
+        .ld_hits   (ld_hits[2]),
         .roi_data  (tile_data[3839:3584]),
         .roi_valid (tile_valid[14]),
         .roi_pop   (tile_pop[14]),
@@ -826,9 +826,9 @@ module malabo_roi
         .bc_index  (bc_index),
         .stall     (stall),
         .ld_valid  (ld_valid[3]),
-        .ld_bin    (ld_bin[15:12]),
-        .ld_count  (ld_count[11:9]),
-        .ld_hits   (ld_hits[863:648]),
+        .ld_bin    (ld_bin[3]),
+        .ld_count  (ld_count[3]),
+        .ld_hits   (ld_hits[3]),
         .roi_data  (tile_data[4095:3840]),
         .roi_valid (tile_valid[15]),
         .roi_pop   (tile_pop[15]),
@@ -854,7 +854,7 @@ module malabo_roi
         .grant   (tile_pop)
     );
 
-    logic [COLUMNS:0]       chain_valid;
+    logic [COLUMNS:0]         chain_valid;
     logic [COLUMNS*256+255:0] chain_data;
 
     assign chain_valid[0]      = 1'b0;

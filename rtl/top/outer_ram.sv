@@ -1,25 +1,27 @@
 // ============================================================================
-// outer_ram.sv    Outer hit memory, four 128x64 macros
+// outer_ram.sv    Outer hit memory, five 128x64 macros
 // ============================================================================
 
-module outer_ram (
-    input  logic         write_clk,
-    input  logic         read_clk,
-    input  logic         rst_n,
+module outer_ram
+  import roi_pkg::*;
+(
+    input  logic                         write_clk,
+    input  logic                         read_clk,
+    input  logic                         rst_n,
 
-    input  logic         write_enable,
-    input  logic [6:0]   write_address,
-    input  logic [255:0] write_data,
-    input  logic [255:0] write_mask,
+    input  logic                         write_enable,
+    input  logic [6:0]                   write_address,
+    input  logic [64*OUTER_MACROS-1:0]   write_data,
+    input  logic [64*OUTER_MACROS-1:0]   write_mask,
 
-    input  logic         read_enable,
-    input  logic [6:0]   read_address,
-    output logic [255:0] read_data
+    input  logic                         read_enable,
+    input  logic [6:0]                   read_address,
+    output logic [64*OUTER_MACROS-1:0]   read_data
 );
 
     // The read register of each macro is clocked by the engine clock, so it
     // holds its row for as long as the engine is stalled.
-    for (genvar column = 0; column < 4; column++) begin : g_macro
+    for (genvar column = 0; column < OUTER_MACROS; column++) begin : g_macro
         fakeregfile_128x64 macro (
             .rclk      (read_clk),
             .wclk      (write_clk),

@@ -5,56 +5,59 @@
 module outer_writer
   import roi_pkg::*;
 (
-    input  logic                         clk,
-    input  logic                         rst_n,
+    input  logic                              clk,
+    input  logic                              rst_n,
 
     // judged beat
-    input  logic                         beat_valid,
-    input  logic                         beat_new,
-    input  logic [2:0]                   beat_slot,
-    input  logic [255:0]                 beat_data,
+    input  logic                              beat_valid,
+    input  logic                              beat_new,
+    input  logic [2:0]                        beat_slot,
+    input  logic [255:0]                      beat_data,
 
     // crossing opened
-    input  logic                         slot_clear,
-    input  logic [2:0]                   slot_clear_index,
+    input  logic                              slot_clear,
+    input  logic [2:0]                        slot_clear_index,
 
     // memory write port
-    output logic                         write_enable,
-    output logic [6:0]                   write_address,
-    output logic [255:0]                 write_data,
-    output logic [255:0]                 write_mask,
+    output logic                              write_enable,
+    output logic [6:0]                        write_address,
+    output logic [64*OUTER_MACROS-1:0]        write_data,
+    output logic [64*OUTER_MACROS-1:0]        write_mask,
 
     // valid slots of every bin row of one crossing
-    input  logic [2:0]                   read_slot,
-    output logic [BINS*3-1:0]            read_counts,
+    input  logic [2:0]                        read_slot,
+    output logic [BINS*SLOT_COUNT_BITS-1:0]   read_counts,
 
-    output logic                         hit_overflow
+    output logic                              hit_overflow
 );
 
-    localparam int ROW_BITS = SLOTS * HIT_BITS;
+    localparam int ROW_BITS    = SLOTS * HIT_BITS;
+    localparam int BEAT_BITS   = BEAT_HITS * HIT_BITS;
+    localparam int MEMORY_BITS = 64 * OUTER_MACROS;
+    localparam int FILL_BITS   = SLOT_COUNT_BITS + 1;
 
     // ------------------------------------------------------------------------
     // Fill of each bin row
     // ------------------------------------------------------------------------
 
-    logic                 stage_valid;
-    logic                 stage_open;
-    logic [2:0]           stage_slot;
-    logic [3:0]           stage_bin;
-    logic [SLOTS:0]       stage_start;
-    logic [SLOTS-1:0]     stage_positions;
-    logic [2:0]           stage_fill_next;
-    logic                 stage_overflow;
-    logic [ROW_BITS-1:0]  stage_hits;
+    logic                         stage_valid;
+    logic                         stage_open;
+    logic [2:0]                   stage_slot;
+    logic [3:0]                   stage_bin;
+    logic [SLOTS:0]               stage_start;
+    logic [SLOTS-1:0]             stage_positions;
+    logic [SLOT_COUNT_BITS-1:0]   stage_fill_next;
+    logic                         stage_overflow;
+    logic [BEAT_BITS-1:0]         stage_hits;
 
-    logic [2:0]           counts [RING][BINS];
-    logic [2:0]           open_counts [BINS];
-    logic [3:0]           beat_bin;
-    logic [2:0]           beat_count;
-    logic                 forward;
-    logic [2:0]           fill;
-    logic [3:0]           filled;
-    logic [SLOTS-1:0]     positions;
+    logic [SLOT_COUNT_BITS-1:0]   counts [RING][BINS];
+    logic [SLOT_COUNT_BITS-1:0]   open_counts [BINS];
+    logic [3:0]                   beat_bin;
+    logic [2:0]                   beat_count;
+    logic                         forward;
+    logic [SLOT_COUNT_BITS-1:0]   fill;
+    logic [FILL_BITS-1:0]         filled;
+    logic [SLOTS-1:0]             positions;
 
     // The fill is looked up as the beat is judged, in a copy of the open
     // crossing's counts that keeps the lookup off the ring pointer. A beat of
@@ -74,11 +77,11 @@ module outer_writer
         end
     end
 
-    assign filled = {1'b0, fill} + {1'b0, beat_count};
+    assign filled = {1'b0, fill} + FILL_BITS'(beat_count);
 
     always_comb begin
         for (int position = 0; position < SLOTS; position++) begin
-            positions[position] = (4'(position) >= {1'b0, fill}) & (4'(position) < filled);
+            positions[position] = (FILL_BITS'(position) >= {1'b0, fill}) & (FILL_BITS'(position) < filled);
         end
     end
 
@@ -98,12 +101,12 @@ module outer_writer
             stage_open      <= beat_new | ~slot_clear;
             stage_bin       <= beat_bin;
             stage_positions <= positions;
-            stage_fill_next <= (filled > 4'd6) ? 3'd6 : filled[2:0];
-            stage_overflow  <= filled > 4'd6;
+            stage_fill_next <= (filled > FILL_BITS'(SLOTS)) ? SLOT_COUNT_BITS'(SLOTS) : filled[SLOT_COUNT_BITS-1:0];
+            stage_overflow  <= filled > FILL_BITS'(SLOTS);
             for (int start = 0; start <= SLOTS; start++) begin
-                stage_start[start] <= fill == 3'(start);
+                stage_start[start] <= fill == SLOT_COUNT_BITS'(start);
             end
-            for (int hit = 0; hit < SLOTS; hit++) begin
+            for (int hit = 0; hit < BEAT_HITS; hit++) begin
                 stage_hits[HIT_BITS*hit +: HIT_BITS] <= {beat_data[40*hit+38 +: 2], beat_data[40*hit +: 34]};
             end
         end
@@ -143,7 +146,7 @@ module outer_writer
 
     always_comb begin
         for (int bin = 0; bin < BINS; bin++) begin
-            read_counts[3*bin +: 3] = counts[read_slot][bin];
+            read_counts[SLOT_COUNT_BITS*bin +: SLOT_COUNT_BITS] = counts[read_slot][bin];
         end
     end
 
@@ -158,9 +161,9 @@ module outer_writer
     always_comb begin
         for (int position = 0; position < SLOTS; position++) begin
             shifted[HIT_BITS*position +: HIT_BITS] = '0;
-            for (int start = 0; start <= position; start++) begin
-                if (stage_start[start]) begin
-                    shifted[HIT_BITS*position +: HIT_BITS] = stage_hits[HIT_BITS*(position-start) +: HIT_BITS];
+            for (int hit = 0; hit < BEAT_HITS && hit <= position; hit++) begin
+                if (stage_start[position-hit]) begin
+                    shifted[HIT_BITS*position +: HIT_BITS] = stage_hits[HIT_BITS*hit +: HIT_BITS];
                 end
             end
         end
@@ -175,12 +178,12 @@ module outer_writer
     end
 
     // One mask bit is registered per slot position and fans out to its 36
-    // pins. Bits 255:216 stay unwritten.
+    // pins. The bits above the last slot stay unwritten.
     logic [SLOTS-1:0] write_positions;
 
     always_ff @(posedge clk) begin
         write_address   <= {stage_slot, stage_bin};
-        write_data      <= {{(256-ROW_BITS){1'b0}}, shifted};
+        write_data      <= {{(MEMORY_BITS-ROW_BITS){1'b0}}, shifted};
         write_positions <= stage_positions;
     end
 
