@@ -9,9 +9,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from roi_model import (BINS, SLOTS, OUTER, INNER, KEEP, DROP, EITHER, CUT, LOST,
-                       Ambiguous, Config, Hit, Stimulus, config_beat, hit_beat,
-                       paired, crossing_rois, run_model, expected_rois)
+from roi_model import (BINS, SLOTS, BEAT_HITS, INNER_MAX, OUTER, INNER,
+                       KEEP, DROP, EITHER, CUT, LOST, Ambiguous, Config, Hit, Stimulus,
+                       config_beat, hit_beat, paired, crossing_rois, run_model, expected_rois)
 
 COMMAND = "python3 model/make_cases.py"
 PERIOD = 28
@@ -105,8 +105,12 @@ class Link:
             self.inner(edge, config_beat(tag, writes[first:first + 10]))
 
     def words(self, outer, inner, tag=None, outer_splits=None, shuffle=True,
-              filler=False):
-        """Outer and inner beats of one crossing."""
+              filler=False, interleave=False):
+        """Outer and inner beats of one crossing.
+
+        interleave mixes the beats of all bins, so that beats of one bin
+        arrive both back to back and apart.
+        """
         if tag is None:
             tag = self.tag
         outer_words = []
@@ -118,7 +122,7 @@ class Link:
             hits = outer[b]
             splits = (outer_splits or {}).get(b)
             if splits is None:
-                splits = [6] * ((len(hits) + 5) // 6)
+                splits = [BEAT_HITS] * ((len(hits) + BEAT_HITS - 1) // BEAT_HITS)
             first = 0
             for size in splits:
                 junk = self.rng.getrandbits(40) if filler else 0
@@ -128,17 +132,20 @@ class Link:
         while position < len(inner):
             b = inner[position][0]
             group = []
-            while position < len(inner) and inner[position][0] == b and len(group) < 6:
+            while position < len(inner) and inner[position][0] == b and len(group) < BEAT_HITS:
                 group.append(inner[position][1])
                 position += 1
             junk = self.rng.getrandbits(40) if filler else 0
             inner_words.append(hit_beat(tag, b, group, filler=junk))
+        if interleave:
+            self.rng.shuffle(outer_words)
         return outer_words, inner_words
 
     def send(self, edge, outer, inner, tag=None, outer_splits=None, shuffle=True,
-             filler=False):
+             filler=False, interleave=False):
         """Beats of one crossing, offered from edge on."""
-        outer_words, inner_words = self.words(outer, inner, tag, outer_splits, shuffle, filler)
+        outer_words, inner_words = self.words(outer, inner, tag, outer_splits, shuffle, filler,
+                                              interleave)
         for word in outer_words:
             self.outer(edge, word)
         for word in inner_words:
@@ -173,6 +180,37 @@ def pair_count(config, outer, inner):
     return len(crossing_rois(config, 0, outer, inner))
 
 
+def crowd(rng, config, b, count):
+    """Outer hits of bin b that all pair with one inner hit of bin b."""
+    centre = Hit(b * 4096 + rng.randrange(500, 3500), rng.randrange(-900, 900),
+                 rng.randrange(8, 56), rng.randrange(4))
+    return [near(rng, centre, config) for _ in range(count)], centre
+
+
+def beat_sizes(rng, count, fewest=2):
+    """Random sizes of two to four beats that carry count hits."""
+    fewest = max(fewest, (count + BEAT_HITS - 1) // BEAT_HITS)
+    while True:
+        parts = rng.randrange(fewest, max(fewest, min(count, 4)) + 1)
+        cuts = sorted(rng.sample(range(1, count), parts - 1))
+        sizes = [last - first for first, last in zip([0] + cuts, cuts + [count])]
+        if max(sizes) <= BEAT_HITS:
+            return sizes
+
+
+def overfill(rng, config, outer, inner, count, splits, avoid=()):
+    """One enabled bin gets count outer hits that pair with a new inner hit."""
+    enabled = [b for b in range(BINS) if config.mask[b] & 3 == 3 and b not in avoid]
+    empty = [b for b in enabled if not outer[b]]
+    if not enabled or len(inner) >= INNER_MAX:
+        return None
+    b = rng.choice(empty or enabled)
+    outer[b], centre = crowd(rng, config, b, count)
+    inner.insert(rng.randrange(len(inner) + 1), (b, centre))
+    splits[b] = beat_sizes(rng, count)
+    return b
+
+
 def partners(config, b):
     """Outer bins that an inner hit of bin b can meet."""
     result = []
@@ -191,12 +229,14 @@ def partners(config, b):
     return result
 
 
-def build_load(rng, config, inner_count, pairs, outer_per_bin=6, hot=None,
-               inner_bins=None, outer_total=None, matched_first=False, bins=None):
+def build_load(rng, config, inner_count, pairs, outer_per_bin=SLOTS, hot=None,
+               inner_bins=None, outer_total=None, matched_first=False, bins=None,
+               crowded=()):
     """Outer slots and inner hits that form exactly the given number of pairs.
 
     hot = (bin, outer hits, inner hits) puts a cluster in one tile in which
-    every inner hit matches every clustered outer hit.
+    every inner hit matches every clustered outer hit. Bins in crowded are
+    filled to outer_per_bin first, with their paired hits in the last slots.
     """
     for attempt in range(400):
         outer = [[] for _ in range(BINS)]
@@ -254,6 +294,13 @@ def build_load(rng, config, inner_count, pairs, outer_per_bin=6, hot=None,
         target = outer_total if outer_total is not None else outer_per_bin * BINS
         present = sum(len(slots) for slots in outer)
         order = [b for b in range(BINS) if bins is None or b in bins]
+        for b in crowded:
+            while present < target and len(outer[b]) < outer_per_bin:
+                candidate = random_outer(rng, b)
+                if not any(paired(config, b, candidate, inner_bin, hit)
+                           for inner_bin, hit in inner):
+                    outer[b].append(candidate)
+                    present += 1
         while present < target:
             rng.shuffle(order)
             progress = False
@@ -274,6 +321,9 @@ def build_load(rng, config, inner_count, pairs, outer_per_bin=6, hot=None,
             continue
         for slots in outer:
             rng.shuffle(slots)
+        for b in crowded:
+            outer[b].sort(key=lambda hit: any(paired(config, b, hit, inner_bin, other)
+                                              for inner_bin, other in inner))
         if pair_count(config, outer, inner) != pairs:
             continue
         if matched_first:
@@ -498,11 +548,19 @@ def run_workload():
     # Crossings 6 to 31 at the full rate share one random pattern of bins and
     # matches and differ in every value that leaves pairing unchanged, so the
     # ROI port meets the same demand every crossing and the rate is exact.
-    outer, inner = build_load(rng, config, 24, 28)
+    # Four bins hold eight hits in two or three beats, with pairs in slots 6
+    # and 7.
+    while True:
+        crowded = rng.sample(range(BINS), 4)
+        outer, inner = build_load(rng, config, 24, 28, outer_total=96, crowded=crowded)
+        slots = set(roi[2] for roi in crossing_rois(config, 0, outer, inner))
+        if {6, 7} <= slots:
+            break
+    splits = {b: beat_sizes(rng, SLOTS) for b in crowded}
     for _ in range(26):
         edge += PERIOD
         link.strobe(edge)
-        link.send(edge + 1, *variant(rng, outer, inner))
+        link.send(edge + 1, *variant(rng, outer, inner), outer_splits=splits)
     link.mark_measure(10, 30)
     for _ in range(2):
         edge += PERIOD
@@ -545,24 +603,29 @@ def run_stalls():
         edge += PERIOD
         link.strobe(edge)
         phase = k % 4
+        splits = {}
         if phase == 0:
-            outer, inner = build_load(rng, config, 24, 28)
+            outer, inner = build_load(rng, config, 24, 28, outer_total=96,
+                                      crowded=rng.sample(range(BINS), 2))
             stall_bursts(link, edge, edge + PERIOD, 8, 5)
         elif phase == 1:
             hot_bin = rng.choice([0, 5, 10, 15])
-            outer, inner = build_load(rng, config, 12, 22, hot=(hot_bin, 5, 4), outer_total=60)
+            outer, inner = build_load(rng, config, 12, 26, hot=(hot_bin, 8, 3), outer_total=60)
+            splits[hot_bin] = beat_sizes(rng, SLOTS)
             stall_bursts(link, edge, edge + PERIOD, 4, 2)
         elif phase == 2:
+            # a ninth and later outer hits of one bin dropped under stalls
             outer, inner = build_load(rng, config, 8, 6, outer_total=40)
+            overfill(rng, config, outer, inner, rng.choice([9, 10, 12]), splits)
         else:
             hot_bin = rng.randrange(16)
-            outer, inner = build_load(rng, config, 20, 24, hot=(hot_bin, 6, 3))
+            outer, inner = build_load(rng, config, 20, 28, hot=(hot_bin, 8, 3), outer_total=96)
             if k in (7, 15):
                 link.ready(edge + 3, 0)
                 link.ready(edge + 43, 1)
             else:
                 stall_bursts(link, edge, edge + PERIOD, 8, 3)
-        link.send(edge + 1, outer, inner)
+        link.send(edge + 1, outer, inner, outer_splits=splits, interleave=phase == 2)
 
     # one-cycle stalls at every offset from a strobe
     for k in range(4):
@@ -599,7 +662,7 @@ def run_ring():
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 20, 64, hot=(5, 6, 10), outer_total=40)
+    outer, inner = build_load(rng, config, 20, 64, hot=(5, 8, 7), outer_total=40)
     link.send(edge + 1, outer, inner)
     for _ in range(19):
         edge += PERIOD
@@ -825,28 +888,42 @@ def run_errors():
         link.inner(at + 22, hit_beat(link.tag, 13, [hit]))
         return [2, 13]
 
-    def seventh_outer(at):
-        hits, hit = pairing_hits(rng, config, 3, 7)
+    def ninth_outer(at):
+        hits, hit = pairing_hits(rng, config, 3, 9)
         link.outer(at + 20, hit_beat(link.tag, 3, hits[0:2]))
         link.outer(at + 20, hit_beat(link.tag, 3, hits[2:5]))
-        link.outer(at + 20, hit_beat(link.tag, 3, hits[5:7]))
+        link.outer(at + 20, hit_beat(link.tag, 3, hits[5:9]))
         link.inner(at + 20, hit_beat(link.tag, 3, [hit]))
-        hits, hit = pairing_hits(rng, config, 9, 6)
+        hits, hit = pairing_hits(rng, config, 9, 8)
         link.outer(at + 20, hit_beat(link.tag, 9, hits[0:3]))
-        link.outer(at + 20, hit_beat(link.tag, 9, hits[3:6]))
+        link.outer(at + 20, hit_beat(link.tag, 9, hits[3:8]))
         link.inner(at + 20, hit_beat(link.tag, 9, [hit]))
-        hits, hit = pairing_hits(rng, config, 14, 8)
-        link.outer(at + 20, hit_beat(link.tag, 14, hits[0:4]))
-        link.outer(at + 20, hit_beat(link.tag, 14, hits[4:8]))
+        hits, hit = pairing_hits(rng, config, 14, 10)
+        link.outer(at + 20, hit_beat(link.tag, 14, hits[0:6]))
+        link.outer(at + 20, hit_beat(link.tag, 14, hits[6:10]))
         link.inner(at + 20, hit_beat(link.tag, 14, [hit]))
         return [3, 9, 14]
 
-    def split_six(at):
-        hits, hit = pairing_hits(rng, config, 0, 8)
-        link.outer(at + 20, hit_beat(link.tag, 0, hits[0:2]))
-        link.outer(at + 20, hit_beat(link.tag, 0, hits[2:8]))
-        link.inner(at + 20, hit_beat(link.tag, 0, [hit]))
-        return [0]
+    def split_eight(at):
+        # bin 0 full at its second beat and bin 15 filled past six hit by hit,
+        # with other bins' beats between; a last beat of bin 0 is dropped whole
+        hits, hit = pairing_hits(rng, config, 0, 9)
+        link.outer(at + 16, hit_beat(link.tag, 0, hits[0:2]))
+        link.outer(at + 16, hit_beat(link.tag, 0, hits[2:8]))
+        link.inner(at + 16, hit_beat(link.tag, 0, [hit]))
+        late = hit_beat(link.tag, 0, hits[8:9])
+        hits, hit = pairing_hits(rng, config, 15, 10)
+        other, other_hit = pairing_hits(rng, config, 8, 4)
+        link.outer(at + 16, hit_beat(link.tag, 15, hits[0:6]))
+        link.outer(at + 16, hit_beat(link.tag, 8, other[0:2]))
+        link.outer(at + 16, hit_beat(link.tag, 15, hits[6:7]))
+        link.outer(at + 16, hit_beat(link.tag, 15, hits[7:8]))
+        link.outer(at + 16, hit_beat(link.tag, 8, other[2:4]))
+        link.outer(at + 16, hit_beat(link.tag, 15, hits[8:10]))
+        link.outer(at + 16, late)
+        link.inner(at + 16, hit_beat(link.tag, 15, [hit]))
+        link.inner(at + 16, hit_beat(link.tag, 8, [other_hit]))
+        return [0, 8, 15]
 
     def inner_overflow(at):
         hits, hit = pairing_hits(rng, config, 5, 1)
@@ -867,7 +944,7 @@ def run_errors():
 
     segment(nothing, before_alignment=True)
     for case in (malformed_kinds, counts_above, config_count, config_outer, wrong_tags,
-                 seventh_outer, split_six, inner_overflow, ignored_fields):
+                 ninth_outer, split_eight, inner_overflow, ignored_fields):
         segment(case)
     return link, finish(link)
 
@@ -1208,6 +1285,16 @@ def run_edges():
                                      centre.time + d_time)))
         rng.shuffle(inner)
         crossing(outer, inner[:24])
+
+    # the end bins full, one past full, each paired from its only neighbour
+    outer = empty_outer()
+    inner = []
+    for b, neighbour, count in ((0, 1, 8), (15, 14, 10)):
+        outer[b], centre = crowd(rng, config, b, count)
+        inner.append((neighbour, centre))
+    link.send(edge + 1, outer, inner, outer_splits={0: [3, 5], 15: [4, 2, 4]})
+    edge += period
+    link.strobe(edge)
     config = changed(config, time_tol=63, angle_tol=0)
     configure(config)
     outer = empty_outer()
@@ -1274,10 +1361,16 @@ def run_random(seed):
         outer, inner = random_load(rng, config)
         splits = {}
         for b in range(BINS):
-            if outer[b] and rng.random() < 0.3:
-                cut = rng.randrange(0, len(outer[b]) + 1)
-                splits[b] = [cut, len(outer[b]) - cut]
-        return link.words(outer, inner, tag=tag, outer_splits=splits, filler=rng.random() < 0.5)
+            count = len(outer[b])
+            if count > BEAT_HITS or (count and rng.random() < 0.3):
+                cut = rng.randrange(max(0, count - BEAT_HITS), min(count, BEAT_HITS) + 1)
+                splits[b] = [cut, count - cut]
+
+        # a bin filled to eight, or past it, with its eighth hit paired
+        if rng.random() < 0.4:
+            overfill(rng, config, outer, inner, rng.choice([8, 9, 9, 10, 12]), splits)
+        return link.words(outer, inner, tag=tag, outer_splits=splits, filler=rng.random() < 0.5,
+                          interleave=rng.random() < 0.5)
 
     for k in range(20):
         period = rng.choice([28, 28, 30, 34, 40, 48])

@@ -6,7 +6,8 @@
 import copy
 
 BINS = 16
-SLOTS = 6
+SLOTS = 8
+BEAT_HITS = 6
 RING = 8
 INNER_MAX = 24
 LAYERS = 4
@@ -97,12 +98,14 @@ def header(kind, tag, bin_number, count):
 
 def hit_beat(tag, bin_number, hits, count=None, kind=KIND_HITS, filler=0):
     """A hit beat; fields at and above count may carry filler hits."""
+    if len(hits) > BEAT_HITS:
+        raise ValueError("%d hits do not fit one beat" % len(hits))
     if count is None:
         count = len(hits)
     word = header(kind, tag, bin_number, count)
     for k, hit in enumerate(hits):
         word |= hit.link_word() << (40 * k)
-    for k in range(len(hits), 6):
+    for k in range(len(hits), BEAT_HITS):
         word |= (filler & ((1 << 40) - 1)) << (40 * k)
     return word
 
@@ -140,7 +143,7 @@ def beat_writes(word):
 def malformed(word, stream):
     kind, tag, bin_number, count = beat_fields(word)
     if kind == KIND_HITS:
-        return count > 6
+        return count > BEAT_HITS
     if kind == KIND_CONFIG:
         return stream == OUTER or count > 10
     return True
