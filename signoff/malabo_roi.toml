@@ -69,6 +69,13 @@ names  = [
 ]
 reason = "per-hit crossing tags of outer beats are not compared; the beat header's tag decides the crossing (interface specification, section 3.2)"
 
+# The wrapper only instantiates the kit's clock gate. Read by the mutation
+# reader, its gated clock lands after the data of the free-running clock in
+# the simulator and every run fails, so it is simulated as written.
+[[mutants.keep]]
+module = "clock_gate"
+reason = "the wrapper holds only the kit's clock gate, whose gated clock must keep its order against the free-running clock in simulation"
+
 [[allow]]
 what   = "constant_output"
 names  = ["roi_data[254]", "roi_data[255]"]
