@@ -8,3 +8,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 006,malabo_roi,placement,synthesis at cbe529b,0.0,0.0,,2.0,,5620.8,34266,51.1,006_spine_regions.rst
 007,roi_tile,placement,synthesis of the build at b0a13e9,0.0,0.0,,0.0,,2721.8,13580,58.1,007_build_netlists.rst
 007,malabo_roi,placement,synthesis of the build at b0a13e9,0.0,0.0,,3.0,,5490.4,32280,50.2,007_build_netlists.rst
+008,roi_tile,synthesis,RTL at 43098b3,11.0,,,,,2477.3,13901,,008_eight_slot_synthesis.rst
+008,malabo_roi,synthesis,RTL at 43098b3,8.0,,,,,5560.7,20343,,008_eight_slot_synthesis.rst

@@ -52,7 +52,7 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 #   bc_*, bin_id      in   285 (210 um)          review               350    560
 #   stall             in   285 (210 um)          review, gate enable  250    510
 #   ld_*              in   160 (90 um)           200 (bin match, fan  404    460
-#                                                 out to 216 slots)
+#                                                 out to 288 slots)
 #   roi_data          out  195 (90 um, AND-OR,   90                   479    535
 #                           setup)
 #   full              out  310 (210 um, OR of    80                   374    595
