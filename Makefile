@@ -88,13 +88,14 @@ check-floorplan: layout-check-tile
 # Equivalence
 # ----------------------------------------------------------------------------
 
-# proof of one netlist against the RTL: name, netlist, extra options. The
-# checker refuses a path through a link, so the job runs in the real folder.
+# proof of one netlist against the RTL: name, top, netlist, synthesis folder,
+# extra options, sources. The checker refuses a path through a link, so the
+# job runs in the real folder.
 define equivalence
 	@echo "equivalence: $(1)"
 	@job=$$(realpath -m $(EQ_DIR)/$(1)) && \
-	$(EQUIV_JOB) -dir $$job -top roi_tile -netlist $(2) -hints $(TILE_SYNTH)/stages $(3) \
-		$(TILE_SOURCES) > $(EQ_DIR)/$(1).prepare.log 2>&1 \
+	$(EQUIV_JOB) -dir $$job -top $(2) -netlist $(3) -hints $(4)/stages $(5) \
+		$(6) > $(EQ_DIR)/$(1).prepare.log 2>&1 \
 		|| { cat $(EQ_DIR)/$(1).prepare.log; exit 1; }
 	@cd $$(realpath $(EQ_DIR)/$(1)) && $(EQUIV_RUN) job.yaml > run.log 2>&1 \
 		|| { tail -n 5 run.log; exit 1; }
@@ -107,19 +108,27 @@ $(EQ_DIR)/roi_tile_synth.inputs: stamps $(TILE_SYNTH)/roi_tile.v
 	$(call content_stamp,$(TILE_SYNTH)/roi_tile.v $(TILE_SOURCES) $(EQ_SCRIPTS),$(EQUIV_VERSION))
 
 $(EQ_DIR)/roi_tile_synth.pass: $(EQ_DIR)/roi_tile_synth.inputs
-	$(call equivalence,roi_tile_synth,$(TILE_SYNTH)/roi_tile.v,)
+	$(call equivalence,roi_tile_synth,roi_tile,$(TILE_SYNTH)/roi_tile.v,$(TILE_SYNTH),,$(TILE_SOURCES))
 	@cp $< $@
 
 $(EQ_DIR)/roi_tile_place.inputs: stamps $(LAYOUT_TILE_DIR)/3_place.v
 	$(call content_stamp,$(LAYOUT_TILE_DIR)/3_place.v $(TILE_SOURCES) $(EQ_SCRIPTS),$(EQUIV_VERSION))
 
 $(EQ_DIR)/roi_tile_place.pass: $(EQ_DIR)/roi_tile_place.inputs
-	$(call equivalence,roi_tile_place,$(LAYOUT_TILE_DIR)/3_place.v,-scan scan_out)
+	$(call equivalence,roi_tile_place,roi_tile,$(LAYOUT_TILE_DIR)/3_place.v,$(TILE_SYNTH),-scan scan_out,$(TILE_SOURCES))
+	@cp $< $@
+
+# the top with the tile as a black box
+$(EQ_DIR)/malabo_roi_synth.inputs: stamps $(TOP_SYNTH)/malabo_roi.v
+	$(call content_stamp,$(TOP_SYNTH)/malabo_roi.v $(TOP_SOURCES) $(EQ_SCRIPTS),$(EQUIV_VERSION))
+
+$(EQ_DIR)/malabo_roi_synth.pass: $(EQ_DIR)/malabo_roi_synth.inputs
+	$(call equivalence,malabo_roi_synth,malabo_roi,$(TOP_SYNTH)/malabo_roi.v,$(TOP_SYNTH),-box roi_tile,$(TOP_SOURCES))
 	@cp $< $@
 
 .PHONY: eq eq-synth
-eq: $(EQ_DIR)/roi_tile_place.pass
-eq-synth: $(EQ_DIR)/roi_tile_synth.pass
+eq: $(EQ_DIR)/roi_tile_place.pass $(EQ_DIR)/malabo_roi_synth.pass
+eq-synth: $(EQ_DIR)/roi_tile_synth.pass $(EQ_DIR)/malabo_roi_synth.pass
 
 # ----------------------------------------------------------------------------
 # Sign-off
