@@ -122,3 +122,4 @@ set place(density)            0.60
 set place(repair_timing)      1
 set place(setup_margin)       0
 set place(seed)               1
+set place(layer_adjustment)   0.25

@@ -59,8 +59,10 @@ report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
     -format end -digits 1 > $report_dir/3_setup_ends.rpt
 report_wns -digits 1
 report_tns -digits 1
-report_failing_paths -format tsv -file $report_dir/3_failing_paths.tsv
-check_routability -allow_congestion -report_file $report_dir/3_congestion.rpt
+
+# Routing estimate from a global route at the kit's own layer adjustment
+set_global_routing_layer_adjustment $design(signal_layers) $place(layer_adjustment)
+global_route -allow_congestion -verbose -congestion_report_file $report_dir/3_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Save

@@ -28,7 +28,6 @@ report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
     > $report_dir/timing_$mode.rpt
 report_checks -path_delay max -group_path_count 500 -endpoint_path_count 1 \
     -format end -digits 1 > $report_dir/timing_${mode}_ends.rpt
-report_failing_paths -format tsv -file $report_dir/timing_${mode}_failing.tsv
 
 set figures [open $report_dir/timing_$mode.txt w]
 puts $figures [format "%-12s %s"   mode     $mode]
