@@ -21,12 +21,15 @@ set design(clock_layers)      M4-M7
 # ----------------------------------------------------------------------------
 
 # The tile array sets the die: four columns and four rows of the tile's own
-# outline, the spine band between rows 2 and 3, and the west block.
+# outline, the spine band between rows 2 and 3, and the west block. The
+# west block and the spine hold the top's cells and the register files at
+# 52%, measured at placement. The spine keeps 78 rows for the wires along
+# it, which 72 rows could not carry, and the west block gives up width.
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
-set floorplan(west_width)     27.2
+set floorplan(west_width)     25.0
 set floorplan(tile_channel)   5.0
-set floorplan(spine_rows)     72
+set floorplan(spine_rows)     78
 set floorplan(spine_channel)  8.1
 set floorplan(east_channel)   5.0
 set floorplan(macro_halo)     1.08
@@ -39,13 +42,18 @@ set floorplan(tile_master)    roi_tile
 set floorplan(tile_index)     {u_tile_?([0-9]+)}
 
 # Spine groups: the broadcast, stall and grant registers, which meet every
-# tile, at the centre of the array, and the load-bus copy of each column
-# under the column whose tiles it feeds. The merge's column stages and the output queue are left to the
-# placer: held at the east end, the queue crowded the spine past routing or,
-# with only its output register there, lost 61 ps on roi_ready.
+# tile, at the centre of the array, the load-bus copy of each column under
+# the ld_* pins of the tiles that it feeds, and the ROI output register with
+# the gates of its select at the east end. The merge's column stages and the
+# queue's spare entries are left to the placer: held at the east end too,
+# they crowded the spine past routing.
 set floorplan(centre_cells)   {^(broadcast|stall_source|arbiter)\.}
 set floorplan(column_cells)   {^load_rows\.}
 set floorplan(column_levels)  3
+set floorplan(column_pins)    {^ld_}
+set floorplan(output_cells)   {^roi_output\.(roi_data|roi_valid|head_valid)}
+set floorplan(output_levels)  2
+set floorplan(output_density) 0.60
 set floorplan(region_density) 0.30
 
 # Register files: outer stack north of the spine, inner stack south of it,
@@ -118,8 +126,13 @@ set scan(buffer)              BUFx2_ASAP7_75t_R
 # Placement
 # ----------------------------------------------------------------------------
 
+# The timed placement leaves the netlist alone, and repair follows it. The
+# buffers that its passes kept split each load-bus net by column, and their
+# short branches drew every copy against the west edge of its region, beside
+# a wall of those buffers that the router could not pass.
 set place(density)            0.60
 set place(repair_timing)      1
 set place(setup_margin)       0
 set place(seed)               1
+set place(keep_resize)        0.0
 set place(layer_adjustment)   0.25

@@ -20,7 +20,8 @@ set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 # Global placement
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place(density) -random_seed $place(seed)
+global_placement -timing_driven -density $place(density) -random_seed $place(seed) \
+    -keep_resize_below_overflow $place(keep_resize)
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -89,4 +89,5 @@ set place(density)            0.65
 set place(repair_timing)      0
 set place(setup_margin)       0
 set place(seed)               1
+set place(keep_resize)        1.0
 set place(layer_adjustment)   0.25

@@ -3,11 +3,12 @@
 # ============================================================================
 
 # The broadcast and stall registers sit at the centre of the tile array, with
-# the merge's grant register, whose loop runs through every tile, and the
-# load-bus copy of each column under that column. Each group gets a
-# region of the spine's rows that the placer keeps its flops in. The placer
-# keeps other cells out of a region, so each one is only as long as its flops
-# need at the region density.
+# the merge's grant register, whose loop runs through every tile, the
+# load-bus copy of each column under the tile pins that it drives, and the
+# ROI output register at the east end. Each group gets a region of the
+# spine's rows that the placer keeps its cells in. The placer keeps other
+# cells out of a region, so each one is only as long as its cells need at the
+# region density.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -56,15 +57,18 @@ proc tiles_around {flop levels} {
     return $tiles
 }
 
-# A region of the spine's rows around a centre, as long as its flops need
-proc make_region {name centre members} {
+# A region of the spine's rows around a centre, as long as its cells need
+proc make_region {name centre members {density ""}} {
     global floorplan spine_low spine_high margin core_east
+    if {$density eq ""} {
+        set density $floorplan(region_density)
+    }
     set area 0.0
     foreach inst $members {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double([dbu 1] * [dbu 1])}]
     }
-    set length [expr {max(2.0, $area / $floorplan(region_density) / ($spine_high - $spine_low))}]
+    set length [expr {max(2.0, $area / $density / ($spine_high - $spine_low))}]
     set x0 [expr {max($margin, min($centre - $length / 2.0, $core_east - $length))}]
     set x1 [expr {$x0 + $length}]
 
@@ -74,7 +78,81 @@ proc make_region {name centre members} {
     foreach inst $members {
         $region addInst $inst
     }
-    puts [format "Region %-14s %4d flops, x %.1f to %.1f um" $name [llength $members] $x0 $x1]
+    puts [format "Region %-14s %4d cells, x %.1f to %.1f um" $name [llength $members] $x0 $x1]
+}
+
+# Tiles of one column of the array
+proc column_tiles {column} {
+    global floorplan
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[is_tile $inst] && [regexp $floorplan(tile_index) [$inst getName] -> bin]
+                && $bin % 4 == $column} {
+            lappend tiles $inst
+        }
+    }
+    return $tiles
+}
+
+# Mean x in um of the tiles' pins whose names match
+proc pin_centre {tiles pattern} {
+    set sum 0.0
+    set count 0
+    foreach tile $tiles {
+        foreach iterm [$tile getITerms] {
+            if {[regexp $pattern [[$iterm getMTerm] getName]]} {
+                set box [$iterm getBBox]
+                set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+                incr count
+            }
+        }
+    }
+    if {$count == 0} {
+        error "no tile pin matches $pattern"
+    }
+    return [expr {$sum / $count / [dbu 1]}]
+}
+
+# The flops and the gates before their D pins, up to a few levels, whose
+# outputs feed nothing but the group itself
+proc private_fanin {flops levels} {
+    set members [dict create]
+    foreach flop $flops {
+        dict set members $flop 1
+    }
+    set frontier $flops
+    for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
+        set next {}
+        foreach inst $frontier {
+            foreach iterm [$inst getITerms] {
+                set pin [[$iterm getMTerm] getName]
+                if {![$iterm isInputSignal] || ([[$inst getMaster] isSequential] && $pin ne "D")} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+                    continue
+                }
+                set driver NULL
+                set private 1
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal]} {
+                        set driver [$other getInst]
+                    } elseif {![dict exists $members [$other getInst]]} {
+                        set private 0
+                    }
+                }
+                if {$driver eq "NULL" || !$private || [dict exists $members $driver]
+                        || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
+                    continue
+                }
+                dict set members $driver 1
+                lappend next $driver
+            }
+        }
+        set frontier $next
+    }
+    return [dict keys $members]
 }
 
 # ----------------------------------------------------------------------------
@@ -116,8 +194,25 @@ foreach inst [$block getInsts] {
 
 set array_centre [expr {$array_x + (3 * $column_step + $tile_width) / 2.0}]
 make_region spine_centre $array_centre $centre_flops
+
+# A load-bus copy drives the ld_* pins of its four tiles, which lie in the
+# western half of each tile, so it is centred on those pins. Centred on the
+# tile, the copies sent most of their outputs west out of their regions, and
+# the top's global route found three times the overflow.
 foreach column {0 1 2 3} {
-    set centre [expr {$array_x + $column * $column_step + $tile_width / 2.0}]
+    set centre [pin_centre [column_tiles $column] $floorplan(column_pins)]
     make_region spine_column_$column $centre $column_flops($column)
 }
 puts "Spine flops left free: [llength $free_flops] ([lrange $free_flops 0 3])"
+
+# The output register goes to the east end with the gates that select its
+# next word, so roi_ready and roi_data stay short. The queue's spare entries
+# are left to the placer.
+set output_flops {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $floorplan(output_cells) [$inst getName]]} {
+        lappend output_flops $inst
+    }
+}
+set output_cells [private_fanin $output_flops $floorplan(output_levels)]
+make_region spine_output $core_east $output_cells $floorplan(output_density)
