@@ -25,6 +25,7 @@ set target(channel_max)              10.0
 set target(aspect_low)               1.3
 set target(aspect_high)              1.5
 set target(centre_reach)             15.0
+set target(east_reach)               15.0
 
 set level  $design(top)
 set faults {}
@@ -484,6 +485,25 @@ if {$level ne "roi_tile"} {
     judge [expr {$centre_count > 0 && [um $farthest] <= $target(centre_reach)}] \
         [format "%d broadcast, stall and grant flops within %.1f um of the array's centre, limit %.0f um" \
             $centre_count [um $farthest] $target(centre_reach)]
+
+    # ROI output register at the east end of the spine, next to the ROI pins
+    set farthest 0
+    set output_count 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || ![regexp $floorplan(output_cells) [$inst getName]]} {
+            continue
+        }
+        incr output_count
+        lassign [centre_of $inst] x y
+        set distance [expr {[$core xMax] - $x}]
+        if {$y < $row_two_top || $y > $band_high} {
+            set distance [expr {$distance + 1000 * $dbu}]
+        }
+        set farthest [expr {max($farthest, $distance)}]
+    }
+    judge [expr {$output_count > 0 && [um $farthest] <= $target(east_reach)}] \
+        [format "%d ROI output flops within %.1f um of the core's east edge, limit %.0f um" \
+            $output_count [um $farthest] $target(east_reach)]
 }
 
 # ----------------------------------------------------------------------------
