@@ -188,9 +188,14 @@ LAYOUT_PICTURE_LEFS   = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                         $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
                         $(abspath $(LAYOUT_TILE_DIR))/roi_tile.lef
 
+# At 1,600 pixels the top's rows came out about a pixel high, and the viewer
+# left its cells out of the picture.
+$(LAYOUT_TILE_DIR)/placement.png: LAYOUT_PICTURE_WIDTH = 1600
+$(LAYOUT_TOP_DIR)/placement.png:  LAYOUT_PICTURE_WIDTH = 2000
+
 build/%/layout/placement.png: build/%/layout/3_place.def flow/image.tcl $(LAYOUT_TILE_DIR)/roi_tile.lef
 	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" \
-		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=1600 \
+		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
 		$(LAYOUT_VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
 
 .PHONY: layout-pictures
