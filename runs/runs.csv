@@ -10,3 +10,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 007,malabo_roi,placement,synthesis of the build at b0a13e9,0.0,0.0,,3.0,,5490.4,32280,50.2,007_build_netlists.rst
 008,roi_tile,synthesis,RTL at 43098b3,11.0,,,,,2477.3,13901,,008_eight_slot_synthesis.rst
 008,malabo_roi,synthesis,RTL at 43098b3,8.0,,,,,5560.7,20343,,008_eight_slot_synthesis.rst
+009,roi_tile,placement,synthesis of run 008,0.0,0.0,,0.0,,2926.5,14549,57.8,009_tile_eight_slots.rst
+010,malabo_roi,placement,synthesis of run 008,0.0,0.0,,0.4,,5713.4,31807,51.9,010_top_eight_slots.rst
