@@ -3,6 +3,7 @@
 # make_cases.py    Stimulus and expected ROIs of every testbench run
 # ============================================================================
 
+import argparse
 import os
 import random
 import sys
@@ -185,6 +186,18 @@ def crowd(rng, config, b, count):
     centre = Hit(b * 4096 + rng.randrange(500, 3500), rng.randrange(-900, 900),
                  rng.randrange(8, 56), rng.randrange(4))
     return [near(rng, centre, config) for _ in range(count)], centre
+
+
+def near_half(rng, coefficient, limit):
+    """A difference whose product with an odd coefficient has a fraction near one half."""
+    inverse = pow(coefficient, -1, 4096)
+    while True:
+        target = rng.choice([2048, 2048, 2047, rng.randrange(2048, 2064),
+                             rng.randrange(2032, 2048), rng.randrange(1984, 2112)])
+        base = target * inverse % 4096
+        choices = [value for value in (base, base - 4096) if -limit <= value <= limit]
+        if choices:
+            return rng.choice(choices)
 
 
 def beat_sizes(rng, count, fewest=2):
@@ -1270,6 +1283,31 @@ def run_edges():
                 inner.append((b, inner_hit))
         crossing(outer, inner)
 
+    # Products at and next to the rounding point. The four layers share one
+    # coefficient per coordinate, and each inner hit's differences put the
+    # product's fraction at one half or within 64 of it, so that a lost or
+    # extra carry below bit 12 moves the rounded result.
+    config = config.copy()
+    config.half_phi = [rng.randrange(4096) for _ in range(4)]
+    config.half_z = [rng.randrange(2048) for _ in range(4)]
+    config.mask = [0x3] * BINS
+    for _ in range(6):
+        config = config.copy()
+        config.coef_phi = [rng.randrange(-8192, 8192) | 1] * 4
+        config.coef_z = [rng.randrange(-8192, 8192) | 1] * 4
+        configure(config)
+        outer = empty_outer()
+        inner = []
+        for position, b in enumerate(rng.sample(range(BINS), 8) * 3):
+            if position < 8:
+                outer[b].append(Hit(b * 4096 + 2048, 0, 32, rng.randrange(4)))
+            anchor = outer[b][0]
+            d_phi = near_half(rng, config.coef_phi[0], 4095)
+            d_z = near_half(rng, config.coef_z[0], 2047)
+            inner.append((b, Hit(anchor.phi - d_phi, -d_z, rng.randrange(64), rng.randrange(4))))
+        crossing(outer, inner)
+        edge += 80
+
     # tolerance limits, and fine times at both ends of their range
     config = random_config(rng, time_tol=5, angle_tol=100)
     configure(config)
@@ -1305,13 +1343,58 @@ def run_edges():
     configure(config)
     crossing(outer, inner)
 
+    # Every slot of every tile meets runs of inner hits in a row, four in
+    # the first pass and seven in the second, with the outer flags of the
+    # second pass the complement of the first. Each match-queue entry so
+    # carries every slot with both flag values, and in the second pass the
+    # queue sits full behind a stall with its head at every entry in turn.
+    config = random_config(rng, time_tol=8, angle_tol=800)
+    configure(config)
+    flags = [[rng.randrange(4) for _ in range(SLOTS)] for _ in range(BINS)]
+    centres = []
+    for flip, run, width in ((0, 4, 6), (3, 7, 3)):
+        tiles = list(range(BINS))
+        rng.shuffle(tiles)
+        for first in range(0, BINS, width):
+            outer = empty_outer()
+            inner = []
+            splits = {}
+            centres.append([])
+            for b in tiles[first:first + width]:
+                centre = Hit(b * 4096 + rng.randrange(1000, 3000), rng.randrange(-900, 900),
+                             rng.randrange(16, 48))
+                for slot in range(SLOTS):
+                    hit = near(rng, centre, config, 400, 4)
+                    hit.flags = flags[b][slot] ^ flip
+                    outer[b].append(hit)
+                inner.extend((b, near(rng, centre, config, 400, 4)) for _ in range(run))
+                splits[b] = beat_sizes(rng, SLOTS)
+                centres[-1].append((b, centre))
+            link.send(edge + 1, outer, inner, outer_splits=splits, interleave=True)
+            edge += 200
+            link.strobe(edge)
+
+    # The same ring slots eight crossings on hold few or no hits of those
+    # bins. Inner hits at the old centres must not meet the stale rows, and
+    # inner hits near phi 0 and time 0 must not meet the empty slots, which
+    # the load bus sends as zeros.
+    for old in centres[len(centres) - 8:]:
+        outer = empty_outer()
+        inner = []
+        for b, centre in old:
+            outer[b] = [random_outer(rng, b) for _ in range(rng.randrange(4))]
+            inner.append((b, near(rng, centre, config, 400, 4)))
+            inner.append((b, Hit(rng.randrange(400), rng.randrange(-900, 900), rng.randrange(4))))
+        rng.shuffle(inner)
+        crossing(outer, inner)
+
     # empty crossings carry the BCID through all its bits and its wrap to 0,
     # with pairs in every tile at the top of the range and after the wrap
     config = random_config(rng, time_tol=4, angle_tol=500)
     configure(config)
     count = 4094 - link.bcid
-    link.strobe_train(edge + 22, count, 22)
-    edge += 22 * count
+    link.strobe_train(edge + 20, count, 20)
+    edge += 20 * count
     for _ in range(4):
         outer, inner = build_load(rng, config, 24, 32, outer_total=48,
                                   inner_bins=list(range(16)))
@@ -1369,6 +1452,12 @@ def run_random(seed):
         # a bin filled to eight, or past it, with its eighth hit paired
         if rng.random() < 0.4:
             overfill(rng, config, outer, inner, rng.choice([8, 9, 9, 10, 12]), splits)
+
+        # an inner hit next to the zero hits that empty slots carry
+        if rng.random() < 0.3 and len(inner) < INNER_MAX:
+            probe = Hit(rng.randrange(config.angle_tol // 2 + 1), rng.randrange(-900, 900),
+                        rng.randrange(config.time_tol // 2 + 1))
+            inner.insert(rng.randrange(len(inner) + 1), (rng.randrange(BINS), probe))
         return link.words(outer, inner, tag=tag, outer_splits=splits, filler=rng.random() < 0.5,
                           interleave=rng.random() < 0.5)
 
@@ -1446,10 +1535,17 @@ RUNS = {
 
 
 def main():
-    directory = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
-                             "tests", "cases")
+    parser = argparse.ArgumentParser(description="Write the testbench's case files.")
+    parser.add_argument("runs", nargs="*", help="runs to write, all by default")
+    parser.add_argument("--out", help="folder of the case files, tests/cases by default")
+    arguments = parser.parse_args()
+    for name in arguments.runs:
+        if name not in RUNS:
+            parser.error("no run %s, only %s" % (name, " ".join(RUNS)))
+    directory = arguments.out or os.path.join(
+        os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
     os.makedirs(directory, exist_ok=True)
-    names = sys.argv[1:] or list(RUNS)
+    names = arguments.runs or list(RUNS)
     for name in names:
         link, result = RUNS[name]()
         write_cases(directory, link.stimulus.name, link, result)

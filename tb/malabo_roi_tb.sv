@@ -169,6 +169,7 @@ module malabo_roi_tb;
     int           measure_last = -1;
     string        test_name;
     string        case_name;
+    string        case_folder = "tests/cases";
 
     // ------------------------------------------------------------------------
     // Reporting
@@ -224,14 +225,14 @@ module malabo_roi_tb;
         low_count    = '{0, 0};
         end_edge     = 0;
 
-        $readmemh({"tests/cases/", case_name, ".stim.hex"}, stim_mem);
-        $readmemh({"tests/cases/", case_name, ".expect.hex"}, expect_mem);
+        $readmemh({case_folder, "/", case_name, ".stim.hex"}, stim_mem);
+        $readmemh({case_folder, "/", case_name, ".expect.hex"}, expect_mem);
 
         // stimulus
         for (position = 0; position < STIM_MAX; position++) begin
             record = stim_mem[position];
             if ($isunknown(record) || record[39:32] == 8'h00) begin
-                fail($sformatf("tests/cases/%s.stim.hex missing or without an end record", case_name));
+                fail($sformatf("%s/%s.stim.hex missing or without an end record", case_folder, case_name));
                 break;
             end
             edge_value = int'(record[31:0]);
@@ -300,7 +301,7 @@ module malabo_roi_tb;
         // expected crossings and ROIs
         entry = expect_mem[0];
         if ($isunknown(entry) || entry[3:0] != RECORD_COUNT) begin
-            fail($sformatf("tests/cases/%s.expect.hex missing or without a count record", case_name));
+            fail($sformatf("%s/%s.expect.hex missing or without a count record", case_folder, case_name));
             entries = 0;
         end else begin
             entries = int'(entry[35:4]);
@@ -721,6 +722,7 @@ module malabo_roi_tb;
             $finish;
         end
         case_name = test_name;
+        void'($value$plusargs("cases=%s", case_folder));
         if ($value$plusargs("seed=%d", seed) && test_name == "random")
             case_name = $sformatf("%s_%0d", test_name, seed);
         load_case();
@@ -740,7 +742,7 @@ module malabo_roi_tb;
         end
 
         final_checks();
-        $display("%s: %0d edges, %0d ROIs, %0d errors", case_name, edge_value, roi_count, errors);
+        $display("%s: %0d edges, %0d ROIs, %0d errors", case_name, edge_number, roi_count, errors);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
