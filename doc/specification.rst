@@ -53,11 +53,14 @@ contents of each level are listed below.
                                                  FIFO
    ==============  ============================  ===============================
 
-Tile ``u_tile_i`` owns bin i, and its ``bin_id`` input is tied to i at the top.
-Each tile has six outer slots. The slot count moves the size of the design
-more than any other choice, so it is set after the first synthesis to the
-value between four and eight that comes nearest the tile estimate of section
-8. Up to seven slots fit in the four outer macros, and eight need a fifth.
+Tile ``u_tile_i`` owns bin i, and its ``bin_id`` input is tied to i at the
+top. Each tile has eight outer slots. The slot count moves the size of the
+design more than any other choice, so it was set after the first synthesis to
+the value between four and eight that comes nearest the tile estimate of
+section 8. Run 001 counted 12,944 tile cells with six slots and 13,836 with
+eight, all far below the estimate of 21,000, so eight slots were taken.
+Synthesis of the eight-slot RTL gives 13,901 tile cells (run 008). Eight slots
+need a fifth outer macro (section 5).
 
 1.2 Operation
 -------------
@@ -107,9 +110,8 @@ broadcast and stall registers, the load-bus column registers, the grant
 register and the column stages of the merge) are therefore balanced to arrive
 later than the tile pins by the tile's insertion delay, so that both levels
 see one edge. Skew is at most 100 ps over the registers of both levels, and
-insertion delay from the clock pin to any register is at most 595 ps. Both
-are checked flat over both levels by the project's flat timing check (section
-10.2).
+insertion delay from the clock pin to any register is at most 595 ps. The
+project's flat timing check (section 10.2) measures both over both levels.
 
 Clock buffers are LVT cells. An RVT tree is estimated at about 600 ps of
 insertion over the die, above the limit, and an LVT tree at about 445 ps.
@@ -157,17 +159,26 @@ has 2.0 ns. The chains are listed below.
    ======  =======  =====================================================
    Level   Chains   Route of chain k
    ======  =======  =====================================================
-   Tile    2        ``scan_in[k]`` through about 1,700 tile flops to
+   Tile    2        ``scan_in[k]`` through 2,490 tile flops to
                     ``scan_out[k]``, stitched by location
-   Top     32       ``scan_in[k]`` through the top flops near tile k/2,
-                    then through that tile's chain k mod 2, to
-                    ``scan_out[k]``
+   Top     32       ``scan_in[k]``, the head flop, the entry flop, chain
+                    k mod 2 of tile k/2, the exit flop, the other top
+                    flops near that tile, the tail flop, ``scan_out[k]``
    ======  =======  =====================================================
 
-About one cell in six of the tile estimate is a flop, so a tile holds about
-3,500 flops, and two chains of about 1,700 each. The top's own flops, about
-2,300 by the same ratio, add about 75 to each top chain. A full chain load of
-about 1,800 shifts takes about 18 us at 100 MHz.
+The tile has 4,980 flops (run 008), so each of its two chains holds 2,490
+(run 009). The top's own 7,874 flops (run 008) add 4 to 368 flops to each top
+chain, which therefore holds 2,494 to 2,858 flops (run 010). The longest
+chain takes about 29 us to load at 100 MHz.
+
+The head and tail flops of chain k are the top flops nearest its
+``scan_in[k]`` and ``scan_out[k]`` pins, and the entry and exit flops are
+those nearest the tile's own scan pins. The scan ports keep their 355 ps
+budget in ``func`` (section 9.2), while the farthest tile lies almost 600 um
+from the scan pins. A chain that ran from a tile's ``scan_out`` straight to
+the port took 912 ps against 509 ps (run 003). With these flops every scan
+path is one short hop between flops or to a port, and the tile's scan ports
+keep their own budgets.
 
 2.5 Reset
 ---------
@@ -227,6 +238,8 @@ The stages are listed below.
    10      Column stage                                 Top, under each column
    11      Final stage and ROI output register          Top, east end of spine
    ======  ===========================================  ======================
+
+The latency measured by the testbench is given in section 11.
 
 A match-queue entry holds one inner hit, its match vector and the outer values
 that the matches need. At most one entry is written a cycle, and the swap never
@@ -343,7 +356,7 @@ front parts restart and the first new ROI takes its 11 edges.
 5 Memories
 ==========
 
-The top holds ten two-port macros of the kit, each behind a wrapper. Both
+The top holds eleven two-port macros of the kit, each behind a wrapper. Both
 memories form a ring of eight crossings, and ring slots are taken in order,
 independent of the tag. The macros are listed below. Their sizes are those of
 the kit's abstracts.
@@ -353,9 +366,9 @@ the kit's abstracts.
    ======  ======================  =====  ========================  =================
    Memory  Macro                   Count  Organisation              Address
    ======  ======================  =====  ========================  =================
-   Outer   ``fakeregfile_128x64``  4      Side by side, 256 bits a  {ring slot,
-           (8.36 x 33.6 um)               row, six 36-bit stored    bin}
-                                          hits in bits 215:0
+   Outer   ``fakeregfile_128x64``  5      Side by side, 320 bits a  {ring slot,
+           (8.36 x 33.6 um)               row, eight 36-bit stored  bin}
+                                          hits in bits 287:0
    Inner   ``fakeregfile_32x46``   6      One lane of six each,     {ring slot,
            (6.08 x 16.8 um)               46-bit word of a stored   row}
                                           hit, its bin and a valid
@@ -365,17 +378,18 @@ the kit's abstracts.
 The depths follow from the ring. The outer memory holds 8 crossings x 16 bins
 = 128 rows, one row per bin and crossing. The inner memory holds 8 crossings x
 4 rows = 32 rows, and 4 rows of six lanes hold the 24 inner hits of a
-crossing. A stored hit has no crossing tag, so six slots use 216 of the 256
-bits of an outer row. Seven slots (252 bits) still fit, and eight (288 bits)
-need a fifth outer macro.
+crossing. A stored hit has no crossing tag, so eight slots take 288 bits of an
+outer row. Four macros give 256 bits, so a fifth is needed, and bits 319:288
+of its row are never written (their write mask is 0).
 
-A macro keeps stale data, so the valid slot count of every outer row and the
-written rows of every inner crossing are kept in registers. The intake writes
-on the free-running clock, and the sequencer reads a crossing only after the
-intake has finished writing it, so a row is never read and written in one
-cycle. A ring slot is busy from the strobe that opens its crossing until the
-sequencer has read its last row. Each wrapper's read register holds its data
-while the engine is stalled.
+A macro keeps stale data, so the valid slot count of every outer row (4 bits,
+0 to 8, for each ring slot and bin) and the written rows of every inner
+crossing are kept in registers. Slot positions at and above the count are sent
+as 0 on the load bus. The intake writes on the free-running clock, and the
+sequencer reads a crossing only after the intake has finished writing it, so a
+row is never read and written in one cycle. A ring slot is busy from the
+strobe that opens its crossing until the sequencer has read its last row. Each
+wrapper's read register holds its data while the engine is stalled.
 
 The macros have a typical-only Liberty view. Their timing therefore carries a
 10% derate, and every figure that rests on it is an estimate.
@@ -392,26 +406,64 @@ east. The tiles route only up to M6, so the top's wires cross tiles on M7,
 which runs north to south, and the top's east-west wiring runs in the spine
 and its channels. The die has three kinds of region:
 
-* The west block spans the full height of the die. It holds the ten macros in
-  two stacks with their pins facing east, and the intake, the inner packer and
-  the sequencer east of the macros. The four outer macros stack to 134.4 um
-  and the six inner macros to 100.8 um.
+* The west block spans the full height of the die. It holds the eleven macros
+  in two stacks against the west edge with their pins facing east, and the
+  intake, the inner packer and the sequencer east of the macros. In run 010
+  the five outer macros stack down from the north edge of the core, from
+  y = 290.6 to 117.1 um, and the six inner macros up from its south edge,
+  from y = 1.3 to 108.8 um.
 * The spine is a band of top logic across the die between tile rows 2 and 3,
-  flanked by channels. The broadcast and stall registers are placed at its
-  centre, the load-bus column register and the column stage of the merge
-  under each tile column, and the final merge stage and ROI output register at
-  its east end, next to the ROI ports.
+  flanked by channels. The broadcast, stall and grant registers are placed at
+  its centre, the load-bus column register under the ``ld_*`` pins of each
+  tile column, the column stage of the merge under its column, and the final
+  merge stage and ROI output register at its east end, next to the ROI ports.
+  In run 010 the output register lies within 11 um of the core's east edge,
+  and the column stages, which are left to the placer, spread from x = 87 to
+  383 um.
 * The tiles form four columns and four rows east of the west block. Rows 3 and
   4 lie north of the spine in R0, and rows 1 and 2 lie south of it in MX, so
   the pins of every tile face the spine. Plain channels between tiles are at
   most 10 um wide.
 
+6.2 Outline
+-----------
+
 The tile outline is sized from the tile's area after scan insertion and
 placement repair at 58% utilization. The west block and the spine are sized
-from the top's cells and macros at 52%. Both are measured at the first
-placement, and the outline is fixed at RTL freeze (section 11).
+from the top's cells and macros at 52%. Both were measured at the first
+placements of the eight-slot design. In the tile, scan insertion and repair
+grew the cells and taps to 2,931.6 um2, 18% more than the synthesized netlist,
+which needs 5,054 um2 of core at 58% (run 009). In the outline of the
+six-slot tile (run 007) they would place at 62.6%, so the tile was enlarged to
+88.992 x 60.480 um, which places at 57.8%. The spine was given 78 rows instead
+of 72, which carried its wires with less overflow of the global route, and
+the west block gave up width so that the top region places at 51.9%
+(run 010).
 
-6.2 Spine wiring
+The die follows from the tile and these bands. Its width and height are
+derived below in micrometres, from the placement of run 010.
+
+.. table:: Die outline
+
+   ==========================================  =========  ==========
+   Item                                        Width      Height
+   ==========================================  =========  ==========
+   Core margins, both sides                    2.160      2.160
+   West block                                  25.056
+   Channel between west block and column 0     5.400
+   Four tile columns or rows                   355.968    241.920
+   Channels between columns or rows            15.552     10.800
+   East channel, on the placement grid         5.400
+   Spine, 78 rows of 0.27 um                              21.060
+   Spine channels, north and south                        16.200
+   Die                                         409.536    292.140
+   ==========================================  =========  ==========
+
+The die has an aspect of 1.40. Plain channels between tiles are 5.184 um
+between columns and 5.4 um between rows, within the 10 um limit. This is the
+outline of runs 009 and 010, which is to be confirmed at RTL freeze.
+
+6.3 Spine wiring
 ----------------
 
 The grant is one-hot. Each column stage registers the word of its granted tile,
@@ -425,33 +477,43 @@ counted below.
    Group             Wires       Signals
    ================  ==========  ============================================
    ROI word          257         ROI data and valid
-   Load bus          224         216 hit bits, valid, bin and count
+   Load bus          297         288 hit bits, valid, bin and count
    Broadcast word    48          Valid, kind, data, bin and index
    Tile control      up to 48    Request, pop, ``full`` and ``idle`` of the
                                  tiles beyond the cut
    Global controls   a few       Stall, reset and scan controls
-   Total             about 600
+   Total             about 660
    ================  ==========  ============================================
 
 These wires run on M2, M4 and M6 of the spine and its channels. M4 (48 nm
 pitch) and M6 (64 nm pitch) alone give about 36 tracks per micrometre of band
-height, so 600 wires fill a band of about 17 um completely and a band of
-about 28 um to about 60%, before the power straps.
+height, so 660 wires fill a band of about 18 um completely. The spine and its
+two channels are 37.26 um high, about 1,350 tracks on M4 and M6, so these
+wires take about half of them before the power straps.
 
-6.3 Tile pins
+The chain of column stages holds only if synthesis keeps the OR of each
+column stage at its column. In the netlist of run 008 it does not. Each ROI
+bit is one four-input gate at the output queue's input, fed by the register
+of every column stage, and these gates are placed between x = 213 and 326 um,
+so several ROI words cross part of the spine (run 010). The global route of
+that placement ends 931 tracks over the adjusted capacity, all within the
+physical tracks, with 0.4% of the die above what detailed routing fills and
+110% at the tightest place (run 010). The top has not been routed yet.
+
+6.4 Tile pins
 -------------
 
-A tile has 545 signal pins, all on its spine-facing edge on M5. They are
-placed in the order of the data flow (``bc_*``, ``stall``, ``ld_*``,
-``roi_*``, ``full`` and ``idle``), followed by the clock, reset, bin and scan
-pins, and ``clk`` is at the same place on every tile. At every second M5
-track (96 nm) they take about 52 um of the edge, which sets the least tile
-width. Rows 1 and 4 reach
-the spine over rows 2 and 3 on M7. The 545 wires of one tile take about 35 um
-of the crossed tile's width at the 64 nm M7 pitch, beside the M7 straps of the
-power grid.
+A tile has 618 pins, all on its spine-facing edge on M5. They are placed in
+the order of the data flow (``bc_*``, ``stall``, ``ld_*``, ``roi_*``, ``full``
+and ``idle``), followed by the clock, reset, bin and scan pins, and ``clk`` is
+at the same place on every tile. At every second M5 track (96 nm) they would
+take about 59 um of the edge, which sets the least tile width. On the
+88.992 um edge of the tile they are placed 2.9 tracks apart (run 009). Rows 1
+and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one tile take
+about 40 um of the crossed tile's width at the 64 nm M7 pitch, beside the M7
+straps of the power grid.
 
-6.4 Top pins
+6.5 Top pins
 ------------
 
 The top's pins are placed by interface, next to the logic that serves them.
@@ -472,7 +534,7 @@ Their edges are listed below.
 
 The hit ports cross the macros on M5 to M7 to reach the intake.
 
-6.5 Layers
+6.6 Layers
 ----------
 
 The metal layers of each level are listed below.
@@ -518,11 +580,12 @@ limit is divided between them as listed below.
    Tile    0.5%   Tile M6 straps down to the cell rails
    ======  =====  ==========================================================
 
-The mesh carries the current of the whole block from the bumps, while a
-tile's grid carries only its own current, fed from M7 along every M6 strap
-over the whole tile. Most of the drop is therefore in the mesh. The block is
-estimated at about 150 mW, about 1.5 W/mm2. With one feed point at each bump
-the mesh alone is estimated at about 2.7%, above the top's share, so the feed
+The mesh carries the current of the whole block from the bumps, while a tile's
+grid carries only its own current, fed from M7 along every M6 strap over the
+whole tile. Most of the drop is therefore in the mesh. The block is estimated
+at about 150 mW, which is about 1.25 W/mm2 on the die of section 6.2. At the
+1.5 W/mm2 assumed before the floorplan, one feed point at each bump gave an
+estimate of about 2.7% in the mesh alone, above the top's share, so the feed
 points are taken as the straps under the whole 16 um pad.
 
 7.3 Macro power
@@ -536,8 +599,9 @@ of the cells from the workload.
    ========================  =====  ==============  ============
    Macro                     Count  Power each      Total
    ========================  =====  ==============  ============
-   ``fakeregfile_128x64``    4      1.5 mW          6.0 mW
+   ``fakeregfile_128x64``    5      1.5 mW          7.5 mW
    ``fakeregfile_32x46``     6      0.6 mW          3.6 mW
+   All macros                11                     11.1 mW
    ========================  =====  ==============  ============
 
 
@@ -553,12 +617,15 @@ figures are listed below.
    =======================  =========  =============  ==================
    Level                    Estimate   Locked         Size check allows
    =======================  =========  =============  ==================
-   Tile, six outer slots    21,000     42,000         63,000
+   Tile                     21,000     42,000         63,000
    Top, own logic           14,000     28,000         42,000
    =======================  =========  =============  ==================
 
-The whole design is estimated at 16 x 21,000 + 14,000 = 350,000 placed cells
-and ten macros. The measured counts are entered in section 11.
+The tile estimate was made for six outer slots and is kept for eight. The
+whole design is estimated at 16 x 21,000 + 14,000 = 350,000 placed cells and
+eleven macros. The measured counts are given in section 11. At placement both
+levels lie within what the size check allows, while the top exceeds its
+locked figure.
 
 
 9 Targets
@@ -677,17 +744,18 @@ stall was set, and that no FIFO or queue overflows. The runs are listed below.
    ``+test=config``     Configuration changes between crossings, beats while
                         crossings are queued, a fifth waiting beat
    ``+test=errors``     Every error case of the interface specification, split
-                        beats per bin, more hits than slots
+                        beats per bin, bins of nine or more outer hits whose
+                        eighth still pairs
    ``+test=ring``       ``roi_ready`` low until the ring fills, whole-crossing
                         drops
    ``+test=early``      The link a crossing ahead, beats in the last cycle
                         before a strobe and at the strobe edge
    ``+test=resets``     ``rst_n`` and ``orbit_rst`` in mid-traffic, an access
                         in the first cycle after each reset ends
-   ``+test=edges``      Bins 0 and 15, every mask bit, φ wrap, z saturation,
-                        rounding at exactly half, largest tolerances and
-                        half-widths
-   ``+test=random``     Random traffic, several seeds
+   ``+test=edges``      Bins 0 and 15, every mask bit, every slot of every
+                        tile, φ wrap, z saturation, rounding at exactly half,
+                        largest tolerances and half-widths
+   ``+test=random``     Random traffic, seeds 1, 2 and 3
    ===================  ========================================================
 
 10.2 Sign-off and the project's checks
@@ -719,25 +787,55 @@ A check that cannot run counts as failed. What was run, and each figure with
 the run that made it, is recorded with the runs.
 
 
-11 Figures to be entered
-========================
+11 Measured figures
+===================
 
-The outline is fixed at RTL freeze, and every measured figure comes from a
-run. Until a value below names its run, it is not measured.
+The figures measured so far are listed below, each with the run that gave
+it. The testbench figures come from its workload run (section 10.1), and the
+others from the numbered runs of synthesis and layout. The tile holds no
+macro, while the timing and area of the top rest on the register files'
+typical-only Liberty view, so the top's figures are estimates. Placement
+figures use ideal clocks and estimated wires. The RTL is not frozen, so the
+outline below is that of runs 009 and 010, to be confirmed at RTL freeze.
 
-.. table:: Figures to be entered
+.. table:: Measured figures
 
-   =============================================  ===============================
-   Figure                                         Value
-   =============================================  ===============================
-   Die width and height                           to be fixed at RTL freeze
-   Tile width and height                          to be fixed at RTL freeze
-   Spine and channel heights                      to be fixed at RTL freeze
-   Tile area after scan and placement repair      from run NNN
-   Top region area (west block and spine)         from run NNN
-   Cells of the tile and of the top's own logic   from run NNN
-   Outer slots per tile                           from run NNN (six until then)
-   Clock insertion delay and skew, flat           from run NNN
-   ``cycles_per_crossing`` and ``roi_latency``    from run NNN
-   Static IR drop, top and tile                   from run NNN
-   =============================================  ===============================
+   ==========================================  ==============================  ===================
+   Figure                                      Value                           Run
+   ==========================================  ==============================  ===================
+   Die width and height                        409.536 x 292.140 um, aspect    010
+                                               1.40
+   Tile width and height                       88.992 x 60.480 um              009
+   West block width                            25.056 um                       010
+   Spine height                                21.06 um (78 rows)              010
+   Spine channels                              8.1 um, north and south         010
+   Tile channels                               5.184 um between columns,       010
+                                               5.4 um between rows
+   Tile area after scan and placement repair   2,926.5 um2 of cells and        009
+                                               taps, 57.8%
+   Top region (west block and spine)           5,713.4 um2 of cells and        010
+                                               taps, 51.9% with the macros
+   Outer slots per tile                        Eight                           001, 008
+   Tile cells, synthesized and placed          13,901 and 14,549               008, 009
+   Top cells, synthesized and placed           20,343 and 31,807               008, 010
+   Tile scan chains                            2, each of 2,490 flops          009
+   Top scan chains                             32, each of 4 to 368 top        010
+                                               flops and one tile chain
+   Worst functional slack at placement, SS     Tile +8.6 ps, top +44.3 ps      009, 010
+   Global route at placement                   Tile 1 track and top 931        009, 010
+                                               tracks over the adjusted
+                                               capacity
+   Global route overflow of the routed top     Not yet run
+   Clock insertion delay and skew, flat        Not yet run (no clock tree)
+   ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
+   ``roi_latency``                             11 edges                        ``+test=workload``
+   Static IR drop, top and tile, sign-off      Not yet run
+   ==========================================  ==============================  ===================
+
+The placed cell counts leave out the taps. The static drop was estimated
+once at placement, for six outer slots and without a clock tree or the
+workload's activity, at 1.39% in the top and 0.54% in the tile (run 005).
+The tile's figure is above its 0.5% share. Its worst point is the clock gate
+of the back part, which still drives its registers without a tree, and its
+drop is expected to fall once the clock tree is built. Run 005 is not a
+sign-off figure.
