@@ -17,12 +17,14 @@ failing case.
 Every finding led to a fix in the plan, which the Malabo-ROI specification
 and the Malabo-ROI interface specification now contain. The findings are
 listed below. The last column names the testbench run or the check that must
-pass for each fix, and its results are recorded with the runs.
+pass for each fix. Each testbench run named there is in the testbench's run
+list, and a numbered run is recorded with the runs. A check that has not run
+yet is marked so.
 
 .. table:: Review findings
 
    =====  ==================================  ========  ==============================  ===========================
-   ID     Failing case                        Severity  Fix                             Checked by
+   ID     Failing case                        Severity  Fix                             Covered by
    =====  ==================================  ========  ==============================  ===========================
    DR-1   Many matches in one tile fill its   high      The stall freezes only the      ``+test=stalls``
           match queue. The stall freezes the            top's engine and the front
@@ -37,11 +39,11 @@ pass for each fix, and its results are recorded with the runs.
           inner rows, and the new hits are              dropped whole and flagged.
           broadcast under the old slots and
           BCID.
-   DR-3   A beat of the next crossing is      high      Ready is a register output. An  Sign-off timing of the port
-          refused combinationally. From                 early beat waits in a holding   budgets in ``func``, and
-          ``*_data`` to ``*_ready`` this                register, and ready falls one   ``+test=early``
-          leaves 891 - 400 - 400 - 27 = 64              cycle later.
-          ps against about 158 ps of logic.
+   DR-3   A beat of the next crossing is      high      Ready is a register output. An  ``+test=early``. Sign-off
+          refused combinationally. From                 early beat waits in a holding   timing of the port budgets
+          ``*_data`` to ``*_ready`` this                register, and ready falls one   in ``func``: not yet run
+          leaves 891 - 400 - 400 - 27 = 64              cycle later.                    (met at placement with
+          ps against about 158 ps of logic.                                             ideal clocks, run 010)
    DR-4   An outer beat for bin 0 accepted    medium    The sequencer takes a crossing  ``+test=early``
           in the strobe's cycle is written              only after the intake's writes
           after an idle sequencer has read              and the packer's last flush.
@@ -50,8 +52,8 @@ pass for each fix, and its results are recorded with the runs.
    DR-5   A second beat for a bin is          medium    Beats of one bin fill its       ``+test=errors``
           dropped, so slots beyond six can              slots in order through the
           never fill, and with four slots a             write mask. Hits beyond the
-          third of the outer hits vanish                slot count are dropped and
-          without a flag.                               flagged.
+          third of the outer hits vanish                eighth of a bin are dropped
+          without a flag.                               and flagged.
    DR-6   With one staging set, a             medium    A four-entry queue tagged by    ``+test=config``
           configuration beat overwrites the             crossing. Each beat applies
           previous one before its crossing              from the next crossing, after
@@ -70,29 +72,35 @@ pass for each fix, and its results are recorded with the runs.
           and every later beat is dropped               orbit reset aligns the block
           for good.                                     and the link.
    DR-9   Three column ROI words, the load    high      One-hot grant. Each column      Global route overflow of
-          bus and the broadcast word make               stage ORs its word into the     the top, and the project's
-          about 1,120 wires at the cut                  word from the west, so one ROI  utilization script
-          between columns 3 and 4, against              word and about 600 wires cross
-          about 950 tracks on M4 and M6 of a            any cut.
+          bus and the broadcast word make               stage ORs its word into the     the routed top: not yet
+          about 1,120 wires at the cut                  word from the west, so one ROI  run. Top region
+          between columns 3 and 4, against              word and, with eight slots,     utilization by the
+          about 950 tracks on M4 and M6 of a            about 660 wires cross any cut.  floorplan check, run 010
           28 um band.
-   DR-10  A tile sized from synthesis alone   medium    Outlines are sized from the     The project's utilization
-          leaves out scan and repair, so a              area after scan insertion and   script, at placement and
-          tile sized at 58% places near 65%             placement repair, measured at   after routing
-          and routes at 70% or more.                    the first placement.
+   DR-10  A tile sized from synthesis alone   medium    Outlines are sized from the     The floorplan check at
+          leaves out scan and repair, so a              area after scan insertion and   placement, runs 009 and
+          tile sized at 58% places near 65%             placement repair, measured at   010. After routing: not
+          and routes at 70% or more.                    the first placement.            yet run
    DR-11  A full crossing of 28 ROIs uses     medium    Throughput is measured at the   ``+test=workload``
           every output cycle, so an output              ROI port, and the FIFO depth    (``cycles_per_crossing``)
           cycle lost while an ROI waits, for            keeps the port busy while an
           example when a stall ends, is                 ROI waits.
           never recovered.
    DR-12  At about 1.5 W/mm2, one feed point  medium    The feed points are the straps  Sign-off ``ir`` at both
-          at each bump 50 um apart gives                under each 16 um bump pad, and  levels
+          at each bump 50 um apart gives                under each 16 um bump pad, and  levels: not yet run
           about 2.7% of drop in the top                 the 3% is split into 2.5% for
           alone, over its share.                        the top and 0.5% for the tile.
    DR-13  The size table calls the locked     low       The size table gives both       Sign-off ``size`` at both
-          cell figure the ceiling, while the            figures.                        levels
+          cell figure the ceiling, while the            figures.                        levels: not yet run
           size check allows 1.5 times that
           figure.
    =====  ==================================  ========  ==============================  ===========================
+
+The fix of DR-9 is not yet seen in the layout. Synthesis merges the ORs of
+the four column stages into one gate per ROI bit at the output queue's input,
+so in the placement of run 010 several ROI words cross part of the spine, and
+the global route of that placement ends 931 tracks over the adjusted
+capacity. The Malabo-ROI specification, section 6.3, gives the figures.
 
 
 2 Budgets found sound
@@ -103,3 +111,10 @@ crossing schedule, the latency budget, the broadcast and stall paths, the tile
 pins against the M5 tracks, the M7 capacity over tile rows 2 and 3, and the
 clock insertion delay with LVT buffers, and showed no fault in them. The
 derived figures are given in the Malabo-ROI specification.
+
+These budgets were recomputed for six outer slots. The design now has eight,
+which stays within the four to eight slots that the plan allowed and the
+fifth outer macro that it foresaw, and the change has had no review of its
+own. The figures that it moves (the outer memory, the load bus, the wires at
+a cut of the spine and the tile pins) are derived again in the Malabo-ROI
+specification, sections 5 and 6.
