@@ -14,6 +14,10 @@ proc read_constraints {files} {
         puts -nonewline $log
         set misses {}
         foreach line [split $log "\n"] {
+            # Timing that the constraints start can print library warnings
+            if {[regexp {STA-1122} $line]} {
+                continue
+            }
             if {[regexp {not found|does nothing|matches nothing|is empty|no objects|no such} $line]} {
                 lappend misses $line
             }

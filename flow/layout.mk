@@ -84,31 +84,103 @@ $(LAYOUT_TILE_DIR)/reports/timing_%.txt: $(LAYOUT_TILE_DIR)/3_place.odb \
 	$(call layout_run,flow/timing.tcl,$(LAYOUT_TILE_DIR),timing_$*,$(LAYOUT_TILE_ENV) \
 		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/roi_tile_$*.sdc)
 
-# Views for the top: the LEF, and timing from constraints without drivers
+# ----------------------------------------------------------------------------
+# Tile: clock tree, routing and fill
+# ----------------------------------------------------------------------------
+
+# From the tree on, each stage repairs setup and hold with the slow and fast
+# corners loaded, and reads the constraints again once the tree is built.
+LAYOUT_ROUTE_COMMON  := $(LAYOUT_COMMON) constraints/roi_tile.sdc constraints/roi_tile_flow.sdc
+
+$(LAYOUT_TILE_DIR)/clock_tree.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/clock_tree.tcl, \
+		$(LAYOUT_TILE_SETTINGS) design cts repair)
+
+$(LAYOUT_TILE_DIR)/global_route.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/global_route.tcl, \
+		$(LAYOUT_TILE_SETTINGS) design cts repair route)
+
+$(LAYOUT_TILE_DIR)/detailed_route.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/detailed_route.tcl, \
+		$(LAYOUT_TILE_SETTINGS) design cts route)
+
+$(LAYOUT_TILE_DIR)/finish.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/finish.tcl, \
+		$(LAYOUT_TILE_SETTINGS) design cts taps route)
+
+$(LAYOUT_TILE_DIR)/4_cts.odb: $(LAYOUT_TILE_DIR)/3_place.odb $(LAYOUT_TILE_DIR)/clock_tree.stamp
+	$(call layout_run,flow/clock_tree.tcl,$(LAYOUT_TILE_DIR),4_cts,$(LAYOUT_TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/5_1_global_route.odb: $(LAYOUT_TILE_DIR)/4_cts.odb \
+		$(LAYOUT_TILE_DIR)/global_route.stamp
+	$(call layout_run,flow/global_route.tcl,$(LAYOUT_TILE_DIR),5_1_global_route,$(LAYOUT_TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/5_2_route.odb: $(LAYOUT_TILE_DIR)/5_1_global_route.odb \
+		$(LAYOUT_TILE_DIR)/detailed_route.stamp
+	$(call layout_run,flow/detailed_route.tcl,$(LAYOUT_TILE_DIR),5_2_route,$(LAYOUT_TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/6_final.odb: $(LAYOUT_TILE_DIR)/5_2_route.odb $(LAYOUT_TILE_DIR)/finish.stamp
+	$(call layout_run,flow/finish.tcl,$(LAYOUT_TILE_DIR),6_final,$(LAYOUT_TILE_ENV))
+
+$(LAYOUT_TILE_DIR)/6_final.def $(LAYOUT_TILE_DIR)/6_final.v $(LAYOUT_TILE_DIR)/6_final.spef: \
+		$(LAYOUT_TILE_DIR)/6_final.odb
+
+# ----------------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------------
+
+# The kit's cell layouts are merged by KLayout; they are read where the kit
+# lies and never copied.
+LAYOUT_STREAM        ?= $(or $(PYTHON_EXE),python3) flow/stream_gds.py
+LAYOUT_KIT_GDS        = $(FLOW_HOME)/platforms/asap7/gds
+LAYOUT_CELL_GDS       = $(LAYOUT_KIT_GDS)/asap7sc7p5t_28_R_220121a.gds \
+                        $(LAYOUT_KIT_GDS)/asap7sc7p5t_28_L_220121a.gds
+LAYOUT_TECH           = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+$(LAYOUT_TILE_DIR)/6_final.gds: $(LAYOUT_TILE_DIR)/6_final.def flow/stream_gds.py
+	@echo "layout: $@"
+	@$(LAYOUT_STREAM) --def $< --out $@ --tech $(LAYOUT_TECH) \
+		--lef $(LAYOUT_CELL_LEFS) --gds $(LAYOUT_CELL_GDS) > $(@D)/6_final_gds.log 2>&1 \
+		|| { cat $(@D)/6_final_gds.log; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Tile views for the top
+# ----------------------------------------------------------------------------
+
+# The LEF and a timing view of each corner, each corner in a session of its
+# own, from the routed tile and from constraints without the port drivers
 $(LAYOUT_TILE_DIR)/view_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-LAYOUT_VIEW_INPUTS = $(LAYOUT_TILE_DIR)/3_place.odb flow/abstract.tcl $(LAYOUT_COMMON) \
+LAYOUT_VIEW_INPUTS = $(LAYOUT_TILE_DIR)/6_final.odb $(LAYOUT_TILE_DIR)/6_final.spef \
+                     flow/abstract.tcl $(LAYOUT_COMMON) \
                      $(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
+LAYOUT_VIEW_RUN    = $(LAYOUT_TILE_ENV) LAYOUT_VIEW_DB=$(LAYOUT_TILE_DIR)/6_final.odb \
+                     LAYOUT_VIEW_DIR=$(LAYOUT_TILE_DIR) \
+                     LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
 
 $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib &: $(LAYOUT_VIEW_INPUTS)
-	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract_ss,$(LAYOUT_TILE_ENV) \
-		LAYOUT_CORNER=SS LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc)
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),7_abstract_ss,$(LAYOUT_VIEW_RUN) \
+		LAYOUT_CORNER=SS)
 
 $(LAYOUT_TILE_DIR)/roi_tile_tt.lib $(LAYOUT_TILE_DIR)/roi_tile_ff.lib: \
 		$(LAYOUT_TILE_DIR)/roi_tile_%.lib: $(LAYOUT_VIEW_INPUTS)
-	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),4_abstract_$*,$(LAYOUT_TILE_ENV) \
-		LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z) \
-		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc)
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TILE_DIR),7_abstract_$*,$(LAYOUT_VIEW_RUN) \
+		LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z))
 
-.PHONY: layout-tile layout-tile-placed
+LAYOUT_TILE_VIEWS   := $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib \
+                       $(LAYOUT_TILE_DIR)/roi_tile_tt.lib $(LAYOUT_TILE_DIR)/roi_tile_ff.lib
+
+.PHONY: layout-tile layout-tile-placed route-tile gds-tile views-tile
 layout-tile-placed: $(LAYOUT_TILE_DIR)/3_place.def
+route-tile: $(LAYOUT_TILE_DIR)/6_final.def
+gds-tile: $(LAYOUT_TILE_DIR)/6_final.gds
+views-tile: $(LAYOUT_TILE_VIEWS) $(LAYOUT_TILE_DIR)/6_final.v
 layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
 		$(LAYOUT_TILE_DIR)/reports/timing_func.txt \
 		$(LAYOUT_TILE_DIR)/reports/timing_shift.txt \
-		$(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib \
-		$(LAYOUT_TILE_DIR)/roi_tile_tt.lib $(LAYOUT_TILE_DIR)/roi_tile_ff.lib
+		$(LAYOUT_TILE_VIEWS)
 
 # Floorplan and scan targets of the placed tile
 .PHONY: layout-check-tile
@@ -124,7 +196,7 @@ layout-check-tile: $(LAYOUT_TILE_DIR)/3_place.def scripts/check_floorplan.tcl
 # ----------------------------------------------------------------------------
 
 LAYOUT_TOP_SETTINGS  := flow/malabo_roi.tcl
-LAYOUT_TOP_VIEWS     := $(LAYOUT_TILE_DIR)/roi_tile.lef $(LAYOUT_TILE_DIR)/roi_tile_ss.lib
+LAYOUT_TOP_VIEWS      = $(LAYOUT_TILE_VIEWS)
 LAYOUT_TOP_ENV        = LAYOUT_SETTINGS=$(LAYOUT_TOP_SETTINGS) LAYOUT_OUT=$(LAYOUT_TOP_DIR) \
                         LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) \
                         LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV)
@@ -162,6 +234,64 @@ $(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb $(LAYOUT_T
 		constraints/malabo_roi.sdc constraints/malabo_roi_%.sdc flow/timing.tcl
 	$(call layout_run,flow/timing.tcl,$(LAYOUT_TOP_DIR),timing_$*,$(LAYOUT_TOP_ENV) \
 		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/malabo_roi_$*.sdc)
+
+# ----------------------------------------------------------------------------
+# Top: clock tree, routing, fill and GDS
+# ----------------------------------------------------------------------------
+
+LAYOUT_TOP_ROUTE_COMMON := $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
+                           constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc
+
+$(LAYOUT_TOP_DIR)/clock_tree.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/clock_tree.tcl \
+		flow/top_tree_before.tcl flow/top_tree_after.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design floorplan cts repair)
+
+$(LAYOUT_TOP_DIR)/global_route.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/global_route.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design cts repair route)
+
+$(LAYOUT_TOP_DIR)/detailed_route.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/detailed_route.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design cts route)
+
+$(LAYOUT_TOP_DIR)/finish.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/finish.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design cts taps route)
+
+$(LAYOUT_TOP_DIR)/4_cts.odb: $(LAYOUT_TOP_DIR)/3_place.odb $(LAYOUT_TOP_DIR)/clock_tree.stamp
+	$(call layout_run,flow/clock_tree.tcl,$(LAYOUT_TOP_DIR),4_cts,$(LAYOUT_TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/5_1_global_route.odb: $(LAYOUT_TOP_DIR)/4_cts.odb \
+		$(LAYOUT_TOP_DIR)/global_route.stamp
+	$(call layout_run,flow/global_route.tcl,$(LAYOUT_TOP_DIR),5_1_global_route,$(LAYOUT_TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/5_2_route.odb: $(LAYOUT_TOP_DIR)/5_1_global_route.odb \
+		$(LAYOUT_TOP_DIR)/detailed_route.stamp
+	$(call layout_run,flow/detailed_route.tcl,$(LAYOUT_TOP_DIR),5_2_route,$(LAYOUT_TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/6_final.odb: $(LAYOUT_TOP_DIR)/5_2_route.odb $(LAYOUT_TOP_DIR)/finish.stamp
+	$(call layout_run,flow/finish.tcl,$(LAYOUT_TOP_DIR),6_final,$(LAYOUT_TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TOP_DIR)/6_final.v $(LAYOUT_TOP_DIR)/6_final.spef: \
+		$(LAYOUT_TOP_DIR)/6_final.odb
+
+# The register files have no layout and stay black boxes with their pins
+LAYOUT_TOP_MACRO_LEFS = $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
+                        $(LAYOUT_TILE_DIR)/roi_tile.lef
+
+$(LAYOUT_TOP_DIR)/6_final.gds: $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TILE_DIR)/6_final.gds \
+		flow/stream_gds.py
+	@echo "layout: $@"
+	@$(LAYOUT_STREAM) --def $< --out $@ --tech $(LAYOUT_TECH) \
+		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_TOP_MACRO_LEFS) \
+		--gds $(LAYOUT_CELL_GDS) $(LAYOUT_TILE_DIR)/6_final.gds \
+		--empty fakeregfile_128x64 fakeregfile_32x46 > $(@D)/6_final_gds.log 2>&1 \
+		|| { cat $(@D)/6_final_gds.log; exit 1; }
+
+.PHONY: route-top gds-top
+route-top: $(LAYOUT_TOP_DIR)/6_final.def
+gds-top: $(LAYOUT_TOP_DIR)/6_final.gds
 
 .PHONY: layout-top layout-check-top
 layout-top: $(LAYOUT_TOP_DIR)/3_place.def \

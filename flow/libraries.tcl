@@ -29,31 +29,50 @@ proc read_physical_views {} {
 # Liberty of one corner, cells kept out of repair, wire models
 # ----------------------------------------------------------------------------
 
-# The flow times at the slow corner; the tile's views are also written at the
-# typical and fast corners, each in a session of its own.
+# Placement times at the slow corner alone. From the clock tree on, a stage
+# sets corners to {SS FF} before it reads the views, so that setup and hold
+# are repaired together. The tile's views are written one corner a session.
 set corner SS
 if {[info exists ::env(LAYOUT_CORNER)]} {
     set corner $::env(LAYOUT_CORNER)
 }
+set corners [list $corner]
+
+# Block views of one corner: the slow view's file name with the corner's
+# suffix, as the tile's views are written
+proc block_view {file corner} {
+    regsub {_ss\.lib$} $file "_[string tolower $corner].lib" view
+    return $view
+}
 
 proc read_timing_views {} {
-    global design library_dir platform corner
+    global design library_dir platform corners
 
-    # Sequential cells first, so that their library sets the units
-    foreach flavour $design(register_flavours) {
-        read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+    set several [expr {[llength $corners] > 1}]
+    if {$several} {
+        define_corners {*}$corners
     }
-    foreach flavour $design(flavours) {
-        read_liberty $library_dir/asap7sc7p5t_AO_${flavour}VT_${corner}_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_OA_${flavour}VT_${corner}_nldm_211120.lib.gz
-        read_liberty $library_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${corner}_nldm_211120.lib.gz
-    }
-    foreach macro $design(macros) {
-        read_liberty $library_dir/$macro.lib
-    }
-    foreach block_lib $design(block_libs) {
-        read_liberty $block_lib
+    foreach corner $corners {
+        set scene [expr {$several ? [list -corner $corner] : {}}]
+
+        # Sequential cells first, so that their library sets the units
+        foreach flavour $design(register_flavours) {
+            read_liberty {*}$scene $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
+        }
+        foreach flavour $design(flavours) {
+            read_liberty {*}$scene $library_dir/asap7sc7p5t_AO_${flavour}VT_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$scene $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz
+            read_liberty {*}$scene $library_dir/asap7sc7p5t_OA_${flavour}VT_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$scene $library_dir/asap7sc7p5t_SIMPLE_${flavour}VT_${corner}_nldm_211120.lib.gz
+        }
+
+        # The register files have a typical view only, which serves every corner
+        foreach macro $design(macros) {
+            read_liberty {*}$scene $library_dir/$macro.lib
+        }
+        foreach block_lib $design(block_libs) {
+            read_liberty {*}$scene [block_view $block_lib $corner]
+        }
     }
 
     # DFFHQx4 has no scan twin, and neither latches nor negative-edge or

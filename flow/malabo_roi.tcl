@@ -136,3 +136,44 @@ set place(setup_margin)       0
 set place(seed)               1
 set place(keep_resize)        0.0
 set place(layer_adjustment)   0.25
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# As in the tile: LVT buffers, clock wires estimated on M5, LVT clock gates.
+# The register files come off the clock before the tree and hang on the
+# register tree after it, since the tree builder would put them on a macro
+# tree of their own, clocked well before the flops.
+set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root)                 BUFx12f_ASAP7_75t_L
+set cts(wire_layer)           M5
+set cts(max_skew)             30
+set cts(gap_buffer)           BUFx4_ASAP7_75t_L
+set cts(register_flavours)    {R L}
+set cts(gate_flavour)         L
+set cts(before_tree)          top_tree_before.tcl
+set cts(after_tree)           top_tree_after.tcl
+set cts(memory_clock_pins)    {rclk wclk}
+set cts(memory_reach)         25
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+set repair(setup_margin)      5
+set repair(hold_margin)       12
+set repair(hold_buffer)       BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(layer_adjustment)   0.25
+set route(fillers)            {}
+foreach flavour $design(flavours) {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend route(fillers) ${filler}_ASAP7_75t_$flavour
+    }
+}
+set route(time_limit)         2400

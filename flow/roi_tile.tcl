@@ -91,3 +91,48 @@ set place(setup_margin)       0
 set place(seed)               1
 set place(keep_resize)        1.0
 set place(layer_adjustment)   0.25
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# LVT buffers, since an RVT tree reaches about 600 ps of insertion. Clock
+# wires are estimated on M5, where the platform's single figure is about
+# 2.7 times the M5 resistance.
+set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts(root)                 BUFx12f_ASAP7_75t_L
+set cts(wire_layer)           M5
+set cts(max_skew)             30
+set cts(gap_buffer)           BUFx4_ASAP7_75t_L
+
+# The clock gates sit near the root, about 150 ps before their registers,
+# and the ports that feed their enables were given the registers' budgets.
+# Their LVT twins set up about 18 ps sooner. LVT flops are open to the
+# repair from here on, and every later session reads their views.
+set cts(register_flavours)    {R L}
+set cts(gate_flavour)         L
+
+# ----------------------------------------------------------------------------
+# Repair after the tree
+# ----------------------------------------------------------------------------
+
+# Hold at the fast corner came out 7 ps under the global route's estimate
+# once the tile was routed and extracted, so hold is repaired with room.
+set repair(setup_margin)      5
+set repair(hold_margin)       12
+set repair(hold_buffer)       BUFx2_ASAP7_75t_R
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route(layer_adjustment)   0.25
+# Fill and decaps in both flavours, since the filler must match the
+# implant of the cells beside it
+set route(fillers)            {}
+foreach flavour $design(flavours) {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend route(fillers) ${filler}_ASAP7_75t_$flavour
+    }
+}
+set route(time_limit)         2400

@@ -1,0 +1,119 @@
+# ============================================================================
+# clock_tree.tcl    Clock tree, constraints after it, setup and hold repair
+# ============================================================================
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $::env(LAYOUT_SETTINGS)
+source $flow_dir/libraries.tcl
+source $flow_dir/checks.tcl
+set_thread_count $design(threads)
+
+set out_dir    $::env(LAYOUT_OUT)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+set corners {SS FF}
+set design(register_flavours) $cts(register_flavours)
+read_db $out_dir/3_place.odb
+read_timing_views
+read_constraints $::env(LAYOUT_SDC)
+set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The platform's clock wire figure is an average over the stack; the tree
+# is routed on M4 to M6, so it is estimated with M5 alone.
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+
+if {[info exists cts(before_tree)]} {
+    source $flow_dir/$cts(before_tree)
+}
+
+clock_tree_synthesis \
+    -buf_list $cts(buffers) \
+    -root_buf $cts(root) \
+    -max_skew $cts(max_skew)
+
+if {[info exists cts(after_tree)]} {
+    source $flow_dir/$cts(after_tree)
+}
+
+# A gate's branch with few registers can be left without a buffer, and
+# every register must hang on a built tree.
+set gaps 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set net [get_nets -of_objects $output]
+    set registers 0
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+            incr registers
+        }
+    }
+    if {$registers > 1} {
+        insert_buffer -buffer_cell $cts(gap_buffer) -net [get_full_name $net] \
+            -buffer_name clock_gap_buffer -net_name clock_gap_net
+        incr gaps
+    }
+}
+puts "Clock tree: $gaps gated branches given a buffer"
+
+# Clock gates in the tree's flavour
+set swapped 0
+foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+    set inst [[ord::get_db_block] findInst [get_full_name $gate]]
+    set name [[$inst getMaster] getName]
+    set twin [regsub {_[A-Z]+$} $name "_$cts(gate_flavour)"]
+    if {$twin ne $name} {
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        incr swapped
+    }
+}
+puts "Clock tree: $swapped clock gates swapped to the $cts(gate_flavour) flavour"
+
+# ----------------------------------------------------------------------------
+# Constraints after the tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the mean clock arrival at the registers, which
+# the constraints find only once the tree is built.
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design -case_ports
+repair_timing -setup -setup_margin $repair(setup_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
+detailed_placement
+global_connect
+check_legal_placement $report_dir/4_placement_faults.rpt
+check_supplies
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -placement
+report_design_area
+report_clock_latency -digits 1 > $report_dir/4_clock_latency.rpt
+report_clock_skew -digits 1 > $report_dir/4_clock_skew.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout} -format full_clock_expanded -digits 1 \
+    > $report_dir/4_setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -digits 1 > $report_dir/4_hold_paths.rpt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+write_db $out_dir/4_cts.odb

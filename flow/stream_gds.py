@@ -1,0 +1,62 @@
+# ============================================================================
+# stream_gds.py    Routed DEF to GDS with the cells' own layout
+# ============================================================================
+
+import argparse
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--tech", required=True, help="the kit's KLayout technology file")
+parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
+parser.add_argument("--gds", nargs="+", required=True, help="layouts of the cells and blocks")
+parser.add_argument("--empty", nargs="*", default=[], help="cells that have no layout")
+args = parser.parse_args()
+
+# ----------------------------------------------------------------------------
+# Routed design
+# ----------------------------------------------------------------------------
+
+technology = db.Technology()
+technology.load(args.tech)
+options = technology.load_layout_options
+options.lefdef_config.lef_files = args.lef
+options.lefdef_config.macro_resolution_mode = 1
+
+layout = db.Layout()
+layout.read(args.def_file, options)
+top = layout.top_cell()
+
+# ----------------------------------------------------------------------------
+# Cell layouts
+# ----------------------------------------------------------------------------
+
+# Vias are drawn from the technology LEF. Each cell that the DEF places is
+# drawn from its LEF until its own layout overwrites it, so a cell that no
+# layout holds keeps only its pins. A block's layout brings its cells along,
+# which overwrite the kit's with the same.
+placed = {layout.cell(index).name for index in top.called_cells()}
+placed = {name for name in placed if not name.startswith("VIA_")}
+replaced = set()
+merge = db.LoadLayoutOptions()
+merge.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in args.gds:
+    library = db.Layout()
+    library.read(path)
+    replaced |= placed & {cell.name for cell in library.each_cell()}
+    layout.read(path, merge)
+
+missing = sorted(placed - replaced - set(args.empty))
+if missing:
+    sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:20])}")
+
+# ----------------------------------------------------------------------------
+# Write
+# ----------------------------------------------------------------------------
+
+layout.write(args.out)
+print(f"{args.out}: {len(replaced)} cells from their layouts, "
+      f"{len(placed) - len(replaced)} kept from LEF, top cell {top.name}")
