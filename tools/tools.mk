@@ -15,6 +15,11 @@ PNR_VERSION     := $(PNR) --version
 SIM             := poppy
 SIM_VERSION     := $(SIM) --version
 
+# one four-state run of the project's own checks: file list, top; plusargs
+# follow. Netlists with the kit's cell models run without specify blocks.
+SIM_RUN          = $(SIM) sim -f $(1) --top $(2) --seed 1
+SIM_NETLIST     := -nospecify
+
 # equivalence: the generator writes the reference and the job, the checker
 # runs in the job's own folder
 EQUIV_JOB       := tclsh tools/equivalence.tcl
