@@ -1,0 +1,131 @@
+# ============================================================================
+# checks.mk    The project's own checks beside sign-off
+# ============================================================================
+
+# Included by the Makefile after tools/tools.mk and flow/layout.mk. Each
+# check reads what the build holds and fails when an input is missing; none
+# builds its inputs.
+
+CHECKS_DIR          := build/checks
+CHECKS_CELL_MODELS   = $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+CHECKS_SEQ_MODEL     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CHECKS_MACRO_MODELS := rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeregfile_32x46.sv
+
+# Routed layouts where they exist, else placed ones
+CHECKS_TILE_STAGE   ?= $(if $(wildcard $(LAYOUT_TILE_DIR)/6_final.v),6_final,3_place)
+CHECKS_TOP_STAGE    ?= $(if $(wildcard $(LAYOUT_TOP_DIR)/6_final.v),6_final,3_place)
+CHECKS_TILE_NETLIST ?= $(LAYOUT_TILE_DIR)/$(CHECKS_TILE_STAGE).v
+CHECKS_TOP_NETLIST  ?= $(LAYOUT_TOP_DIR)/$(CHECKS_TOP_STAGE).v
+CHECKS_TILE_DEF     ?= $(LAYOUT_TILE_DIR)/$(CHECKS_TILE_STAGE).def
+CHECKS_TOP_DEF      ?= $(LAYOUT_TOP_DIR)/$(CHECKS_TOP_STAGE).def
+
+# Flat timing needs the routed layouts and their parasitics
+CHECKS_FLAT_TILE_NETLIST ?= $(LAYOUT_TILE_DIR)/6_final.v
+CHECKS_FLAT_TOP_NETLIST  ?= $(LAYOUT_TOP_DIR)/6_final.v
+CHECKS_FLAT_TILE_SPEF    ?= $(LAYOUT_TILE_DIR)/6_final.spef
+CHECKS_FLAT_TOP_SPEF     ?= $(LAYOUT_TOP_DIR)/6_final.spef
+CHECKS_FLAT_SDC          ?= constraints/malabo_roi_func.sdc
+CHECKS_STA               ?= sta -no_splash -threads 2 -exit
+
+# Specification: SLVT at most 25% of the cells of each level
+CHECKS_SLVT_LIMIT   := 25
+
+.PHONY: own-checks scan-shift four-state slvt clock-flat flat-timing checks-stamps
+own-checks: scan-shift four-state slvt clock-flat flat-timing
+
+checks-stamps:
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+# The kit has cell models of its RVT cells only. The flavours share their
+# function, so a copy of each netlist names the RVT cell for every flavour.
+CHECKS_SCAN_DIR := $(CHECKS_DIR)/scan
+
+scan-shift:
+	@mkdir -p $(CHECKS_SCAN_DIR)
+	@echo "scan shift: $(CHECKS_TILE_NETLIST) and $(CHECKS_TOP_NETLIST)"
+	@test -r $(CHECKS_TILE_NETLIST) || { echo "FAIL  no netlist $(CHECKS_TILE_NETLIST)"; exit 1; }
+	@test -r $(CHECKS_TOP_NETLIST) || { echo "FAIL  no netlist $(CHECKS_TOP_NETLIST)"; exit 1; }
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKS_TILE_NETLIST) > $(CHECKS_SCAN_DIR)/roi_tile.v
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKS_TOP_NETLIST) > $(CHECKS_SCAN_DIR)/malabo_roi.v
+	@tclsh scripts/scan_chains.tcl $(CHECKS_SCAN_DIR)/roi_tile.v 2 $(CHECKS_SCAN_DIR)/roi_tile_chains.txt \
+		> $(CHECKS_SCAN_DIR)/roi_tile_chains.log || { cat $(CHECKS_SCAN_DIR)/roi_tile_chains.log; exit 1; }
+	@tclsh scripts/scan_chains.tcl $(CHECKS_SCAN_DIR)/malabo_roi.v 32 $(CHECKS_SCAN_DIR)/malabo_roi_chains.txt \
+		roi_tile=$(CHECKS_SCAN_DIR)/roi_tile_chains.txt \
+		> $(CHECKS_SCAN_DIR)/malabo_roi_chains.log || { cat $(CHECKS_SCAN_DIR)/malabo_roi_chains.log; exit 1; }
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_SCAN_DIR)/roi_tile.v \
+		scripts/scan_shift_driver.sv scripts/scan_shift_tile_tb.sv > $(CHECKS_SCAN_DIR)/roi_tile.f
+	@printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS) $(CHECKS_SCAN_DIR)/roi_tile.v \
+		$(CHECKS_SCAN_DIR)/malabo_roi.v scripts/scan_shift_driver.sv scripts/scan_shift_top_tb.sv \
+		> $(CHECKS_SCAN_DIR)/malabo_roi.f
+	@tile=0; top=0; \
+		$(call SIM_RUN,$(CHECKS_SCAN_DIR)/roi_tile.f,scan_shift_tile_tb) $(SIM_NETLIST) \
+			+chains=$(CHECKS_SCAN_DIR)/roi_tile_chains.txt > $(CHECKS_SCAN_DIR)/roi_tile.log 2>&1 || tile=$$?; \
+		$(call SIM_RUN,$(CHECKS_SCAN_DIR)/malabo_roi.f,scan_shift_top_tb) $(SIM_NETLIST) \
+			+chains=$(CHECKS_SCAN_DIR)/malabo_roi_chains.txt > $(CHECKS_SCAN_DIR)/malabo_roi.log 2>&1 || top=$$?; \
+		for level in roi_tile malabo_roi; do \
+			echo "$$level:"; \
+			grep -E '^(pass|FAIL)|passed, [0-9]+ failed|error' $(CHECKS_SCAN_DIR)/$$level.log || true; \
+		done; \
+		grep -q '^2 passed, 0 failed$$' $(CHECKS_SCAN_DIR)/roi_tile.log && \
+		grep -q '^32 passed, 0 failed$$' $(CHECKS_SCAN_DIR)/malabo_roi.log && \
+		test $$tile -eq 0 -a $$top -eq 0
+
+# ----------------------------------------------------------------------------
+# Four-state simulation of the RTL
+# ----------------------------------------------------------------------------
+
+CHECKS_FOUR_STATE_DIR := $(CHECKS_DIR)/four_state
+CHECKS_FOUR_STATE_RTL ?= $(TOP_SOURCES)
+
+four-state:
+	@mkdir -p $(CHECKS_FOUR_STATE_DIR)
+	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(CHECKS_FOUR_STATE_RTL) \
+		scripts/four_state_tb.sv > $(CHECKS_FOUR_STATE_DIR)/files.f
+	@status=0; \
+		$(call SIM_RUN,$(CHECKS_FOUR_STATE_DIR)/files.f,four_state_tb) \
+			> $(CHECKS_FOUR_STATE_DIR)/run.log 2>&1 || status=$$?; \
+		grep -E '^(FAIL|checked|stat_err)|passed, [0-9]+ failed|error' $(CHECKS_FOUR_STATE_DIR)/run.log || true; \
+		grep -qE '^[0-9]+ passed, 0 failed$$' $(CHECKS_FOUR_STATE_DIR)/run.log && test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+slvt:
+	@tclsh scripts/slvt_share.tcl $(CHECKS_SLVT_LIMIT) \
+		roi_tile=$(CHECKS_TILE_DEF) malabo_roi=$(CHECKS_TOP_DEF)
+
+# ----------------------------------------------------------------------------
+# Flat timing of both levels
+# ----------------------------------------------------------------------------
+
+# One session a corner, redone when an input changes. A missing input fails
+# the stamp and with it the check.
+CHECKS_FLAT_DIR    := $(CHECKS_DIR)/flat
+CHECKS_FLAT_INPUTS  = $(CHECKS_FLAT_TOP_NETLIST) $(CHECKS_FLAT_TILE_NETLIST) \
+                      $(CHECKS_FLAT_TOP_SPEF) $(CHECKS_FLAT_TILE_SPEF) \
+                      $(CHECKS_FLAT_SDC) constraints/malabo_roi.sdc scripts/flat_timing.tcl
+
+$(CHECKS_FLAT_DIR)/inputs.stamp: checks-stamps
+	@mkdir -p $(@D)
+	@sha256sum $(CHECKS_FLAT_INPUTS) > $@.new || { echo "FAIL  flat timing inputs missing"; rm -f $@.new; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(CHECKS_FLAT_DIR)/%.txt: $(CHECKS_FLAT_DIR)/inputs.stamp
+	@echo "flat timing: $* corner"
+	@FLAT_CORNER=$(shell echo $* | tr a-z A-Z) \
+		FLAT_TOP_NETLIST=$(CHECKS_FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(CHECKS_FLAT_TILE_NETLIST) \
+		FLAT_TOP_SPEF=$(CHECKS_FLAT_TOP_SPEF) FLAT_TILE_SPEF=$(CHECKS_FLAT_TILE_SPEF) \
+		FLAT_SDC=$(CHECKS_FLAT_SDC) FLAT_FIGURES=$@.new FLAT_PATHS=$(@D)/$*_paths.txt \
+		$(CHECKS_STA) scripts/flat_timing.tcl > $(@D)/$*.log 2>&1 \
+		|| { grep -v '^Warning' $(@D)/$*.log | tail -n 20; exit 1; }
+	@mv $@.new $@
+
+clock-flat: $(CHECKS_FLAT_DIR)/ss.txt
+	@tclsh scripts/flat_judge.tcl clock $<
+
+flat-timing: $(CHECKS_FLAT_DIR)/ss.txt $(CHECKS_FLAT_DIR)/ff.txt
+	@tclsh scripts/flat_judge.tcl paths $^
