@@ -9,6 +9,7 @@ SHELL         := bash
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 
@@ -163,11 +164,44 @@ bump-sources: $(LAYOUT_TOP_DIR)/3_place.def
 	tclsh signoff/bump_sources.tcl $< signoff/malabo_roi.toml
 
 # every check on each level, the tile first, since the top's levels check
-# reads the tile's run
+# reads the tile's run, then the project's own checks
 .PHONY: signoff
-signoff: synth-tile synth-top place-tile place-top
+signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top
 	$(SIGNOFF) run signoff/roi_tile.toml
 	$(SIGNOFF) run signoff/malabo_roi.toml
+	$(MAKE) --no-print-directory own-checks
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS_DIR := build/views
+
+TILE_VIEWS := $(addprefix $(VIEWS_DIR)/roi_tile/,roi_tile.gds roi_tile.lef roi_tile_ss.lib \
+	roi_tile_tt.lib roi_tile_ff.lib roi_tile.v roi_tile.spef roi_tile_func.sdc roi_tile_shift.sdc roi_tile.sdc)
+TOP_VIEWS  := $(addprefix $(VIEWS_DIR)/malabo_roi/,malabo_roi.gds malabo_roi.v malabo_roi.spef \
+	malabo_roi_func.sdc malabo_roi_shift.sdc malabo_roi.sdc)
+
+# one copy into the views: view, source
+define view_copy
+$(1): $(2)
+	@mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+$(foreach level,roi_tile malabo_roi,$(foreach kind,gds v spef, \
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).$(kind),build/$(level)/layout/6_final.$(kind)))))
+$(foreach view,roi_tile.lef roi_tile_ss.lib roi_tile_tt.lib roi_tile_ff.lib, \
+	$(eval $(call view_copy,$(VIEWS_DIR)/roi_tile/$(view),$(LAYOUT_TILE_DIR)/$(view))))
+$(foreach level,roi_tile malabo_roi,$(foreach mode,_func _shift, \
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level)$(mode).sdc,constraints/$(level)$(mode).sdc))))
+$(foreach level,roi_tile malabo_roi, \
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).sdc,constraints/$(level).sdc)))
+
+# GDS, LEF, Liberty at three corners, netlist, parasitics and constraints of
+# the tile, and all but the LEF and Liberty of the top
+.PHONY: views
+views: $(TILE_VIEWS) $(TOP_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Continuous integration
