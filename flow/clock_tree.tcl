@@ -29,7 +29,7 @@ set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
 if {[info exists cts(before_tree)]} {
-    source $flow_dir/$cts(before_tree)
+    source [file join $flow_dir $cts(before_tree)]
 }
 
 clock_tree_synthesis \
@@ -38,7 +38,14 @@ clock_tree_synthesis \
     -max_skew $cts(max_skew)
 
 if {[info exists cts(after_tree)]} {
-    source $flow_dir/$cts(after_tree)
+    source [file join $flow_dir $cts(after_tree)]
+}
+
+# Gates whose enables come late from the ports are clocked one buffer
+# later, and their registers with them.
+foreach gate $cts(late_gates) {
+    insert_buffer -buffer_cell $cts(gate_delay) -load_pins [get_pins $gate/CLK] \
+        -buffer_name late_gate_buffer -net_name late_gate_net
 }
 
 # A gate's branch with few registers can be left without a buffer, and
@@ -91,6 +98,8 @@ report_clock_skew -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+# Every port that switches gets a buffer of its own, which the repairs keep
+buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)

@@ -112,6 +112,12 @@ set cts(gap_buffer)           BUFx4_ASAP7_75t_L
 set cts(register_flavours)    {R L}
 set cts(gate_flavour)         L
 
+# Two gates still missed by 26 ps after the LVT swap (bin_id and rst_n to
+# their enables, and bin_id through the queue's write into registers behind
+# the front gate). Each gets a buffer ahead of its clock pin, about 20 ps.
+set cts(late_gates)           {front_gate.gate slots.shadow_gate.gate}
+set cts(gate_delay)           BUFx4_ASAP7_75t_L
+
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------

@@ -56,3 +56,110 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
 
 pdngen
+
+# ----------------------------------------------------------------------------
+# Straps closer than the layer's spacing
+# ----------------------------------------------------------------------------
+
+# pdngen closes the M9 pattern with a VSS strap at the core's east edge,
+# 0.27 um from the last VDD strap, which the router flags as a spacing
+# fault. Of two straps that close, the one nearer the die's edge goes, with
+# the vias that land on it.
+proc via_top_layer {box} {
+    set via [$box getTechVia]
+    if {$via eq "NULL"} {
+        set via [$box getBlockVia]
+    }
+    return [[$via getTopLayer] getName]
+}
+
+proc remove_strap {strap layer_name vertical} {
+    lassign $strap low high net_name box
+    foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
+        foreach via [$swire getWires] {
+            if {![$via isVia] || [via_top_layer $via] ne $layer_name} {
+                continue
+            }
+            set via_low  [expr {$vertical ? [$via xMin] : [$via yMin]}]
+            set via_high [expr {$vertical ? [$via xMax] : [$via yMax]}]
+            if {$via_low >= $low && $via_high <= $high} {
+                odb::dbSBox_destroy $via
+            }
+        }
+    }
+    odb::dbSBox_destroy $box
+
+    # The top straps are also the supply pins: the pin that holds the strap
+    # is made again without it.
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[[$bterm getNet] getName] ne $net_name} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            set kept {}
+            set found 0
+            foreach pin_box [$bpin getBoxes] {
+                set pin_low  [expr {$vertical ? [$pin_box xMin] : [$pin_box yMin]}]
+                set pin_high [expr {$vertical ? [$pin_box xMax] : [$pin_box yMax]}]
+                set pin_layer [$pin_box getTechLayer]
+                if {[$pin_layer getName] eq $layer_name && $pin_low >= $low && $pin_high <= $high} {
+                    set found 1
+                } else {
+                    lappend kept [list $pin_layer [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+                }
+            }
+            if {!$found} {
+                continue
+            }
+            set status [$bpin getPlacementStatus]
+            odb::dbBPin_destroy $bpin
+            if {[llength $kept] > 0} {
+                set bpin [odb::dbBPin_create $bterm]
+                foreach shape $kept {
+                    odb::dbBox_create $bpin {*}$shape
+                }
+                $bpin setPlacementStatus $status
+            }
+        }
+    }
+}
+
+set block [ord::get_db_block]
+foreach layer_name {M8 M9} {
+    set layer [[ord::get_db_tech] findLayer $layer_name]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    set die_high [expr {$vertical ? [[$block getDieArea] xMax] : [[$block getDieArea] yMax]}]
+    set straps {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [$box getTechLayer] ne $layer} {
+                    continue
+                }
+                set low  [expr {$vertical ? [$box xMin] : [$box yMin]}]
+                set high [expr {$vertical ? [$box xMax] : [$box yMax]}]
+                lappend straps [list $low $high $net_name $box]
+            }
+        }
+    }
+    set straps [lsort -integer -index 0 $straps]
+    set removed 0
+    for {set index 1} {$index < [llength $straps]} {incr index} {
+        set lower [lindex $straps [expr {$index - 1}]]
+        set upper [lindex $straps $index]
+        set box [lindex $upper 3]
+        set width  [expr {min([$box getDX], [$box getDY])}]
+        set length [expr {max([$box getDX], [$box getDY])}]
+        if {[lindex $lower 2] eq [lindex $upper 2]
+                || [lindex $upper 0] - [lindex $lower 1] >= [$layer getSpacing $width $length]} {
+            continue
+        }
+        if {[lindex $lower 0] < $die_high - [lindex $upper 1]} {
+            remove_strap $lower $layer_name $vertical
+        } else {
+            remove_strap $upper $layer_name $vertical
+        }
+        incr removed
+    }
+    puts "Grid: $removed $layer_name straps removed for spacing"
+}
