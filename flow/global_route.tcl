@@ -38,7 +38,9 @@ report_wns -digits 1
 report_worst_slack -min -digits 1
 
 global_route -start_incremental
-repair_design -case_ports
+if {$route(repair_design)} {
+    repair_design -case_ports
+}
 repair_timing -setup -setup_margin $repair(setup_margin)
 repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement

@@ -172,6 +172,10 @@ set repair(hold_buffer)       BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set route(layer_adjustment)   0.25
+# The design repair on the global route's wires rebuffered 32,675 nets of
+# the top, and the route that followed lost 250 ps; the placement's repair
+# and the timing repair alone serve.
+set route(repair_design)      0
 set route(fillers)            {}
 foreach flavour $design(flavours) {
     foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

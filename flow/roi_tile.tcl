@@ -133,6 +133,7 @@ set repair(hold_buffer)       BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 set route(layer_adjustment)   0.25
+set route(repair_design)      1
 # Fill and decaps in both flavours, since the filler must match the
 # implant of the cells beside it
 set route(fillers)            {}

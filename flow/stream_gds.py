@@ -3,6 +3,7 @@
 # ============================================================================
 
 import argparse
+import os
 import sys
 
 import klayout.db as db
@@ -23,7 +24,8 @@ args = parser.parse_args()
 technology = db.Technology()
 technology.load(args.tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = args.lef
+# The reader finds LEF files from the DEF's folder unless their paths are whole
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.macro_resolution_mode = 1
 
 layout = db.Layout()
