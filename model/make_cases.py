@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import math
 import os
 import random
 import sys
@@ -12,7 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from roi_model import (BINS, SLOTS, BEAT_HITS, INNER_MAX, OUTER, INNER,
                        KEEP, DROP, EITHER, CUT, LOST, Ambiguous, Config, Hit, Stimulus,
-                       config_beat, hit_beat, paired, crossing_rois, run_model, expected_rois)
+                       config_beat, hit_beat, paired, crossing_rois, run_model, expected_rois,
+                       signed)
 
 COMMAND = "python3 model/make_cases.py"
 PERIOD = 28
@@ -189,14 +191,22 @@ def crowd(rng, config, b, count):
 
 
 def near_half(rng, coefficient, limit):
-    """A difference whose product with an odd coefficient has a fraction near one half."""
-    inverse = pow(coefficient, -1, 4096)
+    """A difference whose product with the coefficient has a fraction near one half.
+
+    The fraction can only take multiples of the coefficient's largest power
+    of two below 4096, so the targets step by that power.
+    """
+    step = math.gcd(coefficient, 4096)
+    period = 4096 // step
+    inverse = pow(coefficient // step, -1, period) if period > 1 else 0
     while True:
-        target = rng.choice([2048, 2048, 2047, rng.randrange(2048, 2064),
-                             rng.randrange(2032, 2048), rng.randrange(1984, 2112)])
-        base = target * inverse % 4096
-        choices = [value for value in (base, base - 4096) if -limit <= value <= limit]
-        if choices:
+        offset = rng.choice([0, 0, -1, rng.randrange(16), -rng.randrange(1, 17), rng.randrange(-64, 64)])
+        target = 2048 + offset * step
+        if step > 2048 or not 0 <= target < 4096:
+            return rng.randint(-limit, limit)
+        base = target // step * inverse % period
+        choices = range(base - (base + limit) // period * period, limit + 1, period)
+        if len(choices):
             return rng.choice(choices)
 
 
@@ -1291,10 +1301,10 @@ def run_edges():
     config.half_phi = [rng.randrange(4096) for _ in range(4)]
     config.half_z = [rng.randrange(2048) for _ in range(4)]
     config.mask = [0x3] * BINS
-    for _ in range(6):
+    for shift_phi, shift_z in ((0, 11), (0, 0), (10, 0), (0, 10), (11, 0), (rng.randrange(1, 10), 0)):
         config = config.copy()
-        config.coef_phi = [rng.randrange(-8192, 8192) | 1] * 4
-        config.coef_z = [rng.randrange(-8192, 8192) | 1] * 4
+        config.coef_phi = [signed((rng.randrange(-8192, 8192) | 1) << shift_phi, 14)] * 4
+        config.coef_z = [signed((rng.randrange(-8192, 8192) | 1) << shift_z, 14)] * 4
         configure(config)
         outer = empty_outer()
         inner = []

@@ -43,6 +43,7 @@ module malabo_roi_tb;
     localparam int LOST   = 4;
 
     localparam int BROADCAST_DELAY = 23;
+    localparam int IDLE_LATENCY    = 11;
     localparam int LATENCY_LIMIT   = 13;
     localparam int RATE_LIMIT      = 28;
     localparam int FLAG_EDGES      = 8;
@@ -672,6 +673,8 @@ module malabo_roi_tb;
                 $display("FIGURE roi_latency %0d", latency);
                 if (latency > LATENCY_LIMIT)
                     fail($sformatf("ROI latency %0d above the limit of %0d", latency, LATENCY_LIMIT));
+                else if (latency != IDLE_LATENCY)
+                    fail($sformatf("ROI latency %0d, the idle schedule gives %0d", latency, IDLE_LATENCY));
             end
         end
         if (measure_first >= 0) begin
