@@ -92,11 +92,15 @@ place of the die above what detailed routing fills (77% at the tightest).
 ==========
 
 The sign-off run on the first routed tile gave SIGNOFF FAIL with 22 checks
-passed. Slack passed in every mode and corner (setup +13.1 ps, hold
-+9.8 ps), as did clocks (mean arrival 174 ps at SS, skew 22.8 ps, port
-registers within 17.9 ps of the mean, clock slew 30.6 ps), routing, drc,
-lvs, grid, equivalence and the netlist checks. The misses of both runs are
-listed below.
+passed, and the run on the final tile 23, recorded in ``runs/signoff.csv``.
+The final tile has +9.6 ps of setup and +7.5 ps of hold in sign-off, a mean
+clock arrival of 175 ps at SS, 33.6 ps of skew and port registers within
+27.9 ps of the mean, against 44.6 ps allowed. In the first run slack
+passed in every mode and corner (setup +13.1 ps, hold +9.8 ps), as did
+clocks (mean arrival 174 ps at SS, skew 22.8 ps, port registers within
+17.9 ps of the mean, clock slew 30.6 ps), routing, drc, lvs, grid,
+equivalence and the netlist checks. The misses of both runs are listed
+below.
 
 .. table:: Tile sign-off misses
 
