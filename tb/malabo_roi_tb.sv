@@ -600,6 +600,8 @@ module malabo_roi_tb;
         flags_before = stat_err;
     endtask
 
+    // scan_out is not judged, because the placed netlists drive it from
+    // their scan chains while the RTL ties it low.
     task automatic step(input int edge_value);
         edge_number = edge_value;
         drive(edge_value);
@@ -607,8 +609,6 @@ module malabo_roi_tb;
             judge_streams(edge_value);
             judge_rois(edge_value);
             judge_flags(edge_value);
-            if (scan_out !== 32'b0)
-                fail("scan_out not low in functional mode");
         end
         reset_before = reset_now;
         if (reset_now) begin
