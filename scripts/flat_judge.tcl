@@ -63,6 +63,9 @@ proc read_figures {path} {
             {^clock skew (-?[0-9.]+)$} {
                 dict set figures skew [lindex $part 1]
             }
+            {^clock level (top|tile) (-?[0-9.]+) (-?[0-9.]+)$} {
+                dict set figures "level [lindex $part 1]" [lrange $part 2 3]
+            }
             {^path (\S+) (\S+) (setup|hold) (none|-?[0-9.]+)(?: (\S+))?$} {
                 dict set figures "path [lindex $part 1] [lindex $part 2] [lindex $part 3]" \
                     [lrange $part 4 5]
@@ -111,6 +114,12 @@ if {$mode eq "clock"} {
     judge [expr {$skew <= $target(skew_ps)}] \
         [format "skew %.1f ps from %s (%.1f ps) to %s, limit %.0f ps" \
             $skew $early_pin $earliest $late_pin $target(skew_ps)]
+    foreach level {top tile} {
+        if {[dict exists $slow "level $level"]} {
+            lassign [dict get $slow "level $level"] low high
+            puts [format "note  %s registers clocked from %.1f to %.1f ps" $level $low $high]
+        }
+    }
     finish
 }
 

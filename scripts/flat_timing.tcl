@@ -129,7 +129,12 @@ foreach level {top tile} {
     set count($level) 0
 }
 foreach entry $sorted {
-    incr count([lindex $entry 1])
+    lassign $entry arrival level
+    if {$count($level) == 0} {
+        set level_min($level) $arrival
+    }
+    set level_max($level) $arrival
+    incr count($level)
 }
 lassign [lindex $sorted 0]   earliest early_level early_pin
 lassign [lindex $sorted end] latest   late_level  late_pin
@@ -137,6 +142,11 @@ puts $figures [format "clock registers %d top %d tile %d" [llength $sorted] $cou
 puts $figures [format "clock insertion_max %.1f %s" $latest $late_pin]
 puts $figures [format "clock insertion_min %.1f %s" $earliest $early_pin]
 puts $figures [format "clock skew %.1f" [expr {$latest - $earliest}]]
+foreach level {top tile} {
+    if {$count($level) > 0} {
+        puts $figures [format "clock level %s %.1f %.1f" $level $level_min($level) $level_max($level)]
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Broadcast and stall paths into every tile
