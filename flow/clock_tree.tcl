@@ -48,25 +48,29 @@ foreach gate $cts(late_gates) {
         -buffer_name late_gate_buffer -net_name late_gate_net
 }
 
-# A gate's branch with few registers can be left without a buffer, and
-# every register must hang on a built tree.
+# A clock port that drives registers with no buffer between has no tree,
+# which the tree builder can leave behind on a small clock.
 set gaps 0
-foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
-    set output [get_pins -of_objects $gate -filter "direction == output"]
-    set net [get_nets -of_objects $output]
-    set registers 0
-    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-        if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
-            incr registers
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        set net [get_nets -quiet -of_objects $source]
+        if {$net eq ""} {
+            continue
+        }
+        set registers 0
+        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+            if {![string match BUF* [get_property [get_cells -of_objects $load] ref_name]]} {
+                incr registers
+            }
+        }
+        if {$registers > 1} {
+            insert_buffer -buffer_cell $cts(gap_buffer) -net [get_full_name $net] \
+                -buffer_name clock_gap_buffer -net_name clock_gap_net
+            incr gaps
         }
     }
-    if {$registers > 1} {
-        insert_buffer -buffer_cell $cts(gap_buffer) -net [get_full_name $net] \
-            -buffer_name clock_gap_buffer -net_name clock_gap_net
-        incr gaps
-    }
 }
-puts "Clock tree: $gaps gated branches given a buffer"
+puts "Clock tree: $gaps clock ports given a buffer"
 
 # Clock gates in the tree's flavour
 set swapped 0

@@ -157,7 +157,6 @@ set cts(gate_delay)           BUFx4_ASAP7_75t_L
 set cts(before_tree)          top_tree_before.tcl
 set cts(after_tree)           top_tree_after.tcl
 set cts(memory_clock_pins)    {rclk wclk}
-set cts(memory_reach)         25
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

@@ -39,11 +39,12 @@ proc distance {iterm net} {
 }
 
 # Each pin joins the net of the nearest buffer in the tree that its own net
-# now carries. A far pin adds a wire that the tree's buffer was not sized
-# for: the outer memories hung 150 um from the leaf of their read clock came
-# 376 ps after the flops. Far pins of one net therefore share a buffer of
-# their own at their centre.
-set far [dict create]
+# now carries, through a BUFx12f of its own at the pins' centre, shared by
+# the pins of one net. Hung on a leaf straight, a register file pin (25 fF)
+# slowed the leaf's other registers to 64 ps of slew at TT, and the outer
+# memories' read clocks, 150 um from their gate's tree, came 376 ps after
+# the flops.
+set hung [dict create]
 foreach entry $memory_clocks {
     lassign $entry iterm net_name
     set nearest {}
@@ -55,14 +56,12 @@ foreach entry $memory_clocks {
     }
     lassign $nearest gap net
     $iterm connect $net
-    if {$gap > $cts(memory_reach) * 1000} {
-        dict lappend far [$net getName] $iterm
-    }
+    dict lappend hung [$net getName] $iterm
     puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {$gap / 1000.0}]]
 }
 
-dict for {net_name iterms} $far {
+dict for {net_name iterms} $hung {
     set loads {}
     set x 0
     set y 0
@@ -74,6 +73,6 @@ dict for {net_name iterms} $far {
     }
     insert_buffer -buffer_cell $cts(root) -load_pins $loads -location [list $x $y] \
         -buffer_name memory_clock_buffer -net_name memory_clock_net
-    puts [format "Clock tree: %d far register file pins of %s on a buffer at (%.1f, %.1f)" \
+    puts [format "Clock tree: %d register file pins of %s on a buffer at (%.1f, %.1f)" \
         [llength $iterms] $net_name $x $y]
 }
