@@ -8,6 +8,7 @@ roi_tile,excepted_endpoints,0
 roi_tile,exceptions,4
 roi_tile,hold_slack_ns,0.007548
 roi_tile,period_ns,0.891
+roi_tile,power_mw,1.66135
 roi_tile,setup_slack_ns,0.009615
 roi_tile,synth_cells,13901
 roi_tile,timed_endpoints,20472
