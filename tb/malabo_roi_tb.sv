@@ -600,6 +600,10 @@ module malabo_roi_tb;
         flags_before = stat_err;
     endtask
 
+    // The design's assertions wait for the end of the first reset, since
+    // the registered resets inside it hold random values until then.
+    logic assertions_on = 1'b0;
+
     // scan_out is not judged, because the placed netlists drive it from
     // their scan chains while the RTL ties it low.
     task automatic step(input int edge_value);
@@ -609,6 +613,10 @@ module malabo_roi_tb;
             judge_streams(edge_value);
             judge_rois(edge_value);
             judge_flags(edge_value);
+        end
+        if (first_reset >= 0 && !reset_now && !assertions_on) begin
+            $asserton;
+            assertions_on = 1'b1;
         end
         reset_before = reset_now;
         if (reset_now) begin
@@ -700,6 +708,7 @@ module malabo_roi_tb;
         int seed;
         int edge_value;
 
+        $assertoff;
         rst_n       = 1'b0;
         ohit_valid  = 1'b0;
         ohit_data   = '0;
