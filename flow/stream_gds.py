@@ -51,6 +51,12 @@ for path in args.gds:
     replaced |= placed & {cell.name for cell in library.each_cell()}
     layout.read(path, merge)
 
+# The libraries bring every cell of the kit, and those that the design does
+# not place go.
+for cell in layout.top_cells():
+    if cell.cell_index() != top.cell_index():
+        layout.delete_cell_rec(cell.cell_index())
+
 missing = sorted(placed - replaced - set(args.empty))
 if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:20])}")
