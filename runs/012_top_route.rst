@@ -158,7 +158,7 @@ below.
                      ``scan_in`` ports, and [[inserted]] names the top's ports only
    ================  ===============================================================
 
-The first four misses of this table but the drop lie in the sign-off
+The structure, crossings, equiv and rtl misses lie in the sign-off
 configuration and the constraints rather than in the layout. The drop and
 the register files' pins are open.
 
