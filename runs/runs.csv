@@ -15,4 +15,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 011,roi_tile,route,synthesis of run 008,0.0,0.0,9.8,0.0,0,3189.2,17784,63.4,011_tile_route.rst
 011,roi_tile,route with port buffers,synthesis of run 008,0.0,0.0,7.5,0.0,0,3237.3,18357,64.4,011_tile_route.rst
 012,malabo_roi,route,synthesis of run 008,0.0,0.0,9.1,0.7,84,6288.8,37460,80.0,012_top_route.rst
+012,malabo_roi,route with memory clock buffers,synthesis of run 008,0.0,0.0,6.3,0.7,,,,,012_top_route.rst
 013,malabo_roi,flat timing of both levels,routed netlists of runs 011 and 012,10.6,,8.0,,,,,,013_own_checks.rst
