@@ -142,8 +142,10 @@ below.
    ir                9.50% on VDD and 9.82% on VSS against 2.5%, worst at the inner
                      register files (66.5 and 68.7 mV). Every supply pin over the
                      limit lies in the west block (x = 4 to 26 um), and the tiles
-                     drop at most 0.75%. The cause in the west block's grid, under
-                     and beside the register file stacks, is not yet found.
+                     drop at most 0.75%. The west block averages 15 to 24 mV
+                     against 10 to 13 mV over the tile array. Its M5 straps run at
+                     5.4 um, where the tile needed 2.7 um, which is the likely
+                     cause; no denser grid was tried.
    drc (first run)   M4.S.2 (56 markers) and M4.W.5 (28) at the register files'
                      pins: the kit's abstract puts each M4 pin 24 nm from the end
                      of a supply bar, and an unconnected pin is a 24 nm square,
