@@ -129,9 +129,12 @@ The misses that the layout did not mend are listed in section 5.
 5 Final sign-off
 ================
 
-The second run, on the final top, passed clocks, slack (setup +0.6 ps at SS
-in the first run), electrical, routing, lvs, macros, grid, power, the bench,
-coverage and the sdc, constraint and exception checks. Its misses are listed
+The second run, on the final top, passed clocks, slack, electrical,
+routing, lvs, macros, grid, power, gate simulation (22 of 22 runs), the
+bench, coverage and the sdc, constraint and exception checks. Its drc,
+mutants and levels checks had not ended when the session closed, and were
+stopped. In the first run drc failed as below, mutants passed and levels
+failed only because the tile had no passing run yet. The misses are listed
 below.
 
 .. table:: Top sign-off misses
