@@ -330,6 +330,12 @@ When a tile's queue holds 2 entries after edge e, ``full`` is set at edge e+1,
 the stall register at edge e+2, and the front part is frozen from edge e+3.
 Entries can still be written at edges e+1 and e+2, one a cycle. The resulting
 depths are listed below and agree with the interface specification, section 9.
+These depths are safe but too small for bursts of matches in one tile. An
+inner hit that pairs with all eight slots holds the head of its queue for
+eight cycles while the front keeps writing, so the threshold of 2 stalls
+every tile and a crossing can take 31 to 45 cycles (finding DR-14 of the
+Malabo-ROI design review record). A queue of 16 with a threshold of 14 is
+the fix, and run 014 gives its layout so far.
 
 .. table:: Depths and thresholds
 
