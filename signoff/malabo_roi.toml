@@ -50,10 +50,10 @@ lib  = { slow = "build/roi_tile/layout/roi_tile_ss.lib", typical = "build/roi_ti
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_tile_*/scan_in" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops and chains are added in layout; functional mode holds scan_en and test_mode low"
+reason = "scan flops and chains are added in layout, and the top's chains feed each tile's scan inputs from their entry flops instead of the scan_in ports; functional mode holds scan_en and test_mode low, so no tile reads its scan inputs"
 
 # The beat header's tag decides the crossing, so the per-hit tag field of an
 # outer beat is never read (interface specification, section 3.2).
@@ -76,10 +76,13 @@ reason = "per-hit crossing tags of outer beats are not compared; the beat header
 module = "clock_gate"
 reason = "the wrapper holds only the kit's clock gate, whose gated clock must keep its order against the free-running clock in simulation"
 
-[[allow]]
-what   = "constant_output"
-names  = ["roi_data[254]", "roi_data[255]"]
-reason = "the two spare bits of the ROI word are always 0 (interface specification, section 3.4)"
+# The tile ties the two spare ROI bits low. Its timing view gives those
+# outputs no clock, so they read as asynchronous into the column stages.
+[[crossing]]
+scheme = "static"
+from   = ["u_tile_*.roi_data[254]", "u_tile_*.roi_data[255]"]
+to     = ["g_column[*].merge.column_data"]
+reason = "the tile drives the two spare bits of the ROI word from tie cells, so they never change (interface specification, section 3.4)"
 
 # ----------------------------------------------------------------------------
 # Power
