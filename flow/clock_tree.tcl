@@ -2,18 +2,7 @@
 # clock_tree.tcl    Clock tree, constraints after it, setup and hold repair
 # ============================================================================
 
-set flow_dir [file dirname [file normalize [info script]]]
-source $::env(LAYOUT_SETTINGS)
-source $flow_dir/libraries.tcl
-source $flow_dir/checks.tcl
-set_thread_count $design(threads)
-
-set out_dir    $::env(LAYOUT_OUT)
-set report_dir $out_dir/reports
-file mkdir $report_dir
-
-set corners {SS FF}
-set design(register_flavours) $cts(register_flavours)
+source [file join [file dirname [file normalize [info script]]] stage_start.tcl]
 read_db $out_dir/3_place.odb
 read_timing_views
 read_constraints $::env(LAYOUT_SDC)

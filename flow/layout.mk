@@ -10,6 +10,7 @@ LAYOUT_TILE_NETLIST  ?= build/roi_tile/synth/roi_tile.v
 LAYOUT_TOP_NETLIST   ?= build/malabo_roi/synth/malabo_roi.v
 
 LAYOUT_COMMON        := flow/libraries.tcl flow/checks.tcl
+LAYOUT_STAGE_START   := flow/stage_start.tcl
 LAYOUT_VIEW_ENV       = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
                         LAYOUT_BLOCK_LIB=$(LAYOUT_TILE_DIR)/roi_tile_ss.lib
 LAYOUT_KIT_LEF        = $(FLOW_HOME)/platforms/asap7/lef
@@ -90,7 +91,7 @@ $(LAYOUT_TILE_DIR)/reports/timing_%.txt: $(LAYOUT_TILE_DIR)/3_place.odb \
 
 # From the tree on, each stage repairs setup and hold with the slow and fast
 # corners loaded, and reads the constraints again once the tree is built.
-LAYOUT_ROUTE_COMMON  := $(LAYOUT_COMMON) constraints/roi_tile.sdc constraints/roi_tile_flow.sdc
+LAYOUT_ROUTE_COMMON  := $(LAYOUT_COMMON) $(LAYOUT_STAGE_START) constraints/roi_tile.sdc constraints/roi_tile_flow.sdc
 
 $(LAYOUT_TILE_DIR)/clock_tree.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/clock_tree.tcl, \
@@ -239,7 +240,7 @@ $(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb $(LAYOUT_T
 # Top: clock tree, routing, fill and GDS
 # ----------------------------------------------------------------------------
 
-LAYOUT_TOP_ROUTE_COMMON := $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
+LAYOUT_TOP_ROUTE_COMMON := $(LAYOUT_COMMON) $(LAYOUT_STAGE_START) $(LAYOUT_TOP_VIEWS) \
                            constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc
 
 $(LAYOUT_TOP_DIR)/clock_tree.stamp: layout-stamps
