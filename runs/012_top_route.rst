@@ -161,9 +161,23 @@ below.
                      ``scan_in`` ports, and [[inserted]] names the top's ports only
    ================  ===============================================================
 
-The structure, crossings, equiv and rtl misses lie in the sign-off
-configuration and the constraints rather than in the layout. The drop and
-the register files' pins are open.
+The structure, crossings, equiv and rtl misses lay in the sign-off
+configuration rather than in the layout. The configuration now names the
+tile's tied spare bits as a static crossing, drops the two [[allow]] names,
+and holds the tiles' scan inputs at 0 in the functional comparison, since no
+tile reads them with ``scan_en`` low. Runs of those four checks alone on this
+layout then passed:
+
+::
+
+   PASS  structure    8 of 8 items
+   PASS  crossings    4 of 4 items
+         note: listed with a reason, and not verified: static/u_tile_*.roi_data[254]
+   PASS  equiv        compared only with scan_en = 0, test_mode = 0, u_tile_*/scan_in = 0
+   PASS  rtl          the same
+
+No whole run of the top has followed. The drop and the register files' pins
+are open.
 
 6 Not checked
 =============
