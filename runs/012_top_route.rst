@@ -166,15 +166,21 @@ configuration rather than in the layout. The configuration now names the
 tile's tied spare bits as a static crossing, drops the two [[allow]] names,
 and holds the tiles' scan inputs at 0 in the functional comparison, since no
 tile reads them with ``scan_en`` low. Runs of those four checks alone on this
-layout then passed:
+layout then failed only on their own pending rows, under which nothing failed
+any more, and the rows were removed:
 
 ::
 
-   PASS  structure    8 of 8 items
-   PASS  crossings    4 of 4 items
+   FAIL  structure    7 of 8 items passed
+         fail pending/listed: nothing fails under the pending row malabo_roi:structure:listed: remove the row
+   FAIL  crossings    3 of 4 items passed
+         fail pending/unlisted/func: nothing fails under the pending row malabo_roi:crossings:unlisted/func: remove the row
          note: listed with a reason, and not verified: static/u_tile_*.roi_data[254]
-   PASS  equiv        compared only with scan_en = 0, test_mode = 0, u_tile_*/scan_in = 0
-   PASS  rtl          the same
+   FAIL  rtl          6 of 7 items passed
+         fail pending/macros: nothing fails under the pending row malabo_roi:rtl:macros: remove the row
+         note: compared only with scan_en = 0, test_mode = 0, u_tile_*/scan_in = 0
+
+Equiv gave the same line as rtl.
 
 No whole run of the top has followed. The drop and the register files' pins
 are open.
