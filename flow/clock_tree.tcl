@@ -21,10 +21,18 @@ if {[info exists cts(before_tree)]} {
     source [file join $flow_dir $cts(before_tree)]
 }
 
+# Options that only the router takes come from its hooks.
+set cts(router_options) {}
+if {[info exists ::env(LAYOUT_TOOL_HOOKS)]} {
+    foreach hook $::env(LAYOUT_TOOL_HOOKS) {
+        source $hook
+    }
+}
+
 clock_tree_synthesis \
     -buf_list $cts(buffers) \
     -root_buf $cts(root) \
-    -max_skew $cts(max_skew)
+    {*}$cts(router_options)
 
 if {[info exists cts(after_tree)]} {
     source [file join $flow_dir $cts(after_tree)]

@@ -10,7 +10,7 @@ LAYOUT_TILE_NETLIST  ?= build/roi_tile/synth/roi_tile.v
 LAYOUT_TOP_NETLIST   ?= build/malabo_roi/synth/malabo_roi.v
 
 LAYOUT_COMMON        := flow/libraries.tcl flow/checks.tcl
-LAYOUT_STAGE_START   := flow/stage_start.tcl
+LAYOUT_STAGE_START   := flow/stage_start.tcl $(PNR_HOOKS)
 LAYOUT_VIEW_ENV       = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
                         LAYOUT_BLOCK_LIB=$(LAYOUT_TILE_DIR)/roi_tile_ss.lib
 LAYOUT_KIT_LEF        = $(FLOW_HOME)/platforms/asap7/lef
@@ -35,7 +35,7 @@ endef
 # log name, environment
 define layout_run
 	@echo "layout: $(2)/$(3)"
-	@env $(4) $(PNR) -exit $(1) > $(2)/$(3).log 2>&1 \
+	@env $(4) LAYOUT_TOOL_HOOKS="$(abspath $(PNR_HOOKS))" $(PNR) -exit $(1) > $(2)/$(3).log 2>&1 \
 		|| { tail -n 30 $(2)/$(3).log; exit 1; }
 endef
 
