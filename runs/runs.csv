@@ -19,3 +19,4 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 013,malabo_roi,flat timing of both levels,routed netlists of runs 011 and 012,10.6,,8.0,,,,,,013_own_checks.rst
 014,malabo_roi,placement,trial netlist of the 16-entry queue,0.0,0.0,,0.3,,5418.5,30379,51.4,014_top_queue16.rst
 014,malabo_roi,route,trial netlist of the 16-entry queue,-102.9,-2293.5,8.4,0.4,0,6416.1,,,014_top_queue16.rst
+015,malabo_roi,flat timing of both levels,routed netlists of runs 011 and 012 (final),13.6,,6.2,,,,,,015_flat_final.rst
