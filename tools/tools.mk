@@ -26,3 +26,12 @@ SIM_NETLIST     := -nospecify
 EQUIV_JOB       := tclsh tools/equivalence.tcl
 EQUIV_RUN       := eqcheck --config
 EQUIV_VERSION   := eqcheck --version
+
+# every tool that the flow calls must be on the PATH
+TOOL_COMMANDS   := $(SYNTH) $(PNR) $(SIM) eqcheck
+
+.PHONY: check-tools
+check-tools:
+	@for tool in $(TOOL_COMMANDS); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
