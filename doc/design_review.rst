@@ -138,6 +138,13 @@ the change. The findings are listed below.
           guarantee for a bin.                          argue from the total.
    =====  ==================================  ========  ==============================  ===========================
 
+A testbench run written for this finding (on the trial of run 014) gives
+36 cycles a crossing with the queue of 4 and 27.12 with the queue of 16 over
+the reviewer's patterns, but one tile alternating two bursts of 28 ROIs still
+takes 33.40 cycles with the queue of 16, and 28 with a queue of 32 and a
+threshold of 30 in a scratch build. The depth of the fix is therefore not
+settled.
+
 The reviewer also checked the five outer macros and their write masks across
 macro boundaries, the 297-wire load bus, the 4-bit slot counts, the outline
 (1.402 to 1) and the macro stacks against the die height, the 618 tile pins
