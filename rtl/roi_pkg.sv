@@ -50,8 +50,8 @@ package roi_pkg;
   localparam logic [7:0] ADDR_MASK      = 8'h20;
 
   // match queue and FIFOs
-  localparam int QUEUE_DEPTH     = 4;
-  localparam int QUEUE_THRESHOLD = 2;
+  localparam int QUEUE_DEPTH     = 16;
+  localparam int QUEUE_THRESHOLD = 14;
   localparam int ROI_FIFO_DEPTH  = 8;
   localparam int OUT_QUEUE_DEPTH = 4;
 
