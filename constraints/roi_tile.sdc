@@ -31,10 +31,15 @@ set outside [at_mean_arrival clk]
 # Broadcast word and stall (spine centre)
 # ----------------------------------------------------------------------------
 
-set broadcast_inputs [get_ports {bc_valid bc_kind[*] bc_data[*] bc_bin[*] bc_index[*] bin_id[*]}]
+set broadcast_inputs [get_ports {bc_valid bc_kind[*] bc_data[*] bc_bin[*] bc_index[*]}]
 
 set_input_delay {*}$outside -max 560 $broadcast_inputs
 set_input_delay {*}$outside -min   0 $broadcast_inputs
+
+# The top ties bin_id with tie cells beside each tile, so it arrives with the
+# delay of a short local net and not of a spine-long path.
+set_input_delay {*}$outside -max 100 [get_ports {bin_id[*]}]
+set_input_delay {*}$outside -min   0 [get_ports {bin_id[*]}]
 set_input_delay {*}$outside -max 510 [get_ports stall]
 set_input_delay {*}$outside -min   0 [get_ports stall]
 

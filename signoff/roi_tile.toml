@@ -49,7 +49,9 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 # part is shared evenly, and the budget is the top's part plus its half.
 #
 #   ports                  top part              tile part            slack  budget
-#   bc_*, bin_id      in   285 (210 um)          review               350    560
+#   bc_*              in   285 (210 um)          review               350    560
+#   bin_id            in   tie cell beside the   compare, queue       -      100
+#                           tile                  write
 #   stall             in   285 (210 um)          review, gate enable  250    510
 #   ld_*              in   160 (90 um)           200 (bin match, fan  404    460
 #                                                 out to 288 slots)
@@ -73,9 +75,14 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 # plan's floorplan and are to be checked by flat timing of the placed top.
 
 [[timing.port]]
-name     = ["bc_*", "bin_id"]
+name     = ["bc_*"]
 modes    = ["func"]
 input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name     = ["bin_id"]
+modes    = ["func"]
+input_ns = [0.0, 0.100]
 
 [[timing.port]]
 name     = ["stall"]
