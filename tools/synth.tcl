@@ -53,6 +53,10 @@ set_reset_inputs rst_n
 
 if {$top eq "malabo_roi"} {
     read_rtl -top $top -blackbox roi_tile $sources
+
+    # Each column stage keeps its OR into the word from the west, so that
+    # one ROI word crosses any cut of the spine and not one word a column.
+    set_keep_hierarchy -in_place merge_column
 } else {
     read_rtl -top $top $sources
 }
