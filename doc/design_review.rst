@@ -96,14 +96,53 @@ yet is marked so.
           figure.
    =====  ==================================  ========  ==============================  ===========================
 
-The fix of DR-9 is not yet seen in the layout. Synthesis merges the ORs of
-the four column stages into one gate per ROI bit at the output queue's input,
-so in the placement of run 010 several ROI words cross part of the spine, and
-the global route of that placement ends 931 tracks over the adjusted
-capacity. The Malabo-ROI specification, section 6.3, gives the figures.
+The fix of DR-9 was first lost in synthesis, which merged the ORs of the
+four column stages into one gate per ROI bit at the output queue's input, so
+that in the placement of run 010 several ROI words crossed part of the spine.
+Synthesis now keeps each column stage as a module with its own OR. The
+Malabo-ROI specification, section 6.3, gives the figures.
 
 
-2 Budgets found sound
+2 Review of the eight-slot change
+=================================
+
+The change from six to eight outer slots, with its fifth outer macro, wider
+load bus and larger tile, was reviewed in the same way, by a reviewer who had
+no part in it and was given the requirements, the plan and a description of
+the change. The findings are listed below.
+
+.. table:: Findings on the eight-slot change
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-14  One inner hit of bin 5 pairs with   high      The match queue is 16 deep      ``+test=burst``
+          all eight slots every crossing and            with a threshold of 14, so the
+          the next also pairs. With a queue             front keeps broadcasting while
+          of 4 and a threshold of 2 the                 the busy tile drains.
+          stall freezes every tile, and a
+          crossing takes 31 to 32 cycles
+          against 28 (32 to 45 for 28 ROIs
+          from one bin).
+   DR-15  An inner hit that pairs with all    low       The interface specification     ``+test=edges`` (slot order
+          eight slots gives its last ROI 18             limits the first ROI of an      of one hit's ROIs),
+          edges after its broadcast, past               inner hit, and states that      ``+test=workload``
+          the 13 of the latency limit if                further pairs follow one a      (``roi_latency``)
+          that limit is read for every ROI.             cycle.
+   DR-16  Two full beats of one bin lose      low       None needed in the design. The  ``+test=errors``
+          four hits with 116 places free,               documents state the limit of
+          so 128 places for 96 hits is no               eight per bin and no longer
+          guarantee for a bin.                          argue from the total.
+   =====  ==================================  ========  ==============================  ===========================
+
+The reviewer also checked the five outer macros and their write masks across
+macro boundaries, the 297-wire load bus, the 4-bit slot counts, the outline
+(1.402 to 1) and the macro stacks against the die height, the 618 tile pins
+against the M5 edge and the M7 tracks, about 620 wires at a spine cut against
+about 2,300 tracks, and the slot choice against the tile estimate, and showed
+no fault in them.
+
+3 Budgets found sound
 =====================
 
 The reviewers also recomputed the memory depths, the field widths, the
@@ -114,7 +153,6 @@ derived figures are given in the Malabo-ROI specification.
 
 These budgets were recomputed for six outer slots. The design now has eight,
 which stays within the four to eight slots that the plan allowed and the
-fifth outer macro that it foresaw, and the change has had no review of its
-own. The figures that it moves (the outer memory, the load bus, the wires at
+fifth outer macro that it foresaw, and was reviewed as section 2 records. The figures that it moves (the outer memory, the load bus, the wires at
 a cut of the spine and the tile pins) are derived again in the Malabo-ROI
 specification, sections 5 and 6.

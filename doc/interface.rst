@@ -294,7 +294,10 @@ found in slot order first in its tile, and no other ROI competes) is on
 ROI latency, counted in edges from the broadcast register to the ROI output
 register, is therefore 11 without contention, and the specification's limit
 is 13. A testbench measures it at the ports as the number of edges from the
-strobe edge to the edge that makes ``roi_valid`` high, minus 23.
+strobe edge to the edge that makes ``roi_valid`` high, minus 23. The limit
+applies to an inner hit's first ROI. Its further pairs in the same tile
+follow one a cycle in slot order, so an inner hit that pairs with all eight
+slots gives its last ROI 18 edges after its broadcast.
 
 6 Errors
 ========
@@ -365,10 +368,10 @@ turn into ROIs at one per cycle.
    =====================  =======  =========================================
    Item                   Value    Derivation
    =====================  =======  =========================================
-   Match queue            4        Threshold 2 plus the two entries that can
-                                   arrive before the first frozen edge
-   ``full`` threshold     2        ``full`` is set at the edge after the
-                                   queue holds 2 entries
+   Match queue            16       Threshold 14 plus the two entries that
+                                   can arrive before the first frozen edge
+   ``full`` threshold     14       ``full`` is set at the edge after the
+                                   queue holds 14 entries
    ROI FIFO per tile      8        Four back stages in flight plus the
                                    grant-to-pop round trip, so one tile alone
                                    can keep the ROI port busy

@@ -325,19 +325,26 @@ are dropped whole by the rule of the interface specification, section 5.4.
 4.2 Depths and thresholds
 -------------------------
 
-The depths of the match queue and the FIFOs follow from the freeze timing.
-When a tile's queue holds 2 entries after edge e, ``full`` is set at edge e+1,
-the stall register at edge e+2, and the front part is frozen from edge e+3.
-Entries can still be written at edges e+1 and e+2, one a cycle. The resulting
-depths are listed below and agree with the interface specification, section 9.
+The depths of the match queue and the FIFOs follow from the freeze timing
+and from bursts of matches in one tile. When a tile's queue holds 14 entries
+after edge e, ``full`` is set at edge e+1, the stall register at edge e+2, and
+the front part is frozen from edge e+3. Entries can still be written at edges
+e+1 and e+2, one a cycle. The threshold itself is set by bursts. An inner hit
+that pairs with all eight slots holds the head of its queue for eight cycles,
+and the front keeps writing one entry a cycle meanwhile, so a threshold of 2
+stalled every tile for a single such hit and its neighbour: 31 to 32 cycles a
+crossing against 28, and 32 to 45 for 28 ROIs from one bin (the review of the
+eight-slot change). A threshold of 14 held 25 to 28 cycles in every pattern
+of that review. The resulting depths are listed below and agree with the
+interface specification, section 9.
 
 .. table:: Depths and thresholds
 
    =====================  =====  ===============================================
    Item                   Value  Derivation
    =====================  =====  ===============================================
-   ``full`` threshold     2      Set at the edge after the queue holds 2
-   Match queue            4      Threshold of 2 plus the 2 entries written
+   ``full`` threshold     14     Set at the edge after the queue holds 14
+   Match queue            16     Threshold of 14 plus the 2 entries written
                                  before the first frozen edge
    ROI FIFO per tile      8      Room for the ROIs in the 4 back stages plus
                                  the grant-to-pop round trip, so one tile alone
