@@ -20,11 +20,11 @@ set design(clock_layers)      M4-M6
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline in um, fixed from the first placement: 2,932 um2 of cells and taps
-# after scan insertion and repair, at 58%, with a width that brings the die
-# to 1.40:1. Empty values size the tile from the netlist instead.
-set floorplan(width)          88.992
-set floorplan(height)         60.480
+# Outline in um, fixed from the first placement of the 16-entry match queue:
+# 4,452 um2 of cells and taps after scan insertion and repair, at 58%. Empty
+# values size the tile from the netlist instead.
+set floorplan(width)          108.000
+set floorplan(height)         74.520
 set floorplan(utilization)    0.58
 set floorplan(aspect)         1.45
 set floorplan(margin)         1.08
