@@ -681,11 +681,13 @@ def run_ring():
         outer, inner = build_load(rng, config, 8, 8, outer_total=32)
         link.send(edge + 1, outer, inner)
 
-    # roi_ready low across 24 crossings; the first fills one tile at once
+    # roi_ready low across 24 crossings. The first fills one tile at once,
+    # with 22 inner hits that match three slots each, so that its match queue
+    # reaches the threshold of 14 entries once the ROI FIFO is full.
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 20, 64, hot=(5, 8, 7), outer_total=40)
+    outer, inner = build_load(rng, config, 24, 68, hot=(5, 3, 22), outer_total=40)
     link.send(edge + 1, outer, inner)
     for _ in range(19):
         edge += PERIOD

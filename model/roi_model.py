@@ -548,13 +548,15 @@ def compute_rois(result):
 # queued configuration beat is applied all depend on the pipeline's timing,
 # which the specification bounds but does not fix. The estimate below follows
 # the schedule of the specification with two sets of timing, one quick and one
-# slow; outcomes on which both agree are taken as certain.
+# slow; outcomes on which both agree are taken as certain. A match-queue
+# entry holds one inner hit's matches in a tile, and the threshold counts
+# entries, as the match queue of 16 entries with its threshold of 14 does.
 
 FAST = dict(broadcast_delay=21, crossing_cycles=17, extra_cycles=1,
-            config_cycles=6, threshold=3, fifo=9, back_latency=3,
+            config_cycles=6, threshold=15, fifo=9, back_latency=3,
             merge_latency=2, out_queue=5, tile_delay=1)
 SLOW = dict(broadcast_delay=25, crossing_cycles=20, extra_cycles=4,
-            config_cycles=20, threshold=2, fifo=7, back_latency=6,
+            config_cycles=20, threshold=13, fifo=7, back_latency=6,
             merge_latency=4, out_queue=3, tile_delay=3)
 
 
@@ -646,8 +648,8 @@ def estimate(result, timing, last_edge):
         # tile back parts
         landed = [item for item in tiles_arrival if item[0] <= edge]
         tiles_arrival = [item for item in tiles_arrival if item[0] > edge]
-        for when, tile, seq in landed:
-            tiles_queue[tile].append(seq)
+        for when, tile, seq, count in landed:
+            tiles_queue[tile].append([seq, count])
         for tile in range(BINS):
             done = [item for item in tiles_flight[tile] if item[0] <= edge]
             tiles_flight[tile] = [item for item in tiles_flight[tile] if item[0] > edge]
@@ -655,8 +657,11 @@ def estimate(result, timing, last_edge):
                 tiles_fifo[tile].append(item[1])
             room = timing["fifo"] - len(tiles_fifo[tile]) - len(tiles_flight[tile])
             if tiles_queue[tile] and room > 0:
-                tiles_flight[tile].append((edge + timing["back_latency"],
-                                           tiles_queue[tile].pop(0)))
+                head = tiles_queue[tile][0]
+                tiles_flight[tile].append((edge + timing["back_latency"], head[0]))
+                head[1] -= 1
+                if head[1] == 0:
+                    tiles_queue[tile].pop(0)
         stall_now = stall
         stall = any(full)
         full = [len(queue) >= timing["threshold"] for queue in tiles_queue]
@@ -670,8 +675,7 @@ def estimate(result, timing, last_edge):
         if current is not None and broadcast:
             matches, seq = broadcast.pop(0)
             for tile, count in matches:
-                for _ in range(count):
-                    tiles_arrival.append((edge + timing["tile_delay"], tile, seq))
+                tiles_arrival.append((edge + timing["tile_delay"], tile, seq, count))
             if not broadcast:
                 estimates[seq].finish = edge
                 if current in ring:
