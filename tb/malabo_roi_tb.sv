@@ -168,6 +168,7 @@ module malabo_roi_tb;
     int           latency_crossing = -1;
     int           measure_first = -1;
     int           measure_last = -1;
+    string        measure_figure = "cycles_per_crossing";
     string        test_name;
     string        case_name;
     string        case_folder = "tests/cases";
@@ -286,8 +287,9 @@ module malabo_roi_tb;
                 end
                 OP_LATENCY: latency_crossing = argument;
                 OP_MEASURE: begin
-                    measure_first = argument;
-                    measure_last  = int'(record[79:64]);
+                    measure_first  = argument;
+                    measure_last   = int'(record[79:64]);
+                    measure_figure = record[80] ? "burst_cycles_per_crossing" : "cycles_per_crossing";
                 end
                 OP_END: begin
                     end_edge      = edge_value;
@@ -589,11 +591,18 @@ module malabo_roi_tb;
             fail("stat_err unknown");
             return;
         end
+
+        // A sticky flag's miss is reported once, so that the run still
+        // reaches its final checks and figures.
         for (bit_index = 0; bit_index < 4; bit_index++) begin
-            if (stat_err[bit_index] && !flag_allowed[bit_index])
+            if (stat_err[bit_index] && !flag_allowed[bit_index]) begin
                 fail($sformatf("stat_err[%0d] set without a cause", bit_index));
-            if (!stat_err[bit_index] && flag_due[bit_index] != 0 && edge_value >= flag_due[bit_index])
+                flag_allowed[bit_index] = 1'b1;
+            end
+            if (!stat_err[bit_index] && flag_due[bit_index] != 0 && edge_value >= flag_due[bit_index]) begin
                 fail($sformatf("stat_err[%0d] not set within %0d edges", bit_index, FLAG_EDGES));
+                flag_due[bit_index] = 0;
+            end
             if (!stat_err[bit_index] && flags_before[bit_index] && !reset_before)
                 fail($sformatf("stat_err[%0d] fell without a reset", bit_index));
         end
@@ -691,9 +700,9 @@ module malabo_roi_tb;
             if (measure_start == 0 || crossing_received[measure_last] != crossing_expected[measure_last])
                 fail("measured crossings incomplete");
             else if (span % measured == 0)
-                $display("FIGURE cycles_per_crossing %0d", span / measured);
+                $display("FIGURE %s %0d", measure_figure, span / measured);
             else
-                $display("FIGURE cycles_per_crossing %.2f", real'(span) / real'(measured));
+                $display("FIGURE %s %.2f", measure_figure, real'(span) / real'(measured));
             if (span > RATE_LIMIT * measured)
                 fail($sformatf("%0d cycles for %0d crossings, above %0d a crossing", span,
                                measured, RATE_LIMIT));
