@@ -65,7 +65,8 @@
       "+test=edges",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=burst"
     ]
   },
   "spec": "doc/specification.rst",

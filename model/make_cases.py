@@ -32,6 +32,10 @@ OP_MEASURE = 0x0B
 OP_TRAIN = 0x0C
 OP_END = 0x0F
 
+# figure of a measured window
+FIGURE_WORKLOAD = 0
+FIGURE_BURST = 1
+
 # expectation record kinds
 RECORD_CROSSING = 0x1
 RECORD_ROI = 0x2
@@ -157,8 +161,8 @@ class Link:
     def mark_latency(self, seq):
         self.stimulus.marks.append((OP_LATENCY, seq, 0))
 
-    def mark_measure(self, first, last):
-        self.stimulus.marks.append((OP_MEASURE, first, last))
+    def mark_measure(self, first, last, figure=FIGURE_WORKLOAD):
+        self.stimulus.marks.append((OP_MEASURE, first, last << 240 | figure))
 
 
 # ----------------------------------------------------------------------------
@@ -456,8 +460,8 @@ def stimulus_records(link, result):
         records.append((edge, OP_ROI_READY, stimulus.roi_ready[edge], 0))
     for bit, edge, required in result.flags:
         records.append((edge, OP_FLAG, bit | (4 if required else 0), 0))
-    for op, first, last in stimulus.marks:
-        records.append((1, op, first, last << 240))
+    for op, argument, data in stimulus.marks:
+        records.append((1, op, argument, data))
     records.sort(key=lambda record: record[0])
     records.append((stimulus.end, OP_END, link.watchdog, 0))
     return records
@@ -589,6 +593,233 @@ def run_workload():
         edge += PERIOD
         link.strobe(edge)
     return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Match bursts in one tile
+# ----------------------------------------------------------------------------
+
+BURST_ANGLE = 300
+BURST_TIME = 3
+BURST_MARGIN = 60
+
+
+def burst_slots():
+    """Offsets (phi, time) of eight outer slots from an inner hit that pairs with all.
+
+    Each slot also gets a region of inner-hit offsets that pairs with it
+    alone, given as phi and time ranges. The layout needs a time tolerance
+    of at least 2 and a margin below the angle tolerance.
+    """
+    angle = BURST_ANGLE
+    time = BURST_TIME
+    side = angle - BURST_MARGIN
+    far = (2 * angle - BURST_MARGIN + 1, 2 * angle)
+    corner = (angle + 1, 2 * angle - BURST_MARGIN)
+    return [
+        ((angle, 0), (far, (-time, time))),
+        ((-angle, 0), ((-far[1], -far[0]), (-time, time))),
+        ((0, time), ((-angle, angle), (2 * time, 2 * time))),
+        ((0, -time), ((-angle, angle), (-2 * time, -2 * time))),
+        ((side, time - 1), (corner, (2 * time - 1, 2 * time - 1))),
+        ((side, 1 - time), (corner, (1 - 2 * time, 1 - 2 * time))),
+        ((-side, time - 1), ((-corner[1], -corner[0]), (2 * time - 1, 2 * time - 1))),
+        ((-side, 1 - time), ((-corner[1], -corner[0]), (1 - 2 * time, 1 - 2 * time))),
+    ]
+
+
+# Offsets of an inner hit that leaves out exactly one slot, by the slot's
+# place in burst_slots: the slots at +angle, -angle, +time and -time.
+BURST_SEVEN = {1: (1, 0), 0: (-1, 0), 3: (0, 1), 2: (0, -1)}
+
+
+def burst_crossing(rng, config, heavy, plan, inner_bin=None):
+    """One crossing whose inner hits follow plan in the heavy tile.
+
+    plan holds one item per inner hit in broadcast order: "all" pairs with
+    the eight slots, ("seven", place) with all but one, ("one", place) with
+    one slot alone, "light" with one outer hit of another tile, and "none"
+    with nothing. Inner hits of the heavy tile may come from a neighbouring
+    bin.
+    """
+    if inner_bin is None:
+        inner_bin = heavy
+    layout = burst_slots()
+    for _ in range(400):
+        outer = empty_outer()
+        inner = []
+        wanted = []
+        phi = heavy * 4096 + rng.randrange(2 * BURST_ANGLE + 100, 4096 - 2 * BURST_ANGLE - 100)
+        time = rng.randrange(2 * BURST_TIME, 64 - 2 * BURST_TIME)
+        places = list(range(SLOTS))
+        rng.shuffle(places)
+        for place in places:
+            d_phi, d_time = layout[place][0]
+            outer[heavy].append(Hit(phi + d_phi, rng.randrange(-2000, 2000), time + d_time,
+                                    rng.randrange(4)))
+
+        def hit_at(d_phi, d_time):
+            return Hit(phi + d_phi, rng.randrange(-2000, 2000), time + d_time, rng.randrange(4))
+
+        lights = [b for b in range(BINS) if abs(b - heavy) > 2]
+        rng.shuffle(lights)
+        for item in plan:
+            if item == "all":
+                inner.append((inner_bin, hit_at(0, 0)))
+                wanted.append(SLOTS)
+            elif item[0] == "seven":
+                shift_phi, shift_time = BURST_SEVEN[item[1]]
+                inner.append((inner_bin, hit_at(shift_phi * rng.randint(1, BURST_MARGIN),
+                                                shift_time)))
+                wanted.append(SLOTS - 1)
+            elif item[0] == "one":
+                (phi_low, phi_high), (time_low, time_high) = layout[item[1]][1]
+                inner.append((inner_bin, hit_at(rng.randint(phi_low, phi_high),
+                                                rng.randint(time_low, time_high))))
+                wanted.append(1)
+            elif item == "light":
+                b = lights.pop()
+                anchor = random_outer(rng, b)
+                anchor.time = rng.randrange(4, 60)
+                outer[b].append(anchor)
+                inner.append((b, near(rng, anchor, config, 100, 1)))
+                wanted.append(1)
+            else:
+                b = rng.choice([inner_bin, inner_bin, rng.randrange(BINS)])
+                inner.append((b, random_outer(rng, b)))
+                wanted.append(0)
+
+        # fillers in the other tiles, two beats at most each
+        for b in rng.sample([b for b in range(BINS) if b != heavy], 8):
+            for _ in range(rng.randrange(1, 9 - len(outer[b]))):
+                for _ in range(50):
+                    candidate = random_outer(rng, b)
+                    if not any(paired(config, b, candidate, c, hit) for c, hit in inner):
+                        outer[b].append(candidate)
+                        break
+        counts = [0] * len(inner)
+        for tile, index, slot, word in crossing_rois(config, 0, outer, inner):
+            counts[index] += 1
+        if counts == wanted:
+            return outer, inner
+    raise RuntimeError("no burst crossing for %s" % (plan,))
+
+
+def burst_plan(rng, heavy_items, light=0, first=None):
+    """24 inner hits: the heavy tile's items in order, light pairs and the rest unpaired.
+
+    The heavy items start at position first (random if None) and keep their
+    order; light pairs and unpaired hits fill the other places at random.
+    """
+    rest = ["light"] * light + ["none"] * (INNER_MAX - len(heavy_items) - light)
+    rng.shuffle(rest)
+    if first is None:
+        first = rng.randrange(len(rest) + 1)
+    return rest[:first] + list(heavy_items) + rest[first:]
+
+
+def burst_singles(rng, count):
+    """Items that pair with one slot alone, every slot in turn in random order."""
+    places = list(range(SLOTS)) * ((count + SLOTS - 1) // SLOTS)
+    rng.shuffle(places)
+    return [("one", place) for place in places[:count]]
+
+
+BURST_SEVENS = [("seven", place) for place in (0, 1, 2, 3)]
+
+
+def burst_start(name, seed):
+    """Crossing 0 carries the configuration, crossing 1 a light load."""
+    link = Link(name, seed)
+    rng = link.rng
+    config = random_config(rng, time_tol=BURST_TIME, angle_tol=BURST_ANGLE)
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 8, 8, outer_total=24)
+    link.send(edge + 1, outer, inner)
+    return link, config, edge
+
+
+def burst_send(link, config, edge, crossings, warm=0):
+    """Crossings at the full rate from crossing 2 on, measured after warm of them."""
+    rng = link.rng
+    for heavy, items, light, first, inner_bin in crossings:
+        edge += PERIOD
+        link.strobe(edge)
+        plan = burst_plan(rng, items, light, first)
+        outer, inner = burst_crossing(rng, config, heavy, plan, inner_bin)
+        splits = {heavy: beat_sizes(rng, SLOTS)}
+        link.send(edge + 1, outer, inner, outer_splits=splits)
+    link.mark_measure(2 + warm, 1 + len(crossings), FIGURE_BURST)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+
+
+def run_burst():
+    link, config, edge = burst_start("burst", 1111)
+    rng = link.rng
+    sevens = BURST_SEVENS
+
+    def singles(count):
+        return burst_singles(rng, count)
+
+    # Heavy tile, its items, light pairs in other tiles, the place of the
+    # first item (random when None) and the bin of the heavy tile's inner
+    # hits (its own when None). Tile 12's two bursts in a row, seven-match
+    # hits late in one crossing and 21 matched hits early in the next, take
+    # its match queue past the threshold to all 16 entries.
+    crossings = [
+        (5, ["all"] + singles(1), 0, 0, None),
+        (5, ["all"] + singles(1), 0, 0, None),
+        (5, ["all"] + singles(20), 0, 0, None),
+        (5, sevens, 0, 0, None),
+        (0, ["all"] + singles(1), 0, None, None),
+        (0, ["all"] + singles(20), 0, 1, None),
+        (15, sevens, 0, None, None),
+        (15, ["all"] + singles(1), 0, 22, None),
+        (9, ["all"] + singles(20), 0, 3, 10),
+        (9, ["all"] + singles(20), 0, 0, 8),
+        (3, ["all"] + singles(1), 10, None, None),
+        (12, sevens, 0, 18, None),
+        (12, ["all"] + singles(20), 0, 0, None),
+        (7, ["all"] + singles(16), 4, 2, None),
+        (1, sevens[:3], 7, None, 0),
+        (14, ["all"] + singles(20), 0, 3, 15),
+        (6, ["all"] + singles(1), 0, 11, 5),
+        (10, sevens, 0, 20, None),
+        (2, ["all"] + singles(1) + sevens[:2], 5, None, None),
+        (0, sevens, 0, 0, 1),
+        (15, ["all"] + singles(20), 0, 1, 14),
+        (8, ["all"] + singles(1), 0, None, None),
+        (11, ["all", "all", "all"] + singles(4), 0, 4, None),
+        (4, ["all"] + singles(20), 0, 0, None),
+        (13, sevens, 0, 10, None),
+        (5, ["all"] + singles(1), 0, 0, None),
+    ]
+    burst_send(link, config, edge, crossings)
+    return link, finish(link)
+
+
+def run_burst_tile():
+    """One tile alternates the two 28-ROI bursts, seven-match hits late in a
+    crossing and an 8-match hit with 20 singles early in the next.
+
+    The testbench's sign-off list is full at twelve runs, so this run is not
+    in it. On the match queue of 16 entries it fails: the early burst's
+    single-match entries fill the queue, which then holds too little work to
+    cover the unpaired hits ahead of the next late burst.
+    """
+    link, config, edge = burst_start("burst_tile", 1212)
+    rng = link.rng
+    crossings = []
+    for step in range(12):
+        crossings.append((5, BURST_SEVENS, 0, 18, None))
+        crossings.append((5, ["all"] + burst_singles(rng, 20), 0, 0, None))
+    burst_send(link, config, edge, crossings, warm=4)
+    return link, finish(link, expect_drops=True)
 
 
 # ----------------------------------------------------------------------------
@@ -1543,6 +1774,8 @@ RUNS = {
     "random_1": lambda: run_random(1),
     "random_2": lambda: run_random(2),
     "random_3": lambda: run_random(3),
+    "burst": run_burst,
+    "burst_tile": run_burst_tile,
 }
 
 
