@@ -27,9 +27,9 @@ set design(clock_layers)      M4-M7
 # it, which 72 rows could not carry, and the west block gives up width.
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
-set floorplan(west_width)     25.0
+set floorplan(west_width)     18.144
 set floorplan(tile_channel)   5.0
-set floorplan(spine_rows)     78
+set floorplan(spine_rows)     70
 set floorplan(spine_channel)  8.1
 set floorplan(east_channel)   5.0
 set floorplan(macro_halo)     1.08
@@ -51,9 +51,9 @@ set floorplan(centre_cells)   {^(broadcast|stall_source|arbiter)\.}
 set floorplan(column_cells)   {^load_rows\.}
 set floorplan(column_levels)  3
 set floorplan(column_pins)    {^ld_}
-set floorplan(output_cells)   {^roi_output\.(roi_data|roi_valid|head_valid)}
+set floorplan(output_cells)   {^(roi_output\.(roi_data|roi_valid|head_valid)|errors\.stat_err)}
 set floorplan(output_levels)  2
-set floorplan(output_density) 0.60
+set floorplan(output_density) 0.65
 set floorplan(region_density) 0.30
 
 # Register files: outer stack north of the spine, inner stack south of it,
@@ -121,6 +121,7 @@ set scan(enable)              scan_en
 set scan(strips)              2
 set scan(balance)             1.5
 set scan(buffer)              BUFx2_ASAP7_75t_R
+set scan(tail_height)         5.4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -136,6 +137,13 @@ set place(setup_margin)       0
 set place(seed)               1
 set place(keep_resize)        0.0
 set place(layer_adjustment)   0.25
+
+# rst_n enters at the south-west corner and clears the ROI output register at
+# the east end, 650 um away, within its input budget of 355 ps only on M6
+# and M7.
+set place(upper_from)         {rst_n}
+set place(upper_to)           {roi_output.roi_valid*/D roi_output.head_valid*/D errors.stat_err*/D}
+set place(upper_layers)       M6-M7
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -17,6 +17,28 @@ read_constraints $::env(LAYOUT_SDC)
 set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 
 # ----------------------------------------------------------------------------
+# Upper-layer nets
+# ----------------------------------------------------------------------------
+
+# The nets of the paths from a far port to its registers are kept on the
+# upper layers, where the repair buffers them at the lower resistance that
+# their routes will have. The repair's buffers take the range over.
+if {[info exists place(upper_from)]} {
+    set upper_nets {}
+    foreach path [find_timing_paths -from [get_ports $place(upper_from)] \
+            -to [get_pins $place(upper_to)] -group_path_count 100 -endpoint_path_count 4] {
+        foreach point [get_property $path points] {
+            set net [get_nets -quiet -of_objects [get_property $point pin]]
+            if {[llength $net] == 1 && [lsearch -exact $upper_nets [get_full_name $net]] < 0} {
+                lappend upper_nets [get_full_name $net]
+            }
+        }
+    }
+    set_net_routing -layers $place(upper_layers) [get_nets $upper_nets]
+    puts "Upper-layer nets on $place(upper_layers): [llength $upper_nets] ($upper_nets)"
+}
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 

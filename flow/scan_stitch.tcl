@@ -238,8 +238,23 @@ if {$design(top) ne "roi_tile"} {
             $tile_output connect $tile_net
             set order [concat [list $exit($chain)] \
                 [snake_order [lindex $halves $half] $scan(strips)] [list $tail($chain)]]
-            drive_port [stitch $order $tile_net] "scan_out\[$chain\]" $buffer_master
+            set driver($chain) [drive_port [stitch $order $tile_net] "scan_out\[$chain\]" $buffer_master]
             puts "Scan chain $chain: 2 top flops, [$tile_inst getName] chain $half, [llength $order] top flops"
         }
+    }
+
+    # The tail flops and port drivers are held in a region at the foot of the
+    # west block. Left free, the timed placement drew a tail flop into the
+    # spine, 330 um from its port, and the repair did not buffer that net.
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block scan_tails]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region \
+        [expr {round($floorplan(margin) * $dbu)}] [expr {round($floorplan(margin) * $dbu)}] \
+        [expr {round(($floorplan(margin) + $floorplan(west_width)) * $dbu)}] \
+        [expr {round(($floorplan(margin) + $scan(tail_height)) * $dbu)}]
+    for {set chain 0} {$chain < $scan(chains)} {incr chain} {
+        $region addInst $tail($chain)
+        $region addInst $driver($chain)
     }
 }
