@@ -27,9 +27,9 @@ set design(clock_layers)      M4-M7
 # it, which 72 rows could not carry, and the west block gives up width.
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
-set floorplan(west_width)     18.144
+set floorplan(west_width)     15.12
 set floorplan(tile_channel)   5.0
-set floorplan(spine_rows)     70
+set floorplan(spine_rows)     78
 set floorplan(spine_channel)  8.1
 set floorplan(east_channel)   5.0
 set floorplan(macro_halo)     1.08
@@ -53,7 +53,7 @@ set floorplan(column_levels)  3
 set floorplan(column_pins)    {^ld_}
 set floorplan(output_cells)   {^(roi_output\.(roi_data|roi_valid|head_valid)|errors\.stat_err)}
 set floorplan(output_levels)  2
-set floorplan(output_density) 0.65
+set floorplan(output_density) 0.60
 set floorplan(region_density) 0.30
 
 # Register files: outer stack north of the spine, inner stack south of it,
