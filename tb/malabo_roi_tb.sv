@@ -15,6 +15,7 @@ module malabo_roi_tb;
     localparam int CROSSING_MAX = 8192;
     localparam int BEAT_MAX     = 4096;
     localparam int EVENT_MAX    = 2048;
+    localparam int WINDOW_MAX   = 4;
     localparam int ERROR_LIMIT  = 20;
     localparam int QUIET_EDGES  = 200;
 
@@ -166,9 +167,15 @@ module malabo_roi_tb;
     int           end_edge;
     int           watchdog_edge;
     int           latency_crossing = -1;
-    int           measure_first = -1;
-    int           measure_last = -1;
-    string        measure_figure = "cycles_per_crossing";
+
+    // measured windows of crossings
+    int           window_first  [WINDOW_MAX];
+    int           window_last   [WINDOW_MAX];
+    string        window_figure [WINDOW_MAX];
+    int           window_start  [WINDOW_MAX];
+    int           window_other  [WINDOW_MAX];
+    int           windows;
+
     string        test_name;
     string        case_name;
     string        case_folder = "tests/cases";
@@ -226,6 +233,7 @@ module malabo_roi_tb;
         beat_count   = '{0, 0};
         low_count    = '{0, 0};
         end_edge     = 0;
+        windows      = 0;
 
         $readmemh({case_folder, "/", case_name, ".stim.hex"}, stim_mem);
         $readmemh({case_folder, "/", case_name, ".expect.hex"}, expect_mem);
@@ -287,9 +295,14 @@ module malabo_roi_tb;
                 end
                 OP_LATENCY: latency_crossing = argument;
                 OP_MEASURE: begin
-                    measure_first  = argument;
-                    measure_last   = int'(record[79:64]);
-                    measure_figure = record[80] ? "burst_cycles_per_crossing" : "cycles_per_crossing";
+                    if (windows < WINDOW_MAX) begin
+                        window_first[windows]  = argument;
+                        window_last[windows]   = int'(record[79:64]);
+                        window_figure[windows] = figure_name(record[81:80]);
+                        window_start[windows]  = 0;
+                        window_other[windows]  = 0;
+                    end
+                    windows++;
                 end
                 OP_END: begin
                     end_edge      = edge_value;
@@ -353,7 +366,7 @@ module malabo_roi_tb;
             end
         end
         if (reset_count >= EVENT_MAX || strobe_count >= EVENT_MAX || orbit_count >= EVENT_MAX
-                || trains >= EVENT_MAX
+                || trains >= EVENT_MAX || windows > WINDOW_MAX
                 || ready_count >= EVENT_MAX || flag_count >= EVENT_MAX
                 || low_count[0] >= EVENT_MAX || low_count[1] >= EVENT_MAX
                 || beat_count[0] >= BEAT_MAX || beat_count[1] >= BEAT_MAX
@@ -362,6 +375,14 @@ module malabo_roi_tb;
         $display("case %s: %0d edges, %0d crossings, %0d ROIs, %0d outer and %0d inner beats",
                  case_name, end_edge, crossing_count, roi_count, beat_count[0], beat_count[1]);
     endtask
+
+    function automatic string figure_name(input logic [1:0] code);
+        case (code)
+            2'd1:    return "burst_cycles_per_crossing";
+            2'd2:    return "tile_burst_cycles_per_crossing";
+            default: return "cycles_per_crossing";
+        endcase
+    endfunction
 
     function automatic int roi_key(input logic [255:0] word);
         return int'({word[235:224], word[239:236], word[244:242], word[249:245]});
@@ -391,8 +412,6 @@ module malabo_roi_tb;
     logic [255:0] roi_held_word;
     int   last_transfer = 0;
     int   latency = -1;
-    int   measure_start = 0;
-    int   measure_other = 0;
     int   tile_order [16];
 
     function automatic logic [255:0] beat_data(input int stream);
@@ -518,15 +537,15 @@ module malabo_roi_tb;
         crossing_received[crossing]++;
         crossing_last[crossing] = edge_value;
 
-        // throughput window: from the first ROI of the first measured crossing
+        // throughput windows: from the first ROI of the first measured crossing
         // to the last ROI of the last, less the ROIs of other crossings in it
-        if (measure_first >= 0) begin
-            if (crossing == measure_first && measure_start == 0)
-                measure_start = edge_value;
-            if (measure_start != 0
-                    && crossing_received[measure_last] < crossing_expected[measure_last]
-                    && (crossing < measure_first || crossing > measure_last))
-                measure_other++;
+        for (int window = 0; window < windows; window++) begin
+            if (crossing == window_first[window] && window_start[window] == 0)
+                window_start[window] = edge_value;
+            if (window_start[window] != 0
+                    && crossing_received[window_last[window]] < crossing_expected[window_last[window]]
+                    && (crossing < window_first[window] || crossing > window_last[window]))
+                window_other[window]++;
         end
         if (crossing_close[crossing] == 0 || crossing_close[crossing] >= edge_value)
             fail($sformatf("ROI of crossing %0d before the crossing closed", crossing));
@@ -655,6 +674,7 @@ module malabo_roi_tb;
         int stream;
         int span;
         int measured;
+        int last;
         missing = 0;
         for (int crossing = 0; crossing < crossing_count; crossing++) begin
             case (crossing_outcome[crossing])
@@ -694,15 +714,16 @@ module malabo_roi_tb;
                     fail($sformatf("ROI latency %0d, the idle schedule gives %0d", latency, IDLE_LATENCY));
             end
         end
-        if (measure_first >= 0) begin
-            measured = measure_last - measure_first + 1;
-            span = crossing_last[measure_last] - measure_start + 1 - measure_other;
-            if (measure_start == 0 || crossing_received[measure_last] != crossing_expected[measure_last])
-                fail("measured crossings incomplete");
+        for (int window = 0; window < windows; window++) begin
+            last = window_last[window];
+            measured = last - window_first[window] + 1;
+            span = crossing_last[last] - window_start[window] + 1 - window_other[window];
+            if (window_start[window] == 0 || crossing_received[last] != crossing_expected[last])
+                fail($sformatf("measured crossings %0d to %0d incomplete", window_first[window], last));
             else if (span % measured == 0)
-                $display("FIGURE %s %0d", measure_figure, span / measured);
+                $display("FIGURE %s %0d", window_figure[window], span / measured);
             else
-                $display("FIGURE %s %.2f", measure_figure, real'(span) / real'(measured));
+                $display("FIGURE %s %.2f", window_figure[window], real'(span) / real'(measured));
             if (span > RATE_LIMIT * measured)
                 fail($sformatf("%0d cycles for %0d crossings, above %0d a crossing", span,
                                measured, RATE_LIMIT));
