@@ -35,6 +35,7 @@ OP_END = 0x0F
 # figure of a measured window
 FIGURE_WORKLOAD = 0
 FIGURE_BURST = 1
+FIGURE_TILE_BURST = 2
 
 # expectation record kinds
 RECORD_CROSSING = 0x1
@@ -742,20 +743,29 @@ def burst_start(name, seed):
     return link, config, edge
 
 
-def burst_send(link, config, edge, crossings, warm=0):
-    """Crossings at the full rate from crossing 2 on, measured after warm of them."""
+def burst_send(link, config, edge, crossings, figure, warm=0):
+    """Crossings at the full rate, measured after warm of them; returns the last strobe."""
     rng = link.rng
-    for heavy, items, light, first, inner_bin in crossings:
+    first = len(link.stimulus.strobe_edges)
+    for heavy, items, light, place, inner_bin in crossings:
         edge += PERIOD
         link.strobe(edge)
-        plan = burst_plan(rng, items, light, first)
+        plan = burst_plan(rng, items, light, place)
         outer, inner = burst_crossing(rng, config, heavy, plan, inner_bin)
         splits = {heavy: beat_sizes(rng, SLOTS)}
         link.send(edge + 1, outer, inner, outer_splits=splits)
-    link.mark_measure(2 + warm, 1 + len(crossings), FIGURE_BURST)
-    for _ in range(2):
-        edge += PERIOD
-        link.strobe(edge)
+    link.mark_measure(first + warm, first + len(crossings) - 1, figure)
+    return edge
+
+
+def burst_alternation(rng, heavy, place, count):
+    """One tile alternates the two 28-ROI bursts: four seven-match hits from
+    place on, then an 8-match hit and 20 singles first in the next crossing."""
+    crossings = []
+    for step in range(count // 2):
+        crossings.append((heavy, BURST_SEVENS, 0, place, None))
+        crossings.append((heavy, ["all"] + burst_singles(rng, 20), 0, 0, None))
+    return crossings
 
 
 def run_burst():
@@ -768,7 +778,7 @@ def run_burst():
 
     # Heavy tile, its items, light pairs in other tiles, the place of the
     # first item (random when None) and the bin of the heavy tile's inner
-    # hits (its own when None). Tile 12's two bursts in a row, seven-match
+    # hits (its own when None). Tile 10's two bursts in a row, seven-match
     # hits late in one crossing and 21 matched hits early in the next, take
     # its match queue past the threshold to all 16 entries.
     crossings = [
@@ -780,11 +790,11 @@ def run_burst():
         (0, ["all"] + singles(20), 0, 1, None),
         (15, sevens, 0, None, None),
         (15, ["all"] + singles(1), 0, 22, None),
-        (9, ["all"] + singles(20), 0, 3, 10),
-        (9, ["all"] + singles(20), 0, 0, 8),
+        (9, ["all"] + singles(20), 0, 3, 8),
         (3, ["all"] + singles(1), 10, None, None),
-        (12, sevens, 0, 18, None),
-        (12, ["all"] + singles(20), 0, 0, None),
+        (10, sevens, 0, 18, None),
+        (10, ["all"] + singles(20), 0, 0, None),
+        (12, ["all"] + singles(20), 0, 0, 11),
         (7, ["all"] + singles(16), 4, 2, None),
         (1, sevens[:3], 7, None, 0),
         (14, ["all"] + singles(20), 0, 3, 15),
@@ -799,13 +809,21 @@ def run_burst():
         (13, sevens, 0, 10, None),
         (5, ["all"] + singles(1), 0, 0, None),
     ]
-    burst_send(link, config, edge, crossings)
+    edge = burst_send(link, config, edge, crossings, FIGURE_BURST)
+
+    # Tile 2 alternates the two 28-ROI bursts with the seven-match hits from
+    # place 6, the latest that its match queue of 16 entries carries at 28
+    # cycles a crossing; every crossing after the first four is measured.
+    edge = burst_send(link, config, edge, burst_alternation(rng, 2, 6, 24), FIGURE_TILE_BURST,
+                      warm=4)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
     return link, finish(link)
 
 
 def run_burst_tile():
-    """One tile alternates the two 28-ROI bursts, seven-match hits late in a
-    crossing and an 8-match hit with 20 singles early in the next.
+    """The alternation of one tile with the seven-match hits from place 18.
 
     The testbench's sign-off list is full at twelve runs, so this run is not
     in it. On the match queue of 16 entries it fails: the early burst's
@@ -813,12 +831,11 @@ def run_burst_tile():
     cover the unpaired hits ahead of the next late burst.
     """
     link, config, edge = burst_start("burst_tile", 1212)
-    rng = link.rng
-    crossings = []
-    for step in range(12):
-        crossings.append((5, BURST_SEVENS, 0, 18, None))
-        crossings.append((5, ["all"] + burst_singles(rng, 20), 0, 0, None))
-    burst_send(link, config, edge, crossings, warm=4)
+    edge = burst_send(link, config, edge, burst_alternation(link.rng, 5, 18, 24),
+                      FIGURE_TILE_BURST, warm=4)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
     return link, finish(link, expect_drops=True)
 
 
