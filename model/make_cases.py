@@ -1546,7 +1546,8 @@ def run_edges():
     # Products at and next to the rounding point. The four layers share one
     # coefficient per coordinate, and each inner hit's differences put the
     # product's fraction at one half or within 64 of it, so that a lost or
-    # extra carry below bit 12 moves the rounded result.
+    # extra carry below bit 12 moves the rounded result. Every tile takes
+    # three inner hits under each pair of coefficients.
     config = config.copy()
     config.half_phi = [rng.randrange(4096) for _ in range(4)]
     config.half_z = [rng.randrange(2048) for _ in range(4)]
@@ -1556,17 +1557,19 @@ def run_edges():
         config.coef_phi = [signed((rng.randrange(-8192, 8192) | 1) << shift_phi, 14)] * 4
         config.coef_z = [signed((rng.randrange(-8192, 8192) | 1) << shift_z, 14)] * 4
         configure(config)
-        outer = empty_outer()
-        inner = []
-        for position, b in enumerate(rng.sample(range(BINS), 8) * 3):
-            if position < 8:
-                outer[b].append(Hit(b * 4096 + 2048, 0, 32, rng.randrange(4)))
-            anchor = outer[b][0]
-            d_phi = near_half(rng, config.coef_phi[0], 4095)
-            d_z = near_half(rng, config.coef_z[0], 2047)
-            inner.append((b, Hit(anchor.phi - d_phi, -d_z, rng.randrange(64), rng.randrange(4))))
-        crossing(outer, inner)
-        edge += 80
+        bins = rng.sample(range(BINS), BINS)
+        for half in (bins[:8], bins[8:]):
+            outer = empty_outer()
+            inner = []
+            for position, b in enumerate(half * 3):
+                if position < 8:
+                    outer[b].append(Hit(b * 4096 + 2048, 0, 32, rng.randrange(4)))
+                anchor = outer[b][0]
+                d_phi = near_half(rng, config.coef_phi[0], 4095)
+                d_z = near_half(rng, config.coef_z[0], 2047)
+                inner.append((b, Hit(anchor.phi - d_phi, -d_z, rng.randrange(64), rng.randrange(4))))
+            crossing(outer, inner)
+            edge += 80
 
     # tolerance limits, and fine times at both ends of their range
     config = random_config(rng, time_tol=5, angle_tol=100)
