@@ -15,3 +15,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 011,roi_tile,route,synthesis of run 008,0.0,0.0,9.8,0.0,0,3189.2,17784,63.4,011_tile_route.rst
 011,roi_tile,route with port buffers,synthesis of run 008,0.0,0.0,7.5,0.0,0,3237.3,18357,64.4,011_tile_route.rst
 013,malabo_roi,flat timing of both levels,routed netlists of runs 011 and 012,10.6,,8.0,,,,,,013_own_checks.rst
+014,malabo_roi,placement,synthesis of the build at 1328cb3,0.0,0.0,,0.3,,5418.5,30379,51.4,014_top_queue16.rst
+014,malabo_roi,route,synthesis of the build at 1328cb3,-102.9,-2293.5,8.4,0.4,0,6416.1,,,014_top_queue16.rst
