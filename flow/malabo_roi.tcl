@@ -24,7 +24,8 @@ set design(clock_layers)      M4-M7
 # outline, the spine band between rows 2 and 3, and the west block. The
 # west block and the spine hold the top's cells and the register files at
 # 52%, measured at placement. The spine keeps 78 rows for the wires along
-# it, which 72 rows could not carry, and the west block gives up width.
+# it, which 72 rows could not carry and 70 rows of the larger tile left the
+# router unable to close at its east end, and the west block gives up width.
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
 set floorplan(west_width)     15.12
@@ -138,9 +139,9 @@ set place(seed)               1
 set place(keep_resize)        0.0
 set place(layer_adjustment)   0.25
 
-# rst_n enters at the south-west corner and clears the ROI output register at
-# the east end, 650 um away, within its input budget of 355 ps only on M6
-# and M7.
+# rst_n enters at the south-west corner and clears the ROI output and error
+# registers at the east end, 650 um away. After its input delay of 355 ps
+# the path meets at placement only on M6 and M7.
 set place(upper_from)         {rst_n}
 set place(upper_to)           {roi_output.roi_valid*/D roi_output.head_valid*/D errors.stat_err*/D}
 set place(upper_layers)       M6-M7
