@@ -205,6 +205,12 @@ wires add. The hold repair at global route added 5,544 buffers in the kept
 route. The routed top also has 13 pins over the slew limit of 320 ps at SS, the worst 509.3 ps at ``_30888_/A``,
 among them QN pins of the output queue's spare entries.
 
+A variant that estimates the signal wires of the placement and the tree on
+M2 instead of the platform's average was tried from the kept settings. It
+placed at -22.3 ps, the repair after the tree ended at -190.7 ps and the one
+after global route at -130.0 ps (TNS -10,693.5 ps), no better than the kept
+flow, so its route was stopped and the change was not kept.
+
 The picture is ``014_top_placement.png``, drawn from the placed DEF.
 
 7 Not checked
