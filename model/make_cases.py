@@ -888,14 +888,17 @@ def run_stalls():
             # a ninth and later outer hits of one bin dropped under stalls
             outer, inner = build_load(rng, config, 8, 6, outer_total=40)
             overfill(rng, config, outer, inner, rng.choice([9, 10, 12]), splits)
+        elif k in (7, 15):
+            # roi_ready low while 20 hits of one tile are broadcast, three
+            # matches each, so that its match queue reaches the threshold
+            hot_bin = rng.randrange(16)
+            outer, inner = build_load(rng, config, 24, 62, hot=(hot_bin, 3, 20), outer_total=96)
+            link.ready(edge + 45, 0)
+            link.ready(edge + 105, 1)
         else:
             hot_bin = rng.randrange(16)
             outer, inner = build_load(rng, config, 20, 28, hot=(hot_bin, 8, 3), outer_total=96)
-            if k in (7, 15):
-                link.ready(edge + 3, 0)
-                link.ready(edge + 43, 1)
-            else:
-                stall_bursts(link, edge, edge + PERIOD, 8, 3)
+            stall_bursts(link, edge, edge + PERIOD, 8, 3)
         link.send(edge + 1, outer, inner, outer_splits=splits, interleave=phase == 2)
 
     # one-cycle stalls at every offset from a strobe
@@ -1008,7 +1011,7 @@ def run_config():
     edge += period
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 12, 40, hot=(9, 6, 6), outer_total=16)
+    outer, inner = build_load(rng, config, 24, 62, hot=(9, 3, 20), outer_total=16)
     link.send(edge + 1, outer, inner)
     stalled = [
         [(0x0A, 77), (0x12, 0x1234), (0x0B, 0x07FF), (0x30, 0)],
@@ -1410,7 +1413,7 @@ def run_resets():
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 12, 40, hot=(6, 6, 6), outer_total=40)
+    outer, inner = build_load(rng, config, 24, 62, hot=(6, 3, 20), outer_total=40)
     link.send(edge + 1, outer, inner)
     traffic(3)
     reset = edge + 20
@@ -1607,15 +1610,16 @@ def run_edges():
     crossing(outer, inner)
 
     # Every slot of every tile meets runs of inner hits in a row, four in
-    # the first pass and seven in the second, with the outer flags of the
+    # the first pass and sixteen in the second, with the outer flags of the
     # second pass the complement of the first. Each match-queue entry so
     # carries every slot with both flag values, and in the second pass the
-    # queue sits full behind a stall with its head at every entry in turn.
+    # queue fills to its threshold behind a stall while its head passes
+    # every entry.
     config = random_config(rng, time_tol=8, angle_tol=800)
     configure(config)
     flags = [[rng.randrange(4) for _ in range(SLOTS)] for _ in range(BINS)]
     centres = []
-    for flip, run, width in ((0, 4, 6), (3, 7, 3)):
+    for flip, run, width in ((0, 4, 6), (3, 16, 1)):
         tiles = list(range(BINS))
         rng.shuffle(tiles)
         for first in range(0, BINS, width):
