@@ -96,13 +96,11 @@ yet is marked so.
           figure.
    =====  ==================================  ========  ==============================  ===========================
 
-The fix of DR-9 is not yet seen in the layout. Synthesis merges the ORs of
-the four column stages into one gate per ROI bit at the output queue's input,
-so in the placement of run 010 several ROI words cross part of the spine, and
-the global route of that placement ends 931 tracks over the adjusted
-capacity. The Malabo-ROI specification, section 6.3, gives the figures. A
-synthesis setting that keeps each column stage as a module with its own OR
-was tried in run 014 and goes in with the fix of DR-14.
+The fix of DR-9 was first lost in synthesis, which merged the ORs of the
+four column stages into one gate per ROI bit at the output queue's input, so
+that in the placement of run 010 several ROI words crossed part of the spine.
+Synthesis now keeps each column stage as a module with its own OR. The
+Malabo-ROI specification, section 6.3, gives the figures.
 
 
 2 Review of the eight-slot change
@@ -118,15 +116,14 @@ the change. The findings are listed below.
    =====  ==================================  ========  ==============================  ===========================
    ID     Failing case                        Severity  Fix                             Covered by
    =====  ==================================  ========  ==============================  ===========================
-   DR-14  One inner hit of bin 5 pairs with   high      Open. A match queue of 16 with  Burst run of the testbench,
-          all eight slots every crossing and            a threshold of 14 keeps the     to be added with the fix:
-          the next also pairs. With a queue             front broadcasting while the    not yet run on this design
-          of 4 and a threshold of 2 the                 busy tile drains. Run 014
-          stall freezes every tile, and a               built it: the tile routes
-          crossing takes 31 to 32 cycles                clean at 108.0 x 74.5 um, and
-          against 28 (32 to 45 for 28 ROIs              the larger top misses setup
-          from one bin).                                by 102.9 ps, so the design
-                                                        keeps the queue of 4 for now.
+   DR-14  One inner hit of bin 5 pairs with   high      The match queue is 16 deep      ``+test=burst``
+          all eight slots every crossing and            with a threshold of 14, so the
+          the next also pairs. With a queue             front keeps broadcasting while
+          of 4 and a threshold of 2 the                 the busy tile drains.
+          stall freezes every tile, and a
+          crossing takes 31 to 32 cycles
+          against 28 (32 to 45 for 28 ROIs
+          from one bin).
    DR-15  An inner hit that pairs with all    low       The interface specification     ``+test=edges`` (slot order
           eight slots gives its last ROI 18             limits the first ROI of an      of one hit's ROIs),
           edges after its broadcast, past               inner hit, and states that      ``+test=workload``
@@ -137,13 +134,6 @@ the change. The findings are listed below.
           so 128 places for 96 hits is no               eight per bin and no longer
           guarantee for a bin.                          argue from the total.
    =====  ==================================  ========  ==============================  ===========================
-
-A testbench run written for this finding (on the trial of run 014) gives
-36 cycles a crossing with the queue of 4 and 27.12 with the queue of 16 over
-the reviewer's patterns, but one tile alternating two bursts of 28 ROIs still
-takes 33.40 cycles with the queue of 16, and 28 with a queue of 32 and a
-threshold of 30 in a scratch build. The depth of the fix is therefore not
-settled.
 
 The reviewer also checked the five outer macros and their write masks across
 macro boundaries, the 297-wire load bus, the 4-bit slot counts, the outline

@@ -368,10 +368,10 @@ turn into ROIs at one per cycle.
    =====================  =======  =========================================
    Item                   Value    Derivation
    =====================  =======  =========================================
-   Match queue            4        Threshold 2 plus the two entries that can
-                                   arrive before the first frozen edge
-   ``full`` threshold     2        ``full`` is set at the edge after the
-                                   queue holds 2 entries
+   Match queue            16       Threshold 14 plus the two entries that
+                                   can arrive before the first frozen edge
+   ``full`` threshold     14       ``full`` is set at the edge after the
+                                   queue holds 14 entries
    ROI FIFO per tile      8        Four back stages in flight plus the
                                    grant-to-pop round trip, so one tile alone
                                    can keep the ROI port busy

@@ -325,25 +325,26 @@ are dropped whole by the rule of the interface specification, section 5.4.
 4.2 Depths and thresholds
 -------------------------
 
-The depths of the match queue and the FIFOs follow from the freeze timing.
-When a tile's queue holds 2 entries after edge e, ``full`` is set at edge e+1,
-the stall register at edge e+2, and the front part is frozen from edge e+3.
-Entries can still be written at edges e+1 and e+2, one a cycle. The resulting
-depths are listed below and agree with the interface specification, section 9.
-These depths are safe but too small for bursts of matches in one tile. An
-inner hit that pairs with all eight slots holds the head of its queue for
-eight cycles while the front keeps writing, so the threshold of 2 stalls
-every tile and a crossing can take 31 to 45 cycles (finding DR-14 of the
-Malabo-ROI design review record). A queue of 16 with a threshold of 14 is
-the fix, and run 014 gives its layout so far.
+The depths of the match queue and the FIFOs follow from the freeze timing
+and from bursts of matches in one tile. When a tile's queue holds 14 entries
+after edge e, ``full`` is set at edge e+1, the stall register at edge e+2, and
+the front part is frozen from edge e+3. Entries can still be written at edges
+e+1 and e+2, one a cycle. The threshold itself is set by bursts. An inner hit
+that pairs with all eight slots holds the head of its queue for eight cycles,
+and the front keeps writing one entry a cycle meanwhile, so a threshold of 2
+stalled every tile for a single such hit and its neighbour: 31 to 32 cycles a
+crossing against 28, and 32 to 45 for 28 ROIs from one bin (the review of the
+eight-slot change). A threshold of 14 held 25 to 28 cycles in every pattern
+of that review. The resulting depths are listed below and agree with the
+interface specification, section 9.
 
 .. table:: Depths and thresholds
 
    =====================  =====  ===============================================
    Item                   Value  Derivation
    =====================  =====  ===============================================
-   ``full`` threshold     2      Set at the edge after the queue holds 2
-   Match queue            4      Threshold of 2 plus the 2 entries written
+   ``full`` threshold     14     Set at the edge after the queue holds 14
+   Match queue            16     Threshold of 14 plus the 2 entries written
                                  before the first frozen edge
    ROI FIFO per tile      8      Room for the ROIs in the 4 back stages plus
                                  the grant-to-pop round trip, so one tile alone
@@ -831,15 +832,11 @@ outline below is that of runs 009 and 010, to be confirmed at RTL freeze.
    Global route at placement                   Tile 1 track and top 931        009, 010
                                                tracks over the adjusted
                                                capacity
-   Global route overflow of the routed top     0.7% of the die above 100%,     012
-                                               tightest 119%, router clean
-   Routed slack in sign-off, setup and hold    Tile +9.6 and +7.5 ps, top      011, 012
-                                               +15.5 and +6.1 ps
-   Clock insertion delay and skew, flat        533.8 ps and 81.4 ps            015
+   Global route overflow of the routed top     Not yet run
+   Clock insertion delay and skew, flat        Not yet run (no clock tree)
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
    ``roi_latency``                             11 edges                        ``+test=workload``
-   Static IR drop, sign-off                    Tile 0.21%, top 9.50% VDD and   011, 012
-                                               9.82% VSS (over its 2.5%)
+   Static IR drop, top and tile, sign-off      Not yet run
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out the taps. The static drop was estimated

@@ -24,10 +24,11 @@ set design(clock_layers)      M4-M7
 # outline, the spine band between rows 2 and 3, and the west block. The
 # west block and the spine hold the top's cells and the register files at
 # 52%, measured at placement. The spine keeps 78 rows for the wires along
-# it, which 72 rows could not carry, and the west block gives up width.
+# it, which 72 rows could not carry and 70 rows of the larger tile left the
+# router unable to close at its east end, and the west block gives up width.
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
-set floorplan(west_width)     25.0
+set floorplan(west_width)     15.12
 set floorplan(tile_channel)   5.0
 set floorplan(spine_rows)     78
 set floorplan(spine_channel)  8.1
@@ -51,7 +52,7 @@ set floorplan(centre_cells)   {^(broadcast|stall_source|arbiter)\.}
 set floorplan(column_cells)   {^load_rows\.}
 set floorplan(column_levels)  3
 set floorplan(column_pins)    {^ld_}
-set floorplan(output_cells)   {^roi_output\.(roi_data|roi_valid|head_valid)}
+set floorplan(output_cells)   {^(roi_output\.(roi_data|roi_valid|head_valid)|errors\.stat_err)}
 set floorplan(output_levels)  2
 set floorplan(output_density) 0.60
 set floorplan(region_density) 0.30
@@ -121,6 +122,7 @@ set scan(enable)              scan_en
 set scan(strips)              2
 set scan(balance)             1.5
 set scan(buffer)              BUFx2_ASAP7_75t_R
+set scan(tail_height)         5.4
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -136,6 +138,13 @@ set place(setup_margin)       0
 set place(seed)               1
 set place(keep_resize)        0.0
 set place(layer_adjustment)   0.25
+
+# rst_n enters at the south-west corner and clears the ROI output and error
+# registers at the east end, 650 um away. After its input delay of 355 ps
+# the path meets at placement only on M6 and M7.
+set place(upper_from)         {rst_n}
+set place(upper_to)           {roi_output.roi_valid*/D roi_output.head_valid*/D errors.stat_err*/D}
+set place(upper_layers)       M6-M7
 
 # ----------------------------------------------------------------------------
 # Clock tree

@@ -32,6 +32,11 @@ OP_MEASURE = 0x0B
 OP_TRAIN = 0x0C
 OP_END = 0x0F
 
+# figure of a measured window
+FIGURE_WORKLOAD = 0
+FIGURE_BURST = 1
+FIGURE_TILE_BURST = 2
+
 # expectation record kinds
 RECORD_CROSSING = 0x1
 RECORD_ROI = 0x2
@@ -157,8 +162,8 @@ class Link:
     def mark_latency(self, seq):
         self.stimulus.marks.append((OP_LATENCY, seq, 0))
 
-    def mark_measure(self, first, last):
-        self.stimulus.marks.append((OP_MEASURE, first, last))
+    def mark_measure(self, first, last, figure=FIGURE_WORKLOAD):
+        self.stimulus.marks.append((OP_MEASURE, first, last << 240 | figure))
 
 
 # ----------------------------------------------------------------------------
@@ -456,8 +461,8 @@ def stimulus_records(link, result):
         records.append((edge, OP_ROI_READY, stimulus.roi_ready[edge], 0))
     for bit, edge, required in result.flags:
         records.append((edge, OP_FLAG, bit | (4 if required else 0), 0))
-    for op, first, last in stimulus.marks:
-        records.append((1, op, first, last << 240))
+    for op, argument, data in stimulus.marks:
+        records.append((1, op, argument, data))
     records.sort(key=lambda record: record[0])
     records.append((stimulus.end, OP_END, link.watchdog, 0))
     return records
@@ -592,6 +597,249 @@ def run_workload():
 
 
 # ----------------------------------------------------------------------------
+# Match bursts in one tile
+# ----------------------------------------------------------------------------
+
+BURST_ANGLE = 300
+BURST_TIME = 3
+BURST_MARGIN = 60
+
+
+def burst_slots():
+    """Offsets (phi, time) of eight outer slots from an inner hit that pairs with all.
+
+    Each slot also gets a region of inner-hit offsets that pairs with it
+    alone, given as phi and time ranges. The layout needs a time tolerance
+    of at least 2 and a margin below the angle tolerance.
+    """
+    angle = BURST_ANGLE
+    time = BURST_TIME
+    side = angle - BURST_MARGIN
+    far = (2 * angle - BURST_MARGIN + 1, 2 * angle)
+    corner = (angle + 1, 2 * angle - BURST_MARGIN)
+    return [
+        ((angle, 0), (far, (-time, time))),
+        ((-angle, 0), ((-far[1], -far[0]), (-time, time))),
+        ((0, time), ((-angle, angle), (2 * time, 2 * time))),
+        ((0, -time), ((-angle, angle), (-2 * time, -2 * time))),
+        ((side, time - 1), (corner, (2 * time - 1, 2 * time - 1))),
+        ((side, 1 - time), (corner, (1 - 2 * time, 1 - 2 * time))),
+        ((-side, time - 1), ((-corner[1], -corner[0]), (2 * time - 1, 2 * time - 1))),
+        ((-side, 1 - time), ((-corner[1], -corner[0]), (1 - 2 * time, 1 - 2 * time))),
+    ]
+
+
+# Offsets of an inner hit that leaves out exactly one slot, by the slot's
+# place in burst_slots: the slots at +angle, -angle, +time and -time.
+BURST_SEVEN = {1: (1, 0), 0: (-1, 0), 3: (0, 1), 2: (0, -1)}
+
+
+def burst_crossing(rng, config, heavy, plan, inner_bin=None):
+    """One crossing whose inner hits follow plan in the heavy tile.
+
+    plan holds one item per inner hit in broadcast order: "all" pairs with
+    the eight slots, ("seven", place) with all but one, ("one", place) with
+    one slot alone, "light" with one outer hit of another tile, and "none"
+    with nothing. Inner hits of the heavy tile may come from a neighbouring
+    bin.
+    """
+    if inner_bin is None:
+        inner_bin = heavy
+    layout = burst_slots()
+    for _ in range(400):
+        outer = empty_outer()
+        inner = []
+        wanted = []
+        phi = heavy * 4096 + rng.randrange(2 * BURST_ANGLE + 100, 4096 - 2 * BURST_ANGLE - 100)
+        time = rng.randrange(2 * BURST_TIME, 64 - 2 * BURST_TIME)
+        places = list(range(SLOTS))
+        rng.shuffle(places)
+        for place in places:
+            d_phi, d_time = layout[place][0]
+            outer[heavy].append(Hit(phi + d_phi, rng.randrange(-2000, 2000), time + d_time,
+                                    rng.randrange(4)))
+
+        def hit_at(d_phi, d_time):
+            return Hit(phi + d_phi, rng.randrange(-2000, 2000), time + d_time, rng.randrange(4))
+
+        lights = [b for b in range(BINS) if abs(b - heavy) > 2]
+        rng.shuffle(lights)
+        for item in plan:
+            if item == "all":
+                inner.append((inner_bin, hit_at(0, 0)))
+                wanted.append(SLOTS)
+            elif item[0] == "seven":
+                shift_phi, shift_time = BURST_SEVEN[item[1]]
+                inner.append((inner_bin, hit_at(shift_phi * rng.randint(1, BURST_MARGIN),
+                                                shift_time)))
+                wanted.append(SLOTS - 1)
+            elif item[0] == "one":
+                (phi_low, phi_high), (time_low, time_high) = layout[item[1]][1]
+                inner.append((inner_bin, hit_at(rng.randint(phi_low, phi_high),
+                                                rng.randint(time_low, time_high))))
+                wanted.append(1)
+            elif item == "light":
+                b = lights.pop()
+                anchor = random_outer(rng, b)
+                anchor.time = rng.randrange(4, 60)
+                outer[b].append(anchor)
+                inner.append((b, near(rng, anchor, config, 100, 1)))
+                wanted.append(1)
+            else:
+                b = rng.choice([inner_bin, inner_bin, rng.randrange(BINS)])
+                inner.append((b, random_outer(rng, b)))
+                wanted.append(0)
+
+        # fillers in the other tiles, two beats at most each
+        for b in rng.sample([b for b in range(BINS) if b != heavy], 8):
+            for _ in range(rng.randrange(1, 9 - len(outer[b]))):
+                for _ in range(50):
+                    candidate = random_outer(rng, b)
+                    if not any(paired(config, b, candidate, c, hit) for c, hit in inner):
+                        outer[b].append(candidate)
+                        break
+        counts = [0] * len(inner)
+        for tile, index, slot, word in crossing_rois(config, 0, outer, inner):
+            counts[index] += 1
+        if counts == wanted:
+            return outer, inner
+    raise RuntimeError("no burst crossing for %s" % (plan,))
+
+
+def burst_plan(rng, heavy_items, light=0, first=None):
+    """24 inner hits: the heavy tile's items in order, light pairs and the rest unpaired.
+
+    The heavy items start at position first (random if None) and keep their
+    order; light pairs and unpaired hits fill the other places at random.
+    """
+    rest = ["light"] * light + ["none"] * (INNER_MAX - len(heavy_items) - light)
+    rng.shuffle(rest)
+    if first is None:
+        first = rng.randrange(len(rest) + 1)
+    return rest[:first] + list(heavy_items) + rest[first:]
+
+
+def burst_singles(rng, count):
+    """Items that pair with one slot alone, every slot in turn in random order."""
+    places = list(range(SLOTS)) * ((count + SLOTS - 1) // SLOTS)
+    rng.shuffle(places)
+    return [("one", place) for place in places[:count]]
+
+
+BURST_SEVENS = [("seven", place) for place in (0, 1, 2, 3)]
+
+
+def burst_start(name, seed):
+    """Crossing 0 carries the configuration, crossing 1 a light load."""
+    link = Link(name, seed)
+    rng = link.rng
+    config = random_config(rng, time_tol=BURST_TIME, angle_tol=BURST_ANGLE)
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, config, 8, 8, outer_total=24)
+    link.send(edge + 1, outer, inner)
+    return link, config, edge
+
+
+def burst_send(link, config, edge, crossings, figure, warm=0):
+    """Crossings at the full rate, measured after warm of them; returns the last strobe."""
+    rng = link.rng
+    first = len(link.stimulus.strobe_edges)
+    for heavy, items, light, place, inner_bin in crossings:
+        edge += PERIOD
+        link.strobe(edge)
+        plan = burst_plan(rng, items, light, place)
+        outer, inner = burst_crossing(rng, config, heavy, plan, inner_bin)
+        splits = {heavy: beat_sizes(rng, SLOTS)}
+        link.send(edge + 1, outer, inner, outer_splits=splits)
+    link.mark_measure(first + warm, first + len(crossings) - 1, figure)
+    return edge
+
+
+def burst_alternation(rng, heavy, place, count):
+    """One tile alternates the two 28-ROI bursts: four seven-match hits from
+    place on, then an 8-match hit and 20 singles first in the next crossing."""
+    crossings = []
+    for step in range(count // 2):
+        crossings.append((heavy, BURST_SEVENS, 0, place, None))
+        crossings.append((heavy, ["all"] + burst_singles(rng, 20), 0, 0, None))
+    return crossings
+
+
+def run_burst():
+    link, config, edge = burst_start("burst", 1111)
+    rng = link.rng
+    sevens = BURST_SEVENS
+
+    def singles(count):
+        return burst_singles(rng, count)
+
+    # Heavy tile, its items, light pairs in other tiles, the place of the
+    # first item (random when None) and the bin of the heavy tile's inner
+    # hits (its own when None). Tile 10's two bursts in a row, seven-match
+    # hits late in one crossing and 21 matched hits early in the next, take
+    # its match queue past the threshold to all 16 entries.
+    crossings = [
+        (5, ["all"] + singles(1), 0, 0, None),
+        (5, ["all"] + singles(1), 0, 0, None),
+        (5, ["all"] + singles(20), 0, 0, None),
+        (5, sevens, 0, 0, None),
+        (0, ["all"] + singles(1), 0, None, None),
+        (0, ["all"] + singles(20), 0, 1, None),
+        (15, sevens, 0, None, None),
+        (15, ["all"] + singles(1), 0, 22, None),
+        (9, ["all"] + singles(20), 0, 3, 8),
+        (3, ["all"] + singles(1), 10, None, None),
+        (10, sevens, 0, 18, None),
+        (10, ["all"] + singles(20), 0, 0, None),
+        (12, ["all"] + singles(20), 0, 0, 11),
+        (7, ["all"] + singles(16), 4, 2, None),
+        (1, sevens[:3], 7, None, 0),
+        (14, ["all"] + singles(20), 0, 3, 15),
+        (6, ["all"] + singles(1), 0, 11, 5),
+        (10, sevens, 0, 20, None),
+        (2, ["all"] + singles(1) + sevens[:2], 5, None, None),
+        (0, sevens, 0, 0, 1),
+        (15, ["all"] + singles(20), 0, 1, 14),
+        (8, ["all"] + singles(1), 0, None, None),
+        (11, ["all", "all", "all"] + singles(4), 0, 4, None),
+        (4, ["all"] + singles(20), 0, 0, None),
+        (13, sevens, 0, 10, None),
+        (5, ["all"] + singles(1), 0, 0, None),
+    ]
+    edge = burst_send(link, config, edge, crossings, FIGURE_BURST)
+
+    # Tile 2 alternates the two 28-ROI bursts with the seven-match hits from
+    # place 6, the latest that its match queue of 16 entries carries at 28
+    # cycles a crossing; every crossing after the first four is measured.
+    edge = burst_send(link, config, edge, burst_alternation(rng, 2, 6, 24), FIGURE_TILE_BURST,
+                      warm=4)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link)
+
+
+def run_burst_tile():
+    """The alternation of one tile with the seven-match hits from place 18.
+
+    The testbench's sign-off list is full at twelve runs, so this run is not
+    in it. On the match queue of 16 entries it fails: the early burst's
+    single-match entries fill the queue, which then holds too little work to
+    cover the unpaired hits ahead of the next late burst.
+    """
+    link, config, edge = burst_start("burst_tile", 1212)
+    edge = burst_send(link, config, edge, burst_alternation(link.rng, 5, 18, 24),
+                      FIGURE_TILE_BURST, warm=4)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link, expect_drops=True)
+
+
+# ----------------------------------------------------------------------------
 # Random ROI stalls and crowded tiles
 # ----------------------------------------------------------------------------
 
@@ -640,14 +888,17 @@ def run_stalls():
             # a ninth and later outer hits of one bin dropped under stalls
             outer, inner = build_load(rng, config, 8, 6, outer_total=40)
             overfill(rng, config, outer, inner, rng.choice([9, 10, 12]), splits)
+        elif k in (7, 15):
+            # roi_ready low while 20 hits of one tile are broadcast, three
+            # matches each, so that its match queue reaches the threshold
+            hot_bin = rng.randrange(16)
+            outer, inner = build_load(rng, config, 24, 62, hot=(hot_bin, 3, 20), outer_total=96)
+            link.ready(edge + 45, 0)
+            link.ready(edge + 105, 1)
         else:
             hot_bin = rng.randrange(16)
             outer, inner = build_load(rng, config, 20, 28, hot=(hot_bin, 8, 3), outer_total=96)
-            if k in (7, 15):
-                link.ready(edge + 3, 0)
-                link.ready(edge + 43, 1)
-            else:
-                stall_bursts(link, edge, edge + PERIOD, 8, 3)
+            stall_bursts(link, edge, edge + PERIOD, 8, 3)
         link.send(edge + 1, outer, inner, outer_splits=splits, interleave=phase == 2)
 
     # one-cycle stalls at every offset from a strobe
@@ -681,11 +932,13 @@ def run_ring():
         outer, inner = build_load(rng, config, 8, 8, outer_total=32)
         link.send(edge + 1, outer, inner)
 
-    # roi_ready low across 24 crossings; the first fills one tile at once
+    # roi_ready low across 24 crossings. The first fills one tile at once,
+    # with 22 inner hits that match three slots each, so that its match queue
+    # reaches the threshold of 14 entries once the ROI FIFO is full.
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 20, 64, hot=(5, 8, 7), outer_total=40)
+    outer, inner = build_load(rng, config, 24, 68, hot=(5, 3, 22), outer_total=40)
     link.send(edge + 1, outer, inner)
     for _ in range(19):
         edge += PERIOD
@@ -758,7 +1011,7 @@ def run_config():
     edge += period
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 12, 40, hot=(9, 6, 6), outer_total=16)
+    outer, inner = build_load(rng, config, 24, 62, hot=(9, 3, 20), outer_total=16)
     link.send(edge + 1, outer, inner)
     stalled = [
         [(0x0A, 77), (0x12, 0x1234), (0x0B, 0x07FF), (0x30, 0)],
@@ -1160,7 +1413,7 @@ def run_resets():
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 12, 40, hot=(6, 6, 6), outer_total=40)
+    outer, inner = build_load(rng, config, 24, 62, hot=(6, 3, 20), outer_total=40)
     link.send(edge + 1, outer, inner)
     traffic(3)
     reset = edge + 20
@@ -1296,7 +1549,8 @@ def run_edges():
     # Products at and next to the rounding point. The four layers share one
     # coefficient per coordinate, and each inner hit's differences put the
     # product's fraction at one half or within 64 of it, so that a lost or
-    # extra carry below bit 12 moves the rounded result.
+    # extra carry below bit 12 moves the rounded result. Every tile takes
+    # three inner hits under each pair of coefficients.
     config = config.copy()
     config.half_phi = [rng.randrange(4096) for _ in range(4)]
     config.half_z = [rng.randrange(2048) for _ in range(4)]
@@ -1306,17 +1560,19 @@ def run_edges():
         config.coef_phi = [signed((rng.randrange(-8192, 8192) | 1) << shift_phi, 14)] * 4
         config.coef_z = [signed((rng.randrange(-8192, 8192) | 1) << shift_z, 14)] * 4
         configure(config)
-        outer = empty_outer()
-        inner = []
-        for position, b in enumerate(rng.sample(range(BINS), 8) * 3):
-            if position < 8:
-                outer[b].append(Hit(b * 4096 + 2048, 0, 32, rng.randrange(4)))
-            anchor = outer[b][0]
-            d_phi = near_half(rng, config.coef_phi[0], 4095)
-            d_z = near_half(rng, config.coef_z[0], 2047)
-            inner.append((b, Hit(anchor.phi - d_phi, -d_z, rng.randrange(64), rng.randrange(4))))
-        crossing(outer, inner)
-        edge += 80
+        bins = rng.sample(range(BINS), BINS)
+        for half in (bins[:8], bins[8:]):
+            outer = empty_outer()
+            inner = []
+            for position, b in enumerate(half * 3):
+                if position < 8:
+                    outer[b].append(Hit(b * 4096 + 2048, 0, 32, rng.randrange(4)))
+                anchor = outer[b][0]
+                d_phi = near_half(rng, config.coef_phi[0], 4095)
+                d_z = near_half(rng, config.coef_z[0], 2047)
+                inner.append((b, Hit(anchor.phi - d_phi, -d_z, rng.randrange(64), rng.randrange(4))))
+            crossing(outer, inner)
+            edge += 80
 
     # tolerance limits, and fine times at both ends of their range
     config = random_config(rng, time_tol=5, angle_tol=100)
@@ -1354,15 +1610,16 @@ def run_edges():
     crossing(outer, inner)
 
     # Every slot of every tile meets runs of inner hits in a row, four in
-    # the first pass and seven in the second, with the outer flags of the
+    # the first pass and sixteen in the second, with the outer flags of the
     # second pass the complement of the first. Each match-queue entry so
     # carries every slot with both flag values, and in the second pass the
-    # queue sits full behind a stall with its head at every entry in turn.
+    # queue fills to its threshold behind a stall while its head passes
+    # every entry.
     config = random_config(rng, time_tol=8, angle_tol=800)
     configure(config)
     flags = [[rng.randrange(4) for _ in range(SLOTS)] for _ in range(BINS)]
     centres = []
-    for flip, run, width in ((0, 4, 6), (3, 7, 3)):
+    for flip, run, width in ((0, 4, 6), (3, 16, 1)):
         tiles = list(range(BINS))
         rng.shuffle(tiles)
         for first in range(0, BINS, width):
@@ -1541,6 +1798,8 @@ RUNS = {
     "random_1": lambda: run_random(1),
     "random_2": lambda: run_random(2),
     "random_3": lambda: run_random(3),
+    "burst": run_burst,
+    "burst_tile": run_burst_tile,
 }
 
 
