@@ -30,6 +30,7 @@
     "top": "malabo_roi_tb",
     "files": [
       "rtl/top/beat_intake.sv",
+      "rtl/top/broadcast_select.sv",
       "rtl/top/broadcast_register.sv",
       "rtl/top/broadcast_sequencer.sv",
       "rtl/top/config_queue.sv",
@@ -39,6 +40,7 @@
       "rtl/top/inner_ram.sv",
       "rtl/top/input_registers.sv",
       "rtl/top/load_bus.sv",
+      "rtl/top/load_row_register.sv",
       "rtl/top/load_sequencer.sv",
       "rtl/top/merge_column.sv",
       "rtl/top/merge_grant.sv",

@@ -22,7 +22,11 @@ happens at an edge where both valid and ready are high. Bit 0 is the least
 significant bit. A value called signed is two's complement.
 
 ``rst_n`` is active low and synchronous. An edge that samples ``rst_n`` low is
-a reset edge. Every register of the design is reset at a reset edge.
+a reset edge. The design registers ``rst_n`` once before use, so its registers
+are reset at the edge after each reset edge. The two ready outputs are the
+exception: they fall at the first reset edge itself, so that no beat is
+accepted at an edge where the logic behind its port is reset. Section 10
+gives the sequence.
 
 2 Top-level ports
 =================
@@ -216,12 +220,13 @@ S(x) saturates x to the signed 12-bit range -2048 to 2047. Each product is
 The block keeps a 12-bit BCID, which counts strobes. An edge that samples
 ``xing_strobe`` high is a strobe edge. At every strobe edge the open crossing
 closes and the next one opens. The new crossing's BCID is the previous BCID
-plus one, modulo 4096, or 0 when an orbit reset is pending. ``orbit_rst``
-sampled high at an edge makes an orbit reset pending; one sampled at a strobe
-edge takes effect at that strobe. A reset edge clears the BCID to 0 and
-clears any pending orbit reset.
+plus one, or 0 when an orbit reset is pending or the previous BCID is 3563,
+the last crossing of an LHC orbit of 3,564. ``orbit_rst`` sampled high at an
+edge makes an orbit reset pending; one sampled at a strobe edge takes effect
+at that strobe. A reset clears the BCID to 0 and clears any pending orbit
+reset.
 
-After a reset edge the block is not aligned with the link. It stays so until
+After a reset the block is not aligned with the link. It stays so until
 the first strobe edge that applies an orbit reset. Until then no crossing is
 open, and every beat that is accepted is dropped and flagged.
 
@@ -246,8 +251,9 @@ at E closes still counts as open at E):
    Any other tag                                 Dropped, ``stat_err[0]``
    ============================================  ==============================
 
-The next crossing's tag is the open BCID plus one, or 0 while an orbit reset
-is pending. A held beat stays in a holding register of its stream, and that
+The next crossing's tag is the low four bits of the next BCID: the open BCID
+plus one, or 0 while an orbit reset is pending, when one is sampled at E, or
+when the open BCID is 3563. A held beat stays in a holding register of its stream, and that
 stream's ready is low from the edge after E until the strobe that opens the
 beat's crossing. The held beat then joins that crossing, and ready rises at
 the strobe edge, so the next transfer can happen at the edge after it. When
@@ -287,14 +293,14 @@ every ROI that its hits form appears, or none does.
 -----------------
 
 With the engine idle, no stall and no configuration waiting, the first enabled
-inner hit of a crossing is in the broadcast register 23 edges after the strobe
+inner hit of a crossing is in the broadcast register 24 edges after the strobe
 edge that closes the crossing, and the ROI of its first pair (if the pair is
 found in slot order first in its tile, and no other ROI competes) is on
 ``roi_data`` with ``roi_valid`` high just after the 11th edge after that. The
 ROI latency, counted in edges from the broadcast register to the ROI output
 register, is therefore 11 without contention, and the specification's limit
 is 13. A testbench measures it at the ports as the number of edges from the
-strobe edge to the edge that makes ``roi_valid`` high, minus 23. The limit
+strobe edge to the edge that makes ``roi_valid`` high, minus 24. The limit
 applies to an inner hit's first ROI. Its further pairs in the same tile
 follow one a cycle in slot order, so an inner hit that pairs with all eight
 slots gives its last ROI 18 edges after its broadcast.
@@ -303,7 +309,7 @@ slots gives its last ROI 18 edges after its broadcast.
 ========
 
 The four bits of ``stat_err`` are sticky. Each is set within eight edges of
-the event that causes it and is cleared only by a reset edge.
+the event that causes it and is cleared only by a reset.
 
 .. table:: Error flags
 
@@ -363,6 +369,18 @@ A stall arises when ``roi_ready`` stays low long enough for a tile's ROI FIFO
 and match queue to fill, or when one tile receives more matches than it can
 turn into ROIs at one per cycle.
 
+A tile turns one match a cycle into an ROI, so a crossing whose 28 ROIs all
+come from one tile needs 28 cycles of that tile's back part. The match queue
+of 16 keeps the back part busy, and the rate at one crossing per 28 cycles,
+when such crossings follow each other with their matched hits early, late or
+spread in the broadcast order. The rate is not kept when one tile alternates,
+crossing after crossing, a crossing of 28 ROIs from early single-match hits
+with one whose ROIs all come from its last few hits. The queue then holds less
+work than the unmatched hits ahead of the late burst take to broadcast, and
+the back part idles. Such traffic takes about 33 cycles a crossing, so the
+ring fills after about 40 crossings, and crossings are then dropped whole
+with ``stat_err[1]``.
+
 .. table:: Depths and thresholds
 
    =====================  =======  =========================================
@@ -390,22 +408,28 @@ The design has one clock domain and one reset.
    ==================  =====================================================
    Event               Effect
    ==================  =====================================================
-   ``rst_n`` low       Every register resets. Both ready outputs and
-                       ``roi_valid`` are low, ``stat_err`` is 0, the BCID is
-                       0, the block is not aligned, the configuration takes
-                       its reset values, the ring, queues and FIFOs are
-                       empty. ROIs and crossings in flight are lost.
-   First edge after    Ready outputs rise; a beat offered in the cycle after
-   ``rst_n`` rises     that edge is accepted and, since the block is not yet
-                       aligned, dropped with ``stat_err[0]``.
+   First reset edge    Both ready outputs fall. The rest of the block still
+                       runs for this edge, so an ROI offered before it can
+                       still transfer at the next edge.
+   Every edge after a  Every register resets. ``roi_valid`` is low,
+   reset edge          ``stat_err`` is 0, the BCID is 0, the block is not
+                       aligned, the configuration takes its reset values,
+                       the ring, queues and FIFOs are empty. ROIs and
+                       crossings in flight are lost.
+   First edge that     Ready outputs rise, and the rest of the block is
+   samples ``rst_n``   reset for the last time. A beat offered in the cycle
+   high                after that edge is accepted and, since the block is
+                       not yet aligned, dropped with ``stat_err[0]``.
    ``orbit_rst``       Only makes an orbit reset pending. The crossing that
                        the next strobe opens has BCID 0 and tag 0, and the
                        block is aligned from then on. Crossings already
                        open or queued keep their BCIDs and complete.
    ==================  =====================================================
 
-``roi_ready`` may be high or low during reset; no ROI is offered. A stall
-cannot outlast a reset.
+``roi_ready`` may be high or low during reset. From the second reset edge on
+no ROI is offered. A stall cannot outlast a reset, also one that lasts a
+single edge: every clock gate of the design opens while its registers are
+reset.
 
 11 Tile ports
 =============

@@ -22,6 +22,7 @@ package roi_pkg;
   localparam int TIME_BITS     = 6;
   localparam int FLAG_BITS     = 2;
   localparam int BCID_BITS     = 12;
+  localparam int ORBIT_CROSSINGS = 3564;
   localparam int INDEX_BITS    = 5;
 
   // outer memory, 64-bit register files side by side

@@ -51,8 +51,13 @@ module crossing_control
     logic [3:0]           ring_used;
 
     // next crossing
+    // The BCID wraps after the orbit's last crossing even without an orbit
+    // reset, so that the link's early beat for BCID 0 finds tag 0 expected.
+    logic                 orbit_end;
+
+    assign orbit_end     = bcid == BCID_BITS'(ORBIT_CROSSINGS - 1);
     assign pending_now   = pending | orbit;
-    assign bcid_after    = pending_now ? '0 : bcid + 1'b1;
+    assign bcid_after    = (pending_now | orbit_end) ? '0 : bcid + 1'b1;
     assign aligned_after = aligned | pending_now;
     assign ring_used     = take_pointer - release_pointer;
     assign ring_full     = ring_used[3];
@@ -65,12 +70,14 @@ module crossing_control
     // state seen at the coming edge
     logic [BCID_BITS-1:0] coming_bcid;
     logic                 coming_pending;
+    logic                 coming_orbit_end;
 
-    assign coming_bcid     = strobe ? bcid_after : bcid;
-    assign coming_pending  = strobe ? 1'b0 : pending_now;
-    assign coming_aligned  = strobe ? aligned_after : aligned;
-    assign coming_open_tag = coming_bcid[3:0];
-    assign coming_next_tag = (coming_pending | orbit_pin) ? 4'd0 : coming_bcid[3:0] + 4'd1;
+    assign coming_bcid      = strobe ? bcid_after : bcid;
+    assign coming_pending   = strobe ? 1'b0 : pending_now;
+    assign coming_orbit_end = coming_bcid == BCID_BITS'(ORBIT_CROSSINGS - 1);
+    assign coming_aligned   = strobe ? aligned_after : aligned;
+    assign coming_open_tag  = coming_bcid[3:0];
+    assign coming_next_tag  = (coming_pending | orbit_pin | coming_orbit_end) ? 4'd0 : coming_bcid[3:0] + 4'd1;
 
     // BCID and alignment
     // The next crossing's tag is registered as the ready registers see it, so

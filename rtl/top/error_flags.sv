@@ -5,7 +5,6 @@
 module error_flags (
     input  logic       clk,
     input  logic       rst_n,
-    input  logic       rst_pin_n,
 
     input  logic       beat_dropped,
     input  logic       crossing_dropped,
@@ -28,7 +27,7 @@ module error_flags (
     end
 
     always_ff @(posedge clk) begin
-        if (!rst_pin_n || !rst_n) begin
+        if (!rst_n) begin
             stat_err <= '0;
         end else begin
             stat_err <= stat_err | events;

@@ -11,28 +11,13 @@ module load_bus
     input  logic                             row_valid,
     input  logic [3:0]                       row_bin,
     input  logic [SLOT_COUNT_BITS-1:0]       row_count,
-    input  logic [64*OUTER_MACROS-1:0]       row_data,
+    input  logic [SLOTS*HIT_BITS-1:0]        row_hits,
 
     output logic [3:0]                       ld_valid,
     output logic [3:0][3:0]                  ld_bin,
     output logic [3:0][SLOT_COUNT_BITS-1:0]  ld_count,
     output logic [3:0][SLOTS*HIT_BITS-1:0]   ld_hits
 );
-
-    localparam int ROW_BITS = SLOTS * HIT_BITS;
-
-    // Slots past the count carry a macro's stale data, and are sent as 0.
-    logic [ROW_BITS-1:0] hits;
-
-    always_comb begin
-        for (int position = 0; position < SLOTS; position++) begin
-            if (row_count > SLOT_COUNT_BITS'(position)) begin
-                hits[HIT_BITS*position +: HIT_BITS] = row_data[HIT_BITS*position +: HIT_BITS];
-            end else begin
-                hits[HIT_BITS*position +: HIT_BITS] = '0;
-            end
-        end
-    end
 
     // one copy per column keeps the wires into the tiles short
     for (genvar column = 0; column < 4; column++) begin : g_column
@@ -48,7 +33,7 @@ module load_bus
             if (row_valid) begin
                 ld_bin[column]   <= row_bin;
                 ld_count[column] <= row_count;
-                ld_hits[column]  <= hits;
+                ld_hits[column]  <= row_hits;
             end
         end
     end

@@ -387,7 +387,7 @@ module malabo_roi
         .config_writes   (config_writes),
         .config_pop      (config_pop),
         .tile_idle       (tile_idle),
-        .broadcast_busy  (bc_valid),
+        .broadcast_busy  (select_valid | bc_valid),
         .read_enable     (inner_read_enable),
         .read_address    (inner_read_address),
         .word_valid      (word_valid),
@@ -397,7 +397,13 @@ module malabo_roi
         .word_index      (word_index)
     );
 
-    broadcast_register broadcast (
+    logic                  select_valid;
+    logic [1:0]            select_kind;
+    logic [HIT_BITS-1:0]   select_data;
+    logic [3:0]            select_bin;
+    logic [INDEX_BITS-1:0] select_index;
+
+    broadcast_select broadcast_lane (
         .clk          (engine_clk),
         .rst_n        (reset_n),
         .word_valid   (word_valid),
@@ -406,6 +412,21 @@ module malabo_roi
         .word_lane    (word_lane),
         .word_index   (word_index),
         .row_data     (inner_read_data),
+        .select_valid (select_valid),
+        .select_kind  (select_kind),
+        .select_data  (select_data),
+        .select_bin   (select_bin),
+        .select_index (select_index)
+    );
+
+    broadcast_register broadcast (
+        .clk          (engine_clk),
+        .rst_n        (reset_n),
+        .select_valid (select_valid),
+        .select_kind  (select_kind),
+        .select_data  (select_data),
+        .select_bin   (select_bin),
+        .select_index (select_index),
         .bc_valid     (bc_valid),
         .bc_kind      (bc_kind),
         .bc_data      (bc_data),
@@ -418,13 +439,31 @@ module malabo_roi
     logic [COLUMNS-1:0][SLOT_COUNT_BITS-1:0]   ld_count;
     logic [COLUMNS-1:0][ROW_BITS-1:0]          ld_hits;
 
+    logic                         stage_valid;
+    logic [3:0]                   stage_bin;
+    logic [SLOT_COUNT_BITS-1:0]   stage_count;
+    logic [ROW_BITS-1:0]          stage_hits;
+
+    load_row_register load_row (
+        .clk         (engine_clk),
+        .rst_n       (reset_n),
+        .row_valid   (row_valid),
+        .row_bin     (row_bin),
+        .row_count   (row_count),
+        .row_data    (outer_read_data),
+        .stage_valid (stage_valid),
+        .stage_bin   (stage_bin),
+        .stage_count (stage_count),
+        .stage_hits  (stage_hits)
+    );
+
     load_bus load_rows (
         .clk       (engine_clk),
         .rst_n     (reset_n),
-        .row_valid (row_valid),
-        .row_bin   (row_bin),
-        .row_count (row_count),
-        .row_data  (outer_read_data),
+        .row_valid (stage_valid),
+        .row_bin   (stage_bin),
+        .row_count (stage_count),
+        .row_hits  (stage_hits),
         .ld_valid  (ld_valid),
         .ld_bin    (ld_bin),
         .ld_count  (ld_count),
@@ -885,7 +924,6 @@ module malabo_roi
     output_queue roi_output (
         .clk         (clk),
         .rst_n       (reset_n),
-        .rst_pin_n   (rst_n),
         .in_valid    (chain_valid[COLUMNS]),
         .in_data     (chain_data[256*COLUMNS +: 256]),
         .grant_valid (|tile_pop),
@@ -902,7 +940,6 @@ module malabo_roi
     error_flags errors (
         .clk              (clk),
         .rst_n            (reset_n),
-        .rst_pin_n        (rst_n),
         .beat_dropped     (outer_error | inner_error),
         .crossing_dropped (ring_drop),
         .hits_dropped     (outer_overflow | inner_overflow),

@@ -7,7 +7,6 @@ module output_queue
 (
     input  logic          clk,
     input  logic          rst_n,
-    input  logic          rst_pin_n,
 
     input  logic          in_valid,
     input  logic [255:0]  in_data,
@@ -77,7 +76,7 @@ module output_queue
     assign held_valid  = in_valid | head_valid;
 
     always_ff @(posedge clk) begin
-        if (!rst_pin_n || !rst_n) begin
+        if (!rst_n) begin
             roi_valid  <= 1'b0;
             head_valid <= 1'b0;
         end else begin
