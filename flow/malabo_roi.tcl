@@ -139,13 +139,6 @@ set place(seed)               1
 set place(keep_resize)        0.0
 set place(layer_adjustment)   0.25
 
-# rst_n enters at the south-west corner and clears the ROI output and error
-# registers at the east end, 650 um away. After its input delay of 355 ps
-# the path meets at placement only on M6 and M7.
-set place(upper_from)         {rst_n}
-set place(upper_to)           {roi_output.roi_valid*/D roi_output.head_valid*/D errors.stat_err*/D}
-set place(upper_layers)       M6-M7
-
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

@@ -91,95 +91,140 @@ reason = "the tile drives the two spare bits of the ROI word from tie cells, so 
 [power]
 # bump feed points: written by signoff/bump_sources.tcl from the placed DEF
 sources.VDD = [
-    ["M9", 11.476, 12.5],
-    ["M9", 11.476, 62.5],
-    ["M9", 11.476, 112.5],
-    ["M9", 11.476, 162.5],
-    ["M9", 11.476, 212.5],
-    ["M9", 11.476, 262.5],
-    ["M9", 61.876, 12.5],
-    ["M9", 61.876, 62.5],
-    ["M9", 61.876, 112.5],
-    ["M9", 61.876, 162.5],
-    ["M9", 61.876, 212.5],
-    ["M9", 61.876, 262.5],
-    ["M9", 112.276, 12.5],
-    ["M9", 112.276, 62.5],
-    ["M9", 112.276, 112.5],
-    ["M9", 112.276, 162.5],
-    ["M9", 112.276, 212.5],
-    ["M9", 112.276, 262.5],
-    ["M9", 162.676, 12.5],
-    ["M9", 162.676, 62.5],
-    ["M9", 162.676, 112.5],
-    ["M9", 162.676, 162.5],
-    ["M9", 162.676, 212.5],
-    ["M9", 162.676, 262.5],
-    ["M9", 213.076, 12.5],
-    ["M9", 213.076, 62.5],
-    ["M9", 213.076, 112.5],
-    ["M9", 213.076, 162.5],
-    ["M9", 213.076, 212.5],
-    ["M9", 213.076, 262.5],
-    ["M9", 263.476, 12.5],
-    ["M9", 263.476, 62.5],
-    ["M9", 263.476, 112.5],
-    ["M9", 263.476, 162.5],
-    ["M9", 263.476, 212.5],
-    ["M9", 263.476, 262.5],
-    ["M9", 313.876, 12.5],
-    ["M9", 313.876, 62.5],
-    ["M9", 313.876, 112.5],
-    ["M9", 313.876, 162.5],
-    ["M9", 313.876, 212.5],
-    ["M9", 313.876, 262.5],
-    ["M9", 364.276, 12.5],
-    ["M9", 364.276, 62.5],
-    ["M9", 364.276, 112.5],
-    ["M9", 364.276, 162.5],
-    ["M9", 364.276, 212.5],
-    ["M9", 364.276, 262.5],
+    ["M9", 10.356, 12.5],
+    ["M9", 10.356, 62.5],
+    ["M9", 10.356, 112.5],
+    ["M9", 10.356, 162.5],
+    ["M9", 10.356, 212.5],
+    ["M9", 10.356, 262.5],
+    ["M9", 10.356, 312.5],
+    ["M9", 60.756, 12.5],
+    ["M9", 60.756, 62.5],
+    ["M9", 60.756, 112.5],
+    ["M9", 60.756, 162.5],
+    ["M9", 60.756, 212.5],
+    ["M9", 60.756, 262.5],
+    ["M9", 60.756, 312.5],
+    ["M9", 111.156, 12.5],
+    ["M9", 111.156, 62.5],
+    ["M9", 111.156, 112.5],
+    ["M9", 111.156, 162.5],
+    ["M9", 111.156, 212.5],
+    ["M9", 111.156, 262.5],
+    ["M9", 111.156, 312.5],
+    ["M9", 161.556, 12.5],
+    ["M9", 161.556, 62.5],
+    ["M9", 161.556, 112.5],
+    ["M9", 161.556, 162.5],
+    ["M9", 161.556, 212.5],
+    ["M9", 161.556, 262.5],
+    ["M9", 161.556, 312.5],
+    ["M9", 211.956, 12.5],
+    ["M9", 211.956, 62.5],
+    ["M9", 211.956, 112.5],
+    ["M9", 211.956, 162.5],
+    ["M9", 211.956, 212.5],
+    ["M9", 211.956, 262.5],
+    ["M9", 211.956, 312.5],
+    ["M9", 262.356, 12.5],
+    ["M9", 262.356, 62.5],
+    ["M9", 262.356, 112.5],
+    ["M9", 262.356, 162.5],
+    ["M9", 262.356, 212.5],
+    ["M9", 262.356, 262.5],
+    ["M9", 262.356, 312.5],
+    ["M9", 312.756, 12.5],
+    ["M9", 312.756, 62.5],
+    ["M9", 312.756, 112.5],
+    ["M9", 312.756, 162.5],
+    ["M9", 312.756, 212.5],
+    ["M9", 312.756, 262.5],
+    ["M9", 312.756, 312.5],
+    ["M9", 363.156, 12.5],
+    ["M9", 363.156, 62.5],
+    ["M9", 363.156, 112.5],
+    ["M9", 363.156, 162.5],
+    ["M9", 363.156, 212.5],
+    ["M9", 363.156, 262.5],
+    ["M9", 363.156, 312.5],
+    ["M9", 413.556, 12.5],
+    ["M9", 413.556, 62.5],
+    ["M9", 413.556, 112.5],
+    ["M9", 413.556, 162.5],
+    ["M9", 413.556, 212.5],
+    ["M9", 413.556, 262.5],
+    ["M9", 413.556, 312.5],
+    ["M9", 463.956, 12.5],
+    ["M9", 463.956, 62.5],
+    ["M9", 463.956, 112.5],
+    ["M9", 463.956, 162.5],
+    ["M9", 463.956, 212.5],
+    ["M9", 463.956, 262.5],
+    ["M9", 463.956, 312.5],
 ]
 sources.VSS = [
-    ["M9", 36.676, 37.5],
-    ["M9", 36.676, 87.5],
-    ["M9", 36.676, 137.5],
-    ["M9", 36.676, 187.5],
-    ["M9", 36.676, 237.5],
-    ["M9", 87.076, 37.5],
-    ["M9", 87.076, 87.5],
-    ["M9", 87.076, 137.5],
-    ["M9", 87.076, 187.5],
-    ["M9", 87.076, 237.5],
-    ["M9", 137.476, 37.5],
-    ["M9", 137.476, 87.5],
-    ["M9", 137.476, 137.5],
-    ["M9", 137.476, 187.5],
-    ["M9", 137.476, 237.5],
-    ["M9", 187.876, 37.5],
-    ["M9", 187.876, 87.5],
-    ["M9", 187.876, 137.5],
-    ["M9", 187.876, 187.5],
-    ["M9", 187.876, 237.5],
-    ["M9", 238.276, 37.5],
-    ["M9", 238.276, 87.5],
-    ["M9", 238.276, 137.5],
-    ["M9", 238.276, 187.5],
-    ["M9", 238.276, 237.5],
-    ["M9", 288.676, 37.5],
-    ["M9", 288.676, 87.5],
-    ["M9", 288.676, 137.5],
-    ["M9", 288.676, 187.5],
-    ["M9", 288.676, 237.5],
-    ["M9", 339.076, 37.5],
-    ["M9", 339.076, 87.5],
-    ["M9", 339.076, 137.5],
-    ["M9", 339.076, 187.5],
-    ["M9", 339.076, 237.5],
-    ["M9", 389.476, 37.5],
-    ["M9", 389.476, 87.5],
-    ["M9", 389.476, 137.5],
-    ["M9", 389.476, 187.5],
-    ["M9", 389.476, 237.5],
+    ["M9", 35.556, 37.5],
+    ["M9", 35.556, 87.5],
+    ["M9", 35.556, 137.5],
+    ["M9", 35.556, 187.5],
+    ["M9", 35.556, 237.5],
+    ["M9", 35.556, 287.5],
+    ["M9", 35.556, 337.5],
+    ["M9", 85.956, 37.5],
+    ["M9", 85.956, 87.5],
+    ["M9", 85.956, 137.5],
+    ["M9", 85.956, 187.5],
+    ["M9", 85.956, 237.5],
+    ["M9", 85.956, 287.5],
+    ["M9", 85.956, 337.5],
+    ["M9", 136.356, 37.5],
+    ["M9", 136.356, 87.5],
+    ["M9", 136.356, 137.5],
+    ["M9", 136.356, 187.5],
+    ["M9", 136.356, 237.5],
+    ["M9", 136.356, 287.5],
+    ["M9", 136.356, 337.5],
+    ["M9", 186.756, 37.5],
+    ["M9", 186.756, 87.5],
+    ["M9", 186.756, 137.5],
+    ["M9", 186.756, 187.5],
+    ["M9", 186.756, 237.5],
+    ["M9", 186.756, 287.5],
+    ["M9", 186.756, 337.5],
+    ["M9", 237.156, 37.5],
+    ["M9", 237.156, 87.5],
+    ["M9", 237.156, 137.5],
+    ["M9", 237.156, 187.5],
+    ["M9", 237.156, 237.5],
+    ["M9", 237.156, 287.5],
+    ["M9", 237.156, 337.5],
+    ["M9", 287.556, 37.5],
+    ["M9", 287.556, 87.5],
+    ["M9", 287.556, 137.5],
+    ["M9", 287.556, 187.5],
+    ["M9", 287.556, 237.5],
+    ["M9", 287.556, 287.5],
+    ["M9", 287.556, 337.5],
+    ["M9", 337.956, 37.5],
+    ["M9", 337.956, 87.5],
+    ["M9", 337.956, 137.5],
+    ["M9", 337.956, 187.5],
+    ["M9", 337.956, 237.5],
+    ["M9", 337.956, 287.5],
+    ["M9", 337.956, 337.5],
+    ["M9", 388.356, 37.5],
+    ["M9", 388.356, 87.5],
+    ["M9", 388.356, 137.5],
+    ["M9", 388.356, 187.5],
+    ["M9", 388.356, 237.5],
+    ["M9", 388.356, 287.5],
+    ["M9", 388.356, 337.5],
+    ["M9", 438.756, 37.5],
+    ["M9", 438.756, 87.5],
+    ["M9", 438.756, 137.5],
+    ["M9", 438.756, 187.5],
+    ["M9", 438.756, 237.5],
+    ["M9", 438.756, 287.5],
+    ["M9", 438.756, 337.5],
 ]
 # end of bump feed points
