@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import math
 import os
 import random
@@ -11,10 +12,10 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from roi_model import (BINS, SLOTS, BEAT_HITS, INNER_MAX, OUTER, INNER,
+from roi_model import (BINS, SLOTS, BEAT_HITS, INNER_MAX, OUTER, INNER, BCID_LAST,
                        KEEP, DROP, EITHER, CUT, LOST, Ambiguous, Config, Hit, Stimulus,
                        config_beat, hit_beat, paired, crossing_rois, run_model, expected_rois,
-                       signed)
+                       signed, next_bcid)
 
 COMMAND = "python3 model/make_cases.py"
 PERIOD = 28
@@ -30,12 +31,15 @@ OP_FLAG = 0x09
 OP_LATENCY = 0x0A
 OP_MEASURE = 0x0B
 OP_TRAIN = 0x0C
+OP_SOLID = 0x0D
 OP_END = 0x0F
 
 # figure of a measured window
 FIGURE_WORKLOAD = 0
 FIGURE_BURST = 1
 FIGURE_TILE_BURST = 2
+FIGURE_ONE_TILE = 3
+FIGURE_QUEUE_BURST = 4
 
 # expectation record kinds
 RECORD_CROSSING = 0x1
@@ -65,7 +69,7 @@ class Link:
 
     @property
     def next_tag(self):
-        return 0 if self.orbit_pending else (self.bcid + 1) & 0xF
+        return next_bcid(self.bcid, self.orbit_pending) & 0xF
 
     def reset(self, edge, count):
         self.stimulus.reset(edge, count)
@@ -76,11 +80,8 @@ class Link:
 
     def strobe(self, edge):
         self.stimulus.strobe(edge)
-        if self.orbit_pending:
-            self.bcid = 0
-            self.orbit_pending = False
-        else:
-            self.bcid = (self.bcid + 1) & 0xFFF
+        self.bcid = next_bcid(self.bcid, self.orbit_pending)
+        self.orbit_pending = False
         self.open_edge = edge
 
     def strobe_train(self, first, count, period):
@@ -164,6 +165,10 @@ class Link:
 
     def mark_measure(self, first, last, figure=FIGURE_WORKLOAD):
         self.stimulus.marks.append((OP_MEASURE, first, last << 240 | figure))
+
+    def mark_solid(self, first, last):
+        """Crossings whose ROIs must leave without an idle cycle between them."""
+        self.stimulus.marks.append((OP_SOLID, first, last << 240))
 
 
 # ----------------------------------------------------------------------------
@@ -459,7 +464,15 @@ def stimulus_records(link, result):
             records.append((low, OP_READY_LOW[stream], stimulus.end, 0))
     for edge in sorted(stimulus.roi_ready):
         records.append((edge, OP_ROI_READY, stimulus.roi_ready[edge], 0))
+    # A sticky flag shows only its first cause after each reset, so later
+    # causes of the same kind are left out.
+    resets = sorted(stimulus.reset_edges)
+    written = set()
     for bit, edge, required in result.flags:
+        key = (bisect.bisect_left(resets, edge), bit, required)
+        if key in written or (key[0], bit, True) in written:
+            continue
+        written.add(key)
         records.append((edge, OP_FLAG, bit | (4 if required else 0), 0))
     for op, argument, data in stimulus.marks:
         records.append((1, op, argument, data))
@@ -487,7 +500,7 @@ def write_cases(directory, name, link, result):
     seen = set()
     for crossing in result.crossings:
         rois = expected_rois(crossing)
-        if crossing.outcome == KEEP and not crossing.rois:
+        if not rois:
             continue
         entries.append(RECORD_CROSSING
                        | crossing.seq << 4
@@ -639,9 +652,9 @@ def burst_crossing(rng, config, heavy, plan, inner_bin=None):
 
     plan holds one item per inner hit in broadcast order: "all" pairs with
     the eight slots, ("seven", place) with all but one, ("one", place) with
-    one slot alone, "light" with one outer hit of another tile, and "none"
-    with nothing. Inner hits of the heavy tile may come from a neighbouring
-    bin.
+    one slot alone, "light" with one outer hit of another tile, "miss" with
+    nothing in the heavy tile, and "none" with nothing. Inner hits of the
+    heavy tile may come from a neighbouring bin.
     """
     if inner_bin is None:
         inner_bin = heavy
@@ -678,6 +691,11 @@ def burst_crossing(rng, config, heavy, plan, inner_bin=None):
                 inner.append((inner_bin, hit_at(rng.randint(phi_low, phi_high),
                                                 rng.randint(time_low, time_high))))
                 wanted.append(1)
+            elif item == "miss":
+                inner.append((inner_bin, Hit(heavy * 4096 + rng.randrange(4096),
+                                             rng.randrange(-2000, 2000), (time + 32) % 64,
+                                             rng.randrange(4))))
+                wanted.append(0)
             elif item == "light":
                 b = lights.pop()
                 anchor = random_outer(rng, b)
@@ -743,8 +761,11 @@ def burst_start(name, seed):
     return link, config, edge
 
 
-def burst_send(link, config, edge, crossings, figure, warm=0):
-    """Crossings at the full rate, measured after warm of them; returns the last strobe."""
+def burst_send(link, config, edge, crossings, figure, warm=0, solid=False):
+    """Crossings at the full rate, measured after warm of them; returns the last strobe.
+
+    With solid, the ROIs of each crossing must leave on consecutive cycles.
+    """
     rng = link.rng
     first = len(link.stimulus.strobe_edges)
     for heavy, items, light, place, inner_bin in crossings:
@@ -755,6 +776,8 @@ def burst_send(link, config, edge, crossings, figure, warm=0):
         splits = {heavy: beat_sizes(rng, SLOTS)}
         link.send(edge + 1, outer, inner, outer_splits=splits)
     link.mark_measure(first + warm, first + len(crossings) - 1, figure)
+    if solid:
+        link.mark_solid(first, first + len(crossings) - 1)
     return edge
 
 
@@ -816,6 +839,18 @@ def run_burst():
     # cycles a crossing; every crossing after the first four is measured.
     edge = burst_send(link, config, edge, burst_alternation(rng, 2, 6, 24), FIGURE_TILE_BURST,
                       warm=4)
+
+    # Tile 13 alone gives all 28 ROIs of every crossing from 21 matched hits
+    # in a row, so it has ROIs waiting from the first of a crossing to the
+    # last, and the merge must take one every cycle.
+    single = [(13, ["all"] + singles(20), 0, 0, None) for _ in range(12)]
+    edge = burst_send(link, config, edge, single, FIGURE_ONE_TILE, warm=2, solid=True)
+
+    # All 24 inner hits of every crossing reach tile 9: two pair with the
+    # eight slots, twelve with one slot each and ten with none. The fourteen
+    # matched hits meet the match queue's threshold of 14.
+    queue = [(9, ["all", "all"] + singles(12) + ["miss"] * 10, 0, 0, None) for _ in range(24)]
+    edge = burst_send(link, config, edge, queue, FIGURE_QUEUE_BURST, warm=4, solid=True)
     for _ in range(2):
         edge += PERIOD
         link.strobe(edge)
@@ -825,10 +860,10 @@ def run_burst():
 def run_burst_tile():
     """The alternation of one tile with the seven-match hits from place 18.
 
-    The testbench's sign-off list is full at twelve runs, so this run is not
-    in it. On the match queue of 16 entries it fails: the early burst's
-    single-match entries fill the queue, which then holds too little work to
-    cover the unpaired hits ahead of the next late burst.
+    The testbench's sign-off list is full at twelve runs, so this run has a
+    make target of its own. On the match queue of 16 entries it fails: the
+    early burst's single-match entries fill the queue, which then holds too
+    little work to cover the unpaired hits ahead of the next late burst.
     """
     link, config, edge = burst_start("burst_tile", 1212)
     edge = burst_send(link, config, edge, burst_alternation(link.rng, 5, 18, 24),
@@ -1083,6 +1118,65 @@ def run_config():
     for _ in range(2):
         edge += PERIOD
         link.strobe(edge)
+
+    # A sparse crossing after idle tiles, whose last inner hit pairs, with a
+    # coefficient beat that applies before the next crossing. That crossing
+    # closes a few edges later or after a full period, so the engine meets
+    # the waiting beat right behind the last hit or later. Every ROI of the
+    # sparse crossing must keep the old coefficients. Each case gives the
+    # inner hits, the slots that the last one pairs with, when the beat
+    # arrives, the next crossing's length and the last hit's bin offset.
+    enabled = [b for b in range(1, BINS - 1) if config.mask[b] == 0xF]
+    cases = [
+        (1, 1, "early", 2, 0),
+        (3, 8, "late", 3, 0),
+        (2, 8, "held", 2, 0),
+        (1, 8, "early", PERIOD, 0),
+        (2, 1, "late", 5, 1),
+        (3, 1, "held", 2, -1),
+    ]
+    for inner_count, matches, arrival, length, offset in cases:
+        tile = rng.choice(enabled)
+        new = config.copy()
+        for layer in range(4):
+            new.coef_phi[layer] = signed(config.coef_phi[layer] + rng.randrange(0x800, 0x3800), 14)
+            new.coef_z[layer] = signed(config.coef_z[layer] + rng.randrange(0x800, 0x3800), 14)
+        writes = config_diff(config, new)
+        outer = empty_outer()
+        outer[tile], last = pairing_hits(rng, config, tile, matches)
+        inner = [(b, random_outer(rng, b)) for b in rng.sample(
+            [b for b in range(BINS) if abs(b - tile) > 2], inner_count - 1)]
+        inner.append((tile + offset, last))
+        old_words = [roi[3] for roi in crossing_rois(config, 0, outer, inner)]
+        new_words = [roi[3] for roi in crossing_rois(new, 0, outer, inner)]
+        if len(old_words) != matches or any(a == b for a, b in zip(old_words, new_words)):
+            raise RuntimeError("sparse crossing does not show the coefficient")
+
+        edge += PERIOD
+        link.strobe(edge)
+        if arrival == "held":
+            link.inner(edge + 10, config_beat(link.next_tag, writes))
+        edge += PERIOD
+        link.strobe(edge)
+        if arrival == "early":
+            link.inner(edge + 1, config_beat(link.tag, writes))
+        link.send(edge + 1, outer, inner)
+        if arrival == "late":
+            link.inner(edge + PERIOD - 4, config_beat(link.tag, writes))
+        next_bin = rng.choice([b for b in enabled if abs(b - tile) > 1])
+        next_outer, next_inner = pairing_hits(rng, new, next_bin, 3)
+        link.outer(edge + PERIOD - 3, hit_beat(link.next_tag, next_bin, next_outer))
+        link.inner(edge + PERIOD - 3, hit_beat(link.next_tag, next_bin, [next_inner]))
+        config = new
+        edge += PERIOD
+        link.strobe(edge)
+        edge += length
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 6, 6, outer_total=12)
+        link.send(edge + 1, outer, inner)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
     return link, finish(link)
 
 
@@ -1096,6 +1190,14 @@ def pairing_hits(rng, config, b, count):
     outer = [near(rng, centre, config, config.angle_tol // 4, 1) for _ in range(count)]
     inner = near(rng, centre, config, config.angle_tol // 4, 1)
     return outer, inner
+
+
+def exact_hits(rng, b, count):
+    """Outer hits of bin b and one inner hit that pairs with all at reset values."""
+    centre = Hit(b * 4096 + rng.randrange(4096), rng.randrange(-900, 900), rng.randrange(64))
+    outer = [Hit(centre.phi, rng.randrange(-900, 900), centre.time, rng.randrange(4))
+             for _ in range(count)]
+    return outer, Hit(centre.phi, rng.randrange(-900, 900), centre.time, rng.randrange(4))
 
 
 def run_errors():
@@ -1409,23 +1511,146 @@ def run_resets():
     link.send(edge + 1, outer, inner)
     traffic(2)
 
-    # rst_n for one edge while a stall holds the engine
+    # Every flag set, then rst_n for one edge while the stall holds the
+    # engine. roi_ready stays low from the hot crossing on, so the ROI FIFOs
+    # and then tile 6's match queue fill (24 entries of eight matches each),
+    # and eight crossings later the ring drops crossings. The crossing after
+    # the hot one brings five configuration beats, of which the fifth finds
+    # four waiting. The ROI on the port at the reset edge may still leave at
+    # the next edge, and no other ROI of these crossings may appear.
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
-    outer, inner = build_load(rng, config, 24, 62, hot=(6, 3, 20), outer_total=40)
-    link.send(edge + 1, outer, inner)
-    traffic(3)
-    reset = edge + 20
+    outer, inner = build_load(rng, config, 24, 192, hot=(6, 8, 24), outer_total=8)
+    outer[12] = [random_outer(rng, 12) for _ in range(9)]
+    link.send(edge + 1, outer, inner, outer_splits={12: [5, 4]})
+    link.inner(edge + 10, hit_beat(link.tag + 5, 3, [random_outer(rng, 3)]))
+    edge += PERIOD
+    link.strobe(edge)
+    for position in range(5):
+        link.inner(edge + 1 + position, config_beat(link.tag, [(0x10 + position % 2, 40 + position)]))
+    traffic(10, pairs=2)
+    reset = edge + 14
     link.reset(reset, 1)
+    link.ready(reset + 1, 1)
     link.outer(reset + 1, hit_beat(link.tag, 9, [random_outer(rng, 9)]))
-    link.ready(reset + 2, 1)
     unaligned(2)
     realign()
     link.configure(edge + 1, config_writes(config))
     outer, inner = build_load(rng, defaults, 8, 4, outer_total=20)
     link.send(edge + 3, outer, inner)
     traffic(3)
+
+    for _ in range(3):
+        edge += PERIOD
+        link.strobe(edge)
+    edge += 100
+
+    # rst_n alone while the link goes on. The link's crossing at the end of
+    # each reset takes every tag in turn, and beats of that crossing or of
+    # the next one wait from the reset on. A block at BCID 0 that ignored
+    # alignment would take tag 0 and hold tag 1, so there each kind of beat
+    # comes first once.
+    kinds = ("inner", "outer", "config")
+    plan = []
+    for tag in range(16):
+        for ahead in (0, 1):
+            sent = (tag + ahead) & 0xF
+            if sent in (0, 1):
+                plan.extend((tag, ahead, lead) for lead in kinds)
+            else:
+                plan.append((tag, ahead, kinds[(2 * tag + ahead) % 3]))
+    for position, (tag, ahead, lead) in enumerate(plan):
+        while link.tag != tag:
+            edge += 2
+            link.strobe(edge)
+        reset = edge + 3
+        length = 1 + position % 3
+        link.reset(reset, length)
+        sent = (tag + ahead) & 0xF
+        hits, hit = exact_hits(rng, 4 + position % 8, 3)
+        words = {
+            "outer": (OUTER, hit_beat(sent, 4 + position % 8, hits)),
+            "inner": (INNER, hit_beat(sent, 4 + position % 8, [hit])),
+            "config": (INNER, config_beat(sent, [(0x08, 300), (0x00, 0x0C00), (0x10, 9)])),
+        }
+        for kind in (lead,) + tuple(kind for kind in kinds if kind != lead):
+            stream, word = words[kind]
+            offer = reset + 1 if kind == lead else reset + length + 2
+            link.stimulus.beat(stream, offer, word)
+        edge = reset + length + 14
+
+    # aligned again: reset values until the configuration arrives
+    realign()
+    outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
+    link.send(edge + 1, outer, inner)
+    edge += PERIOD
+    link.strobe(edge)
+    link.configure(edge + 1, config_writes(config))
+    outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
+    link.send(edge + 3, outer, inner)
+    traffic(3)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return link, finish(link, expect_drops=True)
+
+
+def run_reset_orbit():
+    """An orbit reset sampled at the first edge after a reset.
+
+    The block is reset for the last time at that edge, so the orbit reset is
+    lost and the strobe after it does not align the block. The run is not in
+    the sign-off list, because the design aligns there and a failing run
+    would keep coverage and mutants from running.
+    """
+    link = Link("reset_orbit", 717)
+    rng = link.rng
+    config = random_config(rng, time_tol=3, angle_tol=400)
+    defaults = Config()
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 10, 10, outer_total=12)
+        link.send(edge + 1, outer, inner)
+
+    # resets of one and of three edges, each followed by beats of the link's
+    # crossings with tag 0 and 1, then the orbit reset that aligns the block
+    for length in (1, 3):
+        for _ in range(3):
+            edge += PERIOD
+            link.strobe(edge)
+        reset = edge + 10
+        link.reset(reset, length)
+        link.orbit(reset + length)
+        link.strobe(reset + length + 2)
+        edge = reset + length + 2
+        for _ in range(2):
+            hits, hit = exact_hits(rng, 9, 4)
+            link.inner(edge + 1, config_beat(link.tag, [(0x09, 200), (0x01, 0x0400), (0x11, 30)]))
+            link.inner(edge + 2, hit_beat(link.tag, 9, [hit]))
+            link.outer(edge + 3, hit_beat(link.tag, 9, hits))
+            hits, hit = exact_hits(rng, 10, 2)
+            link.outer(edge + 5, hit_beat(link.next_tag, 10, hits))
+            link.inner(edge + 6, hit_beat(link.next_tag, 10, [hit]))
+            edge += PERIOD
+            link.strobe(edge)
+        edge += PERIOD
+        link.orbit(edge - 5)
+        link.strobe(edge)
+        outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
+        link.send(edge + 1, outer, inner)
+        edge += PERIOD
+        link.strobe(edge)
+        link.configure(edge + 1, config_writes(config))
+        outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
+        link.send(edge + 3, outer, inner)
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 10, 10, outer_total=12)
+        link.send(edge + 1, outer, inner)
     for _ in range(2):
         edge += PERIOD
         link.strobe(edge)
@@ -1655,21 +1880,64 @@ def run_edges():
         rng.shuffle(inner)
         crossing(outer, inner)
 
-    # empty crossings carry the BCID through all its bits and its wrap to 0,
-    # with pairs in every tile at the top of the range and after the wrap
+    # Empty crossings carry the BCID through all its bits to the orbit's last
+    # crossing, three times. A strobe every other edge is the fastest that
+    # one-cycle pulses allow, so the ring drops most of these crossings, each
+    # of which still takes its BCID. The link offers beats of the crossing
+    # after BCID 3563 (tag 0) ahead of the strobe, with no orbit reset, with
+    # one sampled before the strobe, and with one in the strobe's own cycle.
     config = random_config(rng, time_tol=4, angle_tol=500)
     configure(config)
-    count = 4094 - link.bcid
-    link.strobe_train(edge + 20, count, 20)
-    edge += 20 * count
-    for _ in range(4):
-        outer, inner = build_load(rng, config, 24, 32, outer_total=48,
-                                  inner_bins=list(range(16)))
+
+    def ramp(last):
+        """Strobes up to BCID last, and the next one once the ring has drained."""
+        nonlocal edge
+        count = last - link.bcid
+        link.strobe_train(edge + 100, count, 2)
+        edge += 100 + 2 * count + 400
+        link.strobe(edge)
+
+    # BCID 3071 has every bit but bit 10 set
+    ramp(3070)
+    outer, inner = build_load(rng, config, 16, 16, outer_total=32, inner_bins=list(range(16)))
+    crossing(outer, inner)
+    for orbit in (None, "before", "strobe"):
+        ramp(BCID_LAST - 3)
+        for _ in range(2):
+            outer, inner = build_load(rng, config, 12, 16, outer_total=32,
+                                      inner_bins=list(range(16)))
+            crossing(outer, inner)
+
+        # BCID 3563 open, the early beats held for BCID 0
+        outer, inner = build_load(rng, config, 12, 16, outer_total=32, inner_bins=list(range(16)))
+        link.send(edge + 1, outer, inner)
+        early_outer, early_inner = build_load(rng, config, 12, 16, outer_total=32,
+                                              inner_bins=list(range(16)))
+        outer_words, inner_words = link.words(early_outer, early_inner, tag=link.next_tag)
+        strobe = edge + period
+        link.outer(edge + 12, outer_words[0])
+        if orbit is None:
+            link.inner(edge + 14, inner_words[0])
+        elif orbit == "before":
+            link.orbit(strobe - 8)
+            link.inner(strobe - 8, inner_words[0])
+        else:
+            link.orbit(strobe)
+            link.inner(strobe, inner_words[0])
+        edge = strobe
+        link.strobe(edge)
+        for word in outer_words[1:]:
+            link.outer(edge + 1, word)
+        for word in inner_words[1:]:
+            link.inner(edge + 1, word)
+        edge += period
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 12, 16, outer_total=32, inner_bins=list(range(16)))
         crossing(outer, inner)
     for _ in range(2):
         edge += period
         link.strobe(edge)
-    return link, finish(link)
+    return link, finish(link, expect_drops=True)
 
 
 # ----------------------------------------------------------------------------
@@ -1800,6 +2068,7 @@ RUNS = {
     "random_3": lambda: run_random(3),
     "burst": run_burst,
     "burst_tile": run_burst_tile,
+    "reset_orbit": run_reset_orbit,
 }
 
 

@@ -10,6 +10,7 @@ SLOTS = 8
 BEAT_HITS = 6
 RING = 8
 INNER_MAX = 24
+BCID_LAST = 3563
 LAYERS = 4
 QUEUE_DEPTH = 4
 
@@ -59,6 +60,13 @@ def saturate(value):
 
 def delta_phi(outer_phi, inner_phi):
     return signed(outer_phi - inner_phi, 16)
+
+
+def next_bcid(bcid, orbit_reset):
+    """BCID of the crossing after bcid; it wraps after the orbit's last crossing."""
+    if orbit_reset or bcid == BCID_LAST:
+        return 0
+    return bcid + 1
 
 
 # ----------------------------------------------------------------------------
@@ -414,33 +422,39 @@ def simulate_intake(stimulus):
             queue = stimulus.beats[stream]
             if position[stream] < len(queue) and queue[position[stream]].offer <= edge:
                 offered[stream] = queue[position[stream]]
+        port_reset = edge in stimulus.reset_edges
 
-        # reset edge
-        if edge in stimulus.reset_edges:
-            for stream, beat in offered.items():
-                if ready[stream]:
-                    raise Ambiguous("%s: beat offered at reset edge %d" % (stimulus.name, edge))
-            if result.first_reset is None:
-                result.first_reset = edge
+        # The design registers rst_n, so its registers reset at the edge after
+        # each reset edge. Only the two ready outputs follow rst_n at once.
+        if edge - 1 in stimulus.reset_edges:
             if open_crossing is not None:
                 open_crossing.outcome = LOST
-                open_crossing.reset_edge = edge
+                open_crossing.reset_edge = edge - 1
             for crossing in crossings:
                 if crossing.reset_edge is None:
-                    crossing.reset_edge = edge
+                    crossing.reset_edge = edge - 1
             open_crossing = None
             bcid = 0
             aligned = False
             pending = False
             hold = {OUTER: None, INNER: None}
-            ready = {OUTER: 0, INNER: 0}
+            level = 0 if port_reset else 1
+            ready = {OUTER: level, INNER: level}
             epoch += 1
             continue
 
+        # first reset edge: the block still runs, and both readies fall
+        if port_reset:
+            for stream, beat in offered.items():
+                if ready[stream]:
+                    raise Ambiguous("%s: beat offered at reset edge %d" % (stimulus.name, edge))
+            if result.first_reset is None:
+                result.first_reset = edge
+
         strobe = edge in stimulus.strobe_edges
         orbit = edge in stimulus.orbit_edges
-        next_tag = 0 if (pending or orbit) else (bcid + 1) & 0xF
-        new_bcid = 0 if (pending or orbit) else (bcid + 1) & 0xFFF
+        new_bcid = next_bcid(bcid, pending or orbit)
+        next_tag = new_bcid & 0xF
 
         # accepted beats
         joins_at_strobe = []
@@ -451,8 +465,6 @@ def simulate_intake(stimulus):
             position[stream] += 1
             beat.accept = edge
             kind, tag, bin_number, count = beat_fields(beat.word)
-            if orbit and not strobe:
-                raise Ambiguous("%s: beat accepted at orbit edge %d" % (stimulus.name, edge))
             if malformed(beat.word, stream):
                 beat.outcome = "malformed"
                 result.beat_drops.append(edge)
@@ -505,7 +517,7 @@ def simulate_intake(stimulus):
             pending = True
 
         for stream in STREAMS:
-            ready[stream] = 0 if hold[stream] is not None else 1
+            ready[stream] = 0 if hold[stream] is not None or port_reset else 1
 
     return result
 
@@ -552,10 +564,10 @@ def compute_rois(result):
 # entry holds one inner hit's matches in a tile, and the threshold counts
 # entries, as the match queue of 16 entries with its threshold of 14 does.
 
-FAST = dict(broadcast_delay=21, crossing_cycles=17, extra_cycles=1,
+FAST = dict(broadcast_delay=22, crossing_cycles=17, extra_cycles=1,
             config_cycles=6, threshold=15, fifo=9, back_latency=3,
             merge_latency=2, out_queue=5, tile_delay=1)
-SLOW = dict(broadcast_delay=25, crossing_cycles=20, extra_cycles=4,
+SLOW = dict(broadcast_delay=26, crossing_cycles=20, extra_cycles=4,
             config_cycles=20, threshold=13, fifo=7, back_latency=6,
             merge_latency=4, out_queue=3, tile_delay=3)
 
@@ -601,7 +613,7 @@ def estimate(result, timing, last_edge):
                 and all(not flight for flight in tiles_flight))
 
     for edge in range(1, last_edge + 1):
-        if edge in stimulus.reset_edges:
+        if edge in stimulus.reset_edges or edge - 1 in stimulus.reset_edges:
             ring = []
             waiting = []
             current = None
@@ -748,18 +760,27 @@ def classify(result, last_edge, expect_drops=False):
             decided.append(DROP)
         else:
             decided.append(EITHER)
+    # Crossings open in order, so the neighbours within 60 edges are a
+    # sliding range.
     final = []
+    low = 0
+    high = 0
     for position, outcome in enumerate(decided):
         if outcome == LOST:
             final.append(LOST)
             continue
         opened = crossings[position].open_edge
-        near = [decided[other] for other in range(len(decided))
-                if abs(crossings[other].open_edge - opened) <= 60 and decided[other] != LOST]
+        while crossings[low].open_edge < opened - 60:
+            low += 1
+        while high < len(crossings) and crossings[high].open_edge <= opened + 60:
+            high += 1
+        near = [decided[other] for other in range(low, high) if decided[other] != LOST]
         final.append(outcome if all(item == outcome for item in near) else EITHER)
     for crossing, outcome in zip(crossings, final):
         if crossing.outcome != LOST:
             crossing.outcome = outcome
+    # a crossing that the ring may drop stays uncertain when a reset cuts it
+    uncertain = set(crossing.seq for crossing in crossings if crossing.outcome == EITHER)
     if not expect_drops:
         for crossing in crossings:
             if crossing.outcome in (DROP, EITHER):
@@ -811,10 +832,10 @@ def classify(result, last_edge, expect_drops=False):
     for crossing in crossings:
         if crossing.outcome == DROP:
             flags.append((ERR_RING, crossing.open_edge, True))
-        elif crossing.outcome == EITHER:
+        elif crossing.seq in uncertain:
             flags.append((ERR_RING, crossing.open_edge, False))
         if crossing.outcome in (KEEP, CUT, LOST, EITHER):
-            required = crossing.outcome != EITHER
+            required = crossing.seq not in uncertain
             for edge, bin_number, hit in crossing.outer_overflow + crossing.inner_overflow:
                 flags.append((ERR_HITS, edge, required))
             for entry in crossing.configs:
