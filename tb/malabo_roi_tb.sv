@@ -12,10 +12,11 @@ module malabo_roi_tb;
 
     localparam int STIM_MAX     = 16384;
     localparam int EXPECT_MAX   = 8192;
-    localparam int CROSSING_MAX = 8192;
+    localparam int CROSSING_MAX = 16384;
     localparam int BEAT_MAX     = 4096;
     localparam int EVENT_MAX    = 2048;
     localparam int WINDOW_MAX   = 4;
+    localparam int SOLID_MAX    = 4;
     localparam int ERROR_LIMIT  = 20;
     localparam int QUIET_EDGES  = 200;
 
@@ -31,6 +32,7 @@ module malabo_roi_tb;
     localparam logic [7:0] OP_LATENCY   = 8'h0A;
     localparam logic [7:0] OP_MEASURE   = 8'h0B;
     localparam logic [7:0] OP_TRAIN     = 8'h0C;
+    localparam logic [7:0] OP_SOLID     = 8'h0D;
     localparam logic [7:0] OP_END       = 8'h0F;
 
     localparam logic [3:0] RECORD_CROSSING = 4'h1;
@@ -43,7 +45,7 @@ module malabo_roi_tb;
     localparam int CUT    = 3;
     localparam int LOST   = 4;
 
-    localparam int BROADCAST_DELAY = 23;
+    localparam int BROADCAST_DELAY = 24;
     localparam int IDLE_LATENCY    = 11;
     localparam int LATENCY_LIMIT   = 13;
     localparam int RATE_LIMIT      = 28;
@@ -150,6 +152,7 @@ module malabo_roi_tb;
     // crossings
     int           crossing_bcid     [CROSSING_MAX];
     int           crossing_outcome  [CROSSING_MAX];
+    int           crossing_open     [CROSSING_MAX];
     int           crossing_close    [CROSSING_MAX];
     int           crossing_expected [CROSSING_MAX];
     int           crossing_received [CROSSING_MAX];
@@ -175,6 +178,12 @@ module malabo_roi_tb;
     int           window_start  [WINDOW_MAX];
     int           window_other  [WINDOW_MAX];
     int           windows;
+
+    // crossings whose ROIs leave without an idle cycle
+    int           solid_first [SOLID_MAX];
+    int           solid_last  [SOLID_MAX];
+    int           solids;
+    logic         solid_reported [int];
 
     string        test_name;
     string        case_name;
@@ -234,6 +243,7 @@ module malabo_roi_tb;
         low_count    = '{0, 0};
         end_edge     = 0;
         windows      = 0;
+        solids       = 0;
 
         $readmemh({case_folder, "/", case_name, ".stim.hex"}, stim_mem);
         $readmemh({case_folder, "/", case_name, ".expect.hex"}, expect_mem);
@@ -298,11 +308,18 @@ module malabo_roi_tb;
                     if (windows < WINDOW_MAX) begin
                         window_first[windows]  = argument;
                         window_last[windows]   = int'(record[79:64]);
-                        window_figure[windows] = figure_name(record[81:80]);
+                        window_figure[windows] = figure_name(record[83:80]);
                         window_start[windows]  = 0;
                         window_other[windows]  = 0;
                     end
                     windows++;
+                end
+                OP_SOLID: begin
+                    if (solids < SOLID_MAX) begin
+                        solid_first[solids] = argument;
+                        solid_last[solids]  = int'(record[79:64]);
+                    end
+                    solids++;
                 end
                 OP_END: begin
                     end_edge      = edge_value;
@@ -326,6 +343,7 @@ module malabo_roi_tb;
         for (position = 0; position < CROSSING_MAX; position++) begin
             crossing_outcome[position]  = KEEP;
             crossing_bcid[position]     = 0;
+            crossing_open[position]     = 0;
             crossing_close[position]    = 0;
             crossing_expected[position] = 0;
             crossing_received[position] = 0;
@@ -343,6 +361,7 @@ module malabo_roi_tb;
                 end
                 crossing_outcome[crossing]  = int'(entry[23:20]);
                 crossing_bcid[crossing]     = int'(entry[35:24]);
+                crossing_open[crossing]     = int'(entry[59:36]);
                 crossing_close[crossing]    = int'(entry[83:60]);
                 crossing_expected[crossing] = int'(entry[99:84]);
                 crossing_count = crossing + 1;
@@ -366,7 +385,7 @@ module malabo_roi_tb;
             end
         end
         if (reset_count >= EVENT_MAX || strobe_count >= EVENT_MAX || orbit_count >= EVENT_MAX
-                || trains >= EVENT_MAX || windows > WINDOW_MAX
+                || trains >= EVENT_MAX || windows > WINDOW_MAX || solids > SOLID_MAX
                 || ready_count >= EVENT_MAX || flag_count >= EVENT_MAX
                 || low_count[0] >= EVENT_MAX || low_count[1] >= EVENT_MAX
                 || beat_count[0] >= BEAT_MAX || beat_count[1] >= BEAT_MAX
@@ -376,10 +395,12 @@ module malabo_roi_tb;
                  case_name, end_edge, crossing_count, roi_count, beat_count[0], beat_count[1]);
     endtask
 
-    function automatic string figure_name(input logic [1:0] code);
+    function automatic string figure_name(input logic [3:0] code);
         case (code)
-            2'd1:    return "burst_cycles_per_crossing";
-            2'd2:    return "tile_burst_cycles_per_crossing";
+            4'd1:    return "burst_cycles_per_crossing";
+            4'd2:    return "tile_burst_cycles_per_crossing";
+            4'd3:    return "one_tile_cycles_per_crossing";
+            4'd4:    return "queue_burst_cycles_per_crossing";
             default: return "cycles_per_crossing";
         endcase
     endfunction
@@ -392,7 +413,9 @@ module malabo_roi_tb;
     // Edge by edge: drive inputs, then judge what the edge will do
     // ------------------------------------------------------------------------
     // Inputs change and outputs are judged at the falling edge, so every value
-    // read here is the one that the next rising edge samples.
+    // read here is the one that the next rising edge samples. The design
+    // registers rst_n, so its registers reset at the edge after each reset
+    // edge, while the ready outputs fall at the reset edge itself.
 
     int   reset_position  = 0;
     int   strobe_position = 0;
@@ -404,7 +427,10 @@ module malabo_roi_tb;
     int   first_reset = -1;
     int   last_reset = -1;
     logic reset_now;
-    logic reset_before = 1'b0;
+    logic reset_before  = 1'b0;
+    logic reset_earlier = 1'b0;
+    int   cleared_edge  = -1;
+    logic transferred   = 1'b0;
     logic flag_allowed [4];
     int   flag_due     [4];
     logic [3:0] flags_before = 4'b0;
@@ -534,6 +560,9 @@ module malabo_roi_tb;
 
         roi_taken[chosen] = 1'b1;
         crossing = roi_crossing[chosen];
+        if (crossing_open[crossing] <= cleared_edge)
+            fail($sformatf("ROI of crossing %0d, which the reset at edge %0d cleared: %s",
+                           crossing, cleared_edge, roi_text(word)));
         crossing_received[crossing]++;
         crossing_last[crossing] = edge_value;
 
@@ -559,13 +588,18 @@ module malabo_roi_tb;
     endtask
 
     task automatic judge_rois(input int edge_value);
+        transferred = 1'b0;
         if ($isunknown(roi_valid)) begin
             fail("roi_valid unknown");
             return;
         end
-        if (reset_before && roi_valid)
-            fail("roi_valid high after a reset edge");
-        if (roi_held && !reset_before) begin
+        if (reset_earlier) begin
+            if (roi_valid)
+                fail("roi_valid high after the block was reset");
+            roi_held = 1'b0;
+            return;
+        end
+        if (roi_held) begin
             if (!roi_valid)
                 fail("roi_valid fell while roi_ready was low");
             else if (roi_data !== roi_held_word)
@@ -577,6 +611,7 @@ module malabo_roi_tb;
                 fail("roi_data unknown while roi_valid");
             else if (roi_ready) begin
                 last_transfer = edge_value;
+                transferred = 1'b1;
                 take_roi(edge_value, roi_data);
             end else begin
                 roi_held = 1'b1;
@@ -590,9 +625,24 @@ module malabo_roi_tb;
             latency = (edge_value - 1) - crossing_close[latency_crossing] - BROADCAST_DELAY;
     endtask
 
+    // Between the first and the last ROI of a solid crossing the port must
+    // not idle while roi_ready is high.
+    task automatic judge_solid(input int edge_value);
+        for (int window = 0; window < solids; window++)
+            for (int crossing = solid_first[window]; crossing <= solid_last[window]; crossing++)
+                if (crossing_received[crossing] > 0
+                        && crossing_received[crossing] < crossing_expected[crossing]
+                        && roi_ready && !transferred && !solid_reported.exists(crossing)) begin
+                    fail($sformatf("port idle with %0d of %0d ROIs of crossing %0d sent",
+                                   crossing_received[crossing], crossing_expected[crossing],
+                                   crossing));
+                    solid_reported[crossing] = 1'b1;
+                end
+    endtask
+
     task automatic judge_flags(input int edge_value);
         int bit_index;
-        if (reset_before) begin
+        if (reset_earlier) begin
             for (bit_index = 0; bit_index < 4; bit_index++) begin
                 flag_allowed[bit_index] = 1'b0;
                 flag_due[bit_index] = 0;
@@ -610,6 +660,12 @@ module malabo_roi_tb;
             fail("stat_err unknown");
             return;
         end
+        if (reset_earlier) begin
+            if (stat_err != 4'b0)
+                fail($sformatf("stat_err %b after the block was reset", stat_err));
+            flags_before = 4'b0;
+            return;
+        end
 
         // A sticky flag's miss is reported once, so that the run still
         // reaches its final checks and figures.
@@ -622,7 +678,7 @@ module malabo_roi_tb;
                 fail($sformatf("stat_err[%0d] not set within %0d edges", bit_index, FLAG_EDGES));
                 flag_due[bit_index] = 0;
             end
-            if (!stat_err[bit_index] && flags_before[bit_index] && !reset_before)
+            if (!stat_err[bit_index] && flags_before[bit_index])
                 fail($sformatf("stat_err[%0d] fell without a reset", bit_index));
         end
         flags_before = stat_err;
@@ -637,23 +693,30 @@ module malabo_roi_tb;
     task automatic step(input int edge_value);
         edge_number = edge_value;
         drive(edge_value);
-        if (first_reset >= 0 && edge_value > first_reset) begin
+        if (reset_earlier) begin
+            cleared_edge = edge_value - 1;
+            for (int tile = 0; tile < 16; tile++)
+                tile_order[tile] = -1;
+        end
+
+        // Registers hold random values until the first reset has acted.
+        if (first_reset >= 0 && edge_value > first_reset)
             judge_streams(edge_value);
+        if (first_reset >= 0 && edge_value > first_reset + 1) begin
             judge_rois(edge_value);
+            judge_solid(edge_value);
             judge_flags(edge_value);
         end
         if (first_reset >= 0 && !reset_now && !assertions_on) begin
             $asserton;
             assertions_on = 1'b1;
         end
+        reset_earlier = reset_before;
         reset_before = reset_now;
         if (reset_now) begin
             if (first_reset < 0)
                 first_reset = edge_value;
             last_reset = edge_value;
-            roi_held = 1'b0;
-            for (int tile = 0; tile < 16; tile++)
-                tile_order[tile] = -1;
         end
     endtask
 
