@@ -30,8 +30,8 @@ CHECKS_STA               ?= sta -no_splash -threads 2 -exit
 # Specification: SLVT at most 25% of the cells of each level
 CHECKS_SLVT_LIMIT   := 25
 
-.PHONY: own-checks scan-shift four-state slvt clock-flat flat-timing checks-stamps
-own-checks: scan-shift four-state slvt clock-flat flat-timing
+.PHONY: own-checks scan-shift four-state bench-limits slvt clock-flat flat-timing checks-stamps
+own-checks: scan-shift four-state bench-limits slvt clock-flat flat-timing
 
 checks-stamps:
 
@@ -89,6 +89,38 @@ four-state:
 			> $(CHECKS_FOUR_STATE_DIR)/run.log 2>&1 || status=$$?; \
 		grep -E '^(FAIL|checked|stat_err)|passed, [0-9]+ failed|error' $(CHECKS_FOUR_STATE_DIR)/run.log || true; \
 		grep -qE '^[0-9]+ passed, 0 failed$$' $(CHECKS_FOUR_STATE_DIR)/run.log && test $$status -eq 0
+
+# ----------------------------------------------------------------------------
+# Testbench runs beyond the sign-off list
+# ----------------------------------------------------------------------------
+
+# Sign-off takes twelve runs of the testbench at most, and a run that fails
+# there keeps coverage and mutants from running, so two runs that the design
+# misses run here. In burst_tile one tile alternates its two bursts with the
+# seven-match hits from place 18, which misses the rate of one crossing per
+# 28 cycles on the match queue of 16 entries (interface specification,
+# section 9). In reset_orbit an orbit reset sampled at the first edge after
+# a reset must be lost with the rest of the block's state (interface
+# specification, section 10).
+CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
+CHECKS_LIMITS_RUNS ?= burst_tile reset_orbit
+
+bench-limits:
+	@mkdir -p $(CHECKS_LIMITS_DIR)
+	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(TOP_SOURCES) \
+		tb/malabo_roi_tb.sv > $(CHECKS_LIMITS_DIR)/files.f
+	@failed=0; \
+		for run in $(CHECKS_LIMITS_RUNS); do \
+			status=0; \
+			$(call SIM_RUN,$(CHECKS_LIMITS_DIR)/files.f,malabo_roi_tb) +test=$$run \
+				> $(CHECKS_LIMITS_DIR)/$$run.log 2>&1 || status=$$?; \
+			echo "$$run:"; \
+			grep -E '^(FIGURE|ERROR|BENCH)|error' $(CHECKS_LIMITS_DIR)/$$run.log || true; \
+			grep -q '^BENCH PASS$$' $(CHECKS_LIMITS_DIR)/$$run.log && \
+				! grep -q '^BENCH FAIL' $(CHECKS_LIMITS_DIR)/$$run.log && \
+				test $$status -eq 0 || failed=$$((failed + 1)); \
+		done; \
+		test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
 # SLVT share
