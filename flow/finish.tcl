@@ -3,7 +3,11 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] stage_start.tcl]
-read_db $out_dir/5_2_route.odb
+if {[info exists eco(enabled)] && $eco(enabled)} {
+    read_db $out_dir/5_3_eco.odb
+} else {
+    read_db $out_dir/5_2_route.odb
+}
 read_timing_views
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)

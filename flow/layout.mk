@@ -256,9 +256,13 @@ $(LAYOUT_TOP_DIR)/detailed_route.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/detailed_route.tcl, \
 		$(LAYOUT_TOP_SETTINGS) design cts route)
 
+$(LAYOUT_TOP_DIR)/eco.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/eco.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design cts repair route eco)
+
 $(LAYOUT_TOP_DIR)/finish.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/finish.tcl, \
-		$(LAYOUT_TOP_SETTINGS) design cts taps route)
+		$(LAYOUT_TOP_SETTINGS) design cts taps route eco)
 
 $(LAYOUT_TOP_DIR)/4_cts.odb: $(LAYOUT_TOP_DIR)/3_place.odb $(LAYOUT_TOP_DIR)/clock_tree.stamp
 	$(call layout_run,flow/clock_tree.tcl,$(LAYOUT_TOP_DIR),4_cts,$(LAYOUT_TOP_ENV))
@@ -271,7 +275,10 @@ $(LAYOUT_TOP_DIR)/5_2_route.odb: $(LAYOUT_TOP_DIR)/5_1_global_route.odb \
 		$(LAYOUT_TOP_DIR)/detailed_route.stamp
 	$(call layout_run,flow/detailed_route.tcl,$(LAYOUT_TOP_DIR),5_2_route,$(LAYOUT_TOP_ENV))
 
-$(LAYOUT_TOP_DIR)/6_final.odb: $(LAYOUT_TOP_DIR)/5_2_route.odb $(LAYOUT_TOP_DIR)/finish.stamp
+$(LAYOUT_TOP_DIR)/5_3_eco.odb: $(LAYOUT_TOP_DIR)/5_2_route.odb $(LAYOUT_TOP_DIR)/eco.stamp
+	$(call layout_run,flow/eco.tcl,$(LAYOUT_TOP_DIR),5_3_eco,$(LAYOUT_TOP_ENV))
+
+$(LAYOUT_TOP_DIR)/6_final.odb: $(LAYOUT_TOP_DIR)/5_3_eco.odb $(LAYOUT_TOP_DIR)/finish.stamp
 	$(call layout_run,flow/finish.tcl,$(LAYOUT_TOP_DIR),6_final,$(LAYOUT_TOP_ENV))
 
 $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TOP_DIR)/6_final.v $(LAYOUT_TOP_DIR)/6_final.spef: \
