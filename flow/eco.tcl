@@ -45,59 +45,6 @@ set pins_before [net_pins]
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
-# Port registers to the mean clock arrival
-# ----------------------------------------------------------------------------
-
-# A register of a port path whose clock comes earlier than the mean by more
-# than the window gets a delay buffer in front of its clock pin, or in front
-# of the clock gate that feeds it, once per round. The new nets have no
-# extracted wires, which a buffer's few microns of wire hardly change.
-proc clock_arrival {pin corner} {
-    with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text match early late]} {
-        return [expr {($early + $late) / 2.0}]
-    }
-    error "no rising clock arrival at [get_full_name $pin]"
-}
-
-set balanced 0
-foreach round {1 2 3} {
-    set mean [mean_clock_arrival clk SS]
-    set late_pins {}
-    foreach pattern $eco(port_registers) {
-        foreach cell [get_cells -quiet $pattern] {
-            set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-            if {$clock_pin eq ""} {
-                continue
-            }
-            if {[clock_arrival $clock_pin SS] >= $mean - $eco(port_window)} {
-                continue
-            }
-            # the gate in front of the register, where there is one
-            set net [get_nets -of_objects $clock_pin]
-            set driver [get_pins -of_objects $net -filter "direction == output"]
-            set gate [get_cells -of_objects $driver]
-            if {[string match ICG* [get_property $gate ref_name]]} {
-                set clock_pin [get_pins -of_objects $gate -filter "name == CLK"]
-            }
-            set name [get_full_name $clock_pin]
-            if {[lsearch -exact $late_pins $name] < 0} {
-                lappend late_pins $name
-            }
-        }
-    }
-    if {[llength $late_pins] == 0} {
-        break
-    }
-    foreach name $late_pins {
-        insert_buffer -buffer_cell $eco(delay_buffer) -load_pins [get_pins $name] \
-            -buffer_name port_clock_buffer -net_name port_clock_net
-        incr balanced
-    }
-}
-puts "ECO: $balanced delay buffers on the clocks of port registers"
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 

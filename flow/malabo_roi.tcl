@@ -189,13 +189,8 @@ set route(time_limit)         2400
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# Repair on the extracted wires, and the registers of the ROI and status
-# ports brought to within 20 ps of the mean clock arrival, inside the port
-# skew window of 44.6 ps. The east end's branches of the tree come out
-# shorter than the placement's estimate.
+# Setup and hold repair on the extracted wires. Hold at FF read 6 ps worse
+# in sign-off than on the flow's own extraction of the same route.
 set eco(enabled)              1
-set eco(port_registers)       {roi_output.roi_data* roi_output.roi_valid* errors.stat_err*}
-set eco(port_window)          20
-set eco(delay_buffer)         BUFx4_ASAP7_75t_L
 set eco(setup_margin)         10
 set eco(hold_margin)          12
