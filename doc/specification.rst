@@ -832,11 +832,15 @@ outline below is that of runs 009 and 010, to be confirmed at RTL freeze.
    Global route at placement                   Tile 1 track and top 931        009, 010
                                                tracks over the adjusted
                                                capacity
-   Global route overflow of the routed top     Not yet run
-   Clock insertion delay and skew, flat        Not yet run (no clock tree)
+   Global route overflow of the routed top     0.7% of the die above 100%,     012
+                                               tightest 119%, router clean
+   Routed slack in sign-off, setup and hold    Tile +9.6 and +7.5 ps, top      011, 012
+                                               +15.5 and +6.1 ps
+   Clock insertion delay and skew, flat        533.8 ps and 81.4 ps            015
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
    ``roi_latency``                             11 edges                        ``+test=workload``
-   Static IR drop, top and tile, sign-off      Not yet run
+   Static IR drop, sign-off                    Tile 0.21%, top 9.50% VDD and   011, 012
+                                               9.82% VSS (over its 2.5%)
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out the taps. The static drop was estimated
