@@ -123,8 +123,12 @@ $(LAYOUT_TILE_DIR)/5_2_route.odb: $(LAYOUT_TILE_DIR)/5_1_global_route.odb \
 $(LAYOUT_TILE_DIR)/6_final.odb: $(LAYOUT_TILE_DIR)/5_2_route.odb $(LAYOUT_TILE_DIR)/finish.stamp
 	$(call layout_run,flow/finish.tcl,$(LAYOUT_TILE_DIR),6_final,$(LAYOUT_TILE_ENV))
 
+# The final stage writes these beside its database. The empty recipe makes
+# make read their dates again, so that what is built from them in the same
+# run is rebuilt too.
 $(LAYOUT_TILE_DIR)/6_final.def $(LAYOUT_TILE_DIR)/6_final.v $(LAYOUT_TILE_DIR)/6_final.spef: \
 		$(LAYOUT_TILE_DIR)/6_final.odb
+	@:
 
 # ----------------------------------------------------------------------------
 # GDS
@@ -281,8 +285,12 @@ $(LAYOUT_TOP_DIR)/5_3_eco.odb: $(LAYOUT_TOP_DIR)/5_2_route.odb $(LAYOUT_TOP_DIR)
 $(LAYOUT_TOP_DIR)/6_final.odb: $(LAYOUT_TOP_DIR)/5_3_eco.odb $(LAYOUT_TOP_DIR)/finish.stamp
 	$(call layout_run,flow/finish.tcl,$(LAYOUT_TOP_DIR),6_final,$(LAYOUT_TOP_ENV))
 
+# The final stage writes these beside its database. The empty recipe makes
+# make read their dates again, so that what is built from them in the same
+# run is rebuilt too.
 $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TOP_DIR)/6_final.v $(LAYOUT_TOP_DIR)/6_final.spef: \
 		$(LAYOUT_TOP_DIR)/6_final.odb
+	@:
 
 # The register files have no layout and stay black boxes with their pins
 LAYOUT_TOP_MACRO_LEFS = $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
