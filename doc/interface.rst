@@ -417,9 +417,11 @@ The design has one clock domain and one reset.
                        the ring, queues and FIFOs are empty. ROIs and
                        crossings in flight are lost.
    First edge that     Ready outputs rise, and the rest of the block is
-   samples ``rst_n``   reset for the last time. A beat offered in the cycle
-   high                after that edge is accepted and, since the block is
-                       not yet aligned, dropped with ``stat_err[0]``.
+   samples ``rst_n``   reset for the last time. ``xing_strobe`` and
+   high                ``orbit_rst`` sampled at this edge take effect, as
+                       at any later edge. A beat offered in the cycle after
+                       that edge is accepted and, since the block is not yet
+                       aligned, dropped with ``stat_err[0]``.
    ``orbit_rst``       Only makes an orbit reset pending. The crossing that
                        the next strobe opens has BCID 0 and tag 0, and the
                        block is aligned from then on. Crossings already

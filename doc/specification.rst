@@ -59,8 +59,9 @@ design more than any other choice, so it was set after the first synthesis to
 the value between four and eight that comes nearest the tile estimate of
 section 8. Run 001 counted 12,944 tile cells with six slots and 13,836 with
 eight, all far below the estimate of 21,000, so eight slots were taken.
-Synthesis of the eight-slot RTL gives 13,901 tile cells (run 008). Eight slots
-need a fifth outer macro (section 5).
+Synthesis of the eight-slot RTL gave 13,901 tile cells (run 008), and the
+match queue of 16 entries of section 4.2 raises the count to 18,932 (run
+014). Eight slots need a fifth outer macro (section 5).
 
 1.2 Operation
 -------------
@@ -80,7 +81,11 @@ every tile takes the row of its own bin into its shadow slots. In the broadcast
 phase it sends a swap word, which makes the shadow slots active and carries
 the crossing's BCID, and then the crossing's enabled inner hits, one a cycle,
 through the broadcast register to all 16 tiles. The load phase of a crossing
-runs during the broadcast phase of the one before it.
+runs during the broadcast phase of the one before it. Each word is selected
+and registered beside the inner memory before it enters the broadcast
+register, and each outer row is registered beside the outer memory before it
+enters the load-bus column registers, so the wires across the west half of
+the die have a whole cycle in both paths.
 
 A tile compares every broadcast inner hit of its own bin and of an enabled
 neighbour bin with its active slots, on fine time and on angle. An inner hit
@@ -185,10 +190,16 @@ keep their own budgets.
 
 ``rst_n`` is the only reset, active low and synchronous, and the design has
 one clock domain, so the reset always acts on the whole design. ``rst_n``,
-``xing_strobe`` and ``orbit_rst`` are registered before use. The effect of
-``rst_n`` and of an orbit reset at the ports is given in the interface
-specification, section 10. No port accepts a transfer while the logic behind
-it is in reset.
+``xing_strobe`` and ``orbit_rst`` are registered before use. Every register
+except the two ready outputs is reset from the registered copy of ``rst_n``,
+including the ROI output register and the error flags at the east end. The
+``rst_n`` pin is at the south edge next to the west block, about 650 um of
+wire from the east end, and a path from the pin there missed setup by
+102.9 ps on the routed top of run 014. The ready outputs are reset from the
+pin itself and fall at the edge that samples it low, so no port accepts a
+transfer while the logic behind it is in reset. The effect of ``rst_n`` and of
+an orbit reset at the ports is given in the interface specification,
+section 10.
 
 
 3 Pipeline
@@ -214,7 +225,9 @@ are skipped without a lost cycle.
 -----------
 
 The latency budget counts edges from the edge that loads the broadcast
-register. An ROI that meets no contention is in the ROI output register after
+register. The word is selected from the inner memory's row and registered
+beside the memory one edge earlier, so that the broadcast register at the
+centre of the spine is fed by a register across the west half of the die. An ROI that meets no contention is in the ROI output register after
 edge 11, against the specification's limit of 13 edges, so 2 cycles are spare.
 The stages are listed below.
 
@@ -301,8 +314,9 @@ of each unit during a stall is listed below.
    Configuration   Top    Takes beats,      Configuration queue
                           applies none
    Engine          Top    Frozen            Sequencer, memory read registers,
-                                            load-bus column registers,
-                                            broadcast register
+                                            lane select and outer row
+                                            registers, load-bus column
+                                            registers, broadcast register
    Merge           Top    Runs              Grant, column stages, output
                                             queue
    Front part      Tile   Frozen            Input register, shadow and active
@@ -415,18 +429,19 @@ and its channels. The die has three kinds of region:
 
 * The west block spans the full height of the die. It holds the eleven macros
   in two stacks against the west edge with their pins facing east, and the
-  intake, the inner packer and the sequencer east of the macros. In run 010
+  intake, the inner packer and the sequencer east of the macros. In run 017
   the five outer macros stack down from the north edge of the core, from
-  y = 290.6 to 117.1 um, and the six inner macros up from its south edge,
+  y = 346.8 to 173.2 um, and the six inner macros up from its south edge,
   from y = 1.3 to 108.8 um.
 * The spine is a band of top logic across the die between tile rows 2 and 3,
   flanked by channels. The broadcast, stall and grant registers are placed at
   its centre, the load-bus column register under the ``ld_*`` pins of each
   tile column, the column stage of the merge under its column, and the final
   merge stage and ROI output register at its east end, next to the ROI ports.
-  In run 010 the output register lies within 11 um of the core's east edge,
-  and the column stages, which are left to the placer, spread from x = 87 to
-  383 um.
+  In run 017 the 262 flops of the output register and the error flags lie
+  within 13.7 um of the core's east edge, and the column stages, which are
+  left to the placer, lie between x = 82 and 458 um, each stage east of the
+  one before it.
 * The tiles form four columns and four rows east of the west block. Rows 3 and
   4 lie north of the spine in R0, and rows 1 and 2 lie south of it in MX, so
   the pins of every tile face the spine. Plain channels between tiles are at
@@ -437,38 +452,35 @@ and its channels. The die has three kinds of region:
 
 The tile outline is sized from the tile's area after scan insertion and
 placement repair at 58% utilization. The west block and the spine are sized
-from the top's cells and macros at 52%. Both were measured at the first
-placements of the eight-slot design. In the tile, scan insertion and repair
-grew the cells and taps to 2,931.6 um2, 18% more than the synthesized netlist,
-which needs 5,054 um2 of core at 58% (run 009). In the outline of the
-six-slot tile (run 007) they would place at 62.6%, so the tile was enlarged to
-88.992 x 60.480 um, which places at 57.8%. The spine was given 78 rows instead
-of 72, which carried its wires with less overflow of the global route, and
-the west block gave up width so that the top region places at 51.9%
-(run 010).
+from the top's cells and macros at 52%. The tile of the 16-entry match queue
+places 4,452 um2 of cells and taps after scan insertion and repair, so its
+outline is 108.000 x 74.520 um, which places at 57.8% (run 014). The spine
+keeps 78 rows, which its east-west wires need (section 6.3), and the west
+block gives up width to 15.120 um, so the top region places at 53.1%
+(run 017).
 
 The die follows from the tile and these bands. Its width and height are
-derived below in micrometres, from the placement of run 010.
+derived below in micrometres.
 
 .. table:: Die outline
 
    ==========================================  =========  ==========
    Item                                        Width      Height
    ==========================================  =========  ==========
-   Core margins, both sides                    2.160      2.160
-   West block                                  25.056
-   Channel between west block and column 0     5.400
-   Four tile columns or rows                   355.968    241.920
+   Core margins, both sides                    4.320      2.160
+   West block                                  15.120
+   Channel between west block and column 0     4.320
+   Four tile columns or rows                   432.000    298.080
    Channels between columns or rows            15.552     10.800
-   East channel, on the placement grid         5.400
+   East channel, on the placement grid         4.320
    Spine, 78 rows of 0.27 um                              21.060
    Spine channels, north and south                        16.200
-   Die                                         409.536    292.140
+   Die                                         475.632    348.300
    ==========================================  =========  ==========
 
-The die has an aspect of 1.40. Plain channels between tiles are 5.184 um
-between columns and 5.4 um between rows, within the 10 um limit. This is the
-outline of runs 009 and 010, which is to be confirmed at RTL freeze.
+The die is 475.632 x 348.300 um, 0.1657 mm2, with an aspect of 1.37. Plain
+channels between tiles are 5.184 um between columns and 5.4 um between rows,
+within the 10 um limit. This outline is fixed at RTL freeze (section 12).
 
 6.3 Spine wiring
 ----------------
@@ -499,13 +511,14 @@ two channels are 37.26 um high, about 1,350 tracks on M4 and M6, so these
 wires take about half of them before the power straps.
 
 The chain of column stages holds only if synthesis keeps the OR of each
-column stage at its column. In the netlist of run 008 it does not. Each ROI
-bit is one four-input gate at the output queue's input, fed by the register
-of every column stage, and these gates are placed between x = 213 and 326 um,
-so several ROI words cross part of the spine (run 010). The global route of
-that placement ends 931 tracks over the adjusted capacity, all within the
-physical tracks, with 0.4% of the die above what detailed routing fills and
-110% at the tightest place (run 010). The top has not been routed yet.
+column stage at its column. Synthesis once merged the four ORs into one gate
+per ROI bit at the output queue's input, so that several ROI words crossed
+part of the spine (run 010). Each column stage is now kept as a module with
+its own OR. In run 017 the global route at the end of placement stays within
+the physical tracks everywhere, with 0.3% of the die above what detailed
+routing fills and 120% at the tightest place, at the east end of the spine
+where the output region meets the ROI pins, and the router finishes with no
+violation.
 
 6.4 Tile pins
 -------------
