@@ -954,7 +954,9 @@ module malabo_roi
     // The engine's outputs into the tiles freeze with the tiles' front parts.
     // A reset edge runs the engine clock under a stall, so it is left out.
     property engine_frozen;
-        @(posedge clk) (stall && reset_n) |=> $stable({bc_valid, bc_kind, bc_data, bc_bin, bc_index,
+        @(posedge clk) (stall && reset_n) |=> $stable({select_valid, select_kind, select_data, select_bin, select_index,
+                                                     bc_valid, bc_kind, bc_data, bc_bin, bc_index,
+                                                     stage_valid, stage_bin, stage_count, stage_hits,
                                                      ld_valid, ld_bin, ld_count, ld_hits});
     endproperty
 
