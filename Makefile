@@ -179,8 +179,9 @@ VIEWS_DIR := build/views
 
 TILE_VIEWS := $(addprefix $(VIEWS_DIR)/roi_tile/,roi_tile.gds roi_tile.lef roi_tile_ss.lib \
 	roi_tile_tt.lib roi_tile_ff.lib roi_tile.v roi_tile.spef roi_tile_func.sdc roi_tile_shift.sdc roi_tile.sdc)
-TOP_VIEWS  := $(addprefix $(VIEWS_DIR)/malabo_roi/,malabo_roi.gds malabo_roi.v malabo_roi.spef \
-	malabo_roi_func.sdc malabo_roi_shift.sdc malabo_roi.sdc)
+TOP_VIEWS  := $(addprefix $(VIEWS_DIR)/malabo_roi/,malabo_roi.gds malabo_roi.lef malabo_roi_ss.lib \
+	malabo_roi_tt.lib malabo_roi_ff.lib malabo_roi.v malabo_roi.spef malabo_roi_func.sdc \
+	malabo_roi_shift.sdc malabo_roi.sdc)
 
 # one copy into the views: view, source
 define view_copy
@@ -193,13 +194,15 @@ $(foreach level,roi_tile malabo_roi,$(foreach kind,gds v spef, \
 	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).$(kind),build/$(level)/layout/6_final.$(kind)))))
 $(foreach view,roi_tile.lef roi_tile_ss.lib roi_tile_tt.lib roi_tile_ff.lib, \
 	$(eval $(call view_copy,$(VIEWS_DIR)/roi_tile/$(view),$(LAYOUT_TILE_DIR)/$(view))))
+$(foreach view,malabo_roi.lef malabo_roi_ss.lib malabo_roi_tt.lib malabo_roi_ff.lib, \
+	$(eval $(call view_copy,$(VIEWS_DIR)/malabo_roi/$(view),$(LAYOUT_TOP_DIR)/$(view))))
 $(foreach level,roi_tile malabo_roi,$(foreach mode,_func _shift, \
 	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level)$(mode).sdc,constraints/$(level)$(mode).sdc))))
 $(foreach level,roi_tile malabo_roi, \
 	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).sdc,constraints/$(level).sdc)))
 
 # GDS, LEF, Liberty at three corners, netlist, parasitics and constraints of
-# the tile, and all but the LEF and Liberty of the top
+# each level
 .PHONY: views
 views: $(TILE_VIEWS) $(TOP_VIEWS)
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl    Tile LEF and timing view of one corner
+# abstract.tcl    Block LEF and timing view of one corner
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]

@@ -309,6 +309,40 @@ $(LAYOUT_TOP_DIR)/6_final.gds: $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TILE_DIR)/
 route-top: $(LAYOUT_TOP_DIR)/6_final.def
 gds-top: $(LAYOUT_TOP_DIR)/6_final.gds
 
+# ----------------------------------------------------------------------------
+# Top views for integration
+# ----------------------------------------------------------------------------
+
+# As for the tile: the LEF and a timing view of each corner, each corner in a
+# session of its own, from the routed top and constraints without the port
+# drivers
+$(LAYOUT_TOP_DIR)/view_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+LAYOUT_TOP_VIEW_INPUTS = $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
+                         flow/abstract.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
+                         $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi.sdc \
+                         $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_func.sdc
+LAYOUT_TOP_VIEW_RUN    = $(LAYOUT_TOP_ENV) LAYOUT_VIEW_DB=$(LAYOUT_TOP_DIR)/6_final.odb \
+                         LAYOUT_VIEW_DIR=$(LAYOUT_TOP_DIR) \
+                         LAYOUT_MODE_SDC=$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_func.sdc
+
+$(LAYOUT_TOP_DIR)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi_ss.lib &: $(LAYOUT_TOP_VIEW_INPUTS)
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TOP_DIR),7_abstract_ss,$(LAYOUT_TOP_VIEW_RUN) \
+		LAYOUT_CORNER=SS)
+
+$(LAYOUT_TOP_DIR)/malabo_roi_tt.lib $(LAYOUT_TOP_DIR)/malabo_roi_ff.lib: \
+		$(LAYOUT_TOP_DIR)/malabo_roi_%.lib: $(LAYOUT_TOP_VIEW_INPUTS)
+	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TOP_DIR),7_abstract_$*,$(LAYOUT_TOP_VIEW_RUN) \
+		LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z))
+
+LAYOUT_TOP_OWN_VIEWS := $(LAYOUT_TOP_DIR)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi_ss.lib \
+                        $(LAYOUT_TOP_DIR)/malabo_roi_tt.lib $(LAYOUT_TOP_DIR)/malabo_roi_ff.lib
+
+.PHONY: views-top
+views-top: $(LAYOUT_TOP_OWN_VIEWS)
+
 .PHONY: layout-top layout-check-top
 layout-top: $(LAYOUT_TOP_DIR)/3_place.def \
 		$(LAYOUT_TOP_DIR)/reports/timing_func.txt \
