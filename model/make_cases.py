@@ -32,6 +32,7 @@ OP_LATENCY = 0x0A
 OP_MEASURE = 0x0B
 OP_TRAIN = 0x0C
 OP_SOLID = 0x0D
+OP_TURNS = 0x0E
 OP_END = 0x0F
 
 # figure of a measured window
@@ -169,6 +170,10 @@ class Link:
     def mark_solid(self, first, last):
         """Crossings whose ROIs must leave without an idle cycle between them."""
         self.stimulus.marks.append((OP_SOLID, first, last << 240))
+
+    def mark_turns(self, seq):
+        """A crossing whose tiles must take turns at the port while each has ROIs."""
+        self.stimulus.marks.append((OP_TURNS, seq, 0))
 
 
 # ----------------------------------------------------------------------------
@@ -945,7 +950,30 @@ def run_stalls():
         for offset in range(k, PERIOD, 4):
             link.ready(edge + offset, 0)
             link.ready(edge + offset + 1, 1)
-    for _ in range(2):
+
+    # Two tiles with 24 ROIs each from inner hits in turn, while roi_ready
+    # is high every other cycle. Each tile makes an ROI a cycle and the port
+    # takes one every other cycle, so both have ROIs waiting until one is
+    # done, and the round-robin grant must take them in turn.
+    for tiles in ((3, 11), (13, 6)):
+        for _ in range(3):
+            edge += PERIOD
+            link.strobe(edge)
+        outer = empty_outer()
+        centres = {}
+        for b in tiles:
+            outer[b], centres[b] = crowd(rng, config, b, SLOTS)
+        inner = [(b, centres[b]) for _ in range(3) for b in tiles]
+        if pair_count(config, outer, inner) != 6 * SLOTS:
+            raise RuntimeError("turns crossing with stray pairs")
+        link.mark_turns(len(link.stimulus.strobe_edges) - 1)
+        link.send(edge + 1, outer, inner, outer_splits={b: [4, 4] for b in tiles})
+        edge += PERIOD
+        link.strobe(edge)
+        for offset in range(20, 160, 2):
+            link.ready(edge + offset, 0)
+            link.ready(edge + offset + 1, 1)
+    for _ in range(6):
         edge += PERIOD
         link.strobe(edge)
     return link, finish(link)
