@@ -33,6 +33,7 @@ module malabo_roi_tb;
     localparam logic [7:0] OP_MEASURE   = 8'h0B;
     localparam logic [7:0] OP_TRAIN     = 8'h0C;
     localparam logic [7:0] OP_SOLID     = 8'h0D;
+    localparam logic [7:0] OP_TURNS     = 8'h0E;
     localparam logic [7:0] OP_END       = 8'h0F;
 
     localparam logic [3:0] RECORD_CROSSING = 4'h1;
@@ -185,6 +186,12 @@ module malabo_roi_tb;
     int           solids;
     logic         solid_reported [int];
 
+    // crossings whose tiles take turns at the port, by crossing and tile
+    logic         turns      [int];
+    int           turns_last [int];
+    int           tile_rois  [int];
+    int           tile_sent  [int];
+
     string        test_name;
     string        case_name;
     string        case_folder = "tests/cases";
@@ -314,6 +321,7 @@ module malabo_roi_tb;
                     end
                     windows++;
                 end
+                OP_TURNS: turns[argument] = 1'b1;
                 OP_SOLID: begin
                     if (solids < SOLID_MAX) begin
                         solid_first[solids] = argument;
@@ -368,6 +376,8 @@ module malabo_roi_tb;
             end else if (entry[3:0] == RECORD_ROI) begin
                 roi_word[roi_count]     = entry[275:20];
                 roi_crossing[roi_count] = int'(entry[19:4]);
+                key = int'(entry[19:4]) * 16 + int'(entry[259:256]);
+                tile_rois[key] = tile_rois.exists(key) ? tile_rois[key] + 1 : 1;
                 roi_next[roi_count]     = -1;
                 roi_taken[roi_count]    = 1'b0;
                 key = roi_key(entry[275:20]);
@@ -581,10 +591,36 @@ module malabo_roi_tb;
 
         // per tile: crossing, then inner hit, then slot
         tile = int'(word[239:236]);
+        if (turns.exists(crossing))
+            judge_turns(crossing, tile);
         order = (crossing << 8) | (int'(word[249:245]) << 3) | int'(word[244:242]);
         if (order <= tile_order[tile])
             fail($sformatf("tile %0d out of order: %s", tile, roi_text(word)));
         tile_order[tile] = order;
+    endtask
+
+    // Once every tile of the crossing has sent two ROIs, a tile must not be
+    // granted twice in a row while another still has ROIs to send.
+    task automatic judge_turns(input int crossing, input int tile);
+        logic started;
+        int   waiting;
+        started = 1'b1;
+        waiting = -1;
+        for (int other = 0; other < 16; other++) begin
+            if (!tile_rois.exists(crossing * 16 + other))
+                continue;
+            if (!tile_sent.exists(crossing * 16 + other))
+                tile_sent[crossing * 16 + other] = 0;
+            if (tile_sent[crossing * 16 + other] < 2)
+                started = 1'b0;
+            if (other != tile && tile_sent[crossing * 16 + other] < tile_rois[crossing * 16 + other])
+                waiting = other;
+        end
+        if (started && waiting >= 0 && turns_last.exists(crossing) && turns_last[crossing] == tile)
+            fail($sformatf("tile %0d granted twice in a row while tile %0d had ROIs of crossing %0d",
+                           tile, waiting, crossing));
+        tile_sent[crossing * 16 + tile]++;
+        turns_last[crossing] = tile;
     endtask
 
     task automatic judge_rois(input int edge_value);
