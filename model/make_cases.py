@@ -1220,6 +1220,12 @@ def pairing_hits(rng, config, b, count):
     return outer, inner
 
 
+def config_after(config, writes):
+    result = config.copy()
+    result.apply(writes)
+    return result
+
+
 def exact_hits(rng, b, count):
     """Outer hits of bin b and one inner hit that pairs with all at reset values."""
     centre = Hit(b * 4096 + rng.randrange(4096), rng.randrange(-900, 900), rng.randrange(64))
@@ -1618,71 +1624,39 @@ def run_resets():
     outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
     link.send(edge + 3, outer, inner)
     traffic(3)
+    for _ in range(3):
+        edge += PERIOD
+        link.strobe(edge)
+
+    # An orbit reset sampled at the first edge after a reset takes effect,
+    # alone and with a strobe at the same edge, so the block aligns at that
+    # strobe and takes the beats of BCID 0 and 1.
+    for together in (False, True):
+        edge += 160
+        reset = edge
+        link.reset(reset, 2 if together else 1)
+        end = reset + (2 if together else 1)
+        link.orbit(end)
+        edge = end if together else end + 3
+        link.strobe(edge)
+        hits, hit = exact_hits(rng, 9, 4)
+        link.inner(edge + 1, config_beat(link.tag, [(0x09, 200), (0x01, 0x0400), (0x11, 30)]))
+        link.inner(edge + 2, hit_beat(link.tag, 9, [hit]))
+        link.outer(edge + 1, hit_beat(link.tag, 9, hits))
+        hits, hit = exact_hits(rng, 10, 2)
+        link.outer(edge + 5, hit_beat(link.next_tag, 10, hits))
+        link.inner(edge + 6, hit_beat(link.next_tag, 10, [hit]))
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config_after(defaults, [(0x09, 200), (0x01, 0x0400),
+                                                               (0x11, 30)]), 8, 6, outer_total=24)
+        link.send(edge + 3, outer, inner)
+        edge += PERIOD
+        link.strobe(edge)
     for _ in range(2):
         edge += PERIOD
         link.strobe(edge)
     return link, finish(link, expect_drops=True)
-
-
-def run_reset_orbit():
-    """An orbit reset sampled at the first edge after a reset.
-
-    The block is reset for the last time at that edge, so the orbit reset is
-    lost and the strobe after it does not align the block. The run is not in
-    the sign-off list, because the design aligns there and a failing run
-    would keep coverage and mutants from running.
-    """
-    link = Link("reset_orbit", 717)
-    rng = link.rng
-    config = random_config(rng, time_tol=3, angle_tol=400)
-    defaults = Config()
-    edge = link.start()
-    link.configure(edge + 1, config_writes(config))
-    for _ in range(2):
-        edge += PERIOD
-        link.strobe(edge)
-        outer, inner = build_load(rng, config, 10, 10, outer_total=12)
-        link.send(edge + 1, outer, inner)
-
-    # resets of one and of three edges, each followed by beats of the link's
-    # crossings with tag 0 and 1, then the orbit reset that aligns the block
-    for length in (1, 3):
-        for _ in range(3):
-            edge += PERIOD
-            link.strobe(edge)
-        reset = edge + 10
-        link.reset(reset, length)
-        link.orbit(reset + length)
-        link.strobe(reset + length + 2)
-        edge = reset + length + 2
-        for _ in range(2):
-            hits, hit = exact_hits(rng, 9, 4)
-            link.inner(edge + 1, config_beat(link.tag, [(0x09, 200), (0x01, 0x0400), (0x11, 30)]))
-            link.inner(edge + 2, hit_beat(link.tag, 9, [hit]))
-            link.outer(edge + 3, hit_beat(link.tag, 9, hits))
-            hits, hit = exact_hits(rng, 10, 2)
-            link.outer(edge + 5, hit_beat(link.next_tag, 10, hits))
-            link.inner(edge + 6, hit_beat(link.next_tag, 10, [hit]))
-            edge += PERIOD
-            link.strobe(edge)
-        edge += PERIOD
-        link.orbit(edge - 5)
-        link.strobe(edge)
-        outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
-        link.send(edge + 1, outer, inner)
-        edge += PERIOD
-        link.strobe(edge)
-        link.configure(edge + 1, config_writes(config))
-        outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
-        link.send(edge + 3, outer, inner)
-        edge += PERIOD
-        link.strobe(edge)
-        outer, inner = build_load(rng, config, 10, 10, outer_total=12)
-        link.send(edge + 1, outer, inner)
-    for _ in range(2):
-        edge += PERIOD
-        link.strobe(edge)
-    return link, finish(link)
 
 
 # ----------------------------------------------------------------------------
@@ -2096,7 +2070,6 @@ RUNS = {
     "random_3": lambda: run_random(3),
     "burst": run_burst,
     "burst_tile": run_burst_tile,
-    "reset_orbit": run_reset_orbit,
 }
 
 

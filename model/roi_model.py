@@ -425,7 +425,9 @@ def simulate_intake(stimulus):
         port_reset = edge in stimulus.reset_edges
 
         # The design registers rst_n, so its registers reset at the edge after
-        # each reset edge. Only the two ready outputs follow rst_n at once.
+        # each reset edge. Only the two ready outputs follow rst_n at once. A
+        # strobe or orbit reset sampled at the first edge after a reset still
+        # takes effect, and no beat can arrive at that edge.
         if edge - 1 in stimulus.reset_edges:
             if open_crossing is not None:
                 open_crossing.outcome = LOST
@@ -438,10 +440,10 @@ def simulate_intake(stimulus):
             aligned = False
             pending = False
             hold = {OUTER: None, INNER: None}
-            level = 0 if port_reset else 1
-            ready = {OUTER: level, INNER: level}
             epoch += 1
-            continue
+            if port_reset:
+                ready = {OUTER: 0, INNER: 0}
+                continue
 
         # first reset edge: the block still runs, and both readies fall
         if port_reset:
