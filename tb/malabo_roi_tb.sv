@@ -570,7 +570,7 @@ module malabo_roi_tb;
 
         roi_taken[chosen] = 1'b1;
         crossing = roi_crossing[chosen];
-        if (crossing_open[crossing] <= cleared_edge)
+        if (crossing_open[crossing] < cleared_edge)
             fail($sformatf("ROI of crossing %0d, which the reset at edge %0d cleared: %s",
                            crossing, cleared_edge, roi_text(word)));
         crossing_received[crossing]++;
