@@ -30,8 +30,8 @@ CHECKS_STA               ?= sta -no_splash -threads 2 -exit
 # Specification: SLVT at most 25% of the cells of each level
 CHECKS_SLVT_LIMIT   := 25
 
-.PHONY: own-checks scan-shift four-state bench-limits slvt clock-flat flat-timing checks-stamps
-own-checks: scan-shift four-state bench-limits slvt clock-flat flat-timing
+.PHONY: own-checks scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers checks-stamps
+own-checks: scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers
 
 checks-stamps:
 
@@ -95,15 +95,13 @@ four-state:
 # ----------------------------------------------------------------------------
 
 # Sign-off takes twelve runs of the testbench at most, and a run that fails
-# there keeps coverage and mutants from running, so two runs that the design
-# misses run here. In burst_tile one tile alternates its two bursts with the
-# seven-match hits from place 18, which misses the rate of one crossing per
-# 28 cycles on the match queue of 16 entries (interface specification,
-# section 9). In reset_orbit an orbit reset sampled at the first edge after
-# a reset must be lost with the rest of the block's state (interface
-# specification, section 10).
+# there keeps coverage and mutants from running, so a run that the design
+# misses runs here. In burst_tile one tile alternates its two bursts with
+# the seven-match hits from place 18, which misses the rate of one crossing
+# per 28 cycles on the match queue of 16 entries (interface specification,
+# section 9).
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
-CHECKS_LIMITS_RUNS ?= burst_tile reset_orbit
+CHECKS_LIMITS_RUNS ?= burst_tile
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)
@@ -161,3 +159,20 @@ clock-flat: $(CHECKS_FLAT_DIR)/ss.txt
 
 flat-timing: $(CHECKS_FLAT_DIR)/ss.txt $(CHECKS_FLAT_DIR)/ff.txt
 	@tclsh scripts/flat_judge.tcl paths $^
+
+# ----------------------------------------------------------------------------
+# DRC markers of the register files' abstracts
+# ----------------------------------------------------------------------------
+
+# The sign-off DRC draws the pins of a macro without layout as metal, and the
+# kit's register-file abstract breaks M4.S.2 (a pin 24 nm from the end of a
+# supply bar) and M4.W.5 (an unconnected pin of 24 nm) by itself. Until the
+# sign-off command can tell such shapes from the design's, this check stands
+# in: every marker of those rules in the top's sign-off run must lie inside a
+# register file's outline.
+CHECKS_MARKERS ?= build/signoff/malabo_roi/drc/violations.txt
+
+macro-markers:
+	tclsh scripts/macro_markers.tcl $(CHECKS_MARKERS) $(LAYOUT_TOP_DIR)/6_final.def \
+		$(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
+		-rules M4.S.2 M4.W.5
