@@ -49,7 +49,7 @@ output is a register output.
    ``ihit_data``       in     256    Inner-layer or configuration beat
    ``ihit_valid``      in     1      Inner beat valid
    ``ihit_ready``      out    1      Inner beat ready (register)
-   ``xing_strobe``     in     1      One-cycle pulse per crossing
+   ``xing_strobe``     in     1      Pulse per crossing, every 28 cycles
    ``orbit_rst``       in     1      One-cycle pulse, orbit reset
    ``roi_data``        out    256    ROI word (register)
    ``roi_valid``       out    1      ROI valid (register)
@@ -219,7 +219,9 @@ S(x) saturates x to the signed 12-bit range -2048 to 2047. Each product is
 
 The block keeps a 12-bit BCID, which counts strobes. An edge that samples
 ``xing_strobe`` high is a strobe edge. At every strobe edge the open crossing
-closes and the next one opens. The new crossing's BCID is the previous BCID
+closes and the next one opens. In operation strobes are 28 cycles apart. The
+block accepts them at any spacing, but crossings that come faster than it
+works them fill the ring and are then dropped whole (section 5.4). The new crossing's BCID is the previous BCID
 plus one, or 0 when an orbit reset is pending or the previous BCID is 3563,
 the last crossing of an LHC orbit of 3,564. ``orbit_rst`` sampled high at an
 edge makes an orbit reset pending; one sampled at a strobe edge takes effect
@@ -253,9 +255,12 @@ at E closes still counts as open at E):
 
 The next crossing's tag is the low four bits of the next BCID: the open BCID
 plus one, or 0 while an orbit reset is pending, when one is sampled at E, or
-when the open BCID is 3563. A held beat stays in a holding register of its stream, and that
-stream's ready is low from the edge after E until the strobe that opens the
-beat's crossing. The held beat then joins that crossing, and ready rises at
+when the open BCID is 3563. When both tags are equal (an orbit reset pending
+while BCID 0, 16 or another multiple of 16 is open), the beat joins the open
+crossing. A beat accepted at the strobe edge that aligns the block is dropped
+and flagged, because no crossing was open at that edge. A held beat stays in
+a holding register of its stream, and that stream's ready is low from the
+edge after E until the strobe that opens the beat's crossing. The held beat then joins that crossing, and ready rises at
 the strobe edge, so the next transfer can happen at the edge after it. When
 the beat arrives at a strobe edge whose new crossing it belongs to, it is
 taken at once, and ready stays high.
