@@ -116,11 +116,11 @@ the change. The findings are listed below.
    =====  ==================================  ========  ==============================  ===========================
    ID     Failing case                        Severity  Fix                             Covered by
    =====  ==================================  ========  ==============================  ===========================
-   DR-14  One inner hit of bin 5 pairs with   high      The match queue is 16 deep      ``+test=burst``
-          all eight slots every crossing and            with a threshold of 14, so the
-          the next also pairs. With a queue             front keeps broadcasting while
-          of 4 and a threshold of 2 the                 the busy tile drains.
-          stall freezes every tile, and a
+   DR-14  One inner hit of bin 5 pairs with   high      The match queue is 16 deep      ``+test=burst``;
+          all eight slots every crossing and            with a threshold of 14, so the  ``make bench-limits``
+          the next also pairs. With a queue             front keeps broadcasting while  (``burst_tile``, a listed
+          of 4 and a threshold of 2 the                 the busy tile drains. One       miss)
+          stall freezes every tile, and a               pattern is not met, see below.
           crossing takes 31 to 32 cycles
           against 28 (32 to 45 for 28 ROIs
           from one bin).
@@ -142,7 +142,117 @@ against the M5 edge and the M7 tracks, about 620 wires at a spine cut against
 about 2,300 tracks, and the slot choice against the tile estimate, and showed
 no fault in them.
 
-3 Budgets found sound
+The queue of 16 holds the rate in every pattern of the reviewer and of the
+burst run (27.12 cycles a crossing over that run's first window). One pattern
+is not met: one tile alternating, crossing after crossing, 28 ROIs from early
+single-match hits with 28 ROIs from its last four hits, which takes 33.40
+cycles a crossing and about 28 with a queue of 32. The queue then holds less
+work than the unmatched hits ahead of the late burst take to broadcast. The
+interface specification, section 9, states this limit, and the run stays in
+``make bench-limits`` as a listed miss.
+
+
+3 Review of the match-queue change
+==================================
+
+The change to a match queue of 16, with the larger tile and die, a register
+stage in front of the broadcast register and one on the load path, the reset
+of the ROI output and error flags from the registered reset, and the BCID
+that wraps after 3563 was reviewed in the same way. The findings are listed
+below.
+
+.. table:: Findings on the match-queue change
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-17  A one-cycle reset while a           medium    None needed in the design. The  ``+test=resets``
+          configuration write sits in the               valid bits of the new stage,    (one-edge reset under a
+          new stage: if the broadcast                   the broadcast register and the  full stall)
+          register's valid bit had no reset,            column copies have synchronous
+          the write would reach a tile                  resets, and the engine's clock
+          after the tile left reset.                    gate opens in reset.
+   DR-18  An ROI offered before the first     medium    None in the design. The         ``+test=resets``
+          reset edge transfers at the next              interface specification,
+          edge, while both ready outputs                section 10, states that it can
+          are already low.                              still transfer at that edge. A
+                                                        pin reset into the east end
+                                                        missed setup by 102.9 ps
+                                                        (run 014).
+   DR-19  An orbit reset at a strobe edge     medium    None in the design. An early    ``+test=edges``
+          while BCID 1000 is open: the                  beat of BCID 0 is held when
+          link's early beat of BCID 0                   the open BCID is 3563 or an
+          arrives before it and is dropped              orbit reset is pending, as the
+          and flagged. A beat held for BCID             interface specification,
+          1001 must not join BCID 0.                    section 5.2, states. A held
+                                                        beat whose tag no longer
+                                                        matches at the strobe is
+                                                        dropped and flagged.
+   DR-20  If the load stage ran on the free   medium    None needed. The load stage is  ``+test=stalls``; the
+          clock, a stall in the load phase              on the engine's gated clock,    ``engine_frozen``
+          would lose one row and repeat                 and an assertion now checks     assertion
+          another.                                      that it holds on every stalled
+                                                        edge.
+   DR-21  Each tile chain grows from about    low       The specification gives the     Scan shift simulation
+          1,700 to about 3,400 flops, and               chains of 4,178 tile flops      (``make scan-shift``)
+          the plan's figure no longer                   (section 2.4).
+          holds.
+   =====  ==================================  ========  ==============================  ===========================
+
+The reviewer also found the queue's headroom exact (14 entries, two more
+written before the first frozen edge, 16 in all), the 281-bit entry, the
+loads and swaps in their old order at the tiles, the latency of 11 edges and
+the outline arithmetic sound. A configuration change now costs about 16
+cycles against the 16 spare cycles of eight crossings, so one beat per eight
+crossings has no cycle to spare.
+
+
+4 Cases from a second review of the plan
+========================================
+
+A second review of the plan, by reading, gave six cases. Each was turned
+into a directed test and run on the design. The results are listed below.
+
+.. table:: Cases of the second review
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix or finding                  Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-22  ``rst_n`` alone ends while the      high      Already handled. After a reset  ``+test=resets`` (resets
+          link's tag matches the block's               the block is not aligned, and   at every tag of the link,
+          BCID after reset, so hits would               every beat, configuration       on its tag and one ahead)
+          be taken with wrong BCIDs and no              included, is dropped and
+          flag.                                         flagged until a strobe applies
+                                                        an orbit reset.
+   DR-23  The merge cannot pop one tile       high      Already handled. A tile's       ``+test=burst`` (one tile
+          every cycle: a registered grant               ``roi_valid`` counts the pop    gives all 28 ROIs of 12
+          sees ``roi_valid`` of an ROI                  in flight, so the same tile is  crossings, no idle port
+          already popped.                               granted on consecutive cycles   cycle), ``+test=stalls``
+                                                        without a duplicate.
+   DR-24  The early beat of BCID 0 after      medium    Fixed. The BCID wraps after     ``+test=edges`` (early beat
+          BCID 3563 (tag 11) is dropped                 3563, so tag 0 is the next      of BCID 0 without, before
+          unless an orbit reset came                    tag there, and an orbit reset   and at an orbit reset)
+          first; an orbit reset with the                sampled at a strobe edge
+          strobe has two readings.                      applies to that strobe.
+   DR-25  A configuration write overtakes     medium    Already handled. The sequencer  ``+test=config`` (a
+          the last inner hit of a sparse                trusts the idle flags only      coefficient beat behind a
+          crossing, whose ROI then uses                 after four quiet cycles behind  sparse crossing's last pair)
+          the new coefficient.                          the broadcast register, and a
+                                                        tile's idle covers its input
+                                                        register to its FIFO write.
+   DR-26  A one-cycle ``rst_n`` during a      medium    Already handled. Every clock    ``+test=resets`` (one-edge
+          stall misses the gated                        gate of the design opens while  reset under a full stall
+          registers, so old state                       its registers are reset.        with every flag set)
+          survives the reset.
+   DR-27  Legal clustered crossings need      high      Fixed with DR-14: a queue of    ``+test=burst`` (two
+          more match-queue entries than                 16 with a threshold of 14.      eight-slot hits, twelve
+          the design has, so crossings                  The interface specification     single and ten unpaired a
+          take about 31 cycles and the                  states the one pattern that is  crossing, 28 cycles)
+          ring drops whole crossings.                   not met (section 2).
+   =====  ==================================  ========  ==============================  ===========================
+
+
+5 Budgets found sound
 =====================
 
 The reviewers also recomputed the memory depths, the field widths, the

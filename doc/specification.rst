@@ -164,17 +164,17 @@ has 2.0 ns. The chains are listed below.
    ======  =======  =====================================================
    Level   Chains   Route of chain k
    ======  =======  =====================================================
-   Tile    2        ``scan_in[k]`` through 2,490 tile flops to
+   Tile    2        ``scan_in[k]`` through 4,178 tile flops to
                     ``scan_out[k]``, stitched by location
    Top     32       ``scan_in[k]``, the head flop, the entry flop, chain
                     k mod 2 of tile k/2, the exit flop, the other top
                     flops near that tile, the tail flop, ``scan_out[k]``
    ======  =======  =====================================================
 
-The tile has 4,980 flops (run 008), so each of its two chains holds 2,490
-(run 009). The top's own 7,874 flops (run 008) add 4 to 368 flops to each top
-chain, which therefore holds 2,494 to 2,858 flops (run 010). The longest
-chain takes about 29 us to load at 100 MHz.
+The tile of the 16-entry match queue has 8,356 flops, so each of its two
+chains holds 4,178 (run 017). The top's own 8,219 flops add 4 to 384 flops to
+each top chain, which therefore holds 4,182 to 4,562 flops (run 017). The
+longest chain takes about 46 us to load at 100 MHz.
 
 The head and tail flops of chain k are the top flops nearest its
 ``scan_in[k]`` and ``scan_out[k]`` pins, and the entry and exit flops are
