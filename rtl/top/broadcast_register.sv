@@ -7,6 +7,8 @@ module broadcast_register
 (
     input  logic                         clk,
     input  logic                         rst_n,
+    input  logic                         enable,
+    input  logic                         test_mode,
 
     // selected word
     input  logic                         select_valid,
@@ -22,6 +24,17 @@ module broadcast_register
     output logic [INDEX_BITS-1:0]        bc_index
 );
 
+    // The register's own clock gate sits beside it at the centre of the
+    // array, so that the engine's gated clock is not carried there.
+    logic gated_clk;
+
+    clock_gate gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (test_mode),
+        .gated_clk   (gated_clk)
+    );
+
     // One register drives every tile. It must not be copied, retimed or
     // pipelined, or the tiles would no longer see the word on one edge.
     (* keep = "true" *) logic                    valid_register;
@@ -30,7 +43,7 @@ module broadcast_register
     (* keep = "true" *) logic [3:0]              bin_register;
     (* keep = "true" *) logic [INDEX_BITS-1:0]   index_register;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         if (!rst_n) begin
             valid_register <= 1'b0;
         end else begin
@@ -38,7 +51,7 @@ module broadcast_register
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gated_clk) begin
         kind_register  <= select_kind;
         data_register  <= select_data;
         bin_register   <= select_bin;

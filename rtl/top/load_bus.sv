@@ -7,6 +7,8 @@ module load_bus
 (
     input  logic                             clk,
     input  logic                             rst_n,
+    input  logic                             enable,
+    input  logic                             test_mode,
 
     input  logic                             row_valid,
     input  logic [3:0]                       row_bin,
@@ -19,9 +21,20 @@ module load_bus
     output logic [3:0][SLOTS*HIT_BITS-1:0]   ld_hits
 );
 
-    // one copy per column keeps the wires into the tiles short
+    // One copy per column keeps the wires into the tiles short. Each copy has
+    // a clock gate of its own beside it, so that the engine's gated clock is
+    // not carried across the spine as one tree.
     for (genvar column = 0; column < 4; column++) begin : g_column
-        always_ff @(posedge clk) begin
+        logic column_clk;
+
+        clock_gate gate (
+            .clk         (clk),
+            .enable      (enable),
+            .test_enable (test_mode),
+            .gated_clk   (column_clk)
+        );
+
+        always_ff @(posedge column_clk) begin
             if (!rst_n) begin
                 ld_valid[column] <= 1'b0;
             end else begin
@@ -29,7 +42,7 @@ module load_bus
             end
         end
 
-        always_ff @(posedge clk) begin
+        always_ff @(posedge column_clk) begin
             if (row_valid) begin
                 ld_bin[column]   <= row_bin;
                 ld_count[column] <= row_count;

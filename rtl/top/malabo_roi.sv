@@ -67,10 +67,15 @@ module malabo_roi
     );
 
     // The engine clock also runs in reset, so that a stall cannot keep the
-    // engine from being reset.
+    // engine from being reset. The broadcast register and the load-bus
+    // copies in the spine have gates of their own with the same enable.
+    logic engine_enable;
+
+    assign engine_enable = ~stall | ~reset_n;
+
     clock_gate engine_gate (
         .clk         (clk),
-        .enable      (~stall | ~reset_n),
+        .enable      (engine_enable),
         .test_enable (test_mode),
         .gated_clk   (engine_clk)
     );
@@ -420,8 +425,10 @@ module malabo_roi
     );
 
     broadcast_register broadcast (
-        .clk          (engine_clk),
+        .clk          (clk),
         .rst_n        (reset_n),
+        .enable       (engine_enable),
+        .test_mode    (test_mode),
         .select_valid (select_valid),
         .select_kind  (select_kind),
         .select_data  (select_data),
@@ -458,8 +465,10 @@ module malabo_roi
     );
 
     load_bus load_rows (
-        .clk       (engine_clk),
+        .clk       (clk),
         .rst_n     (reset_n),
+        .enable    (engine_enable),
+        .test_mode (test_mode),
         .row_valid (stage_valid),
         .row_bin   (stage_bin),
         .row_count (stage_count),
