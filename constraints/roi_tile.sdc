@@ -79,9 +79,12 @@ set_output_delay {*}$outside -min   0 [get_ports idle]
 # Reset, scan and test
 # ----------------------------------------------------------------------------
 
+# The reset registers under each column reached every tile pin with at
+# least 167 ps to spare against 580 ps (run 017), so the tile takes 120 ps
+# of that for its clock-gate enables, whose gates are no longer clocked late.
 set control_inputs [get_ports {rst_n scan_en test_mode}]
 
-set_input_delay  {*}$outside -max 580 $control_inputs
+set_input_delay  {*}$outside -max 460 $control_inputs
 set_input_delay  {*}$outside -min   0 $control_inputs
 set_input_delay  {*}$outside -max 495 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min   0 [get_ports {scan_in[*]}]

@@ -38,13 +38,6 @@ if {[info exists cts(after_tree)]} {
     source [file join $flow_dir $cts(after_tree)]
 }
 
-# Gates whose enables come late from the ports are clocked one buffer
-# later, and their registers with them.
-foreach gate $cts(late_gates) {
-    insert_buffer -buffer_cell $cts(gate_delay) -load_pins [get_pins $gate/CLK] \
-        -buffer_name late_gate_buffer -net_name late_gate_net
-}
-
 # A clock port that drives registers with no buffer between has no tree,
 # which the tree builder can leave behind on a small clock.
 set gaps 0

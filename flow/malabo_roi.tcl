@@ -154,8 +154,6 @@ set cts(max_skew)             30
 set cts(gap_buffer)           BUFx4_ASAP7_75t_L
 set cts(register_flavours)    {R L}
 set cts(gate_flavour)         L
-set cts(late_gates)           {}
-set cts(gate_delay)           BUFx4_ASAP7_75t_L
 set cts(before_tree)          top_tree_before.tcl
 set cts(after_tree)           top_tree_after.tcl
 set cts(memory_clock_pins)    {rclk wclk}

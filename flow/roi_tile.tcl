@@ -38,7 +38,9 @@ set floorplan(y_step)         0.540
 # ----------------------------------------------------------------------------
 
 # One edge, facing the spine, west to east in the order of the data flow.
-# Every tile has its clock pin at the same offset.
+# Every tile has its clock pin at the same offset, near the middle of the
+# edge between the load bus and the ROI pins, so that the tile's tree starts
+# close to its centre and the top's branches to the far tiles are shorter.
 set pins(edge)                south
 set pins(layer)               M5
 set pins(end_space)           1.0
@@ -47,9 +49,9 @@ set pins(order) {
     bc_valid bc_kind* bc_bin* bc_index* bc_data*
     stall
     bin_id* ld_valid ld_bin* ld_count* ld_hits*
+    rst_n clk
     roi_pop roi_valid roi_data*
     full idle
-    rst_n clk
     scan_en test_mode scan_in* scan_out*
 }
 
@@ -112,11 +114,6 @@ set cts(gap_buffer)           BUFx4_ASAP7_75t_L
 set cts(register_flavours)    {R L}
 set cts(gate_flavour)         L
 
-# Two gates still missed by 26 ps after the LVT swap (bin_id and rst_n to
-# their enables, and bin_id through the queue's write into registers behind
-# the front gate). Each gets a buffer ahead of its clock pin, about 20 ps.
-set cts(late_gates)           {front_gate.gate slots.shadow_gate.gate}
-set cts(gate_delay)           BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
