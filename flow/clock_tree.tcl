@@ -29,9 +29,15 @@ if {[info exists ::env(LAYOUT_TOOL_HOOKS)]} {
     }
 }
 
+set cluster_options {}
+if {[info exists cts(cluster_size)]} {
+    set cluster_options [list -sink_clustering_size $cts(cluster_size) \
+        -sink_clustering_max_diameter $cts(cluster_diameter)]
+}
 clock_tree_synthesis \
     -buf_list $cts(buffers) \
     -root_buf $cts(root) \
+    {*}$cluster_options \
     {*}$cts(router_options)
 
 if {[info exists cts(after_tree)]} {
