@@ -29,20 +29,19 @@ if {[info exists ::env(LAYOUT_TOOL_HOOKS)]} {
     }
 }
 
+set cluster_options {}
+if {[info exists cts(cluster_size)]} {
+    set cluster_options [list -sink_clustering_size $cts(cluster_size) \
+        -sink_clustering_max_diameter $cts(cluster_diameter)]
+}
 clock_tree_synthesis \
     -buf_list $cts(buffers) \
     -root_buf $cts(root) \
+    {*}$cluster_options \
     {*}$cts(router_options)
 
 if {[info exists cts(after_tree)]} {
     source [file join $flow_dir $cts(after_tree)]
-}
-
-# Gates whose enables come late from the ports are clocked one buffer
-# later, and their registers with them.
-foreach gate $cts(late_gates) {
-    insert_buffer -buffer_cell $cts(gate_delay) -load_pins [get_pins $gate/CLK] \
-        -buffer_name late_gate_buffer -net_name late_gate_net
 }
 
 # A clock port that drives registers with no buffer between has no tree,
