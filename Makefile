@@ -169,7 +169,7 @@ bump-sources: $(LAYOUT_TOP_DIR)/3_place.def
 signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top
 	$(SIGNOFF) run signoff/roi_tile.toml
 	$(SIGNOFF) run signoff/malabo_roi.toml
-	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory --keep-going own-checks
 
 # ----------------------------------------------------------------------------
 # Hand-off views
