@@ -61,8 +61,10 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 #                           16, setup)
 #   idle              out  485 (330 um, AND of   80                   199    685
 #                           16, setup)
-#   rst_n, scan_en,   in   400 (330 um from      205 (tree to 3,400   159    580
-#   test_mode               the reset register)   registers)
+#   rst_n, scan_en,   in   375 (run 017: the     205 (tree to 4,200   284    460
+#   test_mode               column's reset        registers)
+#                           register in the
+#                           spine)
 #   scan_in           in   170 (100 um)          40                   454    495
 #   scan_out          out  150 (100 um, setup)   80                   534    515
 #
@@ -73,6 +75,9 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 # leave 24 ps, which goes to the top. roi_pop is due at 290 and roi_valid at
 # 430, so the tile has 144 ps from one to the other. All of these rest on the
 # plan's floorplan and are to be checked by flat timing of the placed top.
+# The reset is the exception: the routed top of run 017 delivers it 375 ps
+# after the mean clock arrival, and the tile takes all but 85 ps of the rest
+# for the enables of its clock gates, which have no late clock buffer.
 
 [[timing.port]]
 name     = ["bc_*"]
@@ -122,7 +127,7 @@ output_ns = [0.0, 0.685]
 [[timing.port]]
 name     = ["rst_n", "scan_en", "test_mode"]
 modes    = ["func"]
-input_ns = [0.0, 0.580]
+input_ns = [0.0, 0.460]
 
 [[timing.port]]
 name     = ["scan_in"]
