@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl    Layout picture from the placed DEF
+# image.tcl    Layout picture from a DEF
 # ============================================================================
 
 set platform $::env(FLOW_HOME)/platforms/asap7

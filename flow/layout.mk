@@ -378,5 +378,14 @@ build/%/layout/placement.png: build/%/layout/3_place.def flow/image.tcl $(LAYOUT
 		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
 		$(LAYOUT_VIEWER) -exit flow/image.tcl > $(@D)/image.log 2>&1
 
+$(LAYOUT_TILE_DIR)/route.png: LAYOUT_PICTURE_WIDTH = 1600
+$(LAYOUT_TOP_DIR)/route.png:  LAYOUT_PICTURE_WIDTH = 720
+
+build/%/layout/route.png: build/%/layout/6_final.def flow/image.tcl $(LAYOUT_TILE_DIR)/roi_tile.lef
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" \
+		IMAGE_DEF=$(abspath $<) IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=$(LAYOUT_PICTURE_WIDTH) \
+		$(LAYOUT_VIEWER) -exit flow/image.tcl > $(@D)/image_route.log 2>&1
+
 .PHONY: layout-pictures
-layout-pictures: build/roi_tile/layout/placement.png build/malabo_roi/layout/placement.png
+layout-pictures: build/roi_tile/layout/placement.png build/malabo_roi/layout/placement.png \
+		build/roi_tile/layout/route.png build/malabo_roi/layout/route.png
