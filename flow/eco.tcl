@@ -34,7 +34,7 @@ proc net_pins {} {
         set places {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend places [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]
+            lappend places [$inst getName]/[[$iterm getMTerm] getName]@[$inst getLocation]/[$inst getOrient]/[[$inst getMaster] getName]
         }
         dict set pins [$net getName] [lsort $places]
     }
@@ -49,6 +49,53 @@ global_route -start_incremental
 # ----------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $eco(setup_margin)
+repair_timing -hold -hold_margin $eco(hold_margin)
+
+# The driver of a pin over the slew limit on the extracted wires takes the
+# next drive strength of its cell, or a buffer beside it where its cell has
+# no stronger size. The design repair would buffer some 2,000 nets into and
+# over the tiles here, which cost 250 ps of setup.
+proc stronger_cell {name} {
+    if {![regexp {^(.*x)(\d+)(f?)(_ASAP7_75t_[A-Z]+)$} $name match stem drive suffix flavour]} {
+        return ""
+    }
+    foreach step {2 3 4 5 6 8 10 12 16 20 24} {
+        if {$step <= $drive} {
+            continue
+        }
+        foreach candidate [list $stem$step$suffix$flavour ${stem}${step}f$flavour $stem$step$flavour] {
+            if {[get_lib_cells -quiet */$candidate] ne ""} {
+                return $candidate
+            }
+        }
+    }
+    return ""
+}
+
+with_output_to_variable slew_report {report_check_types -max_slew -violators}
+set strengthened 0
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line match pin_name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $pin_name]]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+        continue
+    }
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $driver]]]
+    set stronger [stronger_cell [[$inst getMaster] getName]]
+    if {$stronger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $stronger]
+    } else {
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $eco(slew_buffer) -net [get_full_name $net] \
+            -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+            -buffer_name slew_buffer -net_name slew_net
+    }
+    incr strengthened
+}
+puts "ECO: $strengthened drivers of pins over the slew limit made stronger or buffered"
 repair_timing -hold -hold_margin $eco(hold_margin)
 detailed_placement
 check_legal_placement $report_dir/5_3_placement_faults.rpt

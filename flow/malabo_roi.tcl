@@ -199,3 +199,4 @@ set route(time_limit)         2400
 set eco(enabled)              1
 set eco(setup_margin)         10
 set eco(hold_margin)          12
+set eco(slew_buffer)          BUFx6f_ASAP7_75t_R
