@@ -776,7 +776,16 @@ stall was set, and that no FIFO or queue overflows. The runs are listed below.
                         tile, φ wrap, z saturation, rounding at exactly half,
                         largest tolerances and half-widths
    ``+test=random``     Random traffic, seeds 1, 2 and 3
+   ``+test=burst``      Crossings at the full rate whose ROIs come mostly or
+                        all from one tile, the match-queue bursts of the
+                        review, and one tile giving all 28 ROIs with no idle
+                        port cycle; prints their cycles per crossing
    ===================  ========================================================
+
+The resets, configuration and edges runs also hold the directed cases of the
+design review record, section 4: resets at every tag of the link, a one-edge
+reset under a full stall, a coefficient beat behind a sparse crossing's last
+pair, and the early beat of BCID 0 after BCID 3563.
 
 10.2 Sign-off and the project's checks
 --------------------------------------
@@ -801,6 +810,11 @@ checks cover what sign-off does not measure.
    Floorplan and utilization   Utilization, keep-outs, pin sides, macro
                                orientation, scan chains, routing layers
    Remaining targets           SLVT share, channel widths, outline ratio
+   Testbench beyond sign-off   The alternation of bursts in one tile that the
+                               match queue of 16 misses (``make bench-limits``)
+   Register-file DRC markers   Every M4.S.2 and M4.W.5 marker of the top's DRC
+                               inside a register file's outline, standing in
+                               for those items of the sign-off command
    ==========================  ==================================================
 
 A check that cannot run counts as failed. What was run, and each figure with
@@ -810,56 +824,64 @@ the run that made it, is recorded with the runs.
 11 Measured figures
 ===================
 
-The figures measured so far are listed below, each with the run that gave
-it. The testbench figures come from its workload run (section 10.1), and the
-others from the numbered runs of synthesis and layout. The tile holds no
-macro, while the timing and area of the top rest on the register files'
-typical-only Liberty view, so the top's figures are estimates. Placement
-figures use ideal clocks and estimated wires. The RTL is not frozen, so the
-outline below is that of runs 009 and 010, to be confirmed at RTL freeze.
+The figures measured on the frozen RTL are listed below, each with the run
+that gave it. The testbench figures come from its runs in the sign-off
+command (section 10.1), and the others from the numbered runs of synthesis
+and layout. The tile holds no macro, while the timing and area of the top
+rest on the register files' typical-only Liberty view, so the top's figures
+are estimates.
 
 .. table:: Measured figures
 
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        409.536 x 292.140 um, aspect    010
-                                               1.40
-   Tile width and height                       88.992 x 60.480 um              009
-   West block width                            25.056 um                       010
-   Spine height                                21.06 um (78 rows)              010
-   Spine channels                              8.1 um, north and south         010
-   Tile channels                               5.184 um between columns,       010
+   Die width and height                        475.632 x 348.300 um, aspect    017
+                                               1.37, 0.1657 mm2
+   Tile width and height                       108.000 x 74.520 um             014, 017
+   West block width                            15.120 um                       017
+   Spine height                                21.06 um (78 rows)              017
+   Spine channels                              8.1 um, north and south         017
+   Tile channels                               5.184 um between columns,       017
                                                5.4 um between rows
-   Tile area after scan and placement repair   2,926.5 um2 of cells and        009
-                                               taps, 57.8%
-   Top region (west block and spine)           5,713.4 um2 of cells and        010
-                                               taps, 51.9% with the macros
+   Tile utilization, placed                    58.2%                           017
+   Top region (west block and spine), placed   53.1% with the macros           017
    Outer slots per tile                        Eight                           001, 008
-   Tile cells, synthesized and placed          13,901 and 14,549               008, 009
-   Top cells, synthesized and placed           20,343 and 31,807               008, 010
-   Tile scan chains                            2, each of 2,490 flops          009
-   Top scan chains                             32, each of 4 to 368 top        010
+   Match queue                                 16 entries, threshold 14        014, 017
+   Tile cells, synthesized                     18,945                          017
+   Top cells, synthesized                      22,684                          017
+   Tile scan chains                            2, each of 4,178 flops          017
+   Top scan chains                             32, each of 4 to 384 top        017
                                                flops and one tile chain
-   Worst functional slack at placement, SS     Tile +8.6 ps, top +44.3 ps      009, 010
-   Global route at placement                   Tile 1 track and top 931        009, 010
-                                               tracks over the adjusted
-                                               capacity
-   Global route overflow of the routed top     0.7% of the die above 100%,     012
-                                               tightest 119%, router clean
-   Routed slack in sign-off, setup and hold    Tile +9.6 and +7.5 ps, top      011, 012
-                                               +15.5 and +6.1 ps
-   Clock insertion delay and skew, flat        533.8 ps and 81.4 ps            015
+   Global route of the routed top              3,032 tracks over the adjusted  017
+                                               capacity, none short, 0.5% of
+                                               the die above 100%; router
+                                               clean
+   Routed slack in sign-off, setup and hold    Tile +38.5 and +6.7 ps, top     017
+                                               +22.5 and +11.0 ps
+   Clock insertion delay and skew, flat        577.3 ps and 75.0 ps            017
+   Broadcast and stall paths, flat             setup +132.4 and +142.1 ps at   017
+                                               SS, hold +44.4 and +135.1 ps
+                                               at FF, all 16 tiles
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
+   Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
+   Alternating bursts in one tile              33.40 cycles a crossing         ``make bench-limits``
+                                               (not met)
    ``roi_latency``                             11 edges                        ``+test=workload``
-   Static IR drop, sign-off                    Tile 0.21%, top 9.50% VDD and   011, 012
-                                               9.82% VSS (over its 2.5%)
+   Power, sign-off workload                    Tile 2.52 mW, top 150.5 mW      017
+   Static IR drop, sign-off                    Tile 0.12%, top 10.06% VDD and  017
+                                               9.84% VSS (over its 2.5%)
    ==========================================  ==============================  ===================
 
-The placed cell counts leave out the taps. The static drop was estimated
-once at placement, for six outer slots and without a clock tree or the
-workload's activity, at 1.39% in the top and 0.54% in the tile (run 005).
-The tile's figure is above its 0.5% share. Its worst point is the clock gate
-of the back part, which still drives its registers without a tree, and its
-drop is expected to fall once the clock tree is built. Run 005 is not a
-sign-off figure.
+The placed cell counts leave out the taps.
+
+
+12 RTL freeze
+=============
+
+The RTL is frozen at commit bfb557c, after the match queue of 16 entries,
+the registers beside the memories and the reset of the east-end registers of
+run 017. The outline that the utilization targets give is fixed with it: a
+die of 475.632 x 348.300 um (0.1657 mm2) holding tiles of 108.000 x
+74.520 um. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, and each such change is recorded with the runs.

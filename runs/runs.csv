@@ -20,3 +20,8 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 014,malabo_roi,placement,trial netlist of the 16-entry queue,0.0,0.0,,0.3,,5418.5,30379,51.4,014_top_queue16.rst
 014,malabo_roi,route,trial netlist of the 16-entry queue,-102.9,-2293.5,8.4,0.4,0,6416.1,,,014_top_queue16.rst
 015,malabo_roi,flat timing of both levels,routed netlists of runs 011 and 012 (final),13.6,,6.2,,,,,,015_flat_final.rst
+016,malabo_roi,route with the trial grid,flow of c225dcf,-25.4,,12.6,,0,,,,016_top_grid.rst
+017,roi_tile,sign-off,RTL at bfb557c,38.5,0.0,6.7,,0,4927.3,26266,58.2,017_top_closure.rst
+017,malabo_roi,route after the ECO,RTL at bfb557c,0.7,0.0,12.3,0.5,0,,42501,53.1,017_top_closure.rst
+017,malabo_roi,sign-off,RTL at bfb557c,22.5,0.0,11.0,,134,6905.6,42501,53.1,017_top_closure.rst
+017,malabo_roi,flat timing of both levels,final netlists of run 017,28.7,,8.5,,,,,,017_top_closure.rst
