@@ -120,6 +120,13 @@ project's flat timing check (section 10.2) measures both over both levels.
 
 Clock buffers are LVT cells. An RVT tree is estimated at about 600 ps of
 insertion over the die, above the limit, and an LVT tree at about 445 ps.
+On the die of the 16-entry match queue the latest register was first clocked
+at 627.7 ps, flat at SS after routing. The tile's clock pin moved to the
+middle of its edge, its gates lost their late buffers, the broadcast
+register and each load-bus copy got a clock gate of their own, and the top's
+tree takes leaf clusters of up to 40 registers within 60 um. The latest
+register is now clocked at 577.3 ps and the skew over both levels is 75.0 ps
+(run 017).
 
 2.2 Paths between the levels
 ----------------------------
@@ -145,7 +152,10 @@ the tile's constraints.
 Every clock gate is an ICG cell of the kit behind the ``clock_gate`` wrapper,
 with its test enable driven by ``test_mode``. In scan shift ``test_mode`` is 1
 and every gate is open. The stall gates the top's engine and each tile's front
-part (section 4). Further gates of the same cell, with the same test enable,
+part (section 4). The engine's gate serves its registers in the west block,
+and the broadcast register and each load-bus column copy have gates of their
+own beside them with the same enable, so that the gated clock is not carried
+across the spine. Further gates of the same cell, with the same test enable,
 may be added where a group of registers holds its value for many cycles.
 
 2.4 Scan
@@ -524,11 +534,13 @@ violation.
 -------------
 
 A tile has 618 pins, all on its spine-facing edge on M5. They are placed in
-the order of the data flow (``bc_*``, ``stall``, ``ld_*``, ``roi_*``, ``full``
-and ``idle``), followed by the clock, reset, bin and scan pins, and ``clk`` is
-at the same place on every tile. At every second M5 track (96 nm) they would
-take about 59 um of the edge, which sets the least tile width. On the
-88.992 um edge of the tile they are placed 2.9 tracks apart (run 009). Rows 1
+the order of the data flow (``bc_*``, ``stall``, ``ld_*``, then ``rst_n`` and
+``clk``, then ``roi_*``, ``full`` and ``idle``), followed by the scan pins.
+``clk`` is at the same place on every tile, near the middle of the edge, so
+that the tile's tree starts close to its centre (run 017). At every second M5
+track (96 nm) the pins would take about 59 um of the edge, which sets the
+least tile width. On the 108.000 um edge of the tile they are placed about
+3.6 tracks apart. Rows 1
 and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one tile take
 about 40 um of the crossed tile's width at the 64 nm M7 pitch, beside the M7
 straps of the power grid.
