@@ -238,3 +238,7 @@ its port skew check (44.55 ps) is expected to fail on the output register,
 The tile's views are those of its own route at 108.000 x 74.520 um and were
 not rebuilt. The documents still give the plan of run 012 (the
 specification, sections 6.1 to 6.3) and were not changed here.
+
+Run 017 took the queue of 16 into the design, with the registers beside the
+memories and the reset of the east-end registers that close the top at this
+outline.
