@@ -75,3 +75,8 @@ max = 28
 [[goal]]
 figure = "bench_roi_latency"
 max = 13
+
+# die outline fixed at RTL freeze: 475.632 x 348.300 um (1.37:1), tiles at 58%, top region at 52%
+[[goal]]
+figure = "die_area_um2"
+max = 165700
