@@ -13,6 +13,7 @@ INNER_MAX = 24
 BCID_LAST = 3563
 LAYERS = 4
 QUEUE_DEPTH = 4
+SLOT_BANKS = 4
 
 KIND_HITS = 0xA
 KIND_CONFIG = 0xC
@@ -564,13 +565,16 @@ def compute_rois(result):
 # the schedule of the specification with two sets of timing, one quick and one
 # slow; outcomes on which both agree are taken as certain. A match-queue
 # entry holds one inner hit's matches in a tile, and the threshold counts
-# entries, as the match queue of 16 entries with its threshold of 14 does.
+# entries, as the match queue of 32 entries with its threshold of 30 does.
+# A tile also stalls while its oldest entry belongs to the crossing that
+# was swapped in SLOT_BANKS - 1 swaps ago, whose slot bank the next swap
+# would overwrite.
 
 FAST = dict(broadcast_delay=22, crossing_cycles=17, extra_cycles=1,
-            config_cycles=6, threshold=15, fifo=9, back_latency=3,
+            config_cycles=6, threshold=31, fifo=9, back_latency=3,
             merge_latency=2, out_queue=5, tile_delay=1)
 SLOW = dict(broadcast_delay=26, crossing_cycles=20, extra_cycles=4,
-            config_cycles=20, threshold=13, fifo=7, back_latency=6,
+            config_cycles=20, threshold=29, fifo=7, back_latency=6,
             merge_latency=4, out_queue=3, tile_delay=3)
 
 
@@ -608,6 +612,7 @@ def estimate(result, timing, last_edge):
     grant = 0
     pending_configs = []
     config_busy = 0
+    swaps = 0
 
     def tiles_idle():
         return (not tiles_arrival
@@ -630,6 +635,7 @@ def estimate(result, timing, last_edge):
             out_queue = []
             pending_configs = []
             config_busy = 0
+            swaps = 0
             continue
 
         # opening and ring test
@@ -662,8 +668,8 @@ def estimate(result, timing, last_edge):
         # tile back parts
         landed = [item for item in tiles_arrival if item[0] <= edge]
         tiles_arrival = [item for item in tiles_arrival if item[0] > edge]
-        for when, tile, seq, count in landed:
-            tiles_queue[tile].append([seq, count])
+        for when, tile, seq, count, swap in landed:
+            tiles_queue[tile].append([seq, count, swap])
         for tile in range(BINS):
             done = [item for item in tiles_flight[tile] if item[0] <= edge]
             tiles_flight[tile] = [item for item in tiles_flight[tile] if item[0] > edge]
@@ -678,7 +684,9 @@ def estimate(result, timing, last_edge):
                     tiles_queue[tile].pop(0)
         stall_now = stall
         stall = any(full)
-        full = [len(queue) >= timing["threshold"] for queue in tiles_queue]
+        full = [len(queue) >= timing["threshold"]
+                or (len(queue) > 0 and swaps - queue[0][2] >= SLOT_BANKS - 1)
+                for queue in tiles_queue]
 
         # sequencer
         if stall_now:
@@ -689,7 +697,7 @@ def estimate(result, timing, last_edge):
         if current is not None and broadcast:
             matches, seq = broadcast.pop(0)
             for tile, count in matches:
-                tiles_arrival.append((edge + timing["tile_delay"], tile, seq, count))
+                tiles_arrival.append((edge + timing["tile_delay"], tile, seq, count, swaps))
             if not broadcast:
                 estimates[seq].finish = edge
                 if current in ring:
@@ -713,6 +721,7 @@ def estimate(result, timing, last_edge):
                 continue
             waiting.pop(0)
             current = candidate
+            swaps += 1
             estimates[candidate.seq].start = edge
             pending_configs.extend((candidate.seq, entry) for entry in candidate.configs
                                    if not entry.dropped)

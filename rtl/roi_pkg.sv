@@ -50,9 +50,12 @@ package roi_pkg;
   localparam logic [7:0] ADDR_ANGLE_TOL = 8'h11;
   localparam logic [7:0] ADDR_MASK      = 8'h20;
 
-  // match queue and FIFOs
-  localparam int QUEUE_DEPTH     = 16;
-  localparam int QUEUE_THRESHOLD = 14;
+  // match queue, slot banks and FIFOs
+  localparam int QUEUE_DEPTH     = 32;
+  localparam int QUEUE_THRESHOLD = 30;
+  localparam int SLOT_BANKS      = 4;
+  localparam int BANK_BITS       = $clog2(SLOT_BANKS);
+  localparam int BANK_HIT_BITS   = PHI_BITS + Z_BITS + FLAG_BITS;
   localparam int ROI_FIFO_DEPTH  = 8;
   localparam int OUT_QUEUE_DEPTH = 4;
 

@@ -120,9 +120,13 @@ module roi_tile
     );
 
     // outer slots
-    logic [SLOTS-1:0]           active_valid;
-    logic [SLOTS*HIT_BITS-1:0]  active_hits;
-    logic [BCID_BITS-1:0]       active_bcid;
+    logic [SLOTS-1:0]                               active_valid;
+    logic [SLOTS*PHI_BITS-1:0]                      active_phi;
+    logic [SLOTS*TIME_BITS-1:0]                     active_time;
+    logic [BANK_BITS-1:0]                           active_bank;
+    logic [BANK_BITS-1:0]                           next_bank;
+    logic [SLOT_BANKS-1:0][SLOTS*BANK_HIT_BITS-1:0] bank_hits;
+    logic [SLOT_BANKS-1:0][BCID_BITS-1:0]           bank_bcid;
 
     roi_tile_slots slots (
         .clk          (clk),
@@ -137,20 +141,19 @@ module roi_tile
         .swap         (input_swap),
         .swap_bcid    (input_data[BCID_BITS-1:0]),
         .active_valid (active_valid),
-        .active_hits  (active_hits),
-        .active_bcid  (active_bcid)
+        .active_phi   (active_phi),
+        .active_time  (active_time),
+        .active_bank  (active_bank),
+        .next_bank    (next_bank),
+        .bank_hits    (bank_hits),
+        .bank_bcid    (bank_bcid)
     );
 
     // compare
-    logic [SLOTS-1:0]             match;
-    logic [1:0]                   offset;
-    logic [SLOTS*DELTA_BITS-1:0]  delta_phi;
-    logic [SLOTS*DELTA_BITS-1:0]  delta_z;
-    logic [SLOTS*FLAG_BITS-1:0]   outer_flags;
+    logic [SLOTS-1:0]  match;
+    logic [1:0]        offset;
 
-    roi_tile_compare #(
-        .DELTA_BITS (DELTA_BITS)
-    ) compare (
+    roi_tile_compare compare (
         .bin_id          (bin_id),
         .outer_enable    (outer_enable),
         .pair_lower      (pair_lower),
@@ -159,16 +162,13 @@ module roi_tile
         .angle_tolerance (angle_tolerance),
         .hit_valid       (input_hit),
         .inner_phi       (input_data[PHI_BITS-1:0]),
-        .inner_z         (input_data[PHI_BITS +: Z_BITS]),
         .inner_time      (input_data[PHI_BITS+Z_BITS +: TIME_BITS]),
         .inner_bin       (input_bin),
         .slot_valid      (active_valid),
-        .slot_hits       (active_hits),
+        .slot_phi        (active_phi),
+        .slot_time       (active_time),
         .match           (match),
-        .offset          (offset),
-        .delta_phi       (delta_phi),
-        .delta_z         (delta_z),
-        .outer_flags     (outer_flags)
+        .offset          (offset)
     );
 
     // ------------------------------------------------------------------------
@@ -206,10 +206,11 @@ module roi_tile
         .inner_flags         (input_data[HIT_BITS-1 -: FLAG_BITS]),
         .offset              (offset),
         .index               (input_index),
-        .bcid                (active_bcid),
-        .delta_phi           (delta_phi),
-        .delta_z             (delta_z),
-        .outer_flags         (outer_flags),
+        .swap                (input_swap),
+        .active_bank         (active_bank),
+        .next_bank           (next_bank),
+        .bank_hits           (bank_hits),
+        .bank_bcid           (bank_bcid),
         .operand_valid       (operand_valid),
         .operand_delta_phi   (operand_delta_phi),
         .operand_delta_z     (operand_delta_z),

@@ -7,44 +7,49 @@ module roi_tile_queue
 #(
     parameter int DELTA_BITS = 13
 ) (
-    input  logic                          clk,
-    input  logic                          front_clk,
-    input  logic                          back_clk,
-    input  logic                          rst_n,
-    input  logic                          stall,
-    input  logic                          test_mode,
+    input  logic                                          clk,
+    input  logic                                          front_clk,
+    input  logic                                          back_clk,
+    input  logic                                          rst_n,
+    input  logic                                          stall,
+    input  logic                                          test_mode,
 
     // compare results of the hit in the input register
-    input  logic                          hit_valid,
-    input  logic [SLOTS-1:0]              match,
-    input  logic [PHI_BITS-1:0]           inner_phi,
-    input  logic [Z_BITS-1:0]             inner_z,
-    input  logic [FLAG_BITS-1:0]          inner_flags,
-    input  logic [1:0]                    offset,
-    input  logic [INDEX_BITS-1:0]         index,
-    input  logic [BCID_BITS-1:0]          bcid,
-    input  logic [SLOTS*DELTA_BITS-1:0]   delta_phi,
-    input  logic [SLOTS*DELTA_BITS-1:0]   delta_z,
-    input  logic [SLOTS*FLAG_BITS-1:0]    outer_flags,
+    input  logic                                          hit_valid,
+    input  logic [SLOTS-1:0]                              match,
+    input  logic [PHI_BITS-1:0]                           inner_phi,
+    input  logic [Z_BITS-1:0]                             inner_z,
+    input  logic [FLAG_BITS-1:0]                          inner_flags,
+    input  logic [1:0]                                    offset,
+    input  logic [INDEX_BITS-1:0]                         index,
+
+    // slot banks
+    input  logic                                          swap,
+    input  logic [BANK_BITS-1:0]                          active_bank,
+    input  logic [BANK_BITS-1:0]                          next_bank,
+    input  logic [SLOT_BANKS-1:0][SLOTS*BANK_HIT_BITS-1:0] bank_hits,
+    input  logic [SLOT_BANKS-1:0][BCID_BITS-1:0]          bank_bcid,
 
     // selected match, stage 3
-    output logic                          operand_valid,
-    output logic [DELTA_BITS-1:0]         operand_delta_phi,
-    output logic [DELTA_BITS-1:0]         operand_delta_z,
-    output logic [PHI_BITS-1:0]           operand_inner_phi,
-    output logic [Z_BITS-1:0]             operand_inner_z,
-    output logic [FLAG_BITS-1:0]          operand_inner_flags,
-    output logic [FLAG_BITS-1:0]          operand_outer_flags,
-    output logic [2:0]                    operand_slot,
-    output logic [1:0]                    operand_offset,
-    output logic [INDEX_BITS-1:0]         operand_index,
-    output logic [BCID_BITS-1:0]          operand_bcid,
+    output logic                                          operand_valid,
+    output logic [DELTA_BITS-1:0]                         operand_delta_phi,
+    output logic [DELTA_BITS-1:0]                         operand_delta_z,
+    output logic [PHI_BITS-1:0]                           operand_inner_phi,
+    output logic [Z_BITS-1:0]                             operand_inner_z,
+    output logic [FLAG_BITS-1:0]                          operand_inner_flags,
+    output logic [FLAG_BITS-1:0]                          operand_outer_flags,
+    output logic [2:0]                                    operand_slot,
+    output logic [1:0]                                    operand_offset,
+    output logic [INDEX_BITS-1:0]                         operand_index,
+    output logic [BCID_BITS-1:0]                          operand_bcid,
 
-    output logic                          pending,
-    output logic                          full
+    output logic                                          pending,
+    output logic                                          full
 );
 
     localparam int POINTER_BITS = $clog2(QUEUE_DEPTH) + 1;
+    localparam int Z_LSB        = PHI_BITS;
+    localparam int FLAG_LSB     = PHI_BITS + Z_BITS;
 
     typedef struct packed {
         logic [SLOTS-1:0]              match;
@@ -53,10 +58,7 @@ module roi_tile_queue
         logic [FLAG_BITS-1:0]          inner_flags;
         logic [1:0]                    offset;
         logic [INDEX_BITS-1:0]         index;
-        logic [BCID_BITS-1:0]          bcid;
-        logic [SLOTS*DELTA_BITS-1:0]   delta_phi;
-        logic [SLOTS*DELTA_BITS-1:0]   delta_z;
-        logic [SLOTS*FLAG_BITS-1:0]    outer_flags;
+        logic [BANK_BITS-1:0]          bank;
     } entry_t;
 
     entry_t                    incoming;
@@ -73,11 +75,7 @@ module roi_tile_queue
     logic [SLOTS-1:0]          remaining;
     logic [SLOTS-1:0]          chosen;
     logic                      last;
-
-    logic [2:0]                operand_slot_next;
-    logic [DELTA_BITS-1:0]     delta_phi_next;
-    logic [DELTA_BITS-1:0]     delta_z_next;
-    logic [FLAG_BITS-1:0]      outer_flags_next;
+    logic                      oldest_busy;
 
     assign incoming = '{
         match:       match,
@@ -86,10 +84,7 @@ module roi_tile_queue
         inner_flags: inner_flags,
         offset:      offset,
         index:       index,
-        bcid:        bcid,
-        delta_phi:   delta_phi,
-        delta_z:     delta_z,
-        outer_flags: outer_flags
+        bank:        active_bank
     };
 
     // The last entry written counts once its hit is known to have matched,
@@ -134,18 +129,28 @@ module roi_tile_queue
     assign chosen    = remaining & (~remaining + 1'b1);
     assign last      = (remaining & ~chosen) == '0;
 
+    // outer values of the chosen slot from the head's bank
+    logic [SLOTS*BANK_HIT_BITS-1:0]  head_hits;
+    logic [BANK_HIT_BITS-1:0]        outer;
+    logic [2:0]                      operand_slot_next;
+
+    assign head_hits = bank_hits[head.bank];
+
     always_comb begin
-        operand_slot_next   = '0;
-        delta_phi_next      = '0;
-        delta_z_next        = '0;
-        outer_flags_next    = '0;
+        operand_slot_next = '0;
+        outer             = '0;
         for (int slot = 0; slot < SLOTS; slot++) begin
             operand_slot_next |= chosen[slot] ? 3'(slot) : 3'd0;
-            delta_phi_next    |= {DELTA_BITS{chosen[slot]}} & head.delta_phi[slot*DELTA_BITS +: DELTA_BITS];
-            delta_z_next      |= {DELTA_BITS{chosen[slot]}} & head.delta_z[slot*DELTA_BITS +: DELTA_BITS];
-            outer_flags_next  |= {FLAG_BITS{chosen[slot]}} & head.outer_flags[slot*FLAG_BITS +: FLAG_BITS];
+            outer             |= {BANK_HIT_BITS{chosen[slot]}} & head_hits[slot*BANK_HIT_BITS +: BANK_HIT_BITS];
         end
     end
+
+    // window operands, one subtractor pair for the whole queue
+    logic [DELTA_BITS-1:0]   delta_phi_next;
+    logic [DELTA_BITS-1:0]   delta_z_next;
+
+    assign delta_phi_next = outer[DELTA_BITS-1:0] - head.inner_phi[DELTA_BITS-1:0];
+    assign delta_z_next   = {outer[Z_LSB+Z_BITS-1], outer[Z_LSB +: Z_BITS]} - {head.inner_z[Z_BITS-1], head.inner_z};
 
     // read side, back clock
     always_ff @(posedge back_clk) begin
@@ -170,19 +175,25 @@ module roi_tile_queue
         operand_inner_phi   <= head.inner_phi;
         operand_inner_z     <= head.inner_z;
         operand_inner_flags <= head.inner_flags;
-        operand_outer_flags <= outer_flags_next;
+        operand_outer_flags <= outer[FLAG_LSB +: FLAG_BITS];
         operand_slot        <= operand_slot_next;
         operand_offset      <= head.offset;
         operand_index       <= head.index;
-        operand_bcid        <= head.bcid;
+        operand_bcid        <= bank_bcid[head.bank];
     end
+
+    // The next swap writes the bank of the oldest crossing, so only the head
+    // entry can name it. Full is raised as soon as the swap before has
+    // acted, because the stall freezes the front only from the third edge
+    // on and swap words reach the tile at least three edges apart.
+    assign oldest_busy = pending & (head.bank == next_bank);
 
     // stall request
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             full <= 1'b0;
         end else begin
-            full <= count >= POINTER_BITS'(QUEUE_THRESHOLD);
+            full <= (count >= POINTER_BITS'(QUEUE_THRESHOLD)) | oldest_busy;
         end
     end
 
@@ -191,12 +202,18 @@ module roi_tile_queue
         @(posedge clk) disable iff (!rst_n) (hit_valid && !stall) |-> (count < POINTER_BITS'(QUEUE_DEPTH));
     endproperty
 
+    // no swap into a bank that an entry still names
+    property bank_free_at_swap;
+        @(posedge clk) disable iff (!rst_n) (swap && !stall) |-> !oldest_busy;
+    endproperty
+
     // frozen while stalled
     property held_in_stall;
         @(posedge clk) (stall && rst_n) |=> $stable({write_pointer, written, stored});
     endproperty
 
     assert property (no_overflow);
+    assert property (bank_free_at_swap);
     assert property (held_in_stall);
 
 endmodule
