@@ -20,11 +20,12 @@ set design(clock_layers)      M4-M6
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Outline in um, fixed from the first placement of the 16-entry match queue:
-# 4,452 um2 of cells and taps after scan insertion and repair, at 58%. Empty
-# values size the tile from the netlist instead.
-set floorplan(width)          108.000
-set floorplan(height)         74.520
+# Outline in um, fixed from the first placement of the 32-entry match queue
+# with its slot banks: 3,531 um2 of cells and taps after scan insertion and
+# repair, at 58% and the aspect below. Empty values size the tile from the
+# netlist instead.
+set floorplan(width)          96.336
+set floorplan(height)         66.960
 set floorplan(utilization)    0.58
 set floorplan(aspect)         1.45
 set floorplan(margin)         1.08
