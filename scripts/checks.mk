@@ -94,12 +94,10 @@ four-state:
 # Testbench runs beyond the sign-off list
 # ----------------------------------------------------------------------------
 
-# Sign-off takes twelve runs of the testbench at most, and a run that fails
-# there keeps coverage and mutants from running, so a run that the design
-# misses runs here. In burst_tile one tile alternates its two bursts with
-# the seven-match hits from place 18, which misses the rate of one crossing
-# per 28 cycles on the match queue of 16 entries (interface specification,
-# section 9).
+# Sign-off takes twelve runs of the testbench at most, so further runs go
+# here. In burst_tile one tile alternates its two bursts with the
+# seven-match hits from place 18, the pattern that set the match queue's
+# depth (Malabo-ROI specification, section 4.2).
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_LIMITS_RUNS ?= burst_tile
 
