@@ -371,30 +371,42 @@ windows and ROI FIFO write) advances whenever its ROI FIFO has room for all
 that is in flight.
 
 A stall arises when ``roi_ready`` stays low long enough for a tile's ROI FIFO
-and match queue to fill, or when one tile receives more matches than it can
-turn into ROIs at one per cycle.
+and match queue to fill, when one tile receives more matches than it can
+turn into ROIs at one per cycle, or when a tile's back part is three
+crossings behind its front part.
 
 A tile turns one match a cycle into an ROI, so a crossing whose 28 ROIs all
 come from one tile needs 28 cycles of that tile's back part. The match queue
-of 16 keeps the back part busy, and the rate at one crossing per 28 cycles,
+of 32 keeps the back part busy, and the rate at one crossing per 28 cycles,
 when such crossings follow each other with their matched hits early, late or
-spread in the broadcast order. The rate is not kept when one tile alternates,
+spread in the broadcast order. This holds also when one tile alternates,
 crossing after crossing, a crossing of 28 ROIs from early single-match hits
-with one whose ROIs all come from its last few hits. The queue then holds less
-work than the unmatched hits ahead of the late burst take to broadcast, and
-the back part idles. Such traffic takes about 33 cycles a crossing, so the
-ring fills after about 40 crossings, and crossings are then dropped whole
-with ``stat_err[1]``.
+with one whose ROIs all come from its last four hits, which fills its queue
+to 23 entries. The queue of 16 that the block had before held too little
+work there to cover the unmatched hits ahead of the late burst, and took
+33.40 cycles a crossing.
+
+A queued match reads its outer hit from one of four slot banks, which hold
+the outer slots of the tile's last four crossings. A tile sets ``full``
+while its oldest queued match belongs to the crossing whose bank the next
+swap would overwrite, three swaps behind the active one. This happens only
+while the tile's back part lags that far, for example while ``roi_ready`` is
+low.
 
 .. table:: Depths and thresholds
 
    =====================  =======  =========================================
    Item                   Value    Derivation
    =====================  =======  =========================================
-   Match queue            16       Threshold 14 plus the two entries that
-                                   can arrive before the first frozen edge
-   ``full`` threshold     14       ``full`` is set at the edge after the
-                                   queue holds 14 entries
+   Match queue            32       Threshold 30 plus the two entries that
+                                   can arrive before the first frozen edge,
+                                   a power of two
+   ``full`` threshold     30       ``full`` is set at the edge after the
+                                   queue holds 30 entries, and while the
+                                   oldest entry's bank is the next to be
+                                   written
+   Slot banks             4        The active crossing and the three
+                                   crossings before it
    ROI FIFO per tile      8        Four back stages in flight plus the
                                    grant-to-pop round trip, so one tile alone
                                    can keep the ROI port busy

@@ -47,10 +47,10 @@ contents of each level are listed below.
                                                  broadcast and stall registers,
                                                  load-bus column registers, ROI
                                                  merge, error flags
-   Tile            ``roi_tile``, instances       Shadow and active outer slots,
-                   ``u_tile_0`` to               compare, match queue, eight
-                   ``u_tile_15``                 multipliers, window stage, ROI
-                                                 FIFO
+   Tile            ``roi_tile``, instances       Shadow, active and banked outer
+                   ``u_tile_0`` to               slots, compare, match queue,
+                   ``u_tile_15``                 eight multipliers, window
+                                                 stage, ROI FIFO
    ==============  ============================  ===============================
 
 Tile ``u_tile_i`` owns bin i, and its ``bin_id`` input is tied to i at the
@@ -59,9 +59,11 @@ design more than any other choice, so it was set after the first synthesis to
 the value between four and eight that comes nearest the tile estimate of
 section 8. Run 001 counted 12,944 tile cells with six slots and 13,836 with
 eight, all far below the estimate of 21,000, so eight slots were taken.
-Synthesis of the eight-slot RTL gave 13,901 tile cells (run 008), and the
-match queue of 16 entries of section 4.2 raises the count to 18,932 (run
-014). Eight slots need a fifth outer macro (section 5).
+Synthesis of the eight-slot RTL gave 13,901 tile cells (run 008), and a
+match queue of 16 entries that copied the outer values into each entry
+raised the count to 18,932 (run 014). The match queue of 32 entries and four
+slot banks of section 4.2 brings it to 16,177 (run 018). Eight slots need a
+fifth outer macro (section 5).
 
 1.2 Operation
 -------------
@@ -88,11 +90,13 @@ enters the load-bus column registers, so the wires across the west half of
 the die have a whole cycle in both paths.
 
 A tile compares every broadcast inner hit of its own bin and of an enabled
-neighbour bin with its active slots, on fine time and on angle. An inner hit
-with at least one match enters the match queue together with the outer values
-that its matches need. The back part of the tile takes one match a cycle, in
-slot order, forms the eight windows with eight 13 x 14 multiplies and writes
-the ROI into the tile's ROI FIFO. The merge grants one tile a cycle by round
+neighbour bin with its active slots, on fine time and on angle. Each swap
+also writes the crossing's outer slots into the next of four slot banks. An
+inner hit with at least one match enters the match queue with the number of
+its crossing's bank. The back part of the tile takes one match a cycle, in
+slot order, reads the outer hit of that slot from the bank, forms the eight
+windows with eight 13 x 14 multiplies and writes the ROI into the tile's ROI
+FIFO. The merge grants one tile a cycle by round
 robin and sends its ROI through a column stage and a final stage to the ROI
 output register at the east edge.
 
@@ -174,17 +178,17 @@ has 2.0 ns. The chains are listed below.
    ======  =======  =====================================================
    Level   Chains   Route of chain k
    ======  =======  =====================================================
-   Tile    2        ``scan_in[k]`` through 4,178 tile flops to
+   Tile    2        ``scan_in[k]`` through 3,078 tile flops to
                     ``scan_out[k]``, stitched by location
    Top     32       ``scan_in[k]``, the head flop, the entry flop, chain
                     k mod 2 of tile k/2, the exit flop, the other top
                     flops near that tile, the tail flop, ``scan_out[k]``
    ======  =======  =====================================================
 
-The tile of the 16-entry match queue has 8,356 flops, so each of its two
-chains holds 4,178 (run 017). The top's own 8,219 flops add 4 to 384 flops to
-each top chain, which therefore holds 4,182 to 4,562 flops (run 017). The
-longest chain takes about 46 us to load at 100 MHz.
+The tile of the 32-entry match queue has 6,156 flops, so each of its two
+chains holds 3,078 (run 018). The top's own 8,219 flops added 4 to 384 flops
+to each top chain in run 017, so a top chain holds about 3,082 to 3,462
+flops. The longest chain takes about 35 us to load at 100 MHz.
 
 The head and tail flops of chain k are the top flops nearest its
 ``scan_in[k]`` and ``scan_out[k]`` pins, and the entry and exit flops are
@@ -250,8 +254,8 @@ The stages are listed below.
    1       Tile input register                          Tile
    2       Compare against the active slots (Δφ         Tile
            modulo 2\ :sup:`16`, Δt, bins, masks)
-   3       Match queue, selection of one match, Δφ      Tile
-           and Δz operands
+   3       Match queue, selection of one match, outer   Tile
+           hit from its slot bank, Δφ and Δz operands
    4, 5    Eight 13 x 14 multiplies in two stages       Tile
    6       Round half up, add to the inner hit          Tile
    7       Window edges, φ wrap, z saturation, FIFO     Tile
@@ -264,9 +268,12 @@ The stages are listed below.
 
 The latency measured by the testbench is given in section 11.
 
-A match-queue entry holds one inner hit, its match vector and the outer values
-that the matches need. At most one entry is written a cycle, and the swap never
-changes a match in flight.
+A match-queue entry holds one inner hit, its match vector, bin offset and
+index, and the number of its crossing's slot bank. Edge 3 takes the lowest
+remaining match of the head entry, reads that slot's outer hit and the BCID
+from the bank and subtracts the inner hit once, so the bank adds no edge to
+the latency. At most one entry is written a cycle, and no swap overwrites a
+bank that a queued entry names (section 4.2).
 
 3.3 Field widths
 ----------------
@@ -329,19 +336,20 @@ of each unit during a stall is listed below.
                                             registers, broadcast register
    Merge           Top    Runs              Grant, column stages, output
                                             queue
-   Front part      Tile   Frozen            Input register, shadow and active
-                                            slots, swap, configuration
-                                            registers, compare, match-queue
-                                            write
-   Back part       Tile   Advances when     Match-queue read, multiplies,
-                          the FIFO has      windows, ROI FIFO write
-                          room
+   Front part      Tile   Frozen            Input register, shadow, active
+                                            and banked slots, swap,
+                                            configuration registers, compare,
+                                            match-queue write
+   Back part       Tile   Advances when     Match-queue read with its bank
+                          the FIFO has      read, multiplies, windows, ROI
+                          room              FIFO write
    FIFO read       Tile   Runs              ROI FIFO head and pop
    ==============  =====  ================  ===================================
 
 A stall arises when ``roi_ready`` stays low long enough to fill a tile's ROI
-FIFO and match queue, or when one tile gets more matches than it turns into
-ROIs at one a cycle. The intake keeps filling the ring of the memories while
+FIFO and match queue, when one tile gets more matches than it turns into ROIs
+at one a cycle, or when a tile's back part falls three crossings behind its
+front part (section 4.3). The intake keeps filling the ring of the memories while
 the engine is frozen. The ring holds eight crossings (224 cycles of traffic),
 so a long stall makes every ring slot busy, and the crossings that open then
 are dropped whole by the rule of the interface specification, section 5.4.
@@ -350,7 +358,7 @@ are dropped whole by the rule of the interface specification, section 5.4.
 -------------------------
 
 The depths of the match queue and the FIFOs follow from the freeze timing
-and from bursts of matches in one tile. When a tile's queue holds 14 entries
+and from bursts of matches in one tile. When a tile's queue holds 30 entries
 after edge e, ``full`` is set at edge e+1, the stall register at edge e+2, and
 the front part is frozen from edge e+3. Entries can still be written at edges
 e+1 and e+2, one a cycle. The threshold itself is set by bursts. An inner hit
@@ -359,17 +367,31 @@ and the front keeps writing one entry a cycle meanwhile, so a threshold of 2
 stalled every tile for a single such hit and its neighbour: 31 to 32 cycles a
 crossing against 28, and 32 to 45 for 28 ROIs from one bin (the review of the
 eight-slot change). A threshold of 14 held 25 to 28 cycles in every pattern
-of that review. The resulting depths are listed below and agree with the
-interface specification, section 9.
+of that review, but not one tile alternating, crossing after crossing, 28
+ROIs from early single-match hits with 28 from its last four hits. The queue
+then held too little work to cover the unpaired hits ahead of the late
+burst, and the block took 33.40 cycles a crossing. That pattern holds up to
+23 entries in one tile at 28 cycles a crossing (run 018). The queue's
+pointers wrap as binary counters, so its depth is a power of two, and 32
+entries with a threshold of 30 hold that pattern where 16 did not. The
+resulting depths are listed below and agree with the interface
+specification, section 9.
 
 .. table:: Depths and thresholds
 
    =====================  =====  ===============================================
    Item                   Value  Derivation
    =====================  =====  ===============================================
-   ``full`` threshold     14     Set at the edge after the queue holds 14
-   Match queue            16     Threshold of 14 plus the 2 entries written
-                                 before the first frozen edge
+   ``full`` threshold     30     Set at the edge after the queue holds 30
+                                 entries, and while the head entry names the
+                                 bank of the next swap (section 4.3)
+   Match queue            32     Threshold of 30 plus the 2 entries written
+                                 before the first frozen edge, rounded to a
+                                 power of two
+   Queue entry bits       47     Match vector 8, inner hit's φ 16, z 12 and
+                                 flags 2, bin offset 2, index 5, bank 2
+   Slot banks             4      The active crossing and the three before it
+                                 (section 4.3)
    ROI FIFO per tile      8      Room for the ROIs in the 4 back stages plus
                                  the grant-to-pop round trip, so one tile alone
                                  keeps the ROI port busy
@@ -382,6 +404,42 @@ A full crossing of 28 ROIs uses all 28 output cycles, so an output cycle that
 is lost while an ROI waits is never recovered. When a stall of the ROI port
 ends, the 16 FIFOs hold up to 128 ROIs, which keep the port busy while the
 front parts restart and the first new ROI takes its 11 edges.
+
+4.3 Slot banks
+--------------
+
+The window stage needs φ, z and the flags of the matched outer hit after the
+next swap has replaced the active slots. The tile therefore keeps these
+values of its last four crossings in four slot banks, each of eight 30-bit
+slots and the crossing's BCID (252 bits). Each swap writes the shadow slots
+into the bank after the active one, which then becomes the active bank. A
+queue entry names the bank that was active when it was written, and each of
+its matches reads the outer hit from that bank as it leaves the queue. The
+compare keeps its own copy of φ and time of the active slots, so that no
+bank select lies in front of it.
+
+A swap must never overwrite a bank that a queued entry names. The next swap
+writes the bank of the oldest of the four crossings, and entries leave the
+queue in the order of their crossings, so only the head entry can name that
+bank. The sequencer chooses a swap word only when it chose none at the two
+edges before, so two swap words leave it at least three edges apart. The
+word stage, the broadcast register and the tile's input register pass each
+word on at the next edge and freeze on the same edges, so a tile acts on
+two swaps at least three edges apart. A condition that sets ``full`` freezes
+the front part from the third edge after it, and a swap can still act at
+the first or second edge. The tile therefore sets ``full`` whenever the head
+entry names the bank after the active one. That condition can first hold
+just after a swap has acted at edge s. The next swap cannot act before edge
+s+3, and from s+3 on the front part stays frozen until the head has left
+that bank. A bank that is not active gains no entry, so the condition does
+not return before the next swap. An assertion in the tile checks at every
+swap that no entry names the bank that it writes.
+
+The bank stall costs throughput only when a tile's back part is three
+crossings behind. With four banks it set ``full`` in none of the burst runs
+and not in ``make bench-limits``, but in the ``stalls`` and ``ring`` runs,
+which hold ``roi_ready`` low, and in the ``edges`` run. With three banks it
+set ``full`` for 63 edges in ``make bench-limits`` (run 018).
 
 
 5 Memories
@@ -461,13 +519,14 @@ and its channels. The die has three kinds of region:
 -----------
 
 The tile outline is sized from the tile's area after scan insertion and
-placement repair at 58% utilization. The west block and the spine are sized
-from the top's cells and macros at 52%. The tile of the 16-entry match queue
-places 4,452 um2 of cells and taps after scan insertion and repair, so its
-outline is 108.000 x 74.520 um, which places at 57.8% (run 014). The spine
-keeps 78 rows, which its east-west wires need (section 6.3), and the west
-block gives up width to 15.120 um, so the top region places at 53.1%
-(run 017).
+placement repair at 58% utilization and an aspect of 1.45. The west block
+and the spine are sized from the top's cells and macros at 52%. The tile of
+the 32-entry match queue places 3,531 um2 of cells and taps after scan
+insertion and repair, so its outline is 96.336 x 66.960 um, which places at
+57.7% (run 018). The tile of the 16-entry queue placed 4,452 um2 in
+108.000 x 74.520 um (run 014). Around that larger tile the spine kept 78
+rows, which its east-west wires need (section 6.3), and the west block gave
+up width to 15.120 um, so the top region placed at 53.1% (run 017).
 
 The die follows from the tile and these bands. Its width and height are
 derived below in micrometres.
@@ -480,17 +539,23 @@ derived below in micrometres.
    Core margins, both sides                    4.320      2.160
    West block                                  15.120
    Channel between west block and column 0     4.320
-   Four tile columns or rows                   432.000    298.080
+   Four tile columns or rows                   385.344    267.840
    Channels between columns or rows            15.552     10.800
    East channel, on the placement grid         4.320
    Spine, 78 rows of 0.27 um                              21.060
    Spine channels, north and south                        16.200
-   Die                                         475.632    348.300
+   Die                                         428.976    318.060
    ==========================================  =========  ==========
 
-The die is 475.632 x 348.300 um, 0.1657 mm2, with an aspect of 1.37. Plain
+The die is 428.976 x 318.060 um, 0.1364 mm2, with an aspect of 1.35. Plain
 channels between tiles are 5.184 um between columns and 5.4 um between rows,
-within the 10 um limit. This outline is fixed at RTL freeze (section 12).
+within the 10 um limit. The die of the 16-entry queue was 475.632 x
+348.300 um (run 017). The top has not been placed on the smaller die. With
+the west block and the spine of run 017 the top region is about 10% smaller,
+so the top's cells and macros would fill about 59% of it, above the 52%
+target, and the west block or the spine must be widened when the top is
+placed. The register-file stacks still fit the west block, with about 34 um
+between them.
 
 6.3 Spine wiring
 ----------------
@@ -539,8 +604,8 @@ the order of the data flow (``bc_*``, ``stall``, ``ld_*``, then ``rst_n`` and
 ``clk`` is at the same place on every tile, near the middle of the edge, so
 that the tile's tree starts close to its centre (run 017). At every second M5
 track (96 nm) the pins would take about 59 um of the edge, which sets the
-least tile width. On the 108.000 um edge of the tile they are placed about
-3.6 tracks apart. Rows 1
+least tile width. On the 96.336 um edge of the tile they are placed about
+3.2 tracks apart (run 018). Rows 1
 and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one tile take
 about 40 um of the crossed tile's width at the 64 nm M7 pitch, beside the M7
 straps of the power grid.
@@ -822,8 +887,8 @@ checks cover what sign-off does not measure.
    Floorplan and utilization   Utilization, keep-outs, pin sides, macro
                                orientation, scan chains, routing layers
    Remaining targets           SLVT share, channel widths, outline ratio
-   Testbench beyond sign-off   The alternation of bursts in one tile that the
-                               match queue of 16 misses (``make bench-limits``)
+   Testbench beyond sign-off   The alternation of bursts in one tile that sets
+                               the match queue's depth (``make bench-limits``)
    Register-file DRC markers   Every M4.S.2 and M4.W.5 marker of the top's DRC
                                inside a register file's outline, standing in
                                for those items of the sign-off command
@@ -841,7 +906,10 @@ that gave it. The testbench figures come from its runs in the sign-off
 command (section 10.1), and the others from the numbered runs of synthesis
 and layout. The tile holds no macro, while the timing and area of the top
 rest on the register files' typical-only Liberty view, so the top's figures
-are estimates.
+are estimates. The tile of the 32-entry match queue has been synthesized and
+placed (run 018) but not routed, so the routed, flat, power and drop figures
+of run 017 are those of the tile of the 16-entry queue and of the top built
+around it.
 
 .. table:: Measured figures
 
@@ -850,19 +918,20 @@ are estimates.
    ==========================================  ==============================  ===================
    Die width and height                        475.632 x 348.300 um, aspect    017
                                                1.37, 0.1657 mm2
-   Tile width and height                       108.000 x 74.520 um             014, 017
+   Tile width and height                       96.336 x 66.960 um              018
    West block width                            15.120 um                       017
    Spine height                                21.06 um (78 rows)              017
    Spine channels                              8.1 um, north and south         017
    Tile channels                               5.184 um between columns,       017
                                                5.4 um between rows
-   Tile utilization, placed                    58.2%                           017
+   Tile utilization, placed                    57.7%                           018
    Top region (west block and spine), placed   53.1% with the macros           017
    Outer slots per tile                        Eight                           001, 008
-   Match queue                                 16 entries, threshold 14        014, 017
-   Tile cells, synthesized                     18,945                          017
+   Match queue                                 32 entries, threshold 30, four  018
+                                               slot banks
+   Tile cells, synthesized                     16,177, of them 6,156 flops     018
    Top cells, synthesized                      22,684                          017
-   Tile scan chains                            2, each of 4,178 flops          017
+   Tile scan chains                            2, each of 3,078 flops          018
    Top scan chains                             32, each of 4 to 384 top        017
                                                flops and one tile chain
    Global route of the routed top              3,032 tracks over the adjusted  017
@@ -877,8 +946,7 @@ are estimates.
                                                at FF, all 16 tiles
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
-   Alternating bursts in one tile              33.40 cycles a crossing         ``make bench-limits``
-                                               (not met)
+   Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
    ``roi_latency``                             11 edges                        ``+test=workload``
    Power, sign-off workload                    Tile 2.52 mW, top 150.5 mW      017
    Static IR drop, sign-off                    Tile 0.12%, top 10.06% VDD and  017
@@ -897,3 +965,9 @@ run 017. The outline that the utilization targets give is fixed with it: a
 die of 475.632 x 348.300 um (0.1657 mm2) holding tiles of 108.000 x
 74.520 um. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, and each such change is recorded with the runs.
+
+The alternation of bursts in ``make bench-limits`` missed the crossing rate
+on the frozen RTL, so the match queue of section 4.2, with its slot banks,
+replaced the queue of 16 entries at commit 164912f (run 018). The smaller
+tile gives the outline of section 6.2, a tile of 96.336 x 66.960 um and a
+die of 428.976 x 318.060 um (0.1364 mm2).
