@@ -22,10 +22,10 @@ set design(clock_layers)      M4-M6
 
 # Outline in um, fixed from the first placement of the 32-entry match queue
 # with its slot banks: 3,531 um2 of cells and taps after scan insertion and
-# repair, at 58% and the aspect below. Empty values size the tile from the
-# netlist instead.
-set floorplan(width)          96.336
-set floorplan(height)         66.960
+# repair, at 58%, in the shape that brings the die to 1.40:1. Empty values
+# size the tile from the netlist at the aspect below instead.
+set floorplan(width)          98.496
+set floorplan(height)         65.340
 set floorplan(utilization)    0.58
 set floorplan(aspect)         1.45
 set floorplan(margin)         1.08
