@@ -519,12 +519,12 @@ and its channels. The die has three kinds of region:
 -----------
 
 The tile outline is sized from the tile's area after scan insertion and
-placement repair at 58% utilization and an aspect of 1.45. The west block
-and the spine are sized from the top's cells and macros at 52%. The tile of
-the 32-entry match queue places 3,531 um2 of cells and taps after scan
-insertion and repair, so its outline is 96.336 x 66.960 um, which places at
-57.7% (run 018). The tile of the 16-entry queue placed 4,452 um2 in
-108.000 x 74.520 um (run 014). Around that larger tile the spine kept 78
+placement repair at 58% utilization, in the shape that brings the die
+nearest 1.4:1. The west block and the spine are sized from the top's cells
+and macros at 52%. The tile of the 32-entry match queue places 3,531 um2 of
+cells and taps after scan insertion and repair, so its outline is 98.496 x
+65.340 um, which places at 57.8% (run 018). The tile of the 16-entry queue
+placed 4,452 um2 in 108.000 x 74.520 um (run 014). Around that larger tile the spine kept 78
 rows, which its east-west wires need (section 6.3), and the west block gave
 up width to 15.120 um, so the top region placed at 53.1% (run 017).
 
@@ -539,22 +539,22 @@ derived below in micrometres.
    Core margins, both sides                    4.320      2.160
    West block                                  15.120
    Channel between west block and column 0     4.320
-   Four tile columns or rows                   385.344    267.840
+   Four tile columns or rows                   393.984    261.360
    Channels between columns or rows            15.552     10.800
    East channel, on the placement grid         4.320
    Spine, 78 rows of 0.27 um                              21.060
    Spine channels, north and south                        16.200
-   Die                                         428.976    318.060
+   Die                                         437.616    311.580
    ==========================================  =========  ==========
 
-The die is 428.976 x 318.060 um, 0.1364 mm2, with an aspect of 1.35. Plain
+The die is 437.616 x 311.580 um, 0.1364 mm2, with an aspect of 1.40. Plain
 channels between tiles are 5.184 um between columns and 5.4 um between rows,
 within the 10 um limit. The die of the 16-entry queue was 475.632 x
 348.300 um (run 017). The top has not been placed on the smaller die. With
-the west block and the spine of run 017 the top region is about 10% smaller,
-so the top's cells and macros would fill about 59% of it, above the 52%
+the west block and the spine of run 017 the top region is about 9% smaller,
+so the top's cells and macros would fill about 58% of it, above the 52%
 target, and the west block or the spine must be widened when the top is
-placed. The register-file stacks still fit the west block, with about 34 um
+placed. The register-file stacks still fit the west block, with about 28 um
 between them.
 
 6.3 Spine wiring
@@ -604,8 +604,8 @@ the order of the data flow (``bc_*``, ``stall``, ``ld_*``, then ``rst_n`` and
 ``clk`` is at the same place on every tile, near the middle of the edge, so
 that the tile's tree starts close to its centre (run 017). At every second M5
 track (96 nm) the pins would take about 59 um of the edge, which sets the
-least tile width. On the 96.336 um edge of the tile they are placed about
-3.2 tracks apart (run 018). Rows 1
+least tile width. On the 98.496 um edge of the tile they are placed about
+3.3 tracks apart (run 018). Rows 1
 and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one tile take
 about 40 um of the crossed tile's width at the 64 nm M7 pitch, beside the M7
 straps of the power grid.
@@ -906,9 +906,10 @@ that gave it. The testbench figures come from its runs in the sign-off
 command (section 10.1), and the others from the numbered runs of synthesis
 and layout. The tile holds no macro, while the timing and area of the top
 rest on the register files' typical-only Liberty view, so the top's figures
-are estimates. The tile of the 32-entry match queue has been synthesized and
-placed (run 018) but not routed, so the routed, flat, power and drop figures
-of run 017 are those of the tile of the 16-entry queue and of the top built
+are estimates. The tile of the 32-entry match queue has been synthesized,
+placed and routed, but judged by the sign-off command only on its slack and
+electrical checks (run 018), so the routed, flat, power and drop figures of
+run 017 are those of the tile of the 16-entry queue and of the top built
 around it.
 
 .. table:: Measured figures
@@ -918,13 +919,13 @@ around it.
    ==========================================  ==============================  ===================
    Die width and height                        475.632 x 348.300 um, aspect    017
                                                1.37, 0.1657 mm2
-   Tile width and height                       96.336 x 66.960 um              018
+   Tile width and height                       98.496 x 65.340 um              018
    West block width                            15.120 um                       017
    Spine height                                21.06 um (78 rows)              017
    Spine channels                              8.1 um, north and south         017
    Tile channels                               5.184 um between columns,       017
                                                5.4 um between rows
-   Tile utilization, placed                    57.7%                           018
+   Tile utilization, placed                    57.8%                           018
    Top region (west block and spine), placed   53.1% with the macros           017
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
@@ -969,5 +970,5 @@ review or a failing test, and each such change is recorded with the runs.
 The alternation of bursts in ``make bench-limits`` missed the crossing rate
 on the frozen RTL, so the match queue of section 4.2, with its slot banks,
 replaced the queue of 16 entries at commit 164912f (run 018). The smaller
-tile gives the outline of section 6.2, a tile of 96.336 x 66.960 um and a
-die of 428.976 x 318.060 um (0.1364 mm2).
+tile gives the outline of section 6.2, a tile of 98.496 x 65.340 um and a
+die of 437.616 x 311.580 um (0.1364 mm2).
