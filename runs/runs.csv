@@ -25,3 +25,9 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 017,malabo_roi,route after the ECO,RTL at bfb557c,0.7,0.0,12.3,0.5,0,,42501,53.1,017_top_closure.rst
 017,malabo_roi,sign-off,RTL at bfb557c,22.5,0.0,11.0,,134,6905.6,42501,53.1,017_top_closure.rst
 017,malabo_roi,flat timing of both levels,final netlists of run 017,28.7,,8.5,,,,,,017_top_closure.rst
+018,roi_tile,synthesis,RTL at 164912f,15.0,,,,,2952.3,16177,,018_tile_match_queue.rst
+018,roi_tile,placement of the frozen RTL,synthesis of the RTL at e5eb6bd,29.0,0.0,,0.0,,4459.1,20229,58.0,018_tile_match_queue.rst
+018,roi_tile,placement at 108.000 x 74.520 um,synthesis of run 018,33.6,0.0,,0.0,,3530.6,17152,46.1,018_tile_match_queue.rst
+018,roi_tile,placement at 96.336 x 66.960 um,synthesis of run 018,9.9,0.0,,0.0,,3522.7,17187,57.7,018_tile_match_queue.rst
+018,roi_tile,placement,synthesis of run 018,28.7,0.0,,0.0,,3518.7,17163,57.8,018_tile_match_queue.rst
+018,roi_tile,route with slack and electrical in sign-off,synthesis of run 018,35.1,0.0,9.6,0.0,0,3911.0,21620,57.8,018_tile_match_queue.rst
