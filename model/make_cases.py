@@ -880,6 +880,322 @@ def run_burst_tile():
 
 
 # ----------------------------------------------------------------------------
+# Match-queue backlogs across crossings
+# ----------------------------------------------------------------------------
+
+def queue_offsets():
+    """Offsets (phi, time) from the burst centre, by the number of burst
+    slots that an inner hit there pairs with."""
+    slots = [offset for offset, alone in burst_slots()]
+    table = {}
+    for d_time in range(-2 * BURST_TIME, 2 * BURST_TIME + 1):
+        for d_phi in range(-2 * BURST_ANGLE, 2 * BURST_ANGLE + 1, 3):
+            count = sum(1 for s_phi, s_time in slots
+                        if abs(s_phi - d_phi) <= BURST_ANGLE and abs(s_time - d_time) <= BURST_TIME)
+            table.setdefault(count, []).append((d_phi, d_time))
+    return table
+
+
+QUEUE_OFFSETS = queue_offsets()
+
+
+def queue_crossing(rng, config, heavy, plan):
+    """One crossing whose inner hits follow plan in broadcast order.
+
+    A number pairs with exactly that many of the heavy tile's eight slots,
+    "light" with one outer hit of a far tile and "none" with nothing. An
+    empty plan gives a crossing without inner hits.
+    """
+    layout = [offset for offset, alone in burst_slots()]
+    for _ in range(400):
+        outer = empty_outer()
+        inner = []
+        wanted = []
+        phi = heavy * 4096 + rng.randrange(2 * BURST_ANGLE + 100, 4096 - 2 * BURST_ANGLE - 100)
+        time = rng.randrange(2 * BURST_TIME, 64 - 2 * BURST_TIME)
+        rng.shuffle(layout)
+        for d_phi, d_time in layout:
+            outer[heavy].append(Hit(phi + d_phi, rng.randrange(-2000, 2000), time + d_time,
+                                    rng.randrange(4)))
+
+        lights = [b for b in range(BINS) if abs(b - heavy) > 2]
+        rng.shuffle(lights)
+        for item in plan:
+            if item == "light":
+                b = lights.pop()
+                anchor = random_outer(rng, b)
+                anchor.time = rng.randrange(4, 60)
+                outer[b].append(anchor)
+                inner.append((b, near(rng, anchor, config, 100, 1)))
+                wanted.append(1)
+            elif item == "none":
+                b = rng.choice([heavy, rng.randrange(BINS)])
+                inner.append((b, random_outer(rng, b)))
+                wanted.append(0)
+            else:
+                d_phi, d_time = rng.choice(QUEUE_OFFSETS[item])
+                inner.append((heavy, Hit(phi + d_phi, rng.randrange(-2000, 2000), time + d_time,
+                                         rng.randrange(4))))
+                wanted.append(item)
+
+        # fillers in the other tiles, two beats at most each
+        for b in rng.sample([b for b in range(BINS) if b != heavy], 8):
+            for _ in range(rng.randrange(1, 9 - len(outer[b]))):
+                for _ in range(50):
+                    candidate = random_outer(rng, b)
+                    if not any(paired(config, b, candidate, c, hit) for c, hit in inner):
+                        outer[b].append(candidate)
+                        break
+        counts = [0] * len(inner)
+        for tile, index, slot, word in crossing_rois(config, 0, outer, inner):
+            counts[index] += 1
+        if counts == wanted:
+            return outer, inner
+    raise RuntimeError("no queue crossing for %s" % (plan,))
+
+
+def queue_plan(items, place, length=INNER_MAX):
+    """Items from place on, unpaired inner hits before and after them."""
+    return ["none"] * place + list(items) + ["none"] * (length - place - len(items))
+
+
+def queue_late(items):
+    """Items as the last inner hits of a full crossing, or no inner hit at all."""
+    return queue_plan(items, INNER_MAX - len(items)) if items else []
+
+
+def queue_send(link, config, edge, heavy, plan):
+    """Opens the next crossing at the full rate; returns its strobe edge."""
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = queue_crossing(link.rng, config, heavy, plan)
+    link.send(edge + 1, outer, inner, outer_splits={heavy: beat_sizes(link.rng, SLOTS)})
+    return edge
+
+
+def queue_quiet(link, edge, count):
+    """Crossings without beats."""
+    for _ in range(count):
+        edge += PERIOD
+        link.strobe(edge)
+    return edge
+
+
+def queue_renewed(rng, config, widths=True):
+    """The configuration with new coefficients and, with widths, new half-widths."""
+    new = config.copy()
+    for layer in range(4):
+        new.coef_phi[layer] = signed(config.coef_phi[layer] + rng.randrange(0x800, 0x3800), 14)
+        new.coef_z[layer] = signed(config.coef_z[layer] + rng.randrange(0x800, 0x3800), 14)
+        if widths:
+            new.half_phi[layer] = rng.randrange(20, 800)
+            new.half_z[layer] = rng.randrange(10, 400)
+    return new
+
+
+def run_queue_banks():
+    """One tile's queue holds entries of two to seven crossings at a swap.
+
+    A heavy crossing gives the tile 8 to 24 inner hits of eight matches
+    each, which take it 64 to 192 cycles, and every crossing behind it adds
+    entries of its own with new outer values and a new BCID.
+    """
+    link, config, edge = burst_start("queue_banks", 2121)
+
+    # heavy crossing, then five crossings with and without entries
+    followers = [queue_plan([1, 3, 8], 10, 14) + ["light", "light"], [], ["none"] * 6,
+                 queue_plan([2, 7], 20), [5]]
+    for heavy, count in ((6, 8), (11, 16), (0, 24)):
+        edge = queue_send(link, config, edge, heavy, [8] * count)
+        for plan in followers:
+            edge = queue_send(link, config, edge, heavy, plan)
+        edge = queue_quiet(link, edge, count // 3 + 2)
+
+    # The engine waits for a free bank behind crossings without inner hits,
+    # so the swaps after each wait come as close together as the sequencer
+    # can send them, each onto a bank that is still in use. The second
+    # crossing's ten early hits also take the queue to its depth.
+    for heavy in (15, 3):
+        edge = queue_send(link, config, edge, heavy, [8] * INNER_MAX)
+        edge = queue_send(link, config, edge, heavy, [8] * 10)
+        for items in ([8, 8], [], [], [], [3], [], [4, "light"], []):
+            edge = queue_send(link, config, edge, heavy, queue_late(items))
+        edge = queue_quiet(link, edge, 12)
+
+    # An orbit reset while the tile holds entries of three crossings, so
+    # that the crossings after it restart at BCID 0 from two residues
+    for residue, heavy in ((4, 7), (9, 12)):
+        while (link.bcid + 2) % 12 != residue:
+            edge = queue_quiet(link, edge, 1)
+        edge = queue_send(link, config, edge, heavy, [8] * 20)
+        edge = queue_send(link, config, edge, heavy, queue_plan([2, 6], 12, 16))
+        link.orbit(edge + 20)
+        for plan in ([3, 1], [8], [], [5, 2]):
+            edge = queue_send(link, config, edge, heavy, plan)
+        edge = queue_quiet(link, edge, 8)
+    edge = queue_quiet(link, edge, 2)
+    return link, finish(link)
+
+
+def run_queue_resets():
+    """rst_n while one tile's queue holds entries of several crossings.
+
+    Each reset comes while the heavy crossing's entries still wait, so that
+    any bank in use is cut. The block is then aligned and configured again,
+    and a shorter backlog must give every ROI of its crossings.
+    """
+    link, config, edge = burst_start("queue_resets", 2323)
+
+    def backlog(heavy, count, followers):
+        nonlocal edge
+        edge = queue_send(link, config, edge, heavy, [8] * count)
+        for items in ([8, 8], [3], [], [6, 1], [2])[:followers]:
+            edge = queue_send(link, config, edge, heavy, queue_late(items))
+
+    # heavy tile, its eight-match hits, crossings behind it, the reset's
+    # distance from the last strobe and its length, and whether roi_ready
+    # is low from the heavy crossing's broadcast until after the reset, so
+    # that the back part is held by a full ROI FIFO when the reset comes
+    for heavy, count, followers, delay, length, held in ((4, 24, 5, 30, 1, False),
+                                                         (12, 20, 4, 33, 1, False),
+                                                         (1, 24, 5, 36, 3, False),
+                                                         (14, 16, 5, 30, 1, False),
+                                                         (9, 24, 5, 30, 1, True)):
+        first = edge + PERIOD
+        backlog(heavy, count, followers)
+        reset = edge + delay
+        link.reset(reset, length)
+        if held:
+            link.ready(first + 40, 0)
+            link.ready(reset + length + 4, 1)
+        edge = reset + length + 10
+
+        # aligned again, configured, and a backlog that must complete
+        edge += PERIOD
+        link.orbit(edge - 5)
+        link.strobe(edge)
+        link.configure(edge + 1, config_writes(config))
+        backlog((heavy + 7) % BINS, 6, 3)
+        edge = queue_quiet(link, edge, 4)
+    edge = queue_quiet(link, edge, 2)
+    return link, finish(link)
+
+
+def run_queue_config():
+    """Configuration beats while one tile's queue holds older crossings.
+
+    Every ROI of a crossing that was broadcast before a beat's crossing
+    ended must keep the earlier coefficients and half-widths, however long
+    its entries wait in the queue.
+    """
+    link, config, edge = burst_start("queue_config", 2424)
+    rng = link.rng
+
+    def change(at, widths=True):
+        nonlocal config
+        new = queue_renewed(rng, config, widths)
+        link.configure(at, config_diff(config, new))
+        config = new
+
+    # a beat in the crossing behind the heavy one
+    edge = queue_send(link, config, edge, 6, [8] * 6)
+    edge = queue_send(link, config, edge, 6, queue_plan([3, 5], 8, 12))
+    change(edge + 1)
+    for items in ([8, 2], [], [4]):
+        edge = queue_send(link, config, edge, 6, queue_late(items))
+    edge = queue_quiet(link, edge, 10)
+
+    # A beat that arrives while the engine waits for a bank. The heavy
+    # crossing's 160 matches outlast five crossings, and the engine is then
+    # so far behind that twenty quiet crossings follow.
+    edge = queue_send(link, config, edge, 13, [8] * 20)
+    for items in ([8, 8], [], [3], [6], []):
+        edge = queue_send(link, config, edge, 13, queue_late(items))
+    change(edge + 10)
+    edge = queue_send(link, config, edge, 13, queue_late([2]))
+    edge = queue_quiet(link, edge, 20)
+
+    # a beat in a crossing without inner hits
+    edge = queue_send(link, config, edge, 2, [8] * 6)
+    edge = queue_send(link, config, edge, 2, [])
+    change(edge + 1)
+    edge = queue_send(link, config, edge, 2, queue_late([7]))
+    edge = queue_quiet(link, edge, 10)
+
+    # beats in two crossings in a row, coefficients only
+    edge = queue_send(link, config, edge, 10, [8] * 6)
+    edge = queue_send(link, config, edge, 10, [2])
+    change(edge + 1, widths=False)
+    edge = queue_send(link, config, edge, 10, queue_late([5]))
+    change(edge + 2, widths=False)
+    edge = queue_send(link, config, edge, 10, [8])
+    edge = queue_quiet(link, edge, 10)
+    return link, finish(link)
+
+
+def run_queue_stalls():
+    """ROI port stalls that set full next to a swap or during a wait for a bank."""
+    link, config, edge = burst_start("queue_stalls", 2525)
+
+    # roi_ready low from the broadcast of the first crossing on. Its p
+    # single-match entries, the next crossing's 24 and the last j inner hits
+    # of the third reach the queue's threshold at a different edge around
+    # the fourth crossing's swap for every pair.
+    steps = [(8, j) for j in range(INNER_MAX + 1)] + [(0, j) for j in range(0, INNER_MAX + 1, 2)]
+    for position, (p, j) in enumerate(steps):
+        heavy = (3, 8, 13)[position % 3]
+        edge = queue_send(link, config, edge, heavy, [1] * p)
+        link.ready(edge + 40, 0)
+        edge = queue_send(link, config, edge, heavy, [1] * INNER_MAX)
+        edge = queue_send(link, config, edge, heavy, queue_late([1] * j))
+        edge = queue_send(link, config, edge, heavy, [1, 1, 1, 1])
+        link.ready(edge + 100, 1)
+        edge = queue_quiet(link, edge, 5)
+
+    # a long stall of the port, then short ones, from three points of a
+    # backlog in which the engine waits for banks
+    for heavy, delay in ((5, 60), (10, 100), (2, 140)):
+        edge = queue_send(link, config, edge, heavy, [8] * 20)
+        start = edge
+        for items in ([8, 8], [2], [], [5], []):
+            edge = queue_send(link, config, edge, heavy, queue_late(items))
+        link.ready(start + delay, 0)
+        link.ready(start + delay + 40, 1)
+        stall_bursts(link, start + delay + 41, start + delay + 120, 30, 3)
+        edge = queue_quiet(link, edge, 16)
+    edge = queue_quiet(link, edge, 2)
+    return link, finish(link)
+
+
+def run_queue_rate():
+    """One tile alternates 28 ROIs from the most entries with 28 from the last four hits.
+
+    Each crossing is within 24 inner hits and 28 ROIs, so the crossing rate
+    of 28 cycles holds for both windows.
+    """
+    link, config, edge = burst_start("queue_rate", 2626)
+    rng = link.rng
+
+    # 24 entries: four double-match hits among twenty single ones
+    first = len(link.stimulus.strobe_edges)
+    for _ in range(12):
+        early = [2] * 4 + [1] * 20
+        rng.shuffle(early)
+        edge = queue_send(link, config, edge, 5, early)
+        edge = queue_send(link, config, edge, 5, queue_late([7] * 4))
+    link.mark_measure(first + 4, first + 23, FIGURE_QUEUE_BURST)
+
+    # 21 entries from the eight-match hit first, sevens at the latest place
+    first = len(link.stimulus.strobe_edges)
+    for _ in range(12):
+        edge = queue_send(link, config, edge, 10, [8] + [1] * 20)
+        edge = queue_send(link, config, edge, 10, queue_late([7] * 4))
+    link.mark_measure(first + 4, first + 23, FIGURE_TILE_BURST)
+    edge = queue_quiet(link, edge, 2)
+    return link, finish(link, expect_drops=True)
+
+
+# ----------------------------------------------------------------------------
 # Random ROI stalls and crowded tiles
 # ----------------------------------------------------------------------------
 
@@ -2069,6 +2385,11 @@ RUNS = {
     "random_2": lambda: run_random(2),
     "random_3": lambda: run_random(3),
     "burst": run_burst,
+    "queue_banks": run_queue_banks,
+    "queue_resets": run_queue_resets,
+    "queue_config": run_queue_config,
+    "queue_stalls": run_queue_stalls,
+    "queue_rate": run_queue_rate,
     "burst_tile": run_burst_tile,
 }
 
