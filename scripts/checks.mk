@@ -96,12 +96,14 @@ four-state:
 
 # Sign-off takes twelve runs of the testbench at most, and a run that fails
 # there keeps coverage and mutants from running, so a run that the design
-# misses runs here. In burst_tile one tile alternates its two bursts with
-# the seven-match hits from place 18, which misses the rate of one crossing
-# per 28 cycles on the match queue of 16 entries (interface specification,
-# section 9).
+# misses, or that finds no place in the twelve, runs here. In burst_tile one
+# tile alternates its two bursts with the seven-match hits from place 18,
+# which misses the rate of one crossing per 28 cycles on the match queue of
+# 16 entries (interface specification, section 9). The queue runs hold one
+# tile's backlog across crossings against resets, configuration beats and
+# port stalls, and queue_rate two more such alternations.
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
-CHECKS_LIMITS_RUNS ?= burst_tile
+CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)
