@@ -1020,7 +1020,7 @@ def run_queue_banks():
         edge = queue_send(link, config, edge, heavy, [8] * 10)
         for items in ([8, 8], [], [], [], [3], [], [4, "light"], []):
             edge = queue_send(link, config, edge, heavy, queue_late(items))
-        edge = queue_quiet(link, edge, 12)
+        edge = queue_quiet(link, edge, 16)
 
     # An orbit reset while the tile holds entries of three crossings, so
     # that the crossings after it restart at BCID 0 from two residues
