@@ -219,7 +219,7 @@ into a directed test and run on the design. The results are listed below.
    ID     Failing case                        Severity  Fix or finding                  Covered by
    =====  ==================================  ========  ==============================  ===========================
    DR-22  ``rst_n`` alone ends while the      high      Already handled. After a reset  ``+test=resets`` (resets
-          link's tag matches the block's               the block is not aligned, and   at every tag of the link,
+          link's tag matches the block's                the block is not aligned, and   at every tag of the link,
           BCID after reset, so hits would               every beat, configuration       on its tag and one ahead)
           be taken with wrong BCIDs and no              included, is dropped and
           flag.                                         flagged until a strobe applies
