@@ -266,3 +266,124 @@ which stays within the four to eight slots that the plan allowed and the
 fifth outer macro that it foresaw, and was reviewed as section 2 records. The figures that it moves (the outer memory, the load bus, the wires at
 a cut of the spine and the tile pins) are derived again in the Malabo-ROI
 specification, sections 5 and 6.
+
+
+6 Review of the slot-bank queue change
+======================================
+
+The change to a match queue of 32 entries of 47 bits, in which each entry
+names one of four slot banks that keep the outer values of its crossing
+until the crossing's last entry has left, was reviewed in the same way on
+commit 164912f. Its hazards were worked through the RTL case by case, five
+directed runs were written from the specifications, and the tile was
+synthesized and placed. The findings are listed below.
+
+.. table:: Findings on the slot-bank queue change
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-28  The tile outline fixed at RTL       medium    Open. The outline must be       ``make layout-check-tile``
+          freeze, 108.000 x 74.520 um, no               sized again from this           on 164912f (12 of 13 items
+          longer fits the tile. Its 6,156               placement, to about 96 x 67 um  pass)
+          flops and 16,177 cells place at               at 58%, and the die with it.
+          46.1% (3,531 um2 of cells and                 The die then shrinks to about
+          taps) against 58% within 2 points,            429 x 318 um (aspect 1.35),
+          so the floorplan check of                     and the top region, at 53.1%
+          continuous integration fails.                 in run 017, is estimated to
+                                                        place near 59% unless the
+                                                        spine or the west block grows.
+   DR-29  The documents still describe the    low       Open. The documents and the     ``make bench-limits``
+          queue of 16. The interface                    pending list are to follow the  (``burst_tile`` and
+          specification, section 9, states              change, with the figures given  ``queue_rate`` at 28
+          that one tile's alternation of                below.                          cycles)
+          bursts takes about 33 cycles a
+          crossing and fills the ring, which
+          the new queue holds at 28. The
+          specification gives 16 entries
+          with a threshold of 14, entries
+          that carry the outer values, 8,356
+          tile flops and chains of 4,178,
+          and the open items and the pending
+          list still name ``burst_tile``,
+          which passes.
+   =====  ==================================  ========  ==============================  ===========================
+
+The new runs hold one tile's backlog across crossings. The sign-off command
+takes twelve runs at most and its list is full, so they run in
+``make bench-limits``. In Verilator they take 2.0 s together, against 6.7 s
+for the twelve runs of sign-off. The waits for a bank, the queue's depth
+and the swap spacing given here were counted by a probe in a copy of the
+RTL, which was not kept. The results of the runs on the queue of 16 and on
+the slot-bank queue are listed below.
+
+.. table:: Runs of the slot-bank review
+
+   ================  ========================================  ================  ==================
+   Run               Content                                   Queue of 16       Slot-bank queue
+   ================  ========================================  ================  ==================
+   ``queue_banks``   Backlogs of one tile across two to seven  pass              pass, 8 waits for
+                     crossings, waits for a bank behind                          a bank
+                     crossings without inner hits, an orbit
+                     reset with three crossings queued
+   ``queue_resets``  ``rst_n`` of one and three edges with a   pass              pass, all 5 resets
+                     backlog queued, once with the back part                     in a wait for a
+                     held by a full ROI FIFO, then a new                         bank
+                     backlog
+   ``queue_config``  Configuration beats behind a backlog,     pass              pass
+                     during a wait for a bank, in a crossing
+                     without inner hits and in two crossings
+                     in a row
+   ``queue_stalls``  ``roi_ready`` low so that the queue's     pass              pass, 32 entries
+                     threshold falls at every edge around a                      in three tiles
+                     swap, and port stalls during waits for a
+                     bank
+   ``queue_rate``    One tile alternating 28 ROIs from 24      fail, 31.80 and   pass, 28 and 28
+                     entries, or from its eight-match hit and  31.55 cycles      cycles
+                     20 single ones, with 28 from its last
+                     four hits
+   ================  ========================================  ================  ==================
+
+Each new run was also seen to fail on a deliberately broken copy of the RTL
+of 164912f, which was not kept. Without the bank term of ``full``,
+``queue_banks``, ``queue_resets``, ``queue_config`` and ``queue_stalls``
+form ROIs from another crossing's outer values, and so do the sign-off runs
+``stalls`` and ``ring``. The same four fail when that term is raised only
+once the swap stands in the tile's input register. All five fail when the
+BCID is taken from the active bank. ``queue_config`` fails with an idle flag
+that covers only the input register, ``queue_resets`` fails with ROIs of a
+cleared backlog when the back part's clock gate stays closed in reset, and
+``queue_stalls`` gives ROIs twice and out of order with the threshold at
+the depth of 32. An idle flag without the queue's count could not be told
+from the design by any run, because the operand's valid bit follows the
+count one edge later and holds while the back part waits.
+
+The following were worked through and showed no fault. Entries leave in
+crossing order, so only the queue's head can name the bank that the next
+swap writes, and that condition can rise only at a swap. The front is
+frozen three edges later, while swaps reach a tile at least 18 edges apart
+in every run, because a load phase of 16 rows lies between two swaps. Every
+swap follows the last hit or configuration write by two empty cycles, so a
+stall from the queue's depth holds the swap in the broadcast register and
+never in a tile's input register (53 stalled edges in ``queue_stalls``).
+The threshold of 30 and the two entries written before the first frozen
+edge fill the 32 entries exactly. The banks turn at each swap and not by
+BCID, so an orbit reset or a dropped crossing moves no bank, and each ROI
+takes its BCID from its entry's bank. A reset clears both pointers and the
+active bank, and every gate opens in reset. The idle flag covers the whole
+queue, so a configuration beat waits for every older entry.
+
+An entry holds 8 + 16 + 12 + 2 + 2 + 5 + 2 = 47 bits, so the 32 entries
+take 1,504 flops. The four banks of 8 x 30 + 12 bits take 1,008, of which
+synthesis drops the 96 that hold φ bits 15 to 13, since no delta reads
+them. With 176 flops of φ and time for the compare, the bank pointer and
+one more bit in each queue pointer, the new parts take 2,596 flops where
+the 16 entries of 281 bits and the active slots took 4,796. This gives the
+6,156 flops of synthesis against 8,356, in 16,177 cells and 2,952.3 um2
+against 18,945 cells and 3,692.4 um2. The synthesis estimate puts the dequeue path
+from the read pointer to the Δz operand at +16.2 ps, against +1.3 ps to the
+outer flags operand in the queue of 16. The ROI latency stays 11 edges, and
+the twelve runs of sign-off give the figures of run 017.
+
+Coverage, mutants and gate-level simulation in the sign-off command, and
+the layout beyond the placement of DR-28, were not run on this change.
