@@ -274,39 +274,45 @@ specification, sections 5 and 6.
 The change to a match queue of 32 entries of 47 bits, in which each entry
 names one of four slot banks that keep the outer values of its crossing
 until the crossing's last entry has left, was reviewed in the same way on
-commit 164912f. Its hazards were worked through the RTL case by case, five
-directed runs were written from the specifications, and the tile was
-synthesized and placed. The findings are listed below.
+commits 164912f to 51c72ae. Its hazards were worked through the RTL case by
+case, five directed runs were written from the specifications, the tile was
+synthesized, and both levels were placed. The findings are listed below.
 
 .. table:: Findings on the slot-bank queue change
 
    =====  ==================================  ========  ==============================  ===========================
    ID     Failing case                        Severity  Fix                             Covered by
    =====  ==================================  ========  ==============================  ===========================
-   DR-28  The tile outline fixed at RTL       medium    Open. The outline must be       ``make layout-check-tile``
-          freeze, 108.000 x 74.520 um, no               sized again from this           on 164912f (12 of 13 items
-          longer fits the tile. Its 6,156               placement, to about 96 x 67 um  pass)
-          flops and 16,177 cells place at               at 58%, and the die with it.
-          46.1% (3,531 um2 of cells and                 The die then shrinks to about
-          taps) against 58% within 2 points,            429 x 318 um (aspect 1.35),
-          so the floorplan check of                     and the top region, at 53.1%
-          continuous integration fails.                 in run 017, is estimated to
-                                                        place near 59% unless the
-                                                        spine or the west block grows.
-   DR-29  The documents still describe the    low       Open. The documents and the     ``make bench-limits``
-          queue of 16. The interface                    pending list are to follow the  (``burst_tile`` and
-          specification, section 9, states              change, with the figures given  ``queue_rate`` at 28
-          that one tile's alternation of                below.                          cycles)
+   DR-28  At 164912f the tile keeps the       medium    Fixed in 405d4ae. The tile is   ``make layout-check-tile``
+          outline of 108.000 x 74.520 um, in            sized again at 58% to 96.336 x  (13 of 13 items pass at
+          which its 6,156 flops and 16,177              66.960 um and places at 57.7%.  51c72ae)
+          cells place at 46.1% (3,531 um2 of
+          cells and taps) against 58% within
+          2 points, so the floorplan check
+          of continuous integration fails.
+   DR-29  The smaller tile shrinks the die    medium    Open. The top is to be planned  ``make layout-check-top``
+          that was fixed at RTL freeze from             again for the new tile, its     (21 of 22 items pass at
+          475.632 x 348.300 um to 429.0 x               bands sized from this           51c72ae)
+          318.1 um (aspect 1.35), while the             placement, and the outline
+          west block and the spine keep                 fixed anew with the reason.
+          their cells, so the top region
+          places at 58.9% against 52% within
+          2 points and the top's floorplan
+          check fails.
+   DR-30  The documents still describe the    low       Open. The documents are to      ``make bench-limits``
+          queue of 16. The interface                    follow the change, with the     (``burst_tile`` and
+          specification, section 9, states              figures given below.            ``queue_rate`` at 28
+          that one tile's alternation of                                                cycles)
           bursts takes about 33 cycles a
           crossing and fills the ring, which
           the new queue holds at 28. The
           specification gives 16 entries
           with a threshold of 14, entries
           that carry the outer values, 8,356
-          tile flops and chains of 4,178,
-          and the open items and the pending
-          list still name ``burst_tile``,
-          which passes.
+          tile flops, chains of 4,178 and
+          the outline of the freeze, and the
+          project's open items still name
+          the alternation.
    =====  ==================================  ========  ==============================  ===========================
 
 The new runs hold one tile's backlog across crossings. The sign-off command
@@ -385,5 +391,6 @@ from the read pointer to the Δz operand at +16.2 ps, against +1.3 ps to the
 outer flags operand in the queue of 16. The ROI latency stays 11 edges, and
 the twelve runs of sign-off give the figures of run 017.
 
-Coverage, mutants and gate-level simulation in the sign-off command, and
-the layout beyond the placement of DR-28, were not run on this change.
+Coverage, mutants and gate-level simulation in the sign-off command, the
+top's layout beyond placement and the timing of both levels together were
+not run on this change. The RTL did not change after 164912f.
