@@ -437,9 +437,11 @@ swap that no entry names the bank that it writes.
 
 The bank stall costs throughput only when a tile's back part is three
 crossings behind. With four banks it set ``full`` in none of the burst runs
-and not in ``make bench-limits``, but in the ``stalls`` and ``ring`` runs,
-which hold ``roi_ready`` low, and in the ``edges`` run. With three banks it
-set ``full`` for 63 edges in ``make bench-limits`` (run 018).
+and not in ``burst_tile``, but in the ``stalls`` and ``ring`` runs, which
+hold ``roi_ready`` low, in the ``edges`` run, and in the queue runs of
+``make bench-limits``, which build such backlogs on purpose (the Malabo-ROI
+design review record, section 6). With three banks it set ``full`` for 63
+edges in ``burst_tile`` (run 018).
 
 
 5 Memories
@@ -888,7 +890,9 @@ checks cover what sign-off does not measure.
                                orientation, scan chains, routing layers
    Remaining targets           SLVT share, channel widths, outline ratio
    Testbench beyond sign-off   The alternation of bursts in one tile that sets
-                               the match queue's depth (``make bench-limits``)
+                               the match queue's depth, and the five runs of
+                               the slot-bank review with backlogs across
+                               crossings (``make bench-limits``)
    Register-file DRC markers   Every M4.S.2 and M4.W.5 marker of the top's DRC
                                inside a register file's outline, standing in
                                for those items of the sign-off command
