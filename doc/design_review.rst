@@ -274,7 +274,7 @@ specification, sections 5 and 6.
 The change to a match queue of 32 entries of 47 bits, in which each entry
 names one of four slot banks that keep the outer values of its crossing
 until the crossing's last entry has left, was reviewed in the same way on
-commits 164912f to 51c72ae. Its hazards were worked through the RTL case by
+commits 164912f to e0d4527. Its hazards were worked through the RTL case by
 case, five directed runs were written from the specifications, the tile was
 synthesized, and both levels were placed. The findings are listed below.
 
@@ -299,20 +299,28 @@ synthesized, and both levels were placed. The findings are listed below.
           places at 58.9% against 52% within
           2 points and the top's floorplan
           check fails.
-   DR-30  The documents still describe the    low       Open. The documents are to      ``make bench-limits``
-          queue of 16. The interface                    follow the change, with the     (``burst_tile`` and
-          specification, section 9, states              figures given below.            ``queue_rate`` at 28
-          that one tile's alternation of                                                cycles)
-          bursts takes about 33 cycles a
-          crossing and fills the ring, which
-          the new queue holds at 28. The
-          specification gives 16 entries
-          with a threshold of 14, entries
-          that carry the outer values, 8,356
-          tile flops, chains of 4,178 and
-          the outline of the freeze, and the
-          project's open items still name
-          the alternation.
+   DR-30  At 51c72ae the documents still      low       Fixed in e0d4527, which gives   ``make bench-limits``
+          describe the queue of 16. The                 the queue, its banks, the       (``burst_tile`` and
+          interface specification, section              flops, the tile and the die     ``queue_rate`` at 28
+          9, states that one tile's                     that follows.                   cycles)
+          alternation of bursts takes about
+          33 cycles a crossing and fills the
+          ring, which the new queue holds at
+          28, and the specification gives 16
+          entries with a threshold of 14,
+          entries that carry the outer
+          values, 8,356 tile flops and
+          chains of 4,178.
+   DR-31  No run of the sign-off list fills   medium    Open. The list is full at       ``make bench-limits``
+          a tile's queue to its threshold of            twelve runs, so a case that     (``queue_stalls``, 32
+          30 (23 entries at most, in                    fills a queue must join one of  entries in three tiles)
+          ``resets``). A copy with the                  them. Until then
+          threshold at the depth of 32,                 ``queue_stalls`` covers it and
+          which overwrites queued entries,              fails on that copy.
+          passes all twelve runs, so the
+          sign-off command's coverage and
+          mutants do not reach the
+          threshold.
    =====  ==================================  ========  ==============================  ===========================
 
 The new runs hold one tile's backlog across crossings. The sign-off command
@@ -373,11 +381,12 @@ swap follows the last hit or configuration write by two empty cycles, so a
 stall from the queue's depth holds the swap in the broadcast register and
 never in a tile's input register (53 stalled edges in ``queue_stalls``).
 The threshold of 30 and the two entries written before the first frozen
-edge fill the 32 entries exactly. The banks turn at each swap and not by
-BCID, so an orbit reset or a dropped crossing moves no bank, and each ROI
-takes its BCID from its entry's bank. A reset clears both pointers and the
-active bank, and every gate opens in reset. The idle flag covers the whole
-queue, so a configuration beat waits for every older entry.
+edge fill the 32 entries exactly, as ``queue_stalls`` shows. The banks turn
+at each swap and not by BCID, so an orbit reset or a dropped crossing moves
+no bank, and each ROI takes its BCID from its entry's bank. A reset clears
+both pointers and the active bank, and every gate opens in reset. The idle
+flag covers the whole queue, so a configuration beat waits for every older
+entry.
 
 An entry holds 8 + 16 + 12 + 2 + 2 + 5 + 2 = 47 bits, so the 32 entries
 take 1,504 flops. The four banks of 8 x 30 + 12 bits take 1,008, of which
