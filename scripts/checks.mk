@@ -97,9 +97,11 @@ four-state:
 # Sign-off takes twelve runs of the testbench at most, so further runs go
 # here. In burst_tile one tile alternates its two bursts with the
 # seven-match hits from place 18, the pattern that set the match queue's
-# depth (Malabo-ROI specification, section 4.2).
+# depth (Malabo-ROI specification, section 4.2). The queue runs hold one
+# tile's backlog across crossings against resets, configuration beats and
+# port stalls, and queue_rate two more such alternations.
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
-CHECKS_LIMITS_RUNS ?= burst_tile
+CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)
