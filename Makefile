@@ -177,11 +177,14 @@ signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top
 
 VIEWS_DIR := build/views
 
-TILE_VIEWS := $(addprefix $(VIEWS_DIR)/roi_tile/,roi_tile.gds roi_tile.lef roi_tile_ss.lib \
-	roi_tile_tt.lib roi_tile_ff.lib roi_tile.v roi_tile.spef roi_tile_func.sdc roi_tile_shift.sdc roi_tile.sdc)
-TOP_VIEWS  := $(addprefix $(VIEWS_DIR)/malabo_roi/,malabo_roi.gds malabo_roi.lef malabo_roi_ss.lib \
-	malabo_roi_tt.lib malabo_roi_ff.lib malabo_roi.v malabo_roi.spef malabo_roi_func.sdc \
-	malabo_roi_shift.sdc malabo_roi.sdc)
+# GDS, LEF, netlist, Liberty and parasitics of each corner, and constraints
+# of each mode and corner, of one level
+views_of = $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).lef $(1).v \
+	$(foreach corner,$(LAYOUT_VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(LAYOUT_VIEW_MODES),$(foreach corner,$(LAYOUT_VIEW_CORNERS),$(1)_$(mode)_$(corner).sdc)))
+
+TILE_VIEWS := $(call views_of,roi_tile)
+TOP_VIEWS  := $(call views_of,malabo_roi)
 
 # one copy into the views: view, source
 define view_copy
@@ -190,19 +193,12 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
-$(foreach level,roi_tile malabo_roi,$(foreach kind,gds v spef, \
+$(foreach level,roi_tile malabo_roi,$(foreach kind,gds v, \
 	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).$(kind),build/$(level)/layout/6_final.$(kind)))))
-$(foreach view,roi_tile.lef roi_tile_ss.lib roi_tile_tt.lib roi_tile_ff.lib, \
-	$(eval $(call view_copy,$(VIEWS_DIR)/roi_tile/$(view),$(LAYOUT_TILE_DIR)/$(view))))
-$(foreach view,malabo_roi.lef malabo_roi_ss.lib malabo_roi_tt.lib malabo_roi_ff.lib, \
-	$(eval $(call view_copy,$(VIEWS_DIR)/malabo_roi/$(view),$(LAYOUT_TOP_DIR)/$(view))))
-$(foreach level,roi_tile malabo_roi,$(foreach mode,_func _shift, \
-	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level)$(mode).sdc,constraints/$(level)$(mode).sdc))))
 $(foreach level,roi_tile malabo_roi, \
-	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).sdc,constraints/$(level).sdc)))
+	$(foreach view,$(filter-out $(level).gds $(level).v,$(notdir $(call views_of,$(level)))), \
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(view),build/$(level)/layout/$(view)))))
 
-# GDS, LEF, Liberty at three corners, netlist, parasitics and constraints of
-# each level
 .PHONY: views
 views: $(TILE_VIEWS) $(TOP_VIEWS)
 

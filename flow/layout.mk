@@ -357,6 +357,46 @@ layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
 	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TOP_DIR)/check_floorplan.log
 
 # ----------------------------------------------------------------------------
+# Parasitics and constraints for hand-off
+# ----------------------------------------------------------------------------
+
+# Each corner's parasitics, and the constraints of each mode and corner with
+# the port budgets written as numbers, each in a session of its own on the
+# routed database. A constraints session also leaves each port's slack
+# (.slack) for the check of the views.
+LAYOUT_VIEW_CORNERS  := ss tt ff
+LAYOUT_VIEW_MODES    := func shift
+LAYOUT_VIEW_THREADS  ?= 4
+
+layout_upper          = $(shell echo $(1) | tr a-z A-Z)
+layout_view_mode      = $(word 1,$(subst _, ,$(1)))
+layout_view_corner    = $(call layout_upper,$(word 2,$(subst _, ,$(1))))
+
+$(LAYOUT_TILE_DIR)/roi_tile_%.spef: $(LAYOUT_TILE_DIR)/6_final.odb flow/view_spef.tcl $(LAYOUT_COMMON)
+	$(call layout_run,flow/view_spef.tcl,$(LAYOUT_TILE_DIR),8_spef_$*,$(LAYOUT_TILE_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_VIEW_SPEF=$@)
+
+$(LAYOUT_TILE_DIR)/roi_tile_%.sdc $(LAYOUT_TILE_DIR)/roi_tile_%.slack: $(LAYOUT_TILE_DIR)/6_final.odb \
+		$(LAYOUT_TILE_DIR)/6_final.spef flow/view_sdc.tcl $(LAYOUT_COMMON) constraints/roi_tile.sdc \
+		$(addprefix constraints/roi_tile_,$(addsuffix .sdc,$(LAYOUT_VIEW_MODES)))
+	$(call layout_run,flow/view_sdc.tcl,$(LAYOUT_TILE_DIR),8_sdc_$*,$(LAYOUT_TILE_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_view_corner,$*) \
+		LAYOUT_MODE_SDC=constraints/roi_tile_$(call layout_view_mode,$*).sdc \
+		LAYOUT_VIEW_SDC=$(LAYOUT_TILE_DIR)/roi_tile_$*.sdc LAYOUT_VIEW_SLACK=$(LAYOUT_TILE_DIR)/roi_tile_$*.slack)
+
+$(LAYOUT_TOP_DIR)/malabo_roi_%.spef: $(LAYOUT_TOP_DIR)/6_final.odb flow/view_spef.tcl $(LAYOUT_COMMON)
+	$(call layout_run,flow/view_spef.tcl,$(LAYOUT_TOP_DIR),8_spef_$*,$(LAYOUT_TOP_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_VIEW_SPEF=$@)
+
+$(LAYOUT_TOP_DIR)/malabo_roi_%.sdc $(LAYOUT_TOP_DIR)/malabo_roi_%.slack: $(LAYOUT_TOP_DIR)/6_final.odb \
+		$(LAYOUT_TOP_DIR)/6_final.spef flow/view_sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
+		constraints/malabo_roi.sdc $(addprefix constraints/malabo_roi_,$(addsuffix .sdc,$(LAYOUT_VIEW_MODES)))
+	$(call layout_run,flow/view_sdc.tcl,$(LAYOUT_TOP_DIR),8_sdc_$*,$(LAYOUT_TOP_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_view_corner,$*) \
+		LAYOUT_MODE_SDC=constraints/malabo_roi_$(call layout_view_mode,$*).sdc \
+		LAYOUT_VIEW_SDC=$(LAYOUT_TOP_DIR)/malabo_roi_$*.sdc LAYOUT_VIEW_SLACK=$(LAYOUT_TOP_DIR)/malabo_roi_$*.slack)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 
