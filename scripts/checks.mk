@@ -30,7 +30,8 @@ CHECKS_STA               ?= sta -no_splash -threads 2 -exit
 # Specification: SLVT at most 25% of the cells of each level
 CHECKS_SLVT_LIMIT   := 25
 
-.PHONY: own-checks scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers checks-stamps
+.PHONY: own-checks scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers checks-stamps \
+	views-check
 own-checks: scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers
 
 checks-stamps:
@@ -176,3 +177,66 @@ macro-markers:
 	tclsh scripts/macro_markers.tcl $(CHECKS_MARKERS) $(LAYOUT_TOP_DIR)/6_final.def \
 		$(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
 		-rules M4.S.2 M4.W.5
+
+# ----------------------------------------------------------------------------
+# Hand-off views against the routed database
+# ----------------------------------------------------------------------------
+
+# Fresh sessions for each corner: the routed database with the delivered
+# parasitics and the constraints of one mode (the LEF too in the first), and
+# the Liberty view alone in a design of one instance. The judge compares
+# their figures with each other and with those of the sessions that wrote
+# the constraints. CHECKS_VIEWS_FROM names another set of views to check.
+CHECKS_VIEWS_DIR     := $(CHECKS_DIR)/views
+CHECKS_VIEWS_FROM    ?= $(VIEWS_DIR)
+CHECKS_VIEWS_CORNERS ?= $(LAYOUT_VIEW_CORNERS)
+CHECKS_VIEWS_MODES   := $(LAYOUT_VIEW_MODES)
+
+# sessions and judge of one level: level, settings, environment
+define views_check_level
+	@echo "views check: $(1)"
+	@mkdir -p $(CHECKS_VIEWS_DIR)/$(1)
+	@rm -f $(CHECKS_VIEWS_DIR)/$(1)/*.txt
+	@status=0; \
+	lef=$(CHECKS_VIEWS_FROM)/$(1)/$(1).lef; \
+	for corner in $(CHECKS_VIEWS_CORNERS); do \
+		upper=$$(echo $$corner | tr a-z A-Z); \
+		for mode in $(CHECKS_VIEWS_MODES); do \
+			env $(3) LAYOUT_SETTINGS=$(2) LAYOUT_CORNER=$$upper LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) \
+				CHECK_DB=build/$(1)/layout/6_final.odb \
+				CHECK_SPEF=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$$corner.spef \
+				CHECK_SDC=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$${mode}_$$corner.sdc \
+				$${lef:+CHECK_LEF=$$lef} \
+				CHECK_FIGURES=$(CHECKS_VIEWS_DIR)/$(1)/database_$${mode}_$$corner.txt \
+				$(PNR) -exit scripts/views_database.tcl \
+				> $(CHECKS_VIEWS_DIR)/$(1)/database_$${mode}_$$corner.log 2>&1 \
+				|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/database_$${mode}_$$corner.log | tail -n 5; status=1; }; \
+			lef=; \
+		done; \
+		env $(3) LAYOUT_SETTINGS=$(2) LAYOUT_CORNER=$$upper \
+			CHECK_LEF=$(CHECKS_VIEWS_FROM)/$(1)/$(1).lef \
+			CHECK_LIB=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$$corner.lib \
+			CHECK_SDC=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_func_$$corner.sdc \
+			CHECK_WRAPPER=$(CHECKS_VIEWS_DIR)/$(1)/wrapper_$$corner.v \
+			CHECK_FIGURES=$(CHECKS_VIEWS_DIR)/$(1)/liberty_$$corner.txt \
+			$(PNR) -exit scripts/views_liberty.tcl > $(CHECKS_VIEWS_DIR)/$(1)/liberty_$$corner.log 2>&1 \
+			|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/liberty_$$corner.log | tail -n 5; status=1; }; \
+	done; \
+	tclsh scripts/views_judge.tcl $(1) $(CHECKS_VIEWS_DIR)/$(1) build/$(1)/layout "$(CHECKS_VIEWS_MODES)" \
+		$(CHECKS_VIEWS_CORNERS) || status=1; \
+	test $$status -eq 0
+endef
+
+views-check: views
+	@status=0; \
+		$(MAKE) --no-print-directory views-check-tile || status=1; \
+		$(MAKE) --no-print-directory views-check-top || status=1; \
+		test $$status -eq 0
+
+.PHONY: views-check-tile views-check-top
+views-check-tile:
+	$(call views_check_level,roi_tile,$(LAYOUT_TILE_SETTINGS),)
+views-check-top:
+	$(call views_check_level,malabo_roi,$(LAYOUT_TOP_SETTINGS), \
+		LAYOUT_BLOCK_LEF=$(CHECKS_VIEWS_FROM)/roi_tile/roi_tile.lef \
+		LAYOUT_BLOCK_LIB=$(CHECKS_VIEWS_FROM)/roi_tile/roi_tile_ss.lib)

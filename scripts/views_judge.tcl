@@ -1,0 +1,278 @@
+# ============================================================================
+# views_judge.tcl    Hand-off views against the routed database
+# ============================================================================
+
+# level, figures folder, layout folder, modes as one word, corners
+lassign $argv level folder layout_folder modes
+set corners [lrange $argv 4 end]
+set main_mode [lindex $modes 0]
+
+# ----------------------------------------------------------------------------
+# Tolerances
+# ----------------------------------------------------------------------------
+
+# The delivered constraints are the sign-off constraints with numbers put
+# in, so their slack agrees to the rounding of four digits. A Liberty view
+# interpolates its tables, and a port's driver sees the pin's whole
+# capacitance instead of the routed net's resistance and capacitance. That
+# took 4.6 ps on the top's outer hit inputs, whose nets cross the register
+# files, and 1.7 ps on the tile.
+set tolerance(constraints) 0.01
+set tolerance(view)        5.0
+set tolerance(size)        0.0005
+
+set passed 0
+set failed 0
+
+proc judge {ok text} {
+    global passed failed
+    if {$ok} {
+        incr passed
+        puts "pass  $text"
+    } else {
+        incr failed
+        puts "FAIL  $text"
+    }
+}
+
+proc finish {} {
+    global passed failed level
+    puts "$level: $passed passed, $failed failed"
+    exit [expr {$failed > 0 || $passed == 0}]
+}
+
+# Lines of a figures file, each a list. A missing or empty file fails.
+proc read_lines {path} {
+    if {![file readable $path] || [file size $path] == 0} {
+        judge 0 "no figures $path"
+        finish
+    }
+    set file [open $path r]
+    set lines {}
+    foreach line [split [read $file] "\n"] {
+        if {[string trim $line] ne ""} {
+            lappend lines $line
+        }
+    }
+    close $file
+    return $lines
+}
+
+# Port slack of one kind as a dict: port -> {max min}
+proc port_slack {lines kind} {
+    set slack [dict create]
+    foreach line $lines {
+        if {[lindex $line 0] eq "slack" && [lindex $line 1] eq $kind} {
+            dict set slack [lindex $line 2] [lrange $line 3 4]
+        }
+    }
+    return $slack
+}
+
+proc finite {value} {
+    return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# Largest gap between two slack dicts over the ports that both time, and
+# the ports that only one of them times or knows
+proc compare_slack {expected actual} {
+    set worst 0.0
+    set where ""
+    set odd {}
+    dict for {port values} $expected {
+        if {![dict exists $actual $port]} {
+            lappend odd $port
+            continue
+        }
+        foreach want $values have [dict get $actual $port] side {max min} {
+            if {[finite $want] != [finite $have]} {
+                lappend odd "$port $side"
+                continue
+            }
+            if {![finite $want]} {
+                continue
+            }
+            set gap [expr {$have - $want}]
+            if {abs($gap) > abs($worst)} {
+                set worst $gap
+                set where "$port $side"
+            }
+        }
+    }
+    foreach port [dict keys $actual] {
+        if {![dict exists $expected $port]} {
+            lappend odd $port
+        }
+    }
+    return [list $worst $where $odd]
+}
+
+# Pins as a dict: name -> {direction use {boxes}}
+proc pin_table {lines kind} {
+    set pins [dict create]
+    foreach line $lines {
+        if {[lindex $line 0] ne $kind} {
+            continue
+        }
+        lassign $line - name direction use layer x0 y0 x1 y1
+        if {![dict exists $pins $name]} {
+            dict set pins $name [list $direction $use {}]
+        }
+        set entry [dict get $pins $name]
+        lset entry 2 [lsort [concat [lindex $entry 2] [list [list $layer $x0 $y0 $x1 $y1]]]]
+        dict set pins $name $entry
+    }
+    return $pins
+}
+
+proc first {lines key} {
+    foreach line $lines {
+        if {[lindex $line 0] eq $key} {
+            return [lrange $line 1 end]
+        }
+    }
+    return {}
+}
+
+# ----------------------------------------------------------------------------
+# LEF against the routed database
+# ----------------------------------------------------------------------------
+
+set lead [read_lines $folder/database_${main_mode}_[lindex $corners 0].txt]
+set die  [first $lead die]
+set size [first $lead lef_size]
+judge [expr {[llength $size] == 2
+        && abs([lindex $size 0] - [lindex $die 0]) <= $tolerance(size)
+        && abs([lindex $size 1] - [lindex $die 1]) <= $tolerance(size)}] \
+    "LEF size [join $size { x }] um, routed die [join $die { x }] um"
+
+set routed_pins [pin_table $lead pin]
+set lef_pins    [pin_table $lead lef_pin]
+set signal_count 0
+dict for {name entry} $routed_pins {
+    if {[lindex $entry 1] eq "SIGNAL"} {
+        incr signal_count
+    }
+}
+judge [expr {[dict size $lef_pins] == [dict size $routed_pins]}] \
+    "LEF pins [dict size $lef_pins], routed pins [dict size $routed_pins] ($signal_count signal)"
+
+set missing {}
+set differing {}
+dict for {name entry} $routed_pins {
+    if {![dict exists $lef_pins $name]} {
+        lappend missing $name
+    } elseif {[dict get $lef_pins $name] ne $entry} {
+        lappend differing $name
+    }
+}
+dict for {name entry} $lef_pins {
+    if {![dict exists $routed_pins $name]} {
+        lappend missing $name
+    }
+}
+judge [expr {[llength $missing] == 0}] \
+    "LEF and routed database name the same pins[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}]"
+judge [expr {[llength $differing] == 0}] \
+    "LEF pins match direction, use, layer and shapes[expr {[llength $differing] ? ": [llength $differing] differ, such as [lrange $differing 0 4]" : ""}]"
+set obstructions [first $lead lef_obstructions]
+judge [expr {[llength $obstructions] > 0}] "LEF obstructions on [join $obstructions {, }]"
+
+# ----------------------------------------------------------------------------
+# Each corner
+# ----------------------------------------------------------------------------
+
+foreach corner $corners {
+    set upper   [string toupper $corner]
+    set liberty [read_lines $folder/liberty_$corner.txt]
+
+    foreach mode $modes {
+        set writer   [read_lines $layout_folder/${level}_${mode}_$corner.slack]
+        set database [read_lines $folder/database_${mode}_$corner.txt]
+        set label    "$upper $mode"
+
+        judge [expr {[first $database corner] eq $upper && [lindex [first $writer clock] 0] eq $upper}] \
+            "$label: sessions at $upper"
+
+        # parasitics: every driver with a load annotated
+        set annotation [first $database annotation]
+        lassign $annotation unannotated partial unloaded loaded
+        judge [expr {[llength $annotation] >= 4 && $loaded == 0 && $partial == 0}] \
+            "$label: parasitics annotate every loaded net ($unloaded unloaded drivers left out, $loaded loaded and $partial partial missing[expr {$loaded ? ", such as [lrange $annotation 4 end]" : ""}])"
+
+        # constraints: the same slack as the sign-off constraints, without
+        # the shared clock credit, and never more with it
+        lassign [compare_slack [port_slack $writer plain] [port_slack $database plain]] worst where odd
+        judge [expr {abs($worst) <= $tolerance(constraints) && [llength $odd] == 0}] \
+            [format "%s: delivered constraints give every port's sign-off slack, largest gap %.4f ps%s%s" \
+                $label $worst [expr {$where ne "" ? " at $where" : ""}] \
+                [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+
+        set signoff   [port_slack $writer shared]
+        set delivered [port_slack $database shared]
+        set credit 0.0
+        set credit_at ""
+        set optimistic {}
+        dict for {port values} $signoff {
+            if {![dict exists $delivered $port]} {
+                continue
+            }
+            foreach want $values have [dict get $delivered $port] side {max min} {
+                if {![finite $want] || ![finite $have]} {
+                    continue
+                }
+                if {$have > $want + $tolerance(constraints)} {
+                    lappend optimistic "$port $side"
+                }
+                if {$want - $have > $credit} {
+                    set credit [expr {$want - $have}]
+                    set credit_at "$port $side"
+                }
+            }
+        }
+        judge [expr {[llength $optimistic] == 0}] \
+            [format "%s: delivered constraints never exceed sign-off slack; shared clock credit given up %.2f ps at most%s" \
+                $label $credit [expr {$credit_at ne "" ? " ($credit_at)" : ""}]]
+
+        set clock [first $writer clock]
+        if {[llength $clock] == 5} {
+            lassign $clock - earliest mean latest registers
+            puts [format "note  %s: register clock arrival %.1f to %.1f ps, mean %.1f ps, %d registers" \
+                $label $earliest $latest $mean $registers]
+        }
+        if {$mode eq $main_mode} {
+            set main_slack $delivered
+        }
+    }
+
+    # Liberty view: its pins, and every port's slack through it against the
+    # routed database in the first mode
+    judge [expr {[first $liberty corner] eq $upper}] "$upper: Liberty session at $upper"
+    set view_pins {}
+    foreach line $liberty {
+        if {[lindex $line 0] eq "lib_pin"} {
+            dict set view_pins [lindex $line 1] [string toupper [lindex $line 2]]
+        }
+    }
+    set mismatched {}
+    set signal_pins 0
+    dict for {name entry} $lef_pins {
+        if {[lindex $entry 1] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        incr signal_pins
+        if {![dict exists $view_pins $name] || [dict get $view_pins $name] ne [lindex $entry 0]} {
+            lappend mismatched $name
+        }
+    }
+    judge [expr {[llength $mismatched] == 0 && [dict size $view_pins] == $signal_pins}] \
+        "$upper: Liberty pins [dict size $view_pins], LEF signal pins $signal_pins, same names and directions[expr {[llength $mismatched] ? "; not so for [lrange $mismatched 0 4]" : ""}]"
+
+    lassign [compare_slack $main_slack [port_slack $liberty view]] worst where odd
+    judge [expr {abs($worst) <= $tolerance(view) && [llength $odd] == 0}] \
+        [format "%s: Liberty view gives each port's routed slack in %s within %.1f ps, largest gap %+.2f ps%s%s" \
+            $upper $main_mode $tolerance(view) $worst [expr {$where ne "" ? " at $where" : ""}] \
+            [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+}
+
+finish
