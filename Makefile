@@ -202,6 +202,14 @@ $(foreach level,roi_tile malabo_roi, \
 .PHONY: views
 views: $(TILE_VIEWS) $(TOP_VIEWS)
 
+# The pin table of the integration notes is written from the top's LEF and
+# committed; PIN_TABLE_RUN names the run that built the LEF.
+PIN_TABLE_RUN ?= unnamed
+
+.PHONY: pin-table
+pin-table: $(VIEWS_DIR)/malabo_roi/malabo_roi.lef scripts/pin_table.py
+	python3 scripts/pin_table.py --lef $< --out doc/integration_pins.inc --run $(PIN_TABLE_RUN)
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
