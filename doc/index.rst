@@ -25,5 +25,9 @@ below.
                                                verification
    Malabo-ROI design review record             Findings of the plan review, with
                                                their fixes and checks
+   Malabo-ROI integration notes                Outline, pins, clock, port
+                                               budgets, reset, supply, scan,
+                                               register files and hand-off
+                                               views of the block
    ==========================================  ==================================
 
