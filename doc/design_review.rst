@@ -41,9 +41,9 @@ yet is marked so.
           BCID.
    DR-3   A beat of the next crossing is      high      Ready is a register output. An  ``+test=early``. Sign-off
           refused combinationally. From                 early beat waits in a holding   timing of the port budgets
-          ``*_data`` to ``*_ready`` this                register, and ready falls one   in ``func``: not yet run
-          leaves 891 - 400 - 400 - 27 = 64              cycle later.                    (met at placement with
-          ps against about 158 ps of logic.                                             ideal clocks, run 010)
+          ``*_data`` to ``*_ready`` this                register, and ready falls one   in ``func``, run 017
+          leaves 891 - 400 - 400 - 27 = 64              cycle later.                    (setup +22.5 ps at SS,
+          ps against about 158 ps of logic.                                             hold +11.0 ps at FF)
    DR-4   An outer beat for bin 0 accepted    medium    The sequencer takes a crossing  ``+test=early``
           in the strobe's cycle is written              only after the intake's writes
           after an idle sequencer has read              and the packer's last flush.
@@ -71,27 +71,29 @@ yet is marked so.
           count while the link's tags go on,            dropped and flagged until an
           and every later beat is dropped               orbit reset aligns the block
           for good.                                     and the link.
-   DR-9   Three column ROI words, the load    high      One-hot grant. Each column      Global route overflow of
-          bus and the broadcast word make               stage ORs its word into the     the routed top: not yet
-          about 1,120 wires at the cut                  word from the west, so one ROI  run. Top region
-          between columns 3 and 4, against              word and, with eight slots,     utilization by the
-          about 950 tracks on M4 and M6 of a            about 660 wires cross any cut.  floorplan check, run 010
-          28 um band.
+   DR-9   Three column ROI words, the load    high      One-hot grant. Each column      Routed top, run 017: global
+          bus and the broadcast word make               stage ORs its word into the     route none short with 0.5%
+          about 1,120 wires at the cut                  word from the west, so one ROI  of the die over 100%,
+          between columns 3 and 4, against              word and, with eight slots,     detailed route without
+          about 950 tracks on M4 and M6 of a            about 660 wires cross any cut.  violation. Top region
+          28 um band.                                                                   utilization by the
+                                                                                        floorplan check, run 010
    DR-10  A tile sized from synthesis alone   medium    Outlines are sized from the     The floorplan check at
           leaves out scan and repair, so a              area after scan insertion and   placement, runs 009 and
-          tile sized at 58% places near 65%             placement repair, measured at   010. After routing: not
-          and routes at 70% or more.                    the first placement.            yet run
+          tile sized at 58% places near 65%             placement repair, measured at   010. After routing, run
+          and routes at 70% or more.                    the first placement.            017: both levels route
+                                                                                        without violation
    DR-11  A full crossing of 28 ROIs uses     medium    Throughput is measured at the   ``+test=workload``
           every output cycle, so an output              ROI port, and the FIFO depth    (``cycles_per_crossing``)
           cycle lost while an ROI waits, for            keeps the port busy while an
           example when a stall ends, is                 ROI waits.
           never recovered.
-   DR-12  At about 1.5 W/mm2, one feed point  medium    The feed points are the straps  Sign-off ``ir`` at both
-          at each bump 50 um apart gives                under each 16 um bump pad, and  levels: not yet run
-          about 2.7% of drop in the top                 the 3% is split into 2.5% for
-          alone, over its share.                        the top and 0.5% for the tile.
+   DR-12  At about 1.5 W/mm2, one feed point  medium    The feed points are the straps  Sign-off ``ir``, run 017:
+          at each bump 50 um apart gives                under each 16 um bump pad, and  tile 0.12%, top 10.06% on
+          about 2.7% of drop in the top                 the 3% is split into 2.5% for   ``VDD`` against 2.5%
+          alone, over its share.                        the top and 0.5% for the tile.  (open)
    DR-13  The size table calls the locked     low       The size table gives both       Sign-off ``size`` at both
-          cell figure the ceiling, while the            figures.                        levels: not yet run
+          cell figure the ceiling, while the            figures.                        levels, run 017 (passed)
           size check allows 1.5 times that
           figure.
    =====  ==================================  ========  ==============================  ===========================
@@ -219,7 +221,7 @@ into a directed test and run on the design. The results are listed below.
    ID     Failing case                        Severity  Fix or finding                  Covered by
    =====  ==================================  ========  ==============================  ===========================
    DR-22  ``rst_n`` alone ends while the      high      Already handled. After a reset  ``+test=resets`` (resets
-          link's tag matches the block's               the block is not aligned, and   at every tag of the link,
+          link's tag matches the block's                the block is not aligned, and   at every tag of the link,
           BCID after reset, so hits would               every beat, configuration       on its tag and one ahead)
           be taken with wrong BCIDs and no              included, is dropped and
           flag.                                         flagged until a strobe applies
