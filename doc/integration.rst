@@ -345,9 +345,9 @@ The views are built and checked from a clean checkout by::
 
 ``make views`` writes the block's LEF and timing views, and for each level
 the parasitics of each corner and the constraints of each mode and corner,
-each in a session of its own on the routed database. It took 1 min 39 s
-after sign-off (run 021). ``make views-check`` reads every view in fresh
-sessions against the routed database and took 36 s. It compares the LEF's
+each in a process of its own on the routed database. It took 1 min 39 s
+after sign-off (run 021). ``make views-check`` reads every view afresh
+against the routed database and took 36 s. It compares the LEF's
 size, pins and pin shapes with the database, the Liberty pins with the LEF,
 and each port's slack through the Liberty view with the routed database. It
 also times the database with the delivered parasitics and constraints and

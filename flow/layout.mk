@@ -361,8 +361,8 @@ layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
 # ----------------------------------------------------------------------------
 
 # Each corner's parasitics, and the constraints of each mode and corner with
-# the port budgets written as numbers, each in a session of its own on the
-# routed database. A constraints session also leaves each port's slack
+# the port budgets written as numbers, each in a process of its own on the
+# routed database. Writing the constraints also leaves each port's slack
 # (.slack) for the check of the views.
 LAYOUT_VIEW_CORNERS  := ss tt ff
 LAYOUT_VIEW_MODES    := func shift

@@ -11,7 +11,7 @@ set out_dir $::env(LAYOUT_OUT)
 read_db $out_dir/6_final.odb
 
 # The kit's extraction rules hold one process corner, so the files of every
-# corner carry the same wires. Each is still extracted in a session of its
+# corner carry the same wires. Each is still extracted in a process of its
 # own, so that rules with more corners need only another model index.
 define_process_corner -ext_model_index 0 $corner
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

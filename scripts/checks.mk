@@ -182,17 +182,17 @@ macro-markers:
 # Hand-off views against the routed database
 # ----------------------------------------------------------------------------
 
-# Fresh sessions for each corner: the routed database with the delivered
+# Fresh processes for each corner: the routed database with the delivered
 # parasitics and the constraints of one mode (the LEF too in the first), and
 # the Liberty view alone in a design of one instance. The judge compares
-# their figures with each other and with those of the sessions that wrote
-# the constraints. CHECKS_VIEWS_FROM names another set of views to check.
+# their figures with each other and with those written with the
+# constraints. CHECKS_VIEWS_FROM names another set of views to check.
 CHECKS_VIEWS_DIR     := $(CHECKS_DIR)/views
 CHECKS_VIEWS_FROM    ?= $(VIEWS_DIR)
 CHECKS_VIEWS_CORNERS ?= $(LAYOUT_VIEW_CORNERS)
 CHECKS_VIEWS_MODES   := $(LAYOUT_VIEW_MODES)
 
-# sessions and judge of one level: level, settings, environment
+# runs and judge of one level: level, settings, environment
 define views_check_level
 	@echo "views check: $(1)"
 	@mkdir -p $(CHECKS_VIEWS_DIR)/$(1)

@@ -104,8 +104,8 @@ puts $figures [list annotation $unannotated $partial $unloaded [llength $loaded]
 # Delivered constraints
 # ----------------------------------------------------------------------------
 
-# No helper is sourced, so they are read as any timer reads them, and a
-# name that matches nothing stops the session.
+# Nothing else is sourced, so they are read as any timer reads them, and a
+# name that matches nothing stops the run.
 read_constraints $sdc
 foreach crpr {1 0} {
     set ::sta_crpr_enabled $crpr

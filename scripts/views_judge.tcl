@@ -138,16 +138,16 @@ proc first {lines key} {
 # LEF against the routed database
 # ----------------------------------------------------------------------------
 
-set lead [read_lines $folder/database_${main_mode}_[lindex $corners 0].txt]
-set die  [first $lead die]
-set size [first $lead lef_size]
+set first_figures [read_lines $folder/database_${main_mode}_[lindex $corners 0].txt]
+set die  [first $first_figures die]
+set size [first $first_figures lef_size]
 judge [expr {[llength $size] == 2
         && abs([lindex $size 0] - [lindex $die 0]) <= $tolerance(size)
         && abs([lindex $size 1] - [lindex $die 1]) <= $tolerance(size)}] \
     "LEF size [join $size { x }] um, routed die [join $die { x }] um"
 
-set routed_pins [pin_table $lead pin]
-set lef_pins    [pin_table $lead lef_pin]
+set routed_pins [pin_table $first_figures pin]
+set lef_pins    [pin_table $first_figures lef_pin]
 set signal_count 0
 dict for {name entry} $routed_pins {
     if {[lindex $entry 1] eq "SIGNAL"} {
@@ -175,7 +175,7 @@ judge [expr {[llength $missing] == 0}] \
     "LEF and routed database name the same pins[expr {[llength $missing] ? ": [lrange $missing 0 4]" : ""}]"
 judge [expr {[llength $differing] == 0}] \
     "LEF pins match direction, use, layer and shapes[expr {[llength $differing] ? ": [llength $differing] differ, such as [lrange $differing 0 4]" : ""}]"
-set obstructions [first $lead lef_obstructions]
+set obstructions [first $first_figures lef_obstructions]
 judge [expr {[llength $obstructions] > 0}] "LEF obstructions on [join $obstructions {, }]"
 
 # ----------------------------------------------------------------------------
@@ -192,7 +192,7 @@ foreach corner $corners {
         set label    "$upper $mode"
 
         judge [expr {[first $database corner] eq $upper && [lindex [first $writer clock] 0] eq $upper}] \
-            "$label: sessions at $upper"
+            "$label: figures at $upper"
 
         # parasitics: every driver with a load annotated
         set annotation [first $database annotation]
@@ -247,7 +247,7 @@ foreach corner $corners {
 
     # Liberty view: its pins, and every port's slack through it against the
     # routed database in the first mode
-    judge [expr {[first $liberty corner] eq $upper}] "$upper: Liberty session at $upper"
+    judge [expr {[first $liberty corner] eq $upper}] "$upper: Liberty figures at $upper"
     set view_pins {}
     foreach line $liberty {
         if {[lindex $line 0] eq "lib_pin"} {
