@@ -52,11 +52,11 @@ straps, which are the block's supply pins.
 
 .. include:: integration_pins.inc
 
-The hit streams cross the register files on M6 to reach the intake. The
-crossing, reset and scan pins lie on the south edge under the west block,
-with ``clk`` nearest the corner. The ROI stream leaves on M4 at the east end
-of the spine. The tile has 618 signal pins, all on M5 along its south edge,
-which faces the spine, and its supply pins are M6 straps.
+The wires of the hit streams cross the register files on M5 to M7 to reach
+the intake. The crossing, reset and scan pins lie on the south edge under
+the west block, with ``clk`` nearest the corner. The ROI stream leaves on M4
+at the east end of the spine. The tile has 618 signal pins, all on M5 along
+its south edge, which faces the spine, and its supply pins are M6 straps.
 
 
 2 Clock
