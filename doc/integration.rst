@@ -69,8 +69,9 @@ counts from the mean clock arrival at the block's own registers. The chip
 must therefore clock the register at the far end of each port path at that
 mean arrival, within the uncertainty of 27 ps for setup and 8 ps for hold.
 
-The clock arrival from the ``clk`` pin at the block's 8,219 registers and at
-the tile's 8,356 registers is listed below for each corner. The mean is that
+The clock arrival at the block's 8,219 registers and at the tile's 8,356
+registers, each from the ``clk`` pin of its own level, is listed below for
+each corner. The mean is that
 of each register's early and late arrival, and the range runs from the
 earliest early to the latest late arrival, with the 5% derate.
 
@@ -150,7 +151,7 @@ an output loses the credit for the clock path that it shares with that
 register. That takes up to 38.6 ps from the block's outputs and 15.0 ps
 from the tile's (run 021). The block's worst port slack for setup at SS is
 13.5 ps with the delivered constraints, against 19.0 ps with the sign-off
-constraints on the same extraction.
+constraints, both on the flow's extraction of run 021.
 
 
 4 Reset
