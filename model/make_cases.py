@@ -1656,7 +1656,64 @@ def run_resets():
     for _ in range(2):
         edge += PERIOD
         link.strobe(edge)
+    edge = reset_early_stall(link, edge, config)
     return link, finish(link, expect_drops=True)
+
+
+# ----------------------------------------------------------------------------
+# One-edge reset under a stall early in the ring
+# ----------------------------------------------------------------------------
+
+def reset_early_stall(link, edge, config):
+    """A one-edge reset while the stall holds the engine early in the ring.
+
+    The ring, swap and release pointers are then away from their reset
+    values. Every register resets, also under the stall, so the crossing
+    that the first edge after the reset opens finds an empty ring and keeps
+    its ROIs.
+    """
+    rng = link.rng
+    defaults = Config()
+
+    # aligned after a reset of its own, configured in the first crossing
+    edge += 160
+    link.reset(edge, 3)
+    link.orbit(edge + 3)
+    edge += 6
+    link.strobe(edge)
+    link.configure(edge + 1, config_writes(config))
+    outer, inner = build_load(rng, defaults, 8, 4, outer_total=20)
+    link.send(edge + 3, outer, inner)
+
+    # Two hot crossings in one tile under roi_ready low, so that its match
+    # queue reaches the threshold and holds the stall until the reset
+    link.ready(edge + PERIOD + 2, 0)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, 24, 192, hot=(9, 8, 24), outer_total=8)
+        link.send(edge + 1, outer, inner)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    reset = edge + 50
+    link.reset(reset, 1)
+    link.ready(reset + 1, 1)
+
+    # aligned again at the first edge after the reset
+    link.orbit(reset + 1)
+    link.strobe(reset + 1)
+    edge = reset + 1
+    outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
+    link.send(edge + 1, outer, inner)
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = build_load(rng, defaults, 8, 6, outer_total=24)
+    link.send(edge + 1, outer, inner)
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    return edge
 
 
 # ----------------------------------------------------------------------------
