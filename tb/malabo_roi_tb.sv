@@ -830,6 +830,49 @@ module malabo_roi_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Figures of the stalls run
+    // ------------------------------------------------------------------------
+
+    // The stalls run is the sustained load under random roi_ready stalls. It
+    // gives the stalls that it applied and what it compared with the model.
+    task automatic stall_figures();
+        logic level;
+        int   fallen;
+        int   stalls;
+        int   stall_edges;
+        int   crossings;
+        int   rois;
+
+        level       = 1'b1;
+        fallen      = 0;
+        stalls      = 0;
+        stall_edges = 0;
+        for (int position = 0; position < ready_count; position++) begin
+            if (!ready_level[position] && level) begin
+                stalls++;
+                fallen = ready_edge[position];
+            end else if (ready_level[position] && !level) begin
+                stall_edges += ready_edge[position] - fallen;
+            end
+            level = ready_level[position];
+        end
+        if (!level)
+            stall_edges += edge_number - fallen + 1;
+
+        crossings = 0;
+        rois      = 0;
+        for (int crossing = 0; crossing < crossing_count; crossing++) begin
+            if (crossing_outcome[crossing] == KEEP && crossing_expected[crossing] > 0)
+                crossings++;
+            rois += crossing_received[crossing];
+        end
+        $display("FIGURE stalls %0d", stalls);
+        $display("FIGURE stall_edges %0d", stall_edges);
+        $display("FIGURE crossings %0d", crossings);
+        $display("FIGURE rois %0d", rois);
+    endtask
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
 
@@ -883,6 +926,8 @@ module malabo_roi_tb;
         end
 
         final_checks();
+        if (test_name == "stalls")
+            stall_figures();
         $display("%s: %0d edges, %0d ROIs, %0d errors", case_name, edge_number, roi_count, errors);
         if (errors == 0) begin
             $display("BENCH PASS");
