@@ -30,8 +30,8 @@ CHECKS_STA               ?= sta -no_splash -threads 2 -exit
 # Specification: SLVT at most 25% of the cells of each level
 CHECKS_SLVT_LIMIT   := 25
 
-.PHONY: own-checks scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers checks-stamps
-own-checks: scan-shift four-state bench-limits slvt clock-flat flat-timing macro-markers
+.PHONY: own-checks scan-shift four-state bench-limits freeze slvt clock-flat flat-timing macro-markers checks-stamps
+own-checks: scan-shift four-state bench-limits freeze slvt clock-flat flat-timing macro-markers
 
 checks-stamps:
 
@@ -118,6 +118,51 @@ bench-limits:
 				! grep -q '^BENCH FAIL' $(CHECKS_LIMITS_DIR)/$$run.log && \
 				test $$status -eq 0 || failed=$$((failed + 1)); \
 		done; \
+		test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Engine freeze at the tiles' pins
+# ----------------------------------------------------------------------------
+
+# The freeze assertions sit inside the RTL modules, so a netlist of the top
+# loses the engine's, and the testbench may not reach inside the design. A
+# probe around the testbench watches the stall, broadcast and load pins of
+# all sixteen tiles, which every netlist of the top keeps, in the RTL, the
+# synthesized netlist and the layout netlist, with the tiles as RTL.
+CHECKS_FREEZE_DIR    := $(CHECKS_DIR)/freeze
+CHECKS_FREEZE_RUNS   ?= stalls ring resets burst
+CHECKS_FREEZE_SYNTH  ?= $(TOP_SYNTH)/malabo_roi.v
+CHECKS_FREEZE_LAYOUT ?= $(CHECKS_TOP_NETLIST)
+
+freeze:
+	@mkdir -p $(CHECKS_FREEZE_DIR)
+	@test -r $(CHECKS_FREEZE_SYNTH) || { echo "FAIL  no netlist $(CHECKS_FREEZE_SYNTH)"; exit 1; }
+	@test -r $(CHECKS_FREEZE_LAYOUT) || { echo "FAIL  no netlist $(CHECKS_FREEZE_LAYOUT)"; exit 1; }
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKS_FREEZE_SYNTH) > $(CHECKS_FREEZE_DIR)/synth.v
+	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKS_FREEZE_LAYOUT) > $(CHECKS_FREEZE_DIR)/layout.v
+	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(TOP_SOURCES) \
+		tb/malabo_roi_tb.sv scripts/freeze_probe.sv > $(CHECKS_FREEZE_DIR)/rtl.f
+	@for view in synth layout; do \
+		printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS) $(TILE_SOURCES) \
+			$(CHECKS_FREEZE_DIR)/$$view.v tb/malabo_roi_tb.sv scripts/freeze_probe.sv \
+			> $(CHECKS_FREEZE_DIR)/$$view.f; \
+	done
+	@failed=0; \
+		for view in rtl synth layout; do \
+			options=; \
+			test $$view = rtl || options="$(SIM_NETLIST)"; \
+			for run in $(CHECKS_FREEZE_RUNS); do \
+				log=$(CHECKS_FREEZE_DIR)/$$view.$$run.log; \
+				status=0; \
+				$(call SIM_RUN,$(CHECKS_FREEZE_DIR)/$$view.f,freeze_probe) $$options +test=$$run \
+					> $$log 2>&1 || status=$$?; \
+				printf '%-7s %-7s %s\n' $$view $$run "$$(grep -h 'edges judged' $$log)"; \
+				grep -E '^(FAIL|ERROR|BENCH FAIL)|[Ee]rror:' $$log | head -n 5 || true; \
+				grep -q '^3 passed, 0 failed$$' $$log && grep -q '^BENCH PASS$$' $$log && \
+					test $$status -eq 0 || failed=$$((failed + 1)); \
+			done; \
+		done; \
+		echo "$$failed failed"; \
 		test $$failed -eq 0
 
 # ----------------------------------------------------------------------------
