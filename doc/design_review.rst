@@ -190,8 +190,8 @@ below.
                                                         dropped and flagged.
    DR-20  If the load stage ran on the free   medium    None needed. The load stage is  ``+test=stalls``; the
           clock, a stall in the load phase              on the engine's gated clock,    ``engine_frozen``
-          would lose one row and repeat                 and an assertion now checks     assertion
-          another.                                      that it holds on every stalled
+          would lose one row and repeat                 and an assertion now checks     assertion; on netlists,
+          another.                                      that it holds on every stalled  ``make freeze``
                                                         edge.
    DR-21  Each tile chain grows from about    low       The specification gives the     Scan shift simulation
           1,700 to about 3,400 flops, and               chains of 4,178 tile flops      (``make scan-shift``)
@@ -242,8 +242,9 @@ into a directed test and run on the design. The results are listed below.
                                                         register to its FIFO write.
    DR-26  A one-cycle ``rst_n`` during a      medium    Already handled. Every clock    ``+test=resets`` (one-edge
           stall misses the gated                        gate of the design opens while  reset under a full stall
-          registers, so old state                       its registers are reset.        with every flag set)
-          survives the reset.
+          registers, so old state                       its registers are reset.        with every flag set, and
+          survives the reset.                                                           one two crossings after
+                                                                                        alignment)
    DR-27  Legal clustered crossings need      high      Fixed with DR-14: a queue of    ``+test=burst`` (two
           more match-queue entries than                 16 with a threshold of 14.      eight-slot hits, twelve
           the design has, so crossings                  The interface specification     single and ten unpaired a

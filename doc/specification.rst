@@ -759,7 +759,10 @@ compares the ROIs of each crossing with the model as a set, with no loss and no
 duplicate, and checks ``stat_err`` against the expected flags. The tile is
 tested where it stands, in the top testbench. Assertions in the RTL check that
 the engine and the front parts of all 16 tiles hold on every edge after the
-stall was set, and that no FIFO or queue overflows. The runs are listed below.
+stall was set, and that no FIFO or queue overflows. A netlist of the top
+loses the engine's assertion, and the testbench does not reach inside the
+design, so the project's freeze check (section 10.2) watches the stall,
+broadcast and load pins of every tile instead. The runs are listed below.
 
 .. table:: Testbench runs
 
@@ -772,7 +775,10 @@ stall was set, and that no FIFO or queue overflows. The runs are listed below.
                         ``FIGURE roi_latency``, and gives the activity for power
    ``+test=stalls``     The same load with random ``roi_ready`` stalls, one
                         tile with many matches, stalls across swap words and
-                        load cycles
+                        load cycles. Prints the stalls applied and the edges
+                        they cover (``FIGURE stalls``, ``stall_edges``), and
+                        the crossings and ROIs compared with the model
+                        (``FIGURE crossings``, ``rois``)
    ``+test=config``     Configuration changes between crossings, beats while
                         crossings are queued, a fifth waiting beat
    ``+test=errors``     Every error case of the interface specification, split
@@ -797,7 +803,10 @@ stall was set, and that no FIFO or queue overflows. The runs are listed below.
 The resets, configuration and edges runs also hold the directed cases of the
 design review record, section 4: resets at every tag of the link, a one-edge
 reset under a full stall, a coefficient beat behind a sparse crossing's last
-pair, and the early beat of BCID 0 after BCID 3563.
+pair, and the early beat of BCID 0 after BCID 3563. The resets run ends with
+a one-edge reset under a stall two crossings after alignment, where the
+engine's ring pointers are away from their reset values, and the block must
+align at the next edge and keep the ROIs of the crossings that follow.
 
 10.2 Sign-off and the project's checks
 --------------------------------------
@@ -824,6 +833,12 @@ checks cover what sign-off does not measure.
    Remaining targets           SLVT share, channel widths, outline ratio
    Testbench beyond sign-off   The alternation of bursts in one tile that the
                                match queue of 16 misses (``make bench-limits``)
+   Engine freeze               The stall reaches all 16 tiles on the same edge,
+                               and their broadcast and load pins hold on every
+                               stalled edge, in the stalls, ring, resets and
+                               burst runs on the RTL and on the top's
+                               synthesized and layout netlists (``make
+                               freeze``)
    Register-file DRC markers   Every M4.S.2 and M4.W.5 marker of the top's DRC
                                inside a register file's outline, standing in
                                for those items of the sign-off command
@@ -880,6 +895,10 @@ are estimates.
    Alternating bursts in one tile              33.40 cycles a crossing         ``make bench-limits``
                                                (not met)
    ``roi_latency``                             11 edges                        ``+test=workload``
+   Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
+                                               241 edges, 27 crossings and     ``make freeze``
+                                               690 ROIs compared, 5 engine     (run 018)
+                                               stalls over 55 edges
    Power, sign-off workload                    Tile 2.52 mW, top 150.5 mW      017
    Static IR drop, sign-off                    Tile 0.12%, top 10.06% VDD and  017
                                                9.84% VSS (over its 2.5%)
