@@ -33,3 +33,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 018,roi_tile,route with slack and electrical in sign-off,synthesis of run 018,35.1,0.0,9.6,0.0,0,3911.0,21620,57.8,018_tile_match_queue.rst
 021,roi_tile,hand-off views,routed build of 7b7e5b1,17.0,0.0,8.5,,0,,,,021_handoff_views.rst
 021,malabo_roi,hand-off views,routed build of 7b7e5b1,0.7,0.0,12.3,,0,,,,021_handoff_views.rst
+023,roi_tile,testbench and mutants,RTL at bfb557c with the testbench of 3a4510d,,,,,,,,,023_mutants.rst
+023,malabo_roi,testbench and mutants,RTL at bfb557c with the testbench of 3a4510d,,,,,,,,,023_mutants.rst
