@@ -908,9 +908,6 @@ checks cover what sign-off does not measure.
                                burst runs on the RTL and on the top's
                                synthesized and layout netlists (``make
                                freeze``)
-   Register-file DRC markers   Every M4.S.2 and M4.W.5 marker of the top's DRC
-                               inside a register file's outline, standing in
-                               for those items of the sign-off command
    ==========================  ==================================================
 
 A check that cannot run counts as failed. What was run, and each figure with

@@ -61,10 +61,21 @@ missing = sorted(placed - replaced - set(args.empty))
 if missing:
     sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:20])}")
 
+# A cell without layout is written empty, as a black box. Drawn from its LEF
+# it would hold the abstract's pins and obstructions, which sign-off then
+# judges as the design's own metal.
+emptied = []
+for name in args.empty:
+    cell = layout.cell(name)
+    if cell is not None:
+        cell.clear()
+        emptied.append(name)
+
 # ----------------------------------------------------------------------------
 # Write
 # ----------------------------------------------------------------------------
 
 layout.write(args.out)
 print(f"{args.out}: {len(replaced)} cells from their layouts, "
-      f"{len(placed) - len(replaced)} kept from LEF, top cell {top.name}")
+      f"{len(placed) - len(replaced) - len(emptied)} kept from LEF, "
+      f"{len(emptied)} written empty, top cell {top.name}")

@@ -30,9 +30,9 @@ CHECKS_STA               ?= sta -no_splash -threads 2 -exit
 # Specification: SLVT at most 25% of the cells of each level
 CHECKS_SLVT_LIMIT   := 25
 
-.PHONY: own-checks scan-shift four-state bench-limits freeze slvt clock-flat flat-timing macro-markers \
+.PHONY: own-checks scan-shift four-state bench-limits freeze slvt clock-flat flat-timing \
 	checks-stamps views-check
-own-checks: scan-shift four-state bench-limits freeze slvt clock-flat flat-timing macro-markers
+own-checks: scan-shift four-state bench-limits freeze slvt clock-flat flat-timing
 
 checks-stamps:
 
@@ -205,23 +205,6 @@ clock-flat: $(CHECKS_FLAT_DIR)/ss.txt
 
 flat-timing: $(CHECKS_FLAT_DIR)/ss.txt $(CHECKS_FLAT_DIR)/ff.txt
 	@tclsh scripts/flat_judge.tcl paths $^
-
-# ----------------------------------------------------------------------------
-# DRC markers of the register files' abstracts
-# ----------------------------------------------------------------------------
-
-# The sign-off DRC draws the pins of a macro without layout as metal, and the
-# kit's register-file abstract breaks M4.S.2 (a pin 24 nm from the end of a
-# supply bar) and M4.W.5 (an unconnected pin of 24 nm) by itself. Until the
-# sign-off command can tell such shapes from the design's, this check stands
-# in: every marker of those rules in the top's sign-off run must lie inside a
-# register file's outline.
-CHECKS_MARKERS ?= build/signoff/malabo_roi/drc/violations.txt
-
-macro-markers:
-	tclsh scripts/macro_markers.tcl $(CHECKS_MARKERS) $(LAYOUT_TOP_DIR)/6_final.def \
-		$(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
-		-rules M4.S.2 M4.W.5
 
 # ----------------------------------------------------------------------------
 # Hand-off views against the routed database
