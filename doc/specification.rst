@@ -526,9 +526,13 @@ nearest 1.4:1. The west block and the spine are sized from the top's cells
 and macros at 52%. The tile of the 32-entry match queue places 3,531 um2 of
 cells and taps after scan insertion and repair, so its outline is 98.496 x
 65.340 um, which places at 57.8% (run 018). The tile of the 16-entry queue
-placed 4,452 um2 in 108.000 x 74.520 um (run 014). Around that larger tile the spine kept 78
-rows, which its east-west wires need (section 6.3), and the west block gave
-up width to 15.120 um, so the top region placed at 53.1% (run 017).
+placed 4,452 um2 in 108.000 x 74.520 um (run 014), and around it the spine
+kept 78 rows and the west block 15.120 um, so the top region placed at 53.1%
+(run 017). Around the smaller tile those bands would hold the top at about
+58%. Widening the spine to 96 rows brings the top region to 51.7% at
+placement, and leaves 663 tracks of global-route overflow, against 2,215
+with the west block widened to 18.144 um and 84 spine rows (run 026). The
+extra rows also serve the spine's east-west wires (section 6.3).
 
 The die follows from the tile and these bands. Its width and height are
 derived below in micrometres.
@@ -544,20 +548,15 @@ derived below in micrometres.
    Four tile columns or rows                   393.984    261.360
    Channels between columns or rows            15.552     10.800
    East channel, on the placement grid         4.320
-   Spine, 78 rows of 0.27 um                              21.060
+   Spine, 96 rows of 0.27 um                              25.920
    Spine channels, north and south                        16.200
-   Die                                         437.616    311.580
+   Die                                         437.616    316.440
    ==========================================  =========  ==========
 
-The die is 437.616 x 311.580 um, 0.1364 mm2, with an aspect of 1.40. Plain
+The die is 437.616 x 316.440 um, 0.1385 mm2, with an aspect of 1.38. Plain
 channels between tiles are 5.184 um between columns and 5.4 um between rows,
 within the 10 um limit. The die of the 16-entry queue was 475.632 x
-348.300 um (run 017). The top has not been placed on the smaller die. With
-the west block and the spine of run 017 the top region is about 9% smaller,
-so the top's cells and macros would fill about 58% of it, above the 52%
-target, and the west block or the spine must be widened when the top is
-placed. The register-file stacks still fit the west block, with about 28 um
-between them.
+348.300 um (run 017). The register-file stacks still fit the west block.
 
 6.3 Spine wiring
 ----------------
@@ -991,4 +990,4 @@ The alternation of bursts in ``make bench-limits`` missed the crossing rate
 on the frozen RTL, so the match queue of section 4.2, with its slot banks,
 replaced the queue of 16 entries at commit 164912f (run 018). The smaller
 tile gives the outline of section 6.2, a tile of 98.496 x 65.340 um and a
-die of 437.616 x 311.580 um (0.1364 mm2).
+die of 437.616 x 316.440 um (0.1385 mm2) with the spine of 96 rows (run 026).

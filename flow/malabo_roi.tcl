@@ -23,14 +23,14 @@ set design(clock_layers)      M4-M7
 # The tile array sets the die: four columns and four rows of the tile's own
 # outline, the spine band between rows 2 and 3, and the west block. The
 # west block and the spine hold the top's cells and the register files at
-# 52%, measured at placement. The spine keeps 78 rows for the wires along
-# it, which 72 rows could not carry and 70 rows of the larger tile left the
-# router unable to close at its east end, and the west block gives up width.
+# 52%, measured at placement. Around the tile of the 32-entry queue the
+# spine takes 96 rows, which brings the region to 52% and leaves the east
+# end a third of the overflow that a wider west block left (run 026).
 set floorplan(utilization)    0.52
 set floorplan(margin)         1.08
 set floorplan(west_width)     15.12
 set floorplan(tile_channel)   5.0
-set floorplan(spine_rows)     78
+set floorplan(spine_rows)     96
 set floorplan(spine_channel)  8.1
 set floorplan(east_channel)   5.0
 set floorplan(macro_halo)     1.08

@@ -36,3 +36,4 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 023,roi_tile,testbench and mutants,RTL at bfb557c with the testbench of 3a4510d,,,,,,,,,023_mutants.rst
 023,malabo_roi,testbench and mutants,RTL at bfb557c with the testbench of 3a4510d,,,,,,,,,023_mutants.rst
 025,malabo_roi,drc and lvs with the register files written empty,routed build of 7b7e5b1,,,,,0,,,,025_top_drc_black_box.rst
+026,malabo_roi,global route with a spine of 96 rows,synthesis of 7764a1e,0.0,0.0,12.2,,,,,51.7,026_top_replan.rst
