@@ -808,7 +808,7 @@ def run_burst():
     # first item (random when None) and the bin of the heavy tile's inner
     # hits (its own when None). Tile 10's two bursts in a row, seven-match
     # hits late in one crossing and 21 matched hits early in the next, take
-    # its match queue past the threshold to all 16 entries.
+    # its match queue to 21 entries.
     crossings = [
         (5, ["all"] + singles(1), 0, 0, None),
         (5, ["all"] + singles(1), 0, 0, None),
@@ -840,8 +840,9 @@ def run_burst():
     edge = burst_send(link, config, edge, crossings, FIGURE_BURST)
 
     # Tile 2 alternates the two 28-ROI bursts with the seven-match hits from
-    # place 6, the latest that its match queue of 16 entries carries at 28
-    # cycles a crossing; every crossing after the first four is measured.
+    # place 6, the latest that the earlier match queue of 16 entries carried
+    # at 28 cycles a crossing; every crossing after the first four is
+    # measured.
     edge = burst_send(link, config, edge, burst_alternation(rng, 2, 6, 24), FIGURE_TILE_BURST,
                       warm=4)
 
@@ -853,7 +854,7 @@ def run_burst():
 
     # All 24 inner hits of every crossing reach tile 9: two pair with the
     # eight slots, twelve with one slot each and ten with none. The fourteen
-    # matched hits meet the match queue's threshold of 14.
+    # matched hits take its match queue to 13 entries.
     queue = [(9, ["all", "all"] + singles(12) + ["miss"] * 10, 0, 0, None) for _ in range(24)]
     edge = burst_send(link, config, edge, queue, FIGURE_QUEUE_BURST, warm=4, solid=True)
     for _ in range(2):
@@ -991,6 +992,27 @@ def queue_renewed(rng, config, widths=True):
             new.half_phi[layer] = rng.randrange(20, 800)
             new.half_z[layer] = rng.randrange(10, 400)
     return new
+
+
+def queue_depth_rounds(link, config, edge, heavy, rounds):
+    """roi_ready low while one tile's queue fills to its depth, once a round.
+
+    Three eight-match hits head each fill, so that the matches that the
+    back part, the ROI FIFO and the merge take before roi_ready blocks them
+    consume the same two entries in every round. The count then passes the
+    threshold of 30 with the second crossing's eighth single-match hit, two
+    more entries take the queue to 32, and a further inner hit waits in the
+    tile's input register. Each round writes 35 entries, so that the head
+    moves on by 3 entries a round and stands once at each of the 32 entries
+    when the queue is full.
+    """
+    for _ in range(rounds):
+        edge = queue_send(link, config, edge, heavy, [8, 8, 8] + [1] * 21)
+        link.ready(edge + PERIOD + 20, 0)
+        edge = queue_send(link, config, edge, heavy, [1] * 11 + ["none"] * 13)
+        link.ready(edge + 60, 1)
+        edge = queue_quiet(link, edge, 3)
+    return edge
 
 
 def run_queue_banks():
@@ -1246,7 +1268,8 @@ def run_stalls():
             overfill(rng, config, outer, inner, rng.choice([9, 10, 12]), splits)
         elif k in (7, 15):
             # roi_ready low while 20 hits of one tile are broadcast, three
-            # matches each, so that its match queue reaches the threshold
+            # matches each, so that its match queue fills behind its full
+            # ROI FIFO
             hot_bin = rng.randrange(16)
             outer, inner = build_load(rng, config, 24, 62, hot=(hot_bin, 3, 20), outer_total=96)
             link.ready(edge + 45, 0)
@@ -1299,6 +1322,30 @@ def run_stalls():
 # Ring overflow
 # ----------------------------------------------------------------------------
 
+def ring_queue_held(link, config, edge, heavy):
+    """roi_ready low while one tile's queue holds 28 entries, until the ring drops.
+
+    The first three entries pair with 4, 8 and 8 slots. The back part, the
+    ROI FIFO and the merge take 14 or 16 matches before roi_ready blocks
+    them in the two timings of the model's estimate, and 16 to 19 in the
+    design, so two entries are consumed in all three, and thirty entries
+    leave 28 queued.
+    """
+    rng = link.rng
+    edge = queue_send(link, config, edge, heavy, [4, 8, 8] + [1] * 21)
+    link.ready(edge + PERIOD + 20, 0)
+    edge = queue_send(link, config, edge, heavy, [1] * 6 + ["none"] * 18)
+    for step in range(13):
+        edge += PERIOD if step < 6 else 70
+        link.strobe(edge)
+        outer, inner = queue_crossing(rng, config, heavy, ["light", "light"])
+        link.send(edge + 1, outer, inner)
+    link.ready(edge + 40, 1)
+
+    # the ring drains before the next tile's turn
+    return queue_quiet(link, edge, 2) + 240
+
+
 def run_ring():
     link = Link("ring", 505)
     rng = link.rng
@@ -1313,7 +1360,8 @@ def run_ring():
 
     # roi_ready low across 24 crossings. The first fills one tile at once,
     # with 22 inner hits that match three slots each, so that its match queue
-    # reaches the threshold of 14 entries once the ROI FIFO is full.
+    # still holds that crossing three swaps later and the wait for its slot
+    # bank stops the block.
     edge += PERIOD
     link.strobe(edge)
     link.ready(edge + 2, 0)
@@ -1336,6 +1384,16 @@ def run_ring():
     link.strobe(edge)
     edge += PERIOD
     link.strobe(edge)
+
+    # Every tile in turn holds 28 entries, two below its threshold, while
+    # roi_ready is low, so that only the bank of its oldest crossing stops
+    # the block, at the third swap after it. The crossings from that point
+    # on open 70 edges apart, so that the ring's first drop falls on one
+    # crossing whatever the engine's exact timing.
+    tiles = list(range(BINS))
+    rng.shuffle(tiles)
+    for heavy in tiles:
+        edge = ring_queue_held(link, config, edge, heavy)
     return link, finish(link, expect_drops=True)
 
 
@@ -2212,9 +2270,7 @@ def run_edges():
     # Every slot of every tile meets runs of inner hits in a row, four in
     # the first pass and sixteen in the second, with the outer flags of the
     # second pass the complement of the first. Each match-queue entry so
-    # carries every slot with both flag values, and in the second pass the
-    # queue fills to its threshold behind a stall while its head passes
-    # every entry.
+    # carries every slot with both flag values.
     config = random_config(rng, time_tol=8, angle_tol=800)
     configure(config)
     flags = [[rng.randrange(4) for _ in range(SLOTS)] for _ in range(BINS)]
@@ -2309,6 +2365,13 @@ def run_edges():
         link.strobe(edge)
         outer, inner = build_load(rng, config, 12, 16, outer_total=32, inner_bins=list(range(16)))
         crossing(outer, inner)
+
+    # One tile's match queue filled to its depth of 32 entries behind a
+    # stall of the ROI port, once with its head at each entry
+    config = random_config(rng, time_tol=BURST_TIME, angle_tol=BURST_ANGLE)
+    configure(config)
+    edge = queue_quiet(link, edge, 2)
+    edge = queue_depth_rounds(link, config, edge, rng.randrange(BINS), 32)
     for _ in range(2):
         edge += period
         link.strobe(edge)
