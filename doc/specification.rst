@@ -432,8 +432,11 @@ entry names the bank after the active one. That condition can first hold
 just after a swap has acted at edge s. The next swap cannot act before edge
 s+3, and from s+3 on the front part stays frozen until the head has left
 that bank. A bank that is not active gains no entry, so the condition does
-not return before the next swap. An assertion in the tile checks at every
-swap that no entry names the bank that it writes.
+not return before the next swap. In the block a load phase of 16 rows also
+lies between two swap words, so they reach a tile at least 18 edges apart,
+and no swap word waits in a tile's input register while the condition
+holds. An assertion in the tile checks at every swap that no entry names
+the bank that it writes.
 
 The bank stall costs throughput only when a tile's back part is three
 crossings behind. With four banks it set ``full`` in none of the burst runs
@@ -852,14 +855,18 @@ broadcast and load pins of every tile instead. The runs are listed below.
                         beats per bin, bins of nine or more outer hits whose
                         eighth still pairs
    ``+test=ring``       ``roi_ready`` low until the ring fills, whole-crossing
-                        drops
+                        drops, and every tile in turn holding 28 entries, two
+                        below the match queue's threshold, while the ring
+                        fills
    ``+test=early``      The link a crossing ahead, beats in the last cycle
                         before a strobe and at the strobe edge
    ``+test=resets``     ``rst_n`` and ``orbit_rst`` in mid-traffic, an access
                         in the first cycle after each reset ends
    ``+test=edges``      Bins 0 and 15, every mask bit, every slot of every
                         tile, φ wrap, z saturation, rounding at exactly half,
-                        largest tolerances and half-widths
+                        largest tolerances and half-widths, and one tile's
+                        match queue filled to its depth of 32 with its head
+                        at each entry
    ``+test=random``     Random traffic, seeds 1, 2 and 3
    ``+test=burst``      Crossings at the full rate whose ROIs come mostly or
                         all from one tile, the match-queue bursts of the
