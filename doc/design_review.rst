@@ -314,16 +314,27 @@ synthesized, and both levels were placed. The findings are listed below.
           entries that carry the outer
           values, 8,356 tile flops and
           chains of 4,178.
-   DR-31  No run of the sign-off list fills   medium    Open. The list is full at       ``make bench-limits``
-          a tile's queue to its threshold of            twelve runs, so a case that     (``queue_stalls``, 32
-          30 (23 entries at most, in                    fills a queue must join one of  entries in three tiles)
-          ``resets``). A copy with the                  them. Until then
-          threshold at the depth of 32,                 ``queue_stalls`` covers it and
-          which overwrites queued entries,              fails on that copy.
-          passes all twelve runs, so the
-          sign-off command's coverage and
-          mutants do not reach the
-          threshold.
+   DR-31  No run of the sign-off list fills   medium    Fixed in acbd1ee. The edges     ``+test=edges`` and
+          a tile's queue to its threshold of            run fills one tile's queue to   ``+test=ring`` (run 024)
+          30 (23 entries at most, in                    32 behind a port stall 32
+          ``resets``). A copy with the                  times, with its head at each
+          threshold at the depth of 32,                 entry, and the ring run holds
+          which overwrites queued entries,              every tile at 28 entries, two
+          passes all twelve runs, so the                below the threshold, while the
+          sign-off command's coverage and               ring fills. The copy with the
+          mutants do not reach the                      threshold at 32 fails
+          threshold.                                    ``edges``, and one at 28 fails
+                                                        ``ring``.
+   DR-32  Run 018 lists as untested a bank    low       No change to the design. A      Proof in run 024, section
+          stall while the next swap word                load phase of 16 rows lies      4; no run can show it
+          waits in a tile's input register,             between two swap words, so
+          the only case in which the top's              they reach a tile at least 18
+          mutant 109 (bank 0 written under              edges apart, and the condition
+          the stall) would change an ROI.               freezes the front part three
+          The specification, section 4.3,               edges after the swap that
+          bounds two swap words only to                 raises it. The case cannot
+          three edges apart, which leaves               arise in the block, and
+          the case open.                                section 4.3 now says so.
    =====  ==================================  ========  ==============================  ===========================
 
 The new runs hold one tile's backlog across crossings. The sign-off command
@@ -406,3 +417,7 @@ the twelve runs of sign-off give the figures of run 017.
 Coverage, mutants and gate-level simulation in the sign-off command, the
 top's layout beyond placement and the timing of both levels together were
 not run on this change. The RTL did not change after 164912f.
+
+DR-31 was closed and DR-32 added after the review, with the mutant runs of
+run 024. The two new segments were seen to fail on copies of the RTL with
+the threshold at 32 and at 28.
