@@ -35,3 +35,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 021,malabo_roi,hand-off views,routed build of 7b7e5b1,0.7,0.0,12.3,,0,,,,021_handoff_views.rst
 023,roi_tile,testbench and mutants,RTL at bfb557c with the testbench of 3a4510d,,,,,,,,,023_mutants.rst
 023,malabo_roi,testbench and mutants,RTL at bfb557c with the testbench of 3a4510d,,,,,,,,,023_mutants.rst
+024,roi_tile,testbench and mutants,RTL at 164912f with the cases of acbd1ee,,,,,,,,,024_tile_mutants.rst
+024,malabo_roi,testbench and mutants,RTL at 164912f with the cases of acbd1ee,,,,,,,,,024_tile_mutants.rst
