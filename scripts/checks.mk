@@ -176,3 +176,21 @@ macro-markers:
 	tclsh scripts/macro_markers.tcl $(CHECKS_MARKERS) $(LAYOUT_TOP_DIR)/6_final.def \
 		$(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
 		-rules M4.S.2 M4.W.5
+
+# ----------------------------------------------------------------------------
+# Hold buffers of the routed top
+# ----------------------------------------------------------------------------
+
+# A report, not a check: every hold buffer of the routed top by the class,
+# launch and capture of its path. It fails without a database or a buffer.
+CHECKS_HOLD_DATABASE ?= $(LAYOUT_TOP_DIR)/6_final.odb
+CHECKS_HOLD_REPORT   ?= $(CHECKS_DIR)/hold_buffers.txt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	@test -r $(CHECKS_HOLD_DATABASE) || { echo "FAIL  no database $(CHECKS_HOLD_DATABASE)"; exit 1; }
+	@HOLD_DATABASE=$(CHECKS_HOLD_DATABASE) HOLD_REPORT=$(CHECKS_HOLD_REPORT) \
+		$(PNR) -exit scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/hold_buffers.log; exit 1; }
+	@sed -n '3,/in all$$/p' $(CHECKS_HOLD_REPORT)
