@@ -98,6 +98,13 @@ report_clock_skew -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+# Shift paths between leaves that part near the root need hold buffers, so
+# the chains are stitched again along the tree before the repairs.
+if {[info exists repair(scan_order)] && $repair(scan_order) eq "tree"} {
+    source [file join $flow_dir scan_order.tcl]
+    estimate_parasitics -placement
+}
+
 # Every port that switches gets a buffer of its own, which the repairs keep
 buffer_ports -inputs -outputs
 repair_design -case_ports

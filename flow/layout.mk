@@ -249,7 +249,7 @@ LAYOUT_TOP_ROUTE_COMMON := $(LAYOUT_COMMON) $(LAYOUT_STAGE_START) $(LAYOUT_TOP_V
 
 $(LAYOUT_TOP_DIR)/clock_tree.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/clock_tree.tcl \
-		flow/top_tree_before.tcl flow/top_tree_after.tcl, \
+		flow/top_tree_before.tcl flow/top_tree_after.tcl flow/scan_order.tcl, \
 		$(LAYOUT_TOP_SETTINGS) design floorplan cts repair)
 
 $(LAYOUT_TOP_DIR)/global_route.stamp: layout-stamps

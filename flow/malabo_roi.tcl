@@ -173,6 +173,9 @@ set repair(setup_margin)      5
 set repair(hold_margin)       12
 set repair(hold_buffer)       BUFx2_ASAP7_75t_R
 
+# The top chains are stitched again once the tree is built, leaf by leaf.
+set repair(scan_order)        tree
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
