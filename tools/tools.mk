@@ -10,7 +10,7 @@ SYNTH_VERSION   := $(SYNTH) --version
 # place and route
 PNR             := laypnr
 PNR_VERSION     := $(PNR) --version
-PNR_HOOKS       := tools/clock_tree_options.tcl
+PNR_HOOKS       := tools/clock_tree_options.tcl tools/repair_options.tcl
 
 # simulation
 SIM             := poppy
