@@ -109,7 +109,8 @@ if {[info exists repair(scan_order)] && $repair(scan_order) eq "tree"} {
 buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_timing -setup -setup_margin $repair(setup_margin)
-repair_timing -hold -hold_margin $repair(hold_margin)
+set hold_options [expr {[info exists repair(hold_options)] ? $repair(hold_options) : {}}]
+repair_timing -hold -hold_margin $repair(hold_margin) {*}$hold_options
 detailed_placement
 global_connect
 check_legal_placement $report_dir/4_placement_faults.rpt

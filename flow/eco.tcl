@@ -48,8 +48,16 @@ global_route -start_incremental
 # Repair
 # ----------------------------------------------------------------------------
 
+# Hold repair options that only the router takes come from its hooks.
+if {[info exists ::env(LAYOUT_TOOL_HOOKS)]} {
+    foreach hook $::env(LAYOUT_TOOL_HOOKS) {
+        source $hook
+    }
+}
+set hold_options [expr {[info exists repair(hold_options)] ? $repair(hold_options) : {}}]
+
 repair_timing -setup -setup_margin $eco(setup_margin)
-repair_timing -hold -hold_margin $eco(hold_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
 
 # The driver of a pin over the slew limit on the extracted wires takes the
 # next drive strength of its cell, or a buffer beside it where its cell has
@@ -96,7 +104,7 @@ foreach line [split $slew_report "\n"] {
     incr strengthened
 }
 puts "ECO: $strengthened drivers of pins over the slew limit made stronger or buffered"
-repair_timing -hold -hold_margin $eco(hold_margin)
+repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
 detailed_placement
 check_legal_placement $report_dir/5_3_placement_faults.rpt
 

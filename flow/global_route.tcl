@@ -26,12 +26,20 @@ estimate_parasitics -global_routing
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
+# Hold repair options that only the router takes come from its hooks.
+if {[info exists ::env(LAYOUT_TOOL_HOOKS)]} {
+    foreach hook $::env(LAYOUT_TOOL_HOOKS) {
+        source $hook
+    }
+}
+set hold_options [expr {[info exists repair(hold_options)] ? $repair(hold_options) : {}}]
+
 global_route -start_incremental
 if {$route(repair_design)} {
     repair_design -case_ports
 }
 repair_timing -setup -setup_margin $repair(setup_margin)
-repair_timing -hold -hold_margin $repair(hold_margin)
+repair_timing -hold -hold_margin $repair(hold_margin) {*}$hold_options
 detailed_placement
 global_route -end_incremental -allow_congestion \
     -congestion_report_file $report_dir/5_congestion.rpt

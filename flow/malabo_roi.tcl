@@ -176,6 +176,11 @@ set repair(hold_buffer)       BUFx2_ASAP7_75t_R
 # The top chains are stitched again once the tree is built, leaf by leaf.
 set repair(scan_order)        tree
 
+# Hold repair brings ends up to the margin and pads none that already meet
+# it. The padding, for coupling that sign-off does not time, put about 2,500
+# buffers into the global route stage and 1,430 into the ECO of run 017.
+set repair(hold_padding)      0
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
