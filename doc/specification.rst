@@ -195,6 +195,15 @@ the port took 912 ps against 509 ps (run 003). With these flops every scan
 path is one short hop between flops or to a port, and the tile's scan ports
 keep their own budgets.
 
+Once the top's clock tree is built, the other top flops of each chain are
+stitched again in the order of the tree, with the flops of one leaf together
+and sibling leaves from the latest clocked to the earliest. Each chain keeps
+its flops, its length and its inversions. A shift path between leaves that
+part near the root carries the derates of both branches, which hold repair
+makes up with buffers. Shift paths held 4,072 of the top's hold buffers when
+stitched by location alone and hold 246 in run 022, 170 of them between the
+``scan_in`` pins and the head flops.
+
 2.5 Reset
 ---------
 

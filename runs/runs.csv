@@ -25,3 +25,6 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 017,malabo_roi,route after the ECO,RTL at bfb557c,0.7,0.0,12.3,0.5,0,,42501,53.1,017_top_closure.rst
 017,malabo_roi,sign-off,RTL at bfb557c,22.5,0.0,11.0,,134,6905.6,42501,53.1,017_top_closure.rst
 017,malabo_roi,flat timing of both levels,final netlists of run 017,28.7,,8.5,,,,,,017_top_closure.rst
+022,malabo_roi,route after the ECO,RTL at bfb557c,8.7,0.0,12.6,0.6,0,,37237,53.1,022_top_hold_buffers.rst
+022,malabo_roi,sign-off timing,RTL at bfb557c,26.0,0.0,11.9,,,,37237,53.1,022_top_hold_buffers.rst
+022,malabo_roi,flat timing of both levels,final netlists of run 022,27.8,,8.5,,,,,,022_top_hold_buffers.rst
