@@ -98,11 +98,19 @@ report_clock_skew -digits 1
 # Repair
 # ----------------------------------------------------------------------------
 
+# Shift paths between leaves that part near the root need hold buffers, so
+# the chains are stitched again along the tree before the repairs.
+if {[info exists repair(scan_order)] && $repair(scan_order) eq "tree"} {
+    source [file join $flow_dir scan_order.tcl]
+    estimate_parasitics -placement
+}
+
 # Every port that switches gets a buffer of its own, which the repairs keep
 buffer_ports -inputs -outputs
 repair_design -case_ports
 repair_timing -setup -setup_margin $repair(setup_margin)
-repair_timing -hold -hold_margin $repair(hold_margin)
+set hold_options [expr {[info exists repair(hold_options)] ? $repair(hold_options) : {}}]
+repair_timing -hold -hold_margin $repair(hold_margin) {*}$hold_options
 detailed_placement
 global_connect
 check_legal_placement $report_dir/4_placement_faults.rpt

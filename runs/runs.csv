@@ -39,3 +39,6 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 026,malabo_roi,global route with a spine of 96 rows,synthesis of 7764a1e,0.0,0.0,12.2,,,,,51.7,026_top_replan.rst
 024,roi_tile,testbench and mutants,RTL at 164912f with the cases of acbd1ee,,,,,,,,,024_tile_mutants.rst
 024,malabo_roi,testbench and mutants,RTL at 164912f with the cases of acbd1ee,,,,,,,,,024_tile_mutants.rst
+022,malabo_roi,route after the ECO,RTL at bfb557c,8.7,0.0,12.6,0.6,0,,37237,53.1,022_top_hold_buffers.rst
+022,malabo_roi,sign-off timing,RTL at bfb557c,26.0,0.0,11.9,,,,37237,53.1,022_top_hold_buffers.rst
+022,malabo_roi,flat timing of both levels,final netlists of run 022,27.8,,8.5,,,,,,022_top_hold_buffers.rst

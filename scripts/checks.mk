@@ -268,3 +268,20 @@ views-check-top:
 	$(call views_check_level,malabo_roi,$(LAYOUT_TOP_SETTINGS), \
 		LAYOUT_BLOCK_LEF=$(CHECKS_VIEWS_FROM)/roi_tile/roi_tile.lef \
 		LAYOUT_BLOCK_LIB=$(CHECKS_VIEWS_FROM)/roi_tile/roi_tile_ss.lib)
+# ----------------------------------------------------------------------------
+# Hold buffers of the routed top
+# ----------------------------------------------------------------------------
+
+# A report, not a check: every hold buffer of the routed top by the class,
+# launch and capture of its path. It fails without a database or a buffer.
+CHECKS_HOLD_DATABASE ?= $(LAYOUT_TOP_DIR)/6_final.odb
+CHECKS_HOLD_REPORT   ?= $(CHECKS_DIR)/hold_buffers.txt
+
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(CHECKS_DIR)
+	@test -r $(CHECKS_HOLD_DATABASE) || { echo "FAIL  no database $(CHECKS_HOLD_DATABASE)"; exit 1; }
+	@HOLD_DATABASE=$(CHECKS_HOLD_DATABASE) HOLD_REPORT=$(CHECKS_HOLD_REPORT) \
+		$(PNR) -exit scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1 \
+		|| { tail -n 5 $(CHECKS_DIR)/hold_buffers.log; exit 1; }
+	@sed -n '3,/in all$$/p' $(CHECKS_HOLD_REPORT)
