@@ -37,6 +37,13 @@ set floorplan(macro_halo)     1.08
 set floorplan(x_step)         0.432
 set floorplan(y_step)         0.540
 
+# Over the last 24 um of the core the spine's rows reach into both of its
+# channels, up to the tiles' halo, which gives the output queue room beside
+# the ROI pins and brings the top region from 53.1% to 51.6% at placement.
+# Extensions of 36 and 52 um placed no better at the east end and took the
+# region further below its 52%.
+set floorplan(east_end)       24.0
+
 # Tile u_tile_i owns bin i and sits in column i%4 and row i/4 + 1 from the
 # south, as the merge's column stages group them.
 set floorplan(tile_master)    roi_tile
@@ -44,16 +51,16 @@ set floorplan(tile_index)     {u_tile_?([0-9]+)}
 
 # Spine groups: the broadcast, stall and grant registers, which meet every
 # tile, at the centre of the array, the load-bus copy of each column under
-# the ld_* pins of the tiles that it feeds, and the ROI output register with
-# the gates of its select at the east end. The merge's column stages and the
-# queue's spare entries are left to the placer: held at the east end too,
-# they crowded the spine past routing.
+# the ld_* pins of the tiles that it feeds, and the ROI output register at
+# the east end. The merge's column stages, the queue's spare entries and the
+# select of the output register are left to the placer. With the select held
+# in the output region, each of the 768 spare-entry outputs crossed the
+# region's west edge, which was the tightest spot of every route.
 set floorplan(centre_cells)   {^(broadcast|stall_source|arbiter)\.}
 set floorplan(column_cells)   {^load_rows\.}
 set floorplan(column_levels)  3
 set floorplan(column_pins)    {^ld_}
 set floorplan(output_cells)   {^(roi_output\.(roi_data|roi_valid|head_valid)|errors\.stat_err)}
-set floorplan(output_levels)  2
 set floorplan(output_density) 0.60
 set floorplan(region_density) 0.30
 

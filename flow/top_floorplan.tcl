@@ -76,27 +76,41 @@ source $platform/openRoad/make_tracks.tcl
 
 # The top's cells go only into the west block and the spine. Every row spans
 # the west block, and the rows of the spine run on to the east edge of the
-# core, so the channels and the tile array hold no row.
+# core, so the tile array holds no row. At the east end the rows also fill
+# both spine channels up to the tiles' halo.
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [microns [$site getWidth]]
 foreach row [$block getRows] {
     odb::dbRow_destroy $row
 }
 
-set row_count [expr {int(round(($core_high - $margin) / 0.27))}]
+set row_count  [expr {int(round(($core_high - $margin) / 0.27))}]
 set west_sites [expr {int(round($west_width / $site_width))}]
 set full_sites [expr {int(round(($core_east - $margin) / $site_width))}]
+set east_sites [expr {int(round($floorplan(east_end) / $site_width))}]
+set east_x     [expr {$core_east - $east_sites * $site_width}]
+set east_low   [expr {$spine_low - $spine_channel + $floorplan(macro_halo)}]
+set east_high  [expr {$spine_high + $spine_channel - $floorplan(macro_halo)}]
+
+proc make_row {name sites x y orient} {
+    global block site dbu
+    odb::dbRow_create $block $name $site [expr {round($x * $dbu)}] [expr {round($y * $dbu)}] \
+        $orient HORIZONTAL $sites [$site getWidth]
+}
+
 for {set index 0} {$index < $row_count} {incr index} {
     set y [expr {$margin + $index * 0.27}]
-    set sites $west_sites
-    if {$y >= $spine_low - 1e-6 && $y + 0.27 <= $spine_high + 1e-6} {
-        set sites $full_sites
-    }
     set orient [expr {$index % 2 == 0 ? "R0" : "MX"}]
-    odb::dbRow_create $block ROW_$index $site \
-        [expr {round($margin * $dbu)}] [expr {round($y * $dbu)}] $orient HORIZONTAL \
-        $sites [$site getWidth]
+    if {$y >= $spine_low - 1e-6 && $y + 0.27 <= $spine_high + 1e-6} {
+        make_row ROW_$index $full_sites $margin $y $orient
+        continue
+    }
+    make_row ROW_$index $west_sites $margin $y $orient
+    if {$east_sites > 0 && $y >= $east_low - 1e-6 && $y + 0.27 <= $east_high + 1e-6} {
+        make_row ROW_EAST_$index $east_sites $east_x $y $orient
+    }
 }
+puts [format "East end: rows from x = %.3f um, y = %.3f to %.3f um" $east_x $east_low $east_high]
 
 # ----------------------------------------------------------------------------
 # Tiles

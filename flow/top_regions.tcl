@@ -57,24 +57,22 @@ proc tiles_around {flop levels} {
     return $tiles
 }
 
-# A region of the spine's rows around a centre, as long as its cells need
-proc make_region {name centre members {density ""}} {
-    global floorplan spine_low spine_high margin core_east
-    if {$density eq ""} {
-        set density $floorplan(region_density)
-    }
+# A region of rows from low to high (um) around a centre, as long as its
+# cells need
+proc make_region {name centre members density low high} {
+    global margin core_east
     set area 0.0
     foreach inst $members {
         set master [$inst getMaster]
         set area [expr {$area + [$master getWidth] * [$master getHeight] / double([dbu 1] * [dbu 1])}]
     }
-    set length [expr {max(2.0, $area / $density / ($spine_high - $spine_low))}]
+    set length [expr {max(2.0, $area / $density / ($high - $low))}]
     set x0 [expr {max($margin, min($centre - $length / 2.0, $core_east - $length))}]
     set x1 [expr {$x0 + $length}]
 
     set region [odb::dbRegion_create [ord::get_db_block] $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [dbu $x0] [dbu $spine_low] [dbu $x1] [dbu $spine_high]
+    odb::dbBox_create $region [dbu $x0] [dbu $low] [dbu $x1] [dbu $high]
     foreach inst $members {
         $region addInst $inst
     }
@@ -111,48 +109,6 @@ proc pin_centre {tiles pattern} {
         error "no tile pin matches $pattern"
     }
     return [expr {$sum / $count / [dbu 1]}]
-}
-
-# The flops and the gates before their D pins, up to a few levels, whose
-# outputs feed nothing but the group itself
-proc private_fanin {flops levels} {
-    set members [dict create]
-    foreach flop $flops {
-        dict set members $flop 1
-    }
-    set frontier $flops
-    for {set level 0} {$level < $levels && [llength $frontier] > 0} {incr level} {
-        set next {}
-        foreach inst $frontier {
-            foreach iterm [$inst getITerms] {
-                set pin [[$iterm getMTerm] getName]
-                if {![$iterm isInputSignal] || ([[$inst getMaster] isSequential] && $pin ne "D")} {
-                    continue
-                }
-                set net [$iterm getNet]
-                if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
-                    continue
-                }
-                set driver NULL
-                set private 1
-                foreach other [$net getITerms] {
-                    if {[$other isOutputSignal]} {
-                        set driver [$other getInst]
-                    } elseif {![dict exists $members [$other getInst]]} {
-                        set private 0
-                    }
-                }
-                if {$driver eq "NULL" || !$private || [dict exists $members $driver]
-                        || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} {
-                    continue
-                }
-                dict set members $driver 1
-                lappend next $driver
-            }
-        }
-        set frontier $next
-    }
-    return [dict keys $members]
 }
 
 # ----------------------------------------------------------------------------
@@ -193,7 +149,7 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 set array_centre [expr {$array_x + (3 * $column_step + $tile_width) / 2.0}]
-make_region spine_centre $array_centre $centre_flops
+make_region spine_centre $array_centre $centre_flops $floorplan(region_density) $spine_low $spine_high
 
 # A load-bus copy drives the ld_* pins of its four tiles, which lie in the
 # western half of each tile, so it is centred on those pins. Centred on the
@@ -201,18 +157,20 @@ make_region spine_centre $array_centre $centre_flops
 # the top's global route found three times the overflow.
 foreach column {0 1 2 3} {
     set centre [pin_centre [column_tiles $column] $floorplan(column_pins)]
-    make_region spine_column_$column $centre $column_flops($column)
+    make_region spine_column_$column $centre $column_flops($column) \
+        $floorplan(region_density) $spine_low $spine_high
 }
 puts "Spine flops left free: [llength $free_flops] ([lrange $free_flops 0 3])"
 
-# The output register goes to the east end with the gates that select its
-# next word, so roi_ready and roi_data stay short. The queue's spare entries
-# are left to the placer.
+# The output register and the error flags go to the east end, across the
+# full height of its rows, beside the ROI pins. The select that forms the
+# register's next word from the spare entries stays outside the region, so
+# the placer keeps it beside those entries and only the register's inputs
+# cross the region's edge.
 set output_flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && [regexp $floorplan(output_cells) [$inst getName]]} {
         lappend output_flops $inst
     }
 }
-set output_cells [private_fanin $output_flops $floorplan(output_levels)]
-make_region spine_output $core_east $output_cells $floorplan(output_density)
+make_region spine_output $core_east $output_flops $floorplan(output_density) $east_low $east_high
