@@ -8,6 +8,7 @@ module inner_ram
     input  logic                        write_clk,
     input  logic                        read_clk,
     input  logic                        rst_n,
+    input  logic                        test_mode,
 
     input  logic [INNER_LANES-1:0]      write_enable,
     input  logic [INNER_LANES*5-1:0]    write_address,
@@ -19,11 +20,31 @@ module inner_ram
 );
 
     // Each lane has its own write address, so the hits of one beat go into
-    // two rows at once when they straddle a row boundary.
+    // two rows at once when they straddle a row boundary. The macro's clock
+    // pins draw their power on every edge, accessed or not, so each pin has a
+    // gate of its own beside the macro, with the enable of its port. The
+    // macro keeps its own enables.
     for (genvar lane = 0; lane < INNER_LANES; lane++) begin : g_lane
+        logic lane_write_clk;
+        logic lane_read_clk;
+
+        clock_gate write_gate (
+            .clk         (write_clk),
+            .enable      (write_enable[lane]),
+            .test_enable (test_mode),
+            .gated_clk   (lane_write_clk)
+        );
+
+        clock_gate read_gate (
+            .clk         (read_clk),
+            .enable      (read_enable),
+            .test_enable (test_mode),
+            .gated_clk   (lane_read_clk)
+        );
+
         fakeregfile_32x46 macro (
-            .rclk      (read_clk),
-            .wclk      (write_clk),
+            .rclk      (lane_read_clk),
+            .wclk      (lane_write_clk),
             .ren_in    (read_enable),
             .wen_in    (write_enable[lane]),
             .raddr_in  (read_address),

@@ -8,6 +8,7 @@ module outer_ram
     input  logic                         write_clk,
     input  logic                         read_clk,
     input  logic                         rst_n,
+    input  logic                         test_mode,
 
     input  logic                         write_enable,
     input  logic [6:0]                   write_address,
@@ -20,11 +21,30 @@ module outer_ram
 );
 
     // The read register of each macro is clocked by the engine clock, so it
-    // holds its row for as long as the engine is stalled.
+    // holds its row for as long as the engine is stalled. Each clock pin has
+    // a gate of its own beside the macro, with the enable of its port, since
+    // the pins draw their power on every edge. The macro keeps its enables.
     for (genvar column = 0; column < OUTER_MACROS; column++) begin : g_macro
+        logic macro_write_clk;
+        logic macro_read_clk;
+
+        clock_gate write_gate (
+            .clk         (write_clk),
+            .enable      (write_enable),
+            .test_enable (test_mode),
+            .gated_clk   (macro_write_clk)
+        );
+
+        clock_gate read_gate (
+            .clk         (read_clk),
+            .enable      (read_enable),
+            .test_enable (test_mode),
+            .gated_clk   (macro_read_clk)
+        );
+
         fakeregfile_128x64 macro (
-            .rclk      (read_clk),
-            .wclk      (write_clk),
+            .rclk      (macro_read_clk),
+            .wclk      (macro_write_clk),
             .ren_in    (read_enable),
             .wen_in    (write_enable),
             .raddr_in  (read_address),
