@@ -94,18 +94,27 @@ set taps(distance)            25
 # ----------------------------------------------------------------------------
 
 # Rails and M5/M6 straps under the top's logic, M7 straps over the whole die
-# down to the tiles' M6 pins, and the M8/M9 mesh under the bumps.
+# down to the tiles' M6 pins, and the M8/M9 mesh under the bumps. M8 and M9
+# carry only power, so they take the kit's widest strap at its wide-metal
+# spacing of 1 um, and two or three straps of each net lie under every bump.
 set grid(m5_width)            0.120
 set grid(m5_pitch)            5.400
-set grid(macro_m5_pitch)      1.620
 set grid(m6_width)            0.288
 set grid(m6_pitch)            5.400
 set grid(m7_width)            0.544
 set grid(m7_pitch)            10.800
-set grid(m8_width)            1.600
-set grid(m8_pitch)            10.000
-set grid(m9_width)            1.600
-set grid(m9_pitch)            10.000
+set grid(m8_width)            2.000
+set grid(m8_pitch)            6.080
+set grid(m9_width)            2.000
+set grid(m9_pitch)            6.080
+
+# Register files' own straps, and the margin that the core's straps keep
+# from their north and south edges (left, bottom, right, top)
+set grid(macro_m5_width)      0.216
+set grid(macro_m5_pitch)      1.620
+set grid(macro_m7_width)      0.288
+set grid(macro_m7_pitch)      1.620
+set grid(macro_halo)          {0 1.0 0 1.0}
 
 # Cut pitches that keep the stacked vias within the kit's spacing rules
 set grid(m6_m7_cut_pitch)     {0.34 0.08}

@@ -31,6 +31,21 @@ foreach layer {M5 M6 M7 M8 M9} {
         -pitch $grid(${key}_pitch) -offset [centred_offset $length $grid(${key}_pitch)] -snap_to_grid
 }
 
+# A second M5 pattern, a quarter pitch off the first, covers the west
+# block and its channel, where the cells beside the register files hung on
+# up to 4 um of rail from a strap of their net. The spine keeps one pattern.
+set tile_west [$core dx]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $floorplan(tile_master)} {
+        set tile_west [expr {min($tile_west, [[$inst getBBox] xMin] - [$core xMin])}]
+    }
+}
+set tile_west [expr {$tile_west / 1000.0}]
+set west_offset [expr {[centred_offset $core_width $grid(m5_pitch)] + $grid(m5_pitch) / 4.0}]
+set west_straps [expr {int(floor(($tile_west - $west_offset - $grid(m5_pitch) / 2.0) / $grid(m5_pitch))) + 1}]
+add_pdn_stripe -grid top -layer M5 -width $grid(m5_width) -pitch $grid(m5_pitch) \
+    -offset $west_offset -number_of_straps $west_straps -snap_to_grid
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
@@ -47,13 +62,21 @@ define_pdn_grid -name tiles -macro -cells $floorplan(tile_master) -voltage_domai
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitch)
 
 # The register files' supply pins are M4 bars across the macro. Straps of
-# their own, denser than the core's, carry them up to M6.
+# their own, denser than the core's, carry them up through M5 and M7 to the
+# M8 mesh, so that their current climbs over the macro instead of running
+# along M6. The core's straps keep clear of each file's north and south
+# edges, or the core M7 strap over the stack is cut into pieces between the
+# files, and the piece beyond the last file joins nothing.
 define_pdn_grid -name register_files -macro -voltage_domains CORE \
-    -cells [list $floorplan(outer_master) $floorplan(inner_master)]
-add_pdn_stripe -grid register_files -layer M5 -width $grid(m5_width) \
+    -cells [list $floorplan(outer_master) $floorplan(inner_master)] -halo $grid(macro_halo)
+add_pdn_stripe -grid register_files -layer M5 -width $grid(macro_m5_width) \
     -pitch $grid(macro_m5_pitch) -offset [expr {$grid(macro_m5_pitch) / 4.0}] -snap_to_grid
+add_pdn_stripe -grid register_files -layer M7 -width $grid(macro_m7_width) \
+    -pitch $grid(macro_m7_pitch) -offset [expr {$grid(macro_m7_pitch) / 4.0}] -snap_to_grid
 add_pdn_connect -grid register_files -layers {M4 M5}
 add_pdn_connect -grid register_files -layers {M5 M6}
+add_pdn_connect -grid register_files -layers {M6 M7} -cut_pitch $grid(m6_m7_cut_pitch)
+add_pdn_connect -grid register_files -layers {M7 M8}
 
 pdngen
 
