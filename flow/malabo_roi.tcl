@@ -153,9 +153,12 @@ set place(layer_adjustment)   0.25
 # ----------------------------------------------------------------------------
 
 # As in the tile: LVT buffers, clock wires estimated on M5, LVT clock gates.
-# The register files come off the clock before the tree and hang on the
-# register tree after it, since the tree builder would put them on a macro
-# tree of their own, clocked well before the flops.
+# The register files' clock gates come off the clock before the tree and
+# hang on the register tree after it, since the tree builder would put the
+# macros behind them on a macro tree of their own, clocked well before the
+# flops. Each such gate drives its macro's 25 fF clock pin at the strength
+# below, and the gates further than the reach (um) from their tree buffer
+# share a buffer of their own.
 set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(root)                 BUFx12f_ASAP7_75t_L
 set cts(wire_layer)           M5
@@ -173,6 +176,9 @@ set cts(gate_flavour)         L
 set cts(before_tree)          top_tree_before.tcl
 set cts(after_tree)           top_tree_after.tcl
 set cts(memory_clock_pins)    {rclk wclk}
+set cts(gate_clock_pin)       CLK
+set cts(memory_gate)          ICGx8DC_ASAP7_75t_L
+set cts(memory_reach)         15
 
 # ----------------------------------------------------------------------------
 # Repair after the tree

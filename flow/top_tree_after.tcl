@@ -1,5 +1,5 @@
 # ============================================================================
-# top_tree_after.tcl    Register files hung on the register tree
+# top_tree_after.tcl    Register file clock gates hung on the register tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -38,14 +38,12 @@ proc distance {iterm net} {
     return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
 }
 
-# Each pin joins the net of the nearest buffer in the tree that its own net
-# now carries, through a BUFx12f of its own at the pins' centre, shared by
-# the pins of one net. Hung on a leaf straight, a register file pin (25 fF)
-# slowed the leaf's other registers to 64 ps of slew at TT, and the outer
-# memories' read clocks, 150 um from their gate's tree, came 376 ps after
-# the flops.
+# Each gate's clock pin joins the net of the nearest buffer in the tree that
+# its own net now carries, as a leaf register would. The gate then takes a
+# drive strength that holds the macro pin under the clock slew limit: ICGx1
+# gives about 200 ps there.
 set hung [dict create]
-foreach entry $memory_clocks {
+foreach entry $memory_gates {
     lassign $entry iterm net_name
     set nearest {}
     foreach net [tree_nets [$block findNet $net_name]] {
@@ -56,23 +54,40 @@ foreach entry $memory_clocks {
     }
     lassign $nearest gap net
     $iterm connect $net
-    dict lappend hung [$net getName] $iterm
-    puts [format "Clock tree: %s/%s on %s, %.1f um from its driver" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [expr {$gap / 1000.0}]]
+    dict lappend hung [$net getName] [list $iterm $gap]
+    set gate [$iterm getInst]
+    $gate swapMaster [[ord::get_db] findMaster $cts(memory_gate)]
+    puts [format "Clock tree: %s on %s, %.1f um from its driver" \
+        [$gate getName] [$net getName] [expr {$gap / 1000.0}]]
 }
 
-dict for {net_name iterms} $hung {
+# The engine's tree is sparse in the west block, and its nearest buffer lay
+# up to 134 um from the outer memories' read gates, which then saw 205 ps of
+# clock slew at SS. Where one gate lies further than the reach from the
+# driver of its net, all the gates of that net share a buffer at their
+# centre.
+dict for {net_name entries} $hung {
+    set far 0
+    foreach entry $entries {
+        if {[lindex $entry 1] > $cts(memory_reach) * 1000} {
+            set far 1
+        }
+    }
+    if {!$far} {
+        continue
+    }
     set loads {}
     set x 0
     set y 0
-    foreach iterm $iterms {
+    foreach entry $entries {
+        set iterm [lindex $entry 0]
         lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
         lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / 1000.0 / [llength $iterms]}]
-        set y [expr {$y + $pin_y / 1000.0 / [llength $iterms]}]
+        set x [expr {$x + $pin_x / 1000.0 / [llength $entries]}]
+        set y [expr {$y + $pin_y / 1000.0 / [llength $entries]}]
     }
     insert_buffer -buffer_cell $cts(root) -load_pins $loads -location [list $x $y] \
         -buffer_name memory_clock_buffer -net_name memory_clock_net
-    puts [format "Clock tree: %d register file pins of %s on a buffer at (%.1f, %.1f)" \
-        [llength $iterms] $net_name $x $y]
+    puts [format "Clock tree: %d register file clock gates of %s on a buffer at (%.1f, %.1f)" \
+        [llength $entries] $net_name $x $y]
 }
