@@ -91,315 +91,241 @@ reason = "the tile drives the two spare bits of the ROI word from tie cells, so 
 [power]
 # bump feed points: written by signoff/bump_sources.tcl from the placed DEF
 sources.VDD = [
-    ["M9", 14.356, 12.5],
-    ["M9", 8.276, 12.5],
-    ["M9", 14.356, 62.5],
-    ["M9", 8.276, 62.5],
-    ["M9", 14.356, 112.5],
-    ["M9", 8.276, 112.5],
-    ["M9", 14.356, 162.5],
-    ["M9", 8.276, 162.5],
-    ["M9", 14.356, 212.5],
-    ["M9", 8.276, 212.5],
-    ["M9", 14.356, 262.5],
-    ["M9", 8.276, 262.5],
-    ["M9", 14.356, 312.5],
-    ["M9", 8.276, 312.5],
-    ["M9", 69.076, 12.5],
-    ["M9", 62.996, 12.5],
-    ["M9", 56.916, 12.5],
-    ["M9", 69.076, 62.5],
-    ["M9", 62.996, 62.5],
-    ["M9", 56.916, 62.5],
-    ["M9", 69.076, 112.5],
-    ["M9", 62.996, 112.5],
-    ["M9", 56.916, 112.5],
-    ["M9", 69.076, 162.5],
-    ["M9", 62.996, 162.5],
-    ["M9", 56.916, 162.5],
-    ["M9", 69.076, 212.5],
-    ["M9", 62.996, 212.5],
-    ["M9", 56.916, 212.5],
-    ["M9", 69.076, 262.5],
-    ["M9", 62.996, 262.5],
-    ["M9", 56.916, 262.5],
-    ["M9", 69.076, 312.5],
-    ["M9", 62.996, 312.5],
-    ["M9", 56.916, 312.5],
-    ["M9", 117.716, 12.5],
-    ["M9", 111.636, 12.5],
-    ["M9", 105.556, 12.5],
-    ["M9", 117.716, 62.5],
-    ["M9", 111.636, 62.5],
-    ["M9", 105.556, 62.5],
-    ["M9", 117.716, 112.5],
-    ["M9", 111.636, 112.5],
-    ["M9", 105.556, 112.5],
-    ["M9", 117.716, 162.5],
-    ["M9", 111.636, 162.5],
-    ["M9", 105.556, 162.5],
-    ["M9", 117.716, 212.5],
-    ["M9", 111.636, 212.5],
-    ["M9", 105.556, 212.5],
-    ["M9", 117.716, 262.5],
-    ["M9", 111.636, 262.5],
-    ["M9", 105.556, 262.5],
-    ["M9", 117.716, 312.5],
-    ["M9", 111.636, 312.5],
-    ["M9", 105.556, 312.5],
-    ["M9", 166.356, 12.5],
-    ["M9", 160.276, 12.5],
-    ["M9", 166.356, 62.5],
-    ["M9", 160.276, 62.5],
-    ["M9", 166.356, 112.5],
-    ["M9", 160.276, 112.5],
-    ["M9", 166.356, 162.5],
-    ["M9", 160.276, 162.5],
-    ["M9", 166.356, 212.5],
-    ["M9", 160.276, 212.5],
-    ["M9", 166.356, 262.5],
-    ["M9", 160.276, 262.5],
-    ["M9", 166.356, 312.5],
-    ["M9", 160.276, 312.5],
-    ["M9", 214.996, 12.5],
-    ["M9", 208.916, 12.5],
-    ["M9", 214.996, 62.5],
-    ["M9", 208.916, 62.5],
-    ["M9", 214.996, 112.5],
-    ["M9", 208.916, 112.5],
-    ["M9", 214.996, 162.5],
-    ["M9", 208.916, 162.5],
-    ["M9", 214.996, 212.5],
-    ["M9", 208.916, 212.5],
-    ["M9", 214.996, 262.5],
-    ["M9", 208.916, 262.5],
-    ["M9", 214.996, 312.5],
-    ["M9", 208.916, 312.5],
-    ["M9", 263.636, 12.5],
-    ["M9", 257.556, 12.5],
-    ["M9", 263.636, 62.5],
-    ["M9", 257.556, 62.5],
-    ["M9", 263.636, 112.5],
-    ["M9", 257.556, 112.5],
-    ["M9", 263.636, 162.5],
-    ["M9", 257.556, 162.5],
-    ["M9", 263.636, 212.5],
-    ["M9", 257.556, 212.5],
-    ["M9", 263.636, 262.5],
-    ["M9", 257.556, 262.5],
-    ["M9", 263.636, 312.5],
-    ["M9", 257.556, 312.5],
-    ["M9", 318.356, 12.5],
-    ["M9", 312.276, 12.5],
-    ["M9", 306.196, 12.5],
-    ["M9", 318.356, 62.5],
-    ["M9", 312.276, 62.5],
-    ["M9", 306.196, 62.5],
-    ["M9", 318.356, 112.5],
-    ["M9", 312.276, 112.5],
-    ["M9", 306.196, 112.5],
-    ["M9", 318.356, 162.5],
-    ["M9", 312.276, 162.5],
-    ["M9", 306.196, 162.5],
-    ["M9", 318.356, 212.5],
-    ["M9", 312.276, 212.5],
-    ["M9", 306.196, 212.5],
-    ["M9", 318.356, 262.5],
-    ["M9", 312.276, 262.5],
-    ["M9", 306.196, 262.5],
-    ["M9", 318.356, 312.5],
-    ["M9", 312.276, 312.5],
-    ["M9", 306.196, 312.5],
-    ["M9", 366.996, 12.5],
-    ["M9", 360.916, 12.5],
-    ["M9", 366.996, 62.5],
-    ["M9", 360.916, 62.5],
-    ["M9", 366.996, 112.5],
-    ["M9", 360.916, 112.5],
-    ["M9", 366.996, 162.5],
-    ["M9", 360.916, 162.5],
-    ["M9", 366.996, 212.5],
-    ["M9", 360.916, 212.5],
-    ["M9", 366.996, 262.5],
-    ["M9", 360.916, 262.5],
-    ["M9", 366.996, 312.5],
-    ["M9", 360.916, 312.5],
-    ["M9", 415.636, 12.5],
-    ["M9", 409.556, 12.5],
-    ["M9", 415.636, 62.5],
-    ["M9", 409.556, 62.5],
-    ["M9", 415.636, 112.5],
-    ["M9", 409.556, 112.5],
-    ["M9", 415.636, 162.5],
-    ["M9", 409.556, 162.5],
-    ["M9", 415.636, 212.5],
-    ["M9", 409.556, 212.5],
-    ["M9", 415.636, 262.5],
-    ["M9", 409.556, 262.5],
-    ["M9", 415.636, 312.5],
-    ["M9", 409.556, 312.5],
-    ["M9", 464.276, 12.5],
-    ["M9", 458.196, 12.5],
-    ["M9", 464.276, 62.5],
-    ["M9", 458.196, 62.5],
-    ["M9", 464.276, 112.5],
-    ["M9", 458.196, 112.5],
-    ["M9", 464.276, 162.5],
-    ["M9", 458.196, 162.5],
-    ["M9", 464.276, 212.5],
-    ["M9", 458.196, 212.5],
-    ["M9", 464.276, 262.5],
-    ["M9", 458.196, 262.5],
-    ["M9", 464.276, 312.5],
-    ["M9", 458.196, 312.5],
+    ["M9", 13.636, 12.5],
+    ["M9", 7.556, 12.5],
+    ["M9", 13.636, 62.5],
+    ["M9", 7.556, 62.5],
+    ["M9", 13.636, 112.5],
+    ["M9", 7.556, 112.5],
+    ["M9", 13.636, 162.5],
+    ["M9", 7.556, 162.5],
+    ["M9", 13.636, 212.5],
+    ["M9", 7.556, 212.5],
+    ["M9", 13.636, 262.5],
+    ["M9", 7.556, 262.5],
+    ["M9", 68.356, 12.5],
+    ["M9", 62.276, 12.5],
+    ["M9", 56.196, 12.5],
+    ["M9", 68.356, 62.5],
+    ["M9", 62.276, 62.5],
+    ["M9", 56.196, 62.5],
+    ["M9", 68.356, 112.5],
+    ["M9", 62.276, 112.5],
+    ["M9", 56.196, 112.5],
+    ["M9", 68.356, 162.5],
+    ["M9", 62.276, 162.5],
+    ["M9", 56.196, 162.5],
+    ["M9", 68.356, 212.5],
+    ["M9", 62.276, 212.5],
+    ["M9", 56.196, 212.5],
+    ["M9", 68.356, 262.5],
+    ["M9", 62.276, 262.5],
+    ["M9", 56.196, 262.5],
+    ["M9", 116.996, 12.5],
+    ["M9", 110.916, 12.5],
+    ["M9", 116.996, 62.5],
+    ["M9", 110.916, 62.5],
+    ["M9", 116.996, 112.5],
+    ["M9", 110.916, 112.5],
+    ["M9", 116.996, 162.5],
+    ["M9", 110.916, 162.5],
+    ["M9", 116.996, 212.5],
+    ["M9", 110.916, 212.5],
+    ["M9", 116.996, 262.5],
+    ["M9", 110.916, 262.5],
+    ["M9", 165.636, 12.5],
+    ["M9", 159.556, 12.5],
+    ["M9", 165.636, 62.5],
+    ["M9", 159.556, 62.5],
+    ["M9", 165.636, 112.5],
+    ["M9", 159.556, 112.5],
+    ["M9", 165.636, 162.5],
+    ["M9", 159.556, 162.5],
+    ["M9", 165.636, 212.5],
+    ["M9", 159.556, 212.5],
+    ["M9", 165.636, 262.5],
+    ["M9", 159.556, 262.5],
+    ["M9", 214.276, 12.5],
+    ["M9", 208.196, 12.5],
+    ["M9", 214.276, 62.5],
+    ["M9", 208.196, 62.5],
+    ["M9", 214.276, 112.5],
+    ["M9", 208.196, 112.5],
+    ["M9", 214.276, 162.5],
+    ["M9", 208.196, 162.5],
+    ["M9", 214.276, 212.5],
+    ["M9", 208.196, 212.5],
+    ["M9", 214.276, 262.5],
+    ["M9", 208.196, 262.5],
+    ["M9", 268.996, 12.5],
+    ["M9", 262.916, 12.5],
+    ["M9", 256.836, 12.5],
+    ["M9", 268.996, 62.5],
+    ["M9", 262.916, 62.5],
+    ["M9", 256.836, 62.5],
+    ["M9", 268.996, 112.5],
+    ["M9", 262.916, 112.5],
+    ["M9", 256.836, 112.5],
+    ["M9", 268.996, 162.5],
+    ["M9", 262.916, 162.5],
+    ["M9", 256.836, 162.5],
+    ["M9", 268.996, 212.5],
+    ["M9", 262.916, 212.5],
+    ["M9", 256.836, 212.5],
+    ["M9", 268.996, 262.5],
+    ["M9", 262.916, 262.5],
+    ["M9", 256.836, 262.5],
+    ["M9", 317.636, 12.5],
+    ["M9", 311.556, 12.5],
+    ["M9", 317.636, 62.5],
+    ["M9", 311.556, 62.5],
+    ["M9", 317.636, 112.5],
+    ["M9", 311.556, 112.5],
+    ["M9", 317.636, 162.5],
+    ["M9", 311.556, 162.5],
+    ["M9", 317.636, 212.5],
+    ["M9", 311.556, 212.5],
+    ["M9", 317.636, 262.5],
+    ["M9", 311.556, 262.5],
+    ["M9", 366.276, 12.5],
+    ["M9", 360.196, 12.5],
+    ["M9", 366.276, 62.5],
+    ["M9", 360.196, 62.5],
+    ["M9", 366.276, 112.5],
+    ["M9", 360.196, 112.5],
+    ["M9", 366.276, 162.5],
+    ["M9", 360.196, 162.5],
+    ["M9", 366.276, 212.5],
+    ["M9", 360.196, 212.5],
+    ["M9", 366.276, 262.5],
+    ["M9", 360.196, 262.5],
+    ["M9", 414.916, 12.5],
+    ["M9", 408.836, 12.5],
+    ["M9", 414.916, 62.5],
+    ["M9", 408.836, 62.5],
+    ["M9", 414.916, 112.5],
+    ["M9", 408.836, 112.5],
+    ["M9", 414.916, 162.5],
+    ["M9", 408.836, 162.5],
+    ["M9", 414.916, 212.5],
+    ["M9", 408.836, 212.5],
+    ["M9", 414.916, 262.5],
+    ["M9", 408.836, 262.5],
 ]
 sources.VSS = [
-    ["M9", 41.716, 37.5],
-    ["M9", 35.636, 37.5],
-    ["M9", 41.716, 87.5],
-    ["M9", 35.636, 87.5],
-    ["M9", 41.716, 137.5],
-    ["M9", 35.636, 137.5],
-    ["M9", 41.716, 187.5],
-    ["M9", 35.636, 187.5],
-    ["M9", 41.716, 237.5],
-    ["M9", 35.636, 237.5],
-    ["M9", 41.716, 287.5],
-    ["M9", 35.636, 287.5],
-    ["M9", 41.716, 337.5],
-    ["M9", 35.636, 337.5],
-    ["M9", 90.356, 37.5],
-    ["M9", 84.276, 37.5],
-    ["M9", 90.356, 87.5],
-    ["M9", 84.276, 87.5],
-    ["M9", 90.356, 137.5],
-    ["M9", 84.276, 137.5],
-    ["M9", 90.356, 187.5],
-    ["M9", 84.276, 187.5],
-    ["M9", 90.356, 237.5],
-    ["M9", 84.276, 237.5],
-    ["M9", 90.356, 287.5],
-    ["M9", 84.276, 287.5],
-    ["M9", 90.356, 337.5],
-    ["M9", 84.276, 337.5],
-    ["M9", 138.996, 37.5],
-    ["M9", 132.916, 37.5],
-    ["M9", 138.996, 87.5],
-    ["M9", 132.916, 87.5],
-    ["M9", 138.996, 137.5],
-    ["M9", 132.916, 137.5],
-    ["M9", 138.996, 187.5],
-    ["M9", 132.916, 187.5],
-    ["M9", 138.996, 237.5],
-    ["M9", 132.916, 237.5],
-    ["M9", 138.996, 287.5],
-    ["M9", 132.916, 287.5],
-    ["M9", 138.996, 337.5],
-    ["M9", 132.916, 337.5],
-    ["M9", 193.716, 37.5],
-    ["M9", 187.636, 37.5],
-    ["M9", 181.556, 37.5],
-    ["M9", 193.716, 87.5],
-    ["M9", 187.636, 87.5],
-    ["M9", 181.556, 87.5],
-    ["M9", 193.716, 137.5],
-    ["M9", 187.636, 137.5],
-    ["M9", 181.556, 137.5],
-    ["M9", 193.716, 187.5],
-    ["M9", 187.636, 187.5],
-    ["M9", 181.556, 187.5],
-    ["M9", 193.716, 237.5],
-    ["M9", 187.636, 237.5],
-    ["M9", 181.556, 237.5],
-    ["M9", 193.716, 287.5],
-    ["M9", 187.636, 287.5],
-    ["M9", 181.556, 287.5],
-    ["M9", 193.716, 337.5],
-    ["M9", 187.636, 337.5],
-    ["M9", 181.556, 337.5],
-    ["M9", 242.356, 37.5],
-    ["M9", 236.276, 37.5],
-    ["M9", 242.356, 87.5],
-    ["M9", 236.276, 87.5],
-    ["M9", 242.356, 137.5],
-    ["M9", 236.276, 137.5],
-    ["M9", 242.356, 187.5],
-    ["M9", 236.276, 187.5],
-    ["M9", 242.356, 237.5],
-    ["M9", 236.276, 237.5],
-    ["M9", 242.356, 287.5],
-    ["M9", 236.276, 287.5],
-    ["M9", 242.356, 337.5],
-    ["M9", 236.276, 337.5],
-    ["M9", 290.996, 37.5],
-    ["M9", 284.916, 37.5],
-    ["M9", 290.996, 87.5],
-    ["M9", 284.916, 87.5],
-    ["M9", 290.996, 137.5],
-    ["M9", 284.916, 137.5],
-    ["M9", 290.996, 187.5],
-    ["M9", 284.916, 187.5],
-    ["M9", 290.996, 237.5],
-    ["M9", 284.916, 237.5],
-    ["M9", 290.996, 287.5],
-    ["M9", 284.916, 287.5],
-    ["M9", 290.996, 337.5],
-    ["M9", 284.916, 337.5],
-    ["M9", 339.636, 37.5],
-    ["M9", 333.556, 37.5],
-    ["M9", 339.636, 87.5],
-    ["M9", 333.556, 87.5],
-    ["M9", 339.636, 137.5],
-    ["M9", 333.556, 137.5],
-    ["M9", 339.636, 187.5],
-    ["M9", 333.556, 187.5],
-    ["M9", 339.636, 237.5],
-    ["M9", 333.556, 237.5],
-    ["M9", 339.636, 287.5],
-    ["M9", 333.556, 287.5],
-    ["M9", 339.636, 337.5],
-    ["M9", 333.556, 337.5],
-    ["M9", 394.356, 37.5],
-    ["M9", 388.276, 37.5],
-    ["M9", 382.196, 37.5],
-    ["M9", 394.356, 87.5],
-    ["M9", 388.276, 87.5],
-    ["M9", 382.196, 87.5],
-    ["M9", 394.356, 137.5],
-    ["M9", 388.276, 137.5],
-    ["M9", 382.196, 137.5],
-    ["M9", 394.356, 187.5],
-    ["M9", 388.276, 187.5],
-    ["M9", 382.196, 187.5],
-    ["M9", 394.356, 237.5],
-    ["M9", 388.276, 237.5],
-    ["M9", 382.196, 237.5],
-    ["M9", 394.356, 287.5],
-    ["M9", 388.276, 287.5],
-    ["M9", 382.196, 287.5],
-    ["M9", 394.356, 337.5],
-    ["M9", 388.276, 337.5],
-    ["M9", 382.196, 337.5],
-    ["M9", 442.996, 37.5],
-    ["M9", 436.916, 37.5],
-    ["M9", 430.836, 37.5],
-    ["M9", 442.996, 87.5],
-    ["M9", 436.916, 87.5],
-    ["M9", 430.836, 87.5],
-    ["M9", 442.996, 137.5],
-    ["M9", 436.916, 137.5],
-    ["M9", 430.836, 137.5],
-    ["M9", 442.996, 187.5],
-    ["M9", 436.916, 187.5],
-    ["M9", 430.836, 187.5],
-    ["M9", 442.996, 237.5],
-    ["M9", 436.916, 237.5],
-    ["M9", 430.836, 237.5],
-    ["M9", 442.996, 287.5],
-    ["M9", 436.916, 287.5],
-    ["M9", 430.836, 287.5],
-    ["M9", 442.996, 337.5],
-    ["M9", 436.916, 337.5],
-    ["M9", 430.836, 337.5],
+    ["M9", 40.996, 37.5],
+    ["M9", 34.916, 37.5],
+    ["M9", 40.996, 87.5],
+    ["M9", 34.916, 87.5],
+    ["M9", 40.996, 137.5],
+    ["M9", 34.916, 137.5],
+    ["M9", 40.996, 187.5],
+    ["M9", 34.916, 187.5],
+    ["M9", 40.996, 237.5],
+    ["M9", 34.916, 237.5],
+    ["M9", 40.996, 287.5],
+    ["M9", 34.916, 287.5],
+    ["M9", 89.636, 37.5],
+    ["M9", 83.556, 37.5],
+    ["M9", 89.636, 87.5],
+    ["M9", 83.556, 87.5],
+    ["M9", 89.636, 137.5],
+    ["M9", 83.556, 137.5],
+    ["M9", 89.636, 187.5],
+    ["M9", 83.556, 187.5],
+    ["M9", 89.636, 237.5],
+    ["M9", 83.556, 237.5],
+    ["M9", 89.636, 287.5],
+    ["M9", 83.556, 287.5],
+    ["M9", 144.356, 37.5],
+    ["M9", 138.276, 37.5],
+    ["M9", 132.196, 37.5],
+    ["M9", 144.356, 87.5],
+    ["M9", 138.276, 87.5],
+    ["M9", 132.196, 87.5],
+    ["M9", 144.356, 137.5],
+    ["M9", 138.276, 137.5],
+    ["M9", 132.196, 137.5],
+    ["M9", 144.356, 187.5],
+    ["M9", 138.276, 187.5],
+    ["M9", 132.196, 187.5],
+    ["M9", 144.356, 237.5],
+    ["M9", 138.276, 237.5],
+    ["M9", 132.196, 237.5],
+    ["M9", 144.356, 287.5],
+    ["M9", 138.276, 287.5],
+    ["M9", 132.196, 287.5],
+    ["M9", 192.996, 37.5],
+    ["M9", 186.916, 37.5],
+    ["M9", 180.836, 37.5],
+    ["M9", 192.996, 87.5],
+    ["M9", 186.916, 87.5],
+    ["M9", 180.836, 87.5],
+    ["M9", 192.996, 137.5],
+    ["M9", 186.916, 137.5],
+    ["M9", 180.836, 137.5],
+    ["M9", 192.996, 187.5],
+    ["M9", 186.916, 187.5],
+    ["M9", 180.836, 187.5],
+    ["M9", 192.996, 237.5],
+    ["M9", 186.916, 237.5],
+    ["M9", 180.836, 237.5],
+    ["M9", 192.996, 287.5],
+    ["M9", 186.916, 287.5],
+    ["M9", 180.836, 287.5],
+    ["M9", 241.636, 37.5],
+    ["M9", 235.556, 37.5],
+    ["M9", 241.636, 87.5],
+    ["M9", 235.556, 87.5],
+    ["M9", 241.636, 137.5],
+    ["M9", 235.556, 137.5],
+    ["M9", 241.636, 187.5],
+    ["M9", 235.556, 187.5],
+    ["M9", 241.636, 237.5],
+    ["M9", 235.556, 237.5],
+    ["M9", 241.636, 287.5],
+    ["M9", 235.556, 287.5],
+    ["M9", 290.276, 37.5],
+    ["M9", 284.196, 37.5],
+    ["M9", 290.276, 87.5],
+    ["M9", 284.196, 87.5],
+    ["M9", 290.276, 137.5],
+    ["M9", 284.196, 137.5],
+    ["M9", 290.276, 187.5],
+    ["M9", 284.196, 187.5],
+    ["M9", 290.276, 237.5],
+    ["M9", 284.196, 237.5],
+    ["M9", 290.276, 287.5],
+    ["M9", 284.196, 287.5],
+    ["M9", 338.916, 37.5],
+    ["M9", 332.836, 37.5],
+    ["M9", 338.916, 87.5],
+    ["M9", 332.836, 87.5],
+    ["M9", 338.916, 137.5],
+    ["M9", 332.836, 137.5],
+    ["M9", 338.916, 187.5],
+    ["M9", 332.836, 187.5],
+    ["M9", 338.916, 237.5],
+    ["M9", 332.836, 237.5],
+    ["M9", 338.916, 287.5],
+    ["M9", 332.836, 287.5],
+    ["M9", 393.636, 37.5],
+    ["M9", 387.556, 37.5],
+    ["M9", 381.476, 37.5],
+    ["M9", 393.636, 87.5],
+    ["M9", 387.556, 87.5],
+    ["M9", 381.476, 87.5],
+    ["M9", 393.636, 137.5],
+    ["M9", 387.556, 137.5],
+    ["M9", 381.476, 137.5],
+    ["M9", 393.636, 187.5],
+    ["M9", 387.556, 187.5],
+    ["M9", 381.476, 187.5],
+    ["M9", 393.636, 237.5],
+    ["M9", 387.556, 237.5],
+    ["M9", 381.476, 237.5],
+    ["M9", 393.636, 287.5],
+    ["M9", 387.556, 287.5],
+    ["M9", 381.476, 287.5],
 ]
 # end of bump feed points
