@@ -186,3 +186,99 @@ foreach layer_name {M8 M9} {
     }
     puts "Grid: $removed $layer_name straps removed for spacing"
 }
+
+# ----------------------------------------------------------------------------
+# Overlapping vias and M6 inside the tiles
+# ----------------------------------------------------------------------------
+
+# Where a core M6 strap ends inside a register file's halo, the core grid
+# and the files' grid each put a via array on its crossing with a core M7
+# strap, and the two arrays' cuts break the V6 spacing. Of two arrays of one
+# net on one cut layer that overlap, the smaller goes.
+proc box_area {box} {
+    return [expr {double([$box getDX]) * [$box getDY]}]
+}
+
+proc overlap {first second} {
+    return [expr {[$first xMin] < [$second xMax] && [$second xMin] < [$first xMax]
+        && [$first yMin] < [$second yMax] && [$second yMin] < [$first yMax]}]
+}
+
+set removed 0
+foreach net_name {VDD VSS} {
+    array unset buckets
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set key "[via_top_layer $box] [expr {[$box xMin] / 2000}] [expr {[$box yMin] / 2000}]"
+            lappend buckets($key) $box
+        }
+    }
+    set gone {}
+    foreach key [array names buckets] {
+        set vias $buckets($key)
+        for {set first 0} {$first < [llength $vias]} {incr first} {
+            for {set second [expr {$first + 1}]} {$second < [llength $vias]} {incr second} {
+                set one [lindex $vias $first]
+                set other [lindex $vias $second]
+                if {$one in $gone || $other in $gone || ![overlap $one $other]} {
+                    continue
+                }
+                if {[box_area $one] < [box_area $other]} {
+                    lappend gone $one
+                } else {
+                    lappend gone $other
+                }
+            }
+        }
+    }
+    foreach box $gone {
+        odb::dbSBox_destroy $box
+        incr removed
+    }
+}
+puts "Grid: $removed overlapping via arrays removed"
+
+# A core M7 strap that straddles a tile's edge draws a short M6 landing
+# beside the tile, closer to the tile's own M6 than the layer's spacing. Such
+# a stub goes, with the vias on it; the strap reaches the core's M6 elsewhere.
+set layer_m6 [[ord::get_db_tech] findLayer M6]
+set reach [expr {2 * [$layer_m6 getSpacing]}]
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $floorplan(tile_master)} {
+        continue
+    }
+    set tile_box [$inst getBBox]
+    set outline [odb::Rect]
+    $outline init [expr {[$tile_box xMin] - $reach}] [expr {[$tile_box yMin] - $reach}] \
+        [expr {[$tile_box xMax] + $reach}] [expr {[$tile_box yMax] + $reach}]
+    foreach net_name {VDD VSS} {
+        set pieces {}
+        set vias {}
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} {
+                    lappend vias $box
+                } elseif {[$box getTechLayer] eq $layer_m6 && [overlap $box $outline]
+                        && max([$box getDX], [$box getDY]) < 2 * [$block getDbUnitsPerMicron]} {
+                    lappend pieces $box
+                }
+            }
+        }
+        set gone {}
+        foreach piece $pieces {
+            foreach via $vias {
+                if {$via ni $gone && [via_top_layer $via] in {M6 M7} && [overlap $via $piece]} {
+                    lappend gone $via
+                    odb::dbSBox_destroy $via
+                }
+            }
+            odb::dbSBox_destroy $piece
+            incr removed
+        }
+    }
+}
+puts "Grid: $removed M6 stubs beside the tiles removed"
