@@ -390,10 +390,14 @@ The following were worked through and showed no fault. Entries leave in
 crossing order, so only the queue's head can name the bank that the next
 swap writes, and that condition can rise only at a swap. The front is
 frozen three edges later, while swaps reach a tile at least 18 edges apart
-in every run, because a load phase of 16 rows lies between two swaps. Every
-swap follows the last hit or configuration write by two empty cycles, so a
-stall from the queue's depth holds the swap in the broadcast register and
-never in a tile's input register (53 stalled edges in ``queue_stalls``).
+in every run, because a load phase of 16 rows lies between two swaps. A
+swap waits two cycles after the previous swap and after the last
+configuration write, but it can follow the last hit of its crossing on the
+next cycle, so a stall from the queue's depth can hold it in a tile's input
+register. It then acts on the first edge after the stall, and the bank
+condition that the stall's release found false stays false, because the
+queue's head can only move on while the front is frozen (53 stalled edges
+in ``queue_stalls``).
 The threshold of 30 and the two entries written before the first frozen
 edge fill the 32 entries exactly, as ``queue_stalls`` shows. The banks turn
 at each swap and not by BCID, so an orbit reset or a dropped crossing moves
