@@ -920,7 +920,7 @@ checks cover what sign-off does not measure.
    Engine freeze               The stall reaches all 16 tiles on the same edge,
                                and their broadcast and load pins hold on every
                                stalled edge, in the stalls, ring, resets and
-                               burst runs on the RTL and on the top's
+                               queue_stalls runs on the RTL and on the top's
                                synthesized and layout netlists (``make
                                freeze``)
    ==========================  ==================================================

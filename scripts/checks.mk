@@ -129,9 +129,11 @@ bench-limits:
 # loses the engine's, and the testbench may not reach inside the design. A
 # probe around the testbench watches the stall, broadcast and load pins of
 # all sixteen tiles, which every netlist of the top keeps, in the RTL, the
-# synthesized netlist and the layout netlist, with the tiles as RTL.
+# synthesized netlist and the layout netlist, with the tiles as RTL. Since
+# the queue of 32 entries the burst run no longer stalls the engine, so the
+# run that fills three tiles' queues to their depth takes its place.
 CHECKS_FREEZE_DIR    := $(CHECKS_DIR)/freeze
-CHECKS_FREEZE_RUNS   ?= stalls ring resets burst
+CHECKS_FREEZE_RUNS   ?= stalls ring resets queue_stalls
 CHECKS_FREEZE_SYNTH  ?= $(TOP_SYNTH)/malabo_roi.v
 CHECKS_FREEZE_LAYOUT ?= $(CHECKS_TOP_NETLIST)
 
