@@ -18,20 +18,24 @@ malabo_roi,synth_cells,22657
 malabo_roi,timed_endpoints,48886
 malabo_roi,wire_length_um,1.31051e+06
 roi_tile,bench_burst_cycles_per_crossing,27.12
+roi_tile,bench_crossings,27
 roi_tile,bench_cycles_per_crossing,28
 roi_tile,bench_one_tile_cycles_per_crossing,28
 roi_tile,bench_queue_burst_cycles_per_crossing,28
 roi_tile,bench_roi_latency,11
+roi_tile,bench_rois,690
+roi_tile,bench_stall_edges,241
+roi_tile,bench_stalls,198
 roi_tile,bench_tile_burst_cycles_per_crossing,28
-roi_tile,cell_area_um2,4927.33
-roi_tile,core_area_um2,7658.58
-roi_tile,die_area_um2,8048.16
+roi_tile,cell_area_um2,3887.32
+roi_tile,core_area_um2,6086.51
+roi_tile,die_area_um2,6435.73
 roi_tile,excepted_endpoints,0
 roi_tile,exceptions,4
-roi_tile,hold_slack_ns,0.006748
+roi_tile,hold_slack_ns,0.009584
 roi_tile,period_ns,0.891
-roi_tile,power_mw,2.51974
-roi_tile,setup_slack_ns,0.038454
-roi_tile,synth_cells,18945
-roi_tile,timed_endpoints,34000
-roi_tile,wire_length_um,144003
+roi_tile,power_mw,1.51001
+roi_tile,setup_slack_ns,0.035085
+roi_tile,synth_cells,16177
+roi_tile,timed_endpoints,25240
+roi_tile,wire_length_um,116952
