@@ -1,22 +1,26 @@
 name,figure,value
 malabo_roi,bench_burst_cycles_per_crossing,27.12
+malabo_roi,bench_crossings,27
 malabo_roi,bench_cycles_per_crossing,28
 malabo_roi,bench_one_tile_cycles_per_crossing,28
 malabo_roi,bench_queue_burst_cycles_per_crossing,28
 malabo_roi,bench_roi_latency,11
+malabo_roi,bench_rois,690
+malabo_roi,bench_stall_edges,241
+malabo_roi,bench_stalls,198
 malabo_roi,bench_tile_burst_cycles_per_crossing,28
-malabo_roi,cell_area_um2,6905.61
-malabo_roi,core_area_um2,163888
-malabo_roi,die_area_um2,165663
+malabo_roi,cell_area_um2,6388.21
+malabo_roi,core_area_um2,136855
+malabo_roi,die_area_um2,138479
 malabo_roi,excepted_endpoints,0
 malabo_roi,exceptions,4
-malabo_roi,hold_slack_ns,0.011033
+malabo_roi,hold_slack_ns,0.000628
 malabo_roi,period_ns,0.891
-malabo_roi,power_mw,150.493
-malabo_roi,setup_slack_ns,0.022477
-malabo_roi,synth_cells,22657
-malabo_roi,timed_endpoints,48886
-malabo_roi,wire_length_um,1.31051e+06
+malabo_roi,power_mw,93.0776
+malabo_roi,setup_slack_ns,0.064578
+malabo_roi,synth_cells,22684
+malabo_roi,timed_endpoints,48936
+malabo_roi,wire_length_um,1.15283e+06
 roi_tile,bench_burst_cycles_per_crossing,27.12
 roi_tile,bench_crossings,27
 roi_tile,bench_cycles_per_crossing,28
