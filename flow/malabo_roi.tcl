@@ -37,12 +37,12 @@ set floorplan(macro_halo)     1.08
 set floorplan(x_step)         0.432
 set floorplan(y_step)         0.540
 
-# Over the last 24 um of the core the spine's rows reach into both of its
+# Over the last 36 um of the core the spine's rows reach into both of its
 # channels, up to the tiles' halo, which gives the output queue room beside
-# the ROI pins and brings the top region from 53.1% to 51.6% at placement.
-# Extensions of 36 and 52 um placed no better at the east end and took the
-# region further below its 52%.
-set floorplan(east_end)       24.0
+# the ROI pins and brings the top region from 53.1% to 51.2% at placement.
+# With 24 um the routed top's clock reached its latest register 16 ps over
+# the insertion limit, and 52 um took the region to 50.4%.
+set floorplan(east_end)       36.0
 
 # Tile u_tile_i owns bin i and sits in column i%4 and row i/4 + 1 from the
 # south, as the merge's column stages group them.
