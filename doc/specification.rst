@@ -444,14 +444,19 @@ and its channels. The die has three kinds of region:
   y = 346.8 to 173.2 um, and the six inner macros up from its south edge,
   from y = 1.3 to 108.8 um.
 * The spine is a band of top logic across the die between tile rows 2 and 3,
-  flanked by channels. The broadcast, stall and grant registers are placed at
-  its centre, the load-bus column register under the ``ld_*`` pins of each
-  tile column, the column stage of the merge under its column, and the final
-  merge stage and ROI output register at its east end, next to the ROI ports.
-  In run 017 the 262 flops of the output register and the error flags lie
-  within 13.7 um of the core's east edge, and the column stages, which are
-  left to the placer, lie between x = 82 and 458 um, each stage east of the
-  one before it.
+  flanked by channels. Over the last 36 um of the core its rows also fill
+  both channels up to 1.08 um from the tiles, so that the east end has rows
+  over 35.1 um of height. The broadcast, stall and grant registers are
+  placed at the spine's centre, the load-bus column register under the
+  ``ld_*`` pins of each tile column, the column stage of the merge under its
+  column, and the ROI output register and the error flags at the east end,
+  across the full height of its rows, next to the ROI ports. The output
+  queue's spare entries and the select that forms the output register's
+  next word are left to the placer, which keeps them beside the output
+  register. In run 020 the 262 flops of the output register and the error
+  flags lie within 3.8 um of the core's east edge, and the column stages,
+  which are left to the placer, lie between x = 91 and 468 um, the median
+  of each stage east of that of the one before it.
 * The tiles form four columns and four rows east of the west block. Rows 3 and
   4 lie north of the spine in R0, and rows 1 and 2 lie south of it in MX, so
   the pins of every tile face the spine. Plain channels between tiles are at
@@ -466,8 +471,10 @@ from the top's cells and macros at 52%. The tile of the 16-entry match queue
 places 4,452 um2 of cells and taps after scan insertion and repair, so its
 outline is 108.000 x 74.520 um, which places at 57.8% (run 014). The spine
 keeps 78 rows, which its east-west wires need (section 6.3), and the west
-block gives up width to 15.120 um, so the top region places at 53.1%
-(run 017).
+block gives up width to 15.120 um, so the top region placed at 53.1%
+(run 017). The rows in the spine channels at the east end (section 6.1)
+add 2 x 7.02 x 36.018 = 506 um2 of rows, and the top region places at
+51.2% (run 020).
 
 The die follows from the tile and these bands. Its width and height are
 derived below in micrometres.
@@ -524,10 +531,18 @@ The chain of column stages holds only if synthesis keeps the OR of each
 column stage at its column. Synthesis once merged the four ORs into one gate
 per ROI bit at the output queue's input, so that several ROI words crossed
 part of the spine (run 010). Each column stage is now kept as a module with
-its own OR. In run 017 the global route at the end of placement stays within
-the physical tracks everywhere, with 0.3% of the die above what detailed
-routing fills and 120% at the tightest place, at the east end of the spine
-where the output region meets the ROI pins, and the router finishes with no
+its own OR.
+
+The output register's select reads all three spare entries of the output
+queue. While the output region held the select with the register, the 768
+outputs of the spare entries and the 256 inputs of the queue crossed the
+region's west edge. That edge was the tightest place of every route from
+run 012 to run 017 (119 to 138% at global route), and the router took some
+nets round tile column 3. The output region now holds the registers alone.
+The global route of the routed top of run 020 ends with 1,015 tracks over
+the adjusted capacity, none short, 0.3% of the die above what detailed
+routing fills and 109% at the tightest place, in the west block. None of
+the overflow lies at the east end, and the router finishes with no
 violation.
 
 6.4 Tile pins
@@ -564,7 +579,10 @@ Their edges are listed below.
    Southwest corner  ``clk``
    ================  ========================================================
 
-The hit ports cross the macros on M5 to M7 to reach the intake.
+The hit ports cross the macros on M5 to M7 to reach the intake. The 262
+east pins are spread on M4 over the height of the spine and its channels,
+37.26 um, about three tracks apart. The rows of the output register at the
+east end cover that span but for 1.08 um at each end.
 
 6.6 Layers
 ----------
@@ -857,7 +875,7 @@ are estimates.
    Tile channels                               5.184 um between columns,       017
                                                5.4 um between rows
    Tile utilization, placed                    58.2%                           017
-   Top region (west block and spine), placed   53.1% with the macros           017
+   Top region (west block and spine), placed   51.2% with the macros           020
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 16 entries, threshold 14        014, 017
    Tile cells, synthesized                     18,945                          017
@@ -865,8 +883,8 @@ are estimates.
    Tile scan chains                            2, each of 4,178 flops          017
    Top scan chains                             32, each of 4 to 384 top        017
                                                flops and one tile chain
-   Global route of the routed top              3,032 tracks over the adjusted  017
-                                               capacity, none short, 0.5% of
+   Global route of the routed top              1,015 tracks over the adjusted  020
+                                               capacity, none short, 0.3% of
                                                the die above 100%; router
                                                clean
    Routed slack in sign-off, setup and hold    Tile +38.5 and +6.7 ps, top     017
