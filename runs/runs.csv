@@ -25,3 +25,7 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 017,malabo_roi,route after the ECO,RTL at bfb557c,0.7,0.0,12.3,0.5,0,,42501,53.1,017_top_closure.rst
 017,malabo_roi,sign-off,RTL at bfb557c,22.5,0.0,11.0,,134,6905.6,42501,53.1,017_top_closure.rst
 017,malabo_roi,flat timing of both levels,final netlists of run 017,28.7,,8.5,,,,,,017_top_closure.rst
+020,malabo_roi,route after the ECO with 24 um of east rows,RTL at bfb557c,9.9,0.0,12.0,0.3,0,,44702,51.6,020_top_east_end.rst
+020,malabo_roi,route after the ECO,RTL at bfb557c,16.1,0.0,13.3,0.3,0,,44296,51.2,020_top_east_end.rst
+020,malabo_roi,sign-off checks of timing and layout,RTL at bfb557c,30.8,0.0,12.4,,180,6999.5,44296,51.2,020_top_east_end.rst
+020,malabo_roi,flat timing of both levels,final netlists of run 020,20.6,,8.5,,,,,,020_top_east_end.rst
