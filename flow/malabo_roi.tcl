@@ -39,9 +39,9 @@ set floorplan(y_step)         0.540
 
 # Over the last 24 um of the core the spine's rows reach into both of its
 # channels, up to the tiles' halo, which gives the output queue room beside
-# the ROI pins and brings the top region from 53.1% to 51.6% at placement.
-# Extensions of 36 and 52 um placed no better at the east end and took the
-# region further below its 52%.
+# the ROI pins. On the die of the 16-entry queue 24 um left the latest
+# register 16 ps over the insertion limit and 36 um met it (run 020); on the
+# die of the 32-entry queue 24 um reaches it at 556.4 ps (run 027).
 set floorplan(east_end)       24.0
 
 # Tile u_tile_i owns bin i and sits in column i%4 and row i/4 + 1 from the

@@ -42,3 +42,7 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 022,malabo_roi,route after the ECO,RTL at bfb557c,8.7,0.0,12.6,0.6,0,,37237,53.1,022_top_hold_buffers.rst
 022,malabo_roi,sign-off timing,RTL at bfb557c,26.0,0.0,11.9,,,,37237,53.1,022_top_hold_buffers.rst
 022,malabo_roi,flat timing of both levels,final netlists of run 022,27.8,,8.5,,,,,,022_top_hold_buffers.rst
+020,malabo_roi,route after the ECO with 24 um of east rows,RTL at bfb557c,9.9,0.0,12.0,0.3,0,,44702,51.6,020_top_east_end.rst
+020,malabo_roi,route after the ECO,RTL at bfb557c,16.1,0.0,13.3,0.3,0,,44296,51.2,020_top_east_end.rst
+020,malabo_roi,sign-off checks of timing and layout,RTL at bfb557c,30.8,0.0,12.4,,180,6999.5,44296,51.2,020_top_east_end.rst
+020,malabo_roi,flat timing of both levels,final netlists of run 020,20.6,,8.5,,,,,,020_top_east_end.rst
