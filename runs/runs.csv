@@ -46,3 +46,6 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 020,malabo_roi,route after the ECO,RTL at bfb557c,16.1,0.0,13.3,0.3,0,,44296,51.2,020_top_east_end.rst
 020,malabo_roi,sign-off checks of timing and layout,RTL at bfb557c,30.8,0.0,12.4,,180,6999.5,44296,51.2,020_top_east_end.rst
 020,malabo_roi,flat timing of both levels,final netlists of run 020,20.6,,8.5,,,,,,020_top_east_end.rst
+027,roi_tile,sign-off,RTL at 8c56c16,35.1,0.0,9.6,,0,3887.3,21620,57.8,027_closure.rst
+027,malabo_roi,sign-off,RTL at 8c56c16,64.6,0.0,0.6,,0,6388.2,38207,50.3,027_closure.rst
+027,malabo_roi,flat timing of both levels,final netlists of run 027,26.2,,6.3,,,,,,027_closure.rst
