@@ -1014,15 +1014,19 @@ The placed cell counts leave out the taps.
 12 RTL freeze
 =============
 
-The RTL is frozen at commit bfb557c, after the match queue of 16 entries,
-the registers beside the memories and the reset of the east-end registers of
-run 017. The outline that the utilization targets give is fixed with it: a
-die of 475.632 x 348.300 um (0.1657 mm2) holding tiles of 108.000 x
-74.520 um. From the freeze on, an RTL change needs a reason from a report, a
-review or a failing test, and each such change is recorded with the runs.
+The RTL was first frozen at commit bfb557c, after the match queue of 16
+entries, the registers beside the memories and the reset of the east-end
+registers of run 017, with a die of 475.632 x 348.300 um holding tiles of
+108.000 x 74.520 um. Two changes followed, each from a report. The
+alternation of bursts in ``make bench-limits`` missed the crossing rate, so
+the match queue of section 4.2, with its slot banks, replaced the queue of
+16 entries at commit 164912f (run 018). The register files' clock pins
+toggled on every edge and set the top's static drop, so each pin got a clock
+gate of its own at commit 8db0ba0 (run 019).
 
-The alternation of bursts in ``make bench-limits`` missed the crossing rate
-on the frozen RTL, so the match queue of section 4.2, with its slot banks,
-replaced the queue of 16 entries at commit 164912f (run 018). The smaller
-tile gives the outline of section 6.2, a tile of 98.496 x 65.340 um and a
-die of 437.616 x 316.440 um (0.1385 mm2) with the spine of 96 rows (run 026).
+The RTL is frozen again at commit 8c56c16, which holds both changes. The
+outline that the utilization targets give is fixed with it: a die of
+437.616 x 316.440 um (0.1385 mm2, aspect 1.38) holding tiles of 98.496 x
+65.340 um, with a spine of 96 rows (run 026). From the freeze on, an RTL
+change needs a reason from a report, a review or a failing test, and each
+such change is recorded with the runs.
