@@ -97,6 +97,15 @@ The main figures before and after are listed below.
    Mutants, tile                   29/30, 19/20            29/30, 19/20
    ==============================  ======================  ======================
 
+The top's draw has one survivor more than run 024's: mutant 24 holds the
+write enable of the fourth inner register file at 1 on the macro's own pin.
+Since run 019 the same enable also gates that file's write clock, so with
+the gate shut the macro sees no edge and the stuck pin changes no write. It
+would show only with the gate's test enable high, and ``test_mode`` opens
+every clock gate of the design, whose registers then load on every edge, so
+no functional run can hold it high. Survivors 7, 15 and 19 of the top and
+109 of the tile are those of runs 023 and 024, with the reasons given there.
+
 The top's hold buffers by class (``make hold-buffers``) are 1,886 behind the
 hit ports, 1,396 before the register files, 743 before the output ports,
 195 on scan shift paths, 5 in the merge columns and 244 others.
