@@ -128,9 +128,19 @@ On the die of the 16-entry match queue the latest register was first clocked
 at 627.7 ps, flat at SS after routing. The tile's clock pin moved to the
 middle of its edge, its gates lost their late buffers, the broadcast
 register and each load-bus copy got a clock gate of their own, and the top's
-tree takes leaf clusters of up to 40 registers within 60 um. The latest
-register is now clocked at 577.3 ps and the skew over both levels is 75.0 ps
-(run 017).
+tree takes leaf clusters of up to 40 registers. The placement of the grid of
+section 7.1 gave the tree one level more with clusters within 60 um, so they
+now span 80 um. The latest register is clocked at 576.9 ps and the skew over
+both levels is 68.2 ps (run 019).
+
+The register files are clocked through their own gates (section 2.3). These
+gates are taken off the clock before the tree is built and hung on the
+nearest buffer of the register tree afterwards, since the tree builder would
+otherwise put the macros on a tree of their own, clocked well before the
+flops. Each gate is then sized to ICGx8DC, because ICGx1 would drive the
+25 fF macro pin with about 200 ps of slew. The engine's tree is sparse in the
+west block, so the gates of a tree net whose buffer lies more than 15 um
+from one of them share a buffer at their centre.
 
 2.2 Paths between the levels
 ----------------------------
@@ -161,6 +171,16 @@ and the broadcast register and each load-bus column copy have gates of their
 own beside them with the same enable, so that the gated clock is not carried
 across the spine. Further gates of the same cell, with the same test enable,
 may be added where a group of registers holds its value for many cycles.
+
+Each clock pin of the eleven register files has a gate of its own beside the
+macro, inside the memory wrapper. The write clock is ``clk`` gated by the
+write enable of the macro (of its lane in the inner memory), and the read
+clock is the engine clock gated by the read enable, which all macros of a
+memory share. A macro's clock pins draw their power on every edge whether it
+is accessed or not, so these gates take the register files from 79.2 to
+40.6 mW on the workload (section 7.3). The macros keep their own enables.
+In layout each of these gates drives one 25 fF macro pin, so it is sized up
+after the clock tree is built (section 2.1).
 
 2.4 Scan
 --------
@@ -492,7 +512,8 @@ as 0 on the load bus. The intake writes on the free-running clock, and the
 sequencer reads a crossing only after the intake has finished writing it, so a
 row is never read and written in one cycle. A ring slot is busy from the
 strobe that opens its crossing until the sequencer has read its last row. Each
-wrapper's read register holds its data while the engine is stalled.
+wrapper's read register holds its data while the engine is stalled. Both
+clocks of every macro are gated by the enable of their port (section 2.3).
 
 The macros have a typical-only Liberty view. Their timing therefore carries a
 10% derate, and every figure that rests on it is an estimate.
@@ -690,9 +711,38 @@ on M5.
 --------
 
 The top has an M8 and M9 mesh over the whole die, fed at flip-chip bumps
-50 um apart on each rail. The feed points are the straps under each 16 um bump
-pad. The mesh connects through M7 to the M6 straps of each tile and through M5
-straps to the M4 power pins of the macros. The tile's own grid ends at M6.
+50 um apart on each rail. The mesh connects through M7 to the M6 straps of
+each tile, and through the register files' own M7 and M5 straps to their M4
+power pins. The tile's own grid ends at M6. The straps of the top are listed
+below, with the pitch between two straps of one net.
+
+.. table:: Top power straps
+
+   ======  ==============  =========  =========  ==============================
+   Layer   Straps          Width      Pitch      Extent
+   ======  ==============  =========  =========  ==============================
+   M1, M2  Rails           0.018 um   row        West block and spine
+   M5      Core            0.120 um   5.40 um    West block and spine
+   M5      Register files  0.216 um   1.62 um    Each file, onto its M4 bars
+   M6      Core            0.288 um   5.40 um    West block and spine
+   M7      Core            0.544 um   10.80 um   Whole die, onto the tiles' M6
+   M7      Register files  0.288 um   1.62 um    Each file, from M6 to M8
+   M8      Mesh            2.000 um   6.08 um    Whole die
+   M9      Mesh            2.000 um   6.08 um    Whole die, under the bumps
+   ======  ==============  =========  =========  ==============================
+
+The straps are placed on the tracks of their layer, so the pitches are
+rounded up to a whole number of tracks. M8 and M9 carry only power and take
+the kit's widest strap, 2 um, at its wide-metal spacing of 1 um
+(6.08 / 2 - 2 = 1.04 um), so two or three straps of each net lie under every
+16 um bump pad. The feed points are the M9 straps that lie wholly under a
+pad, written into the sign-off configuration from the placed DEF.
+
+The register files' own M7 straps carry their current straight up to M8
+instead of sideways along M6. The core's straps keep 1 um clear of each
+file's north and south edges, since the core M7 strap over the stacks was
+otherwise cut between the files into short pieces, and the piece beyond the
+last file joined nothing.
 
 7.2 Static IR drop
 ------------------
@@ -711,17 +761,42 @@ limit is divided between them as listed below.
 
 The mesh carries the current of the whole block from the bumps, while a tile's
 grid carries only its own current, fed from M7 along every M6 strap over the
-whole tile. Most of the drop is therefore in the mesh. The block is estimated
+whole tile. Most of the drop is therefore in the mesh. The block was estimated
 at about 150 mW, which is about 1.25 W/mm2 on the die of section 6.2. At the
 1.5 W/mm2 assumed before the floorplan, one feed point at each bump gave an
 estimate of about 2.7% in the mesh alone, above the top's share, so the feed
 points are taken as the straps under the whole 16 um pad.
 
+The register files draw the densest current of the die, in a column 6 to 8 um
+wide against the west edge. With their clocks gated (section 2.3) and the
+grid of section 7.1, the top draws 111.3 mW on the workload, and sign-off
+reads the drops listed below (run 019). The figures rest on the register
+files' typical-only view and are estimates.
+
+.. table:: Static drop of the top
+
+   ======  ======================  ==============================================
+   Rail    Drop                    Worst point
+   ======  ======================  ==============================================
+   VDD     1.55%, 10.9 mV          Clock buffer between the two file stacks
+   VSS     2.17%, 15.2 mV          Clock buffer beside the outer files
+   ======  ======================  ==============================================
+
+Both worst points are clock buffers beside the register files, on the rails
+of the west block. A second M5 pattern over the west block, a quarter pitch
+off the first, took the drop of an earlier routed top to 0.94% and 1.70%,
+and can be added if a change raises the drop. It is not used, because the
+top placed with it did not route (run 019).
+
 7.3 Macro power
 ---------------
 
-The static drop is computed with the power of the macros below, added to that
-of the cells from the workload.
+The static drop is computed with the power of the macros below, added to
+that of the cells from the workload. Sign-off also counts each register file
+at its own Liberty power on the workload, which its clock pins draw on every
+edge that reaches them, so the gates of section 2.3 decide most of it. The
+counted power of the files is listed in the second table (run 019, against
+run 017 before the gates).
 
 .. table:: Macro power
 
@@ -732,6 +807,22 @@ of the cells from the workload.
    ``fakeregfile_32x46``     6      0.6 mW          3.6 mW
    All macros                11                     11.1 mW
    ========================  =====  ==============  ============
+
+.. table:: Register-file power counted by sign-off
+
+   ========================  =====  ===========  ===========  ===========  ===========
+   Macro                     Count  Ungated,     Gated,       Ungated,     Gated,
+                                    each         each         all          all
+   ========================  =====  ===========  ===========  ===========  ===========
+   ``fakeregfile_128x64``    5      7.7 mW       5.0 mW       38.6 mW      24.8 mW
+   ``fakeregfile_32x46``     6      6.8 mW       2.6 mW       40.6 mW      15.8 mW
+   All macros                11                               79.2 mW      40.6 mW
+   ========================  =====  ===========  ===========  ===========  ===========
+
+The gated files still count 64% (outer) and 39% (inner) of their ungated
+power, because the outer files are read for each of the 16 rows that the
+sequencer loads in a crossing of 28 cycles, and the inner files for each
+inner hit that is broadcast.
 
 
 8 Size
