@@ -128,10 +128,11 @@ On the die of the 16-entry match queue the latest register was first clocked
 at 627.7 ps, flat at SS after routing. The tile's clock pin moved to the
 middle of its edge, its gates lost their late buffers, the broadcast
 register and each load-bus copy got a clock gate of their own, and the top's
-tree takes leaf clusters of up to 40 registers. The placement of the grid of
-section 7.1 gave the tree one level more with clusters within 60 um, so they
-now span 80 um. The latest register is clocked at 576.9 ps and the skew over
-both levels is 68.2 ps (run 019).
+tree takes leaf clusters of up to 40 registers within 60 um. On the die of
+the 32-entry queue the latest register is clocked at 556.4 ps and the skew
+over both levels is 52.1 ps (run 027). On the wider die of the 16-entry
+queue, clusters within 60 um had put it at 618.6 ps with the grid of
+section 7.1, and clusters within 80 um at 576.9 ps (run 019).
 
 The register files are clocked through their own gates (section 2.3). These
 gates are taken off the clock before the tree is built and hung on the
@@ -723,6 +724,8 @@ below, with the pitch between two straps of one net.
    ======  ==============  =========  =========  ==============================
    M1, M2  Rails           0.018 um   row        West block and spine
    M5      Core            0.120 um   5.40 um    West block and spine
+   M5      Second pattern  0.120 um   5.40 um    West block and its channel, a
+                                                 quarter pitch off the first
    M5      Register files  0.216 um   1.62 um    Each file, onto its M4 bars
    M6      Core            0.288 um   5.40 um    West block and spine
    M7      Core            0.544 um   10.80 um   Whole die, onto the tiles' M6
@@ -769,8 +772,9 @@ points are taken as the straps under the whole 16 um pad.
 
 The register files draw the densest current of the die, in a column 6 to 8 um
 wide against the west edge. With their clocks gated (section 2.3) and the
-grid of section 7.1, the top draws 111.3 mW on the workload, and sign-off
-reads the drops listed below (run 019). The figures rest on the register
+grid of section 7.1, the top draws 93.08 mW on the workload, of which the
+register files take 40.6 mW and the sixteen tiles 24.2 mW, and sign-off
+reads the drops listed below (run 027). The figures rest on the register
 files' typical-only view and are estimates.
 
 .. table:: Static drop of the top
@@ -778,15 +782,16 @@ files' typical-only view and are estimates.
    ======  ======================  ==============================================
    Rail    Drop                    Worst point
    ======  ======================  ==============================================
-   VDD     1.55%, 10.9 mV          Clock buffer between the two file stacks
-   VSS     2.17%, 15.2 mV          Clock buffer beside the outer files
+   VDD     1.14%, 7.97 mV          Lowest outer register file
+   VSS     1.91%, 13.3 mV          Lowest inner register file
    ======  ======================  ==============================================
 
-Both worst points are clock buffers beside the register files, on the rails
-of the west block. A second M5 pattern over the west block, a quarter pitch
-off the first, took the drop of an earlier routed top to 0.94% and 1.70%,
-and can be added if a change raises the drop. It is not used, because the
-top placed with it did not route (run 019).
+Both worst points are register files at the ends of the stacks, farthest
+from the bumps. A second M5 pattern over the west block and its channel, a
+quarter pitch off the first, keeps every rail there within about 2 um of a
+strap of its net. On the die of the 16-entry queue the top placed with it
+did not route, and without it read 1.55% and 2.17% (run 019); on the die of
+the 32-entry queue it routes clean (run 027).
 
 7.3 Macro power
 ---------------
