@@ -16,7 +16,11 @@ pin of the register files (run 019). The flow adds the grid of run 016, the
 spine of 96 rows (run 026), the output region at the east end with rows in
 both spine channels over the last 24 um of the core (run 020), the scan
 order along the clock tree and the hold repair without padding (run 022),
-and the register files written as empty cells in the GDS (run 025).
+and the register files written as empty cells in the GDS (run 025). Run 019
+ended on the larger die with clusters within 80 um and without the second M5
+pattern over the west block. This build kept clusters within 60 um and the
+second pattern, since on the smaller die they route clean and meet the
+insertion delay (556.4 ps) and the drop.
 
 The build folder was emptied and both levels were built on 8 threads with
 ``make layout-top``, ``make bump-sources`` (the feed points follow the M9
