@@ -713,20 +713,24 @@ def burst_crossing(rng, config, heavy, plan, inner_bin=None):
                 inner.append((b, random_outer(rng, b)))
                 wanted.append(0)
 
-        # fillers in the other tiles, two beats at most each
-        for b in rng.sample([b for b in range(BINS) if b != heavy], 8):
-            for _ in range(rng.randrange(1, 9 - len(outer[b]))):
-                for _ in range(50):
-                    candidate = random_outer(rng, b)
-                    if not any(paired(config, b, candidate, c, hit) for c, hit in inner):
-                        outer[b].append(candidate)
-                        break
-        counts = [0] * len(inner)
-        for tile, index, slot, word in crossing_rois(config, 0, outer, inner):
-            counts[index] += 1
-        if counts == wanted:
+        if fill_and_count(rng, config, heavy, outer, inner) == wanted:
             return outer, inner
     raise RuntimeError("no burst crossing for %s" % (plan,))
+
+
+def fill_and_count(rng, config, heavy, outer, inner):
+    """Unpaired outer hits in eight other tiles, then the ROIs of each inner hit."""
+    for b in rng.sample([b for b in range(BINS) if b != heavy], 8):
+        for _ in range(rng.randrange(1, 9 - len(outer[b]))):
+            for _ in range(50):
+                candidate = random_outer(rng, b)
+                if not any(paired(config, b, candidate, c, hit) for c, hit in inner):
+                    outer[b].append(candidate)
+                    break
+    counts = [0] * len(inner)
+    for tile, index, slot, word in crossing_rois(config, 0, outer, inner):
+        counts[index] += 1
+    return counts
 
 
 def burst_plan(rng, heavy_items, light=0, first=None):
@@ -939,18 +943,7 @@ def queue_crossing(rng, config, heavy, plan):
                                          rng.randrange(4))))
                 wanted.append(item)
 
-        # fillers in the other tiles, two beats at most each
-        for b in rng.sample([b for b in range(BINS) if b != heavy], 8):
-            for _ in range(rng.randrange(1, 9 - len(outer[b]))):
-                for _ in range(50):
-                    candidate = random_outer(rng, b)
-                    if not any(paired(config, b, candidate, c, hit) for c, hit in inner):
-                        outer[b].append(candidate)
-                        break
-        counts = [0] * len(inner)
-        for tile, index, slot, word in crossing_rois(config, 0, outer, inner):
-            counts[index] += 1
-        if counts == wanted:
+        if fill_and_count(rng, config, heavy, outer, inner) == wanted:
             return outer, inner
     raise RuntimeError("no queue crossing for %s" % (plan,))
 
