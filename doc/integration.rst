@@ -13,10 +13,13 @@ placed as one macro, its signal pins lie on the west, south and east edges,
 and it is supplied from flip-chip bumps through M8 and M9 straps of its own.
 The tile's views are delivered too, for timing the block flat.
 
-The figures below name the run that made them. Run 017 is the last sign-off
-of both levels. Run 021 built the hand-off views from a routed build of the
-same flow, whose final timing equals that of run 017. The design is not
-signed off (section 9).
+The figures below come from run 027, the closure build of both levels at the
+frozen RTL, unless another run is named. The tile passed sign-off in that
+run. The top passed every check of sign-off, but its verdict was a failure,
+because the list of misses that sign-off keeps still held the static drop,
+under which nothing failed any longer. That row has since been removed, but
+the top's sign-off has yet to run again, so the design is not signed off
+(section 9).
 
 
 1 Outline and pins
@@ -33,10 +36,10 @@ die. Its dimensions are listed below.
    ===========================  ==============================================
    Item                         Value
    ===========================  ==============================================
-   Die                          475.632 x 348.300 um (0.1657 mm2), origin at
+   Die                          437.616 x 316.440 um (0.1385 mm2), origin at
                                 the south-west corner
    Core                         1.08 um inside the die on every side
-   Tile ``roi_tile``            108.000 x 74.520 um, 16 copies
+   Tile ``roi_tile``            98.496 x 65.340 um, 16 copies
    Signal layers                M1 to M7 (tiles M1 to M6)
    Supply layers                M8 and M9 straps, supply pins on M9
    Obstructions                 M1 to M9 over the whole outline, except the
@@ -52,11 +55,14 @@ straps, which are the block's supply pins.
 
 .. include:: integration_pins.inc
 
-The wires of the hit streams cross the register files on M5 to M7 to reach
-the intake. The crossing, reset and scan pins lie on the south edge under
-the west block, with ``clk`` nearest the corner. The ROI stream leaves on M4
-at the east end of the spine. The tile has 618 signal pins, all on M5 along
-its south edge, which faces the spine, and its supply pins are M6 straps.
+The outer hit pins lie beside the stack of outer register files in the north
+half of the west edge, and the inner hit pins beside the inner stack in the
+south half. Their wires cross the register files on M5 to M7 to reach the
+intake. The crossing, reset and scan pins lie on the south edge under the
+west block, with ``clk`` nearest the corner. The ROI stream leaves on M4 at
+the east end of the spine, over the height of the spine and both of its
+channels. The tile has 618 signal pins, all on M5 along the edge that faces
+the spine, and its supply pins are M6 straps.
 
 
 2 Clock
@@ -64,31 +70,33 @@ its south edge, which faces the spine, and its supply pins are M6 straps.
 
 ``clk`` enters on M5 at the south edge, 1.596 um from the south-west corner.
 The block's tree runs north through the west block and east along the spine,
-with one branch to the clock pin of each tile. Every port budget (section 3)
+with one branch to the clock pin of each tile. The register files' clock
+gates hang on the nearest buffer of the tree. Every port budget (section 3)
 counts from the mean clock arrival at the block's own registers. The chip
 must therefore clock the register at the far end of each port path at that
 mean arrival, within the uncertainty of 27 ps for setup and 8 ps for hold.
 
-The clock arrival at the block's 8,219 registers and at the tile's 8,356
+The clock arrival at the block's 8,219 registers and at the tile's 6,156
 registers, each from the ``clk`` pin of its own level, is listed below for
-each corner. The mean is that
-of each register's early and late arrival, and the range runs from the
-earliest early to the latest late arrival, with the 5% derate.
+each corner. The mean is that of each register's early and late arrival, and
+the range runs from the earliest early to the latest late arrival, with the
+5% derate. The arrivals were read from the routed databases by the script
+that writes the delivered constraints (section 3.2).
 
-.. table:: Register clock arrival (run 021)
+.. table:: Register clock arrival (run 027)
 
    ======  ==========================  ==========================
    Corner  ``malabo_roi`` registers    ``roi_tile`` registers
    ======  ==========================  ==========================
-   SS      447.5 to 577.5, mean 504.8  162.2 to 216.8, mean 188.0
-   TT      341.5 to 436.5, mean 385.6  117.3 to 158.6, mean 136.0
-   FF      281.7 to 358.5, mean 318.7  92.7 to 125.9, mean 107.9
+   SS      432.8 to 556.4, mean 492.7  158.7 to 207.4, mean 182.7
+   TT      326.1 to 421.3, mean 371.1  115.1 to 150.5, mean 132.2
+   FF      265.7 to 345.8, mean 302.0  91.3 to 119.7, mean 104.9
    ======  ==========================  ==========================
 
 All values are in ps. Timed flat over both levels at SS, the latest register
-is clocked 577.3 ps after the ``clk`` pin and the skew is 75.0 ps, against
-the limits of 595 ps and 100 ps. Sign-off measured a port skew of 22.3 ps
-(run 017).
+is clocked 556.4 ps after the ``clk`` pin and the skew is 52.1 ps, against
+the limits of 595 ps and 100 ps. Sign-off measured a port skew of 27.2 ps in
+the block and 10.1 ps in the tile, against sign-off's limit of 44.6 ps.
 
 
 3 Port budgets
@@ -134,24 +142,48 @@ late arrival to an input's maximum and the early one to its minimum, while an
 output subtracts them the other way round. The arrivals used are listed
 below.
 
-.. table:: Clock arrival in the delivered constraints (run 021)
+.. table:: Clock arrival in the delivered constraints (run 027)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      465.73 and 543.50 ps    166.83 and 201.94 ps
-   TT      356.37 and 411.39 ps    126.29 and 150.74 ps
-   FF      302.23 and 346.96 ps    99.58 and 117.93 ps
+   SS      453.62 and 523.28 ps    163.62 and 198.70 ps
+   TT      338.81 and 391.95 ps    118.63 and 142.70 ps
+   FF      293.53 and 333.97 ps    92.66 and 110.31 ps
    ======  ======================  ======================
 
 Each pair gives the early and the late arrival. At SS the hit inputs of the
-block therefore have a maximum input delay of 943.50 ps and a minimum of
-465.73 ps. Every port then has the slack that sign-off gives it, except that
+block therefore have a maximum input delay of 923.28 ps and a minimum of
+453.62 ps. Every port then has the slack that sign-off gives it, except that
 an output loses the credit for the clock path that it shares with that
-register. That takes up to 38.6 ps from the block's outputs and 15.0 ps
-from the tile's (run 021). The block's worst port slack for setup at SS is
-13.5 ps with the delivered constraints, against 19.0 ps with the sign-off
-constraints, both on the flow's extraction of run 021.
+register. That takes up to 45.3 ps from the block's outputs and 8.0 ps from
+the tile's. On the flow's extraction, which the delivered parasitics carry,
+the block's worst port slack for setup at SS is 24.2 ps with the delivered
+constraints, against 45.1 ps with the sign-off constraints, both at
+``roi_data[115]``.
+
+3.3 Slack at the ports
+----------------------
+
+The block's worst paths start at its hit inputs. The slack that sign-off
+gives each level on its own extraction is listed below.
+
+.. table:: Slack in sign-off (run 027)
+
+   ============  =================================  ===============
+   Check         ``malabo_roi``                     ``roi_tile``
+   ============  =================================  ===============
+   Setup at SS   +64.6 ps, ``ohit_data[252]`` into  +35.1 ps
+                 the outer intake
+   Hold at SS    +10.9 ps, ``ohit_valid`` into the  +33.4 ps
+                 outer intake
+   Hold at FF    +0.6 ps, ``ihit_data[242]`` into   +9.6 ps
+                 the inner intake
+   ============  =================================  ===============
+
+The hit inputs therefore keep little hold margin. On the flow's extraction,
+with the delivered parasitics and constraints, ``ohit_valid`` reads -1.0 ps
+of hold slack at TT, where sign-off gives +4.1 ps (section 9).
 
 
 4 Reset
@@ -209,35 +241,45 @@ given in the Malabo-ROI interface specification, sections 5 and 10.
 ========
 
 The block has one supply, ``VDD``, and one ground, ``VSS``. M8 straps run
-east to west and M9 straps north to south, each 1.6 um wide and each rail
-repeating every 10.08 um. M7 straps carry the current down to the tiles' M6
-straps, and M5 straps down to the register files' M4 bars.
+east to west and M9 straps north to south, each 2 um wide and each rail
+repeating every 6.08 um. M7 straps carry the current down to the tiles' M6
+straps. Each register file has M5 and M7 straps of its own, 0.216 um and
+0.288 um wide every 1.62 um, which carry its current from its M4 pins up to
+the M8 straps.
 
-The static drop was computed with the chip's bumps 50.4 um apart east to
-west and 50 um apart north to south on each rail, the ``VSS`` bumps offset
-from the ``VDD`` bumps by half of that in both directions. Each bump feeds
-the M9 strap of its rail beneath it, at 70 points on each rail. The chip must
-provide feed points at least as dense. The supply figures are listed below.
+The static drop was computed with the chip's bumps 50 um apart in both
+directions on each rail, the ``VSS`` bumps offset from the ``VDD`` bumps by
+25 um in both directions. Each 16 um bump pad feeds the M9 straps of its
+rail that lie wholly beneath it. That gives 120 feed points under 54
+``VDD`` bumps and 114 under 48 ``VSS`` bumps, two or three under each pad.
+The chip must provide feed points at least as dense. The supply figures are
+listed below.
 
-.. table:: Supply
+.. table:: Supply (run 027)
 
    ====================================  =====================================
    Item                                  Value
    ====================================  =====================================
-   Power on the sign-off workload        150.5 mW at TT (run 017), an estimate
+   Power on the sign-off workload        93.08 mW at TT, an estimate
                                          (section 7)
-   Current per rail                      About 215 mA at 0.7 V
+   Power of the block's own cells        28.3 mW, of it 9.7 mW in the clock
+                                         tree
+   Power of the 16 tiles                 24.2 mW, 1.51 mW each
+   Power of the register files           40.6 mW
+   Current per rail                      About 133 mA at 0.7 V
    Drop limit                            3% per rail, 2.5% for the block's
                                          grid and 0.5% for a tile's
-   Drop in the tile                      0.12% (run 017)
-   Drop in the block's grid              10.06% on ``VDD``, 9.84% on ``VSS``
-                                         (run 017), not met
+   Drop in the tile                      0.17% on ``VDD``, 0.12% on ``VSS``
+   Drop in the block's grid              1.14% on ``VDD`` (7.97 mV), 1.91%
+                                         on ``VSS`` (13.3 mV)
    ====================================  =====================================
 
-The drop of the block's grid lies in the west block, where the register
-files' current runs sideways on thin M6 straps to the one M7 strap of each
-rail above them. A chip grid that feeds the block at these points leaves no
-share for its own drop until this is mended.
+The largest drops of the block's grid lie at the two ends of the
+register-file stacks against the west edge, on ``VDD`` at the northern
+outer file and on ``VSS`` at the southern inner file. The nearest ``VSS``
+bumps stand 37.5 um from the west and south edges, against 12.5 um for
+``VDD``, so the ``VSS`` drop is the larger. The two levels add to at most
+1.31% on ``VDD`` and 2.02% on ``VSS``, within the 3% per rail.
 
 
 6 Scan
@@ -246,25 +288,27 @@ share for its own drop until this is mended.
 Every flip-flop is a scan flip-flop, and every reset is synchronous. Each
 top chain passes one tile chain. The chains are listed below.
 
-.. table:: Scan chains (run 021)
+.. table:: Scan chains (run 027)
 
    ======  ======  ===============  =====================================
    Level   Chains  Flops a chain    Route of chain k
    ======  ======  ===============  =====================================
-   Block   32      4,182 to 4,562   ``scan_in[k]``, the head and entry
+   Block   32      3,082 to 3,462   ``scan_in[k]``, the head and entry
                                     flops, chain k mod 2 of tile k/2, the
                                     exit flop and other top flops near
                                     that tile, the tail flop,
                                     ``scan_out[k]``
-   Tile    2       4,178            ``scan_in[k]`` to ``scan_out[k]``,
+   Tile    2       3,078            ``scan_in[k]`` to ``scan_out[k]``,
                                     stitched by location
    ======  ======  ===============  =====================================
 
-The kit's scan flops have only an inverted output, so data may arrive
-inverted at ``scan_out``. In run 021 chains 0, 3, 6, 7, 8, 10, 13, 14, 16,
-18, 22, 24 and 30 invert, and neither tile chain does. The parity follows
-the stitching and can change with each layout. The project's scan shift
-check lists it for the build that it reads.
+The block's other top flops are stitched in the order of its clock tree, so
+a chain holds 4 to 384 of them besides its tile chain. The kit's scan flops
+have only an inverted output, so data may arrive inverted at ``scan_out``.
+In run 027 chains 0, 2, 6, 8, 10, 13, 14, 16, 18, 20, 21, 22, 24, 26 and 27
+invert, and neither tile chain does. The parity follows the stitching and
+can change with each layout. The project's scan shift check lists it for
+the build that it reads.
 
 The modes are listed below.
 
@@ -277,7 +321,7 @@ The modes are listed below.
    ``shift``  1            1              10 ns       Open
    =========  ===========  =============  ==========  =====================
 
-A load of the longest chain takes 45.6 us at 100 MHz. No capture mode is
+A load of the longest chain takes 34.6 us at 100 MHz. No capture mode is
 constrained, so capture with ``test_mode`` high and ``scan_en`` low is not
 timed.
 
@@ -287,16 +331,19 @@ timed.
 
 The block holds five ``fakeregfile_128x64`` (8.36 x 33.6 um) and six
 ``fakeregfile_32x46`` (6.08 x 16.8 um) of the kit, in two stacks against the
-west edge. The kit gives them an abstract LEF, a Liberty view at the typical
-corner only and no layout. The block's GDS therefore holds empty cells in
-their place, and the chip must merge their layout. Their Liberty view serves
-every corner, with a derate of 10% instead of 5%.
+west edge with their pins facing east. The outer stack spans y = 141.7 to
+315.3 um and the inner stack y = 1.3 to 108.8 um. The kit gives them an
+abstract LEF, a Liberty view at the typical corner only and no layout. The
+block's GDS therefore holds empty cells in their place, and the chip must
+merge their layout. Their Liberty view serves every corner, with a derate of
+10% instead of 5%. Each file's clock pin has a clock gate of its own, so it
+toggles only on an access.
 
 Every figure that includes the register files is an estimate: the block's
 setup and hold on paths through them, its power with the 1.5 mW and 0.6 mW
-assumed for each, and the static drop that follows from that power. The DRC
-markers of sign-off inside their outlines come from the kit's abstract,
-which is drawn in place of their layout.
+assumed for each on top of their Liberty view, and the static drop that
+follows from that power. Sign-off's DRC and LVS take them as black boxes
+with their LEF pins, so nothing inside their outlines is checked.
 
 
 8 Hand-off views
@@ -346,51 +393,69 @@ The views are built and checked from a clean checkout by::
 
 ``make views`` writes the block's LEF and timing views, and for each level
 the parasitics of each corner and the constraints of each mode and corner,
-each in a process of its own on the routed database. It took 1 min 39 s
-after sign-off (run 021). ``make views-check`` reads every view afresh
-against the routed database and took 36 s. It compares the LEF's
+each in a process of its own on the routed database. ``make views-check``
+reads every view afresh against the routed database. It compares the LEF's
 size, pins and pin shapes with the database, the Liberty pins with the LEF,
 and each port's slack through the Liberty view with the routed database. It
 also times the database with the delivered parasitics and constraints and
-compares each port's slack with that of the sign-off constraints. The
-results of run 021 are listed below.
+compares each port's slack with that of the sign-off constraints. On the
+build of run 021 the views took 1 min 39 s after sign-off and the check
+36 s.
 
-.. table:: Views check (run 021)
+Neither target was run on the build of run 027. The same scripts were run
+on its routed databases instead, with the LEF and Liberty views that its
+layout flow wrote and with the parasitics and constraints of each corner
+written to a folder outside the build. Their results are listed below.
+
+.. table:: Views check (run 027)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
    ====================================  ===================  ===================
    LEF size, pins and shapes             850 pins, equal      620 pins, equal
    Liberty pins                          848, equal to LEF    618, equal to LEF
-   Liberty view against the database,    4.6 ps               1.7 ps
-   largest gap of a port's slack
-   Delivered constraints against         0.002 ps             0.001 ps
+   Liberty view against the database,    6.3 ps at TT,        1.5 ps
+   largest gap of a port's slack         5.8 ps at SS,
+                                         4.8 ps at FF
+   Delivered constraints against         0.0001 ps            0.001 ps
    sign-off's, without shared credit
+   Items passed                          36 of 38             38 of 38
    ====================================  ===================  ===================
 
-The largest gap of the block's Liberty view lies at the outer hit inputs,
-whose nets cross the register files. There the view charges the port's
-driver with the pin's whole capacitance instead of the routed net, which
-reads up to 4.6 ps less setup slack and 4.5 ps more hold slack than the
-database. The check allows 5 ps.
+The check allows a gap of 5 ps, so the block's Liberty view fails it at SS
+and TT. The largest gaps lie at the inner hit inputs (``ihit_data[119]`` the
+worst), whose nets cross the inner register files, where the view reads up
+to 6.3 ps less setup slack and 5.7 ps more hold slack than the database. In
+run 021 the largest gap was 4.6 ps, at the outer hit inputs, where the view
+charged the port's driver with the pin's whole capacitance instead of the
+routed net.
 
 
 9 Open items
 ============
 
-This section is to be completed with the figures of the final build. The
-items below are open today, from the list of misses that sign-off keeps.
+The items below are open at run 027.
 
-* The static drop of the block's grid is 10.06% on ``VDD`` and 9.84% on
-  ``VSS``, against its share of 2.5% (run 017).
-* One pin, ``hold102028/A``, has 403.5 ps of slew at SS against the limit
-  of 320 ps (run 017).
-* The sign-off DRC finds M4 markers inside the register files' outlines,
-  which come from the kit's abstract. A check of the project stands in and
-  finds every one of them inside an outline (run 017).
-* One tile alternating early single-match bursts with late bursts takes
-  33.40 cycles a crossing against 28, as the Malabo-ROI interface
-  specification, section 9, states.
+* The top's sign-off failed only on the row of the static drop in the list
+  of misses, under which nothing failed any longer. The row has been
+  removed since, and the top's sign-off must run again.
+* In the run of the project's own checks, the engine freeze check still ran
+  the burst run, which no longer stalls the engine with the match queue of
+  32, and failed. With the queue_stalls run in its place the check passed
+  on the RTL and on both netlists of the same build, in a run of its own.
+  Every other check of the project passed.
+* The block's Liberty view misses the views check by up to 1.3 ps at SS and
+  TT (section 8.2). Neither ``make views`` nor ``make views-check`` was run
+  on the build of run 027.
+* With the delivered parasitics and constraints, ``ohit_valid`` reads
+  -1.0 ps of hold slack at TT, while sign-off, on its own extraction, gives
+  +4.1 ps there and +0.6 ps at FF on ``ihit_data[242]``.
+* The sign-off DRC ran on 282 of the 1,408 windows of the block's die and on
+  36 of the 70 windows of the tile's, and found no violation there. The
+  rest of each die was not checked.
+* The kit has no LVS deck, so sign-off traced the metal and vias of the GDS
+  to the cells' pins and extracted no device. At the top it traced the
+  tiles and the register files to their pins only.
 * The register files have no layout and a typical view only (section 7).
 * The Liberty views model ``func`` alone, and no capture mode is
   constrained.
