@@ -511,24 +511,26 @@ and its channels. The die has three kinds of region:
 
 * The west block spans the full height of the die. It holds the eleven macros
   in two stacks against the west edge with their pins facing east, and the
-  intake, the inner packer and the sequencer east of the macros. In run 017
+  intake, the inner packer and the sequencer east of the macros. In run 027
   the five outer macros stack down from the north edge of the core, from
-  y = 346.8 to 173.2 um, and the six inner macros up from its south edge,
+  y = 315.3 to 141.7 um, and the six inner macros up from its south edge,
   from y = 1.3 to 108.8 um.
 * The spine is a band of top logic across the die between tile rows 2 and 3,
   flanked by channels. Over the last 24 um of the core its rows also fill
-  both channels up to 1.08 um from the tiles, so that the east end has rows
-  over 35.1 um of height. The broadcast, stall and grant registers are
+  both channels, up to 1.08 um from the tiles in the south and 0.81 um in
+  the north, so that the east end has rows over 40.23 um of height, from
+  y = 138.24 to 178.47 um. The broadcast, stall and grant registers are
   placed at the spine's centre, the load-bus column register under the
   ``ld_*`` pins of each tile column, the column stage of the merge under its
   column, and the ROI output register and the error flags at the east end,
   across the full height of its rows, next to the ROI ports. The output
   queue's spare entries and the select that forms the output register's
   next word are left to the placer, which keeps them beside the output
-  register. In run 020 the 262 flops of the output register and the error
-  flags lie within 3.8 um of the core's east edge, and the column stages,
-  which are left to the placer, lie between x = 91 and 468 um, the median
-  of each stage east of that of the one before it.
+  register. At placement in run 027 the 262 flops of the output register
+  and the error flags lie within 3.3 um of the core's east edge, and the 82
+  broadcast, stall and grant flops within 2.6 um of the array's centre. The
+  column stages, which are left to the placer, lie between x = 98 and
+  428 um, the median of each stage east of that of the one before it.
 * The tiles form four columns and four rows east of the west block. Rows 3 and
   4 lie north of the spine in R0, and rows 1 and 2 lie south of it in MX, so
   the pins of every tile face the spine. Plain channels between tiles are at
@@ -542,17 +544,17 @@ placement repair at 58% utilization, in the shape that brings the die
 nearest 1.4:1. The west block and the spine are sized from the top's cells
 and macros at 52%. The tile of the 32-entry match queue places 3,531 um2 of
 cells and taps after scan insertion and repair, so its outline is 98.496 x
-65.340 um, which places at 57.8% (run 018). The tile of the 16-entry queue
-placed 4,452 um2 in 108.000 x 74.520 um (run 014), and around it the spine
-kept 78 rows and the west block 15.120 um, so the top region placed at 53.1%
-(run 017). Around the smaller tile those bands would hold the top at about
-58%. Widening the spine to 96 rows brings the top region to 51.7% at
-placement, and leaves 663 tracks of global-route overflow, against 2,215
-with the west block widened to 18.144 um and 84 spine rows (run 026). The
-extra rows also serve the spine's east-west wires (section 6.3).
-The rows in the spine channels over the last 24 um of the core (section
-6.1) add 2 x 7.02 x 24 = 337 um2 of rows, and the top region places at
-50.3% (run 027).
+65.340 um, which places at 57.8% (runs 018 and 027). The tile of the
+16-entry queue placed 4,452 um2 in 108.000 x 74.520 um (run 014), and around
+it the spine kept 78 rows and the west block 15.120 um, so the top region
+placed at 53.1% (run 017). Around the smaller tile those bands would hold
+the top at about 58%. Widening the spine to 96 rows brings the top region
+to 51.7% at placement, and leaves 663 tracks of global-route overflow,
+against 2,215 with the west block widened to 18.144 um and 84 spine rows
+(run 026). The extra rows also serve the spine's east-west wires (section
+6.3). The rows in the spine channels over the last 24 um of the core
+(section 6.1) add (7.02 + 7.29) x 24 = 343 um2 of rows, and the top region
+places at 50.3% (run 027).
 
 The die follows from the tile and these bands. Its width and height are
 derived below in micrometres.
@@ -573,10 +575,11 @@ derived below in micrometres.
    Die                                         437.616    316.440
    ==========================================  =========  ==========
 
-The die is 437.616 x 316.440 um, 0.1385 mm2, with an aspect of 1.38. Plain
-channels between tiles are 5.184 um between columns and 5.4 um between rows,
-within the 10 um limit. The die of the 16-entry queue was 475.632 x
-348.300 um (run 017). The register-file stacks still fit the west block.
+The die is 437.616 x 316.440 um, 0.1385 mm2, with an aspect of 1.38 (run
+027). Plain channels between tiles are 5.184 um between columns and 5.4 um
+between rows, within the 10 um limit. The die of the 16-entry queue was
+475.632 x 348.300 um (run 017). The register-file stacks still fit the west
+block.
 
 6.3 Spine wiring
 ----------------
@@ -603,8 +606,8 @@ counted below.
 These wires run on M2, M4 and M6 of the spine and its channels. M4 (48 nm
 pitch) and M6 (64 nm pitch) alone give about 36 tracks per micrometre of band
 height, so 660 wires fill a band of about 18 um completely. The spine and its
-two channels are 37.26 um high, about 1,350 tracks on M4 and M6, so these
-wires take about half of them before the power straps.
+two channels are 42.12 um high, about 1,520 tracks on M4 and M6, so these
+wires take somewhat less than half of them before the power straps.
 
 The chain of column stages holds only if synthesis keeps the OR of each
 column stage at its column. Synthesis once merged the four ORs into one gate
@@ -618,10 +621,11 @@ outputs of the spare entries and the 256 inputs of the queue crossed the
 region's west edge. That edge was the tightest place of every route from
 run 012 to run 017 (119 to 138% at global route), and the router took some
 nets round tile column 3. The output region now holds the registers alone.
-The global route of the routed top of run 020 ends with 1,015 tracks over
-the adjusted capacity, none short, 0.3% of the die above what detailed
-routing fills and 109% at the tightest place, in the west block. None of
-the overflow lies at the east end, and the router finishes with no
+The global route of the routed top of run 027 ends with 1,336 tracks over
+the adjusted capacity on 1,332 edges of its grid, none of them short. Most
+of the overflow lies in the west block between y = 80 and 120 um, at the
+north end of the inner register-file stack, which the inner hit wires
+cross, and none lies at the east end. The router finishes with no
 violation.
 
 6.4 Tile pins
@@ -633,11 +637,11 @@ the order of the data flow (``bc_*``, ``stall``, ``ld_*``, then ``rst_n`` and
 ``clk`` is at the same place on every tile, near the middle of the edge, so
 that the tile's tree starts close to its centre (run 017). At every second M5
 track (96 nm) the pins would take about 59 um of the edge, which sets the
-least tile width. On the 98.496 um edge of the tile they are placed about
-3.3 tracks apart (run 018). Rows 1
-and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one tile take
-about 40 um of the crossed tile's width at the 64 nm M7 pitch, beside the M7
-straps of the power grid.
+least tile width. On the 98.496 um edge of the tile they run from x = 1.0
+to 97.5 um, about 3.3 tracks apart, with ``clk`` at 55.8 um (run 027).
+Rows 1 and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one
+tile take about 40 um of the crossed tile's width at the 64 nm M7 pitch,
+beside the M7 straps of the power grid.
 
 6.5 Top pins
 ------------
@@ -658,10 +662,14 @@ Their edges are listed below.
    Southwest corner  ``clk``
    ================  ========================================================
 
-The hit ports cross the macros on M5 to M7 to reach the intake. The 262
-east pins are spread on M4 over the height of the spine and its channels,
-37.26 um, about three tracks apart. The rows of the output register at the
-east end cover that span but for 1.08 um at each end.
+The hit ports cross the macros on M5 to M7 to reach the intake. The outer
+hit pins run from y = 141.7 to 314.3 um beside the outer stack, and the
+inner hit pins from 2.1 to 109.1 um beside the inner stack. The 70 south
+pins run from x = 1.6 to 16.2 um, under the west block. The 262 east pins
+are spread on M4 from y = 137.2 to 179.2 um, over the height of the spine
+and its channels, 42.12 um, about 3.4 tracks apart. The rows of the output
+register at the east end cover that span but for 1.08 um at the south end
+and 0.81 um at the north end. These positions are those of run 027.
 
 6.6 Layers
 ----------
@@ -675,7 +683,9 @@ The metal layers of each level are listed below.
    ======  ====================  ============================================
    Tile    M1 to M6              Rails and straps up to M6
    Top     M1 to M7              M8 and M9 mesh, M7 straps down to the tiles,
-                                 M5 straps down to the macros
+                                 M5 and M7 straps of their own over the
+                                 macros, M5 and M6 straps under the top's
+                                 logic
    ======  ====================  ============================================
 
 In the top, the spine's east-west wires run on M2, M4 and M6, and the wires to
