@@ -962,63 +962,86 @@ the run that made it, is recorded with the runs.
 ===================
 
 The figures measured on the frozen RTL are listed below, each with the run
-that gave it. The testbench figures come from its runs in the sign-off
-command (section 10.1), and the others from the numbered runs of synthesis
-and layout. The tile holds no macro, while the timing and area of the top
-rest on the register files' typical-only Liberty view, so the top's figures
-are estimates. The tile of the 32-entry match queue has been synthesized,
-placed and routed, but judged by the sign-off command only on its slack and
-electrical checks (run 018), so the routed, flat, power and drop figures of
-run 017 are those of the tile of the 16-entry queue and of the top built
-around it.
+that gave it. Run 027 is the closure build of both levels. The testbench
+figures come from its runs in the sign-off command of run 027 (section
+10.1), and the others from the numbered runs of synthesis, layout and the
+project's checks. The tile holds no macro, while the timing, power and drop
+of the top rest on the register files' typical-only Liberty view, so the
+top's figures are estimates. In run 027 the tile passed sign-off. The top
+passed every check of it, but its verdict was a failure, because the list
+of misses still held the static drop, under which nothing failed any
+longer.
 
 .. table:: Measured figures
 
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        475.632 x 348.300 um, aspect    017
-                                               1.37, 0.1657 mm2
-   Tile width and height                       98.496 x 65.340 um              018
-   West block width                            15.120 um                       017
-   Spine height                                21.06 um (78 rows)              017
-   Spine channels                              8.1 um, north and south         017
-   Tile channels                               5.184 um between columns,       017
+   Die width and height                        437.616 x 316.440 um, aspect    027
+                                               1.38, 0.1385 mm2
+   Tile width and height                       98.496 x 65.340 um              027
+   West block width                            15.120 um                       027
+   Spine height                                25.92 um (96 rows)              027
+   Spine channels                              8.1 um, north and south, with   027
+                                               rows over the last 24 um of
+                                               the core
+   Tile channels                               5.184 um between columns,       027
                                                5.4 um between rows
-   Tile utilization, placed                    57.8%                           018
+   Tile utilization, placed                    57.8%                           027
    Top region (west block and spine), placed   50.3% with the macros           027
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
                                                slot banks
-   Tile cells, synthesized                     16,177, of them 6,156 flops     018
-   Top cells, synthesized                      22,684                          017
-   Tile scan chains                            2, each of 3,078 flops          018
-   Top scan chains                             32, each of 4 to 384 top        017
-                                               flops and one tile chain
-   Global route of the routed top              1,015 tracks over the adjusted  020
-                                               capacity, none short, 0.3% of
-                                               the die above 100%; router
+   Tile cells, synthesized                     16,177, of them 6,156 flops     027
+   Top cells, synthesized                      22,684, of them 8,219 flops,    027
+                                               besides 16 tiles and 11 macros
+   Cells, placed                               Tile 21,620, top 38,207         027
+   SLVT cells                                  None in either level            027
+   Tile scan chains                            2, each of 3,078 flops          027
+   Top scan chains                             32, each of 4 to 384 top        027
+                                               flops and one tile chain,
+                                               3,082 to 3,462 flops
+   Global route of the routed top              1,336 tracks over the adjusted  027
+                                               capacity, none short, router
                                                clean
-   Routed slack in sign-off, setup and hold    Tile +38.5 and +6.7 ps, top     017
-                                               +22.5 and +11.0 ps
-   Clock insertion delay and skew, flat        577.3 ps and 75.0 ps            017
-   Broadcast and stall paths, flat             setup +132.4 and +142.1 ps at   017
-                                               SS, hold +44.4 and +135.1 ps
+   Hold buffers of the routed top              4,469, of them 1,886 behind     027
+                                               the hit ports, 1,396 before
+                                               the register files, 743
+                                               before the output ports and
+                                               195 on shift paths
+   Routed slack in sign-off, setup at SS       Tile +35.1 and +9.6 ps, top     027
+   and hold at FF                              +64.6 and +0.6 ps
+   Port skew in sign-off                       Tile 10.1 ps, top 27.2 ps       027
+   Clock insertion delay and skew, flat        556.4 ps and 52.1 ps            027
+   Broadcast and stall paths, flat             Setup +113.4 and +193.5 ps at   027
+                                               SS, hold +72.6 and +167.4 ps
                                                at FF, all 16 tiles
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
+                                                                               (run 027)
    ``roi_latency``                             11 edges                        ``+test=workload``
    Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
                                                241 edges, 27 crossings and     ``make freeze``
-                                               690 ROIs compared, 5 engine     (run 023)
-                                               stalls over 55 edges
-   Power, sign-off workload                    Tile 2.52 mW, top 150.5 mW      017
-   Static IR drop, sign-off                    Tile 0.12%, top 10.06% VDD and  017
-                                               9.84% VSS (over its 2.5%)
+                                               690 ROIs compared, 3 engine     (run 027)
+                                               stalls over 179 edges
+   Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
+                                               edges, on the RTL and both      (run 027)
+                                               netlists
+   Coverage                                    100% of lines and branches at   027
+                                               both levels
+   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     027
+                                               top 26 of 30 and 19 of 20
+   Power, sign-off workload                    Tile 1.51 mW, top 93.08 mW      027
+   Static IR drop, sign-off                    Tile 0.17% VDD and 0.12% VSS,   027
+                                               top 1.14% VDD and 1.91% VSS
+   DRC in sign-off                             No violation in the windows     027
+                                               checked, 36 of 70 in the tile
+                                               and 282 of 1,408 in the top
    ==========================================  ==============================  ===================
 
-The placed cell counts leave out the taps.
+The placed cell counts leave out taps, fillers and decaps. The top's power
+holds 24.2 mW for the 16 tiles and 40.6 mW for the register files.
 
 
 12 RTL freeze
