@@ -263,7 +263,7 @@ listed below.
    Power on the sign-off workload        93.08 mW at TT, an estimate
                                          (section 7)
    Power of the block's own cells        28.3 mW, of it 9.7 mW in the clock
-                                         tree
+                                         network
    Power of the 16 tiles                 24.2 mW, 1.51 mW each
    Power of the register files           40.6 mW
    Current per rail                      About 133 mA at 0.7 V
@@ -276,10 +276,10 @@ listed below.
 
 The largest drops of the block's grid lie at the two ends of the
 register-file stacks against the west edge, on ``VDD`` at the northern
-outer file and on ``VSS`` at the southern inner file. The nearest ``VSS``
-bumps stand 37.5 um from the west and south edges, against 12.5 um for
-``VDD``, so the ``VSS`` drop is the larger. The two levels add to at most
-1.31% on ``VDD`` and 2.02% on ``VSS``, within the 3% per rail.
+outer file and on ``VSS`` at the southern inner file. These lie about 37 um
+from the nearest ``VDD`` bump and 44 um from the nearest ``VSS`` bump. The
+two levels add to at most 1.31% on ``VDD`` and 2.02% on ``VSS``, within the
+3% per rail.
 
 
 6 Scan
