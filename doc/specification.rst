@@ -1016,6 +1016,9 @@ longer.
    Broadcast and stall paths, flat             Setup +113.4 and +193.5 ps at   027
                                                SS, hold +72.6 and +167.4 ps
                                                at FF, all 16 tiles
+   Both levels timed flat, worst slack         Setup +26.2 ps at SS, hold      027
+                                               +6.3 ps at SS and +7.3 ps at
+                                               FF
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
