@@ -55,3 +55,6 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 019,malabo_roi,route after the ECO,synthesis of run 019,3.8,0.0,13.5,0.6,0,,46398,53.2,019_top_power.rst
 019,malabo_roi,sign-off slack and ir checks,synthesis of run 019,9.3,0.0,12.8,,,,46398,53.2,019_top_power.rst
 019,malabo_roi,flat timing of both levels,final netlists of run 019,10.2,,8.5,,,,,,019_top_power.rst
+028,roi_tile,sign-off of a clean clone,RTL at 8c56c16,35.1,0.0,9.6,,0,3887.3,21620,57.8,028_release.rst
+028,malabo_roi,sign-off of a clean clone,RTL at 8c56c16,64.6,0.0,0.6,,0,6388.2,38207,50.3,028_release.rst
+028,malabo_roi,flat timing of both levels,final netlists of run 028,26.2,,6.3,,,,,,028_release.rst
