@@ -88,10 +88,13 @@ yet is marked so.
           cycle lost while an ROI waits, for            keeps the port busy while an
           example when a stall ends, is                 ROI waits.
           never recovered.
-   DR-12  At about 1.5 W/mm2, one feed point  medium    The feed points are the straps  Sign-off ``ir``, run 017:
-          at each bump 50 um apart gives                under each 16 um bump pad, and  tile 0.12%, top 10.06% on
-          about 2.7% of drop in the top                 the 3% is split into 2.5% for   ``VDD`` against 2.5%
-          alone, over its share.                        the top and 0.5% for the tile.  (open)
+   DR-12  At about 1.5 W/mm2, one feed point  medium    The feed points are the straps  Sign-off ``ir``, run 028:
+          at each bump 50 um apart gives                under each 16 um bump pad, and  tile 0.17%, top 1.14% on
+          about 2.7% of drop in the top                 the 3% is split into 2.5% for   ``VDD`` and 1.91% on
+          alone, over its share.                        the top and 0.5% for the tile.  ``VSS`` (passed; open
+                                                        The register files' clocks are  in run 017 at 10.06%)
+                                                        gated and the grid is denser
+                                                        (runs 016, 019).
    DR-13  The size table calls the locked     low       The size table gives both       Sign-off ``size`` at both
           cell figure the ceiling, while the            figures.                        levels, run 017 (passed)
           size check allows 1.5 times that
@@ -118,11 +121,11 @@ the change. The findings are listed below.
    =====  ==================================  ========  ==============================  ===========================
    ID     Failing case                        Severity  Fix                             Covered by
    =====  ==================================  ========  ==============================  ===========================
-   DR-14  One inner hit of bin 5 pairs with   high      The match queue is 16 deep      ``+test=burst``;
-          all eight slots every crossing and            with a threshold of 14, so the  ``make bench-limits``
-          the next also pairs. With a queue             front keeps broadcasting while  (``burst_tile``)
-          of 4 and a threshold of 2 the                 the busy tile drains. One
-          stall freezes every tile, and a               pattern needs more, see below.
+   DR-14  One inner hit of bin 5 pairs with   high      The match queue is 32 deep      ``+test=burst``;
+          all eight slots every crossing and            with a threshold of 30 and      ``make bench-limits``
+          the next also pairs. With a queue             four slot banks (run 018), so   (``burst_tile`` at 28
+          of 4 and a threshold of 2 the                 the front keeps broadcasting    cycles, run 028)
+          stall freezes every tile, and a               while the busy tile drains.
           crossing takes 31 to 32 cycles
           against 28 (32 to 45 for 28 ROIs
           from one bin).
@@ -248,10 +251,10 @@ into a directed test and run on the design. The results are listed below.
           survives the reset.                                                           one two crossings after
                                                                                         alignment)
    DR-27  Legal clustered crossings need      high      Fixed with DR-14: a queue of    ``+test=burst`` (two
-          more match-queue entries than                 16 with a threshold of 14.      eight-slot hits, twelve
-          the design has, so crossings                  The interface specification     single and ten unpaired a
-          take about 31 cycles and the                  states the one pattern that is  crossing, 28 cycles)
-          ring drops whole crossings.                   not met (section 2).
+          more match-queue entries than                 32 with four slot banks, which  eight-slot hits, twelve
+          the design has, so crossings                  also meets the alternating      single and ten unpaired a
+          take about 31 cycles and the                  pattern of ``burst_tile``       crossing, 28 cycles)
+          ring drops whole crossings.                   (run 018).
    =====  ==================================  ========  ==============================  ===========================
 
 
@@ -293,11 +296,11 @@ synthesized, and both levels were placed. The findings are listed below.
           cells and taps) against 58% within
           2 points, so the floorplan check
           of continuous integration fails.
-   DR-29  The smaller tile shrinks the die    medium    Open. The top is to be planned  ``make layout-check-top``
-          that was fixed at RTL freeze from             again for the new tile, its     (21 of 22 items pass at
-          475.632 x 348.300 um to 429.0 x               bands sized from this           51c72ae)
-          318.1 um (aspect 1.35), while the             placement, and the outline
-          west block and the spine keep                 fixed anew with the reason.
+   DR-29  The smaller tile shrinks the die    medium    Fixed in dfade86: a spine of    ``make layout-check-top``
+          that was fixed at RTL freeze from             96 rows brings the top region   (21 of 22 items pass at
+          475.632 x 348.300 um to 429.0 x               to 51.7% at placement (run      51c72ae; 22 of 22 at
+          318.1 um (aspect 1.35), while the             026), and the outline is fixed  50.3% in run 027)
+          west block and the spine keep                 anew at 437.616 x 316.440 um.
           their cells, so the top region
           places at 58.9% against 52% within
           2 points and the top's floorplan
