@@ -40,8 +40,8 @@ The verdict lines of ``make signoff`` were:
 
 Both runs passed their ``record`` check against the figures that run 027
 recorded (24 of 24 items at the top). ``signoff run --release`` gave the
-same two lines on the build of run 027, whose DEFs equal these, and the
-tile's line again on this build.
+same two lines on this build, and earlier on the build of run 027, whose
+DEFs equal these.
 
 The project's own checks all passed:
 
