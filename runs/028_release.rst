@@ -25,8 +25,10 @@ checks. The routed DEFs of both levels equal those of the closure build
 (run 027) byte for byte.
 
 The commits after dfced97 up to the release tag ``v1.0`` change only
-documents, run records and the structure of the case generator, whose case
-files come out unchanged. No stage of the build and no check reads them.
+documents, run records, the structure of the case generator, whose case
+files come out unchanged, and ``signoff/pending``, which gains the row of
+the views check below. No stage of the build reads them, and the sign-off
+command leaves a row without its own key to the project.
 
 2 Sign-off
 ==========
