@@ -76,7 +76,8 @@ max = 28
 figure = "bench_roi_latency"
 max = 13
 
-# die outline fixed at RTL freeze: 475.632 x 348.300 um (1.37:1), tiles at 58%, top region at 52%
+# die outline fixed at RTL freeze (restated with the 32-entry match queue):
+# 437.616 x 316.440 um (1.38:1), tiles at 58%, top region at 52%
 [[goal]]
 figure = "die_area_um2"
-max = 165700
+max = 138480

@@ -22,7 +22,8 @@ modes = ["shift"]
 period_ns = 10.0                # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.027]
 
-# tile outline fixed at RTL freeze: 108.000 x 74.520 um at 58% utilization
+# tile outline fixed at RTL freeze (restated with the 32-entry match queue):
+# 98.496 x 65.340 um at 58% utilization
 [[goal]]
 figure = "die_area_um2"
-max = 8050
+max = 6436
