@@ -13,13 +13,16 @@ set mode_sdc  $::env(LAYOUT_MODE_SDC)
 set view_sdc  $::env(LAYOUT_VIEW_SDC)
 set slack_out $::env(LAYOUT_VIEW_SLACK)
 
+# As sign-off does, the parasitics are read before the constraints, so that
+# the reference register that a budget counts from is chosen on the routed
+# and extracted clock tree of this corner.
 set design(register_flavours) $cts(register_flavours)
 read_db $out_dir/6_final.odb
 read_timing_views
+read_spef $out_dir/6_final.spef
 set ::clock_tree_built 1
 read_constraints $mode_sdc
 set_propagated_clock [all_clocks]
-read_spef $out_dir/6_final.spef
 
 set clock [lindex [all_clocks] 0]
 set clock_name [get_name $clock]
@@ -60,67 +63,81 @@ set raw_sdc $view_sdc.raw
 write_sdc -digits 4 $raw_sdc
 
 # ----------------------------------------------------------------------------
-# Budgets as numbers
+# Budgets against their reference registers
 # ----------------------------------------------------------------------------
 
 # A port delay with a reference pin counts from that register's clock
-# arrival, the late one for an input's -max and an output's -min and the
-# early one for the others. Written as a number from the clock port, the
-# same sum reads in any timer. An output path then loses the credit for the
-# clock path that it shares with the reference register, up to 15 ps in the
-# tile and 39 ps in the top.
+# arrival, and the timer removes the pessimism of the clock path that the
+# port's path shares with that register (CRPR). Each budget is therefore
+# kept as the timer holds it, with a literal -reference_pin naming the
+# register clock pin that the project's constraints chose in this session,
+# so that any timer reads the file without a script of the project. As a
+# number from the clock port, a budget would lose that credit, up to 45 ps.
+# The header gives each reference pin's early and late arrival, which a view
+# without the register (the Liberty view) adds to the budget instead: the
+# late one to an input's -max and an output's -min, the early one to the
+# others.
 set references {}
-set resolved {}
+set kept {}
+set budgets 0
 set source [open $raw_sdc r]
 foreach line [split [read $source] "\n"] {
-    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins (\{[^{}]*\}|\S+)\] (.*)$} \
-            $line -> kind value before pin_name after]} {
-        if {[string match "# generated-by:*" $line] || [string match "# libraries:*" $line]} {
-            continue
-        }
-        lappend resolved $line
+    if {[string match "# generated-by:*" $line] || [string match "# libraries:*" $line]} {
         continue
     }
+    lappend kept $line
+    if {![regexp {^set_(input|output)_delay } $line]} {
+        continue
+    }
+    if {![regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins (\{[^{}]*\}|\S+)\] (.*)$} \
+            $line -> kind value before pin_name after]} {
+        error "a budget without a reference register: $line"
+    }
     if {[regexp -- {-clock_fall} $line]} {
-        error "a budget against the falling edge is not resolved: $line"
+        error "a budget against the falling edge: $line"
+    }
+    set options " $before $after "
+    if {![string match "* -max *" $options] && ![string match "* -min *" $options]} {
+        error "a budget without -min or -max: $line"
     }
     set pin_name [string trim $pin_name "{}"]
     set pin [get_pins $pin_name]
-    set late  [get_property $pin arrival_max_rise]
-    set early [get_property $pin arrival_min_rise]
-    set options " $before $after "
-    set side [expr {[string match "* -max *" $options] ? "max" : [string match "* -min *" $options] ? "min" : ""}]
-    switch -- $kind/$side {
-        input/max  {set number [expr {$value + $late}]}
-        input/min  {set number [expr {$value + $early}]}
-        output/max {set number [expr {$value - $early}]}
-        output/min {set number [expr {$value - $late}]}
-        default    {error "a budget without -min or -max is not resolved: $line"}
+    if {[llength $pin] != 1 || ![sta::is_clock $pin]} {
+        error "the reference of a budget is no register clock pin: $line"
     }
-    dict set references $pin_name [list $early $late]
-    lappend resolved [format "set_%s_delay %.4f %s %s" $kind $number $before $after]
+    incr budgets
+    dict set references $pin_name [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]]
 }
 close $source
 file delete $raw_sdc
 
-foreach line $resolved {
-    if {[string match "*reference_pin*" $line] || [string match "*at_mean_arrival*" $line]} {
-        error "a budget still names a reference: $line"
+foreach line $kept {
+    if {[string match "*at_mean_arrival*" $line] || [regexp {^\s*source } $line]} {
+        error "the constraints still need a script: $line"
     }
 }
 
-set level [string tolower $corner]
+# The timer's setting that the file needs, as this session has it
+if {!$::sta_crpr_enabled} {
+    error "clock reconvergence pessimism removal is off in the session that writes the constraints"
+}
+set crpr_mode $::sta_crpr_mode
+
 set output [open $view_sdc w]
-puts $output "# [file tail $view_sdc]: generated by flow/view_sdc.tcl from $mode_sdc on the routed $design(top) at $corner; port budgets resolved to numbers"
+puts $output "# [file tail $view_sdc]: generated by flow/view_sdc.tcl from $mode_sdc on the routed $design(top) at $corner; port budgets against reference registers"
+puts $output "# Read with the routed netlist, the parasitics of $corner ($design(top)_[string tolower $corner].spef) and the Liberty views of $corner."
+puts $output "# Timer setting: clock reconvergence pessimism removal on, as sign-off times (OpenSTA and OpenROAD: set sta_crpr_enabled 1, the default,"
+puts $output "# with sta_crpr_mode $crpr_mode, the default). Each port then has the routed database's slack; with it off, a port loses the clock path"
+puts $output "# that its reference register shares with the register at the port's other end."
 dict for {pin_name times} $references {
     lassign $times early late
-    puts $output [format "# Port delays count from the %s edge at its port and include the clock arrival at %s of %s (early %.2f ps, late %.2f ps)." \
-        $clock_name $corner $pin_name $early $late]
+    puts $output [format "# Reference arrival at %s: {%s} early %.4f ps, late %.4f ps from the %s edge at its port." \
+        $corner $pin_name $early $late $clock_name]
 }
 puts $output [format "# Register clock arrival at %s: %.2f to %.2f ps, mean %.2f ps over %d registers." \
     $corner $earliest $latest $mean [llength $arrivals]]
-puts $output "# Times in ps and capacitance in fF, for this corner alone."
-puts $output [join $resolved "\n"]
+puts $output "# $budgets port budgets. Times in ps and capacitance in fF, for this corner alone."
+puts $output [join $kept "\n"]
 close $output
 
 # ----------------------------------------------------------------------------

@@ -105,7 +105,9 @@ puts $figures [list annotation $unannotated $partial $unloaded [llength $loaded]
 # ----------------------------------------------------------------------------
 
 # Nothing else is sourced, so they are read as any timer reads them, and a
-# name that matches nothing stops the run.
+# name that matches nothing stops the run. The slack is taken first with
+# clock reconvergence pessimism removal on, the setting that the file's
+# header asks for, then with it off.
 read_constraints $sdc
 foreach crpr {1 0} {
     set ::sta_crpr_enabled $crpr
