@@ -11,9 +11,13 @@ set main_mode [lindex $modes 0]
 # Tolerances
 # ----------------------------------------------------------------------------
 
-# The delivered constraints are the sign-off constraints with numbers put
-# in, so their slack agrees to the rounding of four digits. A Liberty view
-# interpolates its tables, and a port's driver sees the pin's whole
+# The delivered constraints are the sign-off constraints as the timer holds
+# them, each budget against the reference register that the sign-off
+# constraints chose, so with clock reconvergence pessimism removal on, as
+# their header asks, their slack agrees to the rounding of four digits,
+# with the shared clock credit and without it. A Liberty view interpolates
+# its tables and has no reference register, so it is held to the slack
+# without the credit, within 5 ps. A port's driver sees the pin's whole
 # capacitance instead of the routed net's resistance and capacitance. That
 # took 4.6 ps on the top's outer hit inputs, whose nets cross the register
 # files, and 1.7 ps on the tile.
@@ -71,6 +75,20 @@ proc port_slack {lines kind} {
 
 proc finite {value} {
     return [expr {[string is double -strict $value] && abs($value) < 1e20}]
+}
+
+# Least slack of a slack dict on one side: {slack port}
+proc least_slack {slack side} {
+    set least Inf
+    set where ""
+    dict for {port values} $slack {
+        set value [lindex $values [expr {$side eq "max" ? 0 : 1}]]
+        if {[finite $value] && $value < $least} {
+            set least $value
+            set where $port
+        }
+    }
+    return [list $least $where]
 }
 
 # Largest gap between two slack dicts over the ports that both time, and
@@ -200,39 +218,26 @@ foreach corner $corners {
         judge [expr {[llength $annotation] >= 4 && $loaded == 0 && $partial == 0}] \
             "$label: parasitics annotate every loaded net ($unloaded unloaded drivers left out, $loaded loaded and $partial partial missing[expr {$loaded ? ", such as [lrange $annotation 4 end]" : ""}])"
 
-        # constraints: the same slack as the sign-off constraints, without
-        # the shared clock credit, and never more with it
-        lassign [compare_slack [port_slack $writer plain] [port_slack $database plain]] worst where odd
-        judge [expr {abs($worst) <= $tolerance(constraints) && [llength $odd] == 0}] \
-            [format "%s: delivered constraints give every port's sign-off slack, largest gap %.4f ps%s%s" \
-                $label $worst [expr {$where ne "" ? " at $where" : ""}] \
-                [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
-
-        set signoff   [port_slack $writer shared]
-        set delivered [port_slack $database shared]
-        set credit 0.0
-        set credit_at ""
-        set optimistic {}
-        dict for {port values} $signoff {
-            if {![dict exists $delivered $port]} {
-                continue
-            }
-            foreach want $values have [dict get $delivered $port] side {max min} {
-                if {![finite $want] || ![finite $have]} {
-                    continue
-                }
-                if {$have > $want + $tolerance(constraints)} {
-                    lappend optimistic "$port $side"
-                }
-                if {$want - $have > $credit} {
-                    set credit [expr {$want - $have}]
-                    set credit_at "$port $side"
-                }
-            }
+        # constraints: the sign-off slack of every port, with the shared
+        # clock credit as sign-off times and without it as a Liberty view
+        # times, and no port short of time
+        foreach kind {shared plain} text {
+            "every port's sign-off slack with clock reconvergence pessimism removal on"
+            "every port's slack without the shared clock credit (removal off)"
+        } {
+            lassign [compare_slack [port_slack $writer $kind] [port_slack $database $kind]] worst where odd
+            judge [expr {abs($worst) <= $tolerance(constraints) && [llength $odd] == 0}] \
+                [format "%s: delivered constraints give %s, largest gap %.4f ps%s%s" \
+                    $label $text $worst [expr {$where ne "" ? " at $where" : ""}] \
+                    [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
         }
-        judge [expr {[llength $optimistic] == 0}] \
-            [format "%s: delivered constraints never exceed sign-off slack; shared clock credit given up %.2f ps at most%s" \
-                $label $credit [expr {$credit_at ne "" ? " ($credit_at)" : ""}]]
+
+        set delivered [port_slack $database shared]
+        lassign [least_slack $delivered max] setup setup_at
+        lassign [least_slack $delivered min] hold hold_at
+        judge [expr {(![finite $setup] || $setup >= 0) && (![finite $hold] || $hold >= 0)}] \
+            [format "%s: no port short of time with the delivered views, least setup slack %+.2f ps at %s, least hold slack %+.2f ps at %s" \
+                $label $setup $setup_at $hold $hold_at]
 
         set clock [first $writer clock]
         if {[llength $clock] == 5} {
@@ -241,12 +246,12 @@ foreach corner $corners {
                 $label $earliest $latest $mean $registers]
         }
         if {$mode eq $main_mode} {
-            set main_slack $delivered
+            set main_slack [port_slack $database plain]
         }
     }
 
     # Liberty view: its pins, and every port's slack through it against the
-    # routed database in the first mode
+    # routed database's without the shared clock credit in the first mode
     judge [expr {[first $liberty corner] eq $upper}] "$upper: Liberty figures at $upper"
     set view_pins {}
     foreach line $liberty {
