@@ -177,10 +177,12 @@ signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top
 
 VIEWS_DIR := build/views
 
-# GDS, LEF, netlist, Liberty and parasitics of each corner, and constraints
-# of each mode and corner, of one level
+# GDS, LEF, netlist, the func Liberty view and parasitics of each corner,
+# and the Liberty view and constraints of each other mode and corner, of
+# one level
 views_of = $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).lef $(1).v \
 	$(foreach corner,$(LAYOUT_VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
+	$(foreach mode,$(LAYOUT_VIEW_OTHER_MODES),$(foreach corner,$(LAYOUT_VIEW_CORNERS),$(1)_$(mode)_$(corner).lib)) \
 	$(foreach mode,$(LAYOUT_VIEW_MODES),$(foreach corner,$(LAYOUT_VIEW_CORNERS),$(1)_$(mode)_$(corner).sdc)))
 
 TILE_VIEWS := $(call views_of,roi_tile)

@@ -397,6 +397,29 @@ $(LAYOUT_TOP_DIR)/malabo_roi_%.sdc $(LAYOUT_TOP_DIR)/malabo_roi_%.slack: $(LAYOU
 		LAYOUT_VIEW_SDC=$(LAYOUT_TOP_DIR)/malabo_roi_$*.sdc LAYOUT_VIEW_SLACK=$(LAYOUT_TOP_DIR)/malabo_roi_$*.slack)
 
 # ----------------------------------------------------------------------------
+# Liberty views for hand-off
+# ----------------------------------------------------------------------------
+
+# The func views are those of the sections above. A view of each other mode
+# is written in the same way, each mode and corner in a session of its own,
+# from the mode's constraints without the port drivers.
+LAYOUT_VIEW_OTHER_MODES := $(filter-out func,$(LAYOUT_VIEW_MODES))
+
+$(LAYOUT_TILE_DIR)/roi_tile_shift_%.lib: $(LAYOUT_TILE_DIR)/6_final.odb $(LAYOUT_TILE_DIR)/6_final.spef \
+		flow/view_liberty.tcl $(LAYOUT_COMMON) \
+		$(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc
+	$(call layout_run,flow/view_liberty.tcl,$(LAYOUT_TILE_DIR),8_lib_shift_$*,$(LAYOUT_TILE_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
+		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc LAYOUT_VIEW_LIB=$@)
+
+$(LAYOUT_TOP_DIR)/malabo_roi_shift_%.lib: $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
+		flow/view_liberty.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
+		$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi.sdc $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_shift.sdc
+	$(call layout_run,flow/view_liberty.tcl,$(LAYOUT_TOP_DIR),8_lib_shift_$*,$(LAYOUT_TOP_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
+		LAYOUT_MODE_SDC=$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_shift.sdc LAYOUT_VIEW_LIB=$@)
+
+# ----------------------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------------------
 

@@ -212,11 +212,14 @@ flat-timing: $(CHECKS_FLAT_DIR)/ss.txt $(CHECKS_FLAT_DIR)/ff.txt
 # Hand-off views against the routed database
 # ----------------------------------------------------------------------------
 
-# Fresh processes for each corner: the routed database with the delivered
-# parasitics and the constraints of one mode (the LEF too in the first), and
-# the Liberty view alone in a design of one instance. The judge compares
-# their figures with each other and with those written with the
-# constraints. CHECKS_VIEWS_FROM names another set of views to check.
+# Fresh processes for each corner and mode: the routed database with the
+# delivered parasitics and constraints (the LEF too in the first), read as
+# any timer reads them, with clock reconvergence pessimism removal on as
+# their header asks, and the mode's Liberty view alone in a design of one
+# instance. The judge compares their figures with each other and with the
+# routed database's slack under the project's own constraints, written
+# with the delivered ones. CHECKS_VIEWS_FROM names another set of views to
+# check, such as a copy with a fault.
 CHECKS_VIEWS_DIR     := $(CHECKS_DIR)/views
 CHECKS_VIEWS_FROM    ?= $(VIEWS_DIR)
 CHECKS_VIEWS_CORNERS ?= $(LAYOUT_VIEW_CORNERS)
@@ -243,14 +246,18 @@ define views_check_level
 				|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/database_$${mode}_$$corner.log | tail -n 5; status=1; }; \
 			lef=; \
 		done; \
-		env $(3) LAYOUT_SETTINGS=$(2) LAYOUT_CORNER=$$upper \
-			CHECK_LEF=$(CHECKS_VIEWS_FROM)/$(1)/$(1).lef \
-			CHECK_LIB=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$$corner.lib \
-			CHECK_SDC=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_func_$$corner.sdc \
-			CHECK_WRAPPER=$(CHECKS_VIEWS_DIR)/$(1)/wrapper_$$corner.v \
-			CHECK_FIGURES=$(CHECKS_VIEWS_DIR)/$(1)/liberty_$$corner.txt \
-			$(PNR) -exit scripts/views_liberty.tcl > $(CHECKS_VIEWS_DIR)/$(1)/liberty_$$corner.log 2>&1 \
-			|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/liberty_$$corner.log | tail -n 5; status=1; }; \
+		for mode in $(CHECKS_VIEWS_MODES); do \
+			lib=$(1)_$${mode}_$$corner.lib; \
+			[ $$mode != $(firstword $(CHECKS_VIEWS_MODES)) ] || lib=$(1)_$$corner.lib; \
+			env $(3) LAYOUT_SETTINGS=$(2) LAYOUT_CORNER=$$upper \
+				CHECK_LEF=$(CHECKS_VIEWS_FROM)/$(1)/$(1).lef \
+				CHECK_LIB=$(CHECKS_VIEWS_FROM)/$(1)/$$lib \
+				CHECK_SDC=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$${mode}_$$corner.sdc \
+				CHECK_WRAPPER=$(CHECKS_VIEWS_DIR)/$(1)/wrapper_$${mode}_$$corner.v \
+				CHECK_FIGURES=$(CHECKS_VIEWS_DIR)/$(1)/liberty_$${mode}_$$corner.txt \
+				$(PNR) -exit scripts/views_liberty.tcl > $(CHECKS_VIEWS_DIR)/$(1)/liberty_$${mode}_$$corner.log 2>&1 \
+				|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/liberty_$${mode}_$$corner.log | tail -n 5; status=1; }; \
+		done; \
 	done; \
 	tclsh scripts/views_judge.tcl $(1) $(CHECKS_VIEWS_DIR)/$(1) build/$(1)/layout "$(CHECKS_VIEWS_MODES)" \
 		$(CHECKS_VIEWS_CORNERS) || status=1; \

@@ -19,8 +19,8 @@ set main_mode [lindex $modes 0]
 # its tables and has no reference register, so it is held to the slack
 # without the credit, within 5 ps. A port's driver sees the pin's whole
 # capacitance instead of the routed net's resistance and capacitance. That
-# took 4.6 ps on the top's outer hit inputs, whose nets cross the register
-# files, and 1.7 ps on the tile.
+# took up to 6.3 ps on the top's inner hit inputs (run 028) and 1.5 ps on
+# the tile.
 set tolerance(constraints) 0.01
 set tolerance(view)        5.0
 set tolerance(size)        0.0005
@@ -202,7 +202,7 @@ judge [expr {[llength $obstructions] > 0}] "LEF obstructions on [join $obstructi
 
 foreach corner $corners {
     set upper   [string toupper $corner]
-    set liberty [read_lines $folder/liberty_$corner.txt]
+    set without_credit {}
 
     foreach mode $modes {
         set writer   [read_lines $layout_folder/${level}_${mode}_$corner.slack]
@@ -245,39 +245,41 @@ foreach corner $corners {
             puts [format "note  %s: register clock arrival %.1f to %.1f ps, mean %.1f ps, %d registers" \
                 $label $earliest $latest $mean $registers]
         }
-        if {$mode eq $main_mode} {
-            set main_slack [port_slack $database plain]
-        }
+        dict set without_credit $mode [port_slack $database plain]
     }
 
-    # Liberty view: its pins, and every port's slack through it against the
-    # routed database's without the shared clock credit in the first mode
-    judge [expr {[first $liberty corner] eq $upper}] "$upper: Liberty figures at $upper"
-    set view_pins {}
-    foreach line $liberty {
-        if {[lindex $line 0] eq "lib_pin"} {
-            dict set view_pins [lindex $line 1] [string toupper [lindex $line 2]]
+    # Liberty view of each mode: its pins, and every port's slack through
+    # it against the routed database's without the shared clock credit
+    foreach mode $modes {
+        set liberty [read_lines $folder/liberty_${mode}_$corner.txt]
+        set label   "$upper $mode"
+        judge [expr {[first $liberty corner] eq $upper}] "$label: Liberty figures at $upper"
+        set view_pins {}
+        foreach line $liberty {
+            if {[lindex $line 0] eq "lib_pin"} {
+                dict set view_pins [lindex $line 1] [string toupper [lindex $line 2]]
+            }
         }
-    }
-    set mismatched {}
-    set signal_pins 0
-    dict for {name entry} $lef_pins {
-        if {[lindex $entry 1] ni {SIGNAL CLOCK}} {
-            continue
+        set mismatched {}
+        set signal_pins 0
+        dict for {name entry} $lef_pins {
+            if {[lindex $entry 1] ni {SIGNAL CLOCK}} {
+                continue
+            }
+            incr signal_pins
+            if {![dict exists $view_pins $name] || [dict get $view_pins $name] ne [lindex $entry 0]} {
+                lappend mismatched $name
+            }
         }
-        incr signal_pins
-        if {![dict exists $view_pins $name] || [dict get $view_pins $name] ne [lindex $entry 0]} {
-            lappend mismatched $name
-        }
-    }
-    judge [expr {[llength $mismatched] == 0 && [dict size $view_pins] == $signal_pins}] \
-        "$upper: Liberty pins [dict size $view_pins], LEF signal pins $signal_pins, same names and directions[expr {[llength $mismatched] ? "; not so for [lrange $mismatched 0 4]" : ""}]"
+        judge [expr {[llength $mismatched] == 0 && [dict size $view_pins] == $signal_pins}] \
+            "$label: Liberty pins [dict size $view_pins], LEF signal pins $signal_pins, same names and directions[expr {[llength $mismatched] ? "; not so for [lrange $mismatched 0 4]" : ""}]"
 
-    lassign [compare_slack $main_slack [port_slack $liberty view]] worst where odd
-    judge [expr {abs($worst) <= $tolerance(view) && [llength $odd] == 0}] \
-        [format "%s: Liberty view gives each port's routed slack in %s within %.1f ps, largest gap %+.2f ps%s%s" \
-            $upper $main_mode $tolerance(view) $worst [expr {$where ne "" ? " at $where" : ""}] \
-            [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+        lassign [compare_slack [dict get $without_credit $mode] [port_slack $liberty view]] worst where odd
+        judge [expr {abs($worst) <= $tolerance(view) && [llength $odd] == 0}] \
+            [format "%s: Liberty view gives each port's routed slack within %.1f ps, largest gap %+.2f ps%s%s" \
+                $label $tolerance(view) $worst [expr {$where ne "" ? " at $where" : ""}] \
+                [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+    }
 }
 
 finish
