@@ -197,9 +197,13 @@ endef
 
 $(foreach level,roi_tile malabo_roi,$(foreach kind,gds v, \
 	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).$(kind),build/$(level)/layout/6_final.$(kind)))))
+# Liberty views from where each level's are final: the tile's as written,
+# the top's with its inputs loaded as the routed nets (flow/layout.mk)
+views_lib_from_roi_tile   := $(LAYOUT_TILE_DIR)
+views_lib_from_malabo_roi := $(LAYOUT_TOP_LOADED)
 $(foreach level,roi_tile malabo_roi, \
 	$(foreach view,$(filter-out $(level).gds $(level).v,$(notdir $(call views_of,$(level)))), \
-	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(view),build/$(level)/layout/$(view)))))
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(view),$(if $(filter %.lib,$(view)),$(views_lib_from_$(level)),build/$(level)/layout)/$(view)))))
 
 .PHONY: views
 views: $(TILE_VIEWS) $(TOP_VIEWS)

@@ -412,12 +412,36 @@ $(LAYOUT_TILE_DIR)/roi_tile_shift_%.lib: $(LAYOUT_TILE_DIR)/6_final.odb $(LAYOUT
 		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
 		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc LAYOUT_VIEW_LIB=$@)
 
-$(LAYOUT_TOP_DIR)/malabo_roi_shift_%.lib: $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
+$(LAYOUT_TOP_DIR)/malabo_roi_shift_%.lumped.lib: $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
 		flow/view_liberty.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
 		$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi.sdc $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_shift.sdc
 	$(call layout_run,flow/view_liberty.tcl,$(LAYOUT_TOP_DIR),8_lib_shift_$*,$(LAYOUT_TOP_ENV) \
 		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
 		LAYOUT_MODE_SDC=$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_shift.sdc LAYOUT_VIEW_LIB=$@)
+
+# The top's views give each input pin the capacitance that takes the port
+# driver as long as its routed net does, instead of the net's whole
+# capacitance: the driver's delay into each routed net of a corner, then
+# for that corner the views of every mode with it. The tile's views keep
+# the whole capacitance: the top is built and signed off with its func
+# views, and they give its routed slack within 1.5 ps.
+$(LAYOUT_TOP_DIR)/malabo_roi_%.drive: $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
+		flow/view_drive.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc
+	$(call layout_run,flow/view_drive.tcl,$(LAYOUT_TOP_DIR),8_drive_$*,$(LAYOUT_TOP_ENV) \
+		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) \
+		LAYOUT_DRIVER_SDC=constraints/malabo_roi.sdc LAYOUT_VIEW_DRIVE=$@)
+
+LAYOUT_TOP_LOADED := $(LAYOUT_TOP_DIR)/loaded
+
+$(LAYOUT_TOP_LOADED)/malabo_roi_%.lib $(LAYOUT_TOP_LOADED)/malabo_roi_shift_%.lib: \
+		$(LAYOUT_TOP_DIR)/malabo_roi_%.lib $(LAYOUT_TOP_DIR)/malabo_roi_shift_%.lumped.lib \
+		$(LAYOUT_TOP_DIR)/malabo_roi_%.drive flow/view_pin_load.tcl
+	@mkdir -p $(LAYOUT_TOP_LOADED)
+	$(call layout_run,flow/view_pin_load.tcl,$(LAYOUT_TOP_DIR),8_pin_load_$*,$(LAYOUT_TOP_ENV) \
+		LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_VIEW_DRIVE=$(LAYOUT_TOP_DIR)/malabo_roi_$*.drive \
+		LAYOUT_VIEW_LUMPED="$(LAYOUT_TOP_DIR)/malabo_roi_$*.lib $(LAYOUT_TOP_DIR)/malabo_roi_shift_$*.lumped.lib" \
+		LAYOUT_VIEW_LIBS="$(LAYOUT_TOP_LOADED)/malabo_roi_$*.lib $(LAYOUT_TOP_LOADED)/malabo_roi_shift_$*.lib" \
+		LAYOUT_VIEW_PROBE=$(LAYOUT_TOP_LOADED))
 
 # ----------------------------------------------------------------------------
 # Pictures

@@ -17,10 +17,11 @@ set main_mode [lindex $modes 0]
 # their header asks, their slack agrees to the rounding of four digits,
 # with the shared clock credit and without it. A Liberty view interpolates
 # its tables and has no reference register, so it is held to the slack
-# without the credit, within 5 ps. A port's driver sees the pin's whole
-# capacitance instead of the routed net's resistance and capacitance. That
-# took up to 6.3 ps on the top's inner hit inputs (run 028) and 1.5 ps on
-# the tile.
+# without the credit, within 5 ps; its input pins carry the capacitance that
+# gives the port driver the routed net's delay where the views are loaded
+# so (flow/view_pin_load.tcl), else the whole pin capacitance, which took
+# up to 6.3 ps on the top's inner hit inputs (run 028) and 1.5 ps on the
+# tile.
 set tolerance(constraints) 0.01
 set tolerance(view)        5.0
 set tolerance(size)        0.0005
