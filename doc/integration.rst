@@ -135,32 +135,55 @@ the budgets is given in the Malabo-ROI specification, section 9.2.
 -------------------------
 
 The block's constraints measure the mean clock arrival during timing. The
-delivered constraints hold numbers instead, one file for each mode and
-corner, so that any timer reads them. Each delay counts from the edge at the
-``clk`` pin and adds the clock arrival of one register near the mean, the
-late arrival to an input's maximum and the early one to its minimum, while an
-output subtracts them the other way round. The arrivals used are listed
-below.
+delivered constraints, one file for each mode and corner, hold them as the
+timer holds them once they are read on the routed database with its
+extracted parasitics: each budget counts from the clock arrival at one
+register near the mean, named by a literal ``-reference_pin`` on its clock
+pin, so that any timer reads the file without a script of the project. The
+register is the one that the block's constraints chose in that session, for
+that mode and corner. Read with the routed netlist, the parasitics of the
+same corner and the Liberty views of the corner, with the clock propagated,
+they give every port the slack of the routed database.
 
-.. table:: Clock arrival in the delivered constraints (run 027)
+The timer must remove clock reconvergence pessimism (OpenSTA and OpenROAD:
+``set sta_crpr_enabled 1``, their default, with ``sta_crpr_mode same_pin``,
+also the default), as the file's header says: a port's path shares part of
+its clock path with the reference register, and without that credit a port
+loses up to 72.4 ps in the block (``stat_err[1]`` in ``shift`` at SS) and
+8.0 ps in the tile. The header also
+gives the reference register's early and late arrival, listed below. A view
+without that register, such as the Liberty view (section 8), adds them to
+the budgets instead, the late arrival to an input's maximum and an output's
+minimum and the early one to the others, and then times the port without
+the credit.
+
+.. table:: Reference arrival in the delivered constraints (run 030, on the databases of release 1.0)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      453.62 and 523.28 ps    163.62 and 198.70 ps
-   TT      338.81 and 391.95 ps    118.63 and 142.70 ps
-   FF      293.53 and 333.97 ps    92.66 and 110.31 ps
+   SS      456.51 and 529.14 ps    165.62 and 199.75 ps
+   TT      344.65 and 397.67 ps    120.32 and 144.01 ps
+   FF      281.34 and 322.81 ps    96.00 and 113.82 ps
    ======  ======================  ======================
 
-Each pair gives the early and the late arrival. At SS the hit inputs of the
-block therefore have a maximum input delay of 923.28 ps and a minimum of
-453.62 ps. Every port then has the slack that sign-off gives it, except that
-an output loses the credit for the clock path that it shares with that
-register. That takes up to 45.3 ps from the block's outputs and 8.0 ps from
-the tile's. On the flow's extraction, which the delivered parasitics carry,
-the block's worst port slack for setup at SS is 24.2 ps with the delivered
-constraints, against 45.1 ps with the sign-off constraints, both at
-``roi_data[115]``.
+Each pair gives the early and the late arrival, the same in both modes. On
+the flow's extraction, which the delivered parasitics carry, the block's
+least port slack with the delivered views is +64.3 ps of setup at SS
+(``ohit_data[252]``) and +1.3 ps of hold at FF (``ihit_data[242]``), each
+equal to the routed database's with the block's own constraints.
+
+The views check reads the files in the layout tool's timer on the routed
+database. Read at TT by OpenROAD 26Q2 and by OpenSTA 3.1.0 on the routed
+netlist with the same parasitics, the block's ``func`` file gives every port
+within 0.4 ps of what the same timer gives with the block's own constraints,
+for which these timers pick another register near the mean. They count an
+output's budget from the reference register's late arrival for setup and
+its early one for hold, without the shared credit, and so give the
+block's outputs up to 37 ps more slack than the layout tool's timer does,
+with the delivered constraints as with the block's own; on the inputs the
+two timers agree within 3.8 ps. An input without a load (24 of the outer hit inputs) reads a
+negative slack there, from no path.
 
 3.3 Slack at the ports
 ----------------------
@@ -182,8 +205,11 @@ gives each level on its own extraction is listed below.
    ============  =================================  ===============
 
 The hit inputs therefore keep little hold margin. On the flow's extraction,
-with the delivered parasitics and constraints, ``ohit_valid`` reads -1.0 ps
-of hold slack at TT, where sign-off gives +4.1 ps (section 9).
+with the delivered parasitics and constraints and clock reconvergence
+pessimism removal on (section 3.2), ``ohit_valid`` reads +4.8 ps of hold
+slack at TT, as the routed database does with the block's own constraints.
+The constraints of release 1.0 read -1.0 ps there, since their reference
+register was chosen before the parasitics were read.
 
 
 4 Reset
@@ -370,14 +396,27 @@ level.
    ``NAME_ss.lib``, ``_tt``,       Timing view of ``func`` at SS (0.63 V,
    ``_ff``                         100 C), TT (0.70 V, 25 C) and FF (0.77 V,
                                    0 C)
+   ``NAME_shift_ss.lib``,          Timing view of ``shift`` at each corner,
+   ``_tt``, ``_ff``                library ``NAME_shift_ss`` and so on, cell
+                                   ``NAME``
    ``NAME_ss.spef``, ``_tt``,      Extracted parasitics of the level's own nets
    ``_ff``
    ``NAME_func_ss.sdc`` and the    Constraints of each mode and corner, budgets
-   other modes and corners         resolved to numbers (section 3.2)
+   other modes and corners         against reference registers (section 3.2)
    ==============================  ===============================================
 
 The timing views carry no derate, so the chip applies its 5% to them as to
-any cell. They model ``func`` alone. The kit's extraction rules hold one
+any cell. Each is written in a session of its own, one mode and one
+corner, from the routed database, its parasitics and the mode's
+constraints without the port drivers. They are timed with budgets that
+count from the ``clk`` pin, which the header of the delivered constraints
+gives (section 3.2), and they carry no credit for shared clock paths. Each
+input pin of the block's views carries the capacitance that gives the port
+driver ``BUFx4_ASAP7_75t_R`` the delay that the routed net gives it,
+rising and falling, late and early, instead of the net's whole
+capacitance, which charged the driver with up to 6 ps too much on the
+inner hit inputs. The tile's views keep the whole capacitance: the block
+is built and signed off with its ``func`` views. The kit's extraction rules hold one
 process corner, so the three parasitics files of a level carry the same
 wires. The block's parasitics cover its own nets, and a flat timing of both
 levels reads the tile's file once for each of the 16 tile instances.
@@ -391,44 +430,50 @@ The views are built and checked from a clean checkout by::
    make views
    make views-check
 
-``make views`` writes the block's LEF and timing views, and for each level
-the parasitics of each corner and the constraints of each mode and corner,
-each in a process of its own on the routed database. ``make views-check``
-reads every view afresh against the routed database. It compares the LEF's
-size, pins and pin shapes with the database, the Liberty pins with the LEF,
-and each port's slack through the Liberty view with the routed database. It
-also times the database with the delivered parasitics and constraints and
-compares each port's slack with that of the sign-off constraints. On the
-build of run 021 the views took 1 min 39 s after sign-off and the check
-36 s.
+``make views`` writes the block's LEF and timing views, the ``shift``
+timing views of both levels, and for each level the parasitics of each
+corner and the constraints of each mode and corner, each in a process of
+its own on the routed database. For the block it also measures, for each
+corner, the port driver's delay into every routed input net, and writes the
+timing views of both modes with the input capacitance that gives it.
+``make views-check`` reads every view afresh against the routed database.
+It compares the LEF's size, pins and pin shapes with the database and the
+Liberty pins with the LEF. For each mode and corner it times the database
+with the delivered parasitics and constraints alone, with clock
+reconvergence pessimism removal on as their header asks, and compares
+each port's slack with the routed database's under the block's own
+constraints, with the shared clock credit and without it, to 0.01 ps; no
+port may have negative slack. It times each mode's Liberty view in a design
+of one instance with that mode's constraints, and compares each port's
+slack with the database's without the credit, within 5 ps.
+``CHECKS_VIEWS_FROM`` points the check at another set of views, such as a
+copy with a fault.
 
-Neither target was run on the build of run 027. The same scripts were run
-on its routed databases instead, with the LEF and Liberty views that its
-layout flow wrote and with the parasitics and constraints of each corner
-written to a folder outside the build. Their results are listed below.
+Both targets were run on the routed databases of release 1.0 (run 030).
+``make views`` took about one minute and ``make views-check`` under one. Their
+results are listed below.
 
-.. table:: Views check (run 027)
+.. table:: Views check (run 030, on the databases of release 1.0)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
    ====================================  ===================  ===================
    LEF size, pins and shapes             850 pins, equal      620 pins, equal
-   Liberty pins                          848, equal to LEF    618, equal to LEF
-   Liberty view against the database,    6.3 ps at TT,        1.5 ps
-   largest gap of a port's slack         5.8 ps at SS,
-                                         4.8 ps at FF
-   Delivered constraints against         0.0001 ps            0.001 ps
-   sign-off's, without shared credit
-   Items passed                          36 of 38             38 of 38
+   Liberty pins, both modes              848, equal to LEF    618, equal to LEF
+   Delivered constraints against the     0.0001 ps            0.0000 ps
+   database, with and without credit
+   Least port slack, delivered views     +1.3 ps hold at FF   +11.6 ps hold at FF
+   Liberty view against the database,    +3.96 ps at SS,      -1.46 ps at SS,
+   largest gap of a port's slack,        +3.36 ps at TT,      -1.30 ps at TT,
+   each mode                             +3.22 ps at FF       -1.20 ps at FF
+   Items passed                          53 of 53             53 of 53
    ====================================  ===================  ===================
 
-The check allows a gap of 5 ps, so the block's Liberty view fails it at SS
-and TT. The largest gaps lie at the inner hit inputs (``ihit_data[119]`` the
-worst), whose nets cross the inner register files, where the view reads up
-to 6.3 ps less setup slack and 5.7 ps more hold slack than the database. In
-run 021 the largest gap was 4.6 ps, at the outer hit inputs, where the view
-charged the port's driver with the pin's whole capacitance instead of the
-routed net.
+The block's largest Liberty gaps lie at ``rst_n``, whose net is among the
+longest, where the view now gives up to 3.96 ps more setup slack than the
+database; with the whole capacitance it gave 6.32 ps less at the inner hit
+inputs (``ihit_data[119]``, run 028). The ``shift`` views give the same gaps
+as the ``func`` views at each port.
 
 
 9 Open items
