@@ -29,9 +29,16 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_32x46]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# Budgets count from the mean clock arrival at the registers.
+# Budgets count from the mean clock arrival at the registers. The layout
+# flow brings its own choice of reference registers (port_references.tcl).
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info commands port_reference] ne ""} {
+    set input_reference  [port_reference clk input]
+    set output_reference [port_reference clk output]
+} else {
+    set input_reference  [at_mean_arrival clk]
+    set output_reference $input_reference
+}
 
 # ----------------------------------------------------------------------------
 # Outer and inner hit streams (west edge)
@@ -40,10 +47,10 @@ set outside [at_mean_arrival clk]
 set hit_inputs  [get_ports {ohit_data[*] ohit_valid ihit_data[*] ihit_valid}]
 set hit_outputs [get_ports {ohit_ready ihit_ready}]
 
-set_input_delay  {*}$outside -max 400 $hit_inputs
-set_input_delay  {*}$outside -min   0 $hit_inputs
-set_output_delay {*}$outside -max 400 $hit_outputs
-set_output_delay {*}$outside -min   0 $hit_outputs
+set_input_delay  {*}$input_reference -max 400 $hit_inputs
+set_input_delay  {*}$input_reference -min   0 $hit_inputs
+set_output_delay {*}$output_reference -max 400 $hit_outputs
+set_output_delay {*}$output_reference -min   0 $hit_outputs
 
 # ----------------------------------------------------------------------------
 # Crossing strobe, orbit reset and reset (south edge)
@@ -51,8 +58,8 @@ set_output_delay {*}$outside -min   0 $hit_outputs
 
 set crossing_inputs [get_ports {xing_strobe orbit_rst rst_n}]
 
-set_input_delay {*}$outside -max 355 $crossing_inputs
-set_input_delay {*}$outside -min   0 $crossing_inputs
+set_input_delay {*}$input_reference -max 355 $crossing_inputs
+set_input_delay {*}$input_reference -min   0 $crossing_inputs
 
 # ----------------------------------------------------------------------------
 # ROI stream and status (east edge)
@@ -61,10 +68,10 @@ set_input_delay {*}$outside -min   0 $crossing_inputs
 set roi_inputs  [get_ports roi_ready]
 set roi_outputs [get_ports {roi_data[*] roi_valid stat_err[*]}]
 
-set_input_delay  {*}$outside -max 445 $roi_inputs
-set_input_delay  {*}$outside -min   0 $roi_inputs
-set_output_delay {*}$outside -max 445 $roi_outputs
-set_output_delay {*}$outside -min   0 $roi_outputs
+set_input_delay  {*}$input_reference -max 445 $roi_inputs
+set_input_delay  {*}$input_reference -min   0 $roi_inputs
+set_output_delay {*}$output_reference -max 445 $roi_outputs
+set_output_delay {*}$output_reference -min   0 $roi_outputs
 
 # ----------------------------------------------------------------------------
 # Scan and test (south edge)
@@ -73,7 +80,7 @@ set_output_delay {*}$outside -min   0 $roi_outputs
 set scan_inputs  [get_ports {scan_en test_mode scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$outside -max 355 $scan_inputs
-set_input_delay  {*}$outside -min   0 $scan_inputs
-set_output_delay {*}$outside -max 355 $scan_outputs
-set_output_delay {*}$outside -min   0 $scan_outputs
+set_input_delay  {*}$input_reference -max 355 $scan_inputs
+set_input_delay  {*}$input_reference -min   0 $scan_inputs
+set_output_delay {*}$output_reference -max 355 $scan_outputs
+set_output_delay {*}$output_reference -min   0 $scan_outputs

@@ -2,6 +2,10 @@
 # malabo_roi_flow.sdc    Top layout constraints, scan inputs left free
 # ============================================================================
 
+# Each port counts from a register on the harder side of the mean arrival
+# at every corner loaded, so that no port is timed more kindly than in
+# sign-off.
+source [file join [file dirname [info script]] .. flow port_references.tcl]
 source [file join [file dirname [info script]] malabo_roi.sdc]
 
 # scan_en and test_mode are constant in the functional mode and switch only in

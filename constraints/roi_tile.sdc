@@ -24,8 +24,16 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
 # The budgets share each path with the top; signoff/roi_tile.toml derives them.
+# The layout flow brings its own choice of reference registers
+# (port_references.tcl).
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info commands port_reference] ne ""} {
+    set input_reference  [port_reference clk input]
+    set output_reference [port_reference clk output]
+} else {
+    set input_reference  [at_mean_arrival clk]
+    set output_reference $input_reference
+}
 
 # ----------------------------------------------------------------------------
 # Broadcast word and stall (spine centre)
@@ -33,15 +41,15 @@ set outside [at_mean_arrival clk]
 
 set broadcast_inputs [get_ports {bc_valid bc_kind[*] bc_data[*] bc_bin[*] bc_index[*]}]
 
-set_input_delay {*}$outside -max 560 $broadcast_inputs
-set_input_delay {*}$outside -min   0 $broadcast_inputs
+set_input_delay {*}$input_reference -max 560 $broadcast_inputs
+set_input_delay {*}$input_reference -min   0 $broadcast_inputs
 
 # The top ties bin_id with tie cells beside each tile, so it arrives with the
 # delay of a short local net and not of a spine-long path.
-set_input_delay {*}$outside -max 100 [get_ports {bin_id[*]}]
-set_input_delay {*}$outside -min   0 [get_ports {bin_id[*]}]
-set_input_delay {*}$outside -max 510 [get_ports stall]
-set_input_delay {*}$outside -min   0 [get_ports stall]
+set_input_delay {*}$input_reference -max 100 [get_ports {bin_id[*]}]
+set_input_delay {*}$input_reference -min   0 [get_ports {bin_id[*]}]
+set_input_delay {*}$input_reference -max 510 [get_ports stall]
+set_input_delay {*}$input_reference -min   0 [get_ports stall]
 
 # ----------------------------------------------------------------------------
 # Load bus (column register in the spine)
@@ -49,31 +57,31 @@ set_input_delay {*}$outside -min   0 [get_ports stall]
 
 set load_inputs [get_ports {ld_valid ld_bin[*] ld_count[*] ld_hits[*]}]
 
-set_input_delay {*}$outside -max 460 $load_inputs
-set_input_delay {*}$outside -min   0 $load_inputs
+set_input_delay {*}$input_reference -max 460 $load_inputs
+set_input_delay {*}$input_reference -min   0 $load_inputs
 
 # ----------------------------------------------------------------------------
 # ROI output and merge grant
 # ----------------------------------------------------------------------------
 
-set_output_delay {*}$outside -max 535 [get_ports {roi_data[*]}]
-set_output_delay {*}$outside -min   0 [get_ports {roi_data[*]}]
+set_output_delay {*}$output_reference -max 535 [get_ports {roi_data[*]}]
+set_output_delay {*}$output_reference -min   0 [get_ports {roi_data[*]}]
 
 # roi_pop reaches roi_valid through gates, so these two budgets leave the
 # tile 144 ps for that path.
-set_input_delay  {*}$outside -max 290 [get_ports roi_pop]
-set_input_delay  {*}$outside -min   0 [get_ports roi_pop]
-set_output_delay {*}$outside -max 430 [get_ports roi_valid]
-set_output_delay {*}$outside -min   0 [get_ports roi_valid]
+set_input_delay  {*}$input_reference -max 290 [get_ports roi_pop]
+set_input_delay  {*}$input_reference -min   0 [get_ports roi_pop]
+set_output_delay {*}$output_reference -max 430 [get_ports roi_valid]
+set_output_delay {*}$output_reference -min   0 [get_ports roi_valid]
 
 # ----------------------------------------------------------------------------
 # Status flags
 # ----------------------------------------------------------------------------
 
-set_output_delay {*}$outside -max 595 [get_ports full]
-set_output_delay {*}$outside -min   0 [get_ports full]
-set_output_delay {*}$outside -max 685 [get_ports idle]
-set_output_delay {*}$outside -min   0 [get_ports idle]
+set_output_delay {*}$output_reference -max 595 [get_ports full]
+set_output_delay {*}$output_reference -min   0 [get_ports full]
+set_output_delay {*}$output_reference -max 685 [get_ports idle]
+set_output_delay {*}$output_reference -min   0 [get_ports idle]
 
 # ----------------------------------------------------------------------------
 # Reset, scan and test
@@ -84,9 +92,9 @@ set_output_delay {*}$outside -min   0 [get_ports idle]
 # of that for its clock-gate enables, whose gates are no longer clocked late.
 set control_inputs [get_ports {rst_n scan_en test_mode}]
 
-set_input_delay  {*}$outside -max 460 $control_inputs
-set_input_delay  {*}$outside -min   0 $control_inputs
-set_input_delay  {*}$outside -max 495 [get_ports {scan_in[*]}]
-set_input_delay  {*}$outside -min   0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 515 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min   0 [get_ports {scan_out[*]}]
+set_input_delay  {*}$input_reference -max 460 $control_inputs
+set_input_delay  {*}$input_reference -min   0 $control_inputs
+set_input_delay  {*}$input_reference -max 495 [get_ports {scan_in[*]}]
+set_input_delay  {*}$input_reference -min   0 [get_ports {scan_in[*]}]
+set_output_delay {*}$output_reference -max 515 [get_ports {scan_out[*]}]
+set_output_delay {*}$output_reference -min   0 [get_ports {scan_out[*]}]

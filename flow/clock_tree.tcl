@@ -85,12 +85,13 @@ puts "Clock tree: $swapped clock gates swapped to the $cts(gate_flavour) flavour
 # Constraints after the tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the mean clock arrival at the registers, which
-# the constraints find only once the tree is built.
+# Port budgets count from registers near the mean clock arrival, which the
+# constraints find only once the tree is built and its wires estimated.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 

@@ -5,9 +5,6 @@
 source [file join [file dirname [file normalize [info script]]] stage_start.tcl]
 read_db $out_dir/5_2_route.odb
 read_timing_views
-set ::clock_tree_built 1
-read_constraints $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
@@ -20,6 +17,12 @@ write_spef $out_dir/5_3_eco_input.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/5_3_eco_input.spef
 }
+
+# Port budgets count from registers near the mean clock arrival, found on
+# the extracted wires.
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -9,9 +9,6 @@ if {[info exists eco(enabled)] && $eco(enabled)} {
     read_db $out_dir/5_2_route.odb
 }
 read_timing_views
-set ::clock_tree_built 1
-read_constraints $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Fill
@@ -59,6 +56,12 @@ write_verilog -remove_cells [concat $taps(master) $route(fillers)] $out_dir/6_fi
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
 read_spef  $out_dir/6_final.spef
+
+# Port budgets count from registers near the mean clock arrival, found on
+# the extracted wires.
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 report_clock_latency -digits 1 > $report_dir/6_clock_latency.rpt
 report_clock_skew -digits 1 > $report_dir/6_clock_skew.rpt
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \

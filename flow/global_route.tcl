@@ -5,9 +5,10 @@
 source [file join [file dirname [file normalize [info script]]] stage_start.tcl]
 read_db $out_dir/4_cts.odb
 read_timing_views
-set ::clock_tree_built 1
+
+# The clocks, for the router, and budgets from the clock alone until the
+# wires are known
 read_constraints $::env(LAYOUT_SDC)
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Global route
@@ -23,6 +24,12 @@ global_route -allow_congestion -verbose \
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+
+# Port budgets count from registers near the mean clock arrival, found on
+# the global route's wires.
+set ::clock_tree_built 1
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 report_wns -digits 1
 report_worst_slack -min -digits 1
 
