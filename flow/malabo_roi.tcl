@@ -184,15 +184,37 @@ set cts(before_tree)          top_tree_before.tcl
 set cts(after_tree)           top_tree_after.tcl
 set cts(memory_clock_pins)    {rclk wclk}
 set cts(gate_clock_pin)       CLK
+set cts(gate_output_pin)      GCLK
+
+# Clock gates hung on the built tree (top_tree_after.tcl): each goes on the
+# net that clocks its sinks closest to the mean register arrival at SS less
+# its advance (ps), given the gate's own delay to its sinks at SS. The write
+# side of the register files and the intake data registers are clocked
+# early, so that their inputs meet hold without buffers. The intake's advance
+# of 36 ps at SS is about 22 ps at FF, and keeps within the port skew of
+# 44.55 ps. Late arrivals are compared with the mean through the late derate.
+set cts(clock)                clk
+set cts(late_derate)          1.05
+set cts(branch_delay)         25
+set cts(target_tolerance)     5
+set cts(branch_fanout)        8
+set cts(branch_cells)         {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set cts(memory_gate)          ICGx8DC_ASAP7_75t_L
+set cts(memory_gate_delay)    45
 set cts(memory_reach)         15
+set cts(memory_advance)       {*.read_gate.* 0 *.write_gate.* 60}
+set cts(early_registers)      {^(inner|outer)_intake\.held_data\\?\[}
+set cts(register_clock_pin)   CLK
+set cts(early_gate)           ICGx3_ASAP7_75t_L
+set cts(early_advance)        40
+set cts(tap_levels)           12
 
 # ----------------------------------------------------------------------------
 # Repair after the tree
 # ----------------------------------------------------------------------------
 
 set repair(setup_margin)      5
-set repair(hold_margin)       12
+set repair(hold_margin)       6
 set repair(hold_buffer)       BUFx2_ASAP7_75t_R
 
 # The top chains are stitched again once the tree is built, leaf by leaf.
@@ -228,5 +250,5 @@ set route(time_limit)         2400
 # in sign-off than on the flow's own extraction of the same route.
 set eco(enabled)              1
 set eco(setup_margin)         10
-set eco(hold_margin)          12
+set eco(hold_margin)          6
 set eco(slew_buffer)          BUFx6f_ASAP7_75t_R

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_tree_after.tcl    Register file clock gates hung on the register tree
+# top_tree_after.tcl    Clock gates hung on the built tree
 # ============================================================================
 
 set block [ord::get_db_block]
@@ -28,6 +28,32 @@ proc tree_nets {net} {
     return $nets
 }
 
+# A leaf net clocks flip-flops. The nets to the tiles' clock pins lie far up
+# the tree, since the tiles are clocked earlier by their own insertion delay.
+proc is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^S?DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The net that feeds the tree buffer driving this net, or the net itself at
+# the root
+proc parent_net {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} {
+        return $net
+    }
+    foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return $net
+}
+
 proc distance {iterm net} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -38,56 +64,311 @@ proc distance {iterm net} {
     return [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
 }
 
-# Each gate's clock pin joins the net of the nearest buffer in the tree that
-# its own net now carries, as a leaf register would. The gate then takes a
-# drive strength that holds the macro pin under the clock slew limit: ICGx1
-# gives about 200 ps there.
-set hung [dict create]
-foreach entry $memory_gates {
-    lassign $entry iterm net_name
-    set nearest {}
-    foreach net [tree_nets [$block findNet $net_name]] {
-        set gap [distance $iterm $net]
-        if {$nearest eq {} || $gap < [lindex $nearest 0]} {
-            set nearest [list $gap $net]
-        }
+# Late arrival of a net's driver at the slow corner, or nothing at the root
+proc driver_arrival {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
     }
-    lassign $nearest gap net
-    $iterm connect $net
-    dict lappend hung [$net getName] [list $iterm $gap]
-    set gate [$iterm getInst]
-    $gate swapMaster [[ord::get_db] findMaster $cts(memory_gate)]
-    puts [format "Clock tree: %s on %s, %.1f um from its driver" \
-        [$gate getName] [$net getName] [expr {$gap / 1000.0}]]
+    set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
 }
 
-# The engine's tree is sparse in the west block, and its nearest buffer lay
-# up to 134 um from the outer memories' read gates, which then saw 205 ps of
-# clock slew at SS. Where one gate lies further than the reach from the
-# driver of its net, all the gates of that net share a buffer at their
-# centre.
-dict for {net_name entries} $hung {
-    set far 0
-    foreach entry $entries {
-        if {[lindex $entry 1] > $cts(memory_reach) * 1000} {
-            set far 1
+# Each gate's clock pin joins the latest net, on the path from the root to
+# the leaf nearest to it, whose arrival does not put the gate's sinks later
+# than the target: the mean register arrival at SS less the advance, with the
+# gate's own delay to its sinks added. A gate that no net brings to its
+# target stays on the leaf. Where a gate lies further than the reach (um) from its
+# net's driver, all the gates of that net share a branch buffer at their
+# centre, so that the far gates see a clock slew within the limit, and the
+# buffer's delay counts in the choice. A branch buffer drives a run of at most
+# the branch fanout, so that its delay stays near the one counted.
+proc hang_gates {gates advances gate_delay master reach label} {
+    global block cts mean_arrival
+
+    set leaves [dict create]
+    set hung [dict create]
+    set targets [dict create]
+    set branches {}
+    foreach entry $gates {
+        lassign $entry iterm net_name
+        if {![dict exists $leaves $net_name]} {
+            set found {}
+            foreach net [tree_nets [$block findNet $net_name]] {
+                if {[is_leaf $net]} {
+                    lappend found $net
+                }
+            }
+            dict set leaves $net_name $found
+        }
+        set nearest {}
+        foreach net [dict get $leaves $net_name] {
+            set gap [distance $iterm $net]
+            if {$nearest eq {} || $gap < [lindex $nearest 0]} {
+                set nearest [list $gap $net]
+            }
+        }
+
+        set advance [dict get $advances [[$iterm getInst] getName]]
+        set target [expr {($mean_arrival - $advance) * $cts(late_derate)}]
+        set net [lindex $nearest 1]
+        set best {}
+        while {1} {
+            set arrival [driver_arrival $net]
+            if {$arrival eq ""} {
+                break
+            }
+            if {[distance $iterm $net] > $reach * 1000} {
+                set arrival [expr {$arrival + $cts(branch_delay)}]
+            }
+            set due [expr {$arrival + $gate_delay}]
+            set fits [expr {$due <= $target + $cts(target_tolerance)}]
+            if {$best eq {} || ($fits && (![lindex $best 0] || $due > [lindex $best 2] + $gate_delay))} {
+                set best [list $fits $net $arrival]
+            }
+            set parent [parent_net $net]
+            if {$parent eq $net} {
+                break
+            }
+            set net $parent
+        }
+        lassign $best fits net arrival
+        dict set targets $iterm [expr {$target - $gate_delay}]
+        set gap [distance $iterm $net]
+        $iterm connect $net
+        dict lappend hung [$net getName] [list $iterm $gap]
+        set gate [$iterm getInst]
+        if {$master ne ""} {
+            $gate swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts [format "Clock tree: %s gate %s on %s, %.1f um from its driver, sinks due at %.1f ps for %.1f" \
+            $label [$gate getName] [$net getName] [expr {$gap / 1000.0}] [expr {$arrival + $gate_delay}] $target]
+    }
+
+    dict for {net_name entries} $hung {
+        set far 0
+        foreach entry $entries {
+            if {[lindex $entry 1] > $reach * 1000} {
+                set far 1
+            }
+        }
+        if {!$far} {
+            continue
+        }
+
+        # Branch buffers of a net, each at the centre of a run of gates in
+        # the order of their rows
+        set placed {}
+        foreach entry $entries {
+            set iterm [lindex $entry 0]
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            lappend placed [list $pin_y $pin_x $iterm]
+        }
+        set placed [lsort -real -index 0 $placed]
+        set runs [expr {([llength $placed] + $cts(branch_fanout) - 1) / $cts(branch_fanout)}]
+        set size [expr {([llength $placed] + $runs - 1) / $runs}]
+        for {set first 0} {$first < [llength $placed]} {incr first $size} {
+            set run [lrange $placed $first [expr {$first + $size - 1}]]
+            set loads {}
+            set x 0
+            set y 0
+            foreach item $run {
+                lassign $item pin_y pin_x iterm
+                lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] \
+                    -filter "name == [[$iterm getMTerm] getName]"]
+                set x [expr {$x + $pin_x / 1000.0 / [llength $run]}]
+                set y [expr {$y + $pin_y / 1000.0 / [llength $run]}]
+            }
+            set buffer [insert_buffer -buffer_cell $cts(root) -load_pins $loads -location [list $x $y] \
+                -buffer_name ${label}_clock_buffer -net_name ${label}_clock_net]
+            lappend branches [list $buffer $loads [dict get $targets [lindex $run 0 2]]]
+            puts [format "Clock tree: %d %s gates of %s on a buffer at (%.1f, %.1f)" \
+                [llength $run] $label $net_name $x $y]
         }
     }
-    if {!$far} {
+
+    # Each branch buffer takes the size that brings its gates' clock pins
+    # closest to their target, which the choice of net meets only to within
+    # a level of the tree.
+    estimate_parasitics -placement
+    foreach branch $branches {
+        lassign $branch buffer loads target
+        set inst [$block findInst [get_full_name $buffer]]
+        set best [best_master $inst $cts(branch_cells) $loads $target]
+        puts [format "Clock tree: %s %s, gate clock pins at %.1f ps for %.1f" \
+            [$inst getName] [lindex $best 1] [lindex $best 2] $target]
+    }
+}
+
+# Average late arrival at a list of pins
+proc mean_pin_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# The master, of those given, that brings the pins' late arrival closest to
+# the target, left on the instance: {miss master arrival}
+proc best_master {inst masters pins target} {
+    set best {}
+    foreach master $masters {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set arrival [mean_pin_arrival $pins]
+        if {$best eq {} || abs($arrival - $target) < [lindex $best 0]} {
+            set best [list [expr {abs($arrival - $target)}] $master $arrival]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    return $best
+}
+
+# Arrivals of the built tree at the slow corner
+set ::clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set mean_arrival [mean_clock_arrival [lindex $cts(clock) 0] SS]
+puts [format "Clock tree: mean register arrival %.1f ps at SS" $mean_arrival]
+
+# Register files
+# A register file's write clock at the end of a leaf came about 30 ps (FF)
+# after the flops that write it, against the file's hold time of 50 ps, and
+# its inputs took 1,396 hold buffers. Its write gate hangs higher up the tree.
+# Setup into the files at SS has over 130 ps to give. ICGx1 gave about 200 ps
+# of clock slew at a macro's 25 fF pin, so the gate is the strong one.
+set advances [dict create]
+foreach entry $memory_gates {
+    set gate [[[lindex $entry 0] getInst] getName]
+    foreach {pattern advance} $cts(memory_advance) {
+        if {[string match $pattern $gate]} {
+            dict set advances $gate $advance
+        }
+    }
+    if {![dict exists $advances $gate]} {
+        error "register file gate $gate has no advance"
+    }
+}
+hang_gates $memory_gates $advances $cts(memory_gate_delay) $cts(memory_gate) $cts(memory_reach) memory
+
+# Intake data registers
+# The intake data gates hang on a net of their own, whose root buffer sits
+# at their centre, and the tree builder builds a tree for that net alone.
+# Each gate drives its six registers without a tree of its own, at a size
+# that keeps their clock slew low where they lie apart.
+# The root is then tapped from the leaf nearest to it or a tree net above
+# it, and takes the size, that clocks the registers closest to the advance
+# before the mean, within the port skew. The hit ports then meet hold at a
+# minimum input delay of 0 without buffers.
+set x 0
+set y 0
+set sinks {}
+foreach entry $early_gates {
+    set iterm [lindex $entry 0]
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set x [expr {$x + $pin_x / [llength $early_gates]}]
+    set y [expr {$y + $pin_y / [llength $early_gates]}]
+    foreach load [[[[$iterm getInst] findITerm $cts(gate_output_pin)] getNet] getITerms] {
+        if {[$load isInputSignal]} {
+            lappend sinks [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+        }
+    }
+}
+set x [expr {round($x)}]
+set y [expr {round($y)}]
+
+set intake_net [odb::dbNet_create $block intake_clock_net]
+$intake_net setSigType CLOCK
+set root [odb::dbInst_create $block [[ord::get_db] findMaster $cts(root)] intake_clock_root]
+$root setLocation $x $y
+$root setPlacementStatus PLACED
+foreach iterm [$root getITerms] {
+    if {[$iterm isOutputSignal]} {
+        $iterm connect $intake_net
+    } elseif {[$iterm isInputSignal]} {
+        set root_input $iterm
+    }
+}
+foreach entry $early_gates {
+    set iterm [lindex $entry 0]
+    $iterm connect $intake_net
+    [$iterm getInst] swapMaster [[ord::get_db] findMaster $cts(early_gate)]
+}
+
+# first tap: the leaf nearest to the root
+set nearest {}
+foreach net [tree_nets [$block findNet [lindex $early_gates 0 1]]] {
+    if {![is_leaf $net]} {
         continue
     }
-    set loads {}
-    set x 0
-    set y 0
-    foreach entry $entries {
-        set iterm [lindex $entry 0]
-        lappend loads [get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"]
-        lassign [$iterm getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x / 1000.0 / [llength $entries]}]
-        set y [expr {$y + $pin_y / 1000.0 / [llength $entries]}]
+    set gap [distance $root_input $net]
+    if {$nearest eq {} || $gap < [lindex $nearest 0]} {
+        set nearest [list $gap $net]
     }
-    insert_buffer -buffer_cell $cts(root) -load_pins $loads -location [list $x $y] \
-        -buffer_name memory_clock_buffer -net_name memory_clock_net
-    puts [format "Clock tree: %d register file clock gates of %s on a buffer at (%.1f, %.1f)" \
-        [llength $entries] $net_name $x $y]
 }
+set tap_nets [list [lindex $nearest 1]]
+for {set level 0} {$level < $cts(tap_levels)} {incr level} {
+    set parent [parent_net [lindex $tap_nets end]]
+    if {$parent eq [lindex $tap_nets end]} {
+        break
+    }
+    lappend tap_nets $parent
+}
+$root_input connect [lindex $tap_nets 0]
+
+clock_tree_synthesis -clk_nets [$intake_net getName] \
+    -buf_list $cts(buffers) \
+    -root_buf $cts(root) \
+    {*}$cts(router_options)
+set_propagated_clock [all_clocks]
+
+set target [expr {($mean_arrival - $cts(early_advance)) * $cts(late_derate)}]
+set best {}
+foreach net $tap_nets {
+    $root_input disconnect
+    $root_input connect $net
+    estimate_parasitics -placement
+    set found [best_master $root $cts(branch_cells) $sinks $target]
+    puts [format "Clock tree: intake root on %s as %s, registers at %.1f ps" \
+        [$net getName] [lindex $found 1] [lindex $found 2]]
+    if {$best eq {} || [lindex $found 0] < [lindex $best 0]} {
+        set best [concat $found [list $net]]
+    }
+}
+lassign $best miss master arrival net
+$root_input disconnect
+$root_input connect $net
+$root swapMaster [[ord::get_db] findMaster $master]
+estimate_parasitics -placement
+
+# The tree's levels lie 30 to 50 ps apart at SS. Where the tap is early,
+# buffers in front of the root take up the rest, each kept only if it
+# brings the registers closer to the target.
+set delays 0
+while {$arrival < $target - $cts(target_tolerance)} {
+    set root_pin [get_pins [$root getName]/[[$root_input getMTerm] getName]]
+    set delay [insert_buffer -buffer_cell $cts(root) -load_pins $root_pin \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name intake_clock_delay -net_name intake_clock_delay_net]
+    set delay_inst [$block findInst [get_full_name $delay]]
+    estimate_parasitics -placement
+    set found [best_master $delay_inst $cts(branch_cells) $sinks $target]
+    if {[lindex $found 0] >= abs($arrival - $target)} {
+        set delay_net [$root_input getNet]
+        $root_input disconnect
+        $root_input connect $net
+        odb::dbInst_destroy $delay_inst
+        odb::dbNet_destroy $delay_net
+        estimate_parasitics -placement
+        break
+    }
+    set arrival [lindex $found 2]
+    set net [$root_input getNet]
+    incr delays
+    puts [format "Clock tree: intake delay buffer %s %s, registers at %.1f ps" \
+        [$delay_inst getName] [lindex $found 1] $arrival]
+}
+set late [lmap pin $sinks {get_property $pin arrival_max_rise}]
+puts [format "Clock tree: %d intake data gates on a tree of their own, root %s at (%.1f, %.1f) on %s, registers %.1f to %.1f ps for %.1f" \
+    [llength $early_gates] $master [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$net getName] \
+    [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late] $target]
