@@ -206,7 +206,9 @@ set cts(memory_advance)       {*.read_gate.* 0 *.write_gate.* 60}
 set cts(early_registers)      {^(inner|outer)_intake\.held_data\\?\[}
 set cts(register_clock_pin)   CLK
 set cts(early_gate)           ICGx3_ASAP7_75t_L
-set cts(early_advance)        40
+set cts(early_span)           20
+set cts(early_buffer)         BUFx4_ASAP7_75t_L
+set cts(early_advance)        36
 set cts(tap_levels)           12
 
 # ----------------------------------------------------------------------------

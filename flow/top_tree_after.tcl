@@ -295,7 +295,40 @@ foreach entry $early_gates {
     [$iterm getInst] swapMaster [[ord::get_db] findMaster $cts(early_gate)]
 }
 
-# first tap: the leaf nearest to the root
+# A gate whose registers lie far apart drives them through a buffer at
+# their centre, which keeps their clock slew within the limit. The header
+# registers of a beat are placed beside the logic that reads them, up to
+# 60 um from the others of their gate.
+set spread 0
+foreach entry $early_gates {
+    set gated [[[lindex $entry 0] getInst] findITerm $cts(gate_output_pin)]
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach load [[$gated getNet] getITerms] {
+        if {![$load isInputSignal]} {
+            continue
+        }
+        lassign [$load getAvgXY] found pin_x pin_y
+        lappend xs [expr {$pin_x / 1000.0}]
+        lappend ys [expr {$pin_y / 1000.0}]
+        lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+    }
+    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    if {$span <= $cts(early_span)} {
+        continue
+    }
+    insert_buffer -buffer_cell $cts(early_buffer) -load_pins $loads \
+        -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]] \
+        -buffer_name intake_spread_buffer -net_name intake_spread_net
+    incr spread
+}
+puts "Clock tree: $spread intake data gates drive their registers through a buffer"
+
+# Taps: the leaf nearest to the root and the nets above it. The root takes
+# the latest tap and the size that do not clock the registers later than the
+# target.
 set nearest {}
 foreach net [tree_nets [$block findNet [lindex $early_gates 0 1]]] {
     if {![is_leaf $net]} {
@@ -331,11 +364,12 @@ foreach net $tap_nets {
     set found [best_master $root $cts(branch_cells) $sinks $target]
     puts [format "Clock tree: intake root on %s as %s, registers at %.1f ps" \
         [$net getName] [lindex $found 1] [lindex $found 2]]
-    if {$best eq {} || [lindex $found 0] < [lindex $best 0]} {
-        set best [concat $found [list $net]]
+    set fits [expr {[lindex $found 2] <= $target + $cts(target_tolerance)}]
+    if {$best eq {} || ($fits && ![lindex $best 0]) || ($fits == [lindex $best 0] && [lindex $found 0] < [lindex $best 1])} {
+        set best [concat [list $fits] $found [list $net]]
     }
 }
-lassign $best miss master arrival net
+lassign $best fits miss master arrival net
 $root_input disconnect
 $root_input connect $net
 $root swapMaster [[ord::get_db] findMaster $master]
