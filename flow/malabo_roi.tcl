@@ -187,12 +187,14 @@ set cts(gate_clock_pin)       CLK
 set cts(gate_output_pin)      GCLK
 
 # Clock gates hung on the built tree (top_tree_after.tcl): each goes on the
-# net that clocks its sinks closest to the mean register arrival at SS less
-# its advance (ps), given the gate's own delay to its sinks at SS. The write
-# side of the register files and the intake data registers are clocked
-# early, so that their inputs meet hold without buffers. The intake's advance
-# of 36 ps at SS is about 22 ps at FF, and keeps within the port skew of
-# 44.55 ps. Late arrivals are compared with the mean through the late derate.
+# latest net that clocks its sinks no later than the mean register arrival
+# at SS less its advance (ps), given the gate's own delay to its sinks at
+# SS. The write side of the register files and the intake data registers
+# are clocked early, so that their inputs need fewer hold buffers. The
+# intake's advance of 36 ps at SS is about 22 ps at FF. Advances of 40 ps
+# and more broke the skew of 100 ps across both levels or the port skew of
+# 44.55 ps (run 029). Late arrivals are compared with the mean through the
+# late derate.
 set cts(clock)                clk
 set cts(late_derate)          1.05
 set cts(branch_delay)         25
@@ -204,7 +206,6 @@ set cts(memory_gate_delay)    45
 set cts(memory_reach)         15
 set cts(memory_advance)       {*.read_gate.* 0 *.write_gate.* 60}
 set cts(early_registers)      {^(inner|outer)_intake\.held_data\\?\[}
-set cts(register_clock_pin)   CLK
 set cts(early_gate)           ICGx3_ASAP7_75t_L
 set cts(early_span)           20
 set cts(early_buffer)         BUFx4_ASAP7_75t_L

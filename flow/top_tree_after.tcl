@@ -254,12 +254,10 @@ hang_gates $memory_gates $advances $cts(memory_gate_delay) $cts(memory_gate) $ct
 # Intake data registers
 # The intake data gates hang on a net of their own, whose root buffer sits
 # at their centre, and the tree builder builds a tree for that net alone.
-# Each gate drives its six registers without a tree of its own, at a size
-# that keeps their clock slew low where they lie apart.
-# The root is then tapped from the leaf nearest to it or a tree net above
-# it, and takes the size, that clocks the registers closest to the advance
-# before the mean, within the port skew. The hit ports then meet hold at a
-# minimum input delay of 0 without buffers.
+# Each gate drives its six registers without a tree of its own. The root is
+# then tapped from the tree so that the registers are clocked the advance
+# before the mean, which takes hold buffers off the hit ports. The skew of
+# 100 ps across both levels and the port skew bound the advance (run 029).
 set x 0
 set y 0
 set sinks {}
