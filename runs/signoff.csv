@@ -9,18 +9,18 @@ malabo_roi,bench_rois,690
 malabo_roi,bench_stall_edges,241
 malabo_roi,bench_stalls,198
 malabo_roi,bench_tile_burst_cycles_per_crossing,28
-malabo_roi,cell_area_um2,6388.21
+malabo_roi,cell_area_um2,6118.86
 malabo_roi,core_area_um2,136855
 malabo_roi,die_area_um2,138479
 malabo_roi,excepted_endpoints,0
 malabo_roi,exceptions,4
-malabo_roi,hold_slack_ns,0.000628
+malabo_roi,hold_slack_ns,0.006961
 malabo_roi,period_ns,0.891
-malabo_roi,power_mw,93.0776
-malabo_roi,setup_slack_ns,0.064578
+malabo_roi,power_mw,92.1063
+malabo_roi,setup_slack_ns,0.057959
 malabo_roi,synth_cells,22684
 malabo_roi,timed_endpoints,48936
-malabo_roi,wire_length_um,1.15283e+06
+malabo_roi,wire_length_um,1.1496e+06
 roi_tile,bench_burst_cycles_per_crossing,27.12
 roi_tile,bench_crossings,27
 roi_tile,bench_cycles_per_crossing,28
@@ -31,15 +31,15 @@ roi_tile,bench_rois,690
 roi_tile,bench_stall_edges,241
 roi_tile,bench_stalls,198
 roi_tile,bench_tile_burst_cycles_per_crossing,28
-roi_tile,cell_area_um2,3887.32
+roi_tile,cell_area_um2,3871.92
 roi_tile,core_area_um2,6086.51
 roi_tile,die_area_um2,6435.73
 roi_tile,excepted_endpoints,0
 roi_tile,exceptions,4
-roi_tile,hold_slack_ns,0.009584
+roi_tile,hold_slack_ns,0.009986
 roi_tile,period_ns,0.891
-roi_tile,power_mw,1.51001
-roi_tile,setup_slack_ns,0.035085
+roi_tile,power_mw,1.49476
+roi_tile,setup_slack_ns,0.029058
 roi_tile,synth_cells,16177
 roi_tile,timed_endpoints,25240
-roi_tile,wire_length_um,116952
+roi_tile,wire_length_um,116430
