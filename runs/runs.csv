@@ -61,3 +61,6 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 029,malabo_roi,route after the ECO (flow's own extraction),RTL at 8c56c16,48.7,0.0,7.5,,0,,,,029_top_clock_tree.rst
 029,roi_tile,sign-off of the tile with the flow's new references,RTL at 8c56c16,29.1,0.0,10.0,,0,3871.9,21386,,029_top_clock_tree.rst
 029,malabo_roi,sign-off slack clocks power and ir checks,RTL at 8c56c16,58.0,0.0,7.0,,,6118.9,36078,,029_top_clock_tree.rst
+031,roi_tile,sign-off of a clean clone,RTL at 8c56c16,29.1,0.0,10.0,,0,3871.9,21386,57.8,031_release.rst
+031,malabo_roi,sign-off of a clean clone,RTL at 8c56c16,58.0,0.0,7.0,,0,6118.9,36078,50.4,031_release.rst
+031,malabo_roi,flat timing of both levels,final netlists of run 031,20.5,,-1.3,,,,,,031_release.rst
