@@ -13,13 +13,13 @@ placed as one macro, its signal pins lie on the west, south and east edges,
 and it is supplied from flip-chip bumps through M8 and M9 straps of its own.
 The tile's views are delivered too, for timing the block flat.
 
-The figures below come from run 027, the closure build of both levels at the
-frozen RTL, unless another run is named. The tile passed sign-off in that
-run. The top passed every check of sign-off, but its verdict was a failure,
-because the list of misses that sign-off keeps still held the static drop,
-under which nothing failed any longer. That row has since been removed, but
-the top's sign-off has yet to run again, so the design is not signed off
-(section 9).
+The figures below come from run 031, the release build of release 1.1 at
+commit 1d92e2a, unless another run is named. Both levels of that build pass
+sign-off (SIGNOFF PASS) and the project's own checks. Release 1.1 keeps the
+RTL, the outline and the port budgets of release 1.0, and differs from it in
+the block's clock tree (section 2), in the register that the layout flow
+counts each port budget from (section 3.2) and in the hand-off views
+(section 8).
 
 
 1 Outline and pins
@@ -70,33 +70,48 @@ the spine, and its supply pins are M6 straps.
 
 ``clk`` enters on M5 at the south edge, 1.596 um from the south-west corner.
 The block's tree runs north through the west block and east along the spine,
-with one branch to the clock pin of each tile. The register files' clock
-gates hang on the nearest buffer of the tree. Every port budget (section 3)
+with one branch to the clock pin of each tile. Every port budget (section 3)
 counts from the mean clock arrival at the block's own registers. The chip
 must therefore clock the register at the far end of each port path at that
 mean arrival, within the uncertainty of 27 ps for setup and 8 ps for hold.
 
-The clock arrival at the block's 8,219 registers and at the tile's 6,156
-registers, each from the ``clk`` pin of its own level, is listed below for
-each corner. The mean is that of each register's early and late arrival, and
-the range runs from the earliest early to the latest late arrival, with the
-5% derate. The arrivals were read from the routed databases by the script
-that writes the delivered constraints (section 3.2).
+Two groups of registers are clocked ahead of the mean on purpose, so that
+their inputs need fewer hold buffers. The register files' write gates hang
+on the latest net of the tree that clocks them no later than 60 ps (SS)
+before the mean, and the read gates stay on their leaf. The data registers
+of the hit inputs (``held_data`` of the outer and inner intake, 488 flops
+behind 82 clock gates) have a tree of their own, tapped so that they are
+clocked no later than 36 ps (SS) before the mean. The valid and header
+registers of the intake stay on the main tree, since their setup from the
+hit ports is tight. The intake registers are port registers, so their
+advance stays within the port skew that sign-off allows (5% of the period,
+44.55 ps). The Malabo-ROI specification, section 2.1, gives the bounds of
+these advances.
 
-.. table:: Register clock arrival (run 027)
+The clock arrival at the block's 8,219 registers and at the tile's
+6,156 registers, each from the ``clk`` pin of its own level, is listed
+below for each corner. The mean is that of each register's early and late
+arrival, and the range runs from the earliest early to the latest late
+arrival, with the 5% derate. The arrivals were read from the routed
+databases by the script that writes the delivered constraints (section 3.2).
+
+.. table:: Register clock arrival (run 031)
 
    ======  ==========================  ==========================
    Corner  ``malabo_roi`` registers    ``roi_tile`` registers
    ======  ==========================  ==========================
-   SS      432.8 to 556.4, mean 492.7  158.7 to 207.4, mean 182.7
-   TT      326.1 to 421.3, mean 371.1  115.1 to 150.5, mean 132.2
-   FF      265.7 to 345.8, mean 302.0  91.3 to 119.7, mean 104.9
+   SS      403.2 to 555.2, mean 467.7  159.4 to 208.5, mean 183.3
+   TT      307.6 to 412.7, mean 351.8  115.4 to 151.6, mean 132.7
+   FF      251.8 to 337.0, mean 286.8  91.6 to 120.7, mean 105.4
    ======  ==========================  ==========================
 
 All values are in ps. Timed flat over both levels at SS, the latest register
-is clocked 556.4 ps after the ``clk`` pin and the skew is 52.1 ps, against
-the limits of 595 ps and 100 ps. Sign-off measured a port skew of 27.2 ps in
-the block and 10.1 ps in the tile, against sign-off's limit of 44.6 ps.
+is clocked 555.0 ps after the ``clk`` pin and the skew is 83.7 ps, against
+the limits of 595 ps and 100 ps. Sign-off measured a port skew of 32.2 ps
+in the block (``inner_pack.write_data[32]``) and 9.5 ps in the tile at SS,
+against its limit of 44.55 ps, and a clock slew of 45.4 ps in the block at
+TT, against 60 ps. In release 1.0 the skew over both levels was 52.1 ps and
+the block's port skew 27.2 ps (run 028).
 
 
 3 Port budgets
@@ -145,71 +160,83 @@ that mode and corner. Read with the routed netlist, the parasitics of the
 same corner and the Liberty views of the corner, with the clock propagated,
 they give every port the slack of the routed database.
 
+The layout flow times the slow and fast corners in one session, where no
+one register lies at both means. From release 1.1 on it counts each port
+from a register on the side of both means that the port's critical checks
+find harder, an input's no earlier than the slow mean and no later than the
+fast one and an output's the other way round, so that the flow times no
+port more kindly than sign-off. In release 1.0 it took the register nearest
+the mean, and timed the hit inputs about 11 ps more kindly than sign-off.
+Sign-off and the delivered constraints keep the register nearest the mean
+of each corner.
+
 The timer must remove clock reconvergence pessimism (OpenSTA and OpenROAD:
 ``set sta_crpr_enabled 1``, their default, with ``sta_crpr_mode same_pin``,
-also the default), as the file's header says: a port's path shares part of
+also the default), as the file's header says. A port's path shares part of
 its clock path with the reference register, and without that credit a port
-loses up to 72.4 ps in the block (``stat_err[1]`` in ``shift`` at SS) and
-8.0 ps in the tile. The header also
-gives the reference register's early and late arrival, listed below. A view
+loses up to 37.4 ps in the block (``ohit_ready``, setup at SS) and 24.1 ps
+in the tile (``roi_data[217]``, hold at TT), as the views check's slack
+with and without the credit shows in run 031. The header also gives the
+reference register's early and late arrival, listed below. A view
 without that register, such as the Liberty view (section 8), adds them to
 the budgets instead, the late arrival to an input's maximum and an output's
 minimum and the early one to the others, and then times the port without
 the credit.
 
-.. table:: Reference arrival in the delivered constraints (run 030, on the databases of release 1.0)
+.. table:: Reference arrival in the delivered constraints (run 031)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      456.51 and 529.14 ps    165.62 and 199.75 ps
-   TT      344.65 and 397.67 ps    120.32 and 144.01 ps
-   FF      281.34 and 322.81 ps    96.00 and 113.82 ps
+   SS      434.48 and 501.14 ps    166.20 and 200.31 ps
+   TT      326.32 and 377.46 ps    120.62 and 144.71 ps
+   FF      267.05 and 306.69 ps    96.59 and 114.22 ps
    ======  ======================  ======================
 
-Each pair gives the early and the late arrival, the same in both modes. On
-the flow's extraction, which the delivered parasitics carry, the block's
-least port slack with the delivered views is +64.3 ps of setup at SS
-(``ohit_data[252]``) and +1.3 ps of hold at FF (``ihit_data[242]``), each
-equal to the routed database's with the block's own constraints.
+Each pair gives the early and the late arrival, the same in both modes.
 
 The views check reads the files in the layout tool's timer on the routed
-database. Read at TT by OpenROAD 26Q2 and by OpenSTA 3.1.0 on the routed
-netlist with the same parasitics, the block's ``func`` file gives every port
+database. In run 030, on the routed databases of release 1.0, the block's
+``func`` file at TT was also read by OpenROAD 26Q2 and by OpenSTA 3.1.0 on
+the routed netlist with the same parasitics. It gave every port
 within 0.4 ps of what the same timer gives with the block's own constraints,
 for which these timers pick another register near the mean. They count an
 output's budget from the reference register's late arrival for setup and
 its early one for hold, without the shared credit, and so give the
 block's outputs up to 37 ps more slack than the layout tool's timer does,
 with the delivered constraints as with the block's own; on the inputs the
-two timers agree within 3.8 ps. An input without a load (24 of the outer hit inputs) reads a
-negative slack there, from no path.
+two timers agree within 3.8 ps. An input without a load (24 of the outer
+hit inputs) reads a negative slack there, from no path. This reading was not
+repeated on the databases of run 031.
 
 3.3 Slack at the ports
 ----------------------
 
-The block's worst paths start at its hit inputs. The slack that sign-off
-gives each level on its own extraction is listed below.
+The least port slack of each level with the delivered views is listed below
+for each corner, in ``func``. It is read on the flow's extraction, which the
+delivered parasitics carry, and equals the routed database's under the
+block's own constraints.
 
-.. table:: Slack in sign-off (run 027)
+.. table:: Least port slack with the delivered views (run 031)
 
-   ============  =================================  ===============
-   Check         ``malabo_roi``                     ``roi_tile``
-   ============  =================================  ===============
-   Setup at SS   +64.6 ps, ``ohit_data[252]`` into  +35.1 ps
-                 the outer intake
-   Hold at SS    +10.9 ps, ``ohit_valid`` into the  +33.4 ps
-                 outer intake
-   Hold at FF    +0.6 ps, ``ihit_data[242]`` into   +9.6 ps
-                 the inner intake
-   ============  =================================  ===============
+   ======  =====  ================================  ===========================
+   Corner  Check  ``malabo_roi``                    ``roi_tile``
+   ======  =====  ================================  ===========================
+   SS      Setup  +49.74 ps, ``roi_ready``          +14.74 ps, ``roi_pop``
+   SS      Hold   +12.60 ps, ``ohit_data[255]``     +34.01 ps, ``roi_pop``
+   TT      Setup  +153.58 ps, ``roi_ready``         +55.60 ps, ``roi_pop``
+   TT      Hold   +9.42 ps, ``ohit_data[255]``      +19.76 ps, ``roi_pop``
+   FF      Setup  +213.38 ps, ``roi_ready``         +79.05 ps, ``roi_valid``
+   FF      Hold   +7.96 ps, ``ihit_data[105]``      +12.82 ps, ``roi_pop``
+   ======  =====  ================================  ===========================
 
-The hit inputs therefore keep little hold margin. On the flow's extraction,
-with the delivered parasitics and constraints and clock reconvergence
-pessimism removal on (section 3.2), ``ohit_valid`` reads +4.8 ps of hold
-slack at TT, as the routed database does with the block's own constraints.
-The constraints of release 1.0 read -1.0 ps there, since their reference
-register was chosen before the parasitics were read.
+Sign-off, on its own extraction, gives the block's least setup slack at SS
+as +58.0 ps, also from ``roi_ready``. Its least hold slack lies inside the
+block, +14.3 ps at SS and +10.6 ps at TT from the early intake data
+registers into ``outer_write``, and +7.0 ps at FF into a scan input of the
+merge. The tile's least slack in sign-off is +29.1 ps of setup at SS and
++10.0 ps of hold at FF. In release 1.0 the block's least hold slack in
+sign-off was +0.6 ps at FF, on ``ihit_data[242]`` (run 028).
 
 
 4 Reset
@@ -281,30 +308,30 @@ rail that lie wholly beneath it. That gives 120 feed points under 54
 The chip must provide feed points at least as dense. The supply figures are
 listed below.
 
-.. table:: Supply (run 027)
+.. table:: Supply (run 031)
 
    ====================================  =====================================
    Item                                  Value
    ====================================  =====================================
-   Power on the sign-off workload        93.08 mW at TT, an estimate
+   Power on the sign-off workload        92.11 mW at TT, an estimate
                                          (section 7)
-   Power of the block's own cells        28.3 mW, of it 9.7 mW in the clock
+   Power of the block's own cells        27.5 mW, of it 9.6 mW in the clock
                                          network
-   Power of the 16 tiles                 24.2 mW, 1.51 mW each
-   Power of the register files           40.6 mW
-   Current per rail                      About 133 mA at 0.7 V
+   Power of the 16 tiles                 23.9 mW, 1.495 mW each
+   Power of the register files           40.7 mW
+   Current per rail                      About 132 mA at 0.7 V
    Drop limit                            3% per rail, 2.5% for the block's
                                          grid and 0.5% for a tile's
    Drop in the tile                      0.17% on ``VDD``, 0.12% on ``VSS``
-   Drop in the block's grid              1.14% on ``VDD`` (7.97 mV), 1.91%
-                                         on ``VSS`` (13.3 mV)
+   Drop in the block's grid              1.14% on ``VDD`` (7.97 mV), 1.89%
+                                         on ``VSS`` (13.2 mV)
    ====================================  =====================================
 
 The largest drops of the block's grid lie at the two ends of the
 register-file stacks against the west edge, on ``VDD`` at the northern
 outer file and on ``VSS`` at the southern inner file. These lie about 37 um
 from the nearest ``VDD`` bump and 44 um from the nearest ``VSS`` bump. The
-two levels add to at most 1.31% on ``VDD`` and 2.02% on ``VSS``, within the
+two levels add to at most 1.31% on ``VDD`` and 2.01% on ``VSS``, within the
 3% per rail.
 
 
@@ -314,7 +341,7 @@ two levels add to at most 1.31% on ``VDD`` and 2.02% on ``VSS``, within the
 Every flip-flop is a scan flip-flop, and every reset is synchronous. Each
 top chain passes one tile chain. The chains are listed below.
 
-.. table:: Scan chains (run 027)
+.. table:: Scan chains (run 031)
 
    ======  ======  ===============  =====================================
    Level   Chains  Flops a chain    Route of chain k
@@ -331,7 +358,7 @@ top chain passes one tile chain. The chains are listed below.
 The block's other top flops are stitched in the order of its clock tree, so
 a chain holds 4 to 384 of them besides its tile chain. The kit's scan flops
 have only an inverted output, so data may arrive inverted at ``scan_out``.
-In run 027 chains 0, 2, 6, 8, 10, 13, 14, 16, 18, 20, 21, 22, 24, 26 and 27
+In run 031 chains 0, 2, 6, 8, 10, 13, 14, 16, 18, 20, 21, 22, 24, 26 and 27
 invert, and neither tile chain does. The parity follows the stitching and
 can change with each layout. The project's scan shift check lists it for
 the build that it reads.
@@ -449,58 +476,78 @@ slack with the database's without the credit, within 5 ps.
 ``CHECKS_VIEWS_FROM`` points the check at another set of views, such as a
 copy with a fault.
 
-Both targets were run on the routed databases of release 1.0 (run 030).
-``make views`` took about one minute and ``make views-check`` under one. Their
-results are listed below.
+Both targets were run on the routed databases of run 031. ``make views``
+took 105 s and ``make views-check`` 28 s. Their results are listed
+below.
 
-.. table:: Views check (run 030, on the databases of release 1.0)
+.. table:: Views check (run 031)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
    ====================================  ===================  ===================
    LEF size, pins and shapes             850 pins, equal      620 pins, equal
    Liberty pins, both modes              848, equal to LEF    618, equal to LEF
-   Delivered constraints against the     0.0001 ps            0.0000 ps
+   Delivered constraints against the     0.0000 ps            0.0000 ps
    database, with and without credit
-   Least port slack, delivered views     +1.3 ps hold at FF   +11.6 ps hold at FF
-   Liberty view against the database,    +3.96 ps at SS,      -1.46 ps at SS,
-   largest gap of a port's slack,        +3.36 ps at TT,      -1.30 ps at TT,
-   each mode                             +3.22 ps at FF       -1.20 ps at FF
+   Least port slack, delivered views     +7.96 ps hold at FF  +12.82 ps hold at FF
+   Liberty view against the database,    +3.78 ps at SS,      -1.50 ps at SS,
+   largest gap of a port's slack,        +3.37 ps at TT,      -1.33 ps at TT,
+   each mode                             +3.04 ps at FF       -1.23 ps at FF
    Items passed                          53 of 53             53 of 53
    ====================================  ===================  ===================
 
-The block's largest Liberty gaps lie at ``rst_n``, whose net is among the
-longest, where the view now gives up to 3.96 ps more setup slack than the
-database; with the whole capacitance it gave 6.32 ps less at the inner hit
-inputs (``ihit_data[119]``, run 028). The ``shift`` views give the same gaps
-as the ``func`` views at each port.
+The block's largest Liberty gaps lie at the inner hit inputs
+(``ihit_data[248]`` at SS, ``ihit_data[249]`` at TT and FF), where the view
+gives up to 3.78 ps more setup slack than the database. The tile's lie at
+its outputs (``scan_out`` and ``roi_data[237]``), where the view gives up
+to 1.50 ps less. The ``shift`` views give the same gaps as the ``func``
+views at each port.
 
 
 9 Open items
 ============
 
-The items below are open at run 027.
+The items below are open in release 1.1.
 
-* The top's sign-off failed only on the row of the static drop in the list
-  of misses, under which nothing failed any longer. The row has been
-  removed since, and the top's sign-off must run again.
-* In the run of the project's own checks, the engine freeze check still ran
-  the burst run, which no longer stalls the engine with the match queue of
-  32, and failed. With the queue_stalls run in its place the check passed
-  on the RTL and on both netlists of the same build, in a run of its own.
-  Every other check of the project passed.
-* The block's Liberty view misses the views check by up to 1.3 ps at SS and
-  TT (section 8.2). Neither ``make views`` nor ``make views-check`` was run
-  on the build of run 027.
-* With the delivered parasitics and constraints, ``ohit_valid`` reads
-  -1.0 ps of hold slack at TT, while sign-off, on its own extraction, gives
-  +4.1 ps there and +0.6 ps at FF on ``ihit_data[242]``.
-* The sign-off DRC ran on 282 of the 1,408 windows of the block's die and on
-  36 of the 70 windows of the tile's, and found no violation there. The
+* The hit ports still take 1,544 hold buffers (run 031), against 1,886 in
+  release 1.0. A hit port meets hold at its minimum input delay of 0
+  without padding only where its intake register is clocked about 22 ps
+  (FF) before the mean, and for the spread of the intake registers that
+  lies beyond both limits of their advance, the port skew of 44.55 ps and
+  the skew of 100 ps over both levels (the Malabo-ROI specification,
+  section 2.1).
+* Timed flat over both levels, the worst hold slack at FF is -1.3 ps
+  (run 031), against +7.3 ps in release 1.0 (run 028), on three hit ports
+  into the intake data registers (``ihit_data[105]``, ``ohit_data[255]``
+  and ``ihit_data[117]``). The flat timing counts the port budgets from the
+  mean clock arrival of the registers of both levels. Sign-off times the
+  block with the tile's Liberty views, counts from the mean of the block's
+  own registers, and gives +7.0 ps. Timed flat in a chip, these three
+  ports can read up to 1.3 ps short of hold.
+* Read by OpenROAD 26Q2 and OpenSTA 3.1.0 instead of the layout tool's
+  timer, the delivered constraints gave the block's outputs up to 37 ps
+  more slack than the layout tool's timer does (section 3.2). This was
+  measured in run 030 on the databases of release 1.0 and not again on
+  those of run 031.
+* The sign-off DRC ran on 282 of the 1,408 windows of the block's die and
+  on 36 of the 70 windows of the tile's, and found no violation there. The
   rest of each die was not checked.
 * The kit has no LVS deck, so sign-off traced the metal and vias of the GDS
   to the cells' pins and extracted no device. At the top it traced the
   tiles and the register files to their pins only.
 * The register files have no layout and a typical view only (section 7).
-* The Liberty views model ``func`` alone, and no capture mode is
-  constrained.
+* No capture mode is constrained, and no timing view models one.
+
+The items below were open in release 1.0 and are closed in release 1.1.
+
+* The block's least hold slack in sign-off was +0.6 ps at FF, on
+  ``ihit_data[242]`` (run 028), because the layout flow timed the hit ports
+  about 11 ps more kindly than sign-off. It is +7.0 ps in run 031.
+* The block's Liberty views missed the routed port slack by up to 6.32 ps
+  (run 028). They came within 3.96 ps in run 030 and within 3.78 ps in
+  run 031.
+* The delivered constraints lost the shared clock credit, so
+  ``ohit_valid`` read -1.05 ps of hold at TT against +4.79 ps on the routed
+  database (run 030). They now give every port the routed slack.
+* The Liberty views modelled ``func`` alone. Views of ``shift`` are
+  delivered since run 030.

@@ -130,18 +130,92 @@ middle of its edge, its gates lost their late buffers, the broadcast
 register and each load-bus copy got a clock gate of their own, and the top's
 tree takes leaf clusters of up to 40 registers within 60 um. On the die of
 the 32-entry queue the latest register is clocked at 556.4 ps and the skew
-over both levels is 52.1 ps (run 027). On the wider die of the 16-entry
-queue, clusters within 60 um had put it at 618.6 ps with the grid of
-section 7.1, and clusters within 80 um at 576.9 ps (run 019).
+over both levels is 52.1 ps in release 1.0 (run 027). With the early
+clocks below, release 1.1 clocks it at 555.0 ps with a skew of 83.7 ps
+(run 031). On the wider die of the 16-entry queue, clusters within 60 um
+had put it at 618.6 ps with the grid of section 7.1, and clusters within
+80 um at 576.9 ps (run 019).
 
-The register files are clocked through their own gates (section 2.3). These
-gates are taken off the clock before the tree is built and hung on the
-nearest buffer of the register tree afterwards, since the tree builder would
-otherwise put the macros on a tree of their own, clocked well before the
-flops. Each gate is then sized to ICGx8DC, because ICGx1 would drive the
-25 fF macro pin with about 200 ps of slew. The engine's tree is sparse in the
-west block, so the gates of a tree net whose buffer lies more than 15 um
-from one of them share a buffer at their centre.
+The register files are clocked through their own gates (section 2.3), and
+the data registers of the hit inputs in the intake (``held_data`` of the
+outer and inner intake, 488 flops) through 82 gates of five or six
+registers each. Both kinds of gate are taken off the clock before the tree
+is built and hung on it afterwards. The tree builder would otherwise put the
+macros on a tree of their own, clocked well before the flops, and put two
+levels of buffers under each intake gate, balanced against the rest, which
+clocked the intake registers up to 14 ps (FF) after the mean, so that every
+hit port needed hold buffers.
+
+Once the tree is built, its arrivals at SS are read, and each register-file
+gate joins the latest net, on the path from the root to the leaf nearest
+it, that clocks its sinks no later than a target, counting the gate's own
+delay. A write gate's target is 60 ps (SS) before the mean register
+arrival, so that the file's write inputs, launched by flops at about the
+mean, meet its hold time of 50 ps with few buffers. Setup into the files has
+over 130 ps to give at SS. The read gates stay on their leaf. In release 1.0
+every gate hung on the nearest buffer of the tree, so a file's write clock
+came about 30 ps (FF) after the flops that write it (run 027).
+
+Each gate is sized to ICGx8DC, because ICGx1 would drive the 25 fF macro
+pin with about 200 ps of slew. The tree is sparse in the west block, so
+where a gate lies more than 15 um from its net's driver, the gates of that
+net share branch buffers at their centre, at most eight to a buffer, each
+sized to bring its gates nearest their target.
+
+The intake gates hang on a net of their own, whose root buffer sits at
+their centre, and the tree builder builds a tree for that net alone. A gate
+whose registers lie more than 20 um apart drives them through a buffer. The
+root is tapped from the leaf of the main tree nearest it or from a net up
+to 12 levels above that leaf. It takes the latest tap and the size that
+clock the data registers no later than 36 ps (SS) before the mean, with
+buffers in front of it where the tap is early. The valid and header
+registers of the intake (``held``, ``present`` and ``capture``) stay on the
+main tree, because their setup from the hit ports is tight.
+
+Two limits bound the advance of the intake registers. They are port
+registers, so they must lie within the port skew that sign-off allows, 5%
+of the period (44.55 ps). The advance also widens the skew over both
+levels, whose latest register lies at 555.0 ps flat at SS (run 031), and
+that skew must stay within 100 ps. A trial at 40 ps left 0.4 ps of the
+skew, and one at 36 ps without the buffers for far registers gave 62.4 ps of
+clock slew at TT, over the limit of 60 ps (run 029). At 36 ps sign-off
+measures a port skew of 32.2 ps at SS and a clock slew of 45.4 ps at TT, and
+the flat check a skew of 83.7 ps (run 031). In sign-off's extraction the
+intake data registers stand 2 to 20 ps (13 ps on average) before the mean
+at SS and 4 ps before it on average at FF, since the routed branch is about
+20 ps slower than the tree stage's estimate (run 029).
+
+A hit port has a minimum input delay of 0. With the 5% derate on about
+290 ps of clock path, such a port meets hold without padding only where its
+intake register is clocked about 22 ps (FF) before the mean, and for the
+spread of the intake registers that lies beyond both limits. The hit ports
+therefore keep some hold buffers. The flow's hold repair keeps a margin of
+6 ps, where release 1.0 kept 12 ps, since the flow no longer times the
+ports more kindly than sign-off (the Malabo-ROI integration notes, section
+3.2). The hold buffers of the routed top are listed below by class, as
+``make hold-buffers`` counts them.
+
+.. table:: Hold buffers of the routed top
+
+   ======================  ===============  ===============
+   Class                   Release 1.0      Release 1.1
+                           (run 027)        (run 031)
+   ======================  ===============  ===============
+   Scan shift              195              221
+   Hit ports               1,886            1,544
+   Other input ports       2                11
+   Register file inputs    1,396            27
+   Merge columns           5                0
+   Output ports            743              59
+   Tile inputs             0                0
+   Other                   242              1,047
+   In all                  4,469            2,909
+   ======================  ===============  ===============
+
+The class of other buffers grew because the intake data registers now
+launch earlier into ``outer_write``, ``inner_pack`` and ``configuration``.
+The buffers of release 1.0 were counted in run 027, whose routed DEFs the
+release build of run 028 repeats byte for byte.
 
 2.2 Paths between the levels
 ----------------------------
@@ -1058,24 +1132,22 @@ the run that made it, is recorded with the runs.
 ===================
 
 The figures measured on the frozen RTL are listed below, each with the run
-that gave it. Run 027 is the closure build of both levels. The testbench
-figures come from its runs in the sign-off command of run 027 (section
-10.1), and the others from the numbered runs of synthesis, layout and the
-project's checks. The tile holds no macro, while the timing, power and drop
-of the top rest on the register files' typical-only Liberty view, so the
-top's figures are estimates. In run 027 the tile passed sign-off. The top
-passed every check of it, but its verdict was a failure, because the list
-of misses still held the static drop, under which nothing failed any
-longer.
+that gave it. Run 031 is the release build of release 1.1, a clean build at
+commit 1d92e2a, and both of its levels pass sign-off with every check of the
+project. The testbench figures come from its runs in the sign-off command of
+run 031 (section 10.1), and the others from the numbered runs of synthesis,
+layout and the project's checks. The tile holds no macro, while the timing,
+power and drop of the top rest on the register files' typical-only Liberty
+view, so the top's figures are estimates.
 
 .. table:: Measured figures
 
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        437.616 x 316.440 um, aspect    027
+   Die width and height                        437.616 x 316.440 um, aspect    031
                                                1.38, 0.1385 mm2
-   Tile width and height                       98.496 x 65.340 um              027
+   Tile width and height                       98.496 x 65.340 um              031
    West block width                            15.120 um                       027
    Spine height                                25.92 um (96 rows)              027
    Spine channels                              8.1 um, north and south, with   027
@@ -1084,63 +1156,88 @@ longer.
    Tile channels                               5.184 um between columns,       027
                                                5.4 um between rows
    Tile utilization, placed                    57.8%                           027
-   Top region (west block and spine), placed   50.3% with the macros           027
+   Top region (west block and spine), placed   50.3% with the macros, in       027
+                                               release 1.0
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
                                                slot banks
-   Tile cells, synthesized                     16,177, of them 6,156 flops     027
-   Top cells, synthesized                      22,684, of them 8,219 flops,    027
+   Tile cells, synthesized                     16,177, of them 6,156 flops     031
+   Top cells, synthesized                      22,684, of them 8,219 flops,    031
                                                besides 16 tiles and 11 macros
-   Cells, placed                               Tile 21,620, top 38,207         027
-   SLVT cells                                  None in either level            027
-   Tile scan chains                            2, each of 3,078 flops          027
-   Top scan chains                             32, each of 4 to 384 top        027
+   Cells, placed                               Tile 21,386, top 36,078         031
+   SLVT cells                                  None in either level            031
+   Tile scan chains                            2, each of 3,078 flops          031
+   Top scan chains                             32, each of 4 to 384 top        031
                                                flops and one tile chain,
                                                3,082 to 3,462 flops
-   Global route of the routed top              1,336 tracks over the adjusted  027
-                                               capacity, none short, router
-                                               clean
-   Hold buffers of the routed top              4,469, of them 1,886 behind     027
-                                               the hit ports, 1,396 before
-                                               the register files, 743
-                                               before the output ports and
-                                               195 on shift paths
-   Routed slack in sign-off, setup at SS       Tile +35.1 and +9.6 ps, top     027
-   and hold at FF                              +64.6 and +0.6 ps
-   Port skew in sign-off                       Tile 10.1 ps, top 27.2 ps       027
-   Clock insertion delay and skew, flat        556.4 ps and 52.1 ps            027
-   Broadcast and stall paths, flat             Setup +113.4 and +193.5 ps at   027
-                                               SS, hold +72.6 and +167.4 ps
+   Global route of the routed top              738 tracks over the adjusted    031
+                                               capacity on 704 edges, none
+                                               short, router clean
+   Hold buffers of the routed top              2,909, of them 1,544 behind     031
+                                               the hit ports, 27 before the
+                                               register files, 59 before
+                                               the output ports and 221 on
+                                               shift paths (section 2.1)
+   Routed slack in sign-off, setup at SS       Tile +29.1 and +10.0 ps, top    031
+   and hold at FF                              +58.0 and +7.0 ps
+   Port skew in sign-off, SS                   Tile 9.5 ps, top 32.2 ps        031
+   Clock slew in sign-off, TT                  Tile 32.8 ps, top 45.4 ps       031
+   Clock insertion delay and skew, flat        555.0 ps and 83.7 ps            031
+   Broadcast and stall paths, flat             Setup +109.8 and +162.9 ps at   031
+                                               SS, hold +64.1 and +126.8 ps
                                                at FF, all 16 tiles
-   Both levels timed flat, worst slack         Setup +26.2 ps at SS, hold      027
-                                               +6.3 ps at SS and +7.3 ps at
+   Both levels timed flat, worst slack         Setup +20.5 ps at SS, hold      031
+                                               +8.6 ps at SS and -1.3 ps at
                                                FF
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
+                                                                               (run 031)
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
+                                                                               (run 031)
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
-                                                                               (run 027)
+                                                                               (run 031)
    ``roi_latency``                             11 edges                        ``+test=workload``
+                                                                               (run 031)
    Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
                                                241 edges, 27 crossings and     ``make freeze``
-                                               690 ROIs compared, 3 engine     (run 027)
+                                               690 ROIs compared, 3 engine     (run 031)
                                                stalls over 179 edges
    Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
-                                               edges, on the RTL and both      (run 027)
+                                               edges, on the RTL and both      (run 031)
                                                netlists
-   Coverage                                    100% of lines and branches at   027
+   Coverage                                    100% of lines and branches at   031
                                                both levels
-   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     027
+   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     031
                                                top 26 of 30 and 19 of 20
-   Power, sign-off workload                    Tile 1.51 mW, top 93.08 mW      027
-   Static IR drop, sign-off                    Tile 0.17% VDD and 0.12% VSS,   027
-                                               top 1.14% VDD and 1.91% VSS
-   DRC in sign-off                             No violation in the windows     027
+   Power, sign-off workload                    Tile 1.495 mW, top 92.11 mW     031
+   Static IR drop, sign-off                    Tile 0.17% VDD and 0.12% VSS,   031
+                                               top 1.14% VDD and 1.89% VSS
+   DRC in sign-off                             No violation in the windows     031
                                                checked, 36 of 70 in the tile
                                                and 282 of 1,408 in the top
+   Sign-off verdict, release builds            SIGNOFF PASS at both levels,    028 (release 1.0),
+                                               every check of the project      031 (release 1.1)
+                                               passed
+   Hand-off views check                        53 of 53 items at both levels,  031
+                                               the top's Liberty views within
+                                               3.78 ps of the routed port
+                                               slack, the tile's within
+                                               1.50 ps
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out taps, fillers and decaps. The top's power
-holds 24.2 mW for the 16 tiles and 40.6 mW for the register files.
+holds 23.9 mW for the 16 tiles and 40.7 mW for the register files. The
+utilization figures are the floorplan check's at placement in run 027. The
+tile's placement in run 031 equals it byte for byte, while the top's
+placement changed with the layout flow's new port references, and the
+floorplan check did not run on it.
+
+The flat check times the whole design besides the paths that it judges, and
+notes the worst slack without judging it. Its worst hold slack at FF is
+-1.3 ps in run 031, against +7.3 ps in release 1.0 (run 028), and the check
+names no path for it, so the path is not known. Sign-off times the top with
+the tile's Liberty views and gives +7.0 ps at FF. The sign-off command's lock
+check, which passed in run 028, found no lock to compare with in the clean
+clone of run 031 and was not applicable there.
 
 
 12 RTL freeze
