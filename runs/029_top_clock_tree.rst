@@ -182,7 +182,25 @@ sign-off figures of the top are listed below against release 1.0.
    Power                   93.08 mW    92.11 mW
    ======================  ==========  ==========
 
-The class "other" grew by 805 buffers, on paths from the intake data
+The hit ports' own slack, read with the project's constraints on the
+flow's extraction of the routed top (the views check's figures of runs 030
+and 031, which sign-off's reading of the same paths follows to within
+1 ps), is listed below.
+
+.. table:: Least slack of the hit ports
+
+   ======================  ==========================  ==========================
+   Figure                  Release 1.0                 Release 1.1 (run 031)
+   ======================  ==========================  ==========================
+   Setup at SS             +64.3 ps, ohit_data[252]    +74.6 ps, ohit_data[252]
+   Hold at SS              +10.6 ps, ohit_valid        +12.6 ps, ohit_data[255]
+   Hold at TT              +4.8 ps, ohit_valid         +9.4 ps, ohit_data[255]
+   Hold at FF              +1.3 ps, ihit_data[242]     +8.0 ps, ihit_data[105]
+   ======================  ==========================  ==========================
+
+The setup path of ``ohit_data[252]`` into ``outer_intake.held`` lost the
+hold buffer that the port's data register needed ahead of its six levels of
+logic, and gained 10.3 ps. The class "other" grew by 805 buffers, on paths from the intake data
 registers, which now launch earlier, into ``outer_write``, ``inner_pack``
 and ``configuration``. The output ports lost 684 buffers with the flow's
 own references for outputs. The tile's setup at SS fell from +35.1 to
