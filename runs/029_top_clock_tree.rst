@@ -198,9 +198,10 @@ and 031, which sign-off's reading of the same paths follows to within
    Hold at FF              +1.3 ps, ihit_data[242]     +8.0 ps, ihit_data[105]
    ======================  ==========================  ==========================
 
-The setup path of ``ohit_data[252]`` into ``outer_intake.held`` lost the
-hold buffer that the port's data register needed ahead of its six levels of
-logic, and gained 10.3 ps. The class "other" grew by 805 buffers, on paths from the intake data
+The setup path of ``ohit_data[252]`` into ``outer_intake.held`` still
+carries a hold buffer placed for the port's data register (``hold82612``,
+69.3 ps at SS on the flow's extraction), and its slack rose by 10.3 ps with
+the tree's new arrivals. The class "other" grew by 805 buffers, on paths from the intake data
 registers, which now launch earlier, into ``outer_write``, ``inner_pack``
 and ``configuration``. The output ports lost 684 buffers with the flow's
 own references for outputs. The tile's setup at SS fell from +35.1 to
