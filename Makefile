@@ -10,6 +10,7 @@ SHELL         := bash
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 SIGNOFF ?= signoff
 

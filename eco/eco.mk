@@ -1,0 +1,123 @@
+# ============================================================================
+# eco.mk    Functional ECO of the routed top
+# ============================================================================
+
+# Included by the Makefile after flow/layout.mk and scripts/checks.mk. The
+# frozen sources stay as they are: the patches in eco/ apply to a copy.
+
+ECO_DIR      := build/malabo_roi_eco
+ECO_SRC      := $(ECO_DIR)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_FROZEN   := $(sort $(shell find rtl model tb tests -type f)) design.json
+
+# ----------------------------------------------------------------------------
+# Patched copy of the sources
+# ----------------------------------------------------------------------------
+
+# The case files are written again by the patched generator. Their stimulus
+# must stay as it is, so only the expected ROIs may change.
+$(ECO_SRC)/inputs.stamp: stamps
+	$(call content_stamp,$(ECO_FROZEN) $(ECO_PATCHES),true)
+
+$(ECO_SRC)/patched: $(ECO_SRC)/inputs.stamp
+	@echo "eco: patched sources in $(ECO_SRC)"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/model $(ECO_SRC)/tb $(ECO_SRC)/tests
+	@cp -r rtl model tb tests $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC) < $$patch \
+			|| { echo "FAIL  $$patch does not apply"; exit 1; }; \
+	done
+	@python3 $(ECO_SRC)/model/make_cases.py --out $(ECO_SRC)/tests/cases > $(ECO_SRC)/cases.log 2>&1 \
+		|| { tail -n 20 $(ECO_SRC)/cases.log; exit 1; }
+	@for stim in tests/cases/*.stim.hex; do \
+		cmp -s $$stim $(ECO_SRC)/$$stim || { echo "FAIL  stimulus changed: $$stim"; exit 1; }; \
+	done
+	@touch $@
+
+.PHONY: eco-source
+eco-source: $(ECO_SRC)/patched
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+
+# The same script and constraints as the frozen top. Its netlist is what
+# the ECO takes the changed registers' cones from.
+ECO_SYNTH   := $(ECO_DIR)/synth
+ECO_SOURCES  = $(call json_files,eco/design.json)
+
+$(ECO_SYNTH)/inputs.stamp: stamps $(ECO_SRC)/patched
+	$(call content_stamp,$(ECO_SOURCES) constraints/malabo_roi.sdc \
+		constraints/malabo_roi_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+
+$(ECO_SYNTH)/malabo_roi.v: $(ECO_SYNTH)/inputs.stamp
+	@echo "synthesis: malabo_roi, patched"
+	@rm -rf $(ECO_SYNTH)/stages $(ECO_SYNTH)/hints
+	@$(SYNTHESIZE) malabo_roi $(ECO_SYNTH) constraints/malabo_roi_func.sdc $(ECO_SOURCES) \
+		> $(ECO_SYNTH)/synth.log 2>&1 || { tail -n 30 $(ECO_SYNTH)/synth.log; exit 1; }
+	@cat $(ECO_SYNTH)/figures.txt
+
+.PHONY: eco-synth
+eco-synth: $(ECO_SYNTH)/malabo_roi.v
+
+# ----------------------------------------------------------------------------
+# Cones, layout stage and fill
+# ----------------------------------------------------------------------------
+
+# The routed top of the frozen release is the start. Its netlist and the
+# patched one are compared register by register, and the cones of the
+# registers that changed are listed as edits for the layout stage.
+ECO_LAYOUT     := $(ECO_DIR)/layout
+ECO_START      := $(LAYOUT_TOP_DIR)/6_final.odb
+ECO_SETTINGS   := flow/malabo_roi_eco.tcl
+ECO_LIBRARY    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBERTY     = $(wildcard $(foreach kind,AO INVBUF OA SIMPLE,$(ECO_LIBRARY)/asap7sc7p5t_$(kind)_*VT_TT_nldm_2*.lib.gz)) \
+                  $(filter-out %SRAM_TT_nldm_220123.lib,$(wildcard $(ECO_LIBRARY)/asap7sc7p5t_SEQ_*VT_TT_nldm_220123.lib)) \
+                  $(ECO_LIBRARY)/fakeregfile_128x64.lib $(ECO_LIBRARY)/fakeregfile_32x46.lib \
+                  $(LAYOUT_TILE_DIR)/roi_tile_tt.lib
+ECO_ENV         = LAYOUT_SETTINGS=$(LAYOUT_TOP_SETTINGS) ECO_SETTINGS=$(ECO_SETTINGS) \
+                  LAYOUT_OUT=$(ECO_LAYOUT) LAYOUT_NETLIST=$(ECO_SYNTH)/malabo_roi.v \
+                  LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV)
+
+$(ECO_LAYOUT)/edits.txt: $(ECO_SYNTH)/malabo_roi.v $(LAYOUT_TOP_DIR)/6_final.v $(LAYOUT_TOP_DIR)/6_final.def \
+		$(LAYOUT_TILE_DIR)/roi_tile_tt.lib flow/eco_cones.py
+	@mkdir -p $(@D)
+	@echo "eco: changed cones"
+	@python3 flow/eco_cones.py --top malabo_roi --routed $(LAYOUT_TOP_DIR)/6_final.v \
+		--def $(LAYOUT_TOP_DIR)/6_final.def --changed $(ECO_SYNTH)/malabo_roi.v \
+		--liberty $(ECO_LIBERTY) --hold scan_en test_mode \
+		--inserted 'port:scan_out*' 'u_tile_*/scan_in*' --out $@.new > $(@D)/cones.log 2>&1 \
+		|| { tail -n 20 $(@D)/cones.log; exit 1; }
+	@mv $@.new $@
+	@grep -E '^(  changed|cells to add)' $(@D)/cones.log
+
+$(ECO_LAYOUT)/eco.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) $(ECO_SETTINGS) flow/functional_eco.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design route)
+
+$(ECO_LAYOUT)/finish.stamp: layout-stamps
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/finish.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design cts taps route eco)
+
+$(ECO_LAYOUT)/5_3_eco.odb: $(ECO_START) $(ECO_LAYOUT)/edits.txt $(ECO_LAYOUT)/eco.stamp
+	$(call layout_run,flow/functional_eco.tcl,$(ECO_LAYOUT),5_3_eco,$(ECO_ENV) \
+		ECO_START=$(ECO_START) ECO_EDITS=$(ECO_LAYOUT)/edits.txt)
+	@grep '^ECO: round\|^ECO: [0-9]* cells added, [0-9]* nets' $(ECO_LAYOUT)/5_3_eco.log
+
+$(ECO_LAYOUT)/6_final.odb: $(ECO_LAYOUT)/5_3_eco.odb $(ECO_LAYOUT)/finish.stamp
+	$(call layout_run,flow/finish.tcl,$(ECO_LAYOUT),6_final,$(ECO_ENV))
+
+$(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(ECO_LAYOUT)/6_final.odb
+	@:
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def $(LAYOUT_TILE_DIR)/6_final.gds flow/stream_gds.py
+	@echo "layout: $@"
+	@$(LAYOUT_STREAM) --def $< --out $@ --tech $(LAYOUT_TECH) \
+		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_TOP_MACRO_LEFS) \
+		--gds $(LAYOUT_CELL_GDS) $(LAYOUT_TILE_DIR)/6_final.gds \
+		--empty fakeregfile_128x64 fakeregfile_32x46 > $(@D)/6_final_gds.log 2>&1 \
+		|| { cat $(@D)/6_final_gds.log; exit 1; }
+
+.PHONY: eco-route eco-gds
+eco-route: $(ECO_LAYOUT)/6_final.def
+eco-gds: $(ECO_LAYOUT)/6_final.gds
