@@ -165,12 +165,14 @@ bump-sources: $(LAYOUT_TOP_DIR)/3_place.def
 	tclsh signoff/bump_sources.tcl $< signoff/malabo_roi.toml
 
 # every check on each level, the tile first, since the top's levels check
-# reads the tile's run, then the project's own checks
+# reads the tile's run: the tile and the top of release 1.1, then the top
+# after its functional ECO, and the project's own checks on that top
 .PHONY: signoff
-signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top
+signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top eco-synth eco-gds
 	$(SIGNOFF) run signoff/roi_tile.toml
 	$(SIGNOFF) run signoff/malabo_roi.toml
-	$(MAKE) --no-print-directory --keep-going own-checks
+	$(SIGNOFF) run signoff/malabo_roi_eco.toml
+	$(MAKE) --no-print-directory --keep-going eco-checks
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -196,15 +198,21 @@ $(1): $(2)
 	cp $$< $$@
 endef
 
+# The top is delivered from the routed top of the latest release, which since
+# release 1.2 is the changed top of the ECO stage.
+VIEWS_TOP_LAYOUT         ?= $(ECO_LAYOUT)
+views_layout_roi_tile    := $(LAYOUT_TILE_DIR)
+views_layout_malabo_roi  := $(VIEWS_TOP_LAYOUT)
+
 $(foreach level,roi_tile malabo_roi,$(foreach kind,gds v, \
-	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).$(kind),build/$(level)/layout/6_final.$(kind)))))
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(level).$(kind),$(views_layout_$(level))/6_final.$(kind)))))
 # Liberty views from where each level's are final: the tile's as written,
 # the top's with its inputs loaded as the routed nets (flow/layout.mk)
 views_lib_from_roi_tile   := $(LAYOUT_TILE_DIR)
-views_lib_from_malabo_roi := $(LAYOUT_TOP_LOADED)
+views_lib_from_malabo_roi := $(VIEWS_TOP_LAYOUT)/loaded
 $(foreach level,roi_tile malabo_roi, \
 	$(foreach view,$(filter-out $(level).gds $(level).v,$(notdir $(call views_of,$(level)))), \
-	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(view),$(if $(filter %.lib,$(view)),$(views_lib_from_$(level)),build/$(level)/layout)/$(view)))))
+	$(eval $(call view_copy,$(VIEWS_DIR)/$(level)/$(view),$(if $(filter %.lib,$(view)),$(views_lib_from_$(level)),$(views_layout_$(level)))/$(view)))))
 
 .PHONY: views
 views: $(TILE_VIEWS) $(TOP_VIEWS)

@@ -121,3 +121,50 @@ $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def $(LAYOUT_TILE_DIR)/6_final.
 .PHONY: eco-route eco-gds
 eco-route: $(ECO_LAYOUT)/6_final.def
 eco-gds: $(ECO_LAYOUT)/6_final.gds
+
+# ----------------------------------------------------------------------------
+# Views of the changed top
+# ----------------------------------------------------------------------------
+
+# Release 1.2 delivers the changed top as malabo_roi, with the same LEF.
+$(eval $(call top_view_rules,$(ECO_LAYOUT),$(ECO_ENV)))
+
+ECO_OWN_VIEWS := $(ECO_LAYOUT)/malabo_roi.lef $(ECO_LAYOUT)/malabo_roi_ss.lib \
+                 $(ECO_LAYOUT)/malabo_roi_tt.lib $(ECO_LAYOUT)/malabo_roi_ff.lib
+
+.PHONY: eco-views
+eco-views: $(ECO_OWN_VIEWS)
+
+# ----------------------------------------------------------------------------
+# Own checks of the changed top
+# ----------------------------------------------------------------------------
+
+# The project's own checks, run on the changed top, its synthesis and the
+# patched sources and cases, in a folder of their own
+ECO_CHECKS_DIR := $(ECO_DIR)/checks
+ECO_CHECKS_VARIABLES = CHECKS_DIR=$(ECO_CHECKS_DIR) \
+	CHECKS_TOP_NETLIST=$(ECO_LAYOUT)/6_final.v CHECKS_TOP_DEF=$(ECO_LAYOUT)/6_final.def \
+	CHECKS_FLAT_TOP_NETLIST=$(ECO_LAYOUT)/6_final.v CHECKS_FLAT_TOP_SPEF=$(ECO_LAYOUT)/6_final.spef \
+	CHECKS_FREEZE_SYNTH=$(ECO_SYNTH)/malabo_roi.v \
+	CHECKS_FOUR_STATE_RTL="$(ECO_SOURCES)" CHECKS_BENCH_SOURCES="$(ECO_SOURCES)" \
+	CHECKS_BENCH_TB=$(ECO_SRC)/tb/malabo_roi_tb.sv CHECKS_BENCH_CASES=+cases=$(ECO_SRC)/tests/cases \
+	CHECKS_HOLD_DATABASE=$(ECO_LAYOUT)/6_final.odb CHECKS_HOLD_REPORT=$(ECO_CHECKS_DIR)/hold_buffers.txt
+
+.PHONY: eco-checks
+eco-checks: $(ECO_SRC)/patched
+	@$(MAKE) --no-print-directory --keep-going own-checks $(ECO_CHECKS_VARIABLES)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+
+$(ECO_LAYOUT)/route.png: LAYOUT_PICTURE_WIDTH = 720
+
+$(ECO_LAYOUT)/eco_cells.png: $(ECO_LAYOUT)/6_final.def flow/eco_image.tcl $(LAYOUT_TILE_DIR)/roi_tile.lef
+	@QT_QPA_PLATFORM=offscreen IMAGE_LEFS="$(LAYOUT_PICTURE_LEFS)" IMAGE_DEF=$(abspath $<) \
+		IMAGE_PNG=$(abspath $@) IMAGE_WIDTH=700 IMAGE_MARGIN=4 IMAGE_CELLS='eco_*' IMAGE_NETS='eco_*' \
+		$(LAYOUT_VIEWER) -exit flow/eco_image.tcl > $(@D)/image_cells.log 2>&1 \
+		|| { tail -n 20 $(@D)/image_cells.log; exit 1; }
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_LAYOUT)/route.png $(ECO_LAYOUT)/eco_cells.png

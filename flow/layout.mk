@@ -315,28 +315,7 @@ gds-top: $(LAYOUT_TOP_DIR)/6_final.gds
 
 # As for the tile: the LEF and a timing view of each corner, each corner in a
 # session of its own, from the routed top and constraints without the port
-# drivers
-$(LAYOUT_TOP_DIR)/view_sdc/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	grep -v '^ *set_driving_cell' $< > $@
-
-LAYOUT_TOP_VIEW_INPUTS = $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
-                         flow/abstract.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
-                         $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi.sdc \
-                         $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_func.sdc
-LAYOUT_TOP_VIEW_RUN    = $(LAYOUT_TOP_ENV) LAYOUT_VIEW_DB=$(LAYOUT_TOP_DIR)/6_final.odb \
-                         LAYOUT_VIEW_DIR=$(LAYOUT_TOP_DIR) \
-                         LAYOUT_MODE_SDC=$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_func.sdc
-
-$(LAYOUT_TOP_DIR)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi_ss.lib &: $(LAYOUT_TOP_VIEW_INPUTS)
-	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TOP_DIR),7_abstract_ss,$(LAYOUT_TOP_VIEW_RUN) \
-		LAYOUT_CORNER=SS)
-
-$(LAYOUT_TOP_DIR)/malabo_roi_tt.lib $(LAYOUT_TOP_DIR)/malabo_roi_ff.lib: \
-		$(LAYOUT_TOP_DIR)/malabo_roi_%.lib: $(LAYOUT_TOP_VIEW_INPUTS)
-	$(call layout_run,flow/abstract.tcl,$(LAYOUT_TOP_DIR),7_abstract_$*,$(LAYOUT_TOP_VIEW_RUN) \
-		LAYOUT_CORNER=$(shell echo $* | tr a-z A-Z))
-
+# drivers. The rules of the views follow at the end, for every routed top.
 LAYOUT_TOP_OWN_VIEWS := $(LAYOUT_TOP_DIR)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi_ss.lib \
                         $(LAYOUT_TOP_DIR)/malabo_roi_tt.lib $(LAYOUT_TOP_DIR)/malabo_roi_ff.lib
 
@@ -384,18 +363,6 @@ $(LAYOUT_TILE_DIR)/roi_tile_%.sdc $(LAYOUT_TILE_DIR)/roi_tile_%.slack: $(LAYOUT_
 		LAYOUT_MODE_SDC=constraints/roi_tile_$(call layout_view_mode,$*).sdc \
 		LAYOUT_VIEW_SDC=$(LAYOUT_TILE_DIR)/roi_tile_$*.sdc LAYOUT_VIEW_SLACK=$(LAYOUT_TILE_DIR)/roi_tile_$*.slack)
 
-$(LAYOUT_TOP_DIR)/malabo_roi_%.spef: $(LAYOUT_TOP_DIR)/6_final.odb flow/view_spef.tcl $(LAYOUT_COMMON)
-	$(call layout_run,flow/view_spef.tcl,$(LAYOUT_TOP_DIR),8_spef_$*,$(LAYOUT_TOP_ENV) \
-		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_VIEW_SPEF=$@)
-
-$(LAYOUT_TOP_DIR)/malabo_roi_%.sdc $(LAYOUT_TOP_DIR)/malabo_roi_%.slack: $(LAYOUT_TOP_DIR)/6_final.odb \
-		$(LAYOUT_TOP_DIR)/6_final.spef flow/view_sdc.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
-		constraints/malabo_roi.sdc $(addprefix constraints/malabo_roi_,$(addsuffix .sdc,$(LAYOUT_VIEW_MODES)))
-	$(call layout_run,flow/view_sdc.tcl,$(LAYOUT_TOP_DIR),8_sdc_$*,$(LAYOUT_TOP_ENV) \
-		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_view_corner,$*) \
-		LAYOUT_MODE_SDC=constraints/malabo_roi_$(call layout_view_mode,$*).sdc \
-		LAYOUT_VIEW_SDC=$(LAYOUT_TOP_DIR)/malabo_roi_$*.sdc LAYOUT_VIEW_SLACK=$(LAYOUT_TOP_DIR)/malabo_roi_$*.slack)
-
 # ----------------------------------------------------------------------------
 # Liberty views for hand-off
 # ----------------------------------------------------------------------------
@@ -412,36 +379,7 @@ $(LAYOUT_TILE_DIR)/roi_tile_shift_%.lib: $(LAYOUT_TILE_DIR)/6_final.odb $(LAYOUT
 		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
 		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc LAYOUT_VIEW_LIB=$@)
 
-$(LAYOUT_TOP_DIR)/malabo_roi_shift_%.lumped.lib: $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
-		flow/view_liberty.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) \
-		$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi.sdc $(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_shift.sdc
-	$(call layout_run,flow/view_liberty.tcl,$(LAYOUT_TOP_DIR),8_lib_shift_$*,$(LAYOUT_TOP_ENV) \
-		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
-		LAYOUT_MODE_SDC=$(LAYOUT_TOP_DIR)/view_sdc/malabo_roi_shift.sdc LAYOUT_VIEW_LIB=$@)
-
-# The top's views give each input pin the capacitance that takes the port
-# driver as long as its routed net does, instead of the net's whole
-# capacitance: the driver's delay into each routed net of a corner, then
-# for that corner the views of every mode with it. The tile's views keep
-# the whole capacitance: the top is built and signed off with its func
-# views, and they give its routed slack within 1.5 ps.
-$(LAYOUT_TOP_DIR)/malabo_roi_%.drive: $(LAYOUT_TOP_DIR)/6_final.odb $(LAYOUT_TOP_DIR)/6_final.spef \
-		flow/view_drive.tcl $(LAYOUT_COMMON) $(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc
-	$(call layout_run,flow/view_drive.tcl,$(LAYOUT_TOP_DIR),8_drive_$*,$(LAYOUT_TOP_ENV) \
-		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) \
-		LAYOUT_DRIVER_SDC=constraints/malabo_roi.sdc LAYOUT_VIEW_DRIVE=$@)
-
 LAYOUT_TOP_LOADED := $(LAYOUT_TOP_DIR)/loaded
-
-$(LAYOUT_TOP_LOADED)/malabo_roi_%.lib $(LAYOUT_TOP_LOADED)/malabo_roi_shift_%.lib: \
-		$(LAYOUT_TOP_DIR)/malabo_roi_%.lib $(LAYOUT_TOP_DIR)/malabo_roi_shift_%.lumped.lib \
-		$(LAYOUT_TOP_DIR)/malabo_roi_%.drive flow/view_pin_load.tcl
-	@mkdir -p $(LAYOUT_TOP_LOADED)
-	$(call layout_run,flow/view_pin_load.tcl,$(LAYOUT_TOP_DIR),8_pin_load_$*,$(LAYOUT_TOP_ENV) \
-		LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_VIEW_DRIVE=$(LAYOUT_TOP_DIR)/malabo_roi_$*.drive \
-		LAYOUT_VIEW_LUMPED="$(LAYOUT_TOP_DIR)/malabo_roi_$*.lib $(LAYOUT_TOP_DIR)/malabo_roi_shift_$*.lumped.lib" \
-		LAYOUT_VIEW_LIBS="$(LAYOUT_TOP_LOADED)/malabo_roi_$*.lib $(LAYOUT_TOP_LOADED)/malabo_roi_shift_$*.lib" \
-		LAYOUT_VIEW_PROBE=$(LAYOUT_TOP_LOADED))
 
 # ----------------------------------------------------------------------------
 # Pictures
@@ -476,3 +414,67 @@ build/%/layout/route.png: build/%/layout/6_final.def flow/image.tcl $(LAYOUT_TIL
 .PHONY: layout-pictures
 layout-pictures: build/roi_tile/layout/placement.png build/malabo_roi/layout/placement.png \
 		build/roi_tile/layout/route.png build/malabo_roi/layout/route.png
+
+# ----------------------------------------------------------------------------
+# View rules of a routed top
+# ----------------------------------------------------------------------------
+
+# The views of a routed top in its folder: folder, environment of its stages.
+# The top's views give each input pin the capacitance that takes the port
+# driver as long as its routed net does, instead of the net's whole
+# capacitance: the driver's delay into each routed net of a corner, then
+# for that corner the views of every mode with it. The tile's views keep
+# the whole capacitance: the top is built and signed off with its func
+# views, and they give its routed slack within 1.5 ps.
+define top_view_rules
+$(1)/view_sdc/%.sdc: constraints/%.sdc
+	@mkdir -p $$(@D)
+	grep -v '^ *set_driving_cell' $$< > $$@
+
+$(1)/malabo_roi.lef $(1)/malabo_roi_ss.lib &: $(1)/6_final.odb $(1)/6_final.spef flow/abstract.tcl \
+		$$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc $(1)/view_sdc/malabo_roi_func.sdc
+	$$(call layout_run,flow/abstract.tcl,$(1),7_abstract_ss,$(2) LAYOUT_VIEW_DB=$(1)/6_final.odb \
+		LAYOUT_VIEW_DIR=$(1) LAYOUT_MODE_SDC=$(1)/view_sdc/malabo_roi_func.sdc LAYOUT_CORNER=SS)
+
+$(1)/malabo_roi_tt.lib $(1)/malabo_roi_ff.lib: $(1)/malabo_roi_%.lib: $(1)/6_final.odb $(1)/6_final.spef \
+		flow/abstract.tcl $$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc \
+		$(1)/view_sdc/malabo_roi_func.sdc
+	$$(call layout_run,flow/abstract.tcl,$(1),7_abstract_$$*,$(2) LAYOUT_VIEW_DB=$(1)/6_final.odb \
+		LAYOUT_VIEW_DIR=$(1) LAYOUT_MODE_SDC=$(1)/view_sdc/malabo_roi_func.sdc \
+		LAYOUT_CORNER=$$(call layout_upper,$$*))
+
+$(1)/malabo_roi_%.spef: $(1)/6_final.odb flow/view_spef.tcl $$(LAYOUT_COMMON)
+	$$(call layout_run,flow/view_spef.tcl,$(1),8_spef_$$*,$(2) \
+		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_upper,$$*) LAYOUT_VIEW_SPEF=$$@)
+
+$(1)/malabo_roi_%.sdc $(1)/malabo_roi_%.slack: $(1)/6_final.odb $(1)/6_final.spef flow/view_sdc.tcl \
+		$$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc \
+		$$(addprefix constraints/malabo_roi_,$$(addsuffix .sdc,$$(LAYOUT_VIEW_MODES)))
+	$$(call layout_run,flow/view_sdc.tcl,$(1),8_sdc_$$*,$(2) \
+		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_view_corner,$$*) \
+		LAYOUT_MODE_SDC=constraints/malabo_roi_$$(call layout_view_mode,$$*).sdc \
+		LAYOUT_VIEW_SDC=$(1)/malabo_roi_$$*.sdc LAYOUT_VIEW_SLACK=$(1)/malabo_roi_$$*.slack)
+
+$(1)/malabo_roi_shift_%.lumped.lib: $(1)/6_final.odb $(1)/6_final.spef flow/view_liberty.tcl \
+		$$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc $(1)/view_sdc/malabo_roi_shift.sdc
+	$$(call layout_run,flow/view_liberty.tcl,$(1),8_lib_shift_$$*,$(2) \
+		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_upper,$$*) LAYOUT_MODE=shift \
+		LAYOUT_MODE_SDC=$(1)/view_sdc/malabo_roi_shift.sdc LAYOUT_VIEW_LIB=$$@)
+
+$(1)/malabo_roi_%.drive: $(1)/6_final.odb $(1)/6_final.spef flow/view_drive.tcl $$(LAYOUT_COMMON) \
+		$$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc
+	$$(call layout_run,flow/view_drive.tcl,$(1),8_drive_$$*,$(2) \
+		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_upper,$$*) \
+		LAYOUT_DRIVER_SDC=constraints/malabo_roi.sdc LAYOUT_VIEW_DRIVE=$$@)
+
+$(1)/loaded/malabo_roi_%.lib $(1)/loaded/malabo_roi_shift_%.lib: $(1)/malabo_roi_%.lib \
+		$(1)/malabo_roi_shift_%.lumped.lib $(1)/malabo_roi_%.drive flow/view_pin_load.tcl
+	@mkdir -p $(1)/loaded
+	$$(call layout_run,flow/view_pin_load.tcl,$(1),8_pin_load_$$*,$(2) \
+		LAYOUT_CORNER=$$(call layout_upper,$$*) LAYOUT_VIEW_DRIVE=$(1)/malabo_roi_$$*.drive \
+		LAYOUT_VIEW_LUMPED="$(1)/malabo_roi_$$*.lib $(1)/malabo_roi_shift_$$*.lumped.lib" \
+		LAYOUT_VIEW_LIBS="$(1)/loaded/malabo_roi_$$*.lib $(1)/loaded/malabo_roi_shift_$$*.lib" \
+		LAYOUT_VIEW_PROBE=$(1)/loaded)
+endef
+
+$(eval $(call top_view_rules,$(LAYOUT_TOP_DIR),$(LAYOUT_TOP_ENV)))

@@ -102,16 +102,19 @@ four-state:
 # tile's backlog across crossings against resets, configuration beats and
 # port stalls, and queue_rate two more such alternations.
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
+CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
+CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
+CHECKS_BENCH_CASES   ?=
 CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)
-	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(TOP_SOURCES) \
-		tb/malabo_roi_tb.sv > $(CHECKS_LIMITS_DIR)/files.f
+	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(CHECKS_BENCH_SOURCES) \
+		$(CHECKS_BENCH_TB) > $(CHECKS_LIMITS_DIR)/files.f
 	@failed=0; \
 		for run in $(CHECKS_LIMITS_RUNS); do \
 			status=0; \
-			$(call SIM_RUN,$(CHECKS_LIMITS_DIR)/files.f,malabo_roi_tb) +test=$$run \
+			$(call SIM_RUN,$(CHECKS_LIMITS_DIR)/files.f,malabo_roi_tb) +test=$$run $(CHECKS_BENCH_CASES) \
 				> $(CHECKS_LIMITS_DIR)/$$run.log 2>&1 || status=$$?; \
 			echo "$$run:"; \
 			grep -E '^(FIGURE|ERROR|BENCH)|error' $(CHECKS_LIMITS_DIR)/$$run.log || true; \
@@ -143,11 +146,11 @@ freeze:
 	@test -r $(CHECKS_FREEZE_LAYOUT) || { echo "FAIL  no netlist $(CHECKS_FREEZE_LAYOUT)"; exit 1; }
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKS_FREEZE_SYNTH) > $(CHECKS_FREEZE_DIR)/synth.v
 	@sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $(CHECKS_FREEZE_LAYOUT) > $(CHECKS_FREEZE_DIR)/layout.v
-	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(TOP_SOURCES) \
-		tb/malabo_roi_tb.sv scripts/freeze_probe.sv > $(CHECKS_FREEZE_DIR)/rtl.f
+	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(CHECKS_BENCH_SOURCES) \
+		$(CHECKS_BENCH_TB) scripts/freeze_probe.sv > $(CHECKS_FREEZE_DIR)/rtl.f
 	@for view in synth layout; do \
 		printf '%s\n' $(CHECKS_CELL_MODELS) $(CHECKS_MACRO_MODELS) $(TILE_SOURCES) \
-			$(CHECKS_FREEZE_DIR)/$$view.v tb/malabo_roi_tb.sv scripts/freeze_probe.sv \
+			$(CHECKS_FREEZE_DIR)/$$view.v $(CHECKS_BENCH_TB) scripts/freeze_probe.sv \
 			> $(CHECKS_FREEZE_DIR)/$$view.f; \
 	done
 	@failed=0; \
@@ -157,7 +160,7 @@ freeze:
 			for run in $(CHECKS_FREEZE_RUNS); do \
 				log=$(CHECKS_FREEZE_DIR)/$$view.$$run.log; \
 				status=0; \
-				$(call SIM_RUN,$(CHECKS_FREEZE_DIR)/$$view.f,freeze_probe) $$options +test=$$run \
+				$(call SIM_RUN,$(CHECKS_FREEZE_DIR)/$$view.f,freeze_probe) $$options +test=$$run $(CHECKS_BENCH_CASES) \
 					> $$log 2>&1 || status=$$?; \
 				printf '%-7s %-7s %s\n' $$view $$run "$$(grep -h 'edges judged' $$log)"; \
 				grep -E '^(FAIL|ERROR|BENCH FAIL)|[Ee]rror:' $$log | head -n 5 || true; \
