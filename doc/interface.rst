@@ -168,11 +168,15 @@ The ROI word is 256 bits. Layer L occupies bits 56L+55:56L.
    249:245          ``index``            Inner hit's index in its crossing
    251:250          ``outer_flags``      Flags of the outer hit
    253:252          ``inner_flags``      Flags of the inner hit
-   255:254          (spare)              Always 0
+   254              ``z_edge``           A z window reaches an end of the range
+   255              (spare)              Always 0
    ===============  ===================  =====================================
 
 ``offset`` is 2'b00 for the same bin, 2'b01 when the inner hit is in bin+1
-and 2'b11 when it is in bin-1.
+and 2'b11 when it is in bin-1. ``z_edge`` is defined in section 4.2. It is
+present from release 1.2 on, and bit 254 is always 0 in releases 1.0 and 1.1.
+The tile's ROI words carry bit 254 as 0, and the top sets it as it forwards
+each word, with no added cycle.
 
 4 Pairing and windows
 =====================
@@ -210,6 +214,11 @@ Let Δz = z(o) - z(i), a 13-bit signed number, and let *k*\ :sub:`φL` and
 
 S(x) saturates x to the signed 12-bit range -2048 to 2047. Each product is
 13 × 14 bits signed, 27 bits exact.
+
+``z_edge`` is 1 when, for any layer L, z low is -2048 (12'h800) or z high
+is 2047 (12'h7FF), whether S(x) saturated or the edge falls there exactly.
+A window that ends one step inside the range (z low of -2047, z high of
+2046) does not set it.
 
 5 Crossings
 ===========

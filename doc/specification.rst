@@ -407,8 +407,12 @@ interface specification, sections 3 and 4. They are derived below.
 The 250 bits of the ROI are the four layers' windows (224 bits), the BCID, the
 bin, the bin offset, the outer slot and the inner index. The interface
 specification places the flags of both hits in four of the six remaining bits,
-so 254 bits are in use and 2 are spare. A 3-bit slot field holds up to eight
-slots, and a 5-bit index holds the 24 inner hits of a crossing.
+so 254 bits are in use and 2 are spare. From release 1.2 on, bit 254 carries
+``z_edge``, set when a z window reaches an end of its range, so one bit stays
+spare. The top forms it from the word's own z fields in the output queue,
+because the tiles of release 1.1 are kept and send the bit as 0. A 3-bit
+slot field holds up to eight slots, and a 5-bit index holds the 24
+inner hits of a crossing.
 
 
 4 Stall

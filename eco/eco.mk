@@ -168,3 +168,33 @@ $(ECO_LAYOUT)/eco_cells.png: $(ECO_LAYOUT)/6_final.def flow/eco_image.tcl $(LAYO
 
 .PHONY: eco-pictures
 eco-pictures: $(ECO_LAYOUT)/route.png $(ECO_LAYOUT)/eco_cells.png
+
+# ----------------------------------------------------------------------------
+# Equivalence of the changed top
+# ----------------------------------------------------------------------------
+
+# The changed routed top against the patched RTL, the tile a black box and
+# the scan outputs left out, in the folder of the other proofs
+# folder of the other proofs. The proof reads the slow corner's RVT views,
+# so a copy of the netlist names the RVT cell for every flavour, which
+# share their function. The copy also takes each tile's scan inputs from the
+# top's scan inputs, as the RTL does, since the tiles' inputs are compared
+# and the layout feeds them from the top's chains.
+ECO_EQ_DIR     := build/eq
+ECO_EQ_NETLIST := $(ECO_DIR)/eq/malabo_roi.v
+
+$(ECO_EQ_NETLIST): $(ECO_LAYOUT)/6_final.v
+	@mkdir -p $(@D)
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< \
+		| perl -0pe 's/(roi_tile u_tile_(\d+) \(.*?\.scan_in\(\{)[^}]*\}/$$1 . "scan_in[" . (2*$$2+1) . "], scan_in[" . (2*$$2) . "]}"/gse' \
+		> $@
+
+$(ECO_EQ_DIR)/malabo_roi_eco.inputs: stamps $(ECO_EQ_NETLIST) $(ECO_SYNTH)/malabo_roi.v
+	$(call content_stamp,$(ECO_EQ_NETLIST) $(ECO_SOURCES) $(EQ_SCRIPTS),$(EQUIV_VERSION))
+
+$(ECO_EQ_DIR)/malabo_roi_eco.pass: $(ECO_EQ_DIR)/malabo_roi_eco.inputs
+	$(call equivalence,malabo_roi_eco,malabo_roi,$(ECO_EQ_NETLIST),$(ECO_SYNTH),-box roi_tile -scan scan_out,$(ECO_SOURCES))
+	@cp $< $@
+
+.PHONY: eco-eq
+eco-eq: $(ECO_EQ_DIR)/malabo_roi_eco.pass
