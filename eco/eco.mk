@@ -150,9 +150,13 @@ ECO_CHECKS_VARIABLES = CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	CHECKS_BENCH_TB=$(ECO_SRC)/tb/malabo_roi_tb.sv CHECKS_BENCH_CASES=+cases=$(ECO_SRC)/tests/cases \
 	CHECKS_HOLD_DATABASE=$(ECO_LAYOUT)/6_final.odb CHECKS_HOLD_REPORT=$(ECO_CHECKS_DIR)/hold_buffers.txt
 
+# The workload's ROIs are also compared with those of release 1.1.
 .PHONY: eco-checks
 eco-checks: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory --keep-going own-checks $(ECO_CHECKS_VARIABLES)
+	@status=0; \
+		$(MAKE) --no-print-directory --keep-going own-checks $(ECO_CHECKS_VARIABLES) || status=1; \
+		$(MAKE) --no-print-directory eco-compare || status=1; \
+		test $$status -eq 0
 
 # ----------------------------------------------------------------------------
 # Pictures
