@@ -54,6 +54,23 @@ proc read_figures {path} {
             }
             {^netlists } {
             }
+            {^reference (\S+) registers (\d+) mean (-?[0-9.]+) early (-?[0-9.]+) late (-?[0-9.]+)$} {
+                dict set figures reference [lrange $part 1 5]
+            }
+            {^ports (\d+)$} {
+                dict set figures ports [lindex $part 1]
+            }
+            {^port (\S+) (input|output) (setup|hold) (-?[0-9.]+)$} {
+                lassign $part -> name direction check slack
+                dict set figures "port $check" $name [list $slack $direction]
+            }
+            {^port (\S+) (input|output) (setup|hold) none (\S+)$} {
+                lassign $part -> name direction check why
+                dict set figures "port $check" $name [list none $direction $why]
+            }
+            {^end$} {
+                dict set figures end 1
+            }
             {^clock registers (\d+) top (\d+) tile (\d+)$} {
                 dict set figures registers [lrange $part 1 3]
             }
@@ -81,6 +98,10 @@ proc read_figures {path} {
     }
     if {![dict exists $figures corner] || ![dict exists $figures parasitics]} {
         judge 0 "$path names no corner or parasitics"
+        finish
+    }
+    if {![dict exists $figures end]} {
+        judge 0 "$path ends early"
         finish
     }
     judge [expr {[dict get $figures parasitics] eq "read"}] \
@@ -180,6 +201,117 @@ foreach group {broadcast stall} {
             judge [expr {[llength $failing] == 0}] \
                 [format "%s %s at %s: worst slack %.1f ps at %s, %d tiles below zero" \
                     $group $check $corner $worst $where [llength $failing]]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+
+# The budgets must count from a register of the top, ranked over the top's
+# own registers and none of the tiles'.
+foreach figures [list $slow $fast] file [list $slow_file $fast_file] {
+    set corner [dict get $figures corner]
+    lassign [require $figures reference $file] pin registers mean early late
+    lassign [require $figures registers $file] all top tile
+    judge [expr {![string match u_tile_* $pin] && $registers == $top}] \
+        [format "budgets at %s count from %s at %.2f ps, against a mean of %.2f ps over %d registers, %d of them in the top" \
+            $corner $pin [expr {($early + $late) / 2.0}] $mean $registers $top]
+}
+
+# ----------------------------------------------------------------------------
+# Every port path
+# ----------------------------------------------------------------------------
+
+# Setup at the setup corner, hold at both hold corners (Malabo-ROI
+# specification, section 9.1)
+foreach figures [list $slow $fast] file [list $slow_file $fast_file] {
+    set count [require $figures ports $file]
+    foreach check {setup hold} {
+        set found [expr {[dict exists $figures "port $check"] ? [dict size [dict get $figures "port $check"]] : 0}]
+        judge [expr {$count > 0 && $found == $count}] \
+            "$check figures for $found of $count ports at [dict get $figures corner]"
+    }
+}
+
+proc port_paths {figures check} {
+    if {![dict exists $figures "port $check"]} {
+        return {}
+    }
+    set timed {}
+    dict for {name entry} [dict get $figures "port $check"] {
+        lassign $entry slack direction
+        if {$slack ne "none"} {
+            lappend timed [list $slack $name $direction]
+        }
+    }
+    return [lsort -real -index 0 $timed]
+}
+
+foreach {figures check} [list $slow setup $slow hold $fast hold] {
+    set corner [dict get $figures corner]
+    set timed [port_paths $figures $check]
+    if {[llength $timed] == 0} {
+        judge 0 "no port path timed for $check at $corner"
+        continue
+    }
+    set missed 0
+    foreach entry $timed {
+        lassign $entry slack name direction
+        if {$slack < 0} {
+            incr missed
+            judge 0 [format "%s at %s on %s %s: %.2f ps" $check $corner $direction $name $slack]
+        }
+    }
+    if {$missed == 0} {
+        lassign [lindex $timed 0] slack name
+        judge 1 [format "%s at %s on %d port paths: least %+.2f ps on %s" \
+            $check $corner [llength $timed] $slack $name]
+    }
+}
+
+foreach {figures check} [list $fast setup] {
+    set timed [port_paths $figures $check]
+    if {[llength $timed] > 0} {
+        lassign [lindex $timed 0] slack name
+        puts [format "note  %s at %s, no setup corner: least %+.2f ps on %s" \
+            $check [dict get $figures corner] $slack $name]
+    }
+}
+
+# Ports without a path, by the reason that the timing found. Any port
+# without a reason fails.
+foreach figures [list $slow $fast] {
+    set corner [dict get $figures corner]
+    set unjudged [dict create]
+    foreach check {setup hold} {
+        if {![dict exists $figures "port $check"]} {
+            continue
+        }
+        dict for {name entry} [dict get $figures "port $check"] {
+            lassign $entry slack direction why
+            if {$slack eq "none"} {
+                dict set unjudged $why $name 1
+            }
+        }
+    }
+    foreach {why text} {
+        constant    "held constant by the mode"
+        unconnected "connected to nothing"
+        blocked     "reached only through a held port"
+    } {
+        if {[dict exists $unjudged $why]} {
+            set names [dict keys [dict get $unjudged $why]]
+            puts [format "note  %d ports without a path at %s, %s: %s" \
+                [llength $names] $corner $text [join $names " "]]
+        }
+    }
+    dict for {why names} $unjudged {
+        if {$why ni {constant unconnected blocked}} {
+            foreach name [dict keys $names] {
+                judge 0 "no path at $corner on $name, and no reason found ($why)"
+            }
         }
     }
 }

@@ -61,7 +61,7 @@ read_liberty $library_dir/fakeregfile_128x64.lib
 read_liberty $library_dir/fakeregfile_32x46.lib
 
 # ----------------------------------------------------------------------------
-# Netlists, constraints and parasitics
+# Netlists and parasitics
 # ----------------------------------------------------------------------------
 
 read_verilog $tile_netlist
@@ -80,13 +80,9 @@ for {set tile 0} {$tile < $tile_count} {incr tile} {
     lappend tiles $name
 }
 
-# Clocks are propagated from here on, so the port budgets of the SDC
-# count from the tree's mean arrival.
-set ::clock_tree_built 1
-read_sdc $sdc_file
-set_propagated_clock [all_clocks]
-
-# Parasitics last: a load set after them would be timed without them.
+# Parasitics come before the constraints, as in sign-off, because the
+# reference register of the port budgets is chosen on the clock arrivals
+# that the SDC finds when it is read.
 if {$top_spef ne "none"} {
     read_spef $top_spef
 }
@@ -97,6 +93,53 @@ if {$tile_spef ne "none"} {
 }
 
 # ----------------------------------------------------------------------------
+# Port budget reference
+# ----------------------------------------------------------------------------
+
+# The SDC calls this in place of its stock choice, which would take the mean
+# over the tiles' registers as well. Every budget counts from the top's own
+# register nearest the mean of the top's registers, where each register
+# stands at the midpoint of its early and late arrival. Tile registers and
+# the register files are left out, as in the delivered constraints.
+proc port_reference {clock kind} {
+    global reference
+    if {[info exists reference(words)]} {
+        return $reference(words)
+    }
+    set_propagated_clock [get_clocks $clock]
+    set registers {}
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_tile_* $name]
+                || ![string match *_ASAP7_75t_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            stop "no clock arrival at $name"
+        }
+        lappend registers [list [expr {($early + $late) / 2.0}] $name $early $late $pin]
+    }
+    if {[llength $registers] == 0} {
+        stop "no register of the top for the port budgets"
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $registers {lindex $entry 0}]] / [llength $registers]}]
+    set ranked [lmap entry $registers {list [expr {abs([lindex $entry 0] - $mean)}] {*}$entry}]
+    lassign [lindex [lsort -real -index 0 [lsort -index 2 $ranked]] 0] offset middle name early late pin
+    set reference(figures) [format "reference %s registers %d mean %.2f early %.2f late %.2f" \
+        $name [llength $registers] $mean $early $late]
+    set reference(words) [list -clock $clock -reference_pin $pin]
+    return $reference(words)
+}
+
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+if {![info exists reference(figures)]} {
+    stop "$sdc_file asked for no port reference"
+}
+
+# ----------------------------------------------------------------------------
 # Clock arrival at every register
 # ----------------------------------------------------------------------------
 
@@ -104,6 +147,7 @@ set figures [open $figures_file w]
 puts $figures "corner $corner"
 puts $figures "parasitics [expr {$top_spef eq {none} || $tile_spef eq {none} ? {incomplete} : {read}}]"
 puts $figures "netlists $top_netlist $tile_netlist"
+puts $figures $reference(figures)
 
 # Latest rising arrival at each flop's clock pin, from the clock port, with
 # the late derate on every arrival. The register files are no flops of the
@@ -181,6 +225,81 @@ foreach tile $tiles {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+# Every port path
+# ----------------------------------------------------------------------------
+
+# Each port's slack is read from the timed graph, which is exact for a port
+# with a path. A search from every port would retime the whole design each
+# time, so only the least and the failing paths are searched for and
+# reported. A held or unconnected port reads a slack against a required time
+# of zero, and a port whose paths are all blocked reads INF, so neither is
+# taken as a path.
+proc unconnected {port} {
+    set vertex [lindex [[sta::get_port_pin_error port $port] vertices] 0]
+    if {[get_property $port direction] eq "input"} {
+        set edges [$vertex out_edge_iterator]
+    } else {
+        set edges [$vertex in_edge_iterator]
+    }
+    set any [$edges has_next]
+    $edges finish
+    return [expr {!$any}]
+}
+
+set ports [concat [all_inputs -no_clocks] [all_outputs]]
+set port_lines {}
+set reason [dict create]
+set held {}
+foreach port $ports {
+    set name [get_full_name $port]
+    set direction [get_property $port direction]
+    if {[sta::pin_sim_logic_value [sta::get_port_pin_error port $port]] in {0 1}} {
+        dict set reason $name constant
+        if {$direction eq "input"} {
+            lappend held $port
+        }
+    } elseif {[unconnected $port]} {
+        dict set reason $name unconnected
+    }
+    foreach check {setup hold} delay {max min} {
+        set slack [get_property $port slack_$delay]
+        if {[dict exists $reason $name] || ![string is double -strict $slack] || abs($slack) > 1e20} {
+            lappend port_lines [list $name $direction $check none]
+            continue
+        }
+        lappend port_lines [list $name $direction $check [format %.2f $slack]]
+    }
+}
+
+foreach check {setup hold} delay {max min} {
+    set least {}
+    set reported {}
+    foreach entry $port_lines {
+        lassign $entry name direction entry_check slack
+        if {$entry_check ne $check || $slack eq "none"} {
+            continue
+        }
+        if {$least eq {} || $slack < [lindex $least 0]} {
+            set least [list $slack $name $direction]
+        }
+        if {$slack < 0} {
+            lappend reported [list $name $direction]
+        }
+    }
+    if {$least ne {}} {
+        lappend reported [lrange $least 1 2]
+    }
+    foreach entry [lsort -unique $reported] {
+        lassign $entry name direction
+        set side [expr {$direction eq "input" ? "-from" : "-to"}]
+        puts $paths "==== $name, $check at $corner"
+        with_output_to_variable text [list report_checks $side [get_ports $name] \
+            -path_delay $delay -format full_clock_expanded -digits 2]
+        puts $paths $text
+    }
+}
 close $paths
 
 # ----------------------------------------------------------------------------
@@ -194,5 +313,36 @@ foreach check {setup hold} delay {max min} {
     }
     puts $figures "worst $check $slack"
 }
+
+# ----------------------------------------------------------------------------
+# Ports without a path
+# ----------------------------------------------------------------------------
+
+# A port that reaches its registers only through a port held by the mode,
+# as the scan inputs do in func, gets its paths back once the held ports are
+# free. This retimes the design, so it comes after every other figure.
+if {[llength $held] > 0} {
+    unset_case_analysis $held
+    foreach entry $port_lines {
+        lassign $entry name direction check slack
+        if {$slack ne "none" || [dict exists $reason $name]} {
+            continue
+        }
+        set freed [get_property [get_ports $name] [expr {$check eq "setup" ? "slack_max" : "slack_min"}]]
+        if {[string is double -strict $freed] && abs($freed) < 1e20} {
+            dict set reason $name blocked
+        }
+    }
+}
+
+puts $figures "ports [llength $ports]"
+foreach entry $port_lines {
+    lassign $entry name direction check slack
+    if {$slack eq "none"} {
+        append slack " " [expr {[dict exists $reason $name] ? [dict get $reason $name] : "unexplained"}]
+    }
+    puts $figures "port $name $direction $check $slack"
+}
+puts $figures "end"
 close $figures
 puts "figures written to $figures_file"
