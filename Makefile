@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/compare.mk
 
 SIGNOFF ?= signoff
 
@@ -138,12 +139,14 @@ eq-synth: $(EQ_DIR)/roi_tile_synth.pass $(EQ_DIR)/malabo_roi_synth.pass
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: bench bench-tile bench-top
-bench: bench-tile bench-top
+.PHONY: bench bench-tile bench-top bench-eco
+bench: bench-tile bench-top bench-eco
 bench-tile:
 	$(SIGNOFF) run signoff/roi_tile.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/roi_tile.bench
 bench-top:
 	$(SIGNOFF) run signoff/malabo_roi.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi.bench
+bench-eco: eco-source
+	$(SIGNOFF) run signoff/malabo_roi_eco.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi_eco.bench
 
 # constraints and taps before routing: the tile on its placed DEF, the top on
 # its placed DEF where it has one, else on its synthesized netlist

@@ -217,8 +217,10 @@ flat-timing: $(CHECKS_FLAT_DIR)/ss.txt $(CHECKS_FLAT_DIR)/ff.txt
 
 # Fresh processes for each corner and mode: the routed database with the
 # delivered parasitics and constraints (the LEF too in the first), read as
-# any timer reads them, with clock reconvergence pessimism removal on as
-# their header asks, and the mode's Liberty view alone in a design of one
+# any timer reads them, with clock reconvergence pessimism removal on and
+# off; the delivered netlist, parasitics and constraints in a stock timer
+# (CHECKS_VIEWS_STOCK, sta or openroad) with the kit's Liberty and the
+# tile's views; and the mode's Liberty view alone in a design of one
 # instance. The judge compares their figures with each other and with the
 # routed database's slack under the project's own constraints, written
 # with the delivered ones. CHECKS_VIEWS_FROM names another set of views to
@@ -227,6 +229,7 @@ CHECKS_VIEWS_DIR     := $(CHECKS_DIR)/views
 CHECKS_VIEWS_FROM    ?= $(VIEWS_DIR)
 CHECKS_VIEWS_CORNERS ?= $(LAYOUT_VIEW_CORNERS)
 CHECKS_VIEWS_MODES   := $(LAYOUT_VIEW_MODES)
+CHECKS_VIEWS_STOCK   ?= sta
 
 # runs and judge of one level: level, settings, environment
 define views_check_level
@@ -239,7 +242,7 @@ define views_check_level
 		upper=$$(echo $$corner | tr a-z A-Z); \
 		for mode in $(CHECKS_VIEWS_MODES); do \
 			env $(3) LAYOUT_SETTINGS=$(2) LAYOUT_CORNER=$$upper LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) \
-				CHECK_DB=build/$(1)/layout/6_final.odb \
+				CHECK_DB=$(views_layout_$(1))/6_final.odb \
 				CHECK_SPEF=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$$corner.spef \
 				CHECK_SDC=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$${mode}_$$corner.sdc \
 				$${lef:+CHECK_LEF=$$lef} \
@@ -248,6 +251,16 @@ define views_check_level
 				> $(CHECKS_VIEWS_DIR)/$(1)/database_$${mode}_$$corner.log 2>&1 \
 				|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/database_$${mode}_$$corner.log | tail -n 5; status=1; }; \
 			lef=; \
+		done; \
+		for mode in $(CHECKS_VIEWS_MODES); do \
+			env $(3) LAYOUT_SETTINGS=$(2) LAYOUT_CORNER=$$upper \
+				CHECK_NETLIST=$(CHECKS_VIEWS_FROM)/$(1)/$(1).v \
+				CHECK_SPEF=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$$corner.spef \
+				CHECK_SDC=$(CHECKS_VIEWS_FROM)/$(1)/$(1)_$${mode}_$$corner.sdc \
+				CHECK_FIGURES=$(CHECKS_VIEWS_DIR)/$(1)/stock_$${mode}_$$corner.txt \
+				$(CHECKS_VIEWS_STOCK) -no_splash -threads $(LAYOUT_VIEW_THREADS) -exit scripts/views_stock.tcl \
+				> $(CHECKS_VIEWS_DIR)/$(1)/stock_$${mode}_$$corner.log 2>&1 \
+				|| { grep -v '^Warning' $(CHECKS_VIEWS_DIR)/$(1)/stock_$${mode}_$$corner.log | tail -n 5; status=1; }; \
 		done; \
 		for mode in $(CHECKS_VIEWS_MODES); do \
 			lib=$(1)_$${mode}_$$corner.lib; \
@@ -262,7 +275,7 @@ define views_check_level
 				|| { grep -v '^read ' $(CHECKS_VIEWS_DIR)/$(1)/liberty_$${mode}_$$corner.log | tail -n 5; status=1; }; \
 		done; \
 	done; \
-	tclsh scripts/views_judge.tcl $(1) $(CHECKS_VIEWS_DIR)/$(1) build/$(1)/layout "$(CHECKS_VIEWS_MODES)" \
+	tclsh scripts/views_judge.tcl $(1) $(CHECKS_VIEWS_DIR)/$(1) $(views_layout_$(1)) "$(CHECKS_VIEWS_MODES)" \
 		$(CHECKS_VIEWS_CORNERS) || status=1; \
 	test $$status -eq 0
 endef

@@ -105,9 +105,9 @@ puts $figures [list annotation $unannotated $partial $unloaded [llength $loaded]
 # ----------------------------------------------------------------------------
 
 # Nothing else is sourced, so they are read as any timer reads them, and a
-# name that matches nothing stops the run. The slack is taken first with
-# clock reconvergence pessimism removal on, the setting that the file's
-# header asks for, then with it off.
+# name that matches nothing stops the run. The slack is taken with clock
+# reconvergence pessimism removal on, as sign-off times, and again with it
+# off, which the file must not need.
 read_constraints $sdc
 foreach crpr {1 0} {
     set ::sta_crpr_enabled $crpr

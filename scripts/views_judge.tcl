@@ -11,17 +11,17 @@ set main_mode [lindex $modes 0]
 # Tolerances
 # ----------------------------------------------------------------------------
 
-# The delivered constraints are the sign-off constraints as the timer holds
-# them, each budget against the reference register that the sign-off
-# constraints chose, so with clock reconvergence pessimism removal on, as
-# their header asks, their slack agrees to the rounding of four digits,
-# with the shared clock credit and without it. A Liberty view interpolates
-# its tables and has no reference register, so it is held to the slack
-# without the credit, within 5 ps; its input pins carry the capacitance that
-# gives the port driver the routed net's delay where the views are loaded
-# so (flow/view_pin_load.tcl), else the whole pin capacitance, which took
-# up to 6.3 ps on the top's inner hit inputs (run 028) and 1.5 ps on the
-# tile.
+# The delivered constraints hold each budget as a number that gives the
+# port its sign-off slack in the layout tool's timer, less the tightening
+# that the writer made for the stock timers, so the delivered slack agrees
+# to the rounding of four digits and of the parasitics' file, and must not
+# depend on clock reconvergence pessimism removal. A stock timer may read a
+# port less kindly than sign-off, never more. A Liberty view interpolates
+# its tables, so it is held to the database's slack with the same file
+# within 5 ps; its input pins carry the capacitance that gives the port
+# driver the routed net's delay where the views are loaded so
+# (flow/view_pin_load.tcl), else the whole pin capacitance, which took up
+# to 6.3 ps on the top's inner hit inputs (run 028) and 1.5 ps on the tile.
 set tolerance(constraints) 0.01
 set tolerance(view)        5.0
 set tolerance(size)        0.0005
@@ -93,8 +93,9 @@ proc least_slack {slack side} {
 }
 
 # Largest gap between two slack dicts over the ports that both time, and
-# the ports that only one of them times or knows
-proc compare_slack {expected actual} {
+# the ports that only one of them times or knows. A free port may be timed
+# by one side alone.
+proc compare_slack {expected actual {free {}}} {
     set worst 0.0
     set where ""
     set odd {}
@@ -105,7 +106,9 @@ proc compare_slack {expected actual} {
         }
         foreach want $values have [dict get $actual $port] side {max min} {
             if {[finite $want] != [finite $have]} {
-                lappend odd "$port $side"
+                if {$port ni $free} {
+                    lappend odd "$port $side"
+                }
                 continue
             }
             if {![finite $want]} {
@@ -124,6 +127,45 @@ proc compare_slack {expected actual} {
         }
     }
     return [list $worst $where $odd]
+}
+
+# How much more slack than sign-off a timer gives any port: the largest
+# excess and the least (most negative) gap with their ports, the ports that
+# it leaves untimed or doesn't know where sign-off times them, and how many
+# it times where sign-off has no path
+proc excess_slack {signoff actual} {
+    set excess -Inf
+    set excess_at ""
+    set least Inf
+    set least_at ""
+    set untimed {}
+    set extra 0
+    dict for {port values} $signoff {
+        if {![dict exists $actual $port]} {
+            lappend untimed $port
+            continue
+        }
+        foreach want $values have [dict get $actual $port] side {max min} {
+            if {![finite $want]} {
+                incr extra [finite $have]
+                continue
+            }
+            if {![finite $have]} {
+                lappend untimed "$port $side"
+                continue
+            }
+            set gap [expr {$have - $want}]
+            if {$gap > $excess} {
+                set excess $gap
+                set excess_at "$port $side"
+            }
+            if {$gap < $least} {
+                set least $gap
+                set least_at "$port $side"
+            }
+        }
+    }
+    return [list $excess $excess_at $least $least_at $untimed $extra]
 }
 
 # Pins as a dict: name -> {direction use {boxes}}
@@ -203,14 +245,17 @@ judge [expr {[llength $obstructions] > 0}] "LEF obstructions on [join $obstructi
 
 foreach corner $corners {
     set upper   [string toupper $corner]
-    set without_credit {}
+    set delivered_slack {}
+    set free_ports {}
 
     foreach mode $modes {
         set writer   [read_lines $layout_folder/${level}_${mode}_$corner.slack]
         set database [read_lines $folder/database_${mode}_$corner.txt]
+        set stock    [read_lines $folder/stock_${mode}_$corner.txt]
         set label    "$upper $mode"
 
-        judge [expr {[first $database corner] eq $upper && [lindex [first $writer clock] 0] eq $upper}] \
+        judge [expr {[first $database corner] eq $upper && [lindex [first $writer clock] 0] eq $upper
+                && [first $stock corner] eq $upper}] \
             "$label: figures at $upper"
 
         # parasitics: every driver with a load annotated
@@ -219,21 +264,52 @@ foreach corner $corners {
         judge [expr {[llength $annotation] >= 4 && $loaded == 0 && $partial == 0}] \
             "$label: parasitics annotate every loaded net ($unloaded unloaded drivers left out, $loaded loaded and $partial partial missing[expr {$loaded ? ", such as [lrange $annotation 4 end]" : ""}])"
 
-        # constraints: the sign-off slack of every port, with the shared
-        # clock credit as sign-off times and without it as a Liberty view
-        # times, and no port short of time
-        foreach kind {shared plain} text {
-            "every port's sign-off slack with clock reconvergence pessimism removal on"
-            "every port's slack without the shared clock credit (removal off)"
-        } {
-            lassign [compare_slack [port_slack $writer $kind] [port_slack $database $kind]] worst where odd
-            judge [expr {abs($worst) <= $tolerance(constraints) && [llength $odd] == 0}] \
-                [format "%s: delivered constraints give %s, largest gap %.4f ps%s%s" \
-                    $label $text $worst [expr {$where ne "" ? " at $where" : ""}] \
-                    [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+        # sign-off slack of every port, the writer's tightening of its
+        # budgets for the stock timers and the ports left free
+        set signoff [port_slack $writer shared]
+        set expected $signoff
+        set tightened 0
+        set largest 0.0
+        set free {}
+        foreach line $writer {
+            switch -- [lindex $line 0] {
+                tightened {
+                    lassign $line - port by_max by_min
+                    lassign [dict get $expected $port] want_max want_min
+                    dict set expected $port [list [expr {$want_max - $by_max}] [expr {$want_min - $by_min}]]
+                    incr tightened [expr {($by_max > 0) + ($by_min > 0)}]
+                    set largest [expr {max($largest, $by_max, $by_min)}]
+                }
+                free {
+                    lappend free [lindex $line 1]
+                }
+            }
         }
-
         set delivered [port_slack $database shared]
+        lassign [compare_slack $expected $delivered $free] worst where odd
+        judge [expr {abs($worst) <= $tolerance(constraints) && [llength $odd] == 0}] \
+            [format "%s: delivered constraints give every port its sign-off slack in the layout tool's timer, less the tightening of %d budgets by up to %.4f ps, largest gap %.4f ps%s%s%s" \
+                $label $tightened $largest $worst [expr {$where ne "" ? " at $where" : ""}] \
+                [expr {[llength $free] ? ", [join $free {, }] left free" : ""}] \
+                [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+
+        lassign [compare_slack $delivered [port_slack $database plain]] worst where odd
+        judge [expr {abs($worst) <= $tolerance(constraints) && [llength $odd] == 0}] \
+            [format "%s: delivered constraints give the same slack with clock reconvergence pessimism removal off, largest gap %.4f ps%s%s" \
+                $label $worst [expr {$where ne "" ? " at $where" : ""}] \
+                [expr {[llength $odd] ? ", timed on one side only: [lrange $odd 0 4]" : ""}]]
+
+        # the stock timer's reading: no port kinder than sign-off
+        set timer [first $stock timer]
+        lassign [excess_slack $signoff [port_slack $stock stock]] excess excess_at least least_at untimed extra
+        set known [expr {[dict size [port_slack $stock stock]] == [dict size $signoff]}]
+        judge [expr {[llength $timer] == 2 && $known && [llength $untimed] == 0 && $excess <= $tolerance(constraints)}] \
+            [format "%s: %s gives no port more slack than sign-off, largest excess %+.4f ps%s, least %+.4f ps at %s, %d sides timed by it alone%s%s" \
+                $label [expr {[llength $timer] ? [lindex $timer 0] : "no stock timer"}] $excess \
+                [expr {$excess_at ne "" ? " at $excess_at" : ""}] $least $least_at $extra \
+                [expr {$known ? "" : ", [dict size [port_slack $stock stock]] ports against [dict size $signoff]"}] \
+                [expr {[llength $untimed] ? ", untimed or unknown there: [lrange $untimed 0 4]" : ""}]]
+
         lassign [least_slack $delivered max] setup setup_at
         lassign [least_slack $delivered min] hold hold_at
         judge [expr {(![finite $setup] || $setup >= 0) && (![finite $hold] || $hold >= 0)}] \
@@ -246,11 +322,14 @@ foreach corner $corners {
             puts [format "note  %s: register clock arrival %.1f to %.1f ps, mean %.1f ps, %d registers" \
                 $label $earliest $latest $mean $registers]
         }
-        dict set without_credit $mode [port_slack $database plain]
+        dict set delivered_slack $mode $delivered
+        dict set free_ports $mode $free
     }
 
     # Liberty view of each mode: its pins, and every port's slack through
-    # it against the routed database's without the shared clock credit
+    # it against the routed database's with the same constraints. A free
+    # port is timed into clock gates that the view, written with the port
+    # held, has no arcs for.
     foreach mode $modes {
         set liberty [read_lines $folder/liberty_${mode}_$corner.txt]
         set label   "$upper $mode"
@@ -275,7 +354,7 @@ foreach corner $corners {
         judge [expr {[llength $mismatched] == 0 && [dict size $view_pins] == $signal_pins}] \
             "$label: Liberty pins [dict size $view_pins], LEF signal pins $signal_pins, same names and directions[expr {[llength $mismatched] ? "; not so for [lrange $mismatched 0 4]" : ""}]"
 
-        lassign [compare_slack [dict get $without_credit $mode] [port_slack $liberty view]] worst where odd
+        lassign [compare_slack [dict get $delivered_slack $mode] [port_slack $liberty view] [dict get $free_ports $mode]] worst where odd
         judge [expr {abs($worst) <= $tolerance(view) && [llength $odd] == 0}] \
             [format "%s: Liberty view gives each port's routed slack within %.1f ps, largest gap %+.2f ps%s%s" \
                 $label $tolerance(view) $worst [expr {$where ne "" ? " at $where" : ""}] \

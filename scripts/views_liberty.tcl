@@ -81,50 +81,10 @@ link_design views_check
 # ----------------------------------------------------------------------------
 
 # The view's arcs carry no derate, so the constraints' on-chip derates act
-# on them as they act on the cells of the routed database. The view has no
-# reference register, so each budget adds that register's clock arrival
-# from the file's header and counts from the clock port: the late arrival
-# to an input's -max and an output's -min, the early one to the others.
-# The view is then judged against the routed database's slack without the
-# shared clock credit, which the delivered constraints give with clock
-# reconvergence pessimism removal off.
-set file [open $sdc r]
-set text [read $file]
-close $file
-set arrivals {}
-foreach line [split $text "\n"] {
-    if {[regexp {^# Reference arrival at (\S+): \{(.+)\} early (\S+) ps, late (\S+) ps} $line -> at pin early late]} {
-        if {$at ne $corner} {
-            error "$sdc gives reference arrivals at $at, not $corner"
-        }
-        dict set arrivals $pin [list $early $late]
-    }
-}
-set resolved {}
-foreach line [split $text "\n"] {
-    if {[regexp {^set_(input|output)_delay (\S+) (.*) -reference_pin \[get_pins (\{[^{}]*\}|\S+)\] (.*)$} \
-            $line -> kind value before pin_name after]} {
-        set pin_name [string trim $pin_name "{}"]
-        if {![dict exists $arrivals $pin_name]} {
-            error "$sdc gives no arrival of the reference $pin_name"
-        }
-        lassign [dict get $arrivals $pin_name] early late
-        set side [expr {[string match "* -max *" " $before $after "] ? "max" : "min"}]
-        switch -- $kind/$side {
-            input/max  {set value [expr {$value + $late}]}
-            input/min  {set value [expr {$value + $early}]}
-            output/max {set value [expr {$value - $early}]}
-            output/min {set value [expr {$value - $late}]}
-        }
-        set line [format "set_%s_delay %.4f %s %s" $kind $value $before $after]
-    }
-    lappend resolved $line
-}
-set view_sdc [file rootname $wrapper].sdc
-set file [open $view_sdc w]
-puts $file [join $resolved "\n"]
-close $file
-read_constraints $view_sdc
+# on them as they act on the cells of the routed database. The delivered
+# budgets count from the clock port, so the view reads them as they are and
+# is judged against the routed database read with the same file.
+read_constraints $sdc
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     puts $figures [list slack view [get_full_name $port] \
         [get_property $port slack_max] [get_property $port slack_min]]
