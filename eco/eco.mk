@@ -202,3 +202,22 @@ $(ECO_EQ_DIR)/malabo_roi_eco.pass: $(ECO_EQ_DIR)/malabo_roi_eco.inputs
 
 .PHONY: eco-eq
 eco-eq: $(ECO_EQ_DIR)/malabo_roi_eco.pass
+
+# ----------------------------------------------------------------------------
+# Paths of the changed registers
+# ----------------------------------------------------------------------------
+
+# A report for the run record, with no verdict: each corner's worst setup
+# and hold slack into the changed registers, and the worst path of the first
+.PHONY: eco-paths
+eco-paths: $(ECO_LAYOUT)/6_final.odb $(ECO_LAYOUT)/edits.txt
+	@mkdir -p $(ECO_DIR)/paths
+	@for corner in ss tt ff; do \
+		upper=$$(echo $$corner | tr a-z A-Z); \
+		env $(ECO_ENV) LAYOUT_CORNER=$$upper PATHS_DB=$(ECO_LAYOUT)/6_final.odb \
+			PATHS_SPEF=$(ECO_LAYOUT)/malabo_roi_$$corner.spef PATHS_EDITS=$(ECO_LAYOUT)/edits.txt \
+			PATHS_REPORT=$(ECO_DIR)/paths/$$corner.txt \
+			$(PNR) -exit scripts/eco_paths.tcl > $(ECO_DIR)/paths/$$corner.log 2>&1 \
+			|| { tail -n 5 $(ECO_DIR)/paths/$$corner.log; exit 1; }; \
+		cat $(ECO_DIR)/paths/$$corner.txt; \
+	done
