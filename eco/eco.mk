@@ -150,13 +150,19 @@ ECO_CHECKS_VARIABLES = CHECKS_DIR=$(ECO_CHECKS_DIR) \
 	CHECKS_BENCH_TB=$(ECO_SRC)/tb/malabo_roi_tb.sv CHECKS_BENCH_CASES=+cases=$(ECO_SRC)/tests/cases \
 	CHECKS_HOLD_DATABASE=$(ECO_LAYOUT)/6_final.odb CHECKS_HOLD_REPORT=$(ECO_CHECKS_DIR)/hold_buffers.txt
 
-# The workload's ROIs are also compared with those of release 1.1.
-.PHONY: eco-checks
+# The workload's ROIs are also compared with those of release 1.1, and the
+# changed top's LEF with the frozen top's.
+.PHONY: eco-checks eco-lef
 eco-checks: $(ECO_SRC)/patched
 	@status=0; \
 		$(MAKE) --no-print-directory --keep-going own-checks $(ECO_CHECKS_VARIABLES) || status=1; \
 		$(MAKE) --no-print-directory eco-compare || status=1; \
+		$(MAKE) --no-print-directory eco-lef || status=1; \
 		test $$status -eq 0
+
+eco-lef: $(ECO_LAYOUT)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi.lef
+	@cmp $^ && echo "pass  LEF of the changed top equals that of release 1.1" \
+		|| { echo "FAIL  LEF of the changed top differs from that of release 1.1"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Pictures
