@@ -194,11 +194,12 @@ views_of = $(addprefix $(VIEWS_DIR)/$(1)/,$(1).gds $(1).lef $(1).v \
 TILE_VIEWS := $(call views_of,roi_tile)
 TOP_VIEWS  := $(call views_of,malabo_roi)
 
-# one copy into the views: view, source
+# one copy into the views, made whenever the content differs, since the
+# delivered top can change folder: view, source
 define view_copy
-$(1): $(2)
+$(1): $(2) stamps
 	@mkdir -p $$(@D)
-	cp $$< $$@
+	@cmp -s $$< $$@ || { echo "cp $$< $$@"; cp $$< $$@; }
 endef
 
 # The top is delivered from the routed top of the latest release, which since
