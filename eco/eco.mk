@@ -111,12 +111,7 @@ $(ECO_LAYOUT)/6_final.def $(ECO_LAYOUT)/6_final.v $(ECO_LAYOUT)/6_final.spef: $(
 	@:
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.def $(LAYOUT_TILE_DIR)/6_final.gds flow/stream_gds.py
-	@echo "layout: $@"
-	@$(LAYOUT_STREAM) --def $< --out $@ --tech $(LAYOUT_TECH) \
-		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_TOP_MACRO_LEFS) \
-		--gds $(LAYOUT_CELL_GDS) $(LAYOUT_TILE_DIR)/6_final.gds \
-		--empty fakeregfile_128x64 fakeregfile_32x46 > $(@D)/6_final_gds.log 2>&1 \
-		|| { cat $(@D)/6_final_gds.log; exit 1; }
+	$(top_stream)
 
 .PHONY: eco-route eco-gds
 eco-route: $(ECO_LAYOUT)/6_final.def

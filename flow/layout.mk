@@ -296,14 +296,19 @@ $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TOP_DIR)/6_final.v $(LAYOUT_TOP_DIR)/6_fi
 LAYOUT_TOP_MACRO_LEFS = $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
                         $(LAYOUT_TILE_DIR)/roi_tile.lef
 
-$(LAYOUT_TOP_DIR)/6_final.gds: $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TILE_DIR)/6_final.gds \
-		flow/stream_gds.py
+# the merge of a routed top, also for the ECO's
+define top_stream
 	@echo "layout: $@"
 	@$(LAYOUT_STREAM) --def $< --out $@ --tech $(LAYOUT_TECH) \
 		--lef $(LAYOUT_CELL_LEFS) $(LAYOUT_TOP_MACRO_LEFS) \
 		--gds $(LAYOUT_CELL_GDS) $(LAYOUT_TILE_DIR)/6_final.gds \
 		--empty fakeregfile_128x64 fakeregfile_32x46 > $(@D)/6_final_gds.log 2>&1 \
 		|| { cat $(@D)/6_final_gds.log; exit 1; }
+endef
+
+$(LAYOUT_TOP_DIR)/6_final.gds: $(LAYOUT_TOP_DIR)/6_final.def $(LAYOUT_TILE_DIR)/6_final.gds \
+		flow/stream_gds.py
+	$(top_stream)
 
 .PHONY: route-top gds-top
 route-top: $(LAYOUT_TOP_DIR)/6_final.def
