@@ -21,6 +21,28 @@ malabo_roi,setup_slack_ns,0.057959
 malabo_roi,synth_cells,22684
 malabo_roi,timed_endpoints,48936
 malabo_roi,wire_length_um,1.1496e+06
+malabo_roi_eco,bench_burst_cycles_per_crossing,27.12
+malabo_roi_eco,bench_crossings,27
+malabo_roi_eco,bench_cycles_per_crossing,28
+malabo_roi_eco,bench_one_tile_cycles_per_crossing,28
+malabo_roi_eco,bench_queue_burst_cycles_per_crossing,28
+malabo_roi_eco,bench_roi_latency,11
+malabo_roi_eco,bench_rois,690
+malabo_roi_eco,bench_stall_edges,241
+malabo_roi_eco,bench_stalls,198
+malabo_roi_eco,bench_tile_burst_cycles_per_crossing,28
+malabo_roi_eco,cell_area_um2,6123.19
+malabo_roi_eco,core_area_um2,136855
+malabo_roi_eco,die_area_um2,138479
+malabo_roi_eco,excepted_endpoints,0
+malabo_roi_eco,exceptions,4
+malabo_roi_eco,hold_slack_ns,0.006961
+malabo_roi_eco,period_ns,0.891
+malabo_roi_eco,power_mw,92.1282
+malabo_roi_eco,setup_slack_ns,0.047028
+malabo_roi_eco,synth_cells,22761
+malabo_roi_eco,timed_endpoints,48936
+malabo_roi_eco,wire_length_um,1.15017e+06
 roi_tile,bench_burst_cycles_per_crossing,27.12
 roi_tile,bench_crossings,27
 roi_tile,bench_cycles_per_crossing,28
