@@ -13,13 +13,17 @@ placed as one macro, its signal pins lie on the west, south and east edges,
 and it is supplied from flip-chip bumps through M8 and M9 straps of its own.
 The tile's views are delivered too, for timing the block flat.
 
-The figures below come from run 031, the release build of release 1.1 at
-commit 1d92e2a, unless another run is named. Both levels of that build pass
-sign-off (SIGNOFF PASS) and the project's own checks. Release 1.1 keeps the
-RTL, the outline and the port budgets of release 1.0, and differs from it in
-the block's clock tree (section 2), in the register that the layout flow
-counts each port budget from (section 3.2) and in the hand-off views
-(section 8).
+The figures below come from run 032, the release build of release 1.2,
+unless another run is named. The block of release 1.2 is the routed block
+of release 1.1 (run 031) with one functional ECO: bit 254 of the ROI word
+carries ``z_edge``, set when a z window reaches an end of its range (the
+interface specification, sections 3.4 and 4.2). In releases 1.0 and 1.1 the
+bit is always 0. The ECO added 48 cells and moved none, and the block keeps
+its outline, pins, LEF, clock tree and port budgets. The tile is that of
+release 1.1. The tile and the changed block of that build pass sign-off
+(SIGNOFF PASS) and the project's own checks. Release 1.2 also delivers its
+constraints with every budget as a number from the ``clk`` edge, so that no
+timer on this machine reads a port more kindly than sign-off (section 3.2).
 
 
 1 Outline and pins
@@ -150,94 +154,105 @@ the budgets is given in the Malabo-ROI specification, section 9.2.
 -------------------------
 
 The block's constraints measure the mean clock arrival during timing. The
-delivered constraints, one file for each mode and corner, hold them as the
-timer holds them once they are read on the routed database with its
-extracted parasitics: each budget counts from the clock arrival at one
-register near the mean, named by a literal ``-reference_pin`` on its clock
-pin, so that any timer reads the file without a script of the project. The
-register is the one that the block's constraints chose in that session, for
-that mode and corner. Read with the routed netlist, the parasitics of the
-same corner and the Liberty views of the corner, with the clock propagated,
-they give every port the slack of the routed database.
+delivered constraints, one file for each mode and corner, write every budget
+as a number of ps from the ``clk`` edge at its port, with the clock
+propagated, so that any timer reads them without a script of the project.
+Sign-off counts each budget from the register nearest the mean clock arrival
+of that mode and corner. An input's number holds that register's arrival,
+and an output's number also holds the credit for the clock path that the
+port shares with the register. Read with the routed netlist, the parasitics
+of the same corner and the Liberty views of the corner, the file gives each
+port the slack that sign-off gives it, with clock reconvergence pessimism
+removal on or off. The header names the reference register and gives its
+arrival, listed below.
 
-The layout flow times the slow and fast corners in one session, where no
-one register lies at both means. From release 1.1 on it counts each port
-from a register on the side of both means that the port's critical checks
-find harder, an input's no earlier than the slow mean and no later than the
-fast one and an output's the other way round, so that the flow times no
-port more kindly than sign-off. In release 1.0 it took the register nearest
-the mean, and timed the hit inputs about 11 ps more kindly than sign-off.
-Sign-off and the delivered constraints keep the register nearest the mean
-of each corner.
-
-The timer must remove clock reconvergence pessimism (OpenSTA and OpenROAD:
-``set sta_crpr_enabled 1``, their default, with ``sta_crpr_mode same_pin``,
-also the default), as the file's header says. A port's path shares part of
-its clock path with the reference register, and without that credit a port
-loses up to 37.4 ps in the block (``ohit_ready``, setup at SS) and 24.1 ps
-in the tile (``roi_data[217]``, hold at TT), as the views check's slack
-with and without the credit shows in run 031. The header also gives the
-reference register's early and late arrival, listed below. A view
-without that register, such as the Liberty view (section 8), adds them to
-the budgets instead, the late arrival to an input's maximum and an output's
-minimum and the early one to the others, and then times the port without
-the credit.
-
-.. table:: Reference arrival in the delivered constraints (run 031)
+.. table:: Reference arrival in the delivered constraints (run 032)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      434.48 and 501.14 ps    166.20 and 200.31 ps
-   TT      326.32 and 377.46 ps    120.62 and 144.71 ps
-   FF      267.05 and 306.69 ps    96.59 and 114.22 ps
+   SS      431.66 and 503.99 ps    166.20 and 200.31 ps
+   TT      328.47 and 375.33 ps    120.62 and 144.71 ps
+   FF      266.98 and 306.76 ps    96.59 and 114.22 ps
    ======  ======================  ======================
 
 Each pair gives the early and the late arrival, the same in both modes.
 
-The views check reads the files in the layout tool's timer on the routed
-database. In run 030, on the routed databases of release 1.0, the block's
-``func`` file at TT was also read by OpenROAD 26Q2 and by OpenSTA 3.1.0 on
-the routed netlist with the same parasitics. It gave every port
-within 0.4 ps of what the same timer gives with the block's own constraints,
-for which these timers pick another register near the mean. They count an
-output's budget from the reference register's late arrival for setup and
-its early one for hold, without the shared credit, and so give the
-block's outputs up to 37 ps more slack than the layout tool's timer does,
-with the delivered constraints as with the block's own; on the inputs the
-two timers agree within 3.8 ps. An input without a load (24 of the outer
-hit inputs) reads a negative slack there, from no path. This reading was not
-repeated on the databases of run 031.
+Timers differ in the delays of the data path. The layout tool's timer takes
+the inputs of a gate that carry one signal as switching together, where
+OpenSTA 3.1.0 does not, and this gives a port path up to 10.6 ps less delay
+in OpenSTA. The writer therefore reads each file in OpenSTA and tightens
+every budget that OpenSTA reads more kindly than sign-off by that amount,
+rounded up. OpenSTA 3.1.0 and OpenROAD 26Q2 then give no port more slack
+than sign-off, in either mode and at any corner (0.0015 ps at most, from
+rounding in the files), and the layout tool's timer reads the tightened
+ports less kindly than sign-off, by the amounts below.
+
+.. table:: Tightening of the delivered budgets (run 032)
+
+   ======  ========================  =========================
+   Corner  ``malabo_roi``            ``roi_tile``
+   ======  ========================  =========================
+   SS      825 budgets, up to 5.54   803 budgets, up to 10.65
+   TT      829 budgets, up to 4.04   314 budgets, up to 8.20
+   FF      822 budgets, up to 2.79   902 budgets, up to 6.58
+   ======  ========================  =========================
+
+All values are in ps. Most budgets move by less than 0.5 ps. The largest
+lie at ``ohit_data[243]`` and ``roi_ready`` in the block and at the hold of
+``ld_bin[1]`` in the tile.
+
+In ``shift`` the files leave ``test_mode`` free where a case value of 1
+would hold the test enable of the kit's clock gates at 1. OpenSTA 3.1.0
+then passes no rising edge through those gates, whatever
+``sta_cond_default_arcs_enabled`` is set to, and leaves every gated
+register untimed. The port is then timed itself, which is less kind than
+sign-off's constant. A chip-level run in OpenSTA 3.1.0 must not set
+``test_mode`` to 1 by case analysis either, or the block's gated registers
+lose their clock. No other timer setting is needed.
+
+In release 1.1 the files counted each budget from a literal
+``-reference_pin`` and needed clock reconvergence pessimism removal. Read
+in OpenSTA 3.1.0, they gave the block's outputs up to 48.2 ps more slack
+than sign-off (``roi_data[198]``, setup at SS) and its inputs up to 5.7 ps,
+since that timer counts an output's budget from the reference register's
+late arrival for setup and its early one for hold, without the shared
+credit. In ``shift`` it left every gated register untimed.
+
+The layout flow times the slow and fast corners in one session, where no
+one register lies at both means. It counts each port from a register on the
+side of both means that the port's critical checks find harder, so that the
+flow times no port more kindly than sign-off.
 
 3.3 Slack at the ports
 ----------------------
 
 The least port slack of each level with the delivered views is listed below
 for each corner, in ``func``. It is read on the flow's extraction, which the
-delivered parasitics carry, and equals the routed database's under the
-block's own constraints.
+delivered parasitics carry, in the layout tool's timer, and equals the
+routed database's under the block's own constraints less the tightening of
+section 3.2.
 
-.. table:: Least port slack with the delivered views (run 031)
+.. table:: Least port slack with the delivered views (run 032)
 
    ======  =====  ================================  ===========================
    Corner  Check  ``malabo_roi``                    ``roi_tile``
    ======  =====  ================================  ===========================
-   SS      Setup  +49.74 ps, ``roi_ready``          +14.74 ps, ``roi_pop``
-   SS      Hold   +12.60 ps, ``ohit_data[255]``     +34.01 ps, ``roi_pop``
-   TT      Setup  +153.58 ps, ``roi_ready``         +55.60 ps, ``roi_pop``
-   TT      Hold   +9.42 ps, ``ohit_data[255]``      +19.76 ps, ``roi_pop``
-   FF      Setup  +213.38 ps, ``roi_ready``         +79.05 ps, ``roi_valid``
-   FF      Hold   +7.96 ps, ``ihit_data[105]``      +12.82 ps, ``roi_pop``
+   SS      Setup  +32.17 ps, ``roi_ready``          +14.73 ps, ``roi_pop``
+   SS      Hold   +9.55 ps, ``ohit_data[255]``      +34.01 ps, ``roi_pop``
+   TT      Setup  +152.50 ps, ``roi_ready``         +55.60 ps, ``roi_pop``
+   TT      Hold   +11.56 ps, ``ohit_data[255]``     +19.76 ps, ``roi_pop``
+   FF      Setup  +211.34 ps, ``roi_ready``         +79.05 ps, ``roi_pop``
+   FF      Hold   +7.82 ps, ``ihit_data[105]``      +12.81 ps, ``roi_pop``
    ======  =====  ================================  ===========================
 
 Sign-off, on its own extraction, gives the block's least setup slack at SS
-as +58.0 ps, also from ``roi_ready``. Its least hold slack lies inside the
-block, +14.3 ps at SS and +10.6 ps at TT from the early intake data
-registers into ``outer_write``, and +7.0 ps at FF into a scan input of the
-merge. The tile's least slack in sign-off is +29.1 ps of setup at SS and
-+10.0 ps of hold at FF. In release 1.0 the block's least hold slack in
-sign-off was +0.6 ps at FF, on ``ihit_data[242]`` (run 028).
-
+as +47.0 ps, from ``roi_ready`` (+58.0 ps in release 1.1), since the ECO's
+new gates load the select nets of the ROI output register. Its least hold
+slack lies inside the block, +14.3 ps at SS and +10.6 ps at TT from the
+early intake data registers into ``outer_write``, and +7.0 ps at FF into a
+scan input of the merge, as in release 1.1. The tile's least slack in
+sign-off is +29.1 ps of setup at SS and +10.0 ps of hold at FF.
 
 4 Reset
 =======
@@ -429,15 +444,15 @@ level.
    ``NAME_ss.spef``, ``_tt``,      Extracted parasitics of the level's own nets
    ``_ff``
    ``NAME_func_ss.sdc`` and the    Constraints of each mode and corner, budgets
-   other modes and corners         against reference registers (section 3.2)
+   other modes and corners         as numbers from the ``clk`` edge (section 3.2)
    ==============================  ===============================================
 
 The timing views carry no derate, so the chip applies its 5% to them as to
 any cell. Each is written in a session of its own, one mode and one
 corner, from the routed database, its parasitics and the mode's
-constraints without the port drivers. They are timed with budgets that
-count from the ``clk`` pin, which the header of the delivered constraints
-gives (section 3.2), and they carry no credit for shared clock paths. Each
+constraints without the port drivers. They are timed with the budgets of
+the delivered constraints, which count from the ``clk`` edge (section 3.2),
+and they carry no credit for shared clock paths. Each
 input pin of the block's views carries the capacitance that gives the port
 driver ``BUFx4_ASAP7_75t_R`` the delay that the routed net gives it,
 rising and falling, late and early, instead of the net's whole
@@ -463,37 +478,43 @@ corner and the constraints of each mode and corner, each in a process of
 its own on the routed database. For the block it also measures, for each
 corner, the port driver's delay into every routed input net, and writes the
 timing views of both modes with the input capacitance that gives it.
-``make views-check`` reads every view afresh against the routed database.
-It compares the LEF's size, pins and pin shapes with the database and the
+``make views-check`` reads every view afresh against the routed database
+of its level, which for the block is the changed block of the ECO. It
+compares the LEF's size, pins and pin shapes with the database and the
 Liberty pins with the LEF. For each mode and corner it times the database
 with the delivered parasitics and constraints alone, with clock
-reconvergence pessimism removal on as their header asks, and compares
-each port's slack with the routed database's under the block's own
-constraints, with the shared clock credit and without it, to 0.01 ps; no
-port may have negative slack. It times each mode's Liberty view in a design
-of one instance with that mode's constraints, and compares each port's
-slack with the database's without the credit, within 5 ps.
-``CHECKS_VIEWS_FROM`` points the check at another set of views, such as a
-copy with a fault.
+reconvergence pessimism removal on and off, and compares each port's slack
+with the routed database's under the block's own constraints, less the
+tightening that the file's header states, to 0.01 ps. It reads the
+delivered netlist, parasitics and constraints in OpenSTA 3.1.0 with the
+kit's Liberty and the tile's views, and fails if that timer gives any port
+more slack than sign-off, by over 0.01 ps, or leaves untimed a port that
+sign-off times. No port may have negative slack. It times each mode's
+Liberty view in a design of one instance with that mode's constraints, and
+compares each port's slack with the database's without the credit, within
+5 ps. ``CHECKS_VIEWS_FROM`` points the check at another set of views, such
+as a copy with a fault. A copy with one output budget of the block loosened
+by 6 ps failed both the layout tool's and OpenSTA's items at that port.
 
-Both targets were run on the routed databases of run 031. ``make views``
-took 105 s and ``make views-check`` 28 s. Their results are listed
-below.
+Both targets were run on the routed databases of run 032. Their results
+are listed below.
 
-.. table:: Views check (run 031)
+.. table:: Views check (run 032)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
    ====================================  ===================  ===================
    LEF size, pins and shapes             850 pins, equal      620 pins, equal
    Liberty pins, both modes              848, equal to LEF    618, equal to LEF
-   Delivered constraints against the     0.0000 ps            0.0000 ps
-   database, with and without credit
-   Least port slack, delivered views     +7.96 ps hold at FF  +12.82 ps hold at FF
+   Delivered constraints against the     0.0001 ps            0.0036 ps
+   database, less the tightening
+   OpenSTA against sign-off, largest     +0.0015 ps           +0.0015 ps
+   excess of a port's slack
+   Least port slack, delivered views     +7.82 ps hold at FF  +12.81 ps hold at FF
    Liberty view against the database,    +3.78 ps at SS,      -1.50 ps at SS,
    largest gap of a port's slack,        +3.37 ps at TT,      -1.33 ps at TT,
    each mode                             +3.04 ps at FF       -1.23 ps at FF
-   Items passed                          53 of 53             53 of 53
+   Items passed                          59 of 59             59 of 59
    ====================================  ===================  ===================
 
 The block's largest Liberty gaps lie at the inner hit inputs
@@ -501,13 +522,14 @@ The block's largest Liberty gaps lie at the inner hit inputs
 gives up to 3.78 ps more setup slack than the database. The tile's lie at
 its outputs (``scan_out`` and ``roi_data[237]``), where the view gives up
 to 1.50 ps less. The ``shift`` views give the same gaps as the ``func``
-views at each port.
+views at each port. The block's LEF equals that of release 1.1 byte for
+byte.
 
 
 9 Open items
 ============
 
-The items below are open in release 1.1.
+The items below are open in release 1.2.
 
 * The hit ports still take 1,544 hold buffers (run 031), against 1,886 in
   release 1.0. A hit port meets hold at its minimum input delay of 0
@@ -516,19 +538,15 @@ The items below are open in release 1.1.
   lies beyond both limits of their advance, the port skew of 44.55 ps and
   the skew of 100 ps over both levels (the Malabo-ROI specification,
   section 2.1).
-* Timed flat over both levels, the worst hold slack at FF is -1.3 ps
-  (run 031), against +7.3 ps in release 1.0 (run 028), on three hit ports
-  into the intake data registers (``ihit_data[105]``, ``ohit_data[255]``
-  and ``ihit_data[117]``). The flat timing counts the port budgets from the
-  mean clock arrival of the registers of both levels. Sign-off times the
-  block with the tile's Liberty views, counts from the mean of the block's
-  own registers, and gives +7.0 ps. Timed flat in a chip, these three
-  ports can read up to 1.3 ps short of hold.
-* Read by OpenROAD 26Q2 and OpenSTA 3.1.0 instead of the layout tool's
-  timer, the delivered constraints gave the block's outputs up to 37 ps
-  more slack than the layout tool's timer does (section 3.2). This was
-  measured in run 030 on the databases of release 1.0 and not again on
-  those of run 031.
+* The ECO's gates read the select nets of the ROI output register, whose
+  wires were routed again. The block's least setup slack at SS, at
+  ``roi_ready``, falls from +58.0 to +47.0 ps in sign-off and from +49.74
+  to +32.17 ps with the delivered views (run 032).
+* The layout tool's timer reads the tightened ports of section 3.2 less
+  kindly than sign-off, by up to 5.54 ps in the block and 10.65 ps in the
+  tile.
+* OpenSTA 3.1.0 leaves the block's gated registers untimed if ``test_mode``
+  is held at 1 by case analysis (section 3.2).
 * The sign-off DRC ran on 282 of the 1,408 windows of the block's die and
   on 36 of the 70 windows of the tile's, and found no violation there. The
   rest of each die was not checked.
@@ -538,16 +556,13 @@ The items below are open in release 1.1.
 * The register files have no layout and a typical view only (section 7).
 * No capture mode is constrained, and no timing view models one.
 
-The items below were open in release 1.0 and are closed in release 1.1.
+The items below were open in release 1.1 and are closed in release 1.2.
 
-* The block's least hold slack in sign-off was +0.6 ps at FF, on
-  ``ihit_data[242]`` (run 028), because the layout flow timed the hit ports
-  about 11 ps more kindly than sign-off. It is +7.0 ps in run 031.
-* The block's Liberty views missed the routed port slack by up to 6.32 ps
-  (run 028). They came within 3.96 ps in run 030 and within 3.78 ps in
-  run 031.
-* The delivered constraints lost the shared clock credit, so
-  ``ohit_valid`` read -1.05 ps of hold at TT against +4.79 ps on the routed
-  database (run 030). They now give every port the routed slack.
-* The Liberty views modelled ``func`` alone. Views of ``shift`` are
-  delivered since run 030.
+* Timed flat over both levels, the worst hold slack at FF was -1.3 ps on
+  three hit ports (run 031). The flat timing read its constraints before
+  the parasitics, so it counted the budgets from a false mean of 145 ps at
+  FF and from a tile register. Read as sign-off reads them and counted from
+  the block's own registers, every port path is judged and the least hold
+  slack at FF is +7.49 ps on ``ihit_data[105]`` (run 032).
+* OpenSTA 3.1.0 and OpenROAD 26Q2 read the delivered outputs up to 48.2 ps
+  more kindly than sign-off. No port now reads more kindly (section 3.2).

@@ -1138,9 +1138,12 @@ the run that made it, is recorded with the runs.
 The figures measured on the frozen RTL are listed below, each with the run
 that gave it. Run 031 is the release build of release 1.1, a clean build at
 commit 1d92e2a, and both of its levels pass sign-off with every check of the
-project. The testbench figures come from its runs in the sign-off command of
-run 031 (section 10.1), and the others from the numbered runs of synthesis,
-layout and the project's checks. The tile holds no macro, while the timing,
+project. Run 032 is the release build of release 1.2, whose top is that of
+run 031 changed by a functional ECO (bit 254 of the ROI word, section 3.3),
+and the tile and the changed top pass sign-off with every check of the
+project. Rows of run 032 describe the changed top. The testbench figures come
+from the runs in the sign-off command (section 10.1), and the others from
+the numbered runs of synthesis, layout and the project's checks. The tile holds no macro, while the timing,
 power and drop of the top rest on the register files' typical-only Liberty
 view, so the top's figures are estimates.
 
@@ -1167,8 +1170,12 @@ view, so the top's figures are estimates.
                                                slot banks
    Tile cells, synthesized                     16,177, of them 6,156 flops     031
    Top cells, synthesized                      22,684, of them 8,219 flops,    031
-                                               besides 16 tiles and 11 macros
+                                               besides 16 tiles and 11 macros;
+                                               22,761 from the patched RTL     032
    Cells, placed                               Tile 21,386, top 36,078         031
+   Cells added by the ECO                      48, no start cell moved, 180    032
+                                               nets routed again
+   Cells, placed, changed top                  36,126                          032
    SLVT cells                                  None in either level            031
    Tile scan chains                            2, each of 3,078 flops          031
    Top scan chains                             32, each of 4 to 384 top        031
@@ -1184,14 +1191,17 @@ view, so the top's figures are estimates.
                                                shift paths (section 2.1)
    Routed slack in sign-off, setup at SS       Tile +29.1 and +10.0 ps, top    031
    and hold at FF                              +58.0 and +7.0 ps
+   Routed slack in sign-off, changed top       +47.0 and +7.0 ps               032
    Port skew in sign-off, SS                   Tile 9.5 ps, top 32.2 ps        031
    Clock slew in sign-off, TT                  Tile 32.8 ps, top 45.4 ps       031
    Clock insertion delay and skew, flat        555.0 ps and 83.7 ps            031
    Broadcast and stall paths, flat             Setup +109.8 and +162.9 ps at   031
                                                SS, hold +64.1 and +126.8 ps
                                                at FF, all 16 tiles
-   Both levels timed flat, worst slack         Setup +20.5 ps at SS, hold      031
-                                               +8.6 ps at SS and -1.3 ps at
+   Both levels timed flat, worst slack         Setup +19.5 ps at SS, hold      032
+                                               +10.5 ps at SS and +7.5 ps at
+                                               FF; port paths +32.96 ps
+                                               setup at SS, +7.49 ps hold at
                                                FF
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
                                                                                (run 031)
@@ -1208,20 +1218,27 @@ view, so the top's figures are estimates.
    Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
                                                edges, on the RTL and both      (run 031)
                                                netlists
-   Coverage                                    100% of lines and branches at   031
-                                               both levels
-   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     031
-                                               top 26 of 30 and 19 of 20
+   Coverage                                    100% of lines and branches at   031, 032
+                                               both levels and in the patched
+                                               copy
+   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     031, 032
+                                               top 26 of 30 and 19 of 20,
+                                               patched top the same
+   ROIs of the workload against release 1.1    736 of 736 equal in bits 253    032
+                                               to 0, 258 with bit 254 set
    Power, sign-off workload                    Tile 1.495 mW, top 92.11 mW     031
+   Power, changed top                          92.13 mW                        032
    Static IR drop, sign-off                    Tile 0.17% VDD and 0.12% VSS,   031
                                                top 1.14% VDD and 1.89% VSS
+   Static IR drop, changed top                 1.14% VDD and 1.89% VSS         032
    DRC in sign-off                             No violation in the windows     031
                                                checked, 36 of 70 in the tile
                                                and 282 of 1,408 in the top
    Sign-off verdict, release builds            SIGNOFF PASS at both levels,    028 (release 1.0),
-                                               every check of the project      031 (release 1.1)
-                                               passed
-   Hand-off views check                        53 of 53 items at both levels,  031
+                                               every check of the project      031 (release 1.1),
+                                               passed                          032 (release 1.2)
+   Hand-off views check                        59 of 59 items at both levels,  032
+                                               with the reading in OpenSTA;
                                                the top's Liberty views within
                                                3.78 ps of the routed port
                                                slack, the tile's within
@@ -1236,12 +1253,13 @@ placement changed with the layout flow's new port references, and the
 floorplan check did not run on it.
 
 The flat check times the whole design besides the paths that it judges, and
-notes the worst slack without judging it. Its worst hold slack at FF is
--1.3 ps in run 031, against +7.3 ps in release 1.0 (run 028), and the check
-names no path for it, so the path is not known. Sign-off times the top with
-the tile's Liberty views and gives +7.0 ps at FF. The sign-off command's lock
-check, which passed in run 028, found no lock to compare with in the clean
-clone of run 031 and was not applicable there.
+notes the worst slack of the whole design without judging it. Since run 032
+it reads the parasitics before the constraints, counts every port budget
+from the top's own registers and judges every port path. In run 031 it read
+the constraints first, and its worst hold slack at FF was -1.3 ps on three
+hit ports, from a false mean of 145 ps at FF. The sign-off command's lock
+check found no lock to compare with in the clean clones of runs 031 and 032
+and was not applicable there.
 
 
 12 RTL freeze
@@ -1263,3 +1281,8 @@ outline that the utilization targets give is fixed with it: a die of
 65.340 um, with a spine of 96 rows (run 026). From the freeze on, an RTL
 change needs a reason from a report, a review or a failing test, and each
 such change is recorded with the runs.
+
+Release 1.2 keeps the frozen RTL as it is. Its one functional change, the
+``z_edge`` flag in bit 254 of the ROI word, is a patch to the output queue
+in ``eco/``, applied to a copy of the sources and brought into the routed
+top of release 1.1 by an ECO (run 032). The tile is not changed.

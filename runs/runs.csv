@@ -64,3 +64,7 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 031,roi_tile,sign-off of a clean clone,RTL at 8c56c16,29.1,0.0,10.0,,0,3871.9,21386,57.8,031_release.rst
 031,malabo_roi,sign-off of a clean clone,RTL at 8c56c16,58.0,0.0,7.0,,0,6118.9,36078,50.4,031_release.rst
 031,malabo_roi,flat timing of both levels,final netlists of run 031,20.5,,-1.3,,,,,,031_release.rst
+032,roi_tile,sign-off of a clean clone,RTL at 8c56c16,29.1,0.0,10.0,,0,3871.9,21386,57.8,032_release.rst
+032,malabo_roi,sign-off of a clean clone,RTL at 8c56c16,58.0,0.0,7.0,,0,6118.9,36078,50.4,032_release.rst
+032,malabo_roi_eco,sign-off of a clean clone,RTL at 8c56c16 with eco/z_edge_rtl.patch,47.0,0.0,7.0,,0,6123.2,36126,,032_release.rst
+032,malabo_roi_eco,flat timing of both levels,final netlists of run 032,19.5,,7.5,,,,,,032_release.rst
