@@ -1170,8 +1170,8 @@ view, so the top's figures are estimates.
                                                slot banks
    Tile cells, synthesized                     16,177, of them 6,156 flops     031
    Top cells, synthesized                      22,684, of them 8,219 flops,    031
-                                               besides 16 tiles and 11 macros;
-                                               22,761 from the patched RTL     032
+                                               besides 16 tiles and 11 macros
+   Top cells, synthesized, patched RTL         22,761                          032
    Cells, placed                               Tile 21,386, top 36,078         031
    Cells added by the ECO                      48, no start cell moved, 180    032
                                                nets routed again

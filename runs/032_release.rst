@@ -2,9 +2,9 @@
 .. 032_release.rst    Release 1.2, the z-range flag by a functional ECO
 .. ============================================================================
 
-==============================================
+===============================================
 Run 032: release 1.2, functional ECO of the top
-==============================================
+===============================================
 
 1 Run
 =====
