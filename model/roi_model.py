@@ -14,6 +14,8 @@ BCID_LAST = 3563
 LAYERS = 4
 QUEUE_DEPTH = 4
 SLOT_BANKS = 4
+Z_MIN = -2048
+Z_MAX = 2047
 
 KIND_HITS = 0xA
 KIND_CONFIG = 0xC
@@ -243,12 +245,15 @@ def windows(config, outer, inner):
 
 def roi_word(config, bcid, outer_bin, slot, outer, inner_bin, index, inner):
     word = 0
+    z_edge = 0
     for layer, (phi_low, phi_high, z_low, z_high) in enumerate(windows(config, outer, inner)):
         field = (phi_low
                  | phi_high << 16
                  | (z_low & 0xFFF) << 32
                  | (z_high & 0xFFF) << 44)
         word |= field << (56 * layer)
+        if z_low == Z_MIN or z_high == Z_MAX:
+            z_edge = 1
     word |= (bcid & 0xFFF) << 224
     word |= (outer_bin & 0xF) << 236
     word |= ((inner_bin - outer_bin) & 0x3) << 240
@@ -256,6 +261,7 @@ def roi_word(config, bcid, outer_bin, slot, outer, inner_bin, index, inner):
     word |= (index & 0x1F) << 245
     word |= (outer.flags & 0x3) << 250
     word |= (inner.flags & 0x3) << 252
+    word |= z_edge << 254
     return word
 
 

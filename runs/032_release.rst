@@ -223,14 +223,9 @@ branches. The mutants check catches 26 of 30 (2 proved equivalent) and 19
 of 20 in control logic. The survivors are mutants 7, 15, 19, 24 and 109 of
 release 1.1, none in the new logic, and no drawn mutant fell in it.
 
-``make eco-eq`` proves the changed routed top equal to the patched RTL,
-with the tile a black box:
-
-::
-
-   Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode settled
-
-The same job on the routed top of release 1.1 ended NOT-EQUIVALENT (exit 1).
+The equivalence check (``make eco-eq``) proves the changed routed top equal
+to the patched RTL, with the tile a black box. Release 1.1's top is refused
+against the same RTL.
 
 7 Findings of the release 1.1 review
 ====================================

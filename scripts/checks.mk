@@ -100,12 +100,15 @@ four-state:
 # seven-match hits from place 18, the pattern that set the match queue's
 # depth (Malabo-ROI specification, section 4.2). The queue runs hold one
 # tile's backlog across crossings against resets, configuration beats and
-# port stalls, and queue_rate two more such alternations.
+# port stalls, and queue_rate two more such alternations. zedge meets each
+# end of the z range in every layer, saturated, exactly and one step inside,
+# and holds flagged ROIs at the port under stalls and across resets
+# (Malabo-ROI interface specification, section 4.2).
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
 CHECKS_BENCH_CASES   ?=
-CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate
+CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)

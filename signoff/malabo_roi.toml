@@ -85,6 +85,18 @@ to     = ["g_column[*].merge.column_data"]
 reason = "the tile drives the two spare bits of the ROI word from tie cells, so they never change (interface specification, section 3.4)"
 
 # ----------------------------------------------------------------------------
+# Directed run of the z-range flag
+# ----------------------------------------------------------------------------
+
+# The design's description holds the twelve testbench runs that sign-off
+# takes, so the zedge run is a further bench of the same top. It counts for
+# coverage and mutants.
+[[extra_bench]]
+top      = "malabo_roi_tb"
+files    = ["tb/malabo_roi_tb.sv"]
+plusargs = ["+test=zedge"]
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
