@@ -173,10 +173,10 @@ The ROI word is 256 bits. Layer L occupies bits 56L+55:56L.
    ===============  ===================  =====================================
 
 ``offset`` is 2'b00 for the same bin, 2'b01 when the inner hit is in bin+1
-and 2'b11 when it is in bin-1. ``z_edge`` is defined in section 4.2. It is
-present from release 1.2 on, and bit 254 is always 0 in releases 1.0 and 1.1.
-The tile's ROI words carry bit 254 as 0, and the top sets it as it forwards
-each word, with no added cycle.
+and 2'b11 when it is in bin-1. ``z_edge`` is defined in section 4.2. Bit 254
+is defined from release 1.2 on and is part of the base design from release 1.3
+on. In releases 1.0 and 1.1 it is always 0. The tile's ROI words carry bit 254
+as 0, and the top sets it as it forwards each word, with no added cycle.
 
 4 Pairing and windows
 =====================
@@ -215,8 +215,9 @@ Let Δz = z(o) - z(i), a 13-bit signed number, and let *k*\ :sub:`φL` and
 S(x) saturates x to the signed 12-bit range -2048 to 2047. Each product is
 13 × 14 bits signed, 27 bits exact.
 
-``z_edge`` is 1 when, for any layer L, z low is -2048 (12'h800) or z high
-is 2047 (12'h7FF), whether S(x) saturated or the edge falls there exactly.
+From release 1.2 on, ``z_edge`` (bit 254 of the ROI word) is 1 when, for
+any layer L, z low is -2048 (12'h800) or z high is 2047 (12'h7FF), whether
+S(x) saturated or the edge falls there exactly.
 A window that ends one step inside the range (z low of -2047, z high of
 2046) does not set it.
 
@@ -235,7 +236,8 @@ plus one, or 0 when an orbit reset is pending or the previous BCID is 3563,
 the last crossing of an LHC orbit of 3,564. ``orbit_rst`` sampled high at an
 edge makes an orbit reset pending; one sampled at a strobe edge takes effect
 at that strobe. A reset clears the BCID to 0 and clears any pending orbit
-reset.
+reset. From release 1.3 on, the strobe edge that applies an orbit reset also
+clears the error flags (section 6).
 
 After a reset the block is not aligned with the link. It stays so until
 the first strobe edge that applies an orbit reset. Until then no crossing is
@@ -270,7 +272,10 @@ crossing. A beat accepted at the strobe edge that aligns the block is dropped
 and flagged, because no crossing was open at that edge. A held beat stays in
 a holding register of its stream, and that stream's ready is low from the
 edge after E until the strobe that opens the beat's crossing. The held beat then joins that crossing, and ready rises at
-the strobe edge, so the next transfer can happen at the edge after it. When
+the strobe edge, so the next transfer can happen at the edge after it. An
+orbit reset sampled while a beat is held, up to that strobe edge, gives the
+new crossing BCID 0. A held beat whose tag is not 0 then has no crossing,
+and is dropped and flagged at the strobe edge. When
 the beat arrives at a strobe edge whose new crossing it belongs to, it is
 taken at once, and ready stays high.
 
@@ -322,8 +327,11 @@ slots gives its last ROI 18 edges after its broadcast.
 6 Errors
 ========
 
-The four bits of ``stat_err`` are sticky. Each is set within eight edges of
-the event that causes it and is cleared only by a reset.
+Each bit of ``stat_err`` is set within eight edges of the event that causes
+it. From release 1.3 on, which changes the top in metal only, the flags show
+the errors of the current orbit. A flag stays set until the next orbit reset
+or reset, so run control can read the flags without resetting the block. In
+releases 1.0 to 1.2 the flags are sticky and only a reset clears them.
 
 .. table:: Error flags
 
@@ -336,6 +344,41 @@ the event that causes it and is cleared only by a reset.
                 inner hit of a crossing
    3            A configuration beat is dropped because four are waiting
    ===========  ===========================================================
+
+Let C be a strobe edge that applies an orbit reset (section 5.1). The flags
+fall at edge C+2, two edges after C, because ``xing_strobe`` and
+``orbit_rst`` are registered before use and the flags are formed at the far
+side of the block. An event belongs to the orbit of the edge at which it is
+judged, as the table below gives for each flag.
+
+.. table:: Edge at which an event is judged
+
+   ===========  ===========================================================
+   Bit          Judged at
+   ===========  ===========================================================
+   0            The edge that accepts the beat, or for a held beat the
+                strobe edge that ends its hold
+   1            The strobe edge that would open the crossing
+   2, 3         The edge at which the beat joins its crossing, which for a
+                held beat is the strobe edge that opens it
+   ===========  ===========================================================
+
+An event judged at C or earlier belongs to the old orbit. Its flag may rise
+before C+2, and is 0 from C+2 on unless an event of the new orbit sets it.
+This includes a beat dropped at C itself, such as a beat accepted at the
+strobe edge that aligns the block (section 5.2). The crossing that C opens
+belongs to the new orbit, so when the ring drops it, ``stat_err[1]`` is set
+and stays set after C+2. An event judged after C belongs to the new orbit.
+One judged at C+1 or C+2 sets its flag within eight edges like any other
+and keeps it after the fall. Orbit resets at consecutive strobe edges each
+start an orbit of their own.
+
+After a reset the block is not aligned, and every beat that it accepts
+until the aligning orbit reset sets ``stat_err[0]``. That orbit reset clears
+the flag at C+2 like any other, so the flags then show only errors of the
+aligned block. Since a reset also clears a pending orbit reset, a strobe
+after a reset with no new orbit reset neither aligns the block nor clears a
+flag.
 
 7 Configuration timing
 ======================
@@ -451,7 +494,9 @@ The design has one clock domain and one reset.
    ``orbit_rst``       Only makes an orbit reset pending. The crossing that
                        the next strobe opens has BCID 0 and tag 0, and the
                        block is aligned from then on. Crossings already
-                       open or queued keep their BCIDs and complete.
+                       open or queued keep their BCIDs and complete. From
+                       release 1.3 on, the flags of ``stat_err`` fall two
+                       edges after that strobe (section 6).
    ==================  =====================================================
 
 ``roi_ready`` may be high or low during reset. From the second reset edge on

@@ -2587,11 +2587,9 @@ def run_zedge():
     # flagged ROIs show the flag again. roi_ready rises at the reset edge
     # itself, after the reset, or once the first ROI after it waits.
     #
-    # The aligning strobe comes one edge after the orbit reset where a
-    # further reset follows. The model's engine estimate starts at the second
-    # edge after a reset, so the next reset would mark a crossing opened at
-    # the first edge as cut and leave its ROIs unrequired. After the last
-    # reset the strobe comes with the orbit reset.
+    # The aligning strobe comes one edge after the orbit reset for the first
+    # two resets and with it for the last, so that the first crossing opens
+    # at the second edge after a reset and at the first.
     for length, rise, delay in ((1, "reset", 1), (3, "after", 1), (2, "late", 0)):
         wants = [(layer, side, ZEDGE_KINDS[(layer + (side == "high")) % 2])
                  for layer in range(4) for side in ("low", "high")]
@@ -2616,7 +2614,7 @@ def run_zedge():
         link.orbit(reset + length)
         edge = reset + length + delay
         link.strobe(edge)
-        resets.append((reset, edge, cut, len(link.stimulus.strobe_edges) - 1))
+        resets.append((reset, reset + length, edge, cut, len(link.stimulus.strobe_edges) - 1))
         link.send(edge + 1, *reset_value_pairs(rng, [Z_LOW + 1, Z_HIGH - 1,
                                                      rng.randrange(-1000, 1000)]))
         edge += 2
@@ -2692,7 +2690,7 @@ def zedge_check(link, result, stalls, resets):
     # left, then the block aligned at the first or second edge after it, and
     # the first crossing's ROIs unflagged and the next crossing's flagged.
     # Both crossings are kept, so the testbench requires every ROI of them.
-    for reset, aligned, cut, first in resets:
+    for reset, released, aligned, cut, first in resets:
         name = "reset at %d" % reset
         crossing = crossings[cut]
         assert crossing.outcome == CUT, name
@@ -2712,6 +2710,8 @@ def zedge_check(link, result, stalls, resets):
         assert after.rois and not any(flagged[(first, roi[1])] for roi in after.rois), name
         assert crossings[first + 1].outcome == KEEP, name
         assert any(flagged[(first + 1, roi[1])] for roi in crossings[first + 1].rois), name
+    assert set(aligned - released for reset, released, aligned, cut, first in resets) == {0, 1}, \
+        "first crossings not at both the first and the second edge after a reset"
     assert not result.flags, "error flags in the zedge run"
 
 

@@ -479,8 +479,6 @@ def simulate_intake(stimulus):
                 result.beat_drops.append(edge)
                 continue
             if not aligned:
-                if strobe and (pending or orbit):
-                    raise Ambiguous("%s: beat at aligning strobe %d" % (stimulus.name, edge))
                 beat.outcome = "unaligned"
                 result.beat_drops.append(edge)
                 continue
@@ -512,11 +510,14 @@ def simulate_intake(stimulus):
             for stream in STREAMS:
                 beat = hold[stream]
                 if beat is not None:
+                    # an orbit reset sampled after the beat was held took
+                    # its crossing's place
                     kind, tag, bin_number, count = beat_fields(beat.word)
                     if tag != bcid & 0xF:
-                        raise Ambiguous("%s: held beat tag %d meets BCID %d" %
-                                        (stimulus.name, tag, bcid))
-                    join(beat, open_crossing, edge)
+                        beat.outcome = "replaced"
+                        result.beat_drops.append(edge)
+                    else:
+                        join(beat, open_crossing, edge)
                     hold[stream] = None
             for beat in joins_at_strobe:
                 join(beat, open_crossing, edge)
@@ -546,7 +547,7 @@ def assign_configs(result):
         crossing.config = config.copy()
         waiting = 0
         for entry in crossing.configs:
-            if waiting >= QUEUE_DEPTH:
+            if entry.dropped or waiting >= QUEUE_DEPTH:
                 entry.dropped = True
                 continue
             waiting += 1
@@ -642,7 +643,9 @@ def estimate(result, timing, last_edge):
             pending_configs = []
             config_busy = 0
             swaps = 0
-            continue
+            # a strobe at the first edge after a reset still opens a crossing
+            if edge in stimulus.reset_edges or edge not in opening:
+                continue
 
         # opening and ring test
         crossing = opening.get(edge)
@@ -822,25 +825,42 @@ def classify(result, last_edge, expect_drops=False):
             if crossing.close_edge is None or latest + 40 > crossing.reset_edge:
                 crossing.outcome = CUT
 
-    # configuration beats that might meet a full queue
+    # Configuration beats and a full queue. A beat waits from its join until
+    # a later crossing has been loaded, which cannot be before the next
+    # crossing closes. Up to that close an earlier crossing's beat surely
+    # waits, and it may still wait until 40 edges after the slow estimate
+    # applies it.
+    dropped_late = False
     for crossing in crossings:
-        for position, entry in enumerate(crossing.configs):
+        own = 0
+        for entry in crossing.configs:
             if entry.dropped:
                 continue
-            own = position
             earlier = 0
+            surely = 0
             for other in crossings[:crossing.seq]:
                 if other.epoch != crossing.epoch or other.outcome != KEEP:
                     continue
                 applied = slow[other.seq].applied
+                close = crossings[other.seq + 1].close_edge
                 for item in other.configs:
                     if item.dropped:
                         continue
                     if applied is None or applied + 40 > entry.join:
                         earlier += 1
+                        if item.join < entry.join and (close is None or entry.join <= close):
+                            surely += 1
+            if own + surely >= QUEUE_DEPTH:
+                entry.dropped = True
+                dropped_late = True
+                continue
             if own + earlier >= QUEUE_DEPTH:
                 raise Ambiguous("%s: configuration beat at %d may find the queue full" %
                                 (result.stimulus.name, entry.join))
+            own += 1
+    if dropped_late:
+        assign_configs(result)
+        compute_rois(result)
 
     # error flags: (bit, edge, required)
     flags = []
