@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place.tcl    First placement and scan stitching
+# global_place.tcl    First placement, spare cells and scan stitching
 # ============================================================================
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -21,6 +21,14 @@ set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
 # Only the flops' places matter here: they order the chains, and the timed
 # placement that follows starts again from them.
 global_placement -density $place(density) -random_seed $place(seed)
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Placed among the logic cells and fixed, before the chains, which take the
+# spare flip-flops too
+source $flow_dir/spare_cells.tcl
 
 # ----------------------------------------------------------------------------
 # Scan chains

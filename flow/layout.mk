@@ -59,8 +59,8 @@ $(LAYOUT_TILE_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TILE_NETLIST)
 
 $(LAYOUT_TILE_DIR)/global_place.stamp: layout-stamps
 	$(call layout_stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
-		$(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl, \
-		$(LAYOUT_TILE_SETTINGS) design scan place)
+		$(LAYOUT_COMMON) flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl, \
+		$(LAYOUT_TILE_SETTINGS) design scan spare place)
 
 $(LAYOUT_TILE_DIR)/place.stamp: layout-stamps
 	$(call layout_stamp,$@,constraints/roi_tile.sdc constraints/roi_tile_flow.sdc \
@@ -187,14 +187,17 @@ layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
 		$(LAYOUT_TILE_DIR)/reports/timing_shift.txt \
 		$(LAYOUT_TILE_VIEWS)
 
-# Floorplan and scan targets of the placed tile
+# Floorplan, scan and spare cell targets of the tile, on its placed DEF, or
+# on another stage's (LAYOUT_CHECK_STAGE=6_final for the routed tile)
+LAYOUT_CHECK_STAGE ?= 3_place
+
 .PHONY: layout-check-tile
-layout-check-tile: $(LAYOUT_TILE_DIR)/3_place.def scripts/check_floorplan.tcl
-	@CHECK_SETTINGS=$(LAYOUT_TILE_SETTINGS) CHECK_DEF=$(LAYOUT_TILE_DIR)/3_place.def \
+layout-check-tile: $(LAYOUT_TILE_DIR)/$(LAYOUT_CHECK_STAGE).def scripts/check_floorplan.tcl
+	@CHECK_SETTINGS=$(LAYOUT_TILE_SETTINGS) CHECK_DEF=$< CHECK_STAGE=$(LAYOUT_CHECK_STAGE) \
 		CHECK_LEFS="$(LAYOUT_CELL_LEFS)" $(PNR) -exit scripts/check_floorplan.tcl \
-		> $(LAYOUT_TILE_DIR)/check_floorplan.log 2>&1 \
-		|| { grep -v '^read ' $(LAYOUT_TILE_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TILE_DIR)/check_floorplan.log
+		> $(LAYOUT_TILE_DIR)/check_floorplan_$(LAYOUT_CHECK_STAGE).log 2>&1 \
+		|| { grep -v '^read ' $(LAYOUT_TILE_DIR)/check_floorplan_$(LAYOUT_CHECK_STAGE).log; exit 1; }
+	@grep -E '^(pass|FAIL|info)| failed$$' $(LAYOUT_TILE_DIR)/check_floorplan_$(LAYOUT_CHECK_STAGE).log
 
 # ----------------------------------------------------------------------------
 # Top
@@ -215,8 +218,8 @@ $(LAYOUT_TOP_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TOP_NETLIST) $(LAYOUT_
 
 $(LAYOUT_TOP_DIR)/global_place.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
-		$(LAYOUT_COMMON) flow/global_place.tcl flow/scan_stitch.tcl, \
-		$(LAYOUT_TOP_SETTINGS) design scan place)
+		$(LAYOUT_COMMON) flow/global_place.tcl flow/spare_cells.tcl flow/scan_stitch.tcl, \
+		$(LAYOUT_TOP_SETTINGS) design scan spare place)
 
 $(LAYOUT_TOP_DIR)/place.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc constraints/malabo_roi_flow.sdc \
@@ -332,13 +335,13 @@ layout-top: $(LAYOUT_TOP_DIR)/3_place.def \
 		$(LAYOUT_TOP_DIR)/reports/timing_func.txt \
 		$(LAYOUT_TOP_DIR)/reports/timing_shift.txt
 
-layout-check-top: $(LAYOUT_TOP_DIR)/3_place.def scripts/check_floorplan.tcl
-	@$(LAYOUT_TOP_ENV) CHECK_SETTINGS=$(LAYOUT_TOP_SETTINGS) CHECK_DEF=$(LAYOUT_TOP_DIR)/3_place.def \
+layout-check-top: $(LAYOUT_TOP_DIR)/$(LAYOUT_CHECK_STAGE).def scripts/check_floorplan.tcl
+	@$(LAYOUT_TOP_ENV) CHECK_SETTINGS=$(LAYOUT_TOP_SETTINGS) CHECK_DEF=$< CHECK_STAGE=$(LAYOUT_CHECK_STAGE) \
 		CHECK_LEFS="$(LAYOUT_CELL_LEFS) $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
 		$(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef $(LAYOUT_TILE_DIR)/roi_tile.lef" \
-		$(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_TOP_DIR)/check_floorplan.log 2>&1 \
-		|| { grep -v '^read ' $(LAYOUT_TOP_DIR)/check_floorplan.log; exit 1; }
-	@grep -E '^(pass|FAIL)| failed$$' $(LAYOUT_TOP_DIR)/check_floorplan.log
+		$(PNR) -exit scripts/check_floorplan.tcl > $(LAYOUT_TOP_DIR)/check_floorplan_$(LAYOUT_CHECK_STAGE).log 2>&1 \
+		|| { grep -v '^read ' $(LAYOUT_TOP_DIR)/check_floorplan_$(LAYOUT_CHECK_STAGE).log; exit 1; }
+	@grep -E '^(pass|FAIL|info)| failed$$' $(LAYOUT_TOP_DIR)/check_floorplan_$(LAYOUT_CHECK_STAGE).log
 
 # ----------------------------------------------------------------------------
 # Parasitics and constraints for hand-off

@@ -141,6 +141,44 @@ set scan(buffer)              BUFx2_ASAP7_75t_R
 set scan(tail_height)         5.4
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of a fixed mix, for a later change in the metal layers alone
+# (Malabo-ROI specification, section on spare cells). The mix follows the
+# cells that the top's netlist uses most: flip-flops and inverters, then the
+# AND-OR gates (AO221, AO32) and OR2, with NAND2 and NOR2 as the general
+# gates, AOI21 and OAI21, XOR2 and a buffer for a long net across the die.
+# Thirty-eight groups of twelve, with the few that the reach adds, come to
+# about 1.5% of the top's 36,000 routed standard cells (run 032's count). A
+# group is added wherever a logic cell or register file pin would lie
+# farther than the reach from every group, 5 um short of the 30 um that the
+# floorplan check allows, since the timed placement moves the cells
+# afterwards.
+set spare(prefix)             spare_cell
+set spare(mix) {
+    INVx2_ASAP7_75t_R   2
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R  1
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R  1
+    AO221x1_ASAP7_75t_R 1
+    OR2x2_ASAP7_75t_R   1
+    BUFx4_ASAP7_75t_R   1
+    SDFHx1_ASAP7_75t_R  1
+}
+set spare(tie)                TIELOx1_ASAP7_75t_R
+set spare(groups)             38
+set spare(reach)              25.0
+set spare(rounds)             6
+set spare(bin)                2.0
+set spare(clock)              clk
+set spare(flop_data)          D
+set spare(flop_clock)         CLK
+set spare(flop_enable)        SE
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

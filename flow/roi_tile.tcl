@@ -85,6 +85,44 @@ set scan(strips)              4
 set scan(buffer)              BUFx2_ASAP7_75t_R
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of a fixed mix, for a later change in the metal layers alone
+# (Malabo-ROI specification, section on spare cells). The mix follows the
+# cells that the tile's netlist uses most: flip-flops and inverters, then the
+# AND-OR gates (OA332, AO32, OA21), with NAND2 and NOR2 as the general gates,
+# AOI21 and OAI21, XOR2 for the compare logic and a buffer for a long net.
+# Twenty-one groups of fourteen, 294 spares, are 1.7% of the tile's 17,400
+# standard cells after placement and 1.4% of its 21,400 once routed (run
+# 032's counts), inside the floorplan check's band at both. A group is added
+# wherever a logic cell would lie farther than the reach from every group,
+# 5 um short of the 30 um that the floorplan check allows, since the timed
+# placement moves the cells afterwards.
+set spare(prefix)             spare_cell
+set spare(mix) {
+    INVx2_ASAP7_75t_R   3
+    NAND2x1_ASAP7_75t_R 2
+    NOR2x1_ASAP7_75t_R  2
+    AOI21x1_ASAP7_75t_R 1
+    OAI21x1_ASAP7_75t_R 1
+    XOR2x1_ASAP7_75t_R  1
+    OA21x2_ASAP7_75t_R  1
+    AO32x1_ASAP7_75t_R  1
+    BUFx4_ASAP7_75t_R   1
+    SDFHx1_ASAP7_75t_R  1
+}
+set spare(tie)                TIELOx1_ASAP7_75t_R
+set spare(groups)             21
+set spare(reach)              25.0
+set spare(rounds)             6
+set spare(bin)                2.0
+set spare(clock)              clk
+set spare(flop_data)          D
+set spare(flop_clock)         CLK
+set spare(flop_enable)        SE
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 

@@ -180,8 +180,15 @@ if {$design(top) ne "roi_tile"} {
         lappend tiles [list $inst {*}[centre $inst]]
         set near($tile) {}
     }
+    # Spare flip-flops are fixed in their groups, so they take no place at a
+    # chain's ends and go with the other flops below.
+    set spares {}
     for {set index 0} {$index < [llength $flops]} {incr index} {
-        set free($index) 1
+        if {[string match $spare(prefix)_* [[lindex $flops $index 0] getName]]} {
+            lappend spares $index
+        } else {
+            set free($index) 1
+        }
     }
 
     for {set chain 0} {$chain < $scan(chains)} {incr chain} {
@@ -197,7 +204,7 @@ if {$design(top) ne "roi_tile"} {
     # of a tile is a share of those flops, so that the west block's flops fill
     # the chains of the first column first and then spill east.
     set rest {}
-    foreach index [lsort -integer [array names free]] {
+    foreach index [lsort -integer [concat [array names free] $spares]] {
         lappend rest [lindex $flops $index]
     }
     set room [expr {int(ceil($scan(balance) * [llength $rest] / double($scan(tiles))))}]

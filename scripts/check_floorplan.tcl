@@ -6,6 +6,7 @@
 source $::env(CHECK_SETTINGS)
 set def_file  $::env(CHECK_DEF)
 set lef_files $::env(CHECK_LEFS)
+set check_stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "3_place"}]
 
 # ----------------------------------------------------------------------------
 # Targets of the specification (Floorplan, Layers, Scan)
@@ -26,6 +27,12 @@ set target(aspect_low)               1.3
 set target(aspect_high)              1.5
 set target(centre_reach)             15.0
 set target(east_reach)               15.0
+set target(spare_share)               1.5
+set target(spare_share_band)          0.3
+set target(spare_area)                1.5
+set target(spare_reach)              30.0
+set target(malabo_roi,spare_near)    {outer_intake. inner_intake. roi_output. errors.}
+set target(roi_tile,spare_near)      {}
 
 set level  $design(top)
 set faults {}
@@ -146,10 +153,18 @@ if {$level eq "roi_tile"} {
     }
     set region_area [expr {$region_area + $macro_area}]
 }
+# The targets are for the placed design (Malabo-ROI specification, section
+# 9.3). A routed DEF also holds the clock tree, hold buffers and the repairs
+# after placement, so there the figure is printed and not judged.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $region_area}]
-judge [expr {abs($utilization - $target($level,utilization)) <= $target(utilization_band)}] \
-    [format "utilization %.1f%%, target %.0f%% within %.0f points" \
-        $utilization $target($level,utilization) $target(utilization_band)]
+if {$check_stage eq "3_place"} {
+    judge [expr {abs($utilization - $target($level,utilization)) <= $target(utilization_band)}] \
+        [format "utilization %.1f%%, target %.0f%% within %.0f points" \
+            $utilization $target($level,utilization) $target(utilization_band)]
+} else {
+    puts [format "info  utilization %.1f%% at %s, not judged: the target is for placement" \
+        $utilization $check_stage]
+}
 judge [expr {abs(100.0 * $floorplan(utilization) - $target($level,utilization)) < 0.01}] \
     [format "settings size the outline at %.0f%%" [expr {100.0 * $floorplan(utilization)}]]
 
@@ -666,6 +681,211 @@ foreach inst [$block getInsts] {
     }
 }
 judge [expr {$enable_faults == 0}] "scan enable reaches every scan flop ($enable_faults do not)"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of the level's mix with a tie cell each, their share of the placed
+# standard cells and of their area, and the farthest that a logic cell, a
+# register file pin or a listed block lies from its nearest group (straight
+# line, centre to centre). Fill, decap and taps are not standard cells here.
+proc is_filler {master} {
+    global taps
+    return [expr {[$master getName] eq $taps(master) || [regexp {^(FILLER|DECAP)} [$master getName]]}]
+}
+
+array unset spare_group_cells
+set logic_cells {}
+set standard_cells 0
+set standard_area 0.0
+set spare_count 0
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCore] || [is_filler $master]} {
+        continue
+    }
+    incr standard_cells
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    set standard_area [expr {$standard_area + $area}]
+    if {[regexp "^$spare(prefix)_g(\[0-9\]+)_" [$inst getName] -> group]} {
+        set group [scan $group %d]
+        lappend spare_group_cells($group) $inst
+        if {[$master getName] ne $spare(tie)} {
+            incr spare_count
+            set spare_area [expr {$spare_area + $area}]
+        }
+        continue
+    }
+    lappend logic_cells $inst
+}
+
+# the mix as {cell count} in name order
+set mix {}
+foreach {name count} $spare(mix) {
+    dict incr mix $name $count
+}
+dict set mix $spare(tie) 1
+set mix [lsort -stride 2 -index 0 $mix]
+set bad_groups {}
+set by_type [dict create]
+set group_points {}
+foreach group [lsort -integer [array names spare_group_cells]] {
+    set found [dict create]
+    set x0 inf; set y0 inf; set x1 -inf; set y1 -inf
+    foreach inst $spare_group_cells($group) {
+        dict incr found [[$inst getMaster] getName]
+        dict incr by_type [[$inst getMaster] getName]
+        set box [$inst getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    if {[lsort -stride 2 -index 0 $found] ne $mix} {
+        lappend bad_groups $group
+    }
+    lappend group_points [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+}
+set groups [array size spare_group_cells]
+set type_text {}
+foreach {name count} [lsort -stride 2 -index 0 $by_type] {
+    lappend type_text "[regsub {_ASAP7_75t_.*} $name {}] $count"
+}
+judge [expr {$groups > 0 && [llength $bad_groups] == 0}] \
+    "$groups spare groups of the mix and a tie ([join $type_text {, }]); groups off the mix: [llength $bad_groups] $bad_groups"
+
+set share [expr {$standard_cells > 0 ? 100.0 * $spare_count / $standard_cells : 0.0}]
+judge [expr {abs($share - $target(spare_share)) <= $target(spare_share_band)}] \
+    [format "%d spare cells are %.2f%% of %d standard cells, target %.1f%% +- %.1f" \
+        $spare_count $share $standard_cells $target(spare_share) $target(spare_share_band)]
+set area_share [expr {$standard_area > 0 ? 100.0 * $spare_area / $standard_area : 0.0}]
+judge [expr {$spare_area > 0 && $area_share <= $target(spare_area)}] \
+    [format "spare cells take %.1f um2, %.2f%% of the standard cell area, limit %.1f%%" \
+        $spare_area $area_share $target(spare_area)]
+
+proc nearest_group {x y} {
+    global group_points
+    set best inf
+    foreach point $group_points {
+        lassign $point gx gy
+        set best [expr {min($best, hypot($x - $gx, $y - $gy))}]
+    }
+    return $best
+}
+
+set farthest 0
+set farthest_cell none
+array unset near_block
+foreach inst $logic_cells {
+    lassign [centre_of $inst] x y
+    set distance [nearest_group $x $y]
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_cell [$inst getName]
+    }
+    foreach prefix $target($level,spare_near) {
+        if {[string first $prefix [$inst getName]] == 0} {
+            set near_block($prefix) [expr {max([info exists near_block($prefix)] ? $near_block($prefix) : 0, $distance)}]
+        }
+    }
+}
+judge [expr {[llength $group_points] > 0 && [um $farthest] <= $target(spare_reach)}] \
+    [format "%d logic cells within %.1f um of a spare group (farthest %s), limit %.0f um" \
+        [llength $logic_cells] [um $farthest] $farthest_cell $target(spare_reach)]
+foreach prefix $target($level,spare_near) {
+    judge [expr {[info exists near_block($prefix)] && [um $near_block($prefix)] <= $target(spare_reach)}] \
+        [format "cells of %s within %s um of a spare group, limit %.0f um" [string trimright $prefix .] \
+            [expr {[info exists near_block($prefix)] ? [format %.1f [um $near_block($prefix)]] : "none"}] \
+            $target(spare_reach)]
+}
+# register files: each pin of each macro of the level
+set macro_far 0
+set macro_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || ([info exists floorplan(tile_master)] && [$master getName] eq $floorplan(tile_master))} {
+        continue
+    }
+    incr macro_count
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set distance [nearest_group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set macro_far [expr {max($macro_far, $distance)}]
+    }
+}
+if {$macro_count > 0} {
+    judge [expr {[um $macro_far] <= $target(spare_reach)}] \
+        [format "pins of the %d register files within %.1f um of a spare group, limit %.0f um" \
+            $macro_count [um $macro_far] $target(spare_reach)]
+}
+
+# Ties and open outputs: every input of a spare gate and the D of a spare
+# flip-flop on the net of its group's tie cell, every output of a spare gate
+# open; the flip-flops' clocks from the clock port through buffers alone
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+set tie_faults {}
+set clock_faults {}
+foreach group [lsort -integer [array names spare_group_cells]] {
+    foreach inst $spare_group_cells($group) {
+        set master [$inst getMaster]
+        if {[$master getName] eq $spare(tie)} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$master isSequential]} {
+                if {$pin eq $spare(flop_data)} {
+                    set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+                    if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare(tie)} {
+                        lappend tie_faults "[$inst getName]/$pin"
+                    }
+                } elseif {$pin eq $spare(flop_clock)} {
+                    set steps 0
+                    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && $steps < 32} {
+                        set driver [driver_of $net]
+                        if {$driver eq "NULL" || ![is_repeater [$driver getMaster]]} {
+                            set net NULL
+                            break
+                        }
+                        set net [[$driver findITerm A] getNet]
+                        incr steps
+                    }
+                    if {$net eq "NULL" || [[lindex [$net getBTerms] 0] getName] ne $spare(clock)} {
+                        lappend clock_faults [$inst getName]
+                    }
+                }
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set driver [expr {$net eq "NULL" ? "NULL" : [driver_of $net]}]
+                if {$driver eq "NULL" || [[$driver getMaster] getName] ne $spare(tie)
+                        || ![string match [format "%s_g%02d_*" $spare(prefix) $group] [$driver getName]]} {
+                    lappend tie_faults "[$inst getName]/$pin"
+                }
+            } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                lappend tie_faults "[$inst getName]/$pin"
+            }
+        }
+    }
+}
+judge [expr {$groups > 0 && [llength $tie_faults] == 0}] \
+    "spare inputs tied and outputs open ([llength $tie_faults] faults[expr {[llength $tie_faults] ? ": [lrange $tie_faults 0 4]" : ""}])"
+judge [expr {$groups > 0 && [llength $clock_faults] == 0}] \
+    "spare flip-flops clocked from $spare(clock) through buffers alone ([llength $clock_faults] are not)"
 
 # ----------------------------------------------------------------------------
 # Verdict
