@@ -428,3 +428,54 @@ not run on this change. The RTL did not change after 164912f.
 DR-31 was closed and DR-32 added after the review, with the mutant runs of
 run 024. The two new segments were seen to fail on copies of the RTL with
 the threshold at 32 and at 28.
+
+
+7 Review of the release 1.3 plan
+================================
+
+The plan of release 1.3, a new base of both levels with spare cells and the
+z-range flag in its sources, and a metal-only change on it that clears the
+error flags at each orbit reset, was reviewed by reading before any of it
+was built. The review gave five faults, each fixed in the plan before work
+began. The findings are listed below.
+
+.. table:: Findings on the release 1.3 plan
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-33  Spare scan flip-flops left off the  medium    The spare stage runs before     Floorplan check (chain and
+          chains: the floorplan check                   scan stitching, and each spare  scan enable counts, on the
+          counts every scan flop on a chain             flip-flop is a scan flop with   tile in CI and on both
+          and every scan enable from the                its scan enable on              routed levels in ``make
+          port, so both counts would fail.              ``scan_en`` and its clock on    signoff``); scan shift
+                                                        the tree. The stitcher puts it  simulation through every
+                                                        on a chain like any other, and  chain (``make
+                                                        only its D is tied.             scan-shift``)
+   DR-34  A flag cannot fall at the strobe    medium    The interface specification,    ``+test=orbit_flags`` on
+          edge C that applies the orbit                 section 6, states the fall at   the patched copy, whose
+          reset: ``xing_strobe`` and                    C+2, two edges after C, and     testbench checks the fall
+          ``orbit_rst`` are registered in               the patched testbench checks    at exactly C+2
+          the west block, and the flags sit             it at that edge.
+          at the east edge.
+   DR-35  One clearing edge cannot place      medium    An event belongs to the orbit   ``+test=orbit_flags``
+          every event at C in the right                 of the edge at which it is      (events of each class at
+          orbit: a beat judged at C belongs             judged. The change clears what  C, at C+1 and C+2, and a
+          to the old orbit, the crossing                was judged at C or before and   crossing dropped at C)
+          dropped at C to the new one.                  keeps the crossing that C
+                                                        opens in ``stat_err[1]``
+                                                        (interface specification,
+                                                        section 6).
+   DR-36  The router moves nets beyond the    high      The metal-only stage holds      The stage's compare of the
+          changed ones, neighbours and                  every other net as special      base and changed DEF
+          clock trunks among them, unless               wiring, routes only the nets    (``make metal-report``);
+          the others are held, and nothing              whose pins changed and splices  sign-off of the changed top
+          checked it.                                   their wiring back. Its compare  with ``base_layers``, the
+                                                        fails on any other net's        power layers and a goal of
+                                                        changed wire and on any change  nets rerouted
+                                                        of M8, V8 or M9.
+   DR-37  The top's spare figures cannot be   low       The floorplan check judges the  ``make check-floorplan``
+          judged in CI, where the top is                tile's placed DEF in CI, and    in CI; ``make signoff``
+          not placed.                                   the routed DEF of both levels
+                                                        in ``make signoff``.
+   =====  ==================================  ========  ==============================  ===========================
