@@ -11,6 +11,7 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
 include eco/eco.mk
+include eco/metal.mk
 include eco/compare.mk
 
 SIGNOFF ?= signoff
@@ -139,14 +140,14 @@ eq-synth: $(EQ_DIR)/roi_tile_synth.pass $(EQ_DIR)/malabo_roi_synth.pass
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: bench bench-tile bench-top bench-eco
-bench: bench-tile bench-top bench-eco
+.PHONY: bench bench-tile bench-top bench-metal
+bench: bench-tile bench-top bench-metal
 bench-tile:
 	$(SIGNOFF) run signoff/roi_tile.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/roi_tile.bench
 bench-top:
 	$(SIGNOFF) run signoff/malabo_roi.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi.bench
-bench-eco: eco-source
-	$(SIGNOFF) run signoff/malabo_roi_eco.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi_eco.bench
+bench-metal: eco-source
+	$(SIGNOFF) run signoff/malabo_roi_metal.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi_metal.bench
 
 # constraints and taps before routing: the tile on its placed DEF, the top on
 # its placed DEF where it has one, else on its synthesized netlist
@@ -168,14 +169,35 @@ bump-sources: $(LAYOUT_TOP_DIR)/3_place.def
 	tclsh signoff/bump_sources.tcl $< signoff/malabo_roi.toml
 
 # every check on each level, the tile first, since the top's levels check
-# reads the tile's run: the tile and the top of release 1.1, then the top
-# after its functional ECO, and the project's own checks on that top
-.PHONY: signoff
-signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top eco-synth eco-gds
+# reads the tile's run: the tile and the top of the release 1.3 base, then
+# the top after its metal-only change. Then the project's own checks: the
+# floorplan, scan and spare cell targets of both routed levels, every own
+# check on the base top and on the changed top, the changed top's ROIs
+# against the base's, and its LEF against the base's.
+.PHONY: signoff changed-checks
+signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top views-top \
+		eco-synth metal-gds metal-views
 	$(SIGNOFF) run signoff/roi_tile.toml
 	$(SIGNOFF) run signoff/malabo_roi.toml
-	$(SIGNOFF) run signoff/malabo_roi_eco.toml
-	$(MAKE) --no-print-directory --keep-going eco-checks
+	$(SIGNOFF) run signoff/malabo_roi_metal.toml
+	@status=0; \
+		$(MAKE) --no-print-directory layout-check-tile layout-check-top LAYOUT_CHECK_STAGE=6_final || status=1; \
+		$(MAKE) --no-print-directory --keep-going own-checks || status=1; \
+		$(MAKE) --no-print-directory --keep-going changed-checks || status=1; \
+		test $$status -eq 0
+
+changed-checks: eco-source
+	@status=0; \
+		$(MAKE) --no-print-directory --keep-going metal-checks || status=1; \
+		$(MAKE) --no-print-directory eco-compare || status=1; \
+		$(MAKE) --no-print-directory metal-lef || status=1; \
+		test $$status -eq 0
+
+# The change leaves the top's abstract as it is
+.PHONY: metal-lef
+metal-lef: $(METAL_LAYOUT)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi.lef
+	@cmp $^ && echo "pass  LEF of the changed top equals the base's" \
+		|| { echo "FAIL  LEF of the changed top differs from the base's"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -202,9 +224,9 @@ $(1): $(2) stamps
 	@cmp -s $$< $$@ || { echo "cp $$< $$@"; cp $$< $$@; }
 endef
 
-# The top is delivered from the routed top of the latest release, which since
-# release 1.2 is the changed top of the ECO stage.
-VIEWS_TOP_LAYOUT         ?= $(ECO_LAYOUT)
+# The top is delivered from the routed top of the latest release, which in
+# release 1.3 is the top after its metal-only change.
+VIEWS_TOP_LAYOUT         ?= $(METAL_LAYOUT)
 views_layout_roi_tile    := $(LAYOUT_TILE_DIR)
 views_layout_malabo_roi  := $(VIEWS_TOP_LAYOUT)
 

@@ -1,11 +1,11 @@
 # ============================================================================
-# compare.mk    ROI traces of release 1.1 and the ECO compared
+# compare.mk    ROI traces of the base and the changed sources compared
 # ============================================================================
 
-# Included by the Makefile after eco/eco.mk. The locked testbench runs once on
-# release 1.1's sources and cases and once on the patched copy, each time with
-# a monitor that writes every ROI transferred at the port. Outside bit 254 the
-# two traces must agree ROI by ROI.
+# Included by the Makefile after eco/eco.mk. The testbench runs once on the
+# base's sources and cases and once on the patched copy, each time with a
+# monitor that writes every ROI transferred at the port. The two traces must
+# agree ROI by ROI, edge and word.
 
 COMPARE_DIR        := $(ECO_DIR)/compare
 COMPARE_RUNS       ?= workload
@@ -16,14 +16,14 @@ COMPARE_ECO_MACROS := $(ECO_SRC)/rtl/macros/fakeregfile_128x64.sv \
 eco-compare: $(ECO_SRC)/patched
 	@mkdir -p $(COMPARE_DIR)
 	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(TOP_SOURCES) \
-		tb/malabo_roi_tb.sv scripts/roi_trace.sv > $(COMPARE_DIR)/release.f
+		tb/malabo_roi_tb.sv scripts/roi_trace.sv > $(COMPARE_DIR)/base.f
 	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(COMPARE_ECO_MACROS) $(ECO_SOURCES) \
 		$(ECO_SRC)/tb/malabo_roi_tb.sv scripts/roi_trace.sv > $(COMPARE_DIR)/patched.f
 	@failed=0; \
 		for run in $(COMPARE_RUNS); do \
-			for build in release patched; do \
+			for build in base patched; do \
 				cases=tests/cases; \
-				test $$build = release || cases=$(ECO_SRC)/tests/cases; \
+				test $$build = base || cases=$(ECO_SRC)/tests/cases; \
 				log=$(COMPARE_DIR)/$$build.$$run.log; \
 				trace=$(COMPARE_DIR)/$$build.$$run.trace; \
 				status=0; \
@@ -35,7 +35,7 @@ eco-compare: $(ECO_SRC)/patched
 					test $$status -eq 0 -a -r $$trace || failed=$$((failed + 1)); \
 			done; \
 			status=0; \
-			python3 scripts/roi_compare.py $(COMPARE_DIR)/release.$$run.trace \
+			python3 scripts/roi_compare.py $(COMPARE_DIR)/base.$$run.trace \
 				$(COMPARE_DIR)/patched.$$run.trace > $(COMPARE_DIR)/$$run.txt 2>&1 || status=$$?; \
 			cat $(COMPARE_DIR)/$$run.txt; \
 			test $$status -eq 0 || failed=$$((failed + 1)); \

@@ -7,9 +7,10 @@ and a netlist synthesized from changed RTL, and list the gates that carry
 the new cones into the routed one.
 
 Both netlists are simulated on the same random register states, port values
-and macro outputs. A net of the new netlist whose values equal those of a
-routed net is taken from the routed design, so only logic that the routed
-design lacks is copied."""
+and macro outputs, and each register is compared by its next state under
+its clock gate. A net of the new netlist whose values and sources equal
+those of a routed net is taken from the routed design, so only logic that
+the routed design lacks is copied."""
 
 import argparse
 import fnmatch
@@ -48,6 +49,8 @@ class Cell:
         self.state = None
         self.sequential = False
         self.direction = {}
+        self.gate_clock = None
+        self.inverting = False
 
     def source(self):
         """Outputs that no function gives: registers, clock gates, macros."""
@@ -132,6 +135,11 @@ def read_liberty(paths):
             state = re.search(r"\bff\s*\(\s*\"?(\w+)\"?\s*,\s*\"?(\w+)\"?\s*\)", body)
             if state:
                 cell.state = (state.group(1), state.group(2))
+                rule = re.search(r"next_state\s*:\s*\"([^\"]*)\"", body[state.end():])
+                if rule:
+                    # with every input at 0, an inverting register stores 1
+                    stored = eval("lambda v, M: " + boolean_expression(rule.group(1)))(defaultdict(int), 1)
+                    cell.inverting = stored == 1
             if state or re.search(r"\b(latch|statetable)\s*\(", body) \
                     or "clock_gating_integrated_cell" in body:
                 cell.sequential = True
@@ -145,6 +153,8 @@ def read_liberty(paths):
                     continue
                 name = group.group(2)
                 cell.direction[name] = direction.group(1)
+                if re.search(r"clock_gate_clock_pin\s*:\s*true", group_body):
+                    cell.gate_clock = name
                 if group.group(1) == "bus":
                     continue
                 if direction.group(1) == "input":
@@ -412,6 +422,85 @@ def simulate(netlist, cells, source_value):
     return values, driver
 
 
+def next_states(netlist, cells, values, source_value):
+    """Clock enable and next stored value of each register."""
+    driver = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        for pin, net in pins.items():
+            if cell.pin_direction(pin) == "output":
+                driver[net] = (name, master, pins)
+    enables = {}
+
+    def enable(net):
+        if net in enables:
+            return enables[net]
+        result = MASK
+        if net in driver:
+            name, master, pins = driver[net]
+            cell = cells[master]
+            inputs = [pin for pin in cell.inputs if pin in pins]
+            if cell.gate_clock:
+                result = 0
+                for pin in inputs:
+                    if pin != cell.gate_clock:
+                        result |= values[pins[pin]]
+                result &= enable(pins[cell.gate_clock])
+            elif not cell.source() and len(inputs) == 1:
+                result = enable(pins[inputs[0]])
+            else:
+                fail(f"clock net {net} comes from {name} ({master}), which is no buffer and no clock gate")
+        enables[net] = result
+        return result
+
+    register_enable = {}
+    register_next = {}
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        if not cell.state or "D" not in pins or "CLK" not in pins:
+            continue
+        state = source_value("reg:" + name)
+        if cell.inverting:
+            state ^= MASK
+        clock_enable = enable(pins["CLK"])
+        register_enable[name] = clock_enable
+        register_next[name] = (clock_enable & values[pins["D"]]) | (~clock_enable & MASK & state)
+    return register_enable, register_next
+
+
+def source_keys(netlist, cells):
+    """Source key of each net that a port, register or macro drives."""
+    keys = {port: "port:" + port for port in netlist.inputs}
+    for name, (master, pins) in netlist.instances.items():
+        cell = cells[master]
+        if not cell.source():
+            continue
+        for pin, net in pins.items():
+            if cell.pin_direction(pin) == "output":
+                keys[net] = "reg:" + name if cell.state and pin in cell.outputs else f"pin:{name}/{pin}"
+    return keys
+
+
+def support(net, netlist, cells, driver, sources, ignored):
+    """Ports, registers and macro outputs that a net depends on."""
+    found = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in sources:
+            if sources[current] not in ignored:
+                found.add(sources[current])
+            continue
+        if current in driver:
+            master, pins = netlist.instances[driver[current][0]]
+            stack.extend(pins[pin] for pin in cells[master].inputs if pin in pins)
+    return frozenset(found)
+
+
 # ----------------------------------------------------------------------------
 # Placement of the routed design
 # ----------------------------------------------------------------------------
@@ -549,6 +638,8 @@ def main():
     parser.add_argument("--out", required=True, help="edit list for the layout stage")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--hold", nargs="*", default=[], help="input ports held at 0, such as scan_en")
+    parser.add_argument("--new-registers", action="store_true",
+                        help="copy registers that only the changed netlist has, for spare flip-flops")
     parser.add_argument("--inserted", nargs="*", default=[],
                         help="endpoints that only the routed netlist drives (glob), such as scan outputs")
     options = parser.parse_args()
@@ -618,15 +709,39 @@ def main():
         fail(f"{len(new_enables)} clock gate inputs of the changed netlist have no equal in the routed one")
     missing = sorted(set(changed_ends) - set(routed_ends))
     registers_missing = [end for end in missing if not end.startswith("port:")]
-    if registers_missing:
+    if registers_missing and not options.new_registers:
         fail(f"{len(registers_missing)} endpoints of the changed netlist are not in the routed one, "
              f"such as {registers_missing[:5]}; new registers need scan cells and are not handled")
+    for end in registers_missing:
+        print(f"  new register input: {end}")
+    # A register is compared by its next state, with the enable of its clock
+    # gate: synthesis may hold a register by a gate in one netlist and by a
+    # feedback mux in the other, and their D inputs then differ while the
+    # register does not.
+    routed_enable, routed_next = next_states(routed, cells, routed_values, source_value)
+    _, changed_next = next_states(changed, cells, changed_values, source_value)
+
     differing = []
+    regated = 0
     for end, net in sorted(changed_ends.items()):
-        if any(fnmatch.fnmatchcase(end, pattern) for pattern in options.inserted):
+        if any(fnmatch.fnmatchcase(end, pattern) for pattern in options.inserted) or end not in routed_ends:
             continue
-        if changed_values.get(net) != routed_values.get(routed_ends[end]):
+        instance = end.rsplit("/", 1)[0]
+        if instance in changed_next and instance in routed_next:
+            if changed_next[instance] == routed_next[instance]:
+                if changed_values.get(net) != routed_values.get(routed_ends[end]):
+                    regated += 1
+                    print(f"  same next state, gated otherwise: {end}")
+                continue
+            # the new D goes under the routed register's own clock gate
+            enable = routed_enable[instance]
+            held = routed_next[instance] & ~enable & MASK
+            if ((enable & changed_values[net]) | held) != changed_next[instance]:
+                fail(f"{end}: its new D is wrong under the routed clock gate, which differs from the changed one")
             differing.append(end)
+        elif changed_values.get(net) != routed_values.get(routed_ends[end]):
+            differing.append(end)
+    print(f"registers with equal next states and otherwise gated clocks: {regated}")
     print(f"endpoints compared: {len(changed_ends)}, differing: {len(differing)}")
     for end in differing:
         print(f"  changed: {end}")
@@ -652,9 +767,23 @@ def main():
             continue
         by_value[value].append(net)
 
+    routed_sources = source_keys(routed, cells)
+    changed_sources = source_keys(changed, cells)
+    held = {"port:" + port for port in options.hold}
+    supports = {}
+
+    def support_of(net, netlist, driver, sources):
+        key = (id(netlist), net)
+        if key not in supports:
+            supports[key] = support(net, netlist, cells, driver, sources, held)
+        return supports[key]
+
     def place_of(net, netlist, driver):
         if net in driver:
             return locations.get(driver[net][0])
+        source = routed_sources.get(net, "")
+        if source.startswith("reg:"):
+            return locations.get(source[4:])
         return None
 
     def distance(first, second):
@@ -674,14 +803,20 @@ def main():
             return net
         if not telling(value):
             return None
-        candidates = by_value.get(value)
+        # Equal values on random patterns alone let a deep cone that is
+        # nearly always 0 pass for a reset, so a routed net must also read
+        # the same registers and ports. Of those, the nearest is taken, so
+        # that a new reader joins a local branch of a buffered net.
+        wanted = support_of(net, changed, changed_driver, changed_sources)
+        candidates = [candidate for candidate in by_value.get(value, [])
+                      if support_of(candidate, routed, routed_driver, routed_sources) == wanted]
         if not candidates:
             return None
 
         def rank(candidate):
             master = routed.instances[routed_driver[candidate][0]][0] if candidate in routed_driver else ""
             delaying = 1 if buffer_pattern.match(master) else 0
-            return (delaying, distance(place_of(candidate, routed, routed_driver), near), candidate)
+            return (distance(place_of(candidate, routed, routed_driver), near), delaying, candidate)
 
         return min(candidates, key=rank)
 
@@ -693,6 +828,8 @@ def main():
             mapping[net] = found
             reused[net] = found
             return found
+        if net in new_register_outputs:
+            return copy_register(net, near)
         if net not in changed_driver:
             fail(f"net {net} of the changed netlist has no gate and no match")
         name, pin = changed_driver[net]
@@ -714,6 +851,39 @@ def main():
                 entry["pins"][input_pin] = copy(pins[input_pin], near)
         return output
 
+    # A register that only the changed netlist has is copied with its clock
+    # port and the cone of its D; its output becomes a new net.
+    new_register_outputs = {}
+    if options.new_registers:
+        for name, (master, pins) in changed.instances.items():
+            cell = cells[master]
+            if cell.state and name not in routed.instances:
+                for pin, net in pins.items():
+                    if pin in cell.outputs:
+                        new_register_outputs[net] = (name, pin)
+
+    def copy_register(net, near):
+        name, pin = new_register_outputs[net]
+        master, pins = changed.instances[name]
+        index = len(new_cells)
+        output = f"{options.prefix}net_{index}"
+        mapping[net] = output
+        entry = {"name": f"{options.prefix}{index}", "master": master, "pins": {pin: output}, "source": name}
+        new_cells.append(entry)
+        new_nets.append(output)
+        for input_pin in cells[master].inputs:
+            if input_pin not in pins:
+                continue
+            if input_pin == "CLK":
+                clock = pins[input_pin]
+                if clock not in changed.inputs:
+                    fail(f"new register {name} is clocked by {clock}, not by a clock port")
+                entry["pins"][input_pin] = clock
+            else:
+                entry["pins"][input_pin] = copy(pins[input_pin], near)
+        print(f"new register {name} copied as {entry['name']} ({master})")
+        return output
+
     reconnect = []
     for end in differing:
         instance, pin = end.rsplit("/", 1)
@@ -733,6 +903,9 @@ def main():
             handle.write(f"cell {entry['name']} {entry['master']} {pins}\n")
         for instance, pin, net in reconnect:
             handle.write(f"connect {instance} {pin} {net}\n")
+        for entry in new_cells:
+            if cells[entry["master"]].state:
+                handle.write(f"register {entry['name']} {entry['source']}\n")
     print(f"cells to add: {len(new_cells)}, routed nets reused: {len(set(reused.values()))}, "
           f"pins to connect again: {len(reconnect)}")
     by_master = defaultdict(int)

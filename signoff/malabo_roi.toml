@@ -90,7 +90,8 @@ reason = "the tile drives the two spare bits of the ROI word from tie cells, so 
 
 # The design's description holds the twelve testbench runs that sign-off
 # takes, so the zedge run is a further bench of the same top. It counts for
-# coverage and mutants.
+# coverage and mutants, and also runs among the own bench runs, whose
+# failure fails make signoff.
 [[extra_bench]]
 top      = "malabo_roi_tb"
 files    = ["tb/malabo_roi_tb.sv"]
