@@ -792,6 +792,64 @@ In the top, the spine's east-west wires run on M2, M4 and M6, and the wires to
 rows 1 and 4 cross the tiles on M7. The macro pins are on M4 and the tile pins
 on M5.
 
+6.7 Spare cells
+---------------
+
+From release 1.3 on, both levels carry spare cells, so that a change after
+the base layers are made needs new metal and via masks only. A layout stage
+places them after the first placement and before scan stitching, detailed
+placement and the clock tree. It lays them in groups of a fixed mix, each
+with one tie cell whose net ties every spare input, and fixes each cell
+where it is placed. Spare outputs stay open. The gates and tie cells are
+dont_touch, so no repair sizes, buffers or removes them. Instance names
+start with ``spare_cell_g`` and the group's number, and so differ from the
+output queue's spare entries ``spare[0..2]``.
+
+The mix of each level follows the cells that its netlist uses most. Both
+netlists use flip-flops and inverters most, and then AND-OR gates: OA332,
+AO32 and OA21 in the tile, AO221, AO32 and OR2 in the top. Each group
+therefore holds inverters, NAND2 and NOR2 as the general gates, AOI21 and
+OAI21, the level's most used AND-OR gates, XOR2 for compare logic, a buffer
+of drive 4 that can repeat a long net, and one scan flip-flop.
+
+.. table:: Spare cell mix
+
+   =================  ====================================  =======  ======
+   Level              Cells of each group                   Groups   Spares
+   =================  ====================================  =======  ======
+   Tile               3 INVx2, 2 NAND2x1, 2 NOR2x1,         21       294
+                      AOI21x1, OAI21x1, XOR2x1, OA21x2,
+                      AO32x1, BUFx4, SDFHx1, and TIELOx1
+   Top                2 INVx2, 2 NAND2x1, NOR2x1, AOI21x1,  44       528
+                      OAI21x1, XOR2x1, AO221x1, OR2x2,
+                      BUFx4, SDFHx1, and TIELOx1
+   =================  ====================================  =======  ======
+
+The spares are about 1.5% of each level's placed standard cells, with fill,
+decap and taps left out. The groups are spread over the logic cells and the
+register files' pins, weighted by their count, and a group is added wherever
+a logic cell or a pin would lie more than 25 um from every group. The
+floorplan check judges the share within 1.5% +- 0.3, the spares' share of
+the standard cell area at 1.5% at most, and every logic cell, register file
+pin and intake, output queue and error flag cell within 30 um of a group,
+centre to centre. It runs on the placed tile in CI and on the routed DEF of
+both levels in ``make signoff``.
+
+Each spare flip-flop is a scan flop like every other: its scan enable is
+``scan_en``, its clock comes from the main tree, and scan stitching puts it
+on a chain, so only its D is tied. A change that uses one connects only its
+D and reads its output, which also feeds the next scan input. The spare
+flip-flops hang on the ungated branch of ``clk``, under the register tree
+of the main clock and behind no clock gate, because a change may need a
+register that is clocked at every edge and a gated branch would tie it to
+that gate's enable. An enable can be built from spare gates at D. They are
+not dont_touch, since a dont_touch flip-flop stops the clock tree builder.
+
+A metal-only change reconnects spare cells alone. It adds, removes, moves
+or resizes no cell, fill stays in place, and only the nets whose pins
+change are routed again, with every other net's wiring held. The power
+layers M8 and M9 and the vias between them stay as they are.
+
 
 7 Power
 =======

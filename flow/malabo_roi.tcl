@@ -145,7 +145,7 @@ set scan(tail_height)         5.4
 # ----------------------------------------------------------------------------
 
 # Groups of a fixed mix, for a later change in the metal layers alone
-# (Malabo-ROI specification, section on spare cells). The mix follows the
+# (Malabo-ROI specification, section 6.7). The mix follows the
 # cells that the top's netlist uses most: flip-flops and inverters, then the
 # AND-OR gates (AO221, AO32) and OR2, with NAND2 and NOR2 as the general
 # gates, AOI21 and OAI21, XOR2 and a buffer for a long net across the die.

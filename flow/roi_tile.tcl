@@ -89,7 +89,7 @@ set scan(buffer)              BUFx2_ASAP7_75t_R
 # ----------------------------------------------------------------------------
 
 # Groups of a fixed mix, for a later change in the metal layers alone
-# (Malabo-ROI specification, section on spare cells). The mix follows the
+# (Malabo-ROI specification, section 6.7). The mix follows the
 # cells that the tile's netlist uses most: flip-flops and inverters, then the
 # AND-OR gates (OA332, AO32, OA21), with NAND2 and NOR2 as the general gates,
 # AOI21 and OAI21, XOR2 for the compare logic and a buffer for a long net.
