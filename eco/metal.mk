@@ -63,7 +63,7 @@ metal-edits: $(METAL_LAYOUT)/edits_spare.txt
 $(METAL_LAYOUT)/metal.stamp: layout-stamps
 	$(call layout_stamp,$@,$(LAYOUT_COMMON) $(LAYOUT_STAGE_START) $(LAYOUT_TOP_VIEWS) \
 		flow/metal_eco.tcl flow/metal_route.tcl flow/metal_finish.tcl flow/hold_wires.py \
-		$(wildcard $(METAL_EXCLUDE)),$(LAYOUT_TOP_SETTINGS) design spare route taps)
+		$(wildcard $(METAL_EXCLUDE)),$(LAYOUT_TOP_SETTINGS) design spare route taps metal)
 
 $(METAL_LAYOUT)/5_3_patched.def $(METAL_LAYOUT)/metal_nets.txt $(METAL_LAYOUT)/metal_registers.txt \
 		$(METAL_LAYOUT)/metal_ends.txt $(METAL_LAYOUT)/reports/spare_cells.txt &: $(METAL_BASE)/6_final.odb \

@@ -284,6 +284,16 @@ foreach flavour $design(flavours) {
 set route(time_limit)         2400
 
 # ----------------------------------------------------------------------------
+# Metal-only change
+# ----------------------------------------------------------------------------
+
+# Layers of the nets that a metal-only change routes again. On the clock
+# layers M4 to M7 the orbit-flag change's wires ran beside the clock trunks,
+# and in sign-off every register of the top was clocked 0.1 to 6 ps later,
+# which took the port skew to 44.67 ps against the limit of 44.55 ps.
+set metal(layers)             M2-M3
+
+# ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 

@@ -13,14 +13,18 @@ read_def $::env(METAL_SCRATCH)
 # Global and detailed route
 # ----------------------------------------------------------------------------
 
-set_routing_layers -signal $design(signal_layers) -clock $design(clock_layers)
-set_global_routing_layer_adjustment $design(signal_layers) $route(layer_adjustment)
+# The changed nets keep to metal(layers), under the clock layers: a
+# change routed on the clock layers beside the trunks loads them, and every
+# register of the top was then clocked up to 6 ps later (port skew +0.45 ps).
+set change_layers [expr {[info exists metal(layers)] ? $metal(layers) : $design(signal_layers)}]
+set_routing_layers -signal $change_layers -clock $design(clock_layers)
+set_global_routing_layer_adjustment $change_layers $route(layer_adjustment)
 global_route -verbose -congestion_report_file $report_dir/metal_congestion.rpt
 
 # Spare outputs are open in the base, so other wires may lie over their
 # pins. A spare whose pin the router cannot reach goes into the exclusion
 # list, and the next run binds another spare in its place.
-lassign [split $design(signal_layers) -] bottom_layer top_layer
+lassign [split $change_layers -] bottom_layer top_layer
 set route_log {}
 set failed [catch {
     tee -variable route_log [list detailed_route \
