@@ -13,17 +13,21 @@ placed as one macro, its signal pins lie on the west, south and east edges,
 and it is supplied from flip-chip bumps through M8 and M9 straps of its own.
 The tile's views are delivered too, for timing the block flat.
 
-The figures below come from run 032, the release build of release 1.2,
-unless another run is named. The block of release 1.2 is the routed block
-of release 1.1 (run 031) with one functional ECO: bit 254 of the ROI word
-carries ``z_edge``, set when a z window reaches an end of its range (the
-interface specification, sections 3.4 and 4.2). In releases 1.0 and 1.1 the
-bit is always 0. The ECO added 48 cells and moved none, and the block keeps
-its outline, pins, LEF, clock tree and port budgets. The tile is that of
-release 1.1. The tile and the changed block of that build pass sign-off
-(SIGNOFF PASS) and the project's own checks. Release 1.2 also delivers its
-constraints with every budget as a number from the ``clk`` edge, so that no
-timer on this machine reads a port more kindly than sign-off (section 3.2).
+The figures below come from run 033, the release build of release 1.3,
+unless another run is named. Both levels of release 1.3 are built again
+from RTL that holds the ``z_edge`` flag in bit 254 of the ROI word, set
+when a z window reaches an end of its range (the interface specification,
+sections 3.4 and 4.2). In releases 1.0 and 1.1 the bit is always 0, and in
+release 1.2 an ECO of the top set it. Both levels now carry spare cells
+(section 8). The delivered block is the routed base block changed in metal
+only, so that the error flags show the errors of the current orbit and
+each orbit reset clears them (the interface specification, section 6).
+The change keeps the block's outline, pins, LEF, placement, clock tree and
+port budgets. The tile, the base block and the changed block of that build
+pass sign-off (SIGNOFF PASS) and the project's own checks. The delivered
+constraints give every budget as a number from the ``clk`` edge, so that
+no timer on this machine reads a port more kindly than sign-off (section
+3.2).
 
 
 1 Outline and pins
@@ -92,30 +96,32 @@ advance stays within the port skew that sign-off allows (5% of the period,
 44.55 ps). The Malabo-ROI specification, section 2.1, gives the bounds of
 these advances.
 
-The clock arrival at the block's 8,219 registers and at the tile's
-6,156 registers, each from the ``clk`` pin of its own level, is listed
-below for each corner. The mean is that of each register's early and late
-arrival, and the range runs from the earliest early to the latest late
-arrival, with the 5% derate. The arrivals were read from the routed
-databases by the script that writes the delivered constraints (section 3.2).
+The clock arrival at the block's 8,263 registers and at the tile's 6,177
+registers, spare flip-flops included, each from the ``clk`` pin of its own
+level, is listed below for each corner. The mean is that of each
+register's early and late arrival, and the range runs from the earliest
+early to the latest late arrival, with the 5% derate. The arrivals were
+read from the routed databases by the script that writes the delivered
+constraints (section 3.2).
 
-.. table:: Register clock arrival (run 031)
+.. table:: Register clock arrival (run 033)
 
    ======  ==========================  ==========================
    Corner  ``malabo_roi`` registers    ``roi_tile`` registers
    ======  ==========================  ==========================
-   SS      403.2 to 555.2, mean 467.7  159.4 to 208.5, mean 183.3
-   TT      307.6 to 412.7, mean 351.8  115.4 to 151.6, mean 132.7
-   FF      251.8 to 337.0, mean 286.8  91.6 to 120.7, mean 105.4
+   SS      386.4 to 541.4, mean 460.1  149.7 to 203.4, mean 175.0
+   TT      293.7 to 421.5, mean 348.6  107.4 to 148.8, mean 128.0
+   FF      240.9 to 354.2, mean 285.9  84.4 to 119.4, mean 102.4
    ======  ==========================  ==========================
 
-All values are in ps. Timed flat over both levels at SS, the latest register
-is clocked 555.0 ps after the ``clk`` pin and the skew is 83.7 ps, against
-the limits of 595 ps and 100 ps. Sign-off measured a port skew of 32.2 ps
-in the block (``inner_pack.write_data[32]``) and 9.5 ps in the tile at SS,
-against its limit of 44.55 ps, and a clock slew of 45.4 ps in the block at
-TT, against 60 ps. In release 1.0 the skew over both levels was 52.1 ps and
-the block's port skew 27.2 ps (run 028).
+All values are in ps. Timed flat over both levels at SS, the latest
+register of the base block is clocked 541.3 ps after the ``clk`` pin and
+the skew is 94.1 ps, against the limits of 595 ps and 100 ps (run 033).
+Sign-off measured a port skew of 44.2 ps in the base block
+(``outer_intake.held_data[25]``), 44.3 ps in the changed block and 14.0
+ps in the tile at SS, against its limit of 44.55 ps, and a clock slew of
+46.4 ps in the block at TT, against 60 ps. The port skew was 32.2 ps in
+release 1.2 and 27.2 ps in release 1.0 (runs 032 and 028).
 
 
 3 Port budgets
@@ -166,21 +172,21 @@ port the slack that sign-off gives it, with clock reconvergence pessimism
 removal on or off. The header names the reference register and gives its
 arrival, listed below.
 
-.. table:: Reference arrival in the delivered constraints (run 032)
+.. table:: Reference arrival in the delivered constraints (run 033)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      431.66 and 503.99 ps    166.20 and 200.31 ps
-   TT      328.47 and 375.33 ps    120.62 and 144.71 ps
-   FF      266.98 and 306.76 ps    96.59 and 114.22 ps
+   SS      425.96 and 494.35 ps    158.10 and 191.96 ps
+   TT      322.53 and 374.85 ps    116.23 and 139.69 ps
+   FF      265.23 and 306.75 ps    93.50 and 111.34 ps
    ======  ======================  ======================
 
 Each pair gives the early and the late arrival, the same in both modes.
 
 Timers differ in the delays of the data path. The layout tool's timer takes
 the inputs of a gate that carry one signal as switching together, where
-OpenSTA 3.1.0 does not, and this gives a port path up to 10.6 ps less delay
+OpenSTA 3.1.0 does not, and this gives a port path up to 12.7 ps less delay
 in OpenSTA. The writer therefore reads each file in OpenSTA and tightens
 every budget that OpenSTA reads more kindly than sign-off by that amount,
 rounded up. OpenSTA 3.1.0 and OpenROAD 26Q2 then give no port more slack
@@ -188,19 +194,19 @@ than sign-off, in either mode and at any corner (0.0015 ps at most, from
 rounding in the files), and the layout tool's timer reads the tightened
 ports less kindly than sign-off, by the amounts below.
 
-.. table:: Tightening of the delivered budgets (run 032)
+.. table:: Tightening of the delivered budgets (run 033)
 
    ======  ========================  =========================
    Corner  ``malabo_roi``            ``roi_tile``
    ======  ========================  =========================
-   SS      825 budgets, up to 5.54   803 budgets, up to 10.65
-   TT      829 budgets, up to 4.04   314 budgets, up to 8.20
-   FF      822 budgets, up to 2.79   902 budgets, up to 6.58
+   SS      835 budgets, up to 12.74  636 budgets, up to 10.82
+   TT      832 budgets, up to 9.75   318 budgets, up to 8.20
+   FF      829 budgets, up to 8.01   671 budgets, up to 6.04
    ======  ========================  =========================
 
 All values are in ps. Most budgets move by less than 0.5 ps. The largest
-lie at ``ohit_data[243]`` and ``roi_ready`` in the block and at the hold of
-``ld_bin[1]`` in the tile.
+lie at the hold of ``ihit_data[254]`` and ``ihit_data[255]`` in the block
+and at the hold of ``ld_bin[1]`` in the tile.
 
 In ``shift`` the files leave ``test_mode`` free where a case value of 1
 would hold the test enable of the kit's clock gates at 1. OpenSTA 3.1.0
@@ -233,26 +239,28 @@ delivered parasitics carry, in the layout tool's timer, and equals the
 routed database's under the block's own constraints less the tightening of
 section 3.2.
 
-.. table:: Least port slack with the delivered views (run 032)
+.. table:: Least port slack with the delivered views (run 033)
 
    ======  =====  ================================  ===========================
    Corner  Check  ``malabo_roi``                    ``roi_tile``
    ======  =====  ================================  ===========================
-   SS      Setup  +32.17 ps, ``roi_ready``          +14.73 ps, ``roi_pop``
-   SS      Hold   +9.55 ps, ``ohit_data[255]``      +34.01 ps, ``roi_pop``
-   TT      Setup  +152.50 ps, ``roi_ready``         +55.60 ps, ``roi_pop``
-   TT      Hold   +11.56 ps, ``ohit_data[255]``     +19.76 ps, ``roi_pop``
-   FF      Setup  +211.34 ps, ``roi_ready``         +79.05 ps, ``roi_pop``
-   FF      Hold   +7.82 ps, ``ihit_data[105]``      +12.81 ps, ``roi_pop``
+   SS      Setup  +26.29 ps, ``roi_ready``          +16.14 ps, ``roi_pop``
+   SS      Hold   +19.37 ps, ``ihit_data[243]``     +32.91 ps, ``bc_data[16]``
+   TT      Setup  +145.74 ps, ``roi_ready``         +56.17 ps, ``roi_pop``
+   TT      Hold   +13.99 ps, ``ihit_data[243]``     +18.50 ps, ``scan_in[0]``
+   FF      Setup  +210.25 ps, ``roi_ready``         +78.29 ps, ``roi_pop``
+   FF      Hold   +8.73 ps, ``ihit_data[242]``      +11.70 ps, ``scan_in[0]``
    ======  =====  ================================  ===========================
 
-Sign-off, on its own extraction, gives the block's least setup slack at SS
-as +47.0 ps, from ``roi_ready`` (+58.0 ps in release 1.1), since the ECO's
-new gates load the select nets of the ROI output register. Its least hold
-slack lies inside the block, +14.3 ps at SS and +10.6 ps at TT from the
-early intake data registers into ``outer_write``, and +7.0 ps at FF into a
-scan input of the merge, as in release 1.1. The tile's least slack in
-sign-off is +29.1 ps of setup at SS and +10.0 ps of hold at FF.
+Sign-off, on its own extraction, gives the changed block's least setup
+slack at SS as +32.7 ps and its least hold slack at FF as +5.7 ps (run
+033), within 0.2 ps of the base block's. The least setup slack at SS lies
+inside the broadcast sequencer, and ``roi_ready`` keeps +34.5 ps in the
+base block (+47.0 ps in release 1.2), since the register that it reaches
+is clocked about 70 ps before the register that its budget counts from.
+The least hold slack lies inside the block, +9.0 ps at SS into a scan
+input of the merge and +5.7 ps at FF into ``inner_pack``. The tile's least
+slack in sign-off is +36.8 ps of setup at SS and +9.9 ps of hold at FF.
 
 4 Reset
 =======
@@ -294,15 +302,24 @@ below.
                    alignment. Until an orbit reset is applied at a strobe,
                    every beat that is accepted is dropped and sets
                    ``stat_err[0]``, so the chip must follow ``rst_n`` with
-                   ``orbit_rst``.
+                   ``orbit_rst``. The aligning orbit reset clears that
+                   flag like any other.
    ``orbit_rst``   Only makes an orbit reset pending. The next strobe opens
-                   BCID 0 and aligns the block. Crossings already open or
-                   queued keep their BCIDs and complete, and nothing else
-                   is cleared.
+                   BCID 0 and aligns the block, and two edges after that
+                   strobe every flag of ``stat_err`` falls, unless an
+                   error of the new orbit sets it. Crossings already open
+                   or queued keep their BCIDs and complete, and nothing
+                   else is cleared.
    ==============  =========================================================
 
-The rules at the ports, also for beats at the reset and strobe edges, are
-given in the Malabo-ROI interface specification, sections 5 and 10.
+The flags show the errors of the current orbit, so run control can read
+them at any time before the next orbit reset. Each flag is set within
+eight edges of its cause. An error judged at the strobe edge that applies
+the orbit reset still belongs to the old orbit, except a dropped crossing
+that this strobe opens. In releases 1.0 to 1.2 the flags are sticky and
+only ``rst_n`` clears them. The rules at the ports, also for beats at the
+reset and strobe edges, are given in the Malabo-ROI interface
+specification, sections 5, 6 and 10.
 
 
 5 Supply
@@ -323,22 +340,22 @@ rail that lie wholly beneath it. That gives 120 feed points under 54
 The chip must provide feed points at least as dense. The supply figures are
 listed below.
 
-.. table:: Supply (run 031)
+.. table:: Supply (run 033)
 
    ====================================  =====================================
    Item                                  Value
    ====================================  =====================================
-   Power on the sign-off workload        92.11 mW at TT, an estimate
+   Power on the sign-off workload        93.61 mW at TT, an estimate
                                          (section 7)
-   Power of the block's own cells        27.5 mW, of it 9.6 mW in the clock
+   Power of the block's own cells        27.6 mW, of it 9.6 mW in the clock
                                          network
-   Power of the 16 tiles                 23.9 mW, 1.495 mW each
-   Power of the register files           40.7 mW
-   Current per rail                      About 132 mA at 0.7 V
+   Power of the 16 tiles                 25.4 mW, 1.585 mW each
+   Power of the register files           40.6 mW
+   Current per rail                      About 134 mA at 0.7 V
    Drop limit                            3% per rail, 2.5% for the block's
                                          grid and 0.5% for a tile's
-   Drop in the tile                      0.17% on ``VDD``, 0.12% on ``VSS``
-   Drop in the block's grid              1.14% on ``VDD`` (7.97 mV), 1.89%
+   Drop in the tile                      0.15% on ``VDD``, 0.12% on ``VSS``
+   Drop in the block's grid              1.13% on ``VDD`` (7.91 mV), 1.89%
                                          on ``VSS`` (13.2 mV)
    ====================================  =====================================
 
@@ -346,7 +363,7 @@ The largest drops of the block's grid lie at the two ends of the
 register-file stacks against the west edge, on ``VDD`` at the northern
 outer file and on ``VSS`` at the southern inner file. These lie about 37 um
 from the nearest ``VDD`` bump and 44 um from the nearest ``VSS`` bump. The
-two levels add to at most 1.31% on ``VDD`` and 2.01% on ``VSS``, within the
+two levels add to at most 1.28% on ``VDD`` and 2.01% on ``VSS``, within the
 3% per rail.
 
 
@@ -356,27 +373,28 @@ two levels add to at most 1.31% on ``VDD`` and 2.01% on ``VSS``, within the
 Every flip-flop is a scan flip-flop, and every reset is synchronous. Each
 top chain passes one tile chain. The chains are listed below.
 
-.. table:: Scan chains (run 031)
+.. table:: Scan chains (run 033)
 
    ======  ======  ===============  =====================================
    Level   Chains  Flops a chain    Route of chain k
    ======  ======  ===============  =====================================
-   Block   32      3,082 to 3,462   ``scan_in[k]``, the head and entry
+   Block   32      3,092 to 3,475   ``scan_in[k]``, the head and entry
                                     flops, chain k mod 2 of tile k/2, the
                                     exit flop and other top flops near
                                     that tile, the tail flop,
                                     ``scan_out[k]``
-   Tile    2       3,078            ``scan_in[k]`` to ``scan_out[k]``,
+   Tile    2       3,088, 3,089     ``scan_in[k]`` to ``scan_out[k]``,
                                     stitched by location
    ======  ======  ===============  =====================================
 
 The block's other top flops are stitched in the order of its clock tree, so
-a chain holds 4 to 384 of them besides its tile chain. The kit's scan flops
-have only an inverted output, so data may arrive inverted at ``scan_out``.
-In run 031 chains 0, 2, 6, 8, 10, 13, 14, 16, 18, 20, 21, 22, 24, 26 and 27
-invert, and neither tile chain does. The parity follows the stitching and
-can change with each layout. The project's scan shift check lists it for
-the build that it reads.
+a chain holds 4 to 386 of them besides its tile chain. The spare
+flip-flops are scan flops on the chains like the others (section 8). The
+kit's scan flops have only an inverted output, so data may arrive inverted
+at ``scan_out``. In run 033 every block chain inverts but chains 4, 6, 7,
+20, 26, 28 and 30, and tile chain 1 inverts. The parity follows the
+stitching and can change with each layout. The project's scan shift check
+lists it for the build that it reads.
 
 The modes are listed below.
 
@@ -389,7 +407,7 @@ The modes are listed below.
    ``shift``  1            1              10 ns       Open
    =========  ===========  =============  ==========  =====================
 
-A load of the longest chain takes 34.6 us at 100 MHz. No capture mode is
+A load of the longest chain takes 34.8 us at 100 MHz. No capture mode is
 constrained, so capture with ``test_mode`` high and ``scan_en`` low is not
 timed.
 
@@ -414,10 +432,50 @@ follows from that power. Sign-off's DRC and LVS take them as black boxes
 with their LEF pins, so nothing inside their outlines is checked.
 
 
-8 Hand-off views
+8 Spare cells and the metal-only change
+=======================================
+
+Both levels carry spare cells from release 1.3 on, so that a later change
+needs new metal and via masks only. The spares are instances of the kit's
+cells in the delivered netlists and GDS, named ``spare_cell_g`` with the
+number of their group and the cell, for example ``spare_cell_g07_sdfh_0``.
+The tile holds 294 in 21 groups and the block 528 in 44 groups, about 1.4%
+of the placed cells of each level. Each group has one tie cell that ties
+every spare input, and spare outputs are open. The spare flip-flops are
+scan flops on the chains of their level, clocked from ``clk``, so scan
+shift passes through them. The spares add no pin, and the LEF, the port
+budgets and the timing views treat them as any other cell. The Malabo-ROI
+specification, section 6.7, gives their mix and placement.
+
+The orbit-flag change of release 1.3 connects 31 spares of the block and
+routes the 70 nets whose pins changed again, on M2 and M3. It adds,
+removes, resizes or moves no cell, and every other net's wiring and the
+special wiring stay as in the base block. One spare flip-flop,
+``spare_cell_g07_sdfh_0``, now holds a register of the flag logic and keeps
+its name. The layers that the change touches are listed below.
+
+.. table:: Layers of the metal-only change (run 033)
+
+   ======================================  =====================================
+   Layers                                  Change
+   ======================================  =====================================
+   V1, M2, V2, M3                          Wires of the changed nets taken away
+                                           and added
+   V3, M4, V4, M5, V5, M6, V6, M7          Wires of the changed nets taken away
+   M1, V7, M8, V8, M9                      None
+   Base layers (wells, diffusion, gates,   None
+   contacts)
+   ======================================  =====================================
+
+A chip that has taken the base layers of release 1.3 therefore needs new
+masks for M2 to M7 and V1 to V6 to move to the changed block. The tile is
+not changed.
+
+
+9 Hand-off views
 ================
 
-8.1 Views
+9.1 Views
 ---------
 
 The views of both levels are built in ``build/views/malabo_roi`` and
@@ -463,7 +521,7 @@ process corner, so the three parasitics files of a level carry the same
 wires. The block's parasitics cover its own nets, and a flat timing of both
 levels reads the tile's file once for each of the 16 tile instances.
 
-8.2 Building and checking
+9.2 Building and checking
 -------------------------
 
 The views are built and checked from a clean checkout by::
@@ -479,7 +537,7 @@ its own on the routed database. For the block it also measures, for each
 corner, the port driver's delay into every routed input net, and writes the
 timing views of both modes with the input capacitance that gives it.
 ``make views-check`` reads every view afresh against the routed database
-of its level, which for the block is the changed block of the ECO. It
+of its level, which for the block is the changed block. It
 compares the LEF's size, pins and pin shapes with the database and the
 Liberty pins with the LEF. For each mode and corner it times the database
 with the delivered parasitics and constraints alone, with clock
@@ -496,55 +554,62 @@ compares each port's slack with the database's without the credit, within
 as a copy with a fault. A copy with one output budget of the block loosened
 by 6 ps failed both the layout tool's and OpenSTA's items at that port.
 
-Both targets were run on the routed databases of run 032. Their results
+Both targets were run on the routed databases of run 033. Their results
 are listed below.
 
-.. table:: Views check (run 032)
+.. table:: Views check (run 033)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
    ====================================  ===================  ===================
    LEF size, pins and shapes             850 pins, equal      620 pins, equal
    Liberty pins, both modes              848, equal to LEF    618, equal to LEF
-   Delivered constraints against the     0.0001 ps            0.0036 ps
+   Delivered constraints against the     0.0011 ps            0.0054 ps
    database, less the tightening
    OpenSTA against sign-off, largest     +0.0015 ps           +0.0015 ps
    excess of a port's slack
-   Least port slack, delivered views     +7.82 ps hold at FF  +12.81 ps hold at FF
-   Liberty view against the database,    +3.78 ps at SS,      -1.50 ps at SS,
-   largest gap of a port's slack,        +3.37 ps at TT,      -1.33 ps at TT,
-   each mode                             +3.04 ps at FF       -1.23 ps at FF
+   Least port slack, delivered views     +8.73 ps hold at FF  +11.70 ps hold at FF
+   Liberty view against the database,    +3.94 ps at SS,      -0.96 ps at SS,
+   largest gap of a port's slack,        +3.53 ps at TT,      -0.67 ps at TT,
+   each mode                             +2.96 ps at FF       -0.69 ps at FF
    Items passed                          59 of 59             59 of 59
    ====================================  ===================  ===================
 
 The block's largest Liberty gaps lie at the inner hit inputs
-(``ihit_data[248]`` at SS, ``ihit_data[249]`` at TT and FF), where the view
-gives up to 3.78 ps more setup slack than the database. The tile's lie at
-its outputs (``scan_out`` and ``roi_data[237]``), where the view gives up
-to 1.50 ps less. The ``shift`` views give the same gaps as the ``func``
-views at each port. The block's LEF equals that of release 1.1 byte for
-byte.
+(``ihit_data[250]`` at SS, ``ihit_data[249]`` at TT and FF), where the view
+gives up to 3.94 ps more setup slack than the database. The tile's lie at
+its outputs (``scan_out[1]``, ``roi_data[238]`` and ``roi_data[157]``),
+where the view gives up to 0.96 ps less. The ``shift`` views give the same
+gaps as the ``func`` views at each port, within 0.01 ps. The changed
+block's LEF equals the base block's byte for byte (run 033).
 
 
-9 Open items
-============
+10 Open items
+=============
 
-The items below are open in release 1.2.
+The items below are open in release 1.3.
 
-* The hit ports still take 1,544 hold buffers (run 031), against 1,886 in
+* The block's port skew at SS is 44.2 ps against the limit of 44.55 ps
+  (run 033). The metal-only change is routed on M2 and M3, under the clock
+  layers, because on M2 to M7 its wires loaded the clock trunks and took
+  the port skew to 44.67 ps.
+* The hit ports still take 1,088 hold buffers (run 033), against 1,886 in
   release 1.0. A hit port meets hold at its minimum input delay of 0
   without padding only where its intake register is clocked about 22 ps
   (FF) before the mean, and for the spread of the intake registers that
   lies beyond both limits of their advance, the port skew of 44.55 ps and
   the skew of 100 ps over both levels (the Malabo-ROI specification,
   section 2.1).
-* The ECO's gates read the select nets of the ROI output register, whose
-  wires were routed again. The block's least setup slack at SS, at
-  ``roi_ready``, falls from +58.0 to +47.0 ps in sign-off and from +49.74
-  to +32.17 ps with the delivered views (run 032).
+* ``roi_ready`` keeps +34.5 ps of setup at SS in sign-off (run 033), where
+  release 1.2 had +47.0 ps and release 1.1 +58.0 ps.
+* A flag is set within eight edges of its cause, and only its fall, two
+  edges after the strobe edge that applies an orbit reset, is given to the
+  edge.
+* The spare flip-flop that holds the new register keeps the spare's name in
+  the delivered netlist and GDS.
 * The layout tool's timer reads the tightened ports of section 3.2 less
-  kindly than sign-off, by up to 5.54 ps in the block and 10.65 ps in the
-  tile.
+  kindly than sign-off, by up to 12.74 ps in the block and 10.82 ps in the
+  tile (run 033).
 * OpenSTA 3.1.0 leaves the block's gated registers untimed if ``test_mode``
   is held at 1 by case analysis (section 3.2).
 * The sign-off DRC ran on 282 of the 1,408 windows of the block's die and
@@ -556,13 +621,7 @@ The items below are open in release 1.2.
 * The register files have no layout and a typical view only (section 7).
 * No capture mode is constrained, and no timing view models one.
 
-The items below were open in release 1.1 and are closed in release 1.2.
+The item below was open in release 1.2 and is closed in release 1.3.
 
-* Timed flat over both levels, the worst hold slack at FF was -1.3 ps on
-  three hit ports (run 031). The flat timing read its constraints before
-  the parasitics, so it counted the budgets from a false mean of 145 ps at
-  FF and from a tile register. Read as sign-off reads them and counted from
-  the block's own registers, every port path is judged and the least hold
-  slack at FF is +7.49 ps on ``ihit_data[105]`` (run 032).
-* OpenSTA 3.1.0 and OpenROAD 26Q2 read the delivered outputs up to 48.2 ps
-  more kindly than sign-off. No port now reads more kindly (section 3.2).
+* The flags were sticky, so run control had to reset the block to clear
+  them. They now show the errors of the current orbit (section 4).

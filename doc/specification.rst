@@ -410,7 +410,7 @@ specification places the flags of both hits in four of the six remaining bits,
 so 254 bits are in use and 2 are spare. From release 1.2 on, bit 254 carries
 ``z_edge``, set when a z window reaches an end of its range, so one bit stays
 spare. The top forms it from the word's own z fields in the output queue,
-because the tiles of release 1.1 are kept and send the bit as 0. A 3-bit
+because the tile's RTL of release 1.1 is kept and sends the bit as 0. A 3-bit
 slot field holds up to eight slots, and a 5-bit index holds the 24
 inner hits of a crossing.
 
@@ -994,9 +994,12 @@ figures are listed below.
 
 The tile estimate was made for six outer slots and is kept for eight. The
 whole design is estimated at 16 x 21,000 + 14,000 = 350,000 placed cells and
-eleven macros. The measured counts are given in section 11. At placement both
-levels lie within what the size check allows, while the top exceeds its
-locked figure.
+eleven macros. The measured counts are given in section 11. In run 033 the
+size check counts 16,172 cells of the tile's synthesis and 22,759 of the
+top's, buffers and ties aside. The spare cells (294 in the tile and 528 in
+the top, section 6.7) are added in layout and are not in these counts. At
+placement both levels lie within what the size check allows, while the top
+exceeds its locked figure.
 
 
 9 Targets
@@ -1175,9 +1178,11 @@ checks cover what sign-off does not measure.
                                orientation, scan chains, routing layers
    Remaining targets           SLVT share, channel widths, outline ratio
    Testbench beyond sign-off   The alternation of bursts in one tile that sets
-                               the match queue's depth, and the five runs of
-                               the slot-bank review with backlogs across
-                               crossings (``make bench-limits``)
+                               the match queue's depth, the five runs of the
+                               slot-bank review with backlogs across
+                               crossings, the z-range flag's ``zedge``, and on
+                               the patched copy also ``orbit_flags`` (``make
+                               bench-limits``)
    Engine freeze               The stall reaches all 16 tiles on the same edge,
                                and their broadcast and load pins hold on every
                                stalled edge, in the stalls, ring, resets and
@@ -1193,26 +1198,28 @@ the run that made it, is recorded with the runs.
 11 Measured figures
 ===================
 
-The figures measured on the frozen RTL are listed below, each with the run
-that gave it. Run 031 is the release build of release 1.1, a clean build at
-commit 1d92e2a, and both of its levels pass sign-off with every check of the
-project. Run 032 is the release build of release 1.2, whose top is that of
-run 031 changed by a functional ECO (bit 254 of the ROI word, section 3.3),
-and the tile and the changed top pass sign-off with every check of the
-project. Rows of run 032 describe the changed top. The testbench figures come
-from the runs in the sign-off command (section 10.1), and the others from
-the numbered runs of synthesis, layout and the project's checks. The tile holds no macro, while the timing,
-power and drop of the top rest on the register files' typical-only Liberty
-view, so the top's figures are estimates.
+The figures measured on the RTL are listed below, each with the run that
+gave it. Run 033 is the release build of release 1.3, a clean build at
+commit 9c27e7c. Its base is the RTL of commit cd2ed70, the frozen RTL with
+the ``z_edge`` flag (section 3.3), with spare cells at both levels (section
+6.7), and its changed top is the routed base top changed in metal only so
+that the error flags show the errors of the current orbit. Rows of run 033
+describe the base unless the changed top is named. The tile, the base top
+and the changed top pass sign-off with every check of the project. The
+testbench figures come from the runs in the sign-off command (section
+10.1), and the others from the numbered runs of synthesis, layout and the
+project's checks. The tile holds no macro, while the timing, power and drop
+of the top rest on the register files' typical-only Liberty view, so the
+top's figures are estimates.
 
 .. table:: Measured figures
 
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        437.616 x 316.440 um, aspect    031
+   Die width and height                        437.616 x 316.440 um, aspect    033
                                                1.38, 0.1385 mm2
-   Tile width and height                       98.496 x 65.340 um              031
+   Tile width and height                       98.496 x 65.340 um              033
    West block width                            15.120 um                       027
    Spine height                                25.92 um (96 rows)              027
    Spine channels                              8.1 um, north and south, with   027
@@ -1220,95 +1227,111 @@ view, so the top's figures are estimates.
                                                the core
    Tile channels                               5.184 um between columns,       027
                                                5.4 um between rows
-   Tile utilization, placed                    57.8%                           027
-   Top region (west block and spine), placed   50.3% with the macros, in       027
-                                               release 1.0
+   Tile utilization, placed                    58.5%                           033
+   Top region (west block and spine), placed   51.2% with the macros           033
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
                                                slot banks
-   Tile cells, synthesized                     16,177, of them 6,156 flops     031
-   Top cells, synthesized                      22,684, of them 8,219 flops,    031
+   Tile cells, synthesized                     16,177, of them 6,156 flops     033
+   Top cells, synthesized                      22,761, of them 8,219 flops,    033
                                                besides 16 tiles and 11 macros
-   Top cells, synthesized, patched RTL         22,761                          032
-   Cells, placed                               Tile 21,386, top 36,078         031
-   Cells added by the ECO                      48, no start cell moved, 180    032
-                                               nets routed again
-   Cells, placed, changed top                  36,126                          032
-   SLVT cells                                  None in either level            031
-   Tile scan chains                            2, each of 3,078 flops          031
-   Top scan chains                             32, each of 4 to 384 top        031
+   Top cells, synthesized, patched copy        22,708                          033
+   Cells, placed                               Tile 21,512, top 36,581         033
+   Spare cells                                 Tile 294 in 21 groups, top 528  033
+                                               in 44 groups, 1.37% and 1.44%
+                                               of the placed cells, within
+                                               16.3 and 23.8 um of every
+                                               logic cell
+   Spare cells used by the metal-only change   31 (13 BUFx4, 7 INVx2, 4        033
+                                               AOI21x1, 3 OR2x2, 2 NAND2x1,
+                                               OAI21x1 and SDFHx1), no cell
+                                               added, removed, resized or
+                                               moved, 70 of 70 nets whose
+                                               pins changed routed again on
+                                               M2 and M3
+   Layers changed by the metal-only change     M2 to M7 and V1 to V6; M1,      033
+                                               V7, M8, V8, M9 and the base
+                                               layers unchanged
+   SLVT cells                                  None in either level            033
+   Tile scan chains                            2, of 3,088 and 3,089 flops     033
+   Top scan chains                             32, each of 4 to 386 top        033
                                                flops and one tile chain,
-                                               3,082 to 3,462 flops
-   Global route of the routed top              738 tracks over the adjusted    031
-                                               capacity on 704 edges, none
+                                               3,092 to 3,475 flops
+   Global route of the routed top              1,831 tracks over the adjusted  033
+                                               capacity on 1,758 edges, none
                                                short, router clean
-   Hold buffers of the routed top              2,909, of them 1,544 behind     031
-                                               the hit ports, 27 before the
-                                               register files, 59 before
-                                               the output ports and 221 on
-                                               shift paths (section 2.1)
-   Routed slack in sign-off, setup at SS       Tile +29.1 and +10.0 ps, top    031
-   and hold at FF                              +58.0 and +7.0 ps
-   Routed slack in sign-off, changed top       +47.0 and +7.0 ps               032
-   Port skew in sign-off, SS                   Tile 9.5 ps, top 32.2 ps        031
-   Clock slew in sign-off, TT                  Tile 32.8 ps, top 45.4 ps       031
-   Clock insertion delay and skew, flat        555.0 ps and 83.7 ps            031
-   Broadcast and stall paths, flat             Setup +109.8 and +162.9 ps at   031
-                                               SS, hold +64.1 and +126.8 ps
+   Hold buffers of the routed top              2,678, of them 1,088 behind     033
+                                               the hit ports, 41 before the
+                                               register files, none before
+                                               the output ports and 281 on
+                                               shift paths
+   Routed slack in sign-off, setup at SS       Tile +36.8 and +9.9 ps, top     033
+   and hold at FF                              +32.7 and +5.7 ps
+   Routed slack in sign-off, changed top       +32.7 and +5.7 ps               033
+   Slack into the changed registers            Setup +59.6 ps at SS, hold      033
+                                               +56.4 ps at FF
+   Port skew in sign-off, SS                   Tile 14.0 ps, top 44.2 ps,      033
+                                               changed top 44.3 ps
+   Clock slew in sign-off, TT                  Tile 31.5 ps, top 46.4 ps       033
+   Clock insertion delay and skew, flat        541.3 ps and 94.1 ps            033
+   Broadcast and stall paths, flat             Setup +117.0 and +100.6 ps at   033
+                                               SS, hold +59.0 and +152.4 ps
                                                at FF, all 16 tiles
-   Both levels timed flat, worst slack         Setup +19.5 ps at SS, hold      032
-                                               +10.5 ps at SS and +7.5 ps at
-                                               FF; port paths +32.96 ps
-                                               setup at SS, +7.49 ps hold at
+   Both levels timed flat, worst slack         Setup +20.8 ps at SS, hold      033
+                                               +8.0 ps at SS and +6.8 ps at
+                                               FF; port paths +25.41 ps
+                                               setup at SS, +8.67 ps hold at
                                                FF
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
-                                                                               (run 031)
+                                                                               (run 033)
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
-                                                                               (run 031)
+                                                                               (run 033)
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
-                                                                               (run 031)
+                                                                               (run 033)
    ``roi_latency``                             11 edges                        ``+test=workload``
-                                                                               (run 031)
+                                                                               (run 033)
    Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
                                                241 edges, 27 crossings and     ``make freeze``
-                                               690 ROIs compared, 3 engine     (run 031)
+                                               690 ROIs compared, 3 engine     (run 033)
                                                stalls over 179 edges
    Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
-                                               edges, on the RTL and both      (run 031)
+                                               edges, on the RTL and both      (run 033)
                                                netlists
-   Coverage                                    100% of lines and branches at   031, 032
+   Orbit flags run                             8,398 edges, 610 ROIs, each     ``+test=orbit_flags``
+                                               flag's fall at two edges after  (run 033)
+                                               the orbit reset's strobe edge
+   Coverage                                    100% of lines and branches at   033
                                                both levels and in the patched
                                                copy
-   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     031, 032
+   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     033
                                                top 26 of 30 and 19 of 20,
                                                patched top the same
-   ROIs of the workload against release 1.1    736 of 736 equal in bits 253    032
-                                               to 0, 258 with bit 254 set
-   Power, sign-off workload                    Tile 1.495 mW, top 92.11 mW     031
-   Power, changed top                          92.13 mW                        032
-   Static IR drop, sign-off                    Tile 0.17% VDD and 0.12% VSS,   031
-                                               top 1.14% VDD and 1.89% VSS
-   Static IR drop, changed top                 1.14% VDD and 1.89% VSS         032
-   DRC in sign-off                             No violation in the windows     031
+   ROIs of the workload, changed top against   736 of 736 equal at the same    033
+   the base                                    edge in all 256 bits
+   Power, sign-off workload                    Tile 1.585 mW, top 93.61 mW,    033
+                                               changed top 93.61 mW
+   Static IR drop, sign-off                    Tile 0.15% VDD and 0.12% VSS,   033
+                                               top 1.13% VDD and 1.89% VSS
+   DRC in sign-off                             No violation in the windows     033
                                                checked, 36 of 70 in the tile
                                                and 282 of 1,408 in the top
    Sign-off verdict, release builds            SIGNOFF PASS at both levels,    028 (release 1.0),
                                                every check of the project      031 (release 1.1),
-                                               passed                          032 (release 1.2)
-   Hand-off views check                        59 of 59 items at both levels,  032
+                                               passed                          032 (release 1.2),
+                                                                               033 (release 1.3)
+   Hand-off views check                        59 of 59 items at both levels,  033
                                                with the reading in OpenSTA;
-                                               the top's Liberty views within
-                                               3.78 ps of the routed port
-                                               slack, the tile's within
-                                               1.50 ps
+                                               the changed top's Liberty
+                                               views within 3.94 ps of the
+                                               routed port slack, the tile's
+                                               within 0.96 ps
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out taps, fillers and decaps. The top's power
-holds 23.9 mW for the 16 tiles and 40.7 mW for the register files. The
-utilization figures are the floorplan check's at placement in run 027. The
-tile's placement in run 031 equals it byte for byte, while the top's
-placement changed with the layout flow's new port references, and the
-floorplan check did not run on it.
+holds 25.4 mW for the 16 tiles and 40.6 mW for the register files. The
+utilization figures are the floorplan check's on the placed DEFs of run
+033. The floorplan check gives the spare shares on the routed DEFs, and
+1.68% and 1.56% on the placed ones.
 
 The flat check times the whole design besides the paths that it judges, and
 notes the worst slack of the whole design without judging it. Since run 032
@@ -1316,7 +1339,7 @@ it reads the parasitics before the constraints, counts every port budget
 from the top's own registers and judges every port path. In run 031 it read
 the constraints first, and its worst hold slack at FF was -1.3 ps on three
 hit ports, from a false mean of 145 ps at FF. The sign-off command's lock
-check found no lock to compare with in the clean clones of runs 031 and 032
+check found no lock to compare with in the clean clones of runs 031 to 033
 and was not applicable there.
 
 
@@ -1340,7 +1363,15 @@ outline that the utilization targets give is fixed with it: a die of
 change needs a reason from a report, a review or a failing test, and each
 such change is recorded with the runs.
 
-Release 1.2 keeps the frozen RTL as it is. Its one functional change, the
-``z_edge`` flag in bit 254 of the ROI word, is a patch to the output queue
-in ``eco/``, applied to a copy of the sources and brought into the routed
-top of release 1.1 by an ECO (run 032). The tile is not changed.
+Release 1.2 kept the frozen RTL as it was. Its one functional change, the
+``z_edge`` flag in bit 254 of the ROI word, was a patch to the output queue,
+applied to a copy of the sources and brought into the routed top of release
+1.1 by an ECO (run 032).
+
+Release 1.3 makes that flag the one RTL change of its base. The output
+queue, the reference model and the case generator carry it from commit
+cd2ed70, and the tile is not changed. The base of both levels is built and
+signed off from that RTL (run 033). The orbit-flag change of release 1.3,
+which makes the error flags show the errors of the current orbit, is a
+patch set in ``eco/``. It is applied to a copy of the sources and connected
+in the routed base top on its spare cells, in metal only (run 033).

@@ -68,3 +68,9 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 032,malabo_roi,sign-off of a clean clone,RTL at 8c56c16,58.0,0.0,7.0,,0,6118.9,36078,50.4,032_release.rst
 032,malabo_roi_eco,sign-off of a clean clone,RTL at 8c56c16 with eco/z_edge_rtl.patch,47.0,0.0,7.0,,0,6123.2,36126,,032_release.rst
 032,malabo_roi_eco,flat timing of both levels,final netlists of run 032,19.5,,7.5,,,,,,032_release.rst
+033,roi_tile,sign-off of a clean clone,RTL at cd2ed70,36.8,0.0,9.9,,0,3887.4,21512,58.5,033_release.rst
+033,malabo_roi,sign-off of a clean clone,RTL at cd2ed70,32.7,0.0,5.7,,0,6182.0,36581,51.2,033_release.rst
+033,malabo_roi_metal,sign-off of the change routed on M2 to M7 (port skew 44.67 ps over its limit),RTL at cd2ed70 with eco/orbit_flags_rtl.patch,32.4,0.0,5.7,,0,6182.0,36581,,033_release.rst
+033,malabo_roi_metal,sign-off of a clean clone (change routed on M2 and M3),RTL at cd2ed70 with eco/orbit_flags_rtl.patch,32.7,0.0,5.7,,0,6182.0,36581,,033_release.rst
+033,malabo_roi,flat timing of both levels,final netlists of run 033,20.8,,6.8,,,,,,033_release.rst
+033,malabo_roi_metal,flat timing of both levels,final netlists of run 033,20.8,,6.8,,,,,,033_release.rst
