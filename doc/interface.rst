@@ -328,10 +328,10 @@ slots gives its last ROI 18 edges after its broadcast.
 ========
 
 Each bit of ``stat_err`` is set within eight edges of the event that causes
-it. From release 1.3 on, which changes the top in metal only, the flags show
-the errors of the current orbit. A flag stays set until the next orbit reset
-or reset, so run control can read the flags without resetting the block. In
-releases 1.0 to 1.2 the flags are sticky and only a reset clears them.
+it. The flags show the errors of the current orbit. A flag stays set until
+the next orbit reset or reset, so run control can read the flags without
+resetting the block. In releases 1.0 to 1.2 the flags are sticky and only a
+reset clears them.
 
 .. table:: Error flags
 

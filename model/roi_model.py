@@ -386,6 +386,7 @@ class Result:
         self.ready = {OUTER: {}, INNER: {}}
         self.beat_drops = []
         self.first_reset = None
+        self.orbit_resets = []
         self.flags = []
         self.estimate = {}
 
@@ -502,6 +503,8 @@ def simulate_intake(stimulus):
         if strobe and (aligned or pending or orbit):
             if open_crossing is not None:
                 open_crossing.close_edge = edge
+            if (pending or orbit) and not port_reset:
+                result.orbit_resets.append(edge)
             bcid = new_bcid
             aligned = True
             pending = False

@@ -108,7 +108,7 @@ CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
 CHECKS_BENCH_CASES   ?=
-CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge
+CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge orbit_flags
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)

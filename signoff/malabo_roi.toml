@@ -85,17 +85,22 @@ to     = ["g_column[*].merge.column_data"]
 reason = "the tile drives the two spare bits of the ROI word from tie cells, so they never change (interface specification, section 3.4)"
 
 # ----------------------------------------------------------------------------
-# Directed run of the z-range flag
+# Directed runs of the z-range flag and of the flags of each orbit
 # ----------------------------------------------------------------------------
 
 # The design's description holds the twelve testbench runs that sign-off
-# takes, so the zedge run is a further bench of the same top. It counts for
-# coverage and mutants, and also runs among the own bench runs, whose
-# failure fails make signoff.
+# takes, so the zedge and orbit_flags runs are further benches of the same
+# top. They count for coverage and mutants, and also run among the own bench
+# runs, whose failure fails make signoff.
 [[extra_bench]]
 top      = "malabo_roi_tb"
 files    = ["tb/malabo_roi_tb.sv"]
 plusargs = ["+test=zedge"]
+
+[[extra_bench]]
+top      = "malabo_roi_tb"
+files    = ["tb/malabo_roi_tb.sv"]
+plusargs = ["+test=orbit_flags"]
 
 # ----------------------------------------------------------------------------
 # Power

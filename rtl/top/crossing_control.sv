@@ -35,7 +35,10 @@ module crossing_control
     output logic [2:0]             slot_clear_index,
     output logic [3:0]             written_pointer,
     output logic [RING*BCID_BITS-1:0] slot_bcid,
-    output logic                   ring_drop
+    output logic                   ring_drop,
+
+    // strobe that applies an orbit reset
+    output logic                   orbit_start
 );
 
     logic [BCID_BITS-1:0] bcid;
@@ -128,6 +131,7 @@ module crossing_control
     assign slot_clear       = strobe & new_kept;
     assign slot_clear_index = take_pointer[2:0];
     assign ring_drop        = strobe & aligned_after & ring_full;
+    assign orbit_start      = strobe & pending_now;
 
     // The last beat of a closing crossing reaches its macro at the third edge
     // after the strobe edge, and the written pointer moves at that edge.

@@ -101,6 +101,7 @@ module malabo_roi
     logic [3:0]                written_pointer;
     logic [RING*BCID_BITS-1:0] slot_bcid;
     logic                      ring_drop;
+    logic                      orbit_start;
     logic [3:0]                release_pointer;
 
     crossing_control crossings (
@@ -126,7 +127,8 @@ module malabo_roi
         .slot_clear_index (slot_clear_index),
         .written_pointer  (written_pointer),
         .slot_bcid        (slot_bcid),
-        .ring_drop        (ring_drop)
+        .ring_drop        (ring_drop),
+        .orbit_start      (orbit_start)
     );
 
     // ========================================================================
@@ -955,6 +957,7 @@ module malabo_roi
         .crossing_dropped (ring_drop),
         .hits_dropped     (outer_overflow | inner_overflow),
         .config_dropped   (config_error),
+        .orbit_start      (orbit_start),
         .stat_err         (stat_err)
     );
 
