@@ -10,9 +10,7 @@ SHELL         := bash
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
-include eco/eco.mk
-include eco/metal.mk
-include eco/compare.mk
+include scripts/compare.mk
 
 SIGNOFF ?= signoff
 
@@ -140,14 +138,12 @@ eq-synth: $(EQ_DIR)/roi_tile_synth.pass $(EQ_DIR)/malabo_roi_synth.pass
 
 BENCH_CHECKS ?= lock,design,bench,mutants
 
-.PHONY: bench bench-tile bench-top bench-metal
-bench: bench-tile bench-top bench-metal
+.PHONY: bench bench-tile bench-top
+bench: bench-tile bench-top
 bench-tile:
 	$(SIGNOFF) run signoff/roi_tile.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/roi_tile.bench
 bench-top:
 	$(SIGNOFF) run signoff/malabo_roi.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi.bench
-bench-metal: eco-source
-	$(SIGNOFF) run signoff/malabo_roi_metal.toml --only $(BENCH_CHECKS) --out $(SIGNOFF_DIR)/malabo_roi_metal.bench
 
 # constraints and taps before routing: the tile on its placed DEF, the top on
 # its placed DEF where it has one, else on its synthesized netlist
@@ -169,35 +165,20 @@ bump-sources: $(LAYOUT_TOP_DIR)/3_place.def
 	tclsh signoff/bump_sources.tcl $< signoff/malabo_roi.toml
 
 # every check on each level, the tile first, since the top's levels check
-# reads the tile's run: the tile and the top of the release 1.3 base, then
-# the top after its metal-only change. Then the project's own checks: the
-# floorplan, scan and spare cell targets of both routed levels, every own
-# check on the base top and on the changed top, the changed top's ROIs
-# against the base's, and its LEF against the base's.
-.PHONY: signoff changed-checks
-signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top views-top \
-		eco-synth metal-gds metal-views
+# reads the tile's run. Then the project's own checks: the floorplan, scan
+# and spare cell targets of both levels, placed and routed, every own check
+# on the top, and the ROIs of this base against those of the previous
+# release.
+.PHONY: signoff
+signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top views-top
 	$(SIGNOFF) run signoff/roi_tile.toml
 	$(SIGNOFF) run signoff/malabo_roi.toml
-	$(SIGNOFF) run signoff/malabo_roi_metal.toml
 	@status=0; \
+		$(MAKE) --no-print-directory layout-check-tile layout-check-top || status=1; \
 		$(MAKE) --no-print-directory layout-check-tile layout-check-top LAYOUT_CHECK_STAGE=6_final || status=1; \
 		$(MAKE) --no-print-directory --keep-going own-checks || status=1; \
-		$(MAKE) --no-print-directory --keep-going changed-checks || status=1; \
+		$(MAKE) --no-print-directory release-compare || status=1; \
 		test $$status -eq 0
-
-changed-checks: eco-source
-	@status=0; \
-		$(MAKE) --no-print-directory --keep-going metal-checks || status=1; \
-		$(MAKE) --no-print-directory eco-compare || status=1; \
-		$(MAKE) --no-print-directory metal-lef || status=1; \
-		test $$status -eq 0
-
-# The change leaves the top's abstract as it is
-.PHONY: metal-lef
-metal-lef: $(METAL_LAYOUT)/malabo_roi.lef $(LAYOUT_TOP_DIR)/malabo_roi.lef
-	@cmp $^ && echo "pass  LEF of the changed top equals the base's" \
-		|| { echo "FAIL  LEF of the changed top differs from the base's"; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -224,9 +205,7 @@ $(1): $(2) stamps
 	@cmp -s $$< $$@ || { echo "cp $$< $$@"; cp $$< $$@; }
 endef
 
-# The top is delivered from the routed top of the latest release, which in
-# release 1.3 is the top after its metal-only change.
-VIEWS_TOP_LAYOUT         ?= $(METAL_LAYOUT)
+VIEWS_TOP_LAYOUT         ?= $(LAYOUT_TOP_DIR)
 views_layout_roi_tile    := $(LAYOUT_TILE_DIR)
 views_layout_malabo_roi  := $(VIEWS_TOP_LAYOUT)
 

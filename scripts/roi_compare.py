@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
 # ============================================================================
-# roi_compare.py    ROI traces of the base and the changed top compared
+# roi_compare.py    ROI traces of a reference and of new sources compared
 # ============================================================================
 
-# The orbit-flag change of release 1.3 touches only the error flags, so every
-# ROI that the changed sources transfer must equal the base's, at the same
-# edge and in all 256 bits. A line that does not read fails the compare, and
+# A change that leaves the ROIs as they are, such as the power changes of
+# release 1.4 against release 1.3, must give every ROI of the reference at
+# the same edge and in all 256 bits. A line that does not read fails the compare, and
 # so does a trace without an ROI.
 
 import argparse
@@ -33,29 +33,29 @@ def read_trace(path):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Compare the ROI traces of the base and the changed top.")
-    parser.add_argument("base", help="trace of the base sources")
-    parser.add_argument("patched", help="trace of the patched sources")
+    parser = argparse.ArgumentParser(description="Compare the ROI traces of a reference and of new sources.")
+    parser.add_argument("base", help="trace of the reference sources")
+    parser.add_argument("patched", help="trace of the new sources")
     arguments = parser.parse_args()
     base = read_trace(arguments.base)
     patched = read_trace(arguments.patched)
 
     faults = []
     if not base:
-        faults.append("no ROI in the base's trace")
+        faults.append("no ROI in the reference's trace")
     if len(base) != len(patched):
-        faults.append("%d ROIs from the base, %d from the changed sources" % (len(base), len(patched)))
+        faults.append("%d ROIs from the reference, %d from the new sources" % (len(base), len(patched)))
     equal = 0
     for position, ((edge, word), (new_edge, new_word)) in enumerate(zip(base, patched)):
         where = "ROI %d at edge %d" % (position, edge)
         if new_edge != edge:
-            faults.append("%s: at edge %d from the changed sources" % (where, new_edge))
+            faults.append("%s: at edge %d from the new sources" % (where, new_edge))
         elif new_word != word:
             faults.append("%s: %064x against %064x" % (where, word, new_word))
         else:
             equal += 1
 
-    print("ROIs     %d from the base, %d from the changed sources" % (len(base), len(patched)))
+    print("ROIs     %d from the reference, %d from the new sources" % (len(base), len(patched)))
     print("equal    %d at the same edge in all 256 bits" % equal)
     for fault in faults[:SHOWN]:
         print("FAIL  " + fault)
