@@ -5,7 +5,6 @@
 # synthesis
 SYNTH           := gatesyn
 SYNTHESIZE      := $(SYNTH) tools/synth.tcl
-SPARE_SYNTHESIZE := $(SYNTH) tools/spare_synth.tcl
 SYNTH_VERSION   := $(SYNTH) --version
 
 # place and route
