@@ -313,3 +313,22 @@ hold-buffers:
 		$(PNR) -exit scripts/hold_buffers.tcl > $(CHECKS_DIR)/hold_buffers.log 2>&1 \
 		|| { tail -n 5 $(CHECKS_DIR)/hold_buffers.log; exit 1; }
 	@sed -n '3,/in all$$/p' $(CHECKS_HOLD_REPORT)
+
+# ----------------------------------------------------------------------------
+# Power by class and unit
+# ----------------------------------------------------------------------------
+
+# A report, not a check: the sign-off power of one level by class and by
+# unit, with POWER_BREAKDOWN_BEFORE an earlier run folder to compare with. It
+# fails when an input is missing or the parts do not add up to sign-off's
+# figures.
+POWER_BREAKDOWN_LEVEL  ?= malabo_roi
+POWER_BREAKDOWN_DIR    ?= build/signoff/$(POWER_BREAKDOWN_LEVEL)
+POWER_BREAKDOWN_OUT    ?= build/checks/power_$(POWER_BREAKDOWN_LEVEL).txt
+POWER_BREAKDOWN_BEFORE ?=
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_BREAKDOWN_OUT))
+	@python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_DIR) --out $(POWER_BREAKDOWN_OUT) \
+		$(if $(POWER_BREAKDOWN_BEFORE),--before $(POWER_BREAKDOWN_BEFORE))
