@@ -248,14 +248,44 @@ across the spine. Further gates of the same cell, with the same test enable,
 may be added where a group of registers holds its value for many cycles.
 
 Each clock pin of the eleven register files has a gate of its own beside the
-macro, inside the memory wrapper. The write clock is ``clk`` gated by the
-write enable of the macro (of its lane in the inner memory), and the read
-clock is the engine clock gated by the read enable, which all macros of a
-memory share. A macro's clock pins draw their power on every edge whether it
-is accessed or not, so these gates take the register files from 79.2 to
-40.6 mW on the workload (section 7.3). The macros keep their own enables.
-In layout each of these gates drives one 25 fF macro pin, so it is sized up
-after the clock tree is built (section 2.1).
+macro, inside the memory wrapper. A macro's clock pins draw their power on
+every edge that reaches them, accessed or not, so each gate opens only for
+an access that the function uses. The macros' own enables follow their
+gates. The gates and their enables are:
+
+.. table:: Register-file clock gates
+
+   ================  ======  ==========================================  ==========================================
+   Memory            Pin     Enable                                      Reason
+   ================  ======  ==========================================  ==========================================
+   Inner, each lane  wclk    The lane's write enable, from the inner     Only the lanes that a beat's hits reach
+                             packer                                      are written
+   Inner, each lane  rclk    Read enable of its own lane: a hit word     The word stage selects one lane
+                             and ``item_lane`` equal to the lane, in     (``word_lane``, ``item_lane`` one edge
+                             the broadcast sequencer                     later), so one inner hit clocks one file
+                                                                         of six (release 1.4)
+   Outer, each       wclk    The row's write enable and any of the       A write reaches only the macros that hold
+   macro                     macro's 64 bits of the write mask           the slots it writes (release 1.4)
+   Outer, each       rclk    The row's read enable and a count of the    Macro m holds bits 64m to 64m+63, whose
+   macro                     row being read above the macro's first      first slot is 64m / 36: 0, 1, 3, 5 and 7
+                             slot, from the registered counts and        for macros 0 to 4. A row of fewer hits
+                             address in the load sequencer               leaves the later macros still
+                                                                         (release 1.4)
+   ================  ======  ==========================================  ==========================================
+
+The outer read gate uses the count of the row read at that edge, which the
+load sequencer registers into ``row_count`` at the same edge. A macro that
+is not read keeps an older row, and every bit of it lies in slots at or past
+the count, which the load row register sends as 0 (section 5). A stale row
+therefore never reaches the load bus or a tile. The design cannot know
+which slots of a row a tile will match, so every macro up to the count is
+read.
+
+The gates of release 1.0 opened each read clock for every read of its
+memory and each outer write clock for every outer write; they took the
+files from 79.2 to 40.6 mW on the workload (section 7.3). In layout each
+gate drives one 25 fF macro pin, so it is sized up after the clock tree is
+built (section 2.1).
 
 2.4 Scan
 --------
@@ -592,7 +622,11 @@ sequencer reads a crossing only after the intake has finished writing it, so a
 row is never read and written in one cycle. A ring slot is busy from the
 strobe that opens its crossing until the sequencer has read its last row. Each
 wrapper's read register holds its data while the engine is stalled. Both
-clocks of every macro are gated by the enable of their port (section 2.3).
+clocks of every macro are gated by an enable of that macro's own (section
+2.3): a broadcast inner hit reads one inner lane, an outer write clocks only
+the macros that its mask reaches, and a row read only the macros that hold
+slots below the row's count. A macro left unread holds an older row, which
+lies only in slots at and above the count and is therefore sent as 0.
 
 The macros have a typical-only Liberty view. Their timing therefore carries a
 10% derate, and every figure that rests on it is an estimate.

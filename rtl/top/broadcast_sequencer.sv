@@ -31,8 +31,8 @@ module broadcast_sequencer
     input  logic [BINS-1:0]              tile_idle,
     input  logic                         broadcast_busy,
 
-    // inner memory read port
-    output logic                         read_enable,
+    // inner memory read port, one enable for each lane
+    output logic [INNER_LANES-1:0]       read_enable,
     output logic [4:0]                   read_address,
 
     // word leaving the memory
@@ -256,7 +256,14 @@ module broadcast_sequencer
     // Memory read and word stage
     // ------------------------------------------------------------------------
 
-    assign read_enable  = item_valid & (item_kind == BC_HIT);
+    // A hit word reads one lane, the lane that the word stage selects at the
+    // next edge, so only that lane's macro is read and clocked.
+    always_comb begin
+        for (int lane = 0; lane < INNER_LANES; lane++) begin
+            read_enable[lane] = item_valid & (item_kind == BC_HIT) & (item_lane == 3'(lane));
+        end
+    end
+
     assign read_address = {slot, item_row};
 
     always_ff @(posedge clk) begin

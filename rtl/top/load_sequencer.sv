@@ -16,6 +16,7 @@ module load_sequencer
 
     // outer memory read port
     output logic                               read_enable,
+    output logic [OUTER_MACROS-1:0]            read_macros,
     output logic [6:0]                         read_address,
 
     // valid slots of the crossing being loaded
@@ -79,6 +80,23 @@ module load_sequencer
         slot_counts <= counts;
     end
 
+    // Count of the row being read at this edge: it goes into row_count with
+    // the row, and the load row register sends the slots at or past it as 0.
+    logic [SLOT_COUNT_BITS-1:0] read_count;
+
+    assign read_count = slot_counts[SLOT_COUNT_BITS*read_address[3:0] +: SLOT_COUNT_BITS];
+
+    // A macro is read only where the row holds a hit in its bits: macro m
+    // holds bits 64m to 64m+63, whose first slot is 64m / HIT_BITS, so it is
+    // needed when the count passes that slot. A macro that is not read keeps
+    // an older row, which lies only in slots at or past the count.
+    always_comb begin
+        for (int macro = 0; macro < OUTER_MACROS; macro++) begin
+            read_macros[macro] = read_enable
+                & (read_count > SLOT_COUNT_BITS'((64 * macro) / HIT_BITS));
+        end
+    end
+
     // read stage, in step with the macro's read register
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -91,7 +109,7 @@ module load_sequencer
     always_ff @(posedge clk) begin
         if (read_enable) begin
             row_bin   <= read_address[3:0];
-            row_count <= slot_counts[SLOT_COUNT_BITS*read_address[3:0] +: SLOT_COUNT_BITS];
+            row_count <= read_count;
         end
     end
 

@@ -235,6 +235,7 @@ module malabo_roi
     logic [64*OUTER_MACROS-1:0]        outer_write_data;
     logic [64*OUTER_MACROS-1:0]        outer_write_mask;
     logic                              outer_read_enable;
+    logic [OUTER_MACROS-1:0]           outer_read_macros;
     logic [6:0]                        outer_read_address;
     logic [64*OUTER_MACROS-1:0]        outer_read_data;
     logic [2:0]                        count_slot;
@@ -269,6 +270,7 @@ module malabo_roi
         .write_data    (outer_write_data),
         .write_mask    (outer_write_mask),
         .read_enable   (outer_read_enable),
+        .read_macros   (outer_read_macros),
         .read_address  (outer_read_address),
         .read_data     (outer_read_data)
     );
@@ -276,7 +278,7 @@ module malabo_roi
     logic [INNER_LANES-1:0]     inner_write_enable;
     logic [INNER_LANES*5-1:0]   inner_write_address;
     logic [INNER_LANES*46-1:0]  inner_write_data;
-    logic                       inner_read_enable;
+    logic [INNER_LANES-1:0]     inner_read_enable;
     logic [4:0]                 inner_read_address;
     logic [INNER_LANES*46-1:0]  inner_read_data;
     logic [2:0]                 record_slot;
@@ -359,6 +361,7 @@ module malabo_roi
         .swap_recent     (swap_recent),
         .load_pointer    (load_pointer),
         .read_enable     (outer_read_enable),
+        .read_macros     (outer_read_macros),
         .read_address    (outer_read_address),
         .count_slot      (count_slot),
         .counts          (counts),
