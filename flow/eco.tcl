@@ -27,6 +27,12 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+if {[info exists eco(late_bound)]} {
+    source $flow_dir/late_leaves.tcl
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+}
+
 # Pins and places of every net, to find the nets that the repair touches
 proc net_pins {} {
     set pins [dict create]

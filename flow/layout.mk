@@ -264,7 +264,7 @@ $(LAYOUT_TOP_DIR)/detailed_route.stamp: layout-stamps
 		$(LAYOUT_TOP_SETTINGS) design cts route)
 
 $(LAYOUT_TOP_DIR)/eco.stamp: layout-stamps
-	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/eco.tcl, \
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/eco.tcl flow/late_leaves.tcl, \
 		$(LAYOUT_TOP_SETTINGS) design cts repair route eco)
 
 $(LAYOUT_TOP_DIR)/finish.stamp: layout-stamps

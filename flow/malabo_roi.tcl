@@ -284,16 +284,6 @@ foreach flavour $design(flavours) {
 set route(time_limit)         2400
 
 # ----------------------------------------------------------------------------
-# Metal-only change
-# ----------------------------------------------------------------------------
-
-# Layers of the nets that a metal-only change routes again. On the clock
-# layers M4 to M7 the orbit-flag change's wires ran beside the clock trunks,
-# and in sign-off every register of the top was clocked 0.1 to 6 ps later,
-# which took the port skew to 44.67 ps against the limit of 44.55 ps.
-set metal(layers)             M2-M3
-
-# ----------------------------------------------------------------------------
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
@@ -303,3 +293,11 @@ set eco(enabled)              1
 set eco(setup_margin)         10
 set eco(hold_margin)          6
 set eco(slew_buffer)          BUFx6f_ASAP7_75t_R
+
+# A leaf of the clock tree whose registers come later than this (ps) after
+# the mean at SS on the extracted wires skips its parent buffer, and the
+# changed nets are routed again before the repair (late_leaves.tcl). The
+# tree stage's estimate put the west edge's leaves 14 ps after the mean, and
+# sign-off 30 to 42 ps, against the port skew goal of 40.5 ps (run 034
+# trials).
+set eco(late_bound)           20

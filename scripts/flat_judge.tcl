@@ -6,8 +6,10 @@
 # Targets of the specification (Targets)
 # ----------------------------------------------------------------------------
 
+# The skew's limit is 100 ps; release 1.4 takes back margin and holds it to
+# 90 ps (Malabo-ROI specification, section 9.3).
 set target(insertion_ps)  595.0
-set target(skew_ps)       100.0
+set target(skew_ps)       90.0
 set target(tiles)         16
 
 set passed 0

@@ -103,6 +103,21 @@ files    = ["tb/malabo_roi_tb.sv"]
 plusargs = ["+test=orbit_flags"]
 
 # ----------------------------------------------------------------------------
+# Goals of release 1.4
+# ----------------------------------------------------------------------------
+
+# Power as sign-off counts it on the workload with the sixteen tiles: 10%
+# below release 1.3's 93.61 mW (run 033). Port skew at SS: 4 ps inside the
+# limit of 44.55 ps, which release 1.3 nearly reached (44.22 ps).
+[[goal]]
+figure = "power_mw"
+max    = 84.2
+
+[[goal]]
+figure = "port_skew_ns"
+max    = 0.0405
+
+# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 

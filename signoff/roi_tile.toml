@@ -165,3 +165,13 @@ reason = "scan flops and chains are added in layout; functional mode holds scan_
 what   = "constant_output"
 names  = ["roi_data[254]", "roi_data[255]"]
 reason = "the two spare bits of the ROI word are always 0 (interface specification, section 3.4)"
+
+# ----------------------------------------------------------------------------
+# Goals of release 1.4
+# ----------------------------------------------------------------------------
+
+# Power on the tile's own workload, no more than release 1.3's 1.5854 mW
+# (run 033) allows for rounding
+[[goal]]
+figure = "power_mw"
+max    = 1.59
