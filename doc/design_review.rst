@@ -479,3 +479,57 @@ began. The findings are listed below.
           not placed.                                   the routed DEF of both levels
                                                         in ``make signoff``.
    =====  ==================================  ========  ==============================  ===========================
+
+
+8 Review of the release 1.4 plan
+================================
+
+The plan of release 1.4, a new base of both levels with the orbit flags of
+release 1.3 in its sources and its power recovered at the same clock, was
+reviewed by reading before any of it was built. The review gave four
+faults, each fixed in the plan before work began, and the review of release
+1.3's record gave two more. All six are listed below.
+
+.. table:: Findings on the release 1.4 plan and on release 1.3's record
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-38  The locked testbench and stimulus   high      The lock holds release 1.3's    Sign-off's ``lock`` check;
+          were those of the base before the             patched testbench and all 20    the first commit of release
+          fold: the bench judged sticky                 stimulus files, ``zedge`` and   1.4 compared each locked
+          flags, and the ``zedge`` and                  ``orbit_flags`` included, each  file once with the copy that
+          ``orbit_flags`` stimulus was not              byte for byte as the patched    ``make eco-source`` writes
+          locked, so the folded RTL would               copy of build commit 9c27e7c    from 9c27e7c: all equal
+          fail the bench.                               writes them.
+   DR-39  The tile's power goal lay under     medium    The goal is 1.59 mW, release    The goal on ``power_mw`` in
+          release 1.3's own figure of                   1.3's figure rounded up, since  the tile's sign-off
+          1.5854 mW, with no change planned             the tile's RTL does not change  configuration
+          in the tile, so an unchanged tile             in this release.
+          would miss it.
+   DR-40  A dead-code finding was false: the  medium    The branch stays. It is the     Every bench run (each
+          ``else`` branch of                            only path of a swap or          crossing ends in a swap
+          ``broadcast_select`` sends the                configuration word to the       word) and ``config``
+          payload of swap and configuration             tiles.                          (configuration words);
+          words, and its removal would stop                                             sign-off's coverage of both
+          every tile's swap and                                                         arms of the branch
+          configuration.
+   DR-41  A gain judged on a placed level,    medium    Each gain is measured by        ``make power-breakdown`` on
+          with estimated wires and without              sign-off's power method on the  the sign-off runs of release
+          the workload's activity, cannot be            routed level with the           1.3 (run 033) and 1.4 (run
+          compared with sign-off's                      workload's activity, and        034), whose parts must add
+          breakdown: the clock tree and                 booked against the breakdown    up to sign-off's figures
+          the register files' pin toggles               of run 033 by group.            within 0.5%
+          exist only after the tree and
+          in the gate-level run.
+   DR-42  The sign-off record held the        medium    The record holds the figures    Sign-off's ``record`` check
+          changed top's figures from its                of the release build, written   in the release build of
+          route on M2 to M7, whose                      by sign-off in the clean clone  release 1.4
+          sign-off failed, not those of the             of the build commit.
+          release build.
+   DR-43  The top region's utilization        low       ``make signoff`` runs the       ``make signoff``
+          target of 52% was judged by no                floorplan check on the placed
+          target of ``make signoff`` or                 DEF of both levels as well as
+          ``make ci``: the routed check                 on the routed ones.
+          prints it without judging.
+   =====  ==================================  ========  ==============================  ===========================

@@ -174,16 +174,50 @@ main tree, because their setup from the hit ports is tight.
 
 Two limits bound the advance of the intake registers. They are port
 registers, so they must lie within the port skew that sign-off allows, 5%
-of the period (44.55 ps). The advance also widens the skew over both
-levels, whose latest register lies at 555.0 ps flat at SS (run 031), and
-that skew must stay within 100 ps. A trial at 40 ps left 0.4 ps of the
-skew, and one at 36 ps without the buffers for far registers gave 62.4 ps of
-clock slew at TT, over the limit of 60 ps (run 029). At 36 ps sign-off
-measures a port skew of 32.2 ps at SS and a clock slew of 45.4 ps at TT, and
-the flat check a skew of 83.7 ps (run 031). In sign-off's extraction the
-intake data registers stand 2 to 20 ps (13 ps on average) before the mean
-at SS and 4 ps before it on average at FF, since the routed branch is about
-20 ps slower than the tree stage's estimate (run 029).
+of the period (44.55 ps), and release 1.4 holds the port skew to 40.5 ps
+at SS, 4 ps inside it, since release 1.3 reached 44.22 ps (run 033). The
+advance also widens the skew over both levels, which must stay within 100
+ps and which release 1.4 holds to 90 ps. A trial at 40 ps left 0.4 ps of
+the skew in release 1.1, and one at 36 ps without the buffers for far
+registers gave 62.4 ps of clock slew at TT, over the limit of 60 ps (run
+029). The routed branch is about 20 ps slower than the tree stage's
+estimate (run 029), so the advance that sign-off sees differs from the
+plan, and the plan is chosen from sign-off's figures on trial builds of
+one placement (run 034):
+
+.. table:: Intake advance, port skew and hold buffers (run 034 trials)
+
+   ========  ===========  ===========  ==========  =========  =========
+   Advance   Late leaves  Port skew    Earliest    Hit-port   Flat skew
+   (SS)      moved        at SS        intake      hold       over both
+                                       register    buffers    levels
+   ========  ===========  ===========  ==========  =========  =========
+   30 ps     no           39.4 ps,     -26.2 ps    1,652      not run
+                          late side
+   36 ps     no           38.4 ps,     -34.9 ps    1,591      81.8 ps
+                          late side
+   40 ps     no           40.1 ps,     -40.1 ps    1,293      not run
+                          intake
+   36 ps     yes          33.6 ps,     -33.6 ps    1,591      83.5 ps
+                          intake
+   ========  ===========  ===========  ==========  =========  =========
+
+The earliest intake register follows the advance about one to one, so an
+advance of 40 ps leaves 0.4 ps of the goal, and 36 ps leaves 5.6 ps. With
+the intake at 36 ps the port skew is set by the other side: the registers
+along the west edge, which the tree reaches through up to twelve levels
+back from the centre of the die, came 30 to 42 ps after the mean in
+sign-off, where the tree stage's estimate put them 14 ps after it. The ECO
+stage therefore reads the extracted wires and moves each leaf whose
+registers come more than 20 ps after the mean up a level: the leaf buffer
+is driven from its parent's own input net, a parent left without loads is
+removed, and the changed nets are routed again before the repair (the
+Malabo-ROI integration notes, section 2). That leaves the intake as the
+port skew's side, at 33.6 ps. The hit ports then need 1,591 hold buffers,
+503 more than in release 1.3, whose intake stood up to 44.2 ps before the
+mean: that margin of the port skew is what the buffers buy. The latest
+register over both levels is a gated ``inner_pack`` stage, whose leaf is
+not moved, at 560.3 ps against the earliest tile register at 476.8 ps.
 
 A hit port has a minimum input delay of 0. With the 5% derate on about
 290 ps of clock path, such a port meets hold without padding only where its
