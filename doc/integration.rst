@@ -13,21 +13,25 @@ placed as one macro, its signal pins lie on the west, south and east edges,
 and it is supplied from flip-chip bumps through M8 and M9 straps of its own.
 The tile's views are delivered too, for timing the block flat.
 
-The figures below come from run 033, the release build of release 1.3,
-unless another run is named. Both levels of release 1.3 are built again
-from RTL that holds the ``z_edge`` flag in bit 254 of the ROI word, set
-when a z window reaches an end of its range (the interface specification,
-sections 3.4 and 4.2). In releases 1.0 and 1.1 the bit is always 0, and in
-release 1.2 an ECO of the top set it. Both levels now carry spare cells
-(section 8). The delivered block is the routed base block changed in metal
-only, so that the error flags show the errors of the current orbit and
-each orbit reset clears them (the interface specification, section 6).
-The change keeps the block's outline, pins, LEF, placement, clock tree and
-port budgets. The tile, the base block and the changed block of that build
-pass sign-off (SIGNOFF PASS) and the project's own checks. The delivered
-constraints give every budget as a number from the ``clk`` edge, so that
-no timer on this machine reads a port more kindly than sign-off (section
-3.2).
+The figures below come from run 034, the release build of release 1.4,
+unless another run is named. Release 1.4 builds both levels again. The
+block's RTL now holds the error flags of each orbit, which release 1.3
+added by a metal-only change, so each orbit reset clears them (the
+interface specification, section 6). ``orbit_started`` is now an ordinary
+register, reset like its neighbours. Each register file's clock gate now
+opens only for an access of that file (the Malabo-ROI specification,
+section 2.3), and the block draws 78.29 mW on the sign-off workload, where
+release 1.3 drew 93.61 mW (run 033). The layout's ECO stage moves late
+leaves of the clock tree up a level (section 2). The ``z_edge`` flag of
+release 1.3 stays in bit 254 of the ROI word (the interface specification,
+sections 3.4 and 4.2). The delivered block is the block as built, with no
+later change. Its placement, clock tree and wiring differ from release
+1.3's, so every mask of the block is new, while the tile's layout is that
+of release 1.3 (section 8). Both levels pass sign-off (SIGNOFF PASS). The
+project's own checks pass on both levels, except two items of the block's
+views check (section 9.2). The delivered constraints give every budget as a
+number from the ``clk`` edge, so that no timer on this machine reads a port
+more kindly than sign-off (section 3.2).
 
 
 1 Outline and pins
@@ -93,8 +97,16 @@ clocked no later than 36 ps (SS) before the mean. The valid and header
 registers of the intake stay on the main tree, since their setup from the
 hit ports is tight. The intake registers are port registers, so their
 advance stays within the port skew that sign-off allows (5% of the period,
-44.55 ps). The Malabo-ROI specification, section 2.1, gives the bounds of
-these advances.
+44.55 ps) and within the release goal of 40.5 ps.
+
+After routing, the ECO stage reads the clock arrivals at SS on the
+extracted wires and moves up a level each leaf buffer of the tree whose
+registers are clocked more than 20 ps after the mean. The leaf buffer is
+then driven from its parent's input net, a parent left without loads is
+removed, and the changed nets are routed again before the repair. In run
+034 the step moved 54 leaves, removed 9 tree buffers and routed 13 nets
+again. The Malabo-ROI specification, section 2.1, gives the bounds of
+these advances and of the step.
 
 The clock arrival at the block's 8,263 registers and at the tile's 6,177
 registers, spare flip-flops included, each from the ``clk`` pin of its own
@@ -104,24 +116,26 @@ early to the latest late arrival, with the 5% derate. The arrivals were
 read from the routed databases by the script that writes the delivered
 constraints (section 3.2).
 
-.. table:: Register clock arrival (run 033)
+.. table:: Register clock arrival (run 034)
 
    ======  ==========================  ==========================
    Corner  ``malabo_roi`` registers    ``roi_tile`` registers
    ======  ==========================  ==========================
-   SS      386.4 to 541.4, mean 460.1  149.7 to 203.4, mean 175.0
-   TT      293.7 to 421.5, mean 348.6  107.4 to 148.8, mean 128.0
-   FF      240.9 to 354.2, mean 285.9  84.4 to 119.4, mean 102.4
+   SS      415.7 to 560.5, mean 481.4  149.7 to 203.4, mean 175.0
+   TT      311.9 to 417.5, mean 362.5  107.4 to 148.8, mean 128.0
+   FF      253.5 to 345.0, mean 296.0  84.4 to 119.4, mean 102.4
    ======  ==========================  ==========================
 
 All values are in ps. Timed flat over both levels at SS, the latest
-register of the base block is clocked 541.3 ps after the ``clk`` pin and
-the skew is 94.1 ps, against the limits of 595 ps and 100 ps (run 033).
-Sign-off measured a port skew of 44.2 ps in the base block
-(``outer_intake.held_data[25]``), 44.3 ps in the changed block and 14.0
-ps in the tile at SS, against its limit of 44.55 ps, and a clock slew of
-46.4 ps in the block at TT, against 60 ps. The port skew was 32.2 ps in
-release 1.2 and 27.2 ps in release 1.0 (runs 032 and 028).
+register of the block is clocked 560.3 ps after the ``clk`` pin and the
+skew is 83.5 ps, against the limits of 595 ps and 100 ps and the release
+goal of 90 ps (run 034). The latest register is a gated stage of
+``inner_pack``, whose leaf the ECO stage does not move. Release 1.3 had
+541.3 ps and 94.1 ps (run 033). Sign-off measured a port skew of 33.6 ps
+in the block (``inner_intake.held_data[235]``) and 14.0 ps in the tile at
+SS, against its limit of 44.55 ps, and a clock slew of 43.3 ps in the
+block at TT, against 60 ps. The port skew was 44.2 ps in release 1.3, 32.2
+ps in release 1.2 and 27.2 ps in release 1.0 (runs 033, 032 and 028).
 
 
 3 Port budgets
@@ -172,41 +186,43 @@ port the slack that sign-off gives it, with clock reconvergence pessimism
 removal on or off. The header names the reference register and gives its
 arrival, listed below.
 
-.. table:: Reference arrival in the delivered constraints (run 033)
+.. table:: Reference arrival in the delivered constraints (run 034)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      425.96 and 494.35 ps    158.10 and 191.96 ps
-   TT      322.53 and 374.85 ps    116.23 and 139.69 ps
-   FF      265.23 and 306.75 ps    93.50 and 111.34 ps
+   SS      445.65 and 517.26 ps    158.10 and 191.96 ps
+   TT      336.66 and 388.44 ps    116.23 and 139.69 ps
+   FF      275.83 and 316.20 ps    93.50 and 111.34 ps
    ======  ======================  ======================
 
 Each pair gives the early and the late arrival, the same in both modes.
 
 Timers differ in the delays of the data path. The layout tool's timer takes
 the inputs of a gate that carry one signal as switching together, where
-OpenSTA 3.1.0 does not, and this gives a port path up to 12.7 ps less delay
-in OpenSTA. The writer therefore reads each file in OpenSTA and tightens
-every budget that OpenSTA reads more kindly than sign-off by that amount,
-rounded up. OpenSTA 3.1.0 and OpenROAD 26Q2 then give no port more slack
-than sign-off, in either mode and at any corner (0.0015 ps at most, from
-rounding in the files), and the layout tool's timer reads the tightened
-ports less kindly than sign-off, by the amounts below.
+OpenSTA 3.1.0 does not, and this gives a port path up to 10.8 ps less delay
+in OpenSTA (run 034). The writer therefore reads each file in OpenSTA and
+tightens every budget that OpenSTA reads more kindly than sign-off by that
+amount, rounded up. OpenSTA 3.1.0 and OpenROAD 26Q2 then give no port more
+slack than sign-off, in either mode and at any corner (0.0015 ps at most,
+from rounding in the files), and the layout tool's timer reads the
+tightened ports less kindly than sign-off, by the amounts below.
 
-.. table:: Tightening of the delivered budgets (run 033)
+.. table:: Tightening of the delivered budgets in ``func`` (run 034)
 
    ======  ========================  =========================
    Corner  ``malabo_roi``            ``roi_tile``
    ======  ========================  =========================
-   SS      835 budgets, up to 12.74  636 budgets, up to 10.82
-   TT      832 budgets, up to 9.75   318 budgets, up to 8.20
-   FF      829 budgets, up to 8.01   671 budgets, up to 6.04
+   SS      846 budgets, up to 6.37   636 budgets, up to 10.82
+   TT      702 budgets, up to 4.50   318 budgets, up to 8.20
+   FF      816 budgets, up to 3.57   671 budgets, up to 6.04
    ======  ========================  =========================
 
-All values are in ps. Most budgets move by less than 0.5 ps. The largest
-lie at the hold of ``ihit_data[254]`` and ``ihit_data[255]`` in the block
-and at the hold of ``ld_bin[1]`` in the tile.
+All values are in ps. The ``shift`` files are tightened by the same
+largest amounts, in 701 budgets of the block at TT and in 635, 314 and 672
+budgets of the tile at SS, TT and FF. The largest lie at the hold of
+``xing_strobe`` in the block and at the hold of ``ld_bin[1]`` in the tile.
+No other input budget of the block moves by more than 0.7 ps.
 
 In ``shift`` the files leave ``test_mode`` free where a case value of 1
 would hold the test enable of the kit's clock gates at 1. OpenSTA 3.1.0
@@ -239,28 +255,28 @@ delivered parasitics carry, in the layout tool's timer, and equals the
 routed database's under the block's own constraints less the tightening of
 section 3.2.
 
-.. table:: Least port slack with the delivered views (run 033)
+.. table:: Least port slack with the delivered views (run 034)
 
    ======  =====  ================================  ===========================
    Corner  Check  ``malabo_roi``                    ``roi_tile``
    ======  =====  ================================  ===========================
-   SS      Setup  +26.29 ps, ``roi_ready``          +16.14 ps, ``roi_pop``
-   SS      Hold   +19.37 ps, ``ihit_data[243]``     +32.91 ps, ``bc_data[16]``
-   TT      Setup  +145.74 ps, ``roi_ready``         +56.17 ps, ``roi_pop``
-   TT      Hold   +13.99 ps, ``ihit_data[243]``     +18.50 ps, ``scan_in[0]``
-   FF      Setup  +210.25 ps, ``roi_ready``         +78.29 ps, ``roi_pop``
-   FF      Hold   +8.73 ps, ``ihit_data[242]``      +11.70 ps, ``scan_in[0]``
+   SS      Setup  +27.97 ps, ``roi_ready``          +16.14 ps, ``roi_pop``
+   SS      Hold   +10.48 ps, ``ihit_data[240]``     +32.91 ps, ``bc_data[16]``
+   TT      Setup  +145.16 ps, ``roi_ready``         +56.17 ps, ``roi_pop``
+   TT      Hold   +12.36 ps, ``ihit_data[240]``     +18.50 ps, ``scan_in[0]``
+   FF      Setup  +207.59 ps, ``roi_ready``         +78.29 ps, ``roi_pop``
+   FF      Hold   +9.26 ps, ``ihit_data[171]``      +11.70 ps, ``scan_in[0]``
    ======  =====  ================================  ===========================
 
-Sign-off, on its own extraction, gives the changed block's least setup
-slack at SS as +32.7 ps and its least hold slack at FF as +5.7 ps (run
-033), within 0.2 ps of the base block's. The least setup slack at SS lies
-inside the broadcast sequencer, and ``roi_ready`` keeps +34.5 ps in the
-base block (+47.0 ps in release 1.2), since the register that it reaches
-is clocked about 70 ps before the register that its budget counts from.
-The least hold slack lies inside the block, +9.0 ps at SS into a scan
-input of the merge and +5.7 ps at FF into ``inner_pack``. The tile's least
-slack in sign-off is +36.8 ps of setup at SS and +9.9 ps of hold at FF.
+Sign-off, on its own extraction, gives the block's least setup slack at SS
+as +32.5 ps, from ``roi_ready`` into ``roi_output``, and its least hold
+slack at FF as +1.1 ps, from ``broadcast_phase`` into a read address of
+the register file ``inner_memory.g_lane[4].macro`` (run 034). That path
+ends at a register file, so its slack rests on the files' typical-only
+view (section 7). ``roi_ready`` had +34.5 ps in release 1.3 (run 033) and
++47.0 ps in release 1.2. The least hold slack at SS is +8.0 ps, from
+``ihit_data[240]`` into the inner intake. The tile's least slack in
+sign-off is +36.8 ps of setup at SS and +9.9 ps of hold at FF.
 
 4 Reset
 =======
@@ -340,31 +356,37 @@ rail that lie wholly beneath it. That gives 120 feed points under 54
 The chip must provide feed points at least as dense. The supply figures are
 listed below.
 
-.. table:: Supply (run 033)
+.. table:: Supply (run 034)
 
    ====================================  =====================================
    Item                                  Value
    ====================================  =====================================
-   Power on the sign-off workload        93.61 mW at TT, an estimate
+   Power on the sign-off workload        78.29 mW at TT, an estimate
                                          (section 7)
-   Power of the block's own cells        27.6 mW, of it 9.6 mW in the clock
+   Power of the block's own cells        27.8 mW, of it 9.3 mW in the clock
                                          network
    Power of the 16 tiles                 25.4 mW, 1.585 mW each
-   Power of the register files           40.6 mW
-   Current per rail                      About 134 mA at 0.7 V
+   Power of the register files           25.2 mW
+   Current per rail                      About 112 mA at 0.7 V
    Drop limit                            3% per rail, 2.5% for the block's
                                          grid and 0.5% for a tile's
    Drop in the tile                      0.15% on ``VDD``, 0.12% on ``VSS``
-   Drop in the block's grid              1.13% on ``VDD`` (7.91 mV), 1.89%
-                                         on ``VSS`` (13.2 mV)
+   Drop in the block's grid              0.95% on ``VDD`` (6.62 mV), 1.27%
+                                         on ``VSS`` (8.90 mV)
    ====================================  =====================================
 
-The largest drops of the block's grid lie at the two ends of the
-register-file stacks against the west edge, on ``VDD`` at the northern
-outer file and on ``VSS`` at the southern inner file. These lie about 37 um
-from the nearest ``VDD`` bump and 44 um from the nearest ``VSS`` bump. The
-two levels add to at most 1.28% on ``VDD`` and 2.01% on ``VSS``, within the
-3% per rail.
+The register files take 12.4 mW in their clock pins, the 11.1 mW assumed
+for them on top of their Liberty view (section 7), 1.42 mW of leakage and
+0.28 mW in their other pins. In release 1.3 they took 40.6 mW of 93.61 mW
+(run 033). The clock gates of release 1.4 account for the difference.
+
+The largest drop on ``VDD`` lies at the northern outer register file, as
+in release 1.3, about 37 um from the nearest ``VDD`` bump. The largest on
+``VSS`` lies at a leaf buffer of the clock tree just east of the outer
+stack (``clkbuf_leaf_50_clk``), about 27 um from the nearest ``VSS`` bump.
+In release 1.3 it lay at the southern inner file, with 13.2 mV (run 033).
+The two levels add to at most 1.10% on ``VDD`` and 1.39% on ``VSS``,
+within the 3% per rail.
 
 
 6 Scan
@@ -373,7 +395,7 @@ two levels add to at most 1.28% on ``VDD`` and 2.01% on ``VSS``, within the
 Every flip-flop is a scan flip-flop, and every reset is synchronous. Each
 top chain passes one tile chain. The chains are listed below.
 
-.. table:: Scan chains (run 033)
+.. table:: Scan chains (run 034)
 
    ======  ======  ===============  =====================================
    Level   Chains  Flops a chain    Route of chain k
@@ -391,8 +413,8 @@ The block's other top flops are stitched in the order of its clock tree, so
 a chain holds 4 to 386 of them besides its tile chain. The spare
 flip-flops are scan flops on the chains like the others (section 8). The
 kit's scan flops have only an inverted output, so data may arrive inverted
-at ``scan_out``. In run 033 every block chain inverts but chains 4, 6, 7,
-20, 26, 28 and 30, and tile chain 1 inverts. The parity follows the
+at ``scan_out``. In run 034 every block chain inverts but chains 4, 13,
+26, 28 and 30, and tile chain 1 inverts. The parity follows the
 stitching and can change with each layout. The project's scan shift check
 lists it for the build that it reads.
 
@@ -422,8 +444,11 @@ west edge with their pins facing east. The outer stack spans y = 141.7 to
 abstract LEF, a Liberty view at the typical corner only and no layout. The
 block's GDS therefore holds empty cells in their place, and the chip must
 merge their layout. Their Liberty view serves every corner, with a derate of
-10% instead of 5%. Each file's clock pin has a clock gate of its own, so it
-toggles only on an access.
+10% instead of 5%. Each clock pin of a file has a clock gate of its own,
+which opens only for an access of that file. An inner lane's read clock
+opens for a broadcast hit of that lane, an outer file's write clock for a
+write whose mask reaches its bits, and its read clock for a row whose
+count reaches its first slot (the Malabo-ROI specification, section 2.3).
 
 Every figure that includes the register files is an estimate: the block's
 setup and hold on paths through them, its power with the 1.5 mW and 0.6 mW
@@ -432,44 +457,31 @@ follows from that power. Sign-off's DRC and LVS take them as black boxes
 with their LEF pins, so nothing inside their outlines is checked.
 
 
-8 Spare cells and the metal-only change
-=======================================
+8 Spare cells and masks
+=======================
 
-Both levels carry spare cells from release 1.3 on, so that a later change
-needs new metal and via masks only. The spares are instances of the kit's
-cells in the delivered netlists and GDS, named ``spare_cell_g`` with the
-number of their group and the cell, for example ``spare_cell_g07_sdfh_0``.
-The tile holds 294 in 21 groups and the block 528 in 44 groups, about 1.4%
-of the placed cells of each level. Each group has one tie cell that ties
-every spare input, and spare outputs are open. The spare flip-flops are
-scan flops on the chains of their level, clocked from ``clk``, so scan
-shift passes through them. The spares add no pin, and the LEF, the port
-budgets and the timing views treat them as any other cell. The Malabo-ROI
-specification, section 6.7, gives their mix and placement.
+Both levels carry spare cells, so that a later change needs new metal and
+via masks only. The spares are instances of the kit's cells in the
+delivered netlists and GDS, named ``spare_cell_g`` with the number of
+their group and the cell, for example ``spare_cell_g07_sdfh_0``. The tile
+holds 294 in 21 groups and the block 516 in 43 groups, 1.37% and 1.40% of
+the placed standard cells of each level (run 034). The block's groups
+follow its placement, so release 1.3 had 528 in 44 groups (run 033). Each
+group has one tie cell that ties every spare input, and spare outputs are
+open. The spare flip-flops are scan flops on the chains of their level,
+clocked from ``clk``, so scan shift passes through them. The spares add no
+pin, and the LEF, the port budgets and the timing views treat them as any
+other cell. The Malabo-ROI specification, section 6.7, gives their mix and
+placement.
 
-The orbit-flag change of release 1.3 connects 31 spares of the block and
-routes the 70 nets whose pins changed again, on M2 and M3. It adds,
-removes, resizes or moves no cell, and every other net's wiring and the
-special wiring stay as in the base block. One spare flip-flop,
-``spare_cell_g07_sdfh_0``, now holds a register of the flag logic and keeps
-its name. The layers that the change touches are listed below.
+No spare is used in release 1.4. The orbit-flag change that release 1.3
+made on spares is now part of the base RTL.
 
-.. table:: Layers of the metal-only change (run 033)
-
-   ======================================  =====================================
-   Layers                                  Change
-   ======================================  =====================================
-   V1, M2, V2, M3                          Wires of the changed nets taken away
-                                           and added
-   V3, M4, V4, M5, V5, M6, V6, M7          Wires of the changed nets taken away
-   M1, V7, M8, V8, M9                      None
-   Base layers (wells, diffusion, gates,   None
-   contacts)
-   ======================================  =====================================
-
-A chip that has taken the base layers of release 1.3 therefore needs new
-masks for M2 to M7 and V1 to V6 to move to the changed block. The tile is
-not changed.
+The block of release 1.4 is built again from RTL, so its placement, clock
+tree and wiring differ from release 1.3's. A chip that moves from release
+1.3 to release 1.4 therefore needs every mask of the block anew, base
+layers included. The tile's layout is unchanged, and its routed DEF equals
+release 1.3's byte for byte.
 
 
 9 Hand-off views
@@ -537,9 +549,8 @@ its own on the routed database. For the block it also measures, for each
 corner, the port driver's delay into every routed input net, and writes the
 timing views of both modes with the input capacitance that gives it.
 ``make views-check`` reads every view afresh against the routed database
-of its level, which for the block is the changed block. It
-compares the LEF's size, pins and pin shapes with the database and the
-Liberty pins with the LEF. For each mode and corner it times the database
+of its level. It compares the LEF's size, pins and pin shapes with the
+database and the Liberty pins with the LEF. For each mode and corner it times the database
 with the delivered parasitics and constraints alone, with clock
 reconvergence pessimism removal on and off, and compares each port's slack
 with the routed database's under the block's own constraints, less the
@@ -554,10 +565,10 @@ compares each port's slack with the database's without the credit, within
 as a copy with a fault. A copy with one output budget of the block loosened
 by 6 ps failed both the layout tool's and OpenSTA's items at that port.
 
-Both targets were run on the routed databases of run 033. Their results
+Both targets were run on the routed databases of run 034. Their results
 are listed below.
 
-.. table:: Views check (run 033)
+.. table:: Views check (run 034)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
@@ -568,48 +579,57 @@ are listed below.
    database, less the tightening
    OpenSTA against sign-off, largest     +0.0015 ps           +0.0015 ps
    excess of a port's slack
-   Least port slack, delivered views     +8.73 ps hold at FF  +11.70 ps hold at FF
-   Liberty view against the database,    +3.94 ps at SS,      -0.96 ps at SS,
-   largest gap of a port's slack,        +3.53 ps at TT,      -0.67 ps at TT,
-   each mode                             +2.96 ps at FF       -0.69 ps at FF
-   Items passed                          59 of 59             59 of 59
+   Least port slack, delivered views     +9.26 ps hold at FF  +11.70 ps hold at FF
+   Liberty view against the database,    +5.07 ps at SS,      -0.96 ps at SS,
+   largest gap of a port's slack,        +4.51 ps at TT,      -0.67 ps at TT,
+   each mode                             +3.74 ps at FF       -0.69 ps at FF
+   Items passed                          57 of 59, 2 failed   59 of 59
    ====================================  ===================  ===================
 
-The block's largest Liberty gaps lie at the inner hit inputs
-(``ihit_data[250]`` at SS, ``ihit_data[249]`` at TT and FF), where the view
-gives up to 3.94 ps more setup slack than the database. The tile's lie at
-its outputs (``scan_out[1]``, ``roi_data[238]`` and ``roi_data[157]``),
-where the view gives up to 0.96 ps less. The ``shift`` views give the same
-gaps as the ``func`` views at each port, within 0.01 ps. The changed
-block's LEF equals the base block's byte for byte (run 033).
+The block's largest Liberty gaps lie at ``ihit_data[249]`` at every
+corner, where the view gives more setup slack than the database. At SS the
+gap is 5.06 ps in ``func`` and 5.07 ps in ``shift``, over the check's 5 ps,
+so the check fails these two items of the block. The block's views of run
+034 therefore read that inner hit input up to 5.07 ps more kindly than the
+routed database at SS. The tile's gaps lie at its outputs
+(``scan_out[1]``, ``roi_data[238]`` and ``roi_data[157]``), where the view
+gives up to 0.96 ps less. The ``shift`` views give the same gaps as the
+``func`` views at each port, within 0.01 ps.
 
 
 10 Open items
 =============
 
-The items below are open in release 1.3.
+The items below are open in release 1.4.
 
-* The block's port skew at SS is 44.2 ps against the limit of 44.55 ps
-  (run 033). The metal-only change is routed on M2 and M3, under the clock
-  layers, because on M2 to M7 its wires loaded the clock trunks and took
-  the port skew to 44.67 ps.
-* The hit ports still take 1,088 hold buffers (run 033), against 1,886 in
-  release 1.0. A hit port meets hold at its minimum input delay of 0
-  without padding only where its intake register is clocked about 22 ps
-  (FF) before the mean, and for the spread of the intake registers that
-  lies beyond both limits of their advance, the port skew of 44.55 ps and
-  the skew of 100 ps over both levels (the Malabo-ROI specification,
-  section 2.1).
-* ``roi_ready`` keeps +34.5 ps of setup at SS in sign-off (run 033), where
-  release 1.2 had +47.0 ps and release 1.1 +58.0 ps.
+* The block's Liberty views at SS give ``ihit_data[249]`` up to 5.07 ps
+  more setup slack than the routed database, over the 5 ps of the views
+  check, which fails these two items (run 034, section 9.2).
+* The block's least hold slack in sign-off is +1.1 ps at FF, from
+  ``broadcast_phase.slot[1]`` into ``inner_memory.g_lane[4].macro``
+  (run 034). Release 1.3 had +5.7 ps (run 033). The path ends at a
+  register file, whose view is typical only.
+* The hit ports take 1,591 of the block's 3,080 hold buffers (run 034),
+  against 1,088 of 2,678 in release 1.3 (run 033) and 1,886 in release
+  1.0 (run 027). A hit port meets hold at its minimum input delay of 0 without
+  padding only where its intake register is clocked about 22 ps (FF)
+  before the mean, and for the spread of the intake registers that lies
+  beyond both limits of their advance, the port skew of 44.55 ps (release
+  goal 40.5 ps) and the skew of 100 ps over both levels (the Malabo-ROI
+  specification, section 2.1).
+* The ECO stage moves a late leaf only where a tree buffer drives it, one
+  level up, and only where that leaves its registers no earlier than 20 ps
+  before the mean. Leaves behind a clock gate stay, so the latest
+  register, a gated stage of ``inner_pack``, is clocked at 560.3 ps and
+  the flat skew is 83.5 ps, against the release goal of 90 ps (run 034).
+* ``roi_ready`` has +32.5 ps of setup at SS in sign-off (run 034), where
+  release 1.3 had +34.5 ps, release 1.2 +47.0 ps and release 1.1 +58.0 ps.
 * A flag is set within eight edges of its cause, and only its fall, two
   edges after the strobe edge that applies an orbit reset, is given to the
   edge.
-* The spare flip-flop that holds the new register keeps the spare's name in
-  the delivered netlist and GDS.
 * The layout tool's timer reads the tightened ports of section 3.2 less
-  kindly than sign-off, by up to 12.74 ps in the block and 10.82 ps in the
-  tile (run 033).
+  kindly than sign-off, by up to 6.37 ps in the block and 10.82 ps in the
+  tile (run 034).
 * OpenSTA 3.1.0 leaves the block's gated registers untimed if ``test_mode``
   is held at 1 by case analysis (section 3.2).
 * The sign-off DRC ran on 282 of the 1,408 windows of the block's die and
@@ -621,7 +641,13 @@ The items below are open in release 1.3.
 * The register files have no layout and a typical view only (section 7).
 * No capture mode is constrained, and no timing view models one.
 
-The item below was open in release 1.2 and is closed in release 1.3.
+The items below were open in release 1.3 and are closed in release 1.4.
 
-* The flags were sticky, so run control had to reset the block to clear
-  them. They now show the errors of the current orbit (section 4).
+* The block's port skew at SS was 44.2 ps against the limit of 44.55 ps
+  (run 033). It is 33.6 ps, within the release goal of 40.5 ps (run 034).
+* The metal-only change was routed on M2 and M3 only, to keep its wires
+  off the clock trunks, and its flag register kept the name of the spare
+  flip-flop that held it. The change is now part of the base RTL, and no
+  spare is used.
+* ``orbit_started`` had no reset, since a spare flip-flop has no reset pin.
+  It is now an ordinary register, reset like its neighbours.

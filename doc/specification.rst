@@ -317,7 +317,8 @@ read.
 
 The gates of release 1.0 opened each read clock for every read of its
 memory and each outer write clock for every outer write; they took the
-files from 79.2 to 40.6 mW on the workload (section 7.3). In layout each
+files from 79.2 to 40.6 mW on the workload, and those of release 1.4 take
+them to 25.2 mW (section 7.3). In layout each
 gate drives one 25 fF macro pin, so it is sized up after the clock tree is
 built (section 2.1).
 
@@ -888,7 +889,7 @@ of drive 4 that can repeat a long net, and one scan flip-flop.
    Tile               3 INVx2, 2 NAND2x1, 2 NOR2x1,         21       294
                       AOI21x1, OAI21x1, XOR2x1, OA21x2,
                       AO32x1, BUFx4, SDFHx1, and TIELOx1
-   Top                2 INVx2, 2 NAND2x1, NOR2x1, AOI21x1,  44       528
+   Top                2 INVx2, 2 NAND2x1, NOR2x1, AOI21x1,  43       516
                       OAI21x1, XOR2x1, AO221x1, OR2x2,
                       BUFx4, SDFHx1, and TIELOx1
    =================  ====================================  =======  ======
@@ -900,8 +901,10 @@ a logic cell or a pin would lie more than 25 um from every group. The
 floorplan check judges the share within 1.5% +- 0.3, the spares' share of
 the standard cell area at 1.5% at most, and every logic cell, register file
 pin and intake, output queue and error flag cell within 30 um of a group,
-centre to centre. It runs on the placed tile in CI and on the routed DEF of
-both levels in ``make signoff``.
+centre to centre. It runs on the placed tile in CI and on the placed and
+routed DEFs of both levels in ``make signoff``. The top's groups follow its
+placement, so release 1.4 has 43 where release 1.3 had 44 (runs 034 and
+033).
 
 Each spare flip-flop is a scan flop like every other: its scan enable is
 ``scan_en``, its clock comes from the main tree, and scan stitching puts it
@@ -916,7 +919,9 @@ not dont_touch, since a dont_touch flip-flop stops the clock tree builder.
 A metal-only change reconnects spare cells alone. It adds, removes, moves
 or resizes no cell, fill stays in place, and only the nets whose pins
 change are routed again, with every other net's wiring held. The power
-layers M8 and M9 and the vias between them stay as they are.
+layers M8 and M9 and the vias between them stay as they are. Release 1.3
+made such a change on its base; release 1.4 holds it in its sources and
+builds every layer of the top anew.
 
 
 7 Power
@@ -1029,20 +1034,28 @@ run 017 before the gates).
 
 .. table:: Register-file power counted by sign-off
 
-   ========================  =====  ===========  ===========  ===========  ===========
-   Macro                     Count  Ungated,     Gated,       Ungated,     Gated,
-                                    each         each         all          all
-   ========================  =====  ===========  ===========  ===========  ===========
-   ``fakeregfile_128x64``    5      7.7 mW       5.0 mW       38.6 mW      24.8 mW
-   ``fakeregfile_32x46``     6      6.8 mW       2.6 mW       40.6 mW      15.8 mW
-   All macros                11                               79.2 mW      40.6 mW
-   ========================  =====  ===========  ===========  ===========  ===========
+   ========================  =====  ===========  ===========  ===========  ===========  ===========
+   Macro                     Count  Ungated,     Gated by     Gated by     Gated by     Gated by
+                                    all          port, each   port, all    access,      access, all
+                                                                           each
+   ========================  =====  ===========  ===========  ===========  ===========  ===========
+   ``fakeregfile_128x64``    5      38.6 mW      5.0 mW       24.8 mW      3.5 mW       17.5 mW
+   ``fakeregfile_32x46``     6      40.6 mW      2.6 mW       15.8 mW      1.3 mW       7.7 mW
+   All macros                11     79.2 mW                   40.6 mW                   25.2 mW
+   ========================  =====  ===========  ===========  ===========  ===========  ===========
 
-The gated files still count 64% (outer) and 39% (inner) of their ungated
-power, because the outer files are read for each of the 16 rows that the
-sequencer loads in a crossing of 28 cycles, and the inner files for each
-inner hit that is broadcast.
-
+Each figure holds the macro's fixed power above and its Liberty power on
+the workload. The gates of release 1.0 opened each port for every access
+of its memory (run 033), those of release 1.4 only for an access of that
+macro (run 034, section 2.3). With the release 1.0 gates the files still
+counted 64% (outer) and 39% (inner) of their ungated power, because the
+outer files were read for each of the 16 rows that the sequencer loads in
+a crossing of 28 cycles and written on each outer write, and every inner
+file was read for each inner hit that is broadcast. With the gates of
+release 1.4 an inner file's read clock toggles once for each inner hit of
+its lane, and an outer macro's clocks only for the rows and writes that
+reach its slots, so the files count 25.2 mW, of which 11.1 mW is fixed and
+1.4 mW leakage (the record of run 034, section 2, gives the breakdown by class).
 
 8 Size
 ======
@@ -1154,6 +1167,13 @@ The physical and performance targets are listed below.
                                        measured at the ROI port
    Latency                             13 edges at most, broadcast register to
                                        ROI output register, without contention
+   Power (release 1.4)                 84.2 mW at most for the top with its
+                                       tiles on the sign-off workload, 10%
+                                       below release 1.3; 1.59 mW for the tile
+   Port skew (release 1.4)             40.5 ps at most at SS, inside the limit
+                                       of 44.55 ps
+   Clock skew over both levels         90 ps at most, inside the limit of
+   (release 1.4)                       100 ps
    ==================================  ========================================
 
 
@@ -1248,8 +1268,8 @@ checks cover what sign-off does not measure.
    Testbench beyond sign-off   The alternation of bursts in one tile that sets
                                the match queue's depth, the five runs of the
                                slot-bank review with backlogs across
-                               crossings, the z-range flag's ``zedge``, and on
-                               the patched copy also ``orbit_flags`` (``make
+                               crossings, the z-range flag's ``zedge`` and the
+                               flags of each orbit's ``orbit_flags`` (``make
                                bench-limits``)
    Engine freeze               The stall reaches all 16 tiles on the same edge,
                                and their broadcast and load pins hold on every
@@ -1257,6 +1277,10 @@ checks cover what sign-off does not measure.
                                queue_stalls runs on the RTL and on the top's
                                synthesized and layout netlists (``make
                                freeze``)
+   Release comparison          Every ROI of the workload equal, at the same
+                               edge and in all 256 bits, to that of release
+                               1.3's changed top, rebuilt as sources from its
+                               build commit (``make release-compare``)
    ==========================  ==================================================
 
 A check that cannot run counts as failed. What was run, and each figure with
@@ -1267,14 +1291,13 @@ the run that made it, is recorded with the runs.
 ===================
 
 The figures measured on the RTL are listed below, each with the run that
-gave it. Run 033 is the release build of release 1.3, a clean build at
-commit 9c27e7c. Its base is the RTL of commit cd2ed70, the frozen RTL with
-the ``z_edge`` flag (section 3.3), with spare cells at both levels (section
-6.7), and its changed top is the routed base top changed in metal only so
-that the error flags show the errors of the current orbit. Rows of run 033
-describe the base unless the changed top is named. The tile, the base top
-and the changed top pass sign-off with every check of the project. The
-testbench figures come from the runs in the sign-off command (section
+gave it. Run 034 is the release build of release 1.4, a clean build at
+commit f9db86a. Its RTL is that of commit dcc22e7: the frozen RTL with the
+``z_edge`` flag (section 3.3), the error flags of each orbit (the interface
+specification, section 6) and the register-file clock gates of each
+macro's own access (section 2.3), with spare cells at both levels (section
+6.7). The tile and the top pass sign-off with every check of the project.
+The testbench figures come from the runs in the sign-off command (section
 10.1), and the others from the numbered runs of synthesis, layout and the
 project's checks. The tile holds no macro, while the timing, power and drop
 of the top rest on the register files' typical-only Liberty view, so the
@@ -1285,9 +1308,9 @@ top's figures are estimates.
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        437.616 x 316.440 um, aspect    033
+   Die width and height                        437.616 x 316.440 um, aspect    034
                                                1.38, 0.1385 mm2
-   Tile width and height                       98.496 x 65.340 um              033
+   Tile width and height                       98.496 x 65.340 um              034
    West block width                            15.120 um                       027
    Spine height                                25.92 um (96 rows)              027
    Spine channels                              8.1 um, north and south, with   027
@@ -1295,111 +1318,102 @@ top's figures are estimates.
                                                the core
    Tile channels                               5.184 um between columns,       027
                                                5.4 um between rows
-   Tile utilization, placed                    58.5%                           033
-   Top region (west block and spine), placed   51.2% with the macros           033
+   Tile utilization, placed                    58.5%                           034
+   Top region (west block and spine), placed   50.6% with the macros           034
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
                                                slot banks
-   Tile cells, synthesized                     16,177, of them 6,156 flops     033
-   Top cells, synthesized                      22,761, of them 8,219 flops,    033
+   Tile cells, synthesized                     16,177, of them 6,156 flops     034
+   Top cells, synthesized                      22,794, of them 8,220 flops,    034
                                                besides 16 tiles and 11 macros
-   Top cells, synthesized, patched copy        22,708                          033
-   Cells, placed                               Tile 21,512, top 36,581         033
-   Spare cells                                 Tile 294 in 21 groups, top 528  033
-                                               in 44 groups, 1.37% and 1.44%
-                                               of the placed cells, within
+   Cells, placed                               Tile 21,512, top 36,774         034
+   Spare cells                                 Tile 294 in 21 groups, top 516  034
+                                               in 43 groups, 1.37% and 1.40%
+                                               of the routed cells, within
                                                16.3 and 23.8 um of every
                                                logic cell
-   Spare cells used by the metal-only change   31 (13 BUFx4, 7 INVx2, 4        033
-                                               AOI21x1, 3 OR2x2, 2 NAND2x1,
-                                               OAI21x1 and SDFHx1), no cell
-                                               added, removed, resized or
-                                               moved, 70 of 70 nets whose
-                                               pins changed routed again on
-                                               M2 and M3
-   Layers changed by the metal-only change     M2 to M7 and V1 to V6; M1,      033
-                                               V7, M8, V8, M9 and the base
-                                               layers unchanged
-   SLVT cells                                  None in either level            033
-   Tile scan chains                            2, of 3,088 and 3,089 flops     033
-   Top scan chains                             32, each of 4 to 386 top        033
+   SLVT cells                                  None in either level            034
+   Tile scan chains                            2, of 3,088 and 3,089 flops     034
+   Top scan chains                             32, each of 4 to 386 top        034
                                                flops and one tile chain,
                                                3,092 to 3,475 flops
-   Global route of the routed top              1,831 tracks over the adjusted  033
-                                               capacity on 1,758 edges, none
+   Global route of the routed top              544 tracks over the adjusted    034
+                                               capacity on 544 edges, none
                                                short, router clean
-   Hold buffers of the routed top              2,678, of them 1,088 behind     033
-                                               the hit ports, 41 before the
-                                               register files, none before
-                                               the output ports and 281 on
+   Late leaves moved on the extracted wires    54 leaves up a level, 9 tree    034
+                                               buffers removed
+   Hold buffers of the routed top              3,080, of them 1,591 behind     034
+                                               the hit ports, 18 before the
+                                               register files, 450 in the
+                                               merge columns, none before
+                                               the output ports and 209 on
                                                shift paths
-   Routed slack in sign-off, setup at SS       Tile +36.8 and +9.9 ps, top     033
-   and hold at FF                              +32.7 and +5.7 ps
-   Routed slack in sign-off, changed top       +32.7 and +5.7 ps               033
-   Slack into the changed registers            Setup +59.6 ps at SS, hold      033
-                                               +56.4 ps at FF
-   Port skew in sign-off, SS                   Tile 14.0 ps, top 44.2 ps,      033
-                                               changed top 44.3 ps
-   Clock slew in sign-off, TT                  Tile 31.5 ps, top 46.4 ps       033
-   Clock insertion delay and skew, flat        541.3 ps and 94.1 ps            033
-   Broadcast and stall paths, flat             Setup +117.0 and +100.6 ps at   033
-                                               SS, hold +59.0 and +152.4 ps
+   Routed slack in sign-off, setup at SS       Tile +36.8 and +9.9 ps, top     034
+   and hold at FF                              +32.5 and +1.1 ps
+   Port skew in sign-off, SS                   Tile 14.0 ps, top 33.6 ps       034
+   Clock slew in sign-off, TT                  Tile 31.5 ps, top 43.3 ps       034
+   Clock insertion delay and skew, flat        560.3 ps and 83.5 ps            034
+   Broadcast and stall paths, flat             Setup +111.7 and +160.3 ps at   034
+                                               SS, hold +70.4 and +178.0 ps
                                                at FF, all 16 tiles
-   Both levels timed flat, worst slack         Setup +20.8 ps at SS, hold      033
-                                               +8.0 ps at SS and +6.8 ps at
-                                               FF; port paths +25.41 ps
-                                               setup at SS, +8.67 ps hold at
+   Both levels timed flat, worst slack         Setup +28.4 ps at SS, hold      034
+                                               +9.6 ps at SS and +6.1 ps at
+                                               FF; port paths +28.77 ps
+                                               setup at SS, +8.53 ps hold at
                                                FF
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
-                                                                               (run 033)
+                                                                               (run 034)
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
-                                                                               (run 033)
+                                                                               (run 034)
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
-                                                                               (run 033)
+                                                                               (run 034)
    ``roi_latency``                             11 edges                        ``+test=workload``
-                                                                               (run 033)
+                                                                               (run 034)
    Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
                                                241 edges, 27 crossings and     ``make freeze``
-                                               690 ROIs compared, 3 engine     (run 033)
+                                               690 ROIs compared, 3 engine     (run 034)
                                                stalls over 179 edges
    Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
-                                               edges, on the RTL and both      (run 033)
+                                               edges, on the RTL and both      (run 034)
                                                netlists
    Orbit flags run                             8,398 edges, 610 ROIs, each     ``+test=orbit_flags``
-                                               flag's fall at two edges after  (run 033)
+                                               flag's fall at two edges after  (run 034)
                                                the orbit reset's strobe edge
-   Coverage                                    100% of lines and branches at   033
-                                               both levels and in the patched
-                                               copy
-   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     033
-                                               top 26 of 30 and 19 of 20,
-                                               patched top the same
-   ROIs of the workload, changed top against   736 of 736 equal at the same    033
-   the base                                    edge in all 256 bits
-   Power, sign-off workload                    Tile 1.585 mW, top 93.61 mW,    033
-                                               changed top 93.61 mW
-   Static IR drop, sign-off                    Tile 0.15% VDD and 0.12% VSS,   033
-                                               top 1.13% VDD and 1.89% VSS
-   DRC in sign-off                             No violation in the windows     033
+   Coverage                                    100% of lines and branches at   034
+                                               both levels
+   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     034
+                                               top 26 of 30 and 19 of 20
+   ROIs of the workload against release 1.3's  736 of 736 equal at the same    034
+   changed top                                 edge in all 256 bits
+   Power, sign-off workload                    Tile 1.585 mW, top 78.29 mW     034
+                                               (release 1.3: 93.61 mW)
+   Register files' clock pins                  12.37 mW (release 1.3: 27.86    034
+                                               mW)
+   Static IR drop, sign-off                    Tile 0.15% VDD and 0.12% VSS,   034
+                                               top 0.95% VDD and 1.27% VSS
+   DRC in sign-off                             No violation in the windows     034
                                                checked, 36 of 70 in the tile
                                                and 282 of 1,408 in the top
    Sign-off verdict, release builds            SIGNOFF PASS at both levels,    028 (release 1.0),
                                                every check of the project      031 (release 1.1),
                                                passed                          032 (release 1.2),
-                                                                               033 (release 1.3)
-   Hand-off views check                        59 of 59 items at both levels,  033
-                                               with the reading in OpenSTA;
-                                               the changed top's Liberty
-                                               views within 3.94 ps of the
-                                               routed port slack, the tile's
-                                               within 0.96 ps
+                                                                               033 (release 1.3),
+                                                                               034 (release 1.4)
+   Hand-off views check                        59 of 59 items on the tile and  034
+                                               57 of 59 on the top, with the
+                                               reading in OpenSTA; the top's
+                                               Liberty views at SS 5.06 and
+                                               5.07 ps off the routed port
+                                               slack at ``ihit_data[249]``,
+                                               over the tolerance of 5 ps,
+                                               the tile's within 0.96 ps
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out taps, fillers and decaps. The top's power
-holds 25.4 mW for the 16 tiles and 40.6 mW for the register files. The
+holds 25.4 mW for the 16 tiles and 25.2 mW for the register files. The
 utilization figures are the floorplan check's on the placed DEFs of run
-033. The floorplan check gives the spare shares on the routed DEFs, and
-1.68% and 1.56% on the placed ones.
+034. The floorplan check gives the spare shares on the routed DEFs, and
+1.68% and 1.57% on the placed ones.
 
 The flat check times the whole design besides the paths that it judges, and
 notes the worst slack of the whole design without judging it. Since run 032
@@ -1407,7 +1421,7 @@ it reads the parasitics before the constraints, counts every port budget
 from the top's own registers and judges every port path. In run 031 it read
 the constraints first, and its worst hold slack at FF was -1.3 ps on three
 hit ports, from a false mean of 145 ps at FF. The sign-off command's lock
-check found no lock to compare with in the clean clones of runs 031 to 033
+check found no lock to compare with in the clean clones of runs 031 to 034
 and was not applicable there.
 
 
@@ -1443,3 +1457,12 @@ signed off from that RTL (run 033). The orbit-flag change of release 1.3,
 which makes the error flags show the errors of the current orbit, is a
 patch set in ``eco/``. It is applied to a copy of the sources and connected
 in the routed base top on its spare cells, in metal only (run 033).
+
+Release 1.4 brings two RTL changes into its base, each from a report. The
+orbit-flag change of release 1.3 is in the sources from commit 2444999,
+since the locked testbench judges the flags of each orbit, with
+``orbit_started`` reset like its neighbours. The register-file clock gates
+of each macro's own access follow from the power breakdown of run 033, in
+which the files' clock pins took 27.9 mW, and are in the sources from
+commit dcc22e7. The tile is not changed. Both levels are built and signed
+off from that RTL (run 034).

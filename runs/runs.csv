@@ -74,3 +74,10 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 033,malabo_roi_metal,sign-off of a clean clone (change routed on M2 and M3),RTL at cd2ed70 with eco/orbit_flags_rtl.patch,32.7,0.0,5.7,,0,6182.0,36581,,033_release.rst
 033,malabo_roi,flat timing of both levels,final netlists of run 033,20.8,,6.8,,,,,,033_release.rst
 033,malabo_roi_metal,flat timing of both levels,final netlists of run 033,20.8,,6.8,,,,,,033_release.rst
+034,malabo_roi,sign-off of a trial: intake advance 30 ps,RTL at dcc22e7,54.5,0.0,5.3,,,,,,034_release.rst
+034,malabo_roi,sign-off of a trial: intake advance 36 ps,RTL at dcc22e7,31.1,0.0,6.3,,,,,,034_release.rst
+034,malabo_roi,sign-off of a trial: intake advance 40 ps,RTL at dcc22e7,33.7,0.0,6.7,,,,,,034_release.rst
+034,malabo_roi,sign-off of a trial: late leaves moved with their parents kept,RTL at dcc22e7,32.4,0.0,3.5,,,,,,034_release.rst
+034,roi_tile,sign-off of a clean clone,RTL at dcc22e7,36.8,0.0,9.9,,0,3887.4,21512,58.5,034_release.rst
+034,malabo_roi,sign-off of a clean clone,RTL at dcc22e7,32.5,0.0,1.1,,0,6259.9,36774,50.6,034_release.rst
+034,malabo_roi,flat timing of both levels,final netlists of run 034,28.4,,6.1,,,,,,034_release.rst
