@@ -604,7 +604,13 @@ The items below are open in release 1.4.
 
 * The block's Liberty views at SS give ``ihit_data[249]`` up to 5.07 ps
   more setup slack than the routed database, over the 5 ps of the views
-  check, which fails these two items (run 034, section 9.2).
+  check, which fails these two items (run 034, section 9.2). The pin's
+  capacitance in the view, 8.85 fF against the routed net's 16.58 fF,
+  gives the port driver the routed delay but a slew of 35.3 ps where the
+  routed net has 64.8 ps, and the path then runs through 28 ps of wire to
+  its first buffer. A chip that times the block from its Liberty view
+  should allow 5.1 ps at the inner hit inputs, or time the block with its
+  netlist and parasitics.
 * The block's least hold slack in sign-off is +1.1 ps at FF, from
   ``broadcast_phase.slot[1]`` into ``inner_memory.g_lane[4].macro``
   (run 034). Release 1.3 had +5.7 ps (run 033). The path ends at a

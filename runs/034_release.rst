@@ -432,7 +432,14 @@ The routed top of run 034 (``make layout-pictures``).
   ps in ``shift`` against the tolerance of 5 ps, and 30.83 ps of hold slack
   where the database gives 35.02 ps. Release 1.3's largest gap was 3.94 ps,
   at ``ihit_data[250]``. The delivered constraints give every port its
-  sign-off slack, and OpenSTA reads none more kindly, at both levels.
+  sign-off slack, and OpenSTA reads none more kindly, at both levels. The
+  path runs from the pin through 28.1 ps of wire to a buffer and on to
+  ``inner_intake.capture``. The view's pin capacitance of 8.85 fF, against
+  the routed net's 16.58 fF, gives the port driver the same delay (16.68
+  ps) but a slew of 35.3 ps at the pin where the database has 64.8 ps, and
+  the view's arcs carry the faster slew down the wire, since the pin load
+  is matched to the driver's delay alone. A fix needs the view writer to
+  weigh the slew too, and a new build.
 * The top's least hold slack at FF is +1.1 ps on an inner register file's
   read address, which rests on the file's typical-only view.
 * The hit ports take 1,591 hold buffers, and the merge columns 450.
