@@ -5,10 +5,11 @@
 # One corner in a session of its own: the routed database with its
 # extracted parasitics, every input driven by the port driver of the
 # level's constraints from an edge of a virtual clock and nothing else
-# constrained. Each input's driver delay (the port's arrival) is written for
-# a rising and a falling edge, late and early, so that the Liberty views can
-# give each input pin the capacitance that takes the driver as long
-# (flow/view_pin_load.tcl).
+# constrained. Each input's driver delay (the port's arrival) and the slew
+# that the driver gives the port are written for a rising and a falling
+# edge, late and early, so that the Liberty views can give each input pin
+# the capacitance that puts the view's paths from that pin where the routed
+# net puts them (flow/view_pin_load.tcl).
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $::env(LAYOUT_SETTINGS)
@@ -79,7 +80,18 @@ foreach port [all_inputs] {
     }
     incr timed
     puts $figures [list drive $name {*}$delays]
+    set slews {}
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            set slew [get_property $port slew_${side}_${edge}]
+            if {![string is double -strict $slew]} {
+                error "no $side $edge slew at $name"
+            }
+            lappend slews [format %.4f $slew]
+        }
+    }
+    puts $figures [list slew $name {*}$slews]
 }
 close $figures
 file rename -force $drive_out.new $drive_out
-puts "drive delays of $timed inputs at $corner into $drive_out"
+puts "drive delays and slews of $timed inputs at $corner into $drive_out"
