@@ -18,10 +18,11 @@ set main_mode [lindex $modes 0]
 # depend on clock reconvergence pessimism removal. A stock timer may read a
 # port less kindly than sign-off, never more. A Liberty view interpolates
 # its tables, so it is held to the database's slack with the same file
-# within 5 ps; its input pins carry the capacitance that gives the port
-# driver the routed net's delay where the views are loaded so
-# (flow/view_pin_load.tcl), else the whole pin capacitance, which took up
-# to 6.3 ps on the top's inner hit inputs (run 028) and 1.5 ps on the tile.
+# within 5 ps; its input pins carry the capacitance at which the port
+# driver's delay plus the view's own table at the driver's slew equals the
+# routed net's where the views are loaded so (flow/view_pin_load.tcl), else
+# the whole pin capacitance, which took up to 6.3 ps on the top's inner hit
+# inputs (run 028) and 1.5 ps on the tile.
 set tolerance(constraints) 0.01
 set tolerance(view)        5.0
 set tolerance(size)        0.0005
