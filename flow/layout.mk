@@ -428,10 +428,11 @@ layout-pictures: build/roi_tile/layout/placement.png build/malabo_roi/layout/pla
 # ----------------------------------------------------------------------------
 
 # The views of a routed top in its folder: folder, environment of its stages.
-# The top's views give each input pin the capacitance that takes the port
-# driver as long as its routed net does, instead of the net's whole
-# capacitance: the driver's delay into each routed net of a corner, then
-# for that corner the views of every mode with it. The tile's views keep
+# The top's views give each input pin the capacitance at which the port
+# driver's delay plus the view's own table at the driver's slew equals the
+# same sum on its routed net, instead of the net's whole capacitance: the
+# driver's delay and slew into each routed net of a corner, then for that
+# corner the views of every mode with it. The tile's views keep
 # the whole capacitance: the top is built and signed off with its func
 # views, and they give its routed slack within 1.5 ps.
 define top_view_rules
