@@ -533,3 +533,27 @@ faults, each fixed in the plan before work began, and the review of release
           ``make ci``: the routed check                 on the routed ones.
           prints it without judging.
    =====  ==================================  ========  ==============================  ===========================
+
+
+9 Finding on release 1.4's first build
+======================================
+
+The first clean build of release 1.4 (run 034) passed sign-off at both
+levels but failed two items of the views check. The finding is listed
+below, with the build that covers it.
+
+.. table:: Finding on run 034
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-44  The top's Liberty views gave        medium    Each input pin takes the load   ``make views-check`` in run
+          ``ihit_data[249]`` 5.06 and 5.07              at which the driver's delay     035: 59 of 59 on each level,
+          ps more setup slack at SS than                plus the view's own setup,      the top's Liberty views
+          the routed database, over the                 hold or clock-path table at     within 2.12 ps of the
+          check's 5 ps: the pin's load                  the driver's slew equals the    routed slack
+          matched the port driver's delay               same sum on the routed net,
+          alone and gave it a slew of 35.3              each mode with its own tables
+          ps where the routed net has                   (``flow/view_drive.tcl``,
+          64.8 ps.                                      ``flow/view_pin_load.tcl``).
+   =====  ==================================  ========  ==============================  ===========================

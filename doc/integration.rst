@@ -13,8 +13,10 @@ placed as one macro, its signal pins lie on the west, south and east edges,
 and it is supplied from flip-chip bumps through M8 and M9 straps of its own.
 The tile's views are delivered too, for timing the block flat.
 
-The figures below come from run 034, the release build of release 1.4,
-unless another run is named. Release 1.4 builds both levels again. The
+The figures below come from run 034 unless another run is named. Run 035,
+the release build of release 1.4, builds the layouts of run 034 byte for
+byte with the same sign-off figures, and differs from it only in the
+block's Liberty views (section 9.2). Release 1.4 builds both levels again. The
 block's RTL now holds the error flags of each orbit, which release 1.3
 added by a metal-only change, so each orbit reset clears them (the
 interface specification, section 6). ``orbit_started`` is now an ordinary
@@ -28,8 +30,8 @@ sections 3.4 and 4.2). The delivered block is the block as built, with no
 later change. Its placement, clock tree and wiring differ from release
 1.3's, so every mask of the block is new, while the tile's layout is that
 of release 1.3 (section 8). Both levels pass sign-off (SIGNOFF PASS). The
-project's own checks pass on both levels, except two items of the block's
-views check (section 9.2). The delivered constraints give every budget as a
+project's own checks and the views check pass on both levels (section
+9.2). The delivered constraints give every budget as a
 number from the ``clk`` edge, so that no timer on this machine reads a port
 more kindly than sign-off (section 3.2).
 
@@ -546,8 +548,15 @@ The views are built and checked from a clean checkout by::
 timing views of both levels, and for each level the parasitics of each
 corner and the constraints of each mode and corner, each in a process of
 its own on the routed database. For the block it also measures, for each
-corner, the port driver's delay into every routed input net, and writes the
-timing views of both modes with the input capacitance that gives it.
+corner, the port driver's delay and slew into every routed input net, and
+writes the timing views of both modes with the input capacitance at which
+the driver's delay plus the view's own table, read at the driver's slew,
+equals the same sum on the routed net. The table is the pin's setup
+constraint for the late side and its hold constraint for the early side,
+at the clock's routed slew, and for ``clk`` its clock tree path. A load
+matched on the delay alone gave the driver a faster slew than the routed
+net does, and the view's tables then read the inner hit inputs up to
+5.07 ps more kindly than the routed database (run 034).
 ``make views-check`` reads every view afresh against the routed database
 of its level. It compares the LEF's size, pins and pin shapes with the
 database and the Liberty pins with the LEF. For each mode and corner it times the database
@@ -565,10 +574,10 @@ compares each port's slack with the database's without the credit, within
 as a copy with a fault. A copy with one output budget of the block loosened
 by 6 ps failed both the layout tool's and OpenSTA's items at that port.
 
-Both targets were run on the routed databases of run 034. Their results
-are listed below.
+Both targets were run in the release build, run 035, on the routed
+databases of run 034's layout. Their results are listed below.
 
-.. table:: Views check (run 034)
+.. table:: Views check (run 035)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
@@ -580,18 +589,19 @@ are listed below.
    OpenSTA against sign-off, largest     +0.0015 ps           +0.0015 ps
    excess of a port's slack
    Least port slack, delivered views     +9.26 ps hold at FF  +11.70 ps hold at FF
-   Liberty view against the database,    +5.07 ps at SS,      -0.96 ps at SS,
-   largest gap of a port's slack,        +4.51 ps at TT,      -0.67 ps at TT,
-   each mode                             +3.74 ps at FF       -0.69 ps at FF
-   Items passed                          57 of 59, 2 failed   59 of 59
+   Liberty view against the database,    +1.88 ps at SS,      -0.96 ps at SS,
+   largest gap of a port's slack,        +1.76 ps at TT,      -0.67 ps at TT,
+   each mode                             +2.12 ps at FF       -0.69 ps at FF
+   Items passed                          59 of 59             59 of 59
    ====================================  ===================  ===================
 
-The block's largest Liberty gaps lie at ``ihit_data[249]`` at every
-corner, where the view gives more setup slack than the database. At SS the
-gap is 5.06 ps in ``func`` and 5.07 ps in ``shift``, over the check's 5 ps,
-so the check fails these two items of the block. The block's views of run
-034 therefore read that inner hit input up to 5.07 ps more kindly than the
-routed database at SS. The tile's gaps lie at its outputs
+The block's largest Liberty gaps lie at ``ihit_data[249]`` at TT and FF,
+where the view gives 1.76 and 2.12 ps more setup slack than the database,
+and at ``ihit_data[0]`` at SS, where it gives 1.88 ps more hold slack. In
+run 034 the gap at ``ihit_data[249]`` was 5.06 ps in ``func`` and 5.07 ps
+in ``shift`` at SS, over the check's 5 ps. A chip that times the block from
+its Liberty views should allow 2.2 ps at its inputs, or time it with its
+netlist and parasitics. The tile's gaps lie at its outputs
 (``scan_out[1]``, ``roi_data[238]`` and ``roi_data[157]``), where the view
 gives up to 0.96 ps less. The ``shift`` views give the same gaps as the
 ``func`` views at each port, within 0.01 ps.
@@ -602,15 +612,6 @@ gives up to 0.96 ps less. The ``shift`` views give the same gaps as the
 
 The items below are open in release 1.4.
 
-* The block's Liberty views at SS give ``ihit_data[249]`` up to 5.07 ps
-  more setup slack than the routed database, over the 5 ps of the views
-  check, which fails these two items (run 034, section 9.2). The pin's
-  capacitance in the view, 8.85 fF against the routed net's 16.58 fF,
-  gives the port driver the routed delay but a slew of 35.3 ps where the
-  routed net has 64.8 ps, and the path then runs through 28 ps of wire to
-  its first buffer. A chip that times the block from its Liberty view
-  should allow 5.1 ps at the inner hit inputs, or time the block with its
-  netlist and parasitics.
 * The block's least hold slack in sign-off is +1.1 ps at FF, from
   ``broadcast_phase.slot[1]`` into ``inner_memory.g_lane[4].macro``
   (run 034). Release 1.3 had +5.7 ps (run 033). The path ends at a

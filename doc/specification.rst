@@ -1291,8 +1291,11 @@ the run that made it, is recorded with the runs.
 ===================
 
 The figures measured on the RTL are listed below, each with the run that
-gave it. Run 034 is the release build of release 1.4, a clean build at
-commit f9db86a. Its RTL is that of commit dcc22e7: the frozen RTL with the
+gave it. Run 035 is the release build of release 1.4, a clean build at
+commit 65018a1. It builds the layouts of run 034 (commit f9db86a) byte for
+byte with the same sign-off figures, and differs only in the top's Liberty
+views, so the figures of run 034 hold for it. Its RTL is that of commit
+dcc22e7: the frozen RTL with the
 ``z_edge`` flag (section 3.3), the error flags of each orbit (the interface
 specification, section 6) and the register-file clock gates of each
 macro's own access (section 2.3), with spare cells at both levels (section
@@ -1398,15 +1401,15 @@ top's figures are estimates.
                                                every check of the project      031 (release 1.1),
                                                passed                          032 (release 1.2),
                                                                                033 (release 1.3),
-                                                                               034 (release 1.4)
-   Hand-off views check                        59 of 59 items on the tile and  034
-                                               57 of 59 on the top, with the
-                                               reading in OpenSTA; the top's
-                                               Liberty views at SS 5.06 and
-                                               5.07 ps off the routed port
-                                               slack at ``ihit_data[249]``,
-                                               over the tolerance of 5 ps,
-                                               the tile's within 0.96 ps
+                                                                               035 (release 1.4)
+   Hand-off views check                        59 of 59 items on each level,   035
+                                               with the reading in OpenSTA;
+                                               the top's Liberty views within
+                                               2.12 ps of the routed port
+                                               slack, the tile's within
+                                               0.96 ps (run 034: 57 of 59 on
+                                               the top, 5.07 ps at
+                                               ``ihit_data[249]``)
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out taps, fillers and decaps. The top's power
@@ -1465,4 +1468,4 @@ since the locked testbench judges the flags of each orbit, with
 of each macro's own access follow from the power breakdown of run 033, in
 which the files' clock pins took 27.9 mW, and are in the sources from
 commit dcc22e7. The tile is not changed. Both levels are built and signed
-off from that RTL (run 034).
+off from that RTL (runs 034 and 035).

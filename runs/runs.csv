@@ -81,3 +81,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 034,roi_tile,sign-off of a clean clone,RTL at dcc22e7,36.8,0.0,9.9,,0,3887.4,21512,58.5,034_release.rst
 034,malabo_roi,sign-off of a clean clone,RTL at dcc22e7,32.5,0.0,1.1,,0,6259.9,36774,50.6,034_release.rst
 034,malabo_roi,flat timing of both levels,final netlists of run 034,28.4,,6.1,,,,,,034_release.rst
+035,roi_tile,sign-off of a clean clone,RTL at dcc22e7,36.8,0.0,9.9,,0,3887.4,21512,58.5,035_release.rst
+035,malabo_roi,sign-off of a clean clone,RTL at dcc22e7,32.5,0.0,1.1,,0,6259.9,36774,50.6,035_release.rst
