@@ -51,25 +51,28 @@ stamps:
 
 SYNTH_SCRIPTS := tools/synth.tcl tools/libraries.tcl tools/tools.mk
 
+# Both levels are synthesized in the mode that the layout closes against
 $(TILE_SYNTH)/inputs.stamp: stamps
 	$(call content_stamp,$(TILE_SOURCES) constraints/roi_tile.sdc \
-		constraints/roi_tile_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+		constraints/roi_tile_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION); echo "$(LAYOUT_TILE_MODE_VARS)")
 
 $(TILE_SYNTH)/roi_tile.v: $(TILE_SYNTH)/inputs.stamp
 	@echo "synthesis: roi_tile"
 	@rm -rf $(TILE_SYNTH)/stages $(TILE_SYNTH)/hints
-	@$(SYNTHESIZE) roi_tile $(TILE_SYNTH) constraints/roi_tile_func.sdc $(TILE_SOURCES) \
+	@env $(LAYOUT_TILE_MODE_VARS) $(SYNTHESIZE) roi_tile $(TILE_SYNTH) \
+		$(call mode_sdc,roi_tile,$(LAYOUT_FLOW_MODE)) $(TILE_SOURCES) \
 		> $(TILE_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TILE_SYNTH)/synth.log; exit 1; }
 	@cat $(TILE_SYNTH)/figures.txt
 
 $(TOP_SYNTH)/inputs.stamp: stamps
 	$(call content_stamp,$(TOP_SOURCES) constraints/malabo_roi.sdc \
-		constraints/malabo_roi_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION))
+		constraints/malabo_roi_func.sdc $(SYNTH_SCRIPTS),$(SYNTH_VERSION); echo "$(LAYOUT_TOP_MODE_VARS)")
 
 $(TOP_SYNTH)/malabo_roi.v: $(TOP_SYNTH)/inputs.stamp
 	@echo "synthesis: malabo_roi"
 	@rm -rf $(TOP_SYNTH)/stages $(TOP_SYNTH)/hints
-	@$(SYNTHESIZE) malabo_roi $(TOP_SYNTH) constraints/malabo_roi_func.sdc $(TOP_SOURCES) \
+	@env $(LAYOUT_TOP_MODE_VARS) $(SYNTHESIZE) malabo_roi $(TOP_SYNTH) \
+		$(call mode_sdc,malabo_roi,$(LAYOUT_FLOW_MODE)) $(TOP_SOURCES) \
 		> $(TOP_SYNTH)/synth.log 2>&1 || { tail -n 30 $(TOP_SYNTH)/synth.log; exit 1; }
 	@cat $(TOP_SYNTH)/figures.txt
 

@@ -1,12 +1,13 @@
 # ============================================================================
-# malabo_roi.sdc    Top clock and port budgets at 891 ps
+# malabo_roi.sdc    Top clock and port budgets
 # ============================================================================
 
 # ----------------------------------------------------------------------------
 # Clock
 # ----------------------------------------------------------------------------
 
-create_clock -name clk -period 891 [get_ports clk]
+# The period is the mode's own variable: 891 ps in func, 831 ps in func30.
+create_clock -name clk -period $::env(PERIOD_PS) [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# malabo_roi_func.sdc    Top functional mode at 891 ps
+# malabo_roi_func.sdc    Top functional modes
 # ============================================================================
 
 # Scan shift and the clock-gate override are off in the functional mode.

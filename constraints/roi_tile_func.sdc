@@ -1,5 +1,5 @@
 # ============================================================================
-# roi_tile_func.sdc    Tile functional mode at 891 ps
+# roi_tile_func.sdc    Tile functional modes
 # ============================================================================
 
 # Scan shift and the clock-gate override are off in the functional mode.

@@ -19,6 +19,21 @@ LAYOUT_CELL_LEFS      = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
                         $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
 
 # ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+# The variables and constraints of a level's timing mode, as its sign-off
+# configuration gives them: level, mode
+mode_vars = $(shell python3 scripts/mode_vars.py vars signoff/$(1).toml $(2))
+mode_sdc  = $(shell python3 scripts/mode_vars.py sdc signoff/$(1).toml $(2))
+
+# Both levels are closed against the faster functional mode, which leaves
+# func the same hold and more setup margin.
+LAYOUT_FLOW_MODE      ?= func30
+LAYOUT_TILE_MODE_VARS := $(call mode_vars,roi_tile,$(LAYOUT_FLOW_MODE))
+LAYOUT_TOP_MODE_VARS  := $(call mode_vars,malabo_roi,$(LAYOUT_FLOW_MODE))
+
+# ----------------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------------
 
@@ -27,7 +42,8 @@ LAYOUT_CELL_LEFS      = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
 # when they are merely touched.
 define layout_stamp
 	@mkdir -p $(dir $(1))
-	@{ sha256sum $(2); $(LAYOUT_VIEW_ENV) tclsh flow/settings_digest.tcl $(3); } > $(1).new
+	@{ sha256sum $(2); $(LAYOUT_VIEW_ENV) tclsh flow/settings_digest.tcl $(3); \
+		echo "$(if $(findstring $(LAYOUT_TILE_DIR)/,$(1)),$(LAYOUT_TILE_MODE_VARS),$(LAYOUT_TOP_MODE_VARS))"; } > $(1).new
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
@@ -49,7 +65,7 @@ layout-stamps:
 LAYOUT_TILE_SETTINGS := flow/roi_tile.tcl
 LAYOUT_TILE_ENV       = LAYOUT_SETTINGS=$(LAYOUT_TILE_SETTINGS) LAYOUT_OUT=$(LAYOUT_TILE_DIR) \
                         LAYOUT_NETLIST=$(LAYOUT_TILE_NETLIST) \
-                        LAYOUT_SDC="constraints/roi_tile_flow.sdc"
+                        LAYOUT_SDC="constraints/roi_tile_flow.sdc" $(LAYOUT_TILE_MODE_VARS)
 
 $(LAYOUT_TILE_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TILE_NETLIST)
 	$(call layout_stamp,$@,$(LAYOUT_TILE_NETLIST) constraints/roi_tile.sdc \
@@ -81,9 +97,9 @@ $(LAYOUT_TILE_DIR)/3_place.def $(LAYOUT_TILE_DIR)/3_place.v: $(LAYOUT_TILE_DIR)/
 
 # Timing of the placed tile in each mode
 $(LAYOUT_TILE_DIR)/reports/timing_%.txt: $(LAYOUT_TILE_DIR)/3_place.odb \
-		constraints/roi_tile.sdc constraints/roi_tile_%.sdc flow/timing.tcl
+		constraints/roi_tile.sdc constraints/roi_tile_func.sdc constraints/roi_tile_shift.sdc flow/timing.tcl
 	$(call layout_run,flow/timing.tcl,$(LAYOUT_TILE_DIR),timing_$*,$(LAYOUT_TILE_ENV) \
-		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/roi_tile_$*.sdc)
+		$(call mode_vars,roi_tile,$*) LAYOUT_MODE=$* LAYOUT_MODE_SDC=$(call mode_sdc,roi_tile,$*))
 
 # ----------------------------------------------------------------------------
 # Tile: clock tree, routing and fill
@@ -161,7 +177,7 @@ $(LAYOUT_TILE_DIR)/view_sdc/%.sdc: constraints/%.sdc
 LAYOUT_VIEW_INPUTS = $(LAYOUT_TILE_DIR)/6_final.odb $(LAYOUT_TILE_DIR)/6_final.spef \
                      flow/abstract.tcl $(LAYOUT_COMMON) \
                      $(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
-LAYOUT_VIEW_RUN    = $(LAYOUT_TILE_ENV) LAYOUT_VIEW_DB=$(LAYOUT_TILE_DIR)/6_final.odb \
+LAYOUT_VIEW_RUN    = $(LAYOUT_TILE_ENV) $(call mode_vars,roi_tile,func) LAYOUT_VIEW_DB=$(LAYOUT_TILE_DIR)/6_final.odb \
                      LAYOUT_VIEW_DIR=$(LAYOUT_TILE_DIR) \
                      LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc
 
@@ -185,6 +201,7 @@ views-tile: $(LAYOUT_TILE_VIEWS) $(LAYOUT_TILE_DIR)/6_final.v
 layout-tile: $(LAYOUT_TILE_DIR)/3_place.def \
 		$(LAYOUT_TILE_DIR)/reports/timing_func.txt \
 		$(LAYOUT_TILE_DIR)/reports/timing_shift.txt \
+		$(LAYOUT_TILE_DIR)/reports/timing_func30.txt \
 		$(LAYOUT_TILE_VIEWS)
 
 # Floorplan, scan and spare cell targets of the tile, on its placed DEF, or
@@ -207,7 +224,8 @@ LAYOUT_TOP_SETTINGS  := flow/malabo_roi.tcl
 LAYOUT_TOP_VIEWS      = $(LAYOUT_TILE_VIEWS)
 LAYOUT_TOP_ENV        = LAYOUT_SETTINGS=$(LAYOUT_TOP_SETTINGS) LAYOUT_OUT=$(LAYOUT_TOP_DIR) \
                         LAYOUT_NETLIST=$(LAYOUT_TOP_NETLIST) \
-                        LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV)
+                        LAYOUT_SDC="constraints/malabo_roi_flow.sdc" $(LAYOUT_VIEW_ENV) \
+                        $(LAYOUT_TOP_MODE_VARS)
 
 $(LAYOUT_TOP_DIR)/floorplan.stamp: layout-stamps $(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_VIEWS)
 	$(call layout_stamp,$@,$(LAYOUT_TOP_NETLIST) $(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc \
@@ -239,9 +257,9 @@ $(LAYOUT_TOP_DIR)/3_place.odb: $(LAYOUT_TOP_DIR)/2_stitch.odb \
 $(LAYOUT_TOP_DIR)/3_place.def $(LAYOUT_TOP_DIR)/3_place.v: $(LAYOUT_TOP_DIR)/3_place.odb
 
 $(LAYOUT_TOP_DIR)/reports/timing_%.txt: $(LAYOUT_TOP_DIR)/3_place.odb $(LAYOUT_TOP_VIEWS) \
-		constraints/malabo_roi.sdc constraints/malabo_roi_%.sdc flow/timing.tcl
+		constraints/malabo_roi.sdc constraints/malabo_roi_func.sdc constraints/malabo_roi_shift.sdc flow/timing.tcl
 	$(call layout_run,flow/timing.tcl,$(LAYOUT_TOP_DIR),timing_$*,$(LAYOUT_TOP_ENV) \
-		LAYOUT_MODE=$* LAYOUT_MODE_SDC=constraints/malabo_roi_$*.sdc)
+		$(call mode_vars,malabo_roi,$*) LAYOUT_MODE=$* LAYOUT_MODE_SDC=$(call mode_sdc,malabo_roi,$*))
 
 # ----------------------------------------------------------------------------
 # Top: clock tree, routing, fill and GDS
@@ -333,7 +351,8 @@ views-top: $(LAYOUT_TOP_OWN_VIEWS)
 .PHONY: layout-top layout-check-top
 layout-top: $(LAYOUT_TOP_DIR)/3_place.def \
 		$(LAYOUT_TOP_DIR)/reports/timing_func.txt \
-		$(LAYOUT_TOP_DIR)/reports/timing_shift.txt
+		$(LAYOUT_TOP_DIR)/reports/timing_shift.txt \
+		$(LAYOUT_TOP_DIR)/reports/timing_func30.txt
 
 layout-check-top: $(LAYOUT_TOP_DIR)/$(LAYOUT_CHECK_STAGE).def scripts/check_floorplan.tcl
 	@$(LAYOUT_TOP_ENV) CHECK_SETTINGS=$(LAYOUT_TOP_SETTINGS) CHECK_DEF=$< CHECK_STAGE=$(LAYOUT_CHECK_STAGE) \
@@ -368,7 +387,8 @@ $(LAYOUT_TILE_DIR)/roi_tile_%.sdc $(LAYOUT_TILE_DIR)/roi_tile_%.slack: $(LAYOUT_
 		$(addprefix constraints/roi_tile_,$(addsuffix .sdc,$(LAYOUT_VIEW_MODES)))
 	$(call layout_run,flow/view_sdc.tcl,$(LAYOUT_TILE_DIR),8_sdc_$*,$(LAYOUT_TILE_ENV) \
 		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_view_corner,$*) \
-		LAYOUT_MODE_SDC=constraints/roi_tile_$(call layout_view_mode,$*).sdc \
+		$(call mode_vars,roi_tile,$(call layout_view_mode,$*)) \
+		LAYOUT_MODE_SDC=$(call mode_sdc,roi_tile,$(call layout_view_mode,$*)) \
 		LAYOUT_VIEW_SDC=$(LAYOUT_TILE_DIR)/roi_tile_$*.sdc LAYOUT_VIEW_SLACK=$(LAYOUT_TILE_DIR)/roi_tile_$*.slack)
 
 # ----------------------------------------------------------------------------
@@ -442,13 +462,15 @@ $(1)/view_sdc/%.sdc: constraints/%.sdc
 
 $(1)/malabo_roi.lef $(1)/malabo_roi_ss.lib &: $(1)/6_final.odb $(1)/6_final.spef flow/abstract.tcl \
 		$$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc $(1)/view_sdc/malabo_roi_func.sdc
-	$$(call layout_run,flow/abstract.tcl,$(1),7_abstract_ss,$(2) LAYOUT_VIEW_DB=$(1)/6_final.odb \
+	$$(call layout_run,flow/abstract.tcl,$(1),7_abstract_ss,$(2) $$(call mode_vars,malabo_roi,func) \
+		LAYOUT_VIEW_DB=$(1)/6_final.odb \
 		LAYOUT_VIEW_DIR=$(1) LAYOUT_MODE_SDC=$(1)/view_sdc/malabo_roi_func.sdc LAYOUT_CORNER=SS)
 
 $(1)/malabo_roi_tt.lib $(1)/malabo_roi_ff.lib: $(1)/malabo_roi_%.lib: $(1)/6_final.odb $(1)/6_final.spef \
 		flow/abstract.tcl $$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc \
 		$(1)/view_sdc/malabo_roi_func.sdc
-	$$(call layout_run,flow/abstract.tcl,$(1),7_abstract_$$*,$(2) LAYOUT_VIEW_DB=$(1)/6_final.odb \
+	$$(call layout_run,flow/abstract.tcl,$(1),7_abstract_$$*,$(2) $$(call mode_vars,malabo_roi,func) \
+		LAYOUT_VIEW_DB=$(1)/6_final.odb \
 		LAYOUT_VIEW_DIR=$(1) LAYOUT_MODE_SDC=$(1)/view_sdc/malabo_roi_func.sdc \
 		LAYOUT_CORNER=$$(call layout_upper,$$*))
 
@@ -461,7 +483,8 @@ $(1)/malabo_roi_%.sdc $(1)/malabo_roi_%.slack: $(1)/6_final.odb $(1)/6_final.spe
 		$$(addprefix constraints/malabo_roi_,$$(addsuffix .sdc,$$(LAYOUT_VIEW_MODES)))
 	$$(call layout_run,flow/view_sdc.tcl,$(1),8_sdc_$$*,$(2) \
 		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_view_corner,$$*) \
-		LAYOUT_MODE_SDC=constraints/malabo_roi_$$(call layout_view_mode,$$*).sdc \
+		$$(call mode_vars,malabo_roi,$$(call layout_view_mode,$$*)) \
+		LAYOUT_MODE_SDC=$$(call mode_sdc,malabo_roi,$$(call layout_view_mode,$$*)) \
 		LAYOUT_VIEW_SDC=$(1)/malabo_roi_$$*.sdc LAYOUT_VIEW_SLACK=$(1)/malabo_roi_$$*.slack)
 
 $(1)/malabo_roi_shift_%.lumped.lib: $(1)/6_final.odb $(1)/6_final.spef flow/view_liberty.tcl \

@@ -14,13 +14,53 @@ gds   = "build/malabo_roi/layout/6_final.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
+# Both functional modes read the same constraints with the period of each
+# as the mode's variable. The port budgets stay in ps, since the link
+# receivers and the far router set them.
 [[mode]]
 name = "func"
 sdc  = ["constraints/malabo_roi_func.sdc"]
+vars = { PERIOD_PS = "891" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/malabo_roi_shift.sdc"]
+
+# the faster grade, 30 cycles a crossing
+[[mode]]
+name = "func30"
+sdc  = ["constraints/malabo_roi_func.sdc"]
+vars = { PERIOD_PS = "831" }
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func30"]
+period_ns      = 0.831
+uncertainty_ns = [0.008, 0.027]
+
+# the budgets of func at the ports
+[[timing.port]]
+name      = ["ohit_*", "ihit_*"]
+modes     = ["func30"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = ["xing_strobe", "orbit_rst", "rst_n"]
+modes    = ["func30"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name      = ["roi_*", "stat_*"]
+modes     = ["func30"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = ["scan_*", "test_mode"]
+modes     = ["func30"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
 
 # ----------------------------------------------------------------------------
 # Macros

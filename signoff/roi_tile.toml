@@ -14,13 +14,29 @@ gds   = "build/roi_tile/layout/6_final.gds"
 # Modes
 # ----------------------------------------------------------------------------
 
+# Both functional modes read the same constraints. The period and the port
+# budgets are each mode's variables, in ps (Malabo-ROI specification, section
+# 9.2), and the [[timing.port]] entries below give the same figures.
 [[mode]]
 name = "func"
 sdc  = ["constraints/roi_tile_func.sdc"]
+vars = { PERIOD_PS = "891", BROADCAST_PS = "560", BIN_ID_PS = "100", STALL_PS = "510", LOAD_PS = "460", ROI_DATA_PS = "535", ROI_POP_PS = "290", ROI_FLAGS_PS = "430", FULL_PS = "595", IDLE_PS = "685", CONTROL_PS = "460", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/roi_tile_shift.sdc"]
+
+# the faster grade, 30 cycles a crossing
+[[mode]]
+name = "func30"
+sdc  = ["constraints/roi_tile_func.sdc"]
+vars = { PERIOD_PS = "831", BROADCAST_PS = "530", BIN_ID_PS = "100", STALL_PS = "480", LOAD_PS = "430", ROI_DATA_PS = "505", ROI_POP_PS = "260", ROI_FLAGS_PS = "400", FULL_PS = "565", IDLE_PS = "655", CONTROL_PS = "430", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
+
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func30"]
+period_ns      = 0.831
+uncertainty_ns = [0.008, 0.027]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -138,6 +154,67 @@ input_ns = [0.0, 0.495]
 name      = ["scan_out"]
 modes     = ["func"]
 output_ns = [0.0, 0.515]
+
+# the same ports in func30
+[[timing.port]]
+name     = ["bc_*"]
+modes    = ["func30"]
+input_ns = [0.0, 0.530]
+
+[[timing.port]]
+name     = ["bin_id"]
+modes    = ["func30"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name     = ["stall"]
+modes    = ["func30"]
+input_ns = [0.0, 0.480]
+
+[[timing.port]]
+name     = ["ld_*"]
+modes    = ["func30"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name      = ["roi_data"]
+modes     = ["func30"]
+output_ns = [0.0, 0.505]
+
+[[timing.port]]
+name     = ["roi_pop"]
+modes    = ["func30"]
+input_ns = [0.0, 0.260]
+
+[[timing.port]]
+name      = ["roi_valid"]
+modes     = ["func30"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["full"]
+modes     = ["func30"]
+output_ns = [0.0, 0.565]
+
+[[timing.port]]
+name      = ["idle"]
+modes     = ["func30"]
+output_ns = [0.0, 0.655]
+
+[[timing.port]]
+name     = ["rst_n", "scan_en", "test_mode"]
+modes    = ["func30"]
+input_ns = [0.0, 0.430]
+
+[[timing.port]]
+name     = ["scan_in"]
+modes    = ["func30"]
+input_ns = [0.0, 0.465]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func30"]
+output_ns = [0.0, 0.485]
 
 # every port in scan shift, as at the top
 [[timing.port]]
