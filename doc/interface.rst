@@ -529,7 +529,9 @@ top drives ``bin_id`` with a constant, the tile's index.
    ``ld_count``        in     4      Valid slots of the row, 0 to 8
    ``ld_hits``         in     288    Eight stored hits, slot s in 36s+35:36s
    ``roi_data``        out    256    ROI FIFO head
-   ``roi_valid``       out    1      FIFO holds an ROI not being popped
+   ``roi_valid``       out    1      FIFO head holds an ROI (register)
+   ``roi_next``        out    1      FIFO holds an ROI behind the head
+                                     (register)
    ``roi_pop``         in     1      The top takes the head at the next edge
    ``full``            out    1      Match queue at its threshold (register)
    ``idle``            out    1      Front and back pipelines empty (register)
@@ -544,6 +546,7 @@ BCID. A configuration write carries an address and data as in section 3.3; the
 tile keeps the coefficients, half-widths, tolerances and its own bin's mask.
 A load-bus row is taken by the tile whose ``bin_id`` equals ``ld_bin``.
 
-``roi_valid`` is ``1`` when the FIFO holds an ROI beyond the one that
-``roi_pop`` takes at the next edge, so it depends on ``roi_pop`` in the same
-cycle. This lets the grant take one tile on consecutive cycles.
+The top pops a tile only while its ``roi_valid`` is ``1``. It may grant the
+same tile on consecutive cycles while ``roi_next`` is ``1``, since an ROI then
+moves into the head at the pop's edge. Both flags come from registers, so
+neither depends on ``roi_pop`` in the same cycle.

@@ -269,6 +269,30 @@ slack, and the stall path leaves about 250 ps of slack at the clock-gate
 enable. The tile's own port budgets are derived from these paths and set in
 the tile's constraints.
 
+The merge grant forms a third path between the levels. Up to release 1.4 the
+grant register drove ``roi_pop`` into a tile, whose ``roi_valid`` fell in the
+same cycle when the pop took its last ROI, and took ``roi_valid`` back through
+the 16-way round robin. On the plan's figures that loop needs 285 ps out over
+about 210 um, about 130 ps in the tile's gate and port buffers, and 425 ps
+back, 840 ps against 864 ps at 891 ps, but only 804 ps at the 831 ps of the
+faster grade (section 9.1). Its cause is the round trip through the tile
+within one cycle, so the loop is opened at the tile's port instead of being
+sped up:
+
+* The tile drives ``roi_valid`` straight from its FIFO head register, and a
+  second flag, ``roi_next``, from a register that is set while the FIFO holds
+  an ROI behind the head.
+* The top forms each tile's request from these two registers and its own
+  grant register: a tile requests while its head is valid and either it is
+  not granted in this cycle or an ROI stands behind the head.
+
+The request is the same function of the same state as before, so every
+grant, pop and port edge stays where it was. The loop becomes two register
+paths. The grant reaches the tile's FIFO control in 285 ps, and the flags
+reach the grant register in about 60 ps of clock-to-output and port buffer
+plus 425 ps, 485 ps against 804 ps. The budgets of both are derived in
+section 9.2.
+
 2.3 Clock gates
 ---------------
 
