@@ -70,8 +70,8 @@ set_output_delay {*}$output_reference -min   0 [get_ports {roi_data[*]}]
 
 set_input_delay  {*}$input_reference -max $::env(ROI_POP_PS) [get_ports roi_pop]
 set_input_delay  {*}$input_reference -min   0 [get_ports roi_pop]
-set_output_delay {*}$output_reference -max $::env(ROI_FLAGS_PS) [get_ports roi_valid]
-set_output_delay {*}$output_reference -min   0 [get_ports roi_valid]
+set_output_delay {*}$output_reference -max $::env(ROI_FLAGS_PS) [get_ports {roi_valid roi_next}]
+set_output_delay {*}$output_reference -min   0 [get_ports {roi_valid roi_next}]
 
 # ----------------------------------------------------------------------------
 # Status flags

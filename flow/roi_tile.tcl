@@ -51,7 +51,7 @@ set pins(order) {
     stall
     bin_id* ld_valid ld_bin* ld_count* ld_hits*
     rst_n clk
-    roi_pop roi_valid roi_data*
+    roi_pop roi_valid roi_next roi_data*
     full idle
     scan_en test_mode scan_in* scan_out*
 }

@@ -20,7 +20,7 @@ gds   = "build/roi_tile/layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/roi_tile_func.sdc"]
-vars = { PERIOD_PS = "891", BROADCAST_PS = "560", BIN_ID_PS = "100", STALL_PS = "510", LOAD_PS = "460", ROI_DATA_PS = "535", ROI_POP_PS = "290", ROI_FLAGS_PS = "430", FULL_PS = "595", IDLE_PS = "685", CONTROL_PS = "460", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
+vars = { PERIOD_PS = "891", BROADCAST_PS = "560", BIN_ID_PS = "100", STALL_PS = "510", LOAD_PS = "460", ROI_DATA_PS = "535", ROI_POP_PS = "480", ROI_FLAGS_PS = "590", FULL_PS = "595", IDLE_PS = "685", CONTROL_PS = "460", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
 
 [[mode]]
 name = "shift"
@@ -30,7 +30,7 @@ sdc  = ["constraints/roi_tile_shift.sdc"]
 [[mode]]
 name = "func30"
 sdc  = ["constraints/roi_tile_func.sdc"]
-vars = { PERIOD_PS = "831", BROADCAST_PS = "530", BIN_ID_PS = "100", STALL_PS = "480", LOAD_PS = "430", ROI_DATA_PS = "505", ROI_POP_PS = "260", ROI_FLAGS_PS = "400", FULL_PS = "565", IDLE_PS = "655", CONTROL_PS = "430", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
+vars = { PERIOD_PS = "831", BROADCAST_PS = "530", BIN_ID_PS = "100", STALL_PS = "480", LOAD_PS = "430", ROI_DATA_PS = "505", ROI_POP_PS = "450", ROI_FLAGS_PS = "560", FULL_PS = "565", IDLE_PS = "655", CONTROL_PS = "430", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
 
 [[timing.clock]]
 name           = ["clk"]
@@ -123,12 +123,12 @@ output_ns = [0.0, 0.535]
 [[timing.port]]
 name     = ["roi_pop"]
 modes    = ["func"]
-input_ns = [0.0, 0.290]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
-name      = ["roi_valid"]
+name      = ["roi_valid", "roi_next"]
 modes     = ["func"]
-output_ns = [0.0, 0.430]
+output_ns = [0.0, 0.590]
 
 [[timing.port]]
 name      = ["full"]
@@ -184,12 +184,12 @@ output_ns = [0.0, 0.505]
 [[timing.port]]
 name     = ["roi_pop"]
 modes    = ["func30"]
-input_ns = [0.0, 0.260]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
-name      = ["roi_valid"]
+name      = ["roi_valid", "roi_next"]
 modes     = ["func30"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name      = ["full"]

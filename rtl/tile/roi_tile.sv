@@ -23,6 +23,7 @@ module roi_tile
 
     output logic [255:0]    roi_data,
     output logic            roi_valid,
+    output logic            roi_next,
     input  logic            roi_pop,
     output logic            full,
     output logic            idle,
@@ -287,6 +288,7 @@ module roi_tile
         .pop           (roi_pop),
         .roi_data      (roi_data),
         .roi_valid     (roi_valid),
+        .roi_next      (roi_next),
         .room          (room)
     );
 

@@ -18,6 +18,7 @@ module roi_tile_fifo
     input  logic                       pop,
     output logic [255:0]               roi_data,
     output logic                       roi_valid,
+    output logic                       roi_next,
     output logic                       room
 );
 
@@ -33,6 +34,8 @@ module roi_tile_fifo
     logic [3:0]                    head_bin;
 
     logic [COUNT_BITS-1:0]         ring_count;
+    logic [COUNT_BITS-1:0]         ring_count_next;
+    logic                          ring_held;
     logic [POINTER_BITS-1:0]       ring_read;
     logic [POINTER_BITS-1:0]       ring_write;
     logic [PAYLOAD_BITS-1:0]       ring [RING_DEPTH];
@@ -44,7 +47,7 @@ module roi_tile_fifo
     logic                          head_load;
     logic                          ring_push;
 
-    assign ring_empty      = ring_count == '0;
+    assign ring_empty      = ~ring_held;
     assign head_free       = ~head_valid | pop;
     assign head_from_ring  = head_free & ~ring_empty;
     assign head_from_write = head_free & ring_empty & write;
@@ -108,31 +111,41 @@ module roi_tile_fifo
         return pointer + 1'b1;
     endfunction
 
+    always_comb begin
+        ring_count_next = ring_count;
+        if (ring_push && !head_from_ring) begin
+            ring_count_next = ring_count + 1'b1;
+        end else if (head_from_ring && !ring_push) begin
+            ring_count_next = ring_count - 1'b1;
+        end
+    end
+
+    // The ring's occupancy is also kept as a flag register, so that the top
+    // reads the head and next-entry flags straight from registers.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             head_valid <= 1'b0;
             ring_count <= '0;
+            ring_held  <= 1'b0;
             ring_read  <= '0;
             ring_write <= '0;
         end else begin
             head_valid <= (head_valid & ~pop) | head_load;
+            ring_count <= ring_count_next;
+            ring_held  <= ring_count_next != '0;
             if (ring_push) begin
                 ring_write <= next_pointer(ring_write);
             end
             if (head_from_ring) begin
                 ring_read <= next_pointer(ring_read);
             end
-            if (ring_push && !head_from_ring) begin
-                ring_count <= ring_count + 1'b1;
-            end else if (head_from_ring && !ring_push) begin
-                ring_count <= ring_count - 1'b1;
-            end
         end
     end
 
     // port
     assign roi_data  = {2'b00, head_payload[PAYLOAD_BITS-1:LOWER_BITS], head_bin, head_payload[LOWER_BITS-1:0]};
-    assign roi_valid = head_valid & (~pop | ~ring_empty);
+    assign roi_valid = head_valid;
+    assign roi_next  = ring_held;
     assign room      = ~head_valid | (ring_count != COUNT_BITS'(RING_DEPTH));
 
     // the top pops only a valid head, and a write always finds room
@@ -144,7 +157,12 @@ module roi_tile_fifo
         @(posedge clk) disable iff (!rst_n) write |-> (room || pop);
     endproperty
 
+    property held_flag;
+        @(posedge clk) disable iff (!rst_n) ring_held == (ring_count != '0);
+    endproperty
+
     assert property (no_underflow);
     assert property (no_overflow);
+    assert property (held_flag);
 
 endmodule

@@ -7,15 +7,22 @@ module merge_grant
 (
     input  logic             clk,
     input  logic             rst_n,
-    input  logic [BINS-1:0]  request,
+    input  logic [BINS-1:0]  head,
+    input  logic [BINS-1:0]  next_entry,
     input  logic             room,
     output logic [BINS-1:0]  grant
 );
 
+    logic [BINS-1:0] request;
     logic [BINS-1:0] last;
     logic [BINS-1:0] above;
     logic [BINS-1:0] request_above;
     logic [BINS-1:0] pick;
+
+    // A tile requests while its FIFO holds an ROI beyond the head that this
+    // grant pops at the next edge. Both flags are the tile's registers, so the
+    // pop does not travel into the tile and back within the cycle.
+    assign request = head & (~grant | next_entry);
 
     // tiles after the last one granted come first
     assign above         = ~(last | (last - 1'b1));
