@@ -324,6 +324,19 @@ applies to an inner hit's first ROI. Its further pairs in the same tile
 follow one a cycle in slot order, so an inner hit that pairs with all eight
 slots gives its last ROI 18 edges after its broadcast.
 
+The least spacing of strobes at which the block keeps up with the full load
+of section 8 is 28 cycles. Strobes may come further apart, for example every
+30 cycles with ``clk`` at 30 × 40.08 MHz. Nothing in the block counts the
+cycles between strobes: each crossing is written at the third edge after its
+closing strobe edge, its outer rows are loaded once it is written and the
+previous swap has reached the tiles, and it is swapped in and broadcast once
+it is loaded and the crossing before it has been broadcast. So every crossing
+follows the schedule above from its own closing strobe edge, and the
+sequencers, the load bus and the broadcast register are idle for the extra
+cycles. Each crossing gives the same ROIs as with strobes 28 cycles apart, no
+ROI is lost, the ROI latency stays 11 edges, and with ``roi_ready`` high the
+ROI port idles for the cycles that no ROI fills.
+
 6 Errors
 ========
 

@@ -1256,6 +1256,13 @@ broadcast and load pins of every tile instead. The runs are listed below.
                         all from one tile, the match-queue bursts of the
                         review, and one tile giving all 28 ROIs with no idle
                         port cycle; prints their cycles per crossing
+   ``+test=spaced30``   The workload with strobes 30 cycles apart, as with
+                        ``clk`` at 30 × 40.08 MHz, under random ``roi_ready``
+                        stalls that hold the engine. Prints
+                        ``FIGURE roi_latency`` and no rate figure, since its
+                        strobes set its rate. Not among sign-off's twelve
+                        runs: it runs among the project's own bench runs and
+                        in the freeze check (section 10.2)
    ===================  ========================================================
 
 The resets, configuration and edges runs also hold the directed cases of the
@@ -1292,15 +1299,16 @@ checks cover what sign-off does not measure.
    Testbench beyond sign-off   The alternation of bursts in one tile that sets
                                the match queue's depth, the five runs of the
                                slot-bank review with backlogs across
-                               crossings, the z-range flag's ``zedge`` and the
-                               flags of each orbit's ``orbit_flags`` (``make
+                               crossings, the z-range flag's ``zedge``, the
+                               flags of each orbit's ``orbit_flags`` and
+                               ``spaced30``, judged on latency only (``make
                                bench-limits``)
    Engine freeze               The stall reaches all 16 tiles on the same edge,
                                and their broadcast and load pins hold on every
-                               stalled edge, in the stalls, ring, resets and
-                               queue_stalls runs on the RTL and on the top's
-                               synthesized and layout netlists (``make
-                               freeze``)
+                               stalled edge, in the stalls, ring, resets,
+                               queue_stalls and spaced30 runs on the RTL and
+                               on the top's synthesized and layout netlists
+                               (``make freeze``)
    Release comparison          Every ROI of the workload equal, at the same
                                edge and in all 256 bits, to that of release
                                1.3's changed top, rebuilt as sources from its

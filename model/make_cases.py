@@ -16,7 +16,7 @@ from roi_model import (BINS, SLOTS, BEAT_HITS, INNER_MAX, OUTER, INNER, BCID_LAS
                        ERR_BEAT, ERR_RING, ERR_HITS, ERR_CONFIG,
                        KEEP, DROP, EITHER, CUT, LOST, Ambiguous, Config, Hit, Stimulus,
                        config_beat, hit_beat, paired, crossing_rois, run_model, expected_rois,
-                       signed, next_bcid, round_half_up, saturate)
+                       signed, next_bcid, round_half_up, saturate, estimate, FAST, SLOW)
 
 COMMAND = "python3 model/make_cases.py"
 PERIOD = 28
@@ -592,38 +592,49 @@ def summary(name, result):
 # Sustained workload
 # ----------------------------------------------------------------------------
 
-def run_workload():
-    link = Link("workload", 101)
+def workload_crossings(link, period=PERIOD, stalls=None, measure=True):
+    """The crossings of the sustained workload, strobes period edges apart.
+
+    stalls(edge) adds roi_ready stalls to each crossing at the full load,
+    after its beats. measure marks crossings 10 to 30 for the rate figure.
+    Returns what was sent, as (crossing, BCID, configuration, outer, inner).
+    """
     rng = link.rng
     config = random_config(rng)
     edge = link.start()
+    sent = []
+
+    def send(outer, inner, **options):
+        sent.append((len(link.stimulus.strobe_edges) - 1, link.bcid,
+                     config if sent else Config(), outer, inner))
+        link.send(edge + 1, outer, inner, **options)
 
     # crossing 0: configuration and one exact coincidence at reset values
     link.configure(edge + 1, config_writes(config))
     outer = empty_outer()
     hit = random_outer(rng, 2)
     outer[2] = [hit]
-    link.send(edge + 1, outer, [(2, Hit(hit.phi, hit.z - 40, hit.time, 1))])
+    send(outer, [(2, Hit(hit.phi, hit.z - 40, hit.time, 1))])
 
     # crossing 1 applies the configuration
-    edge += PERIOD
+    edge += period
     link.strobe(edge)
     outer, inner = build_load(rng, config, 6, 6, outer_total=20)
-    link.send(edge + 1, outer, inner)
+    send(outer, inner)
 
     # crossings 2 and 3 empty, 4 one pair on an idle engine, 5 empty
     for _ in range(3):
-        edge += PERIOD
+        edge += period
         link.strobe(edge)
     outer = empty_outer()
     hit = random_outer(rng, 7)
     outer[7] = [hit]
-    link.send(edge + 1, outer, [(7, near(rng, hit, config))])
+    send(outer, [(7, near(rng, hit, config))])
     link.mark_latency(4)
-    edge += PERIOD
+    edge += period
     link.strobe(edge)
 
-    # Crossings 6 to 31 at the full rate share one random pattern of bins and
+    # Crossings 6 to 31 at the full load share one random pattern of bins and
     # matches and differ in every value that leaves pairing unchanged, so the
     # ROI port meets the same demand every crossing and the rate is exact.
     # Four bins hold eight hits in two or three beats, with pairs in slots 6
@@ -636,14 +647,112 @@ def run_workload():
             break
     splits = {b: beat_sizes(rng, SLOTS) for b in crowded}
     for _ in range(26):
-        edge += PERIOD
+        edge += period
         link.strobe(edge)
-        link.send(edge + 1, *variant(rng, outer, inner), outer_splits=splits)
-    link.mark_measure(10, 30)
+        send(*variant(rng, outer, inner), outer_splits=splits)
+        if stalls is not None:
+            stalls(edge)
+    if measure:
+        link.mark_measure(10, 30)
     for _ in range(2):
-        edge += PERIOD
+        edge += period
         link.strobe(edge)
+    return sent
+
+
+def run_workload():
+    link = Link("workload", 101)
+    workload_crossings(link)
     return link, finish(link)
+
+
+# ----------------------------------------------------------------------------
+# Strobes further apart
+# ----------------------------------------------------------------------------
+
+# At a clock of 30 x 40.08 MHz the strobes come every 30 edges. The function
+# is that of 28: the sequencers wait for each crossing's close, so the extra
+# edges are idle.
+SPACED = 30
+
+
+def run_spaced30():
+    """The sustained workload with strobes 30 edges apart, under random
+    roi_ready stalls of 2 to 12 edges a crossing that hold the engine.
+
+    Its strobes set its crossing rate, so it carries the latency mark and no
+    rate mark: the rate limit of 28 edges a crossing is judged on the
+    workload run.
+    """
+    link = Link("spaced30", 3030)
+
+    def stalls(edge):
+        stall_bursts(link, edge, edge + SPACED, link.rng.randrange(2, 13), 5)
+
+    sent = workload_crossings(link, SPACED, stalls, measure=False)
+    result = finish(link)
+    spaced30_check(link, result, sent)
+    return link, result
+
+
+def spaced30_check(link, result, sent):
+    """Every ROI of the hits as sent, none lost or twice, the latency crossing
+    on an idle engine, and the engine held by the stalls."""
+    stimulus = link.stimulus
+    crossings = result.crossings
+    strobes = sorted(stimulus.strobe_edges)
+    assert all(later - earlier == SPACED for earlier, later in zip(strobes, strobes[1:])), \
+        "strobes not %d edges apart" % SPACED
+    assert [(op, argument) for op, argument, data in stimulus.marks] == [(OP_LATENCY, 4)], \
+        "marks other than the latency mark of crossing 4"
+    assert len(crossings) == len(strobes), "crossings other than one a strobe"
+    assert not result.flags and not result.beat_drops, "error flags or dropped beats"
+
+    # Each crossing's ROIs are those that the hits sent for it form with the
+    # configuration of its time, so the intake took every hit into its own
+    # crossing, and no ROI word is expected twice.
+    wanted = {seq: (bcid, config, outer, inner) for seq, bcid, config, outer, inner in sent}
+    words = set()
+    total = 0
+    for crossing in crossings:
+        name = "crossing %d" % crossing.seq
+        assert crossing.outcome == KEEP, name + " not kept"
+        assert not crossing.outer_overflow and not crossing.inner_overflow, name + ": hits dropped"
+        rois = []
+        if crossing.seq in wanted:
+            bcid, config, outer, inner = wanted[crossing.seq]
+            assert crossing.bcid == bcid and vars(crossing.config) == vars(config), \
+                name + ": BCID or configuration"
+            rois = crossing_rois(config, bcid, outer, inner)
+        assert crossing.rois == rois, name + ": ROIs differ from those of the hits sent"
+        words.update(expected_rois(crossing))
+        total += len(expected_rois(crossing))
+    assert len(words) == total, "ROI word expected twice"
+    counts = [len(crossing.rois) for crossing in crossings]
+    assert counts == [1, 6, 0, 0, 1, 0] + [28] * 26 + [0, 0], "ROIs a crossing %s" % counts
+
+    # The latency crossing's pair meets an idle engine and an empty port:
+    # the stalls begin with the full load, and the ROIs before it have left.
+    ready = stimulus.roi_ready_at(stimulus.end)
+    latency = crossings[4]
+    assert all(ready[1:crossings[6].open_edge + 1]), "roi_ready low before the full load"
+    held = 0
+    for timing in (FAST, SLOW):
+        estimates = estimate(result, timing, stimulus.end)
+        assert all(estimates[seq].port_done < latency.close_edge for seq in (0, 1)), \
+            "ROIs waiting at the latency crossing"
+
+        # A broadcast that takes longer than its inner hits was held by the
+        # stall, which both estimates must show.
+        held = 0
+        for crossing in crossings[6:32]:
+            item = estimates[crossing.seq]
+            assert item.port_done is not None and item.port_done <= stimulus.end, \
+                "crossing %d: ROIs still waiting at the end" % crossing.seq
+            held += item.finish - item.start > len(crossing.inner)
+        assert held, "the stalls never hold the engine"
+    falls = sum(1 for edge in range(2, stimulus.end + 1) if ready[edge - 1] and not ready[edge])
+    assert falls >= 26, "fewer roi_ready stalls than crossings at the full load"
 
 
 # ----------------------------------------------------------------------------
@@ -3226,6 +3335,7 @@ RUNS = {
     "queue_stalls": run_queue_stalls,
     "queue_rate": run_queue_rate,
     "burst_tile": run_burst_tile,
+    "spaced30": run_spaced30,
 }
 
 

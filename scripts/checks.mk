@@ -103,12 +103,21 @@ four-state:
 # port stalls, and queue_rate two more such alternations. zedge meets each
 # end of the z range in every layer, saturated, exactly and one step inside,
 # and holds flagged ROIs at the port under stalls and across resets
-# (Malabo-ROI interface specification, section 4.2).
+# (Malabo-ROI interface specification, section 4.2). spaced30 is the
+# sustained workload with strobes 30 edges apart, as at a clock of 30 x
+# 40.08 MHz, under random roi_ready stalls that hold the engine.
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
 CHECKS_BENCH_CASES   ?=
-CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge orbit_flags
+CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge orbit_flags \
+	spaced30
+
+# Runs whose strobes set their crossing rate carry the latency mark and no
+# rate mark. Each must give the latency figure, which the testbench judges,
+# and no figure of cycles a crossing.
+CHECKS_LATENCY_ONLY_RUNS ?= spaced30
+CHECKS_LATENCY_ONLY_WHY  := its strobes, 30 edges apart, set its rate; the limit of 28 edges a crossing is judged on the workload run
 
 bench-limits:
 	@mkdir -p $(CHECKS_LIMITS_DIR)
@@ -117,12 +126,23 @@ bench-limits:
 	@failed=0; \
 		for run in $(CHECKS_LIMITS_RUNS); do \
 			status=0; \
+			log=$(CHECKS_LIMITS_DIR)/$$run.log; \
 			$(call SIM_RUN,$(CHECKS_LIMITS_DIR)/files.f,malabo_roi_tb) +test=$$run $(CHECKS_BENCH_CASES) \
-				> $(CHECKS_LIMITS_DIR)/$$run.log 2>&1 || status=$$?; \
+				> $$log 2>&1 || status=$$?; \
 			echo "$$run:"; \
-			grep -E '^(FIGURE|ERROR|BENCH)|error' $(CHECKS_LIMITS_DIR)/$$run.log || true; \
-			grep -q '^BENCH PASS$$' $(CHECKS_LIMITS_DIR)/$$run.log && \
-				! grep -q '^BENCH FAIL' $(CHECKS_LIMITS_DIR)/$$run.log && \
+			grep -E '^(FIGURE|ERROR|BENCH)|error' $$log || true; \
+			case " $(CHECKS_LATENCY_ONLY_RUNS) " in \
+			*" $$run "*) \
+				if ! grep -q '^FIGURE roi_latency ' $$log; then \
+					echo "FAIL  $$run: no latency figure"; status=1; \
+				elif grep -q '^FIGURE [a-z_]*cycles_per_crossing ' $$log; then \
+					echo "FAIL  $$run: a rate figure, though the run is judged on latency only"; status=1; \
+				else \
+					echo "judged on latency only, no rate: $(CHECKS_LATENCY_ONLY_WHY)"; \
+				fi;; \
+			esac; \
+			grep -q '^BENCH PASS$$' $$log && \
+				! grep -q '^BENCH FAIL' $$log && \
 				test $$status -eq 0 || failed=$$((failed + 1)); \
 		done; \
 		test $$failed -eq 0
@@ -137,9 +157,10 @@ bench-limits:
 # all sixteen tiles, which every netlist of the top keeps, in the RTL, the
 # synthesized netlist and the layout netlist, with the tiles as RTL. Since
 # the queue of 32 entries the burst run no longer stalls the engine, so the
-# run that fills three tiles' queues to their depth takes its place.
+# run that fills three tiles' queues to their depth takes its place. In
+# spaced30 the stalls hold the engine with strobes 30 edges apart.
 CHECKS_FREEZE_DIR    := $(CHECKS_DIR)/freeze
-CHECKS_FREEZE_RUNS   ?= stalls ring resets queue_stalls
+CHECKS_FREEZE_RUNS   ?= stalls ring resets queue_stalls spaced30
 CHECKS_FREEZE_SYNTH  ?= $(TOP_SYNTH)/malabo_roi.v
 CHECKS_FREEZE_LAYOUT ?= $(CHECKS_TOP_NETLIST)
 
