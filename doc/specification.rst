@@ -1113,8 +1113,11 @@ exceeds its locked figure.
 9.1 Timing
 ----------
 
-Timing is signed off at SS with extracted parasitics, and hold also at FF. The
-timing targets are listed below.
+Timing is signed off at SS with extracted parasitics, and hold also at FF.
+Both functional modes read the same constraints, with the period and the
+tile's port budgets as variables of each mode. Both levels are laid out
+against ``func30`` and ``shift``, so ``func`` has 60 ps more setup margin and
+the same hold. The timing targets are listed below.
 
 .. table:: Timing targets
 
@@ -1125,7 +1128,10 @@ timing targets are listed below.
    Hold corners                  SS and FF
    On-chip variation             5% derate, early and late, on cells and nets,
                                  10% on the typical-only macros
-   Period, ``func``              891 ps
+   Period, ``func``              891 ps, 28 cycles a crossing
+   Period, ``func30``            831 ps, the faster grade of 30 cycles a
+                                 crossing (1.2034 GHz, just under 30 x 40.08
+                                 MHz)
    Period, ``shift``             10 ns
    Uncertainty                   27 ps setup, 8 ps hold
    Clock skew                    100 ps over both levels
@@ -1136,29 +1142,33 @@ timing targets are listed below.
 ----------------
 
 Every input is driven by BUFx4_ASAP7_75t_R, every output drives 5 fF, and
-budgets count from the mean clock arrival at the registers. The budgets in
-``func`` and the time left inside the block are listed below. In ``shift``
-every port has 2.0 ns.
+budgets count from the mean clock arrival at the registers. The link
+receivers and the far router set the top's budgets, so they are the same
+number of ps in ``func`` and ``func30``. They are listed below with the time
+left inside the block in each mode. In ``shift`` every port has 2.0 ns.
 
-.. table:: Port budgets in func
+.. table:: Port budgets of the top in func and func30
 
-   ==================  =====  ======  ======  ======  =========================
-   Interface           Edge   Input   Output  Left    Ports
-   ==================  =====  ======  ======  ======  =========================
-   Hit streams         West   400 ps          464 ps  ``ohit_data``,
-                                                      ``ohit_valid``,
-                                                      ``ihit_data``,
-                                                      ``ihit_valid``
-   Stream ready        West           400 ps  464 ps  ``ohit_ready``,
-                                                      ``ihit_ready``
-   Crossing, reset     South  355 ps          509 ps  ``xing_strobe``,
-                                                      ``orbit_rst``, ``rst_n``
-   ROI stream          East           445 ps  419 ps  ``roi_data``,
-                                                      ``roi_valid``,
-                                                      ``stat_err``
-   ROI ready           East   445 ps          419 ps  ``roi_ready``
-   Scan, test mode     South  355 ps  355 ps  509 ps  ``scan_*``, ``test_mode``
-   ==================  =====  ======  ======  ======  =========================
+   ==================  =====  ======  ======  ======  ======  ====================
+   Interface           Edge   Input   Output  Left,   Left,   Ports
+                                              func    func30
+   ==================  =====  ======  ======  ======  ======  ====================
+   Hit streams         West   400 ps          464 ps  404 ps  ``ohit_data``,
+                                                              ``ohit_valid``,
+                                                              ``ihit_data``,
+                                                              ``ihit_valid``
+   Stream ready        West           400 ps  464 ps  404 ps  ``ohit_ready``,
+                                                              ``ihit_ready``
+   Crossing, reset     South  355 ps          509 ps  449 ps  ``xing_strobe``,
+                                                              ``orbit_rst``,
+                                                              ``rst_n``
+   ROI stream          East           445 ps  419 ps  359 ps  ``roi_data``,
+                                                              ``roi_valid``,
+                                                              ``stat_err``
+   ROI ready           East   445 ps          419 ps  359 ps  ``roi_ready``
+   Scan, test mode     South  355 ps  355 ps  509 ps  449 ps  ``scan_*``,
+                                                              ``test_mode``
+   ==================  =====  ======  ======  ======  ======  ====================
 
 The time left inside the block (column Left) is the period less the budget and
 the setup uncertainty, before the derate. The ready outputs must be registers.
@@ -1167,6 +1177,38 @@ from ``*_data`` to ``*_ready`` would have 891 - 400 - 400 - 27 = 64 ps, while
 the shortest gate path for the decision needs about 158 ps. An early beat is
 therefore taken into a holding register, and ready falls one cycle later, as
 the interface specification gives in section 5.2.
+
+The tile's budgets share each path between a top register and a tile
+register with the top. In each functional mode the path has the period less
+27 ps of uncertainty, 804 ps in ``func30``. The flat timing of both levels
+(section 10.2) gives, for each group of tile ports, the worst path over the
+16 tiles, its slack, and the time at which it crosses the tile's edge after
+the mean clock arrival at that tile's registers. That time is the top's
+part of an input. An output's top part is what the path leaves after it
+leaves the tile. The budget is the top's part plus half of the flat slack,
+rounded to 5 ps, so each level keeps half. In ``func`` each budget is 30 ps
+larger, half of the 60 ps that the longer period adds. ``bin_id`` is tied
+beside each tile and keeps 100 ps, and the scan ports, which both modes
+hold, keep 465 and 485 ps in ``func30``. The derivation on the routed
+levels of run 036 is listed below, and the flat timing check fails if a
+budget falls below the top's part in either mode.
+
+.. table:: Tile port budgets in func30 (run 036)
+
+   ===============================  =====  ======  ======  ======  ======  ======
+   Ports                            Dir    Top     Tile    Slack   func30  func
+   ===============================  =====  ======  ======  ======  ======  ======
+   ``bc_*``                         in     435.6   221.1   147.3   510     540
+   ``stall``                        in     326.9   319.2   157.9   405     435
+   ``ld_*``                         in     429.0   228.9   146.1   500     530
+   ``roi_pop``                      in     308.8   344.0   151.2   385     415
+   ``rst_n``, ``scan_en``,          in     296.9   319.0   188.1   390     420
+   ``test_mode``
+   ``roi_data``                     out    394.2   202.2   207.6   500     530
+   ``roi_valid``, ``roi_next``      out    507.4   173.2   123.4   570     600
+   ``full``                         out    428.2   163.8   212.0   535     565
+   ``idle``                         out    452.9   108.1   243.0   575     605
+   ===============================  =====  ======  ======  ======  ======  ======
 
 9.3 Other targets
 -----------------

@@ -89,6 +89,9 @@ proc read_figures {path} {
                 dict set figures "path [lindex $part 1] [lindex $part 2] [lindex $part 3]" \
                     [lrange $part 4 5]
             }
+            {^tile_budget (\S+) (input|output) (-?[0-9.]+) (-?[0-9.]+) (\S+)$} {
+                dict set figures "tile_budget [lindex $part 1]" [lrange $part 2 5]
+            }
             {^worst (setup|hold) (-?[0-9.]+)$} {
                 dict set figures "worst [lindex $part 1]" [lindex $part 2]
             }

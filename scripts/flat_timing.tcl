@@ -193,6 +193,67 @@ foreach level {top tile} {
 }
 
 # ----------------------------------------------------------------------------
+# Tile pins
+# ----------------------------------------------------------------------------
+
+# Each group of tile ports has one budget in the tile's constraints. Its
+# worst path in each tile gives the slack and the time at which the path
+# crosses the tile's edge, after the mean clock arrival at that tile's
+# registers: at the tile's first cell for an input, at its last for an
+# output. These give each budget's share of its path (Malabo-ROI
+# specification, section 9.2).
+foreach entry $arrivals {
+    lassign $entry arrival level name
+    if {$level eq "tile"} {
+        dict lappend tile_clock [lindex [split $name /] 0] $arrival
+    }
+}
+set tile_groups {
+    BROADCAST_PS input  {bc_*}
+    STALL_PS     input  {stall}
+    LOAD_PS      input  {ld_*}
+    ROI_POP_PS   input  {roi_pop}
+    CONTROL_PS   input  {rst_n}
+    ROI_DATA_PS  output {roi_data*}
+    ROI_FLAGS_PS output {roi_valid roi_next}
+    FULL_PS      output {full}
+    IDLE_PS      output {idle}
+}
+foreach {budget direction ports} $tile_groups {
+    set worst {}
+    foreach tile $tiles {
+        set clocks [dict get $tile_clock $tile]
+        set mean [expr {[tcl::mathop::+ {*}$clocks] / [llength $clocks]}]
+        set pins [get_pins [lmap port $ports {string cat $tile / $port}]]
+        set found [find_timing_paths -through $pins -path_delay max -group_path_count 1 -endpoint_path_count 1]
+        if {[llength $found] == 0} {
+            stop "no path through the $ports pins of $tile"
+        }
+        set path [lindex $found 0]
+        set crossing {}
+        foreach point [get_property $path points] {
+            set name [get_full_name [get_property $point pin]]
+            set inside [string match $tile/* $name]
+            if {$direction eq "input" && $inside && $crossing eq {}} {
+                set crossing [get_property $point arrival]
+            } elseif {$direction eq "output" && $inside} {
+                set crossing [get_property $point arrival]
+            }
+        }
+        if {$crossing eq {}} {
+            stop "the worst path through the $ports pins of $tile never enters the tile"
+        }
+        set slack [get_property $path slack]
+        set after [expr {$crossing - $mean}]
+        if {$worst eq {} || $slack < [lindex $worst 1]} {
+            set worst [list $after $slack $tile]
+        }
+    }
+    lassign $worst after slack tile
+    puts $figures [format "tile_budget %s %s %.1f %.1f %s" $budget $direction $after $slack $tile]
+}
+
+# ----------------------------------------------------------------------------
 # Broadcast and stall paths into every tile
 # ----------------------------------------------------------------------------
 

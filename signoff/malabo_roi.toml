@@ -143,12 +143,13 @@ files    = ["tb/malabo_roi_tb.sv"]
 plusargs = ["+test=orbit_flags"]
 
 # ----------------------------------------------------------------------------
-# Goals of release 1.4
+# Goals of release 1.5
 # ----------------------------------------------------------------------------
 
-# Power as sign-off counts it on the workload with the sixteen tiles: 10%
-# below release 1.3's 93.61 mW (run 033). Port skew at SS: 4 ps inside the
-# limit of 44.55 ps, which release 1.3 nearly reached (44.22 ps).
+# Power as sign-off counts it on the workload with the sixteen tiles, in
+# func: 10% below release 1.3's 93.61 mW (run 033), as in release 1.4. Port
+# skew at SS in every mode: 4 ps inside the limit of 44.55 ps in func. Hold
+# at FF with room, as release 1.3 had (+5.7 ps).
 [[goal]]
 figure = "power_mw"
 max    = 84.2
@@ -156,6 +157,10 @@ max    = 84.2
 [[goal]]
 figure = "port_skew_ns"
 max    = 0.0405
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
 
 # ----------------------------------------------------------------------------
 # Power
