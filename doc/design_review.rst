@@ -557,3 +557,50 @@ below, with the build that covers it.
           ps where the routed net has                   (``flow/view_drive.tcl``,
           64.8 ps.                                      ``flow/view_pin_load.tcl``).
    =====  ==================================  ========  ==============================  ===========================
+
+
+10 Review of the release 1.5 plan
+=================================
+
+The plan of the 831 ps grade was reviewed before any change, and four faults
+were found in it. Each is listed below with its fix and the check or run
+that covers it, together with the two findings of the review of release
+1.4.
+
+.. table:: Findings on the release 1.5 plan
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-45  A fix that adds a stage moves the   high      No stage is added. Logic depth  The locked testbench's
+          idle latency or a beat's                      is restructured inside its      runs in sign-off, the
+          acceptance edge, which the                    cycle or moved between          own bench runs and ``make
+          locked testbench fixes at 11                  existing stages, and the grant  release-compare`` against
+          edges and at each beat's edge,                loop is opened at the tile's    release 1.4 (run 036)
+          so an allowance for edges that                port with the same request
+          move could never pass.                        function (specification,
+                                                        section 2.2).
+   DR-46  A case of 30 cycles a crossing      medium    The ``spaced30`` case carries   ``make bench-limits``,
+          that carries the workload's rate              the latency mark and no rate    which fails on a rate
+          window reads 29.9 cycles a                    mark, and the own bench check   figure from that run
+          crossing and fails the locked                 fails if it prints a rate.      (run 036)
+          limit of 28.
+   DR-47  The tile's budgets typed in ps in   high      Every tile budget and the       ``make flat-timing``,
+          one constraints file would time               period are variables of each    which checks in ``func``
+          ``func30`` at the budgets of 891              mode in the tile's sign-off     and ``func30`` that every
+          ps, which leaves the grant loop               configuration, read by the      tile budget covers the
+          from ``roi_pop`` to ``roi_valid``             shared constraints, and the     top's flat part of its
+          84 ps where the tile's note                   budgets of ``func30`` are       path (run 036)
+          needs about 130 ps, with no                   derived from the top's flat
+          check to catch it.                            paths (specification, section
+                                                        9.2).
+   DR-48  A power target at 30 cycles         low       The target at 30 cycles a       The power runs of the
+          scaled per cycle (90.2 mW) is not             crossing stays 84.2 mW, since   ``spaced30`` case at 831 ps
+          the same energy a crossing, since             the crossing rate and the work  (run 036)
+          the crossing rate does not                    of a crossing do not change.
+          change, and could never bind.
+   DR-49  Hold at FF was given away: +1.1     medium    The top's repair on the         Sign-off's ``goals`` check,
+          ps on an inner register file's                extracted wires keeps 11 ps,    ``hold_slack_ns`` at least
+          read address in release 1.4,                  the 6 ps by which sign-off      5 ps on each level (run
+          against +5.7 ps in release 1.3.               reads hold harder plus 5 ps.    036)
+   =====  ==================================  ========  ==============================  ===========================

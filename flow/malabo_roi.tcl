@@ -288,10 +288,11 @@ set route(time_limit)         2400
 # ----------------------------------------------------------------------------
 
 # Setup and hold repair on the extracted wires. Hold at FF read 6 ps worse
-# in sign-off than on the flow's own extraction of the same route.
+# in sign-off than on the flow's own extraction of the same route, so the
+# margin is that gap plus the 5 ps that release 1.5 keeps at FF.
 set eco(enabled)              1
 set eco(setup_margin)         10
-set eco(hold_margin)          6
+set eco(hold_margin)          11
 set eco(slew_buffer)          BUFx6f_ASAP7_75t_R
 
 # A leaf of the clock tree whose registers come later than this (ps) after
