@@ -4,14 +4,15 @@
 
 # Included by the Makefile after scripts/checks.mk. The previous release's
 # top is rebuilt as sources from its build commit: the commit's RTL, model,
-# testbench and cases, with its own patches applied as its make eco-source
-# applied them. The testbench then runs once on this base and once on that
-# copy, each time with a monitor that writes every ROI transferred at the
-# port, and the two traces must agree ROI by ROI, edge and word. The
-# previous release's stimulus must equal this base's byte for byte.
+# testbench and cases, with the patches of its eco folder applied where it
+# has one, as its make eco-source applied them. The testbench then runs once
+# on this base and once on that copy, each time with a monitor that writes
+# every ROI transferred at the port, and the two traces must agree ROI by
+# ROI, edge and word. Every stimulus and expected output that the previous
+# release's generator writes must equal this base's byte for byte.
 
-COMPARE_RELEASE    ?= 1.3
-COMPARE_COMMIT     ?= 9c27e7c
+COMPARE_RELEASE    ?= 1.4
+COMPARE_COMMIT     ?= 65018a1
 COMPARE_DIR        := build/release_compare
 COMPARE_SRC        := $(COMPARE_DIR)/src
 COMPARE_RUNS       ?= workload
@@ -21,17 +22,26 @@ $(COMPARE_SRC)/patched: stamps
 	@rm -rf $(COMPARE_SRC) && mkdir -p $(COMPARE_SRC)
 	@git rev-parse --verify -q $(COMPARE_COMMIT)^{commit} > /dev/null \
 		|| { echo "FAIL  commit $(COMPARE_COMMIT) is not in this clone"; exit 1; }
-	@git archive $(COMPARE_COMMIT) rtl model tb tests eco | tar -x -C $(COMPARE_SRC)
-	@for patch in $(COMPARE_SRC)/eco/*.patch; do \
-		test -r $$patch || { echo "FAIL  no patch in $(COMPARE_COMMIT)"; exit 1; }; \
-		patch -p1 -s --no-backup-if-mismatch -d $(COMPARE_SRC) < $$patch \
-			|| { echo "FAIL  $$patch does not apply"; exit 1; }; \
-	done
+	@git archive $(COMPARE_COMMIT) rtl model tb tests | tar -x -C $(COMPARE_SRC)
+	@if git cat-file -e $(COMPARE_COMMIT):eco 2> /dev/null; then \
+		git archive $(COMPARE_COMMIT) eco | tar -x -C $(COMPARE_SRC); \
+		for patch in $(COMPARE_SRC)/eco/*.patch; do \
+			test -r $$patch || { echo "FAIL  no patch in $(COMPARE_COMMIT)"; exit 1; }; \
+			patch -p1 -s --no-backup-if-mismatch -d $(COMPARE_SRC) < $$patch \
+				|| { echo "FAIL  $$patch does not apply"; exit 1; }; \
+		done; \
+	fi
+	@rm -rf $(COMPARE_SRC)/tests/cases && mkdir -p $(COMPARE_SRC)/tests/cases
 	@python3 $(COMPARE_SRC)/model/make_cases.py --out $(COMPARE_SRC)/tests/cases > $(COMPARE_SRC)/cases.log 2>&1 \
 		|| { tail -n 20 $(COMPARE_SRC)/cases.log; exit 1; }
-	@for stim in tests/cases/*.stim.hex; do \
-		cmp -s $$stim $(COMPARE_SRC)/$$stim || { echo "FAIL  stimulus differs: $$stim"; exit 1; }; \
-	done
+	@count=0; \
+		for case in $(COMPARE_SRC)/tests/cases/*.hex; do \
+			name=tests/cases/$$(basename $$case); \
+			cmp -s $$case $$name || { echo "FAIL  $$name differs from release $(COMPARE_RELEASE)'s"; exit 1; }; \
+			count=$$((count + 1)); \
+		done; \
+		test $$count -gt 0 || { echo "FAIL  release $(COMPARE_RELEASE)'s generator wrote no case"; exit 1; }; \
+		echo "compare: $$count case files equal to release $(COMPARE_RELEASE)'s"
 	@touch $@
 
 # the previous release's file list, in this base's order, from its copy
