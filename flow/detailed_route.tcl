@@ -13,14 +13,7 @@ set_propagated_clock [all_clocks]
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# A route that has not closed by the time limit stops with its violations
-# left, which the count below then fails.
-lassign [split $design(signal_layers) -] bottom_layer top_layer
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -droute_time_limit    $route(time_limit) \
-    -output_drc           $report_dir/5_route_drc.rpt \
-    -verbose 1
+source $flow_dir/route_details.tcl
+route_details $report_dir/5_route_drc.rpt
 
 write_db $out_dir/5_2_route.odb

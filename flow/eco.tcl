@@ -3,7 +3,11 @@
 # ============================================================================
 
 source [file join [file dirname [file normalize [info script]]] stage_start.tcl]
+source $flow_dir/route_details.tcl
 read_db $out_dir/5_2_route.odb
+if {[info exists design(late_flavours)]} {
+    open_flavours_for_repair
+}
 read_timing_views
 
 set block [ord::get_db_block]
@@ -137,12 +141,6 @@ global_route -end_incremental -allow_congestion
 global_connect
 check_supplies
 
-lassign [split $design(signal_layers) -] bottom_layer top_layer
-detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer    $top_layer \
-    -droute_time_limit    $route(time_limit) \
-    -output_drc           $report_dir/5_3_eco_drc.rpt \
-    -verbose 1
+route_details $report_dir/5_3_eco_drc.rpt
 
 write_db $out_dir/5_3_eco.odb

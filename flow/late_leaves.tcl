@@ -84,6 +84,13 @@ foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
         dict set late_loads [$parent getName] $loads
     }
     set parent_input [buffer_input [$parent_driver getInst]]
+
+    # A clock gate above the parent would drive the leaf's wire itself, and
+    # gates of one size came 100 ps later so (run 036).
+    set upper_driver [[$parent_input getNet] getFirstOutput]
+    if {$upper_driver eq "NULL" || ![string match clkbuf* [[$upper_driver getInst] getName]]} {
+        continue
+    }
     set step [expr {[iterm_arrival $leaf_input] - [iterm_arrival $parent_input]}]
     set due [expr {$arrival - $step}]
     set moved [expr {$due >= $early_limit}]
@@ -147,13 +154,7 @@ if {[llength $late_moves] > 0} {
     }
     global_connect
     global_route -end_incremental -allow_congestion
-    lassign [split $design(signal_layers) -] bottom_layer top_layer
-    detailed_route \
-        -bottom_routing_layer $bottom_layer \
-        -top_routing_layer    $top_layer \
-        -droute_time_limit    $route(time_limit) \
-        -output_drc           $report_dir/5_3_late_leaves_drc.rpt \
-        -verbose 1
+    route_details $report_dir/5_3_late_leaves_drc.rpt
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     write_spef $out_dir/5_3_eco_input.spef
     foreach corner $corners {

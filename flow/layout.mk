@@ -16,7 +16,8 @@ LAYOUT_VIEW_ENV       = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
 LAYOUT_KIT_LEF        = $(FLOW_HOME)/platforms/asap7/lef
 LAYOUT_CELL_LEFS      = $(LAYOUT_KIT_LEF)/asap7_tech_1x_201209.lef \
                         $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef
+                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -118,7 +119,7 @@ $(LAYOUT_TILE_DIR)/global_route.stamp: layout-stamps
 		$(LAYOUT_TILE_SETTINGS) design cts repair route)
 
 $(LAYOUT_TILE_DIR)/detailed_route.stamp: layout-stamps
-	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/detailed_route.tcl, \
+	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/detailed_route.tcl flow/route_details.tcl, \
 		$(LAYOUT_TILE_SETTINGS) design cts route)
 
 $(LAYOUT_TILE_DIR)/finish.stamp: layout-stamps
@@ -155,7 +156,8 @@ $(LAYOUT_TILE_DIR)/6_final.def $(LAYOUT_TILE_DIR)/6_final.v $(LAYOUT_TILE_DIR)/6
 LAYOUT_STREAM        ?= $(or $(PYTHON_EXE),python3) flow/stream_gds.py
 LAYOUT_KIT_GDS        = $(FLOW_HOME)/platforms/asap7/gds
 LAYOUT_CELL_GDS       = $(LAYOUT_KIT_GDS)/asap7sc7p5t_28_R_220121a.gds \
-                        $(LAYOUT_KIT_GDS)/asap7sc7p5t_28_L_220121a.gds
+                        $(LAYOUT_KIT_GDS)/asap7sc7p5t_28_L_220121a.gds \
+                        $(LAYOUT_KIT_GDS)/asap7sc7p5t_28_SL_220121a.gds
 LAYOUT_TECH           = $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
 $(LAYOUT_TILE_DIR)/6_final.gds: $(LAYOUT_TILE_DIR)/6_final.def flow/stream_gds.py
@@ -278,11 +280,11 @@ $(LAYOUT_TOP_DIR)/global_route.stamp: layout-stamps
 		$(LAYOUT_TOP_SETTINGS) design cts repair route)
 
 $(LAYOUT_TOP_DIR)/detailed_route.stamp: layout-stamps
-	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/detailed_route.tcl, \
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/detailed_route.tcl flow/route_details.tcl, \
 		$(LAYOUT_TOP_SETTINGS) design cts route)
 
 $(LAYOUT_TOP_DIR)/eco.stamp: layout-stamps
-	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/eco.tcl flow/late_leaves.tcl, \
+	$(call layout_stamp,$@,$(LAYOUT_TOP_ROUTE_COMMON) flow/eco.tcl flow/late_leaves.tcl flow/route_details.tcl, \
 		$(LAYOUT_TOP_SETTINGS) design cts repair route eco)
 
 $(LAYOUT_TOP_DIR)/finish.stamp: layout-stamps
@@ -371,7 +373,7 @@ layout-check-top: $(LAYOUT_TOP_DIR)/$(LAYOUT_CHECK_STAGE).def scripts/check_floo
 # routed database. Writing the constraints also leaves each port's slack
 # (.slack) for the check of the views.
 LAYOUT_VIEW_CORNERS  := ss tt ff
-LAYOUT_VIEW_MODES    := func shift
+LAYOUT_VIEW_MODES    := func shift func30
 LAYOUT_VIEW_THREADS  ?= 4
 
 layout_upper          = $(shell echo $(1) | tr a-z A-Z)
@@ -400,12 +402,20 @@ $(LAYOUT_TILE_DIR)/roi_tile_%.sdc $(LAYOUT_TILE_DIR)/roi_tile_%.slack: $(LAYOUT_
 # from the mode's constraints without the port drivers.
 LAYOUT_VIEW_OTHER_MODES := $(filter-out func,$(LAYOUT_VIEW_MODES))
 
-$(LAYOUT_TILE_DIR)/roi_tile_shift_%.lib: $(LAYOUT_TILE_DIR)/6_final.odb $(LAYOUT_TILE_DIR)/6_final.spef \
-		flow/view_liberty.tcl $(LAYOUT_COMMON) \
-		$(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc
-	$(call layout_run,flow/view_liberty.tcl,$(LAYOUT_TILE_DIR),8_lib_shift_$*,$(LAYOUT_TILE_ENV) \
-		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_upper,$*) LAYOUT_MODE=shift \
-		LAYOUT_MODE_SDC=$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc LAYOUT_VIEW_LIB=$@)
+# the view constraints of a level's mode: level, folder, mode
+layout_view_sdc = $(2)/view_sdc/$(notdir $(call mode_sdc,$(1),$(3)))
+
+LAYOUT_TILE_MODE_LIBS := $(foreach mode,$(LAYOUT_VIEW_OTHER_MODES),$(foreach corner,$(LAYOUT_VIEW_CORNERS), \
+                         $(LAYOUT_TILE_DIR)/roi_tile_$(mode)_$(corner).lib))
+
+$(LAYOUT_TILE_MODE_LIBS): $(LAYOUT_TILE_DIR)/roi_tile_%.lib: $(LAYOUT_TILE_DIR)/6_final.odb \
+		$(LAYOUT_TILE_DIR)/6_final.spef flow/view_liberty.tcl $(LAYOUT_COMMON) $(LAYOUT_TILE_DIR)/view_sdc/roi_tile.sdc \
+		$(LAYOUT_TILE_DIR)/view_sdc/roi_tile_func.sdc $(LAYOUT_TILE_DIR)/view_sdc/roi_tile_shift.sdc
+	$(call layout_run,flow/view_liberty.tcl,$(LAYOUT_TILE_DIR),8_lib_$*,$(LAYOUT_TILE_ENV) \
+		$(call mode_vars,roi_tile,$(call layout_view_mode,$*)) LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) \
+		LAYOUT_CORNER=$(call layout_view_corner,$*) LAYOUT_MODE=$(call layout_view_mode,$*) \
+		LAYOUT_MODE_SDC=$(call layout_view_sdc,roi_tile,$(LAYOUT_TILE_DIR),$(call layout_view_mode,$*)) \
+		LAYOUT_VIEW_LIB=$@)
 
 LAYOUT_TOP_LOADED := $(LAYOUT_TOP_DIR)/loaded
 
@@ -417,6 +427,7 @@ LAYOUT_TOP_LOADED := $(LAYOUT_TOP_DIR)/loaded
 LAYOUT_VIEWER        ?= openroad -no_splash
 LAYOUT_PICTURE_LEFS   = $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
                         $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+                        $(LAYOUT_KIT_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
                         $(LAYOUT_KIT_LEF)/fakeregfile_128x64.lef \
                         $(LAYOUT_KIT_LEF)/fakeregfile_32x46.lef \
                         $(abspath $(LAYOUT_TILE_DIR))/roi_tile.lef
@@ -487,11 +498,13 @@ $(1)/malabo_roi_%.sdc $(1)/malabo_roi_%.slack: $(1)/6_final.odb $(1)/6_final.spe
 		LAYOUT_MODE_SDC=$$(call mode_sdc,malabo_roi,$$(call layout_view_mode,$$*)) \
 		LAYOUT_VIEW_SDC=$(1)/malabo_roi_$$*.sdc LAYOUT_VIEW_SLACK=$(1)/malabo_roi_$$*.slack)
 
-$(1)/malabo_roi_shift_%.lumped.lib: $(1)/6_final.odb $(1)/6_final.spef flow/view_liberty.tcl \
-		$$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc $(1)/view_sdc/malabo_roi_shift.sdc
-	$$(call layout_run,flow/view_liberty.tcl,$(1),8_lib_shift_$$*,$(2) \
-		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_upper,$$*) LAYOUT_MODE=shift \
-		LAYOUT_MODE_SDC=$(1)/view_sdc/malabo_roi_shift.sdc LAYOUT_VIEW_LIB=$$@)
+$(1)/malabo_roi_%.lumped.lib: $(1)/6_final.odb $(1)/6_final.spef flow/view_liberty.tcl \
+		$$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) $(1)/view_sdc/malabo_roi.sdc $(1)/view_sdc/malabo_roi_func.sdc \
+		$(1)/view_sdc/malabo_roi_shift.sdc
+	$$(call layout_run,flow/view_liberty.tcl,$(1),8_lib_$$*,$(2) \
+		$$(call mode_vars,malabo_roi,$$(call layout_view_mode,$$*)) LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) \
+		LAYOUT_CORNER=$$(call layout_view_corner,$$*) LAYOUT_MODE=$$(call layout_view_mode,$$*) \
+		LAYOUT_MODE_SDC=$$(call layout_view_sdc,malabo_roi,$(1),$$(call layout_view_mode,$$*)) LAYOUT_VIEW_LIB=$$@)
 
 $(1)/malabo_roi_%.drive: $(1)/6_final.odb $(1)/6_final.spef flow/view_drive.tcl $$(LAYOUT_COMMON) \
 		$$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc
@@ -499,13 +512,14 @@ $(1)/malabo_roi_%.drive: $(1)/6_final.odb $(1)/6_final.spef flow/view_drive.tcl 
 		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_upper,$$*) \
 		LAYOUT_DRIVER_SDC=constraints/malabo_roi.sdc LAYOUT_VIEW_DRIVE=$$@)
 
-$(1)/loaded/malabo_roi_%.lib $(1)/loaded/malabo_roi_shift_%.lib: $(1)/malabo_roi_%.lib \
-		$(1)/malabo_roi_shift_%.lumped.lib $(1)/malabo_roi_%.drive flow/view_pin_load.tcl
+$(1)/loaded/malabo_roi_%.lib $$(foreach mode,$$(LAYOUT_VIEW_OTHER_MODES),$(1)/loaded/malabo_roi_$$(mode)_%.lib): \
+		$(1)/malabo_roi_%.lib $$(foreach mode,$$(LAYOUT_VIEW_OTHER_MODES),$(1)/malabo_roi_$$(mode)_%.lumped.lib) \
+		$(1)/malabo_roi_%.drive flow/view_pin_load.tcl
 	@mkdir -p $(1)/loaded
 	$$(call layout_run,flow/view_pin_load.tcl,$(1),8_pin_load_$$*,$(2) \
 		LAYOUT_CORNER=$$(call layout_upper,$$*) LAYOUT_VIEW_DRIVE=$(1)/malabo_roi_$$*.drive \
-		LAYOUT_VIEW_LUMPED="$(1)/malabo_roi_$$*.lib $(1)/malabo_roi_shift_$$*.lumped.lib" \
-		LAYOUT_VIEW_LIBS="$(1)/loaded/malabo_roi_$$*.lib $(1)/loaded/malabo_roi_shift_$$*.lib" \
+		LAYOUT_VIEW_LUMPED="$(1)/malabo_roi_$$*.lib $$(foreach mode,$$(LAYOUT_VIEW_OTHER_MODES),$(1)/malabo_roi_$$(mode)_$$*.lumped.lib)" \
+		LAYOUT_VIEW_LIBS="$(1)/loaded/malabo_roi_$$*.lib $$(foreach mode,$$(LAYOUT_VIEW_OTHER_MODES),$(1)/loaded/malabo_roi_$$(mode)_$$*.lib)" \
 		LAYOUT_VIEW_PROBE=$(1)/loaded)
 endef
 

@@ -45,6 +45,44 @@ proc block_view {file corner} {
     return $view
 }
 
+# Flavours that only the repair on the extracted wires takes. They are
+# open once that stage has opened them, and in every session whose design
+# already holds such a cell.
+proc open_late_flavours {} {
+    global design
+    if {![info exists design(late_flavours)]} {
+        return {}
+    }
+    if {[info exists design(late_flavours_open)] && $design(late_flavours_open)} {
+        return $design(late_flavours)
+    }
+    set found {}
+    set chip [[ord::get_db] getChip]
+    set block [expr {$chip eq "NULL" ? "NULL" : [$chip getBlock]}]
+    if {$block ne "NULL"} {
+        foreach flavour $design(late_flavours) {
+            foreach inst [$block getInsts] {
+                if {[string match *_ASAP7_75t_$flavour [[$inst getMaster] getName]]} {
+                    lappend found $flavour
+                    break
+                }
+            }
+        }
+    }
+    return $found
+}
+
+# The cell views of the late flavours, read into a loaded design
+proc open_flavours_for_repair {} {
+    global design lef_dir
+    foreach flavour $design(late_flavours) {
+        if {[[ord::get_db] findLib asap7sc7p5t_28_${flavour}_1x_220121a] eq "NULL"} {
+            read_lef -library $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+        }
+    }
+    set design(late_flavours_open) 1
+}
+
 proc read_timing_views {} {
     global design library_dir platform corners
 
@@ -56,10 +94,10 @@ proc read_timing_views {} {
         set scene [expr {$several ? [list -corner $corner] : {}}]
 
         # Sequential cells first, so that their library sets the units
-        foreach flavour $design(register_flavours) {
+        foreach flavour [concat $design(register_flavours) [open_late_flavours]] {
             read_liberty {*}$scene $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
         }
-        foreach flavour $design(flavours) {
+        foreach flavour [concat $design(flavours) [open_late_flavours]] {
             read_liberty {*}$scene $library_dir/asap7sc7p5t_AO_${flavour}VT_${corner}_nldm_211120.lib.gz
             read_liberty {*}$scene $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz
             read_liberty {*}$scene $library_dir/asap7sc7p5t_OA_${flavour}VT_${corner}_nldm_211120.lib.gz

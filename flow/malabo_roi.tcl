@@ -16,6 +16,12 @@ set design(threads)           8
 set design(signal_layers)     M2-M7
 set design(clock_layers)      M4-M7
 
+# SLVT cells are left to the repair on the extracted wires, which takes them
+# where a path needs them: the hit ports' tag logic missed func30 by up to
+# 39 ps in L cells (run 036). Read earlier, their views moved the placement
+# and made the clock tree 30 ps later.
+set design(late_flavours)     {SL}
+
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
@@ -80,8 +86,16 @@ set pins(west_layer)          M6
 set pins(south_layer)         M5
 set pins(east_layer)          M4
 set pins(depth)               0.240
-set pins(outer_hits)          {ohit_valid ohit_ready ohit_data*}
-set pins(inner_hits)          {ihit_valid ihit_ready ihit_data*}
+# Each stream's header bits (255:240) lie beside its valid and ready pins,
+# since the ready and capture logic reads them with the valid. Spread over
+# the stream's range with the hits, the tag bits were 170 um from the valid
+# pin, and their paths missed func30 by 11 to 44 ps (run 036).
+set header_bits {}
+for {set bit 255} {$bit >= 240} {incr bit -1} {
+    lappend header_bits $bit
+}
+set pins(outer_hits)          [concat ohit_valid ohit_ready [lmap bit $header_bits {string cat ohit_data\[ $bit \]}] ohit_data*]
+set pins(inner_hits)          [concat ihit_valid ihit_ready [lmap bit $header_bits {string cat ihit_data\[ $bit \]}] ihit_data*]
 set pins(south)               {
     clk
     rst_n xing_strobe orbit_rst
@@ -247,7 +261,7 @@ set cts(early_registers)      {^(inner|outer)_intake\.held_data\\?\[}
 set cts(early_gate)           ICGx3_ASAP7_75t_L
 set cts(early_span)           20
 set cts(early_buffer)         BUFx4_ASAP7_75t_L
-set cts(early_advance)        36
+set cts(early_advance)        30
 set cts(tap_levels)           12
 
 # ----------------------------------------------------------------------------
@@ -276,7 +290,7 @@ set route(layer_adjustment)   0.25
 # and the timing repair alone serve.
 set route(repair_design)      0
 set route(fillers)            {}
-foreach flavour $design(flavours) {
+foreach flavour [concat $design(flavours) $design(late_flavours)] {
     foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
         lappend route(fillers) ${filler}_ASAP7_75t_$flavour
     }

@@ -33,10 +33,11 @@ if {[info commands read_lef] ne ""} {
 }
 
 # Both register flavours, as the routed netlists hold them
-foreach flavour $cts(register_flavours) {
+set late_flavours [expr {[info exists design(late_flavours)] ? $design(late_flavours) : {}}]
+foreach flavour [concat $cts(register_flavours) $late_flavours] {
     read_liberty $library_dir/asap7sc7p5t_SEQ_${flavour}VT_${corner}_nldm_220123.lib
 }
-foreach flavour $design(flavours) {
+foreach flavour [concat $design(flavours) $late_flavours] {
     read_liberty $library_dir/asap7sc7p5t_AO_${flavour}VT_${corner}_nldm_211120.lib.gz
     read_liberty $library_dir/asap7sc7p5t_INVBUF_${flavour}VT_${corner}_nldm_220122.lib.gz
     read_liberty $library_dir/asap7sc7p5t_OA_${flavour}VT_${corner}_nldm_211120.lib.gz
