@@ -183,6 +183,13 @@ signoff: synth-tile synth-top route-tile gds-tile views-tile route-top gds-top v
 		$(MAKE) --no-print-directory release-compare || status=1; \
 		test $$status -eq 0
 
+# Power and drop of both levels at 30 cycles a crossing, on the spaced30
+# case at 831 ps, after make signoff has built both levels
+.PHONY: power30
+power30:
+	$(SIGNOFF) run signoff/roi_tile_power30.toml --only power,ir --out $(SIGNOFF_DIR)/roi_tile_power30
+	$(SIGNOFF) run signoff/malabo_roi_power30.toml --only power,ir --out $(SIGNOFF_DIR)/malabo_roi_power30
+
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
@@ -238,7 +245,7 @@ pin-table: $(VIEWS_DIR)/malabo_roi/malabo_roi.lef scripts/pin_table.py
 # ----------------------------------------------------------------------------
 
 # Each step runs even when an earlier one failed, and its time is printed.
-CI_STEPS := bench synth-tile synth-top place-tile check-floorplan eq early
+CI_STEPS := bench bench-limits synth-tile synth-top place-tile check-floorplan eq early
 
 .PHONY: ci
 ci:
