@@ -22,6 +22,11 @@ def unit_of(pin, tile_pattern):
     return head
 
 
+def bus(name):
+    """A port's bus, so that its bits fall into one class."""
+    return re.sub(r"\[\d+\]$", "[*]", name)
+
+
 def parse(path):
     paths = []
     current = None
@@ -86,8 +91,8 @@ def main():
 
     classes = defaultdict(list)
     for path in paths:
-        start = "port " + path["start"] if path["start_port"] else unit_of(path["start"], arguments.tile)
-        end = "port " + path["end"] if path["end_port"] else unit_of(path["end"], arguments.tile)
+        start = "port " + bus(path["start"]) if path["start_port"] else unit_of(path["start"], arguments.tile)
+        end = "port " + bus(path["end"]) if path["end_port"] else unit_of(path["end"], arguments.tile)
         classes[(start, end)].append(path)
 
     print(f"{arguments.title}{len(paths)} endpoints below the margin, {len(classes)} classes")
