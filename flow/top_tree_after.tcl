@@ -293,13 +293,16 @@ foreach entry $early_gates {
     [$iterm getInst] swapMaster [[ord::get_db] findMaster $cts(early_gate)]
 }
 
-# A gate whose registers lie far apart drives them through a buffer at
-# their centre, which keeps their clock slew within the limit. The header
-# registers of a beat are placed beside the logic that reads them, up to
-# 60 um from the others of their gate.
+# A gate whose registers lie far apart, or far from the gate, drives them
+# through a buffer at their centre, which keeps their clock slew within the
+# limit. The header registers of a beat are placed beside the logic that
+# reads them, up to 60 um from the others of their gate, and with the header
+# pins beside the valid pin a gate stood 90 um from its six header registers
+# (run 036).
 set spread 0
 foreach entry $early_gates {
     set gated [[[lindex $entry 0] getInst] findITerm $cts(gate_output_pin)]
+    lassign [$gated getAvgXY] found gate_x gate_y
     set loads {}
     set xs {}
     set ys {}
@@ -312,8 +315,10 @@ foreach entry $early_gates {
         lappend ys [expr {$pin_y / 1000.0}]
         lappend loads [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
     }
-    set span [expr {max([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs],
-                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set span_xs [concat $xs [expr {$gate_x / 1000.0}]]
+    set span_ys [concat $ys [expr {$gate_y / 1000.0}]]
+    set span [expr {max([tcl::mathfunc::max {*}$span_xs] - [tcl::mathfunc::min {*}$span_xs],
+                        [tcl::mathfunc::max {*}$span_ys] - [tcl::mathfunc::min {*}$span_ys])}]
     if {$span <= $cts(early_span)} {
         continue
     }
