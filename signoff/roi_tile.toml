@@ -20,7 +20,7 @@ gds   = "build/roi_tile/layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/roi_tile_func.sdc"]
-vars = { PERIOD_PS = "891", BROADCAST_PS = "540", BIN_ID_PS = "100", STALL_PS = "435", LOAD_PS = "530", ROI_DATA_PS = "530", ROI_POP_PS = "415", ROI_FLAGS_PS = "600", FULL_PS = "565", IDLE_PS = "605", CONTROL_PS = "420", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
+vars = { PERIOD_PS = "891", BROADCAST_PS = "550", BIN_ID_PS = "100", STALL_PS = "480", LOAD_PS = "560", ROI_DATA_PS = "530", ROI_POP_PS = "420", ROI_FLAGS_PS = "690", FULL_PS = "565", IDLE_PS = "605", CONTROL_PS = "430", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
 
 [[mode]]
 name = "shift"
@@ -30,7 +30,7 @@ sdc  = ["constraints/roi_tile_shift.sdc"]
 [[mode]]
 name = "func30"
 sdc  = ["constraints/roi_tile_func.sdc"]
-vars = { PERIOD_PS = "831", BROADCAST_PS = "510", BIN_ID_PS = "100", STALL_PS = "405", LOAD_PS = "500", ROI_DATA_PS = "500", ROI_POP_PS = "385", ROI_FLAGS_PS = "570", FULL_PS = "535", IDLE_PS = "575", CONTROL_PS = "390", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
+vars = { PERIOD_PS = "831", BROADCAST_PS = "520", BIN_ID_PS = "100", STALL_PS = "450", LOAD_PS = "530", ROI_DATA_PS = "500", ROI_POP_PS = "390", ROI_FLAGS_PS = "660", FULL_PS = "535", IDLE_PS = "575", CONTROL_PS = "400", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
 
 [[timing.clock]]
 name           = ["clk"]
@@ -56,15 +56,17 @@ model = ["rtl/macros/fakeregfile_32x46.sv"]
 # ----------------------------------------------------------------------------
 #
 # Budgets count in ps from the mean clock arrival at the tile's registers.
-# Each is the top's part of its path in the flat timing of both levels plus
-# half of the flat slack, in func30, and 30 ps more in func, whose period is
-# 60 ps longer (Malabo-ROI specification, section 9.2). bin_id is tied
-# beside each tile, and the scan ports are held in both modes.
+# Each is the top's part of its path in the flat timing of both levels,
+# the largest over the builds of the closure, with margin, and leaves the
+# tile at least 25 ps of its own part in func30. func's budgets are 30 ps
+# larger, half of the 60 ps that its period adds (Malabo-ROI specification,
+# section 9.2). bin_id is tied beside each tile, and the scan ports are held
+# in both modes.
 
 [[timing.port]]
 name     = ["bc_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.540]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name     = ["bin_id"]
@@ -74,12 +76,12 @@ input_ns = [0.0, 0.100]
 [[timing.port]]
 name     = ["stall"]
 modes    = ["func"]
-input_ns = [0.0, 0.435]
+input_ns = [0.0, 0.480]
 
 [[timing.port]]
 name     = ["ld_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.530]
+input_ns = [0.0, 0.560]
 
 [[timing.port]]
 name      = ["roi_data"]
@@ -89,12 +91,12 @@ output_ns = [0.0, 0.530]
 [[timing.port]]
 name     = ["roi_pop"]
 modes    = ["func"]
-input_ns = [0.0, 0.415]
+input_ns = [0.0, 0.420]
 
 [[timing.port]]
 name      = ["roi_valid", "roi_next"]
 modes     = ["func"]
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.690]
 
 [[timing.port]]
 name      = ["full"]
@@ -109,7 +111,7 @@ output_ns = [0.0, 0.605]
 [[timing.port]]
 name     = ["rst_n", "scan_en", "test_mode"]
 modes    = ["func"]
-input_ns = [0.0, 0.420]
+input_ns = [0.0, 0.430]
 
 [[timing.port]]
 name     = ["scan_in"]
@@ -125,7 +127,7 @@ output_ns = [0.0, 0.515]
 [[timing.port]]
 name     = ["bc_*"]
 modes    = ["func30"]
-input_ns = [0.0, 0.510]
+input_ns = [0.0, 0.520]
 
 [[timing.port]]
 name     = ["bin_id"]
@@ -135,12 +137,12 @@ input_ns = [0.0, 0.100]
 [[timing.port]]
 name     = ["stall"]
 modes    = ["func30"]
-input_ns = [0.0, 0.405]
+input_ns = [0.0, 0.450]
 
 [[timing.port]]
 name     = ["ld_*"]
 modes    = ["func30"]
-input_ns = [0.0, 0.500]
+input_ns = [0.0, 0.530]
 
 [[timing.port]]
 name      = ["roi_data"]
@@ -150,12 +152,12 @@ output_ns = [0.0, 0.500]
 [[timing.port]]
 name     = ["roi_pop"]
 modes    = ["func30"]
-input_ns = [0.0, 0.385]
+input_ns = [0.0, 0.390]
 
 [[timing.port]]
 name      = ["roi_valid", "roi_next"]
 modes     = ["func30"]
-output_ns = [0.0, 0.570]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name      = ["full"]
@@ -170,7 +172,7 @@ output_ns = [0.0, 0.575]
 [[timing.port]]
 name     = ["rst_n", "scan_en", "test_mode"]
 modes    = ["func30"]
-input_ns = [0.0, 0.390]
+input_ns = [0.0, 0.400]
 
 [[timing.port]]
 name     = ["scan_in"]
