@@ -20,7 +20,7 @@ gds   = "build/roi_tile/layout/6_final.gds"
 [[mode]]
 name = "func"
 sdc  = ["constraints/roi_tile_func.sdc"]
-vars = { PERIOD_PS = "891", BROADCAST_PS = "550", BIN_ID_PS = "100", STALL_PS = "480", LOAD_PS = "560", ROI_DATA_PS = "530", ROI_POP_PS = "420", ROI_FLAGS_PS = "690", FULL_PS = "565", IDLE_PS = "605", CONTROL_PS = "430", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
+vars = { PERIOD_PS = "891", BROADCAST_PS = "550", BIN_ID_PS = "100", STALL_PS = "480", LOAD_PS = "535", ROI_DATA_PS = "530", ROI_POP_PS = "420", ROI_FLAGS_PS = "690", FULL_PS = "565", IDLE_PS = "605", CONTROL_PS = "430", SCAN_IN_PS = "495", SCAN_OUT_PS = "515" }
 
 [[mode]]
 name = "shift"
@@ -30,7 +30,7 @@ sdc  = ["constraints/roi_tile_shift.sdc"]
 [[mode]]
 name = "func30"
 sdc  = ["constraints/roi_tile_func.sdc"]
-vars = { PERIOD_PS = "831", BROADCAST_PS = "520", BIN_ID_PS = "100", STALL_PS = "450", LOAD_PS = "530", ROI_DATA_PS = "500", ROI_POP_PS = "390", ROI_FLAGS_PS = "660", FULL_PS = "535", IDLE_PS = "575", CONTROL_PS = "400", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
+vars = { PERIOD_PS = "831", BROADCAST_PS = "520", BIN_ID_PS = "100", STALL_PS = "450", LOAD_PS = "505", ROI_DATA_PS = "500", ROI_POP_PS = "390", ROI_FLAGS_PS = "660", FULL_PS = "535", IDLE_PS = "575", CONTROL_PS = "400", SCAN_IN_PS = "465", SCAN_OUT_PS = "485" }
 
 [[timing.clock]]
 name           = ["clk"]
@@ -81,7 +81,7 @@ input_ns = [0.0, 0.480]
 [[timing.port]]
 name     = ["ld_*"]
 modes    = ["func"]
-input_ns = [0.0, 0.560]
+input_ns = [0.0, 0.535]
 
 [[timing.port]]
 name      = ["roi_data"]
@@ -142,7 +142,7 @@ input_ns = [0.0, 0.450]
 [[timing.port]]
 name     = ["ld_*"]
 modes    = ["func30"]
-input_ns = [0.0, 0.530]
+input_ns = [0.0, 0.505]
 
 [[timing.port]]
 name      = ["roi_data"]
