@@ -386,7 +386,7 @@ $(LAYOUT_TILE_DIR)/roi_tile_%.spef: $(LAYOUT_TILE_DIR)/6_final.odb flow/view_spe
 
 $(LAYOUT_TILE_DIR)/roi_tile_%.sdc $(LAYOUT_TILE_DIR)/roi_tile_%.slack: $(LAYOUT_TILE_DIR)/6_final.odb \
 		$(LAYOUT_TILE_DIR)/6_final.spef flow/view_sdc.tcl scripts/views_stock.tcl $(LAYOUT_COMMON) constraints/roi_tile.sdc \
-		$(addprefix constraints/roi_tile_,$(addsuffix .sdc,$(LAYOUT_VIEW_MODES)))
+		constraints/roi_tile_func.sdc constraints/roi_tile_shift.sdc
 	$(call layout_run,flow/view_sdc.tcl,$(LAYOUT_TILE_DIR),8_sdc_$*,$(LAYOUT_TILE_ENV) \
 		LAYOUT_THREADS=$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$(call layout_view_corner,$*) \
 		$(call mode_vars,roi_tile,$(call layout_view_mode,$*)) \
@@ -491,7 +491,7 @@ $(1)/malabo_roi_%.spef: $(1)/6_final.odb flow/view_spef.tcl $$(LAYOUT_COMMON)
 
 $(1)/malabo_roi_%.sdc $(1)/malabo_roi_%.slack: $(1)/6_final.odb $(1)/6_final.spef flow/view_sdc.tcl \
 		scripts/views_stock.tcl $$(LAYOUT_COMMON) $$(LAYOUT_TOP_VIEWS) constraints/malabo_roi.sdc \
-		$$(addprefix constraints/malabo_roi_,$$(addsuffix .sdc,$$(LAYOUT_VIEW_MODES)))
+		constraints/malabo_roi_func.sdc constraints/malabo_roi_shift.sdc
 	$$(call layout_run,flow/view_sdc.tcl,$(1),8_sdc_$$*,$(2) \
 		LAYOUT_THREADS=$$(LAYOUT_VIEW_THREADS) LAYOUT_CORNER=$$(call layout_view_corner,$$*) \
 		$$(call mode_vars,malabo_roi,$$(call layout_view_mode,$$*)) \
