@@ -1185,29 +1185,31 @@ register with the top. In each functional mode the path has the period less
 16 tiles, its slack, and the time at which it crosses the tile's edge after
 the mean clock arrival at that tile's registers. That time is the top's
 part of an input. An output's top part is what the path leaves after it
-leaves the tile. The budget is the top's part plus half of the flat slack,
-rounded to 5 ps, so each level keeps half. In ``func`` each budget is 30 ps
-larger, half of the 60 ps that the longer period adds. ``bin_id`` is tied
-beside each tile and keeps 100 ps, and the scan ports, which both modes
-hold, keep 465 and 485 ps in ``func30``. The derivation on the routed
-levels of run 036 is listed below, and the flat timing check fails if a
-budget falls below the top's part in either mode.
+leaves the tile. The top's part moved by up to 96 ps between builds of the
+closure, as the top's clock tree changed, so each budget is the largest top
+part of those builds with some margin, and leaves the tile at least 25 ps
+of its own part. In ``func`` each budget is 30 ps larger, half of the 60
+ps that the longer period adds. ``bin_id`` is tied beside each tile and
+keeps 100 ps, and the scan ports, which both modes hold, keep 465 and 485
+ps in ``func30``. The flat timing check fails where a budget falls below
+the top's part in either mode. The budgets and the parts of run 036 are
+listed below.
 
-.. table:: Tile port budgets in func30 (run 036)
+.. table:: Tile port budgets, in ps, and the flat paths in func30 (run 036)
 
    ===============================  =====  ======  ======  ======  ======  ======
    Ports                            Dir    Top     Tile    Slack   func30  func
    ===============================  =====  ======  ======  ======  ======  ======
-   ``bc_*``                         in     435.6   221.1   147.3   510     540
-   ``stall``                        in     326.9   319.2   157.9   405     435
-   ``ld_*``                         in     429.0   228.9   146.1   500     530
-   ``roi_pop``                      in     308.8   344.0   151.2   385     415
-   ``rst_n``, ``scan_en``,          in     296.9   319.0   188.1   390     420
+   ``bc_*``                         in      504.1   199.6   100.3  520     550
+   ``stall``                        in      321.5   351.4   131.1  450     480
+   ``ld_*``                         in      370.8   287.7   145.5  505     535
+   ``roi_pop``                      in      287.1   377.6   139.3  390     420
+   ``rst_n``, ``scan_en``,          in      340.4   340.7   122.9  400     430
    ``test_mode``
-   ``roi_data``                     out    394.2   202.2   207.6   500     530
-   ``roi_valid``, ``roi_next``      out    507.4   173.2   123.4   570     600
-   ``full``                         out    428.2   163.8   212.0   535     565
-   ``idle``                         out    452.9   108.1   243.0   575     605
+   ``roi_data``                     out     380.5   209.9   213.6  500     530
+   ``roi_valid``, ``roi_next``      out     613.5   105.3    85.2  660     690
+   ``full``                         out     432.8   176.0   195.2  535     565
+   ``idle``                         out     449.8   140.2   214.0  575     605
    ===============================  =====  ======  ======  ======  ======  ======
 
 9.3 Other targets
