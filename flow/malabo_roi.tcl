@@ -260,8 +260,11 @@ set cts(memory_advance)       {*.read_gate.* 0 *.write_gate.* 60}
 set cts(early_registers)      {^(inner|outer)_intake\.held_data\\?\[}
 set cts(early_gate)           ICGx3_ASAP7_75t_L
 set cts(early_span)           20
-set cts(early_buffer)         BUFx4_ASAP7_75t_L
-set cts(early_advance)        30
+
+# A BUFx4 gave 79 ps of clock slew at TT to a group of six registers spread
+# over 106 um, over the limit of 60 ps (run 036).
+set cts(early_buffer)         BUFx12f_ASAP7_75t_L
+set cts(early_advance)        26
 set cts(tap_levels)           12
 
 # ----------------------------------------------------------------------------
