@@ -564,8 +564,8 @@ below, with the build that covers it.
 
 The plan of the 831 ps grade was reviewed before any change, and four faults
 were found in it. Each is listed below with its fix and the check or run
-that covers it, together with the two findings of the review of release
-1.4.
+that covers it, together with the two findings on release 1.4 (DR-49 and
+DR-50).
 
 .. table:: Findings on the release 1.5 plan
 
@@ -603,4 +603,15 @@ that covers it, together with the two findings of the review of release
           ps on an inner register file's                extracted wires keeps 11 ps,    ``hold_slack_ns`` at least
           read address in release 1.4,                  the 6 ps by which sign-off      5 ps on each level (run
           against +5.7 ps in release 1.3.               reads hold harder plus 5 ps.    036)
+   DR-50  The tree stage put the west         medium    Cause found: the estimate       Not covered. Three trial
+          edge's leaves 16 to 28 ps                     ignores the clock wire model    builds with the extracted
+          earlier than sign-off, and the                and prices trunks by the        values in the estimate
+          late-leaf step mends the result               layers' own values, and the     (run 036, section 3) put
+          after routing with a repeat of                router leads the west block's   the estimate within 6 ps
+          the detailed-route call.                      north-south trunks round the    of the routed tree but
+                                                        register files' M7 straps       moved the tree and the
+                                                        (1.12 times the length, 1.20    intake, and missed the
+                                                        times the capacitance). The     port skew, flat skew or
+                                                        detailed-route call is one      tile budgets. The
+                                                        procedure of three stages.      late-leaf step stays.
    =====  ==================================  ========  ==============================  ===========================
