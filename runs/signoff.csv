@@ -9,18 +9,18 @@ malabo_roi,bench_rois,690
 malabo_roi,bench_stall_edges,241
 malabo_roi,bench_stalls,198
 malabo_roi,bench_tile_burst_cycles_per_crossing,28
-malabo_roi,cell_area_um2,6259.85
+malabo_roi,cell_area_um2,6443.6
 malabo_roi,core_area_um2,136855
 malabo_roi,die_area_um2,138479
 malabo_roi,excepted_endpoints,0
 malabo_roi,exceptions,4
-malabo_roi,hold_slack_ns,0.001139
+malabo_roi,hold_slack_ns,0.007391
 malabo_roi,period_ns,0.891
-malabo_roi,power_mw,78.2892
-malabo_roi,setup_slack_ns,0.032454
-malabo_roi,synth_cells,22794
-malabo_roi,timed_endpoints,49026
-malabo_roi,wire_length_um,1.16136e+06
+malabo_roi,power_mw,78.8256
+malabo_roi,setup_slack_ns,0.012888
+malabo_roi,synth_cells,22777
+malabo_roi,timed_endpoints,73548
+malabo_roi,wire_length_um,1.16983e+06
 roi_tile,bench_burst_cycles_per_crossing,27.12
 roi_tile,bench_crossings,27
 roi_tile,bench_cycles_per_crossing,28
@@ -31,15 +31,15 @@ roi_tile,bench_rois,690
 roi_tile,bench_stall_edges,241
 roi_tile,bench_stalls,198
 roi_tile,bench_tile_burst_cycles_per_crossing,28
-roi_tile,cell_area_um2,3887.44
+roi_tile,cell_area_um2,3934.12
 roi_tile,core_area_um2,6086.51
 roi_tile,die_area_um2,6435.73
 roi_tile,excepted_endpoints,0
 roi_tile,exceptions,4
-roi_tile,hold_slack_ns,0.009851
+roi_tile,hold_slack_ns,0.009407
 roi_tile,period_ns,0.891
-roi_tile,power_mw,1.58543
-roi_tile,setup_slack_ns,0.036752
-roi_tile,synth_cells,16177
-roi_tile,timed_endpoints,25282
-roi_tile,wire_length_um,119800
+roi_tile,power_mw,1.58947
+roi_tile,setup_slack_ns,0.022418
+roi_tile,synth_cells,16408
+roi_tile,timed_endpoints,37932
+roi_tile,wire_length_um,116745
