@@ -83,3 +83,8 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 034,malabo_roi,flat timing of both levels,final netlists of run 034,28.4,,6.1,,,,,,034_release.rst
 035,roi_tile,sign-off of a clean clone,RTL at dcc22e7,36.8,0.0,9.9,,0,3887.4,21512,58.5,035_release.rst
 035,malabo_roi,sign-off of a clean clone,RTL at dcc22e7,32.5,0.0,1.1,,0,6259.9,36774,50.6,035_release.rst
+036,roi_tile,release 1.4 timed in func30,RTL at dcc22e7,-23.2,-213.1,,,,,,,036_release.rst
+036,malabo_roi,release 1.4 timed in func30,RTL at dcc22e7,-27.5,-44.1,,,,,,,036_release.rst
+036,roi_tile,sign-off of a clean clone,RTL at 39e0fd3,22.4,0.0,9.4,,0,3934.1,21954,58.8,036_release.rst
+036,malabo_roi,sign-off of a clean clone,RTL at 39e0fd3,12.9,0.0,7.4,,0,6443.6,37295,50.7,036_release.rst
+036,malabo_roi,flat timing of both levels in func30,final netlists of run 036,15.7,,10.1,,,,,,036_release.rst
