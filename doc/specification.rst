@@ -219,6 +219,17 @@ mean: that margin of the port skew is what the buffers buy. The latest
 register over both levels is a gated ``inner_pack`` stage, whose leaf is
 not moved, at 560.3 ps against the earliest tile register at 476.8 ps.
 
+Release 1.5 lays both levels out against ``func30``, which moved the tree
+from build to build by tens of ps, so the advance was chosen again on the
+builds of run 036. At 36 ps the flat skew over both levels was 95.4 ps,
+over the goal of 90 ps. At 30 ps it was 76.5 to 88.2 ps with the intake
+gates' far groups driven by a BUFx4, and 91.3 ps once a BUFx12f drove them
+to keep their clock slew at TT within 60 ps. At 26 ps it is 79.2 ps, with
+a port skew of 36.6 ps at SS and 1,784 hold buffers behind the hit ports
+(run 036). The late-leaf step stays, and moves a leaf only onto a net that
+a tree buffer drives, since a leaf moved onto a clock gate's net put
+``inner_pack``'s gated stages 140 ps late.
+
 A hit port has a minimum input delay of 0. With the 5% derate on about
 290 ps of clock path, such a port meets hold without padding only where its
 intake register is clocked about 22 ps (FF) before the mean, and for the
@@ -1200,16 +1211,16 @@ listed below.
    ===============================  =====  ======  ======  ======  ======  ======
    Ports                            Dir    Top     Tile    Slack   func30  func
    ===============================  =====  ======  ======  ======  ======  ======
-   ``bc_*``                         in      504.1   199.6   100.3  520     550
-   ``stall``                        in      321.5   351.4   131.1  450     480
-   ``ld_*``                         in      370.8   287.7   145.5  505     535
-   ``roi_pop``                      in      287.1   377.6   139.3  390     420
-   ``rst_n``, ``scan_en``,          in      340.4   340.7   122.9  400     430
+   ``bc_*``                         in      460.4   208.7   134.9  520     550
+   ``stall``                        in      334.0   338.7   131.3  450     480
+   ``ld_*``                         in      402.2   297.1   104.7  505     535
+   ``roi_pop``                      in      316.8   378.3   108.9  390     420
+   ``rst_n``, ``scan_en``,          in      304.8   344.3   154.9  400     430
    ``test_mode``
-   ``roi_data``                     out     380.5   209.9   213.6  500     530
-   ``roi_valid``, ``roi_next``      out     613.5   105.3    85.2  660     690
-   ``full``                         out     432.8   176.0   195.2  535     565
-   ``idle``                         out     449.8   140.2   214.0  575     605
+   ``roi_data``                     out     359.4   248.8   195.8  500     530
+   ``roi_valid``, ``roi_next``      out     582.5   105.3   116.2  660     690
+   ``full``                         out     445.9   176.2   181.9  535     565
+   ``idle``                         out     497.3   138.1   168.6  575     605
    ===============================  =====  ======  ======  ======  ======  ======
 
 9.3 Other targets
@@ -1235,14 +1246,23 @@ The physical and performance targets are listed below.
                                        measured at the ROI port
    Latency                             13 edges at most, broadcast register to
                                        ROI output register, without contention
-   Power (release 1.4)                 84.2 mW at most for the top with its
-                                       tiles on the sign-off workload, 10%
-                                       below release 1.3; 1.59 mW for the tile
-   Port skew (release 1.4)             40.5 ps at most at SS, inside the limit
-                                       of 44.55 ps
+   Power (release 1.5)                 84.2 mW at most for the top with its
+                                       tiles on the sign-off workload in
+                                       ``func``, 10% below release 1.3, and
+                                       the same at 30 cycles a crossing; 1.70
+                                       mW for the tile
+   Port skew (release 1.5)             40.5 ps at most at SS in every mode,
+                                       inside the limits of 44.55 ps
+                                       (``func``) and 41.55 ps (``func30``)
    Clock skew over both levels         90 ps at most, inside the limit of
-   (release 1.4)                       100 ps
+   (release 1.5)                       100 ps
+   Hold at FF (release 1.5)            +5 ps at least at both levels
    ==================================  ========================================
+
+The crossing rate and the work of a crossing are the same in both grades,
+so the faster grade has the same power goal. Only the clock-driven share
+(the clock tree and gates, the registers and the register files' clock
+pins) toggles 30 times a crossing where it toggled 28.
 
 
 10 Verification
@@ -1334,12 +1354,16 @@ checks cover what sign-off does not measure.
                                the 32 top chains in ``shift``
    Four-state simulation       No control output is unknown after reset
    Flat timing                 The broadcast and stall paths into all 16
-                               tiles, and skew and insertion over both levels,
-                               on the final netlists and parasitics of both
-                               levels linked together
+                               tiles, every port path, and skew and insertion
+                               over both levels, on the final netlists and
+                               parasitics of both levels linked together, in
+                               ``func`` and ``func30``; every tile budget
+                               covers the top's part of its path (section
+                               9.2)
    Floorplan and utilization   Utilization, keep-outs, pin sides, macro
                                orientation, scan chains, routing layers
-   Remaining targets           SLVT share, channel widths, outline ratio
+   Remaining targets           SLVT share of the placed and routed cells of
+                               each level, channel widths, outline ratio
    Testbench beyond sign-off   The alternation of bursts in one tile that sets
                                the match queue's depth, the five runs of the
                                slot-bank review with backlogs across
@@ -1353,10 +1377,12 @@ checks cover what sign-off does not measure.
                                queue_stalls and spaced30 runs on the RTL and
                                on the top's synthesized and layout netlists
                                (``make freeze``)
-   Release comparison          Every ROI of the workload equal, at the same
-                               edge and in all 256 bits, to that of release
-                               1.3's changed top, rebuilt as sources from its
-                               build commit (``make release-compare``)
+   Release comparison          Every case file that release 1.4's generator
+                               writes equal byte for byte, and every ROI of
+                               the workload equal, at the same edge and in
+                               all 256 bits, to that of release 1.4, rebuilt
+                               as sources from its build commit (``make
+                               release-compare``)
    ==========================  ==================================================
 
 A check that cannot run counts as failed. What was run, and each figure with
@@ -1367,29 +1393,27 @@ the run that made it, is recorded with the runs.
 ===================
 
 The figures measured on the RTL are listed below, each with the run that
-gave it. Run 035 is the release build of release 1.4, a clean build at
-commit 65018a1. It builds the layouts of run 034 (commit f9db86a) byte for
-byte with the same sign-off figures, and differs only in the top's Liberty
-views, so the figures of run 034 hold for it. Its RTL is that of commit
-dcc22e7: the frozen RTL with the
-``z_edge`` flag (section 3.3), the error flags of each orbit (the interface
-specification, section 6) and the register-file clock gates of each
-macro's own access (section 2.3), with spare cells at both levels (section
-6.7). The tile and the top pass sign-off with every check of the project.
+gave it. Run 036 is the build of release 1.5. It builds both levels again
+from the RTL with the merge grant loop opened at the tile's port (section
+2.2), lays them out against ``func30`` and ``shift``, and signs off
+``func``, ``func30`` and ``shift`` from the same layout. The tile passes
+sign-off at both levels in the release build, a clean clone of the build
+commit, and the project's own checks pass at both levels.
 The testbench figures come from the runs in the sign-off command (section
 10.1), and the others from the numbered runs of synthesis, layout and the
-project's checks. The tile holds no macro, while the timing, power and drop
-of the top rest on the register files' typical-only Liberty view, so the
-top's figures are estimates.
+project's checks. A figure that run 036 did not measure again keeps the run
+that gave it. The tile holds no macro, while the timing, power and drop of
+the top rest on the register files' typical-only Liberty view, so the top's
+figures are estimates.
 
 .. table:: Measured figures
 
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        437.616 x 316.440 um, aspect    034
+   Die width and height                        437.616 x 316.440 um, aspect    036
                                                1.38, 0.1385 mm2
-   Tile width and height                       98.496 x 65.340 um              034
+   Tile width and height                       98.496 x 65.340 um              036
    West block width                            15.120 um                       027
    Spine height                                25.92 um (96 rows)              027
    Spine channels                              8.1 um, north and south, with   027
@@ -1397,102 +1421,134 @@ top's figures are estimates.
                                                the core
    Tile channels                               5.184 um between columns,       027
                                                5.4 um between rows
-   Tile utilization, placed                    58.5%                           034
-   Top region (west block and spine), placed   50.6% with the macros           034
+   Tile utilization, placed                    58.8%                           036
+   Top region (west block and spine), placed   50.7% with the macros           036
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
                                                slot banks
-   Tile cells, synthesized                     16,177, of them 6,156 flops     034
-   Top cells, synthesized                      22,794, of them 8,220 flops,    034
+   Tile cells, synthesized                     16,408, of them 6,157 flops     036
+   Top cells, synthesized                      22,777, of them 8,220 flops,    036
                                                besides 16 tiles and 11 macros
-   Cells, placed                               Tile 21,512, top 36,774         034
-   Spare cells                                 Tile 294 in 21 groups, top 516  034
-                                               in 43 groups, 1.37% and 1.40%
+   Cells, placed                               Tile 21,954, top 37,295         036
+   Spare cells                                 Tile 294 in 21 groups, top 552  036
+                                               in 46 groups, 1.34% and 1.48%
                                                of the routed cells, within
-                                               16.3 and 23.8 um of every
+                                               14.2 and 25.7 um of every
                                                logic cell
-   SLVT cells                                  None in either level            034
-   Tile scan chains                            2, of 3,088 and 3,089 flops     034
-   Top scan chains                             32, each of 4 to 386 top        034
+   SLVT cells                                  Tile none of 21,954 (0.0%),     036
+                                               top 5 of 37,295 (0.013%),
+                                               from the repair on the
+                                               extracted wires
+   Tile scan chains                            2, of 3,089 flops each          036
+   Top scan chains                             32, each of 4 to 386 top        036
                                                flops and one tile chain,
-                                               3,092 to 3,475 flops
-   Global route of the routed top              544 tracks over the adjusted    034
-                                               capacity on 544 edges, none
+                                               3,093 to 3,475 flops
+   Global route of the routed top              1,504 tracks over the adjusted  036
+                                               capacity on 1,318 edges, none
                                                short, router clean
-   Late leaves moved on the extracted wires    54 leaves up a level, 9 tree    034
+   Late leaves moved on the extracted wires    42 leaves up a level, 16 tree   036
                                                buffers removed
-   Hold buffers of the routed top              3,080, of them 1,591 behind     034
-                                               the hit ports, 18 before the
-                                               register files, 450 in the
+   Hold buffers of the routed top              2,940, of them 1,784 behind     036
+                                               the hit ports, 345 before the
+                                               register files, none in the
                                                merge columns, none before
-                                               the output ports and 209 on
+                                               the output ports and 204 on
                                                shift paths
-   Routed slack in sign-off, setup at SS       Tile +36.8 and +9.9 ps, top     034
-   and hold at FF                              +32.5 and +1.1 ps
-   Port skew in sign-off, SS                   Tile 14.0 ps, top 33.6 ps       034
-   Clock slew in sign-off, TT                  Tile 31.5 ps, top 43.3 ps       034
-   Clock insertion delay and skew, flat        560.3 ps and 83.5 ps            034
-   Broadcast and stall paths, flat             Setup +111.7 and +160.3 ps at   034
-                                               SS, hold +70.4 and +178.0 ps
-                                               at FF, all 16 tiles
-   Both levels timed flat, worst slack         Setup +28.4 ps at SS, hold      034
-                                               +9.6 ps at SS and +6.1 ps at
-                                               FF; port paths +28.77 ps
-                                               setup at SS, +8.53 ps hold at
-                                               FF
+   Routed slack in sign-off, setup at SS in    Tile +22.4 ps, top +12.9 ps     036
+   ``func30``
+   Routed slack in sign-off, setup at SS in    Tile +52.4 ps, top +72.9 ps     036
+   ``func``
+   Routed slack in sign-off, hold at FF        Tile +9.4 ps, top +7.4 ps,      036
+                                               in every mode
+   Port skew in sign-off, SS                   Tile 11.3 ps, top 36.6 ps       036
+   Clock slew in sign-off, TT                  Tile 31.9 ps, top 55.3 ps       036
+   Clock insertion delay and skew, flat        566.7 ps and 79.2 ps            036
+   Broadcast and stall paths, flat             Setup +134.9 and +131.3 ps at   036
+                                               SS in ``func30`` (+194.9 and
+                                               +191.3 ps in ``func``), hold
+                                               +59.3 and +110.4 ps at FF,
+                                               all 16 tiles
+   Both levels timed flat in ``func30``,       Setup +15.7 ps at SS, hold      036
+   worst slack                                 +23.8 ps at SS and +10.1 ps at
+                                               FF, and on the port paths
+                                               +15.68 ps setup at SS and
+                                               +11.00 ps hold at FF
+   Both levels timed flat in ``func``, worst   Setup +75.7 ps at SS, port      036
+   setup slack                                 paths +75.68 ps at SS
+   Tile budgets against the flat paths         9 of 9 port groups above the    036
+                                               top's part in ``func30`` and
+                                               ``func``
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
-                                                                               (run 034)
+                                                                               (run 036)
    Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
-                                                                               (run 034)
+                                                                               (run 036)
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
-                                                                               (run 034)
+                                                                               (run 036)
    ``roi_latency``                             11 edges                        ``+test=workload``
-                                                                               (run 034)
+                                                                               (run 036)
    Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
                                                241 edges, 27 crossings and     ``make freeze``
-                                               690 ROIs compared, 3 engine     (run 034)
+                                               690 ROIs compared, 3 engine     (run 036)
                                                stalls over 179 edges
    Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
-                                               edges, on the RTL and both      (run 034)
+                                               edges, on the RTL and both      (run 036)
                                                netlists
-   Orbit flags run                             8,398 edges, 610 ROIs, each     ``+test=orbit_flags``
-                                               flag's fall at two edges after  (run 034)
+   Spaced30 run                                32 crossings 30 edges apart,    ``make bench-limits``,
+                                               736 ROIs in 1,331 edges,        ``make freeze``
+                                               latency 11 edges, 9 engine      (run 036)
+                                               stalls over 163 edges on the
+                                               RTL and both netlists
+   Orbit flags run                             8,398 edges, 610 ROIs, each     ``make bench-limits``
+                                               flag's fall at two edges after  (run 036)
                                                the orbit reset's strobe edge
-   Coverage                                    100% of lines and branches at   034
+   Coverage                                    100% of lines and branches at   036
                                                both levels
-   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     034
+   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     036
                                                top 26 of 30 and 19 of 20
-   ROIs of the workload against release 1.3's  736 of 736 equal at the same    034
-   changed top                                 edge in all 256 bits
-   Power, sign-off workload                    Tile 1.585 mW, top 78.29 mW     034
-                                               (release 1.3: 93.61 mW)
-   Register files' clock pins                  12.37 mW (release 1.3: 27.86    034
+   ROIs of the workload against release 1.4    736 of 736 equal at the same    036
+                                               edge in all 256 bits, and 40
+                                               case files equal
+   Power, sign-off workload                    Tile 1.589 mW, top 78.83 mW     036
+                                               (release 1.4: 78.29 mW)
+   Power at 30 cycles a crossing, spaced30     Tile 2.376 mW, top 77.82 mW     036
+   case at 831 ps                              with each tile counted at
+                                               1.589 mW, drop 0.15% in the
+                                               tile and 1.04% VDD and 1.24%
+                                               VSS in the top
+   Register files' clock pins                  12.37 mW (release 1.4: 12.37    036
                                                mW)
-   Static IR drop, sign-off                    Tile 0.15% VDD and 0.12% VSS,   034
-                                               top 0.95% VDD and 1.27% VSS
-   DRC in sign-off                             No violation in the windows     034
+   Static IR drop, sign-off                    Tile 0.14% VDD and 0.14% VSS,   036
+                                               top 1.02% VDD and 1.25% VSS
+   DRC in sign-off                             No violation in the windows     036
                                                checked, 36 of 70 in the tile
                                                and 282 of 1,408 in the top
    Sign-off verdict, release builds            SIGNOFF PASS at both levels,    028 (release 1.0),
                                                every check of the project      031 (release 1.1),
                                                passed                          032 (release 1.2),
                                                                                033 (release 1.3),
-                                                                               035 (release 1.4)
-   Hand-off views check                        59 of 59 items on each level,   035
-                                               with the reading in OpenSTA;
-                                               the top's Liberty views within
-                                               2.12 ps of the routed port
-                                               slack, the tile's within
-                                               0.96 ps (run 034: 57 of 59 on
-                                               the top, 5.07 ps at
-                                               ``ihit_data[249]``)
+                                                                               035 (release 1.4),
+                                                                               036 (release 1.5)
+   Hand-off views check                        86 of 86 items on each level    036
+                                               in the three modes, with the
+                                               reading in OpenSTA, the top's
+                                               Liberty views within 2.09 ps
+                                               of the routed port slack, the
+                                               tile's within 1.34 ps (run
+                                               035: 59 of 59 in two modes)
    ==========================================  ==============================  ===================
 
 The placed cell counts leave out taps, fillers and decaps. The top's power
-holds 25.4 mW for the 16 tiles and 25.2 mW for the register files. The
-utilization figures are the floorplan check's on the placed DEFs of run
-034. The floorplan check gives the spare shares on the routed DEFs, and
-1.68% and 1.57% on the placed ones.
+holds 25.4 mW for the 16 tiles and 25.1 mW for the register files. At 30
+cycles a crossing the top's run counts each tile with its power on the
+sign-off workload. The tile's own run of the spaced30 case follows
+``u_tile_0``, which forms 53 of its 736 ROIs against 33 of the workload's,
+so its 2.376 mW is not the mean tile's. With the tiles' clock tree and
+registers scaled by 30/28 instead, the top draws an estimated 78.88 mW
+(run record 036, section 4).
+The utilization figures are the floorplan check's on the placed DEFs of run
+036. The floorplan check gives the spare shares on the routed DEFs, and
+1.66% and 1.65% on the placed ones. The SLVT shares are those of the
+routed cells, taps, fillers and decaps aside.
 
 The flat check times the whole design besides the paths that it judges, and
 notes the worst slack of the whole design without judging it. Since run 032
