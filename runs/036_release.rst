@@ -125,6 +125,26 @@ The intake's advance sets the earliest registers of both levels. At 36 ps
 the flat skew was 95.4 ps, over the goal of 90 ps, and at 30 ps it is
 76.5 ps in build 6.
 
+.. table:: The classes of section 1 on the build of the release (flow parasitics, func30 at SS)
+
+   ==========  ================  ==============  ======  ======  =====  ======
+   Level       Start             End             Before  After   Depth  R/L/SL
+   ==========  ================  ==============  ======  ======  =====  ======
+   roi_tile    queue             queue           -33.3   +30.8   23     2/21/0
+   roi_tile    queue             back            -23.8   +25.2   17     4/10/0
+   roi_tile    config_registers  back            -21.4   +24.6   14     10/3/0
+   roi_tile    back              back            -15.2   +38.9   19     2/17/0
+   malabo_roi  port roi_ready    roi_output      -31.9   +25.4   8      0/7/0
+   ==========  ================  ==============  ======  ======  =====  ======
+
+Each class's worst path is given in ps, before on release 1.4 and after on
+the build of the release, with the depth and flavours of the worst path
+after. The top's least classes are now the inner stream's tag paths
+(+15.8 ps) and ``orbit_rst`` into the crossing control (+16.2 ps), and the
+tile's the new flag outputs into their budget of 660 ps (+14.1 ps), as
+``scripts/path_classes.py`` sorts the endpoints within 30 ps of zero at
+the top and 40 ps in the tile.
+
 3 The tree stage's estimate of the west edge
 ============================================
 
