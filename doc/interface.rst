@@ -402,9 +402,13 @@ every ROI of its own crossing and of earlier crossings is computed with the
 earlier values. Before the first inner hit of a crossing is broadcast, every
 queued beat of an earlier crossing is applied, in order of arrival and each
 beat's writes in order. A fifth beat that arrives while four wait is dropped
-and sets ``stat_err[3]``. The queue empties as beats are applied; applying a
-beat costs about 15 cycles because the tiles' pipelines must be empty first.
-Sustained traffic allows one configuration beat per eight crossings.
+and sets ``stat_err[3]``. The queue empties as beats are applied. A beat's
+writes follow the last inner hit of its crossing through the tiles, and the
+values that a tile's back part reads are kept for the crossing of each queued
+match, so no part of the block waits for a tile to drain. Applying a beat of
+n writes costs n + 2 cycles of the sequencer, and a write of an inner-bin
+enable one more. Sustained traffic allows one configuration beat of up to ten
+writes per eight crossings at the load of section 8.
 
 8 ROI stream
 ============
@@ -547,7 +551,8 @@ top drives ``bin_id`` with a constant, the tile's index.
                                      (register)
    ``roi_pop``         in     1      The top takes the head at the next edge
    ``full``            out    1      Match queue at its threshold (register)
-   ``idle``            out    1      Front and back pipelines empty (register)
+   ``idle``            out    1      The back part's configuration copies
+                                     hold the last values written (register)
    ``scan_en``         in     1      Scan shift enable
    ``test_mode``       in     1      Test mode
    ``scan_in``         in     2      Scan chain inputs

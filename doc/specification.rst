@@ -433,11 +433,43 @@ crossing run during those 25 cycles. One further cycle is allowed for the
 sequencer to change crossing, which gives 26 cycles against the 28 of the
 crossing period, with 2 cycles spare.
 
-A configuration change applies its writes only after every tile reports an
-empty pipeline (the AND of the ``idle`` flags), and costs about 15 cycles. The
-2 spare cycles of eight crossings give 16 cycles, so sustained traffic allows
-one configuration beat per eight crossings. Masked inner bins and empty lanes
-are skipped without a lost cycle.
+A configuration beat applies its writes after the last inner hit of its
+crossing, with no wait for the tiles' pipelines, and its writes follow that
+hit through the tiles. The front part of a tile reads the front registers
+(time and angle tolerance, outer enable, pairing with the neighbours) at the
+compare, in broadcast order, so each inner hit meets the values of its
+crossing. The back part reads the coefficients at the multiply (stage 3 into
+4) and the half-widths at the window edges (stage 6 into 7), where matches of
+earlier crossings may still wait. It therefore reads copies of them. The
+first write after a swap starts a generation and marks the match queue's end.
+The coefficients' copy takes the written values at the back part's edge where
+the queue's read pointer has reached the mark, which is the edge that moves
+the last earlier match from stage 3 into stage 4 and the first later one into
+stage 3. The half-widths' copy takes them at the first edge after that with no
+earlier match in stage 4 or 5. A write that acts at the edge of a take makes
+the copy take the front registers again, and a back part with nothing in
+flight still moves while a copy waits. Every match is so computed with the
+values in force for its crossing.
+
+The copies hold one generation behind the front registers. A tile's ``idle``
+flag is high while both copies hold the last values written, and a beat that
+would start a new generation (the first beat after a swap) waits until every
+tile's flag is high, counted from seven edges after the last write, which is
+when the AND of the flags has seen that write. A beat that follows another
+without a swap between them joins its generation and does not wait. In a tile
+the copies are taken once the matches queued before the write have reached
+the multiply, at most four crossings of that tile's work (section 4.3), so
+with one beat per eight crossings the flags are high when the next beat
+comes.
+
+A beat of n writes holds the sequencer for n + 2 cycles: one to enter the
+write state, n writes and one to leave it. A write of an inner-bin enable
+adds 1 cycle before the next swap, because the swap's hit vector is formed
+from the top's copy of those bits. A beat of ten writes of the tolerances
+therefore costs 12 cycles and one with a mask write 13, against the 2 to 3
+spare cycles of each of eight crossings, 16 or more. Sustained traffic allows
+one configuration beat of up to ten writes per eight crossings. Masked inner
+bins and empty lanes are skipped without a lost cycle.
 
 3.2 Latency
 -----------
