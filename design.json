@@ -10,6 +10,7 @@
     "rtl/tile/roi_tile_product.sv",
     "rtl/tile/roi_tile_window.sv",
     "rtl/tile/roi_tile_back.sv",
+    "rtl/tile/roi_tile_back_config.sv",
     "rtl/tile/roi_tile_fifo.sv",
     "rtl/tile/roi_tile.sv",
     "rtl/top/beat_intake.sv",

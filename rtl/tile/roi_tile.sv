@@ -89,11 +89,11 @@ module roi_tile
     assign input_swap   = input_valid & (input_kind == BC_SWAP);
     assign input_config = input_valid & (input_kind == BC_CONFIG);
 
-    // configuration
-    logic [LAYERS-1:0][COEF_BITS-1:0]     coefficient_phi;
-    logic [LAYERS-1:0][COEF_BITS-1:0]     coefficient_z;
-    logic [LAYERS-1:0][PHI_HW_BITS-1:0]   halfwidth_phi;
-    logic [LAYERS-1:0][Z_HW_BITS-1:0]     halfwidth_z;
+    // configuration, as written by the broadcast
+    logic [LAYERS-1:0][COEF_BITS-1:0]     written_coefficient_phi;
+    logic [LAYERS-1:0][COEF_BITS-1:0]     written_coefficient_z;
+    logic [LAYERS-1:0][PHI_HW_BITS-1:0]   written_halfwidth_phi;
+    logic [LAYERS-1:0][Z_HW_BITS-1:0]     written_halfwidth_z;
     logic [TIME_BITS-1:0]                 time_tolerance;
     logic [ANGLE_TOL_BITS-1:0]            angle_tolerance;
     logic                                 outer_enable;
@@ -109,16 +109,34 @@ module roi_tile
         .write           (input_config),
         .address         (input_data[23:16]),
         .data            (input_data[COEF_BITS-1:0]),
-        .coefficient_phi (coefficient_phi),
-        .coefficient_z   (coefficient_z),
-        .halfwidth_phi   (halfwidth_phi),
-        .halfwidth_z     (halfwidth_z),
+        .coefficient_phi (written_coefficient_phi),
+        .coefficient_z   (written_coefficient_z),
+        .halfwidth_phi   (written_halfwidth_phi),
+        .halfwidth_z     (written_halfwidth_z),
         .time_tolerance  (time_tolerance),
         .angle_tolerance (angle_tolerance),
         .outer_enable    (outer_enable),
         .pair_lower      (pair_lower),
         .pair_upper      (pair_upper)
     );
+
+    // A configuration generation starts with the first write after a swap.
+    // The writes of a beat follow the last inner hit of their crossing, so
+    // every match queued before that write belongs to an earlier generation.
+    logic written_since_swap;
+    logic generation_start;
+
+    assign generation_start = input_config & ~written_since_swap;
+
+    always_ff @(posedge front_clk) begin
+        if (!rst_n) begin
+            written_since_swap <= 1'b0;
+        end else if (input_swap) begin
+            written_since_swap <= 1'b0;
+        end else if (input_config) begin
+            written_since_swap <= 1'b1;
+        end
+    end
 
     // outer slots
     logic [SLOTS-1:0]                               active_valid;
@@ -178,6 +196,7 @@ module roi_tile
 
     logic                     back_clk;
     logic                     pending;
+    logic                     mark_reached;
 
     logic                     operand_valid;
     logic [DELTA_BITS-1:0]    operand_delta_phi;
@@ -224,7 +243,9 @@ module roi_tile
         .operand_index       (operand_index),
         .operand_bcid        (operand_bcid),
         .pending             (pending),
-        .full                (full)
+        .full                (full),
+        .mark                (generation_start),
+        .mark_reached        (mark_reached)
     );
 
     // ------------------------------------------------------------------------
@@ -237,17 +258,47 @@ module roi_tile
     logic                      room;
     logic                      advance;
     logic                      back_work;
+    logic                      back_enable;
+    logic                      stale;
+
+    // configuration read by the back part
+    logic [LAYERS-1:0][COEF_BITS-1:0]     coefficient_phi;
+    logic [LAYERS-1:0][COEF_BITS-1:0]     coefficient_z;
+    logic [LAYERS-1:0][PHI_HW_BITS-1:0]   halfwidth_phi;
+    logic [LAYERS-1:0][Z_HW_BITS-1:0]     halfwidth_z;
 
     // The back part moves whenever the window register can empty into the
-    // FIFO, and its clock also stops while nothing is in flight.
-    assign advance   = ~window_valid | room | roi_pop;
-    assign back_work = pending | operand_valid | back_busy;
+    // FIFO, and its clock also stops while nothing is in flight and its
+    // configuration copies are current.
+    assign advance     = ~window_valid | room | roi_pop;
+    assign back_work   = pending | operand_valid | back_busy;
+    assign back_enable = advance & (back_work | stale);
 
     clock_gate back_gate (
         .clk         (clk),
-        .enable      ((advance & back_work) | ~rst_n),
+        .enable      (back_enable | ~rst_n),
         .test_enable (test_mode),
         .gated_clk   (back_clk)
+    );
+
+    roi_tile_back_config back_config (
+        .clk                     (clk),
+        .back_clk                (back_clk),
+        .rst_n                   (rst_n),
+        .test_mode               (test_mode),
+        .written                 (input_config & ~stall),
+        .mark_reached            (mark_reached),
+        .back_enable             (back_enable),
+        .operand_valid           (operand_valid),
+        .written_coefficient_phi (written_coefficient_phi),
+        .written_coefficient_z   (written_coefficient_z),
+        .written_halfwidth_phi   (written_halfwidth_phi),
+        .written_halfwidth_z     (written_halfwidth_z),
+        .coefficient_phi         (coefficient_phi),
+        .coefficient_z           (coefficient_z),
+        .halfwidth_phi           (halfwidth_phi),
+        .halfwidth_z             (halfwidth_z),
+        .stale                   (stale)
     );
 
     roi_tile_back #(
@@ -296,16 +347,24 @@ module roi_tile
     // Status
     // ------------------------------------------------------------------------
 
-    // Idle is cleared by an inner hit on the broadcast port or anywhere in
-    // the tile, so it is never high while a hit could still use the
-    // configuration. Swap and configuration words do not count.
+    // Idle: the back part's configuration copies hold the last values
+    // written, so a new generation may start. It falls at the second edge
+    // after a write reaches the input register.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             idle <= 1'b1;
         end else begin
-            idle <= ~((bc_valid & (bc_kind == BC_HIT)) | input_hit | pending | operand_valid | back_busy);
+            idle <= ~stale;
         end
     end
+
+    // a new generation starts only once the copies have taken the last one
+    property generation_after_idle;
+        @(posedge clk) disable iff (!rst_n)
+            (generation_start && !stall) |-> !stale;
+    endproperty
+
+    assert property (generation_after_idle);
 
     // input register frozen while stalled
     property held_in_stall;

@@ -44,7 +44,12 @@ module roi_tile_queue
     output logic [BCID_BITS-1:0]                          operand_bcid,
 
     output logic                                          pending,
-    output logic                                          full
+    output logic                                          full,
+    // configuration generations: the first write after a swap marks the
+    // queue's end, and the mark is reached once every entry before it has
+    // left the queue
+    input  logic                                          mark,
+    output logic                                          mark_reached
 );
 
     localparam int POINTER_BITS = $clog2(QUEUE_DEPTH) + 1;
@@ -122,6 +127,21 @@ module roi_tile_queue
             written       <= hit_valid & (|match);
         end
     end
+
+    // The mark is the count of entries written before the generation's first
+    // write. Entries leave in order, so once the read pointer equals it no
+    // entry of an earlier generation is left in the queue.
+    logic [POINTER_BITS-1:0]   mark_pointer;
+
+    always_ff @(posedge front_clk) begin
+        if (!rst_n) begin
+            mark_pointer <= '0;
+        end else if (mark) begin
+            mark_pointer <= free_pointer;
+        end
+    end
+
+    assign mark_reached = read_pointer == mark_pointer;
 
     // lowest remaining match of the head
     assign head      = stored[read_pointer[POINTER_BITS-2:0]];

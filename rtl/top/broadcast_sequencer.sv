@@ -27,9 +27,8 @@ module broadcast_sequencer
     input  logic [239:0]                 config_writes,
     output logic                         config_pop,
 
-    // tiles drained
+    // tiles' configuration copies current
     input  logic [BINS-1:0]              tile_idle,
-    input  logic                         broadcast_busy,
 
     // inner memory read port, one enable for each lane
     output logic [INNER_LANES-1:0]       read_enable,
@@ -45,7 +44,6 @@ module broadcast_sequencer
 
     typedef enum logic [1:0] {
         IDLE,
-        DRAIN,
         CONFIGURE,
         HITS
     } state_t;
@@ -58,7 +56,8 @@ module broadcast_sequencer
     logic [2:0]              slot;
     logic [3:0]              write_index;
     logic [BINS-1:0]         inner_enable;
-    logic [2:0]              quiet;
+    logic                    generation_open;
+    logic [2:0]              write_age;
     logic                    all_idle;
 
     // item registers, in front of the memory
@@ -77,6 +76,7 @@ module broadcast_sequencer
     logic                  config_due;
     logic                  config_before;
     logic                  config_last;
+    logic                  config_start;
     logic [23:0]           config_write;
     logic [INNER_MAX-1:0]  enabled;
     logic [INNER_MAX-1:0]  enabled_next;
@@ -91,6 +91,11 @@ module broadcast_sequencer
     assign config_before   = 4'(config_ordinal - swap_pointer) > 4'd7;
     assign config_due      = config_valid & config_before;
     assign config_last     = (config_count == 4'd0) | (write_index == config_count - 4'd1);
+
+    // A beat joins the open generation, or starts a new one once every tile
+    // has taken the last into its back part's copies (Malabo-ROI
+    // specification, section 3.1).
+    assign config_start = generation_open | (write_age == 3'd7 && all_idle);
 
     // write of the head beat
     always_comb begin
@@ -145,6 +150,7 @@ module broadcast_sequencer
             pending         <= '0;
             slot            <= '0;
             write_index     <= '0;
+            generation_open <= 1'b0;
             swap_pointer    <= '0;
             swap_recent     <= 1'b0;
             swap_settling   <= 1'b0;
@@ -165,14 +171,18 @@ module broadcast_sequencer
             case (state)
                 IDLE: begin
                     if (loaded && config_due) begin
-                        state <= DRAIN;
+                        if (config_start) begin
+                            state       <= CONFIGURE;
+                            write_index <= '0;
+                        end
                     end else if (loaded && !swap_recent && !swap_settling && mask_settling == '0) begin
-                        item_valid   <= 1'b1;
-                        item_kind    <= BC_SWAP;
-                        pending      <= enabled;
-                        slot         <= swap_pointer[2:0];
-                        swap_pointer <= swap_pointer + 1'b1;
-                        swap_recent  <= 1'b1;
+                        item_valid      <= 1'b1;
+                        item_kind       <= BC_SWAP;
+                        pending         <= enabled;
+                        slot            <= swap_pointer[2:0];
+                        swap_pointer    <= swap_pointer + 1'b1;
+                        swap_recent     <= 1'b1;
+                        generation_open <= 1'b0;
                         if (enabled == '0) begin
                             release_due <= 1'b1;
                         end else begin
@@ -180,20 +190,16 @@ module broadcast_sequencer
                         end
                     end
                 end
-                DRAIN: begin
-                    if (quiet[2] && all_idle) begin
-                        state       <= CONFIGURE;
-                        write_index <= '0;
-                    end
-                end
                 CONFIGURE: begin
                     if (!config_due) begin
                         state <= IDLE;
                     end else begin
                         if (config_count != 4'd0) begin
-                            item_valid       <= 1'b1;
-                            item_kind        <= BC_CONFIG;
-                            mask_settling[0] <= 1'b1;
+                            item_valid      <= 1'b1;
+                            item_kind       <= BC_CONFIG;
+                            generation_open <= 1'b1;
+                            // only an inner-bin enable changes the hit vector
+                            mask_settling[0] <= config_write[23:20] == ADDR_MASK[7:4];
                         end
                         if (config_last) begin
                             write_index <= '0;
@@ -282,21 +288,25 @@ module broadcast_sequencer
     end
 
     // ------------------------------------------------------------------------
-    // Tiles drained
+    // Tiles' configuration copies
     // ------------------------------------------------------------------------
 
-    // The tiles' idle flags trail the broadcast word by up to three edges, so
-    // they are trusted only after four quiet cycles.
+    // A write chosen at edge e passes the word stage (e+1), the select stage
+    // (e+2), the broadcast register (e+3) and the tile's input register
+    // (e+4). It acts in the tile at e+5, the tile's idle flag falls at e+6
+    // and the AND of the flags here at e+7. The age counts the edges since
+    // the last write was chosen, so with an age of 7 the AND has seen every
+    // write. All these registers but the tile's flag hold in a stall.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            quiet    <= '0;
-            all_idle <= 1'b0;
+            write_age <= 3'd7;
+            all_idle  <= 1'b0;
         end else begin
             all_idle <= &tile_idle;
-            if (item_valid || word_valid || broadcast_busy) begin
-                quiet <= '0;
-            end else if (!quiet[2]) begin
-                quiet <= quiet + 1'b1;
+            if (state == CONFIGURE && config_due && config_count != 4'd0) begin
+                write_age <= '0;
+            end else if (write_age != 3'd7) begin
+                write_age <= write_age + 1'b1;
             end
         end
     end

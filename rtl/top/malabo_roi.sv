@@ -399,7 +399,6 @@ module malabo_roi
         .config_writes   (config_writes),
         .config_pop      (config_pop),
         .tile_idle       (tile_idle),
-        .broadcast_busy  (select_valid | bc_valid),
         .read_enable     (inner_read_enable),
         .read_address    (inner_read_address),
         .word_valid      (word_valid),
