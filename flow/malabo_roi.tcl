@@ -243,8 +243,8 @@ set cts(gate_output_pin)      GCLK
 # at SS less its advance (ps), given the gate's own delay to its sinks at
 # SS. The write side of the register files and the intake data registers
 # are clocked early, so that their inputs need fewer hold buffers. The
-# intake's advance of 36 ps at SS is about 22 ps at FF. Advances of 40 ps
-# and more broke the skew of 100 ps across both levels or the port skew of
+# intake's advance is 26 ps at SS (run 036). Advances of 40 ps and more
+# broke the skew of 100 ps across both levels or the port skew of
 # 44.55 ps (run 029). Late arrivals are compared with the mean through the
 # late derate.
 set cts(clock)                clk
