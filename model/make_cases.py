@@ -1352,6 +1352,229 @@ def run_queue_rate():
 
 
 # ----------------------------------------------------------------------------
+# Configuration beats under sustained load
+# ----------------------------------------------------------------------------
+
+# A configuration beat applies its writes after the last inner hit of its
+# crossing, with no wait for the tiles' pipelines, and costs the sequencer its
+# writes plus two cycles (Malabo-ROI specification, section 3.1). Both runs
+# send one beat every CONFIG_EVERY crossings at the full rate, after quiet
+# crossings in which the engine catches up on the first configuration. The
+# model's slow timing takes 20 cycles a beat and has no spare cycle at 24
+# inner hits a crossing, so each beat leaves its engine 21 edges further
+# behind, and more than six beats before the last loaded crossing would let
+# its ring drop crossings. The runs hold six, config_late a seventh in its
+# last loaded crossing. The testbench's tables of 4096 beats a stream and
+# 8192 expected records bound a run of 24 inner beats a crossing anyway.
+CONFIG_EVERY = 8
+CONFIG_QUIET = 10
+CONFIG_LATE_CROSSINGS = 56
+CONFIG_FULL_CROSSINGS = 52
+CONFIG_FULL_UNPAIRED = 3
+
+
+def config_late_crossing(link, edge, burst_bin):
+    """One crossing whose 28 ROIs all come from its last four inner hits.
+
+    The burst bin's eight outer hits lie at one phi and time 20, the eighth
+    50 steps of phi away; the other bins' 88 outer hits lie at phi 40000 and
+    above with time 50. With both tolerances 0, the 20 inner hits at time 5
+    pair with nothing, and each of the last four, at the burst's phi and
+    time, pairs with slots 0 to 6. Every inner hit comes in a beat of its own.
+    """
+    rng = link.rng
+    phi = rng.randrange(0, 20000)
+    outer = empty_outer()
+    outer[burst_bin] = [Hit(phi, rng.randrange(-2048, 2048), 20, rng.randrange(4))
+                        for _ in range(SLOTS - 1)]
+    outer[burst_bin].append(Hit(phi + 50, rng.randrange(-2048, 2048), 20, rng.randrange(4)))
+    others = [b for b in range(BINS) if b != burst_bin]
+    counts = [6] * len(others)
+    for b in rng.sample(range(len(others)), 2):
+        counts[b] = 5
+    for b, count in zip(others, counts):
+        outer[b] = [Hit(rng.randrange(40000, 65536), rng.randrange(-2048, 2048), 50,
+                        rng.randrange(4)) for _ in range(count)]
+    inner = []
+    for _ in range(INNER_MAX - 4):
+        b = rng.randrange(BINS)
+        inner.append((b, Hit(rng.randrange(20000, 30001), rng.randrange(-2048, 2048), 5,
+                             rng.randrange(4))))
+    for _ in range(4):
+        inner.append((burst_bin, Hit(phi, rng.randrange(-2048, 2048), 20, rng.randrange(4))))
+    outer_words, inner_words = link.words(outer, inner,
+                                          outer_splits={burst_bin: beat_sizes(rng, SLOTS)})
+    for word in outer_words:
+        link.outer(edge + 1, word)
+    for b, hit in inner:
+        link.inner(edge + 1, hit_beat(link.tag, b, [hit]))
+    return outer, inner
+
+
+def run_config_late():
+    """One-write beats while one tile works a late burst in every crossing.
+
+    Every bin's mask is 4'h3, so no bin pairs with its neighbours, and both
+    tolerances keep their reset value of 0. Each crossing's 28 ROIs come from
+    its last four inner hits, all in the same tile, and every eighth crossing
+    ends with a beat that writes address 8'h30, which selects no register
+    (Malabo-ROI interface specification, section 3.3) but still starts a
+    configuration generation. A beat that waited for the tiles to drain, as
+    in release 1.5, found the burst's tile busy every time, and the engine
+    fell behind until the ring dropped crossings.
+    """
+    link = Link("config_late", 3131)
+    rng = link.rng
+    config = random_config(rng, time_tol=0, angle_tol=0)
+    config.mask = [0x3] * BINS
+    edge = link.start()
+    link.configure(edge + 1, config_diff(Config(), config))
+    sent = []
+    for _ in range(CONFIG_QUIET):
+        edge += PERIOD
+        link.strobe(edge)
+    burst_bin = rng.randrange(BINS)
+    for count in range(1, CONFIG_LATE_CROSSINGS + 1):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = config_late_crossing(link, edge, burst_bin)
+        sent.append((len(link.stimulus.strobe_edges) - 1, burst_bin, outer, inner))
+        if count % CONFIG_EVERY == 0:
+            link.inner(edge + 1, config_beat(link.tag, [(0x30, rng.getrandbits(16))]))
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    result = finish(link)
+    config_late_check(link, result, config, sent)
+    return link, result
+
+
+def config_late_check(link, result, config, sent):
+    """Every crossing kept, 28 ROIs from the last four hits in each loaded one."""
+    assert not result.flags and not result.beat_drops, "error flags or dropped beats"
+    crossings = result.crossings
+    for crossing in crossings:
+        assert crossing.outcome == KEEP, "crossing %d not kept" % crossing.seq
+    for seq, burst_bin, outer, inner in sent:
+        crossing = crossings[seq]
+        assert vars(crossing.config) == vars(config), "crossing %d: configuration" % seq
+        assert len(crossing.inner) == INNER_MAX, "crossing %d: inner hits" % seq
+        rois = crossing.rois
+        assert len(rois) == 28, "crossing %d: %d ROIs" % (seq, len(rois))
+        assert all(tile == burst_bin and index >= INNER_MAX - 4 and slot < SLOTS - 1
+                   for tile, index, slot, word in rois), "crossing %d: ROIs elsewhere" % seq
+
+
+def config_full_crossing(rng, config):
+    """96 outer hits, 24 inner hits and 28 ROIs over random tiles.
+
+    The first inner hit and one outer hit of bin 0 share phi and time and
+    pair with no other hit, so that their ROI leaves first from tile 0 and
+    marks the crossing's schedule.
+    """
+    for _ in range(100):
+        outer, inner = build_load(rng, config, INNER_MAX - 1, 27, outer_total=95)
+        if len(outer[0]) >= SLOTS:
+            continue
+        anchor = random_outer(rng, 0)
+        marker = Hit(anchor.phi, rng.randrange(-1800, 1800), anchor.time, rng.randrange(4))
+        if any(paired(config, 0, anchor, b, hit) for b, hit in inner):
+            continue
+        outer[0].insert(rng.randrange(len(outer[0]) + 1), anchor)
+        inner.insert(0, (0, marker))
+        rois = crossing_rois(config, 0, outer, inner)
+        if len(rois) == 28 and [roi[:3] for roi in rois if roi[1] == 0] == \
+                [(0, 0, outer[0].index(anchor))]:
+            return outer, inner
+    raise RuntimeError("no crossing with a marker pair")
+
+
+def run_config_full():
+    """Ten-write beats at the full load with roi_ready high.
+
+    Every loaded crossing carries 96 outer hits, 24 inner hits and 28 ROIs
+    over random tiles, and every eighth one a beat of ten writes of the time
+    and angle tolerances, whose last values hold from the next crossing on.
+    Such a beat costs the sequencer 12 cycles against the 2 to 3 spare
+    cycles of each crossing, which win them back within four crossings.
+    After the last loaded crossing, three crossings whose 24 inner hits pair
+    with nothing let the port empty, and the next crossing's marker pair
+    carries the latency mark: on the idle schedule its ROI leaves 11 edges
+    after its broadcast (Malabo-ROI interface specification, section 5.5).
+    A beat that waited for the tiles to drain, as in release 1.5, cost more
+    than the spare cycles, and the engine was still behind there.
+    """
+    link = Link("config_full", 3232)
+    rng = link.rng
+    config = random_config(rng)
+    edge = link.start()
+    link.configure(edge + 1, config_writes(config))
+    for _ in range(CONFIG_QUIET):
+        edge += PERIOD
+        link.strobe(edge)
+    sent = []
+    for count in range(1, CONFIG_FULL_CROSSINGS + 1):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = config_full_crossing(rng, config)
+        sent.append((len(link.stimulus.strobe_edges) - 1, config, outer, inner))
+        link.send(edge + 1, outer, inner)
+        if count % CONFIG_EVERY == 0:
+            new = config.copy()
+            writes = []
+            for _ in range(5):
+                new.time_tol = rng.randrange(2, 5)
+                new.angle_tol = rng.randrange(200, 401)
+                writes += [(0x10, new.time_tol), (0x11, new.angle_tol)]
+            link.inner(edge + 1, config_beat(link.tag, writes))
+            config = new
+
+    # the port empties, then the latency crossing
+    for _ in range(CONFIG_FULL_UNPAIRED):
+        edge += PERIOD
+        link.strobe(edge)
+        outer, inner = build_load(rng, config, INNER_MAX, 0, outer_total=96)
+        sent.append((len(link.stimulus.strobe_edges) - 1, config, outer, inner))
+        link.send(edge + 1, outer, inner)
+    edge += PERIOD
+    link.strobe(edge)
+    outer, inner = config_full_crossing(rng, config)
+    sent.append((len(link.stimulus.strobe_edges) - 1, config, outer, inner))
+    link.send(edge + 1, outer, inner)
+    link.mark_latency(sent[-1][0])
+    for _ in range(2):
+        edge += PERIOD
+        link.strobe(edge)
+    result = finish(link)
+    config_full_check(link, result, sent)
+    return link, result
+
+
+def config_full_check(link, result, sent):
+    """Every crossing kept with the configuration of its time, 28 ROIs in
+    each loaded one with the marker's first, and none before the latency
+    crossing."""
+    assert not result.flags and not result.beat_drops, "error flags or dropped beats"
+    crossings = result.crossings
+    unpaired = [seq for seq, config, outer, inner in sent[-1 - CONFIG_FULL_UNPAIRED:-1]]
+    for crossing in crossings:
+        assert crossing.outcome == KEEP, "crossing %d not kept" % crossing.seq
+    for seq, config, outer, inner in sent:
+        crossing = crossings[seq]
+        assert vars(crossing.config) == vars(config), "crossing %d: configuration" % seq
+        assert crossing.rois == crossing_rois(config, crossing.bcid, outer, inner), \
+            "crossing %d: ROIs differ from those of the hits sent" % seq
+        assert len(crossing.inner) == INNER_MAX, "crossing %d: inner hits" % seq
+        if seq in unpaired:
+            assert not crossing.rois, "crossing %d: ROIs before the latency crossing" % seq
+        else:
+            assert len(crossing.rois) == 28 and crossing.rois[0][:2] == (0, 0), \
+                "crossing %d: ROI count or marker" % seq
+    beats = [crossing.seq for crossing in crossings if crossing.configs]
+    assert sent[-1][0] - beats[-1] > 4, "latency crossing too near the last beat"
+
+
+# ----------------------------------------------------------------------------
 # Random ROI stalls and crowded tiles
 # ----------------------------------------------------------------------------
 
@@ -3336,6 +3559,8 @@ RUNS = {
     "queue_rate": run_queue_rate,
     "burst_tile": run_burst_tile,
     "spaced30": run_spaced30,
+    "config_late": run_config_late,
+    "config_full": run_config_full,
 }
 
 

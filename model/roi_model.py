@@ -579,12 +579,31 @@ def compute_rois(result):
 # A tile also stalls while its oldest entry belongs to the crossing that
 # was swapped in SLOT_BANKS - 1 swaps ago, whose slot bank the next swap
 # would overwrite.
+#
+# Configuration (Malabo-ROI specification, section 3.1): the beats that are
+# due before a swap are applied together, each beat's writes in turn. Such a
+# run holds the sequencer for its writes plus two cycles, a beat without
+# writes for one cycle, and one cycle more when its last write is a bin
+# mask; the slow timing adds that cycle for any mask write and takes at
+# least config_cycles a beat, above the 13 cycles that the design can take
+# for a beat (20 as before, which also keeps the end edge of every earlier
+# run, taken from the slow estimate). The run starts a new generation, so it
+# waits until every tile has taken the generation before it: until no match
+# queued ahead of that generation's first write is left in a tile's queue
+# (with copy_flight, also before its FIFO), then copy_delay edges for the
+# copies, the idle flags and their AND, and at least generation_gap edges
+# after that generation's last write. The design starts the next generation
+# 10 edges after the last write at the soonest, and 7 edges after the last
+# earlier match leaves the queue. A beat no longer waits for the tiles to
+# drain.
 
 FAST = dict(broadcast_delay=22, crossing_cycles=17, extra_cycles=1,
-            config_cycles=6, threshold=31, fifo=9, back_latency=3,
+            config_cycles=0, config_extra=2, mask_extra=0, generation_gap=10,
+            copy_delay=7, copy_flight=False, threshold=31, fifo=9, back_latency=3,
             merge_latency=2, out_queue=5, tile_delay=1)
 SLOW = dict(broadcast_delay=26, crossing_cycles=20, extra_cycles=4,
-            config_cycles=20, threshold=29, fifo=7, back_latency=6,
+            config_cycles=20, config_extra=2, mask_extra=1, generation_gap=12,
+            copy_delay=6, copy_flight=True, threshold=29, fifo=7, back_latency=6,
             merge_latency=4, out_queue=3, tile_delay=3)
 
 
@@ -623,11 +642,20 @@ def estimate(result, timing, last_edge):
     pending_configs = []
     config_busy = 0
     swaps = 0
+    # the generation last applied: matches of crossings before its mark are
+    # earlier, its last write, and the edge at which every tile had taken it
+    generation_mark = None
+    generation_write = None
+    generation_taken = None
 
-    def tiles_idle():
-        return (not tiles_arrival
-                and all(not queue for queue in tiles_queue)
-                and all(not flight for flight in tiles_flight))
+    def generation_current():
+        """No match of a crossing before the mark is left in a tile's queue."""
+        if any(item[2] < generation_mark for item in tiles_arrival):
+            return False
+        if any(item[0] < generation_mark for queue in tiles_queue for item in queue):
+            return False
+        return not (timing["copy_flight"]
+                    and any(item[1] < generation_mark for flight in tiles_flight for item in flight))
 
     for edge in range(1, last_edge + 1):
         if edge in stimulus.reset_edges or edge - 1 in stimulus.reset_edges:
@@ -646,6 +674,9 @@ def estimate(result, timing, last_edge):
             pending_configs = []
             config_busy = 0
             swaps = 0
+            generation_mark = None
+            generation_write = None
+            generation_taken = None
             # a strobe at the first edge after a reset still opens a crossing
             if edge in stimulus.reset_edges or edge not in opening:
                 continue
@@ -694,6 +725,8 @@ def estimate(result, timing, last_edge):
                 head[1] -= 1
                 if head[1] == 0:
                     tiles_queue[tile].pop(0)
+        if generation_mark is not None and generation_taken is None and generation_current():
+            generation_taken = edge
         stall_now = stall
         stall = any(full)
         full = [len(queue) >= timing["threshold"]
@@ -724,12 +757,28 @@ def estimate(result, timing, last_edge):
                 continue
             earlier = [entry for entry in pending_configs if entry[0] < candidate.seq]
             if earlier:
-                if not tiles_idle():
+                if generation_mark is not None and (
+                        generation_taken is None
+                        or edge < generation_taken + timing["copy_delay"]
+                        or edge < generation_write + timing["generation_gap"]):
                     continue
                 for entry in earlier:
                     estimates[entry[0]].applied = edge
                 pending_configs = [entry for entry in pending_configs if entry[0] >= candidate.seq]
-                config_busy = timing["config_cycles"] * len(earlier)
+                writes = [write for seq, entry in earlier for write in entry.writes]
+                cycles = sum(max(1, len(entry.writes)) for seq, entry in earlier)
+                masks = [0x20 <= address < 0x30 for address, data in earlier[-1][1].writes]
+                extra = timing["config_extra"]
+                if masks and masks[-1]:
+                    extra += 1
+                elif any(0x20 <= address < 0x30 for address, data in writes):
+                    extra += timing["mask_extra"]
+                # edges E+1 to E+busy are spent, so the swap can come at E+busy+1
+                config_busy = max(cycles + extra - 1, timing["config_cycles"] * len(earlier))
+                if writes:
+                    generation_mark = candidate.seq
+                    generation_write = edge + cycles
+                    generation_taken = None
                 continue
             waiting.pop(0)
             current = candidate
@@ -874,6 +923,13 @@ def classify(result, last_edge, expect_drops=False):
             flags.append((ERR_RING, crossing.open_edge, True))
         elif crossing.seq in uncertain:
             flags.append((ERR_RING, crossing.open_edge, False))
+        elif crossing.outcome == LOST and not (quick[crossing.seq].kept
+                                               and slow[crossing.seq].kept):
+            # The ring may drop a crossing at its strobe before a reset loses
+            # it; the flag then rises unless the reset comes first.
+            required = (not quick[crossing.seq].kept and not slow[crossing.seq].kept
+                        and crossing.reset_edge > crossing.open_edge + 8)
+            flags.append((ERR_RING, crossing.open_edge, required))
         if crossing.outcome in (KEEP, CUT, LOST, EITHER):
             required = crossing.seq not in uncertain
             for edge, bin_number, hit in crossing.outer_overflow + crossing.inner_overflow:

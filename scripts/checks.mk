@@ -108,12 +108,19 @@ four-state:
 # (Malabo-ROI interface specification, section 4.2). spaced30 is the
 # sustained workload with strobes 30 edges apart, as at a clock of 30 x
 # 40.08 MHz, under random roi_ready stalls that hold the engine.
+# config_late and config_full apply a configuration beat every eighth
+# crossing at the full rate without waiting for the tiles to drain
+# (Malabo-ROI specification, section 3.1): in config_late a beat of one
+# write that selects no register while one tile gives each crossing's 28
+# ROIs from its last four inner hits, in config_full a beat of ten tolerance
+# writes under a random load of 28 ROIs a crossing, with the latency mark
+# after the last beat.
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
 CHECKS_BENCH_CASES   ?=
 CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge orbit_flags \
-	spaced30
+	spaced30 config_late config_full
 
 # Runs whose strobes set their crossing rate carry the latency mark and no
 # rate mark. Each must give the latency figure, which the testbench judges,
