@@ -11,8 +11,8 @@
 # ROI, edge and word. Every stimulus and expected output that the previous
 # release's generator writes must equal this base's byte for byte.
 
-COMPARE_RELEASE    ?= 1.4
-COMPARE_COMMIT     ?= 65018a1
+COMPARE_RELEASE    ?= 1.5
+COMPARE_COMMIT     ?= 333347b
 COMPARE_DIR        := build/release_compare
 COMPARE_SRC        := $(COMPARE_DIR)/src
 COMPARE_RUNS       ?= workload
