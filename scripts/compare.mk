@@ -22,7 +22,7 @@ $(COMPARE_SRC)/patched: stamps
 	@rm -rf $(COMPARE_SRC) && mkdir -p $(COMPARE_SRC)
 	@git rev-parse --verify -q $(COMPARE_COMMIT)^{commit} > /dev/null \
 		|| { echo "FAIL  commit $(COMPARE_COMMIT) is not in this clone"; exit 1; }
-	@git archive $(COMPARE_COMMIT) rtl model tb tests | tar -x -C $(COMPARE_SRC)
+	@git archive $(COMPARE_COMMIT) design.json rtl model tb tests | tar -x -C $(COMPARE_SRC)
 	@if git cat-file -e $(COMPARE_COMMIT):eco 2> /dev/null; then \
 		git archive $(COMPARE_COMMIT) eco | tar -x -C $(COMPARE_SRC); \
 		for patch in $(COMPARE_SRC)/eco/*.patch; do \
@@ -44,8 +44,9 @@ $(COMPARE_SRC)/patched: stamps
 		echo "compare: $$count case files equal to release $(COMPARE_RELEASE)'s"
 	@touch $@
 
-# the previous release's file list, in this base's order, from its copy
-COMPARE_SOURCES = $(addprefix $(COMPARE_SRC)/,$(TOP_SOURCES))
+# the previous release's file list, from its own description, since a
+# release can add or drop files
+COMPARE_SOURCES = $(addprefix $(COMPARE_SRC)/,$(call json_files,$(COMPARE_SRC)/design.json))
 
 .PHONY: release-compare
 release-compare: $(COMPARE_SRC)/patched
