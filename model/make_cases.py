@@ -1575,6 +1575,90 @@ def config_full_check(link, result, sent):
 
 
 # ----------------------------------------------------------------------------
+# Generations close together
+# ----------------------------------------------------------------------------
+
+# The half-widths' copy takes a generation's values once no earlier match is
+# left before the window edges (Malabo-ROI specification, section 3.1). Each
+# beat of config_guard writes one phi half-width, because a second write
+# acting at the edge of a take makes the copy take again later and would
+# hide a take that comes too early. The first part sweeps the matches of the
+# heavy tile's last inner hit ahead of a beat, the second the matches of a
+# middle crossing between two beats while the heavy tile still works the
+# crossing before.
+GUARD_LAST = [1, 2, 3, 4, 5, 6, 7, 8]
+GUARD_MIDDLE = [[4, 6], [3, 5, 3], [2, 5, 1, 4], [6, 4, 3], [5, 5, 4]]
+GUARD_BACKLOG = [8] * 6
+
+
+def guard_width(rng, config, layer):
+    """A new phi half-width of one layer, and its write."""
+    new = config.copy()
+    while new.half_phi[layer] == config.half_phi[layer]:
+        new.half_phi[layer] = rng.randrange(20, 800)
+    return new, [(0x08 + 2 * layer, new.half_phi[layer])]
+
+
+def run_config_guard():
+    """One-write beats of new half-widths that meet earlier matches in flight.
+
+    In the first part the beat follows a crossing whose last inner hit gives
+    the heavy tile one to eight matches. In the second, a crossing ends with
+    six eight-match hits and a beat, and the middle crossing's 10 to 14
+    matches queue behind them ahead of a second beat to the same register,
+    which waits until the tile has taken the first. Every ROI of a crossing
+    before a beat must keep the earlier width.
+    """
+    link, config, edge = burst_start("config_guard", 3434)
+    rng = link.rng
+    checked = []
+
+    def beat(heavy):
+        nonlocal config
+        seq = len(link.stimulus.strobe_edges) - 1
+        config, writes = guard_width(rng, config, heavy % 4)
+        link.configure(edge + 1, writes)
+        checked.append((seq, config))
+
+    # last matches of a crossing
+    edge = queue_quiet(link, edge, 2)
+    for count in GUARD_LAST:
+        heavy = rng.randrange(BINS)
+        edge = queue_send(link, config, edge, heavy, queue_late([count]))
+        beat(heavy)
+        edge = queue_send(link, config, edge, heavy, [2, 1])
+        edge = queue_quiet(link, edge, 2)
+
+    # two beats in a row behind a backlog
+    for middle in GUARD_MIDDLE:
+        heavy = rng.randrange(BINS)
+        edge = queue_send(link, config, edge, heavy, queue_late(GUARD_BACKLOG))
+        beat(heavy)
+        edge = queue_send(link, config, edge, heavy, middle)
+        beat(heavy)
+        edge = queue_send(link, config, edge, heavy, [3, 7])
+        edge = queue_quiet(link, edge, 4)
+    result = finish(link)
+    config_guard_check(result, checked)
+    return link, result
+
+
+def config_guard_check(result, checked):
+    """Every crossing kept, and no ROI of a crossing before a beat equal to
+    one that the beat's values would give."""
+    assert not result.flags and not result.beat_drops, "error flags or dropped beats"
+    for crossing in result.crossings:
+        assert crossing.outcome == KEEP, "crossing %d not kept" % crossing.seq
+    for seq, later in checked:
+        crossing = result.crossings[seq]
+        assert crossing.rois and vars(crossing.config) != vars(later), "crossing %d: no change" % seq
+        words = set(word for tile, index, slot, word in crossing.rois)
+        changed = crossing_rois(later, crossing.bcid, crossing.outer, crossing.inner)
+        assert not words & set(word for tile, index, slot, word in changed), \
+            "crossing %d: an ROI that the later width also gives" % seq
+
+
+# ----------------------------------------------------------------------------
 # Random ROI stalls and crowded tiles
 # ----------------------------------------------------------------------------
 
@@ -3561,6 +3645,7 @@ RUNS = {
     "spaced30": run_spaced30,
     "config_late": run_config_late,
     "config_full": run_config_full,
+    "config_guard": run_config_guard,
 }
 
 

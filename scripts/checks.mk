@@ -114,13 +114,18 @@ four-state:
 # write that selects no register while one tile gives each crossing's 28
 # ROIs from its last four inner hits, in config_full a beat of ten tolerance
 # writes under a random load of 28 ROIs a crossing, with the latency mark
-# after the last beat.
+# after the last beat. config_guard writes one half-width right after a
+# crossing whose last inner hit gives one tile one to eight matches, and
+# again in each of two crossings in a row while that tile still works six
+# eight-match hits of the first (Malabo-ROI specification, section 3.1). The current RTL fails it at two
+# ROIs, each from a match that moves into the multiply at the edge where the
+# generation's first write reaches the tile and then takes the new width.
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
 CHECKS_BENCH_CASES   ?=
 CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge orbit_flags \
-	spaced30 config_late config_full
+	spaced30 config_late config_full config_guard
 
 # Runs whose strobes set their crossing rate carry the latency mark and no
 # rate mark. Each must give the latency figure, which the testbench judges,
