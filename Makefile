@@ -139,7 +139,7 @@ eq-synth: $(EQ_DIR)/roi_tile_synth.pass $(EQ_DIR)/malabo_roi_synth.pass
 # Sign-off
 # ----------------------------------------------------------------------------
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench bench-tile bench-top
 bench: bench-tile bench-top
