@@ -615,3 +615,46 @@ DR-50).
                                                         detailed-route call is one      tile budgets. The
                                                         procedure of three stages.      late-leaf step stays.
    =====  ==================================  ========  ==============================  ===========================
+
+11 Findings on release 1.5
+==========================
+
+Release 1.5 was found to drop whole crossings when configuration beats come
+at the rate that the interface specification allows, and its CI did not
+judge coverage. The findings are listed below with their fixes and the runs
+that cover them.
+
+.. table:: Findings on release 1.5
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-51  A beat waited until every tile's    high      The writes follow the last      ``config_late`` and
+          back part had drained. With one               inner hit of their crossing,    ``config_full`` in ``make
+          tile's 28 ROIs from its last four             and the back part reads copies  bench-limits``, which
+          hits, a one-write beat every                  of the coefficients and         release 1.5 fails (a
+          eighth crossing cost 48 to 56                 half-widths that each take the  dropped crossing, ROI
+          cycles and the ring dropped                   written values once no earlier  latency 29) and the
+          crossings. Ten-write beats at                 match is left before their      repaired RTL passes (run
+          the full random load cost about               stage (specification, section   037)
+          25 cycles each, so the schedule               3.1). A beat waits only when
+          slipped until a crossing was                  it starts a new generation
+          dropped.                                      before every tile has taken
+                                                        the last.
+   DR-52  A match that enters the multiply    high      Every match in stages 3 and 4   ``config_guard`` in ``make
+          at the edge of a generation's                 at a write, and every match     bench-limits``, which fails
+          first write, or a generation                  that leaves the queue before    on the first form of the
+          that starts before the tiles'                 the mark, is marked older, and  copies and passes on the
+          idle flags show the last write,               the half-widths wait for the    repaired RTL (run 037)
+          would give queued matches the                 marks to pass stage 5. A run
+          newer half-widths.                            of beats waits for the AND of
+                                                        the idle flags, which is
+                                                        current because the run needs
+                                                        the next crossing loaded, 16
+                                                        rows after the swap, and the
+                                                        tile asserts it.
+   DR-53  CI ran the testbench and mutants    medium    The bench step of CI runs       ``make ci`` (run 037)
+          but not coverage, so no landing               coverage at both levels with
+          since the RTL freeze had its                  the testbench and mutants.
+          coverage judged in CI.
+   =====  ==================================  ========  ==============================  ===========================

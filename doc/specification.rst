@@ -445,22 +445,29 @@ first write after a swap starts a generation and marks the match queue's end.
 The coefficients' copy takes the written values at the back part's edge where
 the queue's read pointer has reached the mark, which is the edge that moves
 the last earlier match from stage 3 into stage 4 and the first later one into
-stage 3. The half-widths' copy takes them at the first edge after that with no
-earlier match in stage 4 or 5. A write that acts at the edge of a take makes
+stage 3. Every match in stages 3 and 4 at a write, and every match that leaves
+the queue before the mark, is marked as older, and the mark moves with the
+match to stage 5. The half-widths' copy takes the written values at the first
+edge after the coefficients' with no older match in stages 3 to 5. A match in
+stage 5 or later at a write needs two more edges of the back part to pass
+stage 6, and the half-widths are taken at the second such edge at the
+earliest, so it needs no mark. A write that acts at the edge of a take makes
 the copy take the front registers again, and a back part with nothing in
 flight still moves while a copy waits. Every match is so computed with the
 values in force for its crossing.
 
 The copies hold one generation behind the front registers. A tile's ``idle``
-flag is high while both copies hold the last values written, and a beat that
-would start a new generation (the first beat after a swap) waits until every
-tile's flag is high, counted from seven edges after the last write, which is
-when the AND of the flags has seen that write. A beat that follows another
-without a swap between them joins its generation and does not wait. In a tile
-the copies are taken once the matches queued before the write have reached
-the multiply, at most four crossings of that tile's work (section 4.3), so
-with one beat per eight crossings the flags are high when the next beat
-comes.
+flag is high while both copies hold the last values written. The beats due
+before a swap are written in one run, and a run waits until every tile's flag
+is high. A write acts in a tile five edges after the sequencer chooses it,
+and the AND of the flags in the sequencer shows it two edges later. A run
+also needs the next crossing loaded, which takes the 16 rows of the load
+phase after the swap that follows the last write of the run before, so the
+AND has seen every write when it is read. A tile asserts that no generation
+starts while a copy waits. In a tile the copies are taken once the matches
+queued before the write have reached the multiply, at most four crossings of
+that tile's work (section 4.3), so with one beat per eight crossings the flags
+are high when the next beat comes.
 
 A beat of n writes holds the sequencer for n + 2 cycles: one to enter the
 write state, n writes and one to leave it. A write of an inner-bin enable
@@ -581,8 +588,9 @@ of each unit during a stall is listed below.
                                             configuration registers, compare,
                                             match-queue write
    Back part       Tile   Advances when     Match-queue read with its bank
-                          the FIFO has      read, multiplies, windows, ROI
-                          room              FIFO write
+                          the FIFO has      read, configuration copies,
+                          room              multiplies, windows, ROI FIFO
+                                            write
    FIFO read       Tile   Runs              ROI FIFO head and pop
    ==============  =====  ================  ===================================
 

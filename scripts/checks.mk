@@ -117,9 +117,9 @@ four-state:
 # after the last beat. config_guard writes one half-width right after a
 # crossing whose last inner hit gives one tile one to eight matches, and
 # again in each of two crossings in a row while that tile still works six
-# eight-match hits of the first (Malabo-ROI specification, section 3.1). The current RTL fails it at two
-# ROIs, each from a match that moves into the multiply at the edge where the
-# generation's first write reaches the tile and then takes the new width.
+# eight-match hits of the first, so that matches move into the multiply at
+# the edge where a generation's first write reaches the tile (Malabo-ROI
+# specification, section 3.1).
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv

@@ -255,6 +255,7 @@ module roi_tile
     logic                      window_valid;
     logic [PAYLOAD_BITS-1:0]   window_payload;
     logic                      back_busy;
+    logic                      multiply_valid;
     logic                      room;
     logic                      advance;
     logic                      back_work;
@@ -283,13 +284,14 @@ module roi_tile
 
     roi_tile_back_config back_config (
         .clk                     (clk),
-        .back_clk                (back_clk),
         .rst_n                   (rst_n),
         .test_mode               (test_mode),
         .written                 (input_config & ~stall),
         .mark_reached            (mark_reached),
         .back_enable             (back_enable),
+        .pending                 (pending),
         .operand_valid           (operand_valid),
+        .multiply_valid          (multiply_valid),
         .written_coefficient_phi (written_coefficient_phi),
         .written_coefficient_z   (written_coefficient_z),
         .written_halfwidth_phi   (written_halfwidth_phi),
@@ -323,7 +325,8 @@ module roi_tile
         .halfwidth_z         (halfwidth_z),
         .window_valid        (window_valid),
         .window_payload      (window_payload),
-        .busy                (back_busy)
+        .busy                (back_busy),
+        .multiply_valid      (multiply_valid)
     );
 
     // ROI FIFO

@@ -33,7 +33,8 @@ module roi_tile_back
     // stage 7
     output logic                                   window_valid,
     output logic [PAYLOAD_BITS-1:0]                window_payload,
-    output logic                                   busy
+    output logic                                   busy,
+    output logic                                   multiply_valid
 );
 
     localparam int ROUNDED_BITS = DELTA_BITS + COEF_BITS - 12;
@@ -52,6 +53,7 @@ module roi_tile_back
 
     assign window_valid = stage_valid[7];
     assign busy         = |stage_valid;
+    assign multiply_valid = stage_valid[4];
 
     // ROI tag fields, stages 4 to 7
     logic [TAG_BITS-1:0] tag [7:4];

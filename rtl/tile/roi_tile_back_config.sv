@@ -15,7 +15,6 @@ module roi_tile_back_config
   import roi_pkg::*;
 (
     input  logic                                   clk,
-    input  logic                                   back_clk,
     input  logic                                   rst_n,
     input  logic                                   test_mode,
 
@@ -25,8 +24,10 @@ module roi_tile_back_config
     input  logic                                   mark_reached,
     // the back part moves at this edge
     input  logic                                   back_enable,
-    // stage 3 holds a match
+    // matches in the queue, in stage 3 and in stage 4
+    input  logic                                   pending,
     input  logic                                   operand_valid,
+    input  logic                                   multiply_valid,
 
     // front registers
     input  logic [LAYERS-1:0][COEF_BITS-1:0]       written_coefficient_phi,
@@ -48,9 +49,9 @@ module roi_tile_back_config
     logic halfwidth_stale;
     logic coefficient_take;
     logic halfwidth_take;
-    // a match of an earlier generation in stage 4 or 5
-    logic earlier_4;
-    logic earlier_5;
+    // matches in stages 3 to 5 that are older than the last write
+    logic [5:3] behind;
+    logic       head_behind;
 
     // While the coefficients are stale, stage 3 can hold only matches of an
     // earlier generation: the first match of the new one enters stage 3 at
@@ -58,10 +59,29 @@ module roi_tile_back_config
     // last earlier match on into stage 4.
     assign coefficient_take = coefficient_stale & mark_reached & back_enable;
 
-    // The half-widths wait until no earlier match is left before stage 6. A
+    // Every match in flight at a write is older than it, and so is a match
+    // that leaves the queue before the mark while the coefficients wait.
+    assign head_behind = pending & (written | (coefficient_stale & ~mark_reached));
+
+    // A match in stage 5 or later at a write needs two more moves to pass
+    // stage 6, and the half-widths are taken at the second move after the
+    // write at the earliest, so only stages 3 and 4 are marked at a write.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            behind <= '0;
+        end else if (back_enable) begin
+            behind[3] <= head_behind;
+            behind[4] <= (behind[3] | written) & operand_valid;
+            behind[5] <= behind[4] & multiply_valid;
+        end else if (written) begin
+            behind[4:3] <= {multiply_valid, operand_valid};
+        end
+    end
+
+    // The half-widths wait until no older match is left before stage 6. A
     // match in stage 6 moves into stage 7 at the same edge, with the values
     // held until then.
-    assign halfwidth_take = halfwidth_stale & ~coefficient_stale & ~earlier_4 & ~earlier_5 & back_enable;
+    assign halfwidth_take = halfwidth_stale & ~coefficient_stale & (behind == '0) & back_enable;
 
     // A write that acts at the edge of a take sets the flag again, so the copy
     // takes the front registers once more at the next move.
@@ -76,16 +96,6 @@ module roi_tile_back_config
     end
 
     assign stale = coefficient_stale | halfwidth_stale;
-
-    always_ff @(posedge back_clk) begin
-        if (!rst_n) begin
-            earlier_4 <= 1'b0;
-            earlier_5 <= 1'b0;
-        end else begin
-            earlier_4 <= operand_valid & coefficient_stale;
-            earlier_5 <= earlier_4;
-        end
-    end
 
     // copies, each behind its own gate that opens in reset
     logic coefficient_clk;

@@ -56,8 +56,6 @@ module broadcast_sequencer
     logic [2:0]              slot;
     logic [3:0]              write_index;
     logic [BINS-1:0]         inner_enable;
-    logic                    generation_open;
-    logic [2:0]              write_age;
     logic                    all_idle;
 
     // item registers, in front of the memory
@@ -76,7 +74,6 @@ module broadcast_sequencer
     logic                  config_due;
     logic                  config_before;
     logic                  config_last;
-    logic                  config_start;
     logic [23:0]           config_write;
     logic [INNER_MAX-1:0]  enabled;
     logic [INNER_MAX-1:0]  enabled_next;
@@ -91,11 +88,6 @@ module broadcast_sequencer
     assign config_before   = 4'(config_ordinal - swap_pointer) > 4'd7;
     assign config_due      = config_valid & config_before;
     assign config_last     = (config_count == 4'd0) | (write_index == config_count - 4'd1);
-
-    // A beat joins the open generation, or starts a new one once every tile
-    // has taken the last into its back part's copies (Malabo-ROI
-    // specification, section 3.1).
-    assign config_start = generation_open | (write_age == 3'd7 && all_idle);
 
     // write of the head beat
     always_comb begin
@@ -150,7 +142,6 @@ module broadcast_sequencer
             pending         <= '0;
             slot            <= '0;
             write_index     <= '0;
-            generation_open <= 1'b0;
             swap_pointer    <= '0;
             swap_recent     <= 1'b0;
             swap_settling   <= 1'b0;
@@ -171,18 +162,19 @@ module broadcast_sequencer
             case (state)
                 IDLE: begin
                     if (loaded && config_due) begin
-                        if (config_start) begin
+                        // the run starts a new generation once every tile
+                        // has taken the last one
+                        if (all_idle) begin
                             state       <= CONFIGURE;
                             write_index <= '0;
                         end
                     end else if (loaded && !swap_recent && !swap_settling && mask_settling == '0) begin
-                        item_valid      <= 1'b1;
-                        item_kind       <= BC_SWAP;
-                        pending         <= enabled;
-                        slot            <= swap_pointer[2:0];
-                        swap_pointer    <= swap_pointer + 1'b1;
-                        swap_recent     <= 1'b1;
-                        generation_open <= 1'b0;
+                        item_valid   <= 1'b1;
+                        item_kind    <= BC_SWAP;
+                        pending      <= enabled;
+                        slot         <= swap_pointer[2:0];
+                        swap_pointer <= swap_pointer + 1'b1;
+                        swap_recent  <= 1'b1;
                         if (enabled == '0) begin
                             release_due <= 1'b1;
                         end else begin
@@ -195,9 +187,8 @@ module broadcast_sequencer
                         state <= IDLE;
                     end else begin
                         if (config_count != 4'd0) begin
-                            item_valid      <= 1'b1;
-                            item_kind       <= BC_CONFIG;
-                            generation_open <= 1'b1;
+                            item_valid       <= 1'b1;
+                            item_kind        <= BC_CONFIG;
                             // only an inner-bin enable changes the hit vector
                             mask_settling[0] <= config_write[23:20] == ADDR_MASK[7:4];
                         end
@@ -291,23 +282,16 @@ module broadcast_sequencer
     // Tiles' configuration copies
     // ------------------------------------------------------------------------
 
-    // A write chosen at edge e passes the word stage (e+1), the select stage
-    // (e+2), the broadcast register (e+3) and the tile's input register
-    // (e+4). It acts in the tile at e+5, the tile's idle flag falls at e+6
-    // and the AND of the flags here at e+7. The age counts the edges since
-    // the last write was chosen, so with an age of 7 the AND has seen every
-    // write. All these registers but the tile's flag hold in a stall.
+    // A write acts in a tile five edges after it is chosen here, and the AND
+    // of the tiles' idle flags shows it two edges later. A run of beats that
+    // starts a new generation needs the next crossing loaded, which takes 16
+    // rows after the swap that follows the last write, so the AND is always
+    // current when it is read.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            write_age <= 3'd7;
-            all_idle  <= 1'b0;
+            all_idle <= 1'b0;
         end else begin
             all_idle <= &tile_idle;
-            if (state == CONFIGURE && config_due && config_count != 4'd0) begin
-                write_age <= '0;
-            end else if (write_age != 3'd7) begin
-                write_age <= write_age + 1'b1;
-            end
         end
     end
 
