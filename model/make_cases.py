@@ -1659,6 +1659,87 @@ def config_guard_check(result, checked):
 
 
 # ----------------------------------------------------------------------------
+# Writes into a held back part
+# ----------------------------------------------------------------------------
+
+# With roi_ready low, a tile's ROI FIFO fills and its back part stops with
+# matches in stages 3 to 7. The queue stays far below its threshold, so the
+# broadcast goes on and the beat's writes act on the stopped back part.
+# Matches held in stages 3 and 4 at the write must keep the earlier
+# half-widths after the port restarts (Malabo-ROI specification, section
+# 3.1). Edges are counted from the strobe of the beat's crossing and are
+# aimed at the current RTL, which applies the beat's first write 82 edges
+# after that strobe. With roi_ready low from edge 40, 16 matches from the
+# first inner hits leave one match in stage 4 at the write, and 17 matches
+# one each in stages 3 and 4. A rise at edge 80 lets the back part move at
+# the write, and a rise at 81 at the second write of a two-write beat.
+# Falls from edge 68 to 74, while the ROIs of 24 matches leave, step the
+# last held match from the queue to stage 6, and after a fall at 75 the
+# back part still moves at the write. Heavy hits at place 9 or 10 stop the
+# back part a few edges before the write, and at place 11 it still moves at
+# the write.
+HELD_FALL = 40
+HELD_RISES = [80, 81, 84, 90, 100, 110]
+HELD_LATE_FALLS = range(68, 76)
+HELD_PLACES = [9, 10, 11]
+HELD_RISE = 100
+
+
+def held_writes(rng, config, layer, coefficient):
+    """A new phi half-width of one layer and, with coefficient, a new z
+    coefficient of that layer."""
+    new, writes = guard_width(rng, config, layer)
+    if coefficient:
+        while new.coef_z[layer] == config.coef_z[layer]:
+            new.coef_z[layer] = rng.randrange(-8192, 8192)
+        writes.append((0x01 + 2 * layer, new.coef_z[layer] & 0x3FFF))
+    return new, writes
+
+
+def run_config_held():
+    """Configuration beats that reach a tile whose back part roi_ready holds.
+
+    Each round sends one crossing whose heavy tile gets 16, 17 or 24
+    matches, ends it with a beat and holds roi_ready low across the write.
+    The first part varies the end of the stall, the second its start while
+    the crossing's ROIs leave, the third the place of the heavy hits. Every
+    ROI of a crossing with a beat must keep the earlier values.
+    """
+    link, config, edge = burst_start("config_held", 3535)
+    rng = link.rng
+    checked = []
+
+    def held(heavy, plan, place, fall, rise, coefficient=False):
+        nonlocal config, edge
+        edge = queue_send(link, config, edge, heavy, queue_plan(plan, place))
+        seq = len(link.stimulus.strobe_edges) - 1
+        config, writes = held_writes(rng, config, heavy % 4, coefficient)
+        link.configure(edge + 1, writes)
+        checked.append((seq, config))
+        link.ready(edge + fall, 0)
+        link.ready(edge + rise, 1)
+        edge = queue_quiet(link, edge, 3)
+
+    # stall ends
+    edge = queue_quiet(link, edge, 2)
+    for rise in HELD_RISES:
+        for plan in ([8, 8], [8, 8, 1]):
+            held(rng.randrange(BINS), plan, 0, HELD_FALL, rise, coefficient=len(plan) == 3)
+
+    # stall starts while the ROIs leave
+    for fall in HELD_LATE_FALLS:
+        held(rng.randrange(BINS), [8, 8, 8], 0, fall, HELD_RISE)
+
+    # later heavy hits
+    for place in HELD_PLACES:
+        for plan in ([8, 8], [8, 8, 1]):
+            held(rng.randrange(BINS), plan, place, HELD_FALL, HELD_RISE)
+    result = finish(link)
+    config_guard_check(result, checked)
+    return link, result
+
+
+# ----------------------------------------------------------------------------
 # Random ROI stalls and crowded tiles
 # ----------------------------------------------------------------------------
 
@@ -3646,6 +3727,7 @@ RUNS = {
     "config_late": run_config_late,
     "config_full": run_config_full,
     "config_guard": run_config_guard,
+    "config_held": run_config_held,
 }
 
 

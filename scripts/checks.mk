@@ -119,13 +119,16 @@ four-state:
 # again in each of two crossings in a row while that tile still works six
 # eight-match hits of the first, so that matches move into the multiply at
 # the edge where a generation's first write reaches the tile (Malabo-ROI
+# specification, section 3.1). config_held holds roi_ready low until a
+# tile's back part stops with matches in stages 3 and 4, and a beat that
+# changes their half-widths reaches the tile during the stall (Malabo-ROI
 # specification, section 3.1).
 CHECKS_LIMITS_DIR  ?= $(CHECKS_DIR)/bench_limits
 CHECKS_BENCH_SOURCES ?= $(TOP_SOURCES)
 CHECKS_BENCH_TB      ?= tb/malabo_roi_tb.sv
 CHECKS_BENCH_CASES   ?=
 CHECKS_LIMITS_RUNS ?= burst_tile queue_banks queue_resets queue_config queue_stalls queue_rate zedge orbit_flags \
-	spaced30 config_late config_full config_guard
+	spaced30 config_late config_full config_guard config_held
 
 # Runs whose strobes set their crossing rate carry the latency mark and no
 # rate mark. Each must give the latency figure, which the testbench judges,
