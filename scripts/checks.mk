@@ -384,3 +384,31 @@ power-breakdown:
 	@mkdir -p $(dir $(POWER_BREAKDOWN_OUT))
 	@python3 scripts/power_breakdown.py $(POWER_BREAKDOWN_DIR) --out $(POWER_BREAKDOWN_OUT) \
 		$(if $(POWER_BREAKDOWN_BEFORE),--before $(POWER_BREAKDOWN_BEFORE))
+
+# ----------------------------------------------------------------------------
+# Cost of configuration beats
+# ----------------------------------------------------------------------------
+
+# The probe counts the sequencer's cycles from the edge at which a due beat
+# finds the next crossing loaded to the swap, by the number of writes, on
+# the RTL (Malabo-ROI specification, section 3.1).
+CHECKS_BEAT_DIR  := $(CHECKS_DIR)/beat_cost
+CHECKS_BEAT_RUNS ?= config_late config_full config_guard config_held config
+
+.PHONY: beat-cost
+beat-cost:
+	@mkdir -p $(CHECKS_BEAT_DIR)
+	@printf '%s\n' $(CHECKS_SEQ_MODEL) $(CHECKS_MACRO_MODELS) $(CHECKS_BENCH_SOURCES) \
+		$(CHECKS_BENCH_TB) scripts/beat_cost_probe.sv > $(CHECKS_BEAT_DIR)/files.f
+	@failed=0; \
+		for run in $(CHECKS_BEAT_RUNS); do \
+			log=$(CHECKS_BEAT_DIR)/$$run.log; \
+			status=0; \
+			$(call SIM_RUN,$(CHECKS_BEAT_DIR)/files.f,beat_cost_probe) +test=$$run $(CHECKS_BENCH_CASES) \
+				> $$log 2>&1 || status=$$?; \
+			echo "$$run:"; \
+			grep -E '^(FIGURE beat_cost|BENCH)' $$log || true; \
+			grep -q '^BENCH PASS$$' $$log && grep -q '^FIGURE beat_cost' $$log && \
+				test $$status -eq 0 || failed=$$((failed + 1)); \
+		done; \
+		test $$failed -eq 0
