@@ -125,13 +125,13 @@ to     = ["g_column[*].merge.column_data"]
 reason = "the tile drives the two spare bits of the ROI word from tie cells, so they never change (interface specification, section 3.4)"
 
 # ----------------------------------------------------------------------------
-# Directed runs of the z-range flag and of the flags of each orbit
+# Directed runs of the z-range flag, the flags of each orbit and configuration
 # ----------------------------------------------------------------------------
 
 # The design's description holds the twelve testbench runs that sign-off
-# takes, so the zedge and orbit_flags runs are further benches of the same
-# top. They count for coverage and mutants, and also run among the own bench
-# runs, whose failure fails make signoff.
+# takes, so the zedge, orbit_flags and configuration runs are further
+# benches of the same top. They count for coverage and mutants, and also run
+# among the own bench runs, whose failure fails make signoff.
 [[extra_bench]]
 top      = "malabo_roi_tb"
 files    = ["tb/malabo_roi_tb.sv"]
@@ -141,6 +141,11 @@ plusargs = ["+test=zedge"]
 top      = "malabo_roi_tb"
 files    = ["tb/malabo_roi_tb.sv"]
 plusargs = ["+test=orbit_flags"]
+
+[[extra_bench]]
+top      = "malabo_roi_tb"
+files    = ["tb/malabo_roi_tb.sv"]
+plusargs = ["+test=config_late", "+test=config_full", "+test=config_guard", "+test=config_held"]
 
 # ----------------------------------------------------------------------------
 # Goals of release 1.5
