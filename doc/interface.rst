@@ -407,8 +407,11 @@ writes follow the last inner hit of its crossing through the tiles, and the
 values that a tile's back part reads are kept for the crossing of each queued
 match, so no part of the block waits for a tile to drain. Applying a beat of
 n writes costs n + 2 cycles of the sequencer, and a write of an inner-bin
-enable one more. Sustained traffic allows one configuration beat of up to ten
-writes per eight crossings at the load of section 8.
+enable one more: 3 cycles for one write and 12 for ten, as measured at the
+full load of section 8 (Malabo-ROI specification, section 3.1, run 037).
+Sustained traffic allows one configuration beat of up to ten writes per
+eight crossings at that load, with no crossing dropped and no growth of the
+ROIs' delay.
 
 8 ROI stream
 ============
@@ -561,7 +564,9 @@ top drives ``bin_id`` with a constant, the tile's index.
 
 A swap word makes the loaded (shadow) slots active and carries the crossing's
 BCID. A configuration write carries an address and data as in section 3.3; the
-tile keeps the coefficients, half-widths, tolerances and its own bin's mask.
+tile keeps the coefficients, half-widths, tolerances and its own bin's mask,
+and its back part reads copies of the coefficients and half-widths that
+follow the writes as described in section 7.
 A load-bus row is taken by the tile whose ``bin_id`` equals ``ld_bin``.
 
 The top pops a tile only while its ``roi_valid`` is ``1``. It may grant the

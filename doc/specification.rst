@@ -474,9 +474,32 @@ write state, n writes and one to leave it. A write of an inner-bin enable
 adds 1 cycle before the next swap, because the swap's hit vector is formed
 from the top's copy of those bits. A beat of ten writes of the tolerances
 therefore costs 12 cycles and one with a mask write 13, against the 2 to 3
-spare cycles of each of eight crossings, 16 or more. Sustained traffic allows
-one configuration beat of up to ten writes per eight crossings. Masked inner
-bins and empty lanes are skipped without a lost cycle.
+spare cycles of each of eight crossings, 16 or more. Masked inner bins and
+empty lanes are skipped without a lost cycle.
+
+The cost was measured on the RTL by ``make beat-cost`` in run 037, from the
+edge at which a due beat finds the next crossing loaded to the swap. It is
+listed below for the runs that carry beats at the full load.
+
+.. table:: Measured cost of a beat (run 037)
+
+   ===============  ==============================  ======  ===============
+   Run              Load                            Writes  Cycles
+   ===============  ==============================  ======  ===============
+   ``config_late``  One tile's 28 ROIs from its      1       3, no wait
+                    last four inner hits
+   ``config_full``  96 outer hits, 24 inner hits    10      12, no wait
+                    and 28 ROIs over random tiles
+   ===============  ==============================  ======  ===============
+
+With one beat every eighth crossing both runs keep every crossing. In
+``config_full`` the first ROI of each crossing's bin-0 pair leaves 36 to 57
+edges after the strobe that closes its crossing, with no growth over 52
+crossings, and the latency mark after them gives 11 edges (run 037). So
+sustained traffic allows one configuration beat of up to ten writes per
+eight crossings. A run of beats waits for the tiles only when it comes less
+than about four crossings of a tile's work after the run before, as the
+``config`` run's beats in consecutive crossings do.
 
 3.2 Latency
 -----------
