@@ -269,11 +269,10 @@ module roi_tile
     logic [LAYERS-1:0][Z_HW_BITS-1:0]     halfwidth_z;
 
     // The back part moves whenever the window register can empty into the
-    // FIFO, and its clock also stops while nothing is in flight and its
-    // configuration copies are current.
+    // FIFO, and its clock also stops while nothing is in flight.
     assign advance     = ~window_valid | room | roi_pop;
     assign back_work   = pending | operand_valid | back_busy;
-    assign back_enable = advance & (back_work | stale);
+    assign back_enable = advance & back_work;
 
     clock_gate back_gate (
         .clk         (clk),
@@ -288,6 +287,7 @@ module roi_tile
         .test_mode               (test_mode),
         .written                 (input_config & ~stall),
         .mark_reached            (mark_reached),
+        .advance                 (advance),
         .back_enable             (back_enable),
         .pending                 (pending),
         .operand_valid           (operand_valid),

@@ -22,6 +22,8 @@ module roi_tile_back_config
     input  logic                                   written,
     // no entry of an earlier generation is left in the match queue
     input  logic                                   mark_reached,
+    // the back part moves at this edge, or holds nothing when it may
+    input  logic                                   advance,
     // the back part moves at this edge
     input  logic                                   back_enable,
     // matches in the queue, in stage 3 and in stage 4
@@ -56,8 +58,9 @@ module roi_tile_back_config
     // While the coefficients are stale, stage 3 can hold only matches of an
     // earlier generation: the first match of the new one enters stage 3 at
     // the edge where the copy is taken, which is also the edge that moves the
-    // last earlier match on into stage 4.
-    assign coefficient_take = coefficient_stale & mark_reached & back_enable;
+    // last earlier match on into stage 4. An empty back part does not move,
+    // and the copies are taken at any edge then.
+    assign coefficient_take = coefficient_stale & mark_reached & advance;
 
     // Every match in flight at a write is older than it, and so is a match
     // that leaves the queue before the mark while the coefficients wait.
@@ -81,7 +84,7 @@ module roi_tile_back_config
     // The half-widths wait until no older match is left before stage 6. A
     // match in stage 6 moves into stage 7 at the same edge, with the values
     // held until then.
-    assign halfwidth_take = halfwidth_stale & ~coefficient_stale & (behind == '0) & back_enable;
+    assign halfwidth_take = halfwidth_stale & ~coefficient_stale & (behind == '0) & advance;
 
     // A write that acts at the edge of a take sets the flag again, so the copy
     // takes the front registers once more at the next move.
