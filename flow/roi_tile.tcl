@@ -28,7 +28,16 @@ set floorplan(width)          98.496
 set floorplan(height)         65.340
 set floorplan(utilization)    0.58
 set floorplan(aspect)         1.45
-set floorplan(margin)         1.08
+
+# Core margins in um. The back part's configuration copies of release 1.6
+# add 216 registers, and with 1.08 um on all four sides the fixed outline
+# placed at 60.6%. The north margin is one row, and the south one two, so
+# that the M5 straps reach below the first rail clear of the pins. The east
+# and west margins stay, since the M5 straps are centred on the core's
+# width.
+set floorplan(x_margin)       1.08
+set floorplan(south_margin)   0.54
+set floorplan(north_margin)   0.27
 
 # Grid that keeps the outline on the site, M3 and M5 pitches
 set floorplan(x_step)         0.432

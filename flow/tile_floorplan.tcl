@@ -28,14 +28,16 @@ if {$floorplan(width) eq "" || $floorplan(height) eq ""} {
     puts [format "Outline sized from the netlist: %.1f um2 of cells, %d flops" $cell_area $flops]
 }
 
-set margin $floorplan(margin)
+set x_margin     $floorplan(x_margin)
+set south_margin $floorplan(south_margin)
+set north_margin $floorplan(north_margin)
 set die_width  [snap_up $floorplan(width) $floorplan(x_step)]
 set die_height [snap_up $floorplan(height) $floorplan(y_step)]
 puts [format "Outline: %.3f x %.3f um" $die_width $die_height]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
-    -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]] \
+    -core_area [list $x_margin $south_margin [expr {$die_width - $x_margin}] [expr {$die_height - $north_margin}]] \
     -site      asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
