@@ -311,11 +311,17 @@ set eco(enabled)              1
 set eco(setup_margin)         10
 set eco(hold_margin)          11
 set eco(slew_buffer)          BUFx6f_ASAP7_75t_R
+set eco(clock_slew)           75
+set eco(clock_near)           20
+set eco(clock_delay_cell)     BUFx2_ASAP7_75t_L
+set eco(port_early)           5
 
 # A leaf of the clock tree whose registers come later than this (ps) after
-# the mean at SS on the extracted wires skips its parent buffer, and the
-# changed nets are routed again before the repair (late_leaves.tcl). The
-# tree stage's estimate put the west edge's leaves 14 ps after the mean, and
-# sign-off 30 to 42 ps, against the port skew goal of 40.5 ps (run 034
-# trials).
-set eco(late_bound)           20
+# the mean at SS on the extracted wires loses a buffer of one load above it,
+# or else skips its parent buffer, as long as no register below comes
+# earlier than this before the mean, and the changed nets are routed again
+# before the repair (late_leaves.tcl). At 20 ps the bound kept the buffers
+# of one load above the inner packer, whose registers stayed up to 95 ps
+# after the earliest, against the skew goal of 90 ps, and at 40 ps the flat
+# skew was 81.5 ps (run 037).
+set eco(late_bound)           40
