@@ -811,7 +811,14 @@ placement repair at 58% utilization, in the shape that brings the die
 nearest 1.4:1. The west block and the spine are sized from the top's cells
 and macros at 52%. The tile of the 32-entry match queue places 3,531 um2 of
 cells and taps after scan insertion and repair, so its outline is 98.496 x
-65.340 um, which places at 57.8% (runs 018 and 027). The tile of the
+65.340 um, which places at 57.8% (runs 018 and 027). The back part's
+configuration copies of release 1.6 add 216 registers, about 110 um2 after
+scan insertion, and with core margins of 1.08 um on all four sides the
+same outline placed at 60.6%. The north margin is now one row (0.27 um) and
+the south margin two rows (0.54 um), so that the M5 straps still reach
+below the first rail clear of the pins, and the east and west margins stay
+at 1.08 um, on which the M5 straps are centred. The tile places at 59.3%
+(run 037). The tile of the
 16-entry queue placed 4,452 um2 in 108.000 x 74.520 um (run 014), and around
 it the spine kept 78 rows and the west block 15.120 um, so the top region
 placed at 53.1% (run 017). Around the smaller tile those bands would hold

@@ -88,3 +88,5 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 036,roi_tile,sign-off of a clean clone,RTL at 39e0fd3,22.4,0.0,9.4,,0,3934.1,21954,58.8,036_release.rst
 036,malabo_roi,sign-off of a clean clone,RTL at 39e0fd3,12.9,0.0,7.4,,0,6443.6,37295,50.7,036_release.rst
 036,malabo_roi,flat timing of both levels in func30,final netlists of run 036,15.7,,10.1,,,,,,036_release.rst
+037,roi_tile,development build of the repaired RTL,RTL at 49882f7,26.1,0.0,9.5,,,4056.1,,59.3,037_release.rst
+037,malabo_roi,development build of the repaired RTL,RTL at 49882f7,25.6,0.0,6.5,,,6431.8,,50.9,037_release.rst
