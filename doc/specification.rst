@@ -230,6 +230,21 @@ a port skew of 36.6 ps at SS and 1,784 hold buffers behind the hit ports
 a tree buffer drives, since a leaf moved onto a clock gate's net put
 ``inner_pack``'s gated stages 140 ps late.
 
+On the main line after release 1.5, the late-leaf step counts the
+registers behind a clock gate on a leaf's net as the leaf's own, and above a
+late leaf it first takes out every buffer of one load that a tree buffer
+drives, while no register below comes earlier than 40 ps before the mean.
+The tree builder puts such buffers in to balance a branch whose gated
+registers it takes for early, and a gated ``inner_pack`` stage came 77 ps
+after the mean behind two of them. The ECO stage clocks an intake data
+register that lies far from the others of its gate through a repeater
+halfway along the wire, or, beside the gate, through a small buffer and a
+copy of the gate's buffer, takes off the hold buffers that were sized for
+its slow clock, and delays by a small buffer an intake register clocked
+more than 5 ps before the mean. A second hold round runs on the routed
+wires. On the development build of run 037 the flat skew is 78.5 ps, the
+port skew 36.8 ps and hold at FF +6.5 ps.
+
 A hit port has a minimum input delay of 0. With the 5% derate on about
 290 ps of clock path, such a port meets hold without padding only where its
 intake register is clocked about 22 ps (FF) before the mean, and for the
