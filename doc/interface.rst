@@ -264,6 +264,8 @@ at E closes still counts as open at E):
    Any other tag                                 Dropped, ``stat_err[0]``
    ============================================  ==============================
 
+The first row that applies gives the outcome.
+
 The next crossing's tag is the low four bits of the next BCID: the open BCID
 plus one, or 0 while an orbit reset is pending, when one is sampled at E, or
 when the open BCID is 3563. When both tags are equal (an orbit reset pending
@@ -419,11 +421,12 @@ ROIs' delay.
 An ROI transfers at an edge where ``roi_valid`` and ``roi_ready`` are both
 high. ``roi_valid`` and ``roi_data`` hold while ``roi_ready`` is low.
 
+A crossing's enabled inner hits are broadcast in the order of their index.
 Each tile sends the ROIs of one inner hit in slot order, and the ROIs of its
 inner hits in broadcast order. ROIs of different tiles are merged by a
 round-robin grant, so the order between tiles is free and a checker must
-compare per crossing as a set. A crossing's ROIs may interleave with those of
-the previous and next crossing.
+compare per crossing as a set. Each tile's ROIs keep crossing order, but the
+order between crossings at the port is free.
 
 With ``roi_ready`` high, the ROI stream sustains one ROI per cycle. The
 sustained rate of the block is one crossing per 28 cycles with up to 96 outer
@@ -452,8 +455,9 @@ come from one tile needs 28 cycles of that tile's back part. The match queue
 of 32 keeps the back part busy, and the rate at one crossing per 28 cycles,
 when such crossings follow each other with their matched hits early, late or
 spread in the broadcast order. This holds also when one tile alternates,
-crossing after crossing, a crossing of 28 ROIs from early single-match hits
-with one whose ROIs all come from its last four hits, which fills its queue
+crossing after crossing, a crossing of 28 ROIs from early hits of one or two
+matches each, or from one eight-match hit and 20 single-match hits, with one
+whose ROIs all come from its last four hits, which fills its queue
 to 23 entries. The queue of 16 that the block had before held too little
 work there to cover the unmatched hits ahead of the late burst, and took
 33.40 cycles a crossing.
@@ -509,8 +513,9 @@ The design has one clock domain and one reset.
    samples ``rst_n``   reset for the last time. ``xing_strobe`` and
    high                ``orbit_rst`` sampled at this edge take effect, as
                        at any later edge. A beat offered in the cycle after
-                       that edge is accepted and, since the block is not yet
-                       aligned, dropped with ``stat_err[0]``.
+                       that edge is accepted and dropped with
+                       ``stat_err[0]``, unless that edge applied an orbit
+                       reset at a strobe.
    ``orbit_rst``       Only makes an orbit reset pending. The crossing that
                        the next strobe opens has BCID 0 and tag 0, and the
                        block is aligned from then on. Crossings already

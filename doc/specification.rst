@@ -167,7 +167,7 @@ their centre, and the tree builder builds a tree for that net alone. A gate
 whose registers lie more than 20 um apart drives them through a buffer. The
 root is tapped from the leaf of the main tree nearest it or from a net up
 to 12 levels above that leaf. It takes the latest tap and the size that
-clock the data registers no later than 36 ps (SS) before the mean, with
+clock the data registers no later than 26 ps (SS) before the mean, with
 buffers in front of it where the tap is early. The valid and header
 registers of the intake (``held``, ``present`` and ``capture``) stay on the
 main tree, because their setup from the hit ports is tight.
@@ -654,7 +654,8 @@ stalled every tile for a single such hit and its neighbour: 31 to 32 cycles a
 crossing against 28, and 32 to 45 for 28 ROIs from one bin (the review of the
 eight-slot change). A threshold of 14 held 25 to 28 cycles in every pattern
 of that review, but not one tile alternating, crossing after crossing, 28
-ROIs from early single-match hits with 28 from its last four hits. The queue
+ROIs from early hits of one or two matches each, or from one eight-match hit
+and 20 single-match hits, with 28 from its last four hits. The queue
 then held too little work to cover the unpaired hits ahead of the late
 burst, and the block took 33.40 cycles a crossing. That pattern holds up to
 23 entries in one tile at 28 cycles a crossing (run 018). The queue's
@@ -920,7 +921,7 @@ violation.
 6.4 Tile pins
 -------------
 
-A tile has 618 pins, all on its spine-facing edge on M5. They are placed in
+A tile has 619 signal pins, all on its spine-facing edge on M5. They are placed in
 the order of the data flow (``bc_*``, ``stall``, ``ld_*``, then ``rst_n`` and
 ``clk``, then ``roi_*``, ``full`` and ``idle``), followed by the scan pins.
 ``clk`` is at the same place on every tile, near the middle of the edge, so
@@ -928,7 +929,7 @@ that the tile's tree starts close to its centre (run 017). At every second M5
 track (96 nm) the pins would take about 59 um of the edge, which sets the
 least tile width. On the 98.496 um edge of the tile they run from x = 1.0
 to 97.5 um, about 3.3 tracks apart, with ``clk`` at 55.8 um (run 027).
-Rows 1 and 4 reach the spine over rows 2 and 3 on M7. The 618 wires of one
+Rows 1 and 4 reach the spine over rows 2 and 3 on M7. The 619 wires of one
 tile take about 40 um of the crossed tile's width at the 64 nm M7 pitch,
 beside the M7 straps of the power grid.
 
@@ -1226,8 +1227,8 @@ the same hold. The timing targets are listed below.
                                  10% on the typical-only macros
    Period, ``func``              891 ps, 28 cycles a crossing
    Period, ``func30``            831 ps, the faster grade of 30 cycles a
-                                 crossing (1.2034 GHz, just under 30 x 40.08
-                                 MHz)
+                                 crossing, just under 1 / (30 x 40.08 MHz) =
+                                 831.7 ps (1.2034 GHz, just over 1.2024 GHz)
    Period, ``shift``             10 ns
    Uncertainty                   27 ps setup, 8 ps hold
    Clock skew                    100 ps over both levels
