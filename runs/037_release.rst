@@ -114,7 +114,9 @@ idled 4 cycles over crossings 19 to 62, so a rate window there would read
 ================
 
 The bench step of ``make ci`` now runs coverage at both levels beside the
-testbench and mutants. On the repaired RTL the tile covers 222 of 222 lines
+testbench and mutants. ``.ci/run`` on a clean clone of 3f4fe38 with an empty
+HOME passed its 8 steps in 11.6 minutes, 9.3 of them in the bench step, with
+a development build running beside it. On the repaired RTL the tile covers 222 of 222 lines
 and 66 of 66 branches and the top 747 of 747 and 286 of 286, against the
 limit of 90%. The coverage check alone took 37 s at the tile and 54 s at
 the top, beside other jobs.
@@ -180,7 +182,11 @@ Before is a build of release 1.5's tile on this machine, after the tile of
 run 037 with the new core margins. With the margins of release 1.5 the same
 RTL gave 1.680 mW, with the clock tree 0.042 mW above release 1.5. The
 tree of the new margins holds 393 clock buffers against 337, and why it
-grew was not found in this run.
+grew was not found in this run. A trial with two rows of north margin as
+well gave the tile 1.677 mW at 59.6% placed, within both goals, but the top
+built around that tile missed the port skew limit (49.5 ps at an intake
+register, against 41.55 ps in ``func30``) with the same rules, so the main
+line keeps one row.
 
 ``make release-compare`` against release 1.5 (build commit 333347b) finds
 all 42 case files equal and 730 of the workload's 736 ROIs at the same edge
