@@ -111,7 +111,7 @@ $(LAYOUT_TILE_DIR)/reports/timing_%.txt: $(LAYOUT_TILE_DIR)/3_place.odb \
 LAYOUT_ROUTE_COMMON  := $(LAYOUT_COMMON) $(LAYOUT_STAGE_START) constraints/roi_tile.sdc constraints/roi_tile_flow.sdc
 
 $(LAYOUT_TILE_DIR)/clock_tree.stamp: layout-stamps
-	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/clock_tree.tcl, \
+	$(call layout_stamp,$@,$(LAYOUT_ROUTE_COMMON) flow/clock_tree.tcl flow/tile_tree_after.tcl, \
 		$(LAYOUT_TILE_SETTINGS) design cts repair)
 
 $(LAYOUT_TILE_DIR)/global_route.stamp: layout-stamps

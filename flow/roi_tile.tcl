@@ -153,6 +153,27 @@ set cts(buffers)              {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_
 set cts(root)                 BUFx12f_ASAP7_75t_L
 set cts(wire_layer)           M5
 set cts(max_skew)             30
+
+# The ungated part of the tree, which clocks the 51 gates and 43 registers
+# (21 of them spare flip-flops spread over the tile), took 0.51 of the
+# tile's 0.56 mW of clock power in run 037, much of it in chains of buffers
+# that balance the scattered registers against the gated branches. The
+# builder's own leaf slew aim (35.7 ps at SS, from the rows' room) gave 83
+# such buffers; a set aim of 45 ps gives longer stages, 46 of them, and the
+# tile's clock power fell by 0.12 mW. The slew at TT stays well within 60 ps.
+set cts(leaf_slew)            45
+
+# The faster tree clocks the registers about 15 ps earlier. The top's tree
+# and its ECO rules are balanced against the tile's insertion (section 2.1
+# of the specification), so the tile's mean register arrival at SS is held
+# at 208 ps, that of the tree before the change, by a buffer after the root
+# (tile_tree_after.tcl). The top's layout reads the same figure for the
+# tiles' input budgets (flow/layout.mk).
+set cts(clock)                clk
+set cts(after_tree)           tile_tree_after.tcl
+set cts(insertion)            208
+set cts(insertion_tolerance)  3
+set cts(insertion_cells)      {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set cts(gap_buffer)           BUFx4_ASAP7_75t_L
 
 # The clock gates sit near the root, about 150 ps before their registers,
