@@ -227,6 +227,7 @@ foreach line [split $slew_report "\n"] {
 puts "ECO: $strengthened drivers of pins over the slew limit made stronger or buffered"
 
 repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
+restore_port_buffers
 detailed_placement
 check_legal_placement $report_dir/5_3_placement_faults.rpt
 
@@ -264,6 +265,7 @@ foreach corner $corners {
 set pins_before [net_pins]
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
+restore_port_buffers
 detailed_placement
 check_legal_placement $report_dir/5_3_placement_faults.rpt
 set pins_after [net_pins]

@@ -46,6 +46,11 @@ if {$route(repair_design)} {
     repair_design -case_ports
 }
 repair_timing -setup -setup_margin $repair(setup_margin)
+# The last setup repair of a level keeps the port buffers: here, unless the
+# ECO stage repairs after the route.
+if {![info exists eco(enabled)] || !$eco(enabled)} {
+    restore_port_buffers
+}
 repair_timing -hold -hold_margin $repair(hold_margin) {*}$hold_options
 detailed_placement
 global_route -end_incremental -allow_congestion \

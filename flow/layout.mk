@@ -10,7 +10,7 @@ LAYOUT_TILE_NETLIST  ?= build/roi_tile/synth/roi_tile.v
 LAYOUT_TOP_NETLIST   ?= build/malabo_roi/synth/malabo_roi.v
 
 LAYOUT_COMMON        := flow/libraries.tcl flow/checks.tcl flow/port_references.tcl
-LAYOUT_STAGE_START   := flow/stage_start.tcl $(PNR_HOOKS)
+LAYOUT_STAGE_START   := flow/stage_start.tcl flow/port_buffers.tcl $(PNR_HOOKS)
 LAYOUT_VIEW_ENV       = LAYOUT_BLOCK_LEF=$(LAYOUT_TILE_DIR)/roi_tile.lef \
                         LAYOUT_BLOCK_LIB=$(LAYOUT_TILE_DIR)/roi_tile_ss.lib
 LAYOUT_KIT_LEF        = $(FLOW_HOME)/platforms/asap7/lef

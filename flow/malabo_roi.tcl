@@ -274,6 +274,8 @@ set cts(tap_levels)           12
 set repair(setup_margin)      5
 set repair(hold_margin)       6
 set repair(hold_buffer)       BUFx2_ASAP7_75t_R
+# an input port's buffer where a repair hung logic on the port (port_buffers.tcl)
+set repair(port_buffer)       BUFx3_ASAP7_75t_L
 
 # The top chains are stitched again once the tree is built, leaf by leaf.
 set repair(scan_order)        tree

@@ -193,6 +193,8 @@ set cts(gate_flavour)         L
 set repair(setup_margin)      5
 set repair(hold_margin)       12
 set repair(hold_buffer)       BUFx2_ASAP7_75t_R
+# an input port's buffer where a repair hung logic on the port (port_buffers.tcl)
+set repair(port_buffer)       BUFx3_ASAP7_75t_L
 
 # ----------------------------------------------------------------------------
 # Routing

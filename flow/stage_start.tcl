@@ -6,6 +6,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $::env(LAYOUT_SETTINGS)
 source $flow_dir/libraries.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/port_buffers.tcl
 set_thread_count $design(threads)
 
 set out_dir    $::env(LAYOUT_OUT)
