@@ -34,6 +34,13 @@ LAYOUT_FLOW_MODE      ?= func30
 LAYOUT_TILE_MODE_VARS := $(call mode_vars,roi_tile,$(LAYOUT_FLOW_MODE))
 LAYOUT_TOP_MODE_VARS  := $(call mode_vars,malabo_roi,$(LAYOUT_FLOW_MODE))
 
+# The top's layout times the tiles' inputs against the tiles' budgets of
+# the same mode (constraints/malabo_roi_flow.sdc), from the mean register
+# arrival that the tile's clock tree is held to.
+LAYOUT_TOP_MODE_VARS  += $(call mode_vars,roi_tile,$(LAYOUT_FLOW_MODE)) \
+                         TILE_INSERTION_PS=$(shell awk '$$1 == "set" && $$2 == "cts(insertion)" {print $$3}' flow/roi_tile.tcl) \
+                         TILE_BUDGET_MARGIN_PS=15
+
 # ----------------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------------
