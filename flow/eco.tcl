@@ -31,8 +31,17 @@ report_wns -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# A moved leaf loads its new parent's net, which slows every other leaf
+# below that net, so the step runs again on the new wires until no leaf
+# moves, at most eco(late_rounds) times.
 if {[info exists eco(late_bound)]} {
-    source $flow_dir/late_leaves.tcl
+    for {set late_round 1} {$late_round <= $eco(late_rounds)} {incr late_round} {
+        puts "Late leaves: round $late_round"
+        source $flow_dir/late_leaves.tcl
+        if {[llength $late_moves] == 0 && [dict size $late_bypassed] == 0} {
+            break
+        }
+    }
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }

@@ -3,13 +3,15 @@
 # ============================================================================
 
 # Sourced by eco.tcl on the routed database, with the extracted wires read.
-# A leaf buffer whose registers, on its net or behind a clock gate on it,
-# come later than the bound after the mean register arrival at SS first
+# A leaf buffer whose latest register, on its net or behind a clock gate on
+# it, comes later than the bound after the mean register arrival at SS first
 # loses the buffers of one load above it, and else is driven from its
 # parent's own input net, which takes the parent buffer and its wire out of
 # the leaf's path. The gain is the arrival step across the buffer, so a
-# buffer goes only where that step leaves every register below it no
-# earlier than the bound before the mean. A parent left without loads is
+# buffer goes, and a leaf moves, only where that step leaves every register
+# below it no earlier than the bound before the mean. eco.tcl runs the step
+# again while it changes anything, up to eco(late_rounds) times, since a
+# moved leaf slows the other leaves of its new parent. A parent left without loads is
 # removed. The nets whose pins change are routed again, and the wires
 # extracted again, before the repair that follows.
 
@@ -63,6 +65,17 @@ proc late_arrival {sta_pins} {
     return [expr {$sum / [llength $sta_pins]}]
 }
 
+proc arrival_range {sta_pins} {
+    set earliest 1e9
+    set latest -1e9
+    foreach pin $sta_pins {
+        set arrival [get_property $pin arrival_max_rise]
+        set earliest [expr {min($earliest, $arrival)}]
+        set latest [expr {max($latest, $arrival)}]
+    }
+    return [list $earliest $latest]
+}
+
 proc iterm_arrival {iterm} {
     return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
 }
@@ -83,9 +96,9 @@ foreach leaf_net [$block getNets] {
     if {[llength $leaf_pins] == 0} {
         continue
     }
-    set arrival [late_arrival $leaf_pins]
-    if {$arrival > $late_limit} {
-        lappend late_leaves [list $arrival $leaf_net $leaf_pins]
+    lassign [arrival_range $leaf_pins] earliest latest
+    if {$latest > $late_limit} {
+        lappend late_leaves [list $latest $leaf_net $leaf_pins $earliest]
     }
 }
 
@@ -109,7 +122,7 @@ proc single_load {net} {
 set late_bypassed [dict create]
 set late_gained [dict create]
 foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
-    lassign $entry arrival leaf_net leaf_pins
+    lassign $entry arrival leaf_net leaf_pins earliest
     set inst [[$leaf_net getFirstOutput] getInst]
     set chain {}
     while {1} {
@@ -160,8 +173,9 @@ foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
 set late_moves {}
 set late_loads [dict create]
 foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
-    lassign $entry arrival leaf_net leaf_pins
+    lassign $entry arrival leaf_net leaf_pins earliest
     set arrival [expr {$arrival - [dict get $late_gained [$leaf_net getName]]}]
+    set earliest [expr {$earliest - [dict get $late_gained [$leaf_net getName]]}]
     if {$arrival <= $late_limit} {
         continue
     }
@@ -200,9 +214,9 @@ foreach entry [lsort -real -decreasing -index 0 $late_leaves] {
 
     set step [expr {[iterm_arrival $leaf_input] - [iterm_arrival $parent_input]}]
     set due [expr {$arrival - $step}]
-    set moved [expr {$due >= $early_limit}]
-    puts [format "Late leaves: %s, %d registers at %.1f ps, %.1f ps across %s, %s" \
-        [$leaf_net getName] [llength $leaf_pins] $arrival $step [[$parent_driver getInst] getName] \
+    set moved [expr {$earliest - $step >= $early_limit}]
+    puts [format "Late leaves: %s, %d registers at %.1f to %.1f ps, %.1f ps across %s, %s" \
+        [$leaf_net getName] [llength $leaf_pins] $earliest $arrival $step [[$parent_driver getInst] getName] \
         [expr {$moved ? [format "moved, due at %.1f ps" $due] : "kept"}]]
     if {$moved} {
         dict incr late_loads [$parent getName] -1

@@ -325,5 +325,11 @@ set eco(port_early)           5
 # before the repair (late_leaves.tcl). At 20 ps the bound kept the buffers
 # of one load above the inner packer, whose registers stayed up to 95 ps
 # after the earliest, against the skew goal of 90 ps, and at 40 ps the flat
-# skew was 81.5 ps (run 037).
+# skew was 81.5 ps (run 037). A leaf counts as late by its latest register,
+# and moves only if its earliest stays within the bound. A moved leaf
+# loads its new parent's net and slows the other leaves below it, so the
+# step runs again on the new wires, up to three times: on a development
+# build of run 037 one round left a flat skew of 91.5 ps, at an inner
+# packer register, and three rounds 83.2 ps.
 set eco(late_bound)           40
+set eco(late_rounds)          3
