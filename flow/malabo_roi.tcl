@@ -163,8 +163,10 @@ set scan(tail_height)         5.4
 # cells that the top's netlist uses most: flip-flops and inverters, then the
 # AND-OR gates (AO221, AO32) and OR2, with NAND2 and NOR2 as the general
 # gates, AOI21 and OAI21, XOR2 and a buffer for a long net across the die.
-# Thirty-eight groups of twelve, with the few that the reach adds, come to
-# about 1.5% of the top's 36,000 routed standard cells (run 032's count). A
+# Thirty-two groups of twelve, with the nine or so that the reach adds, come
+# to about 1.5% of the top's 33,700 placed standard cells (run 037's count);
+# 38 had given 48 groups there, 1.87% of the placed cells, against the
+# floorplan check's 1.5 +/- 0.3%. A
 # group is added wherever a logic cell or register file pin would lie
 # farther than the reach from every group, 5 um short of the 30 um that the
 # floorplan check allows, since the timed placement moves the cells
@@ -183,7 +185,7 @@ set spare(mix) {
     SDFHx1_ASAP7_75t_R  1
 }
 set spare(tie)                TIELOx1_ASAP7_75t_R
-set spare(groups)             38
+set spare(groups)             32
 set spare(reach)              25.0
 set spare(rounds)             6
 set spare(bin)                2.0
