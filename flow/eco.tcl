@@ -42,6 +42,13 @@ if {[info exists eco(late_bound)]} {
             break
         }
     }
+    # The moved leaves shift the mean clock arrival (by 13 ps at SS on run
+    # 037's release build), so the registers that the port budgets count
+    # from are found again on the new tree. With the references of before
+    # the moves, the repairs timed the hit ports 5 ps more kindly than
+    # sign-off, and hold there ended at +3.2 ps at SS.
+    read_constraints $::env(LAYOUT_SDC)
+    set_propagated_clock [all_clocks]
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
 }
@@ -271,6 +278,8 @@ write_spef $out_dir/5_3_eco_round.spef
 foreach corner $corners {
     read_spef -corner $corner $out_dir/5_3_eco_round.spef
 }
+read_constraints $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
 set pins_before [net_pins]
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco(hold_margin) {*}$hold_options
