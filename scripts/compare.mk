@@ -8,14 +8,18 @@
 # has one, as its make eco-source applied them. The testbench then runs once
 # on this base and once on that copy, each time with a monitor that writes
 # every ROI transferred at the port, and the two traces must agree ROI by
-# ROI, edge and word. Every stimulus and expected output that the previous
-# release's generator writes must equal this base's byte for byte.
+# ROI, edge and word, but for the moves that COMPARE_MOVES lists. Every
+# stimulus and expected output that the previous release's generator writes
+# must equal this base's byte for byte.
 
 COMPARE_RELEASE    ?= 1.5
 COMPARE_COMMIT     ?= 333347b
 COMPARE_DIR        := build/release_compare
 COMPARE_SRC        := $(COMPARE_DIR)/src
 COMPARE_RUNS       ?= workload
+# ROIs that this base sends at other edges than the previous release, on
+# purpose, with the reason of each (scripts/roi_compare.py); empty for none
+COMPARE_MOVES      ?= tests/compare/release_$(COMPARE_RELEASE)_moves.txt
 
 $(COMPARE_SRC)/patched: stamps
 	@echo "compare: sources of release $(COMPARE_RELEASE) from $(COMPARE_COMMIT)"
@@ -74,7 +78,8 @@ release-compare: $(COMPARE_SRC)/patched
 			done; \
 			status=0; \
 			python3 scripts/roi_compare.py $(COMPARE_DIR)/release.$$run.trace \
-				$(COMPARE_DIR)/base.$$run.trace > $(COMPARE_DIR)/$$run.txt 2>&1 || status=$$?; \
+				$(COMPARE_DIR)/base.$$run.trace $(if $(COMPARE_MOVES),--moves $(COMPARE_MOVES)) \
+				> $(COMPARE_DIR)/$$run.txt 2>&1 || status=$$?; \
 			cat $(COMPARE_DIR)/$$run.txt; \
 			test $$status -eq 0 || failed=$$((failed + 1)); \
 		done; \
