@@ -658,3 +658,34 @@ that cover them.
           since the RTL freeze had its                  the testbench and mutants.
           coverage judged in CI.
    =====  ==================================  ========  ==============================  ===========================
+
+The builds of release 1.6 missed three goals before the release build. The
+findings are listed below.
+
+.. table:: Findings on the builds of release 1.6
+
+   =====  ==================================  ========  ==============================  ===========================
+   ID     Failing case                        Severity  Fix                             Covered by
+   =====  ==================================  ========  ==============================  ===========================
+   DR-54  The tile's power on its workload    medium    The tile's tree aims its        Sign-off's ``goals`` check
+          was 1.757 mW, over the goal of                leaves at a slew of 45 ps at    on the tile, 1.646 mW (run
+          1.70 mW. The tree builder had                 SS, and a buffer after the      037)
+          balanced the ungated part of                  root holds the mean register
+          the tile's tree with 83                       arrival at 208 ps, where the
+          buffers.                                      top's tree and the tile's
+                                                        budgets expect it
+                                                        (specification, section 2.1).
+   DR-55  The top placed 576 spare cells,     low       The top starts from 32 groups   The floorplan check on the
+          1.87% of its standard cells,                  and places 41, 1.46% of the     placed top in ``make
+          over the target of 1.5 +- 0.3%.               standard cells                  signoff`` (run 037)
+                                                        (specification, section 6.7).
+   DR-56  Hold on the hit ports was +3.2 ps   medium    The ECO stage finds the         Sign-off's ``goals`` check
+          at SS in sign-off, under the                  reference registers again       on the top, +7.1 ps (run
+          goal of 5 ps, where the flow's                after the late-leaf step and    037)
+          repair had kept 11 ps. The                    on the wires of the second
+          late-leaf step had lowered the                hold round (specification,
+          mean clock arrival by 13 ps                   section 2.1).
+          after the port budgets'
+          reference registers were
+          chosen.
+   =====  ==================================  ========  ==============================  ===========================

@@ -15,33 +15,39 @@ the west, south and east edges, and it is supplied from flip-chip bumps
 through M8 and M9 straps of its own. The tile's views are delivered too,
 for timing the block flat.
 
-The figures below come from run 036, the build of release 1.5, unless
-another run is named. Release 1.5 adds the faster grade as a third timing
-mode, ``func30``, signed off from the same build as ``func`` and
-``shift``. Both levels are laid out against ``func30`` and ``shift``, so
-``func`` keeps 60 ps more setup margin at the same hold. The block's ports
-and their behaviour are those of release 1.4, and the workload gives the
-same ROIs at the same edges (run 036).
+The figures below come from run 037, the build of release 1.6, unless
+another run is named. Both levels are laid out against ``func30`` and
+``shift`` and signed off in ``func``, ``shift`` and ``func30`` from the
+same build, so ``func`` keeps 60 ps more setup margin at the same hold.
+Release 1.6 applies configuration beats without waiting for the tiles to
+drain. The writes of a beat follow the last inner hit of its crossing
+through the tiles, and the back part of each tile reads copies of the
+coefficients and half-widths, so a beat of n writes costs n + 2 cycles
+(the Malabo-ROI specification, section 3.1). The block's ports and pins
+are those of release 1.5. Every ROI of the workload is equal to that of
+release 1.5 in all 256 bits, 730 of the 736 at the same edge and 6 two
+edges earlier (run 037). The six are those of the first crossing after the
+workload's first configuration beat.
 
-Against release 1.4, the merge grant loop is opened at the tile's port,
-where the tile gains the output ``roi_next`` (the Malabo-ROI
-specification, section 2.2, and the interface specification, section 11).
-The header pins of each hit stream (bits 255:240 of
-``ohit_data`` and ``ihit_data``) now lie beside its valid and ready pins,
-on the same edge as before (section 1.2). The block's repair on the
-extracted wires may use SLVT cells and keeps 11 ps of hold. The late-leaf
-step no longer moves a leaf onto a clock gate's net, and the intake
-registers are clocked 26 ps before the mean instead of 36 ps (section 2).
-Constraints and Liberty views are delivered for each of the three modes
-(section 9). Both levels are built again, so every mask of the block is
-new, and so is the tile's layout (section 8).
+Against release 1.5, the tile's clock tree aims its leaves at a slew of
+45 ps, and a buffer after the tile's clock root holds its mean register
+arrival at 208 ps at SS, so the tile's insertion is unchanged for the
+block. The block's late-leaf step judges a leaf by its latest register and
+runs up to three rounds, and the ECO stage then finds the registers that
+the port budgets count from again (section 2). The step lowers the mean
+clock arrival after the intake's tree is tapped, so the intake registers
+now stand at about the mean rather than 26 ps before it. The block's
+layout times the tile inputs against the tile's budgets (section 3.1).
+Both levels are built again, so every mask of the block is new, and so is
+the tile's layout (section 8).
 
-Both levels pass sign-off (SIGNOFF PASS) in the release build of run 036,
-a clean clone of the build commit, in ``func``, ``shift`` and ``func30``.
-The project's own checks and the views
-check pass on both levels (section 9.2). The delivered constraints give
-every budget as a number from the ``clk`` edge, so that OpenSTA reads no
-port more kindly than sign-off (section 3.2).
+Both levels pass sign-off (SIGNOFF PASS) in the release build of run 037,
+a clean clone of build commit e717105, in ``func``, ``shift`` and
+``func30``, and ``signoff run --release`` passes at both levels. The
+project's own checks pass on both levels, and the views check passes 86 of
+86 items on each (section 9.2). The delivered constraints give every budget
+as a number from the ``clk`` edge, so that OpenSTA reads no port more
+kindly than sign-off (section 3.2).
 
 
 1 Outline and pins
@@ -82,15 +88,15 @@ half of the west edge, and the inner hit pins beside the inner stack in the
 south half. Each stream starts at the south end of its range with its valid
 and ready pins, followed by its 16 header pins, bit 255 first, and then by
 bits 0 to 239. The header pins of ``ohit_data`` lie from y = 142.992 to
-153.104 um and those of ``ihit_data`` from 2.960 to 9.168 um (run 036). In
+153.104 um and those of ``ihit_data`` from 2.960 to 9.168 um (run 037). In
 release 1.4 they lay at the north end of each range, up to 170 um from the
 valid and ready pins whose logic reads them. The hit wires cross the
 register files on M5 to M7 to reach the intake. The crossing, reset and scan
 pins lie on the south edge under the west block, with ``clk`` nearest the
 corner. The ROI stream leaves on M4 at the east end of the spine, over the
 height of the spine and both of its channels. The tile has 619 signal pins,
-all on M5 along the edge that faces the spine, with the new ``roi_next``
-beside ``roi_valid``, and its supply pins are M6 straps.
+all on M5 along the edge that faces the spine, with ``roi_next`` beside
+``roi_valid``, and its supply pins are M6 straps.
 
 
 2 Clock
@@ -109,29 +115,39 @@ their inputs need fewer hold buffers. The register files' write gates hang
 on the latest net of the tree that clocks them no later than 60 ps (SS)
 before the mean, and the read gates stay on their leaf. The data registers
 of the hit inputs (``held_data`` of the outer and inner intake, 488 flops
-behind 82 clock gates) have a tree of their own, tapped so that they are
-clocked no later than 26 ps (SS) before the mean. Release 1.4 clocked them
-36 ps before it. An intake gate whose registers stand far apart drives
-them through a ``BUFx12f`` at their centre, 6 gates in run 036, because a
-``BUFx4`` there gave up to 79 ps of clock slew at TT, over the limit of 60
-ps. The valid and header registers of the intake stay on the main tree,
-since their setup from the hit ports is tight. The intake registers are
-port registers, so their advance stays within the port skew that sign-off
-allows, 5% of the period (44.55 ps in ``func`` and 41.55 ps in
-``func30``), and within the release goal of 40.5 ps.
+behind 82 clock gates) have a tree of their own, tapped so that the tree
+stage clocks them no later than 26 ps (SS) before the mean. The late-leaf
+step after routing lowers the mean, so in the routed block the intake
+registers stand at about the mean clock arrival instead. An intake gate
+whose registers stand far apart drives them through a ``BUFx12f`` at their
+centre, 10 gates in run 037, because a ``BUFx4`` there gave up to 79 ps of
+clock slew at TT, over the limit of 60 ps. The valid and header registers
+of the intake stay on the main tree, since their setup from the hit ports
+is tight. The intake registers are port registers, so their advance stays
+within the port skew that sign-off allows, 5% of the period (44.55 ps in
+``func`` and 41.55 ps in ``func30``), and within the release goal of
+40.5 ps.
 
 After routing, the ECO stage reads the clock arrivals at SS on the
-extracted wires and moves up a level each leaf buffer of the tree whose
-registers are clocked more than 20 ps after the mean. The leaf buffer is
-then driven from its parent's input net, a parent left without loads is
-removed, and the changed nets are routed again before the repair. A leaf
-is moved only onto a net that a tree buffer drives, never onto a clock
-gate's net, where a gate of the smallest size would drive the wires of
-the whole branch. In run 036 the step moved 42 leaves, removed 16 tree
-buffers and routed 16 nets again. The Malabo-ROI specification, section
-2.1, gives the bounds of these advances and of the step.
+extracted wires and takes as late each leaf buffer of the tree whose latest
+register, on its net or behind a clock gate on it, is clocked more than 40
+ps after the mean. Above a late leaf it first takes out the buffers of one
+load that a tree buffer drives, and otherwise drives the leaf buffer from
+its parent's input net. A buffer goes, and a leaf moves, only where every
+register below it stays no earlier than 40 ps before the mean. A parent
+left without loads is removed, and the changed nets are routed again
+before the repair. A leaf is moved only onto a net that a tree buffer
+drives, never onto a clock gate's net, where a gate of the smallest size
+would drive the wires of the whole branch. A moved leaf slows the other
+leaves of its new parent, so the step runs again on the new wires, up to
+three rounds. The moves lower the mean, so the ECO stage then finds the
+registers that the port budgets count from again. In run 037 the step
+moved 26 leaves in three rounds, took out 6 buffers of one load, removed 3
+parents and routed 18 nets again, and the mean fell from 494.1 to 480.9 ps
+at SS. The Malabo-ROI specification, section 2.1, gives the bounds of
+these advances and of the step.
 
-The clock arrival at the block's 8,266 registers and at the tile's 6,178
+The clock arrival at the block's 8,258 registers and at the tile's 6,394
 registers, spare flip-flops included, each from the ``clk`` pin of its own
 level, is listed below for each corner. The mean is that of each
 register's early and late arrival, and the range runs from the earliest
@@ -139,30 +155,30 @@ early to the latest late arrival, with the 5% derate. The arrivals were
 read from the routed databases by the script that writes the delivered
 constraints (section 3.2).
 
-.. table:: Register clock arrival (run 036)
+.. table:: Register clock arrival (run 037)
 
    ======  ==========================  ==========================
    Corner  ``malabo_roi`` registers    ``roi_tile`` registers
    ======  ==========================  ==========================
-   SS      420.6 to 566.7, mean 481.2  159.9 to 216.3, mean 184.5
-   TT      319.2 to 429.6, mean 362.7  115.9 to 155.4, mean 133.4
-   FF      261.2 to 352.3, mean 296.1  90.9 to 123.1, mean 105.8
+   SS      408.1 to 543.7, mean 481.1  166.8 to 224.0, mean 191.9
+   TT      308.6 to 411.5, mean 360.4  122.0 to 162.9, mean 140.1
+   FF      253.3 to 338.3, mean 292.8  96.6 to 128.5, mean 111.8
    ======  ==========================  ==========================
 
 All values are in ps. Timed flat over both levels at SS, the latest
-register of the block is clocked 566.7 ps after the ``clk`` pin and the
-skew is 79.2 ps, against the limits of 595 ps and 100 ps and the release
-goal of 90 ps (run 036). The skew runs from
-``inner_intake.held_data[157]`` to ``broadcast_lane.select_bin[2]``, the
-latest register. Release 1.4 had 560.3 ps and
-83.5 ps, with a gated stage of ``inner_pack`` latest (run 034). Sign-off
-measured a port skew of 36.6 ps in the block and 11.3 ps in the tile at
-SS, against the limit of 41.55 ps in ``func30`` and the release goal of
-40.5 ps, and a clock slew of 55.3 ps in the block and 31.9 ps in the tile
-at TT, against 60 ps (run 036). The block's port skew is set on the late
-side, by ``inner_pack.stage_bin[2]`` at 36.6 ps after the mean. Release
-1.4 had a port skew of 33.6 ps and a clock slew of 43.3 ps in the block
-(run 034).
+register of the block is clocked 543.7 ps after the ``clk`` pin and the
+skew is 73.5 ps, against the limits of 595 ps and 100 ps and the release
+goal of 90 ps (run 037). The skew runs from
+``broadcast_phase.word_payload[0]`` to ``inner_pack.stage_hits[96]``, the
+latest register. Release 1.5 had 566.7 ps and 79.2 ps, with
+``broadcast_lane.select_bin[2]`` latest (run 036). Sign-off measured a
+port skew of 19.1 ps in the block and 15.3 ps in the tile at SS, against
+the limit of 41.55 ps in ``func30`` and the release goal of 40.5 ps, and a
+clock slew of 44.8 ps in the block and 31.3 ps in the tile at TT, against
+60 ps (run 037). The block's port skew is set on the late side, by
+``inner_intake.held_data[79]`` at 19.1 ps after the mean. Release 1.5 had
+a port skew of 36.6 ps and a clock slew of 55.3 ps in the block (run
+036).
 
 
 3 Port budgets
@@ -219,14 +235,14 @@ views of the corner, the file gives each port the slack that sign-off gives
 it, with clock reconvergence pessimism removal on or off. The header names
 the reference register and gives its arrival, listed below.
 
-.. table:: Reference arrival in the delivered constraints (run 036)
+.. table:: Reference arrival in the delivered constraints (run 037)
 
    ======  ======================  ======================
    Corner  ``malabo_roi``          ``roi_tile``
    ======  ======================  ======================
-   SS      445.03 and 517.44 ps    167.10 and 201.85 ps
-   TT      336.53 and 388.99 ps    122.20 and 144.52 ps
-   FF      275.11 and 317.13 ps    96.67 and 114.87 ps
+   SS      446.80 and 515.36 ps    173.92 and 209.93 ps
+   TT      334.22 and 386.62 ps    128.09 and 152.07 ps
+   FF      272.78 and 312.88 ps    102.42 and 121.22 ps
    ======  ======================  ======================
 
 Each pair gives the early and the late arrival, the same in all three
@@ -234,33 +250,35 @@ modes, since the modes share the clock tree.
 
 Timers differ in the delays of the data path. The layout tool's timer takes
 the inputs of a gate that carry one signal as switching together, where
-OpenSTA 3.1.0 does not, and this gives a port path up to 15.75 ps less
-delay in OpenSTA (the tile's ``rst_n``, hold at SS, run 036). The writer
-therefore reads each file in OpenSTA and tightens every budget that
-OpenSTA reads more kindly than sign-off by that amount, rounded up.
+OpenSTA 3.1.0 does not, and this gives a port path up to 10.62 ps less
+delay in OpenSTA (the block's ``ohit_data[249]``, hold at SS, run 037).
+The writer therefore reads each file in OpenSTA and tightens every budget
+that OpenSTA reads more kindly than sign-off by that amount, rounded up.
 OpenSTA 3.1.0 then gives no port more slack than sign-off, in any mode and
-at any corner (0.0015 ps at most, from rounding in the files, run 036).
-OpenROAD 26Q2 was not run on the files of run 036. The layout tool's timer
+at any corner (0.0020 ps at most, from rounding in the files, run 037).
+OpenROAD 26Q2 was not run on the files of run 037. The layout tool's timer
 reads the tightened ports less kindly than sign-off, by the amounts below.
 
-.. table:: Tightening of the delivered budgets in ``func30`` (run 036)
+.. table:: Tightening of the delivered budgets in ``func30`` (run 037)
 
    ======  ========================  ==========================
    Corner  ``malabo_roi``            ``roi_tile``
    ======  ========================  ==========================
-   SS      819 budgets, up to 7.25   1,051 budgets, up to 15.75
-   TT      699 budgets, up to 6.03   637 budgets, up to 11.47
-   FF      837 budgets, up to 5.51   713 budgets, up to 3.92
+   SS      815 budgets, up to 10.62  655 budgets, up to 5.19
+   TT      826 budgets, up to 6.87   818 budgets, up to 3.35
+   FF      826 budgets, up to 2.36   595 budgets, up to 2.56
    ======  ========================  ==========================
 
 All values are in ps. The ``func`` and ``shift`` files are tightened by
-the same largest amounts, within 0.002 ps. The ``func`` files tighten the
-same budgets but one more of the tile at FF, and the ``shift`` files
-tighten one, one and four more of the tile at SS, TT and FF. The largest
-lie at the setup of ``ohit_data[249]`` in the block and at the hold of
-``rst_n`` in the tile. Besides the header bits 251:248 of ``ohit_data``,
-no budget of the block moves by more than 1.2 ps, and besides ``rst_n`` and
-``bin_id[2]``, no budget of the tile moves by more than 1.3 ps.
+the same largest amounts, within 0.002 ps. The ``func`` files tighten as
+many budgets as the ``func30`` files but one more of the tile at FF, and
+the ``shift`` files two fewer of the tile at SS and two more at TT and FF.
+The largest lie at the hold of ``ohit_data[249]`` in the block, and in the
+tile at the hold of ``bin_id[1]`` at SS and the setup of ``bin_id[2]`` at
+TT and FF.
+Besides ``ohit_data[249]``, ``ohit_data[251]`` and ``roi_ready``, no
+budget of the block moves by more than 0.6 ps, and besides ``bin_id`` and
+``rst_n``, no budget of the tile moves by more than 0.2 ps.
 
 In ``shift`` the files leave ``test_mode`` free where a case value of 1
 would hold the test enable of the kit's clock gates at 1. OpenSTA 3.1.0
@@ -293,39 +311,38 @@ flow's extraction, which the delivered parasitics carry, in the layout
 tool's timer, and equals the routed database's under the block's own
 constraints less the tightening of section 3.2.
 
-.. table:: Least port slack with the delivered views in func30 (run 036)
+.. table:: Least port slack with the delivered views in func30 (run 037)
 
    ======  =====  ================================  ===========================
    Corner  Check  ``malabo_roi``                    ``roi_tile``
    ======  =====  ================================  ===========================
-   SS      Setup  +15.76 ps, ``ihit_data[251]``     +14.05 ps, ``roi_next``
-   SS      Hold   +23.81 ps, ``ihit_data[26]``      +15.58 ps, ``rst_n``
-   TT      Setup  +121.91 ps, ``roi_ready``         +54.35 ps, ``roi_next``
-   TT      Hold   +18.30 ps, ``ihit_data[107]``     +9.27 ps, ``rst_n``
-   FF      Setup  +174.73 ps, ``roi_ready``         +76.42 ps, ``roi_next``
-   FF      Hold   +9.84 ps, ``ihit_data[169]``      +10.91 ps, ``bc_data[0]``
+   SS      Setup  +5.28 ps, ``orbit_rst``           +1.99 ps, ``roi_valid``
+   SS      Hold   +26.39 ps, ``ihit_data[41]``      +42.49 ps, ``rst_n``
+   TT      Setup  +111.44 ps, ``roi_ready``         +50.69 ps, ``roi_valid``
+   TT      Hold   +17.63 ps, ``ihit_data[194]``     +26.31 ps, ``ld_count[1]``
+   FF      Setup  +166.04 ps, ``roi_ready``         +69.21 ps, ``roi_valid``
+   FF      Hold   +11.32 ps, ``ohit_data[200]``     +13.45 ps, ``ld_hits[88]``
    ======  =====  ================================  ===========================
 
 In ``func`` the least setup slack lies at the same ports at every corner,
 60.00 ps larger in the block and 30.00 ps larger in the tile, whose budgets
-are 30 ps larger (section 3.1). It is +75.76 ps in the block and +44.05 ps
+are 30 ps larger (section 3.1). It is +65.28 ps in the block and +31.99 ps
 in the tile at SS. The hold figures are the same in both modes (run
-036).
+037).
 
 Sign-off, on its own extraction, gives the block's least setup slack at SS
-in ``func30`` as +12.9 ps, from ``orbit_rst`` into
-``crossings.next_tag[1]``, followed by +16.2 ps from ``ihit_data[251]``
-into ``inner_intake.capture``, and +72.9 ps in ``func`` (run 036). Its
-least hold slack at FF is +7.4 ps in every mode, from
-``outer_write.write_data[265]`` into the write data of the register file
-``outer_memory.g_macro[4].macro``. That path ends at a register file, so
-its slack rests on the files' typical-only view (section 7). The least
-hold slack at SS is +20.3 ps, from ``ihit_data[26]`` into the inner
-intake. The tile's least slack in sign-off is +22.4 ps of setup at SS in
-``func30`` and +52.4 ps in ``func``, from ``ld_bin[1]`` into the slot
-banks' shadow clock gate, and +9.4 ps of hold at FF. Release 1.4 had +32.5
-ps and +1.1 ps in the block and +36.8 ps and +9.9 ps in the tile, in
-``func`` (run 034).
+in ``func30`` as +1.4 ps, from ``orbit_rst`` into ``outer_intake.held``,
+and +61.4 ps in ``func`` (run 037). Sign-off counts that port from
+``crossings.slot_bcid[95]``, a gated register clocked after the mean,
+where the layout flow counted it from a register near the mean. Its least
+hold slack at FF is +7.1 ps in every mode, from ``roi_ready`` into
+``roi_output.roi_data[165]``. The least hold slack at SS is +19.1 ps, on a
+scan path from ``g_column[0].merge`` into ``g_column[1].merge``. The
+tile's least slack in sign-off is +22.7 ps of setup at SS in ``func30``
+and +52.7 ps in ``func``, from ``ld_bin[0]`` into the slot banks' shadow
+clock gate, and +8.8 ps of hold at FF. Release 1.5 had +12.9 ps and +7.4
+ps in the block and +22.4 ps and +9.4 ps in the tile, setup in ``func30``
+and hold at FF (run 036).
 
 
 4 Reset
@@ -406,31 +423,31 @@ rail that lie wholly beneath it. That gives 120 feed points under 54
 The chip must provide feed points at least as dense. The supply figures are
 listed below.
 
-.. table:: Supply (run 036)
+.. table:: Supply (run 037)
 
    ====================================  =====================================
    Item                                  Value
    ====================================  =====================================
-   Power on the sign-off workload        78.83 mW at TT in ``func``, an
+   Power on the sign-off workload        79.12 mW at TT in ``func``, an
                                          estimate (section 7)
-   Power of the block's own cells        28.3 mW, of it 9.5 mW in the clock
+   Power of the block's own cells        27.6 mW, of it 9.5 mW in the clock
                                          tree and clock gates
-   Power of the 16 tiles                 25.4 mW, 1.589 mW each
-   Power of the register files           25.1 mW
-   Power at 30 cycles a crossing         77.82 mW at TT in ``func30`` on the
+   Power of the 16 tiles                 26.3 mW, 1.646 mW each
+   Power of the register files           25.2 mW
+   Power at 30 cycles a crossing         78.17 mW at TT in ``func30`` on the
                                          ``spaced30`` case, tiles counted at
-                                         1.589 mW, and 2.376 mW for one tile
+                                         1.646 mW, and 2.428 mW for one tile
                                          on the same case
    Current per rail                      About 113 mA at 0.7 V
    Drop limit                            3% per rail, 2.5% for the block's
                                          grid and 0.5% for a tile's
-   Drop in the tile                      0.14% on ``VDD`` (0.99 mV), 0.14%
-                                         on ``VSS`` (0.99 mV)
-   Drop in the block's grid              1.02% on ``VDD`` (7.15 mV), 1.25%
-                                         on ``VSS`` (8.75 mV)
-   Drop at 30 cycles a crossing          Tile 0.15% on each rail, block's
-                                         grid 1.04% on ``VDD`` and 1.24% on
-                                         ``VSS``
+   Drop in the tile                      0.17% on ``VDD`` (1.21 mV), 0.15%
+                                         on ``VSS`` (1.03 mV)
+   Drop in the block's grid              1.03% on ``VDD`` (7.23 mV), 1.24%
+                                         on ``VSS`` (8.70 mV)
+   Drop at 30 cycles a crossing          Tile 0.18% on ``VDD`` and 0.16% on
+                                         ``VSS``, block's grid 1.02% on
+                                         ``VDD`` and 1.21% on ``VSS``
    ====================================  =====================================
 
 The register files take 12.4 mW in their clock pins, the 11.1 mW assumed
@@ -440,23 +457,23 @@ release 1.4 as well (run 034).
 
 The sign-off workload runs at 891 ps. The power and drop at 831 ps, 30
 cycles a crossing, are measured on the ``spaced30`` case, whose strobes
-come 30 edges apart (``make power30``). There the block draws 77.82 mW,
-with each tile counted at 1.589 mW, its power on the sign-off workload, and
-its drop is 1.24% on the worse rail (run 036). The tile's own run of the
+come 30 edges apart (``make power30``). There the block draws 78.17 mW,
+with each tile counted at 1.646 mW, its power on the sign-off workload, and
+its drop is 1.21% on the worse rail (run 037). The tile's own run of the
 case follows ``u_tile_0``, which forms 53 of the case's 736 ROIs against 33
-of the workload's, and gives 2.376 mW, which is not the mean tile's. With
+of the workload's, and gives 2.428 mW, which is not the mean tile's. With
 the tiles' clock tree and registers scaled by 30/28, for the same work in 30
-cycles, the block draws an estimated 78.88 mW, within the goal of 84.2 mW
-for both grades.
+cycles, the block draws an estimated 79.27 mW (run 037), within the goal
+of 84.2 mW for both grades.
 
-The largest drop on ``VDD`` lies at a leaf buffer of the main clock tree
-just east of the outer stack (``clkbuf_leaf_79_clk``, at x = 15.6 um and
-y = 183.9 um). The largest on ``VSS`` lies at a leaf buffer of the intake
-tree just east of the outer stack (``clkbuf_leaf_17_intake_clock_net``, at
-x = 13.1 um and y = 285.7 um). In release 1.4 they lay at the northern
-outer register file and at a leaf buffer east of the outer stack, with
-6.62 mV and 8.90 mV (run 034). The two levels add to at most 1.16% on
-``VDD`` and 1.39% on ``VSS``, within the 3% per rail.
+The largest drop on ``VDD`` lies at the clock buffer of the write gate of
+the northern outer register file (``memory_clock_buffer61710``, at
+x = 11.1 um and y = 295.1 um). The largest on ``VSS`` lies at that
+register file itself (``outer_memory.g_macro[0].macro``, at x = 5.3 um and
+y = 298.2 um). In release 1.5 they lay at leaf buffers of the main tree and
+of the intake tree just east of the outer stack, with 7.15 mV and 8.75 mV
+(run 036). The two levels add to at most 1.21% on ``VDD`` and 1.39% on
+``VSS``, within the 3% per rail.
 
 
 6 Scan
@@ -465,17 +482,17 @@ outer register file and at a leaf buffer east of the outer stack, with
 Every flip-flop is a scan flip-flop, and every reset is synchronous. Each
 top chain passes one tile chain. The chains are listed below.
 
-.. table:: Scan chains (run 036)
+.. table:: Scan chains (run 037)
 
    ======  ======  ===============  =====================================
    Level   Chains  Flops a chain    Route of chain k
    ======  ======  ===============  =====================================
-   Block   32      3,093 to 3,475   ``scan_in[k]``, the head and entry
+   Block   32      3,201 to 3,583   ``scan_in[k]``, the head and entry
                                     flops, chain k mod 2 of tile k/2, the
                                     exit flop and other top flops near
                                     that tile, the tail flop,
                                     ``scan_out[k]``
-   Tile    2       3,089 each       ``scan_in[k]`` to ``scan_out[k]``,
+   Tile    2       3,197 each       ``scan_in[k]`` to ``scan_out[k]``,
                                     stitched by location
    ======  ======  ===============  =====================================
 
@@ -483,8 +500,8 @@ The block's other top flops are stitched in the order of its clock tree, so
 a chain holds 4 to 386 of them besides its tile chain. The spare
 flip-flops are scan flops on the chains like the others (section 8). The
 kit's scan flops have only an inverted output, so data may arrive inverted
-at ``scan_out``. In run 036 block chains 0, 2, 6, 8, 10, 14, 16, 18, 20,
-21, 22, 24, 26 and 27 pass data true and the other 18 invert it, and both
+at ``scan_out``. In run 037 block chains 0, 2, 8, 10, 12, 14, 16, 18, 20,
+21, 22, 24, 30 and 31 pass data true and the other 18 invert it, and both
 tile chains invert it. The parity follows the stitching and can change
 with each layout. The project's scan shift check lists it for the build
 that it reads.
@@ -501,7 +518,7 @@ The modes are listed below.
    ``shift``   1            1              10 ns       Open
    ==========  ===========  =============  ==========  =====================
 
-A load of the longest chain takes 34.8 us at 100 MHz. No capture mode is
+A load of the longest chain takes 35.8 us at 100 MHz. No capture mode is
 constrained, so capture with ``test_mode`` high and ``scan_en`` low is not
 timed.
 
@@ -536,9 +553,9 @@ Both levels carry spare cells, so that a later change needs new metal and
 via masks only. The spares are instances of the kit's cells in the
 delivered netlists and GDS, named ``spare_cell_g`` with the number of
 their group and the cell, for example ``spare_cell_g07_sdfh_0``. The tile
-holds 294 in 21 groups and the block 552 in 46 groups, 1.34% and 1.48% of
-the routed standard cells of each level (run 036). The block's groups
-follow its placement, so release 1.4 had 516 in 43 groups (run 034). Each
+holds 294 in 21 groups and the block 492 in 41 groups, 1.29% and 1.36% of
+the routed standard cells of each level (run 037). The block's groups
+follow its placement, so release 1.5 had 552 in 46 groups (run 036). Each
 group has one tie cell that ties every spare input, and spare outputs are
 open. The spare flip-flops are scan flops on the chains of their level,
 clocked from ``clk``, so scan shift passes through them. The spares add no
@@ -546,15 +563,13 @@ pin, and the LEF, the port budgets and the timing views treat them as any
 other cell. The Malabo-ROI specification, section 6.7, gives their mix and
 placement.
 
-No spare is used in release 1.5.
+No spare is used in release 1.6.
 
-Release 1.5 builds both levels again from RTL. The tile gains the port
-``roi_next``, and the block's hit streams have their header pins in a new
-order along the west edge (section 1.2). A chip that moves from release
-1.4 to release 1.5 therefore needs every mask of the block anew, base
-layers included, and the tile's layout inside it is new as well. The
-block's LEF moves the header pins of the hit streams, while its size, pin
-edges, bus ranges and supply straps stay those of release 1.4.
+Release 1.6 builds both levels again from RTL, with the configuration
+beats applied without a drain. A chip that moves from release 1.5 to
+release 1.6 therefore needs every mask of the block anew, base layers
+included, and the tile's layout inside it is new as well. The block's
+outline and pins stay those of release 1.5.
 
 
 9 Hand-off views
@@ -602,13 +617,13 @@ are timed with the budgets of the delivered constraints, which count from
 the ``clk`` edge (section 3.2), and they carry no credit for shared clock
 paths. A view's delays and checks do not depend on the period, so at each
 level and corner the ``func30`` view equals the ``func`` view but for its
-library name (run 036). Each input pin of the block's views carries the
-capacitance that gives the port driver ``BUFx4_ASAP7_75t_R`` the delay
-that the routed net gives it, rising and falling, late and early, instead
-of the net's whole capacitance, which charged the driver with up to 6 ps
-too much on the inner hit inputs. The tile's views keep the whole
+library name, within 0.0002 ps of rounding (run 037). Each input pin of
+the block's views carries the capacitance that gives the port driver
+``BUFx4_ASAP7_75t_R`` the delay that the routed net gives it, rising and
+falling, late and early, instead of the net's whole capacitance, which
+charged the driver with up to 6 ps too much on the inner hit inputs. The tile's views keep the whole
 capacitance, since the block is built and signed off with the tile's
-``func`` views in every mode. The tile's views hold its new output
+``func`` views in every mode. The tile's views hold its output
 ``roi_next``, a register output beside ``roi_valid`` (the interface
 specification, section 11). The kit's extraction rules hold one process
 corner, so the three parasitics files of a level carry the same wires. The
@@ -655,10 +670,11 @@ compares each port's slack with the database's without the credit, within
 as a copy with a fault. A copy with one output budget of the block loosened
 by 6 ps failed both the layout tool's and OpenSTA's items at that port.
 
-Both targets were run in run 036, on the routed databases of its layout,
-with OpenSTA 3.1.0 as the stock timer. Their results are listed below.
+Both targets were run in run 037, on the routed databases of its release
+build, with OpenSTA 3.1.0 as the stock timer. Their results are listed
+below.
 
-.. table:: Views check (run 036)
+.. table:: Views check (run 037)
 
    ====================================  ===================  ===================
    Item                                  ``malabo_roi``       ``roi_tile``
@@ -667,68 +683,68 @@ with OpenSTA 3.1.0 as the stock timer. Their results are listed below.
    Liberty pins, three modes             848, equal to LEF    619, equal to LEF
    Delivered constraints against the     0.0011 ps            0.0006 ps
    database, less the tightening
-   OpenSTA against sign-off, largest     +0.0015 ps           +0.0010 ps
+   OpenSTA against sign-off, largest     +0.0020 ps           +0.0010 ps
    excess of a port's slack
-   Least port slack, delivered views     +9.84 ps hold at FF  +9.27 ps hold at TT
-   Liberty view against the database,    +2.09 ps at SS,      -1.34 ps at SS,
-   largest gap of a port's slack,        +1.18 ps at TT,      -1.27 ps at TT,
-   each mode                             +1.31 ps at FF       -1.17 ps at FF
+   Least port slack, delivered views     +5.28 ps setup at    +1.99 ps setup at
+                                         SS in ``func30``     SS in ``func30``
+   Liberty view against the database,    +1.75 ps at SS,      -0.90 ps at SS,
+   largest gap of a port's slack,        -1.52 ps at TT,      -0.70 ps at TT,
+   each mode                             +1.50 ps at FF       -0.68 ps at FF
    Items passed                          86 of 86             86 of 86
    ====================================  ===================  ===================
 
-The block's largest Liberty gaps lie at ``ihit_data[24]`` at SS and
-``ihit_data[82]`` at TT, where the view gives 2.09 and 1.18 ps more hold
-slack than the database, and at ``ihit_data[3]`` at FF, where it gives
-1.31 ps more setup slack. A chip that times the block from its Liberty
-views should allow 2.1 ps at its inputs, or time it with its netlist and
-parasitics. The tile's gaps lie at its outputs (``idle``, ``scan_out[0]``
-and ``roi_data[236]``), where the view gives up to 1.34 ps less. The
-``func30`` and ``shift`` views give the same gaps as the ``func`` views at
-each port, within 0.01 ps. In release 1.4 the check held 59 items on each
-level, in two modes (run 035).
+The block's largest Liberty gaps lie at ``scan_in[21]`` at SS and FF,
+where the view gives 1.75 and 1.50 ps more setup slack than the database,
+and at ``scan_in[19]`` at TT, where it gives 1.52 ps less. A chip that
+times the block from its Liberty views should allow 1.8 ps at its inputs,
+or time it with its netlist and parasitics. The tile's gaps lie at its
+outputs (``roi_data[239]`` at SS and TT and ``roi_data[237]`` at FF),
+where the view gives up to 0.90 ps less setup slack. The ``func30`` and
+``shift`` views give the same largest gaps as the ``func`` views, within
+0.01 ps. In release 1.4 the check held 59 items on each level, in two
+modes (run 035).
 
 
 10 Open items
 =============
 
-The items below are open in release 1.5.
+The items below are open in release 1.6.
 
-* The block's least setup slack in ``func30`` is +12.9 ps at SS in
-  sign-off, from ``orbit_rst`` into ``crossings.next_tag[1]``, and the hit
-  streams' tag paths follow at +16.2 ps (``ihit_data[251]`` into
-  ``inner_intake.capture``, run 036). In ``func`` the least is +72.9 ps.
-  ``roi_ready``, which set the least in release 1.4 (+32.5 ps in ``func``,
-  run 034), has +25.43 ps in ``func30`` at SS on the flow's extraction
-  (run 036).
-* The block's least hold slack in sign-off is +7.4 ps at FF, from
-  ``outer_write.write_data[265]`` into the write data of the register file
-  ``outer_memory.g_macro[4].macro`` (run 036). It meets the release goal of
-  5 ps, but the path ends at a register file, whose view is typical only.
-* The block's clock slew at TT is 55.3 ps, at
-  ``inner_intake.held_data[251]``, against the limit of 60 ps (run 036).
-  Release 1.4 had 43.3 ps (run 034).
-* The hit ports take 1,784 of the block's 2,940 hold buffers (run 036),
-  against 1,591 of 3,080 in release 1.4 (run 034). A hit port meets hold at
+* The block's least setup slack in ``func30`` is +1.4 ps at SS in
+  sign-off, from ``orbit_rst`` into ``outer_intake.held`` (run 037).
+  Sign-off counts that port from ``crossings.slot_bcid[95]``, a gated
+  register clocked after the mean, and the flat timing of both levels,
+  which counts it from a register at the mean, gives +3.12 ps on that
+  port. In ``func`` the least is +61.4 ps. ``roi_ready``, which set the
+  least in release 1.4 (+32.5 ps in ``func``, run 034), has +11.58 ps in
+  ``func30`` at SS on the flow's extraction (run 037).
+* The block's least hold slack in sign-off is +7.1 ps at FF, from
+  ``roi_ready`` into ``roi_output.roi_data[165]`` (run 037). It meets the
+  release goal of 5 ps.
+* The hit ports take 1,482 of the block's 2,562 hold buffers (run 037),
+  against 1,784 of 2,940 in release 1.5 (run 036). A hit port meets hold at
   its minimum input delay of 0 without padding only where its intake
-  register is clocked about 22 ps (FF) before the mean. The intake's
-  advance, 26 ps (SS) in release 1.5 where release 1.4 had 36 ps, is
-  bounded by the port skew of 41.55 ps in ``func30`` (release goal
-  40.5 ps) and by the skew over both levels (the Malabo-ROI
-  specification, section 2.1).
+  register is clocked about 22 ps (FF) before the mean. The tree stage
+  clocks the intake registers 26 ps (SS) before the mean, but the late-leaf
+  step lowers the mean after the intake's tree is tapped, so they stand at
+  about the mean. The advance is bounded by the port skew of 41.55 ps in
+  ``func30`` (release goal 40.5 ps) and by the skew over both levels (the
+  Malabo-ROI specification, section 2.1).
 * The ECO stage moves a late leaf only onto a net that a tree buffer
   drives, one level up, and only where that leaves its registers no
-  earlier than 20 ps before the mean. Timed flat, the latest register,
-  ``broadcast_lane.select_bin[2]``, is clocked at 566.7 ps and the skew is
-  79.2 ps, against the release goal of 90 ps (run 036).
+  earlier than 40 ps before the mean, in up to three rounds. Timed flat,
+  the latest register, ``inner_pack.stage_hits[96]``, is clocked at
+  543.7 ps and the skew is 73.5 ps, against the release goal of 90 ps (run
+  037).
 * A flag is set within eight edges of its cause, and only its fall, two
   edges after the strobe edge that applies an orbit reset, is given to the
   edge.
 * The layout tool's timer reads the tightened ports of section 3.2 less
-  kindly than sign-off, by up to 7.25 ps in the block and 15.75 ps in the
-  tile (run 036).
+  kindly than sign-off, by up to 10.62 ps in the block and 5.19 ps in the
+  tile (run 037).
 * OpenSTA 3.1.0 leaves the block's gated registers untimed if ``test_mode``
   is held at 1 by case analysis (section 3.2). OpenROAD 26Q2 was not run
-  on the delivered files of run 036.
+  on the delivered files of run 037.
 * At 30 cycles a crossing the block's power counts each tile with its
   power on the sign-off workload, so the tiles' share is an estimate
   (section 5).
@@ -741,8 +757,8 @@ The items below are open in release 1.5.
 * The register files have no layout and a typical view only (section 7).
 * No capture mode is constrained, and no timing view models one.
 
-The items below were open in release 1.4 and are closed in release 1.5.
+The item below was open in release 1.5 and is closed in release 1.6.
 
-* The block's least hold slack at FF was +1.1 ps (run 034). It is +7.4 ps,
-  above the goal of 5 ps, since the repair on the extracted wires keeps
-  11 ps of hold (run 036).
+* The block's clock slew at TT was 55.3 ps, at
+  ``inner_intake.held_data[251]``, against the limit of 60 ps (run 036).
+  It is 44.8 ps, at ``inner_intake.held_data[246]`` (run 037).

@@ -242,8 +242,33 @@ halfway along the wire, or, beside the gate, through a small buffer and a
 copy of the gate's buffer, takes off the hold buffers that were sized for
 its slow clock, and delays by a small buffer an intake register clocked
 more than 5 ps before the mean. A second hold round runs on the routed
-wires. On the development build of run 037 the flat skew is 78.5 ps, the
-port skew 36.8 ps and hold at FF +6.5 ps.
+wires.
+
+In release 1.6 a leaf is late by its latest register, and moves only where
+its earliest register stays within the early bound. A moved leaf loads its
+new parent's net and slows the other leaves below it, so the step runs
+again on the new wires, up to three times. One round had left an inner
+packer register late behind a slowed parent, at a flat skew of 91.5 ps.
+The moves lower the mean clock arrival (from 494.1 to 480.9 ps at SS in
+the release build of run 037), so the ECO stage finds the registers that
+the port budgets count from again after the moves and again on the wires
+of the second hold round. With the references of before the moves the
+repairs had timed the hit ports more kindly than sign-off, whose hold then
+ended at +3.2 ps at SS. The release build of run 037 has a flat skew of
+73.5 ps over both levels, a latest register at 543.7 ps, a port skew of
+19.1 ps at SS and hold at +7.1 ps (FF).
+
+The tile's own tree is built by the tree builder with its leaves aimed at a
+slew of 45 ps at SS. The builder's own aim, 37.5 ps where the rows have
+room, gave the ungated part of the tree (51 clock gates and 43 registers,
+21 of them spare flip-flops) 83 balancing buffers, which took most of the
+tree's 0.56 mW, and the tile missed its power goal of 1.70 mW (1.757 mW).
+With the aim of 45 ps that part has 46 buffers. A faster tree would also
+clock the tile's registers about 15 ps earlier than the top's tree and the
+tile's budgets assume, so a buffer after the tree's root, of the size that
+brings the mean register arrival nearest 208 ps at SS, holds the tile's
+insertion where it was (section 9.2). The tile's sign-off power is 1.646
+mW (run 037).
 
 A hit port has a minimum input delay of 0. With the 5% derate on about
 290 ps of clock path, such a port meets hold without padding only where its
@@ -1010,7 +1035,7 @@ of drive 4 that can repeat a long net, and one scan flip-flop.
    Tile               3 INVx2, 2 NAND2x1, 2 NOR2x1,         21       294
                       AOI21x1, OAI21x1, XOR2x1, OA21x2,
                       AO32x1, BUFx4, SDFHx1, and TIELOx1
-   Top                2 INVx2, 2 NAND2x1, NOR2x1, AOI21x1,  43       516
+   Top                2 INVx2, 2 NAND2x1, NOR2x1, AOI21x1,  41       492
                       OAI21x1, XOR2x1, AO221x1, OR2x2,
                       BUFx4, SDFHx1, and TIELOx1
    =================  ====================================  =======  ======
@@ -1025,7 +1050,11 @@ pin and intake, output queue and error flag cell within 30 um of a group,
 centre to centre. It runs on the placed tile in CI and on the placed and
 routed DEFs of both levels in ``make signoff``. The top's groups follow its
 placement, so release 1.4 has 43 where release 1.3 had 44 (runs 034 and
-033).
+033). In release 1.6 the reach added 10 groups to the top's 38, whose 576
+spares came to 1.87% of the placed standard cells, so the top starts from
+32 groups and has 41, 492 spares or 1.46% placed and 1.36% routed, with
+every logic cell within 26.7 um of a group (run 037). The tile keeps 21
+groups, 294 spares or 1.61% placed and 1.29% routed.
 
 Each spare flip-flop is a scan flop like every other: its scan enable is
 ``scan_en``, its clock comes from the main tree, and scan stitching puts it
@@ -1198,8 +1227,8 @@ The tile estimate was made for six outer slots and is kept for eight. The
 whole design is estimated at 16 x 21,000 + 14,000 = 350,000 placed cells and
 eleven macros. The measured counts are given in section 11. In run 033 the
 size check counts 16,172 cells of the tile's synthesis and 22,759 of the
-top's, buffers and ties aside. The spare cells (294 in the tile and 528 in
-the top, section 6.7) are added in layout and are not in these counts. At
+top's, buffers and ties aside. The spare cells (294 in the tile and 492 in
+the top in release 1.6, section 6.7) are added in layout and are not in these counts. At
 placement both levels lie within what the size check allows, while the top
 exceeds its locked figure.
 
@@ -1289,24 +1318,33 @@ of its own part. In ``func`` each budget is 30 ps larger, half of the 60
 ps that the longer period adds. ``bin_id`` is tied beside each tile and
 keeps 100 ps, and the scan ports, which both modes hold, keep 465 and 485
 ps in ``func30``. The flat timing check fails where a budget falls below
-the top's part in either mode. The budgets and the parts of run 036 are
-listed below.
+the top's part in either mode.
 
-.. table:: Tile port budgets, in ps, and the flat paths in func30 (run 036)
+The top's layout times each group of tile inputs, once the tree is built,
+against the tile's budget of the mode, counted from the tile's clock pin
+plus the tile's insertion budget of 208 ps (section 2.1), less 15 ps. Up to
+release 1.5 it timed them through the tile's view alone, which let a repair
+rebuffer the broadcast tree until its top part reached 582 ps against the
+budget of 520 ps in ``func30`` on a development build of release 1.6. The
+budgets and the parts of run 037's release build are listed below; those of
+run 036 were 460.4 ps for ``bc_*`` and 582.5 ps for ``roi_valid`` and
+``roi_next``.
+
+.. table:: Tile port budgets, in ps, and the flat paths in func30 (run 037)
 
    ===============================  =====  ======  ======  ======  ======  ======
    Ports                            Dir    Top     Tile    Slack   func30  func
    ===============================  =====  ======  ======  ======  ======  ======
-   ``bc_*``                         in      460.4   208.7   134.9  520     550
-   ``stall``                        in      334.0   338.7   131.3  450     480
-   ``ld_*``                         in      402.2   297.1   104.7  505     535
-   ``roi_pop``                      in      316.8   378.3   108.9  390     420
-   ``rst_n``, ``scan_en``,          in      304.8   344.3   154.9  400     430
+   ``bc_*``                         in      434.3   203.8   165.9  520     550
+   ``stall``                        in      273.2   353.0   177.8  450     480
+   ``ld_*``                         in      338.0   239.7   226.3  505     535
+   ``roi_pop``                      in      179.5   404.7   219.8  390     420
+   ``rst_n``, ``scan_en``,          in      234.1   347.8   222.1  400     430
    ``test_mode``
-   ``roi_data``                     out     359.4   248.8   195.8  500     530
-   ``roi_valid``, ``roi_next``      out     582.5   105.3   116.2  660     690
-   ``full``                         out     445.9   176.2   181.9  535     565
-   ``idle``                         out     497.3   138.1   168.6  575     605
+   ``roi_data``                     out     360.0   219.8   224.2  500     530
+   ``roi_valid``, ``roi_next``      out     563.9   114.4   125.7  660     690
+   ``full``                         out     446.8   169.5   187.7  535     565
+   ``idle``                         out     440.5   164.7   198.8  575     605
    ===============================  =====  ======  ======  ======  ======  ======
 
 9.3 Other targets
@@ -1479,15 +1517,15 @@ the run that made it, is recorded with the runs.
 ===================
 
 The figures measured on the RTL are listed below, each with the run that
-gave it. Run 036 is the build of release 1.5. It builds both levels again
-from the RTL with the merge grant loop opened at the tile's port (section
-2.2), lays them out against ``func30`` and ``shift``, and signs off
-``func``, ``func30`` and ``shift`` from the same layout. The tile passes
-sign-off at both levels in the release build, a clean clone of the build
-commit, and the project's own checks pass at both levels.
+gave it. Run 037 is the build of release 1.6. It builds both levels again
+from the RTL with configuration beats applied without waiting for the
+tiles to drain (section 3.1), lays them out against ``func30`` and
+``shift``, and signs off ``func``, ``func30`` and ``shift`` from the same
+layout. Both levels pass sign-off in the release build, a clean clone of
+build commit e717105, and the project's own checks pass at both levels.
 The testbench figures come from the runs in the sign-off command (section
 10.1), and the others from the numbered runs of synthesis, layout and the
-project's checks. A figure that run 036 did not measure again keeps the run
+project's checks. A figure that run 037 did not measure again keeps the run
 that gave it. The tile holds no macro, while the timing, power and drop of
 the top rest on the register files' typical-only Liberty view, so the top's
 figures are estimates.
@@ -1497,9 +1535,9 @@ figures are estimates.
    ==========================================  ==============================  ===================
    Figure                                      Value                           Run
    ==========================================  ==============================  ===================
-   Die width and height                        437.616 x 316.440 um, aspect    036
+   Die width and height                        437.616 x 316.440 um, aspect    037
                                                1.38, 0.1385 mm2
-   Tile width and height                       98.496 x 65.340 um              036
+   Tile width and height                       98.496 x 65.340 um              037
    West block width                            15.120 um                       027
    Spine height                                25.92 um (96 rows)              027
    Spine channels                              8.1 um, north and south, with   027
@@ -1507,105 +1545,110 @@ figures are estimates.
                                                the core
    Tile channels                               5.184 um between columns,       027
                                                5.4 um between rows
-   Tile utilization, placed                    58.8%                           036
-   Top region (west block and spine), placed   50.7% with the macros           036
+   Tile utilization, placed                    59.3%                           037
+   Top region (west block and spine), placed   50.9% with the macros           037
    Outer slots per tile                        Eight                           001, 008
    Match queue                                 32 entries, threshold 30, four  018
                                                slot banks
-   Tile cells, synthesized                     16,408, of them 6,157 flops     036
-   Top cells, synthesized                      22,777, of them 8,220 flops,    036
+   Tile cells, synthesized                     17,051, of them 6,373 flops     037
+   Top cells, synthesized                      22,789, of them 8,217 flops,    037
                                                besides 16 tiles and 11 macros
-   Cells, placed                               Tile 21,954, top 37,295         036
-   Spare cells                                 Tile 294 in 21 groups, top 552  036
-                                               in 46 groups, 1.34% and 1.48%
+   Cells, routed                               Tile 22,804, top 36,256         037
+   Spare cells                                 Tile 294 in 21 groups, top 492  037
+                                               in 41 groups, 1.29% and 1.36%
                                                of the routed cells, within
-                                               14.2 and 25.7 um of every
+                                               17.1 and 26.8 um of every
                                                logic cell
-   SLVT cells                                  Tile none of 21,954 (0.0%),     036
-                                               top 5 of 37,295 (0.013%),
+   SLVT cells                                  Tile none of 22,804 (0.0%),     037
+                                               top 51 of 36,256 (0.1%),
                                                from the repair on the
                                                extracted wires
-   Tile scan chains                            2, of 3,089 flops each          036
-   Top scan chains                             32, each of 4 to 386 top        036
+   Tile scan chains                            2, of 3,197 flops each          037
+   Top scan chains                             32, each of 4 to 386 top        037
                                                flops and one tile chain,
-                                               3,093 to 3,475 flops
-   Global route of the routed top              1,504 tracks over the adjusted  036
-                                               capacity on 1,318 edges, none
+                                               3,201 to 3,583 flops
+   Global route of the routed top              1,022 tracks over the adjusted  037
+                                               capacity on 1,021 edges, none
                                                short, router clean
-   Late leaves moved on the extracted wires    42 leaves up a level, 16 tree   036
-                                               buffers removed
-   Hold buffers of the routed top              2,940, of them 1,784 behind     036
-                                               the hit ports, 345 before the
-                                               register files, none in the
+   Late leaves moved on the extracted wires    26 leaves up a level in three   037
+                                               rounds, 6 buffers of one load
+                                               taken out and 3 parents
+                                               removed
+   Hold buffers of the routed top              2,562, of them 1,482 behind     037
+                                               the hit ports, 15 before the
+                                               register files, 1 in the
                                                merge columns, none before
-                                               the output ports and 204 on
+                                               the output ports and 223 on
                                                shift paths
-   Routed slack in sign-off, setup at SS in    Tile +22.4 ps, top +12.9 ps     036
+   Routed slack in sign-off, setup at SS in    Tile +22.7 ps, top +1.4 ps      037
    ``func30``
-   Routed slack in sign-off, setup at SS in    Tile +52.4 ps, top +72.9 ps     036
+   Routed slack in sign-off, setup at SS in    Tile +52.7 ps, top +61.4 ps     037
    ``func``
-   Routed slack in sign-off, hold at FF        Tile +9.4 ps, top +7.4 ps,      036
+   Routed slack in sign-off, hold at FF        Tile +8.8 ps, top +7.1 ps,      037
                                                in every mode
-   Port skew in sign-off, SS                   Tile 11.3 ps, top 36.6 ps       036
-   Clock slew in sign-off, TT                  Tile 31.9 ps, top 55.3 ps       036
-   Clock insertion delay and skew, flat        566.7 ps and 79.2 ps            036
-   Broadcast and stall paths, flat             Setup +134.9 and +131.3 ps at   036
-                                               SS in ``func30`` (+194.9 and
-                                               +191.3 ps in ``func``), hold
-                                               +59.3 and +110.4 ps at FF,
+   Port skew in sign-off, SS                   Tile 15.3 ps, top 19.1 ps       037
+   Clock slew in sign-off, TT                  Tile 31.3 ps, top 44.8 ps       037
+   Clock insertion delay and skew, flat        543.7 ps and 73.5 ps            037
+   Broadcast and stall paths, flat             Setup +165.9 and +177.8 ps at   037
+                                               SS in ``func30`` (+225.9 and
+                                               +237.8 ps in ``func``), hold
+                                               +66.4 and +119.0 ps at FF,
                                                all 16 tiles
-   Both levels timed flat in ``func30``,       Setup +15.7 ps at SS, hold      036
-   worst slack                                 +23.8 ps at SS and +10.1 ps at
+   Both levels timed flat in ``func30``,       Setup +3.1 ps at SS, hold       037
+   worst slack                                 +21.2 ps at SS and +9.5 ps at
                                                FF, and on the port paths
-                                               +15.68 ps setup at SS and
-                                               +11.00 ps hold at FF
-   Both levels timed flat in ``func``, worst   Setup +75.7 ps at SS, port      036
-   setup slack                                 paths +75.68 ps at SS
-   Tile budgets against the flat paths         9 of 9 port groups above the    036
+                                               +3.12 ps setup at SS and
+                                               +11.09 ps hold at FF
+   Both levels timed flat in ``func``, worst   Setup +63.1 ps at SS, port      037
+   setup slack                                 paths +63.12 ps at SS
+   Tile budgets against the flat paths         9 of 9 port groups above the    037
                                                top's part in ``func30`` and
                                                ``func``
    ``cycles_per_crossing``                     28 cycles at the ROI port       ``+test=workload``
-                                                                               (run 036)
-   Bursts in one tile                          27.12 to 28 cycles a crossing   ``+test=burst``
-                                                                               (run 036)
+                                                                               (run 037)
+   Bursts in one tile                          27.19 to 28 cycles a crossing   ``+test=burst``
+                                                                               (run 037)
    Alternating bursts in one tile              28 cycles a crossing            ``make bench-limits``
-                                                                               (run 036)
+                                                                               (run 037)
    ``roi_latency``                             11 edges                        ``+test=workload``
-                                                                               (run 036)
+                                                                               (run 037)
    Stalls run                                  198 ``roi_ready`` stalls over   ``+test=stalls``,
                                                241 edges, 27 crossings and     ``make freeze``
-                                               690 ROIs compared, 3 engine     (run 036)
-                                               stalls over 179 edges
+                                               690 ROIs compared, 3 engine     (run 037)
+                                               stalls over 177 edges
    Queue stalls run                            41 engine stalls over 2,003     ``make freeze``
-                                               edges, on the RTL and both      (run 036)
+                                               edges, on the RTL and both      (run 037)
                                                netlists
    Spaced30 run                                32 crossings 30 edges apart,    ``make bench-limits``,
                                                736 ROIs in 1,331 edges,        ``make freeze``
-                                               latency 11 edges, 9 engine      (run 036)
+                                               latency 11 edges, 9 engine      (run 037)
                                                stalls over 163 edges on the
                                                RTL and both netlists
    Orbit flags run                             8,398 edges, 610 ROIs, each     ``make bench-limits``
-                                               flag's fall at two edges after  (run 036)
+                                               flag's fall at two edges after  (run 037)
                                                the orbit reset's strobe edge
-   Coverage                                    100% of lines and branches at   036
+   Coverage                                    100% of lines and branches at   037
                                                both levels
-   Mutants caught, all and control             Tile 29 of 30 and 19 of 20,     036
+   Mutants caught, all and control             Tile 28 of 30 and 19 of 20,     037
                                                top 26 of 30 and 19 of 20
-   ROIs of the workload against release 1.4    736 of 736 equal at the same    036
-                                               edge in all 256 bits, and 40
-                                               case files equal
-   Power, sign-off workload                    Tile 1.589 mW, top 78.83 mW     036
-                                               (release 1.4: 78.29 mW)
-   Power at 30 cycles a crossing, spaced30     Tile 2.376 mW, top 77.82 mW     036
+   ROIs of the workload against release 1.5    730 of 736 equal at the same    037
+                                               edge in all 256 bits, the
+                                               other 6 equal 2 edges
+                                               earlier, and 42 case files
+                                               equal
+   Power, sign-off workload                    Tile 1.646 mW, top 79.12 mW     037
+                                               (release 1.5: 78.83 mW)
+   Power at 30 cycles a crossing, spaced30     Tile 2.428 mW, top 78.17 mW     037
    case at 831 ps                              with each tile counted at
-                                               1.589 mW, drop 0.15% in the
-                                               tile and 1.04% VDD and 1.24%
-                                               VSS in the top
+                                               1.646 mW, drop 0.18% VDD and
+                                               0.16% VSS in the tile and
+                                               1.02% VDD and 1.21% VSS in
+                                               the top
    Register files' clock pins                  12.37 mW (release 1.4: 12.37    036
                                                mW)
-   Static IR drop, sign-off                    Tile 0.14% VDD and 0.14% VSS,   036
-                                               top 1.02% VDD and 1.25% VSS
-   DRC in sign-off                             No violation in the windows     036
+   Static IR drop, sign-off                    Tile 0.17% VDD and 0.15% VSS,   037
+                                               top 1.03% VDD and 1.24% VSS
+   DRC in sign-off                             No violation in the windows     037
                                                checked, 36 of 70 in the tile
                                                and 282 of 1,408 in the top
    Sign-off verdict, release builds            SIGNOFF PASS at both levels,    028 (release 1.0),
@@ -1613,27 +1656,28 @@ figures are estimates.
                                                passed                          032 (release 1.2),
                                                                                033 (release 1.3),
                                                                                035 (release 1.4),
-                                                                               036 (release 1.5)
-   Hand-off views check                        86 of 86 items on each level    036
+                                                                               036 (release 1.5),
+                                                                               037 (release 1.6)
+   Hand-off views check                        86 of 86 items on each level    037
                                                in the three modes, with the
                                                reading in OpenSTA, the top's
-                                               Liberty views within 2.09 ps
+                                               Liberty views within 1.75 ps
                                                of the routed port slack, the
-                                               tile's within 1.34 ps (run
+                                               tile's within 0.90 ps (run
                                                035: 59 of 59 in two modes)
    ==========================================  ==============================  ===================
 
-The placed cell counts leave out taps, fillers and decaps. The top's power
-holds 25.4 mW for the 16 tiles and 25.1 mW for the register files. At 30
+The routed cell counts leave out taps, fillers and decaps. The top's power
+holds 26.3 mW for the 16 tiles and 25.2 mW for the register files. At 30
 cycles a crossing the top's run counts each tile with its power on the
 sign-off workload. The tile's own run of the spaced30 case follows
 ``u_tile_0``, which forms 53 of its 736 ROIs against 33 of the workload's,
-so its 2.376 mW is not the mean tile's. With the tiles' clock tree and
-registers scaled by 30/28 instead, the top draws an estimated 78.88 mW
-(run record 036, section 4).
+so its 2.428 mW is not the mean tile's. With the tiles' clock tree and
+registers scaled by 30/28 instead, the top draws an estimated 79.27 mW
+(run record 037, section 7).
 The utilization figures are the floorplan check's on the placed DEFs of run
-036. The floorplan check gives the spare shares on the routed DEFs, and
-1.66% and 1.65% on the placed ones. The SLVT shares are those of the
+037. The floorplan check gives the spare shares on the routed DEFs, and
+1.61% and 1.46% on the placed ones. The SLVT shares are those of the
 routed cells, taps, fillers and decaps aside.
 
 The flat check times the whole design besides the paths that it judges, and
@@ -1642,7 +1686,7 @@ it reads the parasitics before the constraints, counts every port budget
 from the top's own registers and judges every port path. In run 031 it read
 the constraints first, and its worst hold slack at FF was -1.3 ps on three
 hit ports, from a false mean of 145 ps at FF. The sign-off command's lock
-check found no lock to compare with in the clean clones of runs 031 to 034
+check found no lock to compare with in the clean clones of runs 031 to 037
 and was not applicable there.
 
 
