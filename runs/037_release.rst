@@ -1,10 +1,10 @@
 .. ============================================================================
-.. 037_release.rst    Configuration beats without a drain, development builds
+.. 037_release.rst    Configuration beats without a drain, release 1.6
 .. ============================================================================
 
-=================================================================
-Run 037: configuration beats at the stated rate, release 1.6 open
-=================================================================
+============================================================
+Run 037: configuration beats at the stated rate, release 1.6
+============================================================
 
 1 Release 1.5 under configuration beats
 =======================================
@@ -119,7 +119,9 @@ HOME passed its 8 steps in 11.6 minutes, 9.3 of them in the bench step, with
 a development build running beside it. On the repaired RTL the tile covers 222 of 222 lines
 and 66 of 66 branches and the top 747 of 747 and 286 of 286, against the
 limit of 90%. The coverage check alone took 37 s at the tile and 54 s at
-the top, beside other jobs.
+the top, beside other jobs. On the release's build commit e717105 the
+same run passed its 8 steps in 13.8 minutes, 10.8 of them in the bench
+step, beside the release build's sign-off runs.
 
 4 Development builds
 ====================
@@ -181,8 +183,8 @@ The tile of that build does not meet its power goal:
 Before is a build of release 1.5's tile on this machine, after the tile of
 run 037 with the new core margins. With the margins of release 1.5 the same
 RTL gave 1.680 mW, with the clock tree 0.042 mW above release 1.5. The
-tree of the new margins holds 393 clock buffers against 337, and why it
-grew was not found in this run. A trial with two rows of north margin as
+tree of the new margins holds 393 clock buffers against 337, and section
+5 traces why it grew. A trial with two rows of north margin as
 well gave the tile 1.677 mW at 59.6% placed, within both goals, but the top
 built around that tile missed the port skew limit (49.5 ps at an intake
 register, against 41.55 ps in ``func30``) with the same rules, so the main
@@ -193,19 +195,235 @@ all 42 case files equal and 730 of the workload's 736 ROIs at the same edge
 in all 256 bits. ROIs 1 to 6 leave 2 edges earlier, at edges 122 to 127
 instead of 124 to 129, since the workload's first configuration beat of 18
 writes no longer waits for four quiet cycles and the tiles' idle flags
-before it starts.
+before it starts. The compare now reads these six moves from a committed
+list with their reason, and fails on any other difference, on a listed
+move that does not happen and on a listed edge that is wrong, as was seen
+with a list that gave ROI 6 edge 126.
 
-5 Open items
+.. code-block:: text
+
+   equal    730 at the same edge in all 256 bits
+   moved    6 of 6 listed moves at their new edge, equal in all 256 bits
+   compare PASS
+
+5 Closure of the tile's power
+=============================
+
+The tile's clock tree was read leaf by leaf with ``make power-breakdown``.
+Of the tree's 0.557 mW, 0.51 mW went to the ungated part: 51 clock gates
+and 43 registers, 21 of them spare flip-flops, which the tree builder
+balanced against the gated branches with chains of buffers. The builder
+aims its leaves at a slew that follows the rows' room, 35.7 ps in the
+tile's rows and 37.5 ps with the other margins, and it gave the ungated
+part 83 of the tree's 393 buffers. The trials below were each built to
+sign-off's power check on the tile.
+
+.. table:: Tile clock tree trials (run 037)
+
+   ==============================================  ===========  ============
+   Tile                                            Power        Clock
+                                                   (sign-off)   buffers
+   ==============================================  ===========  ============
+   Margins of one north and two south rows         1.757 mW     393
+   Margins of 1.08 um on all sides (60.6% placed)  1.680 mW     352
+   Two north rows                                  1.677 mW     368
+   One north row, leaves aimed at 45 ps            1.629 mW     380
+   And a buffer after the root, mean held at 208   1.646 mW     381
+   ps (release build)
+   ==============================================  ===========  ============
+
+With the aim of 45 ps the ungated part has 46 buffers where it had 83. The
+faster tree clocked the tile's registers about 15 ps earlier, and the top
+built around that tile had a flat insertion of 618 ps, over the limit of
+595 ps, since the top's tree and the tile's budgets count on the tile's
+insertion. A buffer after the root, of the size that brings the mean
+register arrival nearest 208 ps at SS, restores the insertion of before.
+The tile of the release build has 1.646 mW against the goal of 1.70 mW,
+0.446 mW of it in the clock network as sign-off counts it, at 59.3%
+placed.
+
+6 Closure of the top
+====================
+
+The top built around the new tile was closed by the following changes, in
+this order, each judged on the routed top by the flat clock, the flat
+timing and sign-off's slack, electrical and clocks checks.
+
+* A setup repair that rebuilt logic had hung an XOR gate on
+  ``ihit_data[250]`` beside its buffer, which sign-off's port buffer item
+  failed. The ports' buffers are now restored after the last repair of each
+  level, at the tile's global route and at the end of the top's ECO. A
+  trial that restored them at the tree stage as well changed the global
+  route's repair, which rebuffered 4,275 nets.
+* With the tile's views alone, a repair rebuffered the broadcast tree until
+  its top part reached 582 ps against the budget of 520 ps in ``func30``.
+  Once the tree is built, the top's layout now times each group of tile
+  inputs against the tile's budget from the tile's clock pin plus its
+  insertion budget, less 15 ps, and the top part is 434.3 ps. A trial
+  that widened the budgets to 550 and 580 ps moved the top's tree until
+  ``bc_*``, ``stall`` and ``ld_*`` went over them (568, 464 and 531 ps), and
+  was not kept.
+* A late leaf now counts by its latest register and moves only where its
+  earliest stays within the bound, and the step runs up to three times.
+  One round had left a gated ``inner_pack`` register late behind a slowed
+  parent, at a flat skew of 91.5 ps; three rounds gave 83.2 ps.
+* That build placed 48 spare groups, 576 spares or 1.87% of the placed
+  standard cells, over the floorplan check's 1.5 +- 0.3%, since the reach
+  added 10 groups to the 38. The top now starts from 32 groups and places
+  41, 492 spares or 1.46%.
+* On that build sign-off gave hold +3.2 ps at SS on ``ihit_data[72]``,
+  under the goal of 5 ps, where the flow's repair had kept 11 ps. The
+  late-leaf step lowered the mean clock arrival at SS from 494.1 to 480.9
+  ps after the ECO stage had chosen the registers that the port budgets
+  count from, so its repairs timed the hit ports against a reference 13 ps
+  later than the mean. The stage now chooses them again after the moves
+  and on the wires of the second hold round. The hold repair then added
+  113 buffers where it had added 45, and sign-off's hold is +7.1 ps.
+
+.. table:: Routed tops of the closure (run 037)
+
+   ====================================  =========  =========  ==========  =======  ==========
+   Build                                 Flat skew  Insertion  Port skew   Hold     Setup,
+                                                                                    ``func30``
+   ====================================  =========  =========  ==========  =======  ==========
+   Late leaves in three rounds, 38       83.2 ps    577.3 ps   28.2 ps     +5.6 ps  +10.1 ps
+   spare groups
+   32 spare groups                       73.3 ps    543.6 ps   19.0 ps     +3.2 ps  +22.0 ps
+   And references found again (release)  73.5 ps    543.7 ps   19.1 ps     +7.1 ps  +1.4 ps
+   ====================================  =========  =========  ==========  =======  ==========
+
+The intake registers of the release build stand at about the mean clock
+arrival, not 26 ps before it as the tree stage placed them, because the
+late-leaf step moves the mean after the intake's tree is tapped. The port
+skew is therefore 19.1 ps, on the late side of ``held_data[79]``, and the
+hit ports' hold is bought with buffers. The least setup slack, +1.4 ps in
+``func30`` at SS, is on ``orbit_rst`` into ``outer_intake.held``. Sign-off
+counts that port from ``crossings.slot_bcid[95]``, a gated register whose
+late arrival lies 12 ps after the mean of the registers' midway arrivals,
+while the flow's repair counted it from a register near the mean and kept
+9.6 ps. The flat timing check, which counts from a register at the mean,
+gives +3.12 ps on the same path.
+
+7 Release build
+===============
+
+Build commit e717105 holds the sign-off record of the last build above,
+written by sign-off on that layout. A clean clone of it was built and
+signed off: ``make signoff``, then ``make views``, ``make views-check``,
+``make hold-buffers``, ``make beat-cost`` and ``make power30``, with
+``signoff run --release`` of each level beside them. The steps and their
+results are listed below.
+
+.. table:: Release build of run 037
+
+   ==============================  ========  ==========================================
+   Step                            Time      Result
+   ==============================  ========  ==========================================
+   Both levels to GDS and views    250 s     placed and routed DEFs of both levels
+                                             equal to the last build above byte for
+                                             byte
+   ``make signoff``                2,527 s   SIGNOFF PASS for ``roi_tile`` (27
+                                             passed) and ``malabo_roi`` (29 passed);
+                                             floorplan checks 19, 33, 18 and 32
+                                             passed; every own check and
+                                             ``release-compare`` passed
+   ``signoff run --release``       1,731 s   SIGNOFF PASS, ``roi_tile``
+   ``signoff run --release``       4,106 s   SIGNOFF PASS, ``malabo_roi``
+   ``make views``                  624 s     the views of both levels in the three
+                                             modes
+   ``make views-check``            759 s     86 of 86 items on each level
+   ``make power30``                1,067 s   both levels, figures below
+   ==============================  ========  ==========================================
+
+The runs went side by side on 15 cores, so their times are longer than
+alone. The lock check of sign-off has no lock to compare with in the clean
+clone's folder and is not applicable there.
+
+The figures of both levels against release 1.5 (run 036) are listed below.
+Setup is at SS and hold at FF, each the least over the modes.
+
+.. table:: Sign-off figures of run 037 against run 036
+
+   ================================  ==============  ==============  ==============  ==============
+   Figure                            Tile, 036       Tile, 037       Top, 036        Top, 037
+   ================================  ==============  ==============  ==============  ==============
+   Setup, ``func``                   +52.4 ps        +52.7 ps        +72.9 ps        +61.4 ps
+   Setup, ``func30``                 +22.4 ps        +22.7 ps        +12.9 ps        +1.4 ps
+   Hold                              +9.4 ps         +8.8 ps         +7.4 ps         +7.1 ps
+   Port skew                         11.3 ps         15.3 ps         36.6 ps         19.1 ps
+   Clock slew, TT                    31.9 ps         31.3 ps         55.3 ps         44.8 ps
+   Power, ``func``                   1.589 mW        1.646 mW        78.83 mW        79.12 mW
+   Static drop, worse rail           0.14%           0.17%           1.25%           1.24%
+   Routed cells                      21,954          22,804          37,295          36,256
+   Cell area                         3,934 um2       4,061 um2       6,444 um2       6,237 um2
+   Wire length                       0.117 m         0.119 m         1.170 m         1.162 m
+   ================================  ==============  ==============  ==============  ==============
+
+The flat timing of both levels gives a clock insertion of 543.7 ps and a
+skew of 73.5 ps (run 036: 566.7 and 79.2 ps). In ``func30`` the broadcast
+and stall paths into all 16 tiles have +165.9 and +177.8 ps of setup at
+SS, and the port paths +3.12 ps, the least on ``orbit_rst``. Hold at FF
+is +66.4 and +119.0 ps on those paths and +11.09 ps on the ports. Every
+tile budget covers the top's part in both modes.
+
+.. code-block:: text
+
+   pass  insertion delay 543.7 ps at inner_pack.stage_hits[96]$_DFFE_PP_/CLK, limit 595 ps
+   pass  skew 73.5 ps from broadcast_phase.word_payload[0]$_DFF_P_/CLK (470.2 ps) to inner_pack.stage_hits[96]$_DFFE_PP_/CLK, limit 90 ps
+   pass  roi_tile         0 SLVT of  22804 cells,   0.0%, limit 25%
+   pass  malabo_roi      51 SLVT of  36256 cells,   0.1%, limit 25%
+   9 of 9 tile budgets cover the top's part in func30
+
+The top's hold buffers are counted by ``make hold-buffers`` below by class.
+
+.. table:: Hold buffers of the routed top
+
+   ======================  ==============  ==============
+   Class                   Run 036         Run 037
+   ======================  ==============  ==============
+   Scan shift              204             223
+   Hit ports               1,784           1,482
+   Other input ports       12              3
+   Register file inputs    345             15
+   Merge columns           0               1
+   Output ports            0               0
+   Tile inputs             0               0
+   Other                   595             838
+   In all                  2,940           2,562
+   ======================  ==============  ==============
+
+Power at 30 cycles a crossing is sign-off's power of the ``spaced30`` case
+at 831 ps in ``func30`` (``make power30``), with its drop, as in run 036.
+
+.. table:: Power and drop at both grades (TT, run 037)
+
+   ===========================================  ==============  ==============
+   Figure                                       ``func``,       ``func30``,
+                                                workload at     spaced30 at
+                                                891 ps          831 ps
+   ===========================================  ==============  ==============
+   Tile, sign-off                               1.646 mW        2.428 mW
+   Tile, drop of the worse rail                 0.17%           0.18%
+   Top with 16 tiles at 1.646 mW, sign-off      79.12 mW        78.17 mW
+   Top, drop of the worse rail                  1.24%           1.21%
+   Top with the tiles' clock and registers      79.12 mW        79.27 mW
+   scaled by 30 / 28 (estimate)
+   ===========================================  ==============  ==============
+
+The tile's run follows ``u_tile_0``, which is busier in the ``spaced30``
+case than the mean tile, so its 2.428 mW would overstate the tiles. The
+last row adds to sign-off's top figure the tiles' clock and register power
+in ``func`` (0.446 and 0.515 mW each) times 2/28, for a crossing that takes
+30 cycles of the same work. All lie within the goal of 84.2 mW.
+
+8 Open items
 ============
 
-* The tile misses its power goal of 1.70 mW (1.757 mW), so release 1.6 has
-  no release build, no renewed ``runs/signoff.csv``, no ``--release`` run,
-  no views check and no power at 30 cycles.
-* On the last build the top's sign-off ran only its slack, electrical and
-  clocks checks and its figure checks, and the tile its figure checks. The
-  tile's full sign-off ran on earlier builds of the repaired RTL and passed
-  but for its record check. The top's full sign-off did not complete on any
-  build of the repaired RTL.
-* The rules of section 4 were tried on this one build of the top.
+* The top's least setup slack is +1.4 ps in ``func30`` at SS (section 6).
+* The top's clock rules of sections 4 and 6 were tried on the builds of
+  this run alone.
 * The case generator no longer writes the committed ``resets`` files, whose
   ring flag differs (README, section 4).
+* Four of the top's 30 drawn mutants and one of 20 in control logic
+  survive, and in the tile two of 30 beside the one of 20 of earlier
+  releases (README, section 4).

@@ -90,3 +90,6 @@ run,level,stage,netlist,wns_ps,tns_ps,hold_ps,overflow_pct,drc,area_um2,cells,ut
 036,malabo_roi,flat timing of both levels in func30,final netlists of run 036,15.7,,10.1,,,,,,036_release.rst
 037,roi_tile,development build of the repaired RTL,RTL at 49882f7,26.1,0.0,9.5,,,4056.1,,59.3,037_release.rst
 037,malabo_roi,development build of the repaired RTL,RTL at 49882f7,25.6,0.0,6.5,,,6431.8,,50.9,037_release.rst
+037,roi_tile,sign-off of a clean clone,RTL at 49882f7,22.7,0.0,8.8,,0,4061.4,22804,59.3,037_release.rst
+037,malabo_roi,sign-off of a clean clone,RTL at 49882f7,1.4,0.0,7.1,,0,6237.5,36256,50.9,037_release.rst
+037,malabo_roi,flat timing of both levels in func30,final netlists of run 037,3.1,,9.5,,,,,,037_release.rst
