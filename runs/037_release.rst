@@ -336,7 +336,26 @@ results are listed below.
    ==============================  ========  ==========================================
 
 The runs went side by side on 15 cores, so their times are longer than
-alone. The lock check of sign-off has no lock to compare with in the clean
+alone. The verdicts of ``make signoff`` and of the floorplan checks read:
+
+.. code-block:: text
+
+   SIGNOFF PASS roi_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS malabo_roi: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   pass  492 spare cells are 1.46% of 33655 standard cells, target 1.5% +- 0.3
+   pass  33122 logic cells within 26.7 um of a spare group (farthest load_slew55899), limit 30 um
+   pass  utilization 50.9%, target 52% within 2 points
+
+The top's sign-off goals and its least slacks read:
+
+.. code-block:: text
+
+   PASS  goals        6 of 6 items passed, 0 s
+   setup/func30/SS 0.001444 ns (at least 0), orbit_rst to outer_intake.held$_SDFF_PP0_/D
+   hold/func/FF 0.007098 ns (at least 0), roi_ready to roi_output.roi_data[165]$_DFFE_PP_/D
+   port_skew/func/SS/clk 0.019077 ns (at most 0.04455), inner_intake.held_data[79]$_DFFE_PP_/CLK at 0.5033, mean 0.4842
+
+The lock check of sign-off has no lock to compare with in the clean
 clone's folder and is not applicable there.
 
 The figures of both levels against release 1.5 (run 036) are listed below.
