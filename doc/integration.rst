@@ -22,8 +22,8 @@ same build, so ``func`` keeps 60 ps more setup margin at the same hold.
 Release 1.6 applies configuration beats without waiting for the tiles to
 drain. The writes of a beat follow the last inner hit of its crossing
 through the tiles, and the back part of each tile reads copies of the
-coefficients and half-widths, so a beat of n writes costs n + 2 cycles
-(the Malabo-ROI specification, section 3.1). The block's ports and pins
+coefficients and half-widths, so no part of the block waits for a tile to
+drain (the Malabo-ROI interface specification, section 7). The block's ports and pins
 are those of release 1.5. Every ROI of the workload is equal to that of
 release 1.5 in all 256 bits, 730 of the 736 at the same edge and 6 two
 edges earlier (run 037). The six are those of the first crossing after the

@@ -408,9 +408,10 @@ and sets ``stat_err[3]``. The queue empties as beats are applied. A beat's
 writes follow the last inner hit of its crossing through the tiles, and the
 values that a tile's back part reads are kept for the crossing of each queued
 match, so no part of the block waits for a tile to drain. Applying a beat of
-n writes costs n + 2 cycles of the sequencer, and a write of an inner-bin
-enable one more: 3 cycles for one write and 12 for ten, as measured at the
-full load of section 8 (Malabo-ROI specification, section 3.1, run 037).
+n writes costs n + 2 cycles of the sequencer, 3 for a beat without writes,
+and one more when its last write is a mask write: 3 cycles for one write
+and 12 for ten, as measured at the full load of section 8 (Malabo-ROI
+specification, section 3.1, run 037).
 Sustained traffic allows one configuration beat of up to ten writes per
 eight crossings at that load, with no crossing dropped and no growth of the
 ROIs' delay.

@@ -510,11 +510,14 @@ that tile's work (section 4.3), so with one beat per eight crossings the flags
 are high when the next beat comes.
 
 A beat of n writes holds the sequencer for n + 2 cycles: one to enter the
-write state, n writes and one to leave it. A write of an inner-bin enable
-adds 1 cycle before the next swap, because the swap's hit vector is formed
-from the top's copy of those bits. A beat of ten writes of the tolerances
-therefore costs 12 cycles and one with a mask write 13, against the 2 to 3
-spare cycles of each of eight crossings, 16 or more. Masked inner bins and
+write state, n writes (one cycle for a beat without writes) and one to
+leave it. A mask write adds 1 cycle before the next swap when it is the
+last write before the swap, because the swap's hit vector is formed from
+the top's copy of the inner-bin enables, which the swap may read only two
+cycles after the write, and later writes of the beat fill those cycles. A
+beat of ten writes of the tolerances therefore costs 12 cycles, and one
+whose last write is a mask write 13, against the 2 to 3 spare cycles of
+each of eight crossings, 16 or more. Masked inner bins and
 empty lanes are skipped without a lost cycle.
 
 The cost was measured on the RTL by ``make beat-cost`` in run 037, from the

@@ -100,8 +100,8 @@ repaired RTL, in cycles of the sequencer.
    ``config``       4       not run      6 to 50      43 cycles over 7 swaps
    ===============  ======  ===========  ===========  ======================
 
-A beat of n writes costs n + 2 cycles, and one more when it writes an
-inner-bin enable. The only waits in the runs came in ``config``, whose
+A beat of n writes costs n + 2 cycles, 3 for a beat without writes, and
+one more when its last write is a mask write. The only waits in the runs came in ``config``, whose
 beats come crossing after crossing, and in ``config_guard``, which starts
 generations while a tile holds a backlog on purpose. In ``config_full`` the
 first ROI of each crossing's bin-0 pair left 36 to 57 edges after the
